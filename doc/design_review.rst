@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
+case, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 and N1 come from
+the first review, rows S1 to S6 from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All three resets asserted together at power-up. The PLL is in reset, the clocks are stopped and a synchronous
+       reset sees no edge, so the core starts with a random bitmap and ``ingress_ready`` can be high.
+     - High
+     - Resets are asserted asynchronously into the synchronizers and released through them. A reference reset also
+       asserts the core and AXI resets and holds them until lock. The synchronized reset gates the handshake outputs.
+     - Bench runs of all resets together from a random start state, and of each reset alone.
+   * - R2
+     - With the bank in pointer bits [9:8] and sequential allocation, fewer than 256 entries in flight use bank 0 only,
+       and the slice runs at one descriptor every three cycles.
+     - High
+     - The bank is pointer bits [1:0], with four per-bank free pools, recycled pointers first, an allocator that picks
+       a bank idle in the frame, and a bypassed link write buffer.
+     - Workload run throughput figures; back-to-back descriptors after reset.
+   * - R3
+     - 40 descriptors in the last slot of half h - 2 take 80 cycles to release. If half h migrates when ``now``
+       leaves h - 2, its entries join those slots and leave 16.4 µs early.
+     - High
+     - A half migrates only when every occupancy bit of half h - 2 is clear. The search starts from the release
+       position, and a slot is due when its start is not after ``now``.
+     - Coarse-wheel run with a slot loaded past its release capacity at a half boundary.
+   * - R4
+     - ``egress_ready`` low for 16.4 µs while half h - 2 still holds entries. ``now`` moves into half h and a new
+       departure 0.52 ms ahead maps onto record h, to be released 0.52 ms early.
+     - High
+     - The coarse horizon and the clamp count from the oldest half that has not migrated.
+     - Coarse-wheel run with the egress held not ready across a half boundary.
+   * - R5
+     - A descriptor placed into an empty slot one or two cycles before it comes due misses the prefetch and reaches the
+       pins at cycle 11 or 12.
+     - High
+     - The search looks ahead of the cursor, and an insertion or migration that writes the head of an empty slot no
+       later than the prefetched one loads the prefetch registers from its own pipeline.
+     - Latency run, which prints ``FIGURE due_to_egress_cycles``.
+   * - R6
+     - The north band held 100.3 µm of macros and channels against a 116 µm outline, the head and tail macros did not
+       fit the middle band, and the area left out the SRAM hold buffers.
+     - High
+     - Macros stand in three bands on the west side with shared 7 µm channels, cells are taken at 0.17 µm² after
+       repair, and the first outline is 120 × 130 µm, fixed after the first synthesis.
+     - Floorplan check in CI and the first placement run record.
+   * - R7
+     - One flow at the full slice rate keeps its bank busy in every frame, so the other words of that bank are never
+       scrubbed and an idle flow's ``last`` reads as ahead after 2\ :sup:`31` ns.
+     - Medium
+     - The scrub has one reserved frame in every 512, and a ``last`` beyond the horizon counts as stale.
+     - Slice front-end unit bench that loads one bank and checks the visit interval. Model test of an idle flow past
+       the wrap.
+   * - R8
+     - A reference reset alone returns the dividers to 900 MHz while TIME_INCR stays at a value set for 800 MHz.
+     - Medium
+     - The dividers live in the reference domain, and a reference reset resets the whole block. A relock asked for by a
+       divider write keeps the core and AXI state.
+     - Bench reference-reset and relock runs, which check the divider readback and TIME_INCR.
+   * - R9
+     - The kit's model of ``fakeregfile_128x64`` has one address, no mask, and ORs writes, so masked two-slot writes
+       cannot be simulated.
+     - Medium
+     - The project's own one-read, one-write model with the LEF's pins and the mask, named at both levels. The wrapper
+       forwards a read of the word being written.
+     - Sign-off's macro check (LEF, Liberty and model pins) and gate-level simulation at both levels.
+   * - R10
+     - 600 ps outside, 476 ps inside and 35 ps of uncertainty use the whole slice period, with nothing for OCV on the
+       two clock branches or skew between the levels.
+     - Low
+     - 540 ps outside and 476 ps inside, keeping 60 ps.
+     - Flat timing across both levels.
+   * - R11
+     - A rate write and a descriptor of one flow reach the slice by different queues, so "later descriptors use the new
+       rate" cannot be checked at the ports.
+     - Low
+     - The flow-number write commits the staged rate, and its response comes once the operation is in the slice
+       pipeline. A descriptor sent while the write is outstanding can use either rate.
+     - AXI run with a descriptor sent in each cycle around the write response.
+   * - R12
+     - Two slices at a 55 to 45 split put 491 M/s on one slice, 9% over its 450 M/s.
+     - Low
+     - No slice may be offered more than 450 M/s. The workload run spreads its flows over all four slices.
+     - Workload run.
+   * - N1
+     - The egress budget was said to leave out the clock latency.
+     - Not a fault
+     - Port budgets count from the mean clock arrival, so insertion delay is not part of the 356 ps. Port registers
+       must be clocked within 30 ps of that mean.
+     - Sign-off's clock check at the ports.
+   * - S1
+     - The synchronous ports had no clock at the boundary. A neighbour on another PLL from the same reference has an
+       unknown phase to ``clk_core``, and ``clk_axi`` can start on either of two core edges.
+     - High
+     - ``clk_core_out`` and ``clk_axi_out`` leave the block after the bypass muxes, and the neighbours are specified
+       to use them. The bench clocks every synchronous port with them. Balancing them to the port registers is clock-tree
+       work that is still open.
+     - Every bench run (the bench is clocked by the forwarded clocks). The balance is not yet measured.
+   * - S2
+     - After reset the wheel is empty, half 0 is clear, and half 2 would count as migrated at once. A departure of
+       16,500 ns then goes to fine slot 1, which is already due, and leaves 16 µs early.
+     - High
+     - Half M starts to migrate only when ``now`` has reached the start of half M - 1 and half M - 2 is clear.
+     - Coarse-wheel run with a departure in half 2 just after reset.
+   * - S3
+     - A stale test against ``now`` + 0.52 ms rejected a clamped ``last``, which the horizon counted from M allows, so
+       the third of three slow descriptors left 157 µs before the second.
+     - Medium
+     - ``last`` is stale only at or beyond ``L``, the limit the clamp uses.
+     - Clamp run with three back-to-back descriptors of a slow flow.
+   * - S4
+     - After a long egress stall M stays behind ``now``, every new departure lies beyond the horizon and is clamped to a
+       time already past, and a paced flow leaves as a burst.
+     - Medium
+     - While ``now`` is at or past the start of half M the slice issues no descriptors. Rate writes, scrub, release and
+       migration continue.
+     - Stall run checking a flow's spacing after a long egress stall.
+   * - S5
+     - A PLL reset asserted just after a rising edge can cut a clock pulse short, so some flops are clocked and others
+       not while the state is meant to be kept.
+     - High
+     - Latch-based clock gates after the PLL, closed from the reference domain through a handshake before the PLL
+       reset and opened after lock.
+     - Relock run with the PLL model cutting a pulse short. Gate-level simulation of the relock is not yet run.
+   * - S6
+     - An AXI reset alone returned TIME_INCR to 1.111 ns while the dividers stayed at 800 MHz, and the paced flows ran
+       at 89% of their rate.
+     - Medium
+     - Only the reference reset returns TIME_INCR to its reset value.
+     - AXI and reset runs checking TIME_INCR after an AXI-only and a core-only reset.

@@ -1,0 +1,413 @@
+Fansipan-PCR interface
+======================
+
+Fansipan-PCR is seen by three neighbours: the queue manager on the ingress link, the transmit DMA engine on the
+egress link, and a control processor on the AXI4-Lite port. This document gives what each of them sees at the ports
+and registers of ``pcr_top``, and what the top sees at the ports of a slice (``pcr_slice``). It is the reference for
+the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ref_clk``
+     - in
+     - 100 MHz PLL reference. Also clocks the PLL controller.
+   * - ``scan_clk``
+     - in
+     - 100 MHz scan shift clock. It replaces every other clock while ``scan_mode`` is high.
+   * - ``clk_core_out``
+     - out
+     - Forwarded 900 MHz core clock, taken after the bypass mux. The queue manager and the DMA engine launch and
+       capture the ingress and egress signals on its rising edge.
+   * - ``clk_axi_out``
+     - out
+     - Forwarded 450 MHz AXI clock, taken after the bypass mux. Its rising edges coincide with rising edges of
+       ``clk_core_out``. The AXI master is clocked by it.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer.
+   * - ``axi_rst_n``
+     - in
+     - AXI reset, active low, asynchronous assertion, synchronized release.
+   * - ``ref_rst_n``
+     - in
+     - Reference reset, active low. Resets the whole block (see below).
+   * - ``scan_mode``
+     - in
+     - Static test select. High selects ``scan_clk`` at the three bypass muxes and holds every synchronized reset
+       inactive.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. High selects the scan path of every flop and opens every clock gate.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - Scan chains. Bits [4n+3:4n] belong to slice n, bits [19:16] to the top.
+
+Both PLL outputs are stopped (low) while the PLL is unlocked, so the forwarded clocks stop too.
+
+.. list-table:: Minimum reset lengths, in cycles of the running clock of the domain
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``clk_core`` cycles
+     - Wheels, queues, descriptor store, time base, core counters, the spine pipelines and credits. Then every
+       flow-state word is written to zero (256 cycles).
+   * - ``axi_rst_n``
+     - 8 ``clk_axi`` cycles
+     - The AXI slave and the staged RATE_TIME. TIME_INCR keeps its value.
+   * - ``ref_rst_n``
+     - 8 ``ref_clk`` cycles
+     - The PLL controller and the dividers, then the whole block: the core and AXI resets are asserted with it and
+       held until the PLL has locked and both clocks run. TIME_INCR returns to its reset value.
+
+While a domain is in reset its handshake outputs (``ingress_ready``, ``egress_valid``, ``axi_awready``,
+``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``) are low, from the moment the reset is asserted and
+without waiting for a clock edge. ``ingress_ready`` stays low after a core reset until the flow-state walk has
+ended in all four slices (about 260 core cycles).
+
+The time base starts from zero. Let edge 1 be the first rising edge of ``clk_core`` at which the core is no longer
+held in reset (``core_rst_n`` high and, after a reference reset, the PLL locked). After edge *e* (*e* ≥ 2) the time
+base holds ``now = (e - 2) × TIME_INCR``.
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ingress_valid``
+     - in
+     - 1
+     - A descriptor is offered.
+   * - ``ingress_ready``
+     - out
+     - 1
+     - The block accepts a descriptor at this edge. Registered.
+   * - ``ingress_data``
+     - in
+     - 64
+     - The descriptor.
+
+A descriptor is transferred at a rising edge of ``clk_core_out`` where both ``ingress_valid`` and
+``ingress_ready`` are high. The sender must not wait for ``ingress_ready`` before asserting ``ingress_valid``, and
+must hold the descriptor while ``ingress_valid`` is high and ``ingress_ready`` is low. The block accepts one
+descriptor per cycle while no slice is offered more than one every two cycles on average.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [63:52]
+     - flow
+     - Flow number. Bits [63:62] (flow [11:10]) select the slice, bits [61:52] the flow inside it.
+   * - [51:36]
+     - length
+     - Packet length in bytes.
+   * - [35:0]
+     - handle
+     - Queue handle, carried unchanged.
+
+Departure time
+--------------
+
+Every time is in nanoseconds and compares modulo 2\ :sup:`32` ns, as the signed difference of the two values. The
+time base ``now`` is Q32.24 at the top. A slice sees it as Q32.8. Each flow has a per-byte time (Q8.16 ns, zero for
+an unpaced flow) and a last departure ``last`` (Q32.8). After a core reset both are zero for every flow.
+
+For each descriptor the slice computes::
+
+   product   = length × per_byte_time, truncated to Q24.8
+   start     = last  if now < last < L, else now
+   departure = start + product
+   if departure ≥ L: departure = L - 1 ns (fraction zero), and the clamp is counted
+   last      = departure
+
+``L`` is the end of the coarse horizon, the start of half M + 64, where M is the oldest half (8,192 ns) of the slice
+that has not yet migrated into the fine wheel. A stored ``last`` at or beyond ``L`` is therefore taken as stale and
+loses to ``now``. Because M trails ``now`` by about two halves, ``L`` lies between 0.50 and 0.54 ms ahead of ``now``
+in normal operation. The ``now`` used is the slice's own copy when the flow-state pipeline reads it, which is at most 16 core
+cycles after the descriptor is accepted at ingress when no queue in front of the slice is backed up.
+
+A descriptor is never on the egress before the time base has reached the start of its departure's 64 ns slot
+(``departure`` with bits [5:0] of the integer part cleared). When the slot's descriptors were placed before it came
+due and nothing else competes for the egress, the first of them is on ``egress_data`` 8 cycles after the cycle in
+which the time base first holds a value at or past that start.
+
+Descriptors of one flow leave in the order in which they were accepted. A departure more than ``L`` ahead of ``now``
+is clamped to the horizon and keeps its place behind the earlier descriptors of its flow. While migration is late
+(``now`` has reached the start of half M, which happens only after the egress has been held back for over 8 µs),
+a slice takes no new descriptors and ``ingress_ready`` falls once the queues in front of it are full.
+
+A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
+2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.
+
+Egress
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``egress_valid``
+     - out
+     - 1
+     - A descriptor is offered. Registered.
+   * - ``egress_ready``
+     - in
+     - 1
+     - The DMA engine takes it at this edge.
+   * - ``egress_data``
+     - out
+     - 64
+     - The descriptor as it was received.
+
+The handshake is the same as at ingress. Of the descriptors that are due in the four slices, the one with the
+earliest departure is sent first, and equal departures from different slices are taken in rotating order. The
+earliest-time choice is made among the descriptors already in the top's receive buffers, so the order across slices
+is exact only to within the buffers' depth.
+
+Rate writes against descriptors
+-------------------------------
+
+A rate is set in two writes: RATE_TIME stages the per-byte time, and the write to RATE_FLOW names the flow and
+commits it. The write response of RATE_FLOW is returned only once the operation has entered the slice's flow-state
+pipeline. From then on the pipeline's forwarding makes every later operation on that flow see the new rate.
+
+.. list-table:: When requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Descriptor accepted at ingress after the RATE_FLOW response
+     - Uses the new rate.
+   * - Descriptor accepted while the RATE_FLOW write is outstanding
+     - Uses either rate. Which one is not specified.
+   * - Two descriptors of one flow back to back
+     - The second starts from the first's departure, as if processed one after the other.
+   * - Rate write and scrub on one word
+     - The rate write keeps ``last``. The scrub never overwrites a value written after its read.
+   * - Two RATE_FLOW writes to one flow
+     - The second one's rate holds. Writes are processed one at a time in their AXI order.
+   * - Insertion, release and migration on one fine slot in one cycle
+     - All three take effect. A descriptor appended to a slot that is being released is released in the same walk,
+       after the entries ahead of it.
+   * - Insertion, release and migration on one memory bank
+     - Release goes first, migration second and insertion third. Insertion is held back, never dropped.
+   * - Read of a head or tail word in the cycle it is written
+     - Returns the new bits of the written slot and the old bits of the other slot of that word.
+
+AXI4-Lite
+---------
+
+The slave has 12-bit byte addresses and 32-bit data, without AWPROT and ARPROT. It serves one transaction at a time.
+The write address and write data may arrive in either order or together; the write is carried out once both have
+been taken, and the response follows. If a read and a write are both pending, the write is served first. WSTRB
+selects the bytes written in read-write registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x5043_5201
+     - Identification.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [0] PLL locked. [1] Core ready: the core is out of reset and every slice has finished its flow-state walk.
+       [2] A RATE_FLOW write is outstanding.
+   * - 0x008
+     - TIME_INCR
+     - RW
+     - 0x011C_71C7
+     - Q8.24 ns added to ``now`` in every core cycle (18,641,351 is 1.111 ns). Only a reference reset returns it to
+       its reset value. Software that changes the dividers must change TIME_INCR to match.
+   * - 0x010
+     - RATE_TIME
+     - RW
+     - 0
+     - [23:0] staged per-byte time, Q8.16 ns.
+   * - 0x014
+     - RATE_FLOW
+     - WO
+     - --
+     - [11:0] flow. The write commits RATE_TIME to this flow. Reads return 0.
+   * - 0x020
+     - PLL_DIV
+     - RW
+     - 0x0000_0212
+     - [7:0] feedback divider (18), [11:8] output divider (2). Held in the reference domain. A write starts a relock.
+   * - 0x100 + 0x10·n
+     - SLICEn_INSERT
+     - RO
+     - 0
+     - Descriptors linked into a wheel of slice n (n = 0 to 3).
+   * - 0x104 + 0x10·n
+     - SLICEn_RELEASE
+     - RO
+     - 0
+     - Descriptors released by slice n.
+   * - 0x108 + 0x10·n
+     - SLICEn_MIGRATE
+     - RO
+     - 0
+     - Entries moved from the coarse to the fine wheel of slice n.
+   * - 0x10C + 0x10·n
+     - SLICEn_CLAMP
+     - RO
+     - 0
+     - Departures clamped to the horizon in slice n.
+   * - 0x140
+     - INGRESS_COUNT
+     - RO
+     - 0
+     - Descriptors accepted at ingress.
+   * - 0x144
+     - EGRESS_COUNT
+     - RO
+     - 0
+     - Descriptors sent at egress.
+
+Counters are 32 bits wide and wrap. They are cleared by a core reset.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Effect
+   * - Access to a mapped register
+     - OKAY (0)
+     - As described
+   * - RATE_FLOW write or counter read while the core is in reset or still walking the flow state
+     - SLVERR (2)
+     - None. A read returns 0.
+   * - Write to a read-only register
+     - SLVERR (2)
+     - None
+   * - Access to an unmapped address
+     - DECERR (3)
+     - None. A read returns 0.
+
+A PLL_DIV write is acknowledged by the reference domain before the relock starts. The controller then waits 16
+reference cycles, stops both clocks between pulses, holds the PLL in reset for at least 4 reference cycles, waits for
+lock and starts both clocks again. The core and AXI state is kept. A PLL_DIV read returns the dividers as held in the
+reference domain.
+
+An AXI reset in the middle of a RATE_FLOW write loses the response. If the commit has already reached the core
+domain, the rate write still completes in the slice. A core reset in the middle of a RATE_FLOW write ends it with
+SLVERR and the rate is not written.
+
+Slice ports
+-----------
+
+Every slice port is registered next to its pin. Single-bit pulses last one cycle and count one event each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - ``clk_core``
+   * - ``rst``
+     - in
+     - 1
+     - Active-high synchronous reset, registered at the top
+   * - ``ins_valid``, ``ins_data``
+     - in
+     - 1, 64
+     - One descriptor
+   * - ``ins_credit``
+     - out
+     - 1
+     - Pulse: one entry of the 8-entry descriptor queue freed
+   * - ``cfg_valid``, ``cfg_flow``, ``cfg_rate``
+     - in
+     - 1, 10, 24
+     - One rate write: flow inside the slice, per-byte time Q8.16
+   * - ``cfg_credit``
+     - out
+     - 1
+     - Pulse: the rate write left the 2-entry queue and entered the flow-state pipeline
+   * - ``now``
+     - in
+     - 40
+     - Time base, Q32.8 ns
+   * - ``rel_valid``, ``rel_data``, ``rel_time``
+     - out
+     - 1, 64, 32
+     - One released descriptor and its departure in integer ns
+   * - ``rel_credit``
+     - in
+     - 1
+     - Pulse: the top freed one entry of its 8-entry receive buffer for this slice
+   * - ``evt_insert``, ``evt_release``, ``evt_migrate``, ``evt_clamp``
+     - out
+     - 1 each
+     - Event pulses for the counters
+   * - ``init_done``
+     - out
+     - 1
+     - High once the flow-state walk has ended since ``rst``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan enable and chains
+
+A sender starts after reset with 8 descriptor credits, 2 rate-write credits and 8 release credits, sends only while it
+holds one, and gets one back per credit pulse.
