@@ -1,0 +1,289 @@
+Slice
+=====
+
+A slice paces the descriptors of 1,024 flows. Its front end (Fansipan-PCR slice front end) gives each descriptor a
+departure time. The back end links it into a timing wheel, moves it from the coarse to the fine wheel when its half
+comes near, and offers it on the release port once its fine slot is due. All units run on ``clk`` and are reset by
+``rst``, which is registered once at the pin together with every other port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pcr_slice_in``, ``pcr_flow_state``
+     - Input queues, choice of operation, flow-state pipeline, scrub and initialization walk
+   * - ``pcr_wheel_place``
+     - Placement queue and insertion pipeline: fine slot, coarse half-list or cursor slot
+   * - ``pcr_fine_wheel``
+     - Occupancy bitmap, cursor, two-level find-first-set, head and tail macros
+   * - ``pcr_coarse_wheel``
+     - Half-list records behind clock gates, M, migration walker
+   * - ``pcr_desc_store``
+     - Descriptor and link banks, link write queues with bypass, free pools, allocator
+   * - ``pcr_release``
+     - Release position, slot search, list walk, prefetch queue, due detection, release credits
+
+Every slice port is registered next to its pin. The release register (``rel_valid``, ``rel_data``, ``rel_time``) is
+itself the output port register. ``scan_en`` goes to the clock gates unregistered, and ``scan_in`` and ``scan_out``
+belong to the stitched chains.
+
+Memories and formats
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper
+     - Count
+     - Word
+   * - Descriptors
+     - ``pcr_sram_256x64``
+     - 4
+     - The descriptor as received
+   * - Links
+     - ``pcr_sram_256x32``
+     - 4
+     - Next pointer [31:22], departure ns [21:0] of that next entry
+   * - Fine heads
+     - ``pcr_rf_128x64``
+     - 1
+     - Slot ``2w`` in [31:0] and slot ``2w+1`` in [63:32] of word ``w``, each {pointer [31:22], departure ns [21:0]}
+   * - Fine tails
+     - ``pcr_rf_128x64``
+     - 1
+     - Slot ``2w`` in [9:0] and slot ``2w+1`` in [41:32] of word ``w``, each a pointer
+   * - Flow state
+     - ``pcr_sram_256x64``
+     - 4
+     - Inside ``pcr_flow_state``
+
+A pointer names one of 1,024 entries. Its bank is pointer[1:0] and its word address pointer[9:2], so that the
+allocator can spread consecutive entries over the four banks. A departure is kept as its integer nanoseconds [21:0].
+Every stored departure lies within 2\ :sup:`21` ns of the start of the fine slot that it is released from, so the
+release rebuilds the 32-bit ``rel_time`` from those 22 bits and the slot's start. Storing the next entry's departure
+in the link word means that an append writes one link word and reads none.
+
+Each bank has its own free pool, used in this order:
+
+1. A recycled-pointer buffer of four entries in flops, filled by the release.
+2. A never-used counter from 0 to 256, so that no list needs to be built at reset.
+3. A free list linked through the bank's link words ([31:22] the next free pointer). A pointer freed while the
+   buffer is full waits in a one-entry staging register and is pushed onto the list. The list refills the buffer with
+   one read whenever the buffer holds at most one pointer and the bank's link macro has no other read.
+
+The allocator offers one pointer each cycle. It starts from a bank that rotates after every allocation and takes the
+first bank, in rotating order, whose pool is not empty. Descriptor writes have their own cycle of the frame, so every
+bank is idle for the write, and the rotation keeps link traffic spread when few entries are in flight.
+
+Frame and access schedule
+-------------------------
+
+The back end works in frames of two cycles, A and B, counted from ``rst``. Every macro input comes from a register,
+so an access is requested one cycle before the macro sees it. The read data is used in the cycle after the access.
+Each macro port has a fixed owner in each cycle of the frame. Only the link banks are shared by several users in one
+cycle, and only among different banks.
+
+.. list-table:: Access cycle of each user
+   :header-rows: 1
+
+   * - Macro port
+     - Cycle A
+     - Cycle B
+   * - Descriptor bank
+     - Release read
+     - Insertion write
+   * - Link bank
+     - Release read, queued writes to the other banks
+     - Migration read, queued writes to the other banks
+   * - Head macro, read
+     - None
+     - Release, at a slot change
+   * - Head macro, write
+     - Migration, into an empty slot
+     - Insertion, into an empty slot
+   * - Tail macro, read
+     - Insertion
+     - Release at a slot change, else migration
+   * - Tail macro, write
+     - Migration
+     - Insertion
+
+Link writes (an append behind a tail, a free-list push) do not have a cycle of their own. They enter a queue of four
+entries per bank and are written in the first cycle in which that bank has no read. A free-list refill read takes a
+bank in a cycle in which neither the release nor the migration reads it. A link read compares its address with the
+entries queued for its bank when it is requested, and the youngest match replaces the macro's data. The insertion
+and the migration walker start a step only when every queue holds at most one entry, which leaves room for every write
+that can be in flight, so a write is never refused.
+
+The table below gives the accesses of one frame at full load: one descriptor in, one out, and a half-list migrating
+at one entry every two frames (four cycles). Scrub and initialization touch only the flow-state banks.
+
+.. list-table:: Accesses per frame at full load
+   :header-rows: 1
+
+   * - Access
+     - Descriptor banks
+     - Link banks
+     - Head macro
+     - Tail macro
+   * - Insertion
+     - 1 write (B)
+     - up to 1 write behind the tail
+     - up to 1 write (B)
+     - 1 read (A), 1 write (B)
+   * - Release
+     - 1 read (A)
+     - 1 read (A)
+     - 1 read (B) per slot change
+     - 1 read (B) per slot change
+   * - Migration
+     - None
+     - 0.5 read (B), up to 0.5 write
+     - up to 0.5 write (A)
+     - 0.5 read (B), 0.5 write (A)
+   * - Free pool
+     - None
+     - none while pointers recycle, else 1 write a push and 1 read a refill
+     - None
+     - None
+   * - Total
+     - 2 of 8 bank-cycles
+     - at most 3 of 8 bank-cycles
+     - at most 2 of 2 ports per frame
+     - at most 2 reads and 2 writes
+
+The descriptor banks and both register files never have two users in one cycle, so their budget holds for any
+pointers. The link banks carry at most 1.5 reads and 1.5 writes per frame spread over 8 bank-cycles. In the worst case
+all of them fall on one bank. That bank then has 0.5 free cycles per frame for writes, its queue fills, and the insertion
+is held back until it drains. A released pointer is reused through the recycled buffer without touching its bank, so
+at full load the free pool adds no access.
+
+The interface document fixes the priority on a bank: release first, migration second, insertion third. Insertion is
+held back, never dropped.
+
+Read during write
+-----------------
+
+A read of a head or tail word in the cycle in which it is written returns the new bits of the written slot and the
+old bits of the other slot of that word, because the wrapper forwards the masked write. This happens when the release
+reads the tail of a slot that an insertion appends to in the same cycle. A descriptor or link bank never sees a read and
+a write in one cycle. A link read takes queued writes of its address from the bypass, and a write queued after the read
+was requested is never one that the reader needs, because the reader then learns the new link from the append itself
+(see List hazards).
+
+Insertion
+---------
+
+``pcr_flow_state`` offers a descriptor with its departure on ``dep_valid``. It enters a four-entry placement queue,
+and ``place_pop`` returns the entry's credit when it leaves. The insertion pipeline takes one entry per frame.
+
+.. list-table:: Insertion pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - 0
+     - B
+     - Entry leaves the queue. Fine or coarse against M, target slot, half-list record, pointer taken from the
+       allocator, tail read requested.
+   * - 1
+     - A
+     - Tail macro read. Occupancy of the target slot, with a release closing that slot in this cycle counted as
+       empty. Head, tail and descriptor writes requested.
+   * - 2
+     - B
+     - Writes. Occupancy bit set, link write behind the old tail queued, half-list record written, release told of
+       the new entry. ``evt_insert`` and, for a clamped departure, ``evt_clamp``.
+
+A departure below the start of half M goes to the fine wheel, in slot ``departure[13:6]`` or in the cursor's slot if
+that is later. The cursor is the slot of ``now``, but never beyond the last slot of half M - 1. Any later departure is
+appended to the record of its half, ``departure[13+log2(COARSE_SLOTS)+1-1:13]`` (2 × ``COARSE_SLOTS`` records). The
+front end has already clamped the departure below ``L``, the start of half M + 2 × ``COARSE_SLOTS``.
+
+Coarse wheel and migration
+--------------------------
+
+Half h covers the times whose bits [31:13] equal h, 8,192 ns. Its record is number h modulo 2 × ``COARSE_SLOTS``.
+A record holds the head pointer, the head departure, the tail pointer and a nonempty bit. Each record is clocked
+through its own ``pcr_clock_gate``, enabled in the cycles that write that record and during ``rst``, with ``scan_en``
+as test enable. The records of 16 to 64 coarse slots therefore cost clock power only when written.
+
+M is the oldest half that has not migrated, 2 after ``rst``. Half M starts to migrate in a cycle A in which all of
+the following hold:
+
+* ``now`` has reached the start of half M - 1.
+* Every occupancy bit of half M - 2 (the 128 fine slots of parity M[0]) is clear.
+* No insertion is in stage 1, so no entry is on its way into those slots or into record M.
+
+An empty record completes at once and M advances. Otherwise the walker moves the entries in list order, one every
+frame when the tail read is free and one every two frames at worst. For each entry it reads the link word (cycle B)
+and the tail of the entry's fine slot (cycle B) and appends the entry to that slot (cycle A), as an insertion does.
+When the walker has moved the record's tail and no insertion into record M is in stage 1, the record is cleared and
+M advances. Appends during the migration extend the list and are moved too. ``late`` is high while ``now`` is at or
+past the start of half M, which makes ``pcr_slice_in`` issue no descriptors.
+
+The window for a half is 8,192 ns (7,373 cycles). The largest half-list is 1,024 entries, which takes 4,096 cycles at
+the worst-case rate, so a migration ends in time unless the release has been held back.
+
+Release
+-------
+
+The release position is the oldest slot that may still hold an entry, kept as an absolute slot number (time bits
+[31:6]). The release searches the bitmap from there with a two-level find-first-set: 16 group bits (kept in flops next
+to the bitmap) in the first cycle, the 16 bits of the chosen group in the second. The search wraps, and the fine
+slots in use always lie within 256 slots of the release position, so the offset found gives the absolute slot. The
+release then reads the slot's head and tail (cycle B) and walks its list, reading each entry's descriptor and link
+word (cycle A) into a three-entry prefetch queue. The walk loops from the link read data straight into the next read
+request, one entry per frame.
+
+A slot is due when its start is not after ``now``, that is when ``now[39:14] - slot`` is not negative. The head of the
+prefetch queue is released when it is due and a release credit is left. The release starts with 8 credits after
+``rst`` and gets one back with each ``rel_credit`` pulse. Because the due compare is made from the registered ``now``
+straight into the release register, a prefetched descriptor is on ``rel_valid`` one cycle after its slot's ``now``
+reaches the slice's input register.
+
+The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
+cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
+the same list. Migration keeps list order, and the horizon moves only after the whole half-list is in the fine wheel.
+
+Prefetch
+--------
+
+Before its slot is due the prefetch queue already holds the head of the next slot to come due, with its descriptor.
+An insertion that writes the head of an empty slot that is earlier than the prefetched one, or while the release has
+nothing to prefetch, loads the queue straight from its stage 2 (pointer, departure and descriptor), so a descriptor
+placed one cycle or more before its slot comes due is still released one cycle after ``now`` reaches it. The
+prefetched slot stays in the bitmap and is found again by a later search. A migration that writes the head of an
+empty slot earlier than the prefetched one empties the queue and starts a new search, because the walker never reads
+the descriptor.
+
+List hazards
+------------
+
+Entries leave a list only at release. The release holds the tail of its current slot in a register, which every
+append to that slot updates. After each released entry, in the next cycle A, it compares the released pointer with
+that tail. When they are equal the slot is empty. The release clears its occupancy bit, frees the pointer and moves the
+release position one slot on. Appends are made in the other cycles, so each of them sees the slot either before or
+after that decision.
+
+* An insertion in stage 1 in that cycle A counts the slot as empty and writes the head.
+* A migration append to the slot in that cycle A was decided in the cycle before, when the slot was still
+  occupied, so the release leaves the slot open and takes the appended entry as the next one.
+* A link word is trusted only when the entry was not the tail when the read was requested. Otherwise the entry's
+  successor is taken from the append that links behind it.
+
+The walker follows the same rule against appends to its record. An entry that opens a slot earlier than the release
+position moves the release position back to it.
+
+Assertions
+----------
+
+The RTL checks the following in simulation:
+
+* A pointer is never handed out while it is still in use, and never freed twice.
+* No macro port sees two accesses in one cycle, and no link write queue overflows.
+* No descriptor is released before its slot is due.
+* A departure handed to the back end lies below the clamp limit, and a fine insertion lies in half M - 2 or M - 1.

@@ -1,0 +1,341 @@
+Slice front end
+===============
+
+The front end of a slice turns descriptors and rate writes into departure times. ``pcr_slice_in`` holds the
+descriptor and rate-write queues and chooses one operation per frame. ``pcr_flow_state`` runs that operation through an
+eight-stage pipeline around the four flow-state banks and hands each descriptor with its departure to the wheel
+placement. Both units use the slice clock ``clk`` and the synchronous, active-high ``rst``.
+
+Operations and frames
+---------------------
+
+The slice works in frames of two cycles. After the initialization walk, ``pcr_slice_in`` counts cycles in a 10-bit
+counter that starts at zero in the first cycle in which ``init_done`` is high. Bit 0 is the cycle within the frame and
+bits [9:1] the frame number. An operation can only be issued in the first cycle of a frame, so at most one operation
+enters the pipeline in every two cycles, and every operation reads its bank in an odd cycle and writes it in an even
+one.
+
+In each frame the first of the following that applies is issued:
+
+1. Frame 0 of every 512 is reserved for the scrub. The scrub is issued in it whatever the queues hold, and nothing
+   else is.
+2. A rate write, if the rate-write queue holds one.
+3. A descriptor, if the descriptor queue holds one, a placement credit is left and ``late`` is low.
+
+Rate writes go first because they are rare (one AXI transaction at a time) and because the register file holds its
+write response until the rate write has entered the pipeline. A frame in which nothing applies stays empty.
+
+.. list-table:: Operation kinds
+   :header-rows: 1
+
+   * - ``op_kind``
+     - Operation
+     - ``op_flow``
+     - ``op_data``
+   * - 0
+     - Descriptor
+     - Descriptor bits [61:52]
+     - The descriptor
+   * - 1
+     - Rate write
+     - ``cfg_flow``
+     - Per-byte time in [23:0], zero elsewhere
+   * - 2
+     - Scrub
+     - Word address in [9:2], zero in [1:0]
+     - Zero
+   * - 3
+     - Initialization
+     - Word address in [9:2], zero in [1:0]
+     - Zero
+
+The descriptor queue has 8 entries and the rate-write queue 2. The sender holds one credit for each entry.
+``ins_credit`` pulses for one cycle in the cycle after a descriptor leaves its queue, and ``cfg_credit`` in the cycle
+after a rate write leaves its queue, which is the cycle in which it stands in the operation register at the input of
+the pipeline. The placement queue in front of the wheels has 4 entries. ``pcr_slice_in`` starts with 4 placement
+credits after ``rst``, spends one for each descriptor it issues and gets one back with each ``place_pop`` pulse.
+
+.. list-table:: ``pcr_slice_in`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - Slice clock and synchronous reset
+   * - ``ins_valid``, ``ins_data``
+     - in
+     - 1, 64
+     - One descriptor for the descriptor queue
+   * - ``ins_credit``
+     - out
+     - 1
+     - Pulse: one descriptor left the queue
+   * - ``cfg_valid``, ``cfg_flow``, ``cfg_rate``
+     - in
+     - 1, 10, 24
+     - One rate write for the rate-write queue
+   * - ``cfg_credit``
+     - out
+     - 1
+     - Pulse: one rate write left the queue and entered the pipeline
+   * - ``late``
+     - in
+     - 1
+     - Migration is late: no descriptor is issued
+   * - ``place_pop``
+     - in
+     - 1
+     - Pulse: one placement queue entry freed
+   * - ``init_done``
+     - in
+     - 1
+     - The initialization walk has been written
+   * - ``op_valid``, ``op_kind``, ``op_flow``, ``op_data``
+     - out
+     - 1, 2, 10, 64
+     - Operation register, the pipeline's stage 0
+
+All outputs of ``pcr_slice_in`` come straight from registers. Its inputs are taken to come from the slice's port
+registers or from registers of the back end.
+
+Flow-state pipeline
+-------------------
+
+Flow ``f`` of a slice lives in bank ``f[1:0]`` at word address ``f[9:2]``. The word holds the per-byte time (Q8.16)
+in [63:40] and the last departure ``last`` (Q32.8) in [39:0]. Every bank is a ``pcr_sram_256x64``, so every stage that
+touches a bank is bounded by the macro's read time (218 ps plus 10%) and its 50 ps setup.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Operation register in ``pcr_slice_in``. The word address and chip enable go to the banks (one bank for a
+       descriptor or rate write, all four for a scrub). Forwarding matches against stage 6 are prepared.
+   * - 1
+     - Read data. The word of the operation's bank is selected. The per-byte time is taken from the youngest older
+       descriptor or rate write of the same flow in stages 3, 5 or 7, else from the bank. ``last`` is taken from stage
+       7 on a match, else from the bank. A scrub captures all four words.
+   * - 2
+     - First multiplier stage: four products of a 4-bit digit of the length with the per-byte time. A scrub compares
+       each of its four ``last`` values with ``now``.
+   * - 3
+     - Second multiplier stage: the products are added in pairs. ``last`` is taken from stage 7 on a match.
+   * - 4
+     - Third multiplier stage: the pairs are added and the product is truncated to Q24.8 (32 bits).
+   * - 5
+     - ``last`` is taken from stage 7 on a match. Both candidate departures (``now`` + product and ``last`` +
+       product) are formed, each with its compare against ``L``, together with the compares of ``last`` against
+       ``now`` and ``L``.
+   * - 6
+     - The start is chosen (``now`` or ``last``), and the clamp applied.
+   * - 7
+     - Write register. The word is written to its bank (a scrub writes only the banks whose ``last`` it replaces), and
+       a descriptor is offered on ``dep_valid``, ``dep_desc``, ``dep_time`` and ``dep_clamped``.
+
+A descriptor is on ``dep_valid`` seven cycles after it stands in the operation register. ``dep_valid`` is therefore
+high in at most every other cycle.
+
+.. list-table:: ``pcr_flow_state`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - Slice clock and synchronous reset
+   * - ``op_valid``, ``op_kind``, ``op_flow``, ``op_data``
+     - in
+     - 1, 2, 10, 64
+     - Operation from ``pcr_slice_in``
+   * - ``now``
+     - in
+     - 40
+     - The slice's registered ``now``, Q32.8 ns
+   * - ``horizon_half``
+     - in
+     - 19
+     - M, the oldest half not yet migrated
+   * - ``init_done``
+     - out
+     - 1
+     - High from the last write of the walk until the next ``rst``
+   * - ``dep_valid``
+     - out
+     - 1
+     - Pulse: one descriptor with its departure
+   * - ``dep_desc``
+     - out
+     - 64
+     - The descriptor as received
+   * - ``dep_time``
+     - out
+     - 40
+     - Departure, Q32.8 ns, already clamped
+   * - ``dep_clamped``
+     - out
+     - 1
+     - With ``dep_valid``: the departure was clamped
+
+Forwarding
+----------
+
+A bank write lands in stage 7, seven cycles after the read in stage 0. An operation therefore misses the writes of
+the operations issued 2, 4 and 6 cycles before it, and only those, because operations are issued in even cycles
+alone. During stages 1, 3 and 5 of an operation, stage 7 holds exactly the operation issued 6, 4 and 2 cycles before
+it. ``last`` is taken from stage 7 in each of these stages when stage 7 holds a write to the same word, so the
+youngest older value wins. The match itself is computed one stage earlier against stage 6 and registered.
+
+The per-byte time is needed at stage 2 by the multiplier, before two of these writes are in stage 7. It is taken at
+stage 1 from stages 3, 5 and 7, where every descriptor and rate write carries the per-byte time in force after it. The
+youngest match wins. A rate write carries its new per-byte time from stage 0 on.
+
+A stage 7 entry matches a later operation as follows:
+
+* A descriptor or rate write matches a descriptor or rate write of the same flow. Its ``last`` is the departure or
+  the kept ``last``.
+* A scrub matches a descriptor or rate write of the same word address if it writes that operation's bank. Its
+  ``last`` is the ``now`` that it stores.
+* An initialization write never matches, because no other operation is issued before ``init_done``.
+
+Departure, clamp and stale rule
+-------------------------------
+
+The clamp limit is ``L = (horizon_half + 64) × 8192`` ns, taken modulo 2\ :sup:`32` ns, which in Q32.8 is
+``horizon_half + 64`` in bits [39:21] and zero below. Every compare is the sign of the 40-bit difference of two Q32.8
+values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Rule
+   * - product
+     - ``(n × r) >> 8``, 32 bits, Q24.8
+   * - start
+     - ``last`` if ``last - now > 0`` and ``last - L < 0``, else ``now``
+   * - departure
+     - ``start + product``
+   * - clamp
+     - if ``departure - L ≥ 0``: departure = ``L - 1`` ns, that is ``horizon_half + 63`` in [39:21], ones in [20:8] and
+       zeros in [7:0], and ``dep_clamped`` is high
+   * - new ``last``
+     - the departure, clamped
+
+A ``last`` at or beyond ``L`` is stale. It can only be left from before a long idle period, because every departure is
+stored already clamped below ``L``. A rate write writes its per-byte time and keeps ``last`` as it is, stale or not.
+Both candidate departures and both clamp compares are formed at stage 5, so that the chain from a forwarded ``last``
+to the next departure takes two cycles, the spacing of two operations.
+
+Scrub
+-----
+
+The scrub is issued in frame 0 of every 512, so once every 1,024 cycles, and visits one word address in all four banks.
+Its address counter advances by one with every scrub, so every word is visited exactly once in every 262,144 cycles,
+whatever the load. At stage 2 it compares each ``last`` with ``now`` and marks the word when ``now - last > 2^30`` ns.
+It records each bank in which a descriptor or rate write issued 2, 4 or 6 cycles before it still has a write to the
+same word, because that write is newer than what the scrub read. At stage 7 it writes ``{per-byte time as read, now}``
+to every marked bank without such a write, and leaves the others alone. A descriptor or rate write issued after the
+scrub and before the scrub's write takes the scrub's ``now`` through forwarding.
+
+Initialization walk
+-------------------
+
+After ``rst`` falls, ``pcr_slice_in`` issues 256 initialization operations in consecutive cycles, for word addresses 0
+to 255. Each writes zero to its address in all four banks at stage 7. ``init_done`` rises with the write of address
+255, 263 cycles after ``rst`` falls, and stays high until the next ``rst``. The frame counter starts in that cycle, so
+the first operation after the walk is a scrub, and its read comes after every write of the walk.
+
+Memory wrappers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Behaviour
+   * - ``pcr_sram_256x64``
+     - ``fakeram_256x64``
+     - Single port. ``ce`` high with ``we`` low reads ``addr``, and ``rdata`` holds the word in the next cycle.
+       ``ce`` and ``we`` high write ``wdata``. ``rdata`` is undefined after a write or an idle cycle.
+   * - ``pcr_sram_256x32``
+     - ``fakeram7_256x32``
+     - As ``pcr_sram_256x64``, 32 bits wide.
+   * - ``pcr_rf_128x64``
+     - ``fakeregfile_128x64``
+     - One read port and one write port on ``clk``. ``re`` reads ``raddr``, and ``rdata`` holds the word in the next
+       cycle and keeps it until the next read. ``we`` writes the bits of ``wdata`` at ``waddr`` where ``wmask`` is
+       set.
+
+The kit's Verilog model of ``fakeregfile_128x64`` has one shared address, no mask and no separate clocks, so the
+project has its own model (``views/fakeregfile_128x64.v``) with the pins of the LEF. The Liberty file of the macro
+gives no polarity for ``ren_in``, ``wen_in`` or ``wmask_in`` (it has no function, enable or mask attribute, and its
+only conditions on ``wen_in`` carry equal power), so the model takes all three as active high, the convention of the
+kit's other memories. The read is registered on ``rclk`` and the write lands on ``wclk``. A read of the word that is
+written at the same edge returns the old word in the macro.
+
+``pcr_rf_128x64`` corrects this itself. When ``re`` and ``we`` are both high with ``raddr`` equal to ``waddr``, it
+registers ``wdata`` and ``wmask`` and, in the next cycle, returns the written bits where ``wmask`` was set and the
+macro's old bits elsewhere. A head or tail word holds two slots, so a write of one slot and a read of the other in
+the same cycle return the new slot and the old neighbour.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two descriptors of one flow in consecutive frames
+     - The second starts from the first's departure (clamped), as if the two ran one after the other.
+   * - Rate write followed by a descriptor of the same flow
+     - The descriptor uses the new per-byte time and the ``last`` that the rate write kept.
+   * - Descriptor followed by a rate write of the same flow
+     - The rate write keeps the descriptor's departure as ``last``.
+   * - Rate write and descriptor waiting in the same frame
+     - The rate write is issued first, and the descriptor in a later frame.
+   * - Scrub frame while a descriptor or rate write waits
+     - The scrub takes the frame, and the other waits for the next one.
+   * - Scrub after a descriptor or rate write on the same word, within 6 cycles
+     - The scrub leaves that bank unwritten.
+   * - Descriptor after a scrub that replaced its flow's ``last``, within 6 cycles
+     - The descriptor starts from the scrub's ``now`` or its own later ``now``, which gives the same departure.
+   * - Descriptor while ``late`` is high or no placement credit is left
+     - The descriptor waits in its queue. Rate writes and the scrub go on.
+
+Unit benches
+------------
+
+The benches in ``tests/unit/slice_front`` drive ``pcr_slice_in`` and ``pcr_flow_state`` together, with their banks,
+and check every departure against a sequential model of the rules above kept in the bench. The bench's own models of
+``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return unknown data after
+an idle or write cycle, so that a stray use of such data shows in four-state simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=forward``
+     - Back-to-back descriptors of one flow, rate writes just before and after descriptors of their flow, flows of one
+       word address in different banks, descriptors of length zero.
+   * - ``+test=clamp``
+     - Departures clamped to ``L`` - 1 ns, a change of ``horizon_half``, a stale ``last`` beyond ``L``, and ``late``
+       holding descriptors back.
+   * - ``+test=scrub``
+     - One bank loaded by traffic in every frame while idle flows of all banks age past 2\ :sup:`30` ns: every word is
+       visited within 262,144 cycles and no traffic value is overwritten.
+   * - ``+test=random``
+     - Random descriptors and rate writes over a few flows, with random ``place_pop`` and ``late``.
+   * - memory bench
+     - ``pcr_rf_128x64`` against an array: masked writes, reads of the word being written, and idle cycles.
