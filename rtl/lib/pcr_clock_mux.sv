@@ -1,0 +1,25 @@
+module pcr_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk
+);
+
+  logic sel_n;
+
+  // the kit has no mux cell, so an and-or cell is kept in its place to hold
+  // both clock arms on known pins for the timing constraints
+  INVx2_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (sel_n),
+    .B1 (clk1),
+    .B2 (sel),
+    .Y  (clk)
+  );
+
+endmodule
