@@ -11,9 +11,10 @@ Operations and frames
 
 The slice works in frames of two cycles. After the initialization walk, ``pcr_slice_in`` counts cycles in a 10-bit
 counter that starts at zero in the first cycle in which ``init_done`` is high. Bit 0 is the cycle within the frame and
-bits [9:1] the frame number. An operation can only be issued in the first cycle of a frame, so at most one operation
-enters the pipeline in every two cycles, and every operation reads its bank in an odd cycle and writes it in an even
-one.
+bits [9:1] the frame number. An operation is chosen in the first cycle of a frame and stands in the operation
+register in the second, so at most one operation enters the pipeline in every two cycles. A bank write comes seven
+cycles after the read of the same operation, so every read falls on one edge of the frame and every write on the
+other, and the single-port banks never see both at once.
 
 In each frame the first of the following that applies is issued:
 
@@ -50,9 +51,9 @@ write response until the rate write has entered the pipeline. A frame in which n
      - Zero
 
 The descriptor queue has 8 entries and the rate-write queue 2. The sender holds one credit for each entry.
-``ins_credit`` pulses for one cycle in the cycle after a descriptor leaves its queue, and ``cfg_credit`` in the cycle
-after a rate write leaves its queue, which is the cycle in which it stands in the operation register at the input of
-the pipeline. The placement queue in front of the wheels has 4 entries. ``pcr_slice_in`` starts with 4 placement
+``ins_credit`` is high for one cycle when a descriptor leaves its queue, and ``cfg_credit`` when a rate write leaves
+its queue. Both are high in the cycle in which the operation stands in the operation register at the input of the
+pipeline. The placement queue in front of the wheels has 4 entries. ``pcr_slice_in`` starts with 4 placement
 credits after ``rst``, spends one for each descriptor it issues and gets one back with each ``place_pop`` pulse.
 
 .. list-table:: ``pcr_slice_in`` ports
@@ -116,7 +117,8 @@ touches a bank is bounded by the macro's read time (218 ps plus 10%) and its 50 
      - Work
    * - 0
      - Operation register in ``pcr_slice_in``. The word address and chip enable go to the banks (one bank for a
-       descriptor or rate write, all four for a scrub). Forwarding matches against stage 6 are prepared.
+       descriptor or rate write, all four for a scrub). Forwarding matches against stage 6 are prepared. A descriptor
+       is written into the payload buffer.
    * - 1
      - Read data. The word of the operation's bank is selected. The per-byte time is taken from the youngest older
        descriptor or rate write of the same flow in stages 3, 5 or 7, else from the bank. ``last`` is taken from stage
@@ -139,7 +141,18 @@ touches a bank is bounded by the macro's read time (218 ps plus 10%) and its 50 
        a descriptor is offered on ``dep_valid``, ``dep_desc``, ``dep_time`` and ``dep_clamped``.
 
 A descriptor is on ``dep_valid`` seven cycles after it stands in the operation register. ``dep_valid`` is therefore
-high in at most every other cycle.
+high in at most every other cycle. A descriptor and a rate write take ``now`` as it is in stage 5, and ``L`` from
+``horizon_half`` as it was in stage 4. A scrub takes ``now`` as it is in stage 2.
+
+The descriptor itself does not travel down the pipeline. Because operations are two cycles apart, at most four
+descriptors are between stages 0 and 7, so a four-entry payload buffer holds them. It is written in stage 0 and read
+in stage 7, in order, and ``dep_desc`` is the entry under its read pointer. ``dep_valid``, ``dep_time`` and
+``dep_clamped`` come straight from stage 7 registers.
+
+A first synthesis of both units for the slow corner (RVT cells, the kit's typical-only macro views and the synthesis
+tool's own wire estimate) gives about 7,700 cells for ``pcr_flow_state``, 1,331 of them flops, and 2,100 for
+``pcr_slice_in``, 700 of them flops, with the longest register-to-register path at 693 ps of the 1,111 ps period.
+These figures are estimates until the slice is placed.
 
 .. list-table:: ``pcr_flow_state`` ports
    :header-rows: 1
@@ -189,8 +202,8 @@ Forwarding
 ----------
 
 A bank write lands in stage 7, seven cycles after the read in stage 0. An operation therefore misses the writes of
-the operations issued 2, 4 and 6 cycles before it, and only those, because operations are issued in even cycles
-alone. During stages 1, 3 and 5 of an operation, stage 7 holds exactly the operation issued 6, 4 and 2 cycles before
+the operations issued 2, 4 and 6 cycles before it, and only those, because operations are at least two cycles
+apart and always an even number of cycles apart after the walk. During stages 1, 3 and 5 of an operation, stage 7 holds exactly the operation issued 6, 4 and 2 cycles before
 it. ``last`` is taken from stage 7 in each of these stages when stage 7 holds a write to the same word, so the
 youngest older value wins. The match itself is computed one stage earlier against stage 6 and registered.
 
@@ -246,13 +259,21 @@ same word, because that write is newer than what the scrub read. At stage 7 it w
 to every marked bank without such a write, and leaves the others alone. A descriptor or rate write issued after the
 scrub and before the scrub's write takes the scrub's ``now`` through forwarding.
 
+A descriptor in flight always leaves a ``last`` at or after its own ``now``, so leaving its bank to it loses nothing.
+A rate write in flight keeps ``last`` as it is. When it meets the scrub on an old word, that word keeps its old
+``last`` until the next visit, 262,144 cycles later, when it is about 0.3 ms older and is replaced. A departure cannot
+change meanwhile, because such a ``last`` is more than 2\ :sup:`30` ns behind ``now`` and loses to ``now``. The word
+would only reach 2\ :sup:`31` ns of age if a rate write of its flow met every one of about 3,700 visits in a row.
+
 Initialization walk
 -------------------
 
 After ``rst`` falls, ``pcr_slice_in`` issues 256 initialization operations in consecutive cycles, for word addresses 0
 to 255. Each writes zero to its address in all four banks at stage 7. ``init_done`` rises with the write of address
-255, 263 cycles after ``rst`` falls, and stays high until the next ``rst``. The frame counter starts in that cycle, so
-the first operation after the walk is a scrub, and its read comes after every write of the walk.
+255, at the 264th rising edge of ``clk`` at which ``rst`` is low, and stays high until the next ``rst``. The frame
+counter starts in that cycle, so the first operation after the walk is a scrub, and its read comes after every write
+of the walk. A ``rst`` in the middle of traffic drops the operations in flight and the queue contents, and the walk
+starts again.
 
 Memory wrappers
 ---------------
@@ -276,7 +297,7 @@ Memory wrappers
        cycle and keeps it until the next read. ``we`` writes the bits of ``wdata`` at ``waddr`` where ``wmask`` is
        set.
 
-The kit's Verilog model of ``fakeregfile_128x64`` has one shared address, no mask and no separate clocks, so the
+The kit's Verilog model of ``fakeregfile_128x64`` has one address for reads and writes, no mask and one clock, so the
 project has its own model (``views/fakeregfile_128x64.v``) with the pins of the LEF. The Liberty file of the macro
 gives no polarity for ``ren_in``, ``wen_in`` or ``wmask_in`` (it has no function, enable or mask attribute, and its
 only conditions on ``wen_in`` carry equal power), so the model takes all three as active high, the convention of the
@@ -317,25 +338,42 @@ Unit benches
 ------------
 
 The benches in ``tests/unit/slice_front`` drive ``pcr_slice_in`` and ``pcr_flow_state`` together, with their banks,
-and check every departure against a sequential model of the rules above kept in the bench. The bench's own models of
-``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return unknown data after
-an idle or write cycle, so that a stray use of such data shows in four-state simulation.
+and check every departure against a sequential model of the rules above kept in the bench. The model applies the
+operations in the order in which they were issued, with the ``now`` and ``horizon_half`` of the stages named above. The
+bench's own models of ``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return
+unknown data after an idle or write cycle, so that a stray use of such data shows in four-state simulation. The bench
+also checks the operation choice (scrub period and address, rate writes first, ``late``, credits), the placement
+queue bound of 4, and that no control signal is unknown after reset. Each run ends with a count of the forwarding cases
+that it reached, and fails when its own cases were not reached.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it checks
-   * - ``+test=forward``
-     - Back-to-back descriptors of one flow, rate writes just before and after descriptors of their flow, flows of one
-       word address in different banks, descriptors of length zero.
-   * - ``+test=clamp``
-     - Departures clamped to ``L`` - 1 ns, a change of ``horizon_half``, a stale ``last`` beyond ``L``, and ``late``
-       holding descriptors back.
-   * - ``+test=scrub``
-     - One bank loaded by traffic in every frame while idle flows of all banks age past 2\ :sup:`30` ns: every word is
-       visited within 262,144 cycles and no traffic value is overwritten.
-   * - ``+test=random``
-     - Random descriptors and rate writes over a few flows, with random ``place_pop`` and ``late``.
-   * - memory bench
-     - ``pcr_rf_128x64`` against an array: masked writes, reads of the word being written, and idle cycles.
+   * - ``slice_front_tb +test=forward``
+     - Back-to-back descriptors of one flow, rate writes just before and after descriptors of their flow, the four
+       flows of one word address, descriptors of length zero, and descriptors and rate writes 2, 4 and 6 cycles before
+       and after a scrub of their word.
+   * - ``slice_front_tb +test=clamp``
+     - Departures clamped to ``L`` - 1 ns, a moving ``horizon_half``, departures of exactly ``L`` - 1/256 ns and
+       ``L``, lasts that read as 2 ms ahead after ``now`` has moved on by 2\ :sup:`32` ns less 2 ms, ``late`` holding
+       descriptors back while a rate write goes through, and the placement credits.
+   * - ``slice_front_tb +test=scrub``
+     - All flows aged past 2\ :sup:`30` ns, then bank 0 loaded by traffic in every frame for a full scrub round, part
+       of it on the next word to be scrubbed. Every scrub comes 1,024 cycles after the last with the next address,
+       every word is visited, first writes to an old word 2, 4 and 6 cycles before its scrub survive, and a final jump
+       of ``now`` makes any ``last`` that the scrub missed read as 100 µs ahead.
+   * - ``slice_front_tb +test=random``
+     - 20,000 random descriptors and rate writes over 12 flows in three words, with random ``late``, ``place_pop``,
+       send gaps, ``now`` steps and ``horizon_half``.
+   * - ``memory_tb``
+     - ``pcr_rf_128x64`` and the macro model against an array: masked writes (full, either slot, random), reads of
+       the word being written (about a fifth of all reads), and idle cycles. ``pcr_sram_256x64`` and
+       ``pcr_sram_256x32`` with random reads and writes.
+
+The file lists ``slice_front.f`` and ``memory.f`` name the sources, from the project's root. Both benches build in
+Verilator with ``--binary --timing --assert --timescale 1ns/1ps -Wno-ZERODLY`` (the clock's half period comes from
+the ``+period_ns`` plusarg, 1.111 ns by default) and run in the four-state simulator from the same lists. A bench
+prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. All five runs take well under a second
+each.
