@@ -1,0 +1,188 @@
+module pcr_slice_in (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        ins_valid,
+  input  logic [63:0] ins_data,
+  output logic        ins_credit,
+
+  input  logic        cfg_valid,
+  input  logic [9:0]  cfg_flow,
+  input  logic [23:0] cfg_rate,
+  output logic        cfg_credit,
+
+  input  logic        late,
+  input  logic        place_pop,
+  input  logic        init_done,
+
+  output logic        op_valid,
+  output logic [1:0]  op_kind,
+  output logic [9:0]  op_flow,
+  output logic [63:0] op_data
+);
+
+  localparam logic [1:0] KIND_DESC = 2'd0;
+  localparam logic [1:0] KIND_RATE = 2'd1;
+  localparam logic [1:0] KIND_SCRUB = 2'd2;
+  localparam logic [1:0] KIND_INIT = 2'd3;
+
+  // descriptor queue
+  logic [63:0] desc_entry [8];
+  logic [2:0]  desc_write_ptr;
+  logic [2:0]  desc_read_ptr;
+  logic [3:0]  desc_count;
+
+  // rate-write queue
+  logic [9:0]  cfg_entry_flow [2];
+  logic [23:0] cfg_entry_rate [2];
+  logic        cfg_write_ptr;
+  logic        cfg_read_ptr;
+  logic [1:0]  cfg_count;
+
+  // walk, frame and scrub counters
+  logic        walk_active;
+  logic [7:0]  walk_addr;
+  logic [9:0]  frame_cycle;
+  logic [7:0]  scrub_addr;
+  logic [2:0]  place_credit;
+
+  logic        frame_start;
+  logic        issue_scrub;
+  logic        issue_rate;
+  logic        issue_desc;
+  logic [63:0] desc_head;
+
+  assign frame_start = init_done && !frame_cycle[0];
+  assign issue_scrub = frame_start && frame_cycle[9:1] == 9'd0;
+  assign issue_rate = frame_start && !issue_scrub && cfg_count != 2'd0;
+  assign issue_desc = frame_start && !issue_scrub && cfg_count == 2'd0 && desc_count != 4'd0 && place_credit != 3'd0 && !late;
+  assign desc_head = desc_entry[desc_read_ptr];
+
+  // descriptor queue
+  always_ff @(posedge clk) begin
+    if (ins_valid) begin
+      desc_entry[desc_write_ptr] <= ins_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_write_ptr <= 3'd0;
+      desc_read_ptr <= 3'd0;
+      desc_count <= 4'd0;
+    end else begin
+      if (ins_valid) begin
+        desc_write_ptr <= desc_write_ptr + 3'd1;
+      end
+      if (issue_desc) begin
+        desc_read_ptr <= desc_read_ptr + 3'd1;
+      end
+      desc_count <= desc_count + {3'd0, ins_valid} - {3'd0, issue_desc};
+    end
+  end
+
+  // rate-write queue
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      cfg_entry_flow[cfg_write_ptr] <= cfg_flow;
+      cfg_entry_rate[cfg_write_ptr] <= cfg_rate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_write_ptr <= 1'b0;
+      cfg_read_ptr <= 1'b0;
+      cfg_count <= 2'd0;
+    end else begin
+      if (cfg_valid) begin
+        cfg_write_ptr <= !cfg_write_ptr;
+      end
+      if (issue_rate) begin
+        cfg_read_ptr <= !cfg_read_ptr;
+      end
+      cfg_count <= cfg_count + {1'b0, cfg_valid} - {1'b0, issue_rate};
+    end
+  end
+
+  // placement credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_credit <= 3'd4;
+    end else begin
+      place_credit <= place_credit + {2'd0, place_pop} - {2'd0, issue_desc};
+    end
+  end
+
+  // walk, frame and scrub counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_active <= 1'b1;
+      walk_addr <= 8'd0;
+      frame_cycle <= 10'd0;
+      scrub_addr <= 8'd0;
+    end else begin
+      if (walk_active) begin
+        walk_addr <= walk_addr + 8'd1;
+      end
+      if (walk_active && walk_addr == 8'd255) begin
+        walk_active <= 1'b0;
+      end
+      if (init_done) begin
+        frame_cycle <= frame_cycle + 10'd1;
+      end
+      if (issue_scrub) begin
+        scrub_addr <= scrub_addr + 8'd1;
+      end
+    end
+  end
+
+  // operation register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      op_kind <= KIND_INIT;
+      ins_credit <= 1'b0;
+      cfg_credit <= 1'b0;
+    end else begin
+      op_valid <= walk_active || issue_scrub || issue_rate || issue_desc;
+      if (walk_active) begin
+        op_kind <= KIND_INIT;
+      end else if (issue_scrub) begin
+        op_kind <= KIND_SCRUB;
+      end else if (issue_rate) begin
+        op_kind <= KIND_RATE;
+      end else begin
+        op_kind <= KIND_DESC;
+      end
+      ins_credit <= issue_desc;
+      cfg_credit <= issue_rate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_active) begin
+      op_flow <= {walk_addr, 2'b00};
+      op_data <= 64'd0;
+    end else if (issue_scrub) begin
+      op_flow <= {scrub_addr, 2'b00};
+      op_data <= 64'd0;
+    end else if (issue_rate) begin
+      op_flow <= cfg_entry_flow[cfg_read_ptr];
+      op_data <= {40'd0, cfg_entry_rate[cfg_read_ptr]};
+    end else if (issue_desc) begin
+      op_flow <= desc_head[61:52];
+      op_data <= desc_head;
+    end
+  end
+
+  // queue and credit bounds
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(ins_valid && desc_count == 4'd8 && !issue_desc));
+      assert (!(cfg_valid && cfg_count == 2'd2 && !issue_rate));
+      assert (!(place_pop && place_credit == 3'd4 && !issue_desc));
+    end
+  end
+
+endmodule

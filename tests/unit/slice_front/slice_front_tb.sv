@@ -1,0 +1,801 @@
+module slice_front_tb;
+
+  localparam logic [1:0] KIND_DESC = 2'd0;
+  localparam logic [1:0] KIND_RATE = 2'd1;
+  localparam logic [1:0] KIND_SCRUB = 2'd2;
+  localparam logic [1:0] KIND_INIT = 2'd3;
+  localparam logic signed [39:0] SCRUB_AGE = 40'sh40_0000_0000;
+  localparam longint SCRUB_PERIOD = 1024;
+
+  real period_ns;
+  string test_name;
+  int errors;
+  bit trace;
+  longint cycle;
+
+  logic clk;
+  logic rst;
+
+  logic        ins_valid;
+  logic [63:0] ins_data;
+  logic        ins_credit;
+  logic        cfg_valid;
+  logic [9:0]  cfg_flow;
+  logic [23:0] cfg_rate;
+  logic        cfg_credit;
+  logic        late;
+  logic        place_pop;
+  logic        init_done;
+  logic [39:0] now;
+  logic [18:0] horizon_half;
+
+  logic        op_valid;
+  logic [1:0]  op_kind;
+  logic [9:0]  op_flow;
+  logic [63:0] op_data;
+
+  logic        dep_valid;
+  logic [63:0] dep_desc;
+  logic [39:0] dep_time;
+  logic        dep_clamped;
+
+  pcr_slice_in u_in (
+    .clk        (clk),
+    .rst        (rst),
+    .ins_valid  (ins_valid),
+    .ins_data   (ins_data),
+    .ins_credit (ins_credit),
+    .cfg_valid  (cfg_valid),
+    .cfg_flow   (cfg_flow),
+    .cfg_rate   (cfg_rate),
+    .cfg_credit (cfg_credit),
+    .late       (late),
+    .place_pop  (place_pop),
+    .init_done  (init_done),
+    .op_valid   (op_valid),
+    .op_kind    (op_kind),
+    .op_flow    (op_flow),
+    .op_data    (op_data)
+  );
+
+  pcr_flow_state u_state (
+    .clk          (clk),
+    .rst          (rst),
+    .op_valid     (op_valid),
+    .op_kind      (op_kind),
+    .op_flow      (op_flow),
+    .op_data      (op_data),
+    .now          (now),
+    .horizon_half (horizon_half),
+    .init_done    (init_done),
+    .dep_valid    (dep_valid),
+    .dep_desc     (dep_desc),
+    .dep_time     (dep_time),
+    .dep_clamped  (dep_clamped)
+  );
+
+  // clock and watchdog
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  longint watchdog_cycles;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog at cycle %0d", cycle);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // sequential reference
+  logic [39:0] model_last [1024];
+  logic [23:0] model_rate [1024];
+
+  typedef struct {
+    longint     issued;
+    logic [1:0] kind;
+    logic [9:0] flow;
+    logic [63:0] data;
+  } op_record_t;
+
+  op_record_t pending_ops [$];
+  op_record_t issue_history [$];
+
+  logic [39:0] now_history [16];
+  logic [18:0] half_history [16];
+  logic        late_history [16];
+
+  function automatic int history_slot(input longint value);
+    return int'(value & 64'd15);
+  endfunction
+
+  function automatic logic [39:0] product_of(input logic [15:0] length, input logic [23:0] rate);
+    logic [39:0] full;
+    full = {24'd0, length} * {16'd0, rate};
+    return {8'd0, full[39:8]};
+  endfunction
+
+  function automatic logic [39:0] limit_of(input logic [18:0] half);
+    logic [18:0] limit_half;
+    limit_half = half + 19'd64;
+    return {limit_half, 21'd0};
+  endfunction
+
+  function automatic logic [39:0] clamp_of(input logic [18:0] half);
+    logic [18:0] clamp_half;
+    clamp_half = half + 19'd63;
+    return {clamp_half, 13'h1fff, 8'h00};
+  endfunction
+
+  int clamp_count;
+  int stale_count;
+  int scrub_replaced;
+  int desc_checked;
+
+  task automatic apply_op(input op_record_t op);
+    logic [39:0] use_now;
+    logic [39:0] limit;
+    logic [39:0] last;
+    logic [39:0] start;
+    logic [39:0] departure;
+    logic        clamped;
+    use_now = now_history[history_slot(op.issued + 5)];
+    limit = limit_of(half_history[history_slot(op.issued + 4)]);
+    case (op.kind)
+      KIND_INIT: begin
+        for (int bank = 0; bank < 4; bank++) begin
+          model_last[{op.flow[9:2], 2'(bank)}] = 40'd0;
+          model_rate[{op.flow[9:2], 2'(bank)}] = 24'd0;
+        end
+        if (dep_valid) begin
+          $display("BENCH FAIL cycle %0d: dep_valid for an initialization write", cycle);
+          errors++;
+        end
+      end
+      KIND_SCRUB: begin
+        use_now = now_history[history_slot(op.issued + 2)];
+        for (int bank = 0; bank < 4; bank++) begin
+          last = model_last[{op.flow[9:2], 2'(bank)}];
+          if ($signed(use_now - last) > SCRUB_AGE) begin
+            model_last[{op.flow[9:2], 2'(bank)}] = use_now;
+            scrub_replaced++;
+          end
+        end
+        if (dep_valid) begin
+          $display("BENCH FAIL cycle %0d: dep_valid for a scrub", cycle);
+          errors++;
+        end
+      end
+      KIND_RATE: begin
+        model_rate[op.flow] = op.data[23:0];
+        if (dep_valid) begin
+          $display("BENCH FAIL cycle %0d: dep_valid for a rate write", cycle);
+          errors++;
+        end
+      end
+      default: begin
+        last = model_last[op.flow];
+        if ($signed(last - use_now) > 0 && $signed(last - limit) < 0) begin
+          start = last;
+        end else begin
+          start = use_now;
+        end
+        if ($signed(last - limit) >= 0) begin
+          stale_count++;
+        end
+        departure = start + product_of(op.data[51:36], model_rate[op.flow]);
+        clamped = $signed(departure - limit) >= 0;
+        if (clamped) begin
+          departure = clamp_of(half_history[history_slot(op.issued + 4)]);
+          clamp_count++;
+        end
+        model_last[op.flow] = departure;
+        desc_checked++;
+        if (!dep_valid || dep_desc !== op.data || dep_time !== departure || dep_clamped !== clamped) begin
+          $display("BENCH FAIL cycle %0d: flow %0d issued %0d: got valid %b time %h clamped %b desc %h, expected time %h clamped %b desc %h",
+                   cycle, op.flow, op.issued, dep_valid, dep_time, dep_clamped, dep_desc, departure, clamped, op.data);
+          errors++;
+        end
+      end
+    endcase
+  endtask
+
+  // stimulus sources
+  logic [63:0] send_desc [$];
+  logic [33:0] send_cfg [$];
+  int  ins_credits;
+  int  cfg_credits;
+  int  backend_count;
+  int  pop_percent;
+  int  send_percent;
+  int  desc_issued;
+  int  rate_issued;
+  logic [39:0] now_step;
+  logic [39:0] now_next;
+  logic [18:0] half_next;
+  logic        late_next;
+
+  // forwarding and conflict reach
+  int reach_desc_desc [3];
+  int reach_rate_desc [3];
+  int reach_desc_rate [3];
+  int reach_scrub_writer [3];
+  int reach_writer_scrub [3];
+
+  // scrub schedule
+  longint last_scrub_cycle;
+  logic [7:0] last_scrub_addr;
+  int scrub_count;
+  bit scrub_seen [256];
+  int init_count;
+  longint init_done_cycle;
+  int cfg_queue_model;
+  int cfg_waiting;
+  logic cfg_valid_previous;
+
+  task automatic note_reach(input op_record_t op);
+    foreach (issue_history[index]) begin
+      automatic op_record_t older = issue_history[index];
+      automatic longint distance = op.issued - older.issued;
+      automatic int slot = int'(distance / 2) - 1;
+      if (distance >= 2 && distance <= 6 && older.kind != KIND_INIT) begin
+        if (older.kind == KIND_SCRUB && op.kind != KIND_SCRUB && older.flow[9:2] == op.flow[9:2]) begin
+          reach_scrub_writer[slot]++;
+        end else if (op.kind == KIND_SCRUB && older.kind != KIND_SCRUB && older.flow[9:2] == op.flow[9:2]) begin
+          reach_writer_scrub[slot]++;
+        end else if (older.flow == op.flow && older.kind == KIND_DESC && op.kind == KIND_DESC) begin
+          reach_desc_desc[slot]++;
+        end else if (older.flow == op.flow && older.kind == KIND_RATE && op.kind == KIND_DESC) begin
+          reach_rate_desc[slot]++;
+        end else if (older.flow == op.flow && older.kind == KIND_DESC && op.kind == KIND_RATE) begin
+          reach_desc_rate[slot]++;
+        end
+      end
+    end
+  endtask
+
+  // every check and drive happens at the falling edge, half a cycle clear of the registers
+  always @(negedge clk) begin
+    automatic op_record_t op;
+    automatic bit pop_now;
+    if (rst) begin
+      pending_ops.delete();
+      issue_history.delete();
+      ins_credits = 8;
+      cfg_credits = 2;
+      backend_count = 0;
+      cfg_queue_model = 0;
+      init_count = 0;
+      scrub_count = 0;
+      cfg_valid_previous = 1'b0;
+    end else begin
+      // no control signal is unknown once reset has acted
+      if ($isunknown({op_valid, ins_credit, cfg_credit, init_done, dep_valid, dep_clamped, u_state.bank_read, u_state.bank_write})) begin
+        $display("BENCH FAIL cycle %0d: unknown control signal", cycle);
+        errors++;
+      end
+
+      // operation choice
+      cfg_waiting = cfg_queue_model;
+      cfg_queue_model = cfg_queue_model + int'(cfg_valid_previous);
+      if (op_valid) begin
+        op.issued = cycle;
+        op.kind = op_kind;
+        op.flow = op_flow;
+        op.data = op_data;
+        pending_ops.push_back(op);
+        if (trace) begin
+          $display("cycle %0d: op kind %0d flow %0d data %h now %h", cycle, op_kind, op_flow, op_data, now);
+        end
+        note_reach(op);
+        issue_history.push_back(op);
+        if (op_kind != KIND_INIT && !init_done) begin
+          $display("BENCH FAIL cycle %0d: operation before init_done", cycle);
+          errors++;
+        end
+        if (op_kind == KIND_INIT) begin
+          if (op_flow != {8'(init_count), 2'b00} || init_done) begin
+            $display("BENCH FAIL cycle %0d: initialization write %0d at %h", cycle, init_count, op_flow);
+            errors++;
+          end
+          init_count++;
+        end
+        if (op_kind == KIND_DESC) begin
+          desc_issued++;
+          if (late_history[history_slot(cycle - 1)]) begin
+            $display("BENCH FAIL cycle %0d: descriptor issued while late", cycle);
+            errors++;
+          end
+          if (cfg_waiting != 0) begin
+            $display("BENCH FAIL cycle %0d: descriptor issued ahead of a waiting rate write", cycle);
+            errors++;
+          end
+        end
+        if (op_kind == KIND_RATE) begin
+          rate_issued++;
+          cfg_queue_model--;
+        end
+        if (op_kind == KIND_SCRUB) begin
+          if (scrub_count > 0 && (cycle - last_scrub_cycle != SCRUB_PERIOD || op_flow[9:2] != last_scrub_addr + 8'd1)) begin
+            $display("BENCH FAIL cycle %0d: scrub of %0d after %0d cycles", cycle, op_flow[9:2], cycle - last_scrub_cycle);
+            errors++;
+          end
+          if (scrub_count == 0 && cycle - init_done_cycle != 1) begin
+            $display("BENCH FAIL cycle %0d: first scrub %0d cycles after init_done", cycle, cycle - init_done_cycle);
+            errors++;
+          end
+          if (op_flow[1:0] != 2'b00) begin
+            $display("BENCH FAIL cycle %0d: scrub flow bits %b", cycle, op_flow[1:0]);
+            errors++;
+          end
+          scrub_seen[op_flow[9:2]] = 1'b1;
+          last_scrub_cycle = cycle;
+          last_scrub_addr = op_flow[9:2];
+          scrub_count++;
+        end
+      end
+      while (issue_history.size() > 0 && cycle - issue_history[0].issued > 6) begin
+        void'(issue_history.pop_front());
+      end
+      if (ins_credit != (op_valid && op_kind == KIND_DESC) || cfg_credit != (op_valid && op_kind == KIND_RATE)) begin
+        $display("BENCH FAIL cycle %0d: credit pulses %b %b for op %b kind %0d", cycle, ins_credit, cfg_credit, op_valid, op_kind);
+        errors++;
+      end
+      if (init_done && init_done_cycle < 0) begin
+        init_done_cycle = cycle;
+      end
+
+      // departures
+      if (pending_ops.size() > 0 && pending_ops[0].issued == cycle - 7) begin
+        apply_op(pending_ops.pop_front());
+      end else if (dep_valid) begin
+        $display("BENCH FAIL cycle %0d: dep_valid with no descriptor due", cycle);
+        errors++;
+      end
+
+      // placement queue of the back end
+      pop_now = backend_count > 0 && $urandom_range(99) < pop_percent;
+      if (pop_now) begin
+        backend_count--;
+      end
+      if (dep_valid) begin
+        backend_count++;
+      end
+      if (backend_count > 4) begin
+        $display("BENCH FAIL cycle %0d: placement queue overflow", cycle);
+        errors++;
+      end
+      place_pop <= pop_now;
+
+      // senders
+      if (ins_credit) begin
+        ins_credits++;
+      end
+      if (cfg_credit) begin
+        cfg_credits++;
+      end
+      ins_valid <= 1'b0;
+      cfg_valid <= 1'b0;
+      cfg_valid_previous = 1'b0;
+      if (ins_credits > 0 && send_desc.size() > 0 && $urandom_range(99) < send_percent) begin
+        ins_valid <= 1'b1;
+        ins_data <= send_desc.pop_front();
+        ins_credits--;
+      end
+      if (cfg_credits > 0 && send_cfg.size() > 0 && $urandom_range(99) < send_percent) begin
+        automatic logic [33:0] entry = send_cfg.pop_front();
+        cfg_valid <= 1'b1;
+        cfg_flow <= entry[33:24];
+        cfg_rate <= entry[23:0];
+        cfg_credits--;
+        cfg_valid_previous = 1'b1;
+      end
+    end
+
+    // time base and horizon for this cycle
+    now <= now_next;
+    horizon_half <= half_next;
+    late <= late_next;
+    now_history[history_slot(cycle)] = now_next;
+    half_history[history_slot(cycle)] = half_next;
+    late_history[history_slot(cycle)] = late_next;
+    now_next = now_next + now_step;
+  end
+
+  // stimulus tasks
+  function automatic logic [63:0] descriptor(input logic [9:0] flow, input logic [15:0] length, input logic [35:0] handle);
+    return {2'b01, flow, length, handle};
+  endfunction
+
+  task automatic run_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic drain();
+    int idle;
+    idle = 0;
+    while (idle < 40) begin
+      @(negedge clk);
+      if (send_desc.size() == 0 && send_cfg.size() == 0 && pending_ops.size() == 0 && ins_credits == 8 && cfg_credits == 2) begin
+        idle++;
+      end else begin
+        idle = 0;
+      end
+    end
+  endtask
+
+  task automatic reset_and_walk();
+    rst = 1'b1;
+    ins_valid = 1'b0;
+    cfg_valid = 1'b0;
+    place_pop = 1'b0;
+    init_done_cycle = -1;
+    run_cycles(4);
+    rst = 1'b0;
+    while (!init_done) begin
+      @(negedge clk);
+    end
+    if (init_count != 256) begin
+      $display("BENCH FAIL initialization wrote %0d words", init_count);
+      errors++;
+    end
+    run_cycles(2);
+  endtask
+
+  task automatic send_rate(input logic [9:0] flow, input logic [23:0] rate);
+    send_cfg.push_back({flow, rate});
+  endtask
+
+  task automatic send(input logic [9:0] flow, input logic [15:0] length);
+    send_desc.push_back(descriptor(flow, length, 36'($urandom())));
+  endtask
+
+  // tests
+  task automatic test_forward();
+    // back-to-back descriptors of one flow
+    send_rate(10'd5, 24'h01_0000);
+    drain();
+    for (int index = 0; index < 12; index++) begin
+      send(10'd5, 16'd1500);
+    end
+    drain();
+
+    // rate writes and descriptors of one flow in every order
+    for (int round = 0; round < 40; round++) begin
+      automatic logic [9:0] flow = 10'(round % 3 == 0 ? 9 : round % 3 == 1 ? 13 : 17);
+      send_percent = 100;
+      if (round % 4 == 0) begin
+        send(flow, 16'(100 + round));
+        while (!(op_valid && op_kind == KIND_DESC && op_flow == flow)) begin
+          @(negedge clk);
+        end
+        send_rate(flow, 24'($urandom_range(24'hff_ffff)));
+        send(flow, 16'(200 + round));
+      end else begin
+        send_rate(flow, 24'($urandom_range(24'h03_ffff)));
+        for (int index = 0; index < round % 4; index++) begin
+          send(flow, 16'($urandom_range(9000)));
+        end
+        send_rate(flow, 24'($urandom_range(24'h00_ffff)));
+        send(flow, 16'($urandom_range(64)));
+      end
+      run_cycles(round % 7);
+    end
+    drain();
+
+    // the four flows of one word, interleaved, and length zero
+    for (int index = 0; index < 64; index++) begin
+      automatic logic [9:0] flow = 10'(32 + index % 4);
+      if (index % 9 == 0) begin
+        send_rate(flow, 24'($urandom_range(24'h0f_ffff)));
+      end
+      send(flow, index % 5 == 0 ? 16'd0 : 16'($urandom_range(4000)));
+    end
+    drain();
+
+    // descriptors and rate writes around the scrub
+    for (int round = 0; round < 6; round++) begin
+      logic [7:0] next_addr;
+      while (cycle - last_scrub_cycle < SCRUB_PERIOD - 14 + 2 * round) begin
+        @(negedge clk);
+      end
+      next_addr = last_scrub_addr + 8'd1;
+      for (int index = 0; index < 8; index++) begin
+        if (index % 3 == 1) begin
+          send_rate({next_addr, 2'(index)}, 24'($urandom_range(24'h0f_ffff)));
+        end else begin
+          send({next_addr, 2'(index)}, 16'($urandom_range(4000)));
+        end
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_clamp();
+    logic [39:0] limit;
+    logic [39:0] gap;
+    int issued_before;
+    int rates_before;
+
+    // every departure beyond L is clamped, and later ones of the flow stay clamped
+    send_rate(10'd1, 24'hff_ffff);
+    send_rate(10'd2, 24'h00_0100);
+    drain();
+    for (int index = 0; index < 6; index++) begin
+      send(10'd1, 16'hffff);
+    end
+    drain();
+
+    // a horizon that moves between clamps
+    for (int index = 0; index < 4; index++) begin
+      half_next = half_next + 19'd1;
+      send(10'd1, 16'hffff);
+      drain();
+    end
+
+    // boundary: with now held, departures of exactly L - 1/256 ns and L
+    now_step = 40'd0;
+    gap = 40'd1000;
+    limit = limit_of(half_next);
+    now_next = limit - gap;
+    run_cycles(20);
+    send(10'd6, 16'd0);
+    send_rate(10'd6, 24'h00_0100);
+    drain();
+    send(10'd6, 16'(gap - 40'd1));
+    drain();
+    send_rate(10'd7, 24'h00_0100);
+    drain();
+    send(10'd7, 16'(gap));
+    drain();
+    now_step = 40'd284;
+
+    // now moves on by 2^32 ns less 2 ms, so that every stored last reads as 2 ms ahead, beyond L, and loses to now
+    now_next = now_next - 40'h00_1e84_8000;
+    half_next = now_next[39:21] - 19'd2;
+    run_cycles(10);
+    for (int flow = 1; flow < 8; flow++) begin
+      send(10'(flow), 16'd10);
+    end
+    drain();
+
+    // late and an empty placement queue hold descriptors, but not rate writes
+    late_next = 1'b1;
+    issued_before = desc_issued;
+    rates_before = rate_issued;
+    for (int index = 0; index < 8; index++) begin
+      send(10'd2, 16'd100);
+    end
+    send_rate(10'd3, 24'h00_2000);
+    run_cycles(300);
+    if (desc_issued != issued_before || rate_issued != rates_before + 1) begin
+      $display("BENCH FAIL late: %0d descriptors and %0d rate writes issued", desc_issued - issued_before, rate_issued - rates_before);
+      errors++;
+    end
+    pop_percent = 0;
+    late_next = 1'b0;
+    run_cycles(200);
+    if (desc_issued != issued_before + 4) begin
+      $display("BENCH FAIL placement credits: %0d descriptors issued without pops", desc_issued - issued_before);
+      errors++;
+    end
+    pop_percent = 100;
+    drain();
+  endtask
+
+  task automatic test_scrub();
+    logic [39:0] jump;
+    logic [39:0] reference_last;
+
+    // every flow gets 1 ns a byte and a recent last
+    now_step = 40'd284;
+    for (int flow = 0; flow < 1024; flow++) begin
+      send_rate(10'(flow), 24'h01_0000);
+      send(10'(flow), 16'd64);
+    end
+    drain();
+
+    // all of them become more than 2^30 ns old, right after a scrub
+    while (cycle - last_scrub_cycle != 100) begin
+      @(negedge clk);
+    end
+    jump = 40'h40_0100_0000;
+    reference_last = model_last[1];
+    now_next = now_next + jump;
+    half_next = now_next[39:21] - 19'd2;
+
+    // the first write to an old word lands 2, 4 or 6 cycles before the scrub reaches it, and must survive
+    for (int round = 0; round < 12; round++) begin
+      logic [7:0] next_addr;
+      while (cycle - last_scrub_cycle != SCRUB_PERIOD - 12 + longint'(round) % 6) begin
+        @(negedge clk);
+      end
+      next_addr = last_scrub_addr + 8'd1;
+      for (int bank = 1; bank < 4; bank++) begin
+        if (round >= 6 && bank == 1) begin
+          send_rate({next_addr, 2'(bank)}, 24'h02_0000);
+        end else begin
+          send({next_addr, 2'(bank)}, 16'd200);
+        end
+      end
+      for (int bank = 1; bank < 4; bank++) begin
+        send({next_addr, 2'(bank)}, 16'd200);
+      end
+      drain();
+    end
+
+    // bank 0 busy in every frame for a full scrub round, half of it on the next word to be scrubbed, whose
+    // departures then run ahead of now
+    for (int index = 0; index < 136000; index++) begin
+      automatic logic [7:0] addr = index % 2 == 0 ? 8'(index / 2 % 16) : last_scrub_addr + 8'd1;
+      while (send_desc.size() > 8) begin
+        @(negedge clk);
+        half_next = now_next[39:21] - 19'd2;
+      end
+      send({addr, 2'b00}, index % 2 == 0 ? 16'd0 : 16'd16);
+    end
+    drain();
+    for (int addr = 0; addr < 256; addr++) begin
+      if (!scrub_seen[addr]) begin
+        $display("BENCH FAIL word %0d never scrubbed", addr);
+        errors++;
+      end
+    end
+
+    // a last that the scrub missed would now read as 100 us ahead
+    while (cycle - last_scrub_cycle != 100) begin
+      @(negedge clk);
+    end
+    now_next = reference_last - 40'h00_0186_a000;
+    half_next = now_next[39:21] - 19'd2;
+    run_cycles(10);
+    for (int flow = 0; flow < 1024; flow++) begin
+      if (flow % 4 != 0) begin
+        send(10'(flow), 16'd64);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic test_random();
+    for (int index = 0; index < 20000; index++) begin
+      automatic logic [9:0] flow = 10'({$urandom_range(2), 2'(index % 4 == 0 ? 0 : $urandom_range(3))});
+      automatic int choice = $urandom_range(99);
+
+      // a reset in the middle of traffic starts the walk again and drops what was in flight
+      if (index == 10000) begin
+        reset_and_walk();
+      end
+      if (choice < 2) begin
+        send_rate(flow, 24'd0);
+      end else if (choice < 8) begin
+        send_rate(flow, 24'($urandom_range(24'h01_0000)));
+      end else if (choice < 9) begin
+        send_rate(flow, 24'($urandom()));
+      end else if (choice < 12) begin
+        send(flow, 16'($urandom()));
+      end else begin
+        send(flow, 16'($urandom_range(1500)));
+      end
+      if ($urandom_range(99) < 5) begin
+        late_next = !late_next;
+      end
+      pop_percent = $urandom_range(99) < 10 ? 10 : 90;
+      send_percent = $urandom_range(30, 100);
+      if ($urandom_range(99) < 2) begin
+        half_next = now_next[39:21] + 19'($urandom_range(4)) - 19'd3;
+      end
+      now_step = 40'($urandom_range(250, 350));
+      while (send_desc.size() > 12) begin
+        @(negedge clk);
+        if ($urandom_range(99) < 5) begin
+          late_next = 1'b0;
+        end
+      end
+    end
+    late_next = 1'b0;
+    drain();
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    watchdog_cycles = 2_000_000;
+    desc_issued = 0;
+    rate_issued = 0;
+    clamp_count = 0;
+    stale_count = 0;
+    scrub_replaced = 0;
+    desc_checked = 0;
+    pop_percent = 100;
+    send_percent = 100;
+    now_step = 40'd284;
+    now_next = 40'h00_1234_5600;
+    half_next = now_next[39:21] - 19'd2;
+    late_next = 1'b0;
+    last_scrub_cycle = 0;
+    last_scrub_addr = 8'd0;
+    for (int slot = 0; slot < 3; slot++) begin
+      reach_desc_desc[slot] = 0;
+      reach_rate_desc[slot] = 0;
+      reach_desc_rate[slot] = 0;
+      reach_scrub_writer[slot] = 0;
+      reach_writer_scrub[slot] = 0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "forward";
+    end
+
+    reset_and_walk();
+    case (test_name)
+      "forward": test_forward();
+      "clamp": test_clamp();
+      "scrub": test_scrub();
+      "random": test_random();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        errors++;
+      end
+    endcase
+
+    $display("descriptors %0d checked %0d, rate writes %0d, clamps %0d, stale %0d, scrubs %0d, scrub replacements %0d",
+             desc_issued, desc_checked, rate_issued, clamp_count, stale_count, scrub_count, scrub_replaced);
+    for (int slot = 0; slot < 3; slot++) begin
+      $display("distance %0d: desc-desc %0d rate-desc %0d desc-rate %0d scrub-writer %0d writer-scrub %0d", 2 * slot + 2,
+               reach_desc_desc[slot], reach_rate_desc[slot], reach_desc_rate[slot], reach_scrub_writer[slot], reach_writer_scrub[slot]);
+    end
+
+    // each test must reach what it is meant to cover
+    case (test_name)
+      "forward": begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (reach_desc_desc[slot] == 0 || reach_rate_desc[slot] == 0 || reach_writer_scrub[slot] == 0 || reach_scrub_writer[slot] == 0) begin
+            $display("BENCH FAIL forwarding at distance %0d not reached", 2 * slot + 2);
+            errors++;
+          end
+        end
+        if (reach_desc_rate[0] == 0) begin
+          $display("BENCH FAIL rate write right after a descriptor not reached");
+          errors++;
+        end
+      end
+      "clamp": begin
+        if (clamp_count < 10 || stale_count < 2) begin
+          $display("BENCH FAIL clamp or stale case not reached");
+          errors++;
+        end
+      end
+      "scrub": begin
+        if (scrub_count < 257 || scrub_replaced < 700 || reach_writer_scrub[0] == 0 || reach_writer_scrub[1] == 0 || reach_writer_scrub[2] == 0) begin
+          $display("BENCH FAIL scrub round not completed");
+          errors++;
+        end
+      end
+      default: begin
+        if (clamp_count == 0 || reach_desc_desc[0] == 0 || reach_rate_desc[0] == 0) begin
+          $display("BENCH FAIL random run reached too little");
+          errors++;
+        end
+      end
+    endcase
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "slice front bench failed");
+    end
+    $finish;
+  end
+
+endmodule
