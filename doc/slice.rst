@@ -200,7 +200,8 @@ and ``place_pop`` returns the entry's credit when it leaves. The insertion pipel
 
 A departure below the start of half M goes to the fine wheel, in slot ``departure[13:6]`` or in the cursor's slot if
 that is later. The cursor is the slot of ``now``, but never beyond the last slot of half M - 1. Any later departure is
-appended to the record of its half, ``departure[13+log2(COARSE_SLOTS)+1-1:13]`` (2 × ``COARSE_SLOTS`` records). The
+appended to the record of its half, which is the half index modulo 2 × ``COARSE_SLOTS`` (departure bits [18:13] for
+32 coarse slots). The
 front end has already clamped the departure below ``L``, the start of half M + 2 × ``COARSE_SLOTS``.
 
 Coarse wheel and migration
@@ -245,6 +246,10 @@ prefetch queue is released when it is due and a release credit is left. The rele
 straight into the release register, a prefetched descriptor is on ``rel_valid`` one cycle after its slot's ``now``
 reaches the slice's input register.
 
+A slot change costs about ten cycles in which nothing is released: the close, a two-cycle search, the head read and
+the first fetch. While the release lags behind the cursor at full load, about 29 entries a slot, this holds the
+release to about 0.43 descriptors a cycle.
+
 The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
 cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
 the same list. Migration keeps list order, and the horizon moves only after the whole half-list is in the fine wheel.
@@ -283,7 +288,10 @@ Assertions
 
 The RTL checks the following in simulation:
 
-* A pointer is never handed out while it is still in use, and never freed twice.
-* No macro port sees two accesses in one cycle, and no link write queue overflows.
-* No descriptor is released before its slot is due.
+* A pointer freed into the recycled buffer is not already there, and no pool hands out a pointer it does not hold.
+* No macro port is used outside its cycle of the frame or twice in one cycle, and no link write queue overflows.
+* No descriptor is released before the slot of its own departure is due.
 * A departure handed to the back end lies below the clamp limit, and a fine insertion lies in half M - 2 or M - 1.
+
+The unit bench adds a full ownership map of the 1,024 pointers, so that a pointer allocated while in use or freed
+while free is reported.
