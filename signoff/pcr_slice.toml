@@ -1,0 +1,55 @@
+include = "signoff/pcr_slice.limits.toml"
+design = "designs/pcr_slice.json"
+
+[files]
+synth = "build/pcr_slice/synth/synth.v"
+def = "build/pcr_slice/final.def"
+gds = "build/pcr_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcr_slice_shift.sdc"]
+
+# 540 ps outside each way leaves 476 ps inside after uncertainty and keeps 60 ps for variation and skew between the levels
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+
+# shift mode gives 4 ns outside each way of the 10 ns scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# the bench runs the whole top, whose pll is a black box with a behavioural model
+[[macro]]
+name = "pcr_pll"
+model = ["views/pcr_pll_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
