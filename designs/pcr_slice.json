@@ -44,7 +44,9 @@
       "tb/pcr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
