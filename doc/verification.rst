@@ -1,0 +1,232 @@
+Verification
+============
+
+The design is verified at the top level by one self-checking testbench,
+``pcr_tb`` in ``tb/pcr_tb.sv``, which instantiates ``pcr_top`` as ``dut`` with
+the PLL model and the SRAM models. The bench is written from the
+specification, not from the RTL. A Python reference model (``model/``) of the
+pacing rules generates the directed vectors in ``tests/cases/`` together with
+the departure bounds that the bench holds the design to. The bench runs in
+Verilator (``--binary --timing``) for sign-off and in the four-state simulator
+for the X checks, with no DPI, no file writes and no reference into ``dut``.
+
+Testbench
+---------
+
+The bench drives ``ref_clk`` and ``scan_clk`` at 10 ns and takes the core and
+AXI clocks from ``clk_core_out`` and ``clk_axi_out``. Every synchronous input
+changes 100 ps after a rising edge of its forwarded clock, and every output is
+sampled at the falling edge, so the bench has no race with the design at the
+edge. A cycle is numbered by the core edge that starts it. The cycle count
+``e`` restarts at every core or reference reset and follows the origin rule of
+the specification, so the time base in cycle ``e`` is
+``now = (e - 2) x TIME_INCR`` and the bench needs no view of it.
+
+Descriptors are offered from a queue, each no earlier than a given cycle, and
+held until accepted. Every accepted descriptor is entered in a scoreboard under
+its queue handle, which is unique in a run. The egress monitor looks each sent
+descriptor up by its handle. The egress ready input is held high, toggled at
+random, or held low over the cycles that a directed case gives.
+
+A rate write is staged with RATE_TIME and committed with RATE_FLOW. From the
+first cycle of the RATE_FLOW write until its response the bench allows either
+the old or the new per-byte time for that flow, and from the response on only
+the new one. The bench never changes the rate of a flow that has a descriptor
+accepted in the last 40 cycles. TIME_INCR is written only while no descriptor
+is in flight and takes effect for the bench at the next core reset.
+
+Departure bounds
+----------------
+
+A departure depends on ``now`` in the cycle in which the slice reads the flow
+state, which is not visible at the ports. The bench therefore keeps a lower and
+an upper bound for every flow's ``last`` and every descriptor's departure.
+
+* The lower bound takes ``now`` of the acceptance cycle, which no slice can
+  have passed when it processes the descriptor.
+* The upper bound takes ``now`` of the acceptance cycle plus a slack of 40
+  cycles (64 cycles in the random part of the coarse run). The upper bound is
+  used only for the MIGRATE and CLAMP counter bounds and for the slot of a
+  latency descriptor, and a descriptor that waits longer inside the design
+  can make those checks fail.
+* M, the next half to migrate, lies between ``half(now) + 1`` and
+  ``half(now) + 2``, because a half only migrates once ``now`` has reached the
+  half before it and no descriptor is issued while ``now`` is at or past the
+  start of half M. The clamp limit L follows from each end.
+
+The departure is monotonic in ``now``, ``last``, the per-byte time and M, so
+each bound is the specified computation (maximum, Q24.8 product, clamp to
+L - 1 ns) at one corner. The stale rule needs 2^31 ns of simulated time and is
+covered by the model's unit checks only. After a reference reset the core
+starts after a PLL lock that the bench cannot time to the cycle, so the lower
+bound is taken from 256 cycles earlier until the next core reset.
+
+Checks in every run
+-------------------
+
+=============================  ==============================================================
+check                          rule
+=============================  ==============================================================
+not early                      ``now`` in the egress cycle is not before the 64 ns slot start
+                               of the descriptor's lower departure bound
+flow order                     each flow's descriptors leave in the order they were accepted
+no loss                        every descriptor accepted since the last core reset leaves
+                               before the run's drain limit
+no duplicate or stray          a descriptor leaves once, is one that was accepted, carries its
+                               accepted 64 bits, and was not accepted before a later reset
+egress handshake               ``egress_valid`` and ``egress_data`` hold while ``egress_ready``
+                               is low
+counters                       INGRESS_COUNT, EGRESS_COUNT, SLICEn_INSERT and SLICEn_RELEASE
+                               equal the bench's counts after every drain, and SLICEn_MIGRATE
+                               and SLICEn_CLAMP lie between the certain and the possible counts
+reset gating                   ``ingress_ready``, ``egress_valid`` and the AXI ready and valid
+                               outputs are low 10 ps after their reset falls, in every cycle of
+                               it, and are never unknown out of reset
+initialization                 ``ingress_ready`` stays low for 256 cycles after a core reset
+forwarded clocks               no pulse of ``clk_core_out`` under 0.45 ns or of ``clk_axi_out``
+                               under 0.9 ns, including across a relock
+=============================  ==============================================================
+
+Runs
+----
+
+================  ================================================================  ============
+run               what it does and checks                                            findings
+================  ================================================================  ============
+``workload``      one descriptor a cycle, rotated over all four slices, 48 flows     R2, R12
+                  with 16 paced, egress always ready; 64 descriptors placed at
+                  17 to 19 us so that half 2 migrates inside the 8,000-cycle
+                  window. Prints ``FIGURE ingress_per_kcycle``,
+                  ``FIGURE egress_per_kcycle`` and ``FIGURE cycles``, and gives the
+                  activity for power
+``latency``       descriptors from the vectors, placed 0 to 128 cycles and 256 to   R5
+                  4,000 cycles before their slot comes due, one at a time, and two
+                  placed 16,000 and 18,000 cycles ahead, which migrate from the
+                  coarse wheel. Prints a line per descriptor and
+                  ``FIGURE due_to_egress_cycles``
+``reset_alone``   in random traffic: a core reset of 16 cycles followed by a         R1
+                  counter read (SLVERR, core_ready low) in its first AXI cycle; an
+                  AXI reset of 8 cycles in the middle of a read, then an ID read
+                  in its first cycle, RATE_TIME back to zero and TIME_INCR kept; a
+                  reference reset of 8 cycles, then ID, PLL_DIV and TIME_INCR reads
+                  and ingress offered from its first cycle
+``reset_all``     all three resets at their minimum lengths from power-up and three  R1, R8
+                  more times together in traffic, released in random order; the
+                  dividers and TIME_INCR return to their reset values
+``reset_xfer``    a core reset, then an AXI reset, starting in each core cycle of    R1, R8
+                  a RATE_FLOW write from its first cycle to two cycles past its
+                  response; the write ends with OKAY or SLVERR (core) or is lost
+                  (AXI), the slave answers at once, and a following rate write and
+                  descriptor behave as specified
+``axi_regs``      every register with its reset value, WSTRB on TIME_INCR and        R11
+                  RATE_TIME, the three AW and W orders, SLVERR on read-only
+                  registers and on core registers in reset and in initialization,
+                  DECERR on unmapped addresses, a read beside a write
+``rate_write``    seventeen RATE_FLOW writes, each with one descriptor of its flow   R11
+                  offered from eight cycles before to eight cycles after the
+                  response; a descriptor accepted after the response must take the
+                  new rate (1 ns/B to 4 ns/B over 1,000 bytes)
+``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which   R1, R8
+                  must all leave on time after the relock; TIME_INCR for 800 MHz
+                  kept through a core reset and an AXI reset; a reference reset
+                  returns PLL_DIV to 0x212 and TIME_INCR to 0x011C71C7
+``coarse``        the vectors of the slot overload and release stall cases at 16   R3, R4
+                  and 64 ns per cycle, then 600 random descriptors over 16 flows
+                  of up to 9 ns/B at 64 ns per cycle with random egress ready, so
+                  that the wheels turn and clamp
+``review``        the vectors of the second review: a departure in half 2 right    R2, R7
+                  after reset, three back-to-back descriptors of a slow flow at
+                  the clamp, a paced flow through a 2,050-cycle egress stall,
+                  256 back-to-back descriptors over four slices then 64 into one,
+                  and one descriptor a cycle over all slices after reset
+================  ================================================================  ============
+
+R6, R9 and R10 are covered by the floorplan, macro and timing checks, not by the
+bench. R7 is covered only for the rule that the descriptor path applies: the
+scrub's visit interval is not measured at the ports.
+
+Directed cases
+--------------
+
+``model/pcr_model.py`` holds the pacing rules in the specification's formats.
+``model/check_cases.py`` builds the cases from it and writes them to
+``tests/cases/`` with ``--write``. Without options it rebuilds them in memory,
+runs the model's unit checks and fails when a committed file differs. With
+``--self-test`` it also corrupts one departure bound of a fresh copy and fails
+unless the comparison catches it. The vector files say that they are generated
+and by what.
+
+Each case starts with a write of its TIME_INCR, a core reset and the rate
+writes, and its descriptors are offered from a fixed cycle after the reset.
+For a descriptor accepted in its scheduled cycle the bench's bounds must equal
+the model's, which checks the bench's arithmetic against the model. A
+descriptor held back by the design keeps the model's lower bound.
+
+===================  ==========  ===============================================================
+case                 TIME_INCR   content
+===================  ==========  ===============================================================
+latency              1.111 ns    39 descriptors, each alone in its slot, at 1 ns/B with the
+                                 length chosen so that both departure bounds fall in one slot
+half2_after_reset    4 ns        departures 200 ns into half 2, at 20 us, 300 ns before half 3
+                                 and 400 ns before half 2, sent about 3 us after reset
+clamp_order          128 ns      three back-to-back 65,535-byte descriptors at 255.99 ns/B, a
+                                 flow clamped on its second descriptor, an unpaced flow beside
+stall_spacing        16 ns       20 descriptors 500 ns apart, egress held low for 2,050 cycles
+                                 with 48 more descriptors behind it, 20 after it
+back_to_back         1.111 ns    256 descriptors in 256 cycles over four slices, each accepted
+                                 within 16 cycles of its turn, then 64 into slice 2, the k-th
+                                 accepted by cycle 2k + 24 of the burst, then 16 pairs of one
+                                 flow in consecutive cycles
+mixed_after_reset    1.111 ns    400 descriptors in 400 cycles over 16 flows of all four slices,
+                                 one flow a slice at 0.03 ns/B, from about 140 cycles after the
+                                 initialization walk
+slot_overload        16 ns       40 descriptors in the last 200 to 900 ns before a half boundary
+                                 in slice 0, which take 80 cycles to release against 4 cycles a
+                                 slot, with entries two halves later in the same slice
+release_stall        64 ns       egress held low for 420 cycles (27 us, three halves) with
+                                 24 due descriptors in slice 0, and departures 256 to 512 us
+                                 ahead offered during and after the stall
+===================  ==========  ===============================================================
+
+Latency figure
+--------------
+
+For a latency descriptor the due cycle is the first cycle in which
+``now`` is at or after its slot start, and the count is the egress cycle minus
+the due cycle. A descriptor accepted too close to its slot is placed after the
+slot is due and leaves as fast as the path from ingress allows. Such a
+descriptor is recognized by its ingress-to-egress count, which is within two
+cycles of the smallest in the run, and is left out of the figure.
+``FIGURE due_to_egress_cycles`` is the largest count over the others, and the
+run fails above 10. A prefetch that misses a slot filled one or two cycles
+before it comes due shows as a count of 11 or 12 with a longer
+ingress-to-egress count, and is not left out.
+
+Limits
+------
+
+The bench checks each flow's order but not the order across slices (earliest
+``rel_time`` first, ties in rotating order), because the release times are
+known only as bounds. Lateness is checked only by the latency figure and by
+each run's drain limit, so a descriptor that leaves late by less than the drain
+limit passes. Scan mode is held off, TIME_INCR changes only across a core
+reset, and the scrub's visit interval is not measured. Cases with a long egress
+stall hold descriptors back at ingress on purpose, and those descriptors are
+checked against the model's lower bound only.
+
+Running
+-------
+
+The sign-off command builds and runs the bench from the configuration in
+``designs/pcr_top.json``, which must list ``tests/cases`` among the bench's
+data, because the bench reads its vectors from there relative to the project
+root. The vectors are checked with::
+
+    python3 model/check_cases.py
+    python3 model/check_cases.py --self-test
+
+Each run is one plusargs entry, such as ``+test=workload``, with ``+seed=N`` for
+the random runs and ``+watchdog_us=N`` for the watchdog (400 us of simulated
+time by default). The last line of a passing run is ``BENCH PASS``. Errors
+are printed as ``ERROR`` lines, and a failing run ends with ``BENCH FAIL`` and
+``$error``. The run stops after 20 errors.

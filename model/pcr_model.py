@@ -1,0 +1,159 @@
+"""Reference model of the pacing rules, in the fixed-point formats of the specification."""
+
+TIME_INCR_RESET = 18641351
+Q8_ONE = 1 << 8
+MASK40 = (1 << 40) - 1
+MASK56 = (1 << 56) - 1
+SLOT_NS = 64
+HALF_NS = 8192
+COARSE_SLOTS = 32
+HORIZON_HALVES = 2 * COARSE_SLOTS
+RESET_HALF = 2
+
+
+def now_q24(edge, time_incr):
+    """Time base after rising edge number edge of an unreset core clock."""
+    if edge < 2:
+        return 0
+    return ((edge - 2) * time_incr) & MASK56
+
+
+def q24_to_q8(value):
+    return (value >> 16) & MASK40
+
+
+def now_q8(edge, time_incr):
+    return q24_to_q8(now_q24(edge, time_incr))
+
+
+def first_edge_at(time_ns, time_incr):
+    """First edge after which the time base holds now >= time_ns."""
+    target = time_ns << 24
+    if target <= 0:
+        return 2
+    return 2 + -(-target // time_incr)
+
+
+def signed40(value):
+    value &= MASK40
+    if value >> 39:
+        return value - (1 << 40)
+    return value
+
+
+def later(a, b):
+    """True when time a lies after time b (Q32.8, modulo 2^32 ns)."""
+    return signed40(a - b) > 0
+
+
+def not_before(a, b):
+    return signed40(a - b) >= 0
+
+
+def half_of(time_q8):
+    return (time_q8 >> 21) & 0x7FFFF
+
+
+def half_start(half):
+    return ((half * HALF_NS) & 0xFFFFFFFF) << 8
+
+
+def slot_start(time_q8):
+    return time_q8 & ~((SLOT_NS << 8) - 1) & MASK40
+
+
+def fine_slot(time_q8):
+    return (time_q8 >> 14) & 0xFF
+
+
+def product(length, rate):
+    """length x per-byte time, truncated to Q24.8."""
+    return ((length & 0xFFFF) * (rate & 0xFFFFFF)) >> 8
+
+
+def clamp_limit(horizon_half):
+    """L, the start of half M+64, where M is the next half to migrate."""
+    return half_start(horizon_half + HORIZON_HALVES)
+
+
+def departure(now, last, length, rate, horizon_half):
+    """One descriptor through the flow-state pipeline.
+
+    Returns (departure, clamped, unclamped, stale); the departure is also the
+    flow's new last.
+    """
+    limit = clamp_limit(horizon_half)
+    stale = not_before(last, limit)
+    if stale:
+        last = now
+    base = last if later(last, now) else now
+    unclamped = (base + product(length, rate)) & MASK40
+    clamped = not_before(unclamped, limit)
+    if clamped:
+        result = (limit - Q8_ONE) & MASK40
+    else:
+        result = unclamped
+    return result, clamped, unclamped, stale
+
+
+def placement(dep, horizon_half, now):
+    """Where pcr_wheel_place puts a departure: ('fine', slot) or ('coarse', half)."""
+    if later(half_start(horizon_half), dep):
+        cursor_limit = half_start(horizon_half) - (SLOT_NS << 8)
+        cursor = slot_start(now)
+        if later(cursor, cursor_limit):
+            cursor = cursor_limit
+        if later(cursor, dep):
+            return ("fine", fine_slot(cursor))
+        return ("fine", fine_slot(dep))
+    return ("coarse", half_of(dep))
+
+
+def horizon_bounds(now_low, now_high):
+    """Bounds on M at the moment a descriptor is issued.
+
+    M never passes half(now) + 2, because a half starts migrating only when now
+    has reached the half before it.  A descriptor is never issued while
+    now >= start of half M, so M > half(now) at issue.
+    """
+    return half_of(now_low) + 1, half_of(now_high) + 2
+
+
+class FlowBounds:
+    """Lower and upper bound on one flow's last departure and per-byte time."""
+
+    def __init__(self):
+        self.last_low = 0
+        self.last_high = 0
+        self.rate_low = 0
+        self.rate_high = 0
+
+
+class DepartureBounds:
+    """Departure interval of one descriptor whose processing now is only bounded.
+
+    The departure is monotonic in now, last, the per-byte time and M, so the
+    bounds follow from the two corner cases.  A stale last needs 2^31 ns of
+    simulated time and is left to the unit checks.
+    """
+
+    def __init__(self, flow, now_low, now_high, length):
+        m_low, m_high = horizon_bounds(now_low, now_high)
+        self.low, clamp_low, raw_low, _ = departure(
+            now_low, flow.last_low, length, flow.rate_low, m_low)
+        self.high, clamp_high, raw_high, _ = departure(
+            now_high, flow.last_high, length, flow.rate_high, m_high)
+        self.clamp_certain = not_before(raw_low, clamp_limit(m_high))
+        self.clamp_possible = clamp_low or clamp_high or not_before(raw_high, clamp_limit(m_low))
+        self.coarse_certain = not_before(self.low, half_start(m_high))
+        self.coarse_possible = not_before(self.high, half_start(m_low))
+        flow.last_low = self.low
+        flow.last_high = self.high
+
+
+def descriptor(flow, length, handle):
+    return ((flow & 0xFFF) << 52) | ((length & 0xFFFF) << 36) | (handle & 0xFFFFFFFFF)
+
+
+def descriptor_fields(word):
+    return (word >> 52) & 0xFFF, (word >> 36) & 0xFFFF, word & 0xFFFFFFFFF

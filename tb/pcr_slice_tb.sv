@@ -1,0 +1,1280 @@
+`timescale 1ns / 1ps
+
+module pcr_slice_tb;
+
+  localparam int     MAX_DESC = 16384;
+  localparam int     HISTORY = 8192;
+  localparam int     INIT_CYCLES = 264;
+  localparam int     MAX_ERRORS = 20;
+  localparam longint NS = 256;
+  localparam longint HALF = 64'd1 << 21;
+
+  localparam logic [23:0] RATE_QUARTER = 24'h004000;
+  localparam logic [23:0] RATE_HALF = 24'h008000;
+  localparam logic [23:0] RATE_ONE = 24'h010000;
+  localparam logic [23:0] RATE_THREE = 24'h030000;
+  localparam logic [23:0] RATE_EIGHT = 24'h080000;
+  localparam logic [23:0] RATE_SLOWEST = 24'hFFFFFF;
+
+  logic        clk;
+  logic        rst;
+  logic        ins_valid;
+  logic [63:0] ins_data;
+  logic        ins_credit;
+  logic        cfg_valid;
+  logic [9:0]  cfg_flow;
+  logic [23:0] cfg_rate;
+  logic        cfg_credit;
+  logic [39:0] now;
+  logic        rel_valid;
+  logic [63:0] rel_data;
+  logic [31:0] rel_time;
+  logic        rel_credit;
+  logic        evt_insert;
+  logic        evt_release;
+  logic        evt_migrate;
+  logic        evt_clamp;
+  logic        init_done;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  pcr_slice dut (
+    .clk         (clk),
+    .rst         (rst),
+    .ins_valid   (ins_valid),
+    .ins_data    (ins_data),
+    .ins_credit  (ins_credit),
+    .cfg_valid   (cfg_valid),
+    .cfg_flow    (cfg_flow),
+    .cfg_rate    (cfg_rate),
+    .cfg_credit  (cfg_credit),
+    .now         (now),
+    .rel_valid   (rel_valid),
+    .rel_data    (rel_data),
+    .rel_time    (rel_time),
+    .rel_credit  (rel_credit),
+    .evt_insert  (evt_insert),
+    .evt_release (evt_release),
+    .evt_migrate (evt_migrate),
+    .evt_clamp   (evt_clamp),
+    .init_done   (init_done),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clock
+  real period_ns;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  // run state
+  string  test_name;
+  int     errors;
+  int     cycle;
+  int     epoch;
+  bit     rst_level;
+  bit     reset_seen;
+  int     rst_rise_cycle;
+  int     rst_fall_cycle;
+  int     init_cycle;
+  longint now_abs;
+  longint now_step;
+  longint now_history [HISTORY];
+  int     pops_history [HISTORY];
+  int unsigned random_state;
+
+  // credits and the receive buffer
+  int ins_credits;
+  int cfg_credits;
+  int rel_buffer;
+  bit rel_hold;
+  int pop_percent;
+  int pops_total;
+  int releases_total;
+  int last_release_cycle;
+  int buffer_full_cycle;
+
+  typedef struct {
+    logic [63:0] data;
+    int          earliest;
+    int          cfg_need;
+  } ins_item_t;
+
+  typedef struct {
+    logic [9:0]  flow;
+    logic [23:0] rate;
+    int          earliest;
+    int          ins_need;
+  } cfg_item_t;
+
+  ins_item_t pending_ins [$];
+  cfg_item_t pending_cfg [$];
+  cfg_item_t cfg_wait [$];
+  int        credit_wait [$];
+  int        insert_wait [$];
+  int        resolve_wait [$];
+
+  // model of each flow
+  longint      flow_last_lo [1024];
+  longint      flow_last_hi [1024];
+  int          flow_last_owner [1024];
+  logic [23:0] flow_rate [1024];
+  int          flow_queue [1024][$];
+  int          ins_pushed [1024];
+  int          ins_credited [1024];
+  int          cfg_pushed [1024];
+  int          cfg_credited [1024];
+
+  // model of each descriptor
+  int          next_index;
+  logic [63:0] desc_data [MAX_DESC];
+  int          desc_epoch [MAX_DESC];
+  int          desc_dispatch [MAX_DESC];
+  int          desc_insert [MAX_DESC];
+  longint      desc_now_lo [MAX_DESC];
+  longint      desc_m_lo [MAX_DESC];
+  logic [23:0] desc_rate [MAX_DESC];
+  longint      desc_dep_lo [MAX_DESC];
+  longint      desc_dep_hi [MAX_DESC];
+  longint      desc_key [MAX_DESC];
+  bit          desc_resolved [MAX_DESC];
+  bit          desc_released [MAX_DESC];
+  bit          desc_clamp_sure [MAX_DESC];
+  bit          desc_clamp_maybe [MAX_DESC];
+  bit          desc_coarse_maybe [MAX_DESC];
+
+  int     half_count [longint];
+  bit     unreleased [int];
+  int     half_enter [longint];
+  longint m_sure;
+  longint quiet_half;
+  int     quiet_since;
+
+  // event counts of the current reset epoch
+  int dispatched;
+  int inserted;
+  int released;
+  int release_events;
+  int migrate_events;
+  int clamp_events;
+  int clamp_sure;
+  int clamp_maybe;
+  int coarse_sure;
+  int coarse_maybe;
+
+  // run totals
+  int exact_checks;
+  int total_released;
+  int total_clamped;
+  int total_migrated;
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $error("stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic longint half_of(longint time_q8);
+    return time_q8 >>> 21;
+  endfunction
+
+  function automatic longint maximum(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint minimum(longint a, longint b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic longint now_at(int at_cycle);
+    if (at_cycle < rst_fall_cycle) begin
+      return 0;
+    end
+    return now_history[at_cycle % HISTORY];
+  endfunction
+
+  function automatic int pops_through(int at_cycle);
+    if (at_cycle < rst_fall_cycle) begin
+      return 0;
+    end
+    return pops_history[at_cycle % HISTORY];
+  endfunction
+
+  // departure rule, in the slice's own 40-bit Q32.8 arithmetic
+  function automatic logic [39:0] departure(input logic [39:0] now_q8, input logic [39:0] last_q8,
+                                            input logic [18:0] m, input logic [15:0] length,
+                                            input logic [23:0] rate, output bit clamped);
+    logic [39:0] product;
+    logic [39:0] limit;
+    logic [39:0] start;
+    logic [39:0] result;
+    logic [39:0] gap_now;
+    logic [39:0] gap_limit;
+    logic [39:0] gap_result;
+    product = 40'((64'(length) * 64'(rate)) >> 8);
+    limit = {m + 19'd64, 21'd0};
+    gap_now = last_q8 - now_q8;
+    gap_limit = last_q8 - limit;
+    start = (!gap_now[39] && gap_now != 40'd0 && gap_limit[39]) ? last_q8 : now_q8;
+    result = start + product;
+    gap_result = result - limit;
+    clamped = !gap_result[39];
+    if (clamped) begin
+      result = {m + 19'd63, 13'h1FFF, 8'h00};
+    end
+    return result;
+  endfunction
+
+  function automatic longint to_absolute(longint reference, logic [39:0] value);
+    logic [39:0] gap;
+    gap = value - reference[39:0];
+    return reference + longint'($signed(gap));
+  endfunction
+
+  // departure bounds over the now, last and M that the slice can have used
+  function automatic void resolve(int index, longint now_hi);
+    logic [9:0]  flow;
+    logic [15:0] length;
+    longint      now_lo;
+    longint      m_lo;
+    longint      m_hi;
+    longint      nows [2];
+    longint      ms [2];
+    longint      lasts [3];
+    longint      low;
+    longint      high;
+    longint      limit;
+    longint      result;
+    logic [39:0] value;
+    bit          clamped;
+    bit          all_clamped;
+    bit          any_clamped;
+    int          count;
+    flow = desc_data[index][61:52];
+    length = desc_data[index][51:36];
+    now_lo = desc_now_lo[index];
+    now_hi = maximum(now_hi, now_lo);
+    m_lo = maximum(desc_m_lo[index], half_of(now_at(desc_dispatch[index] - 2)) + 1);
+    m_hi = maximum(2, half_of(now_hi) + 2);
+    m_lo = minimum(m_lo, m_hi);
+    nows[0] = now_lo;
+    nows[1] = now_hi;
+    ms[0] = m_lo;
+    ms[1] = m_hi;
+    low = 0;
+    high = 0;
+    all_clamped = 1'b1;
+    any_clamped = 1'b0;
+    count = 0;
+    foreach (nows[i]) begin
+      foreach (ms[j]) begin
+        limit = (ms[j] + 64) << 21;
+        lasts[0] = flow_last_lo[flow];
+        lasts[1] = flow_last_hi[flow];
+        lasts[2] = limit - 1;
+        for (int k = 0; k < 3; k++) begin
+          if (k == 2 && !(lasts[0] < lasts[2] && lasts[2] < lasts[1])) begin
+            continue;
+          end
+          value = departure(nows[i][39:0], lasts[k][39:0], ms[j][18:0], length, desc_rate[index], clamped);
+          result = to_absolute(nows[i], value);
+          if (count == 0 || result < low) begin
+            low = result;
+          end
+          if (count == 0 || result > high) begin
+            high = result;
+          end
+          all_clamped &= clamped;
+          any_clamped |= clamped;
+          count++;
+        end
+      end
+    end
+    desc_dep_lo[index] = low;
+    desc_dep_hi[index] = high;
+    desc_clamp_sure[index] = all_clamped;
+    desc_clamp_maybe[index] = any_clamped;
+    desc_coarse_maybe[index] = any_clamped || half_of(high) >= m_lo;
+    desc_resolved[index] = 1'b1;
+    clamp_sure += int'(all_clamped);
+    clamp_maybe += int'(any_clamped);
+    coarse_sure += int'(all_clamped || half_of(low) >= m_hi);
+    coarse_maybe += int'(desc_coarse_maybe[index]);
+    flow_last_lo[flow] = low;
+    flow_last_hi[flow] = high;
+    flow_last_owner[flow] = index;
+    move_key(index, half_of(low));
+  endfunction
+
+  function automatic void move_key(int index, longint key);
+    longint old_key;
+    old_key = desc_key[index];
+    half_count[old_key]--;
+    if (half_count[old_key] == 0) begin
+      half_count.delete(old_key);
+    end
+    desc_key[index] = key;
+    if (half_count.exists(key)) begin
+      half_count[key]++;
+    end else begin
+      half_count[key] = 1;
+    end
+  endfunction
+
+  function automatic void resolve_through(int index, longint now_hi);
+    int next;
+    while (resolve_wait.size() > 0 && !desc_resolved[index]) begin
+      next = resolve_wait.pop_front();
+      resolve(next, now_hi);
+    end
+  endfunction
+
+  // model reset
+  function automatic void clear_model();
+    epoch++;
+    pending_ins.delete();
+    pending_cfg.delete();
+    cfg_wait.delete();
+    credit_wait.delete();
+    insert_wait.delete();
+    resolve_wait.delete();
+    half_count.delete();
+    unreleased.delete();
+    for (int f = 0; f < 1024; f++) begin
+      flow_last_lo[f] = 0;
+      flow_last_hi[f] = 0;
+      flow_last_owner[f] = -1;
+      flow_rate[f] = 24'd0;
+      flow_queue[f].delete();
+      ins_pushed[f] = 0;
+      ins_credited[f] = 0;
+      cfg_pushed[f] = 0;
+      cfg_credited[f] = 0;
+    end
+    ins_credits = 8;
+    cfg_credits = 2;
+    rel_buffer = 0;
+    m_sure = 2;
+    quiet_half = -1;
+    quiet_since = 0;
+    dispatched = 0;
+    inserted = 0;
+    released = 0;
+    release_events = 0;
+    migrate_events = 0;
+    clamp_events = 0;
+    clamp_sure = 0;
+    clamp_maybe = 0;
+    coarse_sure = 0;
+    coarse_maybe = 0;
+    last_release_cycle = -100000;
+    buffer_full_cycle = -100000;
+    init_cycle = -1;
+  endfunction
+
+  // stimulus queues
+  function automatic int push_desc(int flow, int length, int delay = 0);
+    ins_item_t item;
+    int index;
+    index = next_index;
+    if (index >= MAX_DESC) begin
+      error("descriptor table full");
+      return 0;
+    end
+    next_index++;
+    item.data = {2'(random_next()), 10'(flow), 16'(length), 16'(random_next()), 20'(index)};
+    item.earliest = cycle + delay;
+    item.cfg_need = cfg_pushed[flow];
+    ins_pushed[flow]++;
+    desc_data[index] = item.data;
+    desc_epoch[index] = epoch;
+    desc_resolved[index] = 1'b0;
+    desc_released[index] = 1'b0;
+    pending_ins.push_back(item);
+    return index;
+  endfunction
+
+  function automatic void push_rate(int flow, logic [23:0] rate, int delay = 0);
+    cfg_item_t item;
+    item.flow = 10'(flow);
+    item.rate = rate;
+    item.earliest = cycle + delay;
+    item.ins_need = ins_pushed[flow];
+    cfg_pushed[flow]++;
+    pending_cfg.push_back(item);
+  endfunction
+
+  // outputs of one cycle
+  function automatic void observe(int at);
+    int index;
+    cfg_item_t item;
+    if (!reset_seen) begin
+      return;
+    end
+    if (at < rst_fall_cycle) begin
+      if (at >= rst_rise_cycle + 2 && (rel_valid !== 1'b0 || ins_credit !== 1'b0 || cfg_credit !== 1'b0
+          || evt_insert !== 1'b0 || evt_release !== 1'b0 || evt_migrate !== 1'b0 || evt_clamp !== 1'b0
+          || init_done !== 1'b0)) begin
+        error("an output is not low during rst");
+      end
+      return;
+    end
+
+    if ($isunknown({rel_valid, ins_credit, cfg_credit, evt_insert, evt_release, evt_migrate, evt_clamp, init_done,
+                    scan_out})) begin
+      error("a control output is unknown after rst");
+      return;
+    end
+
+    // initialization walk
+    if (init_done !== (at - rst_fall_cycle >= INIT_CYCLES)) begin
+      error($sformatf("init_done is %b %0d cycles after rst fell", init_done, at - rst_fall_cycle));
+    end
+    if (init_done && init_cycle < 0) begin
+      init_cycle = at;
+    end
+
+    // descriptor and rate credits
+    if (ins_credit) begin
+      if (credit_wait.size() == 0) begin
+        error("ins_credit with no descriptor in the slice queue");
+      end else begin
+        index = credit_wait.pop_front();
+        ins_credited[desc_data[index][61:52]]++;
+        ins_credits++;
+      end
+    end
+    if (cfg_credit) begin
+      if (cfg_wait.size() == 0) begin
+        error("cfg_credit with no rate write in the slice queue");
+      end else begin
+        item = cfg_wait.pop_front();
+        flow_rate[item.flow] = item.rate;
+        cfg_credited[item.flow]++;
+        cfg_credits++;
+      end
+    end
+
+    // insertion and clamp events
+    if (evt_insert) begin
+      if (insert_wait.size() == 0) begin
+        error("evt_insert with no descriptor in the front end");
+      end else begin
+        index = insert_wait.pop_front();
+        resolve_through(index, now_at(at));
+        desc_insert[index] = at;
+        inserted++;
+        if (evt_clamp && !desc_clamp_maybe[index]) begin
+          error($sformatf("evt_clamp for descriptor %0d, which cannot be clamped", index));
+        end
+        if (!evt_clamp && desc_clamp_sure[index]) begin
+          error($sformatf("no evt_clamp for descriptor %0d, which must be clamped", index));
+        end
+      end
+    end else if (evt_clamp) begin
+      error("evt_clamp without evt_insert");
+    end
+    clamp_events += int'(evt_clamp);
+
+    if (evt_migrate) begin
+      migrate_events++;
+      if (migrate_events > coarse_maybe) begin
+        error($sformatf("%0d migrations but only %0d descriptors can have gone to the coarse wheel",
+                        migrate_events, coarse_maybe));
+      end
+    end
+
+    if (rel_valid) begin
+      check_release(at);
+    end
+    release_events += int'(evt_release);
+    if (release_events > released + 2 || release_events < released - 2) begin
+      error($sformatf("%0d release events against %0d releases", release_events, released));
+    end
+  endfunction
+
+  function automatic void check_release(int at);
+    logic [9:0] flow;
+    int         index;
+    int         expected;
+    int         due;
+    int         held;
+    longint     time_ns;
+    longint     slot_start;
+    bit         clean;
+    flow = rel_data[61:52];
+    index = int'(rel_data[19:0]);
+    if ($isunknown({rel_data, rel_time})) begin
+      error("rel_data or rel_time unknown with rel_valid");
+      return;
+    end
+    if (index >= next_index || desc_data[index] !== rel_data) begin
+      error($sformatf("released descriptor %h was never sent", rel_data));
+      return;
+    end
+    if (desc_epoch[index] != epoch) begin
+      error($sformatf("descriptor %0d from before the last rst released", index));
+      return;
+    end
+    if (desc_released[index]) begin
+      error($sformatf("descriptor %0d released twice", index));
+      return;
+    end
+    if (flow_queue[flow].size() == 0 || !unreleased.exists(index)) begin
+      error($sformatf("descriptor %0d released before it was sent", index));
+      return;
+    end
+    expected = flow_queue[flow][0];
+    if (expected != index) begin
+      error($sformatf("flow %0d released descriptor %0d ahead of %0d", flow, index, expected));
+    end
+    resolve_through(index, now_at(at));
+
+    // release credits
+    held = releases_total + 1 - pops_through(at - 2);
+    if (held > 8) begin
+      error($sformatf("release with no credit left (%0d outstanding)", held));
+    end
+
+    // departure
+    time_ns = (now_at(at) >>> 8) + longint'($signed(rel_time - 32'(now_at(at) >>> 8)));
+    if (time_ns < (desc_dep_lo[index] >>> 8) || time_ns > (desc_dep_hi[index] >>> 8)) begin
+      error($sformatf("descriptor %0d of flow %0d: rel_time %0d ns outside %0d to %0d ns", index, flow, time_ns,
+                      desc_dep_lo[index] >>> 8, desc_dep_hi[index] >>> 8));
+    end
+
+    // release time
+    slot_start = (time_ns & ~longint'(63)) * NS;
+    if (now_at(at - 2) < slot_start) begin
+      error($sformatf("descriptor %0d released early: slot starts at %0d ns, now was %0d ns", index,
+                      slot_start >>> 8, now_at(at - 2) >>> 8));
+    end else begin
+      due = at - 2;
+      while (due > at - HISTORY + 1 && due > rst_fall_cycle && now_at(due - 1) >= slot_start) begin
+        due--;
+      end
+      clean = due > rst_fall_cycle + 1 && desc_insert[index] <= due - 3 && last_release_cycle < due - 16
+              && buffer_full_cycle < due - 16;
+      if (clean && desc_coarse_maybe[index]) begin
+        clean = last_release_cycle < due - 512 && buffer_full_cycle < due - 512
+                && half_enter.exists(half_of(slot_start) - 1) && half_enter[half_of(slot_start) - 1] <= due - 512;
+      end
+      if (clean) begin
+        foreach (unreleased[other]) begin
+          if (other != index && (desc_resolved[other] ? desc_dep_lo[other] : desc_now_lo[other]) < slot_start + 64 * NS) begin
+            clean = 1'b0;
+          end
+        end
+      end
+      if (clean) begin
+        exact_checks++;
+        if (at != due + 2) begin
+          error($sformatf("descriptor %0d released %0d cycles after its slot came due, expected 2", index, at - due));
+        end
+      end
+    end
+
+    // bookkeeping
+    if (expected == index) begin
+      void'(flow_queue[flow].pop_front());
+    end else begin
+      foreach (flow_queue[flow][i]) begin
+        if (flow_queue[flow][i] == index) begin
+          flow_queue[flow].delete(i);
+          break;
+        end
+      end
+    end
+    if (flow_last_owner[flow] == index) begin
+      flow_last_lo[flow] = maximum(flow_last_lo[flow], time_ns * NS);
+      flow_last_hi[flow] = minimum(flow_last_hi[flow], time_ns * NS + NS - 1);
+    end
+    half_count[desc_key[index]]--;
+    if (half_count[desc_key[index]] == 0) begin
+      half_count.delete(desc_key[index]);
+    end
+    unreleased.delete(index);
+    desc_released[index] = 1'b1;
+    released++;
+    releases_total++;
+    total_released++;
+    rel_buffer++;
+    last_release_cycle = at;
+  endfunction
+
+  // inputs of one cycle
+  task automatic drive(int at);
+    ins_item_t item;
+    cfg_item_t config_item;
+    int        index;
+    int        flow;
+    longint    key;
+    longint    half_now;
+
+    ins_valid <= 1'b0;
+    cfg_valid <= 1'b0;
+    rel_credit <= 1'b0;
+    rst <= rst_level;
+
+    if (rst_level) begin
+      now_abs = 0;
+    end else begin
+      now_abs += now_step;
+    end
+    now <= now_abs[39:0];
+    now_history[at % HISTORY] = now_abs;
+    half_now = half_of(now_abs);
+    if (!half_enter.exists(half_now)) begin
+      half_enter[half_now] = at;
+    end
+
+    // release credits back to the slice
+    if (!rst_level && !rel_hold && rel_buffer > 0 && random_range(0, 99) < pop_percent) begin
+      rel_credit <= 1'b1;
+      rel_buffer--;
+      pops_total++;
+    end
+    pops_history[at % HISTORY] = pops_total;
+    if (rel_buffer >= 8) begin
+      buffer_full_cycle = at;
+    end
+
+    // horizon certainly advanced once the halves behind now are empty for long enough
+    if (!rst_level) begin
+      key = half_count.first(key) ? key : half_now;
+      if (half_count.size() == 0 || key >= half_now) begin
+        if (quiet_half != half_now) begin
+          quiet_half = half_now;
+          quiet_since = at;
+        end else if (m_sure < half_now + 2
+                     && at - quiet_since >= 256 + 4 * unreleased.size() + 16 * int'(minimum(half_now + 2 - m_sure, 128))) begin
+          m_sure = half_now + 2;
+        end
+      end else begin
+        quiet_half = -1;
+      end
+    end
+
+    if (rst_level) begin
+      return;
+    end
+
+    // descriptors
+    if (pending_ins.size() > 0 && ins_credits > 0) begin
+      item = pending_ins[0];
+      flow = int'(item.data[61:52]);
+      if (at >= item.earliest && cfg_credited[flow] >= item.cfg_need) begin
+        void'(pending_ins.pop_front());
+        index = int'(item.data[19:0]);
+        ins_valid <= 1'b1;
+        ins_data <= item.data;
+        ins_credits--;
+        desc_dispatch[index] = at;
+        desc_insert[index] = 1 << 30;
+        desc_now_lo[index] = now_abs;
+        desc_m_lo[index] = m_sure;
+        desc_rate[index] = flow_rate[flow];
+        desc_key[index] = half_now;
+        if (half_count.exists(half_now)) begin
+          half_count[half_now]++;
+        end else begin
+          half_count[half_now] = 1;
+        end
+        unreleased[index] = 1'b1;
+        flow_queue[flow].push_back(index);
+        credit_wait.push_back(index);
+        insert_wait.push_back(index);
+        resolve_wait.push_back(index);
+        dispatched++;
+      end
+    end
+
+    // rate writes
+    if (pending_cfg.size() > 0 && cfg_credits > 0) begin
+      config_item = pending_cfg[0];
+      if (at >= config_item.earliest && ins_credited[config_item.flow] >= config_item.ins_need) begin
+        void'(pending_cfg.pop_front());
+        cfg_valid <= 1'b1;
+        cfg_flow <= config_item.flow;
+        cfg_rate <= config_item.rate;
+        cfg_credits--;
+        cfg_wait.push_back(config_item);
+      end
+    end
+  endtask
+
+  // one process checks and drives every cycle, so the scenarios below only wait for it
+  event stepped;
+
+  always @(posedge clk) begin
+    cycle++;
+    observe(cycle - 1);
+    drive(cycle);
+    -> stepped;
+  end
+
+  task automatic step();
+    @(stepped);
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) begin
+      step();
+    end
+  endtask
+
+  task automatic run_until(int at);
+    while (cycle < at) begin
+      step();
+    end
+  endtask
+
+  task automatic apply_reset(int cycles);
+    rst_level = 1'b1;
+    reset_seen = 1'b1;
+    rst_rise_cycle = cycle + 1;
+    rst_fall_cycle = 1 << 30;
+    clear_model();
+    rel_hold = 1'b0;
+    run(cycles);
+    rst_level = 1'b0;
+    rst_fall_cycle = cycle + 1;
+  endtask
+
+  task automatic wait_init();
+    while (init_cycle < 0) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_inserted();
+    int limit;
+    limit = cycle + 4000;
+    while ((pending_ins.size() > 0 || insert_wait.size() > 0) && cycle < limit) begin
+      step();
+    end
+    if (cycle >= limit) begin
+      error("descriptors not inserted within 4000 cycles");
+    end
+  endtask
+
+  task automatic wait_horizon(longint target);
+    int limit;
+    limit = cycle + 20000;
+    while (m_sure < target && cycle < limit) begin
+      step();
+    end
+    if (cycle >= limit) begin
+      error($sformatf("horizon not known to reach half %0d", target));
+    end
+  endtask
+
+  task automatic drain(int limit_cycles);
+    int limit;
+    limit = cycle + limit_cycles;
+    while ((pending_ins.size() > 0 || pending_cfg.size() > 0 || unreleased.size() > 0 || credit_wait.size() > 0
+            || cfg_wait.size() > 0) && cycle < limit) begin
+      step();
+    end
+    run(8);
+    if (cycle >= limit) begin
+      error($sformatf("not drained within %0d cycles: %0d descriptors unreleased, %0d unsent",
+                      limit_cycles, unreleased.size(), pending_ins.size()));
+    end
+    check_counts();
+  endtask
+
+  function automatic void check_counts();
+    if (inserted != dispatched) begin
+      error($sformatf("%0d insert events for %0d descriptors", inserted, dispatched));
+    end
+    if (release_events != released) begin
+      error($sformatf("%0d release events for %0d releases", release_events, released));
+    end
+    if (clamp_events < clamp_sure || clamp_events > clamp_maybe) begin
+      error($sformatf("%0d clamp events, expected %0d to %0d", clamp_events, clamp_sure, clamp_maybe));
+    end
+    if (migrate_events < coarse_sure || migrate_events > coarse_maybe) begin
+      error($sformatf("%0d migrate events, expected %0d to %0d", migrate_events, coarse_sure, coarse_maybe));
+    end
+    if (ins_credits != 8 || cfg_credits != 2) begin
+      error($sformatf("credits not returned: %0d descriptor, %0d rate", ins_credits, cfg_credits));
+    end
+    $display("drained at cycle %0d: %0d descriptors, %0d clamped (%0d to %0d), %0d migrated (%0d to %0d)",
+             cycle, dispatched, clamp_events, clamp_sure, clamp_maybe, migrate_events, coarse_sure, coarse_maybe);
+  endfunction
+
+  function automatic longint now_ns();
+    return now_abs >>> 8;
+  endfunction
+
+  function automatic longint half_start_ns(longint half);
+    return half * 8192;
+  endfunction
+
+  // runs
+  task automatic run_basic();
+    int flow;
+    int leads [16] = '{20, 30, 40, 50, 64, 80, 100, 150, 200, 300, 500, 1000, 2000, 4000, 9000, 20000};
+    now_step = 284;
+    apply_reset(20);
+    push_rate(1, RATE_ONE);
+    push_rate(2, RATE_QUARTER);
+    push_rate(6, 24'h038000);
+    push_rate(517, RATE_HALF);
+    push_rate(1023, 24'h000100);
+    for (int i = 0; i < 4; i++) begin
+      void'(push_desc(1, 100));
+    end
+    void'(push_desc(2, 1500));
+    for (int i = 0; i < 3; i++) begin
+      void'(push_desc(3, 64));
+    end
+    void'(push_desc(6, 1000));
+    void'(push_desc(517, 200));
+    void'(push_desc(1023, 9000));
+    void'(push_desc(700, 0));
+    wait_init();
+    drain(20000);
+
+    // descriptors sent while now stands still
+    now_step = 0;
+    for (int i = 0; i < 12; i++) begin
+      void'(push_desc(4 + i % 4, 40 + 30 * i));
+    end
+    push_rate(4, RATE_ONE);
+    push_rate(5, RATE_QUARTER);
+    push_rate(7, RATE_ONE);
+    for (int i = 0; i < 8; i++) begin
+      void'(push_desc(4 + i % 4, 700 - 50 * i));
+    end
+    void'(push_desc(7, 0));
+    void'(push_desc(7, 0));
+    wait_inserted();
+    now_step = 284;
+    drain(20000);
+
+    // rate writes around descriptors of their flows
+    void'(push_desc(1, 300));
+    push_rate(1, 24'h020000);
+    void'(push_desc(1, 300));
+    void'(push_desc(1, 300));
+    push_rate(2, RATE_ONE);
+    push_rate(2, RATE_THREE);
+    void'(push_desc(2, 100));
+    void'(push_desc(9, 500));
+    push_rate(9, RATE_ONE);
+    void'(push_desc(9, 500));
+    push_rate(9, 24'd0);
+    void'(push_desc(9, 500));
+    for (int i = 0; i < 16; i++) begin
+      void'(push_desc(20 + i, 64 * i, 3 * i));
+    end
+    drain(20000);
+
+    // latency, one descriptor at a time
+    push_rate(10, RATE_ONE);
+    foreach (leads[i]) begin
+      void'(push_desc(10, leads[i]));
+      drain(40000);
+      run(random_range(1, 90));
+    end
+    for (int i = 0; i < 24; i++) begin
+      flow = 11 + i % 3;
+      push_rate(flow, RATE_ONE);
+      void'(push_desc(flow, random_range(20, 3000)));
+      drain(40000);
+    end
+    if (exact_checks < 8) begin
+      error($sformatf("only %0d releases checked for exact latency", exact_checks));
+    end
+  endtask
+
+  task automatic run_throughput();
+    int start_cycle;
+    int end_cycle;
+    int credits_start;
+    int credits_end;
+    int released_start;
+    int released_end;
+    int sent;
+    int credit_pulses;
+    now_step = 284;
+    apply_reset(20);
+    for (int f = 16; f < 48; f++) begin
+      push_rate(f, 24'(16 * (f - 15)));
+    end
+    for (int f = 48; f < 64; f++) begin
+      push_rate(f, RATE_ONE);
+    end
+    wait_init();
+    for (int i = 0; i < 256; i++) begin
+      void'(push_desc(48 + i % 16, i < 16 ? 17000 + 100 * i : 8));
+    end
+    sent = 0;
+    credit_pulses = 0;
+    start_cycle = 0;
+    end_cycle = 0;
+    while (sent < 8000) begin
+      if (pending_ins.size() < 4) begin
+        if (sent % 2 == 0) begin
+          void'(push_desc(random_range(0, 15), random_range(64, 1500)));
+        end else begin
+          void'(push_desc(random_range(16, 47), random_range(64, 1500)));
+        end
+        sent++;
+      end
+      step();
+      credit_pulses += int'(ins_credit);
+      if (sent == 1000 && start_cycle == 0) begin
+        start_cycle = cycle;
+        credits_start = credit_pulses;
+        released_start = total_released;
+      end
+      if (sent == 7000 && end_cycle == 0) begin
+        end_cycle = cycle;
+        credits_end = credit_pulses;
+        released_end = total_released;
+      end
+    end
+    $display("FIGURE slice_in_per_kcycle %0d", 1000 * (credits_end - credits_start) / (end_cycle - start_cycle));
+    $display("FIGURE slice_out_per_kcycle %0d", 1000 * (released_end - released_start) / (end_cycle - start_cycle));
+    if (1000 * (credits_end - credits_start) < 490 * (end_cycle - start_cycle)) begin
+      error("descriptors taken at less than 0.49 a cycle");
+    end
+    if (1000 * (released_end - released_start) < 490 * (end_cycle - start_cycle)) begin
+      error("descriptors released at less than 0.49 a cycle");
+    end
+    drain(40000);
+    if (migrate_events < 200) begin
+      error($sformatf("only %0d entries migrated during the sustained load", migrate_events));
+    end
+  endtask
+
+  task automatic place_at(int flow, longint target_ns);
+    void'(push_desc(flow, int'(target_ns - now_ns())));
+  endtask
+
+  task automatic run_coarse();
+    longint half_now;
+    longint boundary;
+    int     clamps_before;
+    now_step = 1024;
+    apply_reset(20);
+    for (int f = 100; f < 116; f++) begin
+      push_rate(f, RATE_ONE);
+    end
+    wait_init();
+
+    // departures in half 2 right after reset
+    run_until(cycle + 500);
+    now_step = 0;
+    place_at(100, 16500);
+    place_at(101, 20000);
+    place_at(102, 24276);
+    place_at(103, 15984);
+    wait_inserted();
+    now_step = 1024;
+    drain(20000);
+
+    // a slot loaded past its release capacity at a half boundary
+    now_step = 0;
+    half_now = half_of(now_abs);
+    boundary = half_start_ns(half_now + 2);
+    place_at(110, boundary - 60);
+    for (int i = 0; i < 39; i++) begin
+      void'(push_desc(110, 1));
+    end
+    place_at(111, boundary + 16384 - 54);
+    place_at(112, boundary + 8192 + 5);
+    place_at(113, boundary + 8192 + 100);
+    place_at(114, boundary + 8192 - 44);
+    place_at(115, boundary + 16384 + 3);
+    wait_inserted();
+    now_step = 4096;
+    drain(20000);
+
+    // release stalled across half boundaries
+    now_step = 16384;
+    for (int i = 0; i < 24; i++) begin
+      void'(push_desc(104 + i % 4, random_range(200, 2000)));
+    end
+    for (int f = 180; f < 192; f++) begin
+      push_rate(f, RATE_EIGHT);
+    end
+    run(40);
+    rel_hold = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      void'(push_desc(180 + i, 32000 + 6000 * i));
+      run(70);
+    end
+    rel_hold = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      void'(push_desc(186 + i, 32000 + 6000 * i));
+      void'(push_desc(121, 64 * i));
+      run(20);
+    end
+    drain(20000);
+
+    // a paced flow through a long stall
+    now_step = 4096;
+    push_rate(122, RATE_ONE);
+    for (int i = 0; i < 20; i++) begin
+      void'(push_desc(122, 500));
+    end
+    run(200);
+    rel_hold = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      void'(push_desc(122, 500));
+    end
+    run(2050);
+    rel_hold = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      void'(push_desc(122, 500));
+    end
+    drain(20000);
+
+    // three slow descriptors at the clamp
+    now_step = 0;
+    clamps_before = clamp_events;
+    push_rate(130, RATE_SLOWEST);
+    push_rate(132, RATE_EIGHT);
+    wait_horizon(half_of(now_abs) + 2);
+    for (int i = 0; i < 3; i++) begin
+      void'(push_desc(130, 65535));
+    end
+    void'(push_desc(131, 100));
+    void'(push_desc(132, 40000));
+    void'(push_desc(132, 40000));
+    void'(push_desc(131, 100));
+    wait_inserted();
+    if (clamp_events - clamps_before != 4 || clamp_sure - clamps_before != 4) begin
+      error($sformatf("%0d clamps at the horizon, expected 4", clamp_events - clamps_before));
+    end
+    now_step = 65535;
+    drain(20000);
+
+    // the coarse wheel turning at 256 ns a cycle
+    for (int f = 140; f < 172; f++) begin
+      case (f % 4)
+        0: push_rate(f, 24'd0);
+        1: push_rate(f, RATE_HALF);
+        2: push_rate(f, 24'h020000);
+        default: push_rate(f, 24'h090000);
+      endcase
+    end
+    push_rate(172, RATE_SLOWEST);
+    for (int i = 0; i < 3000; i++) begin
+      if (i % 50 == 7) begin
+        void'(push_desc(172, random_range(2000, 9000)));
+      end else begin
+        void'(push_desc(random_range(140, 171), random_range(0, 9000)));
+      end
+      run(12);
+    end
+    drain(20000);
+  endtask
+
+  task automatic run_scrub();
+    int visit;
+    int flow;
+    now_step = 4096;
+    apply_reset(20);
+    for (int w = 2; w < 256; w++) begin
+      push_rate(4 * w + w % 4, RATE_THREE);
+    end
+    wait_init();
+    for (int w = 2; w < 256; w++) begin
+      flow = 4 * w + w % 4;
+      visit = init_cycle + 1024 * w;
+      run_until(visit - 400);
+      void'(push_desc(flow, 65535));
+      run_until(visit - 10);
+      for (int k = 0; k < 4; k++) begin
+        if (k != w % 4) begin
+          void'(push_desc(4 * w + k, 200));
+        end
+      end
+      if (w % 8 == 3) begin
+        push_rate(flow, RATE_ONE);
+      end
+      run_until(visit + 400);
+      void'(push_desc(flow, 1000));
+    end
+    drain(40000);
+  endtask
+
+  task automatic run_reset();
+    now_step = 284;
+    apply_reset(20);
+    for (int f = 200; f < 208; f++) begin
+      push_rate(f, 24'(RATE_ONE * (f - 199)));
+    end
+    wait_init();
+    for (int i = 0; i < 40; i++) begin
+      void'(push_desc(200 + i % 8, random_range(100, 4000)));
+    end
+    void'(push_desc(300, 0));
+    run(150);
+    rel_hold = 1'b1;
+    run(150);
+
+    // reset in the middle of traffic, then access in its first cycle
+    apply_reset(16);
+    void'(push_desc(200, 3000));
+    push_rate(201, RATE_ONE);
+    void'(push_desc(201, 600));
+    run(100);
+
+    // reset during the walk
+    apply_reset(16);
+    void'(push_desc(202, 1000));
+    wait_init();
+    drain(20000);
+
+    // reset in the cycle init_done rises
+    apply_reset(16);
+    push_rate(203, RATE_ONE);
+    for (int i = 0; i < 6; i++) begin
+      void'(push_desc(203, 100));
+    end
+    run(INIT_CYCLES - 1);
+    apply_reset(17);
+    push_rate(204, RATE_HALF);
+    for (int i = 0; i < 30; i++) begin
+      void'(push_desc(204 + i % 2, random_range(0, 2000)));
+    end
+    wait_init();
+    drain(20000);
+  endtask
+
+  task automatic run_random();
+    int flows [24] = '{0, 1, 2, 3, 4, 5, 6, 7, 512, 513, 514, 515, 1020, 1021, 1022, 1023, 300, 301, 302, 303,
+                       44, 45, 46, 47};
+    logic [23:0] rates [6] = '{24'd0, 24'h000100, RATE_QUARTER, RATE_ONE, RATE_EIGHT, RATE_SLOWEST};
+    longint steps [7] = '{0, 64, 284, 284, 1024, 4096, 16384};
+    int lengths [6] = '{0, 1, 64, 1500, 9000, 65535};
+    int phase_end;
+    now_step = 284;
+    pop_percent = 100;
+    apply_reset(16 + random_range(0, 8));
+    wait_init();
+    phase_end = cycle;
+    for (int i = 0; i < 20000; i++) begin
+      if (cycle >= phase_end) begin
+        now_step = steps[random_range(0, 6)];
+        pop_percent = random_range(30, 100);
+        rel_hold = random_range(0, 9) == 0;
+        phase_end = cycle + random_range(100, 1500);
+      end
+      if (random_range(0, 199) == 0) begin
+        push_rate(flows[random_range(0, 23)], rates[random_range(0, 5)]);
+      end
+      if (pending_ins.size() < 12 && random_range(0, 99) < 35) begin
+        if (random_range(0, 3) == 0) begin
+          void'(push_desc(flows[random_range(0, 23)], lengths[random_range(0, 5)]));
+        end else begin
+          void'(push_desc(flows[random_range(0, 23)], random_range(0, 3000)));
+        end
+      end
+      step();
+    end
+    rel_hold = 1'b0;
+    pop_percent = 100;
+    now_step = 16384;
+    drain(60000);
+  endtask
+
+  // run selection
+  initial begin
+    int seed;
+    test_name = "basic";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+    errors = 0;
+    cycle = 0;
+    epoch = 0;
+    next_index = 0;
+    exact_checks = 0;
+    total_released = 0;
+    rst_level = 1'b1;
+    reset_seen = 1'b0;
+    rst_fall_cycle = 1 << 30;
+    rst_rise_cycle = 0;
+    now_abs = 0;
+    now_step = 284;
+    rel_hold = 1'b0;
+    pop_percent = 100;
+    pops_total = 0;
+    releases_total = 0;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    rst = 1'b1;
+    ins_valid = 1'b0;
+    ins_data = 64'd0;
+    cfg_valid = 1'b0;
+    cfg_flow = 10'd0;
+    cfg_rate = 24'd0;
+    rel_credit = 1'b0;
+    now = 40'd0;
+    clear_model();
+    run(4);
+
+    case (test_name)
+      "basic": run_basic();
+      "throughput": run_throughput();
+      "coarse": run_coarse();
+      "scrub": run_scrub();
+      "reset": run_reset();
+      "random": run_random();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d cycles, %0d released, %0d exact latency checks", test_name, cycle, total_released,
+             exact_checks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    int watchdog_us;
+    watchdog_us = 1000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("ERROR watchdog: %s not finished after %0d us", test_name, watchdog_us);
+    $display("BENCH FAIL watchdog in %s", test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule

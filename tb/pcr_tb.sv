@@ -1,0 +1,1811 @@
+module pcr_tb;
+
+  localparam realtime DRIVE = 100ps;
+  localparam realtime REF_HALF = 5ns;
+  localparam realtime SCAN_HALF = 5ns;
+  localparam logic [31:0] TIME_INCR_RESET = 32'h011C71C7;
+  localparam logic [31:0] ID_VALUE = 32'h50435201;
+  localparam logic [31:0] PLL_DIV_RESET = 32'h0000_0212;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES = 8;
+  localparam int REF_RESET_CYCLES = 8;
+  localparam int INIT_CYCLES = 256;
+  localparam int REF_ORIGIN_SLACK = 256;
+  localparam int MAX_DESCRIPTORS = 1 << 16;
+  localparam int MAX_ERRORS = 20;
+  localparam int VECTOR_WORDS = 8 * 2048;
+
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h004;
+  localparam logic [11:0] A_TIME_INCR = 12'h008;
+  localparam logic [11:0] A_RATE_TIME = 12'h010;
+  localparam logic [11:0] A_RATE_FLOW = 12'h014;
+  localparam logic [11:0] A_PLL_DIV = 12'h020;
+  localparam logic [11:0] A_SLICE = 12'h100;
+  localparam logic [11:0] A_INGRESS_COUNT = 12'h140;
+  localparam logic [11:0] A_EGRESS_COUNT = 12'h144;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  localparam int OP_CASE = 1;
+  localparam int OP_RATE = 2;
+  localparam int OP_DESC = 3;
+  localparam int OP_EGRESS = 4;
+  localparam int OP_COUNT = 5;
+  localparam int OP_END = 6;
+
+  localparam int FLAG_CLAMP_CERTAIN = 1 << 0;
+  localparam int FLAG_CLAMP_POSSIBLE = 1 << 1;
+  localparam int FLAG_COARSE_CERTAIN = 1 << 2;
+  localparam int FLAG_COARSE_POSSIBLE = 1 << 3;
+  localparam int FLAG_ON_TIME = 1 << 4;
+  localparam int FLAG_LATENCY = 1 << 5;
+
+  // ports
+
+  logic ref_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic ref_rst_n = 1'b1;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic ingress_valid = 1'b0;
+  logic [63:0] ingress_data = '0;
+  logic egress_ready = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rready = 1'b0;
+
+  wire ingress_ready;
+  wire egress_valid;
+  wire [63:0] egress_data;
+  wire axi_awready;
+  wire axi_wready;
+  wire axi_bvalid;
+  wire [1:0] axi_bresp;
+  wire axi_arready;
+  wire axi_rvalid;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire [19:0] scan_out;
+  wire clk_core_out;
+  wire clk_axi_out;
+
+  pcr_top dut (
+    .ref_clk(ref_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .ref_rst_n(ref_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .ingress_valid(ingress_valid),
+    .ingress_data(ingress_data),
+    .ingress_ready(ingress_ready),
+    .egress_valid(egress_valid),
+    .egress_data(egress_data),
+    .egress_ready(egress_ready),
+    .axi_awvalid(axi_awvalid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awready(axi_awready),
+    .axi_wvalid(axi_wvalid),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wready(axi_wready),
+    .axi_bvalid(axi_bvalid),
+    .axi_bresp(axi_bresp),
+    .axi_bready(axi_bready),
+    .axi_arvalid(axi_arvalid),
+    .axi_araddr(axi_araddr),
+    .axi_arready(axi_arready),
+    .axi_rvalid(axi_rvalid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rready(axi_rready),
+    .scan_out(scan_out),
+    .clk_core_out(clk_core_out),
+    .clk_axi_out(clk_axi_out)
+  );
+
+  // reference and scan clocks
+
+  initial forever #(REF_HALF) ref_clk = ~ref_clk;
+  initial forever #(SCAN_HALF) scan_clk = ~scan_clk;
+
+  // run state
+
+  string test_name;
+  int unsigned seed = 1;
+  int errors = 0;
+  int notes_late = 0;
+
+  int edge_count = 0;
+  int core_epoch = 0;
+  int axi_epoch = 0;
+  int origin_slack = 0;
+  logic [31:0] time_incr_register = TIME_INCR_RESET;
+  logic [31:0] time_incr_active = TIME_INCR_RESET;
+  logic [31:0] pll_div_register = PLL_DIV_RESET;
+  logic [23:0] rate_staged = '0;
+  int slack_cycles = 40;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %t cycle %0d: %s", $realtime, edge_count, message);
+    if (errors >= MAX_ERRORS)
+      finish_bench();
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // core cycle count, the time base origin
+
+  always @(posedge clk_core_out) begin
+    if (core_rst_n && ref_rst_n)
+      edge_count = edge_count + 1;
+    else
+      edge_count = 0;
+  end
+
+  function automatic logic [39:0] now_at(input int cycle);
+    logic [63:0] value;
+    if (cycle < 2)
+      return '0;
+    value = 64'(cycle - 2) * 64'(time_incr_active);
+    return value[55:16];
+  endfunction
+
+  function automatic logic [39:0] now_low(input int cycle);
+    return now_at(cycle - origin_slack);
+  endfunction
+
+  function automatic int first_cycle_at(input logic [39:0] time_q8);
+    logic [63:0] target;
+    target = 64'(time_q8[39:8]) << 24;
+    if (time_q8[7:0] != 0)
+      target = target + (64'd1 << 24);
+    return 2 + int'((target + 64'(time_incr_active) - 1) / 64'(time_incr_active));
+  endfunction
+
+  // pacing rules
+
+  function automatic logic signed [39:0] difference(input logic [39:0] a, input logic [39:0] b);
+    return signed'(a - b);
+  endfunction
+
+  function automatic logic [39:0] half_start(input logic [18:0] half);
+    return {half, 21'd0};
+  endfunction
+
+  function automatic logic [18:0] half_of(input logic [39:0] time_q8);
+    return time_q8[39:21];
+  endfunction
+
+  function automatic logic [39:0] slot_start(input logic [39:0] time_q8);
+    return {time_q8[39:14], 14'd0};
+  endfunction
+
+  function automatic logic [39:0] departure(input logic [39:0] now, input logic [39:0] last,
+                                            input logic [15:0] length, input logic [23:0] rate,
+                                            input logic [18:0] horizon,
+                                            output logic [39:0] unclamped);
+    logic [39:0] limit;
+    logic [39:0] base;
+    logic [39:0] step;
+    limit = half_start(horizon + 19'd64);
+    if (difference(last, limit) >= 0)
+      last = now;
+    base = difference(last, now) > 0 ? last : now;
+    step = 40'((64'(length) * 64'(rate)) >> 8);
+    unclamped = base + step;
+    if (difference(unclamped, limit) >= 0)
+      return limit - 40'd256;
+    return unclamped;
+  endfunction
+
+  // flow and scoreboard state
+
+  logic [39:0] last_low [4096];
+  logic [39:0] last_high [4096];
+  logic [23:0] rate_low [4096];
+  logic [23:0] rate_high [4096];
+  int flow_in [4096];
+  int flow_out [4096];
+  bit flow_exact [4096];
+
+  logic [63:0] sb_desc [MAX_DESCRIPTORS];
+  logic [39:0] sb_low [MAX_DESCRIPTORS];
+  logic [39:0] sb_high [MAX_DESCRIPTORS];
+  int sb_accept [MAX_DESCRIPTORS];
+  int sb_egress [MAX_DESCRIPTORS];
+  int sb_sequence [MAX_DESCRIPTORS];
+  int sb_state [MAX_DESCRIPTORS];
+  int sb_flags [MAX_DESCRIPTORS];
+  int sb_due [MAX_DESCRIPTORS];
+  int sb_advance [MAX_DESCRIPTORS];
+  int sb_on_time [MAX_DESCRIPTORS];
+  int sb_index [logic [35:0]];
+  int sb_count = 0;
+  int outstanding = 0;
+
+  int accepted [4];
+  int sent [4];
+  int coarse_certain [4];
+  int coarse_possible [4];
+  int clamp_certain [4];
+  int clamp_possible [4];
+  int ingress_total = 0;
+  int egress_total = 0;
+
+  localparam int PENDING = 0;
+  localparam int SENT = 1;
+  localparam int VOID = 2;
+
+  task automatic clear_flow_state();
+    for (int flow = 0; flow < 4096; flow++) begin
+      last_low[flow] = '0;
+      last_high[flow] = '0;
+      rate_low[flow] = '0;
+      rate_high[flow] = '0;
+      flow_in[flow] = 0;
+      flow_out[flow] = 0;
+      flow_exact[flow] = 1'b1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      accepted[s] = 0;
+      sent[s] = 0;
+      coarse_certain[s] = 0;
+      coarse_possible[s] = 0;
+      clamp_certain[s] = 0;
+      clamp_possible[s] = 0;
+    end
+    ingress_total = 0;
+    egress_total = 0;
+  endtask
+
+  // a core reset drops every descriptor in flight and zeroes the flow state
+  task automatic void_outstanding();
+    for (int index = 0; index < sb_count; index++)
+      if (sb_state[index] == PENDING)
+        sb_state[index] = VOID;
+    outstanding = 0;
+    clear_flow_state();
+    core_epoch++;
+  endtask
+
+  // ingress driver
+
+  typedef struct {
+    logic [63:0] desc;
+    int not_before;
+    int deadline;
+    int flags;
+    logic [39:0] model_low;
+    logic [39:0] model_high;
+    int due;
+    int advance;
+    bit from_vector;
+  } ingress_item_t;
+
+  ingress_item_t ingress_queue [$];
+  bit ingress_busy = 1'b0;
+
+  task automatic accept(input ingress_item_t item, input int cycle);
+    logic [11:0] flow;
+    logic [15:0] length;
+    logic [1:0] slice_index;
+    logic [39:0] low;
+    logic [39:0] high;
+    logic [39:0] raw_low;
+    logic [39:0] raw_high;
+    logic [39:0] now_min;
+    logic [39:0] now_max;
+    logic [18:0] horizon_low;
+    logic [18:0] horizon_high;
+    int index;
+
+    flow = item.desc[63:52];
+    length = item.desc[51:36];
+    slice_index = flow[11:10];
+    if (sb_index.exists(item.desc[35:0])) begin
+      fail($sformatf("handle %h used twice by the bench", item.desc[35:0]));
+      return;
+    end
+    if (sb_count >= MAX_DESCRIPTORS) begin
+      fail("scoreboard full");
+      return;
+    end
+
+    now_min = now_low(cycle);
+    now_max = now_at(cycle + slack_cycles);
+    horizon_low = half_of(now_min) + 19'd1;
+    horizon_high = half_of(now_max) + 19'd2;
+    low = departure(now_min, last_low[flow], length, rate_low[flow], horizon_low, raw_low);
+    high = departure(now_max, last_high[flow], length, rate_high[flow], horizon_high, raw_high);
+    last_low[flow] = low;
+    last_high[flow] = high;
+
+    index = sb_count;
+    sb_count++;
+    sb_index[item.desc[35:0]] = index;
+    sb_desc[index] = item.desc;
+    sb_low[index] = low;
+    sb_high[index] = high;
+    sb_accept[index] = cycle;
+    sb_egress[index] = -1;
+    sb_sequence[index] = flow_in[flow];
+    sb_state[index] = PENDING;
+    sb_flags[index] = item.flags;
+    sb_due[index] = item.due;
+    sb_advance[index] = item.advance;
+    sb_on_time[index] = (cycle == item.not_before);
+    flow_in[flow]++;
+    outstanding++;
+    accepted[slice_index]++;
+    ingress_total++;
+
+    if (difference(raw_low, half_start(horizon_high + 19'd64)) >= 0)
+      clamp_certain[slice_index]++;
+    if (difference(raw_high, half_start(horizon_low + 19'd64)) >= 0)
+      clamp_possible[slice_index]++;
+    if (difference(low, half_start(horizon_high)) >= 0)
+      coarse_certain[slice_index]++;
+    if (difference(high, half_start(horizon_low)) >= 0)
+      coarse_possible[slice_index]++;
+
+    if (item.from_vector) begin
+      if (cycle != item.not_before) begin
+        flow_exact[flow] = 1'b0;
+        notes_late++;
+      end
+      if (flow_exact[flow] && origin_slack == 0) begin
+        if (low != item.model_low || high != item.model_high)
+          fail($sformatf("flow %h: bench bounds %h..%h, model bounds %h..%h", flow, low, high,
+                         item.model_low, item.model_high));
+      end else if (difference(low, item.model_low) < 0) begin
+        fail($sformatf("flow %h: bench lower bound %h below the model's %h", flow, low,
+                       item.model_low));
+      end
+      if ((item.flags & FLAG_LATENCY) != 0 && cycle != item.not_before)
+        fail($sformatf("latency descriptor %h accepted in cycle %0d, scheduled %0d",
+                       item.desc[35:0], cycle, item.not_before));
+    end
+    if (item.deadline != 0 && cycle > item.deadline)
+      fail($sformatf("descriptor %h accepted in cycle %0d, deadline %0d", item.desc[35:0], cycle,
+                     item.deadline));
+  endtask
+
+  initial begin : ingress_driver
+    ingress_item_t item;
+    bit holding;
+    holding = 1'b0;
+    forever begin
+      @(posedge clk_core_out);
+      #(DRIVE);
+      if (!holding && ingress_queue.size() > 0 && edge_count >= ingress_queue[0].not_before) begin
+        item = ingress_queue.pop_front();
+        holding = 1'b1;
+      end
+      ingress_valid = holding;
+      ingress_data = holding ? item.desc : {$urandom, $urandom};
+      ingress_busy = holding || ingress_queue.size() > 0;
+      @(negedge clk_core_out);
+      if (holding && ingress_ready === 1'b1 && core_rst_n && ref_rst_n) begin
+        accept(item, edge_count);
+        holding = 1'b0;
+      end
+      ingress_busy = holding || ingress_queue.size() > 0;
+    end
+  end
+
+  task automatic send(input logic [63:0] desc, input int not_before = 0);
+    ingress_item_t item;
+    item.desc = desc;
+    item.not_before = not_before;
+    item.deadline = 0;
+    item.flags = 0;
+    item.model_low = '0;
+    item.model_high = '0;
+    item.due = 0;
+    item.advance = 0;
+    item.from_vector = 1'b0;
+    ingress_queue.push_back(item);
+    ingress_busy = 1'b1;
+  endtask
+
+  int handle_next = 0;
+
+  function automatic logic [63:0] make_desc(input logic [11:0] flow, input logic [15:0] length);
+    logic [35:0] handle;
+    handle = 36'h8_0000_0000 | 36'(handle_next);
+    handle_next++;
+    return {flow, length, handle};
+  endfunction
+
+  // egress monitor and ready control
+
+  int egress_mode = 0;
+  int egress_percent = 100;
+  bit egress_hold = 1'b0;
+  int egress_schedule_cycle [$];
+  bit egress_schedule_ready [$];
+
+  function automatic string describe(input int index);
+    return $sformatf("descriptor %0d (%h, accepted %0d, %0d..%0d ns)", sb_sequence[index],
+                     sb_desc[index][35:0], sb_accept[index], sb_low[index] >> 8,
+                     sb_high[index] >> 8);
+  endfunction
+
+  task automatic order_error(input int index, input logic [11:0] flow, input int cycle);
+    int expected;
+    expected = -1;
+    for (int other = index; other >= 0; other--)
+      if (sb_desc[other][63:52] == flow && sb_sequence[other] == flow_out[flow] &&
+          sb_state[other] == PENDING)
+        expected = other;
+    if (expected < 0) begin
+      fail($sformatf("flow %h out of order: descriptor %0d of the flow sent, %0d expected", flow,
+                     sb_sequence[index], flow_out[flow]));
+      return;
+    end
+    fail($sformatf("flow %h out of order: %s sent before %s", flow, describe(index),
+                   describe(expected)));
+  endtask
+
+  task automatic depart(input logic [63:0] data, input int cycle);
+    int index;
+    logic [11:0] flow;
+    logic [39:0] start;
+    if (^data === 1'bx) begin
+      fail($sformatf("egress_data unknown with egress_valid: %h", data));
+      return;
+    end
+    if (!sb_index.exists(data[35:0])) begin
+      fail($sformatf("egress sent a descriptor never accepted: %h", data));
+      return;
+    end
+    index = sb_index[data[35:0]];
+    flow = data[63:52];
+    if (sb_state[index] == SENT) begin
+      fail($sformatf("descriptor %h sent twice", data));
+      return;
+    end
+    if (sb_state[index] == VOID) begin
+      fail($sformatf("descriptor %h accepted before a reset was sent after it", data));
+      return;
+    end
+    if (data != sb_desc[index])
+      fail($sformatf("egress data %h, accepted as %h", data, sb_desc[index]));
+    if (sb_sequence[index] != flow_out[flow])
+      order_error(index, flow, cycle);
+    flow_out[flow] = sb_sequence[index] + 1;
+    start = slot_start(sb_low[index]);
+    if (difference(now_at(cycle), start) < 0)
+      fail($sformatf("descriptor %h left early: now %0d ns, slot start %0d ns (accepted cycle %0d)",
+                     data, now_at(cycle) >> 8, start >> 8, sb_accept[index]));
+    sb_state[index] = SENT;
+    sb_egress[index] = cycle;
+    outstanding--;
+    sent[flow[11:10]]++;
+    egress_total++;
+  endtask
+
+  initial begin : egress_monitor
+    bit waiting;
+    logic [63:0] held;
+    int held_epoch;
+    waiting = 1'b0;
+    forever begin
+      @(negedge clk_core_out);
+      if (core_rst_n && ref_rst_n && edge_count > 2 && egress_valid === 1'bx)
+        fail("egress_valid unknown out of reset");
+      if (core_rst_n && ref_rst_n && edge_count > 2 && ingress_ready === 1'bx)
+        fail("ingress_ready unknown out of reset");
+      if (waiting && held_epoch == core_epoch && (egress_valid !== 1'b1 || egress_data !== held))
+        fail("egress_valid dropped or egress_data changed while egress_ready was low");
+      waiting = 1'b0;
+      if (egress_valid === 1'b1 && core_rst_n && ref_rst_n) begin
+        if (egress_ready)
+          depart(egress_data, edge_count);
+        else begin
+          waiting = 1'b1;
+          held = egress_data;
+          held_epoch = core_epoch;
+        end
+      end
+    end
+  end
+
+  initial begin : egress_driver
+    forever begin
+      @(posedge clk_core_out);
+      #(DRIVE);
+      while (egress_schedule_cycle.size() > 0 && edge_count >= egress_schedule_cycle[0]) begin
+        egress_hold = !egress_schedule_ready[0];
+        void'(egress_schedule_cycle.pop_front());
+        void'(egress_schedule_ready.pop_front());
+      end
+      if (egress_hold)
+        egress_ready = 1'b0;
+      else if (egress_mode == 0)
+        egress_ready = 1'b1;
+      else
+        egress_ready = ($urandom_range(99) < egress_percent);
+    end
+  end
+
+  // reset checks
+
+  // the clock can fall in the same step as a reset pin, so the check waits for the reset to settle
+  always @(negedge clk_core_out) begin
+    #(10ps);
+    if (!core_rst_n || !ref_rst_n) begin
+      if (ingress_ready !== 1'b0 || egress_valid !== 1'b0)
+        fail("ingress_ready or egress_valid not low in core reset");
+    end else if (ingress_ready === 1'b1 && edge_count < INIT_CYCLES) begin
+      fail($sformatf("ingress_ready high %0d cycles after a reset, before the initialization walk",
+                     edge_count));
+    end
+  end
+
+  function automatic bit axi_outputs_low();
+    return axi_awready === 1'b0 && axi_wready === 1'b0 && axi_bvalid === 1'b0 &&
+           axi_arready === 1'b0 && axi_rvalid === 1'b0;
+  endfunction
+
+  always @(negedge clk_axi_out) begin
+    #(10ps);
+    if (!axi_rst_n || !ref_rst_n) begin
+      if (!axi_outputs_low())
+        fail("an AXI ready or valid output is not low in AXI reset");
+    end else if (axi_awready === 1'bx || axi_wready === 1'bx || axi_bvalid === 1'bx ||
+                 axi_arready === 1'bx || axi_rvalid === 1'bx) begin
+      fail("an AXI handshake output is unknown out of reset");
+    end
+  end
+
+  always @(posedge ref_clk) begin
+    if (!ref_rst_n && (!axi_outputs_low() || ingress_ready !== 1'b0 || egress_valid !== 1'b0))
+      fail("a handshake output is not low in reference reset");
+  end
+
+  // glitch check on the forwarded clocks
+
+  realtime core_edge_time = 0;
+  bit ref_up = 1'b1;
+
+  always @(negedge ref_rst_n)
+    ref_up = 1'b0;
+
+  always @(posedge clk_core_out)
+    if (ref_rst_n)
+      ref_up = 1'b1;
+
+  realtime axi_edge_time = 0;
+
+  // a reference reset stops the PLL at once, and a short pulse then is expected
+  always @(clk_core_out) begin
+    if ($realtime - core_edge_time < 0.45ns && core_edge_time > 0 && ref_rst_n && ref_up)
+      fail($sformatf("clk_core_out pulse of %0.3f ns", ($realtime - core_edge_time) / 1ns));
+    core_edge_time = $realtime;
+  end
+
+  always @(clk_axi_out) begin
+    if ($realtime - axi_edge_time < 0.9ns && axi_edge_time > 0 && ref_rst_n && ref_up)
+      fail($sformatf("clk_axi_out pulse of %0.3f ns", ($realtime - axi_edge_time) / 1ns));
+    axi_edge_time = $realtime;
+  end
+
+  // AXI4-Lite master
+
+  int axi_timeout_cycles = 4000;
+  int response_cycle = 0;
+
+  task automatic axi_step();
+    @(posedge clk_axi_out);
+    #(DRIVE);
+  endtask
+
+  // each channel has one process, so that the bus code exists once
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int order;
+    int ticket;
+  } axi_request_t;
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int write_ticket = 0;
+  int write_done = -1;
+  int read_ticket = 0;
+  int read_done = -1;
+  logic [1:0] write_result;
+  bit write_result_lost;
+  logic [31:0] read_result;
+  logic [1:0] read_result_response;
+  bit read_result_lost;
+  event write_posted;
+  event write_finished;
+  event read_posted;
+  event read_finished;
+
+  // order: 0 address and data together, 1 address first, 2 data first
+  initial begin : axi_write_channel
+    axi_request_t request;
+    bit address_done;
+    bit data_done;
+    bit address_fire;
+    bit data_fire;
+    bit lost;
+    logic [1:0] response;
+    int waited;
+    int epoch;
+    forever begin
+      while (write_requests.size() == 0)
+        @(write_posted);
+      request = write_requests.pop_front();
+      epoch = axi_epoch;
+      lost = 1'b0;
+      response = 2'bxx;
+      axi_step();
+      address_done = 1'b0;
+      data_done = 1'b0;
+      axi_awaddr = request.address;
+      axi_wdata = request.data;
+      axi_wstrb = request.strobe;
+      axi_awvalid = (request.order != 2);
+      axi_wvalid = (request.order != 1);
+      axi_bready = 1'b1;
+      waited = 0;
+      while (!(address_done && data_done)) begin
+        @(negedge clk_axi_out);
+        address_fire = axi_awvalid && axi_awready === 1'b1;
+        data_fire = axi_wvalid && axi_wready === 1'b1;
+        axi_step();
+        if (epoch != axi_epoch) begin
+          lost = 1'b1;
+          break;
+        end
+        if (address_fire) begin
+          axi_awvalid = 1'b0;
+          address_done = 1'b1;
+        end
+        if (data_fire) begin
+          axi_wvalid = 1'b0;
+          data_done = 1'b1;
+        end
+        if (address_done && !data_done)
+          axi_wvalid = 1'b1;
+        if (data_done && !address_done)
+          axi_awvalid = 1'b1;
+        waited++;
+        if (waited > axi_timeout_cycles) begin
+          fail($sformatf("AXI write to %h not accepted", request.address));
+          lost = 1'b1;
+          break;
+        end
+      end
+      while (!lost) begin
+        @(negedge clk_axi_out);
+        if (axi_bvalid === 1'b1) begin
+          response = axi_bresp;
+          @(posedge clk_axi_out);
+          response_cycle = edge_count + 1;
+          #(DRIVE);
+          break;
+        end
+        axi_step();
+        if (epoch != axi_epoch) begin
+          lost = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > axi_timeout_cycles) begin
+          fail($sformatf("AXI write to %h got no response", request.address));
+          lost = 1'b1;
+          break;
+        end
+      end
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+      write_result = response;
+      write_result_lost = lost;
+      write_done = request.ticket;
+      ->write_finished;
+    end
+  end
+
+  initial begin : axi_read_channel
+    axi_request_t request;
+    bit address_fire;
+    bit lost;
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    int epoch;
+    forever begin
+      while (read_requests.size() == 0)
+        @(read_posted);
+      request = read_requests.pop_front();
+      epoch = axi_epoch;
+      lost = 1'b0;
+      data = 'x;
+      response = 2'bxx;
+      axi_step();
+      axi_araddr = request.address;
+      axi_arvalid = 1'b1;
+      axi_rready = 1'b1;
+      waited = 0;
+      while (1) begin
+        @(negedge clk_axi_out);
+        address_fire = axi_arready === 1'b1;
+        axi_step();
+        if (epoch != axi_epoch) begin
+          lost = 1'b1;
+          break;
+        end
+        if (address_fire) begin
+          axi_arvalid = 1'b0;
+          break;
+        end
+        waited++;
+        if (waited > axi_timeout_cycles) begin
+          fail($sformatf("AXI read of %h not accepted", request.address));
+          lost = 1'b1;
+          break;
+        end
+      end
+      while (!lost) begin
+        @(negedge clk_axi_out);
+        if (axi_rvalid === 1'b1) begin
+          data = axi_rdata;
+          response = axi_rresp;
+          axi_step();
+          break;
+        end
+        axi_step();
+        if (epoch != axi_epoch) begin
+          lost = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > axi_timeout_cycles) begin
+          fail($sformatf("AXI read of %h got no data", request.address));
+          lost = 1'b1;
+          break;
+        end
+      end
+      axi_arvalid = 1'b0;
+      axi_rready = 1'b0;
+      read_result = data;
+      read_result_response = response;
+      read_result_lost = lost;
+      read_done = request.ticket;
+      ->read_finished;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, input int order, output logic [1:0] response,
+                           output bit lost);
+    axi_request_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.order = order;
+    request.ticket = write_ticket;
+    write_ticket++;
+    write_requests.push_back(request);
+    ->write_posted;
+    while (write_done != request.ticket)
+      @(write_finished);
+    response = write_result;
+    lost = write_result_lost;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response, output bit lost);
+    axi_request_t request;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    request.order = 0;
+    request.ticket = read_ticket;
+    read_ticket++;
+    read_requests.push_back(request);
+    ->read_posted;
+    while (read_done != request.ticket)
+      @(read_finished);
+    data = read_result;
+    response = read_result_response;
+    lost = read_result_lost;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
+                              input logic [1:0] expected, input logic [3:0] strobe = 4'hF,
+                              input int order = 0);
+    logic [1:0] response;
+    bit lost;
+    axi_write(address, data, strobe, order, response, lost);
+    if (lost)
+      fail($sformatf("write to %h lost", address));
+    else if (response !== expected)
+      fail($sformatf("write to %h: response %0d, expected %0d", address, response, expected));
+    if (!lost && response === OKAY) begin
+      if (address == A_TIME_INCR)
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            time_incr_register[8 * b +: 8] = data[8 * b +: 8];
+      if (address == A_RATE_TIME)
+        for (int b = 0; b < 3; b++)
+          if (strobe[b])
+            rate_staged[8 * b +: 8] = data[8 * b +: 8];
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = 32'hFFFF_FFFF,
+                             input logic [1:0] response_expected = OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    axi_read(address, data, response, lost);
+    if (lost)
+      fail($sformatf("read of %h lost", address));
+    else if (response !== response_expected)
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response,
+                     response_expected));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit lost;
+    axi_read(address, data, response, lost);
+    if (lost || response !== OKAY)
+      fail($sformatf("read of %h failed, response %0d", address, response));
+  endtask
+
+  // a rate write widens the flow's per-byte time until its response
+  task automatic rate_write(input logic [11:0] flow, input logic [23:0] rate,
+                            output logic [1:0] response, output bit lost);
+    logic [23:0] old_low;
+    logic [23:0] old_high;
+    if (rate_staged !== rate)
+      write_expect(A_RATE_TIME, {8'd0, rate}, OKAY);
+    old_low = rate_low[flow];
+    old_high = rate_high[flow];
+    if (rate < rate_low[flow])
+      rate_low[flow] = rate;
+    if (rate > rate_high[flow])
+      rate_high[flow] = rate;
+    axi_write(A_RATE_FLOW, {20'd0, flow}, 4'hF, 0, response, lost);
+    if (!lost && response === OKAY) begin
+      rate_low[flow] = rate;
+      rate_high[flow] = rate;
+    end else if (!lost) begin
+      rate_low[flow] = old_low;
+      rate_high[flow] = old_high;
+    end
+  endtask
+
+  task automatic set_rate(input logic [11:0] flow, input logic [23:0] rate);
+    logic [1:0] response;
+    bit lost;
+    rate_write(flow, rate, response, lost);
+    if (lost || response !== OKAY)
+      fail($sformatf("rate write to flow %h failed, response %0d", flow, response));
+  endtask
+
+  // resets
+
+  task automatic core_reset(input int cycles = CORE_RESET_CYCLES);
+    @(posedge clk_core_out);
+    #(DRIVE);
+    core_rst_n = 1'b0;
+    void_outstanding();
+    #(10ps);
+    if (ingress_ready !== 1'b0 || egress_valid !== 1'b0)
+      fail("ingress_ready or egress_valid not low at once after core_rst_n fell");
+    repeat (cycles) @(posedge clk_core_out);
+    #(DRIVE);
+    time_incr_active = time_incr_register;
+    origin_slack = 0;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(input int cycles = AXI_RESET_CYCLES);
+    @(posedge clk_axi_out);
+    #(DRIVE);
+    axi_rst_n = 1'b0;
+    axi_epoch++;
+    rate_staged = '0;
+    #(10ps);
+    if (!axi_outputs_low())
+      fail("an AXI ready or valid output is not low at once after axi_rst_n fell");
+    repeat (cycles) @(posedge clk_axi_out);
+    #(DRIVE);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic ref_reset(input int cycles = REF_RESET_CYCLES);
+    @(posedge ref_clk);
+    #(DRIVE);
+    ref_rst_n = 1'b0;
+    void_outstanding();
+    axi_epoch++;
+    rate_staged = '0;
+    time_incr_register = TIME_INCR_RESET;
+    pll_div_register = PLL_DIV_RESET;
+    #(10ps);
+    if (!axi_outputs_low() || ingress_ready !== 1'b0 || egress_valid !== 1'b0)
+      fail("a handshake output is not low at once after ref_rst_n fell");
+    repeat (cycles) @(posedge ref_clk);
+    #(DRIVE);
+    time_incr_active = time_incr_register;
+    origin_slack = REF_ORIGIN_SLACK;
+    ref_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core_out);
+    #(DRIVE);
+  endtask
+
+  task automatic wait_ready(input int limit = 2000);
+    int waited;
+    waited = 0;
+    while (ingress_ready !== 1'b1) begin
+      @(negedge clk_core_out);
+      waited++;
+      if (waited > limit) begin
+        fail("ingress_ready did not rise after reset");
+        return;
+      end
+    end
+    @(posedge clk_core_out);
+    #(DRIVE);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int tries;
+    wait_ready();
+    tries = 0;
+    do begin
+      read_value(A_STATUS, status);
+      tries++;
+    end while (status[1] !== 1'b1 && tries < 50);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("STATUS %h after initialization, lock and core_ready expected", status));
+  endtask
+
+  // the bench waits for every accepted descriptor and then reads the counters
+  task automatic drain(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((outstanding > 0 || ingress_busy) && waited < limit_cycles) begin
+      @(posedge clk_core_out);
+      waited++;
+    end
+    #(DRIVE);
+    if (outstanding > 0 || ingress_busy) begin
+      fail($sformatf("%0d descriptors not sent %0d cycles after the last was offered", outstanding,
+                     limit_cycles));
+      report_outstanding();
+    end
+    wait_core(20);
+  endtask
+
+  task automatic report_outstanding();
+    int shown;
+    shown = 0;
+    for (int index = 0; index < sb_count && shown < 8; index++)
+      if (sb_state[index] == PENDING) begin
+        $display("  outstanding %h accepted cycle %0d departure %0d..%0d ns", sb_desc[index],
+                 sb_accept[index], sb_low[index] >> 8, sb_high[index] >> 8);
+        shown++;
+      end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    read_expect(A_INGRESS_COUNT, ingress_total);
+    read_expect(A_EGRESS_COUNT, egress_total);
+    for (int s = 0; s < 4; s++) begin
+      read_expect(A_SLICE + 12'(16 * s), accepted[s]);
+      read_expect(A_SLICE + 12'(16 * s + 4), sent[s]);
+      read_value(A_SLICE + 12'(16 * s + 8), value);
+      if (value < coarse_certain[s] || value > coarse_possible[s])
+        fail($sformatf("slice %0d MIGRATE %0d, expected %0d to %0d", s, value, coarse_certain[s],
+                       coarse_possible[s]));
+      read_value(A_SLICE + 12'(16 * s + 12), value);
+      if (value < clamp_certain[s] || value > clamp_possible[s])
+        fail($sformatf("slice %0d CLAMP %0d, expected %0d to %0d", s, value, clamp_certain[s],
+                       clamp_possible[s]));
+    end
+    $display("counters: ingress %0d egress %0d, per slice %0d %0d %0d %0d", ingress_total,
+             egress_total, accepted[0], accepted[1], accepted[2], accepted[3]);
+  endtask
+
+  // the resets fall after time zero, so that every asynchronous reset sees an edge
+  task automatic start_up();
+    #(1ps);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    fork
+      begin
+        #(16 * 1.111ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(8 * 2.222ns);
+        axi_rst_n = 1'b1;
+      end
+      begin
+        repeat (REF_RESET_CYCLES) @(posedge ref_clk);
+        #(DRIVE);
+        ref_rst_n = 1'b1;
+      end
+    join
+    time_incr_active = TIME_INCR_RESET;
+    origin_slack = REF_ORIGIN_SLACK;
+    wait_core_ready();
+  endtask
+
+  task automatic fresh_core(input logic [31:0] time_incr);
+    if (time_incr !== time_incr_register)
+      write_expect(A_TIME_INCR, time_incr, OKAY);
+    core_reset();
+    wait_core_ready();
+  endtask
+
+  // random traffic
+
+  logic [11:0] traffic_flows [$];
+  int traffic_remaining = 0;
+  int traffic_gap_percent = 0;
+  bit traffic_balanced = 1'b0;
+
+  function automatic logic [15:0] random_length();
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 40)
+      return 16'(64 + $urandom_range(64));
+    if (pick < 80)
+      return 16'(128 + $urandom_range(1372));
+    return 16'(1500);
+  endfunction
+
+  initial begin : traffic_generator
+    int turn;
+    logic [11:0] flow;
+    int tries;
+    turn = 0;
+    forever begin
+      @(posedge clk_core_out);
+      #(DRIVE + 10ps);
+      while (traffic_remaining > 0 && ingress_queue.size() < 2 && traffic_flows.size() > 0) begin
+        tries = 0;
+        do begin
+          flow = traffic_flows[$urandom_range(traffic_flows.size() - 1)];
+          tries++;
+        end while (traffic_balanced && flow[11:10] != 2'(turn) && tries < 64);
+        turn++;
+        if (traffic_gap_percent > 0 && $urandom_range(99) < traffic_gap_percent)
+          send(make_desc(flow, random_length()), edge_count + 1 + $urandom_range(3));
+        else
+          send(make_desc(flow, random_length()), 0);
+        traffic_remaining--;
+      end
+    end
+  end
+
+  task automatic traffic_wait();
+    while (traffic_remaining > 0 || ingress_busy)
+      wait_core(1);
+  endtask
+
+  task automatic configure_flows(input int per_slice, input int paced_per_slice,
+                                 input logic [23:0] rate);
+    traffic_flows.delete();
+    for (int s = 0; s < 4; s++)
+      for (int f = 0; f < per_slice; f++) begin
+        traffic_flows.push_back(12'((s << 10) | (f + 16)));
+        if (f < paced_per_slice)
+          set_rate(12'((s << 10) | (f + 16)), rate + 24'(f * 700));
+      end
+  endtask
+
+  // vector player
+
+  logic [63:0] vector [VECTOR_WORDS];
+  int latency_figure = -1;
+
+  function automatic logic [63:0] field(input int record, input int word);
+    return vector[8 * record + word];
+  endfunction
+
+  task automatic play_case(inout int record);
+    logic [63:0] word;
+    int op;
+    int start;
+    int drain_by;
+    int counts [4][5];
+    bit counts_seen;
+    int case_id;
+    ingress_item_t item;
+    int first_record;
+    logic [31:0] value;
+
+    start = int'(field(record, 1));
+    case_id = int'(field(record, 5));
+    fresh_core(field(record, 2));
+    slack_cycles = int'(field(record, 3));
+    record++;
+    while (int'(field(record, 0) & 64'hFF) == OP_RATE) begin
+      set_rate(field(record, 2), field(record, 3));
+      record++;
+    end
+    if (edge_count >= start - 4)
+      fail($sformatf("case %0d: set-up ended in cycle %0d, the case starts in %0d", case_id,
+                     edge_count, start));
+    first_record = record;
+    counts_seen = 1'b0;
+    while (1) begin
+      word = field(record, 0);
+      op = int'(word & 64'hFF);
+      if (op == OP_DESC) begin
+        item.desc = field(record, 2);
+        item.not_before = int'(field(record, 1));
+        item.model_low = field(record, 3);
+        item.model_high = field(record, 4);
+        item.deadline = int'(field(record, 5));
+        item.due = int'(field(record, 6));
+        item.advance = int'(field(record, 7));
+        item.flags = int'(word >> 8);
+        item.from_vector = 1'b1;
+        ingress_queue.push_back(item);
+        ingress_busy = 1'b1;
+      end else if (op == OP_EGRESS) begin
+        egress_schedule_cycle.push_back(int'(field(record, 1)));
+        egress_schedule_ready.push_back(field(record, 2) != 0);
+      end else if (op == OP_COUNT) begin
+        for (int w = 0; w < 5; w++)
+          counts[int'(field(record, 2))][w] = int'(field(record, 3 + w));
+        counts_seen = 1'b1;
+      end else if (op == OP_END) begin
+        drain_by = int'(field(record, 1));
+        record++;
+        break;
+      end else begin
+        fail($sformatf("bad vector record %0d, op %0d", record, op));
+        record++;
+        return;
+      end
+      record++;
+    end
+
+    while ((outstanding > 0 || ingress_busy || egress_schedule_cycle.size() > 0) &&
+           edge_count < drain_by)
+      wait_core(1);
+    if (outstanding > 0 || ingress_busy) begin
+      fail($sformatf("case %0d: %0d descriptors not sent by cycle %0d", case_id, outstanding,
+                     drain_by));
+      report_outstanding();
+    end
+    egress_schedule_cycle.delete();
+    egress_schedule_ready.delete();
+    egress_hold = 1'b0;
+    wait_core(20);
+    check_counters();
+    if (counts_seen && notes_late == 0)
+      for (int s = 0; s < 4; s++) begin
+        if (accepted[s] != counts[s][0])
+          fail($sformatf("case %0d slice %0d: %0d accepted, the model has %0d", case_id, s,
+                         accepted[s], counts[s][0]));
+        read_value(A_SLICE + 12'(16 * s + 8), value);
+        if (value < counts[s][1] || value > counts[s][2])
+          fail($sformatf("case %0d slice %0d: MIGRATE %0d, the model has %0d to %0d", case_id, s,
+                         value, counts[s][1], counts[s][2]));
+        read_value(A_SLICE + 12'(16 * s + 12), value);
+        if (value < counts[s][3] || value > counts[s][4])
+          fail($sformatf("case %0d slice %0d: CLAMP %0d, the model has %0d to %0d", case_id, s,
+                         value, counts[s][3], counts[s][4]));
+      end
+    $display("case %0d done in cycle %0d, %0d descriptors, %0d accepted late", case_id, edge_count,
+             ingress_total, notes_late);
+    notes_late = 0;
+  endtask
+
+  string case_directory = "tests/cases";
+
+  task automatic play_file(input string name);
+    int record;
+    string path;
+    path = {case_directory, "/", name};
+    for (int index = 0; index < VECTOR_WORDS; index++)
+      vector[index] = '0;
+    $readmemh(path, vector);
+    record = 0;
+    if (int'(field(0, 0) & 64'hFF) != OP_CASE)
+      fail($sformatf("no case in %s", path));
+    while (int'(field(record, 0) & 64'hFF) == OP_CASE)
+      play_case(record);
+    if (field(record, 0) != 0)
+      fail($sformatf("%s: record %0d is not a case", path, record));
+  endtask
+
+  // latency figure
+
+  task automatic latency_report();
+    int through_min;
+    int worst;
+    int through;
+    int after_due;
+    int slot_due;
+    through_min = 1 << 30;
+    worst = -1;
+    for (int index = 0; index < sb_count; index++)
+      if ((sb_flags[index] & FLAG_LATENCY) != 0 && sb_state[index] == SENT)
+        if (sb_egress[index] - sb_accept[index] < through_min)
+          through_min = sb_egress[index] - sb_accept[index];
+    for (int index = 0; index < sb_count; index++) begin
+      if ((sb_flags[index] & FLAG_LATENCY) == 0)
+        continue;
+      if (slot_start(sb_low[index]) != slot_start(sb_high[index]))
+        fail($sformatf("latency descriptor %h: slot not fixed by its bounds", sb_desc[index]));
+      slot_due = first_cycle_at(slot_start(sb_low[index]));
+      if (slot_due != sb_due[index])
+        fail($sformatf("latency descriptor %h: due cycle %0d, the model has %0d", sb_desc[index],
+                       slot_due, sb_due[index]));
+      if (sb_state[index] != SENT)
+        continue;
+      through = sb_egress[index] - sb_accept[index];
+      after_due = sb_egress[index] - slot_due;
+      $display("latency advance %0d accepted %0d due %0d sent %0d due_to_egress %0d ingress_to_egress %0d",
+               sb_advance[index], sb_accept[index], slot_due, sb_egress[index], after_due, through);
+      if (through > through_min + 2 && after_due > worst)
+        worst = after_due;
+    end
+    latency_figure = worst;
+    $display("FIGURE due_to_egress_cycles %0d", worst);
+    if (worst < 0)
+      fail("no latency descriptor was placed ahead of its slot");
+    else if (worst > 10)
+      fail($sformatf("due_to_egress_cycles %0d is over the ten-cycle bound", worst));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int window_start;
+    int window_end;
+    int ingress_start;
+    int egress_start;
+    int far_flow;
+    int window_cycles;
+    window_cycles = 8000;
+    void'($value$plusargs("window=%d", window_cycles));
+    configure_flows(12, 4, 24'd1311);
+    for (int s = 0; s < 4; s++)
+      set_rate(12'((s << 10) | 1000), 24'h020000);
+    for (int s = 0; s < 4; s++) begin
+      far_flow = (s << 10) | 1000;
+      send(make_desc(12'(far_flow), 16'd8400), 0);
+    end
+    for (int k = 0; k < 15; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(12'((s << 10) | 1000), 16'd64), 0);
+    traffic_balanced = 1'b1;
+    traffic_remaining = window_cycles + 3000;
+    wait_core(1500);
+    window_start = edge_count;
+    ingress_start = ingress_total;
+    egress_start = egress_total;
+    wait_core(window_cycles);
+    window_end = edge_count;
+    $display("FIGURE ingress_per_kcycle %0d",
+             (ingress_total - ingress_start) * 1000 / (window_end - window_start));
+    $display("FIGURE egress_per_kcycle %0d",
+             (egress_total - egress_start) * 1000 / (window_end - window_start));
+    if ((ingress_total - ingress_start) * 1000 / (window_end - window_start) < 990 ||
+        (egress_total - egress_start) * 1000 / (window_end - window_start) < 990)
+      $display("NOTE throughput under the goal of 990 per 1,000 cycles");
+    traffic_wait();
+    drain(24000);
+    check_counters();
+    $display("FIGURE cycles %0d", edge_count);
+  endtask
+
+  task automatic test_latency();
+    play_file("latency.hex");
+    latency_report();
+  endtask
+
+  task automatic background_traffic(input int count);
+    traffic_gap_percent = 50;
+    traffic_balanced = 1'b0;
+    traffic_remaining = count;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_remaining = 0;
+    traffic_wait();
+  endtask
+
+  task automatic test_reset_alone();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    egress_mode = 1;
+    egress_percent = 80;
+    configure_flows(6, 2, 24'd6000);
+    write_expect(A_RATE_TIME, 32'h0000_1234, OKAY);
+
+    // core reset with an access straight after it
+    background_traffic(100000);
+    wait_core(600 + $urandom_range(200));
+    core_reset();
+    fork
+      begin
+        logic [31:0] read_data;
+        logic [1:0] read_response;
+        bit read_lost;
+        axi_read(A_INGRESS_COUNT, read_data, read_response, read_lost);
+        if (read_lost || read_response !== SLVERR)
+          fail($sformatf("counter read while initializing: response %0d, SLVERR expected",
+                         read_response));
+        read_expect(A_STATUS, 32'h1, 32'h3);
+      end
+    join
+    wait_core(900);
+    stop_traffic();
+    drain(4000);
+    check_counters();
+    read_expect(A_RATE_TIME, 32'h1234, 32'h00FF_FFFF);
+
+    // AXI reset in the middle of a transfer
+    background_traffic(100000);
+    wait_core(200);
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          axi_read(A_EGRESS_COUNT, data, response, lost);
+          if (lost)
+            break;
+        end
+      end
+      begin
+        wait_core(10 + $urandom_range(30));
+        axi_reset();
+        read_expect(A_ID, ID_VALUE);
+      end
+    join
+    read_expect(A_RATE_TIME, 32'h0, 32'h00FF_FFFF);
+    read_expect(A_TIME_INCR, time_incr_register);
+    wait_core(400);
+    stop_traffic();
+    drain(4000);
+    check_counters();
+
+    // reference reset
+    background_traffic(100000);
+    wait_core(300 + $urandom_range(100));
+    ref_reset();
+    read_expect(A_ID, ID_VALUE);
+    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    wait_core_ready();
+    configure_flows(6, 2, 24'd6000);
+    background_traffic(100000);
+    wait_core(600);
+    stop_traffic();
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic all_resets_together();
+    @(posedge clk_core_out);
+    #(DRIVE);
+    ref_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    void_outstanding();
+    axi_epoch++;
+    rate_staged = '0;
+    time_incr_register = TIME_INCR_RESET;
+    pll_div_register = PLL_DIV_RESET;
+    #(10ps);
+    if (!axi_outputs_low() || ingress_ready !== 1'b0 || egress_valid !== 1'b0)
+      fail("a handshake output is not low at once after all resets fell");
+    fork
+      begin
+        #(CORE_RESET_CYCLES * 1.111ns + $urandom_range(40) * 1ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(AXI_RESET_CYCLES * 2.222ns + $urandom_range(40) * 1ns);
+        axi_rst_n = 1'b1;
+      end
+      begin
+        repeat (REF_RESET_CYCLES) @(posedge ref_clk);
+        #(DRIVE);
+        ref_rst_n = 1'b1;
+      end
+    join
+    time_incr_active = TIME_INCR_RESET;
+    origin_slack = REF_ORIGIN_SLACK;
+  endtask
+
+  task automatic test_reset_all();
+    egress_mode = 1;
+    egress_percent = 90;
+    for (int round = 0; round < 3; round++) begin
+      configure_flows(4, 2, 24'd3000);
+      background_traffic(100000);
+      wait_core(300 + $urandom_range(500));
+      all_resets_together();
+      read_expect(A_ID, ID_VALUE);
+      read_expect(A_TIME_INCR, TIME_INCR_RESET);
+      read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+      wait_core_ready();
+      configure_flows(4, 2, 24'd3000);
+      wait_core(400);
+      stop_traffic();
+      drain(4000);
+      check_counters();
+    end
+  endtask
+
+  // a rate write, and a reset in one cycle of its crossing
+  task automatic rate_write_with_reset(input logic [11:0] flow, input logic [23:0] rate,
+                                       input int delay_cycles, input bit axi_side);
+    logic [1:0] response;
+    bit lost;
+    logic [23:0] old_rate;
+    old_rate = rate_low[flow];
+    if (rate_staged !== rate)
+      write_expect(A_RATE_TIME, {8'd0, rate}, OKAY);
+    fork
+      begin
+        rate_write(flow, rate, response, lost);
+        if (!axi_side && lost)
+          fail("rate write lost over a core reset");
+        if (!lost && response !== OKAY && response !== SLVERR)
+          fail($sformatf("rate write over a reset: response %0d", response));
+      end
+      begin
+        @(posedge clk_axi_out);
+        #(DRIVE);
+        wait_core(delay_cycles);
+        if (axi_side)
+          axi_reset();
+        else
+          core_reset();
+      end
+    join
+    if (!axi_side) begin
+      wait_core_ready();
+      rate_low[flow] = '0;
+      rate_high[flow] = rate;
+    end
+  endtask
+
+  task automatic test_reset_xfer();
+    logic [1:0] response;
+    bit lost;
+    int issue;
+    int span;
+    logic [11:0] flow;
+    egress_mode = 0;
+    flow = 12'h405;
+    set_rate(flow, 24'h010000);
+    write_expect(A_RATE_TIME, 32'h0000_8000, OKAY);
+    issue = edge_count;
+    rate_write(flow, 24'h008000, response, lost);
+    span = response_cycle - issue;
+    $display("rate write: %0d core cycles from the first AXI cycle to the response", span);
+    if (span < 2 || span > 400) begin
+      fail($sformatf("rate write took %0d cycles", span));
+      span = 40;
+    end
+    for (int delay = 0; delay <= span + 2; delay++) begin
+      rate_write_with_reset(flow, (delay % 2) ? 24'h010000 : 24'h030000, delay, 1'b0);
+      send(make_desc(flow, 16'd500), 0);
+      traffic_wait();
+      wait_core(40);
+      set_rate(flow, 24'h020000);
+      send(make_desc(flow, 16'd500), edge_count + 2);
+      traffic_wait();
+      drain(4000);
+    end
+    check_counters();
+    for (int delay = 0; delay <= span + 2; delay++) begin
+      rate_write_with_reset(flow, (delay % 2) ? 24'h010000 : 24'h030000, delay, 1'b1);
+      read_expect(A_ID, ID_VALUE);
+      read_expect(A_STATUS, 32'h3, 32'h7);
+      send(make_desc(flow, 16'd500), 0);
+      traffic_wait();
+      wait_core(40);
+      set_rate(flow, 24'h005000);
+      send(make_desc(flow, 16'd500), edge_count + 2);
+      traffic_wait();
+      drain(4000);
+    end
+    check_counters();
+  endtask
+
+  task automatic test_axi_regs();
+    logic [1:0] response;
+    logic [31:0] data;
+    bit lost;
+    egress_mode = 0;
+    read_expect(A_ID, ID_VALUE);
+    read_expect(A_STATUS, 32'h3, 32'h7);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    read_expect(A_RATE_TIME, 32'h0);
+    read_expect(A_RATE_FLOW, 32'h0);
+    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 4; k++)
+        read_expect(A_SLICE + 12'(16 * s + 4 * k), 32'h0);
+    read_expect(A_INGRESS_COUNT, 32'h0);
+    read_expect(A_EGRESS_COUNT, 32'h0);
+
+    // byte strobes, with the core idle
+    write_expect(A_TIME_INCR, 32'hA1B2_C3D4, OKAY);
+    write_expect(A_TIME_INCR, 32'h1122_3344, OKAY, 4'b0101);
+    read_expect(A_TIME_INCR, 32'hA122_C344);
+    write_expect(A_TIME_INCR, 32'h5566_7788, OKAY, 4'b1000, 1);
+    read_expect(A_TIME_INCR, 32'h5522_C344);
+    write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY, 4'hF, 2);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    write_expect(A_RATE_TIME, 32'h00AB_CDEF, OKAY);
+    write_expect(A_RATE_TIME, 32'h0012_3456, OKAY, 4'b0010);
+    read_expect(A_RATE_TIME, 32'h00AB_34EF, 32'h00FF_FFFF);
+    write_expect(A_RATE_TIME, 32'h0077_0000, OKAY, 4'b0100, 2);
+    read_expect(A_RATE_TIME, 32'h0077_34EF, 32'h00FF_FFFF);
+
+    // read-only, write-only and unmapped addresses
+    write_expect(A_ID, 32'h0, SLVERR);
+    read_expect(A_ID, ID_VALUE);
+    write_expect(A_STATUS, 32'hFFFF_FFFF, SLVERR);
+    write_expect(A_INGRESS_COUNT, 32'h1234, SLVERR);
+    write_expect(A_SLICE + 12'h14, 32'h1234, SLVERR);
+    read_expect(A_INGRESS_COUNT, 32'h0);
+    read_expect(A_SLICE + 12'h14, 32'h0);
+    read_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'h018, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'h024, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'h0FC, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'h148, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'h800, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, DECERR);
+    write_expect(12'h00C, 32'h1, DECERR);
+    write_expect(12'h148, 32'h1, DECERR, 4'hF, 1);
+    write_expect(12'hFFC, 32'h1, DECERR, 4'hF, 2);
+
+    // a read and a write pending together: the write goes first
+    fork
+      write_expect(A_TIME_INCR, 32'h0123_4567, OKAY);
+      begin
+        axi_read(A_TIME_INCR, data, response, lost);
+        if (lost || response !== OKAY || data !== 32'h0123_4567)
+          fail($sformatf("read beside a write returned %h, response %0d", data, response));
+      end
+    join
+    write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY);
+
+    // core-domain registers while in reset and while initializing
+    @(posedge clk_core_out);
+    #(DRIVE);
+    core_rst_n = 1'b0;
+    void_outstanding();
+    wait_core(2);
+    read_expect(A_INGRESS_COUNT, 32'h0, 32'h0, SLVERR);
+    read_expect(A_SLICE + 12'h08, 32'h0, 32'h0, SLVERR);
+    write_expect(A_RATE_FLOW, 32'h0000_0001, SLVERR);
+    read_expect(A_STATUS, 32'h1, 32'h3);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    wait_core(CORE_RESET_CYCLES);
+    time_incr_active = time_incr_register;
+    origin_slack = 0;
+    core_rst_n = 1'b1;
+    wait_core(20);
+    read_expect(A_EGRESS_COUNT, 32'h0, 32'h0, SLVERR);
+    write_expect(A_RATE_FLOW, 32'h0000_0002, SLVERR);
+    read_expect(A_STATUS, 32'h1, 32'h3);
+    wait_core_ready();
+    read_expect(A_STATUS, 32'h3, 32'h7);
+
+    // counters after traffic
+    configure_flows(4, 1, 24'd2000);
+    traffic_remaining = 400;
+    traffic_wait();
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic test_rate_write();
+    logic [1:0] response;
+    bit lost;
+    int issue;
+    int span;
+    int accept_cycle;
+    int index;
+    logic [11:0] flow;
+    egress_mode = 0;
+    for (int k = 0; k < 20; k++)
+      set_rate(12'(((k % 4) << 10) | (k + 32)), 24'h010000);
+    write_expect(A_RATE_TIME, 32'h0004_0000, OKAY);
+    flow = 12'h040;
+    issue = edge_count;
+    rate_write(flow, 24'h040000, response, lost);
+    span = response_cycle - issue;
+    $display("rate write response %0d core cycles after the write started", span);
+    for (int offset = -8; offset <= 8; offset++) begin
+      int k;
+      k = offset + 8;
+      flow = 12'(((k % 4) << 10) | (k + 32));
+      fork
+        begin
+          rate_write(flow, 24'h040000, response, lost);
+          if (lost || response !== OKAY)
+            fail("rate write failed");
+        end
+        begin
+          @(posedge clk_axi_out);
+          #(DRIVE);
+          send(make_desc(flow, 16'd1000), edge_count + span + offset);
+        end
+      join
+      traffic_wait();
+      index = sb_count - 1;
+      accept_cycle = sb_accept[index];
+      if (accept_cycle > response_cycle && sb_low[index] - now_low(accept_cycle) < (40'd4000 << 8))
+        fail("a descriptor accepted after the response is not held to the new rate");
+      $display("rate write offset %0d: descriptor accepted %0d cycles after the response", offset,
+               accept_cycle - response_cycle);
+    end
+    drain(12000);
+    check_counters();
+  endtask
+
+  task automatic test_relock();
+    logic [31:0] status;
+    int tries;
+    egress_mode = 1;
+    egress_percent = 90;
+    configure_flows(4, 4, 24'd20000);
+    traffic_remaining = 300;
+    wait_core(200);
+    write_expect(A_PLL_DIV, 32'h0000_0210, OKAY);
+    pll_div_register = 32'h210;
+    wait_core(300);
+    tries = 0;
+    do begin
+      read_value(A_STATUS, status);
+      tries++;
+    end while (status[0] !== 1'b1 && tries < 100);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("STATUS %h after relock", status));
+    read_expect(A_PLL_DIV, 32'h210, 32'h0000_0FFF);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    traffic_wait();
+    drain(8000);
+    check_counters();
+
+    // TIME_INCR for 800 MHz, kept through core and AXI resets
+    write_expect(A_TIME_INCR, 32'h0140_0000, OKAY);
+    core_reset();
+    wait_core_ready();
+    read_expect(A_TIME_INCR, 32'h0140_0000);
+    configure_flows(4, 2, 24'd8000);
+    traffic_remaining = 300;
+    traffic_wait();
+    drain(6000);
+    check_counters();
+    axi_reset();
+    read_expect(A_TIME_INCR, 32'h0140_0000);
+    read_expect(A_PLL_DIV, 32'h210, 32'h0000_0FFF);
+
+    // a reference reset returns the dividers and TIME_INCR together
+    ref_reset();
+    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    wait_core_ready();
+    configure_flows(4, 2, 24'd8000);
+    traffic_remaining = 300;
+    traffic_wait();
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic test_coarse();
+    play_file("coarse.hex");
+    fresh_core(32'h4000_0000);
+    slack_cycles = 64;
+    egress_mode = 1;
+    egress_percent = 70;
+    traffic_flows.delete();
+    for (int s = 0; s < 4; s++)
+      for (int f = 0; f < 4; f++) begin
+        traffic_flows.push_back(12'((s << 10) | (f + 80)));
+        set_rate(12'((s << 10) | (f + 80)), 24'(f * 24'h030000 + 24'h000800));
+      end
+    traffic_gap_percent = 60;
+    traffic_balanced = 1'b0;
+    traffic_remaining = 600;
+    traffic_wait();
+    drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_review();
+    play_file("review.hex");
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    int watchdog_us;
+    watchdog_us = 400;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1us);
+    fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));
+    finish_bench();
+  end
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($urandom(seed));
+    clear_flow_state();
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_alone": test_reset_alone();
+      "reset_all": test_reset_all();
+      "reset_xfer": test_reset_xfer();
+      "axi_regs": test_axi_regs();
+      "rate_write": test_rate_write();
+      "relock": test_relock();
+      "coarse": test_coarse();
+      "review": test_review();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%s: %0d descriptors accepted, %0d core cycles since the last reset", test_name,
+             sb_count, edge_count);
+    finish_bench();
+  end
+
+endmodule
