@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
+
+# the slice bench drives now directly, so it reaches wheel turns, the clamp and the scrub in seconds
+[[extra_bench]]
+top = "pcr_slice_tb"
+files = ["tb/pcr_slice_tb.sv"]
+plusargs = ["+test=basic", "+test=throughput", "+test=coarse", "+test=scrub", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]

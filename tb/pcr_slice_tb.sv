@@ -4,10 +4,9 @@ module pcr_slice_tb;
 
   localparam int     MAX_DESC = 16384;
   localparam int     HISTORY = 8192;
-  localparam int     INIT_CYCLES = 264;
+  localparam int     INIT_CYCLES = 266;
   localparam int     MAX_ERRORS = 20;
   localparam longint NS = 256;
-  localparam longint HALF = 64'd1 << 21;
 
   localparam logic [23:0] RATE_QUARTER = 24'h004000;
   localparam logic [23:0] RATE_HALF = 24'h008000;
@@ -161,6 +160,7 @@ module pcr_slice_tb;
   int dispatched;
   int inserted;
   int released;
+  int rel_pulses;
   int release_events;
   int migrate_events;
   int clamp_events;
@@ -172,8 +172,6 @@ module pcr_slice_tb;
   // run totals
   int exact_checks;
   int total_released;
-  int total_clamped;
-  int total_migrated;
 
   function automatic void error(string message);
     errors++;
@@ -382,6 +380,7 @@ module pcr_slice_tb;
     dispatched = 0;
     inserted = 0;
     released = 0;
+    rel_pulses = 0;
     release_events = 0;
     migrate_events = 0;
     clamp_events = 0;
@@ -448,7 +447,7 @@ module pcr_slice_tb;
       return;
     end
 
-    // initialization walk
+    // initialization walk, 264 edges of the registered rst plus the init_done port register
     if (init_done !== (at - rst_fall_cycle >= INIT_CYCLES)) begin
       error($sformatf("init_done is %b %0d cycles after rst fell", init_done, at - rst_fall_cycle));
     end
@@ -510,8 +509,8 @@ module pcr_slice_tb;
       check_release(at);
     end
     release_events += int'(evt_release);
-    if (release_events > released + 2 || release_events < released - 2) begin
-      error($sformatf("%0d release events against %0d releases", release_events, released));
+    if (release_events > rel_pulses + 2 || release_events < rel_pulses - 2) begin
+      error($sformatf("%0d release events against %0d releases", release_events, rel_pulses));
     end
   endfunction
 
@@ -521,11 +520,21 @@ module pcr_slice_tb;
     int         expected;
     int         due;
     int         held;
+    int         previous_release;
     longint     time_ns;
     longint     slot_start;
     bit         clean;
     flow = rel_data[61:52];
     index = int'(rel_data[19:0]);
+    held = releases_total + 1 - pops_through(at - 2);
+    if (held > 8) begin
+      error($sformatf("release with no credit left (%0d outstanding)", held));
+    end
+    previous_release = last_release_cycle;
+    rel_pulses++;
+    releases_total++;
+    rel_buffer++;
+    last_release_cycle = at;
     if ($isunknown({rel_data, rel_time})) begin
       error("rel_data or rel_time unknown with rel_valid");
       return;
@@ -552,12 +561,6 @@ module pcr_slice_tb;
     end
     resolve_through(index, now_at(at));
 
-    // release credits
-    held = releases_total + 1 - pops_through(at - 2);
-    if (held > 8) begin
-      error($sformatf("release with no credit left (%0d outstanding)", held));
-    end
-
     // departure
     time_ns = (now_at(at) >>> 8) + longint'($signed(rel_time - 32'(now_at(at) >>> 8)));
     if (time_ns < (desc_dep_lo[index] >>> 8) || time_ns > (desc_dep_hi[index] >>> 8)) begin
@@ -575,10 +578,10 @@ module pcr_slice_tb;
       while (due > at - HISTORY + 1 && due > rst_fall_cycle && now_at(due - 1) >= slot_start) begin
         due--;
       end
-      clean = due > rst_fall_cycle + 1 && desc_insert[index] <= due - 3 && last_release_cycle < due - 16
+      clean = due > rst_fall_cycle + 1 && desc_insert[index] <= due - 3 && previous_release < due - 16
               && buffer_full_cycle < due - 16;
       if (clean && desc_coarse_maybe[index]) begin
-        clean = last_release_cycle < due - 512 && buffer_full_cycle < due - 512
+        clean = previous_release < due - 512 && buffer_full_cycle < due - 512
                 && half_enter.exists(half_of(slot_start) - 1) && half_enter[half_of(slot_start) - 1] <= due - 512;
       end
       if (clean) begin
@@ -618,10 +621,7 @@ module pcr_slice_tb;
     unreleased.delete(index);
     desc_released[index] = 1'b1;
     released++;
-    releases_total++;
     total_released++;
-    rel_buffer++;
-    last_release_cycle = at;
   endfunction
 
   // inputs of one cycle
@@ -663,7 +663,9 @@ module pcr_slice_tb;
 
     // horizon certainly advanced once the halves behind now are empty for long enough
     if (!rst_level) begin
-      key = half_count.first(key) ? key : half_now;
+      if (half_count.first(key) == 0) begin
+        key = half_now;
+      end
       if (half_count.size() == 0 || key >= half_now) begin
         if (quiet_half != half_now) begin
           quiet_half = half_now;
@@ -810,8 +812,8 @@ module pcr_slice_tb;
     if (inserted != dispatched) begin
       error($sformatf("%0d insert events for %0d descriptors", inserted, dispatched));
     end
-    if (release_events != released) begin
-      error($sformatf("%0d release events for %0d releases", release_events, released));
+    if (release_events != rel_pulses) begin
+      error($sformatf("%0d release events for %0d releases", release_events, rel_pulses));
     end
     if (clamp_events < clamp_sure || clamp_events > clamp_maybe) begin
       error($sformatf("%0d clamp events, expected %0d to %0d", clamp_events, clamp_sure, clamp_maybe));
@@ -937,7 +939,7 @@ module pcr_slice_tb;
     credit_pulses = 0;
     start_cycle = 0;
     end_cycle = 0;
-    while (sent < 8000) begin
+    while (sent < 8000 && cycle < 40000) begin
       if (pending_ins.size() < 4) begin
         if (sent % 2 == 0) begin
           void'(push_desc(random_range(0, 15), random_range(64, 1500)));
@@ -958,6 +960,10 @@ module pcr_slice_tb;
         credits_end = credit_pulses;
         released_end = total_released;
       end
+    end
+    if (end_cycle == 0) begin
+      error("sustained load did not get through 7000 descriptors");
+      return;
     end
     $display("FIGURE slice_in_per_kcycle %0d", 1000 * (credits_end - credits_start) / (end_cycle - start_cycle));
     $display("FIGURE slice_out_per_kcycle %0d", 1000 * (released_end - released_start) / (end_cycle - start_cycle));
