@@ -1,0 +1,94 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+OPENROAD ?= openroad
+
+SYNTH_EFFORT ?= medium
+SYNTH_TIMEOUT ?= 3600
+STAGE_TIMEOUT ?= 5400
+EQCHECK_WALL ?= 3000
+
+# the constraints source the sign-off helper for port budgets
+SDC_READ_DIR := /opt/signoff
+
+# libraries that synthesis reads at the slow corner; views of the black boxes join once they exist
+SYNTH_MACRO_LIBS_pcr_slice := $(SRAM_LIBS)
+SYNTH_MACRO_LIBS_pcr_top = $(SRAM_LIBS) $(wildcard views/pcr_pll_ss.lib $(SLICE_VIEWS)/pcr_slice_ss.lib)
+
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PYTHON=$(PYTHON) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	SET_RC=$(SET_RC) SDC=$(SDC_$(1)) CFG=$(FLOW_$(1)) DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOOKS=tools/hooks/laypnr.tcl
+
+laypnr_run = timeout $(STAGE_TIMEOUT) $(LAYPNR) -threads $(THREADS) -exit
+
+# synthesis
+# a run writes into a folder of its own, which replaces the last good one only when it passes
+$(BUILD)/%/synth/synth.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl $$(SYNTH_MACRO_LIBS_$$*)
+	rm -rf $(@D).new
+	mkdir -p $(@D).new
+	TOP=$* SYNTH_DIR=$(@D).new THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	STD_LIBS="$(STD_LIBS_ss)" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
+	LEF_FILES="$(TECH_LEF) $(SC_LEFS)" SET_RC=$(SET_RC) DONT_USE="$(DONT_USE)" \
+	BLACKBOXES="$(BLACKBOXES_$*)" RTL_FILES="$(RTL_$*)" SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) \
+	timeout $(SYNTH_TIMEOUT) $(GATESYN) --run-record $(@D).new/run.json tools/synth.tcl > $(@D).new/synth.log 2>&1
+	$(PYTHON) flow/cell_counts.py $(@D).new/synth.v | tee $(@D).new/counts.rpt
+	rm -rf $(@D)
+	mv $(@D).new $(@D)
+
+# layout stages
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $(FLOORPLAN_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*) $$(MACRO_LEFS_$$*)
+	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$< \
+	$(laypnr_run) flow/floorplan.tcl > $(BUILD)/$*/logs/floorplan.log 2>&1
+
+$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(PLACE_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" \
+	$(laypnr_run) flow/place.tcl > $(BUILD)/$*/logs/place.log 2>&1
+	$(PYTHON) flow/cell_counts.py $(BUILD)/$*/place.v | tee $(BUILD)/$*/reports/place_counts.rpt
+
+$(BUILD)/%/place.v $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+
+# abstract and one timing view a corner, each in a session of its own
+define views_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/place.odb flow/views.tcl
+	mkdir -p $$(@D)
+	$(call layout_env,$(1)) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" VIEW=abstract CORNER=ss \
+	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_lef.log 2>&1
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/place.odb flow/views.tcl $(SDC_$(1))
+	mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc
+	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* \
+	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+# equivalence of the placed netlist with the RTL, with scan held off and the scan outputs left out;
+# the checker refuses paths through the build link, so libraries are named by their real paths
+EQ_CLOCKS_pcr_slice := clk
+EQ_CLOCKS_pcr_top := ref_clk scan_clk
+EQ_CONSTANTS_pcr_slice := scan_en: 0
+EQ_CONSTANTS_pcr_top := scan_en: 0, scan_mode: 0
+
+$(BUILD)/%/equivalence/pass: $(BUILD)/%/place.v $(BUILD)/%/synth/synth.v tools/eq_netlist.py tools/eq_job.sh $$(RTL_$$*)
+	rm -rf $(BUILD)/$*/equivalence
+	mkdir -p $(BUILD)/$*/equivalence/in
+	$(GATESYN) ref --top $* $(foreach lib,$(STD_LIBS_ss) $(SYNTH_MACRO_LIBS_$*),--lib $(lib)) \
+		$(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) --remove-port scan_out \
+		--findings $(BUILD)/$*/equivalence/in/findings.txt -o $(BUILD)/$*/equivalence/in/ref.v $(RTL_$*) \
+		> $(BUILD)/$*/equivalence/ref.log 2>&1
+	$(PYTHON) tools/eq_netlist.py --remove-port scan_out $< > $(BUILD)/$*/equivalence/in/net.v
+	cp -r $(BUILD)/$*/synth/stages $(BUILD)/$*/equivalence/in/stages
+	tools/eq_job.sh $* "$(EQ_CLOCKS_$*)" "$(EQ_CONSTANTS_$*)" $(EQCHECK_WALL) $(THREADS) \
+		$(realpath $(STD_LIBS_ss) $(SYNTH_MACRO_LIBS_$*)) > $(BUILD)/$*/equivalence/job.yaml
+	cd $$(realpath $(BUILD)/$*/equivalence) && timeout $$(( $(EQCHECK_WALL) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
+	touch $@
+
+# picture of the placed slice
+runs/pcr_slice_place.png: $(BUILD)/pcr_slice/place.def flow/picture.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(call layout_env,pcr_slice) DEF=$< IMAGE=$@ \
+	timeout 600 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pcr_slice/logs/picture.log 2>&1
+	test -s $@
