@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+LEVELS := pcr_slice pcr_top
+BUILD ?= build
+THREADS ?= 4
+PYTHON ?= python3
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+VT_TAGS := L R SL
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SRAM_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
+SET_RC := $(PLATFORM_DIR)/setRC.tcl
+
+std_libs = $(foreach vt,$(VTS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CORNERS := ss tt ff
+STD_LIBS_ss := $(call std_libs,SS)
+STD_LIBS_tt := $(call std_libs,TT)
+STD_LIBS_ff := $(call std_libs,FF)
+
+# flops with Q (no scan twin), the platform's weak cells, scan flops and clock gates (placed by the flow or the RTL)
+DONT_USE := DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+LAYOUT_DONT_USE := DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*
+
+# rtl
+LIB_RTL := $(wildcard rtl/lib/*.sv)
+SLICE_RTL := $(wildcard rtl/slice/*.sv)
+TOP_RTL := $(wildcard rtl/top/*.sv)
+RTL_pcr_slice := $(LIB_RTL) $(SLICE_RTL)
+RTL_pcr_top := $(LIB_RTL) $(SLICE_RTL) $(TOP_RTL)
+
+# constraints, overridable until the committed ones exist
+SDC_pcr_slice ?= constraints/pcr_slice_func.sdc
+SDC_pcr_top ?= constraints/pcr_top_func.sdc
+
+# hardened block and black boxes of the top
+SLICE_VIEWS := $(BUILD)/pcr_slice/views
+PLL_LEF := views/pcr_pll.lef
+MACRO_LEFS_pcr_slice := $(SRAM_LEFS)
+MACRO_LEFS_pcr_top := $(SRAM_LEFS) $(PLL_LEF) $(SLICE_VIEWS)/pcr_slice.lef
+MACRO_LIBS_pcr_slice_ss := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_ss := $(SRAM_LIBS) views/pcr_pll_ss.lib $(SLICE_VIEWS)/pcr_slice_ss.lib
+MACRO_LIBS_pcr_slice_tt := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_tt := $(SRAM_LIBS) views/pcr_pll_tt.lib $(SLICE_VIEWS)/pcr_slice_tt.lib
+MACRO_LIBS_pcr_slice_ff := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_ff := $(SRAM_LIBS) views/pcr_pll_ff.lib $(SLICE_VIEWS)/pcr_slice_ff.lib
+
+# top-level synthesis runs without the slice's views until they are written
+BLACKBOXES_pcr_slice :=
+BLACKBOXES_pcr_top := pcr_pll $(if $(wildcard $(SLICE_VIEWS)/pcr_slice_ss.lib),,pcr_slice)
+
+FLOW_pcr_slice := flow/pcr_slice.cfg
+FLOW_pcr_top := flow/pcr_top.cfg
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+
+.PHONY: all pictures clean-%
+all: $(foreach level,$(LEVELS),place-$(level))
+
+include tools/tools.mk
+-include mk/*.mk
+
+synth-%: $(BUILD)/%/synth/synth.v ;
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+place-%: $(BUILD)/%/place.odb ;
+equiv-%: $(BUILD)/%/equivalence/pass ;
+views-%: $$(BUILD)/$$*/views/$$*.lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$$*/views/$$*_$$(corner).lib) ;
+
+pictures: runs/pcr_slice_place.png
+
+clean-%:
+	rm -rf $(BUILD)/$*/synth $(BUILD)/$*/*.odb $(BUILD)/$*/*.def $(BUILD)/$*/*.v $(BUILD)/$*/reports $(BUILD)/$*/equivalence $(BUILD)/$*/views

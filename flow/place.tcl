@@ -1,0 +1,64 @@
+source [file dirname [info script]]/load.tcl
+set flow_dir [file dirname [info script]]
+
+read_db $build_dir/floorplan.odb
+read_constraints $::env(SDC)
+run_hook after_constraints
+source $::env(SET_RC)
+
+# first placement, then chains by place, then placement again with the chains
+global_placement -timing_driven -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
+check_constraints $reports/place_check_setup.rpt
+
+# the test enable is held by case analysis in the functional mode, so its tree is built explicitly
+estimate_parasitics -placement
+if {[run_hook repair_design] eq ""} {
+    repair_design
+}
+detailed_placement
+check_legal_placement $reports/place_check_placement.rpt
+check_macros $macro_orientations
+check_supplies {VDD VSS}
+run_hook after_place
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/place_hold.rpt
+report_checks -path_delay max -to [all_registers -data_pins] -format end -group_path_count 40 -digits 1 > $reports/place_register_ends.rpt
+report_checks -path_delay max -to [all_outputs] -format end -group_path_count 20 -digits 1 > $reports/place_output_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+
+# forwarded clock ports carry the whole untreed clock net before clock tree synthesis, so registers are summed apart
+set register_paths [find_timing_paths -path_delay max -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack]
+set register_slack [get_property [lindex $register_paths 0] slack]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr cell_count
+    }
+}
+set summary [open $reports/place.rpt w]
+foreach {name value} [list \
+    cells $cell_count \
+    cell_area_um2 [format %.1f $cell_area] \
+    wns_ps [format %.1f [worst_slack -max]] \
+    wns_registers_ps [format %.1f $register_slack] \
+    tns_ps [format %.1f [total_negative_slack -max]] \
+    whs_ps [format %.1f [worst_slack -min]] \
+    ths_ps [format %.1f [total_negative_slack -min]] \
+] {
+    puts $summary "$name $value"
+    puts "$name $value"
+}
+close $summary
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
