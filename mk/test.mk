@@ -1,0 +1,32 @@
+TEST_DIR := $(BUILD)/test
+TEST_RESULTS := $(TEST_DIR)/results.txt
+
+# checks of the function group run at every landing; add mutants here once the bench passes
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+FLOORPLAN_LEFS := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)
+
+# one step: its log goes to $(TEST_DIR)/NAME.log, its verdict to the results, and a failure does not stop the rest
+test_step = if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then echo "pass  $(1)" | tee -a $(TEST_RESULTS); \
+	else echo "FAIL  $(1) (log $(TEST_DIR)/$(1).log)" | tee -a $(TEST_RESULTS); tail -20 $(TEST_DIR)/$(1).log; fi
+
+.PHONY: test
+test:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	@touch $(TEST_RESULTS)
+	@$(call test_step,lock,signoff lock)
+	@$(call test_step,function-pcr_slice,signoff run signoff/pcr_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(TEST_DIR)/signoff_pcr_slice)
+	@$(call test_step,function-pcr_top,signoff run signoff/pcr_top.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(TEST_DIR)/signoff_pcr_top)
+	@$(call test_step,place-pcr_slice,$(MAKE) --no-print-directory place-pcr_slice)
+	@$(call test_step,equivalence-pcr_slice,$(MAKE) --no-print-directory equiv-pcr_slice)
+	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice.toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
+	@$(call test_step,synth-pcr_top,$(MAKE) --no-print-directory synth-pcr_top)
+	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top.toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
+	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def \
+		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice.limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
+	@$(call test_step,floorplan-check-cases,tests/check_floorplan.sh)
+	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
+	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
+	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \
+	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
