@@ -176,8 +176,9 @@ was requested is never one that the reader needs, because the reader then learns
 Insertion
 ---------
 
-``pcr_flow_state`` offers a descriptor with its departure on ``dep_valid``. It enters a four-entry placement queue,
-and ``place_pop`` returns the entry's credit when it leaves. The insertion pipeline takes one entry per frame.
+``pcr_flow_state`` offers a descriptor with its departure on ``dep_valid``. It enters an eight-entry placement queue,
+and ``place_pop`` returns the entry's credit when it leaves. The depth follows from the 12-cycle credit loop derived in
+the slice front end document (Operations and frames). The insertion pipeline takes one entry per frame.
 
 .. list-table:: Insertion pipeline
    :header-rows: 1
@@ -246,9 +247,38 @@ prefetch queue is released when it is due and a release credit is left. The rele
 straight into the release register, a prefetched descriptor is on ``rel_valid`` one cycle after its slot's ``now``
 reaches the slice's input register.
 
-A slot change costs about ten cycles in which nothing is released: the close, a two-cycle search, the head read and
-the first fetch. While the release lags behind the cursor at full load, about 29 entries a slot, this holds the
-release to about 0.43 descriptors a cycle.
+Lookahead
+---------
+
+While the walk is in one slot, the release finds the nonempty slots after it and reads their heads and tails, so
+that the walk can go on into the next slot without a bubble. Up to four such slots are kept in slot order. They come
+from a chain of searches, each starting just after the slot that the previous one found (an exclusive search, which
+never returns its own base). A search can be chained in the cycle in which the previous one completes, so one slot is
+found every two cycles. One head read per frame (request in cycle A) loads the oldest slot not yet read. When the
+migration walker was refused the tail read in the previous frame, the lookahead leaves the next one to it, so a
+migration still moves one entry every four cycles.
+
+A search result that wraps into the slots between the release position and the walk means that nothing lies ahead,
+and the chain ends there. The check uses the release position at the time of the search, because the first level of
+the search can still see the bit of a slot that closes in that cycle. An empty result from a search during which a
+slot closed is searched again.
+
+An entry that opens a slot after the last one known is taken into the lookahead directly (pointer, departure and tail
+from the insertion or migration) when the chain has ended, and otherwise makes the search in flight stale. An entry
+that opens a slot between the walk and the last slot known restarts the lookahead from the walk. Appends to a slot in
+the lookahead update its tail, and a migration append in the cycle in which its head read returns replaces the tail
+read from the macro.
+
+The walk moves to the first slot ahead in two cases:
+
+* The walk's slot was sealed when its tail was fetched, and the first slot ahead has been read and is not after the
+  cursor. No insertion in stage 1 may open a slot earlier than it in that cycle. The new slot counts as started, so
+  the entries of the earlier slots still in the prefetch queue are never flushed.
+* The tail of the walk's slot is released and the first slot ahead has been read. The prefetch queue is empty then,
+  and the new slot is handled like one that a search has found.
+
+A slot change through the lookahead costs no cycle of the walk. The full search, head read and first fetch (about ten
+cycles) are needed only when the lookahead has nothing ready, or after an earlier slot was opened behind a started walk.
 
 The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
 cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
@@ -274,6 +304,12 @@ that tail. When they are equal the slot is empty. The release clears its occupan
 release position one slot on. Appends are made in the other cycles, so each of them sees the slot either before or
 after that decision.
 
+A slot earlier than the cursor is sealed: no insertion can target it, and no migration either, because migration
+writes only half M and the cursor never passes the last slot of half M - 1. A tail fetched while its slot is sealed,
+with no append in that cycle, is therefore the slot's last entry. It carries a mark through the prefetch queue, and
+its release closes its own slot even after the walk has moved on. Each entry keeps its own slot number for this and
+for rebuilding ``rel_time``.
+
 * An insertion in stage 1 in that cycle A counts the slot as empty and writes the head.
 * A migration append to the slot in that cycle A was decided in the cycle before, when the slot was still
   occupied, so the release leaves the slot open and takes the appended entry as the next one.
@@ -281,7 +317,9 @@ after that decision.
   successor is taken from the append that links behind it.
 
 The walker follows the same rule against appends to its record. An entry that opens a slot earlier than the release
-position moves the release position back to it.
+position moves the release position back to it. An entry that opens a slot earlier than a walk that has started
+releasing stops the lookahead until the walk's slot closes. The release position then stays where that entry put it,
+and the next search from there finds it.
 
 Assertions
 ----------
@@ -292,6 +330,12 @@ The RTL checks the following in simulation:
 * No macro port is used outside its cycle of the frame or twice in one cycle, and no link write queue overflows.
 * No descriptor is released before the slot of its own departure is due.
 * A departure handed to the back end lies below the clamp limit, and a fine insertion lies in half M - 2 or M - 1.
+* The slots of the lookahead lie after the walk, in increasing order, and the last of them is the base of the next
+  search.
 
 The unit bench adds a full ownership map of the 1,024 pointers, so that a pointer allocated while in use or freed
 while free is reported.
+
+The unit bench in ``tests/unit/slice_back`` also measures the release rates. Its ``throughput`` run needs 495 or more
+descriptors in and out per 1,000 cycles, and its ``slot_run`` run releases 120 one-entry slots, all due at once, in at
+most two cycles each and in slot order.

@@ -53,8 +53,14 @@ write response until the rate write has entered the pipeline. A frame in which n
 The descriptor queue has 8 entries and the rate-write queue 2. The sender holds one credit for each entry.
 ``ins_credit`` is high for one cycle when a descriptor leaves its queue, and ``cfg_credit`` when a rate write leaves
 its queue. Both are high in the cycle in which the operation stands in the operation register at the input of the
-pipeline. The placement queue in front of the wheels has 4 entries. ``pcr_slice_in`` starts with 4 placement
+pipeline. The placement queue in front of the wheels has 8 entries. ``pcr_slice_in`` starts with 8 placement
 credits after ``rst``, spends one for each descriptor it issues and gets one back with each ``place_pop`` pulse.
+
+The credit loop is 12 cycles long. A descriptor chosen in cycle t stands in the operation register in t + 1, is on
+``dep_valid`` in t + 8 and in the placement queue in t + 9. It leaves the queue in the next cycle B (t + 9 or t + 10),
+``place_pop`` follows one cycle later and the credit counter one cycle after that, so the credit can be spent again in
+t + 12 at the latest. Six credits therefore carry one descriptor every two cycles. The other two cover cycles in which
+the insertion is held back by a full link write queue or an empty allocator.
 
 .. list-table:: ``pcr_slice_in`` ports
    :header-rows: 1
@@ -222,8 +228,9 @@ A stage 7 entry matches a later operation as follows:
 Departure, clamp and stale rule
 -------------------------------
 
-The clamp limit is ``L = (horizon_half + 64) × 8192`` ns, taken modulo 2\ :sup:`32` ns, which in Q32.8 is
-``horizon_half + 64`` in bits [39:21] and zero below. Every compare is the sign of the 40-bit difference of two Q32.8
+The clamp limit is ``L = (horizon_half + 2 × COARSE_SLOTS) × 8192`` ns, taken modulo 2\ :sup:`32` ns, which in Q32.8
+is ``horizon_half + 2 × COARSE_SLOTS`` in bits [39:21] and zero below. ``pcr_flow_state`` takes ``COARSE_SLOTS`` as a
+parameter from ``pcr_slice``, and the default of 32 gives 64 halves. Every compare is the sign of the 40-bit difference of two Q32.8
 values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``last``:
 
 .. list-table::
@@ -238,8 +245,8 @@ values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``
    * - departure
      - ``start + product``
    * - clamp
-     - if ``departure - L ≥ 0``: departure = ``L - 1`` ns, that is ``horizon_half + 63`` in [39:21], ones in [20:8] and
-       zeros in [7:0], and ``dep_clamped`` is high
+     - if ``departure - L ≥ 0``: departure = ``L - 1`` ns, that is ``horizon_half + 2 × COARSE_SLOTS - 1`` in [39:21],
+       ones in [20:8] and zeros in [7:0], and ``dep_clamped`` is high
    * - new ``last``
      - the departure, clamped
 
@@ -343,7 +350,7 @@ operations in the order in which they were issued, with the ``now`` and ``horizo
 bench's own models of ``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return
 unknown data after an idle or write cycle, so that a stray use of such data shows in four-state simulation. The bench
 also checks the operation choice (scrub period and address, rate writes first, ``late``, credits), the placement
-queue bound of 4, and that no control signal is unknown after reset. Each run ends with a count of the forwarding cases
+queue bound of 8, and that no control signal is unknown after reset. Each run ends with a count of the forwarding cases
 that it reached, and fails when its own cases were not reached.
 
 .. list-table::
