@@ -24,6 +24,7 @@ module pcr_coarse_wheel #(
   output logic        mig_read,
   output logic [7:0]  mig_read_slot,
   input  logic        mig_read_grant,
+  output logic        mig_refused,
   input  logic        mig_occupied,
   output logic        mig_write,
   output logic        mig_write_head,
@@ -222,6 +223,15 @@ module pcr_coarse_wheel #(
       step_c_dep <= step_b_dep;
       step_c_trust <= step_b_trust;
       step_c_head <= !mig_occupied;
+    end
+  end
+
+  // the release lets a refused walker have the next tail read
+  always_ff @(posedge clk) begin
+    if (rst || !migrating) begin
+      mig_refused <= 1'b0;
+    end else if (!cycle_b && candidate_valid && link_room) begin
+      mig_refused <= !mig_read_grant;
     end
   end
 

@@ -35,6 +35,8 @@ module pcr_fine_wheel (
   input  logic [7:0]  rel_close_slot,
 
   input  logic        search,
+  input  logic        search_chain,
+  input  logic        search_exclusive,
   input  logic [7:0]  search_base,
   output logic        search_done,
   output logic        search_found,
@@ -84,6 +86,8 @@ module pcr_fine_wheel (
   logic [3:0]  stage1_group;
   logic [1:0]  stage1_mode;
   logic [3:0]  stage1_offset;
+  logic        stage1_exclusive;
+  logic [7:0]  base;
 
   function automatic logic [3:0] lowest_set(input logic [15:0] bits);
     logic [3:0] index;
@@ -239,29 +243,36 @@ module pcr_fine_wheel (
     end
   end
 
+  // a chained search starts from the slot that the previous one found
+  assign base = search_chain ? search_slot : search_base;
+
   // search, first level: the group
+  // an exclusive search leaves the base slot itself to the end, so it is never found
   always_ff @(posedge clk) begin
     logic [15:0] base_word;
     logic [15:0] high_mask;
+    logic [15:0] low_mask;
     logic [15:0] above;
     logic [15:0] below;
-    base_word = occupied[16 * search_base[7:4] +: 16];
-    high_mask = 16'hFFFF << search_base[3:0];
+    base_word = occupied[16 * base[7:4] +: 16];
+    low_mask = ~(16'hFFFF << base[3:0]);
+    high_mask = search_exclusive ? 16'hFFFE << base[3:0] : 16'hFFFF << base[3:0];
     above = 16'd0;
     below = 16'd0;
     for (int group = 0; group < 16; group++) begin
-      above[group] = group_any[group] && 4'(group) > search_base[7:4];
-      below[group] = group_any[group] && 4'(group) < search_base[7:4];
+      above[group] = group_any[group] && 4'(group) > base[7:4];
+      below[group] = group_any[group] && 4'(group) < base[7:4];
     end
     if (rst) begin
       stage1_valid <= 1'b0;
     end else begin
       stage1_valid <= search;
     end
-    stage1_offset <= search_base[3:0];
+    stage1_offset <= base[3:0];
+    stage1_exclusive <= search_exclusive;
     stage1_found <= 1'b1;
     if ((base_word & high_mask) != 16'd0) begin
-      stage1_group <= search_base[7:4];
+      stage1_group <= base[7:4];
       stage1_mode <= MODE_HIGH;
     end else if (above != 16'd0) begin
       stage1_group <= lowest_set(above);
@@ -270,9 +281,9 @@ module pcr_fine_wheel (
       stage1_group <= lowest_set(below);
       stage1_mode <= MODE_FULL;
     end else begin
-      stage1_group <= search_base[7:4];
+      stage1_group <= base[7:4];
       stage1_mode <= MODE_LOW;
-      stage1_found <= (base_word & ~high_mask) != 16'd0;
+      stage1_found <= (base_word & low_mask) != 16'd0;
     end
   end
 
@@ -281,11 +292,11 @@ module pcr_fine_wheel (
     logic [15:0] word;
     logic [15:0] high_mask;
     word = occupied[16 * stage1_group +: 16];
-    high_mask = 16'hFFFF << stage1_offset;
+    high_mask = stage1_exclusive ? 16'hFFFE << stage1_offset : 16'hFFFF << stage1_offset;
     if (stage1_mode == MODE_HIGH) begin
       word = word & high_mask;
     end else if (stage1_mode == MODE_LOW) begin
-      word = word & ~high_mask;
+      word = word & ~(16'hFFFF << stage1_offset);
     end
     if (rst) begin
       search_done <= 1'b0;

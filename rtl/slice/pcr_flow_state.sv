@@ -1,4 +1,6 @@
-module pcr_flow_state (
+module pcr_flow_state #(
+  parameter int COARSE_SLOTS = 32
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -153,7 +155,7 @@ module pcr_flow_state (
   end
 
   always_ff @(posedge clk) begin
-    limit_half <= horizon_half + 19'd64;
+    limit_half <= horizon_half + 19'(2 * COARSE_SLOTS);
   end
 
   // stage 0: matches against the entry that stage 7 will hold

@@ -133,7 +133,10 @@ module pcr_slice #(
 
   // release
   logic        search;
+  logic        search_chain;
+  logic        search_exclusive;
   logic [7:0]  search_base;
+  logic        mig_refused;
   logic        search_done;
   logic        search_found;
   logic [7:0]  search_slot;
@@ -221,7 +224,9 @@ module pcr_slice #(
     .op_data    (op_data)
   );
 
-  pcr_flow_state u_flow_state (
+  pcr_flow_state #(
+    .COARSE_SLOTS (COARSE_SLOTS)
+  ) u_flow_state (
     .clk          (clk),
     .rst          (rst_q),
     .op_valid     (op_valid),
@@ -322,8 +327,10 @@ module pcr_slice #(
     .rel_tail       (head_tail),
     .rel_close      (close),
     .rel_close_slot (close_slot),
-    .search         (search),
-    .search_base    (search_base),
+    .search           (search),
+    .search_chain     (search_chain),
+    .search_exclusive (search_exclusive),
+    .search_base      (search_base),
     .search_done    (search_done),
     .search_found   (search_found),
     .search_slot    (search_slot)
@@ -353,6 +360,7 @@ module pcr_slice #(
     .mig_read          (mig_read),
     .mig_read_slot     (mig_read_slot),
     .mig_read_grant    (mig_read_grant),
+    .mig_refused       (mig_refused),
     .mig_occupied      (mig_occupied),
     .mig_write         (mig_write),
     .mig_write_head    (mig_write_head),
@@ -414,18 +422,22 @@ module pcr_slice #(
     .rst                (rst_q),
     .cycle_b            (cycle_b),
     .now_slot           (now_q[39:14]),
+    .cursor             (cursor),
     .rel_valid          (rel_valid),
     .rel_data           (rel_data),
     .rel_time           (rel_time),
     .rel_credit         (rel_credit_q),
     .evt_release        (release_event),
     .search             (search),
+    .search_chain       (search_chain),
+    .search_exclusive   (search_exclusive),
     .search_base        (search_base),
     .search_done        (search_done),
     .search_found       (search_found),
     .search_slot        (search_slot),
     .head_read          (head_read),
     .head_read_slot     (head_read_slot),
+    .mig_refused        (mig_refused),
     .head_ptr           (head_ptr),
     .head_dep           (head_dep),
     .head_tail          (head_tail),

@@ -44,7 +44,7 @@ module pcr_slice_in (
   logic [7:0]  walk_addr;
   logic [9:0]  frame_cycle;
   logic [7:0]  scrub_addr;
-  logic [2:0]  place_credit;
+  logic [3:0]  place_credit;
 
   logic        frame_start;
   logic        issue_scrub;
@@ -55,7 +55,7 @@ module pcr_slice_in (
   assign frame_start = init_done && !frame_cycle[0];
   assign issue_scrub = frame_start && frame_cycle[9:1] == 9'd0;
   assign issue_rate = frame_start && !issue_scrub && cfg_count != 2'd0;
-  assign issue_desc = frame_start && !issue_scrub && cfg_count == 2'd0 && desc_count != 4'd0 && place_credit != 3'd0 && !late;
+  assign issue_desc = frame_start && !issue_scrub && cfg_count == 2'd0 && desc_count != 4'd0 && place_credit != 4'd0 && !late;
   assign desc_head = desc_entry[desc_read_ptr];
 
   // descriptor queue
@@ -108,9 +108,9 @@ module pcr_slice_in (
   // placement credits
   always_ff @(posedge clk) begin
     if (rst) begin
-      place_credit <= 3'd4;
+      place_credit <= 4'd8;
     end else begin
-      place_credit <= place_credit + {2'd0, place_pop} - {2'd0, issue_desc};
+      place_credit <= place_credit + {3'd0, place_pop} - {3'd0, issue_desc};
     end
   end
 
@@ -181,7 +181,7 @@ module pcr_slice_in (
     if (!rst) begin
       assert (!(ins_valid && desc_count == 4'd8 && !issue_desc));
       assert (!(cfg_valid && cfg_count == 2'd2 && !issue_rate));
-      assert (!(place_pop && place_credit == 3'd4 && !issue_desc));
+      assert (!(place_pop && place_credit == 4'd8 && !issue_desc));
     end
   end
 

@@ -62,12 +62,12 @@ module pcr_wheel_place #(
   localparam int RECORDS = 2 * COARSE_SLOTS;
 
   // placement queue
-  logic [63:0] queue_desc [4];
-  logic [39:0] queue_time [4];
-  logic        queue_clamped [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  logic [63:0] queue_desc [8];
+  logic [39:0] queue_time [8];
+  logic        queue_clamped [8];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
 
   // stage 0
   logic        go;
@@ -112,24 +112,24 @@ module pcr_wheel_place #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
       place_pop <= 1'b0;
     end else begin
       if (dep_valid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 3'd1;
       end
       if (go) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, dep_valid} - {2'd0, go};
+      queue_count <= queue_count + {3'd0, dep_valid} - {3'd0, go};
       place_pop <= go;
     end
   end
 
   // stage 0: fine or coarse, and the target slot
-  assign go = cycle_b && queue_count != 3'd0 && alloc_valid && link_room;
+  assign go = cycle_b && queue_count != 4'd0 && alloc_valid && link_room;
   assign head_ns = queue_time[queue_read][39:8];
   assign head_half = head_ns[31:13];
   assign head_ahead = head_half - horizon_half;
@@ -227,7 +227,7 @@ module pcr_wheel_place #(
   // placement checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(dep_valid && queue_count == 3'd4 && !go));
+      assert (!(dep_valid && queue_count == 4'd8 && !go));
       assert (!(go && !head_fine && head_ahead >= 19'(RECORDS)));
       assert (!(go && head_fine && target_slot[25:7] != horizon_half - 19'd1 && target_slot[25:7] != horizon_half - 19'd2));
     end

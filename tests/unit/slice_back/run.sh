@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/slice_back
 out=${BUILD:-$root/build}/slice_back/unit
 threads=${THREADS:-4}
-tests=${*:-basic latency bank_spread throughput migration half_boundary release_stall}
+tests=${*:-basic latency bank_spread throughput migration half_boundary release_stall slot_run}
 mkdir -p "$out"
 
 sources=(

@@ -440,6 +440,46 @@ module slice_back_tb;
     end
   endtask
 
+  // one entry in each of many consecutive slots, all due at once, must leave one every two cycles
+  task automatic test_slot_run();
+    longint frozen;
+    int count;
+    int first;
+    int span;
+    frozen = 100;
+    count = 120;
+    for (int flow = 0; flow < count; flow++) begin
+      set_rate(flow, 24'h010000);
+    end
+    now_step = 40'd0;
+    set_now(frozen);
+    wait_cycles(40);
+    for (int flow = 0; flow < count; flow++) begin
+      frozen_send(flow, frozen, 64 * (flow + 1) + 10);
+    end
+    while (inserted_events < sent) begin
+      @(negedge clk);
+    end
+    wait_cycles(20);
+    first = sent;
+    set_now(frozen + 64 * (count + 2));
+    drain(4000);
+    first = release_cycle[0];
+    span = 0;
+    for (int handle = 0; handle < sent; handle++) begin
+      if (release_cycle[handle] - first > span) begin
+        span = release_cycle[handle] - first;
+      end
+      if (handle > 0 && release_cycle[handle] <= release_cycle[handle - 1]) begin
+        fail($sformatf("handle %0d released before the entry of the slot ahead of it", handle));
+      end
+    end
+    $display("FIGURE slot_run_cycles %0d for %0d one-entry slots", span, sent);
+    if (span > 2 * sent + 8) begin
+      fail("one-entry slots released slower than one every two cycles");
+    end
+  endtask
+
   task automatic check_latency(input int handle, input int due_cycle, input string label);
     while (!is_released[handle] && cycle < due_cycle + 20) begin
       @(negedge clk);
@@ -536,6 +576,7 @@ module slice_back_tb;
       "half_boundary": test_half_boundary();
       "release_stall": test_release_stall();
       "latency": test_latency();
+      "slot_run": test_slot_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);

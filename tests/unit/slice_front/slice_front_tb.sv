@@ -370,7 +370,7 @@ module slice_front_tb;
       if (dep_valid) begin
         backend_count++;
       end
-      if (backend_count > 4) begin
+      if (backend_count > 8) begin
         $display("BENCH FAIL cycle %0d: placement queue overflow", cycle);
         errors++;
       end
@@ -572,7 +572,7 @@ module slice_front_tb;
     late_next = 1'b1;
     issued_before = desc_issued;
     rates_before = rate_issued;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 12; index++) begin
       send(10'd2, 16'd100);
     end
     send_rate(10'd3, 24'h00_2000);
@@ -584,7 +584,7 @@ module slice_front_tb;
     pop_percent = 0;
     late_next = 1'b0;
     run_cycles(200);
-    if (desc_issued != issued_before + 4) begin
+    if (desc_issued != issued_before + 8) begin
       $display("BENCH FAIL placement credits: %0d descriptors issued without pops", desc_issued - issued_before);
       errors++;
     end
