@@ -64,14 +64,14 @@ inputs and the outputs of all synchronizers are forced inactive.
 synchronized reset domain   asserted by                                   used by
 ================== ======== ============================================= =============================================
 reference          ref      ``ref_rst_n``                                 PLL controller and dividers
-core               core     ``core_rst_n``, reference reset, hold         time base, slice reset registers
-spine              core     core reset, then ten more core cycles         ingress, egress, counters, port gating
+core               core     ``core_rst_n``, reference reset, hold         time base, slice reset registers, port gates
+spine              core     core reset, then ten more core cycles         ingress, egress, counters
 axi                axi      ``axi_rst_n``, reference reset, hold          AXI slave, RATE_TIME, port gating
 TIME_INCR          axi      reference reset, hold                         TIME_INCR, divider request toggle
 ================== ======== ============================================= =============================================
 
-The hold is set by the reference reset and cleared by the PLL controller when
-the synchronized lock is first seen. It keeps the core and AXI resets asserted
+The hold is a flop of the PLL controller. It is set asynchronously by the
+reference reset and cleared when the synchronized lock is first seen. It keeps the core and AXI resets asserted
 while their clocks are stopped, so the logic is reset at the first two edges
 after the gates open. After a reference reset the first rising edge of
 ``clk_core_out`` is therefore edge 1 of the time base origin. The spine reset
@@ -82,7 +82,19 @@ cycles after that.
 Every handshake output at the ports (``ingress_ready``, ``egress_valid``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
 ``axi_rvalid``) is the AND of its register and the synchronized reset of its
-domain (the spine reset for the core ports).
+domain. The core ports each read a copy of the core synchronizer of their own
+(``u_ingress_rst_sync``, ``u_egress_rst_sync``), with the same asynchronous
+input, so the gate is one cell behind a lightly loaded flop. Gating with the
+core reset instead of the spine reset changes nothing at the port, because the
+port registers are cleared by the spine reset at the first edge and held clear
+until it ends. ``egress_valid`` is gated from ``port_valid``, a copy of the
+output valid register that drives nothing else.
+
+The slice resets ``slice_rst[3:0]`` are registered copies of the core reset,
+one per slice. They are set asynchronously together with the core
+synchronizer, so every slice samples ``rst`` high from the first core edge
+after its clock starts, and they fall one edge after the core reset is
+released.
 
 Relock
 ------
@@ -197,10 +209,27 @@ tie bit: equal times go to the side that lost the previous tie at that node,
 and the left side wins the first. Each stage loads when it is empty or its
 entry is taken in the same cycle, so a slice's own order is kept.
 
+Every received entry is written into its buffer at the write pointer, which
+moves only when the entry is kept, so the buffer write enables do not wait for
+the merge decision. The slot is always free, because the credits limit a
+slice to eight entries in the receive register and the buffer together. The
+96 data enables of each repeater and each pair register are split into four
+groups, each led by its own copy of the stage's valid register, to keep that
+load off the merge decision.
+
 ``egress_ready`` selects the load of the output register and the skid valid
 directly, because a transfer at an edge must change the output at that edge.
 The final stage moves on only while the skid is empty, so the rest of the merge
 depends on registered state only.
+
+Time base and counters
+----------------------
+
+``now`` is kept as a 32-bit low part and a 24-bit high part. The carry out of
+the low part is registered and added into the high part one cycle later, so
+the value is the high part plus the pending carry at bit 32, and the spine
+repeaters take that sum. The event counters are split the same way into two
+16-bit halves, and a counter read returns the high half plus its pending carry.
 
 Registers
 ---------
