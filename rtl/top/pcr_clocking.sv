@@ -10,6 +10,9 @@ module pcr_clocking (
   output logic        clk_axi,
   output logic        core_rst_sync_n,
   output logic        spine_rst_n,
+  output logic        ingress_rst_n,
+  output logic        egress_rst_n,
+  output logic [3:0]  slice_rst,
   output logic        axi_rst_sync_n,
   output logic        incr_rst_n,
   input  logic        div_toggle,
@@ -46,6 +49,8 @@ module pcr_clocking (
   logic axi_rst_q;
   logic incr_sync_rst_n;
   logic incr_rst_q;
+  logic ingress_rst_q;
+  logic egress_rst_q;
   logic [3:0] spine_count;
   logic       spine_rst_q;
 
@@ -197,7 +202,43 @@ module pcr_clocking (
     .test_in (1'b0)
   );
 
+  // port copies of the core reset
+  // each port gate reads its own copy of the synchronizer, which can sit next to
+  // the pin after placement, so the gate is one cell behind a lightly loaded flop
+
+  pcr_sync u_ingress_rst_sync (
+    .clk     (clk_core),
+    .rst_n   (core_sync_rst_n),
+    .d       (1'b1),
+    .q       (ingress_rst_q),
+    .test_en (scan_en),
+    .test_in (1'b0)
+  );
+
+  pcr_sync u_egress_rst_sync (
+    .clk     (clk_core),
+    .rst_n   (core_sync_rst_n),
+    .d       (1'b1),
+    .q       (egress_rst_q),
+    .test_en (scan_en),
+    .test_in (1'b0)
+  );
+
   assign core_rst_sync_n = core_rst_q | scan_mode;
+  assign ingress_rst_n = ingress_rst_q | scan_mode;
+  assign egress_rst_n = egress_rst_q | scan_mode;
+
+  // slice resets
+  // set asynchronously with the synchronizer, so that every slice samples its
+  // reset high from the first core edge after the clock starts
+
+  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
+      slice_rst <= 4'b1111;
+    end else begin
+      slice_rst <= {4{~core_rst_sync_n}};
+    end
+  end
   assign axi_rst_sync_n = axi_rst_q | scan_mode;
   assign incr_rst_n = incr_rst_q | scan_mode;
 

@@ -17,7 +17,9 @@ module pcr_counters (
   localparam int COUNTERS = 18;
 
   logic [COUNTERS-1:0]            event_q;
-  logic [COUNTERS-1:0][31:0]      counter;
+  logic [COUNTERS-1:0][15:0]      count_low;
+  logic [COUNTERS-1:0]            carry;
+  logic [COUNTERS-1:0][15:0]      count_high;
   logic [31:0]                    selected;
 
   // event registers, in register map order: four per slice, then the ports
@@ -37,13 +39,21 @@ module pcr_counters (
     end
   end
 
+  // counters in two halves
+  // the carry out of the low half reaches the high half one cycle later, so a
+  // count is {count_high + carry, count_low}
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      count_low <= '0;
+      carry <= '0;
+      count_high <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
+        carry[i] <= event_q[i] & (&count_low[i]);
+        count_high[i] <= count_high[i] + {15'd0, carry[i]};
         if (event_q[i]) begin
-          counter[i] <= counter[i] + 32'd1;
+          count_low[i] <= count_low[i] + 16'd1;
         end
       end
     end
@@ -55,7 +65,7 @@ module pcr_counters (
     selected = 32'd0;
     for (int i = 0; i < COUNTERS; i++) begin
       if (rd_index == 5'(i)) begin
-        selected = counter[i];
+        selected = {count_high[i] + {15'd0, carry[i]}, count_low[i]};
       end
     end
   end

@@ -1,6 +1,7 @@
 module pcr_egress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic [3:0]       rel_valid,
   input  logic [3:0][63:0] rel_data,
   input  logic [3:0][31:0] rel_time,
@@ -35,6 +36,9 @@ module pcr_egress (
   // receive buffers
   // an entry that finds its buffer empty and the repeater free goes straight
   // to the repeater, which keeps the due-to-egress count at eight
+  // every received entry is written at write_ptr, which moves only on a push,
+  // so the write enables do not wait for the merge decision; the slot is free
+  // because the credits hold the buffer and the receive register to eight
 
   logic [3:0][DEPTH-1:0][95:0] buffer;
   logic [3:0][2:0]             write_ptr;
@@ -45,10 +49,13 @@ module pcr_egress (
   logic [3:0]                  pop;
 
   logic [3:0]       rep_valid;
-  logic [3:0][63:0] rep_data;
+  logic [3:0][95:0] rep_entry;
   logic [3:0][31:0] rep_time;
   logic [3:0]       rep_load;
   logic [3:0]       rep_take;
+  logic [3:0][3:0]  rep_copy;
+  logic [3:0][3:0]  rep_group_load;
+  logic [3:0][95:0] rep_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -66,6 +73,7 @@ module pcr_egress (
       count <= '0;
       rel_credit <= 4'd0;
       rep_valid <= 4'd0;
+      rep_copy <= '0;
     end else begin
       rel_credit <= pop;
       for (int k = 0; k < 4; k++) begin
@@ -78,6 +86,7 @@ module pcr_egress (
         count[k] <= count[k] + {3'd0, push[k]} - {3'd0, pop[k] & ~buffer_empty[k]};
         if (rep_load[k]) begin
           rep_valid[k] <= ~buffer_empty[k] | recv_valid[k];
+          rep_copy[k] <= {4{~buffer_empty[k] | recv_valid[k]}};
         end
       end
     end
@@ -85,17 +94,36 @@ module pcr_egress (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (push[k]) begin
+      if (recv_valid[k]) begin
         buffer[k][write_ptr[k]] <= {recv_time[k], recv_data[k]};
       end
-      if (pop[k]) begin
-        if (buffer_empty[k]) begin
-          rep_time[k] <= recv_time[k];
-          rep_data[k] <= recv_data[k];
-        end else begin
-          {rep_time[k], rep_data[k]} <= buffer[k][read_ptr[k]];
+    end
+  end
+
+  // repeater data
+  // the 96 enables of a repeater are split into four groups, each led by its
+  // own copy of rep_valid, to keep the load off the merge decision; a group
+  // may load a stale entry while the repeater stays empty, which is harmless
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rep_next[k] = buffer_empty[k] ? {recv_time[k], recv_data[k]} : buffer[k][read_ptr[k]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (rep_group_load[k][g]) begin
+          rep_entry[k][24*g +: 24] <= rep_next[k][24*g +: 24];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rep_time[k] = rep_entry[k][95:64];
     end
   end
 
@@ -104,8 +132,11 @@ module pcr_egress (
   // times go to the side that lost the last tie
 
   logic [1:0]       pair_valid;
+  logic [1:0][95:0] pair_entry;
   logic [1:0][63:0] pair_data;
   logic [1:0][31:0] pair_time;
+  logic [1:0][3:0]  pair_copy;
+  logic [1:0][3:0]  pair_group_load;
   logic [1:0]       pair_favour;
   logic [1:0]       pair_load;
   logic [1:0]       pair_take;
@@ -129,17 +160,23 @@ module pcr_egress (
       pair_load[p] = ~pair_valid[p] | pair_take[p];
       rep_take[2*p] = pair_load[p] & rep_valid[2*p] & ~pair_right[p];
       rep_take[2*p+1] = pair_load[p] & rep_valid[2*p+1] & pair_right[p];
+      for (int g = 0; g < 4; g++) begin
+        rep_group_load[2*p][g] = ~rep_copy[2*p][g] | (pair_load[p] & ~pair_right[p]);
+        rep_group_load[2*p+1][g] = ~rep_copy[2*p+1][g] | (pair_load[p] & pair_right[p]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 2'd0;
+      pair_copy <= '0;
       pair_favour <= 2'd0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (pair_load[p]) begin
           pair_valid[p] <= rep_valid[2*p] | rep_valid[2*p+1];
+          pair_copy[p] <= {4{rep_valid[2*p] | rep_valid[2*p+1]}};
         end
         if (pair_load[p] && pair_tie[p]) begin
           pair_favour[p] <= ~pair_right[p];
@@ -148,12 +185,22 @@ module pcr_egress (
     end
   end
 
+  // pair data, with split enables as at the repeaters
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (pair_load[p]) begin
-        pair_data[p] <= pair_right[p] ? rep_data[2*p+1] : rep_data[2*p];
-        pair_time[p] <= pair_right[p] ? rep_time[2*p+1] : rep_time[2*p];
+      for (int g = 0; g < 4; g++) begin
+        if (pair_group_load[p][g]) begin
+          pair_entry[p][24*g +: 24] <= pair_right[p] ? rep_entry[2*p+1][24*g +: 24] : rep_entry[2*p][24*g +: 24];
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_time[p] = pair_entry[p][95:64];
+      pair_data[p] = pair_entry[p][63:0];
     end
   end
 
@@ -187,6 +234,13 @@ module pcr_egress (
   assign pair_take[0] = final_load & pair_valid[0] & ~final_right;
   assign pair_take[1] = final_load & pair_valid[1] & final_right;
 
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      pair_group_load[0][g] = ~pair_copy[0][g] | (final_load & ~final_right);
+      pair_group_load[1][g] = ~pair_copy[1][g] | (final_load & final_right);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
@@ -210,14 +264,16 @@ module pcr_egress (
   // egress output register and skid
   // egress_ready is sampled only by the output register and the skid valid,
   // because a transfer at this edge must change the output at this edge
+  // port_valid is a copy of out_valid that drives only the port gate
 
   logic        out_valid;
+  logic        port_valid;
   logic [63:0] out_data;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        out_load;
 
-  assign egress_valid = out_valid & rst_n;
+  assign egress_valid = port_valid & port_rst_n;
   assign egress_data = out_data;
   assign sent = egress_valid & egress_ready;
   assign out_load = ~out_valid | egress_ready;
@@ -226,9 +282,11 @@ module pcr_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_load) begin
       out_valid <= skid_valid | final_fire;
+      port_valid <= skid_valid | final_fire;
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_valid | final_fire;

@@ -1,6 +1,7 @@
 module pcr_ingress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             ingress_valid,
   input  logic [63:0]      ingress_data,
   output logic             ingress_ready,
@@ -49,7 +50,7 @@ module pcr_ingress (
   // ready is decided from registered state only, so a queue keeps room for
   // the beat in the input register and the two that ready may still let in
 
-  assign ingress_ready = ready_q & rst_n;
+  assign ingress_ready = ready_q & port_rst_n;
 
   always_ff @(posedge clk) begin
     in_data <= ingress_data;

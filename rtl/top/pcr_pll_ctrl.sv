@@ -120,7 +120,6 @@ module pcr_pll_ctrl (
       state <= PLL_RESET;
       count <= 4'd0;
       reset_q <= 1'b1;
-      hold_q <= 1'b1;
       core_run <= 1'b0;
       axi_run <= 1'b0;
     end else begin
@@ -134,7 +133,6 @@ module pcr_pll_ctrl (
         end
         WAIT_LOCK: begin
           if (lock_ref) begin
-            hold_q <= 1'b0;
             axi_run <= 1'b1;
             state <= OPEN_AXI;
           end
@@ -178,10 +176,25 @@ module pcr_pll_ctrl (
     end
   end
 
-  // the reference reset reaches the pll and the domain resets at once,
-  // without waiting for a reference clock edge
+  // core and axi reset hold
+  // set asynchronously by the reference reset, so that it reaches the domain
+  // resets without a reference clock edge and straight from a flop
+
+  always_ff @(posedge clk_ref or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      hold_q <= 1'b1;
+    end else if (!rst_n) begin
+      hold_q <= 1'b1;
+    end else if (state == WAIT_LOCK && lock_ref) begin
+      hold_q <= 1'b0;
+    end
+  end
+
+  assign hold = hold_q;
+
+  // the reference reset reaches the pll at once, without waiting for a
+  // reference clock edge
   assign pll_reset = reset_q | ~rst_n;
-  assign hold = hold_q | ~rst_n;
 
   // synchronizers into the axi domain
 

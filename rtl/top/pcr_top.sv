@@ -46,6 +46,8 @@ module pcr_top (
   logic clk_axi;
   logic core_rst_sync_n;
   logic spine_rst_n;
+  logic ingress_rst_n;
+  logic egress_rst_n;
   logic axi_rst_sync_n;
   logic incr_rst_n;
 
@@ -105,6 +107,9 @@ module pcr_top (
     .clk_axi         (clk_axi),
     .core_rst_sync_n (core_rst_sync_n),
     .spine_rst_n     (spine_rst_n),
+    .ingress_rst_n   (ingress_rst_n),
+    .egress_rst_n    (egress_rst_n),
+    .slice_rst       (slice_rst),
     .axi_rst_sync_n  (axi_rst_sync_n),
     .incr_rst_n      (incr_rst_n),
     .div_toggle      (div_toggle),
@@ -171,13 +176,10 @@ module pcr_top (
     .slice_now (slice_now)
   );
 
-  always_ff @(posedge clk_core) begin
-    slice_rst <= {4{~core_rst_sync_n}};
-  end
-
   pcr_ingress u_ingress (
     .clk             (clk_core),
     .rst_n           (spine_rst_n),
+    .port_rst_n      (ingress_rst_n),
     .ingress_valid   (ingress_valid),
     .ingress_data    (ingress_data),
     .ingress_ready   (ingress_ready),
@@ -201,6 +203,7 @@ module pcr_top (
   pcr_egress u_egress (
     .clk          (clk_core),
     .rst_n        (spine_rst_n),
+    .port_rst_n   (egress_rst_n),
     .rel_valid    (rel_valid),
     .rel_data     (rel_data),
     .rel_time     (rel_time),

@@ -114,6 +114,7 @@ module tb_axi_regs;
   pcr_ingress u_ingress (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .port_rst_n      (core_rst_n),
     .ingress_valid   (ingress_valid),
     .ingress_data    (ingress_data),
     .ingress_ready   (ingress_ready),

@@ -20,6 +20,7 @@ module tb_egress_merge;
   pcr_egress u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .port_rst_n   (rst_n),
     .rel_valid    (rel_valid),
     .rel_data     (rel_data),
     .rel_time     (rel_time),
