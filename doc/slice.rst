@@ -25,7 +25,9 @@ comes near, and offers it on the release port once its fine slot is due. All uni
      - Release position, slot search, list walk, prefetch queue, due detection, release credits
 
 Every slice port is registered next to its pin. The release register (``rel_valid``, ``rel_data``, ``rel_time``) is
-itself the output port register. ``scan_en`` goes to the clock gates unregistered, and ``scan_in`` and ``scan_out``
+itself the output port register. The port registers of ``ins_valid``, ``cfg_valid`` and ``rel_credit`` are cleared
+by ``rst`` at the pin, not by its registered copy, so an access made in the first cycle after ``rst`` falls is kept.
+The sender holds its credits from the reset on and may use them in that cycle. ``scan_en`` goes to the clock gates unregistered, and ``scan_in`` and ``scan_out``
 belong to the stitched chains.
 
 Memories and formats
@@ -242,7 +244,9 @@ word (cycle A) into a three-entry prefetch queue. The walk loops from the link r
 request, one entry per frame.
 
 A slot is due when its start is not after ``now``, that is when ``now[39:14] - slot`` is not negative. The head of the
-prefetch queue is released when it is due and a release credit is left. The release starts with 8 credits after
+prefetch queue is released when it is due and a release credit is left. It is also held in two cases described
+under List hazards: while a fine insertion in stage 0 or 1 targets a slot before a slot that has not yet released
+anything, and while the entry lies in half M, which is still migrating. The release starts with 8 credits after
 ``rst`` and gets one back with each ``rel_credit`` pulse. Because the due compare is made from the registered ``now``
 straight into the release register, a prefetched descriptor is on ``rel_valid`` one cycle after its slot's ``now``
 reaches the slice's input register.
@@ -283,6 +287,7 @@ cycles) are needed only when the lookahead has nothing ready, or after an earlie
 The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
 cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
 the same list. Migration keeps list order, and the horizon moves only after the whole half-list is in the fine wheel.
+Two holds on the release keep the slots in time order against entries still on their way (see List hazards).
 
 Prefetch
 --------
@@ -321,6 +326,20 @@ position moves the release position back to it. An entry that opens a slot earli
 releasing stops the lookahead until the walk's slot closes. The release position then stays where that entry put it,
 and the next search from there finds it.
 
+The cursor is registered from ``now``, so it lags the due compare by one cycle. An insertion that chose the cursor's
+slot in stage 0 can therefore still be on its way when the next slot comes due. Had the release started that later
+slot, a later descriptor of the same flow would be appended to it and leave before the first one, which waits in the
+earlier slot until the later slot closes. The release therefore does not release the first entry of a slot while a
+fine insertion in stage 0 or 1 targets an earlier slot. An insertion that opens such a slot then loads the prefetch
+queue in stage 2 (see Prefetch), and the release waits for that cycle too. A slot that has already released an
+entry is never later than the cursor that an insertion sees afterwards, so the later entries of a started slot are
+not held.
+
+A migration moves its entries in list order, which is the order of insertion and not of time. When it is late, the
+slots of half M are due as soon as they are written, and an entry can open a slot of half M before one that the
+release has already started. Nothing of half M is therefore released until its migration has finished and M has
+moved on. Only a late migration is delayed by this, because the slots of half M are not due otherwise.
+
 Assertions
 ----------
 
@@ -332,6 +351,10 @@ The RTL checks the following in simulation:
 * A departure handed to the back end lies below the clamp limit, and a fine insertion lies in half M - 2 or M - 1.
 * The slots of the lookahead lie after the walk, in increasing order, and the last of them is the base of the next
   search.
+
+The checks are armed once ``rst`` has been high at three rising edges in a row, so that the random state of a
+power-up, in which a single ``rst`` cycle can come from a register that is not yet reset, is never judged. The flags
+that arm them start at zero in simulation and are read by the checks alone, so synthesis removes them.
 
 The unit bench adds a full ownership map of the 1,024 pointers, so that a pointer allocated while in use or freed
 while free is reported.

@@ -279,8 +279,9 @@ After ``rst`` falls, ``pcr_slice_in`` issues 256 initialization operations in co
 to 255. Each writes zero to its address in all four banks at stage 7. ``init_done`` rises with the write of address
 255, at the 264th rising edge of ``clk`` at which ``rst`` is low, and stays high until the next ``rst``. The frame
 counter starts in that cycle, so the first operation after the walk is a scrub, and its read comes after every write
-of the walk. A ``rst`` in the middle of traffic drops the operations in flight and the queue contents, and the walk
-starts again.
+of the walk. Descriptors and rate writes are queued during the walk from the first cycle in which ``rst`` is low,
+and are issued after it. A ``rst`` in the middle of traffic drops the operations in flight and the queue contents, and
+the walk starts again.
 
 Memory wrappers
 ---------------
