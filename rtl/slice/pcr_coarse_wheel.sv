@@ -282,9 +282,27 @@ module pcr_coarse_wheel #(
     assign record_nonempty[record] = nonempty;
   end
 
-  // walker checks
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // walker checks
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(ins_append && !cycle_b));
       assert (!(ins_append && ins_append_half - half >= 19'(RECORDS)));
       assert (!(step_c_valid && cycle_b));

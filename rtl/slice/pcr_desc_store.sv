@@ -426,9 +426,27 @@ module pcr_desc_store (
     end
   end
 
-  // schedule and pool checks
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // schedule and pool checks
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert (!(rel_read && rel_read_ptr[1:0] == 2'(bank) && mig_read && mig_read_ptr[1:0] == 2'(bank)));
         assert (!(ins_write && rel_read && ins_write_ptr[1:0] == 2'(bank) && rel_read_ptr[1:0] == 2'(bank)));

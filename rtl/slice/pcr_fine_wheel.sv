@@ -307,9 +307,27 @@ module pcr_fine_wheel (
     search_slot <= {stage1_group, lowest_set(word)};
   end
 
-  // port checks
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // port checks
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(ins_read && (rel_read || mig_read)));
       assert (!(ins_read && cycle_b == 1'b0));
       assert (!(rel_read && cycle_b == 1'b1));

@@ -326,9 +326,27 @@ module pcr_flow_state #(
   assign dep_time = s7_last;
   assign dep_clamped = s7_clamped;
 
-  // one operation per frame outside the walk, and no bank read and written at once
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // one operation per frame outside the walk, and no bank read and written at once
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(op_valid && s1_valid && op_kind != KIND_INIT));
       assert ((bank_read & bank_write) == 4'd0);
     end

@@ -4,6 +4,7 @@ module pcr_release (
   input  logic        cycle_b,
   input  logic [25:0] now_slot,
   input  logic [25:0] cursor,
+  input  logic [18:0] horizon_half,
 
   output logic        rel_valid,
   output logic [63:0] rel_data,
@@ -37,6 +38,10 @@ module pcr_release (
   output logic [9:0]  free_ptr,
   input  logic        free_ready,
 
+  input  logic        ins_target,
+  input  logic [25:0] ins_target_slot,
+  input  logic        ins_fine,
+  input  logic [25:0] ins_fine_slot,
   input  logic        ins_open_next,
   input  logic [25:0] ins_open_next_slot,
   input  logic        ins_commit,
@@ -130,6 +135,8 @@ module pcr_release (
   logic        pending_last;
   logic        ins_ahead;
   logic        mig_ahead;
+  logic        ins_earlier;
+  logic        migrating_half;
 
   logic        fetch_return;
   logic        candidate_valid;
@@ -218,7 +225,17 @@ module pcr_release (
   // due detection straight into the release register
   assign due = $signed(now_slot - queue_slot[0]) >= 0;
   assign bookkeep = pending && !cycle_b && free_ready;
-  assign fire = queue_count != 2'd0 && due && credits != 4'd0 && (!pending || bookkeep) && !ins_ahead && !mig_ahead;
+  assign fire = queue_count != 2'd0 && due && credits != 4'd0 && (!pending || bookkeep) && !ins_ahead && !mig_ahead
+                && !ins_earlier && !migrating_half;
+
+  // A late migration moves entries in list order, not in time order, so it can still open a slot of half M before
+  // one already released. The slots of half M therefore wait until its migration has finished and M has moved on.
+  assign migrating_half = queue_slot[0][25:7] == horizon_half;
+
+  // The cursor lags now by a cycle, so an insertion in stage 0 or 1 can still target a slot before the one that has
+  // just come due. The first release of the later slot waits, or a later descriptor of the same flow could leave first.
+  assign ins_earlier = !slot_started && ((ins_target && earlier(ins_target_slot, queue_slot[0]))
+                                         || (ins_fine && earlier(ins_fine_slot, queue_slot[0])));
 
   // appends to the current slot
   assign ins_append_here = ins_commit && !ins_commit_head && state == STATE_FETCH && ins_commit_slot[7:0] == slot[7:0];
@@ -681,8 +698,26 @@ module pcr_release (
     fired_now <= now_slot;
   end
 
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(rel_valid && $signed(fired_now - rel_time[31:6]) < 0));
       assert (!(fire && direct_load));
       assert (!(close_walk && queue_count != 2'd0));

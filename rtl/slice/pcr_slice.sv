@@ -89,6 +89,10 @@ module pcr_slice #(
   logic        ins_busy;
   logic        ins_busy_coarse;
   logic [18:0] ins_busy_half;
+  logic        ins_target;
+  logic [25:0] ins_target_slot;
+  logic        ins_fine;
+  logic [25:0] ins_fine_slot;
   logic        ins_open_next;
   logic [25:0] ins_open_next_slot;
   logic        ins_commit;
@@ -163,7 +167,8 @@ module pcr_slice #(
     cfg_flow_q <= cfg_flow;
     cfg_rate_q <= cfg_rate;
     now_q <= now;
-    if (rst_q) begin
+    // cleared by rst at the pin rather than rst_q, so that an access in the first cycle after rst falls is kept
+    if (rst) begin
       ins_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
       rel_credit_q <= 1'b0;
@@ -282,6 +287,10 @@ module pcr_slice #(
     .ins_busy           (ins_busy),
     .ins_busy_coarse    (ins_busy_coarse),
     .ins_busy_half      (ins_busy_half),
+    .ins_target         (ins_target),
+    .ins_target_slot    (ins_target_slot),
+    .ins_fine           (ins_fine),
+    .ins_fine_slot      (ins_fine_slot),
     .ins_open_next      (ins_open_next),
     .ins_open_next_slot (ins_open_next_slot),
     .ins_commit         (ins_commit),
@@ -423,6 +432,7 @@ module pcr_slice #(
     .cycle_b            (cycle_b),
     .now_slot           (now_q[39:14]),
     .cursor             (cursor),
+    .horizon_half       (horizon_half),
     .rel_valid          (rel_valid),
     .rel_data           (rel_data),
     .rel_time           (rel_time),
@@ -450,6 +460,10 @@ module pcr_slice #(
     .free               (free),
     .free_ptr           (free_ptr),
     .free_ready         (free_ready),
+    .ins_target         (ins_target),
+    .ins_target_slot    (ins_target_slot),
+    .ins_fine           (ins_fine),
+    .ins_fine_slot      (ins_fine_slot),
     .ins_open_next      (ins_open_next),
     .ins_open_next_slot (ins_open_next_slot),
     .ins_commit         (ins_commit),

@@ -176,9 +176,27 @@ module pcr_slice_in (
     end
   end
 
-  // queue and credit bounds
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // queue and credit bounds
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(ins_valid && desc_count == 4'd8 && !issue_desc));
       assert (!(cfg_valid && cfg_count == 2'd2 && !issue_rate));
       assert (!(place_pop && place_credit == 4'd8 && !issue_desc));

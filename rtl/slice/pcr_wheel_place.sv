@@ -45,6 +45,10 @@ module pcr_wheel_place #(
   output logic        ins_busy_coarse,
   output logic [18:0] ins_busy_half,
 
+  output logic        ins_target,
+  output logic [25:0] ins_target_slot,
+  output logic        ins_fine,
+  output logic [25:0] ins_fine_slot,
   output logic        ins_open_next,
   output logic [25:0] ins_open_next_slot,
   output logic        ins_commit,
@@ -139,6 +143,8 @@ module pcr_wheel_place #(
   assign target_slot = head_behind ? cursor : head_slot;
 
   assign alloc_take = go;
+  assign ins_target = go && head_fine;
+  assign ins_target_slot = target_slot;
   assign ins_read = go && head_fine;
   assign ins_read_slot = target_slot[7:0];
 
@@ -175,6 +181,8 @@ module pcr_wheel_place #(
   assign ins_busy_coarse = !stage1_fine;
   assign ins_busy_half = stage1_half;
 
+  assign ins_fine = stage1_valid && stage1_fine;
+  assign ins_fine_slot = stage1_slot;
   assign ins_open_next = stage1_valid && stage1_fine && stage1_empty;
   assign ins_open_next_slot = stage1_slot;
 
@@ -224,9 +232,27 @@ module pcr_wheel_place #(
     end
   end
 
-  // placement checks
+  // Only the checks read these flags, so synthesis drops them. They start at zero and arm the checks after three
+  // cycles of rst in a row, because at power-up a single rst cycle can come from a random register.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rst_run = 2'd0;
+  logic       checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      rst_run <= 2'd0;
+    end else if (rst_run != 2'd2) begin
+      rst_run <= rst_run + 2'd1;
+    end
+    if (rst && rst_run == 2'd2) begin
+      checked <= 1'b1;
+    end
+  end
+
+  // placement checks
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
       assert (!(dep_valid && queue_count == 4'd8 && !go));
       assert (!(go && !head_fine && head_ahead >= 19'(RECORDS)));
       assert (!(go && head_fine && target_slot[25:7] != horizon_half - 19'd1 && target_slot[25:7] != horizon_half - 19'd2));
