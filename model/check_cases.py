@@ -192,7 +192,7 @@ def clamp_order_case():
         assert bounds.clamp_certain
         cycle += 1
     for index in range(3):
-        bounds = case.desc(cycle + 20 * index, moderate, 1500, FLAG_ON_TIME)
+        bounds = case.desc(cycle + 20 * index, moderate, 750, FLAG_ON_TIME)
         assert bounds.clamp_certain == (index > 0)
     cycle += 60
     for index in range(6):
@@ -386,7 +386,7 @@ def unit_checks():
     dep, _, _, _ = pm.departure(now, 5000 << 8, 100, RATE_ONE_NS, 2)
     expect("last ahead of now", dep, 5100 << 8)
     dep, clamped, _, _ = pm.departure(now, 0, 0xFFFF, RATE_MAX, 2)
-    expect("clamp to L - 1 ns", (dep, clamped), (((66 * pm.HALF_NS) - 1) << 8, True))
+    expect("clamp to L - 1 ns", (dep, clamped), ((((2 + pm.HORIZON_HALVES) * pm.HALF_NS) - 1) << 8, True))
     limit = pm.clamp_limit(2)
     dep, _, _, stale = pm.departure(now, limit, 10, RATE_ONE_NS, 2)
     expect("last at L is stale", (stale, dep), (True, 1010 << 8))

@@ -6,7 +6,7 @@ MASK40 = (1 << 40) - 1
 MASK56 = (1 << 56) - 1
 SLOT_NS = 64
 HALF_NS = 8192
-COARSE_SLOTS = 32
+COARSE_SLOTS = 16
 HORIZON_HALVES = 2 * COARSE_SLOTS
 RESET_HALF = 2
 
@@ -72,7 +72,7 @@ def product(length, rate):
 
 
 def clamp_limit(horizon_half):
-    """L, the start of half M+64, where M is the next half to migrate."""
+    """L, the start of half M + HORIZON_HALVES, where M is the next half to migrate."""
     return half_start(horizon_half + HORIZON_HALVES)
 
 

@@ -7,6 +7,7 @@ module pcr_slice_tb;
   localparam int     INIT_CYCLES = 266;
   localparam int     MAX_ERRORS = 20;
   localparam longint NS = 256;
+  localparam logic [18:0] HORIZON_HALVES = 19'd32;
 
   localparam logic [23:0] RATE_QUARTER = 24'h004000;
   localparam logic [23:0] RATE_HALF = 24'h008000;
@@ -232,7 +233,7 @@ module pcr_slice_tb;
     logic [39:0] gap_limit;
     logic [39:0] gap_result;
     product = 40'((64'(length) * 64'(rate)) >> 8);
-    limit = {m + 19'd64, 21'd0};
+    limit = {m + HORIZON_HALVES, 21'd0};
     gap_now = last_q8 - now_q8;
     gap_limit = last_q8 - limit;
     start = (!gap_now[39] && gap_now != 40'd0 && gap_limit[39]) ? last_q8 : now_q8;
@@ -288,7 +289,7 @@ module pcr_slice_tb;
     count = 0;
     foreach (nows[i]) begin
       foreach (ms[j]) begin
-        limit = (ms[j] + 64) << 21;
+        limit = (ms[j] + HORIZON_HALVES) << 21;
         lasts[0] = flow_last_lo[flow];
         lasts[1] = flow_last_hi[flow];
         lasts[2] = limit - 1;

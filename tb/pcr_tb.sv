@@ -5,6 +5,7 @@ module pcr_tb;
   localparam realtime SCAN_HALF = 5ns;
   localparam logic [31:0] TIME_INCR_RESET = 32'h011C71C7;
   localparam logic [31:0] ID_VALUE = 32'h50435201;
+  localparam logic [18:0] HORIZON_HALVES = 19'd32;
   localparam logic [31:0] PLL_DIV_RESET = 32'h0000_0212;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
@@ -211,7 +212,7 @@ module pcr_tb;
     logic [39:0] limit;
     logic [39:0] base;
     logic [39:0] step;
-    limit = half_start(horizon + 19'd64);
+    limit = half_start(horizon + HORIZON_HALVES);
     if (difference(last, limit) >= 0)
       last = now;
     base = difference(last, now) > 0 ? last : now;
@@ -363,9 +364,9 @@ module pcr_tb;
     accepted[slice_index]++;
     ingress_total++;
 
-    if (difference(raw_low, half_start(horizon_high + 19'd64)) >= 0)
+    if (difference(raw_low, half_start(horizon_high + HORIZON_HALVES)) >= 0)
       clamp_certain[slice_index]++;
-    if (difference(raw_high, half_start(horizon_low + 19'd64)) >= 0)
+    if (difference(raw_high, half_start(horizon_low + HORIZON_HALVES)) >= 0)
       clamp_possible[slice_index]++;
     if (difference(low, half_start(horizon_high)) >= 0)
       coarse_certain[slice_index]++;
