@@ -241,7 +241,7 @@ module pcr_slice_tb;
     gap_result = result - limit;
     clamped = !gap_result[39];
     if (clamped) begin
-      result = {m + 19'd63, 13'h1FFF, 8'h00};
+      result = {m + HORIZON_HALVES - 19'd1, 13'h1FFF, 8'h00};
     end
     return result;
   endfunction
@@ -1067,14 +1067,15 @@ module pcr_slice_tb;
     now_step = 0;
     clamps_before = clamp_events;
     push_rate(130, RATE_SLOWEST);
-    push_rate(132, RATE_EIGHT);
+    // the rate follows the horizon, so that the first 20,000 bytes of flow 132 fit below L and the second are clamped
+    push_rate(132, 24'(HORIZON_HALVES) << 14);
     wait_horizon(half_of(now_abs) + 2);
     for (int i = 0; i < 3; i++) begin
       void'(push_desc(130, 65535));
     end
     void'(push_desc(131, 100));
-    void'(push_desc(132, 40000));
-    void'(push_desc(132, 40000));
+    void'(push_desc(132, 20000));
+    void'(push_desc(132, 20000));
     void'(push_desc(131, 100));
     wait_inserted();
     if (clamp_events - clamps_before != 4 || clamp_sure - clamps_before != 4) begin
