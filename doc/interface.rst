@@ -137,9 +137,9 @@ For each descriptor the slice computes::
    if departure ≥ L: departure = L - 1 ns (fraction zero), and the clamp is counted
    last      = departure
 
-``L`` is the end of the coarse horizon, the start of half M + 64, where M is the oldest half (8,192 ns) of the slice
+``L`` is the end of the coarse horizon, the start of half M + 32, where M is the oldest half (8,192 ns) of the slice
 that has not yet migrated into the fine wheel. A stored ``last`` at or beyond ``L`` is therefore taken as stale and
-loses to ``now``. Because M trails ``now`` by about two halves, ``L`` lies between 0.50 and 0.54 ms ahead of ``now``
+loses to ``now``. Because M trails ``now`` by about two halves, ``L`` lies between 0.26 and 0.28 ms ahead of ``now``
 in normal operation. The ``now`` used is the slice's own copy when the flow-state pipeline reads it, which is at most 16 core
 cycles after the descriptor is accepted at ingress when no queue in front of the slice is backed up.
 

@@ -105,8 +105,8 @@ Wheels
 ------
 
 The fine wheel has 256 slots of 64 ns (slot ``s = departure[13:6]``), a span T of 16.384 µs, or two halves of 8,192 ns.
-The coarse wheel has ``COARSE_SLOTS`` = 32 slots of 16.384 µs (a parameter, 16 to 64), each with two half-lists chosen
-by ``departure[13]``, so 64 half-list records cover 0.52 ms. The half index of a time is its bits [31:13].
+The coarse wheel has ``COARSE_SLOTS`` = 16 slots of 16.384 µs (a parameter, 16 to 64), each with two half-lists chosen
+by ``departure[13]``, so 32 half-list records cover 0.26 ms. The half index of a time is its bits [31:13].
 
 M is the oldest half that has not yet migrated into the fine wheel. After a core reset M is 2, because halves 0 and 1
 live in the fine wheel. Half M starts to migrate only when ``now`` has reached the start of half M - 1 and every
@@ -119,7 +119,7 @@ every four cycles under full load.
 
 A departure below the start of half M goes straight into the fine wheel. A departure behind the cursor (the slot of
 ``now``, never beyond the last slot of half M - 1) goes into the cursor's slot. Any later departure is appended to its
-coarse half-list if it lies below ``L``, the start of half M + 64, and is clamped to ``L`` - 1 ns otherwise. The
+coarse half-list if it lies below ``L``, the start of half M + 2 × ``COARSE_SLOTS`` (M + 32), and is clamped to ``L`` - 1 ns otherwise. The
 clamped time is stored as the flow's ``last`` and the clamp is counted. Because the horizon counts from M and not from
 ``now``, a record is never reused while it still holds a half that is behind.
 
@@ -309,6 +309,30 @@ with ``pcr_clock_gate`` (ICGx1, SE from ``scan_en``).
 Size
 ----
 
-The estimate is 24,000 cells a slice and 13,000 at the top, about 109,000 in all. The coarse wheel's slot count moves
-the size most: planned at 32 and accepted from 16 to 64, it sets the pacing horizon at 0.26 to 1.05 ms. The count is
-set from the first synthesis of each level and recorded with the run that chose it.
+The estimate was 24,000 cells a slice and 13,000 at the top, about 109,000 in all. The coarse wheel's slot count moves
+the size most: planned at 32 and accepted from 16 to 64, it sets the pacing horizon at 0.26 to 1.05 ms. The first
+synthesis of the whole slice gave the counts below, so ``COARSE_SLOTS`` is set to 16, the value nearest the estimate.
+
+.. list-table:: Slice cells at the first synthesis
+   :header-rows: 1
+
+   * - ``COARSE_SLOTS``
+     - Cells
+     - Flops
+     - Horizon
+   * - 16
+     - 31,373
+     - 7,480
+     - 0.26 ms
+   * - 32
+     - 40,867
+     - 9,692
+     - 0.52 ms
+   * - 64
+     - 46,933
+     - 11,610
+     - 1.05 ms
+
+Even at 16 the slice is 31% over the estimate, and the top (21,400 cells at its first synthesis) 65% over, because the
+estimate left out the flow-state pipeline's forwarding, the release lookahead and the spine's receive buffers. The
+outline follows from the cell count at 54% (section Floorplan), so the slice and the die are wider than first planned.
