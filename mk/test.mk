@@ -1,8 +1,8 @@
 TEST_DIR := $(BUILD)/test
 TEST_RESULTS := $(TEST_DIR)/results.txt
 
-# checks of the function group run at every landing; add mutants here once the bench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# checks of the function group run at every landing
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 FLOORPLAN_LEFS := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)
 
