@@ -23,7 +23,7 @@ test:
 	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice.toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
 	@$(call test_step,synth-pcr_top,$(MAKE) --no-print-directory synth-pcr_top)
 	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top.toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
-	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def \
+	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def --start-def $(BUILD)/pcr_slice/floorplan.def \
 		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice.limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
 	@$(call test_step,floorplan-check-cases,tests/check_floorplan.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)

@@ -11,12 +11,14 @@ import tomllib
 # floorplan targets of each level, from the plan's floorplan and scan sections
 TARGETS = {
     "pcr_slice": {
-        "utilization_max": 0.54,
+        "utilization_start": (0.53, 0.55),
+        "utilization_max": 0.62,
         "sides": [("*", "east")],
         "orientations": [("*", ["N", "FN"])],
         "pins_face": "channel",
     },
     "pcr_top": {
+        "utilization_start": None,
         "utilization_max": None,
         "sides": [("egress_*", "north"), ("*", "south")],
         "orientations": [("u_slice0", ["N"]), ("u_slice1", ["N"]), ("u_slice2", ["FN"]), ("u_slice3", ["FN"]), ("u_pll", ["N"])],
@@ -345,7 +347,7 @@ def core_box(design, macros):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilization(report, design, macros, settings, targets):
+def cell_utilization(design, macros, settings, count_unplaced):
     # the rows stop at the macros, so the core is the die less the settings' margins where they are given
     core = core_box(design, macros)
     if "core_space" in settings:
@@ -353,8 +355,7 @@ def check_utilization(report, design, macros, settings, targets):
         die = design["die"]
         core = (die[0] + left, die[1] + bottom, die[2] - right, die[3] - top)
     if core is None:
-        report.check("utilization", False, "the DEF has no rows")
-        return
+        return None
     cell_area = 0.0
     macro_area = 0.0
     unplaced = 0
@@ -362,22 +363,48 @@ def check_utilization(report, design, macros, settings, targets):
         master = macros.get(component["master"])
         if master is None:
             continue
+        if master["class"] == "BLOCK":
+            if component["location"] is not None:
+                macro_area += area(clip(placed_box(component, macros), core))
+            continue
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if component["location"] is None:
             unplaced += 1
-            continue
-        if master["class"] == "BLOCK":
-            macro_area += area(clip(placed_box(component, macros), core))
-        elif not component["master"].startswith(("FILLER", "DECAP")):
+            if not count_unplaced:
+                continue
+            width, height = master["size"]
+            cell_area += width * height
+        else:
             cell_area += area(placed_box(component, macros))
     free = area(core) - macro_area
     utilization = cell_area / free if free > 0 else math.inf
+    detail = f"{utilization:.3f} ({cell_area:.0f} um2 of cells in {free:.0f} um2 beside {macro_area:.0f} um2 of macros)"
+    return utilization, unplaced, detail
+
+
+def check_utilization(report, design, macros, settings, targets, start_design):
+    measured = cell_utilization(design, macros, settings, False)
+    if measured is None:
+        report.check("utilization", False, "the DEF has no rows")
+        return
+    utilization, unplaced, detail = measured
     report.check("placed", unplaced == 0, f"{unplaced} components without a location")
     limit = targets["utilization_max"]
-    detail = f"{utilization:.3f} ({cell_area:.0f} um2 of cells in {free:.0f} um2 beside {macro_area:.0f} um2 of macros)"
     if limit is None:
         report.check("utilization", True, detail + ", no target at this level")
     else:
         report.check("utilization", utilization <= limit, detail + f", at most {limit:.2f}")
+    window = targets["utilization_start"]
+    if window is None or start_design is None:
+        return
+    measured = cell_utilization(start_design, macros, settings, True)
+    if measured is None:
+        report.check("start utilization", False, "the floorplan DEF has no rows")
+        return
+    utilization, _, detail = measured
+    low, high = window
+    report.check("start utilization", low <= utilization <= high, detail + f", from {low:.2f} to {high:.2f}")
 
 
 def check_keepouts(report, design, macros, settings):
@@ -672,6 +699,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's Tcl settings of the level")
     parser.add_argument("--limits", required=True, help="the level's limits, for the routing layers")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
+    parser.add_argument("--start-def", help="the floorplan DEF, for the starting utilization")
     parser.add_argument("--json", help="write the results here")
     args = parser.parse_args()
 
@@ -687,8 +715,9 @@ def main():
     report = Report()
     report.check("views", not unknown, f"{len(unknown)} masters without a LEF" + (f", such as {unknown[0]}" if unknown else ""))
 
+    start_design = read_def(args.start_def) if args.start_def else None
     check_outline(report, design, settings)
-    check_utilization(report, design, macros, settings, targets)
+    check_utilization(report, design, macros, settings, targets, start_design)
     check_keepouts(report, design, macros, settings)
     check_pins(report, design, settings, targets, layer_order, limits["top_layer"])
     check_macros(report, design, macros, settings, targets)

@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 cases=tests/cases/floorplan
 lefs=$FLOW_HOME/platforms/asap7/lef
 check() {
-    python3 scripts/check_floorplan.py pcr_slice --def "$cases/$1.def" --settings $cases/slice.cfg \
+    local start=()
+    [ "$1" = crowded ] && start=(--start-def "$cases/$1.def")
+    python3 scripts/check_floorplan.py pcr_slice --def "$cases/$1.def" "${start[@]}" --settings $cases/slice.cfg \
         --limits signoff/pcr_slice.limits.toml --lef $lefs/asap7_tech_1x_201209.lef \
         --lef $lefs/asap7sc7p5t_28_R_1x_220121a.lef --lef $lefs/fakeram7_256x32.lef
 }
