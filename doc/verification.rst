@@ -103,7 +103,8 @@ run               what it does and checks                                       
                   4,000 cycles before their slot comes due, one at a time, and two
                   placed 16,000 and 18,000 cycles ahead, which migrate from the
                   coarse wheel. Prints a line per descriptor and
-                  ``FIGURE due_to_egress_cycles``
+                  ``FIGURE due_to_egress_cycles``. Then the egress order run
+                  described below
 ``reset_alone``   in random traffic: a core reset of 16 cycles followed by a         R1
                   counter read (SLVERR, core_ready low) in its first AXI cycle; an
                   AXI reset of 8 cycles in the middle of a read, then an ID read
@@ -125,9 +126,13 @@ run               what it does and checks                                       
 ``rate_write``    seventeen RATE_FLOW writes, each with one descriptor of its flow   R11
                   offered from eight cycles before to eight cycles after the
                   response; a descriptor accepted after the response must take the
-                  new rate (1 ns/B to 4 ns/B over 1,000 bytes)
+                  new rate (1 ns/B to 4 ns/B over 1,000 bytes). Then eight rounds
+                  of three writes back to back (a flow to 0, its neighbour to 0,
+                  the flow to 4 ns/B) with a descriptor of the flow right after
+                  the last response, which must take the last rate
 ``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which   R1, R8
-                  must all leave on time after the relock; TIME_INCR for 800 MHz
+                  must all leave on time after the relock, and a core clock pause
+                  of at least 450 ns (see below); TIME_INCR for 800 MHz
                   kept through a core reset and an AXI reset; a reference reset
                   returns PLL_DIV to 0x212 and TIME_INCR to 0x011C71C7
 ``coarse``        the vectors of the slot overload and release stall cases at 16   R3, R4
@@ -138,7 +143,8 @@ run               what it does and checks                                       
                   after reset, three back-to-back descriptors of a slow flow at
                   the clamp, a paced flow through a 2,050-cycle egress stall,
                   256 back-to-back descriptors over four slices then 64 into one,
-                  and one descriptor a cycle over all slices after reset
+                  and one descriptor a cycle over all slices after reset. Then
+                  the deep backlog described below
 ================  ================================================================  ============
 
 R6, R9 and R10 are covered by the floorplan, macro and timing checks, not by the
@@ -202,12 +208,54 @@ run fails above 10. A prefetch that misses a slot filled one or two cycles
 before it comes due shows as a count of 11 or 12 with a longer
 ingress-to-egress count, and is not left out.
 
+Egress order
+------------
+
+The ``latency`` run ends with a core reset at a TIME_INCR of 2\ :sup:`-10` ns.
+From cycle 514 to cycle 1025 ``now`` lies between 0.5 and 1 ns, so every
+departure in that window is known to the nanosecond although the slice's read
+cycle is not. One flow a slice is set to 0.5 ns/B, and eight 3-byte descriptors
+a slice are offered, rotated over the slices, with ``egress_ready`` low. Each
+flow's departures then step by 1.5 ns, and the four slices have equal
+departures at every step. Once all 32 are in the receive buffers the egress
+opens. The first nine descriptors sent were chosen while the rest were still
+arriving and are not checked. After them the bench checks:
+
+* the departures in ns never decrease from one descriptor sent to the next,
+* for each merge pair of slices (0 and 1, 2 and 3), the slice that goes first at
+  a tie is never the slice that went first at the pair's previous tie,
+* every departure is fixed by its bounds, and each pair saw at least two ties.
+
+A slice that reads the fraction of ``now`` wrongly moves half of its departures
+by 1 ns, which breaks the tie sequence of its pair.
+
+Relock pause
+------------
+
+The longest pause of ``clk_core_out`` in the relock is measured and must be at
+least 45 reference cycles (450 ns). The count is the stop acknowledge
+synchronizer and the step out of STOP (3), the PLL reset (4), the lock time of
+the PLL model (32), the lock synchronizer (2) and the steps through WAIT_LOCK
+and OPEN_AXI with the AXI gate acknowledge (4). The design pauses for 461.5 ns.
+A PLL reset pulse shortened to one cycle gives 431.5 ns.
+
+Deep backlog
+------------
+
+The ``review`` run ends with 1,024 descriptors a slice over 16 unpaced flows
+with ``egress_ready`` low, which takes every entry of every slice from its
+never-used pool. The bench checks that all 4,096 are accepted. The egress then
+opens and the drain returns the entries through the recycle buffers into the
+free lists. A second burst of 400 descriptors a slice, with ``egress_ready``
+high 70% of the time, allocates from the free lists while releases push onto
+them. Flow order, loss and the counters are checked as in every run.
+
 Limits
 ------
 
-The bench checks each flow's order but not the order across slices (earliest
-``rel_time`` first, ties in rotating order), because the release times are
-known only as bounds. Lateness is checked only by the latency figure and by
+The order across slices is checked only in the egress order part of the
+``latency`` run, because elsewhere the release times are known only as bounds.
+Lateness is checked only by the latency figure and by
 each run's drain limit, so a descriptor that leaves late by less than the drain
 limit passes. Scan mode is held off, TIME_INCR changes only across a core
 reset, and the scrub's visit interval is not measured. Cases with a long egress

@@ -15,6 +15,13 @@ module pcr_tb;
   localparam int MAX_DESCRIPTORS = 1 << 16;
   localparam int MAX_ERRORS = 20;
   localparam int VECTOR_WORDS = 8 * 2048;
+  localparam int SLICE_ENTRIES = 1024;
+
+  // a relock stops the core clock for at least 45 reference cycles, made up of the stop
+  // acknowledge synchronizer (2), the step out of STOP (1), the PLL reset (4), the lock time of
+  // the PLL model (32), the lock synchronizer (2), the step out of WAIT_LOCK (1), the AXI gate
+  // acknowledge (2) and the step out of OPEN_AXI (1)
+  localparam realtime RELOCK_PAUSE_MIN = (2 + 1 + 4 + 32 + 2 + 1 + 2 + 1) * 2 * REF_HALF;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_STATUS = 12'h004;
@@ -614,6 +621,17 @@ module pcr_tb;
     if ($realtime - axi_edge_time < 0.9ns && axi_edge_time > 0 && ref_rst_n && ref_up)
       fail($sformatf("clk_axi_out pulse of %0.3f ns", ($realtime - axi_edge_time) / 1ns));
     axi_edge_time = $realtime;
+  end
+
+  // longest pause of the core clock, for the relock sequence
+
+  realtime core_rise_time = 0;
+  realtime core_pause = 0;
+
+  always @(posedge clk_core_out) begin
+    if (core_rise_time > 0 && $realtime - core_rise_time > core_pause)
+      core_pause = $realtime - core_rise_time;
+    core_rise_time = $realtime;
   end
 
   // AXI4-Lite master
@@ -1346,6 +1364,7 @@ module pcr_tb;
   task automatic test_latency();
     play_file("latency.hex");
     latency_report();
+    egress_order();
   endtask
 
   task automatic background_traffic(input int count);
@@ -1693,6 +1712,16 @@ module pcr_tb;
       $display("rate write offset %0d: descriptor accepted %0d cycles after the response", offset,
                accept_cycle - response_cycle);
     end
+
+    // writes back to back, the last one to a flow holds
+    for (int k = 0; k < 8; k++) begin
+      flow = 12'(((k % 4) << 10) | (k + 64));
+      set_rate(flow, 24'h000000);
+      set_rate(flow ^ 12'h001, 24'h000000);
+      set_rate(flow, 24'h040000);
+      send(make_desc(flow, 16'd1000), response_cycle + 1);
+      traffic_wait();
+    end
     drain(12000);
     check_counters();
   endtask
@@ -1705,9 +1734,14 @@ module pcr_tb;
     configure_flows(4, 4, 24'd20000);
     traffic_remaining = 300;
     wait_core(200);
+    core_pause = 0;
     write_expect(A_PLL_DIV, 32'h0000_0210, OKAY);
     pll_div_register = 32'h210;
     wait_core(300);
+    $display("relock: core clock stopped for %0.1f ns", core_pause / 1ns);
+    if (core_pause < RELOCK_PAUSE_MIN)
+      fail($sformatf("core clock stopped for %0.1f ns in a relock, at least %0.1f ns expected",
+                     core_pause / 1ns, RELOCK_PAUSE_MIN / 1ns));
     tries = 0;
     do begin
       read_value(A_STATUS, status);
@@ -1769,6 +1803,124 @@ module pcr_tb;
 
   task automatic test_review();
     play_file("review.hex");
+    deep_backlog();
+  endtask
+
+  // egress order across slices
+  // TIME_INCR of 2^-10 ns keeps now between 0.5 and 1 ns from cycle 514 to 1025, so every
+  // departure is known to the nanosecond. A step of 1.5 ns then gives equal departures in all
+  // four slices, and they wait in the receive buffers while egress is held.
+  task automatic egress_order();
+    localparam int PER_SLICE = 8;
+    localparam int WARM_UP = 9;
+    logic [11:0] flows [4];
+    int batch [$];
+    int sent_order [$];
+    int first_slice [2];
+    int groups [2];
+    int position;
+    int index;
+    logic [31:0] time_ns;
+    logic [31:0] previous_ns;
+
+    fresh_core(32'h0000_4000);
+    egress_mode = 0;
+    for (int s = 0; s < 4; s++) begin
+      flows[s] = 12'((s << 10) | 500);
+      set_rate(flows[s], 24'h008000);
+    end
+    while (edge_count < 520)
+      wait_core(1);
+    egress_hold = 1'b1;
+    for (int k = 0; k < PER_SLICE; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(flows[s], 16'd3), 0);
+    for (int k = 0; k < 4 * PER_SLICE; k++)
+      batch.push_back(sb_count + k);
+    traffic_wait();
+    wait_core(60);
+    if (edge_count > 1000)
+      fail($sformatf("egress order: descriptors accepted by cycle %0d, before 1000 expected", edge_count));
+    egress_hold = 1'b0;
+    drain(2000);
+
+    // order of sending
+    batch.sort() with (sb_egress[item]);
+    foreach (batch[i]) begin
+      index = batch[i];
+      if (sb_state[index] != SENT)
+        return;
+      if (sb_low[index][39:8] != sb_high[index][39:8])
+        fail($sformatf("egress order: departure of %h not fixed (%0d..%0d ns)", sb_desc[index],
+                       sb_low[index] >> 8, sb_high[index] >> 8));
+      sent_order.push_back(index);
+    end
+
+    // earliest first
+    previous_ns = '0;
+    for (position = WARM_UP; position < sent_order.size(); position++) begin
+      time_ns = sb_low[sent_order[position]][39:8];
+      if (position > WARM_UP && time_ns < previous_ns)
+        fail($sformatf("egress order: %s (%0d ns) sent after one of %0d ns", describe(sent_order[position]),
+                       time_ns, previous_ns));
+      previous_ns = time_ns;
+    end
+
+    // ties rotate within each pair of slices
+    for (int p = 0; p < 2; p++) begin
+      first_slice[p] = -1;
+      groups[p] = 0;
+    end
+    for (position = WARM_UP; position < sent_order.size(); position++) begin
+      int slice_index;
+      int partner;
+      int p;
+      index = sent_order[position];
+      slice_index = int'(sb_desc[index][63:62]);
+      partner = slice_index ^ 1;
+      p = slice_index / 2;
+      for (int later = position + 1; later < sent_order.size(); later++) begin
+        if (int'(sb_desc[sent_order[later]][63:62]) == partner &&
+            sb_low[sent_order[later]][39:8] == sb_low[index][39:8]) begin
+          if (first_slice[p] == slice_index)
+            fail($sformatf("egress order: slice %0d went first at two ties with slice %0d in a row (%0d ns)",
+                           slice_index, partner, sb_low[index] >> 8));
+          first_slice[p] = slice_index;
+          groups[p]++;
+          break;
+        end
+      end
+    end
+    $display("egress order: %0d descriptors, ties within pairs %0d and %0d", sent_order.size(),
+             groups[0], groups[1]);
+    if (groups[0] < 2 || groups[1] < 2)
+      fail("egress order: fewer than two ties seen in a pair of slices");
+  endtask
+
+  // deep backlog
+  // With egress held every slice takes all its entries from the never-used pool, and the drain
+  // returns them through the recycle buffers into the free lists. The second burst then
+  // allocates from the lists while releases push onto them.
+  task automatic deep_backlog();
+    fresh_core(TIME_INCR_RESET);
+    egress_mode = 0;
+    egress_hold = 1'b1;
+    for (int k = 0; k < SLICE_ENTRIES; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(12'((s << 10) | (600 + k % 16)), 16'(64 + k % 32)), 0);
+    traffic_wait();
+    wait_core(20);
+    $display("deep backlog: %0d descriptors held with egress stopped", outstanding);
+    egress_hold = 1'b0;
+    drain(6000);
+
+    egress_mode = 1;
+    egress_percent = 70;
+    for (int k = 0; k < 400; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(12'((s << 10) | (620 + k % 16)), 16'(64 + k % 32)), 0);
+    drain(6000);
+    check_counters();
   endtask
 
   // run selection and watchdog
