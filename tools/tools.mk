@@ -49,17 +49,39 @@ $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(PLACE_SCRIPTS) $$(FLOW_$$*) $$(
 
 $(BUILD)/%/place.v $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 
+# from the clock tree on, the slow and the fast corner are timed together
+corner_libs = LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" FAST_LIBS="$(STD_LIBS_ff) $(MACRO_LIBS_$(1)_ff)"
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(CTS_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call layout_env,$*) $(call corner_libs,$*) \
+	$(laypnr_run) flow/cts.tcl > $(BUILD)/$*/logs/cts.log 2>&1
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(GRT_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call layout_env,$*) $(call corner_libs,$*) \
+	$(laypnr_run) flow/grt.tcl > $(BUILD)/$*/logs/grt.log 2>&1
+
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(ROUTE_SCRIPTS) $$(FLOW_$$*)
+	$(call layout_env,$*) $(call corner_libs,$*) \
+	$(laypnr_run) flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1
+
+# the final database, DEF and netlist are written before extraction, which drops the router's patches
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(FINAL_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call layout_env,$*) $(call corner_libs,$*) \
+	$(laypnr_run) flow/final.tcl > $(BUILD)/$*/logs/final.log 2>&1
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
 # abstract and one timing view a corner, each in a session of its own
 define views_rules
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/place.odb flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl
 	mkdir -p $$(@D)
-	$(call layout_env,$(1)) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" VIEW=abstract CORNER=ss \
+	$(call layout_env,$(1)) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" VIEW=abstract CORNER=ss VIEW_SOURCE=$(VIEW_SOURCE) \
 	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_lef.log 2>&1
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/place.odb flow/views.tcl $(SDC_$(1))
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl $(SDC_$(1))
 	mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc
-	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* \
+	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* VIEW_SOURCE=$(VIEW_SOURCE) \
 	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
@@ -91,4 +113,12 @@ runs/pcr_slice_place.png: $(BUILD)/pcr_slice/place.def flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen $(call layout_env,pcr_slice) DEF=$< IMAGE=$@ \
 	timeout 600 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pcr_slice/logs/picture.log 2>&1
+	test -s $@
+
+# picture of the routed slice, with M4 and M5 only, where the memories' pins are reached
+runs/pcr_slice_route.png: $(BUILD)/pcr_slice/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(call layout_env,pcr_slice) DEF=$< IMAGE=$@ IMAGE_WIDTH=400 HIDDEN_LAYERS="M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	timeout 600 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pcr_slice/logs/picture_route.log 2>&1
 	test -s $@

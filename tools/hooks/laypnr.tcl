@@ -17,3 +17,15 @@ proc hook_repair_design {} {
 # wordings of this tool for an empty exception list and for grid parts cut off from the rest
 set constraint_miss_pattern {not found|does nothing}
 set grid_cut_pattern {Unconnected|Cut off}
+
+# the tree builder here bounds the clock pins' slew and the skew only when told
+proc hook_clock_tree {} {
+    clock_tree_synthesis -max_slew $::clock_max_slew -max_skew $::clock_max_skew
+}
+
+# hold repair on extracted wires, with the router's own rounds and undo of a round that loses
+proc hook_routed_repair {} {
+    repair_routed_timing -skip_layers -hold_margin $::routed_hold_margin \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -route_args [list -output_drc $::reports/route_drc.rpt -top_routing_layer $::route_top_layer]
+}
