@@ -64,10 +64,27 @@ MACRO_LIBS_pcr_top_ff := $(SRAM_LIBS) views/pcr_pll_ff.lib $(SLICE_VIEWS)/pcr_sl
 BLACKBOXES_pcr_slice :=
 BLACKBOXES_pcr_top := pcr_pll $(if $(wildcard $(SLICE_VIEWS)/pcr_slice_ss.lib),,pcr_slice)
 
+# views of a hardened block come from its routed database; VIEW_SOURCE=place gives early ones
+VIEW_SOURCE ?= final
+
+# layout of the kit's cells for the GDS; the kit has none for the memories, which stay empty cells
+KIT_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+VIA_LAYERS := 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
+PYTHON_EXE ?= python3
+GDS_EMPTY_pcr_slice := fakeram* fakeregfile*
+GDS_EMPTY_pcr_top := fakeram* fakeregfile* pcr_pll
+MACRO_GDS_pcr_slice :=
+MACRO_GDS_pcr_top := $(BUILD)/pcr_slice/final.gds
+
 FLOW_pcr_slice := flow/pcr_slice.cfg
 FLOW_pcr_top := flow/pcr_top.cfg
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/checks.tcl
+GRT_SCRIPTS := flow/load.tcl flow/grt.tcl flow/clock_report.tcl flow/checks.tcl
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/checks.tcl
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/clock_report.tcl flow/checks.tcl
 
 .PHONY: all pictures clean-%
 all: $(foreach level,$(LEVELS),place-$(level))
@@ -78,10 +95,24 @@ include tools/tools.mk
 synth-%: $(BUILD)/%/synth/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/place.odb ;
+cts-%: $(BUILD)/%/cts.odb ;
+grt-%: $(BUILD)/%/grt.odb ;
+route-%: $(BUILD)/%/route.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equivalence/pass ;
 views-%: $$(BUILD)/$$*/views/$$*.lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$$*/views/$$*_$$(corner).lib) ;
 
-pictures: runs/pcr_slice_place.png
+pictures: runs/pcr_slice_place.png runs/pcr_slice_route.png
 
 clean-%:
-	rm -rf $(BUILD)/$*/synth $(BUILD)/$*/*.odb $(BUILD)/$*/*.def $(BUILD)/$*/*.v $(BUILD)/$*/reports $(BUILD)/$*/equivalence $(BUILD)/$*/views
+	rm -rf $(BUILD)/$*/synth $(BUILD)/$*/*.odb $(BUILD)/$*/*.def $(BUILD)/$*/*.v $(BUILD)/$*/*.gds $(BUILD)/$*/*.spef $(BUILD)/$*/reports $(BUILD)/$*/equivalence $(BUILD)/$*/views
+
+# stream of the routed layout with the cells' own layouts
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
+	$(PYTHON_EXE) flow/gds.py $< --tech $(KLAYOUT_TECH) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) \
+		$(foreach gds,$(KIT_GDS) $(MACRO_GDS_$*),--gds $(gds)) \
+		$(foreach pattern,$(GDS_EMPTY_$*),--allow-empty '$(pattern)') \
+		$(foreach layer,$(VIA_LAYERS),--via-layer $(layer)) \
+		-o $@ > $(BUILD)/$*/logs/gds.log 2>&1

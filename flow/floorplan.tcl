@@ -42,9 +42,15 @@ if {$macro_arrangement eq "bands"} {
     foreach band $macro_bands {
         lappend arguments --band $band
     }
-    lappend arguments --channel $macro_channel --gap $macro_band_gap
+    lappend arguments --channel $macro_channel --gap $macro_band_gap --back-gap $macro_back_gap
 } else {
     lappend arguments --block-master $macro_block_master --gap $macro_column_gap --keepout $macro_keepout
+}
+if {[info exists macro_pin_column]} {
+    lassign $macro_pin_column layer_name pin_width
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+    lassign [$grid getGridX] first second
+    lappend arguments --pin-column [expr {$first / double($dbu)}] [expr {($second - $first) / double($dbu)}] $pin_width
 }
 exec $::env(PYTHON) $flow_dir/macros.py $build_dir/macros.tsv {*}$arguments > $build_dir/macros.tcl
 source $build_dir/macros.tcl
@@ -106,6 +112,78 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "taps under blockages removed: $removed"
+
+# a row that runs on between the blockages of a band keeps a well of its own in each gap, so each gap that lost
+# its taps gets one at its west end
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        set cell [$inst getBBox]
+        dict lappend taps [$cell yMin] [list [$cell xMin] [$cell xMax]]
+    }
+}
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_insts $inst
+    }
+}
+set halo [expr {round($macro_row_halo * $dbu)}]
+set added 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set covered {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+            lappend covered [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach inst $macro_insts {
+        set box [$inst getBBox]
+        if {[$box yMin] - $halo < [$row_box yMax] && [$row_box yMin] < [$box yMax] + $halo} {
+            lappend covered [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+        }
+    }
+    set gaps {}
+    set start [$row_box xMin]
+    foreach span [lsort -integer -index 0 $covered] {
+        lassign $span low high
+        set low [expr {min($low, [$row_box xMax])}]
+        if {$low > $start} {
+            lappend gaps [list $start $low]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$start < [$row_box xMax]} {
+        lappend gaps [list $start [$row_box xMax]]
+    }
+    foreach gap $gaps {
+        lassign $gap low high
+        set x [expr {[$row_box xMin] + (($low - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        if {$x + [$tap_master getWidth] > $high} {
+            continue
+        }
+        set tapped 0
+        if {[dict exists $taps [$row_box yMin]]} {
+            foreach span [dict get $taps [$row_box yMin]] {
+                if {[lindex $span 0] >= $low && [lindex $span 1] <= $high} {
+                    set tapped 1
+                }
+            }
+        }
+        if {!$tapped} {
+            set tap [odb::dbInst_create $block $tap_master TAP_GAP_$added]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$row_box yMin]
+            $tap setPlacementStatus FIRM
+            incr added
+        }
+    }
+}
+puts "taps added in gaps between blockages: $added"
 source $flow_dir/pdn.tcl
 check_supplies {VDD VSS}
 

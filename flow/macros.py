@@ -44,6 +44,19 @@ def select(macros, pairs):
     return chosen
 
 
+def clear_pin_column(left, width, orientation, site_width, origin, pitch, pin_width):
+    # the router drops a via straight onto an edge pin that a vertical track crosses, and pads it for minimum area
+    # into the memory's own supply stripes beside the pin, so macros move east by whole sites until no track
+    # crosses the column of their pin edge
+    for step in range(int(round(pitch / site_width)) * 4 + 1):
+        candidate = left + step * site_width
+        column = candidate if orientation == "R0" else candidate + width - pin_width
+        offset = (column - origin) % pitch
+        if pin_width + 1e-6 < (pitch - offset) % pitch and offset > 1e-6:
+            return candidate
+    raise SystemExit("error: no site clears the pin column of a macro")
+
+
 def place_bands(args, macros):
     # bands stack from the north edge down; in each band the macros pair up across a shared pin channel,
     # the west one of a pair mirrored so that its pin edge faces east
@@ -72,6 +85,8 @@ def place_bands(args, macros):
             elif position > 0:
                 x += args.back_gap
             left = snap_up(x, x0, site_width)
+            if args.pin_column:
+                left = clear_pin_column(left, macro["width"], orientation, site_width, *args.pin_column)
             bottom = snap(band_bottom + (band_height - macro["height"]) / 2.0, y0, args.y_grid)
             commands.append(
                 f"place_macro -macro_name {{{macro['name']}}} -location {{{left:.3f} {bottom:.3f}}} "
@@ -155,6 +170,8 @@ def main():
     parser.add_argument("--band", action="append", default=[], help="label:instance=master,...")
     parser.add_argument("--channel", type=float, default=7.0)
     parser.add_argument("--back-gap", type=float, default=0.0)
+    parser.add_argument("--pin-column", type=float, nargs=3, metavar=("ORIGIN", "PITCH", "PIN_WIDTH"),
+                        help="vertical tracks that must miss the pin edge of each macro")
     parser.add_argument("--gap", type=float, default=0.54)
     parser.add_argument("--block-master", default="pcr_slice")
     parser.add_argument("--keepout", type=float, default=6.0)

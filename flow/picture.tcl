@@ -4,9 +4,17 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# cells, macros and the upper straps only, so the bands and the logic strip stand out
+# cells, macros and the upper straps only by default, so the bands and the logic strip stand out
+set hidden {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+    set hidden $::env(HIDDEN_LAYERS)
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 640 {*}$options $::env(IMAGE)
+set width 640
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE)

@@ -12,6 +12,9 @@ source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 check_constraints $reports/place_check_setup.rpt
 
+# a buffer beside each input pin, so that no port drives logic straight from outside
+buffer_ports -inputs
+
 # the test enable is held by case analysis in the functional mode, so its tree is built explicitly
 estimate_parasitics -placement
 if {[run_hook repair_design] eq ""} {

@@ -3,12 +3,14 @@ Runs
 
 The table lists every run of the implementation flow that reached a result or failed in a way that changed the flow.
 Figures are at the SS corner with the constraints' 5% derates and 35 ps setup uncertainty, on ideal clocks before
-clock tree synthesis. The SRAM views are typical only, so every path through a macro is an estimate. Cell area
-counts standard cells without taps, and utilization is cell area over the core area less the macro area.
+clock tree synthesis. From the clock tree on, the clocks are propagated and hold is the worse of SS and FF, on
+estimated wires up to global route and on extracted wires in the final stage. The SRAM views are typical only, so
+every path through a macro is an estimate. Cell area counts standard cells without taps and fillers, and
+utilization is cell area over the core area less the macro area.
 
 .. csv-table:: Runs of the implementation flow
    :file: runs.csv
    :header-rows: 1
 
 Each run that decided something has a record in this folder: Slice outline, First slice placement, First top
-floorplan and placement, and Checks of the flow.
+floorplan and placement, Checks of the flow, First routed slice and First sign-off of the slice.

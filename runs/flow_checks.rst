@@ -40,3 +40,33 @@ first top synthesis on the PLL's pin names.
 The equivalence check of the placed slice was run once on a copy of the netlist with one ``NAND2x1`` turned into an
 ``AND2x2``. It reported the difference and ended with exit code 1 after 2.5 minutes, where the real netlist passes
 in 6 s.
+
+Checks of the stages behind placement
+-------------------------------------
+
+The stages from the clock tree to the GDS stop on a memory that finds no ungated leaf of its own clock, on any
+marker that the detailed router leaves, on a memory whose pin column no site can clear, and on a GDS with an empty
+cell or without vias. Each was seen to stop once, the router's check on the first routed slice and the others on a
+scratch copy of their input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken input
+     - Check
+     - Message
+   * - Memories' clock renamed before they are hung on the tree
+     - memory clock buffers
+     - ``no ungated leaf of the clock tree near u_desc_store\/g_bank\[0\].u_desc\/u_macro``
+   * - Memory pins on the vertical tracks (first routed slice)
+     - router markers
+     - ``254 router violations left``
+   * - Pin width of 0.05 µm on a 0.048 µm track pitch
+     - memory pin columns
+     - ``no site clears the pin column of a macro``
+   * - Memories not allowed to stay empty
+     - GDS cells
+     - ``gds: 3 cells have no layout: fakeram7_256x32 fakeram_256x64 fakeregfile_128x64``
+   * - Via layers named wrongly
+     - GDS vias
+     - ``gds: no via shapes in the routed design``

@@ -13,3 +13,8 @@ top_floorplan_1,pcr_top,failed at check_setup,21349,,,,,,,,lock synchronizers li
 top_place_1,pcr_top,placement,23823,4314,23.8,+27.7 registers,,-6.5 (ideal clocks),not run,not run,run-time lock constraint; forwarded clock ports -107 ns before the tree
 top_place_2,pcr_top,placement,23754,4309,23.7,+92.1 registers,,-6.5 (ideal clocks),not run,not run,committed constraints; forwarded clock ports -117 ns before the tree
 top_place_3,pcr_top,placement,23793,4308,23.7,+156.5 registers,,-6.5 (ideal clocks),not run,not run,rebuilt from clean on the views of slice_place_3
+slice_cts_1,pcr_slice,clock tree,50839,,,+28.8,0,+19.9,,,32 coarse slots; memories on leaf nets break the clock slew limit (204 ps at SS)
+slice_route_1,pcr_slice,failed at detailed route,51458,7486,67.8,+26.3 (global route),0,+20.0,0,254 router markers,memory pins crossed by M5 tracks
+slice_final_1,pcr_slice,final,49043,7310,66.2,+45.0,0,+14.0,0,0 router markers,32 coarse slots; memory pin columns cleared
+slice_final_2,pcr_slice,final and GDS,42299,6267,56.8,+37.5,0,+10.7,0,0 router markers and 0 sign-off DRC markers,16 coarse slots; first whole sign-off: n-wells without taps and unbuffered inputs
+slice_final_3,pcr_slice,final and GDS,43225,6401,58.0,+35.7,0,+12.3,0,0 router markers and 0 sign-off DRC markers,taps in the gaps between blockages and input buffers; second whole sign-off: all layout checks' own items pass

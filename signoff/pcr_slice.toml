@@ -46,6 +46,8 @@ model = ["views/fakeregfile_128x64.v"]
 # the bench runs the whole top, whose pll is a black box with a behavioural model
 [[macro]]
 name = "pcr_pll"
+lef = "views/pcr_pll.lef"
+lib = { slow = "views/pcr_pll_ss.lib", typical = "views/pcr_pll_tt.lib", fast = "views/pcr_pll_ff.lib" }
 model = ["views/pcr_pll_model.sv"]
 
 [[inserted]]

@@ -1,0 +1,157 @@
+source [file dirname [info script]]/load.tcl
+set flow_dir [file dirname [info script]]
+
+read_db $build_dir/place.odb
+read_constraints $::env(SDC)
+run_hook after_constraints
+source $::env(SET_RC)
+
+# the tree runs on M5 and above, whose resistance is well under the platform's clock wire estimate
+set_wire_rc -clock -layer $clock_wire_layer
+
+# memories are taken off the clock while the tree is built, because the tree builder would give them a tree of
+# their own that arrives far from the registers' one
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# tree
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
+if {[run_hook clock_tree] eq ""} {
+    clock_tree_synthesis -sink_clustering_enable -balance_levels
+}
+
+# root net of a leaf through the tree's buffers, empty behind a clock gate or an odd count of inverters
+proc leaf_root {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {$inverted ? "" : [$net getName]}]
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+            return ""
+        }
+        if {[string match *INV* [$master getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input ""
+        foreach other [[$driver getInst] getITerms] {
+            if {[$other isInputSignal]} {
+                set input [$other getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+            return ""
+        }
+        set net $input
+    }
+    return ""
+}
+
+# each memory gets a clock buffer of its own beside its pins, fed from the net above the nearest ungated leaf buffer
+# of its clock, so that it arrives with the registers. On a leaf net its 25 fF clock pins broke the slew limit.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    set root [leaf_root $net]
+    if {$driver ne "NULL" && $root ne ""} {
+        dict set leaves [$net getName] [list $root [[$driver getInst] findITerm A] {*}[[$driver getInst] getLocation]]
+    }
+}
+puts "ungated leaf nets: [dict size $leaves]"
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set groups {}
+foreach entry $memory_clocks {
+    dict lappend groups [[[lindex $entry 0] getInst] getName] $entry
+}
+set count 0
+dict for {name entries} $groups {
+    lassign [lindex $entries 0] iterm root_name
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {leaf entry} $leaves {
+        lassign $entry root feed leaf_x leaf_y
+        if {$root ne $root_name} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $feed
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        flow_error "no ungated leaf of the clock tree near $name"
+    }
+    set buffer [odb::dbInst_create $block $memory_buffer_master clkbuf_memory_$count]
+    set net [odb::dbNet_create $block clknet_memory_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+        [lindex $entry 0] connect $net
+    }
+    $buffer setLocation [expr {$x - round($memory_buffer_offset * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    puts "memory clock: $name fed from [[$best getNet] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its leaf buffer"
+    incr count
+}
+detailed_placement
+global_connect
+
+# port budgets count from the tree's mean arrival, so the constraints are read again on the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair
+if {[run_hook repair_design] eq ""} {
+    repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_legal_placement $reports/cts_check_placement.rpt
+check_supplies {VDD VSS}
+
+# reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+foreach corner {ss ff} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} -digits 1 > $reports/cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full -fields {slew} -digits 1 > $reports/cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+source $flow_dir/clock_report.tcl
+write_summary $reports/cts.rpt clk_core {ss ff}
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
