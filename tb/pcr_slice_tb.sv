@@ -1103,6 +1103,7 @@ module pcr_slice_tb;
       run(12);
     end
     drain(20000);
+    run_backlog();
   endtask
 
   task automatic run_scrub();
@@ -1213,6 +1214,67 @@ module pcr_slice_tb;
     pop_percent = 100;
     now_step = 16384;
     drain(60000);
+  endtask
+
+  task automatic move_now(longint target_ns, longint step_q8);
+    while (now_abs < target_ns * NS) begin
+      now_step = minimum(step_q8, target_ns * NS - now_abs);
+      step();
+    end
+    now_step = 0;
+  endtask
+
+  task automatic run_backlog();
+    longint half_now;
+    int     sent;
+    int     flow;
+    now_step = 0;
+    for (int f = 600; f < 606; f++) begin
+      push_rate(f, RATE_ONE);
+    end
+
+    // more than 512 entries in the coarse wheel, so that pointers of 512 and above migrate
+    for (int i = 0; i < 640; i++) begin
+      flow = 600 + i % 4;
+      void'(push_desc(flow, i < 4 ? 20000 + 37 * i : 150));
+    end
+    wait_inserted();
+    now_step = 1024;
+    drain(40000);
+
+    // appends to record M while it migrates, with the release running through a backlog of one-entry slots
+    half_now = half_of(now_abs) + 1;
+    move_now(half_start_ns(half_now) + 100, 4096);
+    wait_horizon(half_now + 2);
+    place_at(604, half_start_ns(half_now + 1) + 10);
+    for (int i = 0; i < 160; i++) begin
+      void'(push_desc(604, 48));
+    end
+    place_at(605, half_start_ns(half_now + 2) + 100);
+    for (int i = 0; i < 8; i++) begin
+      void'(push_desc(605, 2));
+    end
+    wait_inserted();
+    rel_hold = 1'b1;
+    now_step = 1024;
+    while (now_ns() < half_start_ns(half_now + 1) - 100) begin
+      step();
+    end
+    now_step = 284;
+    sent = 0;
+    while (sent < 2000) begin
+      if (pending_ins.size() < 8) begin
+        void'(push_desc(605, 2));
+        sent++;
+      end
+      if (now_ns() >= half_start_ns(half_now + 1) + 600) begin
+        rel_hold = 1'b0;
+      end
+      step();
+    end
+    rel_hold = 1'b0;
+    now_step = 1024;
+    drain(40000);
   endtask
 
   // run selection
