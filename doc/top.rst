@@ -60,24 +60,37 @@ and released through it after two edges of the gated domain clock. The logic
 uses the synchronized reset synchronously. In ``scan_mode`` the asynchronous
 inputs and the outputs of all synchronizers are forced inactive.
 
-================== ======== ============================================= =============================================
-synchronized reset domain   asserted by                                   used by
-================== ======== ============================================= =============================================
-reference          ref      ``ref_rst_n``                                 PLL controller and dividers
-core               core     ``core_rst_n``, reference reset, hold         time base, slice reset registers, port gates
-spine              core     core reset, then ten more core cycles         ingress, egress, counters
-axi                axi      ``axi_rst_n``, reference reset, hold          AXI slave, RATE_TIME, port gating
-TIME_INCR          axi      reference reset, hold                         TIME_INCR, divider request toggle
-================== ======== ============================================= =============================================
+================== ======== ================================== ============== ==============================================
+synchronized reset domain   reset pin                          data input     used by
+================== ======== ================================== ============== ==============================================
+reference          ref      ``ref_rst_n``                      high           PLL controller and dividers
+core               core     ``core_rst_n`` and ``ref_rst_n``   hold inverted  time base, slice reset registers, port gates
+spine              core     none, a register                   core reset     ingress, egress, counters
+axi                axi      ``axi_rst_n`` and ``ref_rst_n``    hold inverted  AXI slave, RATE_TIME, port gating
+TIME_INCR          axi      ``ref_rst_n``                      hold inverted  TIME_INCR, divider request toggle
+================== ======== ================================== ============== ==============================================
+
+The reset pin of every synchronizer is driven from the reset ports alone
+(through an AND of the ports and an OR with ``scan_mode``), so each port reset
+is an edge at the pin, whatever state the block powered up in. A pin driven
+from a flop could power up low, and a port reset would then not change it.
+Silicon clears the flops by level in that case, but simulation acts on the
+edge and would leave the synchronizers in their power-up state. The lock and
+acknowledge synchronizers of the AXI domain in the PLL controller are reset by
+``ref_rst_n`` alone as well.
 
 The hold is a flop of the PLL controller. It is set asynchronously by the
-reference reset and cleared when the synchronized lock is first seen. It keeps the core and AXI resets asserted
-while their clocks are stopped, so the logic is reset at the first two edges
-after the gates open. After a reference reset the first rising edge of
-``clk_core_out`` is therefore edge 1 of the time base origin. The spine reset
-lasts ten core cycles longer than the core reset, because a slice sees its
-registered ``rst`` two cycles late and its outputs are not quiet until some
-cycles after that.
+reference reset and cleared when the synchronized lock is first seen. It
+enters the core, AXI and TIME_INCR synchronizers at their data input, so they
+keep loading the reset value until lock, even if a clock edge reaches them
+earlier. The gates open only after the hold has fallen (the AXI gate at least
+two edges of the free-running AXI clock later), so the first edges sample a
+settled data input, and the logic is reset at the first two edges after the
+gates open. After a reference reset the first rising edge of ``clk_core_out``
+is therefore edge 1 of the time base origin. The spine reset lasts ten core
+cycles longer than the core reset, because a slice sees its registered
+``rst`` two cycles late and its outputs are not quiet until some cycles after
+that.
 
 Every handshake output at the ports (``ingress_ready``, ``egress_valid``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
@@ -89,6 +102,13 @@ core reset instead of the spine reset changes nothing at the port, because the
 port registers are cleared by the spine reset at the first edge and held clear
 until it ends. ``egress_valid`` is gated from ``port_valid``, a copy of the
 output valid register that drives nothing else.
+
+The gating holds from the moment a reset port falls, before any clock edge.
+The path from a reset port through the clear arc of a synchronizer flop and
+the gate to the handshake output is bounded by the one-core-period maximum
+delay that the constraints set on the reset ports. Before the first reset
+after power-up the handshake outputs follow the power-up state of their
+registers and carry no meaning.
 
 The slice resets ``slice_rst[3:0]`` are registered copies of the core reset,
 one per slice. They are set asynchronously together with the core
@@ -270,7 +290,8 @@ Unit benches
 ------------
 
 The benches in ``tests/unit/top`` run in Verilator (``--binary --timing``) and
-in the four-state simulator. ``tests/unit/top/run.sh`` runs them in Verilator.
+in the four-state simulator. ``tests/unit/top/run.sh`` runs them in Verilator,
+``tb_power_up`` once from each of its start states.
 
 =================== =====================================================================================
 bench               checks
@@ -278,4 +299,5 @@ bench               checks
 ``tb_axi_regs``     register file with the ingress and counters: map, strobes, SLVERR and DECERR, write before read, rate write completion, AXI reset during a rate write, core reset during a rate write, TIME_INCR kept over AXI reset
 ``tb_egress_merge`` count 8 from each slice, sorted merge of four full slices, tie rotation at both stages, modulo compare across the wrap, random traffic against random ``egress_ready``
 ``tb_relock``       reset hold until lock, periods and alignment, relock to ``fb_div`` 20 with no short pulse, core reset during a relock, reference reset returning the dividers, shift mode
+``tb_power_up``     from five random power-up states and from all ones: every synchronized reset asserted 10 ps after the three reset ports fall, held until lock and two edges of its own clock, no short pulse after the reference reset, PLL_DIV at its reset value
 =================== =====================================================================================

@@ -39,6 +39,7 @@ module pcr_clocking (
   logic core_enable;
   logic axi_enable;
   logic hold;
+  logic hold_n;
 
   logic ref_sync_rst_n;
   logic ref_rst_q;
@@ -47,7 +48,6 @@ module pcr_clocking (
   logic core_rst_q;
   logic axi_sync_rst_n;
   logic axi_rst_q;
-  logic incr_sync_rst_n;
   logic incr_rst_q;
   logic ingress_rst_q;
   logic egress_rst_q;
@@ -147,7 +147,7 @@ module pcr_clocking (
     .rst_n          (ref_rst_sync_n),
     .sync_rst_n     (ref_sync_rst_n),
     .clk_axi        (clk_axi),
-    .axi_sync_rst_n (incr_sync_rst_n),
+    .axi_sync_rst_n (ref_sync_rst_n),
     .test_en        (scan_en),
     .lock           (pll_locked),
     .pll_reset      (pll_reset),
@@ -168,17 +168,18 @@ module pcr_clocking (
   );
 
   // core and axi resets
-  // the reference reset and the hold after it assert both resets
-  // asynchronously, since the domain clocks are stopped while the pll locks
+  // the reset pins are driven from the ports alone, so that a port reset is an
+  // edge at every pin from any power-up state. The hold keeps the synchronizers
+  // low until lock through their data input.
 
-  assign core_sync_rst_n = (core_rst_n & ~hold) | scan_mode;
-  assign axi_sync_rst_n = (axi_rst_n & ~hold) | scan_mode;
-  assign incr_sync_rst_n = ~hold | scan_mode;
+  assign core_sync_rst_n = (core_rst_n & ref_rst_n) | scan_mode;
+  assign axi_sync_rst_n = (axi_rst_n & ref_rst_n) | scan_mode;
+  assign hold_n = ~hold;
 
   pcr_sync u_core_rst_sync (
     .clk     (clk_core),
     .rst_n   (core_sync_rst_n),
-    .d       (1'b1),
+    .d       (hold_n),
     .q       (core_rst_q),
     .test_en (scan_en),
     .test_in (1'b0)
@@ -187,7 +188,7 @@ module pcr_clocking (
   pcr_sync u_axi_rst_sync (
     .clk     (clk_axi),
     .rst_n   (axi_sync_rst_n),
-    .d       (1'b1),
+    .d       (hold_n),
     .q       (axi_rst_q),
     .test_en (scan_en),
     .test_in (1'b0)
@@ -195,8 +196,8 @@ module pcr_clocking (
 
   pcr_sync u_incr_rst_sync (
     .clk     (clk_axi),
-    .rst_n   (incr_sync_rst_n),
-    .d       (1'b1),
+    .rst_n   (ref_sync_rst_n),
+    .d       (hold_n),
     .q       (incr_rst_q),
     .test_en (scan_en),
     .test_in (1'b0)
@@ -209,7 +210,7 @@ module pcr_clocking (
   pcr_sync u_ingress_rst_sync (
     .clk     (clk_core),
     .rst_n   (core_sync_rst_n),
-    .d       (1'b1),
+    .d       (hold_n),
     .q       (ingress_rst_q),
     .test_en (scan_en),
     .test_in (1'b0)
@@ -218,7 +219,7 @@ module pcr_clocking (
   pcr_sync u_egress_rst_sync (
     .clk     (clk_core),
     .rst_n   (core_sync_rst_n),
-    .d       (1'b1),
+    .d       (hold_n),
     .q       (egress_rst_q),
     .test_en (scan_en),
     .test_in (1'b0)

@@ -177,8 +177,8 @@ module pcr_pll_ctrl (
   end
 
   // core and axi reset hold
-  // set asynchronously by the reference reset, so that it reaches the domain
-  // resets without a reference clock edge and straight from a flop
+  // set asynchronously by the reference reset, so that the domain
+  // synchronizers load the reset value from the moment it is asserted
 
   always_ff @(posedge clk_ref or negedge sync_rst_n) begin
     if (!sync_rst_n) begin
