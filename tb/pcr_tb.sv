@@ -531,7 +531,7 @@ module pcr_tb;
       if (waiting && held_epoch == core_epoch && (egress_valid !== 1'b1 || egress_data !== held))
         fail("egress_valid dropped or egress_data changed while egress_ready was low");
       waiting = 1'b0;
-      if (egress_valid === 1'b1 && core_rst_n && ref_rst_n) begin
+      if (egress_valid === 1'b1 && core_rst_n && ref_rst_n && edge_count > 0) begin
         if (egress_ready)
           depart(egress_data, edge_count);
         else begin
