@@ -18,3 +18,5 @@ slice_route_1,pcr_slice,failed at detailed route,51458,7486,67.8,+26.3 (global r
 slice_final_1,pcr_slice,final,49043,7310,66.2,+45.0,0,+14.0,0,0 router markers,32 coarse slots; memory pin columns cleared
 slice_final_2,pcr_slice,final and GDS,42299,6267,56.8,+37.5,0,+10.7,0,0 router markers and 0 sign-off DRC markers,16 coarse slots; first whole sign-off: n-wells without taps and unbuffered inputs
 slice_final_3,pcr_slice,final and GDS,43225,6401,58.0,+35.7,0,+12.3,0,0 router markers and 0 sign-off DRC markers,taps in the gaps between blockages and input buffers; second whole sign-off: all layout checks' own items pass
+slice_final_4,pcr_slice,final and GDS,42431,6312,56.1,+46.7,0,+14.5,0,0 router markers and 0 sign-off DRC markers,outline 145.8 um wide for 54.0% at the start; whole sign-off recorded in signoff.csv
+top_place_4,pcr_top,placement,26650,,,+69.9 registers,,,not run,not run,357.76 x 272 um on the routed slice's views

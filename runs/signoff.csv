@@ -1,0 +1,17 @@
+name,figure,value
+pcr_slice,bench_cycles,17969
+pcr_slice,bench_due_to_egress_cycles,8
+pcr_slice,bench_egress_per_kcycle,999
+pcr_slice,bench_ingress_per_kcycle,1000
+pcr_slice,cell_area_um2,6311.64
+pcr_slice,core_area_um2,17163.1
+pcr_slice,die_area_um2,19053.1
+pcr_slice,excepted_endpoints,0
+pcr_slice,exceptions,2
+pcr_slice,hold_slack_ns,0.014477
+pcr_slice,period_ns,1.111
+pcr_slice,power_mw,81.8667
+pcr_slice,setup_slack_ns,0.046699
+pcr_slice,synth_cells,35177
+pcr_slice,timed_endpoints,35584
+pcr_slice,wire_length_um,305998
