@@ -31,7 +31,7 @@ proc port_registers {skip_ports} {
                     }
                     set inst [$iterm getInst]
                     set master [$inst getMaster]
-                    if {[$master isSequential]} {
+                    if {[$master isSequential] && ![$master isBlock]} {
                         dict set found [$inst getName] 1
                     } elseif {![$master isBlock] && ![dict exists $seen [$inst getName]]} {
                         dict set seen [$inst getName] 1
@@ -81,7 +81,11 @@ proc write_summary {file clock corners} {
         wns_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]] \
         whs_ps [format %.1f [worst_slack -min]] ths_ps [format %.1f [total_negative_slack -min]] \
         clock_pin_slew_ps [format %.1f $worst_slew]]
-    set names [port_registers [list clk scan_*]]
+    set skip [list clk scan_*]
+    if {[info exists ::port_register_skip]} {
+        set skip $::port_register_skip
+    }
+    set names [port_registers $skip]
     foreach corner $corners {
         set mean [mean_clock_arrival $clock $corner]
         set worst 0.0
@@ -103,4 +107,257 @@ proc write_summary {file clock corners} {
         puts "$name $value"
     }
     close $summary
+}
+
+# clock pins of the registers of one clock on paths to or from another clock
+proc crossing_clock_pins {clock other} {
+    set pins {}
+    foreach {from to side} [list $clock $other startpoint $other $clock endpoint] {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            set cell [get_cells -of_objects [get_property $path $side]]
+            set pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $pin] == 1} {
+                dict set pins [get_full_name $pin] 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+proc mean_pin_arrival {names corner clock} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+        set arrival [clock_arrival [get_pins $name] $corner $clock]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return 0.0
+    }
+    return [expr {$sum / $count}]
+}
+
+# spread of the rising clock over a set of pins: count, earliest, latest and mean
+proc arrival_spread {names corner clock} {
+    set values {}
+    foreach name $names {
+        set arrival [clock_arrival [get_pins $name] $corner $clock]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {[llength $values] == 0} {
+        return {0 0 0 0}
+    }
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [llength $values] [lindex $values 0] [lindex $values end] $mean]
+}
+
+# latency inside a hardened block from its timing view, at the slew on its clock pin
+proc block_clock_latency {lib_file pin_name slew} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin_name\")" $text]
+    set position [string first "max_clock_tree_path" $text $start]
+    if {$start < 0 || $position < 0} {
+        return ""
+    }
+    regexp -start $position {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template] $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# insertion and skew of each clock, the hardened blocks' clock pins with their own latency, the forwarded clock
+# ports and the crossings between synchronous clocks, at each corner
+proc write_clock_report {file clocks corners} {
+    set skip [list clk scan_*]
+    if {[info exists ::port_register_skip]} {
+        set skip $::port_register_skip
+    }
+    set ::summary_port_registers [port_registers $skip]
+    set report [open $file w]
+    set block [ord::get_db_block]
+    foreach corner $corners {
+        puts $report "corner $corner"
+        set means {}
+        foreach clock $clocks {
+            set names {}
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                if {[get_property $pin lib_pin_name] eq "CLK"} {
+                    lappend names [get_full_name $pin]
+                }
+            }
+            lassign [arrival_spread $names $corner $clock] count earliest latest mean
+            dict set means $clock $mean
+            puts $report [format "  clock %-8s registers %5d  insertion %6.1f to %6.1f ps  mean %6.1f ps  skew %5.1f ps" \
+                $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
+        }
+
+        # hardened blocks, latency to the pin plus the view's own
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                foreach clock $clocks {
+                    set arrival [clock_arrival $pin $corner $clock]
+                    if {$arrival eq ""} {
+                        continue
+                    }
+                    set lib_file ""
+                    set libs [expr {$corner eq "ss" ? $::env(LIBS) : $::env(FAST_LIBS)}]
+                    foreach lib $libs {
+                        if {[string match "*/[[$inst getMaster] getName]_$corner.lib" $lib]} {
+                            set lib_file $lib
+                        }
+                    }
+                    set inside ""
+                    if {$lib_file ne ""} {
+                        set inside [block_clock_latency $lib_file [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
+                    }
+                    if {$inside eq ""} {
+                        puts $report [format "  block %-10s %-6s pin %6.1f ps" [$inst getName] $clock $arrival]
+                        continue
+                    }
+                    puts $report [format "  block %-10s %-6s pin %6.1f ps  inside %6.1f ps  registers %6.1f ps  against the top's mean %+6.1f ps" \
+                        [$inst getName] $clock $arrival $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - [dict get $means $clock]}]]
+                }
+            }
+        }
+
+        # forwarded clocks, timed as data at the port
+        set ports {}
+        if {[info exists ::forwarded_clock_ports]} {
+            set ports [get_ports -quiet $::forwarded_clock_ports]
+        }
+        foreach port $ports {
+            foreach clock $clocks {
+                set arrival [clock_arrival $port $corner $clock]
+                if {$arrival ne ""} {
+                    puts $report [format "  port  %-12s %-6s %6.1f ps  against the mean %+6.1f ps" [get_full_name $port] $clock \
+                        $arrival [expr {$arrival - [dict get $means $clock]}]]
+                }
+            }
+        }
+
+        # port registers against their clock's mean
+        foreach clock $clocks {
+            set worst 0.0
+            set worst_name ""
+            set count 0
+            foreach name $::summary_port_registers {
+                set arrival [clock_arrival [get_pins $name/CLK] $corner $clock]
+                if {$arrival ne ""} {
+                    incr count
+                    if {abs($arrival - [dict get $means $clock]) > $worst} {
+                        set worst [expr {abs($arrival - [dict get $means $clock])}]
+                        set worst_name $name
+                    }
+                }
+            }
+            if {$count > 0} {
+                puts $report [format "  port registers %-8s %4d  farthest from the mean %5.1f ps (%s)" $clock $count $worst $worst_name]
+            }
+        }
+
+        # crossings between clocks of one source
+        set crossings {}
+        if {[info exists ::clock_crossings]} {
+            set crossings $::clock_crossings
+        }
+        foreach pair $crossings {
+            lassign $pair first second
+            lassign [arrival_spread [crossing_clock_pins $first $second] $corner $first] count_first earliest_first latest_first mean_first
+            lassign [arrival_spread [crossing_clock_pins $second $first] $corner $second] count_second earliest_second latest_second mean_second
+            set worst [expr {max(abs($latest_first - $earliest_second), abs($latest_second - $earliest_first))}]
+            puts $report [format "  crossing %s %d registers %6.1f to %6.1f ps, %s %d registers %6.1f to %6.1f ps, means %+5.1f ps apart, worst pair %5.1f ps" \
+                $first $count_first $earliest_first $latest_first $second $count_second $earliest_second $latest_second \
+                [expr {$mean_first - $mean_second}] $worst]
+        }
+    }
+    close $report
+    set file [open $file]
+    puts [read $file]
+    close $file
+}
+
+# stages of a delay line are buffers between the gate and its tree, added or taken out next to the gate
+proc add_delay_stage {gate_name gate_output cell clock} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [[$block findInst $gate_name] getLocation]
+    insert_buffer -net [get_nets -of_objects [get_pins $gate_name/$gate_output]] -buffer_cell $cell \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name delay_$clock -net_name delay_$clock
+}
+
+proc remove_delay_stage {gate_name gate_output cell} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst $gate_name] findITerm $gate_output] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set stage [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[$stage getMaster] getName] ne $cell || ![string match delay_* [$stage getName]]} {
+        return 0
+    }
+    set output [[$stage findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $stage} {
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    return 1
+}
+
+# stages are added or taken out until the late clock's crossing registers are within half a stage of the reference
+proc size_delay_line {late_clock reference_clock gate_name gate_output cell estimate} {
+    estimate_parasitics $estimate
+    set late_pins [crossing_clock_pins $late_clock $reference_clock]
+    set reference_pins [crossing_clock_pins $reference_clock $late_clock]
+    set gap [expr {[mean_pin_arrival $reference_pins ss $reference_clock] - [mean_pin_arrival $late_pins ss $late_clock]}]
+    set step 0.0
+    set change 0
+    for {set round 0} {$round < 64} {incr round} {
+        if {$gap > $step / 2} {
+            add_delay_stage $gate_name $gate_output $cell $late_clock
+            incr change
+        } elseif {$gap < -$step / 2 && [remove_delay_stage $gate_name $gate_output $cell]} {
+            incr change -1
+        } else {
+            break
+        }
+        estimate_parasitics $estimate
+        set last $gap
+        set gap [expr {[mean_pin_arrival $reference_pins ss $reference_clock] - [mean_pin_arrival $late_pins ss $late_clock]}]
+        set step [expr {abs($last - $gap)}]
+        if {$step == 0} {
+            flow_error "a stage of the delay line on $late_clock changes no delay"
+        }
+    }
+    puts "delay line: $late_clock behind $gate_name, [format %+d $change] stages of $cell, [format %.1f $gap] ps before $reference_clock at the crossings (ss, $estimate)"
 }

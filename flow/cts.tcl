@@ -26,6 +26,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# forwarded clock ports leave their clock net too, and get a branch of their own once the tree stands
+set forwarded_clocks {}
+if {[info exists forwarded_clock_ports]} {
+    foreach name $forwarded_clock_ports {
+        set bterm [$block findBTerm $name]
+        lappend forwarded_clocks [list $bterm [[[[$bterm getNet] getFirstOutput] getInst] getName]]
+        $bterm disconnect
+    }
+}
+
 # tree
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
@@ -82,7 +92,9 @@ foreach inst [$block getInsts] {
 puts "ungated leaf nets: [dict size $leaves]"
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+if {[llength $memory_clocks] > 0} {
+    set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+}
 set groups {}
 foreach entry $memory_clocks {
     dict lappend groups [[[lindex $entry 0] getInst] getName] $entry
@@ -123,6 +135,99 @@ dict for {name entries} $groups {
     puts "memory clock: $name fed from [[$best getNet] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its leaf buffer"
     incr count
 }
+
+# first cell above a leaf net that is neither buffer nor inverter, empty behind an odd count of inverters
+proc leaf_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+            return [expr {$inverted ? "" : [[$driver getInst] getName]}]
+        }
+        if {[string match *INV* [$master getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input ""
+        foreach other [[$driver getInst] getITerms] {
+            if {[$other isInputSignal]} {
+                set input [$other getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+            return ""
+        }
+        set net $input
+    }
+    return ""
+}
+
+# each forwarded clock port gets a buffer beside the nearest leaf buffer below its own gate, fed from the same net,
+# so that the port switches with the registers that the port budgets count from
+set gate_leaves {}
+if {[llength $forwarded_clocks] > 0} {
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {[dict exists $gate_leaves [$net getName]] || $driver eq "NULL"} {
+            continue
+        }
+        set source [leaf_source $net]
+        if {$source ne ""} {
+            dict set gate_leaves [$net getName] [list $source [[$driver getInst] findITerm A] {*}[[$driver getInst] getLocation]]
+        }
+    }
+}
+foreach entry $forwarded_clocks {
+    lassign $entry bterm root_name
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {leaf entry} $gate_leaves {
+        lassign $entry root feed leaf_x leaf_y
+        if {$root ne $root_name} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $feed
+            set best_distance $distance
+            set best_x $leaf_x
+            set best_y $leaf_y
+        }
+    }
+    if {$best eq ""} {
+        flow_error "no leaf buffer of the clock tree below the gate of the port $name"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forwarded_clock_buffer] clkbuf_port_$name]
+    set net [odb::dbNet_create $block clknet_port_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm Y] connect $net
+    $bterm connect $net
+    $buffer setLocation $best_x $best_y
+    $buffer setPlacementStatus PLACED
+    puts "forwarded clock: $name fed from [[$best getNet] getName], leaf buffer [format %.1f [expr {$best_distance / double($dbu)}]] um from the pin"
+}
+
+# a delay line behind the gate of a clock whose tree is shallower, so that its registers are clocked with those of the
+# reference clock at the crossings between them, which the timer treats as synchronous
+if {[info exists clock_delay_lines]} {
+    source $flow_dir/clock_report.tcl
+    foreach line $clock_delay_lines {
+        size_delay_line {*}$line -placement
+    }
+}
+
 detailed_placement
 global_connect
 
@@ -152,6 +257,9 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
 source $flow_dir/clock_report.tcl
 write_summary $reports/cts.rpt clk_core {ss ff}
+if {[info exists clock_report_clocks]} {
+    write_clock_report $reports/cts_clocks.rpt $clock_report_clocks {ss ff}
+}
 
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def

@@ -24,3 +24,6 @@ report_clock_skew -digits 1 > $reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 source $flow_dir/clock_report.tcl
 write_summary $reports/final.rpt clk_core {ss ff}
+if {[info exists clock_report_clocks]} {
+    write_clock_report $reports/final_clocks.rpt $clock_report_clocks {ss ff}
+}

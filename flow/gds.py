@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the cells' own layouts merged in."""
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -23,9 +24,10 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # the reader takes relative paths from the DEF's folder, so every file is named by its full path
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     layout = db.Layout()

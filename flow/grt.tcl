@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 run_hook after_constraints
 source $::env(SET_RC)
 set_wire_rc -clock -layer $clock_wire_layer
+source $flow_dir/clock_report.tcl
 
 # global route, which stops on any overflow left
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,6 +19,13 @@ report_checks -path_delay max -group_path_count 10 -format full -fields {slew ca
 
 # repair on the global routes
 global_route -start_incremental
+
+# delay lines were sized on placement estimates and are sized again on the global routes
+if {[info exists clock_delay_lines]} {
+    foreach line $clock_delay_lines {
+        size_delay_line {*}$line -global_routing
+    }
+}
 if {[run_hook repair_design] eq ""} {
     repair_design
 }
@@ -36,5 +44,8 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_limits.rpt
 source $flow_dir/clock_report.tcl
 write_summary $reports/grt.rpt clk_core {ss ff}
+if {[info exists clock_report_clocks]} {
+    write_clock_report $reports/grt_clocks.rpt $clock_report_clocks {ss ff}
+}
 
 write_db $build_dir/grt.odb

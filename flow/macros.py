@@ -133,8 +133,9 @@ def place_spine(args, macros):
         raise SystemExit(f"error: two slices need {-column_gap:.2f} um more core height")
     if column_gap > args.gap + 1e-6:
         raise SystemExit(f"error: {column_gap:.2f} um between the slices of a column, at most {args.gap} allowed")
-    south = y0
-    north = snap(y1 - height, y0, args.y_grid)
+    # the slices stand on the die's own grid, where the top's tracks start as the slice's do
+    south = snap_up(y0, 0.0, args.y_grid)
+    north = snap(y1 - height, 0.0, args.y_grid)
     west = x0
     east = snap(x1 - width, x0, site_width)
     corners = [(west, south, "R0"), (west, north, "R0"), (east, south, "MY"), (east, north, "MY")]

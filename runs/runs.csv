@@ -20,3 +20,7 @@ slice_final_2,pcr_slice,final and GDS,42299,6267,56.8,+37.5,0,+10.7,0,0 router m
 slice_final_3,pcr_slice,final and GDS,43225,6401,58.0,+35.7,0,+12.3,0,0 router markers and 0 sign-off DRC markers,taps in the gaps between blockages and input buffers; second whole sign-off: all layout checks' own items pass
 slice_final_4,pcr_slice,final and GDS,42431,6312,56.1,+46.7,0,+14.5,0,0 router markers and 0 sign-off DRC markers,outline 145.8 um wide for 54.0% at the start; whole sign-off recorded in signoff.csv
 top_place_4,pcr_top,placement,26650,,,+69.9 registers,,,not run,not run,357.76 x 272 um on the routed slice's views
+top_cts_1,pcr_top,clock tree,28084,4505,24.9,+10.6,0,+20.0,,,clk_axi 200 ps ahead of clk_core until a 7-stage delay line behind its gate; forwarded clock ports on their own leaf-level buffers
+top_route_1,pcr_top,failed at detailed route,30395,4671,25.8,+11.2 (global route),0,+20.0,0,646 router markers,slices 48 nm off the top's M6 tracks
+top_final_1,pcr_top,final and GDS,30426,4658,25.7,+12.1,0,+17.9,0,0 router markers,slices on a 0.192 um grid; crossing skew 31.1 ps at SS with the delay line sized at the clock tree
+top_final_2,pcr_top,final and GDS,30495,4668,25.8,+16.4,0,+17.8,0,0 router markers,delay line sized again on the global routes; crossing skew 7.6 ps at SS
