@@ -103,7 +103,7 @@ gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equivalence/pass ;
 views-%: $$(BUILD)/$$*/views/$$*.lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$$*/views/$$*_$$(corner).lib) ;
 
-pictures: runs/pcr_slice_place.png runs/pcr_slice_route.png runs/pcr_top_place.png
+pictures: runs/pcr_slice_place.png runs/pcr_slice_route.png runs/pcr_top_place.png runs/pcr_top_route.png
 
 clean-%:
 	rm -rf $(BUILD)/$*/synth $(BUILD)/$*/*.odb $(BUILD)/$*/*.def $(BUILD)/$*/*.v $(BUILD)/$*/*.gds $(BUILD)/$*/*.spef $(BUILD)/$*/reports $(BUILD)/$*/equivalence $(BUILD)/$*/views
