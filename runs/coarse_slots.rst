@@ -2,7 +2,7 @@ Coarse slot count
 =================
 
 The coarse wheel's slot count is a parameter of the slice (``COARSE_SLOTS``, 16 to 64). It was set from a synthesis of
-the whole slice at each end of the range and at the planned value, all from the same RTL (commit 72674ee, before the
+the whole slice at each end of the range and at the planned value, all from the same RTL (commit fe68c2b, before the
 default changed), at the slow corner with the project's synthesis script.
 
 .. list-table::
