@@ -104,9 +104,9 @@ the first review, rows S1 to S6 from a second review of the plan.
        unknown phase to ``clk_core``, and ``clk_axi`` can start on either of two core edges.
      - High
      - ``clk_core_out`` and ``clk_axi_out`` leave the block after the bypass muxes, and the neighbours are specified
-       to use them. The bench clocks every synchronous port with them. Balancing them to the port registers is clock-tree
-       work that is still open.
-     - Every bench run (the bench is clocked by the forwarded clocks). The balance is not yet measured.
+       to use them. The bench clocks every synchronous port with them. The clock tree gives each its own branch.
+     - Every bench run (the bench is clocked by the forwarded clocks). On the routed top the flow reads -14.5 ps and
+       +0.6 ps from the mean register arrival; sign-off has not timed them yet.
    * - S2
      - After reset the wheel is empty, half 0 is clear, and half 2 would count as migrated at once. A departure of
        16,500 ns then goes to fine slot 1, which is already due, and leaves 16 µs early.
@@ -132,7 +132,8 @@ the first review, rows S1 to S6 from a second review of the plan.
      - High
      - Latch-based clock gates after the PLL, closed from the reference domain through a handshake before the PLL
        reset and opened after lock.
-     - Relock run with the PLL model cutting a pulse short. Gate-level simulation of the relock is not yet run.
+     - Relock run with the PLL model cutting a pulse short, and the relock unit bench. The slice's gate-level runs
+       include the relock run with the top as RTL; the top's own netlist has not been simulated yet.
    * - S6
      - An AXI reset alone returned TIME_INCR to 1.111 ns while the dividers stayed at 800 MHz, and the paced flows ran
        at 89% of their rate.
