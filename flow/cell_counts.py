@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share in percent")
+    parser.add_argument("--macros", type=int, help="the number of macro instances the netlist must hold")
     args = parser.parse_args()
 
     masters = collections.Counter()
@@ -50,11 +51,16 @@ def main():
     for master, count in sorted(macros.items()):
         print(f"macro {master} {count}")
 
+    status = 0
     slvt_share = 100.0 * by_vt["SLVT"] / total if total else 0.0
     if slvt_share > args.max_slvt:
         print(f"error: SLVT share {slvt_share:.1f}% is over {args.max_slvt}%", file=sys.stderr)
-        return 1
-    return 0
+        status = 1
+    macro_count = sum(macros.values())
+    if args.macros is not None and macro_count != args.macros:
+        print(f"error: {macro_count} macro instances, expected {args.macros}", file=sys.stderr)
+        status = 1
+    return status
 
 
 if __name__ == "__main__":

@@ -26,6 +26,9 @@ test:
 	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def --start-def $(BUILD)/pcr_slice/floorplan.def \
 		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice.limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
 	@$(call test_step,floorplan-check-cases,tests/check_floorplan.sh)
+	@$(call test_step,targets-pcr_slice,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_slice/place.v --macros 14)
+	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
+	@$(call test_step,targets-check-cases,tests/check_targets.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \

@@ -28,9 +28,9 @@ estimate.
 | Top clock tree | AXI and core crossing registers within 30 ps | 7.6 ps at SS, 4.1 ps at FF; slice clock pins within 1.5 ps | `top_final_2` |
 | Slice static IR drop | 1% of the 3% a rail | 0.97% | slice sign-off |
 | Top and PLL IR drop | 2% at the top, 1% at the PLL pins | not measured yet | |
-| SLVT share | at most 32% of cells | slice 7.8%, top 0.6% (placement counts, no script yet) | `runs/runs.csv` |
+| SLVT share | at most 32% of cells | slice 3.7%, top 1.0%, routed | cell count check in CI and after every synthesis and placement |
 | Slice utilization | 54% at the start | 54.0% at the start, 56.1% placed | floorplan check |
-| Macros | 56 | 14 a slice, 56 in all (no counting script yet) | |
+| Macros | 56 | 14 a slice and four slices, 56 in all | cell count check in CI |
 | Cells | about 24,000 a slice, 13,000 at the top | 35,177 a slice at synthesis (42,431 placed with taps), 26,650 at the top placed | `runs/runs.csv` |
 | Slice DRC and LVS | no error class beyond a stock block's | 0 router markers, 0 judged DRC markers, LVS passes | slice sign-off |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.3% and 97.6% | sign-off coverage |
@@ -43,8 +43,7 @@ The design is not signed off. The slice passes every check of its whole sign-off
 26 needed). Its gate-level runs failed in that whole run on a bench fault and on reset synchronizers that a random
 power-up left unreset; both are fixed, and a later run of the gate-level check alone passes all 20 items. The top is routed to GDS on the routed slice's views with no
 router markers and positive slack in the flow's own reports, but no sign-off run has judged it. Flat timing across both
-levels, the top's and the PLL's IR drop, and the project's own scan-shift, four-state, SLVT and macro-count scripts are
-open too. Every open item stands in `signoff/pending` with its figure or cause. The RTL is not frozen.
+levels, the top's and the PLL's IR drop, and the project's own scan-shift and four-state netlist simulations are open too. Every open item stands in `signoff/pending` with its figure or cause. The RTL is not frozen.
 
 Closed: the specification, interface and design review (`doc/`); the full RTL with both levels' benches passing every run;
 constraints for both modes at both levels, passing the early sign-off; the slice from synthesis to GDS with scan chains,
