@@ -214,6 +214,12 @@ foreach entry $forwarded_clocks {
     [$buffer findITerm A] connect [$best getNet]
     [$buffer findITerm Y] connect $net
     $bterm connect $net
+
+    # the gate's net keeps the port's name otherwise, and a written netlist then joins it to the port
+    set gate_net [$block findNet $name]
+    if {$gate_net ne "NULL" && $gate_net ne $net} {
+        $gate_net rename ${name}_root
+    }
     $buffer setLocation $best_x $best_y
     $buffer setPlacementStatus PLACED
     puts "forwarded clock: $name fed from [[$best getNet] getName], leaf buffer [format %.1f [expr {$best_distance / double($dbu)}]] um from the pin"
@@ -233,8 +239,7 @@ global_connect
 
 # port budgets count from the tree's mean arrival, so the constraints are read again on the built tree
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
+read_stage_constraints
 estimate_parasitics -placement
 
 # repair

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 run_hook after_constraints
 source $::env(SET_RC)
 
+check_port_net_names
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

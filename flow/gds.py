@@ -60,7 +60,10 @@ def main():
         print("gds: no via shapes in the routed design", file=sys.stderr)
         return 1
 
-    layout.write(args.output)
+    # no time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"gds: {top.name}, {len(list(top.each_inst()))} instances, {via_shapes} via shapes, "
           f"empty on purpose: {' '.join(sorted(empty)) or 'none'}")
     return 0

@@ -3,8 +3,7 @@ set flow_dir [file dirname [info script]]
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
+read_stage_constraints
 run_hook after_constraints
 source $::env(SET_RC)
 set_wire_rc -clock -layer $clock_wire_layer

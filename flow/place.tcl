@@ -15,6 +15,47 @@ check_constraints $reports/place_check_setup.rpt
 # a buffer beside each input pin, so that no port drives logic straight from outside
 buffer_ports -inputs
 
+# an output driven by a logic gate that also feeds logic inside gets a buffer of its own at the pin; a chain's next
+# scan input doesn't count, and the forwarded clocks get their own branch of the tree
+set block [ord::get_db_block]
+if {![info exists forwarded_clock_ports]} {
+    set forwarded_clock_ports {}
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getName] in $forwarded_clock_ports} {
+        continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            incr loads
+        }
+    }
+    if {$loads == 0 || $driver eq "" || [$driver isSequential] || [regexp {^(BUF|INV|HB)} [$driver getName]]} {
+        continue
+    }
+    set name [$bterm getName]
+    regsub -all {[][]} $name _ base
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer] outbuf_$base]
+    set port_net [odb::dbNet_create $block outnet_$base]
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    if {[$net getName] eq $name} {
+        $net rename ${base}_inside
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "output buffer: $name, whose driver has $loads loads inside"
+}
+global_connect
+
 # the test enable is held by case analysis in the functional mode, so its tree is built explicitly
 estimate_parasitics -placement
 if {[run_hook repair_design] eq ""} {

@@ -2,8 +2,7 @@ source [file dirname [info script]]/load.tcl
 
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
+read_stage_constraints
 run_hook after_constraints
 source $::env(SET_RC)
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -35,7 +35,8 @@ proc clock_root {inst roots} {
     return ""
 }
 
-# domains and their chains; a domain with no chain of its own joins the chain before it behind a lockup latch
+# domains and their chains; a domain with no chain of its own goes ahead of the chain before it, with a lockup latch
+# between, so that the chain still ends on its own domain, whose clock follows the mean arrival of the port budgets
 if {![info exists scan_domains]} {
     set scan_domains [list [list all * $scan_chains]]
 }
@@ -84,8 +85,7 @@ foreach domain $scan_domains {
         if {[llength $chains] == 0} {
             flow_error "domain $name has no chain to join"
         }
-        set last [lindex $chains end]
-        lappend last [list $name $entries]
+        set last [linsert [lindex $chains end] 0 [list $name $entries]]
         lset chains end $last
         continue
     }
