@@ -18,33 +18,45 @@ SYNTH_MACRO_LIBS_pcr_top = $(SRAM_LIBS) $(wildcard views/pcr_pll_ss.lib $(SLICE_
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PYTHON=$(PYTHON) \
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
-	SET_RC=$(SET_RC) SDC=$(SDC_$(1)) CFG=$(FLOW_$(1)) DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOOKS=tools/hooks/laypnr.tcl
+	SET_RC=$(SET_RC) SDC=$(SDC_$(1)) CFG=$(FLOW_$(1)) DONT_USE="$(LAYOUT_DONT_USE)" FLOW_HOOKS=tools/hooks/laypnr.tcl \
+	$(if $(SHIFT_SDC_$(1)),SHIFT_SDC=$(SHIFT_SDC_$(1)))
 
 laypnr_run = timeout $(STAGE_TIMEOUT) $(LAYPNR) -threads $(THREADS) -exit
 
+# a stage runs again only when the content of its inputs or its settings changed, whatever their dates
+# (1) target, (2) settings, (3) other outputs
+stage_unchanged = $(PYTHON) flow/stamp.py check $(1) --settings '$(2)' --outputs $(3) --inputs $^
+stage_done = $(PYTHON) flow/stamp.py write $(1) --settings '$(2)' --inputs $^
+
 # synthesis
-# a run writes into a folder of its own, which replaces the last good one only when it passes
-$(BUILD)/%/synth/synth.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl $$(SYNTH_MACRO_LIBS_$$*)
-	rm -rf $(@D).new
-	mkdir -p $(@D).new
-	TOP=$* SYNTH_DIR=$(@D).new THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+synth_settings = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	STD_LIBS="$(STD_LIBS_ss)" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
 	LEF_FILES="$(TECH_LEF) $(SC_LEFS)" SET_RC=$(SET_RC) DONT_USE="$(DONT_USE)" \
-	BLACKBOXES="$(BLACKBOXES_$*)" RTL_FILES="$(RTL_$*)" SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR) \
-	timeout $(SYNTH_TIMEOUT) $(GATESYN) --run-record $(@D).new/run.json tools/synth.tcl > $(@D).new/synth.log 2>&1
-	$(PYTHON) flow/cell_counts.py $(@D).new/synth.v | tee $(@D).new/counts.rpt
-	rm -rf $(@D)
-	mv $(@D).new $(@D)
+	BLACKBOXES="$(BLACKBOXES_$*)" RTL_FILES="$(RTL_$*)" SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR)
+
+# a run writes into a folder of its own, which replaces the last good one only when it passes
+$(BUILD)/%/synth/synth.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl $$(SYNTH_MACRO_LIBS_$$*)
+	$(call stage_unchanged,$@,$(synth_settings),) || { \
+	rm -rf $(@D).new && mkdir -p $(@D).new && \
+	TOP=$* SYNTH_DIR=$(@D).new $(synth_settings) \
+	timeout $(SYNTH_TIMEOUT) $(GATESYN) --run-record $(@D).new/run.json tools/synth.tcl > $(@D).new/synth.log 2>&1 && \
+	$(PYTHON) flow/cell_counts.py $(@D).new/synth.v | tee $(@D).new/counts.rpt && \
+	rm -rf $(@D) && mv $(@D).new $(@D) && \
+	$(call stage_done,$@,$(synth_settings)); }
 
 # layout stages
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $(FLOORPLAN_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*) $$(MACRO_LEFS_$$*)
 	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	$(call stage_unchanged,$@,$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$<,$(BUILD)/$*/floorplan.def) || { \
 	$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$< \
-	$(laypnr_run) flow/floorplan.tcl > $(BUILD)/$*/logs/floorplan.log 2>&1
+	$(laypnr_run) flow/floorplan.tcl > $(BUILD)/$*/logs/floorplan.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$<); }
 
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $(PLACE_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call stage_unchanged,$@,$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)",$(BUILD)/$*/place.def $(BUILD)/$*/place.v) || { \
 	$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" \
-	$(laypnr_run) flow/place.tcl > $(BUILD)/$*/logs/place.log 2>&1
+	$(laypnr_run) flow/place.tcl > $(BUILD)/$*/logs/place.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)"); }
 	$(PYTHON) flow/cell_counts.py $(BUILD)/$*/place.v | tee $(BUILD)/$*/reports/place_counts.rpt
 
 $(BUILD)/%/place.v $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
@@ -52,22 +64,30 @@ $(BUILD)/%/place.v $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 # from the clock tree on, the slow and the fast corner are timed together
 corner_libs = LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" FAST_LIBS="$(STD_LIBS_ff) $(MACRO_LIBS_$(1)_ff)"
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(CTS_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(CTS_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*) $$(SHIFT_SDC_$$*)
+	$(call stage_unchanged,$@,$(call layout_env,$*) $(call corner_libs,$*),$(BUILD)/$*/cts.def) || { \
 	$(call layout_env,$*) $(call corner_libs,$*) \
-	$(laypnr_run) flow/cts.tcl > $(BUILD)/$*/logs/cts.log 2>&1
+	$(laypnr_run) flow/cts.tcl > $(BUILD)/$*/logs/cts.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) $(call corner_libs,$*)); }
 
-$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(GRT_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(GRT_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*) $$(SHIFT_SDC_$$*)
+	$(call stage_unchanged,$@,$(call layout_env,$*) $(call corner_libs,$*),) || { \
 	$(call layout_env,$*) $(call corner_libs,$*) \
-	$(laypnr_run) flow/grt.tcl > $(BUILD)/$*/logs/grt.log 2>&1
+	$(laypnr_run) flow/grt.tcl > $(BUILD)/$*/logs/grt.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) $(call corner_libs,$*)); }
 
-$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(ROUTE_SCRIPTS) $$(FLOW_$$*)
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(ROUTE_SCRIPTS) $$(FLOW_$$*) $$(SHIFT_SDC_$$*)
+	$(call stage_unchanged,$@,$(call layout_env,$*) $(call corner_libs,$*),) || { \
 	$(call layout_env,$*) $(call corner_libs,$*) \
-	$(laypnr_run) flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1
+	$(laypnr_run) flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) $(call corner_libs,$*)); }
 
 # the final database, DEF and netlist are written before extraction, which drops the router's patches
 $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(FINAL_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*)
+	$(call stage_unchanged,$@,$(call layout_env,$*) $(call corner_libs,$*),$(BUILD)/$*/final.def $(BUILD)/$*/final.v $(BUILD)/$*/final.spef) || { \
 	$(call layout_env,$*) $(call corner_libs,$*) \
-	$(laypnr_run) flow/final.tcl > $(BUILD)/$*/logs/final.log 2>&1
+	$(laypnr_run) flow/final.tcl > $(BUILD)/$*/logs/final.log 2>&1 && \
+	$(call stage_done,$@,$(call layout_env,$*) $(call corner_libs,$*)); }
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
@@ -75,14 +95,18 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 define views_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl
 	mkdir -p $$(@D)
+	$$(call stage_unchanged,$$@,$(call layout_env,$(1)) VIEW=abstract VIEW_SOURCE=$(VIEW_SOURCE),) || { \
 	$(call layout_env,$(1)) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$(1)_ss)" VIEW=abstract CORNER=ss VIEW_SOURCE=$(VIEW_SOURCE) \
-	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_lef.log 2>&1
+	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_lef.log 2>&1 && \
+	$$(call stage_done,$$@,$(call layout_env,$(1)) VIEW=abstract VIEW_SOURCE=$(VIEW_SOURCE)); }
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl $(SDC_$(1))
 	mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc
+	$$(call stage_unchanged,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*,) || { \
+	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc && \
 	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* VIEW_SOURCE=$(VIEW_SOURCE) \
-	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1
+	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 && \
+	$$(call stage_done,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*); }
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
