@@ -47,6 +47,7 @@ RTL_pcr_top := $(LIB_RTL) $(SLICE_RTL) $(TOP_RTL)
 # constraints, overridable until the committed ones exist
 SDC_pcr_slice ?= constraints/pcr_slice_func.sdc
 SDC_pcr_top ?= constraints/pcr_top_func.sdc
+SHIFT_SDC_pcr_top ?= constraints/pcr_top_shift.sdc
 
 # hardened block and black boxes of the top
 SLICE_VIEWS := $(BUILD)/pcr_slice/views
@@ -90,6 +91,7 @@ FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/clock_report.tcl flow/checks.
 all: $(foreach level,$(LEVELS),place-$(level))
 
 include tools/tools.mk
+include tools/sim.mk
 -include mk/*.mk
 
 synth-%: $(BUILD)/%/synth/synth.v ;

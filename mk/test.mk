@@ -29,6 +29,8 @@ test:
 	@$(call test_step,targets-pcr_slice,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_slice/place.v --macros 14)
 	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
 	@$(call test_step,targets-check-cases,tests/check_targets.sh)
+	@$(call test_step,scan-shift-check-cases,tests/check_scan.sh)
+	@$(call test_step,reset-x-check-cases,tests/check_reset.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \
