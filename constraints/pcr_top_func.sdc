@@ -63,10 +63,19 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # scan chains
 # scan flops check their data pin whatever scan_en is, so the chain ports are timed here too,
 # with the ingress budget of the bottom edge that they share
-set_input_delay {*}$core -max $ingress_outside [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set core_chain_inputs {}
+for {set bit 0} {$bit < 19} {incr bit} {
+    lappend core_chain_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}$core -max $ingress_outside $core_chain_inputs
+set_input_delay {*}$core -min 0 $core_chain_inputs
 set_output_delay {*}$core -max $ingress_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# the last chain starts on the reference domain's flops, ahead of its lockup latch, so its input follows ref_clk
+set ref [at_mean_arrival ref_clk]
+set_input_delay {*}$ref -max $ingress_outside [get_ports {scan_in[19]}]
+set_input_delay {*}$ref -min 0 [get_ports {scan_in[19]}]
 
 # forwarded clocks
 # the outside logic runs on these pins while the port budgets count from the mean register arrival, so each pin

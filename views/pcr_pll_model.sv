@@ -51,7 +51,8 @@ module pcr_pll #(
     axi_wave = 1'b0;
     wait (running);
     while (running) begin
-      #(half_period);
+      // a start from a random state can find lock high with no divider taken yet
+      #(half_period > 0.0 ? half_period : REF_PERIOD);
       if (running) begin
         core_wave = ~core_wave;
         if (core_wave) begin

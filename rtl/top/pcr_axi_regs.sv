@@ -370,23 +370,26 @@ module pcr_axi_regs (
   always_ff @(posedge clk) begin
     if (!incr_rst_n) begin
       time_incr <= TIME_INCR_RESET;
-      div_toggle_q <= 1'b0;
-    end else begin
-      if (write_time_incr) begin
-        for (int b = 0; b < 4; b++) begin
-          if (wstrb_q[b]) begin
-            time_incr[8*b +: 8] <= wdata_q[8*b +: 8];
-          end
+    end else if (write_time_incr) begin
+      for (int b = 0; b < 4; b++) begin
+        if (wstrb_q[b]) begin
+          time_incr[8*b +: 8] <= wdata_q[8*b +: 8];
         end
-      end
-      if (div_issue) begin
-        div_toggle_q <= ~div_toggle_q;
       end
     end
   end
 
-  // the toggle is forced low at once by a reference reset, while the axi
-  // clock may still be stopped, so the reference side never sees a stale one
-  assign div_toggle = div_toggle_q & incr_rst_n;
+  // the toggle is cleared at once by a reference reset, while the axi clock
+  // may still be stopped, so the reference side never sees a stale one; it
+  // leaves the domain straight from its register, with no gate behind it
+  always_ff @(posedge clk or negedge incr_rst_n) begin
+    if (!incr_rst_n) begin
+      div_toggle_q <= 1'b0;
+    end else if (div_issue) begin
+      div_toggle_q <= ~div_toggle_q;
+    end
+  end
+
+  assign div_toggle = div_toggle_q;
 
 endmodule
