@@ -58,7 +58,8 @@
       "+test=rate_write",
       "+test=relock",
       "+test=coarse",
-      "+test=review"
+      "+test=review",
+      "+test=records"
     ]
   },
   "spec": "doc/plan.rst",

@@ -90,62 +90,64 @@ forwarded clocks               no pulse of ``clk_core_out`` under 0.45 ns or of 
 Runs
 ----
 
-================  ================================================================  ============
-run               what it does and checks                                            findings
-================  ================================================================  ============
-``workload``      one descriptor a cycle, rotated over all four slices, 48 flows     R2, R12
+================  ====================================================================  ============
+run               what it does and checks                                               findings
+================  ====================================================================  ============
+``workload``      one descriptor a cycle, rotated over all four slices, 48 flows        R2, R12
                   with 16 paced, egress always ready; 64 descriptors placed at
                   17 to 19 us so that half 2 migrates inside the 8,000-cycle
                   window. Prints ``FIGURE ingress_per_kcycle``,
                   ``FIGURE egress_per_kcycle`` and ``FIGURE cycles``, and gives the
                   activity for power
-``latency``       descriptors from the vectors, placed 0 to 128 cycles and 256 to   R5
+``latency``       descriptors from the vectors, placed 0 to 128 cycles and 256 to       R5
                   4,000 cycles before their slot comes due, one at a time, and two
                   placed 16,000 and 18,000 cycles ahead, which migrate from the
                   coarse wheel. Prints a line per descriptor and
                   ``FIGURE due_to_egress_cycles``. Then the egress order run
                   described below
-``reset_alone``   in random traffic: a core reset of 16 cycles followed by a         R1
+``reset_alone``   in random traffic: a core reset of 16 cycles followed by a            R1
                   counter read (SLVERR, core_ready low) in its first AXI cycle; an
                   AXI reset of 8 cycles in the middle of a read, then an ID read
                   in its first cycle, RATE_TIME back to zero and TIME_INCR kept; a
                   reference reset of 8 cycles, then ID, PLL_DIV and TIME_INCR reads
                   and ingress offered from its first cycle
-``reset_all``     all three resets at their minimum lengths from power-up and three  R1, R8
+``reset_all``     all three resets at their minimum lengths from power-up and three     R1, R8
                   more times together in traffic, released in random order; the
                   dividers and TIME_INCR return to their reset values
-``reset_xfer``    a core reset, then an AXI reset, starting in each core cycle of    R1, R8
+``reset_xfer``    a core reset, then an AXI reset, starting in each core cycle of       R1, R8
                   a RATE_FLOW write from its first cycle to two cycles past its
                   response; the write ends with OKAY or SLVERR (core) or is lost
                   (AXI), the slave answers at once, and a following rate write and
                   descriptor behave as specified
-``axi_regs``      every register with its reset value, WSTRB on TIME_INCR and        R11
+``axi_regs``      every register with its reset value, WSTRB on TIME_INCR and           R11
                   RATE_TIME, the three AW and W orders, SLVERR on read-only
                   registers and on core registers in reset and in initialization,
                   DECERR on unmapped addresses, a read beside a write
-``rate_write``    seventeen RATE_FLOW writes, each with one descriptor of its flow   R11
+``rate_write``    seventeen RATE_FLOW writes, each with one descriptor of its flow      R11
                   offered from eight cycles before to eight cycles after the
                   response; a descriptor accepted after the response must take the
                   new rate (1 ns/B to 4 ns/B over 1,000 bytes). Then eight rounds
                   of three writes back to back (a flow to 0, its neighbour to 0,
                   the flow to 4 ns/B) with a descriptor of the flow right after
-                  the last response, which must take the last rate
-``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which   R1, R8
+                  the last response, which must take the last rate. Then the
+                  rate load described below
+``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which     R1, R8
                   must all leave on time after the relock, and a core clock pause
                   of at least 450 ns (see below); TIME_INCR for 800 MHz
                   kept through a core reset and an AXI reset; a reference reset
                   returns PLL_DIV to 0x212 and TIME_INCR to 0x011C71C7
-``coarse``        the vectors of the slot overload and release stall cases at 16   R3, R4
+``coarse``        the vectors of the slot overload and release stall cases at 16        R3, R4
                   and 64 ns per cycle, then 600 random descriptors over 16 flows
                   of up to 9 ns/B at 64 ns per cycle with random egress ready, so
                   that the wheels turn and clamp
-``review``        the vectors of the second review: a departure in half 2 right    R2, R7
+``review``        the vectors of the second review: a departure in half 2 right         R2, R7
                   after reset, three back-to-back descriptors of a slow flow at
                   the clamp, a paced flow through a 2,050-cycle egress stall,
                   256 back-to-back descriptors over four slices then 64 into one,
                   and one descriptor a cycle over all slices after reset. Then
                   the deep backlog described below
-================  ================================================================  ============
+``records``       every coarse record of every slice, described below                   --
+================  ====================================================================  ============
 
 R6, R9 and R10 are covered by the floorplan, macro and timing checks, not by the
 bench. R7 is covered only for the rule that the descriptor path applies: the
@@ -250,6 +252,31 @@ free lists. A second burst of 400 descriptors a slice, with ``egress_ready``
 high 70% of the time, allocates from the free lists while releases push onto
 them. Flow order, loss and the counters are checked as in every run.
 
+Rate load
+---------
+
+The ``rate_write`` run ends with 300 descriptors of one flow of slice 2, offered one every two cycles, with four
+RATE_FLOW writes to other flows of slice 2 in their midst. A rate write takes one frame of its slice's front end
+(slice front end, Operations and frames), so the slice falls four frames and at most a scrub frame behind, which
+the queues in front of it hold. The interface document has the block accept one descriptor a cycle while no
+slice is offered more than one every two cycles, so the run fails when any of the 300 is accepted more than four
+cycles after it was offered; the design accepts each in the cycle it is offered. A RATE_FLOW write that reached
+the slice more than once would take a frame each time and hold the ingress back.
+
+Coarse records
+--------------
+
+The ``records`` run sets TIME_INCR to 32 ns and gives one flow a slice 8 ns/B. Seventy 512-byte descriptors a
+slice then step each flow's departure by 4,096 ns, so two fall in every half from ``now`` to the horizon and the
+rest are clamped into the record of half M + 31: every one of the 32 records of every slice takes an append while
+empty and one while it holds an entry, and migrates as the time base passes it. A second round with another flow
+a slice starts 3,000 cycles later, while the records of the first still hold entries. Each slice is offered one descriptor every four cycles, so the
+slice reads the flow state within 16 cycles of the acceptance (interface document, Departure time) and the run
+uses a slack of 16 cycles for the upper bound. With the egress always ready, each descriptor that cannot have
+been clamped must leave within 16 cycles of the first cycle in which ``now`` reaches the 64 ns slot of its upper
+departure bound: 8 cycles of latency and 8 for the four slices, whose departures coincide. The design's latest
+is 3 cycles. A record that migrated from a wrong head would move its first entry to a later slot, 4 µs late.
+
 Limits
 ------
 
@@ -261,6 +288,43 @@ limit passes. Scan mode is held off, TIME_INCR changes only across a core
 reset, and the scrub's visit interval is not measured. Cases with a long egress
 stall hold descriptors back at ingress on purpose, and those descriptors are
 checked against the model's lower bound only.
+
+Mutants
+-------
+
+The mutant check of ``pcr_top`` (seed as configured) runs these benches with one mutant at a time. The
+``records`` run catches the coarse record heads written on the wrong appends (slices 0 and 2) and the release that
+ignores slots opened by the migration (slice 1); the rate load catches the ingress taking one RATE_FLOW write again
+in every cycle until its response. With them the check catches 24 of 30 mutants of the draw over all modules, two
+short of the bar of 26, and 16 of 20 in control logic (bar 14). These six survive the draw over all modules:
+
+* The coarse record head written when another record is appended to (slice 2, record 15). The record's clock runs
+  only in reset, on its own append, and when it finishes migrating, which is never empty and never in an
+  append cycle. The mutant is equivalent.
+* The release's ``skipped`` flag held at its reset value (slice 2). The flag is set only when an entry opens a
+  slot earlier than a walk that has released from its slot. An insertion cannot do so, because the release does
+  not start a slot while an insertion in stage 0 or 1 targets an earlier one and the cursor never moves back, and
+  the migration writes only half M, whose slots are not released until it has finished. A copy of the RTL with a
+  display at the event saw it in no run of either bench.
+* A link queue write of slice 2 put into the wrong bank's fourth entry. It needs four link writes queued in one
+  bank without a drain between them, while the bank is read in every cycle; the insertion and the walker start a
+  step only when every queue holds at most one entry, and in no run of either bench does a bank queue a third
+  write (checked with the same kind of display).
+* The free-list refill taking the bypass data of the wrong bank (slice 2). A refill read is requested only while
+  its bank's queue is empty, so the bypass never hits on a refill and its data is never used. The mutant is
+  equivalent.
+* The flow-state walk of slice 1 flagged as ended one cycle after its reset. The ingress opens only once all four
+  slices have ended the walk, so no descriptor or rate write reaches slice 1 during the walk; the slice's frame
+  counter starts earlier, which moves its scrub visits and its frame parity (a RATE_FLOW response two cycles
+  later), neither of which the specification fixes or the bench can see in a run of sign-off length.
+* The walker's refusal flag of slice 1 never set, so the lookahead never leaves a tail read to a refused walker.
+  The walker then stalls while the release takes a head read in every frame, that is while it works through
+  one-entry slots that are due. A trial run held the egress for 4.8 µs at 16 ns a cycle, leaving a backlog of
+  one-entry slots while a record of 180 entries migrated: the mutant went late and held the ingress back by 19
+  cycles, the design did not. But the specification guarantees only one entry every four cycles, 128 entries in
+  the 512 cycles of a half, and the design itself goes late with 190 entries; with a record small enough for the
+  guarantee to cover it, the walker finishes during the stall, before the release competes, and the two behave
+  alike. No check that the specification supports tells them apart, so the trial is not part of the bench.
 
 Running
 -------

@@ -1277,6 +1277,68 @@ module pcr_slice_tb;
     drain(40000);
   endtask
 
+  // descriptors of one flow at the full input rate, with a rate write of an idle flow every gap_cycles cycles, which
+  // takes the front end's frame and leaves a frame without an insertion
+  task automatic stream(int flow, int length, int cycles, int gap_cycles);
+    int stop;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      if (pending_ins.size() < 4) begin
+        void'(push_desc(flow, length));
+      end
+      if (gap_cycles > 0 && cycle % gap_cycles == 0) begin
+        push_rate(960 + (cycle / gap_cycles) % 64, RATE_ONE);
+      end
+      step();
+    end
+  endtask
+
+  // Link reads that find their word still in a link write queue. The release reads a tail's link in the frame after
+  // an insertion linked behind it when it trails a stream of due descriptors by one entry and the walker reads the
+  // same bank in between. The migration walker reads an entry's link in the frame after an append linked behind it
+  // when it trails the appends to record M by one entry; each rate write between the appends lets it gain one entry,
+  // so it passes through that distance before it catches up.
+  task automatic run_bypass();
+    longint half_now;
+    int     flow;
+    now_step = 284;
+    apply_reset(20);
+    for (int f = 700; f < 764; f++) begin
+      push_rate(f, RATE_ONE);
+    end
+    wait_init();
+
+    // The release trails zero-length descriptors in the cursor's slot, with the release credits returned slowly,
+    // while the walker reads the links of a long record M. The 1,016 entries of record M are the first taken after
+    // rst, so the zero-length descriptors use the last never-used pointers of each bank.
+    half_now = half_of(now_abs);
+    wait_horizon(half_now + 2);
+    move_now(half_start_ns(half_now + 1) - 40, 4096);
+    place_at(710, half_start_ns(half_now + 2) + 100);
+    for (int i = 0; i < 1015; i++) begin
+      void'(push_desc(710, 2));
+    end
+    wait_inserted();
+    move_now(half_start_ns(half_now + 1) + 20, 4096);
+    pop_percent = 45;
+    stream(720, 0, 2400, 14);
+    pop_percent = 100;
+    now_step = 1024;
+    drain(20000);
+
+    for (int round = 0; round < 8; round++) begin
+      flow = 700 + round;
+      half_now = half_of(now_abs);
+      wait_horizon(half_now + 2);
+      move_now(half_start_ns(half_now + 1) - 40, 4096);
+      place_at(flow, half_start_ns(half_now + 2) + 100);
+      stream(flow, 2, 40 + 8 * round, 0);
+      now_step = 1024;
+      stream(flow, 2, 1200, 16 + 2 * (round % 4));
+      drain(20000);
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -1321,6 +1383,7 @@ module pcr_slice_tb;
       "scrub": run_scrub();
       "reset": run_reset();
       "random": run_random();
+      "bypass": run_bypass();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -251,6 +251,7 @@ module pcr_tb;
   int sb_due [MAX_DESCRIPTORS];
   int sb_advance [MAX_DESCRIPTORS];
   int sb_on_time [MAX_DESCRIPTORS];
+  bit sb_clamp_maybe [MAX_DESCRIPTORS];
   int sb_index [logic [35:0]];
   int sb_count = 0;
   int outstanding = 0;
@@ -373,7 +374,8 @@ module pcr_tb;
 
     if (difference(raw_low, half_start(horizon_high + HORIZON_HALVES)) >= 0)
       clamp_certain[slice_index]++;
-    if (difference(raw_high, half_start(horizon_low + HORIZON_HALVES)) >= 0)
+    sb_clamp_maybe[index] = difference(raw_high, half_start(horizon_low + HORIZON_HALVES)) >= 0;
+    if (sb_clamp_maybe[index])
       clamp_possible[slice_index]++;
     if (difference(low, half_start(horizon_high)) >= 0)
       coarse_certain[slice_index]++;
@@ -1723,7 +1725,39 @@ module pcr_tb;
       traffic_wait();
     end
     drain(12000);
+    rate_load();
     check_counters();
+  endtask
+
+  // Each RATE_FLOW write takes one frame of its slice's front end, which otherwise issues a
+  // descriptor in every frame. With one slice offered a descriptor every two cycles and four rate
+  // writes of its other flows during that, the slice falls behind by four frames and a scrub, which
+  // the queues in front of it absorb, so every descriptor is accepted in the cycle it is offered.
+  task automatic rate_load();
+    localparam int COUNT = 300;
+    int first;
+    int base;
+    int worst;
+    logic [11:0] flow;
+    drain(12000);
+    flow = 12'((2 << 10) | 90);
+    first = sb_count;
+    base = edge_count + 4;
+    for (int k = 0; k < COUNT; k++)
+      send(make_desc(flow, 16'd64), base + 2 * k);
+    wait_core(100);
+    for (int k = 0; k < 4; k++)
+      set_rate(flow + 12'(k + 1), 24'(k * 256 + 256));
+    traffic_wait();
+    worst = 0;
+    for (int k = 0; k < COUNT; k++)
+      if (sb_accept[first + k] - (base + 2 * k) > worst)
+        worst = sb_accept[first + k] - (base + 2 * k);
+    $display("rate load: %0d descriptors to one slice beside four rate writes, accepted at most %0d cycles late",
+             COUNT, worst);
+    if (worst > 4)
+      fail($sformatf("rate load: a descriptor offered at one every two cycles waited %0d cycles", worst));
+    drain(12000);
   endtask
 
   task automatic test_relock();
@@ -1804,6 +1838,55 @@ module pcr_tb;
   task automatic test_review();
     play_file("review.hex");
     deep_backlog();
+  endtask
+
+  // every coarse record of every slice
+  // At 32 ns a cycle, one flow a slice at 8 ns/B with 512-byte descriptors steps its departure by
+  // 4,096 ns, so two descriptors fall in each half from now to the horizon and the rest are clamped
+  // into the record of half M + 31. Each of the 32 records of each slice is appended to while empty
+  // and while it holds entries, then migrates as the time base passes it. A second round with
+  // another flow a slice starts 3,000 cycles later, while the records of the first still hold
+  // entries. Each slice is offered one descriptor every four cycles, so no queue in front of a slice
+  // backs up and the slice reads the flow state within 16 cycles of the acceptance. With the egress
+  // always ready, each descriptor that cannot be clamped leaves within 8 cycles of its slot coming
+  // due (the slot of its upper departure bound), plus 8 cycles for the four slices that share the
+  // slot.
+  task automatic test_records();
+    localparam int LATE_LIMIT = 8 + 8;
+    int first;
+    int due;
+    int checked;
+    int worst;
+    first = sb_count;
+    fresh_core(32'h2000_0000);
+    slack_cycles = 16;
+    egress_mode = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++)
+        set_rate(12'((s << 10) | (40 + round)), 24'h080000);
+      for (int k = 0; k < 70; k++)
+        for (int s = 0; s < 4; s++)
+          send(make_desc(12'((s << 10) | (40 + round)), 16'd512), 0);
+      traffic_wait();
+      wait_core(3000 + 1400 * round);
+    end
+    drain(40000);
+    check_counters();
+    checked = 0;
+    worst = -1000;
+    for (int index = first; index < sb_count; index++) begin
+      if (sb_state[index] != SENT || sb_clamp_maybe[index])
+        continue;
+      checked++;
+      due = first_cycle_at(slot_start(sb_high[index]));
+      if (sb_egress[index] - due > worst)
+        worst = sb_egress[index] - due;
+      if (sb_egress[index] > due + LATE_LIMIT)
+        fail($sformatf("records: %s left in cycle %0d, its slot came due by cycle %0d", describe(index),
+                       sb_egress[index], due));
+    end
+    $display("records: %0d descriptors checked for lateness, the latest %0d cycles after its slot came due",
+             checked, worst);
   endtask
 
   // egress order across slices
@@ -1954,6 +2037,7 @@ module pcr_tb;
       "relock": test_relock();
       "coarse": test_coarse();
       "review": test_review();
+      "records": test_records();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d descriptors accepted, %0d core cycles since the last reset", test_name,
