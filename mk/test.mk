@@ -31,6 +31,8 @@ test:
 	@$(call test_step,targets-check-cases,tests/check_targets.sh)
 	@$(call test_step,scan-shift-check-cases,tests/check_scan.sh)
 	@$(call test_step,reset-x-check-cases,tests/check_reset.sh)
+	@$(call test_step,flat-timing-check-cases,tests/check_flat_timing.sh)
+	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the scan shift check on clean cases of both levels and on broken ones, whose failures must be exactly the recorded ones.
 set -u
 cd "$(dirname "$0")/.."
 
