@@ -155,10 +155,10 @@ runs/pcr_top_place.png: $(BUILD)/pcr_top/place.def flow/picture.tcl
 	timeout 600 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pcr_top/logs/picture.log 2>&1
 	test -s $@
 
-# picture of the routed top, with the lower metals and the grid hidden
+# picture of the routed top, with M4 to M6 shown; M7 is mostly power straps over the slices
 runs/pcr_top_route.png: $(BUILD)/pcr_top/final.def flow/picture.tcl
 	mkdir -p $(@D)
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen $(call layout_env,pcr_top) DEF=$< IMAGE=$@ IMAGE_WIDTH=480 HIDDEN_LAYERS="M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	QT_QPA_PLATFORM=offscreen $(call layout_env,pcr_top) DEF=$< IMAGE=$@ IMAGE_WIDTH=480 HIDDEN_LAYERS="M1 M2 M3 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	timeout 600 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pcr_top/logs/picture_route.log 2>&1
 	test -s $@
