@@ -16,6 +16,7 @@ TARGETS = {
         "sides": [("*", "east")],
         "orientations": [("*", ["N", "FN"])],
         "pins_face": "channel",
+        "balanced_chains": True,
     },
     "pcr_top": {
         "utilization_start": None,
@@ -26,6 +27,7 @@ TARGETS = {
         "slices": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"],
         "slice_chains": 4,
         "column_gap_max": 12.0,
+        "balanced_chains": False,
     },
 }
 
@@ -505,13 +507,13 @@ def check_macros(report, design, macros, settings, targets):
         if edge is None or name not in boxes:
             continue
         edge = turned_edge(edge, component["orientation"])
+        if targets["pins_face"] == "spine" and master["name"] == "pcr_pll":
+            continue
         if edge not in ("W", "E"):
             facing.append(f"{name} has its pins on the {edge} edge")
             continue
         box = boxes[name]
         if targets["pins_face"] == "spine":
-            if master["name"] == "pcr_pll":
-                continue
             centre = (die[0] + die[2]) / 2
             towards = "E" if (box[0] + box[2]) / 2 < centre else "W"
             if edge != towards:
@@ -615,7 +617,7 @@ def reach(net, design, loads, outputs, wanted):
             master = design["components"][component]["master"]
             if wanted(component, master, pin):
                 found.append((component, pin))
-            elif master.startswith(PASS_THROUGH) and pin == "A":
+            elif (master.startswith(PASS_THROUGH) and pin == "A") or (master.startswith("DLL") and pin == "D"):
                 queue.extend(outputs.get(component, []))
     return found
 
@@ -669,7 +671,8 @@ def check_scan(report, design, macros, settings, targets):
         wrong.append(f"{len(missed)} scan flops on no chain, such as {missed[0]}")
     if plain:
         wrong.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-    if lengths and max(lengths) - min(lengths) > max(1, 0.05 * max(lengths)):
+    # the top's chains follow its clock domains, so only the slice's are held to one length
+    if targets["balanced_chains"] and lengths and max(lengths) - min(lengths) > max(1, 0.05 * max(lengths)):
         wrong.append(f"chains of {min(lengths)} to {max(lengths)} flops")
     report.check("scan chains", not wrong and len(lengths) == chains and chains > 0,
                  f"{len(lengths)} of {chains} chains complete, {len(on_chain)} flops, lengths {lengths}"

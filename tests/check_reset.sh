@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the reset check on a clean case and on one whose toggle flop has no reset, which must fail as recorded.
 set -u
 cd "$(dirname "$0")/.."
 
