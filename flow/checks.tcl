@@ -142,26 +142,6 @@ proc check_macros {orientations} {
     puts "macros: [llength $boxes] legal"
 }
 
-# a level that gives shift constraints has hold repaired in that mode too, at both corners, because its clock domains
-# share scan_clk there and the paths between them are timed
-proc read_stage_constraints {} {
-    set shift [expr {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""}]
-    if {$shift} {
-        set_mode func
-    }
-    read_constraints $::env(SDC)
-    set_propagated_clock [all_clocks]
-    if {!$shift} {
-        return
-    }
-    set_mode shift
-    read_constraints $::env(SHIFT_SDC)
-    set_propagated_clock [all_clocks]
-    define_scene shift_ss -mode shift -liberty $::env(LIBS)
-    define_scene shift_ff -mode shift -liberty $::env(FAST_LIBS)
-    set_mode func
-}
-
 # a net that carries a port's name but not the port is joined to the port in any written netlist
 proc check_port_net_names {} {
     set block [ord::get_db_block]
@@ -176,4 +156,25 @@ proc check_port_net_names {} {
     if {$faults > 0} {
         flow_error "$faults nets carry the name of a port that they do not reach"
     }
+}
+
+# a level that gives shift constraints has hold repaired in that mode too, at both corners, because its clock domains
+# share scan_clk there; the mode's scenes come before its constraints, whose port budgets take their clock's mean
+# arrival in the scene of the commands
+proc read_stage_constraints {} {
+    set shift [expr {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""}]
+    if {$shift} {
+        set_mode func
+    }
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+    if {!$shift} {
+        return
+    }
+    set_mode shift
+    define_scene shift_ss -mode shift -liberty $::env(LIBS)
+    define_scene shift_ff -mode shift -liberty $::env(FAST_LIBS)
+    read_constraints $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
