@@ -53,7 +53,6 @@ proc ::flat::ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 # Any error of the script itself ends in a FAIL line too, with its trace.
 if {[catch {
 
-# ---------------------------------------------------------------------------------------------------------------------
 # parameters and files
 
 set ::flat::root [file dirname [file dirname [file normalize [info script]]]]
@@ -140,15 +139,12 @@ puts "flat: constraints $::flat::sdc"
 puts "flat: reports in $::flat::out"
 sta::set_thread_count $::flat::threads
 
-# ---------------------------------------------------------------------------------------------------------------------
 # libraries, netlists, link
 
 if {[info commands suppress_message] ne ""} { suppress_message STA 1212 } else { suppress_msg 1212 }
 foreach ::flat::lib [concat $::flat::libs $::flat::macro_libs] {
     if {[catch { read_liberty $::flat::lib } message]} { ::flat::abort "cannot read $::flat::lib: $message" }
 }
-# The macros' cells: their clock pins are no sinks of the tree when the port budgets take the mean register arrival.
-set ::flat::macro_cells {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 pcr_pll}
 ::flat::say "libraries read: [llength $::flat::libs] standard, [llength $::flat::macro_libs] macro ($::flat::rewritten rewritten by the sign-off)"
 
 foreach ::flat::netlist [list $::flat::slice_v $::flat::top_v] {
@@ -231,7 +227,6 @@ if {[llength $::flat::merged]} {
     ::flat::fail "netlist: [llength $::flat::merged] boundary nets have more than one driver: [join $::flat::merged {; }]"
 }
 
-# ---------------------------------------------------------------------------------------------------------------------
 # parasitics: the top's own, then each slice copy's under its instance
 
 proc ::flat::read_parasitics {} {
@@ -248,7 +243,6 @@ proc ::flat::read_parasitics {} {
 ::flat::read_parasitics
 ::flat::say "parasitics read"
 
-# ---------------------------------------------------------------------------------------------------------------------
 # constraints, as the sign-off reads them: from the project's root, with its variables, after the tree
 
 set ::clock_tree_built 1
@@ -256,14 +250,6 @@ foreach {::flat::name ::flat::value} [list SIGNOFF_CORNER $::flat::corner SIGNOF
     set ::$::flat::name $::flat::value
     set ::env($::flat::name) $::flat::value
 }
-# The sign-off leaves the macros' clock pins out of the mean register arrival, which it finds among the layout's blocks.
-# This session has no layout, so once the helper is read its list of macros is the macro libraries' cells.
-proc ::flat::after_source {command code result op} {
-    if {[file tail [lindex $command end]] eq "sdc.tcl" && [namespace exists ::clock_arrival]} {
-        proc ::clock_arrival::macros {} { return $::flat::macro_cells }
-    }
-}
-trace add execution source leave ::flat::after_source
 if {$::flat::scale != 1} {
     # A tightened (or loosened) clock: every period and waveform the SDC creates is scaled.
     rename ::create_clock ::flat::real_create_clock
@@ -279,7 +265,6 @@ if {$::flat::scale != 1} {
 if {[catch { uplevel #0 [list source $::flat::sdc] } message]} {
     ::flat::abort "constraints [file tail $::flat::sdc]: $message"
 }
-trace remove execution source leave ::flat::after_source
 cd $::flat::root
 foreach ::flat::clock [all_clocks] { if {![$::flat::clock is_virtual]} { set_propagated_clock $::flat::clock } }
 set_operating_conditions -analysis_type on_chip_variation
@@ -297,24 +282,9 @@ sta::set_gated_clk_checks_enabled 1
 ::flat::read_parasitics
 ::flat::say "constraints read, parasitics read again"
 
-set ::flat::references {}
-if {[array exists ::clock_arrival::chosen]} {
-    foreach ::flat::key [lsort [array names ::clock_arrival::chosen]] {
-        lassign [split $::flat::key ,] ::flat::clock ::flat::pin
-        lappend ::flat::references "$::flat::clock $::flat::pin"
-    }
-}
 set ::flat::clock_text [::flat::capture { report_clock_properties }]
-if {[info procs ::clock_arrival::macros] ne ""} {
-    set ::flat::left_out [expr {[::clock_arrival::macros] eq $::flat::macro_cells ? "the clock pins of $::flat::macro_cells" : "the helper's own list"}]
-} else {
-    set ::flat::left_out "nothing (the constraints did not read the helper)"
-}
-::flat::write clocks.rpt "$::flat::clock_text\nPort budgets count from (clock, reference pin):\n[join $::flat::references \n]\n"
-::flat::append_to clocks.rpt "Left out of the mean register arrival: $::flat::left_out\n"
-foreach ::flat::line $::flat::references { puts "flat: port budgets from $::flat::line" }
+::flat::write clocks.rpt "$::flat::clock_text\n"
 
-# ---------------------------------------------------------------------------------------------------------------------
 # annotation: every loaded net's driver must have its parasitics (a driver with no load has none to have)
 
 proc ::flat::loaded {pin_name} {
@@ -350,7 +320,6 @@ if {$::flat::partial > 0} {
     ::flat::fail "parasitics: $::flat::partial drivers are partly annotated, e.g. [lrange $::flat::partly 0 4] (annotation.rpt)"
 }
 
-# ---------------------------------------------------------------------------------------------------------------------
 # checks of the constraints: unconstrained and unclocked endpoints, loops
 
 set ::flat::setup_text [::flat::capture { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }]
@@ -365,7 +334,6 @@ set ::flat::loops [::flat::counted $::flat::setup_text "combinational loop"]
 ::flat::say "check_setup: $::flat::unconstrained unconstrained endpoints, $::flat::unclocked unclocked register pins, $::flat::loops combinational loops"
 if {$::flat::loops > 0} { ::flat::note "the timer cuts $::flat::loops combinational loops (check_setup.rpt)" }
 
-# ---------------------------------------------------------------------------------------------------------------------
 # slack by class: where a path starts and ends (a slice copy or the top), and whether it crosses a slice's boundary
 
 proc ::flat::domain {pin_name} {
@@ -442,7 +410,6 @@ foreach ::flat::check {setup hold} {
     ::flat::say "$::flat::check: $::flat::count($::flat::check,all) endpoints timed"
 }
 
-# ---------------------------------------------------------------------------------------------------------------------
 # verdict and summary
 
 set ::flat::table {}
