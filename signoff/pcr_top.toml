@@ -1,11 +1,15 @@
-include = "signoff/pcr_top.limits.toml"
+include = ["signoff/pcr_top.limits.toml", "signoff/pcr_top.bumps.toml"]
 design = "designs/pcr_top.json"
+patience = 3
 related_clocks = [["clk_core", "clk_axi"]]
 
+[vars]
+layout = "build/pcr_top"
+
 [files]
-synth = "build/pcr_top/synth/synth.v"
-def = "build/pcr_top/final.def"
-gds = "build/pcr_top/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -71,11 +75,23 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, added when the chains are stitched"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["ref_rst_n"]
+to = ["u_clocking.u_pll_ctrl.hold_q"]
+modes = ["func"]
+reason = "the raw reference reset sets hold_q at once, and at its release the synchronized reference reset still holds hold_q's data input at 1 for two cycles, so the release meets a register whose input equals its state"
 
 [[crossing]]
 scheme = "reset"
@@ -85,13 +101,13 @@ reason = "each reset pin is asserted asynchronously into the two-flop synchroniz
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.u_pll_ctrl.hold_q", "u_clocking.u_ref_rst_sync.second"]
+from = ["u_clocking.u_pll_ctrl.hold_q"]
 modes = ["func"]
-reason = "the reference reset and the hold until lock assert the core and axi resets asynchronously, released through their synchronizers"
+reason = "the hold until lock asserts the core and axi resets asynchronously, released through their synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.pll_locked"]
+from = ["u_clocking.u_pll.lock"]
 reason = "pll lock is an asynchronous output of the black box, synchronized in the reference and axi domains"
 
 [[crossing]]
@@ -107,8 +123,7 @@ reason = "clock-stop acknowledges back into the reference domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi_regs.div_toggle_q"]
-gated_by = ["u_clocking.u_incr_rst_sync.second"]
-reason = "divider request toggle from the axi register file; the axi-side reset holds it low"
+reason = "divider request toggle from the axi register file, cleared asynchronously by the axi-side reset"
 
 [[crossing]]
 scheme = "synchroniser"
