@@ -297,9 +297,18 @@ the middle of each slice's spine edge, and to the top's own tree. The top's boun
 slices' internal latency. The ``clk_axi`` tree is balanced to the core tree at the crossing registers.
 
 The static IR-drop limit of 3% a rail is shared out as 2% at the top and 1% inside a slice, since the drops of the two
-levels add, and the PLL's supply pins get at most 1%. Power enters through a bump array on M9. For IR analysis the
-macros draw 2.5 mW (256x64), 2 mW (128x64) and 1.5 mW (256x32), and the PLL 6 mA, which is 4.2 mW at 0.7 V. The bump
-pitch is chosen from the first IR analysis of the routed top against the 2% budget and written here then.
+levels add, and the PLL's supply pins get at most 1%. For IR analysis the macros draw 2.5 mW (256x64), 2 mW (128x64)
+and 1.5 mW (256x32), and the PLL 6 mA, which is 4.2 mW at 0.7 V. Each slice draws about 82 mW, so the die takes about
+347 mW, 3.6 W/mm².
+
+The top's grid has M7 straps of 0.544 µm at a 2.7 µm pitch, which meet every M6 supply pin row of the slices, and M8
+and M9 straps of 2 µm (the layers' widest) at a 6 µm pitch. Power enters through bump pads of 16 µm on M9, each rail
+on a square grid of 40 µm with the two rails offset by half a pitch, which leaves 24 µm between pads of one rail. The
+pitch was chosen from the first IR analyses of the routed top. Sign-off draws a hardened slice's current at its
+centre on each pin row, so the worst drop sits there and is set by the nearest M6 to M7 connections, and a bump
+pitch between 30 and 43 µm moved it by less than a point. With this grid the top reads 2.7% (VDD) and 2.5% (VSS),
+which misses its 2% share, while the PLL's pins read under 1%. The runs are recorded in Top power grid and bump
+pitch.
 
 Every flop is on scan. Each slice has four chains and the top four more, one for each domain group, with a lockup
 latch where the AXI and reference registers share a chain. Chains are stitched by placement after global placement,
@@ -336,3 +345,10 @@ synthesis of the whole slice gave the counts below, so ``COARSE_SLOTS`` is set t
 Even at 16 the slice is 31% over the estimate, and the top (21,400 cells at its first synthesis) 65% over, because the
 estimate left out the flow-state pipeline's forwarding, the release lookahead and the spine's receive buffers. The
 outline follows from the cell count at 54% (section Floorplan), so the slice and the die are wider than first planned.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8a3e48, whose change to the divider request register was the last that the sign-off
+runs of both levels called for. From there on, an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it in ``runs/``.

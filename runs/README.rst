@@ -13,5 +13,5 @@ utilization is cell area over the core area less the macro area.
    :header-rows: 1
 
 Each run that decided something has a record in this folder: Slice outline, First slice placement, First top
-floorplan and placement, Checks of the flow, Coarse slot count, First routed slice, First sign-off of the slice and First routed
-top.
+floorplan and placement, Checks of the flow, Coarse slot count, First routed slice, First sign-off of the slice, First routed
+top, First sign-off runs of the top and Top power grid and bump pitch.

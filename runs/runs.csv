@@ -24,3 +24,5 @@ top_cts_1,pcr_top,clock tree,28084,4505,24.9,+10.6,0,+20.0,,,clk_axi 200 ps ahea
 top_route_1,pcr_top,failed at detailed route,30395,4671,25.8,+11.2 (global route),0,+20.0,0,646 router markers,slices 48 nm off the top's M6 tracks
 top_final_1,pcr_top,final and GDS,30426,4658,25.7,+12.1,0,+17.9,0,0 router markers,slices on a 0.192 um grid; crossing skew 31.1 ps at SS with the delay line sized at the clock tree
 top_final_2,pcr_top,final and GDS,30495,4668,25.8,+16.4,0,+17.8,0,0 router markers,delay line sized again on the global routes; crossing skew 7.6 ps at SS
+top_final_3,pcr_top,final and GDS,35306,5080.9,28.5,+0.7,0,+18.9,0,0 router markers,port nets renamed; output buffers; shift hold in a second mode whose port budgets came out of zero arrival; M7 straps at 2.7 um and M8 and M9 of 2 um at 6 um; sign-off setup -0.1 ps on scan_in[18]
+top_final_4,pcr_top,final and GDS,31741,4759.7,26.7,+11.9,0,+17.5,0,0 router markers,shift scenes defined before their constraints; sign-off setup +32.6 ps and hold +16.4 ps; crossing skew 14.8 ps at SS

@@ -1,0 +1,66 @@
+First sign-off runs of the top
+==============================
+
+The routed top (run ``top_final_2``) was judged by sign-off for the first time with every check but mutants, DRC and
+LVS, in three rounds on successive layouts (run folders ``so_top_a``, ``so_top_b`` and ``so_top_c``). The layout
+was rebuilt between rounds from the clock tree stage on.
+
+Round a: the forwarded clock ports
+----------------------------------
+
+The structure and RTL checks found loops and fighting drivers on the two forwarded clocks::
+
+    fail loop: 2 combinational loops ... (clkbuf_0_clk_axi_out, clkbuf_3_2__f_clk_axi_out, clkbuf_port_clk_axi_out)
+    fail drivers: 2 nets with drivers that can fight ...: clk_axi_out, clk_core_out
+    fail registers: 6899 of 6951 registers' next states differ from the RTL
+
+When the clock tree stage moved each forwarded clock port onto a leaf buffer of its own, the gate's net kept the
+port's name. The DEF keeps the two apart, but any netlist written from it joins them, so the port buffer drove the
+tree root. Every gate-level run of the top stopped at cycle 0, and flat timing saw the slice clocks through the port
+branch. The gate's net is now renamed, and the final stage fails on any net that carries a port's name without the
+port. That check fails on the ``top_final_2`` database and passes on the rebuilt one.
+
+Round b: gate-level runs, outputs, shift hold and crossings
+-----------------------------------------------------------
+
+* Every gate-level run stopped in its first time step (``Inactive region did not converge``). From a random start
+  the PLL model could find ``lock`` high before a divider was taken and toggle its clocks in zero time. The model now
+  waits a reference period in that case.
+* ``port_buffers`` failed on ``axi_arready``, ``axi_awready``, ``axi_bvalid`` and ``axi_rvalid``, driven by gates
+  that also feed logic inside. Placement now puts a buffer at such a pin.
+* In the shift mode, where every domain runs on ``scan_clk``, twelve paths from the reference domain's divider
+  registers into the AXI register file missed hold by up to 92 ps at SS, and ``scan_out[19]`` missed output hold by
+  103 ps, because the reference domain's registers are clocked about 220 ps ahead of the core and AXI trees. The
+  clock tree, global route and routed stages now repair hold in the shift mode as a second mode at both corners,
+  and the reference domain's flops now start chain 19 instead of ending it, so the chain ends on AXI flops.
+* The crossing check listed the divider request toggle gated by the AXI-side reset ahead of the reference
+  synchronizer. The toggle register now clears asynchronously on that reset and leaves the domain alone. The PLL
+  lock entry now names the PLL's pin, and the raw reference reset that sets ``hold_q`` has an entry of its own,
+  with its reason.
+
+Round c and the layout after it
+-------------------------------
+
+Round c passed gate-level simulation (20 of 20 runs), electrical, structure, RTL comparison and equivalence. What was
+left: ``scan_out[19]`` output hold in the shift mode (−149 ps, the chain then still ended on reference flops), its
+functional output budget against ``ref_clk`` (0.106 ns off the mean arrival), and a reset entry naming a register
+that carries no crossing. All three are mended in the layout and configuration that the whole runs use.
+
+.. list-table:: Sign-off rounds of the top
+   :header-rows: 1
+
+   * - Round
+     - Layout
+     - Failed beside pending rows
+   * - a
+     - ``top_final_2``
+     - structure, RTL comparison, electrical, slack (shift hold), crossings
+   * - b
+     - port nets renamed
+     - gate-level runs, electrical, slack (shift hold), crossings, IR
+   * - c
+     - shift hold repair, output buffers
+     - slack (one output hold), SDC budget of ``scan_out[19]``, one crossing entry
+
+The IR figures of rounds b and c left out the slices' own power, which sign-off takes from the slice's whole run
+under ``build/signoff``; the power grid record gives the figures with it.
