@@ -64,3 +64,47 @@ that carries no crossing. All three are mended in the layout and configuration t
 
 The IR figures of rounds b and c left out the slices' own power, which sign-off takes from the slice's whole run
 under ``build/signoff``; the power grid record gives the figures with it.
+
+Whole runs
+----------
+
+The first whole run of the top (``so_top_d``, layout ``top_final_3``) passed DRC and LVS on the merged layout of the
+top and the four slices, and failed only on its pending rows, on functional setup (−0.1 ps from ``scan_in[18]``,
+whose input had been padded for a shift hold that was not there) and on the open items. DRC took 29 minutes of the
+run on 202 of the die's 1,008 windows. The padding came from reading the shift constraints before their scenes
+existed; with the order mended (``top_final_4``) the whole run reads::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          ... 505058 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  lvs          ... traced to their pins, and not checked inside: pcr_slice
+    OPEN  ir           fail drop/VDD: 2.7463 % (at most 2), 19.2 mV at u_slice1 (73.98, 203.112)
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+    OPEN  levels       fail pcr_slice: build/signoff/pcr_slice/report.json says OPEN
+    SIGNOFF OPEN pcr_top (not signed off): 26 passed; open: mutants, ir, levels
+
+The slice's whole run on the same commit reads ``SIGNOFF OPEN pcr_slice (not signed off): 27 passed; open:
+mutants``. Flat timing of the two levels on these runs' netlists and parasitics passes in both modes: setup
++32.6 ps at SS (slice to top +141.2 ps, top to slice +141.0 ps, inside a slice +46.7 ps), hold +40.9 ps at SS and
++16.8 ps at FF, in about 4.5 minutes and 3.8 GB a mode and corner.
+
+.. list-table:: Top before and after the shift scene order
+   :header-rows: 1
+
+   * - Figure
+     - ``top_final_3``
+     - ``top_final_4``
+   * - Cells
+     - 35,306
+     - 31,741
+   * - Sign-off setup
+     - −0.1 ps
+     - +32.6 ps
+   * - Sign-off hold
+     - +12.8 ps
+     - +16.4 ps
+   * - Flat setup at SS
+     - +9.2 ps
+     - +32.6 ps
+   * - Flat hold at FF
+     - +16.9 ps
+     - +16.8 ps
