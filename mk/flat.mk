@@ -40,6 +40,10 @@ flat-timing:
 	{ echo -e "mode\tcorner\tcheck\tclass\tslack_ps\tendpoints\tjudged"; \
 	  for run in $(FLAT_RUNS); do f=$(FLAT_OUT)/$${run%:*}/$${run#*:}/results.tsv; \
 	    if [ -f $$f ]; then tail -n +2 $$f; else echo -e "$${run%:*}\t$${run#*:}\t-\tno results\t-\t-\t-"; fi; done; } | column -t -s $$'\t'; \
+	echo; echo "clock insertion at the registers, ps"; \
+	{ echo -e "mode\tcorner\tclock\tlevel\tregisters\tmin_ps\tmax_ps\tmean_ps"; \
+	  for run in $(FLAT_RUNS); do f=$(FLAT_OUT)/$${run%:*}/$${run#*:}/latency.tsv; \
+	    [ -f $$f ] && tail -n +2 $$f; done; } | column -t -s $$'\t'; \
 	echo "wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "FAIL flat timing: a session failed (logs $(FLAT_OUT)/*.log)"; exit 1; fi; \
 	echo "PASS flat timing"

@@ -410,6 +410,39 @@ foreach ::flat::check {setup hold} {
     ::flat::say "$::flat::check: $::flat::count($::flat::check,all) endpoints timed"
 }
 
+# clock insertion at the registers of each level, and its spread over both levels
+set ::flat::latency [list [join {mode corner clock level registers min_ps max_ps mean_ps} \t]]
+set ::flat::latency_lines {}
+foreach ::flat::clock [all_clocks] {
+    set ::flat::groups [dict create]
+    foreach ::flat::pin [all_registers -clock $::flat::clock -clock_pins] {
+        set ::flat::arrival [get_property $::flat::pin arrival_max_rise]
+        if {![string is double -strict $::flat::arrival] || abs($::flat::arrival) > 1e20} {
+            continue
+        }
+        set ::flat::level [lindex [split [get_full_name $::flat::pin] /] 0]
+        if {$::flat::level ni $::flat::slices} {
+            set ::flat::level top
+        }
+        dict lappend ::flat::groups $::flat::level $::flat::arrival
+        dict lappend ::flat::groups all $::flat::arrival
+    }
+    dict for {::flat::level ::flat::values} $::flat::groups {
+        set ::flat::sorted [lsort -real $::flat::values]
+        set ::flat::low [lindex $::flat::sorted 0]
+        set ::flat::high [lindex $::flat::sorted end]
+        set ::flat::mean [expr {[tcl::mathop::+ {*}$::flat::values] / [llength $::flat::values]}]
+        lappend ::flat::latency [join [list $::flat::mode $::flat::corner [get_name $::flat::clock] $::flat::level \
+            [llength $::flat::values] [format %.1f $::flat::low] [format %.1f $::flat::high] [format %.1f $::flat::mean]] \t]
+        if {$::flat::level in {top all}} {
+            lappend ::flat::latency_lines [format "clock %s, %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, spread %.1f" \
+                [get_name $::flat::clock] $::flat::level [llength $::flat::values] $::flat::low $::flat::high $::flat::mean \
+                [expr {$::flat::high - $::flat::low}]]
+        }
+    }
+}
+::flat::write latency.tsv "[join $::flat::latency \n]\n"
+
 # verdict and summary
 
 set ::flat::table {}
@@ -438,6 +471,7 @@ set ::flat::summary "\nFlat timing, $::flat::mode at $::flat::corner (slack in p
 append ::flat::summary [format "%-6s %-20s %10s %9s  %s\n" check class slack endpoints verdict]
 foreach ::flat::row $::flat::table { append ::flat::summary [format "%-6s %-20s %10s %9s  %s\n" {*}$::flat::row] }
 append ::flat::summary "unconstrained endpoints: $::flat::unconstrained; unclocked register pins: $::flat::unclocked\n"
+foreach ::flat::line $::flat::latency_lines { append ::flat::summary "$::flat::line\n" }
 foreach ::flat::line $::flat::notes { append ::flat::summary "note: $::flat::line\n" }
 append ::flat::summary "run time [::flat::elapsed]; reports in $::flat::out\n"
 if {[llength $::flat::failures]} {

@@ -26,7 +26,7 @@ through a macro is an estimate.
 | Throughput | at least 990 descriptors per 1,000 cycles in and out | 1,000 in, 999 out | bench `workload` |
 | Due to egress | at most 10 cycles | 8 cycles | bench `latency` |
 | Slice clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 30.1 ps, port skew 9.2 ps, skew 27.0 ps | slice sign-off |
-| Top clock tree | AXI and core crossing registers within 30 ps | 14.8 ps at SS, 14.0 ps at FF | flow report of `top_final_4` |
+| Top clock tree | AXI and core crossing registers within 30 ps; the top's registers balanced to the slices' | crossing 14.8 ps at SS, 14.0 ps at FF; `clk_core` at the registers of both levels 323.9 to 359.9 ps at SS (mean 353.4 ps at the top, 338.1 to 344.2 ps in the slices) and 196.8 to 223.2 ps at FF (204.7 ps, 206.1 to 211.0 ps) | flow report of `top_final_4`; flat timing |
 | Slice static IR drop | 1% of the 3% a rail | 0.97% | slice sign-off |
 | Top static IR drop | 2% a rail | **2.7% VDD, 2.5% VSS (missed)** | top sign-off |
 | Top and slice drop together | 3% a rail | **3.7% VDD, 3.5% VSS (missed)** | drop targets |
