@@ -87,7 +87,7 @@ mutants``. Flat timing of the two levels on these runs' netlists and parasitics 
 +32.6 ps at SS (slice to top +141.2 ps, top to slice +141.0 ps, inside a slice +46.7 ps), hold +40.9 ps at SS and
 +16.8 ps at FF, in about 4.5 minutes and 3.8 GB a mode and corner. It also gives each clock's insertion at the
 registers of both levels: ``clk_core`` reaches the top's 6,670 registers at 343.4 to 359.9 ps at SS and the slices'
-33,352 at 323.9 to 359.6 ps, so the top sits 9 to 15 ps behind the slices' means at SS and 2 to 6 ps ahead of them at
+33,352 at 323.9 to 359.6 ps, so the top sits 9 to 15 ps behind the slices' means at SS and 1 to 6 ps ahead of them at
 FF. The few AXI-domain registers at 157 ps are the stop-gate synchronizers on the free-running PLL clock, ahead of
 the gate.
 
