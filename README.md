@@ -49,7 +49,7 @@ needed). The top's whole sign-off passes every check but three: mutants (24 of 3
 and FF, as do the scan shift through all 24 chains and the four-state reset runs of the final netlists. The drop of
 the top and a slice together misses 3%; the PLL's pins meet 1%. Every open item stands in `signoff/pending` with its
 figure and cause. `make signoff` on a clean checkout of commit dbb5166 rebuilt both layouts byte for byte, ran both
-whole sign-offs to these verdicts (slice OPEN, 28 checks passed; top OPEN, 27 passed) and passed 10 of its 11 own
+whole sign-offs to these verdicts (slice OPEN, 28 checks passed; top OPEN, 27 passed) and passed 9 of its 10 own
 checks, all but the summed drop, in about 75 minutes.
 
 The mutant survivors are either equivalent to the design (their reasoning is in the slice bench's document and the
