@@ -399,6 +399,12 @@ def unit_checks():
     expect("placement at horizon", pm.placement(pm.half_start(2), 2, 0), ("coarse", 2))
     expect("cursor limit", pm.placement(pm.half_start(2) - (1 << 8), 2, pm.half_start(2) + (5 << 8)),
            ("fine", 255))
+    expect("rate response, AXI edges after frame starts", pm.rate_response_cycle(295, 271, 1) - 295, 14)
+    expect("rate response, AXI edges on frame starts", pm.rate_response_cycle(338, 271, 0) - 338, 16)
+    expect("rate response over a scrub frame", pm.rate_response_cycle(1285, 271, 1) - 1285, 16)
+    expect("rate response at the longest", pm.rate_response_cycle(1284, 271, 0) - 1284, 18)
+    expect("migration of 40 entries", pm.migration_cycles(40), 164)
+    expect("record that fits a 512-cycle half", pm.migration_entries(0, 512), 127)
     return failures
 
 

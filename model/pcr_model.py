@@ -157,3 +157,44 @@ def descriptor(flow, length, handle):
 
 def descriptor_fields(word):
     return (word >> 52) & 0xFFF, (word >> 36) & 0xFFFF, word & 0xFFFFFFFFF
+
+
+# frame schedule of the slice front end, in core cycles numbered by the edge that starts them
+FRAME_ORIGIN_BEFORE_READY = 3
+SCRUB_PERIOD = 1024
+RATE_ISSUE_CYCLES = 7
+RATE_CREDIT_CYCLES = 5
+
+
+def rate_commit_cycle(taken, ready):
+    """Cycle in which a slice issues a RATE_FLOW write whose address and data were both taken at
+    the edge that starts cycle taken; ready is the first cycle with ingress_ready high after reset."""
+    origin = ready - FRAME_ORIGIN_BEFORE_READY
+    cycle = max(taken + RATE_ISSUE_CYCLES, origin)
+    while (cycle - origin) % 2 or (cycle - origin) % SCRUB_PERIOD == 0:
+        cycle += 1
+    return cycle
+
+
+def rate_response_cycle(taken, ready, axi_parity):
+    """Edge at which axi_bvalid rises: the second edge of clk_axi_out from commit + 5.
+    The AXI edges are the core edges whose number has parity axi_parity."""
+    cycle = rate_commit_cycle(taken, ready) + RATE_CREDIT_CYCLES
+    if cycle % 2 != axi_parity:
+        cycle += 1
+    return cycle + 2
+
+
+# migration walker: one entry in at most two frames whatever the release does
+MIGRATION_CYCLES_PER_ENTRY = 4
+MIGRATION_FINISH_CYCLES = 4
+
+
+def migration_cycles(entries):
+    """Longest time from the start of a migration to its finish, in core cycles."""
+    return MIGRATION_CYCLES_PER_ENTRY * entries + MIGRATION_FINISH_CYCLES
+
+
+def migration_entries(start, late_cycle):
+    """Largest record that is certain to migrate between cycle start and cycle late_cycle."""
+    return max(0, (late_cycle - start - MIGRATION_FINISH_CYCLES) // MIGRATION_CYCLES_PER_ENTRY)

@@ -16,6 +16,12 @@ module pcr_tb;
   localparam int MAX_ERRORS = 20;
   localparam int VECTOR_WORDS = 8 * 2048;
   localparam int SLICE_ENTRIES = 1024;
+  localparam int RATE_ISSUE_CYCLES = 7;
+  localparam int RATE_CREDIT_CYCLES = 5;
+  localparam int FRAME_ORIGIN_BEFORE_READY = 3;
+  localparam int SCRUB_PERIOD = 1024;
+  localparam int MIGRATION_CYCLES_PER_ENTRY = 4;
+  localparam int MIGRATION_FINISH_CYCLES = 4;
 
   // a relock stops the core clock for at least 45 reference cycles, made up of the stop
   // acknowledge synchronizer (2), the step out of STOP (1), the PLL reset (4), the lock time of
@@ -139,6 +145,7 @@ module pcr_tb;
   int notes_late = 0;
 
   int edge_count = 0;
+  int edge_total = 0;
   int core_epoch = 0;
   int axi_epoch = 0;
   int origin_slack = 0;
@@ -168,6 +175,7 @@ module pcr_tb;
   // core cycle count, the time base origin
 
   always @(posedge clk_core_out) begin
+    edge_total = edge_total + 1;
     if (core_rst_n && ref_rst_n)
       edge_count = edge_count + 1;
     else
@@ -636,6 +644,67 @@ module pcr_tb;
     core_rise_time = $realtime;
   end
 
+  // frame origin, AXI edges and write responses, for the RATE_FLOW response time
+  // The slices end their walks together, so the first cycle with ingress_ready high after a reset
+  // fixes the frames of every slice.
+
+  int ready_cycle = -1;
+  int axi_edge_at [4096];
+  int bvalid_rise = -1;
+  bit bvalid_before = 1'b0;
+  int axi_reset_cycle = -100000;
+  bit read_active = 1'b0;
+  int rate_checked = 0;
+
+  always @(negedge clk_core_out) begin
+    if (!core_rst_n || !ref_rst_n || edge_count == 0)
+      ready_cycle = -1;
+    else if (ready_cycle < 0 && ingress_ready === 1'b1)
+      ready_cycle = edge_count;
+  end
+
+  // AXI edges are kept by a core edge count that no reset clears, so that no mark outlives a reset
+  always @(posedge clk_axi_out) begin
+    #(1ps);
+    axi_edge_at[edge_total % 4096] = edge_total;
+    if (axi_bvalid === 1'b1 && !bvalid_before)
+      bvalid_rise = edge_count;
+    bvalid_before = axi_bvalid === 1'b1;
+  end
+
+  function automatic bit frame_start(input int cycle, input int origin);
+    return cycle >= origin && (cycle - origin) % 2 == 0;
+  endfunction
+
+  function automatic bit scrub_frame(input int cycle, input int origin);
+    return (cycle - origin) % SCRUB_PERIOD < 2;
+  endfunction
+
+  // commit in the first frame from taken + 7 that is not the scrub's; axi_bvalid rises at the
+  // second AXI edge from commit + 5
+  task automatic check_rate_response(input int taken, input int origin);
+    int commit;
+    int credit;
+    int expected;
+    int edges;
+    commit = taken + RATE_ISSUE_CYCLES;
+    while (!frame_start(commit, origin) || scrub_frame(commit, origin))
+      commit++;
+    credit = commit + RATE_CREDIT_CYCLES;
+    expected = credit;
+    edges = 0;
+    while (edges < 2 && expected < credit + 8) begin
+      if (axi_edge_at[(expected + edge_total - edge_count) % 4096] == expected + edge_total - edge_count)
+        edges++;
+      if (edges < 2)
+        expected++;
+    end
+    rate_checked++;
+    if (bvalid_rise != expected)
+      fail($sformatf("RATE_FLOW write taken in cycle %0d (frames from %0d): axi_bvalid rose in cycle %0d, expected %0d",
+                     taken, origin, bvalid_rise, expected));
+  endtask
+
   // AXI4-Lite master
 
   int axi_timeout_cycles = 4000;
@@ -682,6 +751,10 @@ module pcr_tb;
     logic [1:0] response;
     int waited;
     int epoch;
+    int taken;
+    int origin;
+    int core_at;
+    bit read_seen;
     forever begin
       while (write_requests.size() == 0)
         @(write_posted);
@@ -699,6 +772,7 @@ module pcr_tb;
       axi_wvalid = (request.order != 1);
       axi_bready = 1'b1;
       waited = 0;
+      read_seen = read_active;
       while (!(address_done && data_done)) begin
         @(negedge clk_axi_out);
         address_fire = axi_awvalid && axi_awready === 1'b1;
@@ -720,6 +794,7 @@ module pcr_tb;
           axi_wvalid = 1'b1;
         if (data_done && !address_done)
           axi_awvalid = 1'b1;
+        read_seen |= read_active;
         waited++;
         if (waited > axi_timeout_cycles) begin
           fail($sformatf("AXI write to %h not accepted", request.address));
@@ -727,8 +802,12 @@ module pcr_tb;
           break;
         end
       end
+      taken = edge_count;
+      origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
+      core_at = core_epoch;
       while (!lost) begin
         @(negedge clk_axi_out);
+        read_seen |= read_active;
         if (axi_bvalid === 1'b1) begin
           response = axi_bresp;
           @(posedge clk_axi_out);
@@ -748,6 +827,9 @@ module pcr_tb;
           break;
         end
       end
+      if (!lost && response === OKAY && request.address == A_RATE_FLOW && ready_cycle > 0
+          && core_at == core_epoch && !read_seen && taken - axi_reset_cycle > 64)
+        check_rate_response(taken, origin);
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_bready = 1'b0;
@@ -770,6 +852,7 @@ module pcr_tb;
       while (read_requests.size() == 0)
         @(read_posted);
       request = read_requests.pop_front();
+      read_active = 1'b1;
       epoch = axi_epoch;
       lost = 1'b0;
       data = 'x;
@@ -823,6 +906,7 @@ module pcr_tb;
       read_result = data;
       read_result_response = response;
       read_result_lost = lost;
+      read_active = 1'b0;
       read_done = request.ticket;
       ->read_finished;
     end
@@ -963,6 +1047,7 @@ module pcr_tb;
     #(DRIVE);
     axi_rst_n = 1'b0;
     axi_epoch++;
+    axi_reset_cycle = edge_count;
     rate_staged = '0;
     #(10ps);
     if (!axi_outputs_low())
@@ -1887,6 +1972,114 @@ module pcr_tb;
     end
     $display("records: %0d descriptors checked for lateness, the latest %0d cycles after its slot came due",
              checked, worst);
+    migration_under_stall();
+  endtask
+
+  // Migration while the release competes
+  // At 16 ns a cycle a half lasts 512 cycles and a slot 4. Slice 1 gets 24 entries in the last slots
+  // of half T - 2, one entry in each of 124 slots of half T - 1 and 52 entries in record T. The egress
+  // is held from 40 cycles before now reaches half T - 1 until 260 cycles after, so half T - 2 is not
+  // empty and record T cannot start to migrate until the egress opens. Then the release works through
+  // the backlog of due one-entry slots and takes a head read in every frame it can, while the walker
+  // moves record T. The walker moves at least one entry in every two frames, so the record is certain
+  // to migrate before now reaches half T when it starts at least 4 x 52 + 4 cycles earlier. An unpaced
+  // flow of slice 1 is offered one descriptor every four cycles from the end of the stall on, and each
+  // must be accepted within 4 cycles, because only a late migration holds the ingress back. One every
+  // two cycles would leave an insertion in stage 1 in every cycle A, which keeps the migration from
+  // starting at all.
+  task automatic migration_under_stall();
+    localparam int STALL = 260;
+    localparam int OFFERS = 120;
+    localparam int OFFER_GAP = 4;
+    localparam int RECORD = 52;
+    logic [18:0] target;
+    logic [11:0] flow_before;
+    logic [11:0] flow_slots;
+    logic [11:0] flow_record;
+    logic [11:0] flow_open;
+    logic [63:0] open_desc [OFFERS];
+    int first;
+    int stall_start;
+    int open_start;
+    int start_limit;
+    int late_cycle;
+    int entries;
+    int worst;
+    int index;
+
+    fresh_core(32'h1000_0000);
+    slack_cycles = 16;
+    egress_mode = 0;
+    first = sb_count;
+    flow_before = 12'((1 << 10) | 60);
+    flow_slots = 12'((1 << 10) | 61);
+    flow_record = 12'((1 << 10) | 62);
+    flow_open = 12'((1 << 10) | 63);
+    set_rate(flow_before, 24'h010000);
+    set_rate(flow_slots, 24'h010000);
+    set_rate(flow_record, 24'h010000);
+    set_rate(flow_open, 24'h000000);
+    target = half_of(now_at(edge_count)) + 19'd5;
+
+    // one descriptor every four cycles, so no queue in front of the slice backs up
+    send(make_desc(flow_before, 16'((half_start(target - 19'd1) - now_at(edge_count) - (40'd600 << 8)) >> 8)), 0);
+    for (int k = 1; k < 24; k++)
+      send(make_desc(flow_before, 16'd1), edge_count + 4 * k);
+    traffic_wait();
+    send(make_desc(flow_slots, 16'((half_start(target - 19'd1) - now_at(edge_count) + (40'd32 << 8)) >> 8)), 0);
+    for (int k = 1; k < 124; k++)
+      send(make_desc(flow_slots, 16'd64), edge_count + 4 * k);
+    traffic_wait();
+    send(make_desc(flow_record, 16'((half_start(target) - now_at(edge_count) + (40'd200 << 8)) >> 8)), 0);
+    for (int k = 1; k < RECORD; k++)
+      send(make_desc(flow_record, 16'd1), edge_count + 4 * k);
+    traffic_wait();
+
+    stall_start = first_cycle_at(half_start(target - 19'd1));
+    open_start = stall_start + STALL;
+    for (int k = 0; k < OFFERS; k++) begin
+      open_desc[k] = make_desc(flow_open, 16'd0);
+      send(open_desc[k], open_start + OFFER_GAP * k);
+    end
+    while (edge_count < stall_start - 40)
+      wait_core(1);
+    egress_hold = 1'b1;
+    while (edge_count < open_start)
+      wait_core(1);
+    egress_hold = 1'b0;
+    traffic_wait();
+    drain(20000);
+    check_counters();
+
+    // the migration starts once now has reached half T - 1 and every entry of half T - 2 has left
+    late_cycle = first_cycle_at(half_start(target));
+    start_limit = stall_start + 4;
+    // the unpaced flow departs at now, which is before half M whenever the slice issues, so it never
+    // enters a record
+    entries = 0;
+    for (int k = first; k < sb_count; k++) begin
+      if (sb_desc[k][63:62] != 2'd1 || sb_state[k] != SENT)
+        continue;
+      if (sb_desc[k][63:52] == flow_open && difference(sb_low[k], half_start(target - 19'd1)) >= 0)
+        continue;
+      if (difference(sb_low[k], half_start(target - 19'd1)) < 0 && sb_egress[k] + 4 > start_limit)
+        start_limit = sb_egress[k] + 4;
+      if (difference(sb_high[k], half_start(target)) >= 0 && difference(sb_low[k], half_start(target + 19'd1)) < 0)
+        entries++;
+    end
+    worst = 0;
+    for (int k = 0; k < OFFERS; k++) begin
+      index = sb_index.exists(open_desc[k][35:0]) ? sb_index[open_desc[k][35:0]] : -1;
+      if (index >= 0 && sb_accept[index] - (open_start + OFFER_GAP * k) > worst)
+        worst = sb_accept[index] - (open_start + OFFER_GAP * k);
+    end
+    $display("migration under stall: half T - 2 empty by cycle %0d, %0d entries in record T, half T from cycle %0d, ingress at most %0d cycles late",
+             start_limit - stall_start, entries, late_cycle - stall_start, worst);
+    if (start_limit + MIGRATION_CYCLES_PER_ENTRY * entries + MIGRATION_FINISH_CYCLES > late_cycle)
+      fail($sformatf("migration under stall: %0d entries from cycle %0d may miss half T at cycle %0d, so the case checks nothing",
+                     entries, start_limit, late_cycle));
+    else if (worst > OFFER_GAP)
+      fail($sformatf("migration under stall: a descriptor offered one every four cycles waited %0d cycles", worst));
   endtask
 
   // egress order across slices
@@ -2040,8 +2233,8 @@ module pcr_tb;
       "records": test_records();
       default: fail({"unknown test ", test_name});
     endcase
-    $display("%s: %0d descriptors accepted, %0d core cycles since the last reset", test_name,
-             sb_count, edge_count);
+    $display("%s: %0d descriptors accepted, %0d core cycles since the last reset, %0d RATE_FLOW responses timed",
+             test_name, sb_count, edge_count, rate_checked);
     finish_bench();
   end
 
