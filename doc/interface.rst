@@ -150,8 +150,31 @@ which the time base first holds a value at or past that start.
 
 Descriptors of one flow leave in the order in which they were accepted. A departure more than ``L`` ahead of ``now``
 is clamped to the horizon and keeps its place behind the earlier descriptors of its flow. While migration is late
-(``now`` has reached the start of half M, which happens only after the egress has been held back for over 8 µs),
-a slice takes no new descriptors and ``ingress_ready`` falls once the queues in front of it are full.
+(``now`` has reached the start of half M before record M has moved into the fine wheel), a slice takes no new
+descriptors and ``ingress_ready`` falls once the queues in front of it are full.
+
+Half M starts to migrate in the first cycle A of the slice's back end (every other cycle) in which ``now`` has reached the start of
+half M - 1, every descriptor of half M - 2 has been released, and no descriptor is in the first stage of the
+insertion. From then on the slice moves at least one entry of record M every four core cycles, whatever the egress
+and the release do, and finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration is
+therefore late only when that time runs past the start of half M.
+
+.. list-table:: Largest record that is certain to migrate in time, with the start at the beginning of half M - 1
+   :header-rows: 1
+
+   * - TIME_INCR
+     - Cycles in a half
+     - Record
+   * - 1.111 ns (900 MHz)
+     - 7,373
+     - Any (at most 1,024 entries, 4,100 cycles)
+   * - 16 ns
+     - 512
+     - 127 entries
+
+A later start, because the egress was held while half M - 2 was due, shortens the time by as much. The last
+condition holds in every other cycle A while a slice is offered one descriptor every four cycles, but at one
+descriptor every two cycles the insertion uses every cycle A, and the start then waits until the offers pause.
 
 A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
 2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.
@@ -190,6 +213,29 @@ Rate writes against descriptors
 A rate is set in two writes: RATE_TIME stages the per-byte time, and the write to RATE_FLOW names the flow and
 commits it. The write response of RATE_FLOW is returned only once the operation has entered the slice's flow-state
 pipeline. From then on the pipeline's forwarding makes every later operation on that flow see the new rate.
+
+The response comes at a fixed time, which is also the delay with which a rate change reaches the traffic. Core
+cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice issues at most one
+operation in every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which
+``ingress_ready`` is high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame
+in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0, and the frame that starts in cycle *R* - 3 + 1,024\ *j* belongs to the
+scrub. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
+handled as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Issued by the slice
+     - *c*, the first cycle from *w* + 7 on that starts a frame other than the scrub's
+   * - ``axi_bvalid`` rises
+     - At the second rising edge of ``clk_axi_out`` from the edge that starts cycle *c* + 5 on
+
+The response therefore rises 14 cycles after *w* when every rising edge of ``clk_axi_out`` starts the second cycle
+of a frame, else 16 cycles after it, and 2 cycles later when the first frame is the scrub's, 18 cycles at the most.
+This holds when the slave takes the write from idle (no read is being served), no reset falls in the write, and no
+AXI reset came within the 32 AXI cycles before it, because such a reset can leave an earlier commit in the core.
 
 .. list-table:: When requests meet
    :header-rows: 1

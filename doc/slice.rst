@@ -229,8 +229,19 @@ When the walker has moved the record's tail and no insertion into record M is in
 M advances. Appends during the migration extend the list and are moved too. ``late`` is high while ``now`` is at or
 past the start of half M, which makes ``pcr_slice_in`` issue no descriptors.
 
-The window for a half is 8,192 ns (7,373 cycles). The largest half-list is 1,024 entries, which takes 4,096 cycles at
-the worst-case rate, so a migration ends in time unless the release has been held back.
+The walker and the release share the tail read of cycle B, which is requested in cycle A. The release has the port
+when it reads a head, but the walker notes a refusal (``mig_refused``), and in the next frame the lookahead leaves the
+port to it. A head read for a slot found by a full search is not held back, but it follows a search of its own, so the
+frame after it is the walker's again. A started migration therefore moves at least one entry every
+two frames, whatever the release does. Its first step issues in the cycle A after the start, and the record is
+cleared in the cycle A in which its last entry is appended, so a record of *n* entries is finished within
+4\ *n* + 4 cycles of the start. With one-entry slots due and the release free to run, the release would otherwise
+take the port in every frame until it has caught up.
+
+The window for a half is 8,192 ns (7,373 cycles). The largest half-list is 1,024 entries, which takes 4,100 cycles at
+the worst-case rate, so a migration ends in time when it starts within 3,273 cycles (3.6 µs) of ``now`` reaching
+half M - 1. A later start comes only from a release that has been held back while half M - 2 was due, or from an
+insertion in stage 1 in every cycle A, which one descriptor every frame gives.
 
 Release
 -------

@@ -85,6 +85,8 @@ reset gating                   ``ingress_ready``, ``egress_valid`` and the AXI r
 initialization                 ``ingress_ready`` stays low for 256 cycles after a core reset
 forwarded clocks               no pulse of ``clk_core_out`` under 0.45 ns or of ``clk_axi_out``
                                under 0.9 ns, including across a relock
+RATE_FLOW response             ``axi_bvalid`` rises in exactly the cycle that the frame schedule
+                               gives (see below), for every write that meets its conditions
 =============================  ==============================================================
 
 Runs
@@ -146,7 +148,8 @@ run               what it does and checks                                       
                   256 back-to-back descriptors over four slices then 64 into one,
                   and one descriptor a cycle over all slices after reset. Then
                   the deep backlog described below
-``records``       every coarse record of every slice, described below                   --
+``records``       every coarse record of every slice, then a migration beside the       --
+                  release, both described below
 ================  ====================================================================  ============
 
 R6, R9 and R10 are covered by the floorplan, macro and timing checks, not by the
@@ -277,6 +280,48 @@ been clamped must leave within 16 cycles of the first cycle in which ``now`` rea
 departure bound: 8 cycles of latency and 8 for the four slices, whose departures coincide. The design's latest
 is 3 cycles. A record that migrated from a wrong head would move its first entry to a later slot, 4 µs late.
 
+Migration beside the release
+----------------------------
+
+The ``records`` run ends at 16 ns a cycle, where a half lasts 512 cycles and a slot 4. Slice 1 gets 24 descriptors in
+the last slots of a half T - 2, one in each of 124 slots of half T - 1 and 52 in record T, all sent one every four
+cycles while ``now`` is still in half T - 3 or earlier. The egress is held from 40 cycles before ``now`` reaches half
+T - 1 until 260 cycles after, so 8 descriptors of half T - 2 wait in the receive buffer and the rest keep half T - 2
+from being empty. Once the egress opens, the release drains half T - 2 and goes on through the backlog of due
+one-entry slots of half T - 1, one slot a frame if it could, while the walker moves record T. An unpaced flow of slice
+1 is offered one descriptor every four cycles from the end of the stall for 480 cycles.
+
+After the drain the bench takes the latest possible start of the migration, the first cycle in which ``now`` has
+reached half T - 1 plus 4 cycles or the egress cycle of the last descriptor that may lie before half T - 1 plus 4
+cycles, whichever is later, and counts the descriptors that may lie in half T, leaving out the unpaced flow, which
+departs at ``now`` and so never enters a record. When the start plus 4 cycles for each of these entries plus 4 is
+not after the cycle in which ``now`` reaches half T (interface document, Departure time), the migration cannot be
+late, and every descriptor of the unpaced flow must be accepted within 4 cycles of its offer. The run fails when that
+condition is not met, because the phase would then check nothing. The bench's latest start is cycle 296 of half
+T - 1, which with 52 entries gives 296 + 4 × 52 + 4 = 508, inside the 512 cycles of the half. The design starts in
+cycle 290, finishes record T 202 cycles later and accepts every offer in its cycle.
+
+Offers of one descriptor every two cycles cannot be used here: they put an insertion in stage 1 in every cycle A,
+and the migration does not start until they pause. With them (and 50 entries) the design started 236 cycles late and held the
+ingress back by 165 cycles.
+
+Rate write response
+-------------------
+
+The bench marks every rising edge of ``clk_axi_out`` by the core edge that it falls on, and the first cycle in which
+``ingress_ready`` is high after each reset, which fixes the frames of every slice. For a RATE_FLOW write answered
+with OKAY, it takes *w* as the cycle in which address and data had both been taken and computes the cycle of
+``axi_bvalid``'s rise as the interface document gives it (Rate writes against descriptors). The write is checked
+when no read was in service from its start to its response, no core or reference reset fell in it and no AXI reset
+came within 64 core cycles before *w*. The runs time 317 responses together, in both phases of ``clk_axi_out`` and
+across the relock.
+
+Both new checks were seen to fail on the mutants of the sign-off draw that move these times, run by hand with their
+repeat commands: the walk of slice 1 flagged as ended one cycle after its reset moves the frames of that slice, and
+its responses come two cycles late (``rate_write``, ``reset_xfer`` and ``records`` fail), and the walker's refusal
+flag of slice 1 held low lets the release take the tail read in every frame, so record T finishes 104 cycles later
+than in the design, 84 cycles into half T, and an offer waits 43 cycles (``records`` fails).
+
 Limits
 ------
 
@@ -288,6 +333,14 @@ limit passes. Scan mode is held off, TIME_INCR changes only across a core
 reset, and the scrub's visit interval is not measured. Cases with a long egress
 stall hold descriptors back at ingress on purpose, and those descriptors are
 checked against the model's lower bound only.
+
+The release of a slot that comes due within 16 cycles of another release of its
+slice is not checked to the cycle. The interface document fixes the latency only
+when nothing competes for the egress, and the slice's lookahead takes such a slot
+either straight from the insertion or through a search and a head read, according
+to whether its search chain had ended. Both paths stay within the full search
+path, the slowest the slice document gives, so no user of the block relies on
+which one is taken.
 
 Mutants
 -------
