@@ -1812,6 +1812,30 @@ module pcr_tb;
     drain(12000);
     rate_load();
     check_counters();
+    scrub_frame_writes();
+  endtask
+
+  // RATE_FLOW writes that a slice can first issue from four frames before a scrub frame to three
+  // frames after it, one a scrub period, so that the response check meets the scrub's frame and
+  // its neighbours
+  task automatic scrub_frame_writes();
+    int origin;
+    int period;
+    int timed;
+    write_expect(A_RATE_TIME, 32'h0002_0000, OKAY);
+    timed = rate_checked;
+    for (int offset = -18; offset <= -4; offset++) begin
+      origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
+      period = (edge_count - origin) / SCRUB_PERIOD + 1;
+      while (edge_count < origin + period * SCRUB_PERIOD + offset - 40)
+        wait_core(1);
+      while (edge_count < origin + period * SCRUB_PERIOD + offset)
+        wait_core(1);
+      set_rate(12'((1 << 10) | (100 + offset)), 24'h020000);
+    end
+    $display("scrub frame writes: %0d responses timed", rate_checked - timed);
+    if (rate_checked - timed != 15)
+      fail("scrub frame writes: a response was not timed");
   endtask
 
   // Each RATE_FLOW write takes one frame of its slice's front end, which otherwise issues a
