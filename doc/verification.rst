@@ -132,7 +132,8 @@ run               what it does and checks                                       
                   of three writes back to back (a flow to 0, its neighbour to 0,
                   the flow to 4 ns/B) with a descriptor of the flow right after
                   the last response, which must take the last rate. Then the
-                  rate load described below
+                  rate load described below and fifteen writes around the
+                  scrub frame (see Rate write response)
 ``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which     R1, R8
                   must all leave on time after the relock, and a core clock pause
                   of at least 450 ns (see below); TIME_INCR for 800 MHz
@@ -313,12 +314,15 @@ The bench marks every rising edge of ``clk_axi_out`` by the core edge that it fa
 with OKAY, it takes *w* as the cycle in which address and data had both been taken and computes the cycle of
 ``axi_bvalid``'s rise as the interface document gives it (Rate writes against descriptors). The write is checked
 when no read was in service from its start to its response, no core or reference reset fell in it and no AXI reset
-came within 64 core cycles before *w*. The runs time 317 responses together, in both phases of ``clk_axi_out`` and
-across the relock.
+came within 64 core cycles before *w*. The ``rate_write`` run ends with fifteen writes, one a scrub period, that a
+slice can first issue from four frames before a scrub frame to three frames after it. The runs time 336 responses
+together, in both phases of ``clk_axi_out``, across the relock and in the scrub's frame.
 
 Both new checks were seen to fail on the mutants of the sign-off draw that move these times, run by hand with their
 repeat commands: the walk of slice 1 flagged as ended one cycle after its reset moves the frames of that slice, and
-its responses come two cycles late (``rate_write``, ``reset_xfer`` and ``records`` fail), and the walker's refusal
+its responses come two cycles late (``rate_write``, ``reset_xfer`` and ``records`` fail), a frame counter that
+starts at 2 after reset moves the scrub's frame one frame earlier, and a write issued there comes two cycles late
+(``rate_write`` fails), and the walker's refusal
 flag of slice 1 held low lets the release take the tail read in every frame, so record T finishes 104 cycles later
 than in the design, 84 cycles into half T, and an offer waits 43 cycles (``records`` fails).
 
