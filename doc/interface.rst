@@ -215,7 +215,7 @@ commits it. The write response of RATE_FLOW is returned only once the operation 
 pipeline. From then on the pipeline's forwarding makes every later operation on that flow see the new rate.
 
 The response comes at a fixed time, which is also the delay with which a rate change reaches the traffic. Core
-cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice issues at most one
+cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice starts at most one
 operation in every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which
 ``ingress_ready`` is high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame
 in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0, and the frame that starts in cycle *R* - 3 + 1,024\ *j* belongs to the

@@ -233,7 +233,7 @@ The walker and the release share the tail read of cycle B, which is requested in
 when it reads a head, but the walker notes a refusal (``mig_refused``), and in the next frame the lookahead leaves the
 port to it. A head read for a slot found by a full search is not held back, but it follows a search of its own, so the
 frame after it is the walker's again. A started migration therefore moves at least one entry every
-two frames, whatever the release does. Its first step issues in the cycle A after the start, and the record is
+two frames, whatever the release does. Its first step is requested in the cycle A after the start, and the record is
 cleared in the cycle A in which its last entry is appended, so a record of *n* entries is finished within
 4\ *n* + 4 cycles of the start. With one-entry slots due and the release free to run, the release would otherwise
 take the port in every frame until it has caught up.

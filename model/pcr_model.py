@@ -167,7 +167,7 @@ RATE_CREDIT_CYCLES = 5
 
 
 def rate_commit_cycle(taken, ready):
-    """Cycle in which a slice issues a RATE_FLOW write whose address and data were both taken at
+    """Cycle in which a slice starts a RATE_FLOW write whose address and data were both taken at
     the edge that starts cycle taken; ready is the first cycle with ingress_ready high after reset."""
     origin = ready - FRAME_ORIGIN_BEFORE_READY
     cycle = max(taken + RATE_ISSUE_CYCLES, origin)

@@ -2078,7 +2078,7 @@ module pcr_tb;
     // the migration starts once now has reached half T - 1 and every entry of half T - 2 has left
     late_cycle = first_cycle_at(half_start(target));
     start_limit = stall_start + 4;
-    // the unpaced flow departs at now, which is before half M whenever the slice issues, so it never
+    // the unpaced flow departs at now, which is before half M whenever the slice takes a descriptor, so it never
     // enters a record
     entries = 0;
     for (int k = first; k < sb_count; k++) begin
