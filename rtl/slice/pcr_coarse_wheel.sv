@@ -310,4 +310,13 @@ module pcr_coarse_wheel #(
     end
   end
 
+  // record invariants
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
+      assert (!(finish && !record_nonempty[record_m]));
+      assert (!(mig_write && !($past(issue) && mig_write_ptr == $past(candidate_ptr))));
+      assert (!(mig_commit && !($past(issue, 2) && mig_commit_ptr == $past(candidate_ptr, 2))));
+    end
+  end
+
 endmodule

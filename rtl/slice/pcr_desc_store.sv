@@ -465,4 +465,35 @@ module pcr_desc_store (
     end
   end
 
+  // queue invariants
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] since_rst = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+  logic quiet;
+
+  // No link is queued, read or allocated from the second cycle of rst to the tenth cycle after it, so a queue
+  // left full by rst would drain into the memory before any new link is written or read.
+  assign quiet = rst ? rst_run != 2'd0 : since_rst < 4'd10;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_rst <= 4'd0;
+    end else if (since_rst != 4'd15) begin
+      since_rst <= since_rst + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked) begin
+      assert (!(quiet && (enqueue != 4'd0 || bank_read != 4'd0 || alloc_take)));
+    end
+    if (checked && !rst) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        assert (!(since_rst == 4'd0 && queue_count[bank] != 3'd0));
+        assert (queue_count[bank] <= 3'd3);
+        assert (!(refill_done[bank] && refill_hit[bank][1]));
+      end
+    end
+  end
+
 endmodule

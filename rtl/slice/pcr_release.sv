@@ -735,4 +735,13 @@ module pcr_release (
     end
   end
 
+  // walk invariants
+  always_ff @(posedge clk) begin
+    if (checked && !rst) begin
+      assert (!((state == STATE_HEAD || state == STATE_FETCH) && slot_started
+                && ((ins_commit && ins_commit_head && earlier(ins_commit_slot, slot))
+                    || (mig_commit && mig_commit_head && earlier(mig_commit_slot, slot)))));
+    end
+  end
+
 endmodule
