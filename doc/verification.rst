@@ -296,23 +296,38 @@ The mutant check of ``pcr_top`` (seed as configured) runs these benches with one
 ``records`` run catches the coarse record heads written on the wrong appends (slices 0 and 2) and the release that
 ignores slots opened by the migration (slice 1); the rate load catches the ingress taking one RATE_FLOW write again
 in every cycle until its response. With them the check catches 24 of 30 mutants of the draw over all modules, two
-short of the bar of 26, and 16 of 20 in control logic (bar 14). These six survive the draw over all modules:
+short of the bar of 26, and 16 of 20 in control logic (bar 14).
 
-* The coarse record head written when another record is appended to (slice 2, record 15). The record's clock runs
-  only in reset, on its own append, and when it finishes migrating, which is never empty and never in an
-  append cycle. The mutant is equivalent.
+The check reads the RTL without its assertions, so an assertion cannot catch a mutant there. Where a survivor is
+claimed to change no output or to need an event that no legal stimulus makes, the invariant behind the claim is an
+assertion in the slice RTL, armed in every run of this bench and of the slice bench, in Verilator and in the
+four-state simulator. The groups are named below and described with the slice bench (Slice bench, section Mutants
+left). These six survive the draw over all modules:
+
+* The coarse record head written when another record is appended to (slice 2, record 15). The mutant writes the
+  head of an empty record whenever the record's clock runs and the append's half selects the record. The clock runs
+  only in reset, on the record's own append and when the record finishes migrating, and a record that finishes is
+  never empty. The mutant is equivalent. Kept by ``record invariants`` in ``pcr_coarse_wheel``.
 * The release's ``skipped`` flag held at its reset value (slice 2). The flag is set only when an entry opens a
   slot earlier than a walk that has released from its slot. An insertion cannot do so, because the release does
   not start a slot while an insertion in stage 0 or 1 targets an earlier one and the cursor never moves back, and
-  the migration writes only half M, whose slots are not released until it has finished. A copy of the RTL with a
-  display at the event saw it in no run of either bench.
+  the migration writes only half M, whose slots are not released until it has finished. Kept by ``walk
+  invariants`` in ``pcr_release``, which asserts that no head insertion or migration opens a slot earlier than a
+  walk slot that has released. Coverage agrees, because the line that sets the flag is never reached. The same
+  assertion stands for the control draw's survivor that inverts ``direct_load`` in the skip condition, which
+  differs from the design only on the same event.
 * A link queue write of slice 2 put into the wrong bank's fourth entry. It needs four link writes queued in one
-  bank without a drain between them, while the bank is read in every cycle; the insertion and the walker start a
-  step only when every queue holds at most one entry, and in no run of either bench does a bank queue a third
-  write (checked with the same kind of display).
+  bank. The insertion starts in cycle B and the walker issues in cycle A only while every queue holds at most one
+  write, and each queues its link write two cycles later. A freed pointer joins its list only while its bank
+  holds at most one, and at most one write is queued a cycle. The walker's read, the only one in cycle A, also
+  needs that room, so in a cycle A every bank that holds two or more writes drains one. Only the release's read in
+  cycle B can hold a bank back, so a bank holds at most three. In the runs of both benches no bank holds more than
+  two, and none holds four even with the room check removed from a copy of the RTL. Kept by ``queue invariants``
+  in ``pcr_desc_store``: no bank ever holds four.
 * The free-list refill taking the bypass data of the wrong bank (slice 2). A refill read is requested only while
-  its bank's queue is empty, so the bypass never hits on a refill and its data is never used. The mutant is
-  equivalent.
+  its bank's queue is empty, and its bypass match is taken in the same cycle, so the bypass never hits on a refill
+  and its data is never used. The mutant is equivalent. Kept by ``queue invariants``: a finished refill never
+  takes the bypass.
 * The flow-state walk of slice 1 flagged as ended one cycle after its reset. The ingress opens only once all four
   slices have ended the walk, so no descriptor or rate write reaches slice 1 during the walk; the slice's frame
   counter starts earlier, which moves its scrub visits and its frame parity (a RATE_FLOW response two cycles

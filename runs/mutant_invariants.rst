@@ -1,0 +1,163 @@
+Mutant invariants
+=================
+
+The mutant check of both levels stays below its bar of 26 of 30, and most of its survivors are claimed to change no
+output or to need an event that no legal stimulus makes. Such a claim must be shown by a proof or by an assertion
+armed in every run. The mutant check reads the RTL without assertions, so these assertions stand for the arguments
+in the bench runs and cannot raise the caught counts. The RTL is frozen, and this record is the reason for the
+assertion-only code added to it.
+
+What was added
+--------------
+
+Three groups of assertions were added at the end of the slice modules, next to the existing checks and armed by the
+same flag (three cycles of ``rst`` in a row). The arguments they keep are given with the slice bench (Slice bench,
+section Mutants left) and the verification plan (Verification, section Mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Module
+     - Assertions
+     - Survivors
+   * - ``queue invariants``
+     - ``pcr_desc_store``
+     - no link queued, read or allocated from the second cycle of ``rst`` to the tenth after it; every queue empty
+       in the first cycle after ``rst``; never four writes in a queue; no finished refill from the bypass
+     - slice: queue count kept and queue addresses cleared by ``rst``; top: fourth entry of the wrong bank, refill
+       from the wrong bank's bypass
+   * - ``record invariants``
+     - ``pcr_coarse_wheel``
+     - no record empty when it finishes; migration write and commit carry the pointer issued one and two cycles
+       earlier
+     - slice: record 23's head, stage B pointer bit 9; top: record 15's head
+   * - ``walk invariants``
+     - ``pcr_release``
+     - no head insertion or migration opens a slot earlier than a walk slot that has released
+     - top: ``skipped`` held at reset, and the control survivor with ``direct_load`` inverted in the skip condition
+
+The slice was synthesized again (``make synth-pcr_slice``). The netlist is byte for byte the one synthesized before
+the change (SHA-256 ``c9d0f934...``), and the register record lists the one new counter as removed::
+
+    u_desc_store/since_rst[0]	removed	-	-	-	unused
+    Note: [FLOW-040] 35191 cells, 8324 of them registers, area 12506.7
+
+A proof stands for a survivor of an earlier run, bit 5 of the difference in the release's slot comparison forced
+high. ``make proof-release-sign`` proves with sby that the comparison reads only the sign bit::
+
+    SBY [build/proof/release_sign_sign_bit] DONE (FAIL, rc=0)
+    SBY [build/proof/release_sign_low_bit] DONE (PASS, rc=0)
+
+The second task forces the sign bit and is expected to fail. Without that expectation it ends with ``DONE (FAIL,
+rc=2)``.
+
+Checks seen to fail
+-------------------
+
+Each assertion was made to fail on a copy of the RTL broken for it, outside the repository. Verilator builds the
+benches as the sign-off does and stops at the first failed assertion. The four-state simulator ran the slice bench
+and reported every failure as an ``ERROR`` line with a non-zero exit code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Copy
+     - Verilator runs stopped by it
+     - Four-state run
+   * - No link traffic around ``rst``
+     - placement starts without a queued descriptor
+     - all 19
+     - ``basic``
+   * - Queues empty after ``rst``
+     - queue count reset to 1
+     - all 19
+     - ``basic``
+   * - Never four writes in a queue
+     - a queue drains only above two, and the room check is removed
+     - slice ``throughput``, ``bypass``
+     - ``bypass``
+   * - No refill from the bypass
+     - refill match over all four entries (Verilator), refill match always true (four-state)
+     - slice ``coarse``, ``random`` (both seeds)
+     - ``bypass``
+   * - No record finishes empty
+     - the record is marked empty when its migration starts
+     - 12 of 19
+     - ``throughput``
+   * - Migration write pointer
+     - stage B takes the held pointer instead of the one issued
+     - 10 of 19
+     - ``throughput``
+   * - Commit pointer
+     - stage C copies stage B in cycle A
+     - 11 of 19
+     - ``throughput``
+   * - Slot order of the walk
+     - the release no longer waits for an insertion that targets an earlier slot
+     - top ``workload``, ``reset_alone``, ``reset_all``, ``coarse``; slice ``coarse``, ``random +seed=2``
+     - ``coarse``
+
+A first copy for the traffic check, with descriptors issued during the flow-state walk, was stopped earlier by an
+existing check of the flow-state pipeline. Two copies for the queue depth, with the room check at three and with it
+removed, passed every run, so no bank reached four even then. A copy with a display showed that the slice sees
+three cycles of ``rst`` after the reference reset at power-up and 16 to 70 after core resets, that no bank held
+more than two writes, and that no link traffic came within 15 cycles of ``rst``. The unbroken RTL passes all 19
+runs in Verilator and the eight slice runs in the four-state simulator with no failed assertion.
+
+Sign-off runs
+-------------
+
+Run with ``-j 4``, each with its own ``--out`` folder under the build folder:
+
+* ``signoff run signoff/pcr_slice.toml --only bench,mutants --out build/mut_slice``: bench passes, mutants open
+* ``signoff run signoff/pcr_top.toml --only bench,mutants --out build/mut_top``: bench passes, mutants open
+* ``signoff run signoff/pcr_slice.toml --only design,bench,coverage --out build/cov_slice``: all pass (lines 99.4%,
+  branches 99.2%)
+* ``signoff run signoff/pcr_top.toml --only design,bench,coverage --out build/cov_top``: all pass (lines 98.5%,
+  branches 97.7%)
+
+::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 3 set aside)
+    fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``pcr_slice``
+     - all modules
+     - 24 of 30
+     - 25 of 30
+   * - ``pcr_slice``
+     - control
+     - 15 of 20
+     - 14 of 20
+   * - ``pcr_top``
+     - all modules
+     - 24 of 30
+     - 24 of 30
+   * - ``pcr_top``
+     - control
+     - 16 of 20
+     - 16 of 20
+
+The changes come from the sign-off's own proofs, which have about a minute each. In the later run it proved the
+slot comparison mutant of the slice equivalent and drew another, which the benches catch, and it left the control
+survivor with ``walk_leave`` held low in ``walk_final`` undecided, which it had proved before. The survivors are
+otherwise the same.
+
+Still open
+----------
+
+Both levels stay below 26 of 30. The slice's five survivors are the four kept by these assertions and the
+fine-wheel search mask, and the top's six are the four kept by them, the flow-state walk end and the walker's
+refusal flag, whose timing the specification leaves open. The argument for the link queue count kept through a
+reset of three cycles also rests on the design not depending on the link memory's contents at reset, which gate
+simulation with random memory fills supports but no assertion checks. The top bench was not run in the four-state
+simulator, and the slice's checks would stay unarmed after a reset of fewer than three cycles.
