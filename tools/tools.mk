@@ -92,6 +92,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(FINAL_SCRIPTS) $$(FLOW_$$*) $$(SDC_
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # abstract and one timing view a corner, each in a session of its own
+view_clock_ports = $(if $(VIEW_CLOCK_PORTS_$(1)), VIEW_CLOCK_PORTS="$(VIEW_CLOCK_PORTS_$(1))")
 define views_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl
 	mkdir -p $$(@D)
@@ -102,11 +103,11 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl $(SDC_$(1))
 	mkdir -p $$(@D)
-	$$(call stage_unchanged,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*,) || { \
+	$$(call stage_unchanged,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*$$(call view_clock_ports,$(1)),) || { \
 	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc && \
 	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* VIEW_SOURCE=$(VIEW_SOURCE) \
-	$$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 && \
-	$$(call stage_done,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*); }
+	$$(call view_clock_ports,$(1)) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 && \
+	$$(call stage_done,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*$$(call view_clock_ports,$(1))); }
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
