@@ -3,13 +3,53 @@ source [file dirname [info script]]/load.tcl
 set views $build_dir/views
 file mkdir $views
 read_db $build_dir/$::env(VIEW_SOURCE).odb
+set sdc $::env(SDC)
+
+# a clock that starts inside the block (clock:pin:port) gets a port of its own for the timing view, because the
+# model can only relate its arcs to a port; the port takes the pin's shape so that extraction sees metal on it
+if {$::env(VIEW) eq "timing" && [info exists ::env(VIEW_CLOCK_PORTS)] && $::env(VIEW_CLOCK_PORTS) ne ""} {
+    set block [ord::get_db_block]
+    set text [read [set channel [open $sdc]]]
+    close $channel
+    foreach entry $::env(VIEW_CLOCK_PORTS) {
+        lassign [split $entry :] clock pin port
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $pin]]] eq "NULL"} {
+            flow_error "view clock port $port: no pin $pin"
+        }
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        $iterm disconnect
+        set bterm [odb::dbBTerm_create $net $port]
+        $bterm setIoType INPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $bpin setPlacementStatus PLACED
+        set found 0
+        set lines {}
+        foreach line [split $text \n] {
+            if {[string match "create_clock -name $clock *" $line]} {
+                incr found [regsub {\[get_pins [^]]*\]\s*$} $line "\[get_ports $port\]" line]
+            }
+            lappend lines $line
+        }
+        if {!$found} { flow_error "view clock port $port: no create_clock of $clock on a pin in $sdc" }
+        set text [join $lines \n]
+    }
+    set sdc [file rootname $sdc]_ports.sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 if {$::env(VIEW_SOURCE) eq "place"} {
-    read_constraints $::env(SDC)
+    read_constraints $sdc
     source $::env(SET_RC)
     estimate_parasitics -placement
 } else {
     set ::clock_tree_built 1
-    read_constraints $::env(SDC)
+    read_constraints $sdc
     set_propagated_clock [all_clocks]
     source $::env(SET_RC)
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -32,6 +32,24 @@ signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 	echo "make signoff: $$passed passed, $$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
 	[ $$failed -eq 0 ]
 
+# the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
+VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
+
+# the top's timing model against its routed layout with sign-off's parasitics, one corner at a time
+MODEL_CHECK_DIR ?= $(BUILD)/top_model_check
+.PHONY: top-model-check
+top-model-check: $(foreach corner,$(CORNERS),$(BUILD)/pcr_top/views/pcr_top_$(corner).lib $(SLICE_VIEWS)/pcr_slice_$(corner).lib)
+	@status=0; for corner in $(CORNERS); do \
+	  settings="MODEL_CORNER=$$corner MODEL_OUT=$(MODEL_CHECK_DIR)/$$corner TOP_DIR=$(TOP_SIGNOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(SLICE_VIEWS)/pcr_slice_$$corner.lib MODEL_LIB=$(BUILD)/pcr_top/views/pcr_top_$$corner.lib"; \
+	  mkdir -p $(MODEL_CHECK_DIR)/$$corner; \
+	  env $$settings MODEL_SIDE=layout $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $(MODEL_CHECK_DIR)/$$corner/layout.log 2>&1 && \
+	  env $$settings MODEL_SIDE=model $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $(MODEL_CHECK_DIR)/$$corner/model.log 2>&1; \
+	  code=$$?; line=$$(grep -hE '^(PASS|FAIL) ' $(MODEL_CHECK_DIR)/$$corner/*.log | tail -1); \
+	  [ -n "$$line" ] || line="FAIL model check at $$corner ended without a verdict"; \
+	  [ $$code -eq 0 ] || status=1; echo "$$corner: $$line"; \
+	done; exit $$status
+
 # hand-off views of each level: layout, abstract, timing views, netlist, parasitics and constraints
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS_pcr_slice = $(SLICE_VIEWS)/pcr_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/pcr_slice_$(corner).lib)
