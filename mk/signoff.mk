@@ -50,21 +50,65 @@ top-model-check: $(foreach corner,$(CORNERS),$(BUILD)/pcr_top/views/pcr_top_$(co
 	  [ $$code -eq 0 ] || status=1; echo "$$corner: $$line"; \
 	done; exit $$status
 
-# hand-off views of each level: layout, abstract, timing views, netlist, parasitics and constraints
+# hand-off of each level: layout, abstract, timing views, netlist, parasitics, constraints and reports; the
+# parasitics and the constraints as timed are sign-off's, so its runs of these layouts must stand under SIGNOFF_DIR
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS_pcr_slice = $(SLICE_VIEWS)/pcr_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/pcr_slice_$(corner).lib)
-HANDOFF_SDC_pcr_slice := constraints/pcr_slice_func.sdc constraints/pcr_slice_shift.sdc
-HANDOFF_SDC_pcr_top := constraints/pcr_top_func.sdc constraints/pcr_top_shift.sdc
+HANDOFF_RUNS := $(BUILD)/handoff_runs
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views/pcr_pll_ff.lib views/pcr_pll_model.sv
+
+# copy a file and note where it came from
+handoff_copy = cp $(1) $(HANDOFF_DIR)/$(3)/$(2) && echo "$(2) $(1)" >> $(HANDOFF_DIR)/$(3)/sources.txt
 
 .PHONY: handoff handoff-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
+	@for level in $(LEVELS); do echo "$$level: $$(ls $(HANDOFF_DIR)/$$level | wc -l) files in $(HANDOFF_DIR)/$$level"; done
+	@echo "handoff: open on the drop targets: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) rail figures over their limit (ir.rpt)"
 
-handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(HANDOFF_VIEWS_$$*)
+handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
+	@test -s $(SIGNOFF_DIR)/$*/report.json || { echo "FAIL handoff-$*: no sign-off run in $(SIGNOFF_DIR)/$* (make signoff)"; exit 1; }
+	@cmp -s $(SIGNOFF_DIR)/$*/layout/final.def $(BUILD)/$*/final.def || \
+		{ echo "FAIL handoff-$*: the sign-off run in $(SIGNOFF_DIR)/$* judged another layout than $(BUILD)/$*/final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
-	cp $(BUILD)/$*/final.gds $(BUILD)/$*/final.def $(BUILD)/$*/final.v $(BUILD)/$*/final.spef $(HANDOFF_DIR)/$*/
-	cp $(HANDOFF_SDC_$*) $(HANDOFF_VIEWS_$*) $(HANDOFF_DIR)/$*/
-	cd $(HANDOFF_DIR)/$* && sha256sum * > SHA256SUMS
+
+# layout, netlist and views
+	$(foreach type,odb def gds v,$(call handoff_copy,$(BUILD)/$*/final.$(type),$*.$(type),$*) && ) true
+	$(foreach file,$(call handoff_views,$*) $(if $(filter pcr_top,$*),$(HANDOFF_PLL)),$(call handoff_copy,$(file),$(notdir $(file)),$*) && ) true
+
+# parasitics and constraints, as sign-off timed the layout
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,constraints/$*_$(mode).sdc,$*_$(mode).sdc,$*) && \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/timing/$(mode)/$(corner)/effective.sdc,$*_$(mode)_$(corner)_timed.sdc,$*) && )) true
+	$(PYTHON) scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(SIGNOFF_DIR)/$*/timing/$(mode)/SS/effective.sdc) \
+		> $(HANDOFF_DIR)/$*/port_budgets.rpt
+
+# the top's reports of both levels together
+	$(if $(filter pcr_top,$*),$(MAKE) --no-print-directory handoff-reports)
+	cd $(HANDOFF_DIR)/$* && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+
+# flat timing and the model check must pass; the drop targets are open, so their report keeps its FAIL lines, and
+# only a run that printed no figure of a rail stops here
+.PHONY: handoff-reports
+handoff-reports:
+	mkdir -p $(HANDOFF_RUNS)
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_RUNS)/flat_timing \
+		SLICE_SIGNOFF=$(SIGNOFF_DIR)/pcr_slice TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
+		{ tail -20 $(HANDOFF_RUNS)/flat_timing.log; exit 1; }
+	cp $(HANDOFF_RUNS)/flat_timing.log $(HANDOFF_DIR)/pcr_top/flat_timing.rpt
+	for run in $(FLAT_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+		for part in setup hold; do cp $(HANDOFF_RUNS)/flat_timing/$$mode/$$corner/$$part.rpt $(HANDOFF_DIR)/pcr_top/flat_$${part}_$${mode}_$$corner.rpt || exit 1; done; done
+	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top \
+		> $(HANDOFF_DIR)/pcr_top/model_check.rpt 2>&1 || { cat $(HANDOFF_DIR)/pcr_top/model_check.rpt; exit 1; }
+	for corner in $(CORNERS); do cat $(HANDOFF_RUNS)/top_model_check/$$corner/compare.txt; done >> $(HANDOFF_DIR)/pcr_top/model_check.rpt
+	{ $(PYTHON) scripts/ir_targets.py --top $(SIGNOFF_DIR)/pcr_top --slice $(SIGNOFF_DIR)/pcr_slice --volts $(SUPPLY_VOLTS); \
+	  for level in $(LEVELS); do for rail in VDD VSS; do echo; echo "sign-off of $$level, $$rail"; \
+	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(SIGNOFF_DIR)/$$level/ir/$$rail.log; done; done; \
+	} > $(HANDOFF_DIR)/pcr_top/ir.rpt || true
+	@[ $$(grep -c 'PLL supply pins' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 2 ] && [ $$(grep -c '^Percentage drop' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 4 ] || \
+		{ cat $(HANDOFF_DIR)/pcr_top/ir.rpt; echo "FAIL handoff: the drop report lacks a rail"; exit 1; }
 
 # the top's bump array as sign-off feed points, regenerated when the grid changes (pitch from the plan, section Power)
 BUMP_PITCH := 40
