@@ -14,4 +14,4 @@ utilization is cell area over the core area less the macro area.
 
 Each run that decided something has a record in this folder: Slice outline, First slice placement, First top
 floorplan and placement, Checks of the flow, Coarse slot count, First routed slice, First sign-off of the slice, First routed
-top, First sign-off runs of the top and Top power grid and bump pitch.
+top, First sign-off runs of the top, Top power grid and bump pitch, Timing views of the top and Hand-off of both levels.
