@@ -240,6 +240,34 @@ Timing budgets
      - 540 ps
      - 476 ps, with 60 ps kept for OCV on the split clock branches and skew between the levels
 
+A slice port path runs from a register of one level to a register of the other, so the 1,076 ps left of the period
+after uncertainty is split between the two levels. Both levels' budgets count from the mean clock arrival at their own
+registers, and the trees of the two levels are balanced to each other, so each level sees the other's share as its
+outside delay.
+
+.. list-table:: Slice port budget for setup, each way
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period of ``clk_core``
+     - 1,111
+   * - Setup uncertainty, the PLL's jitter included
+     - −35
+   * - Top's share, the slice's outside delay in its constraints
+     - −540
+   * - Slice's share as constrained
+     - 536
+   * - Kept for OCV on the split clock branches of the two levels and for their skew
+     - −60
+   * - Left for the logic between pin and register inside the slice
+     - 476
+
+For hold the outside delay is 0 each way, with 8 ps of hold uncertainty. The 60 ps are not constrained. They show as
+margin in flat timing of both levels, which times these paths across the boundary: slice to top +141.2 ps and top to
+slice +141.0 ps of setup at SS, and +39.3 ps and +37.5 ps of hold at FF (run record Hand-off of both levels). In shift
+mode each side has 4 ns of the 10 ns scan clock.
+
 Every top port and slice port is registered next to its pin, and the egress ``ready`` and ``valid`` flops sit within
 30 µm of the top edge. Port budgets count from the mean clock arrival at the level's own registers, so the port
 registers must be clocked within 30 ps of that mean. An SRAM read costs 218 ps plus its 10% derate for a typical-only
