@@ -1,0 +1,314 @@
+Fansipan-PCR integration
+========================
+
+``pcr_top`` is delivered as a hardened block of 357.76 × 272 µm in ASAP7, timed for 900 MHz at SS (0.63 V, 100 C). It
+holds its own PLL, which makes the core and AXI clocks from the 100 MHz ``ref_clk``, and forwards both clocks to the
+neighbours. The four slices and the 56 SRAM macros are inside it. This document gives what the chip needs to place,
+supply, connect and time the block. The ports and their protocols are given in Fansipan-PCR interface, and the
+figures below come from the run records named with them.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
+Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``. The hand-off refuses to
+run when the sign-off folders hold a run of another layout than the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners and notes
+   * - Layout
+     - ``pcr_top.gds``, ``pcr_top.def``, ``pcr_top.odb``
+     - The GDS holds the four slices' layouts. The SRAMs and the PLL are empty cells, filled by their owners' GDS.
+   * - Netlist
+     - ``pcr_top.v``
+     - The routed netlist, slices as instances of ``pcr_slice``.
+   * - Abstract
+     - ``pcr_top.lef``
+     - Pins, supply straps and obstructions (section Outline and pins).
+   * - Timing model
+     - ``pcr_top_ss.lib``, ``pcr_top_tt.lib``, ``pcr_top_ff.lib``
+     - Functional mode, one session a corner (section Timing with the model).
+   * - Parasitics
+     - ``pcr_top_SS.spef``, ``pcr_top_TT.spef``, ``pcr_top_FF.spef``
+     - Sign-off's. The kit has one rule file, so the three are one extraction with sign-off's cut resistances.
+   * - Constraints
+     - ``pcr_top_func.sdc``, ``pcr_top_shift.sdc``
+     - As written. They read sign-off's helper for the mean clock arrival and need ``::clock_tree_built`` set to 1.
+   * - Constraints as timed
+     - ``pcr_top_<mode>_<corner>_timed.sdc``
+     - Sign-off's written copy of each mode at SS, TT and FF, with the reference register of every budget resolved.
+       A chip reads these.
+   * - PLL
+     - ``pcr_pll.lef``, ``pcr_pll_{ss,tt,ff}.lib``, ``pcr_pll_model.sv``
+     - As the project wrote them (Fansipan-PCR top, section PLL views): no timing arcs, 6 mA from VDD.
+   * - Reports
+     - ``port_budgets.rpt``, ``flat_timing.rpt``, ``flat_{setup,hold}_<mode>_<corner>.rpt``, ``ir.rpt``,
+       ``model_check.rpt``
+     - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout.
+
+The slice's folder holds the same kinds of file for ``pcr_slice`` (GDS, DEF, database, netlist, abstract, SS, TT and FF
+models, sign-off's parasitics, its two modes' constraints as written and as timed, and its port budgets).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 357.76 × 272 µm (97,311 µm²). Slices 0 and 1 stand on the west side, 2 and 3 on the east,
+and the spine with the PLL runs up the middle. Every signal pin sits on the south or north edge near the spine's
+centre line (x = 178.88 µm), alternately on M5 and M7, 0.4 µm deep. The figures are from the abstract of
+``top_final_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - x in µm
+     - Pins
+   * - South
+     - 151.01 to 166.75
+     - ``ingress_data``, ``ingress_ready``, ``ingress_valid``
+   * - South
+     - 167.47 to 178.78
+     - ``ref_clk``, ``scan_clk``, the three resets, ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``,
+       ``clk_axi_out`` (M7, 178.50), ``clk_core_out`` (M5, 178.75)
+   * - South
+     - 179.52 to 206.75
+     - AXI4-Lite
+   * - North
+     - 155.23 to 202.53
+     - ``egress_data``, ``egress_ready``, ``egress_valid``
+
+The abstract obstructs M1 to M9 over the whole block. The block routes its signals on M1 to M7 and its supply grid runs
+from the M1 and M2 rails to M8 and M9 straps over the whole die, so the chip routes nothing over it. Supplies enter only
+through bumps on the M9 straps (section Supplies).
+
+Clocks and port budgets
+-----------------------
+
+The neighbours clock their side of the ingress and egress links with ``clk_core_out`` and the AXI4-Lite master with
+``clk_axi_out``. Both leave the block after the bypass mux and the stop gate, so they stop with the PLL, and in shift
+mode they carry ``scan_clk``. Every port budget counts from the mean clock arrival at the block's own registers (the
+register nearest that mean is named in the timed constraints), and each forwarded clock's edges are held within 100 ps
+of that mean in both modes. A neighbour therefore sees a budget that counts from the forwarded clock's edge to within
+100 ps.
+
+.. list-table:: Port budgets in ns, from the constraints as sign-off timed them at SS (``port_budgets.rpt``)
+   :header-rows: 1
+
+   * - Interface
+     - Clock in ``func``
+     - Outside, max
+     - Inside
+     - Clock in ``shift``
+     - Outside, max
+     - Inside
+   * - Ingress, in and out
+     - ``clk_core``, 1.111
+     - 0.500
+     - 0.576
+     - ``scan_clk``, 10
+     - 4.000
+     - 5.965
+   * - Egress, in and out
+     - ``clk_core``
+     - 0.720
+     - 0.356
+     - ``scan_clk``
+     - 4.000
+     - 5.965
+   * - AXI4-Lite, in and out
+     - ``clk_axi``, 2.222
+     - 0.890
+     - 1.297
+     - ``scan_clk``
+     - 4.000
+     - 5.965
+   * - ``scan_in[18:0]``, ``scan_out[19:0]``
+     - ``clk_core``
+     - 0.500
+     - 0.576
+     - ``scan_clk``
+     - 4.000
+     - 5.965
+   * - ``scan_in[19]``
+     - ``ref_clk``, 10
+     - 0.500
+     - 9.465
+     - ``scan_clk``
+     - 4.000
+     - 5.965
+   * - ``clk_core_out``
+     - ``clk_core``
+     - rise within 0.100 of the mean arrival, fall within 0.100 of the half period
+     -
+     - ``scan_clk``
+     - rise 0.100 to 9.900, fall −4.900 to 4.900
+     -
+   * - ``clk_axi_out``
+     - ``clk_axi``
+     - as ``clk_core_out``, against 2.222
+     -
+     - ``scan_clk``
+     - as ``clk_core_out``
+     -
+   * - Resets
+     - their own domain's clock
+     - 1.111 maximum delay from the pin, no hold
+     -
+     - none
+     -
+     -
+
+The minimum outside delay is 0 for every data port in both modes, and the inside figures are what is left of the
+period after the outside delay and 35 ps of setup uncertainty. The slice's budgets and their derivation are given in
+Fansipan-PCR plan, section Timing budgets.
+
+Timing with the model
+---------------------
+
+The PLL's outputs are inside the block, so the models relate their arcs to two pins that stand for them,
+``pll_clk_core`` and ``pll_clk_axi``. They are not in the abstract or the netlist and stay unconnected. A chip creates
+``clk_core`` (1.111 ns) and ``clk_axi`` (2.222 ns, rising edges aligned) on these pins of the block's instance, and the
+clocks reach the neighbours through the combinational arcs to ``clk_core_out`` and ``clk_axi_out``. The setup and hold
+arcs already hold the block's 5% OCV, while its clock-to-output and forwarded clock arcs do not. The chip's own
+derates on every cell are therefore expected, and without them the outputs read 14 to 41 ps optimistic at SS. With
+them, the model is within 10 ps of the routed block at SS, TT and FF in every port group (run record Timing views of
+the top). The models cover the functional mode. Shift mode is timed from the shift constraints.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a two-flop synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``ref_rst_n``
+     - 8 ``ref_clk`` cycles
+     - Resets the PLL controller and dividers and holds the PLL in reset. Asserts the core and AXI resets, which are held
+       until the PLL has locked and both clocks run again.
+   * - ``core_rst_n``
+     - 16 ``clk_core`` cycles
+     - Clears the core state, then writes every flow-state word to zero. ``ingress_ready`` stays low for about 260 core
+       cycles after release.
+   * - ``axi_rst_n``
+     - 8 ``clk_axi`` cycles
+     - Resets the AXI slave. TIME_INCR keeps its value.
+
+At power-up the three resets are asserted together while ``ref_clk`` runs. ``ref_rst_n`` is released first. The block
+then starts the PLL, waits for lock and opens both clock gates, and only then lets the core and AXI resets follow their
+pins, so ``core_rst_n`` and ``axi_rst_n`` can be released at any time after that of ``ref_rst_n``. Their minimum lengths
+count cycles of the running clock, so a core or AXI reset applied later must last that long after the clock runs.
+The handshake outputs are low from the moment a reset is asserted. ``scan_mode`` high holds every synchronized reset
+inactive.
+
+Scan
+----
+
+The block has 20 chains. ``scan_mode`` high selects ``scan_clk`` (10 ns) at all three bypass muxes, and ``scan_en``
+high selects the scan path and opens every clock gate. Both are static for a test session. The lengths and polarities
+below are from the scan shift run of the final netlists (run record Hand-off of both levels). An inverted chain
+delivers at ``scan_out`` the complement of the bit that entered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Length
+     - Polarity
+   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
+     - slice n (n = 0 to 3)
+     - 2,081 each
+     - inverted
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - top, core domain
+     - 2,220
+     - same
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - top, core domain
+     - 2,220
+     - same
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - top, core domain
+     - 2,218
+     - same
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - top, reference and AXI domains, with a lockup latch between them
+     - 257
+     - inverted
+
+A full load takes 2,220 shift cycles.
+
+Supplies
+--------
+
+The block has one supply pair, VDD at 0.7 V and VSS, with pins on M9 only: 59 straps of 2 µm at a 6 µm pitch for each
+rail, over the whole die. The PLL takes its supply from the block's grid through straps of its own from M8 down to its
+M7 pins, and needs nothing from the chip. Power enters through bump pads of 16 µm on these straps, each rail on a
+square grid, the two rails offset by half a pitch. The static drop was judged by sign-off with ideal 0.7 V at every
+bump, so the chip's package and bump drop comes on top of the figures below, and the block already uses more than the
+project's 3% a rail.
+
+The grid and the bump pitch are still being worked on. Every figure that depends on them stands in the table below,
+taken from the whole sign-off of ``top_final_4`` and its drop report in ``ir.rpt`` of the hand-off, and the bump
+positions are those of ``signoff/pcr_top.bumps.toml``, which ``make bumps-pcr_top`` writes from the routed DEF. When
+the grid changes, this table and that file are the places to update.
+
+.. list-table:: Supply figures of ``top_final_4``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Bump pitch, each rail
+     - 40 µm, 24 µm between pads of one rail
+     - Fansipan-PCR plan, section Clock tree, power and scan
+   * - Bumps
+     - 56 VDD, 46 VSS
+     - ``signoff/pcr_top.bumps.toml`` (nine feed points a pad)
+   * - Power
+     - 347 mW: 81.9 mW a slice, 4.2 mW PLL, about 19.6 mW top logic
+     - run record Top power grid and bump pitch
+   * - Rail current
+     - about 496 mA a rail, 117 mA a slice, 6 mA PLL
+     - the power above at 0.7 V
+   * - Top's M7 straps
+     - 0.544 µm at a 2.7 µm pitch, over every slice supply row
+     - run record Top power grid and bump pitch
+   * - Slice supply rows
+     - M6, 0.288 µm at a 10.8 µm pitch
+     - abstract of ``slice_final_4``
+   * - Top's static drop
+     - 2.75% VDD (19.2 mV), 2.52% VSS (17.6 mV), target 2%
+     - ``ir.rpt``, sign-off of the top
+   * - Slice's own drop
+     - 0.97% each rail, target 1%
+     - ``ir.rpt``, sign-off of the slice
+   * - Top and slice together
+     - 3.72% VDD, 3.49% VSS at the worst slice, target 3%
+     - ``ir.rpt``
+   * - PLL supply pins
+     - 0.85% VDD, 0.43% VSS, target 1%
+     - ``ir.rpt``
+
+The drop is highest at a slice's centre, where sign-off draws each slice supply row's current at one point, so it
+depends on the slice's rows and the top's M6 to M7 vias more than on the bump pitch. A change of either moves every
+drop figure, and a change of the bump pitch moves the bump count and ``pcr_top.bumps.toml`` as well.
+
+Estimates and open items
+------------------------
+
+* The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
+  estimate at SS and FF.
+* The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
+* The static drop misses the top's 2% and the summed 3% on both rails (above).
+* The whole sign-off of both levels is OPEN: on mutants at both levels, on the drop at the top, and at the top also on
+  the level check while the slice is open (README, section Status).
+* The timing models cover the functional mode only, and their two clock pins exist in no other view.

@@ -7,7 +7,7 @@ the transmit DMA engine. It is built in ASAP7 for 900 MHz at the slow corner, as
 
 ![Routed top: four slices around the spine, PLL at its centre](runs/pcr_top_route.png)
 
-The specification is in `doc/` (plan, interface, slice, slice front end, top, verification, design review), the runs
+The specification is in `doc/` (plan, interface, slice, slice front end, top, verification, design review, integration), the runs
 and their records in `runs/`, and the tools with their versions in the tools' README in `tools/`.
 
 ## Targets and results
@@ -59,7 +59,7 @@ record Top power grid and bump pitch.
 
 Closed: the specification, interface and design review (`doc/`); the full RTL with both levels' benches passing every
 run; constraints for both modes at both levels; both levels from synthesis to GDS with scan chains, clock trees,
-power grids and clean routes; the slice's views written from its routed database, one corner a session; hold
+power grids and clean routes; the views of both levels written from their routed databases, one corner a session, and the top's models checked against its layout; hold
 repaired in the shift mode as a second mode; flat timing, scan shift, reset and drop checks of the project's own,
 each seen failing on bad cases in CI.
 
@@ -75,9 +75,10 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 |---|---|
 | `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing and drop checks on their recorded cases, model cases |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, scan shift, four-state reset, drop targets, cell counts and floorplan checks of the final layouts |
-| `make handoff` | GDS, DEF, netlist, SPEF and constraints of each level, with the slice's LEF and SS, TT and FF Liberty, under `build/handoff` |
+| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` |
+| `make top-model-check` | The top's timing models against its routed layout at SS, TT and FF |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
 | `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid and placement of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
-| `make views-pcr_slice` | Abstract and SS, TT, FF timing views of the slice |
+| `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level |
 | `signoff run signoff/pcr_slice.toml` | The whole sign-off of a level |
