@@ -24,11 +24,13 @@ test:
 	@$(call test_step,lock,signoff lock)
 	@$(MAKE) --no-print-directory -j $(words $(TEST_GROUPS)) $(TEST_GROUPS) || true
 	@start=$$(stat -c %Y $(TEST_DIR)/lock.log); for group in $(TEST_GROUPS); do \
-		[ -f $(TEST_DIR)/$$group.end ] && echo "$$group: $$(( $$(cat $(TEST_DIR)/$$group.end) - start )) s"; done
+		if [ -f $(TEST_DIR)/$$group.end ]; then echo "$$group: $$(( $$(cat $(TEST_DIR)/$$group.end) - start )) s"; \
+		else echo "FAIL  $$group (the group never reached its end)" | tee -a $(TEST_RESULTS); fi; done
 	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \
 	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-test-function-%:
+# a pattern rule would never be tried for these phony targets, so the rule is a static one
+$(addprefix test-function-,$(LEVELS)): test-function-%:
 	@$(call test_step,function-$*,signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
 	@date +%s > $(TEST_DIR)/$@.end
 
