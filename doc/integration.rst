@@ -59,7 +59,7 @@ Outline and pins
 The block is a rectangle of 357.76 × 272 µm (97,311 µm²). Slices 0 and 1 stand on the west side, 2 and 3 on the east,
 and the spine with the PLL runs up the middle. Every signal pin sits on the south or north edge near the spine's
 centre line (x = 178.88 µm), alternately on M5 and M7, 0.4 µm deep. The figures are from the abstract of
-``top_final_4``.
+``top_final_5``.
 
 .. list-table::
    :header-rows: 1
@@ -253,15 +253,15 @@ The block has one supply pair, VDD at 0.7 V and VSS, with pins on M9 only: 59 st
 rail, over the whole die. The PLL takes its supply from the block's grid through straps of its own from M8 down to its
 M7 pins, and needs nothing from the chip. Power enters through bump pads of 16 µm on these straps, each rail on a
 square grid, the two rails offset by half a pitch. The static drop was judged by sign-off with ideal 0.7 V at every
-bump, so the chip's package and bump drop comes on top of the figures below, and the block already uses more than the
-project's 3% a rail.
+bump, so the chip's package and bump drop comes on top of the figures below. The block uses at most 2.11% of the
+supply (top and slice together), which leaves 0.89% of the project's 3% a rail to the chip.
 
-The grid and the bump pitch are still being worked on. Every figure that depends on them stands in the table below,
-taken from the whole sign-off of ``top_final_4`` and its drop report in ``ir.rpt`` of the hand-off, and the bump
-positions are those of ``signoff/pcr_top.bumps.toml``, which ``make bumps-pcr_top`` writes from the routed DEF. When
-the grid changes, this table and that file are the places to update.
+Every figure that depends on the grid or the bump pitch stands in the table below, taken from the whole sign-off runs
+of ``slice_final_5`` and ``top_final_5`` and the drop report ``ir.rpt`` of the hand-off. The bump positions are those
+of ``signoff/pcr_top.bumps.toml``, which ``make bumps-pcr_top`` writes from the routed DEF. When the grid changes, this
+table and that file are the places to update.
 
-.. list-table:: Supply figures of ``top_final_4``
+.. list-table:: Supply figures of ``top_final_5``
    :header-rows: 1
 
    * - Figure
@@ -274,33 +274,33 @@ the grid changes, this table and that file are the places to update.
      - 56 VDD, 46 VSS
      - ``signoff/pcr_top.bumps.toml`` (nine feed points a pad)
    * - Power
-     - 347 mW: 81.9 mW a slice, 4.2 mW PLL, about 19.6 mW top logic
-     - run record Top power grid and bump pitch
+     - 348 mW: 82.0 mW a slice, 4.2 mW PLL, about 16 mW top logic and clock tree
+     - power report of the top's sign-off
    * - Rail current
-     - about 496 mA a rail, 117 mA a slice, 6 mA PLL
+     - about 497 mA a rail, 117 mA a slice, 6 mA PLL
      - the power above at 0.7 V
    * - Top's M7 straps
-     - 0.544 µm at a 2.7 µm pitch, over every slice supply row
+     - 0.544 µm at a 2.7 µm pitch, over every slice supply row, with M6 to M7 vias at a 0.078 µm cut pitch
      - run record Top power grid and bump pitch
    * - Slice supply rows
-     - M6, 0.288 µm at a 10.8 µm pitch
-     - abstract of ``slice_final_4``
+     - M6, 0.288 µm at a 5.4 µm pitch a rail
+     - abstract of ``slice_final_5``
    * - Top's static drop
-     - 2.75% VDD (19.2 mV), 2.52% VSS (17.6 mV), target 2%
+     - 1.51% VDD (10.6 mV), 1.27% VSS (8.9 mV), target 2%
      - ``ir.rpt``, sign-off of the top
    * - Slice's own drop
-     - 0.97% each rail, target 1%
+     - 0.60% each rail, target 1%
      - ``ir.rpt``, sign-off of the slice
    * - Top and slice together
-     - 3.72% VDD, 3.49% VSS at the worst slice, target 3%
+     - 2.11% VDD (u_slice1), 1.87% VSS (u_slice3), target 3%
      - ``ir.rpt``
    * - PLL supply pins
      - 0.85% VDD, 0.43% VSS, target 1%
      - ``ir.rpt``
 
-The drop is highest at a slice's centre, where sign-off draws each slice supply row's current at one point, so it
-depends on the slice's rows and the top's M6 to M7 vias more than on the bump pitch. A change of either moves every
-drop figure, and a change of the bump pitch moves the bump count and ``pcr_top.bumps.toml`` as well.
+The drop is highest over a slice, where sign-off draws each slice supply row's current at one point, so it depends on
+the slice's rows and the top's M6 to M7 vias more than on the bump pitch. A change of either moves every drop figure,
+and a change of the bump pitch moves the bump count and ``pcr_top.bumps.toml`` as well.
 
 Estimates and open items
 ------------------------
@@ -308,7 +308,6 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* The static drop misses the top's 2% and the summed 3% on both rails (above).
-* The whole sign-off of both levels is OPEN: on mutants at both levels, on the drop at the top, and at the top also on
-  the level check while the slice is open (README, section Status).
+* The whole sign-off of the slice is OPEN on its mutant check (25 of 30 caught, 26 needed), and the top's on its level
+  check alone, which follows the slice (README, section Status).
 * The timing models cover the functional mode only, and their two clock pins exist in no other view.

@@ -65,7 +65,7 @@ handoff_copy = cp $(1) $(HANDOFF_DIR)/$(3)/$(2) && echo "$(2) $(1)" >> $(HANDOFF
 .PHONY: handoff handoff-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 	@for level in $(LEVELS); do echo "$$level: $$(ls $(HANDOFF_DIR)/$$level | wc -l) files in $(HANDOFF_DIR)/$$level"; done
-	@echo "handoff: open on the drop targets: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) rail figures over their limit (ir.rpt)"
+	@echo "handoff: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) drop figures over their limit (ir.rpt)"
 
 handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
 	@test -s $(SIGNOFF_DIR)/$*/report.json || { echo "FAIL handoff-$*: no sign-off run in $(SIGNOFF_DIR)/$* (make signoff)"; exit 1; }
@@ -89,8 +89,8 @@ handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
 	$(if $(filter pcr_top,$*),$(MAKE) --no-print-directory handoff-reports)
 	cd $(HANDOFF_DIR)/$* && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 
-# flat timing and the model check must pass; the drop targets are open, so their report keeps its FAIL lines, and
-# only a run that printed no figure of a rail stops here
+# flat timing and the model check must pass; a missed drop target stays in the report as a FAIL line, and only a
+# run that printed no figure of a rail stops here
 .PHONY: handoff-reports
 handoff-reports:
 	mkdir -p $(HANDOFF_RUNS)
