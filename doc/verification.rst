@@ -350,16 +350,18 @@ Mutants
 -------
 
 The mutant check of ``pcr_top`` (seed as configured) runs these benches with one mutant at a time. The
-``records`` run catches the coarse record heads written on the wrong appends (slices 0 and 2) and the release that
-ignores slots opened by the migration (slice 1); the rate load catches the ingress taking one RATE_FLOW write again
-in every cycle until its response. With them the check catches 24 of 30 mutants of the draw over all modules, two
-short of the bar of 26, and 16 of 20 in control logic (bar 14).
+``records`` run catches the coarse record heads written on the wrong appends (slices 0 and 2), the release that
+ignores slots opened by the migration (slice 1) and, in its migration beside a competing release, the walker's
+refusal flag of slice 1 never set (an offer waits 43 cycles). The rate load catches the ingress taking one RATE_FLOW
+write again in every cycle until its response, and the response time of every RATE_FLOW write catches the flow-state
+walk of slice 1 flagged as ended one cycle after its reset (``axi_bvalid`` two cycles late). With them the check
+catches 26 of 30 mutants of the draw over all modules (bar 26) and 16 of 20 in control logic (bar 14).
 
 The check reads the RTL without its assertions, so an assertion cannot catch a mutant there. Where a survivor is
 claimed to change no output or to need an event that no legal stimulus makes, the invariant behind the claim is an
 assertion in the slice RTL, armed in every run of this bench and of the slice bench, in Verilator and in the
 four-state simulator. The groups are named below and described with the slice bench (Slice bench, section Mutants
-left). These six survive the draw over all modules:
+left). These four survive the draw over all modules:
 
 * The coarse record head written when another record is appended to (slice 2, record 15). The mutant writes the
   head of an empty record whenever the record's clock runs and the append's half selects the record. The clock runs
@@ -385,18 +387,6 @@ left). These six survive the draw over all modules:
   its bank's queue is empty, and its bypass match is taken in the same cycle, so the bypass never hits on a refill
   and its data is never used. The mutant is equivalent. Kept by ``queue invariants``: a finished refill never
   takes the bypass.
-* The flow-state walk of slice 1 flagged as ended one cycle after its reset. The ingress opens only once all four
-  slices have ended the walk, so no descriptor or rate write reaches slice 1 during the walk; the slice's frame
-  counter starts earlier, which moves its scrub visits and its frame parity (a RATE_FLOW response two cycles
-  later), neither of which the specification fixes or the bench can see in a run of sign-off length.
-* The walker's refusal flag of slice 1 never set, so the lookahead never leaves a tail read to a refused walker.
-  The walker then stalls while the release takes a head read in every frame, that is while it works through
-  one-entry slots that are due. A trial run held the egress for 4.8 µs at 16 ns a cycle, leaving a backlog of
-  one-entry slots while a record of 180 entries migrated: the mutant went late and held the ingress back by 19
-  cycles, the design did not. But the specification guarantees only one entry every four cycles, 128 entries in
-  the 512 cycles of a half, and the design itself goes late with 190 entries; with a record small enough for the
-  guarantee to cover it, the walker finishes during the stall, before the release competes, and the two behave
-  alike. No check that the specification supports tells them apart, so the trial is not part of the bench.
 
 Running
 -------
