@@ -1,31 +1,35 @@
 Hand-off of both levels
 =======================
 
-``make handoff`` was run on the layouts of ``slice_final_4`` and ``top_final_4``, rebuilt from a clean checkout, whose
-DEFs are byte for byte those that the recorded whole sign-off runs judged, and on those runs' folders. It wrote
-``build/handoff/pcr_slice`` (22 files) and ``build/handoff/pcr_top`` (38 files) in four and a half minutes, most of it
-flat timing. The parasitics in the hand-off are sign-off's: its ``parasitics`` folder holds an ``SS``, a ``TT`` and
-an ``FF`` file of each level, but the three are one extraction with the kit's single rule file and sign-off's cut
-resistances, copied under each corner's name. The constraints of each mode are handed over as written and as sign-off
-timed them at each corner, with the reference register of every port budget resolved.
+``make handoff`` was run on a clean checkout of bbc9257 right after its ``make signoff`` (run record Release 1.0), on
+the layouts of ``slice_final_5`` and ``top_final_5`` and on the folders of those whole runs. It wrote
+``build/handoff/pcr_slice`` (22 files) and ``build/handoff/pcr_top`` (38 files) in 4 min 35 s, most of it flat
+timing. The parasitics in the hand-off are sign-off's: its ``parasitics`` folder holds an ``SS``, a ``TT`` and an
+``FF`` file of each level, but the three are one extraction with the kit's single rule file and sign-off's cut
+resistances, copied under each corner's name. The constraints of each mode are handed over as written and as
+sign-off timed them at each corner, with the reference register of every port budget resolved.
+
+An earlier run on the layouts of ``slice_final_4`` and ``top_final_4`` wrote the same files. Its drop report held six
+summed figures over 3%, which the supply grid of 5226bfb removed (run record Top power grid and bump pitch).
 
 Flat timing
 -----------
 
-Flat timing of both levels (``make flat-timing``, four sessions of 3.7 GB and about 3.5 minutes each) reproduced the
-figures of the whole sign-off record of the top::
+Flat timing of both levels (four sessions side by side, 205 s) reproduced the whole sign-off figures of both levels
+(setup +29.7 ps at the top, +59.5 ps inside a slice)::
 
     mode   corner  check  class                    slack_ps  endpoints  judged
-    func   SS      setup  all                      32.6      84805      1
-    func   SS      setup  slice_to_top             141.2     400        1
-    func   SS      setup  top_to_slice             141.0     584        1
-    func   SS      hold   slice_to_top             81.3      432        1
-    func   SS      hold   top_to_slice             93.3      584        1
-    shift  SS      hold   top_to_slice             85.0      584        1
-    func   FF      hold   all                      16.8      84718      1
-    func   FF      hold   slice_to_top             39.3      432        1
-    func   FF      hold   top_to_slice             37.5      584        1
-    shift  FF      hold   top_to_slice             33.0      584        1
+    func   SS      setup  all                      29.7      84805      1
+    func   SS      setup  slice_to_top             165.8     400        1
+    func   SS      setup  top_to_slice             159.9     584        1
+    func   SS      hold   slice_to_top             103.3     432        1
+    func   SS      hold   top_to_slice             104.8     584        1
+    shift  SS      hold   top_to_slice             91.1      584        1
+    func   FF      hold   all                      16.0      84718      1
+    func   FF      hold   slice_to_top             43.0      432        1
+    func   FF      hold   top_to_slice             51.7      584        1
+    shift  FF      hold   all                      8.6       84714      1
+    shift  FF      hold   top_to_slice             44.3      584        1
     PASS flat timing
 
 Static drop
@@ -35,27 +39,38 @@ The drop report takes sign-off's voltage files of both levels (``scripts/ir_targ
 rail::
 
     VDD   PLL supply pins                       0.850    1.000  pass
-    VDD   top at u_slice1 + slice               3.720    3.000  FAIL
+    VDD   top at u_slice1 + slice               2.110    3.000  pass
     VSS   PLL supply pins                       0.426    1.000  pass
-    VSS   top at u_slice3 + slice               3.489    3.000  FAIL
+    VSS   top at u_slice3 + slice               1.872    3.000  pass
 
     sign-off of pcr_top, VDD
-    Total power      : 3.47e-01 W
-    Worstcase IR drop: 1.92e-02 V
-    Percentage drop  : 2.75 %
+    Total power      : 3.48e-01 W
+    Worstcase IR drop: 1.06e-02 V
+    Percentage drop  : 1.51 %
 
     sign-off of pcr_top, VSS
-    Worstcase IR drop: 1.76e-02 V
-    Percentage drop  : 2.52 %
+    Worstcase IR drop: 8.90e-03 V
+    Percentage drop  : 1.27 %
 
-Six of the eight summed figures miss 3%, as recorded in the sign-off's open items, so the hand-off keeps these lines
-and does not stop on them. It stops when a rail's figures are missing, when flat timing or the model check fails, and
-when the sign-off folder holds a run of another layout than the build.
+A missed target would stay in the report as a FAIL line, and the hand-off does not stop on it. It stops when a
+rail's figures are missing, when flat timing or the model check fails, and when the sign-off folder holds a run of
+another layout than the build.
+
+Timing models
+-------------
+
+The model check against the routed top (``make top-model-check``, inside the hand-off) passed at every corner. The
+largest difference between model and layout was the setup of ``ingress_out``::
+
+    ss: PASS model within 10 ps of the layout in every port group at SS
+    tt: PASS model within 10 ps of the layout in every port group at TT
+    ff: PASS model within 10 ps of the layout in every port group at FF
+    ingress_out    setup       -76.3      -84.5       -8.2  ok
 
 Scan
 ----
 
-The scan shift check of the final netlists (``make scan-shift-pcr_slice scan-shift-pcr_top``) gave the chain
+The scan shift check of the final netlists in the same ``make signoff`` gave the chain
 lengths and polarities that the integration notes quote::
 
     pcr_top: 20 chains, 6915 scan flops, 2380 shift cycles
