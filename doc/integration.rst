@@ -309,5 +309,8 @@ Estimates and open items
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
 * The whole sign-off of the slice is OPEN on its mutant check (25 of 30 caught, 26 needed), and the top's on its level
-  check alone, which follows the slice (README, section Status).
+  check alone, which follows the slice (README, section Release 1.0 status).
 * The timing models cover the functional mode only, and their two clock pins exist in no other view.
+* A slice offered one descriptor every two cycles for a long time can start its migration late and hold
+  ``ingress_ready`` low for some cycles (Fansipan-PCR interface, section Departure time). The README's throughput
+  figure comes from the bench's ``workload`` run and does not cover that pattern.
