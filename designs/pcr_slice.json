@@ -59,7 +59,8 @@
       "+test=relock",
       "+test=coarse",
       "+test=review",
-      "+test=records"
+      "+test=records",
+      "+test=rated"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,7 +75,8 @@
       "+test=relock",
       "+test=coarse",
       "+test=review",
-      "+test=records"
+      "+test=records",
+      "+test=rated"
     ]
   },
   "spec": "doc/plan.rst",

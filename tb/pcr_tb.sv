@@ -259,6 +259,7 @@ module pcr_tb;
   int sb_due [MAX_DESCRIPTORS];
   int sb_advance [MAX_DESCRIPTORS];
   int sb_on_time [MAX_DESCRIPTORS];
+  int sb_offered [MAX_DESCRIPTORS];
   bit sb_clamp_maybe [MAX_DESCRIPTORS];
   int sb_index [logic [35:0]];
   int sb_count = 0;
@@ -375,6 +376,7 @@ module pcr_tb;
     sb_due[index] = item.due;
     sb_advance[index] = item.advance;
     sb_on_time[index] = (cycle == item.not_before);
+    sb_offered[index] = item.not_before;
     flow_in[flow]++;
     outstanding++;
     accepted[slice_index]++;
@@ -2106,6 +2108,179 @@ module pcr_tb;
       fail($sformatf("migration under stall: a descriptor offered one every four cycles waited %0d cycles", worst));
   endtask
 
+  // rated rate on one slice
+  // Slice 1 is offered one descriptor every two cycles and the other three slices take the cycles in between, so
+  // the ingress carries one a cycle. The first offers of slice 1 fill the records of three halves, which then
+  // migrate while the offers go on. SLICE1_MIGRATE is read over AXI throughout, since the walker is not visible at
+  // the ports otherwise. The read samples the counter no earlier than the cycle it is requested in, and the count
+  // trails the walker by the slice's event port, the counter's input register and the counter itself, which the
+  // bench covers with 8 cycles.
+  localparam int RATED_RECORDS = 3;
+  localparam int RATED_ENTRIES = 24;
+  localparam int RATED_START_SLACK = 4;
+  localparam int RATED_COUNTER_DELAY = 8;
+  localparam int RATED_WAIT = 4;
+  localparam int RATED_SCRUB_CYCLES = 2;
+
+  bit rated_polling = 1'b0;
+  int rated_poll_cycle [$];
+  logic [31:0] rated_poll_value [$];
+
+  task automatic rated_phase(input logic [31:0] time_incr, input bit bunched, input string label);
+    logic [18:0] first_half;
+    logic [11:0] flow_record [RATED_RECORDS];
+    logic [11:0] flow_open;
+    logic [11:0] flow_other;
+    logic [63:0] desc;
+    logic [39:0] target;
+    int first;
+    int base;
+    int offers;
+    int stream_end;
+    int allowed;
+    int window;
+    int worst;
+    int migrated;
+    int entries;
+    int boundary;
+    int latest;
+    int due;
+    int need;
+    int done_cycle;
+    int late;
+    int slot_late;
+    int slot_due;
+    bit reported;
+
+    fresh_core(time_incr);
+    slack_cycles = 16;
+    egress_mode = 0;
+    first = sb_count;
+    flow_open = 12'((1 << 10) | 73);
+    if (bunched)
+      set_rate(flow_open, 24'h010000);
+    for (int r = 0; r < RATED_RECORDS; r++) begin
+      flow_record[r] = 12'((1 << 10) | (70 + r));
+      set_rate(flow_record[r], 24'h010000);
+    end
+    first_half = half_of(now_at(edge_count)) + 19'd2;
+
+    // offers, slice 1 in every other cycle
+    base = first_cycle_at(half_start(first_half - 19'd1) - (40'd4000 << 8));
+    if (base < edge_count + 8)
+      base = edge_count + 8;
+    stream_end = first_cycle_at(half_start(first_half + 19'd1) + (40'd4000 << 8));
+    offers = (stream_end - base) / 2;
+    window = (first_cycle_at(half_start(first_half)) - first_cycle_at(half_start(first_half - 19'd1))) / 8;
+    for (int k = 0; k < offers; k++) begin
+      if (k < RATED_RECORDS * RATED_ENTRIES) begin
+        if (k % RATED_ENTRIES == 0) begin
+          target = half_start(first_half + 19'(k / RATED_ENTRIES)) + (40'd4096 << 8);
+          desc = make_desc(flow_record[k / RATED_ENTRIES], 16'((target - now_at(base + 2 * k)) >> 8));
+        end else begin
+          desc = make_desc(flow_record[k / RATED_ENTRIES], 16'd64);
+        end
+      end else if (!bunched) begin
+        desc = make_desc(flow_open, 16'd64);
+      end else if (k == RATED_RECORDS * RATED_ENTRIES) begin
+        desc = make_desc(flow_open, 16'd2048);
+      end else begin
+        desc = make_desc(flow_open, k % 16 == 0 ? 16'd512 : 16'd0);
+      end
+      send(desc, base + 2 * k);
+      for (int r = 0; r < RATED_RECORDS; r++) begin
+        boundary = first_cycle_at(half_start(first_half + 19'(r) - 19'd1));
+        if (base + 2 * k >= boundary - window && base + 2 * k < boundary + window) begin
+          flow_other = 12'(((k % 3 == 0 ? 0 : k % 3 + 1) << 10) | 73);
+          send(make_desc(flow_other, 16'd64), base + 2 * k + 1);
+        end
+      end
+    end
+
+    rated_poll_cycle.delete();
+    rated_poll_value.delete();
+    rated_polling = 1'b1;
+    fork
+      begin
+        logic [31:0] value;
+        int at;
+        while (rated_polling) begin
+          at = edge_count;
+          read_value(A_SLICE + 12'h018, value);
+          rated_poll_cycle.push_back(at);
+          rated_poll_value.push_back(value);
+        end
+      end
+    join_none
+    traffic_wait();
+    drain(40000);
+    rated_polling = 1'b0;
+    check_counters();
+
+    // acceptance
+    worst = 0;
+    reported = 1'b0;
+    for (int k = first; k < sb_count; k++) begin
+      if (sb_accept[k] - sb_offered[k] > worst)
+        worst = sb_accept[k] - sb_offered[k];
+      allowed = RATED_WAIT + RATED_SCRUB_CYCLES * ((sb_offered[k] - base) / SCRUB_PERIOD + 1);
+      if (sb_accept[k] - sb_offered[k] > allowed && !reported) begin
+        fail($sformatf("rated %s: an offer in cycle %0d waited %0d cycles, at most %0d allowed", label,
+                       sb_offered[k], sb_accept[k] - sb_offered[k], allowed));
+        reported = 1'b1;
+      end
+    end
+
+    // migration of each record against its latest start
+    migrated = 0;
+    for (int r = 0; r < RATED_RECORDS; r++) begin
+      boundary = first_cycle_at(half_start(first_half + 19'(r) - 19'd1));
+      due = first_cycle_at(half_start(first_half + 19'(r)));
+      latest = boundary;
+      entries = 0;
+      slot_late = 0;
+      for (int k = first; k < sb_count; k++) begin
+        if (sb_desc[k][63:62] != 2'd1 || sb_state[k] != SENT)
+          continue;
+        if (difference(sb_low[k], half_start(first_half + 19'(r) - 19'd1)) < 0 && sb_egress[k] > latest)
+          latest = sb_egress[k];
+        if (sb_desc[k][63:52] == flow_record[r]) begin
+          entries++;
+          slot_due = first_cycle_at(slot_start(sb_high[k]));
+          if (sb_egress[k] - slot_due > slot_late)
+            slot_late = sb_egress[k] - slot_due;
+        end
+      end
+      latest = latest + RATED_START_SLACK;
+      if (latest + MIGRATION_CYCLES_PER_ENTRY * entries + MIGRATION_FINISH_CYCLES > due)
+        fail($sformatf("rated %s: %0d entries of half %0d from cycle %0d may miss the half at cycle %0d, so the case checks nothing",
+                       label, entries, first_half + 19'(r), latest, due));
+      done_cycle = -1;
+      reported = 1'b0;
+      foreach (rated_poll_cycle[p]) begin
+        late = rated_poll_cycle[p] - RATED_COUNTER_DELAY - latest - MIGRATION_FINISH_CYCLES;
+        need = migrated + (late / MIGRATION_CYCLES_PER_ENTRY > entries ? entries : late / MIGRATION_CYCLES_PER_ENTRY);
+        if (late >= MIGRATION_CYCLES_PER_ENTRY && rated_poll_value[p] < need && !reported) begin
+          fail($sformatf("rated %s: record of half %0d, SLICE1_MIGRATE %0d in cycle %0d, at least %0d due from a start by cycle %0d",
+                         label, first_half + 19'(r), rated_poll_value[p], rated_poll_cycle[p], need, latest));
+          reported = 1'b1;
+        end
+        if (done_cycle < 0 && rated_poll_value[p] >= migrated + entries)
+          done_cycle = rated_poll_cycle[p];
+      end
+      $display("rated %s: half %0d, %0d entries, start by cycle %0d (half - 1 from %0d), done by cycle %0d (read), half from %0d, entries at most %0d cycles after their slot",
+               label, first_half + 19'(r), entries, latest, boundary, done_cycle, due, slot_late);
+      migrated += entries;
+    end
+    $display("rated %s: %0d offers to slice 1 from cycle %0d to %0d, %0d reads of SLICE1_MIGRATE, ingress at most %0d cycles late",
+             label, offers, base, base + 2 * offers, rated_poll_cycle.size(), worst);
+  endtask
+
+  task automatic test_rated();
+    rated_phase(TIME_INCR_RESET, 1'b0, "900 MHz");
+    rated_phase(32'h1000_0000, 1'b1, "16 ns");
+  endtask
+
   // egress order across slices
   // TIME_INCR of 2^-10 ns keeps now between 0.5 and 1 ns from cycle 514 to 1025, so every
   // departure is known to the nanosecond. A step of 1.5 ns then gives equal departures in all
@@ -2255,6 +2430,7 @@ module pcr_tb;
       "coarse": test_coarse();
       "review": test_review();
       "records": test_records();
+      "rated": test_rated();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d descriptors accepted, %0d core cycles since the last reset, %0d RATE_FLOW responses timed",
