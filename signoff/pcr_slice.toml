@@ -60,4 +60,4 @@ reason = "the chains are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "pcr_slice_tb"
 files = ["tb/pcr_slice_tb.sv"]
-plusargs = ["+test=basic", "+test=throughput", "+test=coarse", "+test=scrub", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=bypass"]
+plusargs = ["+test=basic", "+test=throughput", "+test=coarse", "+test=scrub", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=bypass", "+test=rated"]

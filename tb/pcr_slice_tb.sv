@@ -149,6 +149,10 @@ module pcr_slice_tb;
   bit          desc_clamp_sure [MAX_DESC];
   bit          desc_clamp_maybe [MAX_DESC];
   bit          desc_coarse_maybe [MAX_DESC];
+  int          desc_offer [MAX_DESC];
+  int          desc_release [MAX_DESC];
+  int          rated_migrate [$];
+  bit          rated_watch;
 
   int     half_count [longint];
   bit     unreleased [int];
@@ -407,6 +411,7 @@ module pcr_slice_tb;
     item.data = {2'(random_next()), 10'(flow), 16'(length), 16'(random_next()), 20'(index)};
     item.earliest = cycle + delay;
     item.cfg_need = cfg_pushed[flow];
+    desc_offer[index] = item.earliest;
     ins_pushed[flow]++;
     desc_data[index] = item.data;
     desc_epoch[index] = epoch;
@@ -500,6 +505,9 @@ module pcr_slice_tb;
 
     if (evt_migrate) begin
       migrate_events++;
+      if (rated_watch) begin
+        rated_migrate.push_back(at);
+      end
       if (migrate_events > coarse_maybe) begin
         error($sformatf("%0d migrations but only %0d descriptors can have gone to the coarse wheel",
                         migrate_events, coarse_maybe));
@@ -621,6 +629,7 @@ module pcr_slice_tb;
     end
     unreleased.delete(index);
     desc_released[index] = 1'b1;
+    desc_release[index] = at;
     released++;
     total_released++;
   endfunction
@@ -1339,6 +1348,148 @@ module pcr_slice_tb;
     end
   endtask
 
+  // Rated rate. The slice is offered one descriptor every two cycles, and its first offers fill the records of three
+  // halves, which migrate while the offers go on. The k-th entry of a record must show on evt_migrate by the latest
+  // start plus 4k + 4 cycles and the port delay (the now input register and the event register). A scrub frame in
+  // every 512 costs the front end a frame that offers at exactly this rate never give back, so the allowed wait
+  // grows by 2 cycles a scrub period.
+  localparam int RATED_RECORDS = 3;
+  localparam int RATED_ENTRIES = 24;
+  localparam int RATED_START_SLACK = 4;
+  localparam int RATED_PORT_DELAY = 2;
+  localparam int RATED_WAIT = 4;
+  localparam int RATED_SCRUB_CYCLES = 2;
+  localparam int SCRUB_PERIOD = 1024;
+  localparam int MIGRATION_CYCLES_PER_ENTRY = 4;
+  localparam int MIGRATION_FINISH_CYCLES = 4;
+
+  task automatic rated_phase(longint step_q8, bit bunched, string label);
+    longint first_half;
+    longint boundary_ns;
+    int     flow_open;
+    int     first;
+    int     base;
+    int     offers;
+    int     index;
+    int     worst;
+    int     allowed;
+    int     boundary;
+    int     latest;
+    int     due;
+    int     migrated;
+    int     entries;
+    int     deadline;
+    int     done_cycle;
+    bit     reported;
+
+    // records of halves M to M + 2, with M known
+    first_half = half_of(now_abs) + 1;
+    move_now(half_start_ns(first_half) + 100, 4096);
+    wait_horizon(first_half + 2);
+    first_half = first_half + 2;
+    flow_open = bunched ? 803 : 804;
+    for (int r = 0; r < RATED_RECORDS; r++) begin
+      push_rate(800 + r, RATE_ONE);
+    end
+    if (bunched) begin
+      push_rate(flow_open, RATE_ONE);
+    end
+    run(20);
+    move_now(half_start_ns(first_half - 1) - 4000, 4096);
+
+    // offers
+    first = next_index;
+    migrated = 0;
+    rated_migrate.delete();
+    rated_watch = 1'b1;
+    now_step = step_q8;
+    base = cycle;
+    offers = 0;
+    while (now_ns() < half_start_ns(first_half + 1) + 4000) begin
+      if ((cycle - base) % 2 == 0) begin
+        if (offers < RATED_RECORDS * RATED_ENTRIES) begin
+          if (offers % RATED_ENTRIES == 0) begin
+            place_at(800 + offers / RATED_ENTRIES, half_start_ns(first_half + offers / RATED_ENTRIES) + 4096);
+          end else begin
+            void'(push_desc(800 + offers / RATED_ENTRIES, 64));
+          end
+        end else if (!bunched) begin
+          void'(push_desc(flow_open, 64));
+        end else if (offers == RATED_RECORDS * RATED_ENTRIES) begin
+          void'(push_desc(flow_open, 2048));
+        end else begin
+          void'(push_desc(flow_open, offers % 16 == 0 ? 512 : 0));
+        end
+        offers++;
+      end
+      step();
+    end
+    drain(40000);
+    rated_watch = 1'b0;
+
+    // acceptance
+    worst = 0;
+    reported = 1'b0;
+    for (int k = first; k < next_index; k++) begin
+      worst = maximum(worst, desc_dispatch[k] - desc_offer[k]);
+      allowed = RATED_WAIT + RATED_SCRUB_CYCLES * ((desc_offer[k] - base) / SCRUB_PERIOD + 1);
+      if (desc_dispatch[k] - desc_offer[k] > allowed && !reported) begin
+        error($sformatf("rated %s: offer of cycle %0d waited %0d cycles, at most %0d allowed", label, desc_offer[k],
+                        desc_dispatch[k] - desc_offer[k], allowed));
+        reported = 1'b1;
+      end
+    end
+
+    // migration of each record against its latest start
+    for (int r = 0; r < RATED_RECORDS; r++) begin
+      boundary_ns = half_start_ns(first_half + r - 1);
+      boundary = half_enter[first_half + r - 1];
+      due = half_enter[first_half + r];
+      latest = boundary;
+      entries = 0;
+      for (int k = first; k < next_index; k++) begin
+        if ((desc_dep_lo[k] >>> 8) < boundary_ns) begin
+          latest = maximum(latest, desc_release[k]);
+        end
+        entries += int'(desc_data[k][61:52] == 10'(800 + r));
+      end
+      latest += RATED_START_SLACK;
+      if (latest + MIGRATION_CYCLES_PER_ENTRY * entries + MIGRATION_FINISH_CYCLES > due) begin
+        error($sformatf("rated %s: %0d entries of half %0d from cycle %0d may miss the half at cycle %0d, so the case checks nothing",
+                        label, entries, first_half + r, latest, due));
+      end
+      done_cycle = -1;
+      reported = 1'b0;
+      for (int j = 1; j <= entries; j++) begin
+        deadline = latest + MIGRATION_CYCLES_PER_ENTRY * j + MIGRATION_FINISH_CYCLES + RATED_PORT_DELAY;
+        if (migrated + j > rated_migrate.size()) begin
+          error($sformatf("rated %s: entry %0d of half %0d never migrated", label, j, first_half + r));
+          break;
+        end
+        done_cycle = rated_migrate[migrated + j - 1];
+        if (done_cycle > deadline && !reported) begin
+          error($sformatf("rated %s: entry %0d of half %0d migrated in cycle %0d, due by cycle %0d from a start by cycle %0d",
+                          label, j, first_half + r, done_cycle, deadline, latest));
+          reported = 1'b1;
+        end
+      end
+      $display("rated %s: half %0d, %0d entries, start by cycle %0d (half - 1 from %0d), first moved %0d, last moved %0d, half from %0d",
+               label, first_half + r, entries, latest, boundary,
+               rated_migrate.size() > migrated ? rated_migrate[migrated] : -1, done_cycle, due);
+      migrated += entries;
+    end
+    $display("rated %s: %0d offers from cycle %0d to %0d, ins_valid at most %0d cycles after the offer", label, offers,
+             base, base + 2 * offers, worst);
+  endtask
+
+  task automatic run_rated();
+    now_step = 284;
+    apply_reset(20);
+    wait_init();
+    rated_phase(284, 1'b0, "900 MHz");
+    rated_phase(4096, 1'b1, "16 ns");
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -1355,6 +1506,7 @@ module pcr_slice_tb;
     total_released = 0;
     rst_level = 1'b1;
     reset_seen = 1'b0;
+    rated_watch = 1'b0;
     rst_fall_cycle = 1 << 30;
     rst_rise_cycle = 0;
     now_abs = 0;
@@ -1384,6 +1536,7 @@ module pcr_slice_tb;
       "reset": run_reset();
       "random": run_random();
       "bypass": run_bypass();
+      "rated": run_rated();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
