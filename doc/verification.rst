@@ -306,6 +306,16 @@ Offers of one descriptor every two cycles cannot be used here: they put an inser
 and the migration does not start until they pause. With them (and 50 entries) the design started 236 cycles late and held the
 ingress back by 165 cycles.
 
+Rated rate
+----------
+
+The ``rated`` run offers slice 1 one descriptor every two cycles across three half boundaries whose records hold 24
+entries each, at 900 MHz and at 16 ns a cycle, with the other slices taking the cycles in between around each
+boundary. SLICE1_MIGRATE is read throughout, and each read must show the entries that the latest start (as in the
+``records`` run) and 4 cycles an entry plus 4 give, with 8 cycles for the counter path. Every offer must be taken
+within 4 cycles plus 2 a scrub period. The run fails on the 1.0 RTL, whose start waits for a cycle A without an
+insertion (runs: Rated-rate migration).
+
 Rate write response
 -------------------
 
