@@ -2109,8 +2109,12 @@ module pcr_tb;
   endtask
 
   // rated rate on one slice
-  // Slice 1 is offered one descriptor every two cycles and the other three slices take the cycles in between, so
-  // the ingress carries one a cycle. The first offers of slice 1 fill the records of three halves, which then
+  // Slice 1 is offered one descriptor every two cycles, and around each half boundary the other three slices take
+  // the cycles in between, so the ingress carries one a cycle there. Outside those windows the egress catches up,
+  // because at one a cycle it has no room for the record entries. At 16 ns the flow of slice 1 bunches 16
+  // descriptors in one slot, since the release does not keep up with two in every 4-cycle slot. A scrub frame in
+  // every 512 is never given back at this rate, so the allowed wait grows by 2 cycles a scrub period.
+  // The first offers of slice 1 fill the records of three halves, which then
   // migrate while the offers go on. SLICE1_MIGRATE is read over AXI throughout, since the walker is not visible at
   // the ports otherwise. The read samples the counter no earlier than the cycle it is requested in, and the count
   // trails the walker by the slice's event port, the counter's input register and the counter itself, which the
