@@ -84,6 +84,7 @@ module pcr_coarse_wheel #(
   logic        step_c_head;
 
   logic        reached;
+  logic        ins_blocks;
   logic        start;
   logic        start_empty;
   logic        finish;
@@ -99,7 +100,12 @@ module pcr_coarse_wheel #(
 
   // start rule: now has reached half M-1 and the fine slots of half M-2 are clear
   assign reached = $signed(now_half - (half - 19'd1)) >= 0;
-  assign start = !cycle_b && !migrating && reached && half_clear[half[0]] && !ins_busy;
+  assign start = !cycle_b && !migrating && reached && half_clear[half[0]] && !ins_blocks;
+
+  // An insertion in stage 1 still writes half M-2's slots or an empty record M after the start has judged them, so
+  // it holds the start back by a frame. Any other insertion carries on beside the migration, as later appends do.
+  assign ins_blocks = ins_busy && (ins_busy_coarse ? ins_busy_half == half && !record_nonempty[record_m]
+                                                   : ins_busy_half == half - 19'd2);
   assign start_empty = start && !record_nonempty[record_m];
 
   // the list ends at the record's tail unless an insertion into this record is still in stage 1

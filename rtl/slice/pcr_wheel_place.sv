@@ -179,7 +179,7 @@ module pcr_wheel_place #(
 
   assign ins_busy = stage1_valid;
   assign ins_busy_coarse = !stage1_fine;
-  assign ins_busy_half = stage1_half;
+  assign ins_busy_half = stage1_fine ? stage1_slot[25:7] : stage1_half;
 
   assign ins_fine = stage1_valid && stage1_fine;
   assign ins_fine_slot = stage1_slot;
