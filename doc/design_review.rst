@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
 case, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 and N1 come from
-the first review, rows S1 to S6 from a second review of the plan.
+the first review, rows S1 to S6 from a second review of the plan. Row F1 is a finding against release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,12 @@ the first review, rows S1 to S6 from a second review of the plan.
      - Medium
      - Only the reference reset returns TIME_INCR to its reset value.
      - AXI and reset runs checking TIME_INCR after an AXI-only and a core-only reset.
+   * - F1
+     - Offers of one descriptor every two cycles to one slice put an insertion in stage 1 in every cycle A. The
+       migration started only in a cycle A without one, so it came 236 cycles late and ``ingress_ready`` fell for
+       165 cycles although the slice runs at its rated input rate.
+     - High
+     - The start waits only for a stage-1 descriptor bound for a slot of half M - 2 or for record M while it is
+       empty. Every other insertion, appends to a record that already holds entries included, goes on beside the
+       start.
+     - ``rated`` run of the slice and top benches (run record Rated-rate migration), model cases of the start hold.

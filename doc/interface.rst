@@ -154,10 +154,11 @@ is clamped to the horizon and keeps its place behind the earlier descriptors of 
 descriptors and ``ingress_ready`` falls once the queues in front of it are full.
 
 Half M starts to migrate in the first cycle A of the slice's back end (every other cycle) in which ``now`` has reached the start of
-half M - 1, every descriptor of half M - 2 has been released, and no descriptor is in the first stage of the
-insertion. From then on the slice moves at least one entry of record M every four core cycles, whatever the egress
-and the release do, and finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration is
-therefore late only when that time runs past the start of half M.
+half M - 1, every descriptor of half M - 2 has been released, and the descriptor in the first stage of the insertion,
+if any, is bound neither for a slot of half M - 2 nor for record M while that record is still empty. From then on the
+slice moves at least one entry of record M every four core cycles, whatever the egress and the release do, and
+finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration is therefore late only when that
+time runs past the start of half M.
 
 .. list-table:: Largest record that is certain to migrate in time, with the start at the beginning of half M - 1
    :header-rows: 1
@@ -172,9 +173,11 @@ therefore late only when that time runs past the start of half M.
      - 512
      - 127 entries
 
-A later start, because the egress was held while half M - 2 was due, shortens the time by as much. The last
-condition holds in every other cycle A while a slice is offered one descriptor every four cycles, but at one
-descriptor every two cycles the insertion uses every cycle A, and the start then waits until the offers pause.
+A later start shortens the time by as much. It comes from an egress held while half M - 2 was due, and from the
+insertion in two cases only. A descriptor that took its ``now`` before ``now`` reached half M - 1 can still be placed
+in half M - 2, and it must be released before the start. The first entry of an empty record M holds the start back by
+one frame. Every other insertion, to record M once it holds an entry included, goes on beside the migration. Offers of one descriptor every two cycles to a slice therefore delay the start by no
+more than the release of the few descriptors that were in the pipeline when ``now`` reached half M - 1.
 
 A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
 2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.

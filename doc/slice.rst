@@ -220,7 +220,8 @@ the following hold:
 
 * ``now`` has reached the start of half M - 1.
 * Every occupancy bit of half M - 2 (the 128 fine slots of parity M[0]) is clear.
-* No insertion is in stage 1, so no entry is on its way into those slots or into record M.
+* The insertion in stage 1, if any, is bound neither for a slot of half M - 2 nor for record M while that record is
+  empty. ``pcr_wheel_place`` gives the half of its fine slot or of its record on ``ins_busy_half``.
 
 An empty record completes at once and M advances. Otherwise the walker moves the entries in list order, one every
 frame when the tail read is free and one every two frames at worst. For each entry it reads the link word (cycle B)
@@ -240,8 +241,12 @@ take the port in every frame until it has caught up.
 
 The window for a half is 8,192 ns (7,373 cycles). The largest half-list is 1,024 entries, which takes 4,100 cycles at
 the worst-case rate, so a migration ends in time when it starts within 3,273 cycles (3.6 µs) of ``now`` reaching
-half M - 1. A later start comes only from a release that has been held back while half M - 2 was due, or from an
-insertion in stage 1 in every cycle A, which one descriptor every frame gives.
+half M - 1. A later start comes from a release that has been held back while half M - 2 was due, or from descriptors that
+took their ``now`` before the boundary and are placed in half M - 2 (the start then waits for their release). The
+first entry of an empty record M holds the start back by one frame, because the start would otherwise complete the
+record as empty and move M past it while the entry is written. Any other insertion carries on beside the migration.
+An append to record M in stage 1 at the start is taken up by the walker like any later append, and one to a fine
+slot of another half touches neither the slots of half M - 2 nor the record.
 
 Release
 -------
