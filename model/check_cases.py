@@ -406,12 +406,13 @@ def unit_checks():
     expect("migration of 40 entries", pm.migration_cycles(40), 164)
     expect("record that fits a 512-cycle half", pm.migration_entries(0, 512), 127)
     m_start = pm.half_start(10)
+    last_m2_slot = pm.half_start(9) - (pm.SLOT_NS << 8)
     expect("start beside a fine insertion into half M - 1",
            pm.start_held(pm.half_start(9) + (100 << 8), 10, pm.half_start(9), False), False)
-    expect("start held by a fine insertion into half M - 2",
-           pm.start_held(pm.half_start(9) - (1 << 8), 10, pm.half_start(9) - (2 << 8), False), True)
-    expect("start beside a late departure of half M - 2 behind the cursor",
-           pm.start_held(pm.half_start(9) - (1 << 8), 10, pm.half_start(9) + (70 << 8), False), False)
+    expect("start held by a descriptor for the last slot of half M - 2 while the cursor is still there",
+           pm.start_held(last_m2_slot + (10 << 8), 10, last_m2_slot, False), True)
+    expect("start beside a late descriptor once the cursor has left half M - 2",
+           pm.start_held(last_m2_slot, 10, pm.half_start(9), False), False)
     expect("start beside an append to a non-empty record M", pm.start_held(m_start + (5 << 8), 10, 0, False), False)
     expect("start held by the first entry of record M", pm.start_held(m_start + (5 << 8), 10, 0, True), True)
     expect("start beside an empty record M + 1", pm.start_held(pm.half_start(11), 10, 0, True), False)

@@ -109,19 +109,15 @@ def placement(dep, horizon_half, now):
     return ("coarse", half_of(dep))
 
 
-def start_held(dep, horizon_half, now, record_empty):
-    """True when the descriptor in stage 1 of the insertion holds the start of half M back by a frame.
+def start_held(dep, horizon_half, cursor, record_empty):
+    """True when the descriptor in stage 1 of the insertion keeps half M from starting in this cycle A.
 
-    Only one bound for a fine slot of half M - 2, or for record M while it is empty, does: the start has
-    already judged those slots clear and that record empty.
+    cursor is the release position as a time (the start of its slot). A descriptor bound for a fine slot of
+    half M - 2 keeps the start back until that slot has been released, and the first entry of an empty record M
+    keeps it back for one frame. Every other insertion goes on beside the start.
     """
     if later(half_start(horizon_half), dep):
-        cursor_limit = half_start(horizon_half) - (SLOT_NS << 8)
-        target = slot_start(now)
-        if later(target, cursor_limit):
-            target = cursor_limit
-        if not later(target, dep):
-            target = dep
+        target = cursor if later(cursor, dep) else dep
         return half_of(target) == (horizon_half - 2) & 0x7FFFF
     return record_empty and half_of(dep) == horizon_half
 
@@ -205,7 +201,6 @@ def rate_response_cycle(taken, ready, axi_parity):
 # migration walker: one entry in at most two frames whatever the release does
 MIGRATION_CYCLES_PER_ENTRY = 4
 MIGRATION_FINISH_CYCLES = 4
-MIGRATION_START_HOLD_CYCLES = 2
 
 
 def migration_cycles(entries):
