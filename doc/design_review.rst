@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
 case, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 and N1 come from
-the first review, rows S1 to S6 from a second review of the plan.
+the first review, rows S1 to S6 from a second review of the plan. Rows M1 to M9 come from a review of the migration-start change in
+release 1.1, which lets half M start to migrate beside an insertion in stage 1. Their directed cases were run in the
+simulator on a scratch copy of the slice back-end unit bench with the RTL unchanged, and a hold was judged necessary
+when a copy of the slice without it failed the same case.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,93 @@ the first review, rows S1 to S6 from a second review of the plan.
      - Medium
      - Only the reference reset returns TIME_INCR to its reset value.
      - AXI and reset runs checking TIME_INCR after an AXI-only and a core-only reset.
+   * - M1
+     - A fine insertion in stage 1 bound for half M - 2 in the cycle A in which ``now`` first reaches half M - 1. The
+       cursor is registered from ``now``, so a descriptor placed in cycle B from the cursor of the cycle before still
+       lands in the last slot of half M - 2. In the directed case ``now`` reaches 8,200 ns in cycle 393 (A), and an
+       unpaced descriptor at 8,190 ns is in stage 1 for slot 127 of half 0. Record 2 holds one entry at 24,520 ns,
+       which migrates into the same fine slot.
+     - None
+     - The start is held. The slot is set in cycle 394, released in 396 and closed in 397, half 0 is clear in 398,
+       and the start follows in 399, six cycles after ``now`` reached half 1. With the half M - 2 term of the hold
+       removed the migrated entry is linked behind the half 0 entry and leaves in cycle 402 at ``now`` 8,200 ns,
+       16.3 µs early, and the release assertion fires. An insertion in stage 0 in the cycle B after the start cannot
+       reach half M - 2, because its cursor comes from the ``now`` that judged the start.
+     - Directed case with record M's entry in slot 127. The slice bench's ``coarse`` run reaches this hold in six
+       cycles A, but no committed run places a record M entry in the slot being filled, so the hold is not shown to
+       be needed there.
+   * - M2
+     - A coarse insertion in stage 1 bound for record M while it is empty. Without the hold the start would be an empty
+       start and M would advance, and the append in the next cycle B would land in a record that now stands for half
+       M + 32 and leave 262 µs late.
+     - None
+     - The start is held for one frame. The append makes the record non-empty, and in the next cycle A the start goes
+       beside the following append. With this term removed the check that an append lies in halves M to M + 31 fails
+       in the first such start (cycle 333 of the directed case).
+     - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10). The
+       ``coarse`` run reaches the hold in six cycles A.
+   * - M3
+     - A start beside an append to a non-empty record M. The append is made in cycle B right after the start, before
+       the walker's first step in the next cycle A, and the record holds a single entry.
+     - None
+     - The tail moves before the first step, so the head is issued as trusted and its link read takes the queued link
+       write of that append. Later appends are met by the snoop as in release 1.0.
+     - Directed case of 150 appends at the full input rate across the start, exact departures checked. The ``bypass``
+       run starts 8 migrations this way and the ``coarse`` run 22.
+   * - M4
+     - A start beside a fine insertion into half M - 1, including a ``late`` descriptor behind the cursor and one
+       placed at the clamped cursor while the migration itself is late.
+     - None
+     - Such a descriptor lands at or after the cursor, which never passes the last slot of half M - 1, so it writes the
+       slots of parity M[0] + 1 and the migration those of parity M[0]. The release position is raised only to the
+       start of half M - 1 and never passes that insertion.
+     - Directed case of 150 insertions into half 1 across the start. The ``throughput`` run starts 2 migrations this
+       way, ``coarse`` 28 and ``random +seed=2`` 3.
+   * - M5
+     - The finish cycle, record index wrap and the clamp. A record is cleared and M advances while an insertion for
+       half M or for M + 32 (the same record) is on its way, or a clamped departure lands in record M at its start.
+     - None
+     - The finish waits for a stage-1 insertion into half M (a full 19-bit compare). A clamped departure lies in half
+       M + 31 at the latest for the M the front end used, and M only moves forward, so no append reaches half M + 32
+       before M has advanced. The record appended first after the wrap writes its head afresh. Every half compare is
+       an equality or a signed difference modulo 2\ :sup:`19`, a multiple of the 32 records, so the wrap of ``now``
+       changes nothing.
+     - ``coarse`` run (about 39 turns of the coarse wheel) and the append check in the coarse wheel. The wrap of
+       ``now`` is not covered at the slice.
+   * - M6
+     - Core or reference reset during a migration and in its start cycle.
+     - None
+     - Every migration state is reset synchronously: M, ``migrating``, the walker's valid bits, the records (their clock
+       gates are enabled during ``rst``), the occupancy bitmap and the link queues. The time base restarts from zero,
+       so M = 2 holds again. A reference reset gives the slice three cycles of ``rst``, and one is enough here.
+     - Directed case of a 40-entry record with the registered ``rst`` first high in the start cycle (549) and in each
+       of the 20 cycles after it. No old descriptor comes out, and 8 new ones migrate and leave on time. The ``reset``
+       run covers a reset with the wheels loaded.
+   * - M7
+     - Scan entered while a migration is active.
+     - Low
+     - In the RTL ``scan_en`` only opens the clock gates, and a migration continues unchanged. In shift the walker, the
+       records and the bitmap take chain data and the migration is lost, and ``scan_mode`` holds every reset
+       inactive. The integration notes (Scan) should state that a core or reference reset must follow a scan session
+       before traffic.
+     - Directed case with ``scan_en`` high for 20 cycles in a 100-entry migration. Recovery from random state is
+       covered by the reset-from-X runs at both levels.
+   * - M8
+     - The interface document (Departure time) still gives "no descriptor is in the first stage of the insertion" as
+       a start condition, and says that at one descriptor every two cycles the start waits until the offers pause.
+       The slice document (Coarse wheel and migration) gives the same condition and a late start from "an insertion in
+       stage 1 in every cycle A".
+     - Medium
+     - Give the condition as the RTL has it: no insertion in stage 1 is bound for a fine slot of half M - 2, or for
+       record M while it is empty. Such an insertion delays the start by one frame, or for half M - 2 until its slot
+       has been released (six cycles in M1). Drop the sentence about offers pausing.
+     - Not covered (documents). The benches of the slice and its model take the start time only as a bound.
+   * - M9
+     - The model's ``start_held`` says that the start is held by a frame, takes the cursor as the slot of ``now`` and
+       tests the half M - 2 case with ``now`` still in half M - 2, where no start can be judged.
+       ``MIGRATION_START_HOLD_CYCLES`` is used nowhere.
+     - Low
+     - Take the cursor from ``now`` of the cycle before stage 0, test the half M - 2 case with ``now`` at the start of
+       half M - 1, and give the hold as one frame or the release of that slot. Use the constant in the migration
+       bound or drop it.
+     - Model unit checks, which pass as they stand.
