@@ -155,9 +155,9 @@ when a copy of the slice without it failed the same case.
        removed the migrated entry is linked behind the half 0 entry and leaves in cycle 402 at ``now`` 8,200 ns,
        16.3 µs early, and the release assertion fires. An insertion in stage 0 in the cycle B after the start cannot
        reach half M - 2, because its cursor comes from the ``now`` that judged the start.
-     - Directed case with record M's entry in slot 127. The slice bench's ``coarse`` run reaches this hold in six
-       cycles A, but no committed run places a record M entry in the slot being filled, so the hold is not shown to
-       be needed there.
+     - Directed case with record M's entry in slot 127. Not covered by a committed run: the ``coarse`` run reaches
+       this hold in six cycles A, but with the term removed the slice bench's ``basic``, ``throughput``, ``coarse``,
+       ``reset``, ``bypass`` and both ``random`` runs still pass. The directed case should be added to ``coarse``.
    * - M2
      - A coarse insertion in stage 1 bound for record M while it is empty. Without the hold the start would be an empty
        start and M would advance, and the append in the next cycle B would land in a record that now stands for half
@@ -166,8 +166,10 @@ when a copy of the slice without it failed the same case.
      - The start is held for one frame. The append makes the record non-empty, and in the next cycle A the start goes
        beside the following append. With this term removed the check that an append lies in halves M to M + 31 fails
        in the first such start (cycle 333 of the directed case).
-     - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10). The
-       ``coarse`` run reaches the hold in six cycles A.
+     - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10). With
+       the term removed, of the seven slice bench runs only ``coarse`` fails, and only on the append assertion. The
+       mutant check reads the RTL without assertions, so a check at the ports (the descriptor's release time) should be
+       added to ``coarse``.
    * - M3
      - A start beside an append to a non-empty record M. The append is made in cycle B right after the start, before
        the walker's first step in the next cycle A, and the record holds a single entry.
