@@ -244,7 +244,8 @@ delivers at ``scan_out`` the complement of the bit that entered.
      - 257
      - inverted
 
-A full load takes 2,220 shift cycles.
+A full load takes 2,220 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
+``scan_mode`` holds every reset inactive, so a core or reference reset must follow a test session before traffic.
 
 Supplies
 --------

@@ -109,6 +109,19 @@ def placement(dep, horizon_half, now):
     return ("coarse", half_of(dep))
 
 
+def start_held(dep, horizon_half, cursor, record_empty):
+    """True when the descriptor in stage 1 of the insertion keeps half M from starting in this cycle A.
+
+    cursor is the release position as a time (the start of its slot). A descriptor bound for a fine slot of
+    half M - 2 keeps the start back until that slot has been released, and the first entry of an empty record M
+    keeps it back for one frame. Every other insertion goes on beside the start.
+    """
+    if later(half_start(horizon_half), dep):
+        target = cursor if later(cursor, dep) else dep
+        return half_of(target) == (horizon_half - 2) & 0x7FFFF
+    return record_empty and half_of(dep) == horizon_half
+
+
 def horizon_bounds(now_low, now_high):
     """Bounds on M at the moment a descriptor is issued.
 
