@@ -49,6 +49,10 @@ SDC_pcr_slice ?= constraints/pcr_slice_func.sdc
 SDC_pcr_top ?= constraints/pcr_top_func.sdc
 SHIFT_SDC_pcr_top ?= constraints/pcr_top_shift.sdc
 
+# shift-mode views of both levels
+SDC_pcr_slice_shift ?= constraints/pcr_slice_shift.sdc
+SDC_pcr_top_shift ?= constraints/pcr_top_shift.sdc
+
 # hardened block and black boxes of the top
 SLICE_VIEWS := $(BUILD)/pcr_slice/views
 PLL_LEF := views/pcr_pll.lef
@@ -60,6 +64,14 @@ MACRO_LIBS_pcr_slice_tt := $(SRAM_LIBS)
 MACRO_LIBS_pcr_top_tt := $(SRAM_LIBS) views/pcr_pll_tt.lib $(SLICE_VIEWS)/pcr_slice_tt.lib
 MACRO_LIBS_pcr_slice_ff := $(SRAM_LIBS)
 MACRO_LIBS_pcr_top_ff := $(SRAM_LIBS) views/pcr_pll_ff.lib $(SLICE_VIEWS)/pcr_slice_ff.lib
+
+# the top's shift-mode views read the slice's own
+MACRO_LIBS_pcr_slice_shift_ss := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_shift_ss := $(SRAM_LIBS) views/pcr_pll_ss.lib $(SLICE_VIEWS)/pcr_slice_shift_ss.lib
+MACRO_LIBS_pcr_slice_shift_tt := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_shift_tt := $(SRAM_LIBS) views/pcr_pll_tt.lib $(SLICE_VIEWS)/pcr_slice_shift_tt.lib
+MACRO_LIBS_pcr_slice_shift_ff := $(SRAM_LIBS)
+MACRO_LIBS_pcr_top_shift_ff := $(SRAM_LIBS) views/pcr_pll_ff.lib $(SLICE_VIEWS)/pcr_slice_shift_ff.lib
 
 # top-level synthesis runs without the slice's views until they are written
 BLACKBOXES_pcr_slice :=
@@ -103,7 +115,7 @@ route-%: $(BUILD)/%/route.odb ;
 final-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equivalence/pass ;
-views-%: $$(BUILD)/$$*/views/$$*.lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$$*/views/$$*_$$(corner).lib) ;
+views-%: $$(BUILD)/$$*/views/$$*.lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$$*/views/$$*_$$(corner).lib $$(BUILD)/$$*/views/$$*_shift_$$(corner).lib) ;
 
 pictures: runs/pcr_slice_place.png runs/pcr_slice_route.png runs/pcr_top_place.png runs/pcr_top_route.png
 

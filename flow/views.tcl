@@ -5,6 +5,12 @@ file mkdir $views
 read_db $build_dir/$::env(VIEW_SOURCE).odb
 set sdc $::env(SDC)
 
+# a mode other than the functional one is named in the files and the library
+set name $::env(LEVEL)_$::env(CORNER)
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+    set name $::env(LEVEL)_$::env(VIEW_MODE)_$::env(CORNER)
+}
+
 # a clock that starts inside the block (clock:pin:port) gets a port of its own for the timing view, because the
 # model can only relate its arcs to a port; the port takes the pin's shape so that extraction sees metal on it
 if {$::env(VIEW) eq "timing" && [info exists ::env(VIEW_CLOCK_PORTS)] && $::env(VIEW_CLOCK_PORTS) ne ""} {
@@ -53,12 +59,12 @@ if {$::env(VIEW_SOURCE) eq "place"} {
     set_propagated_clock [all_clocks]
     source $::env(SET_RC)
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/$::env(LEVEL)_$::env(CORNER).spef
-    read_spef $views/$::env(LEVEL)_$::env(CORNER).spef
+    write_spef $views/$name.spef
+    read_spef $views/$name.spef
 }
 
 if {$::env(VIEW) eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
 } else {
-    write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $views/$::env(LEVEL)_$::env(CORNER).lib
+    write_timing_model -library_name $name $views/$name.lib
 }
