@@ -91,7 +91,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $(FINAL_SCRIPTS) $$(FLOW_$$*) $$(SDC_
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
-# abstract and one timing view a corner, each in a session of its own
+# abstract and one timing view a mode and corner, each in a session of its own
 view_clock_ports = $(if $(VIEW_CLOCK_PORTS_$(1)), VIEW_CLOCK_PORTS="$(VIEW_CLOCK_PORTS_$(1))")
 define views_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl
@@ -108,6 +108,16 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl 
 	$(call layout_env,$(1)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$* VIEW_SOURCE=$(VIEW_SOURCE) \
 	$$(call view_clock_ports,$(1)) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 && \
 	$$(call stage_done,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_$$*)" VIEW=timing CORNER=$$*$$(call view_clock_ports,$(1))); }
+
+# shift mode clocks every register from scan_clk at its port, so the pll's clock ports are left out here;
+# the shorter stem picks this rule over the one above
+$(BUILD)/$(1)/views/$(1)_shift_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/views.tcl $(SDC_$(1)_shift) $$$$(MACRO_LIBS_$(1)_shift_$$$$*)
+	mkdir -p $$(@D)
+	$$(call stage_unchanged,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_shift_$$*)" VIEW=timing VIEW_MODE=shift CORNER=$$*,) || { \
+	grep -v '^ *set_driving_cell' $(SDC_$(1)_shift) > $$(@D)/views_shift_$$*.sdc && \
+	$(call layout_env,$(1)) SDC=$$(@D)/views_shift_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_shift_$$*)" VIEW=timing VIEW_MODE=shift CORNER=$$* \
+	VIEW_SOURCE=$(VIEW_SOURCE) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(1)/logs/views_shift_$$*.log 2>&1 && \
+	$$(call stage_done,$$@,$(call layout_env,$(1)) LIBS="$$(STD_LIBS_$$*) $$(MACRO_LIBS_$(1)_shift_$$*)" VIEW=timing VIEW_MODE=shift CORNER=$$*); }
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
