@@ -35,20 +35,26 @@ signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
 
-# the top's timing model against its routed layout with sign-off's parasitics, one corner at a time
+# the top's timing models against its routed layout with sign-off's parasitics, one mode and corner at a time; the
+# layout side reads the slice's model of the same mode
 MODEL_CHECK_DIR ?= $(BUILD)/top_model_check
+MODEL_VIEWS ?= $(BUILD)/pcr_top/views
+MODEL_MODES := func shift
+model_view = $(if $(filter func,$(1)),$(2)_$(3),$(2)_$(1)_$(3))
 .PHONY: top-model-check
-top-model-check: $(foreach corner,$(CORNERS),$(BUILD)/pcr_top/views/pcr_top_$(corner).lib $(SLICE_VIEWS)/pcr_slice_$(corner).lib)
-	@status=0; for corner in $(CORNERS); do \
-	  settings="MODEL_CORNER=$$corner MODEL_OUT=$(MODEL_CHECK_DIR)/$$corner TOP_DIR=$(TOP_SIGNOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(SLICE_VIEWS)/pcr_slice_$$corner.lib MODEL_LIB=$(BUILD)/pcr_top/views/pcr_top_$$corner.lib"; \
-	  mkdir -p $(MODEL_CHECK_DIR)/$$corner; \
-	  env $$settings MODEL_SIDE=layout $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $(MODEL_CHECK_DIR)/$$corner/layout.log 2>&1 && \
-	  env $$settings MODEL_SIDE=model $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $(MODEL_CHECK_DIR)/$$corner/model.log 2>&1; \
-	  code=$$?; line=$$(grep -hE '^(PASS|FAIL) ' $(MODEL_CHECK_DIR)/$$corner/*.log | tail -1); \
-	  [ -n "$$line" ] || line="FAIL model check at $$corner ended without a verdict"; \
-	  [ $$code -eq 0 ] || status=1; echo "$$corner: $$line"; \
-	done; exit $$status
+top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),\
+		$(BUILD)/pcr_top/views/$(call model_view,$(mode),pcr_top,$(corner)).lib $(SLICE_VIEWS)/$(call model_view,$(mode),pcr_slice,$(corner)).lib))
+	@status=0; for mode in $(MODEL_MODES); do for corner in $(CORNERS); do \
+	  view=$$corner; [ $$mode = func ] || view=$${mode}_$$corner; out=$(MODEL_CHECK_DIR)/$$mode/$$corner; \
+	  settings="MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_OUT=$$out TOP_DIR=$(TOP_SIGNOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(SLICE_VIEWS)/pcr_slice_$$view.lib MODEL_LIB=$(MODEL_VIEWS)/pcr_top_$$view.lib"; \
+	  mkdir -p $$out; rm -f $$out/*.log $$out/*.tsv $$out/compare.txt; \
+	  env $$settings MODEL_SIDE=layout $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/layout.log 2>&1 && \
+	  env $$settings MODEL_SIDE=model $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/model.log 2>&1; \
+	  code=$$?; line=$$(grep -hE '^(PASS|FAIL) ' $$out/*.log | tail -1); \
+	  [ -n "$$line" ] || line="FAIL model check at $$corner in $$mode ended without a verdict"; \
+	  [ $$code -eq 0 ] || status=1; echo "$$mode $$corner: $$line"; \
+	done; done; exit $$status
 
 # hand-off of each level: layout, abstract, timing views, netlist, parasitics, constraints and reports; the
 # parasitics and the constraints as timed are sign-off's, so its runs of these layouts must stand under SIGNOFF_DIR
@@ -56,7 +62,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
 HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views/pcr_pll_ff.lib views/pcr_pll_model.sv
 
 # copy a file and note where it came from
@@ -102,7 +109,8 @@ handoff-reports:
 		for part in setup hold; do cp $(HANDOFF_RUNS)/flat_timing/$$mode/$$corner/$$part.rpt $(HANDOFF_DIR)/pcr_top/flat_$${part}_$${mode}_$$corner.rpt || exit 1; done; done
 	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top \
 		> $(HANDOFF_DIR)/pcr_top/model_check.rpt 2>&1 || { cat $(HANDOFF_DIR)/pcr_top/model_check.rpt; exit 1; }
-	for corner in $(CORNERS); do cat $(HANDOFF_RUNS)/top_model_check/$$corner/compare.txt; done >> $(HANDOFF_DIR)/pcr_top/model_check.rpt
+	for mode in $(MODEL_MODES); do for corner in $(CORNERS); do cat $(HANDOFF_RUNS)/top_model_check/$$mode/$$corner/compare.txt; done; done \
+		>> $(HANDOFF_DIR)/pcr_top/model_check.rpt
 	{ $(PYTHON) scripts/ir_targets.py --top $(SIGNOFF_DIR)/pcr_top --slice $(SIGNOFF_DIR)/pcr_slice --volts $(SUPPLY_VOLTS); \
 	  for level in $(LEVELS); do for rail in VDD VSS; do echo; echo "sign-off of $$level, $$rail"; \
 	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(SIGNOFF_DIR)/$$level/ir/$$rail.log; done; done; \

@@ -1,4 +1,5 @@
-# the top's timing model against its routed layout: the same port constraints on both, worst slack per port group
+# the top's timing model of one mode against its routed layout: the same port constraints on both, worst slack per
+# port group
 # run once with MODEL_SIDE=layout, then with MODEL_SIDE=model, which compares with the first
 
 proc param {name {default ""}} {
@@ -16,6 +17,7 @@ proc need {path} {
 }
 
 set side [param MODEL_SIDE]
+set mode [param MODEL_MODE func]
 set corner [string toupper [param MODEL_CORNER]]
 set out [param MODEL_OUT]
 set tolerance [param MODEL_TOLERANCE_PS 10]
@@ -78,20 +80,29 @@ if {$side eq "layout"} {
     exit 1
 }
 
-# clocks and mode, as the functional constraints give them
-foreach source [list $core_source $axi_source] {
-    if {![llength [get_pins -quiet $source]]} {
-        puts "FAIL no pin $source on the $side side"
-        exit 1
+# clocks and mode, as each mode's constraints give them
+if {$mode eq "func"} {
+    foreach source [list $core_source $axi_source] {
+        if {![llength [get_pins -quiet $source]]} {
+            puts "FAIL no pin $source on the $side side"
+            exit 1
+        }
     }
+    create_clock -name clk_core -period 1111 [get_pins $core_source]
+    create_clock -name clk_axi -period 2222 -waveform {0 1111} [get_pins $axi_source]
+    create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+    set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
+} elseif {$mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    set_case_analysis 0 [get_ports ref_clk]
+} else {
+    puts "FAIL MODEL_MODE is $mode: func or shift"
+    exit 1
 }
-create_clock -name clk_core -period 1111 [get_pins $core_source]
-create_clock -name clk_axi -period 2222 -waveform {0 1111} [get_pins $axi_source]
-create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
 set_load 4 [all_outputs]
 
 # the model's checks already hold the block's variation and its delays do not, so both sides take the same derates,
@@ -105,7 +116,7 @@ if {$side eq "layout"} {
     }
 }
 
-# port groups: name, direction, clock, outside budget in ps
+# port groups: name, direction, functional clock, outside budget in ps
 set core_chain {}
 for {set bit 0} {$bit < 19} {incr bit} { lappend core_chain "scan_in\[$bit\]" }
 set groups [list \
@@ -120,6 +131,10 @@ set groups [list \
     scan_out out clk_core 500 {scan_out[*]} \
 ]
 foreach {name direction clock outside ports} $groups {
+    if {$mode eq "shift"} {
+        set clock scan_clk
+        set outside 4000
+    }
     set objects [get_ports $ports]
     if {$direction eq "in"} {
         set_input_delay -clock $clock -max $outside $objects
@@ -130,11 +145,15 @@ foreach {name direction clock outside ports} $groups {
     }
 }
 # scan_out[19] ends on the axi flops
-set_output_delay -clock clk_axi -max 500 [get_ports {scan_out[19]}]
-set_output_delay -clock clk_axi -min 0 [get_ports {scan_out[19]}]
+if {$mode eq "func"} {
+    set_output_delay -clock clk_axi -max 500 [get_ports {scan_out[19]}]
+    set_output_delay -clock clk_axi -min 0 [get_ports {scan_out[19]}]
+}
 
 # forwarded clocks: each edge within 100 ps of its own clock's edge at the source
-foreach {port clock period} {clk_core_out clk_core 1111 clk_axi_out clk_axi 2222} {
+set forwarded {clk_core_out clk_core 1111 clk_axi_out clk_axi 2222}
+if {$mode eq "shift"} { set forwarded {clk_core_out scan_clk 10000 clk_axi_out scan_clk 10000} }
+foreach {port clock period} $forwarded {
     set half [expr {$period / 2.0}]
     set_output_delay -clock $clock -rise -max [expr {$period - 100}] [get_ports $port]
     set_output_delay -clock $clock -rise -min 100 [get_ports $port]
@@ -160,7 +179,7 @@ foreach {name direction clock outside ports} $groups {
 set channel [open $out/$side.tsv w]
 foreach row $rows { puts $channel [join $row \t] }
 close $channel
-puts "$side at $corner: [llength $rows] rows in $out/$side.tsv"
+puts "$side at $corner in $mode: [llength $rows] rows in $out/$side.tsv"
 if {$side eq "layout"} { exit 0 }
 
 # comparison with the layout's run
@@ -198,11 +217,11 @@ foreach row $rows {
     }
     append report [format "%-14s %-6s %10.1f %10.1f %+10.1f  %s\n" $name $check $reference $slack $difference $verdict]
 }
-append report "slack in ps at $corner; tolerance $tolerance ps\n"
+append report "slack in ps at $corner in $mode mode, tolerance $tolerance ps\n"
 if {[llength $failures]} {
     append report "FAIL [join $failures {; }]\n"
 } else {
-    append report "PASS model within $tolerance ps of the layout in every port group at $corner\n"
+    append report "PASS model within $tolerance ps of the layout in every port group at $corner in $mode mode\n"
 }
 set channel [open $out/compare.txt w]
 puts -nonewline $channel $report
