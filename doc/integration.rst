@@ -29,9 +29,9 @@ run when the sign-off folders hold a run of another layout than the build.
    * - Abstract
      - ``pcr_top.lef``
      - Pins, supply straps and obstructions (section Outline and pins).
-   * - Timing model
-     - ``pcr_top_ss.lib``, ``pcr_top_tt.lib``, ``pcr_top_ff.lib``
-     - Functional mode, one session a corner (section Timing with the model).
+   * - Timing models
+     - ``pcr_top_{ss,tt,ff}.lib``, ``pcr_top_shift_{ss,tt,ff}.lib``
+     - Functional and shift mode, one session a mode and corner (section Timing with the model).
    * - Parasitics
      - ``pcr_top_SS.spef``, ``pcr_top_TT.spef``, ``pcr_top_FF.spef``
      - Sign-off's. The kit has one rule file, so the three are one extraction with sign-off's cut resistances.
@@ -51,7 +51,7 @@ run when the sign-off folders hold a run of another layout than the build.
      - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout.
 
 The slice's folder holds the same kinds of file for ``pcr_slice`` (GDS, DEF, database, netlist, abstract, SS, TT and FF
-models, sign-off's parasitics, its two modes' constraints as written and as timed, and its port budgets).
+models of both modes, sign-off's parasitics, its two modes' constraints as written and as timed, and its port budgets).
 
 Outline and pins
 ----------------
@@ -169,14 +169,41 @@ Fansipan-PCR plan, section Timing budgets.
 Timing with the model
 ---------------------
 
-The PLL's outputs are inside the block, so the models relate their arcs to two pins that stand for them,
+The block has a timing model of each mode at SS, TT and FF. The functional models (``pcr_top_ss`` and so on) and the
+shift models (``pcr_top_shift_ss`` and so on) are written from the routed database, one session a mode and corner, from
+that mode's constraints without their driving cells. Both sets describe the cell ``pcr_top`` and differ in their
+library names, so a chip can load one set for each mode.
+
+The PLL's outputs are inside the block, so the functional models relate their arcs to two pins that stand for them,
 ``pll_clk_core`` and ``pll_clk_axi``. They are not in the abstract or the netlist and stay unconnected. A chip creates
 ``clk_core`` (1.111 ns) and ``clk_axi`` (2.222 ns, rising edges aligned) on these pins of the block's instance, and the
-clocks reach the neighbours through the combinational arcs to ``clk_core_out`` and ``clk_axi_out``. The setup and hold
-arcs already hold the block's 5% OCV, while its clock-to-output and forwarded clock arcs do not. The chip's own
-derates on every cell are therefore expected, and without them the outputs read 14 to 41 ps optimistic at SS. With
-them, the model is within 10 ps of the routed block at SS, TT and FF in every port group (run record Timing views of
-the top). The models cover the functional mode. Shift mode is timed from the shift constraints.
+clocks reach the neighbours through the combinational arcs to ``clk_core_out`` and ``clk_axi_out``.
+
+In shift mode every register runs on ``scan_clk`` from its port, and the shift models relate every arc to that pin. The
+chip holds ``scan_mode`` and ``scan_en`` at 1 and ``ref_clk`` at 0, as the shift constraints do, and ``scan_clk``
+reaches the neighbours through the combinational arcs to the forwarded clock ports. The two PLL pins do not exist in
+these models.
+
+The setup and hold arcs of both sets already hold the block's 5% OCV. The clock-to-output arcs and the forwarded clock
+arcs do not, and the chip must add the derate below to the block's instance in both modes. A chip that derates the
+delays of every cell this way needs nothing more. The derate is not written into the models, because the flow reads
+the functional models as they are and a chip that derates every cell would then count it twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs of the model
+     - Derate
+   * - Clock-to-output of every output port (``rising_edge``)
+     - Late 1.05 for setup, early 0.95 for hold (``set_timing_derate -cell_delay``)
+   * - Combinational, to ``clk_core_out`` and ``clk_axi_out``
+     - Late 1.05, early 0.95 (``set_timing_derate -cell_delay``)
+   * - Setup and hold of every input port
+     - None (no ``-cell_check`` derate on the instance)
+
+Without the derate the outputs and forwarded clocks read 15.5 to 35.6 ps optimistic at SS in the functional mode and
+16.0 to 37.8 ps in shift mode. With it, ``make top-model-check`` finds every port group of both modes within 10 ps of the routed
+block at SS, TT and FF (run record Timing views of the top, section Shift-mode models).
 
 Resets
 ------
@@ -310,7 +337,7 @@ Estimates and open items
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
 * The whole sign-off of the slice is OPEN on its mutant check (25 of 30 caught, 26 needed), and the top's on its level
   check alone, which follows the slice (README, section Release 1.0 status).
-* The timing models cover the functional mode only, and their two clock pins exist in no other view.
+* The functional models' two clock pins exist in no other view.
 * A slice offered one descriptor every two cycles for a long time can start its migration late and hold
   ``ingress_ready`` low for some cycles (Fansipan-PCR interface, section Departure time). The README's throughput
   figure comes from the bench's ``workload`` run and does not cover that pattern.
