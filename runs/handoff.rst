@@ -82,3 +82,32 @@ lengths and polarities that the integration notes quote::
 
 Not checked: the handed-over GDS was not read back into a merge or DRC beyond what the whole sign-off did, and the
 timed constraints were not read by a chip-level timer.
+
+Shift-mode models
+-----------------
+
+Each level's folder now holds its shift-mode models beside the functional ones (``pcr_slice_shift_<corner>.lib`` and
+``pcr_top_shift_<corner>.lib``), so the slice's folder has 25 files and the top's 41. ``model_check.rpt`` holds six
+verdicts, the functional ones first, and the six comparison tables.
+
+``make handoff SIGNOFF_DIR=build/so_handoff`` was run on the layouts rebuilt from 643dc98 (run record Timing views of
+the top, section Shift-mode models). The sign-off folders held runs of the parasitics, slack, power and ir checks of
+each level, not whole runs. They gave the whole runs' slack (slice setup +59.5 ps and hold +17.1 ps, top setup
++29.7 ps and hold +18.5 ps). The hand-off took 8 min 13 s with the GDS of both levels, and its ``sources.txt`` names the
+new files::
+
+    pcr_slice_shift_ss.lib build/pcr_slice/views/pcr_slice_shift_ss.lib
+    pcr_top_shift_ss.lib build/pcr_top/views/pcr_top_shift_ss.lib
+    pcr_top_shift_tt.lib build/pcr_top/views/pcr_top_shift_tt.lib
+    pcr_top_shift_ff.lib build/pcr_top/views/pcr_top_shift_ff.lib
+
+    func ss: PASS model within 10 ps of the layout in every port group at SS in func mode
+    shift ss: PASS model within 10 ps of the layout in every port group at SS in shift mode
+
+The functional models in the hand-off are identical to those that the rules of 643dc98 write (``cmp``), and flat
+timing passed with the figures of the section Flat timing.
+
+The drop report of this run is not the sign-off's. Without the bench, the top's power check came to 19.6 mW against
+348 mW in the whole run, so every drop figure is low (0.60% at a slice). The hand-off accepts a partial sign-off run as
+readily as a whole one, because it looks only for ``report.json`` and compares the final DEF. A hand-off for delivery
+must follow ``make signoff``.
