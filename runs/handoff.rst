@@ -97,12 +97,21 @@ each level, not whole runs. They gave the whole runs' slack (slice setup +59.5 p
 new files::
 
     pcr_slice_shift_ss.lib build/pcr_slice/views/pcr_slice_shift_ss.lib
+    pcr_slice_shift_tt.lib build/pcr_slice/views/pcr_slice_shift_tt.lib
+    pcr_slice_shift_ff.lib build/pcr_slice/views/pcr_slice_shift_ff.lib
     pcr_top_shift_ss.lib build/pcr_top/views/pcr_top_shift_ss.lib
     pcr_top_shift_tt.lib build/pcr_top/views/pcr_top_shift_tt.lib
     pcr_top_shift_ff.lib build/pcr_top/views/pcr_top_shift_ff.lib
 
+The model check inside the hand-off passed in both modes at every corner, with the figures of the timing views
+record::
+
     func ss: PASS model within 10 ps of the layout in every port group at SS in func mode
+    func tt: PASS model within 10 ps of the layout in every port group at TT in func mode
+    func ff: PASS model within 10 ps of the layout in every port group at FF in func mode
     shift ss: PASS model within 10 ps of the layout in every port group at SS in shift mode
+    shift tt: PASS model within 10 ps of the layout in every port group at TT in shift mode
+    shift ff: PASS model within 10 ps of the layout in every port group at FF in shift mode
 
 The functional models in the hand-off are identical to those that the rules of 643dc98 write (``cmp``), and flat
 timing passed with the figures of the section Flat timing.
