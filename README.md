@@ -64,16 +64,16 @@ Open:
   so offers of one descriptor every two cycles to one slice can delay it (236 cycles in a run at 16 ns a cycle) and
   hold the ingress back (165 cycles). The interface states the condition, and the design is unchanged (run record
   Port bounds).
-- The top's timing models have no derate on their clock-to-output arcs and no shift mode, and the three parasitics
-  files of a level are one extraction (`doc/integration.rst`).
+- The top's timing models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds in
+  both modes, and the three parasitics files of a level are one extraction (`doc/integration.rst`).
 
 Closed: the specification, interface and design review (`doc/`) and the integration notes for the chip team
 (`doc/integration.rst`); the full RTL with both levels' benches passing every run, including the RATE_FLOW response
 time and the migration bound; constraints for both modes at both levels; both levels from synthesis to GDS with
 scan chains, clock trees, power grids and clean routes, rebuilt byte for byte from a clean checkout; static drop at
 both levels and summed, after the slice's supply rows went to 5.4 µm a rail and the top's M6 to M7 vias to a
-0.078 µm cut pitch (run record Top power grid and bump pitch); the timing views of both levels, one corner a session,
-with the top's models within 8.2 ps of its layout; `make handoff`; flat timing, scan shift, reset and drop checks of
+0.078 µm cut pitch (run record Top power grid and bump pitch); the timing views of both levels and both modes, one mode and corner a session,
+with the top's models within 8.2 ps of its layout in either mode; `make handoff`; flat timing, scan shift, reset and drop checks of
 the project's own, each seen failing on bad cases in CI; the test command's time.
 
 The coarse wheel has 16 slots (a 0.26 ms horizon), the value of 16 to 64 that comes nearest the planned slice size.
@@ -88,10 +88,10 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 |---|---|
 | `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing and drop checks on their recorded cases, model cases |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, scan shift, four-state reset, drop targets, cell counts and floorplan checks of the final layouts |
-| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` |
-| `make top-model-check` | The top's timing models against its routed layout at SS, TT and FF |
+| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` |
+| `make top-model-check` | The top's timing models of both modes against its routed layout at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
 | `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid and placement of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
-| `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level |
+| `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level in functional and shift mode |
 | `signoff run signoff/pcr_slice.toml` | The whole sign-off of a level |
