@@ -131,6 +131,7 @@ set groups [list \
     scan_out out clk_core 500 {scan_out[*]} \
 ]
 foreach {name direction clock outside ports} $groups {
+    # shift mode times every group against scan_clk with 4 ns outside
     if {$mode eq "shift"} {
         set clock scan_clk
         set outside 4000
