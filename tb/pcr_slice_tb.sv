@@ -1104,6 +1104,7 @@ module pcr_slice_tb;
     end
     drain(20000);
     run_backlog();
+    run_start_hold();
   endtask
 
   task automatic run_scrub();
@@ -1275,6 +1276,54 @@ module pcr_slice_tb;
     rel_hold = 1'b0;
     now_step = 1024;
     drain(40000);
+  endtask
+
+  // Insertions in stage 1 that must hold the start of record M when now steps into half M - 1. Rounds 0 to 7 fill
+  // the last fine slot of half M - 2 with unpaced descriptors while record M holds one entry for the same fine slot,
+  // rounds 8 to 15 open an empty record M with a flow at the full input rate. The step of now comes 6 to 13 cycles
+  // after the descriptors are queued, so that some round meets the start's frame at either parity.
+  task automatic run_start_hold();
+    longint half_now;
+    longint target;
+    int     index;
+    push_rate(801, RATE_ONE);
+    push_rate(803, RATE_ONE);
+    for (int round = 0; round < 16; round++) begin
+      half_now = half_of(now_abs) + 1;
+      move_now(half_start_ns(half_now + 1) - (round < 8 ? 2 : 192), 65535);
+      wait_horizon(half_now + 2);
+      if (round < 8) begin
+        place_at(801, half_start_ns(half_now + 2) + 8136);
+        wait_inserted();
+        run(30);
+        for (int i = 0; i < 60; i++) begin
+          void'(push_desc(802, 64));
+        end
+        target = half_start_ns(half_now + 3) + 8;
+      end else begin
+        place_at(803, half_start_ns(half_now + 2) + 216);
+        for (int i = 0; i < 59; i++) begin
+          void'(push_desc(803, 1));
+        end
+        target = half_start_ns(half_now + 2) + 600;
+      end
+      run(6 + round % 8);
+      move_now(half_start_ns(half_now + 1) + 8, 65535);
+
+      // the rest of the queue is placed before now moves on, since descriptors spread over many slots take a slot
+      // search each to leave
+      wait_inserted();
+      run(40);
+
+      // every departure has passed, so nothing may still be held a few hundred cycles later
+      move_now(target, 65535);
+      run(300);
+      if (unreleased.first(index)) begin
+        error($sformatf("start hold round %0d: descriptor %0d of flow %0d still held at %0d ns, departure by %0d ns",
+                        round, index, desc_data[index][61:52], now_ns(), desc_dep_hi[index] >>> 8));
+      end
+      drain(4000);
+    end
   endtask
 
   // descriptors of one flow at the full input rate, with a rate write of an idle flow every gap_cycles cycles, which
