@@ -164,9 +164,11 @@ when a copy of the slice without it failed the same case.
        removed the migrated entry is linked behind the half 0 entry and leaves in cycle 402 at ``now`` 8,200 ns,
        16.3 µs early, and the release assertion fires. An insertion in stage 0 in the cycle B after the start cannot
        reach half M - 2, because its cursor comes from the ``now`` that judged the start.
-     - Directed case with record M's entry in slot 127. Not covered by a committed run: the ``coarse`` run reaches
-       this hold in six cycles A, but with the term removed the slice bench's ``basic``, ``throughput``, ``coarse``,
-       ``reset``, ``bypass`` and both ``random`` runs still pass. The directed case should be added to ``coarse``.
+     - Directed case with record M's entry in slot 127, and rounds 0 to 7 of the start hold phase of the slice
+       bench's ``coarse`` run, which step ``now`` into half M - 1 at eight offsets behind unpaced descriptors for
+       the last slot of half M - 2. Rounds 5 and 6 meet the hold. With the half M - 2 term removed, the run fails
+       on the not-early check in both: ``descriptor 6301 released early: slot starts at 12722112 ns, now was
+       12705800 ns``.
    * - M2
      - A coarse insertion in stage 1 bound for record M while it is empty. Without the hold the start would be an empty
        start and M would advance, and the append in the next cycle B would land in a record that now stands for half
@@ -175,10 +177,14 @@ when a copy of the slice without it failed the same case.
      - The start is held for one frame. The append makes the record non-empty, and in the next cycle A the start goes
        beside the following append. With this term removed the check that an append lies in halves M to M + 31 fails
        in the first such start (cycle 333 of the directed case).
-     - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10). With
-       the term removed, of the seven slice bench runs only ``coarse`` fails, and only on the append assertion. The
-       mutant check reads the RTL without assertions, so a check at the ports (the descriptor's release time) should be
-       added to ``coarse``.
+     - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10), and
+       rounds 8 to 15 of the start hold phase of the ``coarse`` run, of which rounds 12 and 13 meet the hold. Each
+       round also fails when a descriptor is left 300 cycles after ``now`` has passed its departure. With the term
+       removed and the run built without assertions, as in the mutant check, it fails at the ports. The first error
+       comes from the earlier phase at 256 ns a cycle, after the point where the append assertion stops a build with
+       assertions: ``flow 142 released descriptor 478 ahead of 444``. The start hold rounds alone give ``flow 803
+       released descriptor 729 ahead of 728`` and, with the error limit raised, ``descriptor 728 of flow 803 still
+       held at 385624 ns, departure by 385440 ns``.
    * - M3
      - A start beside an append to a non-empty record M. The append is made in cycle B right after the start, before
        the walker's first step in the next cycle A, and the record holds a single entry.
