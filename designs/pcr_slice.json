@@ -28,38 +28,21 @@
     "sync": true
   },
   "bench": {
-    "top": "pcr_tb",
+    "top": "pcr_slice_tb",
     "files": [
-      "rtl/lib/pcr_clock_mux.sv",
-      "rtl/lib/pcr_sync.sv",
-      "rtl/top/pcr_pll.sv",
-      "rtl/top/pcr_clocking.sv",
-      "rtl/top/pcr_pll_ctrl.sv",
-      "rtl/top/pcr_time_base.sv",
-      "rtl/top/pcr_ingress.sv",
-      "rtl/top/pcr_egress.sv",
-      "rtl/top/pcr_axi_regs.sv",
-      "rtl/top/pcr_counters.sv",
-      "rtl/top/pcr_top.sv",
-      "tb/pcr_tb.sv"
+      "tb/pcr_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_slice0",
+    "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset_alone",
-      "+test=reset_all",
-      "+test=reset_xfer",
-      "+test=axi_regs",
-      "+test=rate_write",
-      "+test=relock",
+      "+test=basic",
+      "+test=throughput",
       "+test=coarse",
-      "+test=review",
-      "+test=records"
+      "+test=scrub",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=bypass"
     ]
   },
   "spec": "doc/plan.rst",

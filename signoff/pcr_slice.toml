@@ -43,7 +43,7 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.v"]
 
-# the bench runs the whole top, whose pll is a black box with a behavioural model
+# the top bench runs the whole top, whose pll is a black box with a behavioural model
 [[macro]]
 name = "pcr_pll"
 lef = "views/pcr_pll.lef"
@@ -56,8 +56,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
 
-# the slice bench drives now directly, so it reaches wheel turns, the clamp and the scrub in seconds
+# the top bench reaches the slice through the ingress, the time base and the egress
 [[extra_bench]]
-top = "pcr_slice_tb"
-files = ["tb/pcr_slice_tb.sv"]
-plusargs = ["+test=basic", "+test=throughput", "+test=coarse", "+test=scrub", "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=bypass"]
+top = "pcr_tb"
+files = [
+  "rtl/lib/pcr_clock_mux.sv",
+  "rtl/lib/pcr_sync.sv",
+  "rtl/top/pcr_pll.sv",
+  "rtl/top/pcr_clocking.sv",
+  "rtl/top/pcr_pll_ctrl.sv",
+  "rtl/top/pcr_time_base.sv",
+  "rtl/top/pcr_ingress.sv",
+  "rtl/top/pcr_egress.sv",
+  "rtl/top/pcr_axi_regs.sv",
+  "rtl/top/pcr_counters.sv",
+  "rtl/top/pcr_top.sv",
+  "tb/pcr_tb.sv",
+]
+plusargs = ["+test=workload", "+test=latency", "+test=reset_alone", "+test=reset_all", "+test=reset_xfer", "+test=axi_regs",
+            "+test=rate_write", "+test=relock", "+test=coarse", "+test=review", "+test=records"]
