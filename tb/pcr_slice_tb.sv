@@ -100,6 +100,7 @@ module pcr_slice_tb;
   int releases_total;
   int last_release_cycle;
   int buffer_full_cycle;
+  int rate_issue_cycle;
 
   typedef struct {
     logic [63:0] data;
@@ -112,6 +113,7 @@ module pcr_slice_tb;
     logic [23:0] rate;
     int          earliest;
     int          ins_need;
+    int          sent;
   } cfg_item_t;
 
   ins_item_t pending_ins [$];
@@ -172,6 +174,8 @@ module pcr_slice_tb;
 
   // run totals
   int exact_checks;
+  int rate_checks;
+  int rate_scrub_waits;
   int total_released;
 
   function automatic void error(string message);
@@ -391,6 +395,7 @@ module pcr_slice_tb;
     coarse_maybe = 0;
     last_release_cycle = -100000;
     buffer_full_cycle = -100000;
+    rate_issue_cycle = -100000;
     init_cycle = -1;
   endfunction
 
@@ -471,6 +476,7 @@ module pcr_slice_tb;
         error("cfg_credit with no rate write in the slice queue");
       end else begin
         item = cfg_wait.pop_front();
+        check_rate_timing(at, item.sent);
         flow_rate[item.flow] = item.rate;
         cfg_credited[item.flow]++;
         cfg_credits++;
@@ -513,6 +519,30 @@ module pcr_slice_tb;
     if (release_events > rel_pulses + 2 || release_events < rel_pulses - 2) begin
       error($sformatf("%0d release events against %0d releases", release_events, rel_pulses));
     end
+  endfunction
+
+  // A rate write reaches the queue two edges after it is driven (pin register, queue write) and is chosen in the
+  // first cycle of the next frame that is not a scrub frame. The frame counter starts one cycle before the init_done
+  // port, and the credit leaves through the operation register and the port register.
+  function automatic void check_rate_timing(int at, int sent);
+    int choice;
+    int frame_origin;
+    frame_origin = init_cycle - 1;
+    if (init_cycle < 0) begin
+      error("cfg_credit before init_done");
+      return;
+    end
+    choice = maximum(sent + 2, maximum(frame_origin, rate_issue_cycle + 1));
+    while ((choice - frame_origin) % 2 != 0 || ((choice - frame_origin) / 2) % 512 == 0) begin
+      rate_scrub_waits += int'((choice - frame_origin) % 2 == 0);
+      choice++;
+    end
+    rate_checks++;
+    if (at != choice + 2) begin
+      error($sformatf("cfg_credit of a rate write driven in cycle %0d came in cycle %0d, expected %0d (frame %0d)",
+                      sent, at, choice + 2, (choice - frame_origin) / 2));
+    end
+    rate_issue_cycle = at - 2;
   endfunction
 
   function automatic void check_release(int at);
@@ -723,6 +753,7 @@ module pcr_slice_tb;
         cfg_flow <= config_item.flow;
         cfg_rate <= config_item.rate;
         cfg_credits--;
+        config_item.sent = at;
         cfg_wait.push_back(config_item);
       end
     end
@@ -913,6 +944,37 @@ module pcr_slice_tb;
     if (exact_checks < 8) begin
       error($sformatf("only %0d releases checked for exact latency", exact_checks));
     end
+    run_cursor_lag();
+  endtask
+
+  task automatic run_cursor_lag();
+    longint first_ns;
+    longint target;
+    int lead;
+    now_step = 0;
+    first_ns = (now_ns() & ~longint'(63)) + 512;
+    for (int f = 0; f < 8; f++) begin
+      push_rate(40 + f, RATE_ONE);
+    end
+    push_rate(48, 24'd0);
+    for (int f = 0; f < 8; f++) begin
+      place_at(40 + f, first_ns + 1 + f);
+      for (int k = 0; k < 31; k++) begin
+        void'(push_desc(40 + f, 256));
+      end
+    end
+    wait_inserted();
+    now_step = 284;
+    for (int k = 0; k < 32; k++) begin
+      target = (first_ns + 256 * k) * NS;
+      lead = 2 + k % 16;
+      while (now_abs + lead * now_step < target) begin
+        step();
+      end
+      void'(push_desc(48, 0));
+      void'(push_desc(48, 0));
+    end
+    drain(20000);
   endtask
 
   task automatic run_throughput();
@@ -1129,6 +1191,8 @@ module pcr_slice_tb;
       if (w % 8 == 3) begin
         push_rate(flow, RATE_ONE);
       end
+      // an idle flow's rate write that reaches the queue in the frames around the scrub's
+      push_rate(w % 4, RATE_ONE, 7 - w % 4);
       run_until(visit + 400);
       void'(push_desc(flow, 1000));
     end
@@ -1352,6 +1416,8 @@ module pcr_slice_tb;
     epoch = 0;
     next_index = 0;
     exact_checks = 0;
+    rate_checks = 0;
+    rate_scrub_waits = 0;
     total_released = 0;
     rst_level = 1'b1;
     reset_seen = 1'b0;
@@ -1387,8 +1453,8 @@ module pcr_slice_tb;
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%s: %0d cycles, %0d released, %0d exact latency checks", test_name, cycle, total_released,
-             exact_checks);
+    $display("%s: %0d cycles, %0d released, %0d exact latency checks, %0d rate writes timed (%0d behind a scrub)",
+             test_name, cycle, total_released, exact_checks, rate_checks, rate_scrub_waits);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
