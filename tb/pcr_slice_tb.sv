@@ -6,6 +6,7 @@ module pcr_slice_tb;
   localparam int     HISTORY = 8192;
   localparam int     INIT_CYCLES = 266;
   localparam int     MAX_ERRORS = 20;
+  localparam int     TRAIN_CYCLES = 16;
   localparam longint NS = 256;
   localparam logic [18:0] HORIZON_HALVES = 19'd32;
 
@@ -176,6 +177,8 @@ module pcr_slice_tb;
   int exact_checks;
   int rate_checks;
   int rate_scrub_waits;
+  int train_flow;
+  int train_worst;
   int total_released;
 
   function automatic void error(string message);
@@ -609,6 +612,9 @@ module pcr_slice_tb;
       while (due > at - HISTORY + 1 && due > rst_fall_cycle && now_at(due - 1) >= slot_start) begin
         due--;
       end
+      if (int'(flow) == train_flow) begin
+        train_worst = int'(maximum(train_worst, at - due));
+      end
       clean = due > rst_fall_cycle + 1 && desc_insert[index] <= due - 3 && previous_release < due - 16
               && buffer_full_cycle < due - 16;
       if (clean && desc_coarse_maybe[index]) begin
@@ -945,12 +951,38 @@ module pcr_slice_tb;
       error($sformatf("only %0d releases checked for exact latency", exact_checks));
     end
     run_cursor_lag();
+    run_train();
   endtask
 
+  // One-entry slots back to back, placed long before they come due one every two frames. After the first, every
+  // slot change goes through the lookahead, so each must leave within a full search path of its slot coming due.
+  task automatic run_train();
+    longint first_ns;
+    now_step = 0;
+    push_rate(50, RATE_ONE);
+    first_ns = (now_ns() & ~longint'(63)) + 1024;
+    place_at(50, first_ns + 1);
+    for (int k = 0; k < 120; k++) begin
+      void'(push_desc(50, 64));
+    end
+    wait_inserted();
+    train_flow = 50;
+    train_worst = 0;
+    now_step = 4096;
+    drain(20000);
+    train_flow = -1;
+    if (train_worst > TRAIN_CYCLES) begin
+      error($sformatf("a slot of the one-entry train left %0d cycles after it came due, %0d allowed", train_worst,
+                      TRAIN_CYCLES));
+    end
+  endtask
+
+  // An unpaced flow sent in pairs a few cycles before each of 32 slots with 8 waiting entries comes due, so that
+  // the first of a pair can still be bound for the slot before while the later one is appended to the due slot.
   task automatic run_cursor_lag();
     longint first_ns;
     longint target;
-    int lead;
+    int     lead;
     now_step = 0;
     first_ns = (now_ns() & ~longint'(63)) + 512;
     for (int f = 0; f < 8; f++) begin
@@ -964,6 +996,7 @@ module pcr_slice_tb;
       end
     end
     wait_inserted();
+
     now_step = 284;
     for (int k = 0; k < 32; k++) begin
       target = (first_ns + 256 * k) * NS;
@@ -1418,6 +1451,8 @@ module pcr_slice_tb;
     exact_checks = 0;
     rate_checks = 0;
     rate_scrub_waits = 0;
+    train_flow = -1;
+    train_worst = 0;
     total_released = 0;
     rst_level = 1'b1;
     reset_seen = 1'b0;
