@@ -346,6 +346,21 @@ to whether its search chain had ended. Both paths stay within the full search
 path, the slowest the slice document gives, so no user of the block relies on
 which one is taken.
 
+The slice bench holds the same line. Its fine-wheel search survivor (the low
+mask of the second search level wrong at offset 5) moves a release by a few
+cycles right after another release, and no check is written for it. The
+reference model gives the departure rule, the placement and the bounds on M,
+``last`` and the migration time. It has no model of the release's search
+chain, lookahead or prefetch queue, so it cannot give the exact release cycle
+of such a slot, and neither slice document fixes it.
+
+One-entry slots in a row are released at one a frame, which the slice bench's
+slot train checks. With gaps of one to six empty slots between them, a variant
+of that phase, run by hand and not kept, released 120 such slots at about one
+every 14 cycles, so they fell behind even while the slots came due only one
+every 14 cycles on average. The slice document says that the lookahead finds one
+slot every two cycles. No check holds the release rate of slots with gaps.
+
 Mutants
 -------
 
@@ -388,13 +403,30 @@ left). These four survive the draw over all modules:
   and its data is never used. The mutant is equivalent. Kept by ``queue invariants``: a finished refill never
   takes the bypass.
 
+The slice level is judged at a release on the slice bench alone, which is the
+slice's design bench, and this bench is its extra bench. In run ``build/mut_3``
+(commit ``d78f3dd``) the slice bench catches 24 of 30 mutants over all modules
+(bar 26) and 16 of 20 in control logic (bar 14), and this bench adds none. The
+slice bench's rate write timing now catches the scrub frame never chosen and
+the frame counter reset to 2, which only this bench's rate write response
+caught before. Its cursor-lag phase catches the missing hold for an insertion
+bound for an earlier slot, and its slot train the lookahead's switch on close
+turned off. The slice's six survivors over all modules and four in control
+logic are given with the slice bench (Slice bench, section Mutants left). One
+of them came with the migration-start change: the start hold judged on the
+departure's half instead of the target slot's, which the documents cannot time
+yet because they still give the earlier start rule.
+
 Running
 -------
 
 The sign-off command builds and runs the bench from the configuration in
 ``designs/pcr_top.json``, which must list ``tests/cases`` among the bench's
 data, because the bench reads its vectors from there relative to the project
-root. The vectors are checked with::
+root. An extra bench has no data entry, so as the slice's extra bench it relies
+on its runs starting in the project root, which its repeat commands show
+(each changes to the project root first). Without ``tests/cases`` those runs
+fail with "no case in". The vectors are checked with::
 
     python3 model/check_cases.py
     python3 model/check_cases.py --self-test
