@@ -356,10 +356,11 @@ of such a slot, and neither slice document fixes it.
 
 One-entry slots in a row are released at one a frame, which the slice bench's
 slot train checks. With gaps of one to six empty slots between them, a variant
-of that phase, run by hand and not kept, released 120 such slots at about one
-every 14 cycles, so they fell behind even while the slots came due only one
-every 14 cycles on average. The slice document says that the lookahead finds one
-slot every two cycles. No check holds the release rate of slots with gaps.
+of that phase, run by hand and not kept, released 120 such slots at one every
+14 to 15 cycles at every step of ``now`` tried. At 16 ns a cycle, where a slot
+came due every 14 cycles on average, the worst left 289 cycles after its slot
+came due. The slice document says that the lookahead finds one slot every two
+cycles. No check holds the release rate of slots with gaps.
 
 Mutants
 -------
