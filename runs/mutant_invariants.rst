@@ -161,3 +161,77 @@ refusal flag, whose timing the specification leaves open. The argument for the l
 reset of three cycles also rests on the design not depending on the link memory's contents at reset, which gate
 simulation with random memory fills supports but no assertion checks. The top bench was not run in the four-state
 simulator, and the slice's checks would stay unarmed after a reset of fewer than three cycles.
+
+Slice bench at the release bar
+------------------------------
+
+A release counts only the design bench in the mutant check, and the slice's design bench was the top bench, which
+reached the slice through the ingress, the time base and the egress. The slice bench is now the design bench of
+``pcr_slice`` and the top bench its extra bench. The top bench's vectors in ``tests/cases`` are still read, because
+every run starts in the project root.
+
+The first run of the swapped benches (``build/mut_1``, commit ``f552a6f``) gave::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 3 set aside)
+    note: all: 76.7% by the design's own bench alone, which is what binds at a release
+    note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+Only the top bench caught three mutants: the scrub frame never chosen and the frame counter reset to 2, both through
+the RATE_FLOW response time, and the release without the hold for an insertion bound for an earlier slot, through
+flow order in ``reset_all``. A new survivor came with the migration-start change, the start hold judged on the
+departure's half. The slice bench gained three checks, each derived from the slice documents:
+
+* Every ``cfg_credit`` is timed to the frame that chooses its rate write, with frame 0 of every 512 left to the
+  scrub. The ``scrub`` run now puts 127 rate writes behind a scrub.
+* A cursor-lag phase in ``basic`` sends an unpaced flow in pairs just before slots with waiting entries come due, and
+  the order check catches the missing hold.
+* A train of 120 one-entry slots in ``basic`` must leave within 16 cycles of each slot coming due. It catches the
+  lookahead's switch on close turned off, which survived both benches before.
+
+Each catch was repeated with the mutant's own build and ``+signoff_mutant=N``. Mutants 13 and 98 fail on the first
+rate write after the walk (``cfg_credit ... came in cycle 292, expected 294 (frame 1)``), mutant 94 on flow order
+(``flow 48 released descriptor 374 ahead of 373``) and mutant 96 on the train (``left 1201 cycles after it came
+due, 16 allowed``). The second run (``build/mut_3``, commit ``d78f3dd``) gave::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 3 set aside)
+    note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Benches
+     - Before (``build/mut_1``)
+     - After (``build/mut_3``)
+   * - all modules
+     - slice bench alone
+     - 23 of 30
+     - 24 of 30
+   * - all modules
+     - both
+     - 24 of 30
+     - 24 of 30
+   * - control
+     - slice bench alone
+     - 13 of 20
+     - 16 of 20
+   * - control
+     - both
+     - 15 of 20
+     - 16 of 20
+
+Both runs took about 6 minutes with ``-j 4``. ``signoff run signoff/pcr_slice.toml --only design,bench,coverage
+--out build/so_b`` passes with the swapped benches (lines 99.4% and branches 99.2% by the slice bench alone), and
+the eight slice runs took 2.2 s of simulation together.
+
+The slice stays two short of 26. The survivors over all modules are the four that change no output, kept by the
+assertions above, the fine-wheel search mask and the start hold on the departure's half. The documents still give
+the start rule from before the migration-start change, so the start cycle is not checked at the ports. The control
+survivors are the payload write in idle cycles, ``search_closed`` held high, the direct load also writing entry 1's
+slot and ``walk_leave`` held low in ``walk_final``.
+
+``signoff run ... --only mutants --release`` is refused ("a release runs every check: drop --only"), so the release
+figures above are the check's notes on the design's own bench. The top bench was not run again on its own, and the
+whole slice run was not repeated, so the power and ``bench_cycles`` figures that the slice's record took from the
+top bench's workload are not yet replaced.
