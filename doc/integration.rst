@@ -339,6 +339,7 @@ Estimates and open items
 * The whole sign-off of the slice is OPEN on its mutant check (25 of 30 caught, 26 needed), and the top's on its level
   check alone, which follows the slice (README, section Release 1.0 status).
 * The functional models' two clock pins exist in no other view.
-* A slice offered one descriptor every two cycles for a long time can start its migration late and hold
-  ``ingress_ready`` low for some cycles (Fansipan-PCR interface, section Departure time). The README's throughput
-  figure comes from the bench's ``workload`` run and does not cover that pattern.
+* A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
+  every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at
+  the end of the top bench's ``rated`` run at 900 MHz, run record Rated-rate migration). The migration no longer delays such offers (Fansipan-PCR interface,
+  section Departure time).

@@ -302,9 +302,10 @@ condition is not met, because the phase would then check nothing. The bench's la
 T - 1, which with 52 entries gives 296 + 4 × 52 + 4 = 508, inside the 512 cycles of the half. The design starts in
 cycle 290, finishes record T 202 cycles later and accepts every offer in its cycle.
 
-Offers of one descriptor every two cycles cannot be used here: they put an insertion in stage 1 in every cycle A,
-and the migration does not start until they pause. With them (and 50 entries) the design started 236 cycles late and held the
-ingress back by 165 cycles.
+The phase offers one descriptor every four cycles because it was written for release 1.0, whose start waited for a
+cycle A with no insertion in stage 1. With offers every two cycles (and 50 entries) that design started 236 cycles
+late and held the ingress back by 165 cycles. The ``rated`` run of both benches now holds the start to its rule at
+one descriptor every two cycles (Rated rate).
 
 Rated rate
 ----------
