@@ -416,8 +416,8 @@ left). These four survive the draw over all modules:
   takes the bypass.
 
 The slice level is judged at a release on the slice bench alone, which is the
-slice's design bench, and this bench is its extra bench. In run ``build/mut_3``
-(commit ``d78f3dd``) the slice bench catches 24 of 30 mutants over all modules
+slice's design bench, and this bench is its extra bench. In the whole run
+``slice_final_6`` of release 1.1 the slice bench catches 24 of 30 mutants over all modules
 (bar 26) and 16 of 20 in control logic (bar 14), and this bench adds none. The
 slice bench's rate write timing now catches the scrub frame never chosen and
 the frame counter reset to 2, which only this bench's rate write response
