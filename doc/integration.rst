@@ -336,8 +336,10 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* The whole sign-off of the slice is OPEN on its mutant check (25 of 30 caught, 26 needed), and the top's on its level
-  check alone, which follows the slice (README, section Release 1.0 status).
+* The whole sign-off of the slice is OPEN on its mutant check (24 of 30 caught, 26 needed), and the top's on its level
+  check alone, which follows the slice (README, section Release 1.1 status).
+* The forwarded ``clk_axi_out`` has 0.3 ps of hold margin in shift mode at SS against its window around the scan
+  clock's mean register arrival. A chip that times the forwarded clocks in shift mode sees it at that margin.
 * The functional models' two clock pins exist in no other view.
 * A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
   every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at

@@ -120,3 +120,11 @@ The drop report of this run is not the sign-off's. Without the bench, the top's 
 348 mW in the whole run, so every drop figure is low (0.60% at a slice). The hand-off accepts a partial sign-off run as
 readily as a whole one, because it looks only for ``report.json`` and compares the final DEF. A hand-off for delivery
 must follow ``make signoff``.
+
+Release 1.1
+-----------
+
+``make handoff`` on the clean checkout of 1da663b, after its ``make signoff``, wrote 25 files for ``pcr_slice`` and 41
+for ``pcr_top`` in 8 min 15 s. The drop report has no figure over its limit, and the six comparisons of the top's
+models with its layout pass, the largest difference being 7.7 ps (``egress_in`` hold in shift mode at SS). The figures
+of each corner and mode are in the run record Release 1.1.

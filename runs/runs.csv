@@ -28,3 +28,5 @@ top_final_3,pcr_top,final and GDS,35306,5080.9,28.5,+0.7,0,+18.9,0,0 router mark
 top_final_4,pcr_top,final and GDS,31741,4759.7,26.7,+11.9,0,+17.5,0,0 router markers,shift scenes defined before their constraints; sign-off setup +32.6 ps and hold +16.4 ps; crossing skew 14.8 ps at SS
 slice_final_5,pcr_slice,final and GDS,42311,6327,56.2,+47.0,0,+15.7,0,0 router markers,M6 supply rows at 5.4 um a rail; sign-off setup +59.5 ps and hold +17.1 ps; own drop 0.60%
 top_final_5,pcr_top,final and GDS,32386,4830.7,27.1,+8.4,0,+19.3,0,0 router markers,M6 to M7 vias at 0.078 um cut pitch over the 5.4 um slice rows; sign-off setup +29.7 ps and hold +18.5 ps; drop 1.51% VDD and 1.27% VSS; DRC pass
+slice_final_6,pcr_slice,final and GDS,42731,6357.4,56.5,+43.3,0,+12.0,0,0 router markers,release 1.1: migration start beside insertions; sign-off setup +53.9 ps and hold +14.9 ps; own drop 0.62% VDD and 0.75% VSS on the slice bench's throughput run
+top_final_6,pcr_top,final and GDS,32784,4853.7,27.2,+8.0,0,+18.3,0,0 router markers,release 1.1 on the new slice views; sign-off setup +28.9 ps and hold +0.3 ps (clk_axi_out window in shift at SS); drop with the slice 2.21% VDD and 2.09% VSS
