@@ -361,3 +361,100 @@ proc size_delay_line {late_clock reference_clock gate_name gate_output cell esti
     }
     puts "delay line: $late_clock behind $gate_name, [format %+d $change] stages of $cell, [format %.1f $gap] ps before $reference_clock at the crossings (ss, $estimate)"
 }
+
+# the cell nearest a pin, upstream through buffers, that is no delay stage: stages go in just behind it
+proc branch_driver {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match delay_* [$inst getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# whether a net is reached from a port through buffers only
+proc net_from_port {net port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# the input of the mux ahead of a clock gate that carries a port's clock
+proc mux_input_from_port {gate_name port} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        flow_error "scan branch: no gate $gate_name"
+    }
+    set clock_input [$gate findITerm CLK]
+    set mux [[[$clock_input getNet] getFirstOutput] getInst]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [net_from_port [$iterm getNet] $port]} {
+            return $iterm
+        }
+    }
+    flow_error "scan branch: $port reaches no input of [$mux getName] ahead of $gate_name"
+}
+
+# hold and setup slack of an output port in one scene
+proc port_slack {port scene path} {
+    with_output_to_variable text { report_checks -scene $scene -path_delay $path -to [get_ports $port] -format end }
+    if {![regexp "\\m$port \\(output\\)\\s+\[-0-9.\]+\\s+\[-0-9.\]+\\s+(\[-0-9.\]+)" $text -> slack]} {
+        flow_error "scan branch: no $path check of $port in $scene"
+    }
+    return $slack
+}
+
+# in shift mode the scan clock reaches the core gate up the spine and the axi gate straight from the pin, so the
+# forwarded clock behind the axi gate leads the scan clock's registers; stages go on the gate's scan branch, which
+# only shift mode uses, until the port's hold and setup slack in that mode are even
+proc size_scan_branch {port late_gate forwarded_port cell estimate} {
+    estimate_parasitics $estimate
+    set balance {{port} {
+        expr {[port_slack $port shift_ss min] - [port_slack $port shift_ss max]}
+    }}
+    set difference [apply $balance $forwarded_port]
+    set start [list [port_slack $forwarded_port shift_ss min] [port_slack $forwarded_port shift_ss max]]
+    set step 0.0
+    set change 0
+    for {set round 0} {$round < 32} {incr round} {
+        set driver [branch_driver [mux_input_from_port $late_gate $port]]
+        if {$driver eq ""} {
+            flow_error "scan branch: no driver ahead of $late_gate"
+        }
+        if {$difference < -$step / 2} {
+            add_delay_stage [$driver getName] Y $cell ${port}_branch
+            incr change
+        } elseif {$difference > $step / 2 && [remove_delay_stage [$driver getName] Y $cell]} {
+            incr change -1
+        } else {
+            break
+        }
+        estimate_parasitics $estimate
+        set last $difference
+        set difference [apply $balance $forwarded_port]
+        set step [expr {abs($last - $difference)}]
+        if {$step == 0} {
+            flow_error "a stage on the scan branch of $late_gate changes no delay"
+        }
+    }
+    set end [list [port_slack $forwarded_port shift_ss min] [port_slack $forwarded_port shift_ss max]]
+    puts "scan branch: $late_gate behind [$driver getName], [format %+d $change] stages of $cell, $forwarded_port\
+        hold and setup slack [format %.1f/%.1f {*}$start] -> [format %.1f/%.1f {*}$end] ps (shift_ss, $estimate)"
+}

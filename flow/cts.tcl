@@ -246,6 +246,14 @@ estimate_parasitics -placement
 if {[run_hook repair_design] eq ""} {
     repair_design
 }
+
+# scan clock branches, sized once both modes are read and the slew repair has buffered the long ones
+if {[info exists scan_clock_branches]} {
+    source $flow_dir/clock_report.tcl
+    foreach branch $scan_clock_branches {
+        size_scan_branch {*}$branch -placement
+    }
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

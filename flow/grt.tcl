@@ -28,6 +28,11 @@ if {[info exists clock_delay_lines]} {
 if {[run_hook repair_design] eq ""} {
     repair_design
 }
+if {[info exists scan_clock_branches]} {
+    foreach branch $scan_clock_branches {
+        size_scan_branch {*}$branch -global_routing
+    }
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
