@@ -69,13 +69,19 @@ HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views
 # copy a file and note where it came from
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(3)/$(2) && echo "$(2) $(1)" >> $(HANDOFF_DIR)/$(3)/sources.txt
 
+# what the hand-off and its reports take from each level's sign-off run, which must be a whole one
+HANDOFF_RUN_REPORTS := layout/final.def layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/effective.sdc)) \
+	$(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv)
+whole_run = $(PYTHON) scripts/whole_run.py $(1) $(SIGNOFF_DIR)/$(2) $(HANDOFF_RUN_REPORTS)
+
 .PHONY: handoff handoff-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 	@for level in $(LEVELS); do echo "$$level: $$(ls $(HANDOFF_DIR)/$$level | wc -l) files in $(HANDOFF_DIR)/$$level"; done
 	@echo "handoff: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) drop figures over their limit (ir.rpt)"
 
 handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
-	@test -s $(SIGNOFF_DIR)/$*/report.json || { echo "FAIL handoff-$*: no sign-off run in $(SIGNOFF_DIR)/$* (make signoff)"; exit 1; }
+	@$(call whole_run,handoff-$*,$*)
 	@cmp -s $(SIGNOFF_DIR)/$*/layout/final.def $(BUILD)/$*/final.def || \
 		{ echo "FAIL handoff-$*: the sign-off run in $(SIGNOFF_DIR)/$* judged another layout than $(BUILD)/$*/final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$*
@@ -100,6 +106,7 @@ handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
 # run that printed no figure of a rail stops here
 .PHONY: handoff-reports
 handoff-reports:
+	@$(foreach level,$(LEVELS),$(call whole_run,handoff-reports,$(level)) &&) true
 	mkdir -p $(HANDOFF_RUNS)
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_RUNS)/flat_timing \
 		SLICE_SIGNOFF=$(SIGNOFF_DIR)/pcr_slice TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
