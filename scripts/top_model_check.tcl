@@ -1,5 +1,5 @@
-# the top's timing model of one mode against its routed layout: the same port constraints on both, worst slack per
-# port group
+# the top's timing model of one mode against its routed layout: the same port constraints on both, worst setup and
+# hold slack at every port
 # run once with MODEL_SIDE=layout, then with MODEL_SIDE=model, which compares with the first
 
 proc param {name {default ""}} {
@@ -129,6 +129,9 @@ set groups [list \
     scan_core_in in clk_core 500 $core_chain \
     scan_ref_in in ref_clk 500 {scan_in[19]} \
     scan_out out clk_core 500 {scan_out[*]} \
+    core_reset in clk_core 0 {core_rst_n} \
+    axi_reset in clk_axi 0 {axi_rst_n} \
+    ref_reset in ref_clk 0 {ref_rst_n} \
 ]
 foreach {name direction clock outside ports} $groups {
     # shift mode times every group against scan_clk with 4 ns outside
@@ -151,6 +154,10 @@ if {$mode eq "func"} {
     set_output_delay -clock clk_axi -min 0 [get_ports {scan_out[19]}]
 }
 
+# resets
+# the synchronizers resolve the release, so removal is not timed from the reset pins, as in the constraints
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n ref_rst_n}]
+
 # forwarded clocks: each edge within 100 ps of its own clock's edge at the source
 set forwarded {clk_core_out clk_core 1111 clk_axi_out clk_axi 2222}
 if {$mode eq "shift"} { set forwarded {clk_core_out scan_clk 10000 clk_axi_out scan_clk 10000} }
@@ -163,66 +170,108 @@ foreach {port clock period} $forwarded {
     lappend groups ${port} out $clock 100 $port
 }
 
-# worst slack per group and check
-proc worst {direction ports delay} {
+# every port is compared but the clock inputs and the mode pins, which both sides hold as clocks or constants
+set held {ref_clk scan_clk scan_en scan_mode}
+set grouped {}
+foreach {name direction clock outside ports} $groups {
+    foreach port [get_ports $ports] { dict set grouped [get_full_name $port] $name }
+}
+set ungrouped {}
+foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {![dict exists $grouped $port_name] && $port_name ni $held} { lappend ungrouped $port_name }
+}
+if {[llength $ungrouped]} {
+    puts "FAIL ports in no group on the $side side: [join $ungrouped {, }]"
+    exit 1
+}
+
+# worst slack of each port and check
+proc worst {direction port delay} {
     set where [expr {$direction eq "in" ? "-from" : "-to"}]
-    set ends [sta::find_timing_paths $where [get_ports $ports] -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-    if {![llength $ends]} { return [list - 0] }
-    return [list [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] [llength $ends]]
+    set paths [sta::find_timing_paths $where $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return - }
+    return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
 }
 set rows {}
 foreach {name direction clock outside ports} $groups {
-    foreach {check delay} {setup max hold min} {
-        lassign [worst $direction $ports $delay] slack count
-        lappend rows [list $name $check $slack $count]
+    foreach port [get_ports $ports] {
+        foreach {check delay} {setup max hold min} {
+            lappend rows [list $name [get_full_name $port] $check [worst $direction $port $delay]]
+        }
     }
 }
 set channel [open $out/$side.tsv w]
 foreach row $rows { puts $channel [join $row \t] }
 close $channel
-puts "$side at $corner in $mode: [llength $rows] rows in $out/$side.tsv"
+puts "$side at $corner in $mode: [llength $rows] rows of [dict size $grouped] ports in $out/$side.tsv"
 if {$side eq "layout"} { exit 0 }
 
 # comparison with the layout's run
 set layout {}
 set channel [open [need $out/layout.tsv]]
 while {[gets $channel line] >= 0} {
-    lassign [split $line \t] name check slack count
-    dict set layout $name,$check [list $slack $count]
+    lassign [split $line \t] name port check slack
+    dict set layout $port,$check $slack
 }
 close $channel
+if {[dict size $layout] != [llength $rows]} {
+    puts "FAIL the layout's run has [dict size $layout] rows and the model's [llength $rows]"
+    exit 1
+}
+# the models are written from the flow's extraction and the layout side reads sign-off's, which puts the long routes
+# from two reset pins to their synchronizers and the fanout of axi_wvalid up to 21 ps faster at SS; these ports may
+# read that much slower in the model, never faster
+set slower {core_rst_n 25 ref_rst_n 25 axi_wvalid 15}
+
 set failures {}
-set report [format "%-14s %-6s %10s %10s %10s  %s\n" group check layout model "model-layout" verdict]
+set allowed {}
+set largest {}
+set report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" group port check layout model "model-layout" verdict]
 foreach row $rows {
-    lassign $row name check slack count
-    if {![dict exists $layout $name,$check]} {
-        lappend failures "$name $check: not in the layout's run"
+    lassign $row name port check slack
+    if {![dict exists $layout $port,$check]} {
+        lappend failures "$port $check: not in the layout's run"
         continue
     }
-    lassign [dict get $layout $name,$check] reference reference_count
+    set reference [dict get $layout $port,$check]
     if {$reference eq "-" && $slack eq "-"} {
-        append report [format "%-14s %-6s %10s %10s %10s  %s\n" $name $check - - - "untimed in both"]
+        append report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" $name $port $check - - - "untimed in both"]
         continue
     }
     if {$slack eq "-" || $reference eq "-"} {
-        set verdict "FAIL, timed on one side only"
-        lappend failures "$name $check: layout $reference, model $slack"
-        append report [format "%-14s %-6s %10s %10s %10s  %s\n" $name $check $reference $slack - $verdict]
+        lappend failures "$port $check: layout $reference, model $slack"
+        append report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" $name $port $check $reference $slack - "FAIL, timed on one side only"]
         continue
     }
     set difference [expr {$slack - $reference}]
+    set floor [expr {[dict exists $slower $port] ? -[dict get $slower $port] : -$tolerance}]
     set verdict ok
-    if {abs($difference) > $tolerance} {
+    if {$difference > $tolerance || $difference < $floor} {
         set verdict FAIL
-        lappend failures [format "%s %s: model %+.1f ps off the layout" $name $check $difference]
+        lappend failures [format "%s %s: model %+.1f ps off the layout" $port $check $difference]
+    } elseif {$difference < -$tolerance} {
+        set verdict "ok, slower model allowed to [expr {-$floor}] ps"
+        lappend allowed $port
     }
-    append report [format "%-14s %-6s %10.1f %10.1f %+10.1f  %s\n" $name $check $reference $slack $difference $verdict]
+    if {![dict exists $largest $name] || abs($difference) > abs([lindex [dict get $largest $name] 2])} {
+        dict set largest $name [list $port $check $difference]
+    }
+    append report [format "%-14s %-18s %-6s %10.1f %10.1f %+10.1f  %s\n" $name $port $check $reference $slack $difference $verdict]
 }
 append report "slack in ps at $corner in $mode mode, tolerance $tolerance ps\n"
+append report "largest difference of each group\n"
+dict for {name entry} $largest {
+    lassign $entry port check difference
+    append report [format "  %-14s %-18s %-6s %+6.1f\n" $name $port $check $difference]
+}
+set ports [llength [lsort -unique [lmap row $rows { lindex $row 1 }]]]
 if {[llength $failures]} {
     append report "FAIL [join $failures {; }]\n"
 } else {
-    append report "PASS model within $tolerance ps of the layout in every port group at $corner in $mode mode\n"
+    set verdict "PASS model within $tolerance ps of the layout at each of $ports ports at $corner in $mode mode"
+    if {[llength $allowed]} { append verdict ", [join [lsort -unique $allowed] {, }] slower within their allowance" }
+    append report "$verdict\n"
 }
 set channel [open $out/compare.txt w]
 puts -nonewline $channel $report
