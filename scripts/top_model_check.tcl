@@ -155,7 +155,8 @@ if {$mode eq "func"} {
 }
 
 # resets
-# the synchronizers resolve the release, so removal is not timed from the reset pins, as in the constraints
+# the synchronizers resolve the release, so removal is not timed from the reset pins, as in the constraints; in shift
+# mode scan_mode holds every synchronized reset inactive and no path from them is timed on either side
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n ref_rst_n}]
 
 # forwarded clocks: each edge within 100 ps of its own clock's edge at the source
@@ -219,9 +220,10 @@ if {[dict size $layout] != [llength $rows]} {
     puts "FAIL the layout's run has [dict size $layout] rows and the model's [llength $rows]"
     exit 1
 }
-# the models are written from the flow's extraction and the layout side reads sign-off's, which puts the long routes
-# from two reset pins to their synchronizers and the fanout of axi_wvalid up to 21 ps faster at SS; these ports may
-# read that much slower in the model, never faster
+
+# the models are written from the flow's extraction and the layout side reads sign-off's, which gives the long routes
+# from two reset pins to their synchronizers about 20 ps more slack at SS, and axi_wvalid 5 ps on top of the 7 ps that
+# its model reads slow; these ports may read slower in the model by as much as given here
 set slower {core_rst_n 25 ref_rst_n 25 axi_wvalid 15}
 
 set failures {}
@@ -236,7 +238,12 @@ foreach row $rows {
     }
     set reference [dict get $layout $port,$check]
     if {$reference eq "-" && $slack eq "-"} {
-        append report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" $name $port $check - - - "untimed in both"]
+        set verdict "untimed in both"
+        if {$name ni {core_reset axi_reset ref_reset}} {
+            set verdict "FAIL, untimed in both"
+            lappend failures "$port $check: untimed in both"
+        }
+        append report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" $name $port $check - - - $verdict]
         continue
     }
     if {$slack eq "-" || $reference eq "-"} {
