@@ -11,8 +11,17 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
-Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``. The hand-off refuses to
-run when the sign-off folders hold a run of another layout than the build.
+Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
+
+The hand-off takes only a whole sign-off run of each level on the layout of the build. It stops with a FAIL line that
+names the cause when a level's run folder under ``build/signoff`` holds any of the following:
+
+* a run made with ``--only``, whose report ends ``SIGNOFF PARTIAL`` and lists the checks it left out,
+* an early run (``--early``), whose report says so and names the unrouted database it judged,
+* a report that lacks one of the checks that sign-off lists for a block (34 in the whole runs of release 1.1),
+* no final DEF or netlist, or no parasitics, timed constraints or drop results for one of the modes, corners or
+  rails that the hand-off takes,
+* a run of another layout than the build.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +211,37 @@ the functional models as they are and a chip that derates every cell would then 
      - None (no ``-cell_check`` derate on the instance)
 
 Without the derate the outputs and forwarded clocks read 15.5 to 35.6 ps optimistic at SS in the functional mode and
-16.0 to 37.8 ps in shift mode. With it, ``make top-model-check`` finds every port group of both modes within 10 ps of the routed
-block at SS, TT and FF (run record Timing views of the top, section Shift-mode models).
+16.0 to 37.8 ps in shift mode (run record Timing views of the top, section Shift-mode models).
+
+``make top-model-check`` compares the models with the routed block, timed on sign-off's parasitics with the derate
+above on both sides, in both modes at SS, TT and FF. It takes the worst setup and the worst hold slack at each of the
+block's 283 ports. Only ``ref_clk``, ``scan_clk``, ``scan_en`` and ``scan_mode`` are left out, because both sides hold
+them as clocks or constants, and a port that belongs to no group fails the check. The resets are timed against their
+own domain's clock with no outside delay and no hold, as in the constraints. In shift mode no path from a reset is
+timed on either side, because ``scan_mode`` holds every synchronized reset inactive.
+
+Every port must agree within 10 ps. The three ports below may also read slower in the model by up to their allowance,
+which leaves a chip's timing of them pessimistic. The models are written from the flow's own extraction, and sign-off's
+parasitics give the long routes from two reset pins to their synchronizers about 20 ps more slack at SS. With the flow's
+extraction of the same layout, model and layout agree at the resets within 0.1 ps. ``axi_wvalid`` gains 4.9 ps from
+sign-off's parasitics, and its model reads 7.0 ps slower even against the flow's extraction (run record Hand-off of both
+levels, section Release 1.2).
+
+.. list-table:: Ports with an allowance, and their model minus layout at SS in the functional mode
+   :header-rows: 1
+
+   * - Port
+     - Allowance
+     - Model minus layout
+   * - ``core_rst_n``
+     - 25 ps slower
+     - −19.4 ps
+   * - ``ref_rst_n``
+     - 25 ps slower
+     - −20.7 ps
+   * - ``axi_wvalid``
+     - 15 ps slower
+     - −11.9 ps
 
 Resets
 ------
@@ -341,6 +379,8 @@ Estimates and open items
 * The forwarded ``clk_axi_out`` has 0.3 ps of hold margin in shift mode at SS against its window around the scan
   clock's mean register arrival. A chip that times the forwarded clocks in shift mode sees it at that margin.
 * The functional models' two clock pins exist in no other view.
+* The models give ``core_rst_n``, ``ref_rst_n`` and ``axi_wvalid`` up to 20.7 ps less setup slack at SS than the
+  routed block has on sign-off's parasitics (section Timing with the model). A chip loses that margin on these ports.
 * A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
   every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at
   the end of the top bench's ``rated`` run at 900 MHz, run record Rated-rate migration). The migration no longer delays such offers (Fansipan-PCR interface,

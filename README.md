@@ -78,9 +78,11 @@ time, the migration bound and the migration at one descriptor every two cycles (
 release 1.0); constraints for both modes at both levels; both levels from synthesis to GDS with scan chains, clock
 trees, power grids and clean routes, rebuilt byte for byte from a clean checkout; static drop at both levels and
 summed (run record Top power grid and bump pitch); the timing views of both levels in both modes, one mode and corner
-a session, with the top's models within 10 ps of its layout in every port group, mode and corner; `make handoff`;
-flat timing, scan shift, reset and drop checks of the project's own, each seen failing on bad cases in CI; the test
-command's time.
+a session, with the top's models within 10 ps of its layout at each of its 283 ports, the resets included, in every
+mode and corner, three ports reading up to 20.7 ps slower within a stated allowance; `make handoff`, which refuses a
+sign-off run made with `--only` or `--early` or lacking a check's report (run record Hand-off of both levels, section
+Release 1.2); flat timing, scan shift, reset and drop checks of the project's own, each seen failing on bad cases in
+CI; the test command's time.
 
 The coarse wheel has 16 slots (a 0.26 ms horizon), the value of 16 to 64 that comes nearest the planned slice size.
 
@@ -94,8 +96,8 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 |---|---|
 | `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing and drop checks on their recorded cases, model cases |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, scan shift, four-state reset, drop targets, cell counts and floorplan checks of the final layouts |
-| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` |
-| `make top-model-check` | The top's timing models of both modes against its routed layout at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
+| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a partial or early one |
+| `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
 | `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid and placement of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
