@@ -155,8 +155,8 @@ if {$mode eq "func"} {
 }
 
 # resets
-# the synchronizers resolve the release, so removal is not timed from the reset pins, as in the constraints; in shift
-# mode scan_mode holds every synchronized reset inactive and no path from them is timed on either side
+# the synchronizers resolve the release, so removal is not timed from the reset pins, as in the constraints
+# in shift mode scan_mode holds every synchronized reset inactive, and no path from them is timed on either side
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n ref_rst_n}]
 
 # forwarded clocks: each edge within 100 ps of its own clock's edge at the source
@@ -221,9 +221,9 @@ if {[dict size $layout] != [llength $rows]} {
     exit 1
 }
 
-# the models are written from the flow's extraction and the layout side reads sign-off's, which gives the long routes
-# from two reset pins to their synchronizers about 20 ps more slack at SS, and axi_wvalid 5 ps on top of the 7 ps that
-# its model reads slow; these ports may read slower in the model by as much as given here
+# these ports may read slower in the model by as much as given here, because the models are written from the flow's
+# extraction and the layout side reads sign-off's, which gives the long routes from two reset pins to their
+# synchronizers about 20 ps more slack at SS, and axi_wvalid 5 ps on top of the 7 ps that its model reads slow
 set slower {core_rst_n 25 ref_rst_n 25 axi_wvalid 15}
 
 set failures {}

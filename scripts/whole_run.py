@@ -40,7 +40,7 @@ def refusals(run, files):
     except (OSError, ValueError, KeyError, TypeError) as error:
         return [f"{report_path} cannot be read as a sign-off report ({error})"]
 
-    # an early run says so, and a run made with --only names the checks it left out; either ends PARTIAL
+    # both end PARTIAL, an early run says so and a run made with --only names the checks it left out
     found = []
     if report.get("early"):
         databases = [name for name in report.get("inputs", {}) if name.endswith((".def", ".odb", ".v"))]

@@ -7,7 +7,7 @@ trap 'rm -rf "$out"' EXIT
 files="layout/final.def parasitics/SS.spef timing/shift/TT/effective.sdc ir/VSS.log"
 
 # made-up run folders: a whole run with every check of a block, as 'signoff help checks' lists them, and one
-# folder for each way a run can fall short; report.json holds only the fields that the hand-off reads
+# folder for each way a run can fall short, with only the fields of report.json that the hand-off reads
 $python - "$out" $files <<'EOF' || { echo "FAIL  the cases could not be made"; exit 1; }
 import json
 import os
