@@ -65,6 +65,25 @@ module pcr_slice_tb;
     .scan_out    (scan_out)
   );
 
+  // release schedule model
+  pcr_slice_schedule schedule (
+    .clk         (clk),
+    .rst         (rst),
+    .ins_valid   (ins_valid),
+    .ins_data    (ins_data),
+    .cfg_valid   (cfg_valid),
+    .cfg_flow    (cfg_flow),
+    .cfg_rate    (cfg_rate),
+    .now         (now),
+    .rel_credit  (rel_credit),
+    .rel_valid   (rel_valid),
+    .rel_data    (rel_data),
+    .rel_time    (rel_time),
+    .ins_credit  (ins_credit),
+    .evt_insert  (evt_insert),
+    .evt_migrate (evt_migrate)
+  );
+
   // clock
   real period_ns;
 
@@ -1692,7 +1711,9 @@ module pcr_slice_tb;
 
     $display("%s: %0d cycles, %0d released, %0d exact latency checks, %0d rate writes timed (%0d behind a scrub)",
              test_name, cycle, total_released, exact_checks, rate_checks, rate_scrub_waits);
-    if (errors == 0) begin
+    $display("release schedule: %0d releases, %0d insertions and %0d migrations timed, %0d differences",
+             schedule.released, schedule.inserted, schedule.migrated, schedule.errors);
+    if (errors == 0 && schedule.errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1711,6 +1732,1388 @@ module pcr_slice_tb;
     $display("BENCH FAIL watchdog in %s", test_name);
     $error("watchdog");
     $finish;
+  end
+
+endmodule
+
+// release schedule model
+module pcr_slice_schedule (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        ins_valid,
+  input  logic [63:0] ins_data,
+  input  logic        cfg_valid,
+  input  logic [9:0]  cfg_flow,
+  input  logic [23:0] cfg_rate,
+  input  logic [39:0] now,
+  input  logic        rel_credit,
+  input  logic        rel_valid,
+  input  logic [63:0] rel_data,
+  input  logic [31:0] rel_time,
+  input  logic        ins_credit,
+  input  logic        evt_insert,
+  input  logic        evt_migrate
+);
+
+  localparam int RECORDS = 32;
+  localparam int MAX_ERRORS = 20;
+
+  localparam logic [1:0] KIND_DESC = 2'd0;
+  localparam logic [1:0] KIND_RATE = 2'd1;
+  localparam logic [1:0] KIND_SCRUB = 2'd2;
+  localparam logic [1:0] KIND_INIT = 2'd3;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_SEARCH = 2'd1;
+  localparam logic [1:0] STATE_HEAD = 2'd2;
+  localparam logic [1:0] STATE_FETCH = 2'd3;
+
+  localparam logic [1:0] MODE_HIGH = 2'd0;
+  localparam logic [1:0] MODE_FULL = 2'd1;
+  localparam logic [1:0] MODE_LOW = 2'd2;
+
+  typedef struct {
+    logic [25:0] slot;
+    logic [9:0]  ptr;
+    logic [21:0] dep;
+    logic [9:0]  tail;
+    logic        requested;
+    logic        loaded;
+  } ahead_t;
+
+  typedef struct {
+    bit          valid;
+    logic [1:0]  kind;
+    logic [9:0]  flow;
+    logic [23:0] rate;
+    logic [63:0] data;
+    logic [39:0] time_q8;
+    bit          clamped;
+  } operation_t;
+
+  int errors;
+  int cycle;
+  int released;
+  int inserted;
+  int migrated;
+  bit armed;
+
+  // port registers and outputs
+  logic        rst_q;
+  logic        ins_valid_q;
+  logic [63:0] ins_data_q;
+  logic        cfg_valid_q;
+  logic [9:0]  cfg_flow_q;
+  logic [23:0] cfg_rate_q;
+  logic [39:0] now_q;
+  logic        rel_credit_q;
+  logic        cycle_b;
+  logic        out_ins_credit;
+  logic        out_evt_insert;
+  logic        out_evt_migrate;
+  logic        out_rel_valid;
+  logic [63:0] out_rel_data;
+  logic [31:0] out_rel_time;
+
+  // front end
+  logic [63:0] input_queue [$];
+  logic [9:0]  rate_queue_flow [$];
+  logic [23:0] rate_queue_rate [$];
+  logic        walk_active;
+  logic [7:0]  walk_addr;
+  logic [9:0]  frame_cycle;
+  logic [3:0]  place_credit;
+  logic        init_done;
+  logic        credit_front;
+  operation_t  stage [8];
+  logic [39:0] flow_last [1024];
+  logic [23:0] flow_rate [1024];
+  logic [18:0] limit_half;
+
+  // placement
+  operation_t  place_queue [$];
+  logic        place_pop;
+  logic        stage1_valid;
+  logic        stage1_fine;
+  logic [25:0] stage1_slot;
+  logic [18:0] stage1_half;
+  logic [9:0]  stage1_ptr;
+  logic [31:0] stage1_time;
+  logic [63:0] stage1_data;
+  logic        stage2_valid;
+  logic        stage2_fine;
+  logic        stage2_head;
+  logic [25:0] stage2_slot;
+  logic [18:0] stage2_half;
+  logic [9:0]  stage2_ptr;
+  logic [31:0] stage2_time;
+  logic [63:0] stage2_data;
+  logic        insert_event;
+  logic [9:0]  ins_tail_read [2];
+
+  // fine wheel
+  logic [25:0]  cursor;
+  logic [255:0] occupied;
+  logic [15:0]  group_any;
+  logic [9:0]   head_ptr_mem [256];
+  logic [21:0]  head_dep_mem [256];
+  logic [9:0]   tail_mem [256];
+  logic [7:0]   ins_slot;
+  logic [7:0]   mig_slot;
+  logic         ins_set;
+  logic [7:0]   ins_set_slot;
+  logic         mig_set;
+  logic [7:0]   mig_set_slot;
+  logic         level1_valid;
+  logic         level1_found;
+  logic [3:0]   level1_group;
+  logic [1:0]   level1_mode;
+  logic [3:0]   level1_offset;
+  logic         level1_exclusive;
+  logic         search_done;
+  logic         search_found;
+  logic [7:0]   search_slot;
+  logic [9:0]   rel_head_ptr_read [2];
+  logic [21:0]  rel_head_dep_read [2];
+  logic [9:0]   rel_tail_read [2];
+  logic [9:0]   mig_tail_read [2];
+
+  // coarse wheel
+  logic [18:0] half;
+  logic        migrating;
+  logic        late;
+  logic [9:0]  record_head_ptr [RECORDS];
+  logic [21:0] record_head_dep [RECORDS];
+  logic [9:0]  record_tail [RECORDS];
+  logic        record_nonempty [RECORDS];
+  logic        walk_next_valid;
+  logic [9:0]  walk_next_ptr;
+  logic [21:0] walk_next_dep;
+  logic        wait_valid;
+  logic [9:0]  wait_ptr;
+  logic        step_b_valid;
+  logic [9:0]  step_b_ptr;
+  logic [21:0] step_b_dep;
+  logic        step_b_trust;
+  logic        step_c_valid;
+  logic [9:0]  step_c_ptr;
+  logic [21:0] step_c_dep;
+  logic        step_c_trust;
+  logic        step_c_head;
+  logic        mig_refused;
+  logic        migrate_event;
+  logic [31:0] mig_link_read [2];
+
+  // descriptor store
+  logic [2:0]  link_count [4];
+  logic [7:0]  link_addr [4][4];
+  logic [31:0] link_word [1024];
+  logic [63:0] desc_word [1024];
+  logic [7:0]  buffer_addr [4][4];
+  logic [2:0]  buffer_count [4];
+  logic [8:0]  never_used [4];
+  logic [7:0]  list_head [4];
+  logic [8:0]  list_count [4];
+  logic [1:0]  alloc_rotate;
+  logic        staging_valid;
+  logic [9:0]  staging_ptr;
+  logic        refill_pending [4][2];
+  logic [31:0] refill_word [4][2];
+
+  // release
+  logic [1:0]  state;
+  logic [25:0] position;
+  logic [25:0] slot;
+  logic [9:0]  slot_tail;
+  logic        slot_started;
+  logic        walk_final;
+  logic        skipped;
+  logic        search_busy;
+  logic        search_stale;
+  logic        search_ahead;
+  logic [25:0] search_from;
+  logic [7:0]  search_position;
+  logic        search_closed;
+  logic        head_requested;
+  logic [1:0]  head_pending;
+  logic [1:0]  head_ahead;
+  logic [7:0]  head_slot [2];
+  logic        next_valid;
+  logic [9:0]  next_ptr;
+  logic [21:0] next_dep;
+  logic        at_tail;
+  logic [1:0]  fetch_pending;
+  logic [9:0]  fetch_entry_ptr [2];
+  logic [21:0] fetch_entry_dep [2];
+  logic        fetch_entry_trust [2];
+  logic [25:0] fetch_entry_slot [2];
+  logic        fetch_entry_last [2];
+  logic [31:0] fetch_link_read [2];
+  logic [63:0] fetch_desc_read [2];
+  logic [9:0]  queue_ptr [3];
+  logic [25:0] queue_slot [3];
+  logic [31:0] queue_time [3];
+  logic [63:0] queue_data [3];
+  logic        queue_last [3];
+  logic [1:0]  queue_count;
+  ahead_t      ahead [4];
+  logic [2:0]  ahead_count;
+  logic [25:0] frontier;
+  logic        chain_end;
+  logic [3:0]  credits;
+  logic        pending;
+  logic [9:0]  pending_ptr;
+  logic [25:0] pending_slot;
+  logic        pending_last;
+  logic        ins_ahead;
+  logic        mig_ahead;
+
+  function automatic logic earlier(input logic [25:0] first, input logic [25:0] second);
+    return $signed(first - second) < 0;
+  endfunction
+
+  function automatic logic [3:0] lowest_set(input logic [15:0] bits);
+    for (int i = 0; i < 16; i++) begin
+      if (bits[i]) begin
+        return 4'(i);
+      end
+    end
+    return 4'd0;
+  endfunction
+
+  function automatic logic [31:0] full_time(input logic [25:0] slot_number, input logic [21:0] dep);
+    logic [21:0] start;
+    logic [9:0]  upper;
+    start = {slot_number[15:0], 6'd0};
+    upper = slot_number[25:16];
+    if (dep < start && !($signed(dep - start) < 0)) begin
+      upper = upper + 10'd1;
+    end else if (!(dep < start) && $signed(dep - start) < 0) begin
+      upper = upper - 10'd1;
+    end
+    return {upper, dep};
+  endfunction
+
+  // departure of the flow-state pipeline, with L taken from the horizon two cycles earlier
+  function automatic logic [39:0] departure(input logic [39:0] now_q8, input logic [39:0] last_q8,
+                                            input logic [18:0] limit, input logic [15:0] length,
+                                            input logic [23:0] rate, output logic clamped);
+    logic [39:0] product;
+    logic [39:0] sum;
+    product = 40'((64'(length) * 64'(rate)) >> 8);
+    if ($signed(last_q8 - now_q8) < 0 || $signed(last_q8[39:21] - limit) >= 0) begin
+      sum = now_q8 + product;
+    end else begin
+      sum = last_q8 + product;
+    end
+    clamped = $signed(sum - {limit, 21'd0}) >= 0;
+    return clamped ? {limit - 19'd1, 13'h1FFF, 8'h00} : sum;
+  endfunction
+
+  function automatic void mismatch(string message);
+    errors++;
+    $display("ERROR cycle %0d: release schedule: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %0d release schedule errors", errors);
+      $error("stopped after %0d release schedule errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // one cycle: every decision from the registers and the pins of the cycle, then the next registers
+  task automatic step();
+    operation_t  head;
+    operation_t  operation;
+    logic        frame_start;
+    logic        init_done_old;
+    logic        issue_scrub;
+    logic        issue_rate;
+    logic        issue_desc;
+    logic [3:0]  alloc_ready;
+    logic [1:0]  alloc_bank;
+    logic        alloc_valid;
+    logic [9:0]  alloc_ptr;
+    logic        link_room;
+    logic        free_ready;
+    logic        go;
+    logic [31:0] head_ns;
+    logic [18:0] head_half;
+    logic [18:0] head_ahead_half;
+    logic        head_fine;
+    logic [25:0] queue_head_slot;
+    logic [25:0] target_slot;
+    logic        ins_target;
+    logic        stage1_empty;
+    logic        ins_fine;
+    logic        ins_open_next;
+    logic        fine_link;
+    logic [9:0]  fine_link_ptr;
+    logic        ins_append;
+    logic [4:0]  record_ins;
+    logic        ins_commit;
+    logic        ins_commit_head;
+    logic [25:0] now_slot;
+    logic [18:0] now_half;
+    logic [4:0]  record_m;
+    logic [18:0] horizon;
+    logic        mig_commit;
+    logic        mig_commit_head;
+    logic [25:0] mig_commit_slot;
+    logic        reached;
+    logic        half_clear;
+    logic        ins_blocks;
+    logic        mig_start;
+    logic        start_empty;
+    logic        finish;
+    logic        snoop;
+    logic        walk_valid;
+    logic [9:0]  walk_ptr;
+    logic [21:0] walk_dep;
+    logic        issue;
+    logic        mig_write;
+    logic        mig_write_head;
+    logic        mig_link;
+    logic        bookkeep;
+    logic [9:0]  free_ptr;
+    logic        mig_append_here;
+    logic        ins_append_here;
+    logic        close_now;
+    logic        close_walk;
+    logic        due;
+    logic        migrating_half;
+    logic        ins_earlier;
+    logic        fire;
+    logic        fetch_return;
+    logic        candidate_valid;
+    logic [9:0]  candidate_ptr;
+    logic [21:0] candidate_dep;
+    logic        candidate_trust;
+    logic        room;
+    logic        fetch_read;
+    logic        successor_append;
+    logic        sealed;
+    logic        final_fetch;
+    logic        direct_load;
+    logic        mig_flush;
+    logic        open_event;
+    logic        skip_event;
+    logic        push;
+    logic        open_any;
+    logic [25:0] open_slot;
+    logic [9:0]  open_ptr;
+    logic [21:0] open_dep;
+    logic        open_beyond;
+    logic        open_between;
+    logic        capture;
+    logic        capture_push;
+    logic        ahead_ready;
+    logic        switch_sealed;
+    logic        switch_close;
+    logic        switch_slot;
+    logic [9:0]  switch_tail;
+    logic        walk_leave;
+    logic        main_return;
+    logic        ahead_return;
+    logic        enter_fetch;
+    logic        restart;
+    logic        search_chain;
+    logic        search;
+    logic [7:0]  search_base;
+    logic        search_exclusive;
+    logic        search_take;
+    logic [25:0] found_slot;
+    logic [25:0] result_slot;
+    logic [7:0]  result_offset;
+    logic [7:0]  result_limit;
+    logic        result_valid;
+    logic        ahead_take;
+    logic        stale_event;
+    logic        ahead_unrequested;
+    logic [1:0]  ahead_index;
+    logic        ahead_read;
+    logic        head_read;
+    logic [7:0]  head_read_slot;
+    logic [25:0] position_next;
+    ahead_t      ahead_next [4];
+    logic [2:0]  ahead_count_next;
+    logic [3:0]  bank_read;
+    logic [1:0]  staging_bank;
+    logic        staging_to_buffer;
+    logic        staging_to_list;
+    logic [3:0]  refill_read;
+    logic [3:0]  drain;
+    logic        enqueue;
+    logic [9:0]  enqueue_ptr;
+    logic [31:0] enqueue_word;
+    logic [7:0]  base;
+    logic [15:0] word;
+    logic [15:0] above;
+    logic [15:0] below;
+    logic [255:0] occupied_next;
+    logic [1:0]  queue_count_next;
+    logic [39:0] time_q8;
+    logic        clamped;
+
+    // compare the ports with the model
+    if (armed && !rst_q) begin
+      if (rel_valid === 1'b1 && !out_rel_valid) begin
+        mismatch($sformatf("descriptor %0d released, none in the model", int'(rel_data[19:0])));
+      end else if (rel_valid !== 1'b1 && out_rel_valid) begin
+        mismatch($sformatf("no release, the model releases descriptor %0d", int'(out_rel_data[19:0])));
+      end else if (rel_valid && rel_data[19:0] !== out_rel_data[19:0]) begin
+        mismatch($sformatf("descriptor %0d released, model %0d", int'(rel_data[19:0]), int'(out_rel_data[19:0])));
+      end else if (rel_valid && rel_time !== out_rel_time) begin
+        mismatch($sformatf("descriptor %0d released with rel_time %0d ns, model %0d ns", int'(rel_data[19:0]),
+                           rel_time, out_rel_time));
+      end
+      if (evt_insert !== out_evt_insert) begin
+        mismatch($sformatf("evt_insert is %b, model %b", evt_insert, out_evt_insert));
+      end
+      if (evt_migrate !== out_evt_migrate) begin
+        mismatch($sformatf("evt_migrate is %b, model %b", evt_migrate, out_evt_migrate));
+      end
+      if (ins_credit !== out_ins_credit) begin
+        mismatch($sformatf("ins_credit is %b, model %b", ins_credit, out_ins_credit));
+      end
+      released += int'(out_rel_valid);
+      inserted += int'(out_evt_insert);
+      migrated += int'(out_evt_migrate);
+    end
+    if (rst_q) begin
+      armed = 1'b1;
+    end
+
+    // front end
+    init_done_old = init_done;
+    frame_start = init_done && !frame_cycle[0];
+    issue_scrub = frame_start && frame_cycle[9:1] == 9'd0;
+    issue_rate = frame_start && !issue_scrub && rate_queue_flow.size() != 0;
+    issue_desc = frame_start && !issue_scrub && rate_queue_flow.size() == 0 && input_queue.size() != 0
+                 && place_credit != 4'd0 && !late;
+
+    // allocator and store handshakes
+    for (int bank = 0; bank < 4; bank++) begin
+      alloc_ready[bank] = buffer_count[bank] != 3'd0 || never_used[bank] != 9'd256;
+    end
+    alloc_bank = alloc_rotate;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (alloc_ready[2'(alloc_rotate + 2'(offset))]) begin
+        alloc_bank = 2'(alloc_rotate + 2'(offset));
+      end
+    end
+    alloc_valid = alloc_ready != 4'd0;
+    alloc_ptr = buffer_count[alloc_bank] != 3'd0 ? {buffer_addr[alloc_bank][2'(buffer_count[alloc_bank] - 3'd1)], alloc_bank}
+                                                 : {never_used[alloc_bank][7:0], alloc_bank};
+    link_room = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (link_count[bank] > 3'd1) begin
+        link_room = 1'b0;
+      end
+    end
+    free_ready = !staging_valid;
+
+    // insertion stage 0
+    go = cycle_b && place_queue.size() != 0 && alloc_valid && link_room;
+    head = place_queue.size() != 0 ? place_queue[0] : '{default: '0};
+    head_ns = head.time_q8[39:8];
+    head_half = head_ns[31:13];
+    head_ahead_half = head_half - half;
+    head_fine = head_ahead_half[18];
+    queue_head_slot = head_ns[31:6];
+    target_slot = $signed(queue_head_slot - cursor) < 0 ? cursor : queue_head_slot;
+    ins_target = go && head_fine;
+
+    // migration commit and the release's close
+    now_slot = now_q[39:14];
+    now_half = now_q[39:21];
+    record_m = half[4:0];
+    horizon = half;
+    mig_commit = !cycle_b && step_c_valid;
+    mig_commit_head = step_c_head;
+    mig_commit_slot = {half, step_c_dep[12:6]};
+    bookkeep = pending && !cycle_b && free_ready;
+    free_ptr = pending_ptr;
+    mig_append_here = mig_commit && !mig_commit_head && (state == STATE_FETCH || state == STATE_HEAD)
+                      && mig_commit_slot[7:0] == slot[7:0];
+    close_now = bookkeep && (pending_last || (pending_ptr == slot_tail && pending_slot[7:0] == slot[7:0]
+                                               && !mig_append_here));
+    close_walk = close_now && pending_slot[7:0] == slot[7:0];
+
+    // insertion stages 1 and 2
+    stage1_empty = !occupied[ins_slot] || (close_now && pending_slot[7:0] == stage1_slot[7:0]);
+    ins_fine = stage1_valid && stage1_fine;
+    ins_open_next = ins_fine && stage1_empty;
+    fine_link = stage2_valid && stage2_fine && !stage2_head;
+    fine_link_ptr = ins_tail_read[1];
+    ins_append = stage2_valid && !stage2_fine;
+    record_ins = stage2_half[4:0];
+    ins_commit = stage2_valid && stage2_fine;
+    ins_commit_head = stage2_head;
+
+    // migration start
+    reached = $signed(now_half - (half - 19'd1)) >= 0;
+    half_clear = half[0] ? occupied[255:128] == 128'd0 : occupied[127:0] == 128'd0;
+    ins_blocks = stage1_valid && (!stage1_fine ? stage1_half == half && !record_nonempty[record_m]
+                                               : stage1_slot[25:7] == half - 19'd2);
+    mig_start = !cycle_b && !migrating && reached && half_clear && !ins_blocks;
+    start_empty = mig_start && !record_nonempty[record_m];
+
+    // release: due and fire
+    due = $signed(now_slot - queue_slot[0]) >= 0;
+    migrating_half = queue_slot[0][25:7] == half;
+    ins_earlier = !slot_started && ((ins_target && earlier(target_slot, queue_slot[0]))
+                                    || (ins_fine && earlier(stage1_slot, queue_slot[0])));
+    fire = queue_count != 2'd0 && due && credits != 4'd0 && (!pending || bookkeep) && !ins_ahead && !mig_ahead
+           && !ins_earlier && !migrating_half;
+
+    // release: walk
+    ins_append_here = ins_commit && !ins_commit_head && state == STATE_FETCH && stage2_slot[7:0] == slot[7:0];
+    fetch_return = fetch_pending[1];
+    candidate_valid = 1'b0;
+    candidate_ptr = next_ptr;
+    candidate_dep = next_dep;
+    if (next_valid) begin
+      candidate_valid = 1'b1;
+    end else if (fetch_return && fetch_entry_trust[1]) begin
+      candidate_valid = 1'b1;
+      candidate_ptr = fetch_link_read[1][31:22];
+      candidate_dep = fetch_link_read[1][21:0];
+    end
+    candidate_trust = candidate_ptr != slot_tail;
+    room = {1'b0, queue_count} + {2'd0, fetch_pending[0]} + {2'd0, fetch_pending[1]} < 3'd3;
+    fetch_read = cycle_b && state == STATE_FETCH && candidate_valid && room;
+    successor_append = (ins_append_here || mig_append_here) && (at_tail || (fetch_read && !candidate_trust));
+    sealed = earlier(slot, cursor);
+    final_fetch = fetch_read && !candidate_trust && !successor_append && sealed;
+
+    // release: entries that open an earlier slot
+    direct_load = ins_commit && ins_commit_head
+                  && (state == STATE_IDLE || (state == STATE_SEARCH && earlier(stage2_slot, position))
+                      || ((state == STATE_HEAD || state == STATE_FETCH) && !slot_started && earlier(stage2_slot, slot)));
+    mig_flush = mig_commit && mig_commit_head && (state == STATE_HEAD || state == STATE_FETCH) && !slot_started
+                && earlier(mig_commit_slot, slot);
+    open_event = (ins_commit && ins_commit_head) || (mig_commit && mig_commit_head) || mig_start;
+    skip_event = (state == STATE_HEAD || state == STATE_FETCH)
+                 && ((ins_commit && ins_commit_head && !direct_load && earlier(stage2_slot, slot))
+                     || (mig_commit && mig_commit_head && !mig_flush && earlier(mig_commit_slot, slot)));
+    push = fetch_return && state == STATE_FETCH && !direct_load && !mig_flush;
+
+    // release: lookahead
+    open_any = (ins_commit && ins_commit_head) || (mig_commit && mig_commit_head);
+    open_slot = ins_commit && ins_commit_head ? stage2_slot : mig_commit_slot;
+    open_ptr = ins_commit && ins_commit_head ? stage2_ptr : step_c_ptr;
+    open_dep = ins_commit && ins_commit_head ? stage2_time[21:0] : step_c_dep;
+    open_beyond = state == STATE_FETCH && open_any && earlier(frontier, open_slot);
+    open_between = state == STATE_FETCH && open_any && earlier(slot, open_slot) && earlier(open_slot, frontier);
+    capture = open_beyond && chain_end;
+    ahead_ready = ahead_count != 3'd0 && ahead[0].loaded;
+    switch_sealed = !cycle_b && state == STATE_FETCH && at_tail && walk_final && !skipped && ahead_ready
+                    && !close_walk && !earlier(cursor, ahead[0].slot)
+                    && !(ins_open_next && earlier(stage1_slot, ahead[0].slot))
+                    && !(mig_commit && mig_commit_head);
+    switch_close = close_walk && state == STATE_FETCH && !skipped && ahead_ready && !(mig_commit && mig_commit_head);
+    switch_slot = switch_sealed || switch_close;
+    capture_push = capture && (ahead_count != 3'd4 || switch_slot);
+    switch_tail = mig_commit && !mig_commit_head && mig_commit_slot[7:0] == ahead[0].slot[7:0] ? step_c_ptr
+                                                                                           : ahead[0].tail;
+    walk_leave = close_walk && !switch_close;
+    main_return = head_pending[1] && !head_ahead[1];
+    ahead_return = head_ahead[1];
+    enter_fetch = state == STATE_HEAD && main_return;
+    restart = direct_load || mig_flush || walk_leave || enter_fetch || open_between;
+
+    // release: searches
+    search_chain = state == STATE_FETCH && search_done && search_ahead && !search_stale && search_found
+                   && !chain_end && ahead_count < 3'd3;
+    search = (state == STATE_SEARCH && !search_busy) || search_chain
+             || (state == STATE_FETCH && !search_busy && !chain_end && ahead_count < 3'd4);
+    search_exclusive = state == STATE_FETCH;
+    search_base = search_exclusive ? frontier[7:0] : position[7:0];
+    search_take = search_done && !search_ahead && !search_stale && !open_event;
+    found_slot = {position[25:8] + {17'd0, search_slot < position[7:0]}, search_slot};
+    result_slot = {search_from[25:8] + {17'd0, search_slot < search_from[7:0]}, search_slot};
+    result_offset = search_slot - search_from[7:0];
+    result_limit = search_position - search_from[7:0] - 8'd1;
+    result_valid = search_found && result_offset <= result_limit;
+    ahead_take = search_done && search_ahead && !search_stale && state == STATE_FETCH && !open_any && !restart
+                 && (search_found || !search_closed);
+    stale_event = open_event || restart || (search_done && search_ahead && !result_valid);
+
+    // release: head reads
+    ahead_unrequested = 1'b0;
+    ahead_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (i < int'(ahead_count) && !ahead[i].requested) begin
+        ahead_unrequested = 1'b1;
+        ahead_index = 2'(i);
+      end
+    end
+    ahead_read = state == STATE_FETCH && !cycle_b && ahead_unrequested && !mig_refused;
+    head_read = (state == STATE_HEAD && !head_requested && !cycle_b) || ahead_read;
+    head_read_slot = state == STATE_HEAD ? slot[7:0] : ahead[ahead_index].slot[7:0];
+
+    // release position
+    position_next = position;
+    if (close_now && !skipped) begin
+      position_next = pending_slot + 26'd1;
+    end
+    if (mig_start && earlier(position_next, {half - 19'd1, 7'd0})) begin
+      position_next = {half - 19'd1, 7'd0};
+    end
+    if (mig_commit && mig_commit_head && (state == STATE_IDLE || earlier(mig_commit_slot, position_next))) begin
+      position_next = mig_commit_slot;
+    end
+    if (ins_commit && ins_commit_head && (direct_load || earlier(stage2_slot, position_next))) begin
+      position_next = stage2_slot;
+    end
+
+    // migration walker
+    finish = !cycle_b && migrating && wait_valid && !walk_next_valid && !step_b_valid
+             && (!step_c_valid || (!step_c_trust && step_c_ptr == wait_ptr)) && wait_ptr == record_tail[record_m]
+             && !(stage1_valid && !stage1_fine && stage1_half == half);
+    snoop = cycle_b && ins_append && record_ins == record_m && record_nonempty[record_m] && wait_valid
+            && record_tail[record_m] == wait_ptr;
+    walk_valid = 1'b0;
+    walk_ptr = walk_next_ptr;
+    walk_dep = walk_next_dep;
+    if (walk_next_valid) begin
+      walk_valid = 1'b1;
+    end else if (step_c_valid && step_c_trust) begin
+      walk_valid = 1'b1;
+      walk_ptr = mig_link_read[1][31:22];
+      walk_dep = mig_link_read[1][21:0];
+    end
+    issue = !cycle_b && migrating && walk_valid && !head_read && link_room;
+    mig_write = cycle_b && step_b_valid;
+    mig_write_head = !occupied[mig_slot];
+    mig_link = !cycle_b && step_c_valid && !step_c_head;
+
+    // link banks and free pools
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank] = (fetch_read && candidate_ptr[1:0] == 2'(bank)) || (issue && walk_ptr[1:0] == 2'(bank));
+    end
+    staging_bank = staging_ptr[1:0];
+    staging_to_buffer = 1'b0;
+    staging_to_list = 1'b0;
+    if (staging_valid) begin
+      if (buffer_count[staging_bank] != 3'd4 && !refill_pending[staging_bank][1]) begin
+        staging_to_buffer = 1'b1;
+      end else if (buffer_count[staging_bank] == 3'd4 && !fine_link && !(ins_append && record_nonempty[record_ins])
+                   && !mig_link && !refill_pending[staging_bank][0] && !refill_pending[staging_bank][1]
+                   && link_count[staging_bank] <= 3'd1) begin
+        staging_to_list = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      refill_read[bank] = buffer_count[bank] <= 3'd1 && never_used[bank] == 9'd256 && list_count[bank] != 9'd0
+                          && !refill_pending[bank][0] && !refill_pending[bank][1] && link_count[bank] == 3'd0
+                          && !bank_read[bank] && !(staging_to_list && staging_bank == 2'(bank));
+      drain[bank] = link_count[bank] != 3'd0 && !bank_read[bank];
+    end
+    enqueue = 1'b1;
+    enqueue_ptr = 10'd0;
+    enqueue_word = 32'd0;
+    if (fine_link) begin
+      enqueue_ptr = fine_link_ptr;
+      enqueue_word = {stage2_ptr, stage2_time[21:0]};
+    end else if (ins_append && record_nonempty[record_ins]) begin
+      enqueue_ptr = record_tail[record_ins];
+      enqueue_word = {stage2_ptr, stage2_time[21:0]};
+    end else if (mig_link) begin
+      enqueue_ptr = mig_tail_read[1];
+      enqueue_word = {step_c_ptr, step_c_dep};
+    end else if (staging_to_list) begin
+      enqueue_ptr = staging_ptr;
+      enqueue_word = {list_head[staging_bank], staging_bank, 22'd0};
+    end else begin
+      enqueue = 1'b0;
+    end
+
+    // occupancy
+    occupied_next = occupied;
+    if (close_now) begin
+      occupied_next[pending_slot[7:0]] = 1'b0;
+    end
+    if (ins_set) begin
+      occupied_next[ins_set_slot] = 1'b1;
+    end
+    if (mig_set) begin
+      occupied_next[mig_set_slot] = 1'b1;
+    end
+
+    // lookahead entries: updates, then the pop of a switch, then a new slot at the end
+    ahead_next = ahead;
+    ahead_count_next = ahead_count;
+    for (int i = 0; i < 4; i++) begin
+      if (ahead_read && i == int'(ahead_index)) begin
+        ahead_next[i].requested = 1'b1;
+      end
+      if (ahead_return && ahead[i].requested && !ahead[i].loaded && ahead[i].slot[7:0] == head_slot[1]) begin
+        ahead_next[i].loaded = 1'b1;
+        ahead_next[i].ptr = rel_head_ptr_read[1];
+        ahead_next[i].dep = rel_head_dep_read[1];
+        ahead_next[i].tail = rel_tail_read[1];
+      end
+      if ((ahead[i].loaded || ahead_return) && ins_commit && !ins_commit_head && stage2_slot[7:0] == ahead[i].slot[7:0]) begin
+        ahead_next[i].tail = stage2_ptr;
+      end
+      if ((ahead[i].loaded || ahead_return) && mig_commit && !mig_commit_head && mig_commit_slot[7:0] == ahead[i].slot[7:0]) begin
+        ahead_next[i].tail = step_c_ptr;
+      end
+    end
+    if (switch_slot) begin
+      for (int i = 0; i < 3; i++) begin
+        ahead_next[i] = ahead_next[i + 1];
+      end
+      ahead_count_next = ahead_count_next - 3'd1;
+    end
+    if (ahead_take && result_valid) begin
+      ahead_next[ahead_count_next[1:0]] = '{slot: result_slot, ptr: 10'd0, dep: 22'd0, tail: 10'd0, requested: 1'b0,
+                                            loaded: 1'b0};
+      ahead_count_next = ahead_count_next + 3'd1;
+    end else if (capture_push) begin
+      ahead_next[ahead_count_next[1:0]] = '{slot: open_slot, ptr: open_ptr, dep: open_dep, tail: open_ptr,
+                                            requested: 1'b1, loaded: 1'b1};
+      ahead_count_next = ahead_count_next + 3'd1;
+    end
+
+    // outputs of the next cycle
+    out_rel_valid = !rst_q && fire;
+    if (fire) begin
+      out_rel_data = queue_data[0];
+      out_rel_time = queue_time[0];
+    end
+    out_ins_credit = !rst_q && credit_front;
+    credit_front = !rst_q && issue_desc;
+    out_evt_insert = !rst_q && insert_event;
+    insert_event = !rst_q && stage2_valid;
+    out_evt_migrate = !rst_q && migrate_event;
+    migrate_event = !rst_q && mig_commit;
+
+    // head and tail writes of this cycle, then the reads, which see them
+    if (ins_fine) begin
+      if (stage1_empty) begin
+        head_ptr_mem[ins_slot] = stage1_ptr;
+        head_dep_mem[ins_slot] = stage1_time[21:0];
+      end
+      tail_mem[ins_slot] = stage1_ptr;
+    end
+    if (mig_write) begin
+      if (mig_write_head) begin
+        head_ptr_mem[mig_slot] = step_b_ptr;
+        head_dep_mem[mig_slot] = step_b_dep;
+      end
+      tail_mem[mig_slot] = step_b_ptr;
+    end
+    ins_tail_read[1] = ins_tail_read[0];
+    rel_head_ptr_read[1] = rel_head_ptr_read[0];
+    rel_head_dep_read[1] = rel_head_dep_read[0];
+    rel_tail_read[1] = rel_tail_read[0];
+    mig_tail_read[1] = mig_tail_read[0];
+    if (ins_target) begin
+      ins_tail_read[0] = tail_mem[target_slot[7:0]];
+    end
+    if (head_read) begin
+      rel_head_ptr_read[0] = head_ptr_mem[head_read_slot];
+      rel_head_dep_read[0] = head_dep_mem[head_read_slot];
+      rel_tail_read[0] = tail_mem[head_read_slot];
+    end
+    if (issue) begin
+      mig_tail_read[0] = tail_mem[walk_dep[13:6]];
+    end
+
+    // link and descriptor reads see the writes queued before this cycle
+    fetch_link_read[1] = fetch_link_read[0];
+    fetch_desc_read[1] = fetch_desc_read[0];
+    mig_link_read[1] = mig_link_read[0];
+    if (fetch_read) begin
+      fetch_link_read[0] = link_word[candidate_ptr];
+      fetch_desc_read[0] = desc_word[candidate_ptr];
+    end
+    if (issue) begin
+      mig_link_read[0] = link_word[walk_ptr];
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      refill_word[bank][1] = refill_word[bank][0];
+      refill_word[bank][0] = link_word[{list_head[bank], 2'(bank)}];
+    end
+
+    // release register and credits
+    if (rst_q) begin
+      credits = 4'd8;
+    end else begin
+      credits = credits - {3'd0, fire} + {3'd0, rel_credit_q};
+    end
+    if (fire) begin
+      pending_ptr = queue_ptr[0];
+      pending_slot = queue_slot[0];
+      pending_last = queue_last[0];
+    end
+    if (rst_q) begin
+      pending = 1'b0;
+    end else if (fire) begin
+      pending = 1'b1;
+    end else if (bookkeep) begin
+      pending = 1'b0;
+    end
+
+    // prefetch queue
+    if (direct_load) begin
+      queue_ptr[0] = stage2_ptr;
+      queue_slot[0] = stage2_slot;
+      queue_time[0] = stage2_time;
+      queue_data[0] = stage2_data;
+      queue_last[0] = 1'b0;
+    end else begin
+      queue_count_next = queue_count;
+      if (fire) begin
+        for (int i = 0; i < 2; i++) begin
+          queue_ptr[i] = queue_ptr[i + 1];
+          queue_slot[i] = queue_slot[i + 1];
+          queue_time[i] = queue_time[i + 1];
+          queue_data[i] = queue_data[i + 1];
+          queue_last[i] = queue_last[i + 1];
+        end
+        queue_count_next = queue_count - 2'd1;
+      end
+      if (push) begin
+        queue_ptr[queue_count_next] = fetch_entry_ptr[1];
+        queue_slot[queue_count_next] = fetch_entry_slot[1];
+        queue_time[queue_count_next] = full_time(fetch_entry_slot[1], fetch_entry_dep[1]);
+        queue_data[queue_count_next] = fetch_desc_read[1];
+        queue_last[queue_count_next] = fetch_entry_last[1];
+      end
+    end
+    if (rst_q) begin
+      queue_count = 2'd0;
+    end else if (direct_load || mig_flush) begin
+      queue_count = {1'b0, direct_load};
+    end else begin
+      queue_count = queue_count + {1'b0, push} - {1'b0, fire};
+    end
+
+    // holds for an entry that may load the queue next cycle
+    if (rst_q) begin
+      ins_ahead = 1'b0;
+      mig_ahead = 1'b0;
+    end else begin
+      ins_ahead = ins_open_next && (state == STATE_HEAD || state == STATE_FETCH) && !slot_started
+                  && earlier(stage1_slot, slot);
+      mig_ahead = mig_write && mig_write_head
+                  && (direct_load || ((state == STATE_HEAD || state == STATE_FETCH) && !slot_started
+                                      && earlier({half, step_b_dep[12:6]}, slot)));
+    end
+
+    // lookahead registers
+    if (rst_q || restart) begin
+      ahead_count = 3'd0;
+      chain_end = 1'b0;
+      frontier = direct_load ? stage2_slot : slot;
+    end else begin
+      ahead_count = ahead_count_next;
+      if (ahead_take && result_valid) begin
+        frontier = result_slot;
+      end else if (capture_push) begin
+        frontier = open_slot;
+      end
+      if (ahead_take && !result_valid) begin
+        chain_end = 1'b1;
+      end else if (capture && !capture_push) begin
+        chain_end = 1'b0;
+      end
+    end
+
+    // list walk
+    fetch_entry_ptr[1] = fetch_entry_ptr[0];
+    fetch_entry_dep[1] = fetch_entry_dep[0];
+    fetch_entry_trust[1] = fetch_entry_trust[0];
+    fetch_entry_slot[1] = fetch_entry_slot[0];
+    fetch_entry_last[1] = fetch_entry_last[0];
+    fetch_entry_ptr[0] = candidate_ptr;
+    fetch_entry_dep[0] = candidate_dep;
+    fetch_entry_trust[0] = candidate_trust;
+    fetch_entry_slot[0] = slot;
+    fetch_entry_last[0] = final_fetch;
+    if (direct_load) begin
+      slot_tail = stage2_ptr;
+    end else if (switch_slot) begin
+      slot_tail = switch_tail;
+    end else if (ins_append_here) begin
+      slot_tail = stage2_ptr;
+    end else if (mig_append_here) begin
+      slot_tail = step_c_ptr;
+    end else if (state == STATE_HEAD && main_return) begin
+      slot_tail = rel_tail_read[1];
+    end
+    if (switch_slot) begin
+      next_ptr = ahead[0].ptr;
+      next_dep = ahead[0].dep;
+    end else if (state == STATE_HEAD && main_return) begin
+      next_ptr = rel_head_ptr_read[1];
+      next_dep = rel_head_dep_read[1];
+    end else if (successor_append && ins_append_here) begin
+      next_ptr = stage2_ptr;
+      next_dep = stage2_time[21:0];
+    end else if (successor_append) begin
+      next_ptr = step_c_ptr;
+      next_dep = step_c_dep;
+    end else if (!fetch_read) begin
+      next_ptr = candidate_ptr;
+      next_dep = candidate_dep;
+    end
+    if (rst_q) begin
+      next_valid = 1'b0;
+      at_tail = 1'b0;
+      walk_final = 1'b0;
+      fetch_pending = 2'd0;
+    end else begin
+      fetch_pending = {fetch_pending[0] && !direct_load && !mig_flush, fetch_read && !direct_load && !mig_flush};
+      if (direct_load || mig_flush || walk_leave) begin
+        next_valid = 1'b0;
+        at_tail = direct_load;
+      end else if (switch_slot || (state == STATE_HEAD && main_return) || successor_append) begin
+        next_valid = 1'b1;
+        at_tail = 1'b0;
+      end else if (fetch_read) begin
+        next_valid = 1'b0;
+        at_tail = !candidate_trust;
+      end else if (candidate_valid && state == STATE_FETCH) begin
+        next_valid = 1'b1;
+      end
+      if (direct_load || mig_flush || walk_leave || switch_slot || enter_fetch) begin
+        walk_final = 1'b0;
+      end else if (final_fetch) begin
+        walk_final = 1'b1;
+      end
+    end
+
+    // release state
+    if (search) begin
+      search_from = search_chain ? result_slot : frontier;
+      search_position = position[7:0];
+      search_closed = close_now;
+    end else if (close_now) begin
+      search_closed = 1'b1;
+    end
+    head_slot[1] = head_slot[0];
+    head_slot[0] = head_read_slot;
+    if (rst_q) begin
+      state = STATE_IDLE;
+      position = 26'd0;
+      slot_started = 1'b0;
+      skipped = 1'b0;
+      search_busy = 1'b0;
+      search_stale = 1'b0;
+      search_ahead = 1'b0;
+      head_requested = 1'b0;
+      head_pending = 2'd0;
+      head_ahead = 2'd0;
+    end else begin
+      if (search) begin
+        search_busy = 1'b1;
+        search_stale = stale_event;
+        search_ahead = state == STATE_FETCH;
+      end else begin
+        if (search_done) begin
+          search_busy = 1'b0;
+        end
+        if (search_busy && stale_event) begin
+          search_stale = 1'b1;
+        end
+      end
+      head_pending = {head_pending[0] && !direct_load && !mig_flush, head_read};
+      head_ahead = {head_ahead[0] && !restart, ahead_read};
+      if (direct_load || mig_flush || walk_leave) begin
+        skipped = 1'b0;
+      end else if (skip_event) begin
+        skipped = 1'b1;
+      end
+      if (fire && !switch_slot) begin
+        slot_started = 1'b1;
+      end
+      if (direct_load) begin
+        state = STATE_FETCH;
+        slot = stage2_slot;
+        slot_started = 1'b0;
+      end else if (mig_flush || walk_leave) begin
+        state = STATE_SEARCH;
+      end else if (switch_slot) begin
+        slot = ahead[0].slot;
+        slot_started = switch_sealed;
+      end else if (state == STATE_IDLE && open_event) begin
+        state = STATE_SEARCH;
+      end else if (state == STATE_SEARCH && search_take) begin
+        if (search_found) begin
+          state = STATE_HEAD;
+          slot = found_slot;
+          slot_started = 1'b0;
+          head_requested = 1'b0;
+        end else begin
+          state = STATE_IDLE;
+        end
+      end else if (state == STATE_HEAD) begin
+        if (head_read) begin
+          head_requested = 1'b1;
+        end
+        if (main_return) begin
+          state = STATE_FETCH;
+        end
+      end
+      position = position_next;
+    end
+    ahead = ahead_next;
+
+    // search, second level then first, since the first reads the slot that the second returns
+    base = search_chain ? search_slot : search_base;
+    word = occupied[16 * level1_group +: 16];
+    if (level1_mode == MODE_HIGH) begin
+      word = word & (level1_exclusive ? 16'hFFFE << level1_offset : 16'hFFFF << level1_offset);
+    end else if (level1_mode == MODE_LOW) begin
+      word = word & ~(16'hFFFF << level1_offset);
+    end
+    search_done = !rst_q && level1_valid;
+    search_found = level1_found && word != 16'd0;
+    search_slot = {level1_group, lowest_set(word)};
+    word = occupied[16 * base[7:4] +: 16];
+    for (int group = 0; group < 16; group++) begin
+      above[group] = group_any[group] && 4'(group) > base[7:4];
+      below[group] = group_any[group] && 4'(group) < base[7:4];
+    end
+    level1_valid = !rst_q && search;
+    level1_offset = base[3:0];
+    level1_exclusive = search_exclusive;
+    level1_found = 1'b1;
+    if ((word & (search_exclusive ? 16'hFFFE << base[3:0] : 16'hFFFF << base[3:0])) != 16'd0) begin
+      level1_group = base[7:4];
+      level1_mode = MODE_HIGH;
+    end else if (above != 16'd0) begin
+      level1_group = lowest_set(above);
+      level1_mode = MODE_FULL;
+    end else if (below != 16'd0) begin
+      level1_group = lowest_set(below);
+      level1_mode = MODE_FULL;
+    end else begin
+      level1_group = base[7:4];
+      level1_mode = MODE_LOW;
+      level1_found = (word & ~(16'hFFFF << base[3:0])) != 16'd0;
+    end
+
+    // occupancy and cursor
+    if (rst_q) begin
+      occupied = 256'd0;
+      group_any = 16'd0;
+    end else begin
+      occupied = occupied_next;
+      for (int group = 0; group < 16; group++) begin
+        group_any[group] = occupied_next[16 * group +: 16] != 16'd0;
+      end
+    end
+    cursor = $signed(now_slot - {half - 19'd1, 7'h7F}) > 0 ? {half - 19'd1, 7'h7F} : now_slot;
+    ins_set_slot = ins_slot;
+    mig_set_slot = mig_slot;
+    ins_set = !rst_q && ins_fine;
+    mig_set = !rst_q && mig_write;
+    if (ins_target) begin
+      ins_slot = target_slot[7:0];
+    end
+    if (issue) begin
+      mig_slot = walk_dep[13:6];
+    end
+
+    // migration walker
+    if (rst_q || !migrating) begin
+      mig_refused = 1'b0;
+    end else if (!cycle_b && walk_valid && link_room) begin
+      mig_refused = head_read;
+    end
+    if (mig_start) begin
+      walk_next_ptr = record_head_ptr[record_m];
+      walk_next_dep = record_head_dep[record_m];
+    end else if (snoop) begin
+      walk_next_ptr = stage2_ptr;
+      walk_next_dep = stage2_time[21:0];
+    end else if (!cycle_b && walk_valid) begin
+      walk_next_ptr = walk_ptr;
+      walk_next_dep = walk_dep;
+    end
+    if (cycle_b) begin
+      step_c_ptr = step_b_ptr;
+      step_c_dep = step_b_dep;
+      step_c_trust = step_b_trust;
+      step_c_head = mig_write_head;
+    end
+    if (issue) begin
+      wait_ptr = walk_ptr;
+      step_b_ptr = walk_ptr;
+      step_b_dep = walk_dep;
+      step_b_trust = walk_ptr != record_tail[record_m];
+    end
+    if (rst_q) begin
+      half = 19'd2;
+      migrating = 1'b0;
+      walk_next_valid = 1'b0;
+      wait_valid = 1'b0;
+      step_b_valid = 1'b0;
+      step_c_valid = 1'b0;
+      late = 1'b0;
+    end else begin
+      late = $signed(now_half - half) >= 0;
+      if (mig_start && !start_empty) begin
+        walk_next_valid = 1'b1;
+      end else if (snoop) begin
+        walk_next_valid = 1'b1;
+      end else if (!cycle_b && walk_valid) begin
+        walk_next_valid = !issue;
+      end
+      if (issue) begin
+        wait_valid = 1'b1;
+      end else if (snoop || finish) begin
+        wait_valid = 1'b0;
+      end else if (!cycle_b && step_c_valid && step_c_trust) begin
+        wait_valid = 1'b0;
+      end
+      step_c_valid = cycle_b && step_b_valid;
+      step_b_valid = issue;
+      if (mig_start && !start_empty) begin
+        migrating = 1'b1;
+      end else if (finish) begin
+        migrating = 1'b0;
+      end
+      if (start_empty || finish) begin
+        half = half + 19'd1;
+      end
+    end
+    for (int record = 0; record < RECORDS; record++) begin
+      if (rst_q) begin
+        record_nonempty[record] = 1'b0;
+      end else if (ins_append && record_ins == 5'(record)) begin
+        if (!record_nonempty[record]) begin
+          record_head_ptr[record] = stage2_ptr;
+          record_head_dep[record] = stage2_time[21:0];
+        end
+        record_nonempty[record] = 1'b1;
+        record_tail[record] = stage2_ptr;
+      end else if (finish && record_m == 5'(record)) begin
+        record_nonempty[record] = 1'b0;
+      end
+    end
+
+
+    // descriptor store, with a free never coming while a pointer is staged
+    if (stage1_valid) begin
+      desc_word[stage1_ptr] = stage1_data;
+    end
+    if (enqueue) begin
+      link_word[enqueue_ptr] = enqueue_word;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      logic       refill_done;
+      logic       push_buffer;
+      logic       pop_buffer;
+      logic [2:0] position_in_buffer;
+      refill_done = refill_pending[bank][1];
+      push_buffer = (staging_to_buffer && staging_bank == 2'(bank)) || refill_done;
+      pop_buffer = go && alloc_bank == 2'(bank) && buffer_count[bank] != 3'd0;
+      position_in_buffer = pop_buffer ? buffer_count[bank] - 3'd1 : buffer_count[bank];
+      if (push_buffer) begin
+        buffer_addr[bank][position_in_buffer[1:0]] = refill_done ? list_head[bank] : staging_ptr[9:2];
+      end
+      if (rst_q) begin
+        buffer_count[bank] = 3'd0;
+        never_used[bank] = 9'd0;
+        list_count[bank] = 9'd0;
+        link_count[bank] = 3'd0;
+        refill_pending[bank][0] = 1'b0;
+        refill_pending[bank][1] = 1'b0;
+      end else begin
+        if (go && alloc_bank == 2'(bank) && buffer_count[bank] == 3'd0) begin
+          never_used[bank] = never_used[bank] + 9'd1;
+        end
+        buffer_count[bank] = buffer_count[bank] + {2'd0, push_buffer} - {2'd0, pop_buffer};
+        if (staging_to_list && staging_bank == 2'(bank)) begin
+          list_count[bank] = list_count[bank] + 9'd1;
+        end else if (refill_done) begin
+          list_count[bank] = list_count[bank] - 9'd1;
+        end
+        link_count[bank] = link_count[bank] + {2'd0, enqueue && enqueue_ptr[1:0] == 2'(bank)} - {2'd0, drain[bank]};
+        refill_pending[bank][1] = refill_pending[bank][0];
+        refill_pending[bank][0] = refill_read[bank];
+      end
+      if (staging_to_list && staging_bank == 2'(bank)) begin
+        list_head[bank] = staging_ptr[9:2];
+      end else if (refill_done) begin
+        list_head[bank] = refill_word[bank][1][31:24];
+      end
+    end
+    if (rst_q) begin
+      alloc_rotate = 2'd0;
+      staging_valid = 1'b0;
+    end else begin
+      if (go) begin
+        alloc_rotate = alloc_bank + 2'd1;
+      end
+      if (bookkeep) begin
+        staging_valid = 1'b1;
+      end else if (staging_to_buffer || staging_to_list) begin
+        staging_valid = 1'b0;
+      end
+    end
+    if (bookkeep) begin
+      staging_ptr = free_ptr;
+    end
+
+    // insertion stages
+    if (stage1_valid) begin
+      stage2_fine = stage1_fine;
+      stage2_head = stage1_empty;
+      stage2_slot = stage1_slot;
+      stage2_half = stage1_half;
+      stage2_ptr = stage1_ptr;
+      stage2_time = stage1_time;
+      stage2_data = stage1_data;
+    end
+    stage2_valid = !rst_q && stage1_valid;
+    if (go) begin
+      stage1_fine = head_fine;
+      stage1_slot = target_slot;
+      stage1_half = head_half;
+      stage1_ptr = alloc_ptr;
+      stage1_time = head_ns;
+      stage1_data = head.data;
+    end
+    stage1_valid = !rst_q && go;
+
+    // placement queue and the flow-state pipeline
+    if (rst_q) begin
+      place_queue.delete();
+    end else begin
+      if (go) begin
+        void'(place_queue.pop_front());
+      end
+      if (stage[7].valid && stage[7].kind == KIND_DESC) begin
+        place_queue.push_back(stage[7]);
+      end
+    end
+    if (stage[5].valid && stage[5].kind == KIND_DESC) begin
+      time_q8 = departure(now_q, flow_last[stage[5].flow], limit_half, stage[5].data[51:36],
+                          flow_rate[stage[5].flow], clamped);
+      stage[5].time_q8 = time_q8;
+      stage[5].clamped = clamped;
+      flow_last[stage[5].flow] = time_q8;
+    end else if (stage[5].valid && stage[5].kind == KIND_RATE) begin
+      flow_rate[stage[5].flow] = stage[5].rate;
+    end
+    if (rst_q) begin
+      init_done = 1'b0;
+    end else if (stage[7].valid && stage[7].kind == KIND_INIT && stage[7].flow[9:2] == 8'd255) begin
+      init_done = 1'b1;
+    end
+    limit_half = horizon + 19'd32;
+    for (int i = 7; i > 0; i--) begin
+      stage[i] = stage[i - 1];
+      stage[i].valid = !rst_q && stage[i - 1].valid;
+    end
+
+    // front end
+    operation = '{default: '0};
+    operation.valid = !rst_q && (walk_active || issue_scrub || issue_rate || issue_desc);
+    if (walk_active) begin
+      operation.kind = KIND_INIT;
+      operation.flow = {walk_addr, 2'b00};
+    end else if (issue_scrub) begin
+      operation.kind = KIND_SCRUB;
+    end else if (issue_rate) begin
+      operation.kind = KIND_RATE;
+      operation.flow = rate_queue_flow[0];
+      operation.rate = rate_queue_rate[0];
+    end else if (issue_desc) begin
+      operation.kind = KIND_DESC;
+      operation.data = input_queue[0];
+      operation.flow = input_queue[0][61:52];
+    end
+    stage[0] = operation;
+    if (rst_q) begin
+      input_queue.delete();
+      rate_queue_flow.delete();
+      rate_queue_rate.delete();
+      walk_active = 1'b1;
+      walk_addr = 8'd0;
+      frame_cycle = 10'd0;
+      place_credit = 4'd8;
+      for (int flow = 0; flow < 1024; flow++) begin
+        flow_last[flow] = 40'd0;
+        flow_rate[flow] = 24'd0;
+      end
+    end else begin
+      if (issue_desc) begin
+        void'(input_queue.pop_front());
+      end
+      if (issue_rate) begin
+        void'(rate_queue_flow.pop_front());
+        void'(rate_queue_rate.pop_front());
+      end
+      if (ins_valid_q) begin
+        input_queue.push_back(ins_data_q);
+      end
+      if (cfg_valid_q) begin
+        rate_queue_flow.push_back(cfg_flow_q);
+        rate_queue_rate.push_back(cfg_rate_q);
+      end
+      if (init_done_old) begin
+        frame_cycle = frame_cycle + 10'd1;
+      end
+      place_credit = place_credit + {3'd0, place_pop} - {3'd0, issue_desc};
+      if (walk_active) begin
+        walk_active = walk_addr != 8'd255;
+        walk_addr = walk_addr + 8'd1;
+      end
+    end
+    place_pop = !rst_q && go;
+
+    // port registers and frame
+    cycle_b = !rst_q && !cycle_b;
+    rst_q = rst;
+    now_q = now;
+    ins_valid_q = !rst && ins_valid;
+    ins_data_q = ins_data;
+    cfg_valid_q = !rst && cfg_valid;
+    cfg_flow_q = cfg_flow;
+    cfg_rate_q = cfg_rate;
+    rel_credit_q = !rst && rel_credit;
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    released = 0;
+    inserted = 0;
+    migrated = 0;
+    armed = 1'b0;
+    rst_q = 1'b1;
+    cycle_b = 1'b0;
+    credit_front = 1'b0;
+    insert_event = 1'b0;
+    migrate_event = 1'b0;
+    out_ins_credit = 1'b0;
+    out_evt_insert = 1'b0;
+    out_evt_migrate = 1'b0;
+    out_rel_valid = 1'b0;
+    out_rel_data = 64'd0;
+    out_rel_time = 32'd0;
+    ins_slot = 8'd0;
+    mig_slot = 8'd0;
+    slot = 26'd0;
+    for (int i = 0; i < 8; i++) begin
+      stage[i] = '{default: '0};
+    end
+    for (int i = 0; i < 4; i++) begin
+      ahead[i] = '{slot: 26'd0, ptr: 10'd0, dep: 22'd0, tail: 10'd0, requested: 1'b0, loaded: 1'b0};
+    end
+  end
+
+  always @(posedge clk) begin
+    step();
+    cycle++;
   end
 
 endmodule
