@@ -980,6 +980,7 @@ module pcr_slice_tb;
     end
     run_cursor_lag();
     run_train();
+    run_gapped();
   endtask
 
   // One-entry slots back to back, placed long before they come due one every two frames. After the first, every
@@ -1003,6 +1004,46 @@ module pcr_slice_tb;
       error($sformatf("a slot of the one-entry train left %0d cycles after it came due, %0d allowed", train_worst,
                       TRAIN_CYCLES));
     end
+  endtask
+
+  // release schedule: a backlog of one-entry slots with one to six empty slots between them, held behind a full
+  // receive buffer until now has passed them all
+  localparam int GAPPED_SLOTS = 32;
+
+  task automatic run_gapped();
+    longint first_ns;
+    longint last_ns;
+    int     first_release;
+    int     released_before;
+    int     count;
+    now_step = 0;
+    push_rate(51, RATE_ONE);
+    first_ns = (now_ns() & ~longint'(63)) + 1024;
+    last_ns = first_ns + 1;
+    place_at(51, last_ns);
+    for (int k = 1; k < GAPPED_SLOTS; k++) begin
+      void'(push_desc(51, 64 * random_range(2, 7)));
+    end
+    wait_inserted();
+    for (int k = 0; k < GAPPED_SLOTS; k++) begin
+      last_ns = maximum(last_ns, desc_dep_hi[next_index - 1 - k] >>> 8);
+    end
+    rel_hold = 1'b1;
+    move_now(last_ns + 64, 4096);
+    released_before = total_released;
+    first_release = -1;
+    rel_hold = 1'b0;
+    while (unreleased.size() > 0 && cycle < last_release_cycle + 2000) begin
+      step();
+      if (first_release < 0 && total_released > released_before) begin
+        first_release = last_release_cycle;
+      end
+    end
+    drain(4000);
+    count = total_released - released_before;
+    $display("FIGURE gapped_backlog_cycles_per_release %0d.%0d over %0d releases after the stall",
+             (last_release_cycle - first_release) / (count - 1),
+             10 * ((last_release_cycle - first_release) % (count - 1)) / (count - 1), count);
   endtask
 
   // An unpaced flow sent in pairs a few cycles before each of 32 slots with 8 waiting entries comes due, so that
