@@ -460,3 +460,46 @@ Every slice port is registered next to its pin. Single-bit pulses last one cycle
 
 A sender starts after reset with 8 descriptor credits, 2 rate-write credits and 8 release credits, sends only while it
 holds one, and gets one back per credit pulse.
+
+Release timing
+--------------
+
+A slice decides each release in a fixed cycle, given in full by the slice's release schedule (Fansipan-PCR slice,
+section Release schedule). At the slice ports, cycle *c* is the cycle that starts with rising edge *c*. A slot is due
+from cycle *d*, the first cycle in which the ``now`` driven on the port has reached the slot's start. A descriptor is
+on ``rel_valid`` in cycle *r* only when all of the following hold:
+
+* *r* ≥ *d* + 2.
+* The slice held a release credit in cycle *r* - 1. It starts with 8 after ``rst``, uses one for each release and
+  gets one back for each ``rel_credit`` pulse, counted from the second cycle after the pulse is driven, so a
+  release waiting only for a credit is on ``rel_valid`` 3 cycles after the pulse.
+* The previous release was on ``rel_valid`` at least 2 cycles earlier. Only the first two releases after a pause can
+  be one cycle apart.
+
+Within these bounds the cycle depends on how the slice reaches the descriptor. With the previous release in cycle
+*r*\ :sub:`0`, the next descriptor due and a credit held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - On ``rel_valid``
+   * - First of a slot, placed before the slot came due, with no other descriptor of the slice due
+     - *d* + 2
+   * - Next of the same slot, or first of a slot that the slice had read ahead
+     - *r*\ :sub:`0` + 2
+   * - First of the next nonempty slot, read ahead while the previous slot was released
+     - *r*\ :sub:`0` + 6
+   * - First of the next nonempty slot, which the slice had not read ahead
+     - *r*\ :sub:`0` + 12 or *r*\ :sub:`0` + 14, and 3 cycles later for each descriptor that opens a slot or
+       migrates into an empty slot in that time
+
+Slots that hold many descriptors therefore leave at one every two cycles, which is the sustained rate of a slice. A
+train of one-entry slots in a row that the slice has read ahead leaves at the same rate. One-entry slots with empty
+slots between them leave one every 14 cycles once the slice has had to search for one of them, and after a long egress
+stall, when the slice has read ahead, at 2.3 cycles a descriptor (slice bench, ``basic`` run).
+
+While the slice migrates a coarse half-list into empty fine slots at one entry every two cycles, it cannot search for
+a new slot, and a slot that it has not read ahead is released only when the migration ends or slows down. Such a slot
+can leave more than 100 cycles after it came due at 1.111 ns a cycle, with nothing competing for the egress
+(Verification, section Limits).

@@ -273,8 +273,9 @@ Lookahead
 While the walk is in one slot, the release finds the nonempty slots after it and reads their heads and tails, so
 that the walk can go on into the next slot without a bubble. Up to four such slots are kept in slot order. They come
 from a chain of searches, each starting just after the slot that the previous one found (an exclusive search, which
-never returns its own base). A search can be chained in the cycle in which the previous one completes, so one slot is
-found every two cycles. One head read per frame (request in cycle A) loads the oldest slot not yet read. When the
+never returns its own base). A search can be chained in the cycle in which the previous one completes, so the chain
+finds one slot every two cycles. One head read per frame (request in cycle A) loads the oldest slot not yet read, so
+the lookahead makes at most one slot a frame ready. When the
 migration walker was refused the tail read in the previous frame, the lookahead leaves the next one to it, so a
 migration still moves one entry every four cycles.
 
@@ -297,8 +298,9 @@ The walk moves to the first slot ahead in two cases:
 * The tail of the walk's slot is released and the first slot ahead has been read. The prefetch queue is empty then,
   and the new slot is handled like one that a search has found.
 
-A slot change through the lookahead costs no cycle of the walk. The full search, head read and first fetch (about ten
-cycles) are needed only when the lookahead has nothing ready, or after an earlier slot was opened behind a started walk.
+A slot change through the lookahead costs no cycle of the walk. The full search, head read and first fetch are needed
+when the lookahead has nothing ready, or after an earlier slot was opened behind a started walk. Their cycles are
+given under Release schedule.
 
 The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
 cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
@@ -355,6 +357,115 @@ A migration moves its entries in list order, which is the order of insertion and
 slots of half M are due as soon as they are written, and an entry can open a slot of half M before one that the
 release has already started. Nothing of half M is therefore released until its migration has finished and M has
 moved on. Only a late migration is delayed by this, because the slots of half M are not due otherwise.
+
+Release schedule
+----------------
+
+The release runs to a fixed schedule, which the slice bench reproduces cycle by cycle (Slice bench, section Release
+schedule model). In the tables below a cycle is counted from the event in the first column. Where a step needs a cycle
+A or B of the frame, it takes the first such cycle at or after the one given.
+
+.. list-table:: Steps of the release
+   :header-rows: 1
+
+   * - Step
+     - From
+     - Cycle
+   * - Occupancy bit set
+     - Head or tail write requested in *w* (insertion stage 1, cycle A, or migration stage B, cycle B)
+     - *w* + 2
+   * - Occupancy bit cleared
+     - Close in *c*
+     - *c* + 1
+   * - Search result
+     - Request in *s*
+     - *s* + 2. The first level reads the group bits and the base group of cycle *s*, the second level the chosen
+       group of cycle *s* + 1.
+   * - Full search requested
+     - Search state entered in *e*
+     - The first cycle from *e* with no search in flight
+   * - Full search repeated
+     - Request in *s*
+     - *s* + 3, when an insertion or a migration writes the head of an empty slot, or a migration starts, in cycle
+       *s*, *s* + 1 or *s* + 2. The result is then dropped.
+   * - Head read requested
+     - Full search result in *s* + 2
+     - Cycle A from *s* + 3, called *h*. Nothing found returns the release to idle.
+   * - Walk starts
+     - Head read in *h*
+     - *h* + 3, with the head as the next entry. Head, departure and tail return in *h* + 2.
+   * - Fetch requested
+     - Next entry known
+     - Cycle B, called *f*, in which fewer than three entries are in the prefetch queue or on their way to it
+   * - Entry in the prefetch queue
+     - Fetch in *f*
+     - *f* + 3. The link returns in *f* + 2, and the fetch of the entry it names can be requested in that cycle.
+   * - Release register (``rel_valid``)
+     - Release decided in *t*
+     - *t* + 1
+   * - Bookkeeping, and the close of a slot whose tail left
+     - Release decided in *t*
+     - Cycle A from *t* + 1 in which no freed pointer is still waiting for its pool
+   * - Lookahead search
+     - Walk started or restarted in *e*
+     - The first cycle from *e* with no search in flight, then chained in each result cycle while a slot is found and
+       fewer than three slots are kept
+   * - Lookahead head read
+     - Slot found
+     - Cycle A for the oldest slot not yet read, except the cycle A after a refused migration step. The slot is ready
+       three cycles after the read.
+   * - Switch on close
+     - Close in *c* (cycle A)
+     - The first fetch of the first slot ahead in *c* + 1, when that slot is ready in *c* and no migration writes a
+       head in *c*
+   * - Switch on seal
+     - Sealed tail fetched
+     - The next cycle A in which the first slot ahead is ready and not after the cursor, no migration writes a head
+       and no insertion in stage 1 opens an earlier slot
+   * - Direct load
+     - Insertion stage 2 in *t* (cycle B)
+     - In the prefetch queue in *t* + 1
+
+A restart of the lookahead (a walk entered through a full search, a direct load, a flush, a walk that leaves or an
+opening between the walk and the last slot known) clears its slots. The head of the prefetch queue is released in
+cycle *t* when all of the following hold:
+
+* Its slot is due in *t*, from the ``now`` that the input register holds in *t*.
+* A credit is held. The count starts at 8, loses one a release and gains one for each ``rel_credit`` pulse two
+  cycles after the pulse is driven.
+* The previous release has been booked, or is booked in *t*. A release that follows another therefore falls in cycle
+  A.
+* No hold applies (see List hazards).
+
+The intervals below follow from the steps. The previous descriptor is on ``rel_valid`` in cycle *r*, and the next one
+is due and holds a credit.
+
+.. list-table:: Interval to the next release
+   :header-rows: 1
+
+   * - Next descriptor
+     - ``rel_valid``
+   * - Next entry of the walk's slot, or of a sealed slot reached by a switch on seal
+     - *r* + 2, or *r* + 1 when the previous one was released in cycle B after a pause
+   * - First entry of the next slot through a switch on close
+     - *r* + 6
+   * - First entry of the next slot through a full search
+     - *r* + 12, or *r* + 14 when a lookahead search is still in flight at the close, and 3 more for each dropped
+       search
+
+A walk entered through a full search starts its lookahead in *h* + 3, and the lookahead's first slot is ready in
+*h* + 9. A one-entry slot is released in *h* + 6 and closes in *h* + 8, one cycle earlier, so the next slot is again
+reached through a full search. One-entry slots with empty slots between them are therefore released one every 14
+cycles once the walk has entered one of them through a full search. A slot with two or more entries gives the
+lookahead the cycles it needs, and a walk that reaches its slots through switches keeps the lookahead ahead of it.
+A switch on close is also missed when a migration writes a head in the cycle of the close, which happens every frame
+while a migration moves entries into empty slots. After a long stall of the release the lookahead has its slots
+ready, and a backlog of one-entry slots with one to six empty slots between them leaves at 2.3 cycles a release
+(``basic``, gapped backlog).
+
+While a migration writes the head of an empty slot in every frame, every full search is dropped, because each one
+spans three cycles. A slot that the walk must reach through a full search is then released only when the migration
+has ended or slowed down, however long it has been due.
 
 Assertions
 ----------

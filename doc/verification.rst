@@ -349,29 +349,38 @@ reset, and the scrub's visit interval is not measured. Cases with a long egress
 stall hold descriptors back at ingress on purpose, and those descriptors are
 checked against the model's lower bound only.
 
-The release of a slot that comes due within 16 cycles of another release of its
-slice is not checked to the cycle. The interface document fixes the latency only
-when nothing competes for the egress, and the slice's lookahead takes such a slot
-either straight from the insertion or through a search and a head read, according
-to whether its search chain had ended. Both paths stay within the full search
-path, the slowest the slice document gives, so no user of the block relies on
-which one is taken.
-
-The slice bench holds the same line. Its fine-wheel search survivor (the low
-mask of the second search level wrong at offset 5) moves a release by a few
-cycles right after another release, and no check is written for it. The
-reference model gives the departure rule, the placement and the bounds on M,
-``last`` and the migration time. It has no model of the release's search
-chain, lookahead or prefetch queue, so it cannot give the exact release cycle
-of such a slot, and neither slice document fixes it.
+The top bench does not check the release of a slot that comes due within 16
+cycles of another release of its slice to the cycle. The slice bench does: its
+release schedule model gives the cycle of every release, insertion and migration
+of the slice from the bench's inputs, and every run compares them exactly (Slice
+bench, section Release schedule model). The reference model gives the departure
+rule, the placement and the bounds on M, ``last`` and the migration time, and has
+no model of the release's search chain, lookahead or prefetch queue.
 
 One-entry slots in a row are released at one a frame, which the slice bench's
 slot train checks. With gaps of one to six empty slots between them, a variant
 of that phase, run by hand and not kept, released 120 such slots at one every
-14 to 15 cycles at every step of ``now`` tried. At 16 ns a cycle, where a slot
-came due every 14 cycles on average, the worst left 289 cycles after its slot
-came due. The slice document says that the lookahead finds one slot every two
-cycles. No check holds the release rate of slots with gaps.
+14 to 15 cycles. The slice's release schedule explains it: once the walk has
+entered a one-entry slot through a full search, the slot closes one cycle before
+the lookahead has the next slot ready, so each following one-entry slot also
+needs a full search (14 cycles). The lookahead's chain of searches does find one
+slot every two cycles, but it restarts with each walk that begins with a full
+search. After a long stall the same gaps drain at 2.3 cycles a release, as the
+``basic`` run of the slice bench measures.
+
+The slice misses the ten-cycle bound from a slot coming due to the egress pins
+when a migration moves entries into empty fine slots at one a frame. Each
+migration step that writes a head drops the full search in flight, so a slot
+that the lookahead has not read is found only after the migration. A variant of
+the slice bench run by hand and not kept, at 1.111 ns a cycle, placed two
+one-entry slots early in half M - 1 and 128 entries of one flow in separate slots
+of record M. The second slot left 97 cycles after it came due when it started
+192 ns into the half, and 154 cycles when it started 128 ns in, with no other
+descriptor due. The bench's exact latency check reported both (``released 97
+cycles after its slot came due, expected 2``), and the release schedule model
+agreed with the slice in every cycle. With 16 entries in record M the slot left
+on time, and with 64 it left 28 cycles late. No run of the benches kept in the
+repository reaches this case, and the RTL is unchanged.
 
 Mutants
 -------
@@ -428,6 +437,15 @@ logic are given with the slice bench (Slice bench, section Mutants left). One
 of them came with the migration-start change: the start hold judged on the
 departure's half instead of the target slot's, which the documents cannot time
 yet because they still give the earlier start rule.
+
+The slice bench has since gained its release schedule model, which times every
+release, insertion and migration. Run by hand on the mutant builds of that draw,
+it fails the fine-wheel search mask and the start hold judged on the departure's
+half in ``coarse``, and the control survivor that searches every empty result
+again (``search_closed`` held high) in six of the nine runs, which would make 26
+of 30 and 17 of 20. The four survivors that change no output pass every run with
+every release on time. The sign-off's mutant check has not been run with the
+model (runs: Mutant invariants).
 
 Running
 -------
