@@ -235,3 +235,48 @@ slot and ``walk_leave`` held low in ``walk_final``.
 figures above are the check's notes on the design's own bench. The top bench was not run again on its own, and the
 whole slice run was not repeated, so the power and ``bench_cycles`` figures that the slice's record took from the
 top bench's workload are not yet replaced.
+
+Release schedule model
+----------------------
+
+Two survivors of the slice, the fine-wheel search's low mask wrong at offset 5 (mutant 25 of the draw over all
+modules) and ``search_closed`` held high (mutant 95 of the control draw), change the cycle of a release. They survived
+because the documents left the release cycle open ("about ten cycles" for a slot change that the lookahead had not
+prepared) and the slice bench checked release cycles only for isolated slots. The slice document now gives the
+release schedule to the cycle (Slice, section Release schedule), the interface document gives what it means at
+``rel_valid`` (Fansipan-PCR interface, section Release timing), and the slice bench models the back end cycle by cycle
+from its inputs and compares every ``ins_credit``, ``evt_insert``, ``evt_migrate`` and release exactly (Slice bench,
+section Release schedule model). The RTL is unchanged.
+
+Each mutant was built by hand as the sign-off builds it, from the mutant folder of the release 1.1 sign-off run (its
+``models.sv``, ``rtl11.sv``, ``nets.v`` and ``mutated.v``, with the current slice bench), into
+``build/mut/objf``, and run as ``objf/bench +verilator+seed+1 +test=coarse +period_ns=1.111
++signoff_mutant=N``. The first error of each::
+
+    25:  ERROR cycle 47335: release schedule: descriptor 2139 released, none in the model
+    95:  ERROR cycle 24505: release schedule: no release, the model releases descriptor 579
+    15:  ERROR cycle 18138: release schedule: evt_migrate is 1, model 0
+
+Mutant 25 releases descriptor 2139 two cycles before the design does, while the coarse wheel turns at 256 ns a
+cycle. Mutant 95 also fails ``scrub``, both ``random`` runs, ``bypass`` and ``rated``. Mutant 15, the migration start
+held on the departure's half, starts a migration earlier than the design in ``coarse``. With number 150 (the design)
+all nine runs pass with no difference, and so do the four survivors kept by the assertions above (16, 29, 32 and
+33) and the other three control survivors (92, 97 and 103).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Slice bench alone, ``slice_final_6``
+     - Hand runs with the model
+   * - all modules
+     - 24 of 30
+     - 26 of 30
+   * - control
+     - 16 of 20
+     - 17 of 20
+
+The hand runs count a mutant as caught when one of the nine runs fails on it, as the check does. The sign-off's
+mutant check was not run with the model, so the release figures stay those of ``slice_final_6`` until it is.
+
+The four-state simulator ran ``basic`` with the model and passed with no difference.
