@@ -473,8 +473,8 @@ on ``rel_valid`` in cycle *r* only when all of the following hold:
 * The slice held a release credit in cycle *r* - 1. It starts with 8 after ``rst``, uses one for each release and
   gets one back for each ``rel_credit`` pulse, counted from the second cycle after the pulse is driven, so a
   release waiting only for a credit is on ``rel_valid`` 3 cycles after the pulse.
-* The previous release was on ``rel_valid`` at least 2 cycles earlier. Only the first two releases after a pause can
-  be one cycle apart.
+* The previous release was on ``rel_valid`` at least two cycles earlier, except that the first two releases after
+  a pause can be one cycle apart.
 
 Within these bounds the cycle depends on how the slice reaches the descriptor. With the previous release in cycle
 *r*\ :sub:`0`, the next descriptor due and a credit held:

@@ -386,8 +386,8 @@ A or B of the frame, it takes the first such cycle at or after the one given.
      - The first cycle from *e* with no search in flight
    * - Full search repeated
      - Request in *s*
-     - *s* + 3, when an insertion or a migration writes the head of an empty slot, or a migration starts, in cycle
-       *s*, *s* + 1 or *s* + 2. The result is then dropped.
+     - *s* + 3, when the release is told of an entry that opens an empty slot (insertion stage 2 or a migration
+       append) or of a migration start in cycle *s*, *s* + 1 or *s* + 2. The result is then dropped.
    * - Head read requested
      - Full search result in *s* + 2
      - Cycle A from *s* + 3, called *h*. Nothing found returns the release to idle.
@@ -416,12 +416,12 @@ A or B of the frame, it takes the first such cycle at or after the one given.
        three cycles after the read.
    * - Switch on close
      - Close in *c* (cycle A)
-     - The first fetch of the first slot ahead in *c* + 1, when that slot is ready in *c* and no migration writes a
-       head in *c*
+     - The first fetch of the first slot ahead in *c* + 1, when that slot is ready in *c* and no migration append
+       opens a slot in *c*
    * - Switch on seal
      - Sealed tail fetched
-     - The next cycle A in which the first slot ahead is ready and not after the cursor, no migration writes a head
-       and no insertion in stage 1 opens an earlier slot
+     - The next cycle A in which the first slot ahead is ready and not after the cursor, no migration append opens
+       a slot and no insertion in stage 1 opens an earlier slot
    * - Direct load
      - Insertion stage 2 in *t* (cycle B)
      - In the prefetch queue in *t* + 1
@@ -450,22 +450,22 @@ is due and holds a credit.
    * - First entry of the next slot through a switch on close
      - *r* + 6
    * - First entry of the next slot through a full search
-     - *r* + 12, or *r* + 14 when a lookahead search is still in flight at the close, and 3 more for each dropped
-       search
+     - *r* + 12, or *r* + 14 when a lookahead search is still in flight in the cycle after the close, and 3 more
+       for each dropped search
 
-A walk entered through a full search starts its lookahead in *h* + 3, and the lookahead's first slot is ready in
-*h* + 9. A one-entry slot is released in *h* + 6 and closes in *h* + 8, one cycle earlier, so the next slot is again
+A walk entered through a full search starts its lookahead in *h* + 3, and the lookahead's first slot is ready in *h*
++ 9. A one-entry slot is released in *h* + 6 and closes in *h* + 8, one cycle earlier, so the next slot is again
 reached through a full search. One-entry slots with empty slots between them are therefore released one every 14
 cycles once the walk has entered one of them through a full search. A slot with two or more entries gives the
-lookahead the cycles it needs, and a walk that reaches its slots through switches keeps the lookahead ahead of it.
-A switch on close is also missed when a migration writes a head in the cycle of the close, which happens every frame
-while a migration moves entries into empty slots. After a long stall of the release the lookahead has its slots
-ready, and a backlog of one-entry slots with one to six empty slots between them leaves at 2.3 cycles a release
-(``basic``, gapped backlog).
+lookahead the cycles it needs, and a walk that reaches its slots through switches keeps the lookahead ahead of it. A
+switch on close is also missed when a migration append opens a slot in the cycle of the close, which happens every
+frame while a migration moves entries into empty slots. After a long stall of the release the lookahead has its
+slots ready, and a backlog of one-entry slots with one to six empty slots between them leaves at 2.3 cycles a
+release (``basic``, gapped backlog).
 
-While a migration writes the head of an empty slot in every frame, every full search is dropped, because each one
-spans three cycles. A slot that the walk must reach through a full search is then released only when the migration
-has ended or slowed down, however long it has been due.
+While migration appends open a slot in every frame, every full search is dropped, because each one spans three
+cycles. A slot that the walk must reach through a full search is then released only when the migration has ended or
+slowed down, however long it has been due.
 
 Assertions
 ----------
