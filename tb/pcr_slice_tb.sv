@@ -1041,9 +1041,10 @@ module pcr_slice_tb;
     end
     drain(4000);
     count = total_released - released_before;
-    $display("FIGURE gapped_backlog_cycles_per_release %0d.%0d over %0d releases after the stall",
-             (last_release_cycle - first_release) / (count - 1),
-             10 * ((last_release_cycle - first_release) % (count - 1)) / (count - 1), count);
+    $display("gapped backlog: %0d releases after the stall, from cycle %0d to %0d", count, first_release,
+             last_release_cycle);
+    $display("FIGURE gapped_backlog_cycles_per_release %0d.%0d", (last_release_cycle - first_release) / (count - 1),
+             10 * ((last_release_cycle - first_release) % (count - 1)) / (count - 1));
   endtask
 
   // An unpaced flow sent in pairs a few cycles before each of 32 slots with 8 waiting entries comes due, so that
