@@ -484,7 +484,8 @@ Within these bounds the cycle depends on how the slice reaches the descriptor. W
 
    * - Descriptor
      - On ``rel_valid``
-   * - First of a slot, placed before the slot came due, with no other descriptor of the slice due
+   * - First of a slot, placed before the slot came due, with no other descriptor of the slice due, except during a
+       migration as given below
      - *d* + 2
    * - Next of the same slot, or first of a slot that the slice had read ahead
      - *r*\ :sub:`0` + 2
