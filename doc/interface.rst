@@ -492,8 +492,8 @@ Within these bounds the cycle depends on how the slice reaches the descriptor. W
    * - First of the next nonempty slot, read ahead while the previous slot was released
      - *r*\ :sub:`0` + 6
    * - First of the next nonempty slot, which the slice had not read ahead
-     - *r*\ :sub:`0` + 12 or *r*\ :sub:`0` + 14, and 3 cycles later for each descriptor that opens a slot or
-       migrates into an empty slot in that time
+     - *r*\ :sub:`0` + 12 or *r*\ :sub:`0` + 14, and later by 3 cycles, rounded up to an even interval, for each
+       search that a descriptor opening a slot or a migration start cuts short
 
 Slots that hold many descriptors therefore leave at one every two cycles, which is the sustained rate of a slice. A
 train of one-entry slots in a row that the slice has read ahead leaves at the same rate. One-entry slots with empty

@@ -450,8 +450,8 @@ is due and holds a credit.
    * - First entry of the next slot through a switch on close
      - *r* + 6
    * - First entry of the next slot through a full search
-     - *r* + 12, or *r* + 14 when a lookahead search is still in flight in the cycle after the close, and 3 more
-       for each dropped search
+     - *r* + 12, or *r* + 14 when a lookahead search is still in flight in the cycle after the close. Each dropped
+       search adds three cycles before the head read, which then waits for a cycle A.
 
 A walk entered through a full search starts its lookahead in *h* + 3, and the lookahead's first slot is ready in *h*
 + 9. A one-entry slot is released in *h* + 6 and closes in *h* + 8, one cycle earlier, so the next slot is again
