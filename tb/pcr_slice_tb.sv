@@ -2036,7 +2036,7 @@ module pcr_slice_schedule (
     return {upper, dep};
   endfunction
 
-  // departure of the flow-state pipeline, with L taken from the horizon two cycles earlier
+  // departure of flow-state stage 5, with L from the horizon of the cycle before
   function automatic logic [39:0] departure(input logic [39:0] now_q8, input logic [39:0] last_q8,
                                             input logic [18:0] limit, input logic [15:0] length,
                                             input logic [23:0] rate, output logic clamped);
