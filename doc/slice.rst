@@ -410,6 +410,12 @@ A or B of the frame, it takes the first such cycle at or after the one given.
      - Walk started or restarted in *e*
      - The first cycle from *e* with no search in flight, then chained in each result cycle while a slot is found and
        fewer than three slots are kept
+   * - Lookahead result
+     - Request in *s*
+     - Taken in *s* + 2 unless the release is told of an opening or restarts the lookahead in that cycle. A slot after
+       the walk and before the release position is kept. A result behind the walk ends the chain, and so does an
+       empty result, unless a slot closed in cycle *s* or *s* + 1. That search is then requested again from the same
+       slot in *s* + 3.
    * - Lookahead head read
      - Slot found
      - Cycle A for the oldest slot not yet read, except the cycle A after a refused migration step. The slot is ready
