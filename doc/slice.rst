@@ -362,8 +362,8 @@ Release schedule
 ----------------
 
 The release runs to a fixed schedule, which the slice bench reproduces cycle by cycle (Slice bench, section Release
-schedule model). In the tables below a cycle is counted from the event in the first column. Where a step needs a cycle
-A or B of the frame, it takes the first such cycle at or after the one given.
+schedule model). In the table below each cycle is counted from the event in the column From. Where a step needs a
+cycle A or B of the frame, it takes the first such cycle at or after the one given.
 
 .. list-table:: Steps of the release
    :header-rows: 1
@@ -409,7 +409,8 @@ A or B of the frame, it takes the first such cycle at or after the one given.
    * - Lookahead search
      - Walk started or restarted in *e*
      - The first cycle from *e* with no search in flight, then chained in each result cycle while a slot is found and
-       fewer than three slots are kept
+       fewer than three slots are kept. Otherwise, until the chain ends, a search is requested in each cycle with
+       none in flight while fewer than four slots are kept.
    * - Lookahead result
      - Request in *s*
      - Taken in *s* + 2 unless the release is told of an opening or restarts the lookahead in that cycle. A slot after
