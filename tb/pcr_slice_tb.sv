@@ -877,6 +877,15 @@ module pcr_slice_tb;
     check_counts();
   endtask
 
+  // drain, keeping in train_worst how late the slots of one flow left
+  task automatic drain_watching(int flow, longint step_q8, int limit_cycles);
+    train_flow = flow;
+    train_worst = 0;
+    now_step = step_q8;
+    drain(limit_cycles);
+    train_flow = -1;
+  endtask
+
   function automatic void check_counts();
     if (inserted != dispatched) begin
       error($sformatf("%0d insert events for %0d descriptors", inserted, dispatched));
@@ -998,11 +1007,7 @@ module pcr_slice_tb;
       void'(push_desc(50, 64));
     end
     wait_inserted();
-    train_flow = 50;
-    train_worst = 0;
-    now_step = 4096;
-    drain(20000);
-    train_flow = -1;
+    drain_watching(50, 4096, 20000);
     if (train_worst > TRAIN_CYCLES) begin
       error($sformatf("a slot of the one-entry train left %0d cycles after it came due, %0d allowed", train_worst,
                       TRAIN_CYCLES));
@@ -1732,12 +1737,7 @@ module pcr_slice_tb;
       void'(push_desc(62, 64));
     end
     wait_inserted();
-
-    train_flow = 61;
-    train_worst = 0;
-    now_step = 284;
-    drain(40000);
-    train_flow = -1;
+    drain_watching(61, 284, 40000);
     $display("starve: the slot of flow 61 left %0d cycles after it came due", train_worst);
 
     // the exact latency check must have judged both early slots, as it reports the miss
