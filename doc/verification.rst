@@ -369,18 +369,17 @@ search. After a long stall the same gaps drain at 2.3 cycles a release, as the
 ``basic`` run of the slice bench measures.
 
 The slice misses the ten-cycle bound from a slot coming due to the egress pins
-when a migration moves entries into empty fine slots at one a frame. Each
-migration step that writes a head drops the full search in flight, so a slot
-that the lookahead has not read is found only after the migration. A variant of
-the slice bench run by hand and not kept, at 1.111 ns a cycle, placed two
-one-entry slots early in half M - 1 and 128 entries of one flow in separate
-slots of record M. The second slot left 97 cycles after it came due when it
-started 192 ns into the half, and 154 cycles when it started 128 ns in, with no
-other descriptor due. The bench's exact latency check reported both (``released
-97 cycles after its slot came due, expected 2``), and the release schedule model
-agreed with the slice in every cycle. With 16 entries in record M the slot left
-on time, and with 64 it left 28 cycles after it came due. No run of the benches
-kept in the repository reaches this case, and the RTL is unchanged.
+when a migration moves entries into empty fine slots at one a frame. A migration
+step that writes a head blocks a switch on close in its cycle and drops every
+full search in flight, so a slot that the walk has not switched to is found only
+after the migration. The slice bench's ``starve`` run (Slice bench, section Known
+misses) places two one-entry slots early in half M - 1 and 128 entries of one
+flow in separate slots of record M. The second slot leaves 97 cycles after it
+came due, the exact latency check fails, and the release schedule model agrees
+with the slice in every cycle. The run is kept out of the sign-off's run list
+because it fails on the design, and the RTL is unchanged in this release. The run
+record Release starved by migration gives the delay at other sizes and offsets
+and a candidate fix, which has been neither made nor checked.
 
 Mutants
 -------

@@ -18,7 +18,7 @@ Neither level is signed off. Release 1.1 is commit 1da663b, and one `make signof
 passing. Release 1.1 starts a migration beside the insertion, so one descriptor every two cycles to a slice no
 longer delays it, judges the slice by its own bench, and adds shift-mode timing models to the hand-off. The run, the
 `--release` runs of both levels (both fail, on the same two items), what moved since 1.0 and the hand-off listing are recorded in
-`runs/release_1_1.rst`, release 1.0 in `runs/release.rst`. Later commits change only documents and records.
+`runs/release_1_1.rst`, release 1.0 in `runs/release.rst`. Later commits change only the slice bench, documents and records.
 
 ## Targets and results
 
@@ -69,6 +69,10 @@ Open:
 - A slice offered exactly one descriptor every two cycles falls 2 cycles behind in every 1,024 (the scrub's frame),
   at 16 ns a cycle the release does not keep up with two due entries in every 4-cycle slot, and one-entry slots a few
   slots apart are released about one every 14 to 15 cycles (run record Rated-rate migration, verification plan).
+- While a migration moves entries into empty fine slots, a slot that the slice has not switched to misses the
+  10-cycle bound from due to egress. The slice bench's `starve` run, a listed miss kept out of the sign-off's run
+  list, releases it 97 cycles after it came due (run record Release starved by migration). The RTL is unchanged in
+  this release.
 - The timing models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds in both
   modes, and the three parasitics files of a level are one extraction (`doc/integration.rst`).
 
