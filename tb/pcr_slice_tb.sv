@@ -780,6 +780,7 @@ module pcr_slice_tb;
   always @(posedge clk) begin
     cycle++;
     observe(cycle - 1);
+    start_observe(cycle - 1);
     drive(cycle);
     -> stepped;
   end
@@ -1636,6 +1637,601 @@ module pcr_slice_tb;
     rated_phase(4096, 1'b1, "16 ns");
   endtask
 
+  // migration start model
+  localparam int START_LAG = 3;
+  localparam int START_FIRST_MOVE = 6;
+  localparam int START_REFUSAL = 2;
+  localparam int START_CLEAR_CYCLES = 8;
+  localparam int START_RELEASE_QUIET = 16;
+  localparam int START_WIDE_HALVES = 4;
+
+  // what the model knows of each descriptor: the cycle of each step and the halves it can reach
+  int     start_issue [MAX_DESC];
+  int     start_stage1 [MAX_DESC];
+  bit     start_fine [MAX_DESC];
+  bit     start_coarse [MAX_DESC];
+  longint start_target_low [MAX_DESC];
+  longint start_target_high [MAX_DESC];
+  longint start_dep_low [MAX_DESC];
+  longint start_dep_high [MAX_DESC];
+  longint start_final_low [MAX_DESC];
+  longint start_final_high [MAX_DESC];
+
+  longint start_departure [MAX_DESC];
+  bit     start_departure_known [MAX_DESC];
+  longint start_last [1024];
+  longint start_last_high [1024];
+  bit     start_last_known [1024];
+  int     start_departure_checks;
+
+  int     start_members [longint][$];
+  int     start_wide [$];
+  int     start_record_sure [longint];
+  int     start_record_maybe [longint];
+
+  // front end
+  int     start_front [$];
+  int     start_rates [$];
+  int     start_credit_seen [$];
+  int     start_issued [$];
+  int     start_place_credit;
+  bit     start_issued_last;
+  int     start_previous_go;
+  int     start_stage1_owner [HISTORY];
+  int     start_stage1_cycle [HISTORY];
+
+  // horizon
+  bit     start_exact;
+  longint start_half;
+  longint start_low;
+  bit     start_moving;
+  longint start_moving_half;
+  int     start_moving_begin;
+  longint start_m_low_history [HISTORY];
+  longint start_m_high_history [HISTORY];
+  longint start_sure_history [HISTORY];
+  int     start_done;
+  int     start_last_release;
+
+  // first entry of a started record
+  bit     start_expect;
+  int     start_expect_cycle;
+  bit     start_expect_refusal;
+  longint start_expect_half;
+
+  // counts
+  int     start_timed;
+  int     start_timed_empty;
+  int     start_timed_refusal;
+  int     start_untimed_release;
+  int     start_untimed_insertion;
+  int     start_untimed_record;
+  int     start_untimed_finish;
+  int     start_untimed_horizon;
+  int     start_cursor_case;
+  int     start_issue_checks;
+  int     start_issue_untimed;
+  int     start_insert_checks;
+  int     start_place_holds;
+
+  function automatic void start_clear();
+    start_members.delete();
+    start_wide.delete();
+    start_record_sure.delete();
+    start_record_maybe.delete();
+    start_front.delete();
+    start_rates.delete();
+    start_credit_seen.delete();
+    start_issued.delete();
+    start_place_credit = 8;
+    start_issued_last = 1'b0;
+    start_previous_go = -100;
+    start_exact = 1'b1;
+    start_half = 2;
+    start_low = 2;
+    start_moving = 1'b0;
+    start_expect = 1'b0;
+    start_last_release = -100000;
+    for (int f = 0; f < 1024; f++) begin
+      start_last[f] = 0;
+      start_last_high[f] = 0;
+      start_last_known[f] = 1'b1;
+    end
+    foreach (start_stage1_cycle[i]) begin
+      start_stage1_cycle[i] = -1;
+    end
+  endfunction
+
+  function automatic void start_m_at(int at_cycle, output longint low, output longint high);
+    if (at_cycle <= rst_fall_cycle) begin
+      low = 2;
+      high = 2;
+    end else begin
+      low = start_m_low_history[at_cycle % HISTORY];
+      high = start_m_high_history[at_cycle % HISTORY];
+    end
+  endfunction
+
+  function automatic bit start_cycle_a(int at_cycle);
+    return (at_cycle - rst_fall_cycle - 1) % 2 == 0;
+  endfunction
+
+  function automatic void start_lose(longint half, ref int reason);
+    if (start_exact) begin
+      reason++;
+      start_exact = 1'b0;
+      start_low = half;
+    end
+  endfunction
+
+  // The stage-1 descriptor of cycle c is known at the evt_insert of cycle c + 3. Its stage 0 is the cycle before,
+  // with the M and the cursor of that cycle.
+  function automatic void start_insert(int at);
+    int     index;
+    int     go;
+    int     expected;
+    longint m_low;
+    longint m_high;
+    longint last_low;
+    longint last_high;
+    longint now_slot;
+    longint cursor_low;
+    longint cursor_high;
+    longint dep_slot_low;
+    longint dep_slot_high;
+    if (start_issued.size() == 0) begin
+      error("evt_insert with no descriptor issued in the migration start model");
+      return;
+    end
+    index = start_issued.pop_front();
+    go = at - 4;
+    expected = int'(maximum(start_issue[index] + 9, start_previous_go + 2));
+    start_insert_checks++;
+    if (go < expected) begin
+      error($sformatf("evt_insert of descriptor %0d in cycle %0d, no earlier than %0d", index, at, expected + 4));
+    end else if (go > expected) begin
+      start_place_holds++;
+    end
+    start_previous_go = go;
+    start_stage1[index] = go + 1;
+    start_stage1_owner[(go + 1) % HISTORY] = index;
+    start_stage1_cycle[(go + 1) % HISTORY] = go + 1;
+
+    // departure from the now and M of the flow-state pipeline's stage 5, five cycles after the issue
+    start_exact_departure(index);
+
+    // fine or coarse, and the target slot
+    start_m_at(go, m_low, m_high);
+    start_m_at(go - 1, last_low, last_high);
+    now_slot = now_at(go - 2) >>> 14;
+    cursor_low = minimum(now_slot, (last_low - 1) * 128 + 127);
+    cursor_high = minimum(now_slot, (last_high - 1) * 128 + 127);
+    dep_slot_low = (start_departure_known[index] ? start_departure[index] : desc_dep_lo[index]) >>> 14;
+    dep_slot_high = (start_departure_known[index] ? start_departure[index] : desc_dep_hi[index]) >>> 14;
+    start_dep_low[index] = dep_slot_low >>> 7;
+    start_dep_high[index] = dep_slot_high >>> 7;
+    start_fine[index] = start_dep_low[index] < m_high;
+    start_coarse[index] = start_dep_high[index] >= m_low;
+    start_target_low[index] = maximum(dep_slot_low, cursor_low) >>> 7;
+    start_target_high[index] = maximum(dep_slot_high, cursor_high) >>> 7;
+    if (!start_coarse[index]) begin
+      start_final_low[index] = start_target_low[index];
+      start_final_high[index] = start_target_high[index];
+    end else if (!start_fine[index]) begin
+      start_final_low[index] = start_dep_low[index];
+      start_final_high[index] = start_dep_high[index];
+    end else begin
+      start_final_low[index] = minimum(start_target_low[index], start_dep_low[index]);
+      start_final_high[index] = maximum(start_target_high[index], start_dep_high[index]);
+    end
+    if (start_final_high[index] - start_final_low[index] > START_WIDE_HALVES) begin
+      start_wide.push_back(index);
+    end else begin
+      for (longint h = start_final_low[index]; h <= start_final_high[index]; h++) begin
+        start_members[h].push_back(index);
+      end
+    end
+    if (start_coarse[index]) begin
+      for (longint h = maximum(start_dep_low[index], m_low); h <= start_dep_high[index]; h++) begin
+        if (!start_fine[index] && start_dep_low[index] == start_dep_high[index]) begin
+          start_record_sure[h] = start_record_sure.exists(h) ? start_record_sure[h] + 1 : 1;
+        end
+        start_record_maybe[h] = start_record_maybe.exists(h) ? start_record_maybe[h] + 1 : 1;
+        if (h - start_dep_low[index] > START_WIDE_HALVES) begin
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int start_record_count(bit sure, longint h);
+    if (sure) begin
+      return start_record_sure.exists(h) ? start_record_sure[h] : 0;
+    end
+    return start_record_maybe.exists(h) ? start_record_maybe[h] : 0;
+  endfunction
+
+  function automatic void start_exact_departure(int index);
+    int          flow;
+    longint      now_used;
+    longint      m_low;
+    longint      m_high;
+    logic [39:0] value;
+    bit          clamped;
+    flow = int'(desc_data[index][61:52]);
+    now_used = now_at(start_issue[index] + 5);
+    start_m_at(start_issue[index] + 5, m_low, m_high);
+    start_departure_known[index] = 1'b0;
+    if (m_low == m_high && (start_last_known[flow] || start_last_high[flow] <= now_used)) begin
+      value = departure(now_used[39:0], start_last[flow][39:0], m_low[18:0], desc_data[index][51:36],
+                        desc_rate[index], clamped);
+      start_departure[index] = to_absolute(now_used, value);
+      start_departure_known[index] = 1'b1;
+      start_last[flow] = start_departure[index];
+      start_last_high[flow] = start_departure[index];
+      start_last_known[flow] = 1'b1;
+    end else begin
+      start_last_high[flow] = maximum(start_last_high[flow], desc_dep_hi[index]);
+      start_last_known[flow] = 1'b0;
+    end
+  endfunction
+
+  // 1 when every fine slot of half h - 2 is clear in cycle t, 0 when one is certainly occupied, 2 when a release
+  // close to t decides it
+  function automatic int start_clear_state(longint h, int t);
+    int result;
+    int count;
+    int index;
+    result = 1;
+    count = start_members.exists(h - 2) ? start_members[h - 2].size() : 0;
+    for (int i = 0; i < count + start_wide.size(); i++) begin
+      index = i < count ? start_members[h - 2][i] : start_wide[i - count];
+      if (start_stage1[index] > t - 2 || start_final_low[index] > h - 2 || start_final_high[index] < h - 2) begin
+        continue;
+      end
+      if (!desc_released[index] || desc_release[index] > t) begin
+        if (start_final_low[index] == h - 2 && start_final_high[index] == h - 2) begin
+          return 0;
+        end
+        result = 2;
+      end else if (desc_release[index] > t - START_CLEAR_CYCLES) begin
+        result = 2;
+      end
+    end
+    return result;
+  endfunction
+
+  // 1 when record h is empty in cycle t, 0 when it holds an entry, 2 when unknown
+  function automatic int start_record_state(longint h, int t);
+    int result;
+    int count;
+    int index;
+    result = 1;
+    count = start_members.exists(h) ? start_members[h].size() : 0;
+    for (int i = 0; i < count + start_wide.size(); i++) begin
+      index = i < count ? start_members[h][i] : start_wide[i - count];
+      if (!start_coarse[index] || start_stage1[index] > t - 2 || start_dep_low[index] > h || start_dep_high[index] < h) begin
+        continue;
+      end
+      if (!start_fine[index] && start_dep_low[index] == h && start_dep_high[index] == h) begin
+        return 0;
+      end
+      result = 2;
+    end
+    return result;
+  endfunction
+
+  // 1 when the stage-1 descriptor of cycle t holds the start of record h, 0 when it does not, 2 when unknown
+  function automatic int start_hold_state(longint h, int t);
+    int index;
+    int record;
+    bit fine_maybe;
+    bit fine_sure;
+    bit coarse_maybe;
+    bit coarse_sure;
+    if (start_issued.size() > 0 && maximum(start_issue[start_issued[0]] + 10, start_previous_go + 3) <= t) begin
+      return 2;
+    end
+    if (start_stage1_cycle[t % HISTORY] != t) begin
+      return 0;
+    end
+    index = start_stage1_owner[t % HISTORY];
+    fine_maybe = start_fine[index] && start_target_low[index] <= h - 2 && h - 2 <= start_target_high[index];
+    fine_sure = fine_maybe && !start_coarse[index] && start_target_low[index] == start_target_high[index];
+    record = start_record_state(h, t);
+    coarse_maybe = start_coarse[index] && start_dep_low[index] <= h && h <= start_dep_high[index] && record != 0;
+    coarse_sure = coarse_maybe && !start_fine[index] && start_dep_low[index] == start_dep_high[index] && record == 1;
+    if (fine_sure || coarse_sure) begin
+      return 1;
+    end
+    if (fine_maybe || coarse_maybe) begin
+      return 2;
+    end
+    if (start_fine[index] && !start_coarse[index] && start_dep_high[index] == h - 2 && start_target_low[index] == h - 1) begin
+      start_cursor_case++;
+    end
+    return 0;
+  endfunction
+
+  // whether the release can read a head in the cycle of the walker's first tail read
+  function automatic bit start_refusal_possible(longint h, int t);
+    if (start_last_release >= t - START_RELEASE_QUIET && start_last_release <= t + 1) begin
+      return 1'b1;
+    end
+    foreach (unreleased[index]) begin
+      if (start_stage1[index] <= t - 4 && (start_fine[index] || start_dep_low[index] < h)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void start_decide(int t);
+    longint h;
+    int     fin_low;
+    int     fin_high;
+    int     clear;
+    int     hold;
+    int     record;
+    if (start_moving) begin
+      fin_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
+      fin_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
+      if (t < fin_low + 2) begin
+        return;
+      end
+      if (half_of(now_at(t - 1)) >= start_moving_half) begin
+        start_lose(start_moving_half, start_untimed_finish);
+      end
+      return;
+    end
+    h = start_half;
+    if (half_of(now_at(t - 1)) < h - 1) begin
+      return;
+    end
+    clear = start_clear_state(h, t);
+    hold = start_hold_state(h, t);
+    if (clear == 0 || hold == 1) begin
+      return;
+    end
+    if (clear == 2) begin
+      start_lose(h, start_untimed_release);
+      return;
+    end
+    if (hold == 2) begin
+      start_lose(h, start_untimed_insertion);
+      return;
+    end
+    record = start_record_state(h, t);
+    if (record == 2) begin
+      start_lose(h, start_untimed_record);
+      return;
+    end
+    start_timed++;
+    if (record == 1) begin
+      start_timed_empty++;
+      start_half = h + 1;
+    end else begin
+      start_moving = 1'b1;
+      start_moving_half = h;
+      start_moving_begin = t;
+      start_expect = 1'b1;
+      start_expect_cycle = t + START_FIRST_MOVE;
+      start_expect_refusal = start_refusal_possible(h, t);
+      start_expect_half = h;
+    end
+  endfunction
+
+  // M of cycle c, before the start decision of that cycle
+  function automatic void start_horizon(int c);
+    int     fin_low;
+    int     fin_high;
+    longint low;
+    longint high;
+    longint sure;
+    sure = start_sure_history[c % HISTORY];
+    if (start_exact) begin
+      low = start_half;
+      high = start_half;
+      if (start_moving) begin
+        fin_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
+        fin_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
+        low = start_moving_half;
+        high = start_moving_half + int'(c > fin_low);
+        if (c > fin_high) begin
+          low = high;
+          start_moving = 1'b0;
+          start_half = high;
+        end
+      end
+      if (sure > high) begin
+        error($sformatf("migration start model has M at most %0d in cycle %0d, the horizon is known to be %0d", high,
+                        c, sure));
+        start_lose(high, start_untimed_horizon);
+      end
+    end
+    if (!start_exact) begin
+      low = maximum(start_low, sure);
+      high = maximum(low, half_of(now_at(c - 2)) + 2);
+      start_low = low;
+      if (low == high && sure == high) begin
+        start_exact = 1'b1;
+        start_half = low;
+        start_moving = 1'b0;
+      end
+    end
+    start_m_low_history[c % HISTORY] = low;
+    start_m_high_history[c % HISTORY] = high;
+  endfunction
+
+  // One operation a frame, from the first cycle of the frame: the scrub's frame, then a waiting rate write, then a
+  // descriptor while a placement credit is left and migration is not late.
+  function automatic void start_front_end(int c);
+    int     origin;
+    bit     frame;
+    bit     scrub;
+    bit     waiting;
+    bit     observed;
+    int     late;
+    int     predicted;
+    int     index;
+    longint m_low;
+    longint m_high;
+    if (start_stage1_cycle[(c - 1) % HISTORY] == c - 1) begin
+      start_place_credit++;
+    end
+    if (start_issued_last) begin
+      start_place_credit--;
+    end
+    start_issued_last = 1'b0;
+
+    origin = rst_fall_cycle + INIT_CYCLES - 1;
+    frame = c >= origin && (c - origin) % 2 == 0;
+    scrub = frame && ((c - origin) / 2) % 512 == 0;
+    if (frame && !scrub && start_rates.size() > 0 && start_rates[0] <= c - 2) begin
+      void'(start_rates.pop_front());
+      frame = 1'b0;
+    end
+    waiting = start_front.size() > 0 && desc_dispatch[start_front[0]] <= c - 2;
+    start_m_at(c - 1, m_low, m_high);
+    late = half_of(now_at(c - 2)) >= m_high ? 1 : (half_of(now_at(c - 2)) >= m_low ? 2 : 0);
+    if (!frame || scrub || !waiting || start_place_credit == 0 || late == 1) begin
+      predicted = 0;
+    end else begin
+      predicted = late == 0 ? 1 : 2;
+    end
+
+    while (start_credit_seen.size() > 0 && start_credit_seen[0] < c + 2) begin
+      void'(start_credit_seen.pop_front());
+    end
+    observed = start_credit_seen.size() > 0 && start_credit_seen[0] == c + 2;
+    if (predicted == 2) begin
+      start_issue_untimed += int'(observed);
+    end else begin
+      start_issue_checks += int'(observed || predicted == 1);
+      if (observed != predicted) begin
+        error($sformatf("ins_credit %s in cycle %0d, the front end %s issue a descriptor in cycle %0d",
+                        observed ? "seen" : "missing", c + 2, observed ? "cannot" : "must", c));
+      end
+    end
+    if (observed) begin
+      void'(start_credit_seen.pop_front());
+      if (start_front.size() > 0) begin
+        index = start_front.pop_front();
+        start_issue[index] = c;
+        start_stage1[index] = 1 << 30;
+        start_issued.push_back(index);
+        start_issued_last = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void start_observe(int at);
+    int c;
+    if (!reset_seen) begin
+      return;
+    end
+    if (rst === 1'b1) begin
+      start_clear();
+      start_done = at;
+      return;
+    end
+    if (start_done < rst_fall_cycle) begin
+      start_done = rst_fall_cycle;
+    end
+
+    // outputs of cycle at
+    if (ins_credit) begin
+      start_credit_seen.push_back(at);
+    end
+    if (rel_valid) begin
+      start_last_release = at;
+      if (rel_data[19:0] < next_index && start_departure_known[rel_data[19:0]]
+          && desc_data[rel_data[19:0]] === rel_data) begin
+        start_departure_checks++;
+        if (rel_time !== 32'(start_departure[rel_data[19:0]] >>> 8)) begin
+          error($sformatf("descriptor %0d: rel_time %0d ns, departure %0d ns", rel_data[19:0], rel_time,
+                          32'(start_departure[rel_data[19:0]] >>> 8)));
+        end
+      end
+    end
+    if (evt_insert) begin
+      start_insert(at);
+    end
+    if (start_expect && evt_migrate) begin
+      if (at != start_expect_cycle && !(start_expect_refusal && at == start_expect_cycle + START_REFUSAL)) begin
+        error($sformatf("half %0d starts to migrate in cycle %0d, first evt_migrate in cycle %0d, expected in %0d%s",
+                        start_expect_half, start_expect_cycle - START_FIRST_MOVE, at, start_expect_cycle,
+                        start_expect_refusal ? " or 2 later" : ""));
+      end
+      start_timed_refusal += int'(at != start_expect_cycle);
+      start_expect = 1'b0;
+    end
+    if (start_expect && at >= start_expect_cycle + (start_expect_refusal ? START_REFUSAL : 0)) begin
+      error($sformatf("half %0d starts to migrate in cycle %0d, but no evt_migrate by cycle %0d", start_expect_half,
+                      start_expect_cycle - START_FIRST_MOVE, at));
+      start_expect = 1'b0;
+    end
+
+    // inputs driven in cycle at
+    if (ins_valid) begin
+      start_front.push_back(int'(ins_data[19:0]));
+    end
+    if (cfg_valid) begin
+      start_rates.push_back(at);
+    end
+    start_sure_history[at % HISTORY] = m_sure;
+
+    for (c = start_done + 1; c <= at - START_LAG; c++) begin
+      start_horizon(c);
+      if (start_exact && start_cycle_a(c)) begin
+        start_decide(c);
+      end
+      start_front_end(c);
+      start_done = c;
+    end
+  endfunction
+
+  final begin
+    $display("migration starts: %0d timed (%0d of empty records, %0d after a refused first read), not timed: %0d waiting for a release, %0d beside an insertion held in placement, %0d with the record's content open, %0d after an open finish, %0d with M open; %0d beside a descriptor from half M - 2 in the cursor's slot",
+             start_timed, start_timed_empty, start_timed_refusal, start_untimed_release, start_untimed_insertion,
+             start_untimed_record, start_untimed_finish, start_untimed_horizon, start_cursor_case);
+    $display("front end: %0d issues timed, %0d taken from ins_credit while late was open, %0d insertions timed, %0d held in placement, %0d departures exact",
+             start_issue_checks, start_issue_untimed, start_insert_checks, start_place_holds, start_departure_checks);
+  end
+
+  // Each round opens an empty record M with one descriptor and sends three unpaced ones behind it while now still
+  // lies in the last slot of half M - 2, then steps now into half M - 1 6 to 13 cycles later. In some rounds the
+  // second descriptor takes its now before the step and reaches stage 0 after the cursor has moved, so it is placed
+  // in the cursor's slot of half M - 1 and is in stage 1 in the cycle A after the record's first entry.
+  task automatic run_start();
+    longint half_now;
+    int     cases;
+    now_step = 284;
+    apply_reset(20);
+    push_rate(810, RATE_ONE);
+    wait_init();
+    cases = start_cursor_case;
+    for (int round = 0; round < 16; round++) begin
+      half_now = half_of(now_abs) + 1;
+      move_now(half_start_ns(half_now + 1) - 40 - 20 * (round / 8), 4096);
+      wait_horizon(half_now + 2);
+      place_at(810, half_start_ns(half_now + 2) + 300);
+      for (int i = 0; i < 3; i++) begin
+        void'(push_desc(811, 64));
+      end
+      run(6 + round % 8);
+      move_now(half_start_ns(half_now + 1) + 60, 65535);
+      wait_inserted();
+      run(40);
+      move_now(half_start_ns(half_now + 2) + 400, 4096);
+      drain(4000);
+    end
+    if (start_cursor_case - cases < 2) begin
+      error($sformatf("only %0d migration starts beside a descriptor from half M - 2 in the cursor's slot",
+                      start_cursor_case - cases));
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -1687,6 +2283,7 @@ module pcr_slice_tb;
       "random": run_random();
       "bypass": run_bypass();
       "rated": run_rated();
+      "start": run_start();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
