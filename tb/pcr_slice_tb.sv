@@ -1690,6 +1690,10 @@ module pcr_slice_tb;
   longint start_m_low_history [HISTORY];
   longint start_m_high_history [HISTORY];
   longint start_sure_history [HISTORY];
+  bit     start_pending;
+  longint start_pending_half;
+  int     start_pending_idle;
+  int     start_pending_by;
   int     start_done;
   int     start_last_release;
 
@@ -1709,6 +1713,8 @@ module pcr_slice_tb;
   int     start_untimed_finish;
   int     start_untimed_horizon;
   int     start_cursor_case;
+  int     start_relocks;
+  int     start_followed;
   int     start_issue_checks;
   int     start_issue_untimed;
   int     start_insert_checks;
@@ -1730,6 +1736,7 @@ module pcr_slice_tb;
     start_half = 2;
     start_low = 2;
     start_moving = 1'b0;
+    start_pending = 1'b0;
     start_expect = 1'b0;
     start_last_release = -100000;
     for (int f = 0; f < 1024; f++) begin
@@ -1756,11 +1763,28 @@ module pcr_slice_tb;
     return (at_cycle - rst_fall_cycle - 1) % 2 == 0;
   endfunction
 
-  function automatic void start_lose(longint half, ref int reason);
+  // The start of record half is left open from cycle idle on. The model follows it until the start is certain to
+  // have come and its migration to have ended, and takes M up again from there.
+  function automatic void start_lose(longint half, longint low, int idle, ref int reason);
     if (start_exact) begin
       reason++;
       start_exact = 1'b0;
-      start_low = half;
+      start_low = low;
+      start_pending = idle >= 0;
+      start_pending_half = half;
+      start_pending_idle = idle;
+      start_pending_by = -1;
+    end
+  endfunction
+
+  function automatic void start_follow(int t);
+    longint h;
+    h = start_pending_half;
+    if (!start_pending || start_pending_by >= 0 || t < start_pending_idle || half_of(now_at(t - 1)) < h - 1) begin
+      return;
+    end
+    if (start_clear_state(h, t) == 1 && start_hold_state(h, t) == 0) begin
+      start_pending_by = t;
     end
   endfunction
 
@@ -1947,9 +1971,6 @@ module pcr_slice_tb;
     if (fine_maybe || coarse_maybe) begin
       return 2;
     end
-    if (start_fine[index] && !start_coarse[index] && start_dep_high[index] == h - 2 && start_target_low[index] == h - 1) begin
-      start_cursor_case++;
-    end
     return 0;
   endfunction
 
@@ -1967,6 +1988,7 @@ module pcr_slice_tb;
   endfunction
 
   function automatic void start_decide(int t);
+    int     index;
     longint h;
     int     fin_low;
     int     fin_high;
@@ -1980,7 +2002,7 @@ module pcr_slice_tb;
         return;
       end
       if (half_of(now_at(t - 1)) >= start_moving_half) begin
-        start_lose(start_moving_half, start_untimed_finish);
+        start_lose(start_moving_half + 1, start_moving_half, fin_high + 2, start_untimed_finish);
       end
       return;
     end
@@ -1994,19 +2016,24 @@ module pcr_slice_tb;
       return;
     end
     if (clear == 2) begin
-      start_lose(h, start_untimed_release);
+      start_lose(h, h, t, start_untimed_release);
       return;
     end
     if (hold == 2) begin
-      start_lose(h, start_untimed_insertion);
+      start_lose(h, h, t, start_untimed_insertion);
       return;
     end
     record = start_record_state(h, t);
     if (record == 2) begin
-      start_lose(h, start_untimed_record);
+      start_lose(h, h, t, start_untimed_record);
       return;
     end
     start_timed++;
+    if (start_stage1_cycle[t % HISTORY] == t) begin
+      index = start_stage1_owner[t % HISTORY];
+      start_cursor_case += int'(start_fine[index] && !start_coarse[index] && start_dep_high[index] == h - 2
+                                && start_target_low[index] == h - 1);
+    end
     if (record == 1) begin
       start_timed_empty++;
       start_half = h + 1;
@@ -2046,17 +2073,37 @@ module pcr_slice_tb;
       if (sure > high) begin
         error($sformatf("migration start model has M at most %0d in cycle %0d, the horizon is known to be %0d", high,
                         c, sure));
-        start_lose(high, start_untimed_horizon);
+        start_lose(sure, sure, -1, start_untimed_horizon);
       end
     end
     if (!start_exact) begin
       low = maximum(start_low, sure);
+      if (start_pending && c >= start_pending_idle - 1) begin
+        low = maximum(low, start_pending_half);
+      end
+      if (start_pending && start_pending_by >= 0
+          && c > start_pending_by + 4 * start_record_count(1'b0, start_pending_half) + 4) begin
+        low = maximum(low, start_pending_half + 1);
+        if (low == start_pending_half + 1 && half_of(now_at(c - 1)) < low - 1) begin
+          start_relocks++;
+          start_exact = 1'b1;
+        end else begin
+          start_followed++;
+          start_pending_half = low;
+          start_pending_idle = c;
+          start_pending_by = -1;
+        end
+      end
       high = maximum(low, half_of(now_at(c - 2)) + 2);
       start_low = low;
       if (low == high && sure == high) begin
         start_exact = 1'b1;
+      end
+      if (start_exact) begin
         start_half = low;
         start_moving = 1'b0;
+        start_pending = 1'b0;
+        high = low;
       end
     end
     start_m_low_history[c % HISTORY] = low;
@@ -2108,9 +2155,11 @@ module pcr_slice_tb;
       start_issue_untimed += int'(observed);
     end else begin
       start_issue_checks += int'(observed || predicted == 1);
-      if (observed != predicted) begin
-        error($sformatf("ins_credit %s in cycle %0d, the front end %s issue a descriptor in cycle %0d",
-                        observed ? "seen" : "missing", c + 2, observed ? "cannot" : "must", c));
+      if (observed && predicted == 0) begin
+        error($sformatf("ins_credit in cycle %0d, but the front end cannot issue a descriptor in cycle %0d", c + 2, c));
+      end else if (!observed && predicted == 1) begin
+        error($sformatf("no ins_credit in cycle %0d, but the front end must issue a descriptor in cycle %0d", c + 2,
+                        c));
       end
     end
     if (observed) begin
@@ -2183,8 +2232,12 @@ module pcr_slice_tb;
 
     for (c = start_done + 1; c <= at - START_LAG; c++) begin
       start_horizon(c);
-      if (start_exact && start_cycle_a(c)) begin
-        start_decide(c);
+      if (start_cycle_a(c)) begin
+        if (start_exact) begin
+          start_decide(c);
+        end else begin
+          start_follow(c);
+        end
       end
       start_front_end(c);
       start_done = c;
@@ -2192,9 +2245,10 @@ module pcr_slice_tb;
   endfunction
 
   final begin
-    $display("migration starts: %0d timed (%0d of empty records, %0d after a refused first read), not timed: %0d waiting for a release, %0d beside an insertion held in placement, %0d with the record's content open, %0d after an open finish, %0d with M open; %0d beside a descriptor from half M - 2 in the cursor's slot",
+    $display("migration starts: %0d timed (%0d of empty records, %0d after a refused first read), not timed: %0d waiting for a release, %0d beside an insertion held in placement, %0d with the record's content open, %0d after an open finish, %0d with M open; %0d beside a descriptor from half M - 2 in the cursor's slot; M followed through %0d more starts and taken up again %0d times",
              start_timed, start_timed_empty, start_timed_refusal, start_untimed_release, start_untimed_insertion,
-             start_untimed_record, start_untimed_finish, start_untimed_horizon, start_cursor_case);
+             start_untimed_record, start_untimed_finish, start_untimed_horizon, start_cursor_case, start_followed,
+             start_relocks);
     $display("front end: %0d issues timed, %0d taken from ins_credit while late was open, %0d insertions timed, %0d held in placement, %0d departures exact",
              start_issue_checks, start_issue_untimed, start_insert_checks, start_place_holds, start_departure_checks);
   end
