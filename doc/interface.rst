@@ -153,9 +153,10 @@ is clamped to the horizon and keeps its place behind the earlier descriptors of 
 (``now`` has reached the start of half M before record M has moved into the fine wheel), a slice takes no new
 descriptors and ``ingress_ready`` falls once the queues in front of it are full.
 
-Half M starts to migrate in the first cycle A of the slice's back end (every other cycle) in which ``now`` has reached the start of
-half M - 1, every descriptor of half M - 2 has been released, and the descriptor in the first stage of the insertion,
-if any, is bound neither for a slot of half M - 2 nor for record M while that record is still empty. From then on the
+Half M starts to migrate in a cycle A of the slice's back end (every other cycle) once ``now`` has reached the start
+of half M - 1, every descriptor of half M - 2 has been released, and the descriptor in the first stage of the
+insertion, if any, is bound neither for a slot of half M - 2 nor for record M while that record is still empty. The
+cycle is given exactly under Migration start below. From then on the
 slice moves at least one entry of record M every four core cycles, whatever the egress and the release do, and
 finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration is therefore late only when that
 time runs past the start of half M.
@@ -181,6 +182,73 @@ more than the release of the few descriptors that were in the pipeline when ``no
 
 A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
 2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.
+
+Migration start
+~~~~~~~~~~~~~~~
+
+The cycle of a start is given here at the slice ports. An input is given in cycle *c* when the slice samples it at the
+rising edge that ends *c*, and an output is in cycle *c* when its port register changes at the edge that starts *c*.
+The back end works in frames of two cycles, A and B. The cycle after the first cycle in which ``rst`` is given low is
+a cycle A, and A and B alternate from then on, whatever the traffic. ``rst`` sets M to 2.
+
+Half M starts to migrate in the first cycle A, *t*, in which all of the following hold:
+
+.. list-table:: Conditions for the start of half M in cycle *t*
+   :header-rows: 1
+
+   * - Condition
+     - Holds when
+   * - ``now`` has reached half M - 1
+     - The ``now`` given in cycle *t* - 1 lies in half M - 1 or later.
+   * - Half M - 1 has finished
+     - It started as an empty record in cycle *t* - 2 or earlier, or the ``evt_migrate`` pulse of its last entry is
+       in cycle *t* or earlier.
+   * - Half M - 2 has left the fine wheel
+     - Every descriptor in a fine slot of half M - 2 has been on ``rel_valid``, and the slot of each closed in cycle
+       *t* - 2 or earlier.
+   * - No hold from stage 1
+     - The descriptor in stage 1 of the insertion in cycle *t*, if any, is placed neither in a fine slot of half
+       M - 2 nor in record M while that record is empty.
+
+A slot closes in the first cycle A from the ``rel_valid`` cycle of its last entry on in which the pointer freed in the
+frame before has left the free pool's staging register. That register keeps a pointer past the cycle B only while the
+pointer's bank refills its recycled-pointer buffer in that cycle, or has four recycled pointers waiting while a link
+is written or its link write queue holds two entries or more (slice document, Memories and formats). The ports do not
+show this. A record is empty in cycle *t* when no descriptor bound for it has been in
+stage 1 by cycle *t* - 2.
+
+The insertion of a descriptor follows a fixed schedule. The slice issues it in a cycle A, *i*, which the slice front
+end document gives (Operations and frames), with ``late`` high in cycle *i* when the ``now`` given in cycle *i* - 2
+lies in half M or later, M taken in cycle *i* - 1. Its ``ins_credit`` is in cycle *i* + 2. The departure is computed
+from the ``now`` given in cycle *i* + 5 and the ``L`` of the M of that cycle. Stage 0 is the first cycle B from
+*i* + 9 on after the stage 0 of the descriptor before. It comes later only while a link write queue holds two
+entries or more, or the allocator has no free pointer, which the ports do not show either. Stage 1 follows in the next
+cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore has its
+``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its departure
+lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later. The cursor
+is the slot of the ``now`` given in stage 0 - 2, but no later than the last slot of half M - 1.
+
+A start of an empty record takes only cycle *t*, and M has its new value from cycle *t* + 1. The ports show such a start
+only through what it does to later descriptors and starts. For a record with entries the walker's first step is in
+cycle *t* + 2, and the first ``evt_migrate`` pulse of the record is in cycle *t* + 6. It is in cycle *t* + 8 when the
+release reads a head in cycle *t* + 2, which happens only while a slot found by a search of the fine wheel waits for
+its head read, and at most once for a start. The step also waits while a link write queue holds two entries or more.
+
+The four conditions cover every case that the ports can set up, as follows:
+
+* ``now`` moves by any step, so the start follows the boundary of half M - 1 by the wait for cycle A and the other
+  three conditions. With ``now`` still, no start comes.
+* A descriptor that took its ``now`` in half M - 2 and reached stage 0 before the cursor left half M - 2 holds the
+  start in stage 1, and then again until its slot has closed. One that reached stage 0 later is placed in the cursor's
+  slot in half M - 1 and does not hold the start, even though its departure lies in half M - 2.
+* The first entry of an empty record M holds the start for one frame. In the next cycle A record M has an entry, and
+  the start goes on beside any later insertion.
+* When the release is held (no release credit), half M - 2 leaves the fine wheel late and the start waits for it.
+  From the second cycle after the ``now`` given reaches half M, ``late`` stops the issue of descriptors, and the last
+  descriptor issued before reaches stage 1 ten cycles after its issue, or later under a hold in stage 0.
+* After ``rst`` the frames, M = 2 and the empty fine wheel start afresh. The initialization walk and the scrub
+  frames, like rate writes, move only the cycles in which descriptors are issued, and so which descriptor is in stage
+  1 in a cycle A.
 
 Egress
 ------

@@ -223,6 +223,22 @@ the following hold:
 * The insertion in stage 1, if any, is bound neither for a slot of half M - 2 nor for record M while that record is
   empty. ``pcr_wheel_place`` gives the half of its fine slot or of its record on ``ins_busy_half``.
 
+The start is decided from registers alone. ``now_half`` comes from the slice's ``now`` input register, so it holds
+the ``now`` given at the port in the cycle before. ``half_clear`` is read from the occupancy flops, which a release
+close in cycle A clears at the end of that cycle, so a slot that closes in cycle A lets the start come in the next
+cycle A. A release closes its slot in the first cycle A from its ``rel_valid`` cycle on in which ``free_ready`` is
+high, that is when the pointer freed in the frame before has left the staging register. ``ins_busy_half`` comes from
+the stage-1 register. For a fine insertion it is the half of the target slot (the departure's slot, or the cursor
+where that is later), never the departure's own half, since only the target slot is written. For a coarse insertion
+it is the departure's half. A record counts as empty until the cycle after the stage 2 of its first append, so an
+append that was in stage 1 in the cycle A before already makes it non-empty.
+
+An empty start moves M on at the end of cycle A. A started walker issues its first step in the next cycle A, writes
+in cycle B and commits in the cycle A after that, and ``evt_migrate`` passes through the walker's event register and
+the port register. The first entry's ``evt_migrate`` is therefore six cycles after the start, or eight when the
+release takes the tail read of that first cycle A for a head read, or later while a link write queue holds two
+entries or more. The interface document (Departure time, Migration start) gives these cycles at the ports.
+
 An empty record completes at once and M advances. Otherwise the walker moves the entries in list order, one every
 frame when the tail read is free and one every two frames at worst. For each entry it reads the link word (cycle B)
 and the tail of the entry's fine slot (cycle B) and appends the entry to that slot (cycle A), as an insertion does.
