@@ -1677,6 +1677,8 @@ module pcr_slice_tb;
   int     start_place_credit;
   bit     start_issued_last;
   int     start_previous_go;
+  int     start_issue_taken;
+  int     start_last_hold;
   int     start_stage1_owner [HISTORY];
   int     start_stage1_cycle [HISTORY];
 
@@ -1732,6 +1734,8 @@ module pcr_slice_tb;
     start_place_credit = 8;
     start_issued_last = 1'b0;
     start_previous_go = -100;
+    start_issue_taken = -100;
+    start_last_hold = -100;
     start_exact = 1'b1;
     start_half = 2;
     start_low = 2;
@@ -1815,6 +1819,7 @@ module pcr_slice_tb;
       error($sformatf("evt_insert of descriptor %0d in cycle %0d, no earlier than %0d", index, at, expected + 4));
     end else if (go > expected) begin
       start_place_holds++;
+      start_last_hold = go + 1;
     end
     start_previous_go = go;
     start_stage1[index] = go + 1;
@@ -1954,6 +1959,9 @@ module pcr_slice_tb;
     bit coarse_maybe;
     bit coarse_sure;
     if (start_issued.size() > 0 && maximum(start_issue[start_issued[0]] + 10, start_previous_go + 3) <= t) begin
+      return 2;
+    end
+    if (start_issue_taken >= t - 12 || start_last_hold >= t - 16) begin
       return 2;
     end
     if (start_stage1_cycle[t % HISTORY] != t) begin
@@ -2153,6 +2161,9 @@ module pcr_slice_tb;
     observed = start_credit_seen.size() > 0 && start_credit_seen[0] == c + 2;
     if (predicted == 2) begin
       start_issue_untimed += int'(observed);
+      if (observed) begin
+        start_issue_taken = c;
+      end
     end else begin
       start_issue_checks += int'(observed || predicted == 1);
       if (observed && predicted == 0) begin
@@ -2245,7 +2256,7 @@ module pcr_slice_tb;
   endfunction
 
   final begin
-    $display("migration starts: %0d timed (%0d of empty records, %0d after a refused first read), not timed: %0d waiting for a release, %0d beside an insertion held in placement, %0d with the record's content open, %0d after an open finish, %0d with M open; %0d beside a descriptor from half M - 2 in the cursor's slot; M followed through %0d more starts and taken up again %0d times",
+    $display("migration starts: %0d timed (%0d of empty records, %0d after a refused first read), not timed: %0d waiting for a release, %0d beside an insertion held in placement or issued while late was open, %0d with the record's content open, %0d after an open finish, %0d with M open; %0d beside a descriptor from half M - 2 in the cursor's slot; M followed through %0d more starts and taken up again %0d times",
              start_timed, start_timed_empty, start_timed_refusal, start_untimed_release, start_untimed_insertion,
              start_untimed_record, start_untimed_finish, start_untimed_horizon, start_cursor_case, start_followed,
              start_relocks);
