@@ -241,7 +241,10 @@ when a copy of the slice without it failed the same case.
        record M while it is empty. Such an insertion delays the start by one frame, or for half M - 2 until its slot
        has been released (six cycles in M1). Drop the sentence about offers pausing. Both documents were reworded in
        release 1.1.
-     - Documents. The benches of the slice and its model take the start time only as a bound.
+     - Documents. The interface document gives the start to the cycle (Departure time, Migration start), and the
+       slice bench times each start that its migration start model can predict against the first ``evt_migrate``
+       (``start`` run and the others, Slice bench, section Migration start model). The model of the slice takes
+       the start time only as a bound.
    * - M9
      - The model's ``start_held`` says that the start is held by a frame, takes the cursor as the slot of ``now`` and
        tests the half M - 2 case with ``now`` still in half M - 2, where no start can be judged.

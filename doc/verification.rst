@@ -426,8 +426,10 @@ bound for an earlier slot, and its slot train the lookahead's switch on close
 turned off. The slice's six survivors over all modules and four in control
 logic are given with the slice bench (Slice bench, section Mutants left). One
 of them came with the migration-start change: the start hold judged on the
-departure's half instead of the target slot's, which the documents cannot time
-yet because they still give the earlier start rule.
+departure's half instead of the target slot's. The interface document now
+gives the start to the cycle, and the slice bench's ``start`` run catches it
+with the bench's migration start model (Slice bench, section Migration start
+model). The figure of 24 stays until the mutant check is run again.
 
 Running
 -------
