@@ -235,3 +235,56 @@ slot and ``walk_leave`` held low in ``walk_final``.
 figures above are the check's notes on the design's own bench. The top bench was not run again on its own, and the
 whole slice run was not repeated, so the power and ``bench_cycles`` figures that the slice's record took from the
 top bench's workload are not yet replaced.
+
+Migration start to the cycle
+----------------------------
+
+Mutant 15 of the slice draw (``stage1_fine`` read as 0 in ``ins_busy_half``) survived ``slice_final_6``. It judges
+the start hold of a fine insertion in stage 1 on the departure's half instead of the target slot's, so a descriptor
+that took its ``now`` in half M - 2 but was placed in the cursor's slot in half M - 1 holds the start for a frame. That
+moves the first ``evt_migrate`` of the record by two cycles. The interface document gave the start only by its
+conditions, and the ``rated`` run bounds it by the rule plus one frame, so no check could see the move.
+
+The interface document (Departure time, Migration start) and the slice document (Coarse wheel and migration) now give
+the start cycle at the slice ports, read from the RTL, which is unchanged. The slice bench got a migration start model
+(Slice bench, section Migration start model) that predicts every issue, insertion, departure and start from the
+driven ports and compares ``ins_credit``, ``evt_insert``, ``rel_time`` and the first ``evt_migrate`` of each started
+record to the cycle. The new ``start`` run sets up the mutant's case at 16 half boundaries.
+
+The mutant was built as the sign-off builds its bench: the Verilator command of ``bench0/compile.log.cmd`` of the
+release 1.1 mutant folder, with its ``models.sv``, ``rtl11.sv``, ``nets.v`` and ``mutated.v`` read in place, this
+bench, and ``--Mdir build/dev/obj_mut``, then ``make -C build/dev/obj_mut -f Vbench.mk -j4``. The run
+``bench +verilator+seed+1 +test=start +period_ns=1.111 +signoff_mutant=15`` gives::
+
+    ERROR cycle 7729: half 15 starts to migrate in cycle 7722, but no evt_migrate by cycle 7728
+    ERROR cycle 9331: half 18 starts to migrate in cycle 9324, but no evt_migrate by cycle 9330
+    ERROR cycle 22153: half 42 starts to migrate in cycle 22146, but no evt_migrate by cycle 22152
+    ERROR cycle 23755: half 45 starts to migrate in cycle 23748, but no evt_migrate by cycle 23754
+    BENCH FAIL 4 errors in start
+
+With ``+signoff_mutant=150`` (the design) the same build passes the run. The other nine runs still pass with mutant
+15, so only the ``start`` run catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant 15
+     - Before (``slice_final_6``)
+     - After (this bench, by hand)
+   * - Verdict
+     - survived
+     - caught by ``start``
+   * - Checks that see the start
+     - ``rated``: start by the rule plus one frame
+     - every run: first ``evt_migrate`` exactly 6 cycles after a timed start
+
+The other new checks were each seen to fail once. On mutant 12 (``!late`` stuck at 0) the ``coarse`` run reports
+``no ins_credit in cycle 798, but the front end must issue a descriptor in cycle 796``. On mutant 1 (``head_ns[3]``
+stuck at 1) the ``basic`` run reports ``descriptor 10: rel_time 381 ns, departure 373 ns``. A copy of the bench that
+expects each insertion two cycles late reports ``evt_insert of descriptor 0 in cycle 315, no earlier than 317``.
+
+The mutant check itself was not run again, so the sign-off figure stays at 24 of 30 until the next sign-off run. With
+mutant 15 caught the slice reaches at least 25, one short of the bar. The other direction of the mutant, where the
+design holds the start and the mutant does not, needs a descriptor held before stage 0 for a whole half and is not
+reached. Starts that wait for a release are not timed, because the bench does not predict the release cycle. They
+are counted per run in the slice bench notes.

@@ -59,9 +59,10 @@ Open:
   needed; control logic passes with 16 of 20. Four survivors change no output, which assertions armed in every bench
   run and arguments support (the mutant check strips assertions, so they document and cannot catch), one moves a
   fine-wheel search by a few cycles after another release, a timing that the specification does not fix, and one,
-  new with the start hold, judges the hold on the departure's half, which the benches do not separate from the
-  design. Four attempts are recorded (`signoff/pending`, `tb/pcr_slice_tb.rst`, runs Mutant invariants and Port
-  bounds).
+  new with the start hold, judges the hold on the departure's half. The interface document now gives the migration
+  start to the cycle, and the slice bench's `start` run catches that one by hand, which makes at least 25 of 30 once
+  the mutant check is run again. Five attempts are recorded (`signoff/pending`, `tb/pcr_slice_tb.rst`, runs Mutant
+  invariants and Port bounds).
 - The top's level check, which passes once the slice's whole run does.
 - The top's hold margin is 0.3 ps, on the forwarded `clk_axi_out` in shift mode at SS: the scan clock reaches the
   core clock's mux through two slew buffers that the AXI branch lacks, and the AXI delay line is sized in functional
