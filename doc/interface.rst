@@ -226,7 +226,7 @@ entries or more, or the allocator has no free pointer, which the ports do not sh
 cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore has its
 ``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its departure
 lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later. The cursor
-is the slot of the ``now`` given in stage 0 - 2, but no later than the last slot of half M - 1.
+is the slot of the ``now`` given two cycles before stage 0, but no later than the last slot of half M - 1.
 
 A start of an empty record takes only cycle *t*, and M has its new value from cycle *t* + 1. The ports show such a start
 only through what it does to later descriptors and starts. For a record with entries the walker's first step is in
