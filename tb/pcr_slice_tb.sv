@@ -1645,7 +1645,7 @@ module pcr_slice_tb;
   localparam int START_RELEASE_QUIET = 16;
   localparam int START_WIDE_HALVES = 4;
 
-  // what the model knows of each descriptor: the cycle of each step and the halves it can reach
+  // each descriptor's steps and the halves it can reach
   int     start_issue [MAX_DESC];
   int     start_stage1 [MAX_DESC];
   bit     start_fine [MAX_DESC];
@@ -1657,6 +1657,7 @@ module pcr_slice_tb;
   longint start_final_low [MAX_DESC];
   longint start_final_high [MAX_DESC];
 
+  // exact departures
   longint start_departure [MAX_DESC];
   bit     start_departure_known [MAX_DESC];
   longint start_last [1024];
@@ -1664,6 +1665,7 @@ module pcr_slice_tb;
   bit     start_last_known [1024];
   int     start_departure_checks;
 
+  // descriptors by half and record
   int     start_members [longint][$];
   int     start_wide [$];
   int     start_record_sure [longint];
@@ -1998,19 +2000,19 @@ module pcr_slice_tb;
   function automatic void start_decide(int t);
     int     index;
     longint h;
-    int     fin_low;
-    int     fin_high;
+    int     finish_low;
+    int     finish_high;
     int     clear;
     int     hold;
     int     record;
     if (start_moving) begin
-      fin_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
-      fin_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
-      if (t < fin_low + 2) begin
+      finish_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
+      finish_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
+      if (t < finish_low + 2) begin
         return;
       end
       if (half_of(now_at(t - 1)) >= start_moving_half) begin
-        start_lose(start_moving_half + 1, start_moving_half, fin_high + 2, start_untimed_finish);
+        start_lose(start_moving_half + 1, start_moving_half, finish_high + 2, start_untimed_finish);
       end
       return;
     end
@@ -2058,8 +2060,8 @@ module pcr_slice_tb;
 
   // M of cycle c, before the start decision of that cycle
   function automatic void start_horizon(int c);
-    int     fin_low;
-    int     fin_high;
+    int     finish_low;
+    int     finish_high;
     longint low;
     longint high;
     longint sure;
@@ -2068,11 +2070,11 @@ module pcr_slice_tb;
       low = start_half;
       high = start_half;
       if (start_moving) begin
-        fin_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
-        fin_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
+        finish_low = start_moving_begin + 2 + 2 * int'(maximum(1, start_record_count(1'b1, start_moving_half)));
+        finish_high = start_moving_begin + 4 * start_record_count(1'b0, start_moving_half) + 4;
         low = start_moving_half;
-        high = start_moving_half + int'(c > fin_low);
-        if (c > fin_high) begin
+        high = start_moving_half + int'(c > finish_low);
+        if (c > finish_high) begin
           low = high;
           start_moving = 1'b0;
           start_half = high;
@@ -2118,7 +2120,7 @@ module pcr_slice_tb;
     start_m_high_history[c % HISTORY] = high;
   endfunction
 
-  // One operation a frame, from the first cycle of the frame: the scrub's frame, then a waiting rate write, then a
+  // One operation a frame, in its first cycle. The scrub's frame comes first, then a waiting rate write, then a
   // descriptor while a placement credit is left and migration is not late.
   function automatic void start_front_end(int c);
     int     origin;
