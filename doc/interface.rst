@@ -214,15 +214,15 @@ A slot closes in the first cycle A from the ``rel_valid`` cycle of its last entr
 frame before has left the free pool's staging register. That register keeps a pointer past the cycle B only while the
 pointer's bank refills its recycled-pointer buffer in that cycle, or has four recycled pointers waiting while a link
 is written or its link write queue holds two entries or more (slice document, Memories and formats). The ports do not
-show this. A record is empty in cycle *t* when no descriptor bound for it has been in
-stage 1 by cycle *t* - 2.
+show this. A record is empty in cycle *t* when no descriptor bound for it has been in stage 1 by cycle *t* - 2.
 
 The insertion of a descriptor follows a fixed schedule. The slice issues it in a cycle A, *i*, which the slice front
 end document gives (Operations and frames), with ``late`` high in cycle *i* when the ``now`` given in cycle *i* - 2
 lies in half M or later, M taken in cycle *i* - 1. Its ``ins_credit`` is in cycle *i* + 2. The departure is computed
-from the ``now`` given in cycle *i* + 5 and the ``L`` of the M of that cycle. Stage 0 is the first cycle B from
-*i* + 9 on after the stage 0 of the descriptor before. It comes later only while a link write queue holds two
-entries or more, or the allocator has no free pointer, which the ports do not show either. Stage 1 follows in the next
+from the ``now`` given in cycle *i* + 5 and the ``L`` of the M of that cycle. Stage 0 is in cycle *i* + 9, a cycle
+B, or in the cycle B after the stage 0 of the descriptor before if that is later. It comes later still only while a
+link write queue holds two entries or more, or the allocator has no free pointer, which the ports do not show
+either. Stage 1 follows in the next
 cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore has its
 ``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its departure
 lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later. The cursor
@@ -236,13 +236,13 @@ its head read, and at most once for a start. The step also waits while a link wr
 
 The four conditions cover every case that the ports can set up, as follows:
 
-* ``now`` moves by any step, so the start follows the boundary of half M - 1 by the wait for cycle A and the other
-  three conditions. With ``now`` still, no start comes.
+* ``now`` may move by any step or stand still. The start comes in the first cycle A after the ``now`` given has
+  entered half M - 1, unless one of the other three conditions holds it back.
 * A descriptor that took its ``now`` in half M - 2 and reached stage 0 before the cursor left half M - 2 holds the
   start in stage 1, and then again until its slot has closed. One that reached stage 0 later is placed in the cursor's
   slot in half M - 1 and does not hold the start, even though its departure lies in half M - 2.
 * The first entry of an empty record M holds the start for one frame. In the next cycle A record M has an entry, and
-  the start goes on beside any later insertion.
+  an insertion into it no longer holds the start.
 * When the release is held (no release credit), half M - 2 leaves the fine wheel late and the start waits for it.
   From the second cycle after the ``now`` given reaches half M, ``late`` stops the issue of descriptors, and the last
   descriptor issued before reaches stage 1 ten cycles after its issue, or later under a hold in stage 0.
