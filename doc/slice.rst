@@ -229,7 +229,7 @@ close in cycle A clears at the end of that cycle, so a slot that closes in cycle
 cycle A. A release closes its slot in the first cycle A from its ``rel_valid`` cycle on in which ``free_ready`` is
 high, that is when the pointer freed in the frame before has left the staging register. ``ins_busy_half`` comes from
 the stage-1 register. For a fine insertion it is the half of the target slot (the departure's slot, or the cursor
-where that is later), never the departure's own half, since only the target slot is written. For a coarse insertion
+where that is later), not the departure's own half, since only the target slot is written. For a coarse insertion
 it is the departure's half. A record counts as empty until the cycle after the stage 2 of its first append, so an
 append that was in stage 1 in the cycle A before already makes it non-empty.
 
