@@ -171,6 +171,7 @@ module pcr_slice_tb;
   bit          desc_clamp_sure [MAX_DESC];
   bit          desc_clamp_maybe [MAX_DESC];
   bit          desc_coarse_maybe [MAX_DESC];
+  bit          desc_exact [MAX_DESC];
   int          desc_offer [MAX_DESC];
   int          desc_release [MAX_DESC];
   int          rated_migrate [$];
@@ -444,6 +445,7 @@ module pcr_slice_tb;
     desc_epoch[index] = epoch;
     desc_resolved[index] = 1'b0;
     desc_released[index] = 1'b0;
+    desc_exact[index] = 1'b0;
     pending_ins.push_back(item);
     return index;
   endfunction
@@ -657,6 +659,7 @@ module pcr_slice_tb;
       end
       if (clean) begin
         exact_checks++;
+        desc_exact[index] = 1'b1;
         if (at != due + 2) begin
           error($sformatf("descriptor %0d released %0d cycles after its slot came due, expected 2", index, at - due));
         end
@@ -1697,6 +1700,54 @@ module pcr_slice_tb;
     rated_phase(4096, 1'b1, "16 ns");
   endtask
 
+  // Two one-entry slots early in half M - 1, then record M filled with one-entry slots, so that its migration opens a
+  // fine slot in every frame. The second slot comes due while the migration runs.
+  task automatic run_starve();
+    longint half_now;
+    longint record_ns;
+    int     entries;
+    int     lead_ns;
+    int     first;
+    entries = 128;
+    lead_ns = 192;
+    void'($value$plusargs("entries=%d", entries));
+    void'($value$plusargs("lead_ns=%d", lead_ns));
+    now_step = 284;
+    apply_reset(20);
+    push_rate(60, RATE_ONE);
+    push_rate(61, RATE_ONE);
+    push_rate(62, RATE_ONE);
+    wait_init();
+
+    // record M filled with now still, 600 ns before half M - 1
+    half_now = half_of(now_abs);
+    wait_horizon(half_now + 2);
+    move_now(half_start_ns(half_now + 1) - 600, 4096);
+    record_ns = half_start_ns(half_now + 2);
+    first = next_index;
+    place_at(60, record_ns - 8192 + 64 + 1);
+    place_at(61, record_ns - 8192 + lead_ns + 1);
+    place_at(62, record_ns + 1);
+    for (int k = 1; k < entries; k++) begin
+      void'(push_desc(62, 64));
+    end
+    wait_inserted();
+
+    train_flow = 61;
+    train_worst = 0;
+    now_step = 284;
+    drain(40000);
+    train_flow = -1;
+    $display("starve: the slot of flow 61 left %0d cycles after it came due", train_worst);
+
+    // the exact latency check must have judged both early slots, as it reports the miss
+    for (int index = first; index < first + 2; index++) begin
+      if (!desc_exact[index]) begin
+        error($sformatf("descriptor %0d not held to the exact latency", index));
+      end
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -1748,6 +1799,7 @@ module pcr_slice_tb;
       "random": run_random();
       "bypass": run_bypass();
       "rated": run_rated();
+      "starve": run_starve();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
