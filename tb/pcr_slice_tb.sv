@@ -2028,6 +2028,8 @@ module pcr_slice_schedule (
   logic [25:0] search_from;
   logic [7:0]  search_position;
   logic        search_closed;
+  logic        search_opened;
+  logic [25:0] search_open_slot;
   logic        head_requested;
   logic [1:0]  head_pending;
   logic [1:0]  head_ahead;
@@ -2215,6 +2217,7 @@ module pcr_slice_schedule (
     logic [7:0]  search_base;
     logic        search_exclusive;
     logic        search_take;
+    logic        open_found;
     logic [25:0] found_slot;
     logic [25:0] result_slot;
     logic [7:0]  result_offset;
@@ -2404,8 +2407,9 @@ module pcr_slice_schedule (
     switch_sealed = !cycle_b && state == STATE_FETCH && at_tail && walk_final && !skipped && ahead_ready
                     && !close_walk && !earlier(cursor, ahead[0].slot)
                     && !(ins_open_next && earlier(stage1_slot, ahead[0].slot))
-                    && !(mig_commit && mig_commit_head);
-    switch_close = close_walk && state == STATE_FETCH && !skipped && ahead_ready && !(mig_commit && mig_commit_head);
+                    && !(mig_commit && mig_commit_head && !earlier(frontier, mig_commit_slot));
+    switch_close = close_walk && state == STATE_FETCH && !skipped && ahead_ready
+                   && !(mig_commit && mig_commit_head && !earlier(frontier, mig_commit_slot));
     switch_slot = switch_sealed || switch_close;
     capture_push = capture && (ahead_count != 3'd4 || switch_slot);
     switch_tail = mig_commit && !mig_commit_head && mig_commit_slot[7:0] == ahead[0].slot[7:0] ? step_c_ptr
@@ -2423,15 +2427,18 @@ module pcr_slice_schedule (
              || (state == STATE_FETCH && !search_busy && !chain_end && ahead_count < 3'd4);
     search_exclusive = state == STATE_FETCH;
     search_base = search_exclusive ? frontier[7:0] : position[7:0];
-    search_take = search_done && !search_ahead && !search_stale && !open_event;
     found_slot = {position[25:8] + {17'd0, search_slot < position[7:0]}, search_slot};
+    open_found = (search_opened && (!search_found || !earlier(found_slot, search_open_slot)))
+                 || (open_any && (!search_found || !earlier(found_slot, open_slot)));
+    search_take = search_done && !search_ahead && !search_stale && !mig_start && !open_found;
     result_slot = {search_from[25:8] + {17'd0, search_slot < search_from[7:0]}, search_slot};
     result_offset = search_slot - search_from[7:0];
     result_limit = search_position - search_from[7:0] - 8'd1;
     result_valid = search_found && result_offset <= result_limit;
     ahead_take = search_done && search_ahead && !search_stale && state == STATE_FETCH && !open_any && !restart
                  && (search_found || !search_closed);
-    stale_event = open_event || restart || (search_done && search_ahead && !result_valid);
+    stale_event = (open_any && state == STATE_FETCH) || mig_start || restart
+                  || (search_done && search_ahead && !result_valid);
 
     // release: head reads
     ahead_unrequested = 1'b0;
@@ -2788,6 +2795,13 @@ module pcr_slice_schedule (
       search_closed = close_now;
     end else if (close_now) begin
       search_closed = 1'b1;
+    end
+    if (search) begin
+      search_opened = open_any;
+      search_open_slot = open_slot;
+    end else if (open_any && (!search_opened || earlier(open_slot, search_open_slot))) begin
+      search_opened = 1'b1;
+      search_open_slot = open_slot;
     end
     head_slot[1] = head_slot[0];
     head_slot[0] = head_read_slot;

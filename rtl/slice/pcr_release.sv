@@ -95,6 +95,8 @@ module pcr_release (
   logic [25:0] search_from;
   logic [7:0]  search_position;
   logic        search_closed;
+  logic        search_opened;
+  logic [25:0] search_open_slot;
   logic        head_requested;
   logic [1:0]  head_pending;
   logic [1:0]  head_ahead;
@@ -161,6 +163,7 @@ module pcr_release (
   logic [31:0] push_time;
   logic [25:0] found_slot;
   logic        search_take;
+  logic        open_found;
   logic        open_event;
   logic [25:0] position_next;
   logic        sealed;
@@ -314,11 +317,14 @@ module pcr_release (
 
   // the walk moves to the first slot ahead without a new search
   assign ahead_ready = ahead_count != 3'd0 && ahead[0].loaded;
+  // A migration append that opens a slot up to the last one known must be walked first or restarts the lookahead,
+  // so it holds the switch. One beyond it is taken in or left to the search as usual.
   assign switch_sealed = !cycle_b && state == STATE_FETCH && at_tail && walk_final && !skipped && ahead_ready
                          && !close_walk && !earlier(cursor, ahead[0].slot)
                          && !(ins_open_next && earlier(ins_open_next_slot, ahead[0].slot))
-                         && !(mig_commit && mig_commit_head);
-  assign switch_close = close_walk && state == STATE_FETCH && !skipped && ahead_ready && !(mig_commit && mig_commit_head);
+                         && !(mig_commit && mig_commit_head && !earlier(frontier, mig_commit_slot));
+  assign switch_close = close_walk && state == STATE_FETCH && !skipped && ahead_ready
+                        && !(mig_commit && mig_commit_head && !earlier(frontier, mig_commit_slot));
   assign switch_slot = switch_sealed || switch_close;
   assign switch_tail = mig_commit && !mig_commit_head && mig_commit_slot[7:0] == ahead[0].slot[7:0] ? mig_commit_ptr
                                                                                                   : ahead[0].tail;
@@ -337,8 +343,13 @@ module pcr_release (
   assign search = main_search || search_chain || fresh_search;
   assign search_exclusive = state == STATE_FETCH;
   assign search_base = state == STATE_FETCH ? frontier[7:0] : position[7:0];
-  assign search_take = search_done && !search_ahead && !search_stale && !open_event;
   assign found_slot = {position[25:8] + {17'd0, search_slot < position[7:0]}, search_slot};
+
+  // A full search can miss a slot opened while it runs. The result is dropped only when such a slot can lie at or
+  // before the one found, because a migration opens a slot in every frame and would otherwise hold off every search.
+  assign open_found = (search_opened && (!search_found || !earlier(found_slot, search_open_slot)))
+                      || (open_any && (!search_found || !earlier(found_slot, open_slot)));
+  assign search_take = search_done && !search_ahead && !search_stale && !mig_start && !open_found;
 
   // a result that wrapped into the slots behind the walk means nothing lies ahead
   assign result_slot = {search_from[25:8] + {17'd0, search_slot < search_from[7:0]}, search_slot};
@@ -349,7 +360,8 @@ module pcr_release (
   // a close during the search can empty the group chosen by its first level, so an empty result is retried
   assign ahead_take = search_done && search_ahead && !search_stale && state == STATE_FETCH && !open_any && !restart
                       && (search_found || !search_closed);
-  assign stale_event = open_event || restart || (search_done && search_ahead && !result_valid);
+  assign stale_event = (open_any && state == STATE_FETCH) || mig_start || restart
+                       || (search_done && search_ahead && !result_valid);
 
   // head reads: the found slot while searching, else the first slot ahead not yet read
   always_comb begin
@@ -465,6 +477,15 @@ module pcr_release (
       search_closed <= close_now;
     end else if (close_now) begin
       search_closed <= 1'b1;
+    end
+
+    // earliest slot opened during a full search
+    if (search) begin
+      search_opened <= open_any;
+      search_open_slot <= open_slot;
+    end else if (open_any && (!search_opened || earlier(open_slot, search_open_slot))) begin
+      search_opened <= 1'b1;
+      search_open_slot <= open_slot;
     end
     head_slot[0] <= head_read_slot;
     head_slot[1] <= head_slot[0];
