@@ -43,7 +43,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=bypass",
-      "+test=rated"
+      "+test=rated",
+      "+test=starve"
     ]
   },
   "spec": "doc/plan.rst",

@@ -386,8 +386,9 @@ cycle A or B of the frame, it takes the first such cycle at or after the one giv
      - The first cycle from *e* with no search in flight
    * - Full search repeated
      - Request in *s*
-     - *s* + 3, when the release is told of an entry that opens an empty slot (insertion stage 2 or a migration
-       append) or of a migration start in cycle *s*, *s* + 1 or *s* + 2. The result is then dropped.
+     - *s* + 3, when the release is told in cycle *s*, *s* + 1 or *s* + 2 of a migration start, or of an entry that
+       opens an empty slot (insertion stage 2 or a migration append) at or before the slot found. When nothing is
+       found, any such entry repeats the search. The result is then dropped.
    * - Head read requested
      - Full search result in *s* + 2
      - Cycle A from *s* + 3, called *h*. Nothing found returns the release to idle.
@@ -424,11 +425,11 @@ cycle A or B of the frame, it takes the first such cycle at or after the one giv
    * - Switch on close
      - Close in *c* (cycle A)
      - The first fetch of the first slot ahead in *c* + 1, when that slot is ready in *c* and no migration append
-       opens a slot in *c*
+       in *c* opens a slot at or before the last slot of the lookahead
    * - Switch on seal
      - Sealed tail fetched
      - The next cycle A in which the first slot ahead is ready and not after the cursor, no migration append opens
-       a slot and no insertion in stage 1 opens an earlier slot
+       a slot at or before the last slot of the lookahead and no insertion in stage 1 opens an earlier slot
    * - Direct load
      - Insertion stage 2 in *t* (cycle B)
      - In the prefetch queue in *t* + 1
@@ -464,15 +465,38 @@ A walk entered through a full search starts its lookahead in *h* + 3, and the lo
 + 9. A one-entry slot is released in *h* + 6 and closes in *h* + 8, one cycle earlier, so the next slot is again
 reached through a full search. One-entry slots with empty slots between them are therefore released one every 14
 cycles once the walk has entered one of them through a full search. A slot with two or more entries gives the
-lookahead the cycles it needs, and a walk that reaches its slots through switches keeps the lookahead ahead of it. A
-switch on close is also missed when a migration append opens a slot in the cycle of the close, which happens every
-frame while a migration moves entries into empty slots. After a long stall of the release the lookahead has its
-slots ready, and a backlog of one-entry slots with one to six empty slots between them leaves at 2.3 cycles a
-release (``basic``, gapped backlog).
+lookahead the cycles it needs, and a walk that reaches its slots through switches keeps the lookahead ahead of it.
+After a long stall of the release the lookahead has its slots ready, and a backlog of one-entry slots with one to six
+empty slots between them leaves at 2.3 cycles a release (``basic``, gapped backlog).
 
-While migration appends open a slot in every frame, every full search is dropped, because each one spans three
-cycles. A slot that the walk must reach through a full search is then released only when the migration has ended or
-slowed down, however long it has been due.
+A switch is also missed when a migration append in the same cycle opens a slot at or before the last slot of the
+lookahead. That slot must be walked first, or it restarts the lookahead, whose frontier would then fall behind the
+new walk. A migration that moves a flow's entries in time order opens each slot beyond the lookahead, so its switches
+go ahead.
+
+Release during a migration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A migration into empty slots can open one slot every frame, and a search of three cycles then always sees an
+opening. The lookahead's searches are all cut short and only its direct captures add slots, so the walk reaches most slots
+through full searches. A full search keeps its result when every slot opened during it lies after the slot found.
+The migration writes only half M, and every slot that can be released during it lies before half M, so a full search
+for such a slot is never dropped by the migration. It is dropped only by the migration start, once per half, or by
+an insertion that opens a slot at or before the one found. The intervals above hold during a migration as well.
+
+The first entry of a slot leaves as soon as it is due, during a migration as at other times, once the walk has had
+the cycles of a full search since the previous release. With *d* the first cycle in which ``now`` on the
+slice's port has reached the slot's start, that entry is on ``rel_valid`` in *d* + 2 when all of the following hold:
+
+* Its ``evt_insert`` was in *d* - 3 or earlier.
+* The previous release and the last cycle without a release credit lie before *d* - 16.
+* No other descriptor waiting in the slice departs before the end of the slot.
+* An entry that came through the coarse wheel needs 512 cycles in the second rule instead of 16, and ``now`` must
+  have entered the half before the slot's own half by *d* - 512.
+
+The slice bench checks every release that meets these rules against *d* + 2. Its ``starve`` run places two one-entry
+slots early in half M - 1 while record M migrates 128 one-entry slots, and the second slot, which comes due during the
+migration, is on ``rel_valid`` in *d* + 2.
 
 Assertions
 ----------
