@@ -484,8 +484,7 @@ Within these bounds the cycle depends on how the slice reaches the descriptor. W
 
    * - Descriptor
      - On ``rel_valid``
-   * - First of a slot, placed before the slot came due, with no other descriptor of the slice due, except during a
-       migration as given below
+   * - First of a slot, under the rules below, also while a coarse half-list migrates
      - *d* + 2
    * - Next of the same slot, or first of a slot that the slice had read ahead
      - *r*\ :sub:`0` + 2
@@ -493,14 +492,30 @@ Within these bounds the cycle depends on how the slice reaches the descriptor. W
      - *r*\ :sub:`0` + 6
    * - First of the next nonempty slot, which the slice had not read ahead
      - *r*\ :sub:`0` + 12 or *r*\ :sub:`0` + 14, and later by 3 cycles, rounded up to an even interval, for each
-       search that a descriptor opening a slot or a migration start cuts short
+       search cut short by a migration start or by a descriptor that opens a slot at or before the one found
 
 Slots that hold many descriptors therefore leave at one every two cycles, which is the sustained rate of a slice. A
 train of one-entry slots in a row that the slice has read ahead leaves at the same rate. One-entry slots with empty
 slots between them leave one every 14 cycles once the slice has had to search for one of them, and after a long egress
 stall, when the slice has read ahead, at 2.3 cycles a descriptor (slice bench, ``basic`` run).
 
-While the slice migrates a coarse half-list into empty fine slots at one entry every two cycles, it cannot search for
-a new slot, and a slot that it has not read ahead is released only when the migration ends or slows down. Such a slot
-can leave more than 100 cycles after it came due at 1.111 ns a cycle, with nothing competing for the egress
-(Verification, section Limits).
+The first descriptor of a slot is on ``rel_valid`` in *d* + 2 when all of the following hold:
+
+* Its ``evt_insert`` was in *d* - 3 or earlier.
+* The previous release and the last cycle without a release credit lie before *d* - 16.
+* No other descriptor waiting in the slice departs before the end of the slot.
+* A descriptor that came through the coarse wheel needs 512 cycles in the second rule instead of 16, and ``now`` must
+  have entered the half before the slot's own half by *d* - 512.
+
+These rules hold while the slice migrates a coarse half-list into empty fine slots, because a migration writes only
+half M and an opening after the slot found does not cut a search short (Fansipan-PCR slice, section Release
+schedule). The slice
+bench checks every release that meets them, and its ``starve`` run releases a slot that comes due during a migration
+of 128 one-entry slots in *d* + 2.
+
+In the cycles of the plan (Fansipan-PCR plan, section Latency and throughput), ``now`` leaves the time base in cycle
+0 and reaches the slice's port through the spine repeater in cycle 1, which is *d*. The slice's input register holds
+it in cycle 2 and the release register in cycle 3, which is *d* + 2, so the slice uses the two cycles allotted to
+it. The top adds cycles 4 to 8, and a slot that comes due under the rules above reaches the egress pins in cycle
+8, two cycles inside the specification's bound of 10. The top bench's ``latency`` run measures 8 cycles
+(``FIGURE due_to_egress_cycles 8``).

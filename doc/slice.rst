@@ -485,18 +485,11 @@ for such a slot is never dropped by the migration. It is dropped only by the mig
 an insertion that opens a slot at or before the one found. The intervals above hold during a migration as well.
 
 The first entry of a slot leaves as soon as it is due, during a migration as at other times, once the walk has had
-the cycles of a full search since the previous release. With *d* the first cycle in which ``now`` on the
-slice's port has reached the slot's start, that entry is on ``rel_valid`` in *d* + 2 when all of the following hold:
-
-* Its ``evt_insert`` was in *d* - 3 or earlier.
-* The previous release and the last cycle without a release credit lie before *d* - 16.
-* No other descriptor waiting in the slice departs before the end of the slot.
-* An entry that came through the coarse wheel needs 512 cycles in the second rule instead of 16, and ``now`` must
-  have entered the half before the slot's own half by *d* - 512.
-
-The slice bench checks every release that meets these rules against *d* + 2. Its ``starve`` run places two one-entry
-slots early in half M - 1 while record M migrates 128 one-entry slots, and the second slot, which comes due during the
-migration, is on ``rel_valid`` in *d* + 2.
+the cycles of a full search since the previous release. The rules under which it is on ``rel_valid`` two cycles after
+``now`` on the port reaches the slot are given in the interface document (Fansipan-PCR interface, section Release
+timing), and the slice bench checks every release that meets them. Its ``starve`` run places two one-entry slots
+early in half M - 1 while record M migrates 128 one-entry slots, and the second slot, which comes due during the
+migration, leaves in that cycle.
 
 Assertions
 ----------
