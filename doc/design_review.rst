@@ -6,7 +6,8 @@ case, its severity, the change made to the plan, and the test or run that covers
 the first review, rows S1 to S6 from a second review of the plan. Row F1 is a finding against release 1.0, and rows M1 to M9 come from a review of the migration-start change in
 release 1.1, which lets half M start to migrate beside an insertion in stage 1. Their directed cases were run in the
 simulator on a scratch copy of the slice back-end unit bench with the RTL unchanged, and a hold was judged necessary
-when a copy of the slice without it failed the same case.
+when a copy of the slice without it failed the same case. Rows D1 and D2 record the change of the release after the
+slice bench's ``starve`` run missed the ten-cycle bound during a migration (runs: Release during migration).
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,19 @@ when a copy of the slice without it failed the same case.
        bound or drop it. The model was changed so in release 1.1 (the cursor is an argument and the constant is
        gone).
      - Model unit checks of the start hold.
+   * - D1
+     - A migration into empty fine slots opens a slot in every frame, and each opening drops the full search in
+       flight. A one-entry slot early in half M - 1 that the lookahead has not read leaves 97 cycles after it came due
+       while record M migrates 128 one-entry slots, and 154 cycles when it starts 128 ns into the half.
+     - High
+     - The full search keeps its result when every slot opened during it lies after the slot found. A migration start,
+       an opening at or before the slot found, or any opening when nothing is found still repeats the search.
+     - ``starve`` run of the slice bench (*d* + 2), and the release schedule model in all ten runs.
+   * - D2
+     - A switch into the lookahead's first slot is held in every cycle with a migration append that opens a slot, so
+       during a migration the walk leaves each slot through a full search.
+     - Medium
+     - The switch is held only when the opened slot lies at or before the last slot of the lookahead, which must be
+       walked first or restarts the lookahead.
+     - Release schedule model in all ten runs, and the assertions that keep the lookahead's slots after the walk, in
+       order and ending at the frontier.
