@@ -151,7 +151,12 @@ All nine runs passed before and after, every one with 0 differences from the rel
 simulate 676 µs before and 671 µs after, and the sign-off's design and bench checks (``build/so_bench``) passed
 with all ten runs in 38 s, build included. ``random`` with seeds 3 to 14 also passed on the changed RTL with its
 assertions. The changed bench fails ``coarse``, ``random +seed=1``, ``throughput`` and ``starve`` on the old RTL
-(``build/cross``), which shows that the model follows the new rules.
+(``build/cross``), which shows that the model follows the new rules. With only the switch rule of the old RTL put
+back, the model reports differences in ``throughput``, ``coarse``, both ``random`` runs, ``rated`` and ``starve``
+(``build/mut/noswitch``), so the runs also reach the new switch rule.
+
+All ten runs also pass in the four-state simulator with 0 differences (``build/four_state``). As in earlier runs,
+its ``coarse`` and ``random`` runs send other descriptors than Verilator's.
 
 The top bench's twelve runs pass on the changed RTL (``build/top_runs``), and its ``latency`` run gives
 ``FIGURE due_to_egress_cycles 8``. ``make proofs`` gives the expected PASS and FAIL of its two tasks.
@@ -187,4 +192,4 @@ Not checked
 
 The sign-off's mutant, coverage and netlist checks were not run, and neither were synthesis, the layout or timing.
 The change adds two 26-bit compares ahead of the release state and of the switch, whose timing is therefore not yet
-known. The bench was not run in the four-state simulator.
+known.
