@@ -190,6 +190,7 @@ Mutant 95 no longer fails ``random +seed=2``.
 Not checked
 -----------
 
-The sign-off's mutant, coverage and netlist checks were not run, and neither were synthesis, the layout or timing.
-The change adds two 26-bit compares ahead of the release state and of the switch, whose timing is therefore not yet
-known.
+The change adds two 26-bit compares ahead of the release state and of the switch. Synthesis of the changed slice
+(``build/pcr_slice/synth``) meets the clock by its own estimate of the layout with 2 ps to spare (35,662 cells), and
+none of its 20 worst paths ends in the release. The layout, sign-off timing and the sign-off's mutant, coverage and
+netlist checks were not run on the change, so its timing after placement is not known.
