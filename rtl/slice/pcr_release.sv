@@ -317,6 +317,7 @@ module pcr_release (
 
   // the walk moves to the first slot ahead without a new search
   assign ahead_ready = ahead_count != 3'd0 && ahead[0].loaded;
+
   // A migration append that opens a slot up to the last one known must be walked first or restarts the lookahead,
   // so it holds the switch. One beyond it is taken in or left to the search as usual.
   assign switch_sealed = !cycle_b && state == STATE_FETCH && at_tail && walk_final && !skipped && ahead_ready
