@@ -44,7 +44,8 @@
       "+test=random +seed=2",
       "+test=bypass",
       "+test=rated",
-      "+test=start"
+      "+test=start",
+      "+test=starve"
     ]
   },
   "spec": "doc/plan.rst",
