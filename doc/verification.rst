@@ -151,6 +151,9 @@ run               what it does and checks                                       
                   the deep backlog described below
 ``records``       every coarse record of every slice, then a migration beside the       --
                   release, both described below
+``rated``         one descriptor every two cycles to slice 1 across three half          F1
+                  boundaries, at 900 MHz and at 16 ns a cycle, with SLICE1_MIGRATE
+                  read throughout (see Rated rate below)
 ================  ====================================================================  ============
 
 R6, R9 and R10 are covered by the floorplan, macro and timing checks, not by the
@@ -368,18 +371,14 @@ slot every two cycles, but it restarts with each walk that begins with a full
 search. After a long stall the same gaps drain at 2.3 cycles a release, as the
 ``basic`` run of the slice bench measures.
 
-The slice misses the ten-cycle bound from a slot coming due to the egress pins
-when a migration moves entries into empty fine slots at one a frame. A migration
-step that writes a head blocks a switch on close in its cycle and drops every
-full search in flight, so a slot that the walk has not switched to is found only
-after the migration. The slice bench's ``starve`` run (Slice bench, section Known
-misses) places two one-entry slots early in half M - 1 and 128 entries of one
-flow in separate slots of record M. The second slot leaves 97 cycles after it
-came due, the exact latency check fails, and the release schedule model agrees
-with the slice in every cycle. The run is kept out of the sign-off's run list
-because it fails on the design, and the RTL is unchanged in this release. The run
-record Release starved by migration gives the delay at other sizes and offsets
-and a candidate fix, which has been neither made nor checked.
+In release 1.1 the slice dropped every full search and held its switches
+while a migration moved entries into empty fine slots, so a slot that came due
+then waited for the migration to end. The slice bench's ``starve`` run found
+this, with the second of two one-entry slots released 97 cycles after it came
+due where the exact latency check requires 2. The release now keeps a search
+whose result lies before every slot opened during it, ``starve`` releases the
+slot after 2 cycles, and the run is in the slice's sign-off run list (runs:
+Release starved by migration, Release during migration).
 
 Mutants
 -------
@@ -425,28 +424,22 @@ left). These four survive the draw over all modules:
 
 The slice level is judged at a release on the slice bench alone, which is the
 slice's design bench, and this bench is its extra bench. In the whole run
-``slice_final_6`` of release 1.1 the slice bench catches 24 of 30 mutants over all modules
-(bar 26) and 16 of 20 in control logic (bar 14), and this bench adds none. The
-slice bench's rate write timing now catches the scrub frame never chosen and
-the frame counter reset to 2, which only this bench's rate write response
-caught before. Its cursor-lag phase catches the missing hold for an insertion
-bound for an earlier slot, and its slot train the lookahead's switch on close
-turned off. The slice's six survivors over all modules and four in control
-logic are given with the slice bench (Slice bench, section Mutants left). One
-of them came with the migration-start change: the start hold judged on the
-departure's half instead of the target slot's. The interface document now
-gives the start to the cycle, and the slice bench's ``start`` run catches it
-with the bench's migration start model (Slice bench, section Migration start
-model). The figure of 24 stays until the mutant check is run again.
-
-The slice bench has since gained its release schedule model, which times every
-release, insertion and migration. Run by hand on the mutant builds of that draw,
-it fails the fine-wheel search mask and the start hold judged on the departure's
-half in ``coarse``, and the control survivor that searches every empty result
-again (``search_closed`` held high) in six of the nine runs, which would make 26
-of 30 and 17 of 20. The four survivors that change no output pass every run with
-every release on time. The sign-off's mutant check has not been run with the
-model (runs: Mutant invariants).
+``slice_final_6`` of release 1.1 the slice bench catches 24 of 30 mutants over
+all modules (bar 26) and 16 of 20 in control logic (bar 14), and this bench
+adds none. The slice bench's rate write timing catches the scrub frame never
+chosen and the frame counter reset to 2, which only this bench's rate write
+response caught before. Its cursor-lag phase catches the missing hold for an
+insertion bound for an earlier slot, and its slot train the lookahead's switch
+on close turned off. Since that run the slice bench has gained its migration
+start model, which catches the start hold judged on the departure's half, and
+its release schedule model, which also catches the fine-wheel search mask and
+the control survivor that searches every empty result again
+(``search_closed`` held high). The sign-off's bench and mutant checks on the
+slice bench before the change of the release (``build/mut_slice``) catch 26 of
+30 and 17 of 20. The survivors, four over all modules and three in control
+logic, are given with the slice bench (Slice bench, section Mutants left). The
+figures at a release come from the whole sign-off run, which has not yet been
+made on the changed release.
 
 Running
 -------
