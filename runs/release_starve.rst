@@ -1,12 +1,16 @@
 Release starved by migration
 ============================
 
+This record keeps the slice bench's ``starve`` run as it failed on the release 1.1 RTL. The release has since been
+changed (runs: Release during migration), and ``starve`` passes and is in the sign-off's run list. The search change
+proposed below went in as written. The switch is held by an opening up to the last slot of the lookahead, not only up
+to the first slot ahead.
+
 Apart from a direct load by an insertion, the release reaches a new slot in one of two ways (Fansipan-PCR slice,
 section Release schedule). It switches from the walk's slot to the first slot that the lookahead holds ready, or it
 leaves the walk and makes a full search from the release position. While a migration moves the entries of record M
-into empty fine slots, it opens a slot in every frame, and that shuts both ways. The slice bench's ``starve`` run
-(Slice bench, section Known misses) sets up the case. It fails on the design and is kept out of the sign-off's run
-list. The RTL is unchanged in this release.
+into empty fine slots, it opens a slot in every frame, and on that RTL this shut both ways. The slice bench's ``starve`` run
+(Slice bench, section Runs) sets up the case.
 
 Run
 ---
@@ -75,7 +79,7 @@ The conditions in ``pcr_release`` and the hazards they guard against:
 Candidate fix
 -------------
 
-Neither change below has been made, simulated or reviewed.
+Neither change below had been made or simulated when the run was recorded.
 
 * Search. Keep the earliest slot opened since the request in a register, and drop a result only when nothing was
   found, a migration start came, or that slot is not after the found slot. Openings only add slots, so an opening
