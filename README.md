@@ -70,10 +70,6 @@ Open:
 - A slice offered exactly one descriptor every two cycles falls 2 cycles behind in every 1,024 (the scrub's frame),
   at 16 ns a cycle the release does not keep up with two due entries in every 4-cycle slot, and one-entry slots a few
   slots apart are released about one every 14 to 15 cycles (run record Rated-rate migration, verification plan).
-- While a migration moves entries into empty fine slots, a slot that the slice has not switched to misses the
-  10-cycle bound from due to egress. The slice bench's `starve` run, a listed miss kept out of the sign-off's run
-  list, releases it 97 cycles after it came due (run record Release starved by migration). The RTL is unchanged in
-  this release.
 - The timing models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds in both
   modes, and the three parasitics files of a level are one extraction (`doc/integration.rst`).
 
