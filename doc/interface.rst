@@ -154,12 +154,10 @@ is clamped to the horizon and keeps its place behind the earlier descriptors of 
 descriptors and ``ingress_ready`` falls once the queues in front of it are full.
 
 Half M starts to migrate in a cycle A of the slice's back end (every other cycle) once ``now`` has reached the start
-of half M - 1, every descriptor of half M - 2 has been released, and the descriptor in the first stage of the
-insertion, if any, is bound neither for a slot of half M - 2 nor for record M while that record is still empty. The
-cycle is given exactly under Migration start below. From then on the
-slice moves at least one entry of record M every four core cycles, whatever the egress and the release do, and
-finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration is therefore late only when that
-time runs past the start of half M.
+of half M - 1 and every descriptor of half M - 2 has been released, under the conditions given to the cycle under
+Migration start below. From then on the slice moves at least one entry of record M every four core cycles, whatever
+the egress and the release do, and finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration
+is therefore late only when that time runs past the start of half M.
 
 .. list-table:: Largest record that is certain to migrate in time, with the start at the beginning of half M - 1
    :header-rows: 1
@@ -175,10 +173,10 @@ time runs past the start of half M.
      - 127 entries
 
 A later start shortens the time by as much. It comes from an egress held while half M - 2 was due, and from the
-insertion in two cases only. A descriptor that took its ``now`` before ``now`` reached half M - 1 can still be placed
-in half M - 2, and it must be released before the start. The first entry of an empty record M holds the start back by
-one frame. Every other insertion, to record M once it holds an entry included, goes on beside the migration. Offers of one descriptor every two cycles to a slice therefore delay the start by no
-more than the release of the few descriptors that were in the pipeline when ``now`` reached half M - 1.
+insertion only through the two holds listed under Migration start: a descriptor still placed in half M - 2, and the
+first entry of an empty record M. Every other insertion, to record M once it holds an entry included, goes on beside
+the migration. Offers of one descriptor every two cycles to a slice therefore delay the start by no more than the
+release of the few descriptors that were in the pipeline when ``now`` reached half M - 1, and one frame.
 
 A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
 2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.
@@ -545,14 +543,15 @@ on ``rel_valid`` in cycle *r* only when all of the following hold:
   a pause can be one cycle apart.
 
 Within these bounds the cycle depends on how the slice reaches the descriptor. With the previous release in cycle
-*r*\ :sub:`0`, the next descriptor due and a credit held:
+*r*\ :sub:`0`, the next descriptor due and a credit held, it is on ``rel_valid`` in the cycle below. The same cycles
+hold while a coarse half-list migrates into the fine wheel (Fansipan-PCR slice, section Release during a migration).
 
 .. list-table::
    :header-rows: 1
 
    * - Descriptor
      - On ``rel_valid``
-   * - First of a slot, under the rules below, also while a coarse half-list migrates
+   * - First of a slot, under the rules below
      - *d* + 2
    * - Next of the same slot, or first of a slot that the slice had read ahead
      - *r*\ :sub:`0` + 2
@@ -575,11 +574,8 @@ The first descriptor of a slot is on ``rel_valid`` in *d* + 2 when all of the fo
 * A descriptor that came through the coarse wheel needs 512 cycles in the second rule instead of 16, and ``now`` must
   have entered the half before the slot's own half by *d* - 512.
 
-These rules hold while the slice migrates a coarse half-list into empty fine slots, because a migration writes only
-half M and an opening after the slot found does not cut a search short (Fansipan-PCR slice, section Release
-schedule). The slice
-bench checks every release that meets them, and its ``starve`` run releases a slot that comes due during a migration
-of 128 one-entry slots in *d* + 2.
+The slice bench checks every release that meets these rules, and its ``starve`` run releases a slot that comes due
+during a migration of 128 one-entry slots in *d* + 2.
 
 In the cycles of the plan (Fansipan-PCR plan, section Latency and throughput), ``now`` leaves the time base in cycle
 0 and reaches the slice's port through the spine repeater in cycle 1, which is *d*. The slice's input register holds

@@ -235,9 +235,8 @@ append that was in stage 1 in the cycle A before already makes it non-empty.
 
 An empty start moves M on at the end of cycle A. A started walker issues its first step in the next cycle A, writes
 in cycle B and commits in the cycle A after that, and ``evt_migrate`` passes through the walker's event register and
-the port register. The first entry's ``evt_migrate`` is therefore six cycles after the start, or eight when the
-release takes the tail read of that first cycle A for a head read, or later while a link write queue holds two
-entries or more. The interface document (Departure time, Migration start) gives these cycles at the ports.
+the port register. The interface document gives the resulting cycle of the first ``evt_migrate`` at the ports
+(Fansipan-PCR interface, section Migration start).
 
 An empty record completes at once and M advances. Otherwise the walker moves the entries in list order, one every
 frame when the tail read is free and one every two frames at worst. For each entry it reads the link word (cycle B)
@@ -494,18 +493,15 @@ Release during a migration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A migration into empty slots can open one slot every frame, and a search of three cycles then always sees an
-opening. The lookahead's searches are all cut short and only its direct captures add slots, so the walk reaches most slots
-through full searches. A full search keeps its result when every slot opened during it lies after the slot found.
+opening. The lookahead's searches are all cut short and only its direct captures add slots, so the walk reaches most
+slots through full searches. A full search keeps its result when every slot opened during it lies after the slot found.
 The migration writes only half M, and every slot that can be released during it lies before half M, so a full search
 for such a slot is never dropped by the migration. It is dropped only by the migration start, once per half, or by
 an insertion that opens a slot at or before the one found. The intervals above hold during a migration as well.
 
-The first entry of a slot leaves as soon as it is due, during a migration as at other times, once the walk has had
-the cycles of a full search since the previous release. The rules under which it is on ``rel_valid`` two cycles after
-``now`` on the port reaches the slot are given in the interface document (Fansipan-PCR interface, section Release
-timing), and the slice bench checks every release that meets them. Its ``starve`` run places two one-entry slots
-early in half M - 1 while record M migrates 128 one-entry slots, and the second slot, which comes due during the
-migration, leaves in that cycle.
+The first entry of a slot therefore leaves as soon as it is due, during a migration as at other times, once the walk
+has had the cycles of a full search since the previous release. The interface document gives the rules at the ports
+(Fansipan-PCR interface, section Release timing).
 
 Assertions
 ----------
