@@ -9,6 +9,15 @@ simulator on a scratch copy of the slice back-end unit bench with the RTL unchan
 when a copy of the slice without it failed the same case. Rows D1 and D2 record the change of the release after the
 slice bench's ``starve`` run missed the ten-cycle bound during a migration (runs: Release during migration).
 
+Rows D3 to D10 come from a review of that change, the release from release 1.1 to the present RTL. It was judged
+against what the release must keep: flow order, no release early, lost or repeated, the release of every slot opened,
+the lookahead's slots after the walk and in order, direct loads and flushes, the wrap of slot numbers, reset and scan,
+and every opening or migration start that falls in a full search or beside a switch. The RTL was left unchanged. The
+cases were run in the slice bench, in the eleven runs of the sign-off's bench check, ``random`` with seeds 3 to 30
+and the ``starve`` run at other slot counts and offsets. A checker bound to the slice in a scratch build compared
+every kept full search result and every switch with the occupancy bitmap, and each of its checks was seen to fail on
+a copy of the release without the rule it judges (runs: Release review). No fault was found.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -272,3 +281,83 @@ slice bench's ``starve`` run missed the ten-cycle bound during a migration (runs
        walked first or restarts the lookahead.
      - Release schedule model in all ten runs, and the assertions that keep the lookahead's slots after the walk, in
        order and ending at the frontier.
+   * - D3
+     - A full search result is kept although a slot opened during the search lies at or before it. The found slot is
+       rebuilt from the release position of the result cycle, and the search starts from the position of the request
+       cycle, so a position that moves between the two could hide such a slot.
+     - None
+     - None needed. In the search state the position moves only to an opening earlier than itself or on a migration
+       start, and both drop the result. No slot closes in the search state, because the walk leaves a slot only with
+       an empty prefetch queue and a flush comes only before the slot's first release.
+     - The checker tests each kept result against the bitmap and the opening of its cycle: 16,720 kept slots and 521
+       kept empty results, 3,288 of them with an opening during the search, none wrong. The position moved in 1,282
+       searches, all of them dropped, and no slot closed in the search state. A copy without ``search_opened`` fails
+       34 of 39 runs, ``basic`` with ``ERROR cycle 3729: flow 5 released descriptor 29 ahead of 25``.
+   * - D4
+     - An opening in the request or result cycle of a full search. A head committed in cycle *c* is in the bitmap
+       from *c* + 1, so the first level misses an opening in the request cycle *s* and both levels miss one in
+       *s* + 1.
+     - None
+     - None needed. ``search_opened`` is loaded with the opening of cycle *s* and collects those of *s* + 1, and the
+       opening of the result cycle is compared directly, so all three cycles are judged.
+     - Checker as in D3, with 1,959 openings in a request cycle (1,093 results kept after one) and 1,380 results kept
+       beside an opening in the result cycle.
+   * - D5
+     - An opening in the request cycle of the slot that the second level then finds, so the slot found is that
+       opening's own head.
+     - None
+     - None needed. The compare is at or before, so the result is dropped and the search repeated three cycles later.
+       Only an insertion, or a migration into half M whose slots wait for the migration to end, can cause it.
+     - 53 such drops in the runs above.
+   * - D6
+     - Openings no longer make a search stale outside the fetch state. A lookahead search still in flight when the
+       walk leaves, or a full search in flight at a direct load, could then be taken with an old result. Direct loads
+       and flushes must still take an earlier opening.
+     - None
+     - None needed. Lookahead searches are requested only in the fetch state and full searches only in the search
+       state. Every way out of the fetch state restarts the lookahead, which makes the search in flight stale, and a
+       direct load in the search state leaves a full result that the fetch state never reads. Direct loads and
+       flushes are unchanged.
+     - Checker: no search in flight outside its own state without being stale, across 2,359 insertion and 2,565
+       migration openings during full searches and 4,608 openings in the head state. The bench's exact latency and
+       not-early checks pass in every run.
+   * - D7
+     - A migration start during a full search raises the position to the start of half M - 1 and can leave the slot
+       found behind it.
+     - None
+     - None needed. A start in the request cycle or while the search runs makes it stale, and one in the result cycle
+       blocks the result.
+     - 138 starts in a result cycle in the runs above, none kept.
+   * - D8
+     - A switch into the lookahead's first slot in the cycle of a migration append that opens a slot beyond the
+       frontier, and a switch that passes an opening between the walk and the frontier.
+     - None
+     - None needed. A migration opening at or before the frontier holds the switch, whether it lies behind the walk
+       (flush or skip) or between the walk and the frontier (restart), so a restart never falls in a switch's cycle.
+       One beyond the frontier is captured after the pop or makes the lookahead's search stale. Insertions commit
+       only in cycle B and switches take place only in cycle A.
+     - Checker at every switch: no occupied slot or opening between the walk and its new slot, and no restart in the
+       cycle. 1,252 switches beside a migration opening beyond the frontier (41 with a capture, 298 on a close) and
+       29 switches on close held. A copy that holds no switch for a migration opening fails 24 of 39 runs, 8 on the
+       release's assertion that keeps the lookahead after the walk and ``random +seed=22`` with ``ERROR cycle 21120:
+       flow 1023 released descriptor 3399 ahead of 3366``.
+   * - D9
+     - Every slot opened must be released, and a slot due during a migration must still leave in *d* + 2, although
+       a full search can be dropped again and again.
+     - None
+     - None needed. A drop needs an opening at or before the slot found, and the next search finds that opening or
+       an earlier slot, so a run of drops opens ever earlier slots and ends within the 256 slots of the wheel. A
+       migration opens only slots of half M, which lie after every slot that can leave during it.
+     - Drain checks of every run. ``starve`` with 16, 32, 64, 96 and 128 entries and the second slot 128 to 1,024 ns
+       into the half gives 2 cycles in all 40 cases. At 64 ns both early slots share a slot and the bench reports
+       ``descriptor 0 not held to the exact latency``, a limit of the stimulus.
+   * - D10
+     - The wrap of slot numbers, a reset during a search, and scan.
+     - None
+     - None needed. Every new compare takes the 26-bit signed difference of slots less than 256 apart, and
+       ``found_slot`` adds its carry modulo 2\ :sup:`26`. ``search_opened`` and ``search_open_slot`` have no reset and
+       are loaded by each request before its result can read them, since ``search_done`` is reset. Scan is
+       unchanged.
+     - ``reset`` run, and ``reset``, ``basic``, ``coarse``, ``starve`` and ``random`` seeds 3 and 4 in the four-state
+       simulator with the checker. 278 kept results carried into the next 256 slots. The wrap itself is not covered,
+       because the bench starts ``now`` at zero after every reset.
