@@ -9,14 +9,15 @@ simulator on a scratch copy of the slice back-end unit bench with the RTL unchan
 when a copy of the slice without it failed the same case. Rows D1 and D2 record the change of the release after the
 slice bench's ``starve`` run missed the ten-cycle bound during a migration (runs: Release during migration).
 
-Rows D3 to D10 come from a review of that change, the release from release 1.1 to the present RTL. It was judged
+Rows D3 to D11 come from a review of that change, the release from release 1.1 to the present RTL. It was judged
 against what the release must keep: flow order, no release early, lost or repeated, the release of every slot opened,
 the lookahead's slots after the walk and in order, direct loads and flushes, the wrap of slot numbers, reset and scan,
 and every opening or migration start that falls in a full search or beside a switch. The RTL was left unchanged. The
 cases were run in the slice bench, in the eleven runs of the sign-off's bench check, ``random`` with seeds 3 to 30
 and the ``starve`` run at other slot counts and offsets. A checker bound to the slice in a scratch build compared
 every kept full search result and every switch with the occupancy bitmap, and each of its checks was seen to fail on
-a copy of the release without the rule it judges (runs: Release review). No fault was found.
+a copy of the release without the rule it judges (runs: Release review). No fault of the RTL was found. Row D11 is
+open against the run given as the cover of D1.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +362,15 @@ a copy of the release without the rule it judges (runs: Release review). No faul
      - ``reset`` run, and ``reset``, ``basic``, ``coarse``, ``starve`` and ``random`` seeds 3 and 4 in the four-state
        simulator with the checker. 278 kept results carried into the next 256 slots. The wrap itself is not covered,
        because the bench starts ``now`` at zero after every reset.
+   * - D11
+     - Row D1 gives the ``starve`` run as the cover of the kept full search, but ``starve`` never keeps a full search
+       result beside an opening, because its second slot is reached by a switch on close. A copy of the release that
+       drops a full search for any opening during it, as before the change, with the new switch rule kept, releases
+       the slot in *d* + 2 in ``starve`` at all 40 slot counts and offsets of D9. It fails the other runs only on the
+       release schedule model (``ERROR cycle 7863: release schedule: no release, the model releases descriptor 52``
+       in ``coarse``). A variant of ``starve`` in a scratch bench that places flow 61 only after the migration has
+       begun also passes on that copy, since the insertion is loaded directly.
+     - Low
+     - Open. Name the release schedule model in all runs as the cover of D1, or add a run in which a slot due during
+       a migration can be reached only through a full search.
+     - ``starve`` variants, the nine named runs and ``random`` seeds 1 to 30 on the copy (runs: Release review).
