@@ -16,8 +16,8 @@ and every opening or migration start that falls in a full search or beside a swi
 cases were run in the slice bench, in the eleven runs of the sign-off's bench check, ``random`` with seeds 3 to 30
 and the ``starve`` run at other slot counts and offsets. A checker bound to the slice in a scratch build compared
 every kept full search result and every switch with the occupancy bitmap, and each of its checks was seen to fail on
-a copy of the release without the rule it judges (runs: Release review). No fault of the RTL was found. Row D11 is
-open against the run given as the cover of D1.
+a copy of the release without the rule it judges (runs: Release review). No fault of the RTL was found. Row D11 found that
+the run first given as the cover of D1 does not reach it, and D1 now names the model that does.
 
 .. list-table::
    :header-rows: 1
@@ -273,14 +273,15 @@ open against the run given as the cover of D1.
      - High
      - The full search keeps its result when every slot opened during it lies after the slot found. A migration start,
        an opening at or before the slot found, or any opening when nothing is found still repeats the search.
-     - ``starve`` run of the slice bench (*d* + 2), and the release schedule model in all ten runs.
+     - The release schedule model in all eleven runs: a copy that drops the full search for any opening fails
+       ``coarse`` on it (row D11). The ``starve`` run (*d* + 2) reaches its slot by a switch and covers D2.
    * - D2
      - A switch into the lookahead's first slot is held in every cycle with a migration append that opens a slot, so
        during a migration the walk leaves each slot through a full search.
      - Medium
      - The switch is held only when the opened slot lies at or before the last slot of the lookahead, which must be
        walked first or restarts the lookahead.
-     - Release schedule model in all ten runs, and the assertions that keep the lookahead's slots after the walk, in
+     - ``starve`` run of the slice bench (*d* + 2), the release schedule model in all eleven runs, and the assertions that keep the lookahead's slots after the walk, in
        order and ending at the frontier.
    * - D3
      - A full search result is kept although a slot opened during the search lies at or before it. The found slot is
@@ -371,6 +372,7 @@ open against the run given as the cover of D1.
        in ``coarse``). A variant of ``starve`` in a scratch bench that places flow 61 only after the migration has
        begun also passes on that copy, since the insertion is loaded directly.
      - Low
-     - Open. Name the release schedule model in all runs as the cover of D1, or add a run in which a slot due during
-       a migration can be reached only through a full search.
+     - Closed by naming the release schedule model in all runs as the cover of D1, whose ``coarse`` run fails on
+       that copy. A run in which a slot due during a migration can be reached only through a full search was not
+       added.
      - ``starve`` variants, the nine named runs and ``random`` seeds 1 to 30 on the copy (runs: Release review).

@@ -5,7 +5,8 @@ The change of the release since release 1.1 (run record Release during migration
 openings after the slot found, counts openings as stale only for the lookahead's searches, and holds a switch only for
 a migration opening at or before the frontier. It was reviewed in the slice bench with the RTL unchanged, and the
 cases it was judged on are rows D3 to D11 of the design review. No fault of the RTL was found, but the ``starve``
-run does not reach the kept full search that row D1 gives it as its cover.
+run does not reach the kept full search that row D1 first gave it as its cover. D1 now names the release schedule
+model, whose ``coarse`` run fails on a copy with the old search rule.
 
 Checker
 -------
