@@ -434,12 +434,10 @@ on close turned off. Since that run the slice bench has gained its migration
 start model, which catches the start hold judged on the departure's half, and
 its release schedule model, which also catches the fine-wheel search mask and
 the control survivor that searches every empty result again
-(``search_closed`` held high). The sign-off's bench and mutant checks on the
-slice bench before the change of the release (``build/mut_slice``) catch 26 of
-30 and 17 of 20. The survivors, four over all modules and three in control
-logic, are given with the slice bench (Slice bench, section Mutants left). The
-figures at a release come from the whole sign-off run, which has not yet been
-made on the changed release.
+(``search_closed`` held high). In the whole sign-off run ``slice_final_7`` of
+release 1.2 the slice bench catches 27 of 30 and 17 of 20, above both bars.
+The survivors, three over all modules and three in control logic, are given
+with the slice bench (Slice bench, section Mutants left).
 
 Running
 -------

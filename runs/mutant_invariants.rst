@@ -333,3 +333,19 @@ mutant 15 caught the slice reaches at least 25, one short of the bar. The other 
 design holds the start and the mutant does not, needs a descriptor held before stage 0 for a whole half and is not
 reached. The start model alone leaves out starts that wait for a release. The release schedule model above compares every
 ``evt_migrate`` in every run, and it catches mutant 15 in ``coarse`` as well.
+
+Release 1.2
+-----------
+
+The whole sign-off run of the slice on the release change (``slice_final_7``, with the eleven runs of the slice bench
+as its design bench) passes the mutant check at the release bar::
+
+    all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 4 set aside)
+    control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The draw changed with the RTL of the release, so its numbers differ from the table above. The survivors are the
+link queue count kept through ``rst`` (29), the link queue addresses cleared by ``rst`` (32) and bit 9 of the
+walker's stage B pointer (33), which the assertions keep, and in control logic the payload write on ``op_valid``
+(92), the direct load's ``i == 0`` constant (96) and ``walk_leave`` in the clear of ``walk_final`` (102). The coarse
+record head written on another record's append (16) was set aside by the check's rule and drawn again. The top's
+check gives 26 of 30 and 16 of 20 in its run ``top_final_8``, as before.
