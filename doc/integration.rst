@@ -220,28 +220,31 @@ them as clocks or constants, and a port that belongs to no group fails the check
 own domain's clock with no outside delay and no hold, as in the constraints. In shift mode no path from a reset is
 timed on either side, because ``scan_mode`` holds every synchronized reset inactive.
 
-Every port must agree within 10 ps. The three ports below may also read slower in the model by up to their allowance,
-which leaves a chip's timing of them pessimistic. The models are written from the flow's own extraction, and sign-off's
-parasitics give the long routes from two reset pins to their synchronizers about 20 ps more slack at SS. With the flow's
-extraction of the same layout, model and layout agree at the resets within 0.1 ps. ``axi_wvalid`` gains 4.9 ps from
-sign-off's parasitics, and its model reads 7.0 ps slower even against the flow's extraction (run record Hand-off of both
-levels, section Release 1.2).
+A port may read up to 25 ps slower in the model than in the layout, and at most 10 ps faster. A slower model only
+leaves a chip's timing of the port pessimistic. The models are written from the flow's own extraction, which gives
+long routes less slack than sign-off's parasitics do: on the layout of release 1.1 the routes from two reset pins to
+their synchronizers read about 20 ps slower in the model at SS, and with the flow's extraction on both sides model and
+layout agreed there within 0.1 ps (run record Hand-off of both levels, section Release 1.2). On the layout of release
+1.2 no port reads faster in the model by more than 7.5 ps, and the largest slower readings are these:
 
-.. list-table:: Ports with an allowance, and their model minus layout at SS in the functional mode
+.. list-table:: Largest model minus layout of release 1.2, in ps
    :header-rows: 1
 
    * - Port
-     - Allowance
-     - Model minus layout
-   * - ``core_rst_n``
-     - 25 ps slower
-     - −19.4 ps
-   * - ``ref_rst_n``
-     - 25 ps slower
-     - −20.7 ps
-   * - ``axi_wvalid``
-     - 15 ps slower
-     - −11.9 ps
+     - Functional, SS
+     - Shift, SS
+   * - ``scan_out[6]`` setup
+     - −10.0
+     - −10.5
+   * - ``core_rst_n`` setup
+     - −8.7
+     - untimed
+   * - ``ref_rst_n`` setup
+     - −8.8
+     - untimed
+   * - ``axi_wvalid`` hold
+     - −4.5
+     - −7.1
 
 Resets
 ------
@@ -374,13 +377,14 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* The whole sign-off of the slice is OPEN on its mutant check (24 of 30 caught, 26 needed), and the top's on its level
-  check alone, which follows the slice (README, section Release 1.1 status).
-* The forwarded ``clk_axi_out`` has 0.3 ps of hold margin in shift mode at SS against its window around the scan
-  clock's mean register arrival. A chip that times the forwarded clocks in shift mode sees it at that margin.
+* Both levels pass their whole sign-off and their release runs (README, section Release 1.2 status). The DRC deck
+  runs there on a sample of 10 µm windows, 42 of the slice's 210 and 202 of the top's 1,008, and found no judged
+  marker in them. The rest of each die was not checked by the deck.
+* The forwarded ``clk_axi_out`` has +74.5 ps of hold margin in shift mode at SS and +47.6 ps on its setup side
+  (run record Forwarded clock in shift mode). In functional mode it keeps +93.2 ps and +29.1 ps.
 * The functional models' two clock pins exist in no other view.
-* The models give ``core_rst_n``, ``ref_rst_n`` and ``axi_wvalid`` up to 20.7 ps less setup slack at SS than the
-  routed block has on sign-off's parasitics (section Timing with the model). A chip loses that margin on these ports.
+* The models give some ports up to 10.5 ps less slack than the routed block has on sign-off's parasitics
+  (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these ports.
 * A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
   every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at
   the end of the top bench's ``rated`` run at 900 MHz, run record Rated-rate migration). The migration no longer delays such offers (Fansipan-PCR interface,

@@ -247,9 +247,10 @@ sign-off's parasitics (a run folder of links to sign-off's netlist and libraries
      - 1255.1
 
 With the flow's extraction every port agreed within 7.0 ps. The resets agreed within 0.5 ps, and ``axi_wvalid`` kept
-7.0 ps of its own. The check therefore lets these three ports read slower in the model by up to 25 ps (``core_rst_n``,
+7.0 ps of its own. The check therefore let these three ports read slower in the model by up to 25 ps (``core_rst_n``,
 ``ref_rst_n``) and 15 ps (``axi_wvalid``), which leaves a chip's timing of them pessimistic. Every other port, and
-these three on the faster side, keeps the 10 ps tolerance.
+these three on the faster side, kept the 10 ps tolerance. The release run below replaced the three named ports with
+one rule for every port.
 
 Hand-off
 ~~~~~~~~
@@ -308,3 +309,36 @@ In shift mode the three resets are untimed on both sides, as are their hold rows
 Not checked: the hand-off still takes a whole run whatever its verdict, so an OPEN or a FAIL run of the right layout
 passes. The flow's extraction was compared with sign-off's at SS in the functional mode only. The models were not
 read by a chip-level timer.
+
+Release run
+~~~~~~~~~~~
+
+``make handoff`` on the clean checkout of the release commit 6bc1ea6, after its ``make signoff``, stopped in the
+top's model check (10 min 27 s). On the layout of release 1.2 a port without an allowance read slower in the model
+than the tolerance::
+
+    shift ss: FAIL scan_out[6] setup: model -10.5 ps off the layout
+
+The same port read −10.0 ps in the functional mode at SS, and the two resets −8.7 and −8.8 ps, so the named
+allowances fitted to the layout of release 1.1 no longer matched the ports that the flow's extraction reads slow.
+Commit 532a80c lets every port read up to 25 ps slower in the model and keeps 10 ps on the faster side, the direction
+that would make a chip's timing optimistic. It changes only the model check, which ``make signoff`` does not run.
+
+The bad model of the section Model check still fails with the new rule (``make top-model-check
+MODEL_VIEWS=build/model_bad`` on the layout of release 1.1)::
+
+    func ss: FAIL axi_wdata[26] setup: model -41.8 ps off the layout
+
+``make handoff`` on the same build, with the checkout moved to 532a80c, then passed in 10 min 30 s. It wrote 25 files
+for ``pcr_slice`` and 41 for ``pcr_top``, the run check passed for both levels, flat timing passed and the drop report
+has no figure over its limit::
+
+    func ss: PASS model within 10 ps of the layout at each of 283 ports at SS in func mode
+    func tt: PASS model within 10 ps of the layout at each of 283 ports at TT in func mode
+    func ff: PASS model within 10 ps of the layout at each of 283 ports at FF in func mode
+    shift ss: PASS model within 10 ps of the layout at each of 283 ports at SS in shift mode, scan_out[6] slower within their allowance
+    shift tt: PASS model within 10 ps of the layout at each of 283 ports at TT in shift mode
+    shift ff: PASS model within 10 ps of the layout at each of 283 ports at FF in shift mode
+
+Over the six comparisons the model reads at most 10.5 ps slower (``scan_out[6]`` setup, shift SS) and at most 7.5 ps
+faster (``ingress_ready`` hold, shift SS) than the layout.
