@@ -225,5 +225,7 @@ Open at this release
 * The SRAM macros have typical views only, so every path through a macro is an estimate at SS and FF. The three
   parasitics files of a level are one extraction.
 * The DRC deck judges a sample of windows of each die, as given above.
+* The slice bench's release schedule model keeps the RTL's structure, so it checks the documented schedule but would
+  share a fault written into both (slice bench notes, section Release schedule model).
 * The hand-off accepts a whole sign-off run whatever its verdict. The timing models have not been read by a
   chip-level timer.

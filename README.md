@@ -64,6 +64,8 @@ Open:
 - A slot due during a migration that only a full search can reach is covered by the release schedule model in the
   random and `coarse` runs, not by a directed run (design review row D11).
 - The DRC deck judges a sample of windows of each die, as given in the targets.
+- The slice bench's release schedule model keeps the RTL's structure, so it checks the documented schedule but would
+  share a fault written into both (slice bench notes, section Release schedule model).
 - The hand-off accepts a whole sign-off run whatever its verdict, and the timing models have not been read by a
   chip-level timer. The models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds
   in both modes, and the three parasitics files of a level are one extraction (`doc/integration.rst`).
