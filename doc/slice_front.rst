@@ -243,7 +243,7 @@ Departure, clamp and stale rule
 
 The clamp limit is ``L = (horizon_half + 2 × COARSE_SLOTS) × 8192`` ns, taken modulo 2\ :sup:`32` ns, which in Q32.8
 is ``horizon_half + 2 × COARSE_SLOTS`` in bits [39:21] and zero below. ``pcr_flow_state`` takes ``COARSE_SLOTS`` as a
-parameter from ``pcr_slice``, and the default of 32 gives 64 halves. Every compare is the sign of the 40-bit difference of two Q32.8
+parameter from ``pcr_slice``, and the default of 16 gives 32 halves. Every compare is the sign of the 40-bit difference of two Q32.8
 values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``last``:
 
 .. list-table::
@@ -395,12 +395,24 @@ Unit benches
 
 The benches in ``tests/unit/slice_front`` drive ``pcr_slice_in`` and ``pcr_flow_state`` together, with their banks,
 and check every departure against a sequential model of the rules above kept in the bench. The model applies the
-operations in the order in which they were issued, with the ``now`` and ``horizon_half`` of the stages named above. The
-bench's own models of ``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return
-unknown data after an idle or write cycle, so that a stray use of such data shows in four-state simulation. The bench
-also checks the operation choice (scrub period and address, rate writes first, ``late``, credits), the placement
-queue bound of 8, and that no control signal is unknown after reset. Each run ends with a count of the forwarding cases
-that it reached, and fails when its own cases were not reached.
+operations and the scrub's visits in the order in which they were issued, with the ``now`` and ``horizon_half`` of the
+stages named above. A visit that replaces a word keeps the old word for the writers issued 2, 4 or 6 cycles after it,
+and a visit with a writer of its word and bank 2, 4 or 6 cycles before it writes nothing. The bench's own models of
+``fakeram_256x64`` and ``fakeram7_256x32`` write plainly (the kit's model ORs writes) and return unknown data after an
+idle or write cycle, so that a stray use of such data shows in four-state simulation. One cycle after every write of
+a descriptor, rate write or visit, the bench compares the word in its memory model with the model's per-byte time and
+``last``.
+
+The bench also checks the operation choice (rate writes first, ``late``, credits, no ``op_kind`` 2), the placement
+queue bound of 8, and that no control signal is unknown after reset. The scrub is checked at the memory models: a
+read of a bank that is not the operation's is a visit. In the second cycle of every frame from 0 to 507 the visits
+must be exactly the banks left in the period less the operation's bank, at the period's word address and on
+``scrub_banks`` and ``scrub_addr`` alike, and no operation may stand in frame 507 while a bank is left. Every bank
+must be read once in every period, no visit may fall in the first cycle of a frame or in frames 508 to 511, and two
+visits of one word may lie at most 263,158 cycles apart. Around ``rst`` the bench checks that no bank is written
+once ``rst`` has acted, that the walk writes only zeros, and that the first visit reads after the walk's last write.
+Each run ends with a count of the forwarding and visit cases that it reached, and fails when its own cases were not
+reached.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +422,36 @@ that it reached, and fails when its own cases were not reached.
    * - ``slice_front_tb +test=forward``
      - Back-to-back descriptors of one flow, rate writes just before and after descriptors of their flow, the four
        flows of one word address, descriptors of length zero, and descriptors and rate writes 2, 4 and 6 cycles before
-       and after a scrub of their word.
+       and after a visit of their word and bank.
    * - ``slice_front_tb +test=clamp``
      - Departures clamped to ``L`` - 1 ns, a moving ``horizon_half``, departures of exactly ``L`` - 1/256 ns and
        ``L``, lasts that read as 2 ms ahead after ``now`` has moved on by 2\ :sup:`32` ns less 2 ms, ``late`` holding
        descriptors back while a rate write goes through, and the placement credits.
    * - ``slice_front_tb +test=scrub``
-     - All flows aged past 2\ :sup:`30` ns, then bank 0 loaded by traffic in every frame for a full scrub round, part
-       of it on the next word to be scrubbed. Every scrub comes 1,024 cycles after the last with the next address,
-       every word is visited, first writes to an old word 2, 4 and 6 cycles before its scrub survive, and a final jump
-       of ``now`` makes any ``last`` that the scrub missed read as 100 µs ahead.
+     - All flows aged past 2\ :sup:`30` ns, then bank 0 loaded by traffic in every frame for a full round of 256
+       periods, part of it on the next word to be visited, so that the scrub takes frame 507 of every period. First
+       writes to an old word 2, 4 and 6 cycles before its visit survive, and a final jump of ``now`` makes any
+       ``last`` that the scrub missed read as 100 µs ahead.
    * - ``slice_front_tb +test=random``
      - 20,000 random descriptors and rate writes over 12 flows in three words, with random ``late``, ``place_pop``,
-       send gaps, ``now`` steps and ``horizon_half``.
+       send gaps, ``now`` steps and ``horizon_half``, and a ``rst`` in the middle.
+   * - ``slice_front_tb +test=sustained``
+     - All flows aged past 2\ :sup:`30` ns, then one descriptor every two cycles over the 16 flows of words 0 to 3
+       (all four banks) for 131,584 frames, first sent one cycle and then two cycles before the frame that issues
+       it. No frame may be empty or taken by the scrub, and every other word must be replaced. Then four periods of
+       one descriptor every two cycles of bank 2, with one of bank 3 in frame 300 of the second and fourth: the scrub
+       must take frame 507 of the first and third and no frame of the others. A final jump of ``now`` makes any
+       ``last`` that the scrub missed read as 100 µs ahead.
+   * - ``slice_front_tb +test=visits``
+     - All flows aged past 2\ :sup:`30` ns. A descriptor that runs 16 µs ahead, or a rate write, of one word and bank
+       issued 2, 4 or 6 cycles before the visit of frame 0, which must leave the bank to it, and a descriptor or rate
+       write issued 2, 4 or 6 cycles after a visit that replaced its word. The descriptor gets the departure from
+       ``now``, the rate write puts the old ``last`` back, and the next visit of the word, a round later, must replace
+       it. Ends with the jump of ``now`` of the ``sustained`` run.
+   * - ``slice_front_tb +test=visit_reset``
+     - Every ``last`` older than 2\ :sup:`30` ns, and ``rst`` 0 to 6 cycles after the reads of the visit in frame 0
+       of period 1, which would replace all four words. The walk writes every word again, and the visits start again
+       at frame 0 with word address 0.
    * - ``memory_tb``
      - ``pcr_rf_128x64`` and the macro model against an array: masked writes (full, either slot, random), reads of
        the word being written (about a fifth of all reads), and idle cycles. ``pcr_sram_256x64`` and
@@ -430,6 +459,12 @@ that it reached, and fails when its own cases were not reached.
 
 The file lists ``slice_front.f`` and ``memory.f`` name the sources, from the project's root. Both benches build in
 Verilator with ``--binary --timing --assert --timescale 1ns/1ps -Wno-ZERODLY`` (the clock's half period comes from
-the ``+period_ns`` plusarg, 1.111 ns by default) and run in the four-state simulator from the same lists. A bench
-prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. All five runs take well under a second
-each.
+the ``+period_ns`` plusarg, 1.111 ns by default). ``tests/unit/slice_front/run.sh`` builds both from a source root,
+the checkout by default or a copy with the release 1.3 patches applied, runs every run that the bench defines and
+exits non-zero on any failure. A bench prints ``BENCH PASS`` last when it passes, and stops with an error otherwise.
+The longest run, ``sustained``, takes under a second.
+
+The bench above is release 1.3's, as the engineering change patches make it. Release 1.2's bench is the one in the
+repository without the patches. It models the reserved scrub frame, and it still takes ``L`` as 64 halves past
+``horizon_half`` while the default of 16 coarse slots gives 32, so its ``forward``, ``clamp`` and ``random`` runs
+fail on the release 1.2 RTL with a clamped departure 32 halves short of the bench's (runs: Sustained rate).

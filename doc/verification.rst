@@ -316,9 +316,14 @@ Rated rate
 The ``rated`` run offers slice 1 one descriptor every two cycles across three half boundaries whose records hold 24
 entries each, at 900 MHz and at 16 ns a cycle, with the other slices taking the cycles in between around each
 boundary. SLICE1_MIGRATE is read throughout, and each read must show the entries that the latest start (as in the
-``records`` run) and 4 cycles an entry plus 4 give, with 8 cycles for the counter path. Every offer must be taken
-within 4 cycles plus 2 a scrub period. The run fails on the 1.0 RTL, whose start waits for a cycle A without an
-insertion (runs: Rated-rate migration).
+``records`` run) and 4 cycles an entry plus 4 give, with 8 cycles for the counter path. The run fails on the 1.0 RTL,
+whose start waits for a cycle A without an insertion (runs: Rated-rate migration).
+
+In release 1.3 every offer must be taken within 4 cycles. After the records, every eighth offer goes to a flow of
+another flow-state bank (flow 74 of slice 1 beside flow 73), so that the scrub shares the frames of slice 1 and takes
+none of its own (slice front end, Scrub). Release 1.2's bench allows 2 cycles more a scrub period, because release
+1.2 reserves frame 0 of every 512 for the scrub, and the run with the release 1.3 rule fails on the release 1.2 RTL
+(runs: Sustained rate).
 
 Rate write response
 -------------------
@@ -332,6 +337,15 @@ came within 64 core cycles before *w*. The ``rate_write`` run ends with fifteen 
 slice can first issue from four frames before a scrub frame to three frames after it. The runs time 336 responses
 together, in both phases of ``clk_axi_out``, across the relock and in the scrub's frame.
 
+In release 1.3 a frame belongs to the scrub only when it is frame 507 of a period whose frames 0 to 506 all carried a
+descriptor or rate write of one bank. The bench cannot see a slice's frames, so it takes frame 507 as the scrub's
+only while it fills slice 1 itself: for each of the fifteen writes, 700 zero-length descriptors of two flows of bank
+0 of slice 1 are offered from 200 cycles before the period starts, more than the slice takes by frame 507, and the
+write goes to a third flow of bank 0 from 18 to 4 cycles before frame 507 starts. The run fails when the fill was not
+accepted from at least 50 cycles before the period to the end of frame 507, or when fewer than two writes met the
+scrub's frame. No other run keeps a slice busy with one bank for a whole period, so elsewhere no frame belongs to
+the scrub. The reference model's ``rate_response_cycle`` takes the periods filled with one bank as an argument.
+
 Both new checks were seen to fail on the mutants of the sign-off draw that move these times, run by hand with their
 repeat commands: the walk of slice 1 flagged as ended one cycle after its reset moves the frames of that slice, and
 its responses come two cycles late (``rate_write``, ``reset_xfer`` and ``records`` fail), a frame counter that
@@ -339,6 +353,26 @@ starts at 2 after reset moves the scrub's frame one frame earlier, and a write i
 (``rate_write`` fails), and the walker's refusal
 flag of slice 1 held low lets the release take the tail read in every frame, so record T finishes 104 cycles later
 than in the design, 84 cycles into half T, and an offer waits 43 cycles (``records`` fails).
+
+Sustained rate
+--------------
+
+Release 1.3 lets the scrub share the slice's frames, so that a slice sent exactly one descriptor every two cycles
+keeps up for good (interface document, Slice ports). Three benches check it:
+
+* The slice bench's ``sustained`` run sends one descriptor every two cycles for a visit period of the scrub and one
+  period more in each phase of the frame, and fails when an offer waits longer than the first one or when more
+  than 3 descriptors are sent and not credited (Slice bench, section Runs).
+* The top bench's ``rated`` run allows no wait beyond 4 cycles (Rated rate).
+* The slice front-end unit bench reads the scrub's visits at its memory models: every bank once in every period,
+  no frame taken while the load uses two banks, frame 507 taken exactly when one bank is left, the hazards of a
+  writer 2, 4 or 6 cycles before or after a visit, and ``rst`` in the middle of a visit (Slice front end, section
+  Unit benches).
+
+Release 1.2's benches are those in the repository. Release 1.3's are the same with ``eco/10-sustained-test.patch``
+and ``eco/30-scrub-bench.patch`` applied after the RTL patch ``eco/20-scrub-rtl.patch``, and its run list adds
+``+test=sustained`` to the slice bench's. The slice bench's ``sustained`` run and the top bench's ``rated`` run fail on
+the release 1.2 RTL and pass on release 1.3 (runs: Sustained rate).
 
 Limits
 ------
