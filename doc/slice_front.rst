@@ -459,10 +459,11 @@ reached.
 
 The file lists ``slice_front.f`` and ``memory.f`` name the sources, from the project's root. Both benches build in
 Verilator with ``--binary --timing --assert --timescale 1ns/1ps -Wno-ZERODLY`` (the clock's half period comes from
-the ``+period_ns`` plusarg, 1.111 ns by default). ``tests/unit/slice_front/run.sh`` builds both from a source root,
-the checkout by default or a copy with the release 1.3 patches applied, runs every run that the bench defines and
-exits non-zero on any failure. A bench prints ``BENCH PASS`` last when it passes, and stops with an error otherwise.
-The longest run, ``sustained``, takes under a second.
+the ``+period_ns`` plusarg, 1.111 ns by default) and run in the four-state simulator from the same lists.
+``tests/unit/slice_front/run.sh`` builds both in Verilator from a source root, the checkout by default or a copy with
+the release 1.3 patches applied, runs every run that the bench defines and exits non-zero on any failure. A bench
+prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. The longest run, ``sustained``, takes
+under a second.
 
 The bench above is release 1.3's, as the engineering change patches make it. Release 1.2's bench is the one in the
 repository without the patches. It models the reserved scrub frame, and it still takes ``L`` as 64 halves past
