@@ -178,8 +178,9 @@ first entry of an empty record M. Every other insertion, to record M once it hol
 the migration. Offers of one descriptor every two cycles to a slice therefore delay the start by no more than the
 release of the few descriptors that were in the pipeline when ``now`` reached half M - 1, and one frame.
 
-A slice scrubs every flow-state word within 262,144 core cycles and replaces a ``last`` that lies more than
-2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any length of time is treated as a new flow.
+A slice visits every flow-state word once in every 262,144 core cycles, two visits of a word at most 263,158 cycles
+apart, and replaces a ``last`` that lies more than 2\ :sup:`30` ns behind ``now`` with ``now``, so a flow idle for any
+length of time is treated as a new flow.
 
 Migration start
 ~~~~~~~~~~~~~~~
@@ -244,8 +245,8 @@ The four conditions cover every case that the ports can set up, as follows:
 * When the release is held (no release credit), half M - 2 leaves the fine wheel late and the start waits for it.
   From the second cycle after the ``now`` given reaches half M, ``late`` stops the issue of descriptors, and the last
   descriptor issued before reaches stage 1 ten cycles after its issue, or later under a hold in stage 0.
-* After ``rst`` the frames, M = 2 and the empty fine wheel start afresh. The initialization walk and the scrub
-  frames, like rate writes, move only the cycles in which descriptors are issued, and so which descriptor is in stage
+* After ``rst`` the frames, M = 2 and the empty fine wheel start afresh. The initialization walk and the frames
+  that the scrub takes for itself, like rate writes, move only the cycles in which descriptors are issued, and so which descriptor is in stage
   1 in a cycle A.
 
 Egress
@@ -287,8 +288,9 @@ The response comes at a fixed time, which is also the delay with which a rate ch
 cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice starts at most one
 operation in every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which
 ``ingress_ready`` is high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame
-in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0, and the frame that starts in cycle *R* - 3 + 1,024\ *j* belongs to the
-scrub. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
+in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0. The frame that starts in cycle *R* - 3 + 1,024\ *j* + 1,014 belongs to
+the scrub when every frame from cycle *R* - 3 + 1,024\ *j* up to it carried a descriptor or rate write of one and the
+same flow-state bank (Slice ports, sustained rate), and is an ordinary frame otherwise. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
 handled as follows:
 
 .. list-table::
@@ -297,12 +299,13 @@ handled as follows:
    * - Step
      - Cycle
    * - Issued by the slice
-     - *c*, the first cycle from *w* + 7 on that starts a frame other than the scrub's
+     - *c*, the first cycle from *w* + 7 on that starts a frame that does not belong to the scrub
    * - ``axi_bvalid`` rises
      - At the second rising edge of ``clk_axi_out`` from the edge that starts cycle *c* + 5 on
 
 The response therefore rises 14 cycles after *w* when every rising edge of ``clk_axi_out`` starts the second cycle
-of a frame, else 16 cycles after it, and 2 cycles later when the first frame is the scrub's, 18 cycles at the most.
+of a frame, else 16 cycles after it, and 2 cycles later when the first frame belongs to the scrub, 18 cycles at the
+most.
 This holds when the slave takes the write from idle (no read is being served), no reset falls in the write, and no
 AXI reset came within the 32 AXI cycles before it, because such a reset can leave an earlier commit in the core.
 
@@ -526,6 +529,15 @@ Every slice port is registered next to its pin. Single-bit pulses last one cycle
 
 A sender starts after reset with 8 descriptor credits, 2 rate-write credits and 8 release credits, sends only while it
 holds one, and gets one back per credit pulse.
+
+A slice sustains one descriptor every two cycles. When it is sent descriptors at no more than that rate, with no rate
+write, ``late`` low and its release credits returned, it issues each one in the first frame that starts 2 or more cycles
+after the descriptor is sent, so ``ins_credit`` comes 4 or 5 cycles after ``ins_valid``. At most 3 descriptors are then
+sent and not yet credited, and a sender that holds 8 credits never waits. The scrub takes no frame at this rate while
+the descriptors of each scrub period (1,024 cycles) use at least two of the four flow-state banks, which the two low
+bits of the flow (descriptor bits [53:52]) select. When every frame of a period carries a descriptor of one bank, the
+scrub takes one frame of that period, and the descriptors behind it fall 2 cycles behind for good. A rate write takes
+one frame too, and costs the descriptors behind it 2 cycles in the same way.
 
 Release timing
 --------------

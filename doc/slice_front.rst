@@ -18,13 +18,15 @@ other, and the single-port banks never see both at once.
 
 In each frame the first of the following that applies is issued:
 
-1. Frame 0 of every 512 is reserved for the scrub. The scrub is issued in it whatever the queues hold, and nothing
-   else is.
+1. In frame 507 of every 512, a scrub of its own, if a bank is left that the scrub has not visited in this period
+   (see Scrub). Nothing else is issued in that frame.
 2. A rate write, if the rate-write queue holds one.
 3. A descriptor, if the descriptor queue holds one, a placement credit is left and ``late`` is low.
 
 Rate writes go first because they are rare (one AXI transaction at a time) and because the register file holds its
-write response until the rate write has entered the pipeline. A frame in which nothing applies stays empty.
+write response until the rate write has entered the pipeline. A frame in which nothing applies stays empty of
+descriptors and rate writes. In frames 0 to 507 the scrub also visits the banks that it has left in this period,
+except the bank of the frame's descriptor or rate write, so that it shares the frame instead of taking one.
 
 .. list-table:: Operation kinds
    :header-rows: 1
@@ -42,9 +44,9 @@ write response until the rate write has entered the pipeline. A frame in which n
      - ``cfg_flow``
      - Per-byte time in [23:0], zero elsewhere
    * - 2
-     - Scrub
-     - Word address in [9:2], zero in [1:0]
-     - Zero
+     - Not issued (the scrub travels beside the operation, on ``scrub_banks`` and ``scrub_addr``)
+     - 
+     - 
    * - 3
      - Initialization
      - Word address in [9:2], zero in [1:0]
@@ -105,6 +107,11 @@ the insertion is held back by a full link write queue or an empty allocator.
      - out
      - 1, 2, 10, 64
      - Operation register, the pipeline's stage 0
+   * - ``scrub_banks``, ``scrub_addr``
+     - out
+     - 4, 8
+     - Scrub register, beside the operation register: the banks that the scrub visits in this frame and their word
+       address. ``scrub_banks`` is zero outside the frame's second cycle.
 
 All outputs of ``pcr_slice_in`` come straight from registers. Its inputs are taken to come from the slice's port
 registers or from registers of the back end.
@@ -122,16 +129,16 @@ touches a bank is bounded by the macro's read time (218 ps plus 10%) and its 50 
    * - Stage
      - Work
    * - 0
-     - Operation register in ``pcr_slice_in``. The word address and chip enable go to the banks (one bank for a
-       descriptor or rate write, all four for a scrub). Forwarding matches against stage 6 are prepared. A descriptor
-       is written into the payload buffer.
+     - Operation and scrub registers in ``pcr_slice_in``. The operation's word address and chip enable go to its
+       bank, and the scrub's word address and chip enable to each bank in ``scrub_banks``. Forwarding matches against
+       stage 6 are prepared. A descriptor is written into the payload buffer.
    * - 1
      - Read data. The word of the operation's bank is selected. The per-byte time is taken from the youngest older
        descriptor or rate write of the same flow in stages 3, 5 or 7, else from the bank. ``last`` is taken from stage
-       7 on a match, else from the bank. A scrub captures all four words.
+       7 on a match, else from the bank. The scrub captures the word of each bank that it visits.
    * - 2
-     - First multiplier stage: four products of a 4-bit digit of the length with the per-byte time. A scrub compares
-       each of its four ``last`` values with ``now``.
+     - First multiplier stage: four products of a 4-bit digit of the length with the per-byte time. The scrub
+       compares the ``last`` of each bank that it visits with ``now``.
    * - 3
      - Second multiplier stage: the products are added in pairs. ``last`` is taken from stage 7 on a match.
    * - 4
@@ -143,12 +150,13 @@ touches a bank is bounded by the macro's read time (218 ps plus 10%) and its 50 
    * - 6
      - The start is chosen (``now`` or ``last``), and the clamp applied.
    * - 7
-     - Write register. The word is written to its bank (a scrub writes only the banks whose ``last`` it replaces), and
-       a descriptor is offered on ``dep_valid``, ``dep_desc``, ``dep_time`` and ``dep_clamped``.
+     - Write register. The word is written to its bank, and a descriptor is offered on ``dep_valid``, ``dep_desc``,
+       ``dep_time`` and ``dep_clamped``. The scrub writes the banks whose ``last`` it replaces at its own word address.
 
 A descriptor is on ``dep_valid`` seven cycles after it stands in the operation register. ``dep_valid`` is therefore
 high in at most every other cycle. A descriptor and a rate write take ``now`` as it is in stage 5, and ``L`` from
-``horizon_half`` as it was in stage 4. A scrub takes ``now`` as it is in stage 2.
+``horizon_half`` as it was in stage 4. The scrub compares with ``now`` as it is in stage 2 and writes ``now`` as it is
+in stage 7.
 
 The descriptor itself does not travel down the pipeline. Because operations are two cycles apart, at most four
 descriptors are between stages 0 and 7, so a four-entry payload buffer holds them. It is written in stage 0 and read
@@ -175,6 +183,10 @@ These figures are estimates until the slice is placed.
      - in
      - 1, 2, 10, 64
      - Operation from ``pcr_slice_in``
+   * - ``scrub_banks``, ``scrub_addr``
+     - in
+     - 4, 8
+     - Scrub visits from ``pcr_slice_in``
    * - ``now``
      - in
      - 40
@@ -221,9 +233,10 @@ A stage 7 entry matches a later operation as follows:
 
 * A descriptor or rate write matches a descriptor or rate write of the same flow. Its ``last`` is the departure or
   the kept ``last``.
-* A scrub matches a descriptor or rate write of the same word address if it writes that operation's bank. Its
-  ``last`` is the ``now`` that it stores.
 * An initialization write never matches, because no other operation is issued before ``init_done``.
+
+The scrub's writes are not forwarded. A descriptor or rate write issued 2, 4 or 6 cycles after a scrub visit of its
+word reads the word before the scrub writes it (see Scrub).
 
 Departure, clamp and stale rule
 -------------------------------
@@ -258,13 +271,31 @@ to the next departure takes two cycles, the spacing of two operations.
 Scrub
 -----
 
-The scrub is issued in frame 0 of every 512, so once every 1,024 cycles, and visits one word address in all four banks.
-Its address counter advances by one with every scrub, so every word is visited exactly once in every 262,144 cycles,
-whatever the load. At stage 2 it compares each ``last`` with ``now`` and marks the word when ``now - last > 2^30`` ns.
-It records each bank in which a descriptor or rate write issued 2, 4 or 6 cycles before it still has a write to the
-same word, because that write is newer than what the scrub read. At stage 7 it writes ``{per-byte time as read, now}``
-to every marked bank without such a write, and leaves the others alone. A descriptor or rate write issued after the
-scrub and before the scrub's write takes the scrub's ``now`` through forwarding.
+The scrub visits one word address in all four banks in every period of 512 frames (1,024 cycles). A period starts
+with frame 0 of the frame counter, and the address advances by one at the start of frame 511, so every word is visited
+once in every 262,144 cycles (0.29 ms) whatever the load. Two visits of one word in one bank lie at most 263,158
+cycles apart (frame 0 of one round and frame 507 of the next).
+
+The scrub keeps a mask of the banks that are left in the period, full at the start of frame 0. In each of frames 0 to
+507 it visits every bank in the mask except the bank of the descriptor or rate write issued in that frame, and clears
+them from the mask. A frame without a descriptor or rate write visits every bank left. If the mask is not empty at the
+start of frame 507, the scrub takes that frame for itself: no descriptor or rate write is issued in it, and every
+bank left is visited. This happens only when every frame from 0 to 506 issued a descriptor or rate write of one and
+the same bank, that is one flow, or flows of one bank, at the full rate. Descriptors at the full rate that use two or
+more banks in a period lose no frame to the scrub. Frames 508 to 511 carry no visit, so that the last write of a
+period (stage 7 of frame 507, in the first cycle of frame 511) lands before the first read of the next.
+
+A visit reads the bank's word at the scrub's address in the read cycle of its frame. At stage 2 it compares ``last``
+with ``now`` and marks the word when ``now - last > 2^30`` ns. It records whether a descriptor or rate write issued 2,
+4 or 6 cycles before it still has a write to the same word of that bank, because that write is newer than what the
+scrub read. At stage 7 it writes ``{per-byte time as read, now}`` to each marked bank without such a write, and leaves
+the others alone. A bank is visited at most once in a period, so the scrub's word, mark and write register of each
+bank serve one visit at a time.
+
+The scrub's writes are not forwarded. A descriptor or rate write issued 2, 4 or 6 cycles after a visit of its word
+reads the old word, and its own write lands after the scrub's. A descriptor gets the departure that the scrub's
+``now`` would have given, because a ``last`` more than 2\ :sup:`30` ns behind ``now`` loses to ``now``. A rate write
+writes the old ``last`` back, like a rate write in flight at the visit (below).
 
 A descriptor in flight always leaves a ``last`` at or after its own ``now``, so leaving its bank to it loses nothing.
 A rate write in flight keeps ``last`` as it is. When it meets the scrub on an old word, that word keeps its old
@@ -272,14 +303,26 @@ A rate write in flight keeps ``last`` as it is. When it meets the scrub on an ol
 change meanwhile, because such a ``last`` is more than 2\ :sup:`30` ns behind ``now`` and loses to ``now``. The word
 would only reach 2\ :sup:`31` ns of age if a rate write of its flow met every one of about 3,700 visits in a row.
 
+A rate write takes a frame from the descriptors, and the scrub visits the other three banks in it. At exactly one
+descriptor every two cycles, each rate write therefore delays the descriptors behind it by one frame (two cycles),
+which they do not make up. The scrub adds nothing to that unless one bank takes every frame of a period.
+
+A ``rst`` drops the visits in flight with the operations. The walk then writes every word, and the first period starts
+again at frame 0 with word address 0.
+
+Release 1.2, whose RTL is kept as it was so that its layout can be rebuilt, reserved frame 0 of every 512 for a scrub
+of all four banks whatever the load, so a slice sent exactly one descriptor every two cycles fell 2 cycles behind in
+every 1,024. Release 1.3 shares the frames as described here. It is made as an engineering change on the routed
+release 1.2 slice, and its RTL is release 1.2's with the change applied (see the README).
+
 Initialization walk
 -------------------
 
 After ``rst`` falls, ``pcr_slice_in`` issues 256 initialization operations in consecutive cycles, for word addresses 0
 to 255. Each writes zero to its address in all four banks at stage 7. ``init_done`` rises with the write of address
 255, at the 264th rising edge of ``clk`` at which ``rst`` is low, and stays high until the next ``rst``. The frame
-counter starts in that cycle, so the first operation after the walk is a scrub, and its read comes after every write
-of the walk. Descriptors and rate writes are queued during the walk from the first cycle in which ``rst`` is low,
+counter starts in that cycle, so the first frame after the walk is frame 0 of a scrub period, and its reads come
+after every write of the walk. Descriptors and rate writes are queued during the walk from the first cycle in which ``rst`` is low,
 and are issued after it. A ``rst`` in the middle of traffic drops the operations in flight and the queue contents, and
 the walk starts again.
 
@@ -333,12 +376,17 @@ When requests meet
      - The rate write keeps the descriptor's departure as ``last``.
    * - Rate write and descriptor waiting in the same frame
      - The rate write is issued first, and the descriptor in a later frame.
-   * - Scrub frame while a descriptor or rate write waits
+   * - Descriptor or rate write in a frame in which the scrub has banks left
+     - Both go. The scrub visits every bank left but the operation's.
+   * - Frame 507 while a bank is left and a descriptor or rate write waits
      - The scrub takes the frame, and the other waits for the next one.
-   * - Scrub after a descriptor or rate write on the same word, within 6 cycles
+   * - Scrub after a descriptor or rate write on the same word and bank, within 6 cycles
      - The scrub leaves that bank unwritten.
    * - Descriptor after a scrub that replaced its flow's ``last``, within 6 cycles
-     - The descriptor starts from the scrub's ``now`` or its own later ``now``, which gives the same departure.
+     - The descriptor reads the old ``last``, which loses to its ``now`` and gives the same departure. Its write
+       lands after the scrub's.
+   * - Rate write after a scrub that replaced its flow's ``last``, within 6 cycles
+     - The rate write writes the old ``last`` back. The next visit replaces it.
    * - Descriptor while ``late`` is high or no placement credit is left
      - The descriptor waits in its queue. Rate writes and the scrub go on.
 
