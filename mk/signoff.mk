@@ -8,29 +8,56 @@ MACROS_pcr_top := 5
 signoff_step = if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "pass  $(1)" | tee -a $(SIGNOFF_RESULTS); \
 	else echo "FAIL  $(1) (log $(SIGNOFF_DIR)/$(1).log)" | tee -a $(SIGNOFF_RESULTS); tail -5 $(SIGNOFF_DIR)/$(1).log; fi
 
-# the slice's whole run stands under build/signoff, where the top's levels check and power look for it
-.PHONY: signoff
-signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
+# the project's own checks of one pair of layouts: (1) the slice's sign-off run, (2) the top's, (3) the slice's build
+# folder; the top's netlist and scan report are release 1.2's in both releases
+define own_checks
+	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(1) \
+		TOP_SIGNOFF=$(2) FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
+	@$(call signoff_step,scan-shift-pcr_slice,$(MAKE) --no-print-directory scan-shift-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim \
+		SIM_NETLIST_pcr_slice=$(3)/final.v SCAN_REPORT_pcr_slice=$(3)/reports/scan_chains.rpt)
+	@$(call signoff_step,scan-shift-pcr_top,$(MAKE) --no-print-directory scan-shift-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim \
+		SIM_NETLIST_pcr_slice=$(3)/final.v SCAN_REPORT_pcr_slice=$(3)/reports/scan_chains.rpt)
+	@$(call signoff_step,reset-x-pcr_slice,$(MAKE) --no-print-directory reset-x-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim \
+		SIM_NETLIST_pcr_slice=$(3)/final.v)
+	@$(call signoff_step,reset-x-pcr_top,$(MAKE) --no-print-directory reset-x-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim \
+		SIM_NETLIST_pcr_slice=$(3)/final.v)
+	@$(call signoff_step,drop-targets,$(PYTHON) scripts/ir_targets.py --top $(2) --slice $(1) --volts $(SUPPLY_VOLTS))
+	@$(call signoff_step,cells-pcr_slice,$(PYTHON) flow/cell_counts.py $(3)/final.v --macros $(MACROS_pcr_slice))
+	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/final.v --macros $(MACROS_pcr_top))
+	@$(call signoff_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice \
+		--def $(3)/final.def --start-def $(BUILD)/pcr_slice/floorplan.def --settings $(FLOW_pcr_slice) \
+		--limits signoff/pcr_slice.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+	@$(call signoff_step,floorplan-pcr_top,$(PYTHON) scripts/check_floorplan.py pcr_top \
+		--def $(BUILD)/pcr_top/final.def --start-def $(BUILD)/pcr_top/floorplan.def --settings $(FLOW_pcr_top) \
+		--limits signoff/pcr_top.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
+	@passed=$$$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
+	echo "make $$@: $$$$passed passed, $$$$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
+	[ $$$$failed -eq 0 ]
+endef
+
+# release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, the sign-off of
+# both ECO configurations, the slice's views from its sign-off parasitics for the top, then the own checks
+.PHONY: signoff signoff-release-1.2 release-1.2-layouts
+release-1.2-layouts: gds-pcr_slice gds-pcr_top
+	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c
+
+signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_RESULTS)
+	@$(call signoff_step,release-1.2-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c)
+	@$(call signoff_step,signoff-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml -j $(THREADS))
+	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory eco-views eco-pcr_top)
+	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(THREADS))
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco)
+
+# release 1.2 as it was signed off; the slice's whole run stands under build/signoff, where the top's levels check
+# and power look for it
+signoff-release-1.2: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(call signoff_step,signoff-pcr_slice,signoff run signoff/pcr_slice.toml -j $(THREADS))
 	@$(call signoff_step,signoff-pcr_top,signoff run signoff/pcr_top.toml -j $(THREADS))
-	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(SIGNOFF_DIR)/pcr_slice \
-		TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
-	@$(call signoff_step,scan-shift-pcr_slice,$(MAKE) --no-print-directory scan-shift-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim)
-	@$(call signoff_step,scan-shift-pcr_top,$(MAKE) --no-print-directory scan-shift-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim)
-	@$(call signoff_step,reset-x-pcr_slice,$(MAKE) --no-print-directory reset-x-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim)
-	@$(call signoff_step,reset-x-pcr_top,$(MAKE) --no-print-directory reset-x-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim)
-	@$(call signoff_step,drop-targets,$(PYTHON) scripts/ir_targets.py --top $(SIGNOFF_DIR)/pcr_top \
-		--slice $(SIGNOFF_DIR)/pcr_slice --volts $(SUPPLY_VOLTS))
-	@$(foreach level,$(LEVELS),$(call signoff_step,cells-$(level),$(PYTHON) flow/cell_counts.py $(BUILD)/$(level)/final.v \
-		--macros $(MACROS_$(level)));)
-	@$(foreach level,$(LEVELS),$(call signoff_step,floorplan-$(level),$(PYTHON) scripts/check_floorplan.py $(level) \
-		--def $(BUILD)/$(level)/final.def --start-def $(BUILD)/$(level)/floorplan.def --settings $(FLOW_$(level)) \
-		--limits signoff/$(level).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$(level)),--lef $(lef)));)
-	@passed=$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
-	echo "make signoff: $$passed passed, $$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
-	[ $$failed -eq 0 ]
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice,$(SIGNOFF_DIR)/pcr_top,$(BUILD)/pcr_slice)
 
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi

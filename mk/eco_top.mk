@@ -1,0 +1,15 @@
+# the top of release 1.3 is release 1.2's routed top with the ECO slice in it: its database, DEF and netlist are
+# copies, and only the GDS merge takes the new slice
+ECO_TOP_DIR := $(BUILD)/pcr_top_eco
+ECO_SLICE_DIR := $(BUILD)/pcr_slice_eco
+
+$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/%: $(BUILD)/pcr_top/%
+	mkdir -p $(@D)/logs
+	cp $< $@
+
+MACRO_LEFS_pcr_top_eco := $(SRAM_LEFS) $(PLL_LEF) $(ECO_SLICE_DIR)/views/pcr_slice.lef
+GDS_EMPTY_pcr_top_eco := $(GDS_EMPTY_pcr_top)
+MACRO_GDS_pcr_top_eco := $(ECO_SLICE_DIR)/final.gds
+
+.PHONY: eco-pcr_top
+eco-pcr_top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v
