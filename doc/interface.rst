@@ -104,7 +104,9 @@ Ingress
 A descriptor is transferred at a rising edge of ``clk_core_out`` where both ``ingress_valid`` and
 ``ingress_ready`` are high. The sender must not wait for ``ingress_ready`` before asserting ``ingress_valid``, and
 must hold the descriptor while ``ingress_valid`` is high and ``ingress_ready`` is low. The block accepts one
-descriptor per cycle while no slice is offered more than one every two cycles on average.
+descriptor per cycle while no slice is offered more than one every two cycles on average. A slice offered exactly one
+every two cycles falls 2 cycles behind in each scrub period whose first 507 frames all carry descriptors of one
+flow-state bank (section Slice ports).
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -534,10 +536,12 @@ A slice sustains one descriptor every two cycles. When it is sent descriptors at
 write, ``late`` low and its release credits returned, it issues each one in the first frame that starts 2 or more cycles
 after the descriptor is sent, so ``ins_credit`` comes 4 or 5 cycles after ``ins_valid``. At most 3 descriptors are then
 sent and not yet credited, and a sender that holds 8 credits never waits. The scrub takes no frame at this rate while
-the descriptors of each scrub period (1,024 cycles) use at least two of the four flow-state banks, which the two low
-bits of the flow (descriptor bits [53:52]) select. When every frame of a period carries a descriptor of one bank, the
-scrub takes one frame of that period, and the descriptors behind it fall 2 cycles behind for good. A rate write takes
-one frame too, and costs the descriptors behind it 2 cycles in the same way.
+the first 507 frames of each scrub period (its first 1,014 cycles) carry descriptors of at least two of the four
+flow-state banks, which the two low bits of the flow (descriptor bits [53:52]) select. Descriptors in the last five
+frames of a period do not count. When all of the first 507 frames of a period carry a descriptor of one bank, the
+scrub takes the next frame, and the descriptors behind it fall 2 cycles behind for good. At this rate that happens
+only when 507 descriptors in a row select one bank. A rate write takes one frame too, counts as an operation of its
+flow's bank, and costs the descriptors behind it 2 cycles in the same way.
 
 Release timing
 --------------

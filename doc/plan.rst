@@ -142,8 +142,8 @@ the slot's ``now`` reaches the slice's input register.
 A scrub visits every flow-state word through the same pipeline. In every 512 frames it visits one word in each bank,
 so every word is visited once in 262,144 cycles (0.29 ms) whatever the load. It shares frames with descriptors and rate
 writes by visiting the banks that they leave free, and takes a frame of its own (0.2% of the slice's operation slots)
-only when one bank has been busy in every frame of its period. It replaces a ``last`` more than 2\ :sup:`30` ns
-behind ``now`` with ``now``.
+only when one bank has been busy in every frame from 0 to 506 of its period. It replaces a ``last`` more than
+2\ :sup:`30` ns behind ``now`` with ``now``.
 
 Memories
 --------

@@ -272,18 +272,20 @@ Scrub
 -----
 
 The scrub visits one word address in all four banks in every period of 512 frames (1,024 cycles). A period starts
-with frame 0 of the frame counter, and the address advances by one at the start of frame 511, so every word is visited
-once in every 262,144 cycles (0.29 ms) whatever the load. Two visits of one word in one bank lie at most 263,158
-cycles apart (frame 0 of one round and frame 507 of the next).
+with frame 0 of the frame counter. The address advances by one at the edge that ends the first cycle of frame 511,
+which is also the edge at which the last write of the period lands, so that write still goes to the old address.
+Every word is therefore visited once in every 262,144 cycles (0.29 ms) whatever the load. Two visits of one word in
+one bank lie at most 263,158 cycles apart (frame 0 of one round and frame 507 of the next).
 
 The scrub keeps a mask of the banks that are left in the period, full at the start of frame 0. In each of frames 0 to
 507 it visits every bank in the mask except the bank of the descriptor or rate write issued in that frame, and clears
 them from the mask. A frame without a descriptor or rate write visits every bank left. If the mask is not empty at the
 start of frame 507, the scrub takes that frame for itself: no descriptor or rate write is issued in it, and every
 bank left is visited. This happens only when every frame from 0 to 506 issued a descriptor or rate write of one and
-the same bank, that is one flow, or flows of one bank, at the full rate. Descriptors at the full rate that use two or
-more banks in a period lose no frame to the scrub. Frames 508 to 511 carry no visit, so that the last write of a
-period (stage 7 of frame 507, in the first cycle of frame 511) lands before the first read of the next.
+the same bank, that is one flow, or flows of one bank, at the full rate. Descriptors at the full rate lose no frame to
+the scrub when frames 0 to 506 of every period carry two or more banks. A bank used only in frames 507 to 511 does
+not count. Frames 508 to 511 carry no visit, so that the last write of a period (stage 7 of frame 507, in the first
+cycle of frame 511) lands before the first read of the next.
 
 A visit reads the bank's word at the scrub's address in the read cycle of its frame. At stage 2 it compares ``last``
 with ``now`` and marks the word when ``now - last > 2^30`` ns. It records whether a descriptor or rate write issued 2,
@@ -305,7 +307,8 @@ would only reach 2\ :sup:`31` ns of age if a rate write of its flow met every on
 
 A rate write takes a frame from the descriptors, and the scrub visits the other three banks in it. At exactly one
 descriptor every two cycles, each rate write therefore delays the descriptors behind it by one frame (two cycles),
-which they do not make up. The scrub adds nothing to that unless one bank takes every frame of a period.
+which they do not make up. The scrub adds nothing to that unless one bank takes every frame from 0 to 506 of a
+period.
 
 A ``rst`` drops the visits in flight with the operations. The walk then writes every word, and the first period starts
 again at frame 0 with word address 0.
