@@ -19,6 +19,21 @@ every kept full search result and every switch with the occupancy bitmap, and ea
 a copy of the release without the rule it judges (runs: Release review). No fault of the RTL was found. Row D11 found that
 the run first given as the cover of D1 does not reach it, and D1 now names the model that does.
 
+Rows E1 to E12 come from a review of the scrub change of release 1.3, in which the scrub visits the banks that a
+frame's descriptor or rate write leaves free in frames 0 to 507 and takes frame 507 only for a bank still left. The
+change was applied to a scratch copy of release 1.2, whose RTL was left unchanged. It was judged against the slice
+front-end document, the interface's sections Ingress, Slice ports, Departure time and Rate writes against
+descriptors, and what the slice must keep: one descriptor every two cycles, a visit of every flow-state word in the
+stated period, the replacement of a ``last`` more than 2\ :sup:`30` ns old, and no departure changed by the scrub.
+A scratch bench drove ``pcr_slice_in`` and ``pcr_flow_state`` with plain bank models. It compared every departure
+and every stored word with a sequential model that has no scrub, judged every visit from the banks, and every frame
+against the document's rules for the operation and the banks visited. Its eight runs pass in Verilator and in the
+four-state simulator, and each of its checks was seen to fail on a broken copy of the patched RTL. A scratch slice
+bench timed ``ins_credit`` at the slice ports, the top bench was built on the patched RTL, and the patched slice was
+synthesized (runs: Scrub review). No fault of the RTL's function was found. Row E1 corrects a condition that the
+documents gave for the scrub's own frame, E2 names the bench checks that still hold release 1.2's schedule, E3 gives
+a line of the RTL that synthesis warns about, and E4 a timing the slice front-end document stated loosely.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -376,3 +391,137 @@ the run first given as the cover of D1 does not reach it, and D1 now names the m
        that copy. A run in which a slot due during a migration can be reached only through a full search was not
        added.
      - ``starve`` variants, the nine named runs and ``random`` seeds 1 to 30 on the copy (runs: Release review).
+   * - E1
+     - Descriptors of bank 0 in every frame, and one descriptor of bank 1 in each period, issued in frames 508 to 511.
+       Every period uses two banks, which the interface (Slice ports) and the slice front-end document (Scrub) gave
+       as enough to keep the scrub out of the descriptors' frames. Frames 0 to 506 still carry bank 0 alone, so the
+       scrub takes frame 507 and the slice falls 2 cycles behind in each period, 23 of 24 periods in the ``edgebank``
+       run.
+     - Medium
+     - No RTL change. The documents now give the condition as the RTL judges it: the first 507 frames of a period
+       (its first 1,014 cycles) must carry two or more banks, which at the full rate fails only for 507 descriptors
+       in a row of one bank. The plan and the interface's Ingress section say the same.
+     - ``edgebank`` run of the review bench. The front-end unit bench's ``sustained`` run and the slice bench's
+       ``+test=sustained`` must include a period whose second bank comes only in frames 507 to 511 and count the
+       frame lost.
+   * - E2
+     - The benches' own schedules still hold release 1.2's scrub in frame 0 of every 512. The top bench's
+       ``rate_write`` run, built on the patched RTL, fails twice with ``RATE_FLOW write taken in cycle 13573 (frames
+       from 268): axi_bvalid rose in cycle 13587, expected 13589``. The first frame from *w* + 7 is frame 0 of a
+       period, which release 1.3 gives to the write, so the response comes 14 cycles after *w* as the interface
+       states. The run passes on release 1.2. The slice bench's release schedule model and its rate write timing
+       check also put the scrub in frame 0, and the slice front-end document's table of unit bench runs still has
+       scrubs 1,024 cycles apart.
+     - Medium
+     - The RTL and the interface agree. The benches must take the release 1.3 rule: frame 507 of a period belongs to
+       the scrub only when frames 0 to 506 carried descriptors or rate writes of one bank, and a visit in any other
+       frame takes no operation slot. The unit bench table follows its new runs.
+     - Top bench ``rate_write`` once its check follows the rule, with writes around a frame 507 that belongs to the
+       scrub (one bank loaded for the period) and one that does not. Slice bench ``+test=sustained`` and ``scrub``.
+   * - E3
+     - In the patched ``pcr_flow_state``, ``assign scrub_pending = pending_banks(scrub_addr);`` (line 263) calls a
+       function that reads ``s6_valid``, ``s6_flow`` and ``s6_banks`` other than through its argument. Synthesis
+       warns that the netlist follows them at once and simulation may not, a warning that release 1.2 did not give,
+       since its calls all stand in clocked blocks. Both simulators here re-evaluate the assignment. One that wakes
+       it only when ``scrub_addr`` changes holds a stale ``scrub_pending``, misses a descriptor issued 2, 4 or 6
+       cycles before a visit, and lets the scrub write over it. A copy built that way fails ``hazard`` from cycle
+       2,325, where bank 2 word 2 is written by a visit that must leave it and flow 10 is left with the scrub's
+       ``now`` in place of the descriptor's departure.
+     - Low
+     - Proposed: compute ``scrub_pending`` in an ``always_comb`` block, or pass the three stage 6 signals to the
+       function as arguments. The netlist does not change, so the engineering change does not either. The RTL was
+       not changed in this review.
+     - Synthesis log of the slice without the warning, and the hazard runs in the four-state simulator.
+   * - E4
+     - The slice front-end document (Scrub) had the address advance at the start of frame 511. Read as the edge that
+       starts frame 511, a visit in frame 507, whose write lands at stage 7 in the first cycle of frame 511, would
+       write the next period's word. A copy that advances the address one frame early leaves the visited word stale
+       (``bank 1 word 37 stale at its visit holds 0000000000000000``) and writes the old word's per-byte time over
+       flow 169.
+     - Low
+     - The document now says that the address advances at the edge that ends the first cycle of frame 511, the
+       edge at which that write lands, as ``pcr_slice_in`` does (line 152 of the patched RTL).
+     - ``hazard`` run of the review bench (18 visits in frame 507). The front-end unit bench's hazard runs must
+       include a visit in frame 507 that replaces a ``last``.
+   * - E5
+     - Row R7's case under release 1.3. One flow, or flows of one bank, at exactly one descriptor every two cycles
+       fills frames 0 to 506 of every period, and the scrub takes frame 507. The slice falls 2 cycles behind in every
+       1,024, and a sender holding 8 credits first waits in cycle 7,446 of the scratch slice bench's ``onebank``
+       run. The interface's Ingress section promised one descriptor per cycle for such an offer.
+     - Low
+     - R7 holds: the visit interval is kept under one-bank load, since the bank left is visited in frame 507. At
+       exactly the full rate any frame the scrub takes accumulates, and a bank busy in every frame has no free read
+       cycle, so such traffic stays 2 cycles a period behind. The Ingress section now states the exception, and the
+       README's open item on the scrub frame must be restated for release 1.3.
+     - ``onebank`` runs of both scratch benches. The review bench counts 24 scrub frames in 24 periods, each with a
+       descriptor waiting. The front-end unit bench's ``scrub`` run, which loads one bank and checks the visit
+       interval, and the slice bench's ``+test=sustained``.
+   * - E6
+     - A descriptor or rate write in flight to the visited word and bank, issued 2, 4 or 6 cycles before the visit.
+       Its write lands 5, 3 or 1 cycle after the visit's read, so the word the scrub read is out of date.
+     - None
+     - None needed. The visit compares its address with stage 6 at its own stages 0, 2 and 4 (``scrub_busy``),
+       which hold exactly these three operations, and does not write a bank found there. A descriptor then leaves
+       its departure, and a rate write its new per-byte time with the old ``last``. A visit in frame 0 meets
+       operations of frames 509 to 511 of the period before, on the new address.
+     - ``hazard``: 18 cases (both kinds, 2, 4 and 6 cycles, visits in frames 0, 4 and 507), none written.
+       ``longrandom``: 221, 35 and 5 descriptors and 41, 13 and 1 rate writes. A copy without ``scrub_busy`` writes
+       all 18. The front-end unit bench's hazard runs must repeat the frame 0 case.
+   * - E7
+     - A descriptor or rate write issued 2, 4 or 6 cycles after a visit that replaces its word's ``last``. The
+       scrub's write lands 5, 3 or 1 cycle before the operation's own and is not forwarded, so the operation reads
+       the old word.
+     - None
+     - None needed. The old ``last`` is more than 2\ :sup:`30` ns behind ``now`` and loses to it, as the scrub's
+       ``now`` would, so the descriptor's departure is the one without a scrub, and its write lands last. A rate
+       write writes the old ``last`` back for the next visit to replace. A rate write now keeps an old ``last``
+       within 6 cycles after a visit as well as before it.
+     - ``hazard``: 3 descriptors and 3 rate writes at each of 2, 4 and 6 cycles. ``longrandom``: 86, 92 and 93
+       descriptors and 12, 16 and 21 rate writes. Every departure equals the model's without a scrub.
+   * - E8
+     - The period boundary: visits up to frame 507, the address advancing in frame 511, and the next period's
+       frame 0.
+     - None
+     - None needed. A visit in frame 507 reads in cycle 1,015 of the period and writes in cycle 1,022 at the old
+       address, which changes at the end of that cycle. The next visit of that bank reads in cycle 1 of the next
+       period, so each bank's registers carry one visit at a time. Operations on the word in frames 508 to 510
+       read the old word (E7), and one in frame 511 reads the scrub's.
+     - ``hazard`` (18 visits in frame 507 with operations on the word from frame 503 to 511). Every revisit lies
+       261,130 to 263,158 cycles after the last in ``random`` and ``longrandom`` (400 and 800 periods). Copies
+       that advance the address a frame early or by two fail.
+   * - E9
+     - Frame 507 taken by the scrub while a rate write or a descriptor waits, and the rate write's credit and AXI
+       response.
+     - None
+     - None needed. The waiting operation goes in frame 508. ``cfg_credit`` stands beside the rate write in the
+       operation register, so the response comes 2 cycles later, as Rate writes against descriptors gives it.
+     - ``onebank`` (24 frames with a descriptor waiting) and ``hazard`` (a rate write and a descriptor offered for
+       frame 507). The credit check fails on a copy that pulses ``cfg_credit`` in the scrub's frame. Top bench
+       ``rate_write`` after E2.
+   * - E10
+     - ``late`` or a lack of placement credits holds descriptors back while the scrub has banks left.
+     - None
+     - None needed. A frame that issues nothing visits every bank left.
+     - ``late`` run: ``late`` high in 40% of cycles and placement pops up to 12 cycles late, 30 such frames, the
+       frame rule checked in every frame.
+   * - E11
+     - ``rst`` during a visit and during the walk, the first period, and the walk kept apart from the visits.
+     - None
+     - None needed. ``visit1`` to ``visit5``, ``scrub_write6``, ``scrub_write7``, ``scrub_banks`` and
+       ``scrub_left`` are reset and ``scrub_addr`` returns to 0, so no scrub write lands after the first cycle of
+       ``rst``, and the walk rewrites every word. The frames and the visits wait for ``init_done``, which rises with
+       the walk's last write. Descriptors queued during the walk go from frame 0, with the scrub around them.
+     - ``reset`` run: ``rst`` first sampled 0 to 8 cycles after the stage 0 of a visit that replaces, once in the
+       walk, and with 8 descriptors of bank 2 queued in the walk (bank 2 visited in frame 8). Every word is checked
+       after the walk. Copies without the reset of ``scrub_addr``, or with frames before ``init_done``, fail.
+   * - E12
+     - Four-state start of the new registers, and scan.
+     - None
+     - None needed. ``scrub_word``, ``scrub_stale`` and ``scrub_busy`` have no reset, and each is loaded by its
+       bank's visit before ``scrub_write6`` reads it through ``visit5``. Synthesis of the patched slice keeps all 36
+       new flops as ``DFFHQN`` cells, which the layout swaps for scan flops, and infers no latch (8,387 flops, 36
+       more than release 1.2). The engineering change must insert them as scan flops, so the chain lengths of the
+       integration notes change.
+     - The eight review bench runs in the four-state simulator, with no unknown control signal after ``rst``. A copy
+       without the reset of ``scrub_banks`` fails there and passes in Verilator. Scan shift check of the changed
+       netlist.
