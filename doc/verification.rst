@@ -339,12 +339,14 @@ together, in both phases of ``clk_axi_out``, across the relock and in the scrub'
 
 In release 1.3 a frame belongs to the scrub only when it is frame 507 of a period whose frames 0 to 506 all carried a
 descriptor or rate write of one bank. The bench cannot see a slice's frames, so it takes frame 507 as the scrub's
-only while it fills slice 1 itself: for each of the fifteen writes, 700 zero-length descriptors of two flows of bank
-0 of slice 1 are offered from 200 cycles before the period starts, more than the slice takes by frame 507, and the
-write goes to a third flow of bank 0 from 18 to 4 cycles before frame 507 starts. The run fails when the fill was not
-accepted from at least 50 cycles before the period to the end of frame 507, or when fewer than two writes met the
-scrub's frame. No other run keeps a slice busy with one bank for a whole period, so elsewhere no frame belongs to
-the scrub. The reference model's ``rate_response_cycle`` takes the periods filled with one bank as an argument.
+only while it fills slice 1 itself. For each of fifteen writes, 700 zero-length descriptors of two flows of bank 0
+of slice 1 are offered from 200 cycles before the period starts, more than the slice takes by frame 507, and the
+write goes to a third flow of bank 0 from 18 to 4 cycles before frame 507 starts. Fifteen more writes are timed the
+same way with the second flow of the fill in bank 1, where frame 507 stays an ordinary frame. The run fails when a
+fill was not accepted from at least 50 cycles before the period to the end of frame 507, or when fewer than two
+writes of the one-bank fill met the scrub's frame. No other run keeps a slice busy with one bank for a whole period,
+so elsewhere no frame belongs to the scrub. The reference model's ``rate_response_cycle`` takes the periods filled
+with one bank as an argument.
 
 Both new checks were seen to fail on the mutants of the sign-off draw that move these times, run by hand with their
 repeat commands: the walk of slice 1 flagged as ended one cycle after its reset moves the frames of that slice, and

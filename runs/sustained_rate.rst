@@ -27,8 +27,8 @@ Runs
    * - Top bench ``rated`` (patch 10)
      - Every offer to slice 1 taken within 4 cycles, with no allowance for the scrub. Every eighth offer after the
        records goes to a flow of another bank.
-     - Verilator builds ``build/scratch/top12`` (release 1.2 with patch 10) and ``build/scratch/top13f`` (release
-       1.3), all twelve top runs in ``build/scratch/top13f/all``
+     - Verilator builds ``build/scratch/top12`` (release 1.2 with patch 10) and ``build/scratch/top_final`` (release
+       1.3), all twelve top runs in ``build/scratch/top_final/all``
    * - Front-end unit bench (patch 30)
      - ``sustained``, ``visits`` and ``visit_reset`` beside the four earlier runs and ``memory_tb``
      - ``tests/unit/slice_front/run.sh`` on the release 1.3 copy (``build/scratch/unit_final``) and on copies that
@@ -71,7 +71,7 @@ together, 3.0 s of it in ``sustained``::
 
 The twelve runs also pass in the four-state simulator. All twelve top bench runs pass, the ``rated`` run with its
 ingress 0 cycles late in both phases and the ``rate_write`` run with ``scrub frame writes: 15 responses timed, 2 of
-them behind the scrub's frame``. The unit bench gives ``8 passed, 0 failed``, and its seven runs and ``memory_tb``
+them behind the scrub's frame`` over a fill of one bank and 0 of 15 over a fill of two. The unit bench gives ``8 passed, 0 failed``, and its seven runs and ``memory_tb``
 also pass in the four-state simulator (``build/scratch/fsu``). The reference model gives ``CASES PASS``.
 
 .. list-table::
@@ -113,6 +113,11 @@ which belongs to the scrub`` beside the release schedule model's differences, an
 with::
 
     ERROR 24736.168 ns cycle 21771: RATE_FLOW write taken in cycle 21755 (frames from 268): axi_bvalid rose in cycle 21769, expected 21771
+
+On a copy whose scrub takes frame 507 of every period, banks left or not, ``rate_write`` fails in its writes over
+the fill of two banks with::
+
+    ERROR 58899.032 ns cycle 52493: RATE_FLOW write taken in cycle 52475 (frames from 268): axi_bvalid rose in cycle 52491, expected 52489
  The reference model's new case for a
 rate write in frame 0 gives 16 cycles with release 1.2's ``rate_response_cycle``, where release 1.3 gives 14.
 
