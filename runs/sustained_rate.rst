@@ -69,10 +69,14 @@ together, 3.0 s of it in ``sustained``::
     sustained phase 0: offers sent from cycle 396 to 263563, waits of 1 to 1 cycles, at most 3 sent and not credited
     sustained phase 1: offers sent from cycle 263597 to 526764, waits of 1 to 1 cycles, at most 3 sent and not credited
 
-The twelve runs also pass in the four-state simulator. All twelve top bench runs pass, the ``rated`` run with its
-ingress 0 cycles late in both phases and the ``rate_write`` run with ``scrub frame writes: 15 responses timed, 2 of
-them behind the scrub's frame`` over a fill of one bank and 0 of 15 over a fill of two. The unit bench gives ``8 passed, 0 failed``, and its seven runs and ``memory_tb``
-also pass in the four-state simulator (``build/scratch/fsu``). The reference model gives ``CASES PASS``.
+The twelve runs also pass in the four-state simulator (``build/scratch/fs13``). All twelve top bench runs pass, the ``rated`` run with its
+ingress 0 cycles late in both phases and the ``rate_write`` run with::
+
+    scrub frame writes, fill in 1 banks: 15 responses timed, 2 of them behind the scrub's frame
+    scrub frame writes, fill in 2 banks: 15 responses timed, 0 of them behind the scrub's frame
+
+The unit bench gives ``8 passed, 0 failed``, and its seven runs and ``memory_tb`` also pass in the four-state
+simulator (``build/scratch/fsu``). The reference model gives ``CASES PASS``.
 
 .. list-table::
    :header-rows: 1
