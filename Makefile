@@ -80,6 +80,13 @@ BLACKBOXES_pcr_top := pcr_pll $(if $(wildcard $(SLICE_VIEWS)/pcr_slice_ss.lib),,
 # views of a hardened block come from its routed database; VIEW_SOURCE=place gives early ones
 VIEW_SOURCE ?= final
 
+# timing views from the parasitics of the sign-off run that judged the same layout, written into views_signoff of a
+# build folder; each set is cell:build folder:build folder of the slice views that the top's sessions read, and the
+# run is VIEW_SIGNOFF_<build folder>
+SIGNOFF_VIEW_SETS ?= pcr_slice:pcr_slice:pcr_slice pcr_top:pcr_top:pcr_slice \
+	pcr_slice:pcr_slice_eco:pcr_slice_eco pcr_top:pcr_top_eco:pcr_slice_eco
+SIGNOFF_VIEWS := views_signoff
+
 # layout of the kit's cells for the GDS; the kit has none for the memories, which stay empty cells
 KIT_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 
 set views $build_dir/views
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} { set views $::env(VIEW_DIR) }
 file mkdir $views
 read_db $build_dir/$::env(VIEW_SOURCE).odb
 set sdc $::env(SDC)
@@ -49,7 +50,34 @@ if {$::env(VIEW) eq "timing" && [info exists ::env(VIEW_CLOCK_PORTS)] && $::env(
     close $channel
 }
 
-if {$::env(VIEW_SOURCE) eq "place"} {
+# parasitics of another extraction of the same layout (sign-off's) stand in for the session's own; a pin that became
+# a clock port above is renamed to that port in a copy of the file
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef $::env(VIEW_SPEF)
+    if {$::env(VIEW) eq "timing" && [info exists ::env(VIEW_CLOCK_PORTS)] && $::env(VIEW_CLOCK_PORTS) ne ""} {
+        set text [read [set channel [open $spef]]]
+        close $channel
+        foreach entry $::env(VIEW_CLOCK_PORTS) {
+            lassign [split $entry :] clock pin port
+            set inst [string map {/ \\/} [file dirname $pin]]
+            set node $inst:[file tail $pin]
+            if {[regexp -line "^\\*(\\d+) [string map {\\ \\\\} $inst]\$" $text -> index]} {
+                set node *$index:[file tail $pin]
+            }
+            set count [regsub -all -line "^\\*I [string map {* \\* \\ \\\\} $node] O .*\$" $text "*P $port I" text]
+            if {$count != 1} { flow_error "view clock port $port: $count connections of $node in $spef" }
+            set text [string map [list "$node " "$port "] $text]
+        }
+        set spef $views/${name}_ports.spef
+        set channel [open $spef w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} elseif {$::env(VIEW_SOURCE) eq "place"} {
     read_constraints $sdc
     source $::env(SET_RC)
     estimate_parasitics -placement
