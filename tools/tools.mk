@@ -121,6 +121,45 @@ $(BUILD)/$(1)/views/$(1)_shift_%.lib: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/view
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
+# timing views from the parasitics of the sign-off run that judged the layout, one mode and corner a session:
+# (1) cell, (2) build folder, (3) build folder whose views of this kind the top's sessions read for the slice
+signoff_view_run = $(or $(VIEW_SIGNOFF_$(1)),$(SIGNOFF_DIR)/$(1))
+signoff_view_spef = $(call signoff_view_run,$(1))/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
+signoff_view_libs = $(subst $(SLICE_VIEWS)/,$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/,$(MACRO_LIBS_$(1)))
+signoff_view_env = $(call layout_env,$(1)) BUILD_DIR=$(BUILD)/$(2) VIEW_DIR=$(BUILD)/$(2)/$(SIGNOFF_VIEWS) VIEW_SOURCE=final
+
+# the run's final DEF must equal the one that the database wrote, or its parasitics belong to another layout
+signoff_view_same_layout = cmp -s $(call signoff_view_run,$(1))/layout/final.def $(BUILD)/$(1)/final.def || \
+	{ echo "FAIL $(2): the sign-off run in $(call signoff_view_run,$(1)) judged another layout than $(BUILD)/$(1)/final.def"; exit 1; }
+
+define signoff_views_rules
+$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_%.lib: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def flow/views.tcl $(SDC_$(1)) \
+		$$$$(call signoff_view_spef,$(2),$$$$*) \
+		$$$$(call signoff_view_libs,$(1)_$$$$*,$(3))
+	mkdir -p $$(@D)
+	$$(call signoff_view_same_layout,$(2),$$@)
+	$$(call stage_unchanged,$$@,$(call signoff_view_env,$(1),$(2)) LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_$$*,$(3))" VIEW=timing CORNER=$$* VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*)$$(call view_clock_ports,$(1)),) || { \
+	grep -v '^ *set_driving_cell' $$(SDC_$(1)) > $$(@D)/views_$$*.sdc && \
+	$(call signoff_view_env,$(1),$(2)) SDC=$$(@D)/views_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_$$*,$(3))" VIEW=timing CORNER=$$* \
+	VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*) $$(call view_clock_ports,$(1)) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(2)/logs/views_signoff_$$*.log 2>&1 && \
+	$$(call stage_done,$$@,$(call signoff_view_env,$(1),$(2)) LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_$$*,$(3))" VIEW=timing CORNER=$$* VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*)$$(call view_clock_ports,$(1))); }
+
+$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_shift_%.lib: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def flow/views.tcl $(SDC_$(1)_shift) \
+		$$$$(call signoff_view_spef,$(2),$$$$*) \
+		$$$$(call signoff_view_libs,$(1)_shift_$$$$*,$(3))
+	mkdir -p $$(@D)
+	$$(call signoff_view_same_layout,$(2),$$@)
+	$$(call stage_unchanged,$$@,$(call signoff_view_env,$(1),$(2)) LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_shift_$$*,$(3))" VIEW=timing VIEW_MODE=shift CORNER=$$* VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*),) || { \
+	grep -v '^ *set_driving_cell' $(SDC_$(1)_shift) > $$(@D)/views_shift_$$*.sdc && \
+	$(call signoff_view_env,$(1),$(2)) SDC=$$(@D)/views_shift_$$*.sdc LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_shift_$$*,$(3))" VIEW=timing VIEW_MODE=shift CORNER=$$* \
+	VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(2)/logs/views_signoff_shift_$$*.log 2>&1 && \
+	$$(call stage_done,$$@,$(call signoff_view_env,$(1),$(2)) LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_shift_$$*,$(3))" VIEW=timing VIEW_MODE=shift CORNER=$$* VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*)); }
+
+.PHONY: views-signoff-$(2)
+views-signoff-$(2): $(foreach corner,$(CORNERS),$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_$(corner).lib $(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_shift_$(corner).lib)
+endef
+$(foreach set,$(SIGNOFF_VIEW_SETS),$(eval $(call signoff_views_rules,$(word 1,$(subst :, ,$(set))),$(word 2,$(subst :, ,$(set))),$(word 3,$(subst :, ,$(set))))))
+
 # equivalence of the placed netlist with the RTL, with scan held off and the scan outputs left out;
 # the checker refuses paths through the build link, so libraries are named by their real paths
 EQ_CLOCKS_pcr_slice := clk
