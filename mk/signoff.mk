@@ -35,19 +35,29 @@ signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
 
+# timing views of the hand-off and the model check: the flow's own (views) or those from sign-off's parasitics of the
+# same layout (views_signoff); with the latter a model may read at most 10 ps slower than the layout, with the
+# former 25 ps, the rule of release 1.2
+VIEW_PARASITICS ?= flow
+VIEW_FOLDER = $(if $(filter signoff,$(VIEW_PARASITICS)),$(SIGNOFF_VIEWS),views)
+MODEL_SLOWER_PS ?= $(if $(filter signoff,$(VIEW_PARASITICS)),10,25)
+
 # the top's timing models against its routed layout with sign-off's parasitics, one mode and corner at a time; the
 # layout side reads the slice's model of the same mode
 MODEL_CHECK_DIR ?= $(BUILD)/top_model_check
-MODEL_VIEWS ?= $(BUILD)/pcr_top/views
-MODEL_MODES := func shift
+MODEL_VIEWS ?= $(BUILD)/pcr_top/$(VIEW_FOLDER)
+MODEL_SLICE_VIEWS ?= $(BUILD)/pcr_slice/$(VIEW_FOLDER)
+MODEL_MODES ?= func shift
+MODEL_CORNERS ?= $(CORNERS)
 model_view = $(if $(filter func,$(1)),$(2)_$(3),$(2)_$(1)_$(3))
 .PHONY: top-model-check
-top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),\
-		$(BUILD)/pcr_top/views/$(call model_view,$(mode),pcr_top,$(corner)).lib $(SLICE_VIEWS)/$(call model_view,$(mode),pcr_slice,$(corner)).lib))
-	@status=0; for mode in $(MODEL_MODES); do for corner in $(CORNERS); do \
+top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+		$(MODEL_VIEWS)/$(call model_view,$(mode),pcr_top,$(corner)).lib $(MODEL_SLICE_VIEWS)/$(call model_view,$(mode),pcr_slice,$(corner)).lib))
+	@status=0; for mode in $(MODEL_MODES); do for corner in $(MODEL_CORNERS); do \
 	  view=$$corner; [ $$mode = func ] || view=$${mode}_$$corner; out=$(MODEL_CHECK_DIR)/$$mode/$$corner; \
 	  settings="MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_OUT=$$out TOP_DIR=$(TOP_SIGNOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(SLICE_VIEWS)/pcr_slice_$$view.lib MODEL_LIB=$(MODEL_VIEWS)/pcr_top_$$view.lib"; \
+	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(MODEL_SLICE_VIEWS)/pcr_slice_$$view.lib MODEL_LIB=$(MODEL_VIEWS)/pcr_top_$$view.lib \
+	    MODEL_SLOWER_PS=$(MODEL_SLOWER_PS)"; \
 	  mkdir -p $$out; rm -f $$out/*.log $$out/*.tsv $$out/compare.txt; \
 	  env $$settings MODEL_SIDE=layout $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/layout.log 2>&1 && \
 	  env $$settings MODEL_SIDE=model $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/model.log 2>&1; \
@@ -62,8 +72,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
+handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(VIEW_FOLDER)/$(1)_shift_$(corner).lib)
 HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views/pcr_pll_ff.lib views/pcr_pll_model.sv
 
 # copy a file and note where it came from

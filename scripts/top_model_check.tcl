@@ -221,14 +221,15 @@ if {[dict size $layout] != [llength $rows]} {
     exit 1
 }
 
-# a port may read slower in the model than in the layout by up to 25 ps, because the models are written from the
-# flow's extraction, which gives long routes less slack than sign-off's (about 20 ps on the reset pins' routes at SS),
-# and a slower model only makes a chip's timing pessimistic; faster must stay within the tolerance
-set slower_limit 25
+# models written from the flow's extraction give long routes less slack than sign-off's parasitics (about 20 ps on the
+# reset pins' routes at SS), so their check lets a port read slower by up to 25 ps; faster must stay within the
+# tolerance, because a faster model makes a chip's timing optimistic
+set slower_limit [param MODEL_SLOWER_PS $tolerance]
 
 set failures {}
 set allowed {}
 set largest {}
+set extremes {}
 set report [format "%-14s %-18s %-6s %10s %10s %10s  %s\n" group port check layout model "model-layout" verdict]
 foreach row $rows {
     lassign $row name port check slack
@@ -264,11 +265,16 @@ foreach row $rows {
     if {![dict exists $largest $name] || abs($difference) > abs([lindex [dict get $largest $name] 2])} {
         dict set largest $name [list $port $check $difference]
     }
+    foreach {side better} {slower < faster >} {
+        if {![dict exists $extremes $side] || [expr "$difference $better [lindex [dict get $extremes $side] 2]"]} {
+            dict set extremes $side [list $port $check $difference]
+        }
+    }
     append report [format "%-14s %-18s %-6s %10.1f %10.1f %+10.1f  %s\n" $name $port $check $reference $slack $difference $verdict]
 }
-append report "slack in ps at $corner in $mode mode, tolerance $tolerance ps\n"
-append report "largest difference of each group\n"
-dict for {name entry} $largest {
+append report "slack in ps at $corner in $mode mode, tolerance $tolerance ps faster and $slower_limit ps slower\n"
+append report "largest difference of each group, and the most slower and most faster port\n"
+dict for {name entry} [dict merge $largest $extremes] {
     lassign $entry port check difference
     append report [format "  %-14s %-18s %-6s %+6.1f\n" $name $port $check $difference]
 }
