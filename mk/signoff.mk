@@ -66,6 +66,12 @@ top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS)
 	  [ $$code -eq 0 ] || status=1; echo "$$mode $$corner: $$line"; \
 	done; done; exit $$status
 
+# bad models and a bad netlist given to the model check, made from the models under test and the top's sign-off run
+MODEL_CASES_DIR ?= $(BUILD)/model_check_cases
+.PHONY: model-check-cases
+model-check-cases: $(MODEL_VIEWS)/pcr_top_ss.lib $(MODEL_VIEWS)/pcr_top_shift_ss.lib
+	tests/check_model_cases.sh $(MODEL_CASES_DIR) $(MODEL_VIEWS) $(TOP_SIGNOFF) $(MODEL_SLOWER_PS) VIEW_PARASITICS=$(VIEW_PARASITICS)
+
 # hand-off of each level: layout, abstract, timing views, netlist, parasitics, constraints and reports; the
 # parasitics and the constraints as timed are sign-off's, so its runs of these layouts must stand under SIGNOFF_DIR
 HANDOFF_DIR := $(BUILD)/handoff
