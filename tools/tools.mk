@@ -155,8 +155,11 @@ $(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_shift_%.lib: $(BUILD)/$(2)/final.odb $(BUILD
 	VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*) $$(laypnr_run) flow/views.tcl > $(BUILD)/$(2)/logs/views_signoff_shift_$$*.log 2>&1 && \
 	$$(call stage_done,$$@,$(call signoff_view_env,$(1),$(2)) LIBS="$$(STD_LIBS_$$*) $$(call signoff_view_libs,$(1)_shift_$$*,$(3))" VIEW=timing VIEW_MODE=shift CORNER=$$* VIEW_SPEF=$$(call signoff_view_spef,$(2),$$*)); }
 
+# views that are current by date are checked against the run again
 .PHONY: views-signoff-$(2)
 views-signoff-$(2): $(foreach corner,$(CORNERS),$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_$(corner).lib $(BUILD)/$(2)/$(SIGNOFF_VIEWS)/$(1)_shift_$(corner).lib)
+	@$$(call signoff_view_same_layout,$(2),$$@)
+	@echo "$$@: views of $(BUILD)/$(2) from the parasitics of $$(call signoff_view_run,$(2)) in $(BUILD)/$(2)/$(SIGNOFF_VIEWS)"
 endef
 $(foreach set,$(SIGNOFF_VIEW_SETS),$(eval $(call signoff_views_rules,$(word 1,$(subst :, ,$(set))),$(word 2,$(subst :, ,$(set))),$(word 3,$(subst :, ,$(set))))))
 
