@@ -78,8 +78,15 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(VIEW_FOLDER)/$(1)_shift_$(corner).lib)
+
+# build folder of each level, whose sign-off run has the same name under SIGNOFF_DIR; an ECO hands off its own
+HANDOFF_FOLDER_pcr_slice ?= pcr_slice
+HANDOFF_FOLDER_pcr_top ?= pcr_top
+handoff_build = $(BUILD)/$(HANDOFF_FOLDER_$(1))
+handoff_run = $(SIGNOFF_DIR)/$(HANDOFF_FOLDER_$(1))
+handoff_views = $(call handoff_build,$(1))/views/$(1).lef \
+	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
+	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_shift_$(corner).lib)
 HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views/pcr_pll_ff.lib views/pcr_pll_model.sv
 
 # copy a file and note where it came from
@@ -89,29 +96,29 @@ handoff_copy = cp $(1) $(HANDOFF_DIR)/$(3)/$(2) && echo "$(2) $(1)" >> $(HANDOFF
 HANDOFF_RUN_REPORTS := layout/final.def layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/effective.sdc)) \
 	$(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv)
-whole_run = $(PYTHON) scripts/whole_run.py $(1) $(SIGNOFF_DIR)/$(2) $(HANDOFF_RUN_REPORTS)
+whole_run = $(PYTHON) scripts/whole_run.py $(1) $(call handoff_run,$(2)) $(HANDOFF_RUN_REPORTS)
 
 .PHONY: handoff handoff-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 	@for level in $(LEVELS); do echo "$$level: $$(ls $(HANDOFF_DIR)/$$level | wc -l) files in $(HANDOFF_DIR)/$$level"; done
 	@echo "handoff: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) drop figures over their limit (ir.rpt)"
 
-handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
+handoff-%: $$(call handoff_build,$$*)/final.gds $$(call handoff_build,$$*)/final.def $$(call handoff_views,$$*)
 	@$(call whole_run,handoff-$*,$*)
-	@cmp -s $(SIGNOFF_DIR)/$*/layout/final.def $(BUILD)/$*/final.def || \
-		{ echo "FAIL handoff-$*: the sign-off run in $(SIGNOFF_DIR)/$* judged another layout than $(BUILD)/$*/final.def"; exit 1; }
+	@cmp -s $(call handoff_run,$*)/layout/final.def $(call handoff_build,$*)/final.def || \
+		{ echo "FAIL handoff-$*: the sign-off run in $(call handoff_run,$*) judged another layout than $(call handoff_build,$*)/final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
 
 # layout, netlist and views
-	$(foreach type,odb def gds v,$(call handoff_copy,$(BUILD)/$*/final.$(type),$*.$(type),$*) && ) true
+	$(foreach type,odb def gds v,$(call handoff_copy,$(call handoff_build,$*)/final.$(type),$*.$(type),$*) && ) true
 	$(foreach file,$(call handoff_views,$*) $(if $(filter pcr_top,$*),$(HANDOFF_PLL)),$(call handoff_copy,$(file),$(notdir $(file)),$*) && ) true
 
 # parasitics and constraints, as sign-off timed the layout
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,constraints/$*_$(mode).sdc,$*_$(mode).sdc,$*) && \
-		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/timing/$(mode)/$(corner)/effective.sdc,$*_$(mode)_$(corner)_timed.sdc,$*) && )) true
-	$(PYTHON) scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(SIGNOFF_DIR)/$*/timing/$(mode)/SS/effective.sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/timing/$(mode)/$(corner)/effective.sdc,$*_$(mode)_$(corner)_timed.sdc,$*) && )) true
+	$(PYTHON) scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(call handoff_run,$*)/timing/$(mode)/SS/effective.sdc) \
 		> $(HANDOFF_DIR)/$*/port_budgets.rpt
 
 # the top's reports of both levels together
@@ -125,18 +132,19 @@ handoff-reports:
 	@$(foreach level,$(LEVELS),$(call whole_run,handoff-reports,$(level)) &&) true
 	mkdir -p $(HANDOFF_RUNS)
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_RUNS)/flat_timing \
-		SLICE_SIGNOFF=$(SIGNOFF_DIR)/pcr_slice TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
+		SLICE_SIGNOFF=$(call handoff_run,pcr_slice) TOP_SIGNOFF=$(call handoff_run,pcr_top) > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
 		{ tail -20 $(HANDOFF_RUNS)/flat_timing.log; exit 1; }
 	cp $(HANDOFF_RUNS)/flat_timing.log $(HANDOFF_DIR)/pcr_top/flat_timing.rpt
 	for run in $(FLAT_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
 		for part in setup hold; do cp $(HANDOFF_RUNS)/flat_timing/$$mode/$$corner/$$part.rpt $(HANDOFF_DIR)/pcr_top/flat_$${part}_$${mode}_$$corner.rpt || exit 1; done; done
-	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top \
+	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(call handoff_run,pcr_top) \
+		MODEL_VIEWS=$(call handoff_build,pcr_top)/$(VIEW_FOLDER) MODEL_SLICE_VIEWS=$(call handoff_build,pcr_slice)/$(VIEW_FOLDER) \
 		> $(HANDOFF_DIR)/pcr_top/model_check.rpt 2>&1 || { cat $(HANDOFF_DIR)/pcr_top/model_check.rpt; exit 1; }
 	for mode in $(MODEL_MODES); do for corner in $(CORNERS); do cat $(HANDOFF_RUNS)/top_model_check/$$mode/$$corner/compare.txt; done; done \
 		>> $(HANDOFF_DIR)/pcr_top/model_check.rpt
-	{ $(PYTHON) scripts/ir_targets.py --top $(SIGNOFF_DIR)/pcr_top --slice $(SIGNOFF_DIR)/pcr_slice --volts $(SUPPLY_VOLTS); \
-	  for level in $(LEVELS); do for rail in VDD VSS; do echo; echo "sign-off of $$level, $$rail"; \
-	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(SIGNOFF_DIR)/$$level/ir/$$rail.log; done; done; \
+	{ $(PYTHON) scripts/ir_targets.py --top $(call handoff_run,pcr_top) --slice $(call handoff_run,pcr_slice) --volts $(SUPPLY_VOLTS); \
+	  $(foreach level,$(LEVELS),for rail in VDD VSS; do echo; echo "sign-off of $(level), $$rail"; \
+	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(call handoff_run,$(level))/ir/$$rail.log; done;) \
 	} > $(HANDOFF_DIR)/pcr_top/ir.rpt || true
 	@[ $$(grep -c 'PLL supply pins' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 2 ] && [ $$(grep -c '^Percentage drop' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 4 ] || \
 		{ cat $(HANDOFF_DIR)/pcr_top/ir.rpt; echo "FAIL handoff: the drop report lacks a rail"; exit 1; }
