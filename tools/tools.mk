@@ -126,7 +126,8 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 signoff_view_run = $(or $(VIEW_SIGNOFF_$(1)),$(SIGNOFF_DIR)/$(1))
 signoff_view_spef = $(call signoff_view_run,$(1))/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
 signoff_view_libs = $(subst $(SLICE_VIEWS)/,$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/,$(MACRO_LIBS_$(1)))
-signoff_view_env = $(call layout_env,$(1)) BUILD_DIR=$(BUILD)/$(2) VIEW_DIR=$(BUILD)/$(2)/$(SIGNOFF_VIEWS) VIEW_SOURCE=final
+signoff_view_env = $(call layout_env,$(1)) BUILD_DIR=$(BUILD)/$(2) VIEW_DIR=$(BUILD)/$(2)/$(SIGNOFF_VIEWS) VIEW_SOURCE=final \
+	MACRO_LEFS="$$(or $$(MACRO_LEFS_$(2)),$$(MACRO_LEFS_$(1)))"
 
 # the run's final DEF must equal the one that the database wrote, or its parasitics belong to another layout
 signoff_view_same_layout = cmp -s $(call signoff_view_run,$(1))/layout/final.def $(BUILD)/$(1)/final.def || \
