@@ -183,6 +183,12 @@ shift models (``pcr_top_shift_ss`` and so on) are written from the routed databa
 that mode's constraints without their driving cells. Both sets describe the cell ``pcr_top`` and differ in their
 library names, so a chip can load one set for each mode.
 
+From the ECO release on, each session reads the parasitics of the sign-off run that judged the same layout, the files
+that the hand-off delivers, in place of the flow's own extraction, and the slice's models are written the same way.
+``make handoff VIEW_PARASITICS=signoff`` takes these models from ``views_signoff`` of each level's build folder and
+refuses a sign-off run of another layout. For the ECO it is given ``HANDOFF_FOLDER_pcr_slice=pcr_slice_eco`` and
+``HANDOFF_FOLDER_pcr_top=pcr_top_eco``. The models of release 1.2 came from the flow's extraction.
+
 The PLL's outputs are inside the block, so the functional models relate their arcs to two pins that stand for them,
 ``pll_clk_core`` and ``pll_clk_axi``. They are not in the abstract or the netlist and stay unconnected. A chip creates
 ``clk_core`` (1.111 ns) and ``clk_axi`` (2.222 ns, rising edges aligned) on these pins of the block's instance, and the
@@ -220,31 +226,41 @@ them as clocks or constants, and a port that belongs to no group fails the check
 own domain's clock with no outside delay and no hold, as in the constraints. In shift mode no path from a reset is
 timed on either side, because ``scan_mode`` holds every synchronized reset inactive.
 
-A port may read up to 25 ps slower in the model than in the layout, and at most 10 ps faster. A slower model only
-leaves a chip's timing of the port pessimistic. The models are written from the flow's own extraction, which gives
-long routes less slack than sign-off's parasitics do: on the layout of release 1.1 the routes from two reset pins to
-their synchronizers read about 20 ps slower in the model at SS, and with the flow's extraction on both sides model and
-layout agreed there within 0.1 ps (run record Hand-off of both levels, section Release 1.2). On the layout of release
-1.2 no port reads faster in the model by more than 7.5 ps, and the largest slower readings are these:
+A port may read at most 10 ps slower or faster in the model than in the layout. The flow's extraction loads long
+routes more than sign-off's parasitics, so models written from it read slower, and their check lets a port read up to
+25 ps slower (the rule of release 1.2, ``make handoff`` without ``VIEW_PARASITICS=signoff``). A slower model only
+leaves a chip's timing of the port pessimistic. On the layout of release 1.2 the models from sign-off's parasitics read
+at most 5.7 ps slower and 0.9 ps faster than the layout, against 10.5 and 7.5 ps for the models of the flow's
+extraction (run record Views from sign-off's parasitics):
 
-.. list-table:: Largest model minus layout of release 1.2, in ps
+.. list-table:: Model minus layout at SS on the layout of release 1.2, in ps
    :header-rows: 1
 
    * - Port
-     - Functional, SS
-     - Shift, SS
+     - Flow's extraction, functional
+     - Flow's extraction, shift
+     - Sign-off's parasitics, functional
+     - Sign-off's parasitics, shift
    * - ``scan_out[6]`` setup
      - −10.0
      - −10.5
+     - −0.4
+     - −0.5
    * - ``core_rst_n`` setup
      - −8.7
+     - untimed
+     - 0.0
      - untimed
    * - ``ref_rst_n`` setup
      - −8.8
      - untimed
+     - −0.1
+     - untimed
    * - ``axi_wvalid`` hold
      - −4.5
      - −7.1
+     - −5.7
+     - −5.7
 
 Resets
 ------
@@ -383,8 +399,9 @@ Estimates and open items
 * The forwarded ``clk_axi_out`` has +74.5 ps of hold margin in shift mode at SS and +47.6 ps on its setup side
   (run record Forwarded clock in shift mode). In functional mode it keeps +93.2 ps and +29.1 ps.
 * The functional models' two clock pins exist in no other view.
-* The models give some ports up to 10.5 ps less slack than the routed block has on sign-off's parasitics
-  (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these ports.
+* The models of release 1.2 give some ports up to 10.5 ps less slack than the routed block has on sign-off's
+  parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
+  ports. The models written from sign-off's parasitics give at most 5.7 ps less (``axi_wvalid`` hold at SS).
 * A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
   every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at
   the end of the top bench's ``rated`` run at 900 MHz, run record Rated-rate migration). The migration no longer delays such offers (Fansipan-PCR interface,

@@ -80,7 +80,9 @@ with scan chains, clock trees, power grids and clean routes, rebuilt byte for by
 forwarded clocks in both modes (run record Forwarded clock in shift mode); static drop at both levels and summed (run
 record Top power grid and bump pitch); the timing views of both levels in both modes, one mode and corner a session,
 with the top's models compared with its layout at each of its 283 ports, the resets included, in every mode and
-corner (at most 10 ps faster and 25 ps slower in the model, `doc/integration.rst`); `make handoff`, which refuses a sign-off run made with `--only` or `--early` or lacking a check's report (run
+corner (at most 10 ps faster and 25 ps slower in the model, `doc/integration.rst`), and the models written from
+sign-off's parasitics of the same layout for the slice's ECO release, which agree with the layout of release 1.2 within
+5.7 ps and are held to 10 ps both ways (run record Views from sign-off's parasitics); `make handoff`, which refuses a sign-off run made with `--only` or `--early` or lacking a check's report (run
 record Hand-off of both levels, section Release 1.2); flat timing, scan shift, reset and drop checks of the project's
 own, each seen failing on bad cases in CI; the test command's time.
 
@@ -96,10 +98,12 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 |---|---|
 | `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing and drop checks on their recorded cases, model cases |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, scan shift, four-state reset, drop targets, cell counts and floorplan checks of the final layouts |
-| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a partial or early one |
-| `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
+| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a partial or early one; `VIEW_PARASITICS=signoff` hands over the timing views from sign-off's parasitics, and `HANDOFF_FOLDER_<level>` names another build folder |
+| `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics, and `VIEW_PARASITICS=signoff` checks the models from sign-off's parasitics at 10 ps both ways |
+| `make model-check-cases` | Bad models and a bad netlist given to the top's model check, each of which must fail, and the good models, which must pass |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
 | `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid and placement of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
 | `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level in functional and shift mode |
+| `make views-signoff-pcr_slice`, `make views-signoff-pcr_top` | SS, TT, FF timing views of a level in both modes from the parasitics of its sign-off run under `build/signoff`, into `views_signoff`; the ECO's build folders likewise |
 | `signoff run signoff/pcr_slice.toml` | The whole sign-off of a level |
