@@ -62,19 +62,29 @@ signoff-release-1.2: gds-pcr_slice views-pcr_slice gds-pcr_top
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
 
+# timing views of the hand-off and the model check: the flow's own (views) or those from sign-off's parasitics of the
+# same layout (views_signoff); with the latter a model may read at most 10 ps slower than the layout, with the
+# former 25 ps, the rule of release 1.2
+VIEW_PARASITICS ?= flow
+VIEW_FOLDER = $(if $(filter signoff,$(VIEW_PARASITICS)),$(SIGNOFF_VIEWS),views)
+MODEL_SLOWER_PS ?= $(if $(filter signoff,$(VIEW_PARASITICS)),10,25)
+
 # the top's timing models against its routed layout with sign-off's parasitics, one mode and corner at a time; the
 # layout side reads the slice's model of the same mode
 MODEL_CHECK_DIR ?= $(BUILD)/top_model_check
-MODEL_VIEWS ?= $(BUILD)/pcr_top/views
-MODEL_MODES := func shift
+MODEL_VIEWS ?= $(BUILD)/pcr_top/$(VIEW_FOLDER)
+MODEL_SLICE_VIEWS ?= $(BUILD)/pcr_slice/$(VIEW_FOLDER)
+MODEL_MODES ?= func shift
+MODEL_CORNERS ?= $(CORNERS)
 model_view = $(if $(filter func,$(1)),$(2)_$(3),$(2)_$(1)_$(3))
 .PHONY: top-model-check
-top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),\
-		$(BUILD)/pcr_top/views/$(call model_view,$(mode),pcr_top,$(corner)).lib $(SLICE_VIEWS)/$(call model_view,$(mode),pcr_slice,$(corner)).lib))
-	@status=0; for mode in $(MODEL_MODES); do for corner in $(CORNERS); do \
+top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+		$(MODEL_VIEWS)/$(call model_view,$(mode),pcr_top,$(corner)).lib $(MODEL_SLICE_VIEWS)/$(call model_view,$(mode),pcr_slice,$(corner)).lib))
+	@status=0; for mode in $(MODEL_MODES); do for corner in $(MODEL_CORNERS); do \
 	  view=$$corner; [ $$mode = func ] || view=$${mode}_$$corner; out=$(MODEL_CHECK_DIR)/$$mode/$$corner; \
 	  settings="MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_OUT=$$out TOP_DIR=$(TOP_SIGNOFF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(SLICE_VIEWS)/pcr_slice_$$view.lib MODEL_LIB=$(MODEL_VIEWS)/pcr_top_$$view.lib"; \
+	    PLL_LIB=views/pcr_pll_$$corner.lib SLICE_LIB=$(MODEL_SLICE_VIEWS)/pcr_slice_$$view.lib MODEL_LIB=$(MODEL_VIEWS)/pcr_top_$$view.lib \
+	    MODEL_SLOWER_PS=$(MODEL_SLOWER_PS)"; \
 	  mkdir -p $$out; rm -f $$out/*.log $$out/*.tsv $$out/compare.txt; \
 	  env $$settings MODEL_SIDE=layout $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/layout.log 2>&1 && \
 	  env $$settings MODEL_SIDE=model $(FLAT_STA) -no_splash -exit scripts/top_model_check.tcl > $$out/model.log 2>&1; \
@@ -83,14 +93,27 @@ top-model-check: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),\
 	  [ $$code -eq 0 ] || status=1; echo "$$mode $$corner: $$line"; \
 	done; done; exit $$status
 
+# bad models and a bad netlist given to the model check, made from the models under test and the top's sign-off run
+MODEL_CASES_DIR ?= $(BUILD)/model_check_cases
+.PHONY: model-check-cases
+model-check-cases: $(MODEL_VIEWS)/pcr_top_ss.lib $(MODEL_VIEWS)/pcr_top_shift_ss.lib
+	tests/check_model_cases.sh $(MODEL_CASES_DIR) $(MODEL_VIEWS) $(TOP_SIGNOFF) $(MODEL_SLOWER_PS) VIEW_PARASITICS=$(VIEW_PARASITICS)
+
 # hand-off of each level: layout, abstract, timing views, netlist, parasitics, constraints and reports; the
 # parasitics and the constraints as timed are sign-off's, so its runs of these layouts must stand under SIGNOFF_DIR
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
+
+# build folder of each level, whose sign-off run has the same name under SIGNOFF_DIR; an ECO hands off its own
+HANDOFF_FOLDER_pcr_slice ?= pcr_slice
+HANDOFF_FOLDER_pcr_top ?= pcr_top
+handoff_build = $(BUILD)/$(HANDOFF_FOLDER_$(1))
+handoff_run = $(SIGNOFF_DIR)/$(HANDOFF_FOLDER_$(1))
+handoff_views = $(call handoff_build,$(1))/views/$(1).lef \
+	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
+	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_shift_$(corner).lib)
 HANDOFF_PLL := views/pcr_pll.lef views/pcr_pll_ss.lib views/pcr_pll_tt.lib views/pcr_pll_ff.lib views/pcr_pll_model.sv
 
 # copy a file and note where it came from
@@ -100,29 +123,29 @@ handoff_copy = cp $(1) $(HANDOFF_DIR)/$(3)/$(2) && echo "$(2) $(1)" >> $(HANDOFF
 HANDOFF_RUN_REPORTS := layout/final.def layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/effective.sdc)) \
 	$(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv)
-whole_run = $(PYTHON) scripts/whole_run.py $(1) $(SIGNOFF_DIR)/$(2) $(HANDOFF_RUN_REPORTS)
+whole_run = $(PYTHON) scripts/whole_run.py $(1) $(call handoff_run,$(2)) $(HANDOFF_RUN_REPORTS)
 
 .PHONY: handoff handoff-%
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 	@for level in $(LEVELS); do echo "$$level: $$(ls $(HANDOFF_DIR)/$$level | wc -l) files in $(HANDOFF_DIR)/$$level"; done
 	@echo "handoff: $$(grep -c ' FAIL$$' $(HANDOFF_DIR)/pcr_top/ir.rpt) drop figures over their limit (ir.rpt)"
 
-handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/final.def $$(call handoff_views,$$*)
+handoff-%: $$(call handoff_build,$$*)/final.gds $$(call handoff_build,$$*)/final.def $$(call handoff_views,$$*)
 	@$(call whole_run,handoff-$*,$*)
-	@cmp -s $(SIGNOFF_DIR)/$*/layout/final.def $(BUILD)/$*/final.def || \
-		{ echo "FAIL handoff-$*: the sign-off run in $(SIGNOFF_DIR)/$* judged another layout than $(BUILD)/$*/final.def"; exit 1; }
+	@cmp -s $(call handoff_run,$*)/layout/final.def $(call handoff_build,$*)/final.def || \
+		{ echo "FAIL handoff-$*: the sign-off run in $(call handoff_run,$*) judged another layout than $(call handoff_build,$*)/final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
 
 # layout, netlist and views
-	$(foreach type,odb def gds v,$(call handoff_copy,$(BUILD)/$*/final.$(type),$*.$(type),$*) && ) true
+	$(foreach type,odb def gds v,$(call handoff_copy,$(call handoff_build,$*)/final.$(type),$*.$(type),$*) && ) true
 	$(foreach file,$(call handoff_views,$*) $(if $(filter pcr_top,$*),$(HANDOFF_PLL)),$(call handoff_copy,$(file),$(notdir $(file)),$*) && ) true
 
 # parasitics and constraints, as sign-off timed the layout
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,constraints/$*_$(mode).sdc,$*_$(mode).sdc,$*) && \
-		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_DIR)/$*/timing/$(mode)/$(corner)/effective.sdc,$*_$(mode)_$(corner)_timed.sdc,$*) && )) true
-	$(PYTHON) scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(SIGNOFF_DIR)/$*/timing/$(mode)/SS/effective.sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/timing/$(mode)/$(corner)/effective.sdc,$*_$(mode)_$(corner)_timed.sdc,$*) && )) true
+	$(PYTHON) scripts/port_budgets.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(call handoff_run,$*)/timing/$(mode)/SS/effective.sdc) \
 		> $(HANDOFF_DIR)/$*/port_budgets.rpt
 
 # the top's reports of both levels together
@@ -136,18 +159,19 @@ handoff-reports:
 	@$(foreach level,$(LEVELS),$(call whole_run,handoff-reports,$(level)) &&) true
 	mkdir -p $(HANDOFF_RUNS)
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_RUNS)/flat_timing \
-		SLICE_SIGNOFF=$(SIGNOFF_DIR)/pcr_slice TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
+		SLICE_SIGNOFF=$(call handoff_run,pcr_slice) TOP_SIGNOFF=$(call handoff_run,pcr_top) > $(HANDOFF_RUNS)/flat_timing.log 2>&1 || \
 		{ tail -20 $(HANDOFF_RUNS)/flat_timing.log; exit 1; }
 	cp $(HANDOFF_RUNS)/flat_timing.log $(HANDOFF_DIR)/pcr_top/flat_timing.rpt
 	for run in $(FLAT_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
 		for part in setup hold; do cp $(HANDOFF_RUNS)/flat_timing/$$mode/$$corner/$$part.rpt $(HANDOFF_DIR)/pcr_top/flat_$${part}_$${mode}_$$corner.rpt || exit 1; done; done
-	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(SIGNOFF_DIR)/pcr_top \
+	$(MAKE) --no-print-directory top-model-check MODEL_CHECK_DIR=$(HANDOFF_RUNS)/top_model_check TOP_SIGNOFF=$(call handoff_run,pcr_top) \
+		MODEL_VIEWS=$(call handoff_build,pcr_top)/$(VIEW_FOLDER) MODEL_SLICE_VIEWS=$(call handoff_build,pcr_slice)/$(VIEW_FOLDER) \
 		> $(HANDOFF_DIR)/pcr_top/model_check.rpt 2>&1 || { cat $(HANDOFF_DIR)/pcr_top/model_check.rpt; exit 1; }
 	for mode in $(MODEL_MODES); do for corner in $(CORNERS); do cat $(HANDOFF_RUNS)/top_model_check/$$mode/$$corner/compare.txt; done; done \
 		>> $(HANDOFF_DIR)/pcr_top/model_check.rpt
-	{ $(PYTHON) scripts/ir_targets.py --top $(SIGNOFF_DIR)/pcr_top --slice $(SIGNOFF_DIR)/pcr_slice --volts $(SUPPLY_VOLTS); \
-	  for level in $(LEVELS); do for rail in VDD VSS; do echo; echo "sign-off of $$level, $$rail"; \
-	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(SIGNOFF_DIR)/$$level/ir/$$rail.log; done; done; \
+	{ $(PYTHON) scripts/ir_targets.py --top $(call handoff_run,pcr_top) --slice $(call handoff_run,pcr_slice) --volts $(SUPPLY_VOLTS); \
+	  $(foreach level,$(LEVELS),for rail in VDD VSS; do echo; echo "sign-off of $(level), $$rail"; \
+	    grep -E '^(Net|Total power|Supply voltage|Worstcase|Average|Percentage)' $(call handoff_run,$(level))/ir/$$rail.log; done;) \
 	} > $(HANDOFF_DIR)/pcr_top/ir.rpt || true
 	@[ $$(grep -c 'PLL supply pins' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 2 ] && [ $$(grep -c '^Percentage drop' $(HANDOFF_DIR)/pcr_top/ir.rpt) -eq 4 ] || \
 		{ cat $(HANDOFF_DIR)/pcr_top/ir.rpt; echo "FAIL handoff: the drop report lacks a rail"; exit 1; }
