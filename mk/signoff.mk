@@ -35,8 +35,8 @@ define own_checks
 	[ $$$$failed -eq 0 ]
 endef
 
-# release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, the sign-off of
-# both ECO configurations, the slice's views from its sign-off parasitics for the top, then the own checks
+# release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, its sign-off, the
+# slice's timing views from that run's parasitics for the top, the top's sign-off, then the own checks
 .PHONY: signoff signoff-release-1.2 release-1.2-layouts
 release-1.2-layouts: gds-pcr_slice gds-pcr_top
 	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c
@@ -46,7 +46,8 @@ signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(call signoff_step,release-1.2-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c)
 	@$(call signoff_step,signoff-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml -j $(THREADS))
-	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory eco-views eco-pcr_top)
+	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory views-signoff-pcr_slice_eco \
+		$(BUILD)/pcr_slice_eco/views/pcr_slice.lef eco-pcr_top)
 	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(THREADS))
 	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco)
 

@@ -63,7 +63,7 @@ output_ns = [0.0, 4.0]
 name = "pcr_slice"
 lef = "$slice/views/pcr_slice.lef"
 gds = "$slice/final.gds"
-lib = { slow = "$slice/views/pcr_slice_ss.lib", typical = "$slice/views/pcr_slice_tt.lib", fast = "$slice/views/pcr_slice_ff.lib" }
+lib = { slow = "$slice/views_signoff/pcr_slice_ss.lib", typical = "$slice/views_signoff/pcr_slice_tt.lib", fast = "$slice/views_signoff/pcr_slice_ff.lib" }
 report = "build/signoff/pcr_slice_eco/report.json"
 
 [[macro]]
