@@ -1,0 +1,127 @@
+source [file dirname [info script]]/load.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/eco_netlist.tcl
+
+read_db $build_dir/eco_3_grt.odb
+set ::clock_tree_built 1
+read_stage_constraints
+run_hook after_constraints
+source $::env(SET_RC)
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $build_dir/eco_fillers.tcl
+set block [ord::get_db_block]
+
+proc check_router_markers {report} {
+    if {![file exists $report]} {
+        flow_error "the router wrote no report $report"
+    }
+    set file [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    puts "router violations: $markers"
+    if {$markers > 0} {
+        flow_error "$markers router violations left, see $report"
+    }
+}
+
+# detailed route of the nets whose wires the edit took out; the others keep their wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$eco_changed} {
+    file delete -force $reports/eco_route_drc.rpt
+    detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    check_router_markers $reports/eco_route_drc.rpt
+
+    # hold again on extracted wires; the repair keeps the release's cells where they stand
+    if {[run_hook eco_routed_repair] eq ""} {
+        set start_places [cell_places]
+        extract_parasitics -ext_model_file $extraction_rules
+        global_route -start_incremental
+        repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin -skip_cell_moves
+        set locked [lock_release_cells $start_places]
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    }
+    check_router_markers $reports/eco_route_drc.rpt
+
+    # rerouted long nets can break the antenna rules again
+    if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
+        repair_antennas
+        detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+        check_router_markers $reports/eco_route_drc.rpt
+        if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
+            flow_error "antenna violations left, see $reports/eco_antenna.rpt"
+        }
+    }
+
+    # the release's fillers go back where the rows are still free, and new ones close the gaps
+    set rows {}
+    set restored 0
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set occupied {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+                dict set occupied "$x $y" 1
+            }
+        }
+    }
+    set db [ord::get_db]
+    foreach filler $eco_fillers {
+        lassign $filler name master x y orient
+        set master [$db findMaster $master]
+        set free 1
+        for {set site_x $x} {$site_x < $x + [$master getWidth]} {incr site_x $site_width} {
+            if {[dict exists $occupied "$site_x $y"]} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    puts "fillers: $restored of [llength $eco_fillers] back in their places"
+    filler_placement -prefix ECO_FILLER_ $filler_cells
+}
+global_connect
+check_legal_placement $reports/eco_route_check_placement.rpt
+check_supplies {VDD VSS}
+write_db $build_dir/eco_4_route.odb
+
+# final database, DEF and netlist, then timing on extracted wires in both modes
+check_port_net_names
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+foreach corner {ss ff} {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} -digits 1 > $reports/final_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -format full -fields {slew} -digits 1 > $reports/final_hold_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+source $flow_dir/clock_report.tcl
+write_summary $reports/final.rpt clk_core {ss ff}
+set_mode shift
+foreach scene {shift_ss shift_ff} {
+    report_checks -scene $scene -path_delay min -group_path_count 20 -format full -fields {slew} -digits 1 > $reports/final_hold_$scene.rpt
+    report_checks -scene $scene -path_delay max -group_path_count 5 -format full -digits 1 > $reports/final_setup_$scene.rpt
+}
+set_mode func
