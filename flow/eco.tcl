@@ -266,7 +266,20 @@ write_db $build_dir/eco_2_place.odb
 
 # repair on the global routes in both modes and corners; the repair sizes and buffers the new logic and moves or
 # rebuilds none of the release's cells, so that only touched nets need new routes
+# the release's cells and untouched nets are held, so that repair sizes and buffers only what the ECO touched
 if {$changed} {
+    set touched [touched_nets $start_places $start_pins]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_places $name] && [lindex [dict get $start_places $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before_repair.rpt
     if {[run_hook repair_design] eq ""} {
@@ -279,47 +292,8 @@ if {$changed} {
 }
 
 # wires of the nets whose pins changed or moved are taken out and routed again
-set end_places [cell_places]
-set moved_nets {}
-set counts {added 0 removed 0 resized 0 moved 0}
-foreach {name value} $end_places {
-    if {![dict exists $start_places $name]} {
-        dict incr counts added
-        set moved 1
-    } else {
-        lassign [dict get $start_places $name] master status x y orient
-        lassign $value end_master end_status end_x end_y end_orient
-        set moved 0
-        if {$master ne $end_master} {
-            dict incr counts resized
-            puts $report "resized $name $master to $end_master"
-            set moved 1
-        }
-        if {$x != $end_x || $y != $end_y || $orient ne $end_orient} {
-            dict incr counts moved
-            puts $report [format "moved %s %s by %.2f um" $name $end_master \
-                [expr {(abs($end_x - $x) + abs($end_y - $y)) / double($dbu)}]]
-            set moved 1
-        }
-    }
-    if {$moved} {
-        foreach iterm [[$block findInst $name] getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                dict set moved_nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-}
-foreach {name value} $start_places {
-    if {![dict exists $end_places $name] && ![regexp $filler_pattern [lindex $value 0]]} {
-        dict incr counts removed
-    }
-}
 set rerouted 0
-foreach {name pins} [net_pins] {
-    if {![dict exists $moved_nets $name] && [dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} {
-        continue
-    }
+foreach name [dict keys [touched_nets $start_places $start_pins $report]] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -327,8 +301,7 @@ foreach {name pins} [net_pins] {
     incr rerouted
 }
 global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion.rpt
-puts $report "cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized],\
-    moved [dict get $counts moved]; nets routed again $rerouted"
+puts $report "nets routed again $rerouted"
 
 # reports
 estimate_parasitics -global_routing

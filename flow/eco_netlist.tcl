@@ -307,3 +307,59 @@ proc legalize_new_cells {start_places} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# nets whose pins changed, or that reach a new, resized or moved cell; with a report, the cells are counted in it
+proc touched_nets {start_places start_pins {report ""}} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set end_places [cell_places]
+    set touched {}
+    set counts {added 0 removed 0 resized 0 moved 0}
+    foreach {name value} $end_places {
+        set changed 0
+        if {![dict exists $start_places $name]} {
+            dict incr counts added
+            set changed 1
+        } else {
+            lassign [dict get $start_places $name] master status x y orient
+            lassign $value end_master end_status end_x end_y end_orient
+            if {$master ne $end_master} {
+                dict incr counts resized
+                if {$report ne ""} {
+                    puts $report "resized $name $master to $end_master"
+                }
+                set changed 1
+            }
+            if {$x != $end_x || $y != $end_y || $orient ne $end_orient} {
+                dict incr counts moved
+                if {$report ne ""} {
+                    puts $report [format "moved %s %s by %.2f um" $name $end_master \
+                        [expr {(abs($end_x - $x) + abs($end_y - $y)) / double($dbu)}]]
+                }
+                set changed 1
+            }
+        }
+        if {$changed} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    foreach {name value} $start_places {
+        if {![dict exists $end_places $name] && ![regexp $::filler_pattern [lindex $value 0]]} {
+            dict incr counts removed
+        }
+    }
+    foreach {name pins} [net_pins] {
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    if {$report ne ""} {
+        puts $report "cells added [dict get $counts added], removed [dict get $counts removed],\
+            resized [dict get $counts resized], moved [dict get $counts moved]"
+    }
+    return $touched
+}

@@ -97,6 +97,12 @@ if {$eco_changed} {
     puts "fillers: $restored of [llength $eco_fillers] back in their places"
     filler_placement -prefix ECO_FILLER_ $filler_cells
 }
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 global_connect
 check_legal_placement $reports/eco_route_check_placement.rpt
 check_supplies {VDD VSS}

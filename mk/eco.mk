@@ -34,13 +34,17 @@ $(ECO_DIR)/eco_changes.tcl: $(ECO_BASE)/synth/synth.v $(ECO_DIR)/synth/synth.v f
 		$(foreach lef,$(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)) $(foreach lib,$(STD_LIBS_ss),--lib $(lib)) \
 		--report $(ECO_DIR)/reports/eco_changes.rpt -o $@
 
+# cells that the frozen placement check lets off, each group with its reason, from the ECO's own report
+$(ECO_DIR)/frozen_except.toml: $(ECO_DIR)/final.odb flow/eco_frozen.py
+	$(PYTHON) flow/eco_frozen.py $(ECO_DIR)/reports/eco.rpt -o $@
+
 # the layout stages and views are in the tools' include
 include tools/eco.mk
 
 .PHONY: eco-src eco-synth eco-pcr_slice eco-views
 eco-src: $(ECO_SRC)/patches.txt
 eco-synth: $(ECO_DIR)/synth/synth.v
-eco-pcr_slice: $(ECO_DIR)/final.gds
+eco-pcr_slice: $(ECO_DIR)/final.gds $(ECO_DIR)/frozen_except.toml
 eco-views: $(ECO_DIR)/views/pcr_slice.lef $(foreach corner,$(CORNERS),$(ECO_DIR)/views/pcr_slice_$(corner).lib $(ECO_DIR)/views/pcr_slice_shift_$(corner).lib)
 
 # the ECO's GDS comes from the plain rule, with the slice's views and empty memories
