@@ -258,50 +258,42 @@ foreach entry $eco_new_registers {
 global_connect
 write_db $build_dir/eco_1_netlist.odb
 
+# the new cells are spread among the locked release cells from their first places, then legalized
 if {$changed} {
-    legalize_new_cells $start_places
+    set locked [lock_release_cells $start_places]
+    global_placement -incremental -density $place_density
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_legal_placement $reports/eco_place_check.rpt
 write_db $build_dir/eco_2_place.odb
 
-# repair on the global routes in both modes and corners; the repair sizes and buffers the new logic and moves or
-# rebuilds none of the release's cells, so that only touched nets need new routes
-# the release's cells and untouched nets are held, so that repair sizes and buffers only what the ECO touched
+# the new nets get global routes first, so that repair times them on those
+destroy_touched_wires $start_places $start_pins
+global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion_edit.rpt
+
+# repair on the global routes in both modes and corners; the release's cells stay as they are and where they are,
+# but for those that drive a touched net, which repair may size
 if {$changed} {
-    set touched [touched_nets $start_places $start_pins]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start_places $name] && [lindex [dict get $start_places $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setDoNotTouch 1
-        }
-    }
-    foreach net [$block getNets] {
-        if {![dict exists $touched [$net getName]]} {
-            $net setDoNotTouch 1
-        }
-    }
+    global_route -start_incremental
+    set locked [hold_release_cells $start_places [touched_nets $start_places $start_pins]]
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} -digits 1 > $reports/eco_setup_before_repair.rpt
     if {[run_hook repair_design] eq ""} {
         repair_design
     }
-    set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves}
-    repair_timing -setup -setup_margin $setup_margin {*}$keep
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
-    legalize_new_cells $start_places
-}
-
-# wires of the nets whose pins changed or moved are taken out and routed again
-set rerouted 0
-foreach name [dict keys [touched_nets $start_places $start_pins $report]] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    incr rerouted
+    legalize_new_cells $start_places
+    destroy_touched_wires $start_places $start_pins
+    global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion.rpt
 }
-global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion.rpt
-puts $report "nets routed again $rerouted"
+puts $report "nets routed again [dict size [touched_nets $start_places $start_pins $report]]"
 
 # reports
 estimate_parasitics -global_routing

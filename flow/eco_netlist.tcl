@@ -1,4 +1,5 @@
 set filler_pattern {^FILLER}
+set eco_size_drivers 0
 
 # function of a kit cell without drive and threshold, as the netlist comparison names it
 proc cell_function {master} {
@@ -195,7 +196,8 @@ proc sweep_dead_cells {candidates} {
     return $removed
 }
 
-# whether a load carries a scan chain on: a scan input, a lockup latch, a scan output, or a buffer before one
+# whether a load carries a scan chain on: a scan input, a lockup latch, a scan output, or a buffer or inverter
+# before one
 proc carries_scan {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -203,7 +205,7 @@ proc carries_scan {iterm} {
     if {([string match SDF* $master] && $pin eq "SI") || [string match DLL* $master]} {
         return 1
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
         return 0
     }
     set net [[$inst findITerm Y] getNet]
@@ -362,4 +364,81 @@ proc touched_nets {start_places start_pins {report ""}} {
             resized [dict get $counts resized], moved [dict get $counts moved]"
     }
     return $touched
+}
+
+# the chains as they now run, from each scan input port through scan inputs, buffers and lockup latches
+proc write_scan_report {file chains in_port first_bit} {
+    set block [ord::get_db_block]
+    set report [open $file w]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bit [expr {$first_bit + $chain}]
+        set net [[$block findBTerm "$in_port\[$bit\]"] getNet]
+        set length 0
+        for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![carries_scan $iterm]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master]} {
+                    puts $report "$chain all [$inst getName]"
+                    incr length
+                    set next [[$inst findITerm QN] getNet]
+                } elseif {[string match DLL* $master]} {
+                    set next [[$inst findITerm Q] getNet]
+                } else {
+                    set next [[$inst findITerm Y] getNet]
+                }
+                break
+            }
+            set net $next
+        }
+        puts "scan chain $chain: $length flops"
+    }
+    close $report
+}
+
+proc destroy_touched_wires {start_places start_pins} {
+    set block [ord::get_db_block]
+    foreach name [dict keys [touched_nets $start_places $start_pins]] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# the release's cells are held in place and as they are, and untouched nets too; with eco_size_drivers set, the
+# cells that drive a touched net are left free for sizing; returns the cells locked here
+proc hold_release_cells {start_places touched} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_places $name] || [lindex [dict get $start_places $name] 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
+                set drives 1
+            }
+        }
+        if {$drives && $::eco_size_drivers && ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    return $locked
 }

@@ -11,14 +11,43 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $build_dir/eco_fillers.tcl
 set block [ord::get_db_block]
 
-proc check_router_markers {report} {
+proc router_markers {report} {
     if {![file exists $report]} {
         flow_error "the router wrote no report $report"
     }
     set file [open $report]
-    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    set text [read $file]
     close $file
-    puts "router violations: $markers"
+    return $text
+}
+
+# where markers stay, the nets at them lose their wires, the release's nets among them, and are routed again
+proc route_clean {report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set text [router_markers $report]
+        set markers [regexp -all -line {^\s*violation type} $text]
+        puts "router violations: $markers"
+        if {$markers == 0} {
+            return
+        }
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            dict set names $name 1
+        }
+        puts "route round $round: [dict size $names] nets at the markers routed again"
+        global_route -start_incremental
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        file delete -force $report
+        detailed_route -output_drc $report -top_routing_layer $::route_top_layer -verbose 1
+    }
+    set markers [regexp -all -line {^\s*violation type} [router_markers $report]]
     if {$markers > 0} {
         flow_error "$markers router violations left, see $report"
     }
@@ -26,32 +55,38 @@ proc check_router_markers {report} {
 
 # detailed route of the nets whose wires the edit took out; the others keep their wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report $reports/eco_route_drc.rpt
 if {$eco_changed} {
-    file delete -force $reports/eco_route_drc.rpt
-    detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
-    check_router_markers $reports/eco_route_drc.rpt
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+    route_clean $drc_report 4
 
-    # hold again on extracted wires; the repair keeps the release's cells where they stand
+    # hold again on extracted wires, with the release's held cells locked in place
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     if {[run_hook eco_routed_repair] eq ""} {
-        set start_places [cell_places]
         extract_parasitics -ext_model_file $extraction_rules
         global_route -start_incremental
         repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin -skip_cell_moves
-        set locked [lock_release_cells $start_places]
         detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
         global_route -end_incremental
-        detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+        detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
     }
-    check_router_markers $reports/eco_route_drc.rpt
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    route_clean $drc_report 4
 
     # rerouted long nets can break the antenna rules again
     if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
         repair_antennas
-        detailed_route -output_drc $reports/eco_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
-        check_router_markers $reports/eco_route_drc.rpt
+        detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+        route_clean $drc_report 4
         if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
             flow_error "antenna violations left, see $reports/eco_antenna.rpt"
         }
@@ -106,6 +141,8 @@ foreach net [$block getNets] {
 global_connect
 check_legal_placement $reports/eco_route_check_placement.rpt
 check_supplies {VDD VSS}
+set first_bit [expr {[info exists scan_first_bit] ? $scan_first_bit : 0}]
+write_scan_report $reports/scan_chains.rpt $scan_chains $scan_in_port $first_bit
 write_db $build_dir/eco_4_route.odb
 
 # final database, DEF and netlist, then timing on extracted wires in both modes

@@ -27,10 +27,10 @@ $(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_SOURCES)
 $(ECO_RTL): $(ECO_SRC)/patches.txt ;
 
 # registers, macro inputs and outputs whose cone changed, and the new cones
-$(ECO_DIR)/eco_changes.tcl: $(ECO_BASE)/synth/synth.v $(ECO_DIR)/synth/synth.v flow/eco_diff.py $(SC_LEFS) $(MACRO_LEFS_pcr_slice) $(STD_LIBS_ss)
+$(ECO_DIR)/eco_changes.tcl: $(ECO_BASE)/synth/synth.v $(ECO_BASE)/final.v $(ECO_DIR)/synth/synth.v flow/eco_diff.py $(SC_LEFS) $(MACRO_LEFS_pcr_slice) $(STD_LIBS_ss)
 	mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	$(PYTHON) flow/eco_diff.py --old $(ECO_BASE)/synth/synth.v --new $(ECO_DIR)/synth/synth.v \
-		--old-registers $(ECO_BASE)/synth/registers.tsv --new-registers $(ECO_DIR)/synth/registers.tsv \
+		--old-registers $(ECO_BASE)/synth/registers.tsv --new-registers $(ECO_DIR)/synth/registers.tsv --layout $(ECO_BASE)/final.v \
 		$(foreach lef,$(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)) $(foreach lib,$(STD_LIBS_ss),--lib $(lib)) \
 		--report $(ECO_DIR)/reports/eco_changes.rpt -o $@
 
