@@ -62,3 +62,11 @@ $(ECO_DIR)/views/pcr_slice_shift_%.lib: $(ECO_DIR)/final.odb flow/views.tcl $(SD
 	VIEW=timing VIEW_MODE=shift CORNER=$* VIEW_SOURCE=final \
 	$(laypnr_run) flow/views.tcl > $(ECO_DIR)/logs/views_shift_$*.log 2>&1 && \
 	$(call stage_done,$@,$(call layout_env,pcr_slice) BUILD_DIR=$(ECO_DIR) LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_shift_$*)" VIEW=timing VIEW_MODE=shift CORNER=$*); }
+
+# points of the cut netlists that differ, each decided by the checker; it refuses paths through the build link
+$(ECO_DIR)/eco_points/points.txt: $(ECO_DIR)/eco_points/in/new.v tools/eco_points.sh tools/eco_points.py
+	rm -f $(@D)/report.json $@
+	tools/eco_points.sh pcr_slice $(EQCHECK_WALL) $(THREADS) $(realpath $(STD_LIBS_ss) $(SYNTH_MACRO_LIBS_pcr_slice)) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && timeout $$(( $(EQCHECK_WALL) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; [ $$status -le 2 ] || { tail -5 eqcheck.log; exit 1; }
+	$(PYTHON) tools/eco_points.py $(@D)/report.json > $@.new && mv $@.new $@
