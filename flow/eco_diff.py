@@ -3,6 +3,7 @@
 import argparse
 import gzip
 import hashlib
+import os
 import random
 import re
 import sys
@@ -107,6 +108,8 @@ class Netlist:
         text = re.sub(r"//[^\n]*", "", text)
         for statement in text.split(";"):
             statement = statement.strip()
+            if statement.startswith("module"):
+                self.top = statement.split()[1].split("(")[0]
             if not statement or statement.startswith(("module", "endmodule", "wire")):
                 if statement.startswith("endmodule"):
                     statement = statement[len("endmodule"):].strip()
@@ -271,30 +274,64 @@ def simulate(netlist, functions, nets, seed, width):
     return {net: values[net] for net in nets}
 
 
-def reads(netlist, net, keys, memo={}):
-    """whether the cone of a net reads the output of one of the registers named by keys"""
-    if not keys:
-        return False
-    stack = [net]
-    while stack:
-        current = stack[-1]
-        if (id(netlist), current) in memo:
-            stack.pop()
-            continue
-        driver = netlist.driver.get(current)
-        if driver is None or driver[0] == "port":
-            memo[id(netlist), current] = False
-        elif netlist.kind(driver[1]) != "gate":
-            memo[id(netlist), current] = netlist.key[driver[1]] in keys
-        else:
-            inputs = [input_net for _, input_net in netlist.inputs(driver[1])]
-            waiting = [input_net for input_net in inputs if (id(netlist), input_net) not in memo]
-            if waiting:
-                stack.extend(waiting)
+def identifier(text):
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
+def point_name(netlist, endpoint):
+    """name of an endpoint's compare point in the cut netlists"""
+    kind, name, pin, _ = endpoint
+    if kind == "port":
+        return name
+    return f"d_{identifier(netlist.key.get(name, name))}_{identifier(pin)}"
+
+
+def write_cut(netlist, other, path):
+    """the netlist with registers and macros cut out: their outputs are inputs named by the register, and the inputs
+    of those that both netlists hold are outputs, so that a checker compares the logic between them"""
+    keys = sorted(set(netlist.by_key) | set(other.by_key))
+    common = set(netlist.by_key) & set(other.by_key)
+    inputs, outputs, assigns, names = [], [], [], {}
+    for key in keys:
+        holder = netlist if key in netlist.by_key else other
+        master, connections = holder.insts[holder.by_key[key]]
+        for pin, net in sorted(connections.items()):
+            if holder.pin_directions[master].get(pin) == "OUTPUT":
+                port = f"q_{identifier(key)}_{identifier(pin)}"
+                inputs.append(port)
+                if holder is netlist:
+                    assigns.append(f"  assign {net} = {port};")
+            elif key in common and holder is netlist and pin not in CLOCK_PINS:
+                port = f"d_{identifier(key)}_{identifier(pin)}"
+                outputs.append(port)
+                assigns.append(f"  assign {port} = {net};")
+            else:
                 continue
-            memo[id(netlist), current] = any(memo[id(netlist), input_net] for input_net in inputs)
-        stack.pop()
-    return memo[id(netlist), net]
+            if port in names and names[port] != (key, pin):
+                sys.exit(f"eco_diff: {key}/{pin} and {names[port]} give one compare point {port}")
+            names[port] = (key, pin)
+    buses = {}
+    for port, direction in netlist.ports.items():
+        match = re.match(r"^(\w+)\[(\d+)\]$", port)
+        base, index = (match.group(1), int(match.group(2))) if match else (port, None)
+        buses.setdefault(base, (direction, []))[1].append(index)
+    wires = set()
+    cells = []
+    for name, (master, connections) in netlist.insts.items():
+        wires.update(net for net in connections.values() if net not in netlist.ports)
+        if netlist.kind(name) != "gate":
+            continue
+        pins = ", ".join(f".{pin}({net})" for pin, net in connections.items())
+        cells.append(f"  {master} g_{identifier(name)} ({pins});")
+    with open(path, "w") as out:
+        out.write(f"module {netlist.top}_cut({', '.join(list(buses) + inputs + outputs)});\n")
+        for base, (direction, indices) in buses.items():
+            width = "" if indices == [None] else f"[{max(indices)}:{min(indices)}] "
+            out.write(f"  {direction} {width}{base};\n")
+        out.writelines(f"  input {port};\n" for port in inputs)
+        out.writelines(f"  output {port};\n" for port in outputs)
+        out.writelines(f"  wire {net};\n" for net in sorted(wires))
+        out.write("\n".join(assigns + cells) + "\nendmodule\n")
 
 
 def tcl_list(items):
@@ -317,12 +354,14 @@ def main():
     parser.add_argument("--old-registers", required=True)
     parser.add_argument("--new-registers", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--cut", help="folder for both netlists with registers and macros cut out, to be compared")
+    parser.add_argument("--points", help="compare points of the cut netlists that differ, one a line")
     parser.add_argument("--layout", help="netlist of the routed layout of the old netlist, whose gates are reused")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file with the cells' functions")
     parser.add_argument("--rounds", type=int, default=24)
     parser.add_argument("--width", type=int, default=4096, help="patterns a round")
-    parser.add_argument("--report", required=True)
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("-o", "--output")
     args = parser.parse_args()
 
     pins, blocks = read_lefs(args.lef)
@@ -332,6 +371,12 @@ def main():
 
     if set(old.ports) != set(new.ports):
         sys.exit("eco_diff: the ports differ: " + " ".join(sorted(set(old.ports) ^ set(new.ports))[:20]))
+    if args.cut:
+        write_cut(old, new, os.path.join(args.cut, "old.v"))
+        write_cut(new, old, os.path.join(args.cut, "new.v"))
+        return 0
+    if not args.points or not args.report or not args.output:
+        sys.exit("eco_diff: --points, --report and --output are needed")
 
     # endpoints: inputs of registers and macros, and output ports
     endpoints = []
@@ -388,21 +433,14 @@ def main():
         if new_net and old_net and new.signature(new_net) != old.signature(old_net):
             suspects.append((("port", port, "", new_net), old_net))
 
-    # endpoints whose structure differs are compared on random patterns, and kept as changes where any differs
-    functions = read_functions(args.lib)
-    differing = set()
-    for seed in range(args.rounds):
-        old_values = simulate(old, functions, [old_net for _, old_net in suspects], seed, args.width)
-        new_values = simulate(new, functions, [endpoint[3] for endpoint, _ in suspects], seed, args.width)
-        for index, (endpoint, old_net) in enumerate(suspects):
-            if old_values[old_net] != new_values[endpoint[3]]:
-                differing.add(index)
-    # a cone that reads a new register, or read a removed one, has changed whatever the patterns show
-    new_keys = {new.key[name] for name, _, _ in new_registers}
-    removed_keys = {old.key[name] for name in removed_registers}
-    for index, (endpoint, old_net) in enumerate(suspects):
-        if reads(new, endpoint[3], new_keys) or reads(old, old_net, removed_keys):
-            differing.add(index)
+    # of the endpoints whose structure differs, those that the equivalence checker found to differ are changes
+    with open(args.points) as listed:
+        points = {line.strip() for line in listed if line.strip() and not line.startswith("#")}
+    known = {point_name(new, endpoint): index for index, (endpoint, _) in enumerate(suspects)}
+    unknown = points - set(known)
+    if unknown:
+        faults.append("the checker lists points of no endpoint of another structure: " + " ".join(sorted(unknown)[:10]))
+    differing = {known[point] for point in points if point in known}
     endpoints.extend(endpoint for index, (endpoint, _) in enumerate(suspects) if index in differing)
 
     # cones of the changed endpoints in the new netlist, and the old gates that give the same nets
@@ -443,6 +481,7 @@ def main():
     # the new net's values too
     rejected = 0
     if args.layout:
+        functions = read_functions(args.lib)
         layout = Netlist(args.layout, args.old_registers, pins, blocks)
         layout.pin_directions = pins
         pairs = []
@@ -485,8 +524,7 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"old netlist {args.old}: {len(old.insts)} cells, {len(old.by_key)} registers and macros\n")
         report.write(f"new netlist {args.new}: {len(new.insts)} cells, {len(new.by_key)} registers and macros\n")
-        report.write(f"endpoints of another structure: {len(suspects)}, of which {len(differing)} differ on "
-                     f"{args.rounds * args.width} random patterns\n")
+        report.write(f"endpoints of another structure: {len(suspects)}, of which {len(differing)} differ by the checker\n")
         report.write(f"changed endpoints: {len(endpoints)}\n")
         report.write(f"new registers: {len(new_registers)}\n")
         report.write(f"removed registers: {len(removed_registers)}\n")

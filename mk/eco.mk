@@ -26,13 +26,22 @@ $(ECO_SRC)/patches.txt: $(ECO_PATCHES) $(ECO_SOURCES)
 
 $(ECO_RTL): $(ECO_SRC)/patches.txt ;
 
-# registers, macro inputs and outputs whose cone changed, and the new cones
-$(ECO_DIR)/eco_changes.tcl: $(ECO_BASE)/synth/synth.v $(ECO_BASE)/final.v $(ECO_DIR)/synth/synth.v flow/eco_diff.py $(SC_LEFS) $(MACRO_LEFS_pcr_slice) $(STD_LIBS_ss)
+# both netlists with registers and macros cut out, for the equivalence checker to list the points that differ
+eco_diff_inputs = --old $(ECO_BASE)/synth/synth.v --new $(ECO_DIR)/synth/synth.v \
+	--old-registers $(ECO_BASE)/synth/registers.tsv --new-registers $(ECO_DIR)/synth/registers.tsv \
+	$(foreach lef,$(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef))
+
+$(ECO_DIR)/eco_points/in/new.v: $(ECO_BASE)/synth/synth.v $(ECO_DIR)/synth/synth.v flow/eco_diff.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco_diff.py $(eco_diff_inputs) --cut $(@D)
+
+$(ECO_DIR)/eco_points/in/old.v: $(ECO_DIR)/eco_points/in/new.v ;
+
+# the changed endpoints and their new cones, with the old gates whose nets in the layout they may take
+$(ECO_DIR)/eco_changes.tcl: $(ECO_DIR)/eco_points/points.txt $(ECO_BASE)/final.v flow/eco_diff.py $(STD_LIBS_ss)
 	mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
-	$(PYTHON) flow/eco_diff.py --old $(ECO_BASE)/synth/synth.v --new $(ECO_DIR)/synth/synth.v \
-		--old-registers $(ECO_BASE)/synth/registers.tsv --new-registers $(ECO_DIR)/synth/registers.tsv --layout $(ECO_BASE)/final.v \
-		$(foreach lef,$(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)) $(foreach lib,$(STD_LIBS_ss),--lib $(lib)) \
-		--report $(ECO_DIR)/reports/eco_changes.rpt -o $@
+	$(PYTHON) flow/eco_diff.py $(eco_diff_inputs) --points $< --layout $(ECO_BASE)/final.v \
+		$(foreach lib,$(STD_LIBS_ss),--lib $(lib)) --report $(ECO_DIR)/reports/eco_changes.rpt -o $@
 
 # cells that the frozen placement check lets off, each group with its reason, from the ECO's own report
 $(ECO_DIR)/frozen_except.toml: $(ECO_DIR)/final.odb flow/eco_frozen.py

@@ -103,3 +103,6 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
 | `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level in functional and shift mode |
 | `signoff run signoff/pcr_slice.toml` | The whole sign-off of a level |
+| `make eco-pcr_slice` | The slice's functional ECO: the RTL with the patches in `eco/` applied to a copy, its synthesis, and release 1.2's routed slice changed to it, to GDS under `build/pcr_slice_eco` (run record Slice ECO flow) |
+| `make eco-views` | Abstract and SS, TT, FF timing views of the ECO slice in both modes, under the slice's own names |
+| `signoff run signoff/pcr_slice_eco.toml` | The whole sign-off of the ECO slice, with its placement, ports, pins and outline frozen at release 1.2 |
