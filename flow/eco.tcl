@@ -274,8 +274,7 @@ write_db $build_dir/eco_2_place.odb
 destroy_touched_wires $start_places $start_pins
 global_route -end_incremental -congestion_report_file $reports/eco_grt_congestion_edit.rpt
 
-# repair on the global routes in both modes and corners; the release's cells stay as they are and where they are,
-# but for those that drive a touched net, which repair may size
+# repair on the global routes in both modes and corners sizes and buffers the new logic and the touched nets only
 if {$changed} {
     global_route -start_incremental
     set locked [hold_release_cells $start_places [touched_nets $start_places $start_pins]]

@@ -1,5 +1,4 @@
 set filler_pattern {^FILLER}
-set eco_size_drivers 0
 
 # function of a kit cell without drive and threshold, as the netlist comparison names it
 proc cell_function {master} {
@@ -410,23 +409,14 @@ proc destroy_touched_wires {start_places start_pins} {
     }
 }
 
-# the release's cells are held in place and as they are, and untouched nets too; with eco_size_drivers set, the
-# cells that drive a touched net are left free for sizing; returns the cells locked here
+# the release's cells are held in place and as they are, and so are the nets that the ECO left alone; returns the
+# cells locked here
 proc hold_release_cells {start_places touched} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start_places $name] || [lindex [dict get $start_places $name] 0] ne [[$inst getMaster] getName]} {
-            continue
-        }
-        set drives 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
-                set drives 1
-            }
-        }
-        if {$drives && $::eco_size_drivers && ![[$inst getMaster] isBlock]} {
             continue
         }
         $inst setDoNotTouch 1
