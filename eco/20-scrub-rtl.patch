@@ -1,5 +1,5 @@
 diff --git a/rtl/slice/pcr_flow_state.sv b/rtl/slice/pcr_flow_state.sv
-index b1a1aaa..7a572ba 100644
+index b1a1aaa..60ac906 100644
 --- a/rtl/slice/pcr_flow_state.sv
 +++ b/rtl/slice/pcr_flow_state.sv
 @@ -8,6 +8,8 @@ module pcr_flow_state #(
@@ -134,7 +134,7 @@ index b1a1aaa..7a572ba 100644
      s3_hit <= s2_writer && pending_hit(s2_flow);
      for (int digit = 0; digit < 4; digit++) begin
        s3_part[digit] <= s2_length[4 * digit +: 4] * s2_rate;
-@@ -226,21 +250,25 @@ module pcr_flow_state #(
+@@ -226,21 +250,28 @@ module pcr_flow_state #(
  
    // a word is stale when now - last > 2^30 ns, which is 2^38 in Q32.8
    always_ff @(posedge clk) begin
@@ -150,7 +150,10 @@ index b1a1aaa..7a572ba 100644
    // banks with a newer write still in flight are left to that write
 +  logic [3:0] scrub_pending;
 +
-+  assign scrub_pending = pending_banks(scrub_addr);
++  // the function reads stage 6 directly, so a continuous assignment would miss its changes
++  always_comb begin
++    scrub_pending = pending_banks(scrub_addr);
++  end
 +
    always_ff @(posedge clk) begin
 -    if (s0_scrub) begin
@@ -168,7 +171,7 @@ index b1a1aaa..7a572ba 100644
      end
    end
  
-@@ -299,9 +327,7 @@ module pcr_flow_state #(
+@@ -299,9 +330,7 @@ module pcr_flow_state #(
      s6_over_now <= s5_desc && $signed(s5_half_sum_now + {s5_carry_now, 1'b1}) >= 40'sd0;
      s6_use_now <= s5_desc && ($signed(s5_last_forward - now) < 40'sd0 || $signed(s5_last_forward[39:21] - limit_half) >= 19'sd0);
      s6_clamp_half <= limit_half - 19'd1;
@@ -179,7 +182,7 @@ index b1a1aaa..7a572ba 100644
        s6_banks <= 4'hf;
      end else begin
        s6_banks <= 4'd1 << s5_flow[1:0];
-@@ -349,6 +375,9 @@ module pcr_flow_state #(
+@@ -349,6 +378,9 @@ module pcr_flow_state #(
      if (checked && !rst) begin
        assert (!(op_valid && s1_valid && op_kind != KIND_INIT));
        assert ((bank_read & bank_write) == 4'd0);
