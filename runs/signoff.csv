@@ -14,6 +14,21 @@ pcr_slice,setup_slack_ns,0.044094
 pcr_slice,synth_cells,35648
 pcr_slice,timed_endpoints,35692
 pcr_slice,wire_length_um,308398
+pcr_slice_eco,bench_gapped_backlog_cycles_per_release,2.3
+pcr_slice_eco,bench_slice_in_per_kcycle,499
+pcr_slice_eco,bench_slice_out_per_kcycle,499
+pcr_slice_eco,cell_area_um2,6406.6
+pcr_slice_eco,core_area_um2,17163.1
+pcr_slice_eco,die_area_um2,19053.1
+pcr_slice_eco,excepted_endpoints,0
+pcr_slice_eco,exceptions,2
+pcr_slice_eco,hold_slack_ns,0.016559
+pcr_slice_eco,period_ns,1.111
+pcr_slice_eco,power_mw,86.3804
+pcr_slice_eco,setup_slack_ns,0.041443
+pcr_slice_eco,synth_cells,35777
+pcr_slice_eco,timed_endpoints,35836
+pcr_slice_eco,wire_length_um,328537
 pcr_top,bench_cycles,17969
 pcr_top,bench_due_to_egress_cycles,8
 pcr_top,bench_egress_per_kcycle,999
