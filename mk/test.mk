@@ -12,9 +12,11 @@ test_step = if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then echo "pass  $(1)" | te
 
 # side by side: the two function runs, the slice's flow with its checks, the top's synthesis with its
 # checks, and the recorded check cases; thread counts are fixed so that runs repeat
-TEST_GROUPS := test-function-pcr_slice test-function-pcr_top test-layout-pcr_slice test-layout-pcr_top test-cases
+TEST_GROUPS := test-function-pcr_slice test-function-pcr_top test-function-pcr_slice_eco test-layout-pcr_slice \
+	test-layout-pcr_top test-cases
 TEST_THREADS_pcr_slice ?= 4
 TEST_THREADS_pcr_top ?= 6
+TEST_THREADS_pcr_slice_eco ?= 4
 
 .PHONY: test $(TEST_GROUPS)
 test:
@@ -32,6 +34,15 @@ test:
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
 $(addprefix test-function-,$(LEVELS)): test-function-%:
 	@$(call test_step,function-$*,signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
+	@date +%s > $(TEST_DIR)/$@.end
+
+# release 1.3's RTL and benches are release 1.2's with the patches applied to a copy
+test-function-pcr_slice_eco:
+	@$(call test_step,eco-sources,$(MAKE) --no-print-directory eco-src)
+	@$(call test_step,function-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml --only $(CI_FUNCTION_CHECKS) \
+		-j $(TEST_THREADS_pcr_slice_eco) --out $(TEST_DIR)/signoff_pcr_slice_eco)
+	@$(call test_step,unit-slice-front-eco,UNIT_BUILD=$(TEST_DIR)/unit_slice_front_eco UNIT_THREADS=$(TEST_THREADS_pcr_slice_eco) \
+		tests/unit/slice_front/run.sh $(BUILD)/eco/src)
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:
