@@ -38,3 +38,9 @@ proc hook_eco_routed_repair {} {
         -hold_args {-skip_cell_moves} \
         -route_args [list -output_drc $::reports/eco_route_drc.rpt -top_routing_layer $::route_top_layer]
 }
+
+# repair of an ECO on the global routes; this tool's repair shifts neighbouring cells to make room unless told
+proc hook_eco_repair {} {
+    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
+    repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -skip_cell_moves
+}
