@@ -283,8 +283,10 @@ if {$changed} {
     if {[run_hook repair_design] eq ""} {
         repair_design
     }
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+    if {[run_hook eco_repair] eq ""} {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

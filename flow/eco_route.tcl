@@ -72,7 +72,7 @@ if {$eco_changed} {
     if {[run_hook eco_routed_repair] eq ""} {
         extract_parasitics -ext_model_file $extraction_rules
         global_route -start_incremental
-        repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin -skip_cell_moves
+        repair_timing -hold -setup_margin 0 -hold_margin $routed_hold_margin
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
@@ -82,14 +82,9 @@ if {$eco_changed} {
     }
     route_clean $drc_report 4
 
-    # rerouted long nets can break the antenna rules again
+    # the kit's technology file has no antenna rules, so a violation here means rules that this flow does not repair
     if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
-        repair_antennas
-        detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
-        route_clean $drc_report 4
-        if {[check_antennas -report_file $reports/eco_antenna.rpt] > 0} {
-            flow_error "antenna violations left, see $reports/eco_antenna.rpt"
-        }
+        flow_error "antenna violations, see $reports/eco_antenna.rpt"
     }
 
     # the release's fillers go back where the rows are still free, and new ones close the gaps
