@@ -111,7 +111,8 @@ markers. With the placer and every release cell held, setup was +22.5 ps at glob
 The new nets are routed globally before the repair, which otherwise timed them with no wire at all. Repair keeps the
 flow's margins: 10 ps of setup and 20 ps of hold at global route, 10 ps of hold on extracted wires. Wires of every
 net whose pins changed, or that reaches a new cell, are removed and routed again; where markers remain, the nets at
-them, the release's among them, lose their wires too, for up to four rounds.
+them, the release's among them, lose their wires too, for up to four rounds. The kit's technology LEF has no antenna rules, so
+the antenna step only checks, and a violation would stop the flow.
 
 Results
 -------
