@@ -43,9 +43,18 @@ $(ECO_DIR)/eco_changes.tcl: $(ECO_DIR)/eco_points/points.txt $(ECO_BASE)/final.v
 	$(PYTHON) flow/eco_diff.py $(eco_diff_inputs) --points $< --layout $(ECO_BASE)/final.v \
 		$(foreach lib,$(STD_LIBS_ss),--lib $(lib)) --report $(ECO_DIR)/reports/eco_changes.rpt -o $@
 
-# cells that the frozen placement check lets off, each group with its reason, from the ECO's own report
+# cells that the frozen placement check lets off, each group with its reason, from the ECO's own report; the
+# sign-off configuration reads the committed copy, which must equal what this ECO wrote (make eco-frozen-update)
+ECO_FROZEN := signoff/pcr_slice_eco.frozen.toml
+
 $(ECO_DIR)/frozen_except.toml: $(ECO_DIR)/final.odb flow/eco_frozen.py
 	$(PYTHON) flow/eco_frozen.py $(ECO_DIR)/reports/eco.rpt -o $@
+	cmp -s $@ $(ECO_FROZEN) || { echo "FAIL $@: the ECO's frozen exceptions differ from $(ECO_FROZEN)"; \
+		diff $(ECO_FROZEN) $@ | head -20; exit 1; }
+
+.PHONY: eco-frozen-update
+eco-frozen-update:
+	$(PYTHON) flow/eco_frozen.py $(ECO_DIR)/reports/eco.rpt -o $(ECO_FROZEN)
 
 # the layout stages and views are in the tools' include
 include tools/eco.mk

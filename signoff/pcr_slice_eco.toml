@@ -1,4 +1,4 @@
-include = ["signoff/pcr_slice.limits.toml", "build/pcr_slice_eco/frozen_except.toml"]
+include = ["signoff/pcr_slice.limits.toml", "signoff/pcr_slice_eco.frozen.toml"]
 name = "pcr_slice_eco"
 design = "designs/pcr_slice_eco.json"
 
