@@ -1,13 +1,55 @@
 diff --git a/tb/pcr_slice_tb.sv b/tb/pcr_slice_tb.sv
-index 1a92ffd..77d5f51 100644
+index 1a92ffd..9e4f8ca 100644
 --- a/tb/pcr_slice_tb.sv
 +++ b/tb/pcr_slice_tb.sv
-@@ -1335,6 +1335,17 @@ module pcr_slice_tb;
+@@ -1216,6 +1216,19 @@ module pcr_slice_tb;
+     void'(push_desc(flow, int'(target_ns - now_ns())));
+   endtask
+ 
++  // rates of the flows sent while the coarse wheel turns at 256 ns a cycle
++  task automatic turning_rates();
++    for (int f = 140; f < 172; f++) begin
++      case (f % 4)
++        0: push_rate(f, 24'd0);
++        1: push_rate(f, RATE_HALF);
++        2: push_rate(f, 24'h020000);
++        default: push_rate(f, 24'h090000);
++      endcase
++    end
++    push_rate(172, RATE_SLOWEST);
++  endtask
++
+   task automatic run_coarse();
+     longint half_now;
+     longint boundary;
+@@ -1317,15 +1330,7 @@ module pcr_slice_tb;
+     drain(20000);
+ 
+     // the coarse wheel turning at 256 ns a cycle
+-    for (int f = 140; f < 172; f++) begin
+-      case (f % 4)
+-        0: push_rate(f, 24'd0);
+-        1: push_rate(f, RATE_HALF);
+-        2: push_rate(f, 24'h020000);
+-        default: push_rate(f, 24'h090000);
+-      endcase
+-    end
+-    push_rate(172, RATE_SLOWEST);
++    turning_rates();
+     for (int i = 0; i < 3000; i++) begin
+       if (i % 50 == 7) begin
+         void'(push_desc(172, random_range(2000, 9000)));
+@@ -1335,6 +1340,22 @@ module pcr_slice_tb;
        run(12);
      end
      drain(20000);
 +
-+    // the same with uneven gaps, for other spreads of slots in the lookahead
++    // The same after a rst with uneven gaps, for other spreads of slots in the lookahead. The phase draws from a
++    // seed of its own, so that the slots it makes do not change with the phases before it.
++    apply_reset(20);
++    turning_rates();
++    random_state = 32'h9E3779B8;
++    wait_init();
 +    for (int i = 0; i < 3000; i++) begin
 +      if (i % 50 == 7) begin
 +        void'(push_desc(172, random_range(2000, 9000)));
@@ -20,7 +62,7 @@ index 1a92ffd..77d5f51 100644
      run_backlog();
      run_start_hold();
    endtask
-@@ -1369,6 +1380,33 @@ module pcr_slice_tb;
+@@ -1369,6 +1390,33 @@ module pcr_slice_tb;
      end
      drain(40000);
      run_scrub_frames();
@@ -54,7 +96,7 @@ index 1a92ffd..77d5f51 100644
    endtask
  
    // Zero-length descriptors of two flows of bank 0 in every frame of a period, so that the scrub takes frame 507, and
-@@ -2680,8 +2718,12 @@ module pcr_slice_tb;
+@@ -2680,8 +2728,12 @@ module pcr_slice_tb;
  
    // watchdog
    initial begin
