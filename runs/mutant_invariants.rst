@@ -349,3 +349,53 @@ walker's stage B pointer (33), which the assertions keep, and in control logic t
 (92), the direct load's ``i == 0`` constant (96) and ``walk_leave`` in the clear of ``walk_final`` (102). The coarse
 record head written on another record's append (16) was set aside by the check's rule and drawn again. The top's
 check gives 26 of 30 and 16 of 20 in its run ``top_final_8``, as before.
+
+Release 1.3
+-----------
+
+The whole sign-off run of release 1.3 (``eco_whole_2``, patches 10 to 30) failed only its mutant check::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 3 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The draw over all modules left 5, 16, 21, 25, 29 and 32. The draw comes from the RTL, so the numbers stay with a new
+bench. Patch 40 (``eco/40-mutant-tests.patch``) extends two runs of the slice bench and adds no run (Slice bench,
+sections Runs and Mutants left):
+
+* ``scrub`` ends with a phase after a ``rst`` that runs ``now`` at 255.996 ns a cycle for 4.2 million cycles, until
+  every ``last`` is more than 2\ :sup:`30` ns old. A descriptor of flow 4 is then in stage 6 as the scrub visits word
+  1 of bank 0, and the flow's next descriptor must start from its departure.
+* ``coarse`` repeats its 256 ns phase after a ``rst`` with gaps of 1 to 23 cycles and a seed of the phase's own.
+
+Each survivor was repeated with the mutant netlist of ``eco_whole_2`` (its ``models.sv``, ``rtl11.sv``, ``nets.v``
+and ``mutated.v`` read in place) and the patched bench, built with the sign-off's Verilator command into
+``build/mutbench``, and run as ``bench +verilator+seed+1 +test=T +period_ns=1.111 +signoff_mutant=N``. The first
+errors::
+
+    5, scrub:   ERROR cycle 4476588: release schedule: evt_migrate is 1, model 0
+                ERROR cycle 4476637: descriptor 3547 of flow 4: rel_time 1074083098 ns outside 1074093626 to 1074097466 ns
+    25, coarse: ERROR cycle 89500: release schedule: descriptor 5485 released, none in the model
+
+With ``+signoff_mutant=150`` both runs pass, and 16 and 21 pass ``coarse``. A first form of the coarse phase,
+without the ``rst`` and the phase's own seed, passed on mutant 25. Trial runs of the same phase from a fresh ``rst``
+caught it with 5 of 8 seeds.
+
+The other four are not caught, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is not caught
+   * - 16, record 23's ``head_dep`` written on an append to another record
+     - The record's clock runs in ``rst``, on its own append and on its finish (and with ``scan_en``). The mutated
+       write needs an append and an empty record, and a record is never empty at its finish (``record invariants``).
+   * - 21, bit 5 of ``first - second`` forced high in ``earlier`` for ``position_next``
+     - Equivalent. The netlist compares ``$signed({diff[25:6], 1, diff[4:0]}) < $signed(1'h0)``, which reads bit 25
+       only. ``make proof-release-sign`` proves the same for the comparison.
+   * - 29, 32, link queue count kept and addresses cleared by ``rst``
+     - ``pcr_desc_store`` is not patched, and the arguments of release 1.2 hold (``queue invariants``).
+
+Mutant 5 could have been left to the front-end unit bench, which drives ``now`` into the flow-state pipeline. It
+was not needed, because the stale phase fits the time of the slice bench. The sign-off's bench check with patch 40
+(``build/so_bench_40``) passes all 15 items with 20.1 s of simulation, 16.0 s of it in ``scrub``.
