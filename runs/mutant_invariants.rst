@@ -392,7 +392,7 @@ The other four are not caught, for the reasons below.
        write needs an append and an empty record, and a record is never empty at its finish (``record invariants``).
    * - 21, bit 5 of ``first - second`` forced high in ``earlier`` for ``position_next``
      - Equivalent. The netlist compares ``$signed({diff[25:6], 1, diff[4:0]}) < $signed(1'h0)``, which reads bit 25
-       only. ``make proof-release-sign`` proves the same for the comparison.
+       only.
    * - 29, 32, link queue count kept and addresses cleared by ``rst``
      - ``pcr_desc_store`` is not patched, and the arguments of release 1.2 hold (``queue invariants``).
 
