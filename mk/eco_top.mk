@@ -3,8 +3,9 @@
 ECO_TOP_DIR := $(BUILD)/pcr_top_eco
 ECO_SLICE_DIR := $(BUILD)/pcr_slice_eco
 
-$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/%: $(BUILD)/pcr_top/%
-	mkdir -p $(@D)/logs
+$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/views/pcr_top.lef: $(ECO_TOP_DIR)/%: \
+		$(BUILD)/pcr_top/%
+	mkdir -p $(@D) $(ECO_TOP_DIR)/logs
 	cp $< $@
 
 MACRO_LEFS_pcr_top_eco := $(SRAM_LEFS) $(PLL_LEF) $(ECO_SLICE_DIR)/views/pcr_slice.lef
@@ -12,4 +13,4 @@ GDS_EMPTY_pcr_top_eco := $(GDS_EMPTY_pcr_top)
 MACRO_GDS_pcr_top_eco := $(ECO_SLICE_DIR)/final.gds
 
 .PHONY: eco-pcr_top
-eco-pcr_top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v
+eco-pcr_top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/views/pcr_top.lef

@@ -1,6 +1,9 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results.txt
 SUPPLY_VOLTS := 0.7
+
+# the layout's thread count stays pinned for repeatable layouts; sign-off's jobs only change its wall time
+SIGNOFF_JOBS ?= $(THREADS)
 MACROS_pcr_slice := 14
 MACROS_pcr_top := 5
 
@@ -45,10 +48,10 @@ signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(call signoff_step,release-1.2-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c)
-	@$(call signoff_step,signoff-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml -j $(THREADS))
+	@$(call signoff_step,signoff-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory views-signoff-pcr_slice_eco \
 		$(BUILD)/pcr_slice_eco/views/pcr_slice.lef eco-pcr_top)
-	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(THREADS))
+	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(SIGNOFF_JOBS))
 	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco)
 
 # release 1.2 as it was signed off; the slice's whole run stands under build/signoff, where the top's levels check
@@ -56,8 +59,8 @@ signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
 signoff-release-1.2: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(call signoff_step,signoff-pcr_slice,signoff run signoff/pcr_slice.toml -j $(THREADS))
-	@$(call signoff_step,signoff-pcr_top,signoff run signoff/pcr_top.toml -j $(THREADS))
+	@$(call signoff_step,signoff-pcr_slice,signoff run signoff/pcr_slice.toml -j $(SIGNOFF_JOBS))
+	@$(call signoff_step,signoff-pcr_top,signoff run signoff/pcr_top.toml -j $(SIGNOFF_JOBS))
 	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice,$(SIGNOFF_DIR)/pcr_top,$(BUILD)/pcr_slice)
 
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
@@ -66,7 +69,7 @@ VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_
 # timing views of the hand-off and the model check: the flow's own (views) or those from sign-off's parasitics of the
 # same layout (views_signoff); with the latter a model may read at most 10 ps slower than the layout, with the
 # former 25 ps, the rule of release 1.2
-VIEW_PARASITICS ?= flow
+VIEW_PARASITICS ?= signoff
 VIEW_FOLDER = $(if $(filter signoff,$(VIEW_PARASITICS)),$(SIGNOFF_VIEWS),views)
 MODEL_SLOWER_PS ?= $(if $(filter signoff,$(VIEW_PARASITICS)),10,25)
 
@@ -107,9 +110,10 @@ HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# build folder of each level, whose sign-off run has the same name under SIGNOFF_DIR; an ECO hands off its own
-HANDOFF_FOLDER_pcr_slice ?= pcr_slice
-HANDOFF_FOLDER_pcr_top ?= pcr_top
+# build folder of each level, whose sign-off run has the same name under SIGNOFF_DIR; release 1.3 hands off the ECO's
+# (release 1.2: HANDOFF_FOLDER_pcr_slice=pcr_slice HANDOFF_FOLDER_pcr_top=pcr_top VIEW_PARASITICS=flow)
+HANDOFF_FOLDER_pcr_slice ?= pcr_slice_eco
+HANDOFF_FOLDER_pcr_top ?= pcr_top_eco
 handoff_build = $(BUILD)/$(HANDOFF_FOLDER_$(1))
 handoff_run = $(SIGNOFF_DIR)/$(HANDOFF_FOLDER_$(1))
 handoff_views = $(call handoff_build,$(1))/views/$(1).lef \
