@@ -1,7 +1,7 @@
 # functional ECO of the slice, from release 1.2's routed database to the patched RTL
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC := $(BUILD)/eco/src
-ECO_TREES := rtl tb tests/unit model
+ECO_TREES := rtl tb tests/unit model views
 ECO_BASE := $(BUILD)/pcr_slice
 ECO_DIR := $(BUILD)/pcr_slice_eco
 
