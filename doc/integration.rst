@@ -297,8 +297,9 @@ Scan
 
 The block has 20 chains. ``scan_mode`` high selects ``scan_clk`` (10 ns) at all three bypass muxes, and ``scan_en``
 high selects the scan path and opens every clock gate. Both are static for a test session. The lengths and polarities
-below are from the scan shift run of the final netlists (run record Hand-off of both levels). An inverted chain
-delivers at ``scan_out`` the complement of the bit that entered.
+below are release 1.3's, from the scan shift run of the final netlists with the ECO slice (run record Release 1.3).
+The ECO put its 36 new flops on the slice's chains, which were 2,088, 2,088, 2,088 and 2,087 long in release 1.2,
+the last inverted. An inverted chain delivers at ``scan_out`` the complement of the bit that entered.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +308,22 @@ delivers at ``scan_out`` the complement of the bit that entered.
      - Registers
      - Length
      - Polarity
-   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
-     - slice n (n = 0 to 3)
-     - 2,081 each
+   * - ``scan_in[4n]``, ``scan_out[4n]``
+     - slice n (n = 0 to 3), chain 0
+     - 2,098
+     - same
+   * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
+     - slice n, chain 1
+     - 2,106
+     - same
+   * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
+     - slice n, chain 2
+     - 2,095
      - inverted
+   * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
+     - slice n, chain 3
+     - 2,088
+     - same
    * - ``scan_in[16]``, ``scan_out[16]``
      - top, core domain
      - 2,220
