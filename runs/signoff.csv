@@ -46,3 +46,20 @@ pcr_top,setup_slack_ns,0.029094
 pcr_top,synth_cells,24661
 pcr_top,timed_endpoints,29176
 pcr_top,wire_length_um,203640
+pcr_top_eco,bench_cycles,17969
+pcr_top_eco,bench_due_to_egress_cycles,8
+pcr_top_eco,bench_egress_per_kcycle,999
+pcr_top_eco,bench_ingress_per_kcycle,1000
+pcr_top_eco,cell_area_um2,4740.29
+pcr_top_eco,core_area_um2,95529.3
+pcr_top_eco,die_area_um2,97310.7
+pcr_top_eco,excepted_endpoints,217
+pcr_top_eco,exceptions,14
+pcr_top_eco,hold_slack_ns,0.01902
+pcr_top_eco,max_delays_ns,1.111
+pcr_top_eco,period_ns,10
+pcr_top_eco,power_mw,365.097
+pcr_top_eco,setup_slack_ns,0.029094
+pcr_top_eco,synth_cells,24661
+pcr_top_eco,timed_endpoints,29176
+pcr_top_eco,wire_length_um,203640
