@@ -41,7 +41,8 @@ endef
 # release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, its sign-off, the
 # slice's timing views from that run's parasitics for the top, the top's sign-off, then the own checks
 .PHONY: signoff signoff-release-1.2 release-1.2-layouts
-release-1.2-layouts: gds-pcr_slice gds-pcr_top
+# the top's layout reads the slice's views, so they come before it
+release-1.2-layouts: gds-pcr_slice views-pcr_slice gds-pcr_top
 	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c
 
 signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
