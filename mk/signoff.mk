@@ -12,7 +12,7 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "pass  $(1)
 	else echo "FAIL  $(1) (log $(SIGNOFF_DIR)/$(1).log)" | tee -a $(SIGNOFF_RESULTS); tail -5 $(SIGNOFF_DIR)/$(1).log; fi
 
 # the project's own checks of one pair of layouts: (1) the slice's sign-off run, (2) the top's, (3) the slice's build
-# folder; the top's netlist and scan report are release 1.2's in both releases
+# folder, (4) the make target; the top's netlist and scan report are release 1.2's in both releases
 define own_checks
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(1) \
 		TOP_SIGNOFF=$(2) FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
@@ -33,9 +33,9 @@ define own_checks
 	@$(call signoff_step,floorplan-pcr_top,$(PYTHON) scripts/check_floorplan.py pcr_top \
 		--def $(BUILD)/pcr_top/final.def --start-def $(BUILD)/pcr_top/floorplan.def --settings $(FLOW_pcr_top) \
 		--limits signoff/pcr_top.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
-	@passed=$$$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
-	echo "make $$@: $$$$passed passed, $$$$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
-	[ $$$$failed -eq 0 ]
+	@passed=$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
+	echo "make $(4): $$passed passed, $$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
+	[ $$failed -eq 0 ]
 endef
 
 # release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, its sign-off, the
@@ -53,7 +53,7 @@ signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
 	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory views-signoff-pcr_slice_eco \
 		$(BUILD)/pcr_slice_eco/views/pcr_slice.lef eco-pcr_top)
 	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(SIGNOFF_JOBS))
-	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco)
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco,signoff)
 
 # release 1.2 as it was signed off; the slice's whole run stands under build/signoff, where the top's levels check
 # and power look for it
@@ -62,7 +62,7 @@ signoff-release-1.2: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(call signoff_step,signoff-pcr_slice,signoff run signoff/pcr_slice.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,signoff-pcr_top,signoff run signoff/pcr_top.toml -j $(SIGNOFF_JOBS))
-	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice,$(SIGNOFF_DIR)/pcr_top,$(BUILD)/pcr_slice)
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice,$(SIGNOFF_DIR)/pcr_top,$(BUILD)/pcr_slice,signoff-release-1.2)
 
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi

@@ -399,3 +399,9 @@ The other four are not caught, for the reasons below.
 Mutant 5 could have been left to the front-end unit bench, which drives ``now`` into the flow-state pipeline. It
 was not needed, because the stale phase fits the time of the slice bench. The sign-off's bench check with patch 40
 (``build/so_bench_40``) passes all 15 items with 20.1 s of simulation, 16.0 s of it in ``scrub``.
+
+The sign-off's own mutant check with patch 40 drew differently from ``eco_whole_2``: in the whole run ``slice_eco_2``
+of the working build it caught 26 of 30 over all modules and 17 of 20 in control logic, with survivors 16, 29, 32 and
+33 (33 is release 1.2's ``step_b_ptr`` survivor, with its argument above). The draw follows the resolved path of the
+patched copy under ``build/``, which differs between build folders. The test command's run on a clean checkout and
+the clean checkout of the release each caught 26 of 30 too (run record Release 1.3).
