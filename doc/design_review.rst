@@ -32,7 +32,10 @@ four-state simulator, and each of its checks was seen to fail on a broken copy o
 bench timed ``ins_credit`` at the slice ports, the top bench was built on the patched RTL, and the patched slice was
 synthesized (runs: Scrub review). No fault of the RTL's function was found. Row E1 corrects a condition that the
 documents gave for the scrub's own frame, E2 names the bench checks that still hold release 1.2's schedule, E3 gives
-a line of the RTL that synthesis warns about, and E4 a timing the slice front-end document stated loosely.
+a line of the RTL that synthesis warns about, and E4 a timing the slice front-end document stated loosely. The review's
+scratch benches are not kept in the repository. The runs of the project's own benches that each row names (the
+front-end unit bench, the slice bench and the top bench, as release 1.3's patches make them) were written after the
+review, and all pass on release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +404,9 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
      - No RTL change. The documents now give the condition as the RTL judges it: the first 507 frames of a period
        (its first 1,014 cycles) must carry two or more banks, which at the full rate fails only for 507 descriptors
        in a row of one bank. The plan and the interface's Ingress section say the same.
-     - ``edgebank`` run of the review bench. The front-end unit bench's ``sustained`` run and the slice bench's
-       ``+test=sustained`` must include a period whose second bank comes only in frames 507 to 511 and count the
-       frame lost.
+     - ``edgebank`` run of the review bench. The front-end unit bench's ``sustained`` run sends one
+       descriptor of bank 3 in frame 300 of two one-bank periods and checks that the scrub takes frame 507 only in
+       the other two. A second bank that comes only in frames 507 to 511 is not run in the project's benches.
    * - E2
      - The benches' own schedules still hold release 1.2's scrub in frame 0 of every 512. The top bench's
        ``rate_write`` run, built on the patched RTL, fails twice with ``RATE_FLOW write taken in cycle 13573 (frames
@@ -416,8 +419,9 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
      - The RTL and the interface agree. The benches must take the release 1.3 rule: frame 507 of a period belongs to
        the scrub only when frames 0 to 506 carried descriptors or rate writes of one bank, and a visit in any other
        frame takes no operation slot. The unit bench table follows its new runs.
-     - Top bench ``rate_write`` once its check follows the rule, with writes around a frame 507 that belongs to the
-       scrub (one bank loaded for the period) and one that does not. Slice bench ``+test=sustained`` and ``scrub``.
+     - Top bench ``rate_write`` with the release 1.3 bench: 15 writes over a one-bank fill of slice 1, 2 of them
+       behind the scrub's frame, and 15 over a two-bank fill, none behind it. Slice bench ``+test=sustained`` and
+       ``scrub``.
    * - E3
      - In the patched ``pcr_flow_state``, ``assign scrub_pending = pending_banks(scrub_addr);`` (line 263) calls a
        function that reads ``s6_valid``, ``s6_flow`` and ``s6_banks`` other than through its argument. Synthesis
@@ -428,9 +432,8 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
        2,325, where bank 2 word 2 is written by a visit that must leave it and flow 10 is left with the scrub's
        ``now`` in place of the descriptor's departure.
      - Low
-     - Proposed: compute ``scrub_pending`` in an ``always_comb`` block, or pass the three stage 6 signals to the
-       function as arguments. The netlist does not change, so the engineering change does not either. The RTL was
-       not changed in this review.
+     - ``scrub_pending`` is now computed in an ``always_comb`` block (patch 20). The netlist did not change, so the
+       engineering change did not either.
      - Synthesis log of the slice without the warning, and the hazard runs in the four-state simulator.
    * - E4
      - The slice front-end document (Scrub) had the address advance at the start of frame 511. Read as the edge that
@@ -441,8 +444,8 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
      - Low
      - The document now says that the address advances at the edge that ends the first cycle of frame 511, the
        edge at which that write lands, as ``pcr_slice_in`` does (line 152 of the patched RTL).
-     - ``hazard`` run of the review bench (18 visits in frame 507). The front-end unit bench's hazard runs must
-       include a visit in frame 507 that replaces a ``last``.
+     - ``hazard`` run of the review bench (18 visits in frame 507). The front-end unit bench's ``scrub`` run, in
+       which every period's visit of bank 0 falls in frame 507 and replaces an aged ``last``.
    * - E5
      - Row R7's case under release 1.3. One flow, or flows of one bank, at exactly one descriptor every two cycles
        fills frames 0 to 506 of every period, and the scrub takes frame 507. The slice falls 2 cycles behind in every
@@ -452,7 +455,7 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
      - R7 holds: the visit interval is kept under one-bank load, since the bank left is visited in frame 507. At
        exactly the full rate any frame the scrub takes accumulates, and a bank busy in every frame has no free read
        cycle, so such traffic stays 2 cycles a period behind. The Ingress section now states the exception, and the
-       README's open item on the scrub frame must be restated for release 1.3.
+       README lists it as open.
      - ``onebank`` runs of both scratch benches. The review bench counts 24 scrub frames in 24 periods, each with a
        descriptor waiting. The front-end unit bench's ``scrub`` run, which loads one bank and checks the visit
        interval, and the slice bench's ``+test=sustained``.
@@ -466,7 +469,8 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
        operations of frames 509 to 511 of the period before, on the new address.
      - ``hazard``: 18 cases (both kinds, 2, 4 and 6 cycles, visits in frames 0, 4 and 507), none written.
        ``longrandom``: 221, 35 and 5 descriptors and 41, 13 and 1 rate writes. A copy without ``scrub_busy`` writes
-       all 18. The front-end unit bench's hazard runs must repeat the frame 0 case.
+       all 18. The front-end unit bench's ``visits`` run issues both kinds 2, 4 and 6 cycles before the visit of
+       frame 0, and the slice bench's ``scrub`` run meets a descriptor in stage 6 at a frame 0 visit (mutant 5).
    * - E7
      - A descriptor or rate write issued 2, 4 or 6 cycles after a visit that replaces its word's ``last``. The
        scrub's write lands 5, 3 or 1 cycle before the operation's own and is not forwarded, so the operation reads
@@ -513,15 +517,16 @@ a line of the RTL that synthesis warns about, and E4 a timing the slice front-en
        the walk's last write. Descriptors queued during the walk go from frame 0, with the scrub around them.
      - ``reset`` run: ``rst`` first sampled 0 to 8 cycles after the stage 0 of a visit that replaces, once in the
        walk, and with 8 descriptors of bank 2 queued in the walk (bank 2 visited in frame 8). Every word is checked
-       after the walk. Copies without the reset of ``scrub_addr``, or with frames before ``init_done``, fail.
+       after the walk. Copies without the reset of ``scrub_addr``, or with frames before ``init_done``, fail. The front-end
+       unit bench's ``visit_reset`` run.
    * - E12
      - Four-state start of the new registers, and scan.
      - None
      - None needed. ``scrub_word``, ``scrub_stale`` and ``scrub_busy`` have no reset, and each is loaded by its
        bank's visit before ``scrub_write6`` reads it through ``visit5``. Synthesis of the patched slice keeps all 36
        new flops as ``DFFHQN`` cells, which the layout swaps for scan flops, and infers no latch (8,387 flops, 36
-       more than release 1.2). The engineering change must insert them as scan flops, so the chain lengths of the
-       integration notes change.
+       more than release 1.2). The engineering change inserts them as scan flops, and the slice's chains are
+       2,098, 2,106, 2,095 and 2,088 long (integration notes, Scan).
      - The eight review bench runs in the four-state simulator, with no unknown control signal after ``rst``. A copy
        without the reset of ``scrub_banks`` fails there and passes in Verilator. Scan shift check of the changed
        netlist.

@@ -11,6 +11,8 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
+For release 1.3 it takes the layouts of the ECO (``build/pcr_slice_eco``, ``build/pcr_top_eco``) and their whole
+sign-off runs.
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
 The hand-off takes only a whole sign-off run of each level on the layout of the build. It stops with a FAIL line that
@@ -406,7 +408,7 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* Both levels pass their whole sign-off and their release runs (README, section Release 1.2 status). The DRC deck
+* Both levels of release 1.3 pass their whole sign-off and their release runs (README, section Release 1.3 status). The DRC deck
   runs there on a sample of 10 µm windows, 42 of the slice's 210 and 202 of the top's 1,008, and found no judged
   marker in them. The rest of each die was not checked by the deck.
 * The forwarded ``clk_axi_out`` has +74.5 ps of hold margin in shift mode at SS and +47.6 ps on its setup side
@@ -415,7 +417,7 @@ Estimates and open items
 * The models of release 1.2 give some ports up to 10.5 ps less slack than the routed block has on sign-off's
   parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
   ports. The models written from sign-off's parasitics give at most 5.7 ps less (``axi_wvalid`` hold at SS).
-* A slice offered exactly one descriptor every two cycles for a long time falls behind its offers by 2 cycles in
-  every 1,024, because its scrub takes one frame in 512, and the wait of its offers grows by as much (28 cycles at
-  the end of the top bench's ``rated`` run at 900 MHz, run record Rated-rate migration). The migration no longer delays such offers (Fansipan-PCR interface,
-  section Departure time).
+* From release 1.3 on, a slice offered exactly one descriptor every two cycles keeps up for good while the
+  descriptors of each 1,024 cycles use two or more flow-state banks (the flow's two low bits). Descriptors of one
+  bank in every frame still lose 2 cycles in every 1,024 to the scrub, and each rate write costs 2 cycles at that
+  rate (Fansipan-PCR interface, section Slice ports).

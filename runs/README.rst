@@ -15,7 +15,8 @@ utilization is cell area over the core area less the macro area.
 Each run that decided something has a record in this folder: Slice outline, First slice placement, First top
 floorplan and placement, Checks of the flow, Coarse slot count, First routed slice, First sign-off of the slice, First routed
 top, First sign-off runs of the top, Top power grid and bump pitch, Mutant invariants, Timing views of the top, Hand-off of both
-levels, Time of the test command, Release 1.0, Release 1.1, Forwarded clock in shift mode, Release during migration, Release review, Release 1.2, Views from sign-off's parasitics and Slice ECO flow. Port bounds records how the benches came to check the RATE_FLOW response time and the migration bound. Rated-rate migration records the run that holds migration to its start rule at one descriptor every two cycles.
+levels, Time of the test command, Release 1.0, Release 1.1, Forwarded clock in shift mode, Release during migration, Release review, Release 1.2, Views from sign-off's parasitics, Slice ECO flow and Release 1.3. Port bounds records how the benches came to check the RATE_FLOW response time and the migration bound. Rated-rate migration records the run that holds migration to its start rule at one descriptor every two cycles.
+Scrub review records the scratch runs on which the release 1.3 scrub change was reviewed.
 Sustained rate records the runs that hold a slice to one descriptor every two cycles for good, as they failed on
 release 1.2 and passed on release 1.3.
 Release starved by migration records the slice bench's ``starve`` run as it failed on the release 1.1 RTL, and the

@@ -169,7 +169,9 @@ Results
      - 5,498
 
 The frozen check keeps release 1.2's ports, pin shapes, pin order, outline and placement, and lets off the 1,490
-removed cells that the ECO lists in its own report (``build/pcr_slice_eco/frozen_except.toml``). Fill is not judged:
+removed cells that the ECO lists in its own report. The list is committed as ``signoff/pcr_slice_eco.frozen.toml``,
+written by ``flow/eco_frozen.py`` (``make eco-frozen-update``), and the ECO stage fails when the list it writes
+differs from the committed one, so that the configuration loads on a clean checkout. Fill is not judged:
 124,250 of the 130,406 fillers went back in their places, and new ones closed the gaps. The scan chains hold 2,098,
 2,106, 2,095 and 2,088 flops and shift at those lengths with their polarity, and 8 of 8 control outputs are known
 after reset, on the ECO's final netlist (``make scan-shift-pcr_slice`` and ``make reset-x-pcr_slice`` with
@@ -197,10 +199,17 @@ power and drop, because release 1.2's bench still expected the old scrub frame
 (``cfg_credit of a rate write driven in cycle 25 came in cycle 292, expected 294``); patches 10 and 30 cured that.
 The record check wrote the run's figures to ``runs/signoff.csv`` (``--record``).
 
+With the slice bench extended by patch 40 (run record Mutant invariants, section Release 1.3) the whole run
+``slice_eco_2`` of the same layout gave::
+
+    SIGNOFF PASS pcr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with mutants at 26 of 30 and 17 of 20, and the top's whole run ``top_eco_1`` on its views passed too (run record
+Release 1.3).
+
 Open
 ----
 
-- The mutant check fails at 24 of 30, as above.
 - Gates reused from the release layout are chosen on random patterns; the equivalence check of the whole layout
   stands behind them, and the flow has no proof of its own before sign-off.
 - The flow supports flops on a clock that an old register shares; a new clock gate, a register whose clock or edge

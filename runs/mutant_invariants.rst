@@ -402,6 +402,6 @@ was not needed, because the stale phase fits the time of the slice bench. The si
 
 The sign-off's own mutant check with patch 40 drew differently from ``eco_whole_2``: in the whole run ``slice_eco_2``
 of the working build it caught 26 of 30 over all modules and 17 of 20 in control logic, with survivors 16, 29, 32 and
-33 (33 is release 1.2's ``step_b_ptr`` survivor, with its argument above). The draw follows the resolved path of the
-patched copy under ``build/``, which differs between build folders. The test command's run on a clean checkout and
-the clean checkout of the release each caught 26 of 30 too (run record Release 1.3).
+33 (33 is release 1.2's ``step_b_ptr`` survivor, with its argument above). The whole run of the release's clean
+checkout, in another build folder, drew the same survivors, and the test command's run on a clean checkout also
+caught 26 of 30. Why the draw moved between ``eco_whole_2`` and these runs, whose RTL is the same, was not found.

@@ -34,3 +34,5 @@ top_final_7,pcr_top,final and GDS,32404,4827.0,27.0,+8.0,0,+18.3,0,0 router mark
 slice_final_7,pcr_slice,final and GDS,42563,6355.6,56.5,+36.9,0,+17.8,0,0 router markers,release 1.2: full search kept beside later openings during a migration; sign-off setup +44.1 ps and hold +16.5 ps; own drop 0.65% VDD and 0.68% VSS; SIGNOFF PASS (mutants 27 of 30 and 17 of 20)
 top_final_8,pcr_top,final and GDS,31344,4740.3,26.6,+10.8,0,+19.0,0,0 router markers,release 1.2 on the slice_final_7 views with the AXI scan branch sized; sign-off setup +29.1 ps and hold +19.0 ps; clk_axi_out in shift at SS hold +74.5 ps; drop 1.59% VDD and 1.34% VSS; SIGNOFF PASS
 slice_eco_1,pcr_slice,ECO final and GDS,42953,6406.6,57.0,+34.2,0,+17.8,0,0 router markers,release 1.3 ECO of slice_final_7 with eco patches 10 to 30: 741 endpoints changed and 36 new flops; 1880 cells added and 1490 removed; no release cell resized or moved; sign-off eco_whole_2 setup +41.4 ps and hold +16.6 ps; drop 0.65% VDD and 0.68% VSS; fails mutants only (24 of 30)
+slice_eco_2,pcr_slice,ECO final and GDS,42953,6406.6,57.0,+34.2,0,+17.8,0,0 router markers,release 1.3: slice_eco_1's layout with eco patches 10 to 40 (patch 40 extends the coarse and scrub runs); whole sign-off in the working build at 6a03ca5 SIGNOFF PASS with 29 passed; setup +41.4 ps and hold +16.6 ps; mutants 26 of 30 and 17 of 20
+top_eco_1,pcr_top,final and GDS,31344,4740.3,26.6,+10.8,0,+19.0,0,0 router markers,release 1.3: release 1.2's top layout (top_final_8) with the slice_eco_2 slice and its views from sign-off's parasitics; whole sign-off at 34190cf with --record SIGNOFF PASS with 30 passed; setup +29.1 ps and hold +19.0 ps; drop 1.59% VDD and 1.34% VSS; mutants 26 of 30 and 16 of 20
