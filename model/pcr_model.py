@@ -175,24 +175,33 @@ def descriptor_fields(word):
 # frame schedule of the slice front end, in core cycles numbered by the edge that starts them
 FRAME_ORIGIN_BEFORE_READY = 3
 SCRUB_PERIOD = 1024
+SCRUB_LAST_FRAME = 507
 RATE_ISSUE_CYCLES = 7
 RATE_CREDIT_CYCLES = 5
 
 
-def rate_commit_cycle(taken, ready):
+def scrub_frame(offset, full_periods):
+    """Whether the frame that starts offset cycles after the frame origin belongs to the scrub: frame 507 of a
+    period in which every earlier frame carried a descriptor or rate write of one flow-state bank."""
+    return offset % SCRUB_PERIOD // 2 == SCRUB_LAST_FRAME and offset // SCRUB_PERIOD in full_periods
+
+
+def rate_commit_cycle(taken, ready, full_periods=()):
     """Cycle in which a slice starts a RATE_FLOW write whose address and data were both taken at
-    the edge that starts cycle taken; ready is the first cycle with ingress_ready high after reset."""
+    the edge that starts cycle taken; ready is the first cycle with ingress_ready high after reset.
+    full_periods lists the scrub periods, counted from the frame origin, whose frames 0 to 506 all
+    carried one bank."""
     origin = ready - FRAME_ORIGIN_BEFORE_READY
     cycle = max(taken + RATE_ISSUE_CYCLES, origin)
-    while (cycle - origin) % 2 or (cycle - origin) % SCRUB_PERIOD == 0:
+    while (cycle - origin) % 2 or scrub_frame(cycle - origin, full_periods):
         cycle += 1
     return cycle
 
 
-def rate_response_cycle(taken, ready, axi_parity):
+def rate_response_cycle(taken, ready, axi_parity, full_periods=()):
     """Edge at which axi_bvalid rises: the second edge of clk_axi_out from commit + 5.
     The AXI edges are the core edges whose number has parity axi_parity."""
-    cycle = rate_commit_cycle(taken, ready) + RATE_CREDIT_CYCLES
+    cycle = rate_commit_cycle(taken, ready, full_periods) + RATE_CREDIT_CYCLES
     if cycle % 2 != axi_parity:
         cycle += 1
     return cycle + 2

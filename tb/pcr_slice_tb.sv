@@ -197,6 +197,12 @@ module pcr_slice_tb;
   int coarse_sure;
   int coarse_maybe;
 
+  // the scrub's banks left in each period, as the credits show the operations of each frame
+  logic [3:0] scrub_left;
+  int         scrub_next_frame;
+  bit         scrub_took [int];
+  int         scrub_frames;
+
   // run totals
   int exact_checks;
   int rate_checks;
@@ -424,14 +430,18 @@ module pcr_slice_tb;
     buffer_full_cycle = -100000;
     rate_issue_cycle = -100000;
     init_cycle = -1;
+    scrub_left = 4'hf;
+    scrub_next_frame = 0;
+    scrub_took.delete();
   endfunction
 
   // stimulus queues
   function automatic int push_desc(int flow, int length, int delay = 0);
     ins_item_t item;
     int index;
-    index = next_index;
-    if (index >= MAX_DESC) begin
+    // a long run reuses the slot of a descriptor that has left
+    index = next_index % MAX_DESC;
+    if (next_index >= MAX_DESC && desc_epoch[index] == epoch && !desc_released[index]) begin
       error("descriptor table full");
       return 0;
     end
@@ -496,6 +506,7 @@ module pcr_slice_tb;
         error("ins_credit with no descriptor in the slice queue");
       end else begin
         index = credit_wait.pop_front();
+        scrub_account(at - 2, int'(desc_data[index][53:52]));
         ins_credited[desc_data[index][61:52]]++;
         ins_credits++;
       end
@@ -506,6 +517,7 @@ module pcr_slice_tb;
       end else begin
         item = cfg_wait.pop_front();
         check_rate_timing(at, item.sent);
+        scrub_account(at - 2, int'(item.flow[1:0]));
         flow_rate[item.flow] = item.rate;
         cfg_credited[item.flow]++;
         cfg_credits++;
@@ -553,9 +565,54 @@ module pcr_slice_tb;
     end
   endfunction
 
+  // Frames up to the one chosen in cycle choice, with the bank of its descriptor or rate write (-1 for none).
+  // Frames between credits carried nothing, so they visit every bank left. Frame 507 belongs to the scrub when a
+  // bank is left at its start.
+  function automatic void scrub_account(int choice, int bank);
+    int frame;
+    int number;
+    int b;
+    if (init_cycle < 0 || choice < init_cycle - 1) begin
+      return;
+    end
+    frame = (choice - init_cycle + 1) / 2;
+    while (scrub_next_frame <= frame) begin
+      number = scrub_next_frame % 512;
+      b = scrub_next_frame == frame ? bank : -1;
+      if (number == 0) begin
+        scrub_left = 4'hf;
+      end
+      if (number == 507) begin
+        scrub_took[scrub_next_frame / 512] = scrub_left != 4'd0;
+        scrub_frames += int'(scrub_left != 4'd0);
+        if (scrub_left != 4'd0 && b >= 0) begin
+          error($sformatf("an operation of bank %0d issued in cycle %0d, in frame 507, which belongs to the scrub", b,
+                          choice));
+        end
+      end
+      if (number <= 507) begin
+        scrub_left = b >= 0 && !(number == 507 && scrub_left != 4'd0) ? scrub_left & (4'd1 << b) : 4'd0;
+      end
+      scrub_next_frame++;
+    end
+  endfunction
+
+  // whether the frame that starts in cycle at, after the frames accounted, belongs to the scrub
+  function automatic bit scrub_frame(int at);
+    int frame;
+    frame = (at - init_cycle + 1) / 2;
+    if (frame % 512 != 507) begin
+      return 1'b0;
+    end
+    if (frame < scrub_next_frame) begin
+      return scrub_took.exists(frame / 512) && scrub_took[frame / 512];
+    end
+    return scrub_next_frame == frame && scrub_left != 4'd0;
+  endfunction
+
   // A rate write reaches the queue two edges after it is driven (pin register, queue write) and is chosen in the
-  // first cycle of the next frame that is not a scrub frame. The frame counter starts one cycle before the init_done
-  // port, and the credit leaves through the operation register and the port register.
+  // first cycle of the next frame that does not belong to the scrub. The frame counter starts one cycle before the
+  // init_done port, and the credit leaves through the operation register and the port register.
   function automatic void check_rate_timing(int at, int sent);
     int choice;
     int frame_origin;
@@ -564,8 +621,9 @@ module pcr_slice_tb;
       error("cfg_credit before init_done");
       return;
     end
+    scrub_account(at - 4, -1);
     choice = maximum(sent + 2, maximum(frame_origin, rate_issue_cycle + 1));
-    while ((choice - frame_origin) % 2 != 0 || ((choice - frame_origin) / 2) % 512 == 0) begin
+    while ((choice - frame_origin) % 2 != 0 || scrub_frame(choice)) begin
       rate_scrub_waits += int'((choice - frame_origin) % 2 == 0);
       choice++;
     end
@@ -1158,6 +1216,19 @@ module pcr_slice_tb;
     void'(push_desc(flow, int'(target_ns - now_ns())));
   endtask
 
+  // rates of the flows sent while the coarse wheel turns at 256 ns a cycle
+  task automatic turning_rates();
+    for (int f = 140; f < 172; f++) begin
+      case (f % 4)
+        0: push_rate(f, 24'd0);
+        1: push_rate(f, RATE_HALF);
+        2: push_rate(f, 24'h020000);
+        default: push_rate(f, 24'h090000);
+      endcase
+    end
+    push_rate(172, RATE_SLOWEST);
+  endtask
+
   task automatic run_coarse();
     longint half_now;
     longint boundary;
@@ -1259,15 +1330,7 @@ module pcr_slice_tb;
     drain(20000);
 
     // the coarse wheel turning at 256 ns a cycle
-    for (int f = 140; f < 172; f++) begin
-      case (f % 4)
-        0: push_rate(f, 24'd0);
-        1: push_rate(f, RATE_HALF);
-        2: push_rate(f, 24'h020000);
-        default: push_rate(f, 24'h090000);
-      endcase
-    end
-    push_rate(172, RATE_SLOWEST);
+    turning_rates();
     for (int i = 0; i < 3000; i++) begin
       if (i % 50 == 7) begin
         void'(push_desc(172, random_range(2000, 9000)));
@@ -1275,6 +1338,22 @@ module pcr_slice_tb;
         void'(push_desc(random_range(140, 171), random_range(0, 9000)));
       end
       run(12);
+    end
+    drain(20000);
+
+    // The same after a rst with uneven gaps, for other spreads of slots in the lookahead. The phase draws from a
+    // seed of its own, so that the slots it makes do not change with the phases before it.
+    apply_reset(20);
+    turning_rates();
+    random_state = 32'h9E3779B8;
+    wait_init();
+    for (int i = 0; i < 3000; i++) begin
+      if (i % 50 == 7) begin
+        void'(push_desc(172, random_range(2000, 9000)));
+      end else begin
+        void'(push_desc(random_range(140, 171), random_range(0, 9000)));
+      end
+      run(random_range(1, 23));
     end
     drain(20000);
     run_backlog();
@@ -1304,11 +1383,156 @@ module pcr_slice_tb;
       if (w % 8 == 3) begin
         push_rate(flow, RATE_ONE);
       end
-      // an idle flow's rate write that reaches the queue in the frames around the scrub's
+      // an idle flow's rate write that reaches the queue around frame 0 of the visit's period
       push_rate(w % 4, RATE_ONE, 7 - w % 4);
       run_until(visit + 400);
       void'(push_desc(flow, 1000));
     end
+    drain(40000);
+    run_scrub_frames();
+    run_scrub_stale();
+  endtask
+
+  // A word of bank 0 gone stale since rst, written by a descriptor that is in stage 6 as the scrub visits the word.
+  // The newer write must stand, so the flow's next descriptor starts at the first one's departure. At the fastest
+  // step the last written at rst is 2^30 ns behind now after 4,194,320 cycles, in scrub period 4,096.
+  localparam int STALE_PERIOD = 4097;
+
+  task automatic run_scrub_stale();
+    int origin;
+    int visit;
+    int flow;
+    now_step = 65535;
+    apply_reset(20);
+    flow = 4 * (STALE_PERIOD % 256);
+    push_rate(flow, RATE_ONE);
+    wait_init();
+    drain(4000);
+
+    // chosen in frame 509 of the period before, so in stage 6 when frame 0 visits the word
+    origin = init_cycle - 1;
+    visit = origin + 1024 * STALE_PERIOD;
+    run_until(visit - 6 - 3);
+    void'(push_desc(flow, 20000));
+    run_until(visit + 20);
+    void'(push_desc(flow, 20000));
+    drain(4000);
+  endtask
+
+  // Zero-length descriptors of two flows of bank 0 in every frame of a period, so that the scrub takes frame 507, and
+  // a rate write of another flow of bank 0 that reaches the queue in one of the four cycles from frame 506 on.
+  task automatic run_scrub_frames();
+    int taken;
+    int origin;
+    int period_start;
+    int send_at;
+    int stop;
+    taken = scrub_frames;
+    now_step = 284;
+    for (int round = 0; round < 4; round++) begin
+      origin = init_cycle - 1;
+      period_start = origin + 1024 * ((cycle - origin) / 1024 + 1);
+      run_until(period_start - 100);
+      send_at = period_start + 2 * 506 - 2 + round;
+      stop = period_start + 2 * 512;
+      while (cycle < stop) begin
+        if (pending_ins.size() < 4) begin
+          void'(push_desc(4 * random_range(0, 1), 0));
+        end
+        if (cycle == send_at - 1) begin
+          push_rate(4 * (40 + round), RATE_ONE);
+        end
+        step();
+      end
+      drain(4000);
+    end
+    if (scrub_frames - taken != 4) begin
+      error($sformatf("the scrub took %0d frames under a load of one bank, 4 expected", scrub_frames - taken));
+    end
+  endtask
+
+  // Sustained rate. The slice is offered one descriptor every two cycles for a scrub visit period and one scrub
+  // period more, first so that each reaches the queue as a frame starts and then one cycle later, over flows of all
+  // four banks whose departures stay close to now. No offer may wait longer than the first of its phase, and no more
+  // than 3 descriptors may be sent and not yet credited.
+  localparam int SUSTAINED_CYCLES = 263168;
+  localparam int SUSTAINED_OUTSTANDING = 3;
+
+  task automatic sustained_phase(int phase);
+    int offered [$];
+    int origin;
+    int first;
+    int stop;
+    int index;
+    int delay;
+    int first_wait;
+    int worst_wait;
+    int outstanding;
+    int worst_outstanding;
+    int count;
+    bit wait_reported;
+    bit bound_reported;
+
+    // an offer of cycle c is sent in cycle c + 1 and reaches the queue two edges later
+    origin = init_cycle - 1;
+    run(2);
+    while ((cycle + 1 - origin) % 2 != phase) begin
+      step();
+    end
+    first = cycle + 1;
+    stop = cycle + SUSTAINED_CYCLES;
+    first_wait = -1;
+    worst_wait = 0;
+    worst_outstanding = 0;
+    wait_reported = 1'b0;
+    bound_reported = 1'b0;
+    count = 0;
+    while (cycle < stop) begin
+      if ((cycle + 1 - origin) % 2 == phase) begin
+        count++;
+        if (count % 2 == 0) begin
+          offered.push_back(push_desc(random_range(0, 15), random_range(64, 1500)));
+        end else begin
+          offered.push_back(push_desc(random_range(16, 47), random_range(64, 1500)));
+        end
+      end
+      step();
+
+      outstanding = 8 - ins_credits;
+      worst_outstanding = maximum(worst_outstanding, outstanding);
+      if (outstanding > SUSTAINED_OUTSTANDING && !bound_reported) begin
+        error($sformatf("sustained phase %0d: %0d descriptors sent and not credited, at most %0d", phase, outstanding,
+                        SUSTAINED_OUTSTANDING));
+        bound_reported = 1'b1;
+      end
+      while (offered.size() > pending_ins.size()) begin
+        index = offered.pop_front();
+        delay = desc_dispatch[index] - desc_offer[index];
+        worst_wait = maximum(worst_wait, delay);
+        if (first_wait < 0) begin
+          first_wait = delay;
+        end else if (delay > first_wait && !wait_reported) begin
+          error($sformatf("sustained phase %0d: offer of cycle %0d waited %0d cycles, the first one %0d", phase,
+                          desc_offer[index], delay, first_wait));
+          wait_reported = 1'b1;
+        end
+      end
+    end
+    $display("sustained phase %0d: offers sent from cycle %0d to %0d, waits of %0d to %0d cycles, at most %0d sent and not credited",
+             phase, first, cycle, first_wait, worst_wait, worst_outstanding);
+  endtask
+
+  task automatic run_sustained();
+    now_step = 284;
+    apply_reset(20);
+    for (int f = 16; f < 48; f++) begin
+      push_rate(f, 24'(16 * (f - 15)));
+    end
+    wait_init();
+    drain(4000);
+    sustained_phase(0);
+    drain(40000);
+    sustained_phase(1);
     drain(40000);
   endtask
 
@@ -1566,9 +1790,9 @@ module pcr_slice_tb;
 
   // Rated rate. The slice is offered one descriptor every two cycles, and its first offers fill the records of three
   // halves, which migrate while the offers go on. The k-th entry of a record must show on evt_migrate by the latest
-  // start plus 4k + 4 cycles and the port delay (the now input register and the event register). A scrub frame in
-  // every 512 costs the front end a frame that offers at exactly this rate never give back, so the allowed wait
-  // grows by 2 cycles a scrub period.
+  // start plus 4k + 4 cycles and the port delay (the now input register and the event register). After the records
+  // every offer is of one flow, so the scrub takes frame 507 of each period, a frame that offers at exactly this rate
+  // never give back, and the allowed wait grows by 2 cycles a scrub period.
   localparam int RATED_RECORDS = 3;
   localparam int RATED_ENTRIES = 24;
   localparam int RATED_START_SLACK = 4;
@@ -1786,6 +2010,8 @@ module pcr_slice_tb;
   // front end
   int     start_front [$];
   int     start_rates [$];
+  int     start_rate_banks [$];
+  logic [3:0] start_scrub_left;
   int     start_credit_seen [$];
   int     start_issued [$];
   int     start_place_credit;
@@ -1843,6 +2069,8 @@ module pcr_slice_tb;
     start_record_maybe.delete();
     start_front.delete();
     start_rates.delete();
+    start_rate_banks.delete();
+    start_scrub_left = 4'hf;
     start_credit_seen.delete();
     start_issued.delete();
     start_place_credit = 8;
@@ -2232,10 +2460,13 @@ module pcr_slice_tb;
     start_m_high_history[c % HISTORY] = high;
   endfunction
 
-  // One operation a frame, in its first cycle. The scrub's frame comes first, then a waiting rate write, then a
-  // descriptor while a placement credit is left and migration is not late.
+  // One operation a frame, in its first cycle. Frame 507 of every 512 belongs to the scrub when a bank that it has
+  // not visited in the period is left, and every other frame goes to a waiting rate write, then to a descriptor while
+  // a placement credit is left and migration is not late. The scrub visits the banks left but the operation's.
   function automatic void start_front_end(int c);
     int     origin;
+    int     number;
+    int     bank;
     bit     frame;
     bit     scrub;
     bit     waiting;
@@ -2255,9 +2486,15 @@ module pcr_slice_tb;
 
     origin = rst_fall_cycle + INIT_CYCLES - 1;
     frame = c >= origin && (c - origin) % 2 == 0;
-    scrub = frame && ((c - origin) / 2) % 512 == 0;
+    number = ((c - origin) / 2) % 512;
+    if (frame && number == 0) begin
+      start_scrub_left = 4'hf;
+    end
+    scrub = frame && number == 507 && start_scrub_left != 4'd0;
+    bank = -1;
     if (frame && !scrub && start_rates.size() > 0 && start_rates[0] <= c - 2) begin
       void'(start_rates.pop_front());
+      bank = start_rate_banks.pop_front();
       frame = 1'b0;
     end
     waiting = start_front.size() > 0 && desc_dispatch[start_front[0]] <= c - 2;
@@ -2291,11 +2528,15 @@ module pcr_slice_tb;
       void'(start_credit_seen.pop_front());
       if (start_front.size() > 0) begin
         index = start_front.pop_front();
+        bank = int'(desc_data[index][53:52]);
         start_issue[index] = c;
         start_stage1[index] = 1 << 30;
         start_issued.push_back(index);
         start_issued_last = 1'b1;
       end
+    end
+    if (c >= origin && (c - origin) % 2 == 0 && number <= 507) begin
+      start_scrub_left = bank >= 0 && !scrub ? start_scrub_left & (4'd1 << bank) : 4'd0;
     end
   endfunction
 
@@ -2349,9 +2590,12 @@ module pcr_slice_tb;
     // inputs driven in cycle at
     if (ins_valid) begin
       start_front.push_back(int'(ins_data[19:0]));
+      // the slot may still hold the departure of an earlier descriptor
+      start_departure_known[ins_data[19:0]] = 1'b0;
     end
     if (cfg_valid) begin
       start_rates.push_back(at);
+      start_rate_banks.push_back(int'(cfg_flow[1:0]));
     end
     start_sure_history[at % HISTORY] = m_sure;
 
@@ -2426,6 +2670,7 @@ module pcr_slice_tb;
     exact_checks = 0;
     rate_checks = 0;
     rate_scrub_waits = 0;
+    scrub_frames = 0;
     train_flow = -1;
     train_worst = 0;
     total_released = 0;
@@ -2464,11 +2709,12 @@ module pcr_slice_tb;
       "rated": run_rated();
       "starve": run_starve();
       "start": run_start();
+      "sustained": run_sustained();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%s: %0d cycles, %0d released, %0d exact latency checks, %0d rate writes timed (%0d behind a scrub)",
-             test_name, cycle, total_released, exact_checks, rate_checks, rate_scrub_waits);
+    $display("%s: %0d cycles, %0d released, %0d exact latency checks, %0d rate writes timed (%0d behind a scrub), %0d frames taken by the scrub",
+             test_name, cycle, total_released, exact_checks, rate_checks, rate_scrub_waits, scrub_frames);
     $display("release schedule: %0d releases, %0d insertions and %0d migrations timed, %0d differences",
              schedule.released, schedule.inserted, schedule.migrated, schedule.errors);
     if (errors == 0 && schedule.errors == 0) begin
@@ -2482,8 +2728,12 @@ module pcr_slice_tb;
 
   // watchdog
   initial begin
-    int watchdog_us;
-    watchdog_us = 1000;
+    string name;
+    int    watchdog_us;
+    name = "basic";
+    void'($value$plusargs("test=%s", name));
+    // the stale scrub phase alone runs 4.7 ms at the default period
+    watchdog_us = name == "scrub" ? 8000 : 1000;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("ERROR watchdog: %s not finished after %0d us", test_name, watchdog_us);
@@ -2518,7 +2768,6 @@ module pcr_slice_schedule (
 
   localparam logic [1:0] KIND_DESC = 2'd0;
   localparam logic [1:0] KIND_RATE = 2'd1;
-  localparam logic [1:0] KIND_SCRUB = 2'd2;
   localparam logic [1:0] KIND_INIT = 2'd3;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -2580,6 +2829,7 @@ module pcr_slice_schedule (
   logic        walk_active;
   logic [7:0]  walk_addr;
   logic [9:0]  frame_cycle;
+  logic [3:0]  scrub_left;
   logic [3:0]  place_credit;
   logic        init_done;
   logic        credit_front;
@@ -2786,6 +3036,8 @@ module pcr_slice_schedule (
     operation_t  operation;
     logic        frame_start;
     logic        init_done_old;
+    logic [3:0]  left;
+    logic [3:0]  op_bank;
     logic        issue_scrub;
     logic        issue_rate;
     logic        issue_desc;
@@ -2947,10 +3199,12 @@ module pcr_slice_schedule (
     // front end
     init_done_old = init_done;
     frame_start = init_done && !frame_cycle[0];
-    issue_scrub = frame_start && frame_cycle[9:1] == 9'd0;
+    left = frame_cycle[9:1] == 9'd0 ? 4'hf : scrub_left;
+    issue_scrub = frame_start && frame_cycle[9:1] == 9'd507 && left != 4'd0;
     issue_rate = frame_start && !issue_scrub && rate_queue_flow.size() != 0;
     issue_desc = frame_start && !issue_scrub && rate_queue_flow.size() == 0 && input_queue.size() != 0
                  && place_credit != 4'd0 && !late;
+    op_bank = issue_rate ? 4'd1 << rate_queue_flow[0][1:0] : issue_desc ? 4'd1 << input_queue[0][53:52] : 4'd0;
 
     // allocator and store handshakes
     for (int bank = 0; bank < 4; bank++) begin
@@ -3788,12 +4042,10 @@ module pcr_slice_schedule (
 
     // front end
     operation = '{default: '0};
-    operation.valid = !rst_q && (walk_active || issue_scrub || issue_rate || issue_desc);
+    operation.valid = !rst_q && (walk_active || issue_rate || issue_desc);
     if (walk_active) begin
       operation.kind = KIND_INIT;
       operation.flow = {walk_addr, 2'b00};
-    end else if (issue_scrub) begin
-      operation.kind = KIND_SCRUB;
     end else if (issue_rate) begin
       operation.kind = KIND_RATE;
       operation.flow = rate_queue_flow[0];
@@ -3811,6 +4063,7 @@ module pcr_slice_schedule (
       walk_active = 1'b1;
       walk_addr = 8'd0;
       frame_cycle = 10'd0;
+      scrub_left = 4'hf;
       place_credit = 4'd8;
       for (int flow = 0; flow < 1024; flow++) begin
         flow_last[flow] = 40'd0;
@@ -3830,6 +4083,9 @@ module pcr_slice_schedule (
       if (cfg_valid_q) begin
         rate_queue_flow.push_back(cfg_flow_q);
         rate_queue_rate.push_back(cfg_rate_q);
+      end
+      if (frame_start && frame_cycle[9:1] <= 9'd507) begin
+        scrub_left = left & op_bank;
       end
       if (init_done_old) begin
         frame_cycle = frame_cycle + 10'd1;

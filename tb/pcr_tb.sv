@@ -20,6 +20,7 @@ module pcr_tb;
   localparam int RATE_CREDIT_CYCLES = 5;
   localparam int FRAME_ORIGIN_BEFORE_READY = 3;
   localparam int SCRUB_PERIOD = 1024;
+  localparam int SCRUB_LAST_FRAME = 507;
   localparam int MIGRATION_CYCLES_PER_ENTRY = 4;
   localparam int MIGRATION_FINISH_CYCLES = 4;
 
@@ -678,8 +679,19 @@ module pcr_tb;
     return cycle >= origin && (cycle - origin) % 2 == 0;
   endfunction
 
+  // Frame 507 of a period belongs to the scrub only when every frame of the period up to it carried a descriptor or
+  // rate write of one flow-state bank. The bench knows that only while it fills slice 1 with descriptors of one bank
+  // (scrub_fill_from to scrub_fill_to), and no other run keeps a slice that busy with one bank for a whole period.
+  int scrub_fill_from = -1;
+  int rate_behind_scrub = 0;
+  int scrub_fill_to = -1;
+
   function automatic bit scrub_frame(input int cycle, input int origin);
-    return (cycle - origin) % SCRUB_PERIOD < 2;
+    int start;
+    if ((cycle - origin) % SCRUB_PERIOD / 2 != SCRUB_LAST_FRAME)
+      return 1'b0;
+    start = cycle - (cycle - origin) % SCRUB_PERIOD;
+    return scrub_fill_from >= 0 && scrub_fill_from <= start && scrub_fill_to >= cycle;
   endfunction
 
   // commit in the first frame from taken + 7 that is not the scrub's; axi_bvalid rises at the
@@ -690,8 +702,10 @@ module pcr_tb;
     int expected;
     int edges;
     commit = taken + RATE_ISSUE_CYCLES;
-    while (!frame_start(commit, origin) || scrub_frame(commit, origin))
+    while (!frame_start(commit, origin) || scrub_frame(commit, origin)) begin
+      rate_behind_scrub += int'(frame_start(commit, origin));
       commit++;
+    end
     credit = commit + RATE_CREDIT_CYCLES;
     expected = credit;
     edges = 0;
@@ -1817,33 +1831,62 @@ module pcr_tb;
     scrub_frame_writes();
   endtask
 
-  // RATE_FLOW writes that a slice can first issue from four frames before a scrub frame to three
-  // frames after it, one a scrub period, so that the response check meets the scrub's frame and
-  // its neighbours
+  // RATE_FLOW writes to bank 0 of slice 1 that the slice can first issue from four frames before frame 507 to three
+  // frames after it, one a scrub period, while zero-length descriptors of two other flows wait for slice 1 from 200
+  // cycles before the period starts until after frame 507. With both flows in bank 0, every frame of the period carries
+  // bank 0 and frame 507 belongs to the scrub. With the second flow in bank 1, frame 507 is an ordinary frame.
+  localparam int SCRUB_FILL = 700;
+
   task automatic scrub_frame_writes();
     int origin;
     int period;
+    int start;
     int timed;
+    int first;
+    int behind;
     write_expect(A_RATE_TIME, 32'h0002_0000, OKAY);
     timed = rate_checked;
-    for (int offset = -18; offset <= -4; offset++) begin
-      origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
-      period = (edge_count - origin) / SCRUB_PERIOD + 1;
-      while (edge_count < origin + period * SCRUB_PERIOD + offset - 40)
-        wait_core(1);
-      while (edge_count < origin + period * SCRUB_PERIOD + offset)
-        wait_core(1);
-      set_rate(12'((1 << 10) | (100 + offset)), 24'h020000);
+    behind = rate_behind_scrub;
+    for (int banks = 1; banks <= 2; banks++) begin
+      for (int offset = -18; offset <= -4; offset++) begin
+        origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
+        period = (edge_count - origin) / SCRUB_PERIOD + 1;
+        start = origin + period * SCRUB_PERIOD;
+        while (edge_count < start - 200)
+          wait_core(1);
+        first = sb_count;
+        for (int k = 0; k < SCRUB_FILL; k++)
+          send(make_desc(12'((1 << 10) | (banks == 1 ? 4 + 4 * (k % 2) : 4 + k % 2)), 16'd0));
+        if (banks == 1) begin
+          scrub_fill_from = start;
+          scrub_fill_to = start + 2 * SCRUB_LAST_FRAME + 1;
+        end
+        while (edge_count < start + 2 * SCRUB_LAST_FRAME + offset)
+          wait_core(1);
+        set_rate(12'((1 << 10) | (4 * (40 + offset))), 24'h020000);
+        traffic_wait();
+        drain(12000);
+        if (sb_accept[first] > start - 50 || sb_accept[first + SCRUB_FILL - 1] < start + 2 * SCRUB_LAST_FRAME + 1)
+          fail($sformatf("scrub frame writes: the fill from cycle %0d to %0d does not cover frames 0 to 507 from cycle %0d",
+                         sb_accept[first], sb_accept[first + SCRUB_FILL - 1], start));
+        scrub_fill_from = -1;
+      end
+      $display("scrub frame writes, fill in %0d banks: %0d responses timed, %0d of them behind the scrub's frame", banks,
+               rate_checked - timed, rate_behind_scrub - behind);
+      if (rate_checked - timed != 15)
+        fail("scrub frame writes: a response was not timed");
+      if (banks == 1 && rate_behind_scrub - behind < 2)
+        fail("scrub frame writes: fewer than two writes met the scrub's frame");
+      timed = rate_checked;
+      behind = rate_behind_scrub;
     end
-    $display("scrub frame writes: %0d responses timed", rate_checked - timed);
-    if (rate_checked - timed != 15)
-      fail("scrub frame writes: a response was not timed");
   endtask
 
   // Each RATE_FLOW write takes one frame of its slice's front end, which otherwise issues a
   // descriptor in every frame. With one slice offered a descriptor every two cycles and four rate
-  // writes of its other flows during that, the slice falls behind by four frames and a scrub, which
-  // the queues in front of it absorb, so every descriptor is accepted in the cycle it is offered.
+  // writes of its other flows during that, the slice falls behind by four frames, which the queues
+  // in front of it absorb, so every descriptor is accepted in the cycle it is offered. The scrub
+  // takes no frame, because the writes use other banks.
   task automatic rate_load();
     localparam int COUNT = 300;
     int first;
@@ -2112,8 +2155,9 @@ module pcr_tb;
   // Slice 1 is offered one descriptor every two cycles, and around each half boundary the other three slices take
   // the cycles in between, so the ingress carries one a cycle there. Outside those windows the egress catches up,
   // because at one a cycle it has no room for the record entries. At 16 ns the flow of slice 1 bunches 16
-  // descriptors in one slot, since the release does not keep up with two in every 4-cycle slot. A scrub frame in
-  // every 512 is never given back at this rate, so the allowed wait grows by 2 cycles a scrub period.
+  // descriptors in one slot, since the release does not keep up with two in every 4-cycle slot. Every eighth offer
+  // after the records goes to a flow of another bank, so that the scrub shares the slice's frames and no offer may
+  // wait longer than the first ones.
   // The first offers of slice 1 fill the records of three halves, which then
   // migrate while the offers go on. SLICE1_MIGRATE is read over AXI throughout, since the walker is not visible at
   // the ports otherwise. The read samples the counter no earlier than the cycle it is requested in, and the count
@@ -2124,7 +2168,6 @@ module pcr_tb;
   localparam int RATED_START_SLACK = 4;
   localparam int RATED_COUNTER_DELAY = 8;
   localparam int RATED_WAIT = 4;
-  localparam int RATED_SCRUB_CYCLES = 2;
 
   bit rated_polling = 1'b0;
   int rated_poll_cycle [$];
@@ -2134,6 +2177,7 @@ module pcr_tb;
     logic [18:0] first_half;
     logic [11:0] flow_record [RATED_RECORDS];
     logic [11:0] flow_open;
+    logic [11:0] flow_bank;
     logic [11:0] flow_other;
     logic [63:0] desc;
     logic [39:0] target;
@@ -2141,7 +2185,6 @@ module pcr_tb;
     int base;
     int offers;
     int stream_end;
-    int allowed;
     int window;
     int worst;
     int migrated;
@@ -2161,6 +2204,7 @@ module pcr_tb;
     egress_mode = 0;
     first = sb_count;
     flow_open = 12'((1 << 10) | 73);
+    flow_bank = 12'((1 << 10) | 74);
     if (bunched)
       set_rate(flow_open, 24'h010000);
     for (int r = 0; r < RATED_RECORDS; r++) begin
@@ -2184,6 +2228,8 @@ module pcr_tb;
         end else begin
           desc = make_desc(flow_record[k / RATED_ENTRIES], 16'd64);
         end
+      end else if (k % 8 == 4) begin
+        desc = make_desc(flow_bank, 16'd64);
       end else if (!bunched) begin
         desc = make_desc(flow_open, 16'd64);
       end else if (k == RATED_RECORDS * RATED_ENTRIES) begin
@@ -2227,10 +2273,9 @@ module pcr_tb;
     for (int k = first; k < sb_count; k++) begin
       if (sb_accept[k] - sb_offered[k] > worst)
         worst = sb_accept[k] - sb_offered[k];
-      allowed = RATED_WAIT + RATED_SCRUB_CYCLES * ((sb_offered[k] - base) / SCRUB_PERIOD + 1);
-      if (sb_accept[k] - sb_offered[k] > allowed && !reported) begin
+      if (sb_accept[k] - sb_offered[k] > RATED_WAIT && !reported) begin
         fail($sformatf("rated %s: an offer in cycle %0d waited %0d cycles, at most %0d allowed", label,
-                       sb_offered[k], sb_accept[k] - sb_offered[k], allowed));
+                       sb_offered[k], sb_accept[k] - sb_offered[k], RATED_WAIT));
         reported = 1'b1;
       end
     end

@@ -54,6 +54,8 @@ module pcr_slice #(
   logic [1:0]  op_kind;
   logic [9:0]  op_flow;
   logic [63:0] op_data;
+  logic [3:0]  scrub_banks;
+  logic [7:0]  scrub_addr;
   logic        dep_valid;
   logic [63:0] dep_desc;
   logic [39:0] dep_time;
@@ -226,7 +228,9 @@ module pcr_slice #(
     .op_valid   (op_valid),
     .op_kind    (op_kind),
     .op_flow    (op_flow),
-    .op_data    (op_data)
+    .op_data    (op_data),
+    .scrub_banks(scrub_banks),
+    .scrub_addr (scrub_addr)
   );
 
   pcr_flow_state #(
@@ -238,6 +242,8 @@ module pcr_slice #(
     .op_kind      (op_kind),
     .op_flow      (op_flow),
     .op_data      (op_data),
+    .scrub_banks  (scrub_banks),
+    .scrub_addr   (scrub_addr),
     .now          (now_q),
     .horizon_half (horizon_half),
     .init_done    (init_done_front),

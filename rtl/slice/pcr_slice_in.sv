@@ -18,12 +18,13 @@ module pcr_slice_in (
   output logic        op_valid,
   output logic [1:0]  op_kind,
   output logic [9:0]  op_flow,
-  output logic [63:0] op_data
+  output logic [63:0] op_data,
+  output logic [3:0]  scrub_banks,
+  output logic [7:0]  scrub_addr
 );
 
   localparam logic [1:0] KIND_DESC = 2'd0;
   localparam logic [1:0] KIND_RATE = 2'd1;
-  localparam logic [1:0] KIND_SCRUB = 2'd2;
   localparam logic [1:0] KIND_INIT = 2'd3;
 
   // descriptor queue
@@ -43,20 +44,33 @@ module pcr_slice_in (
   logic        walk_active;
   logic [7:0]  walk_addr;
   logic [9:0]  frame_cycle;
-  logic [7:0]  scrub_addr;
+  logic [3:0]  scrub_left;
   logic [3:0]  place_credit;
 
+  // the scrub visits in frames 0 to 507 of every 512, so that its last write lands before the next period's reads
+  localparam logic [8:0] SCRUB_LAST_FRAME = 9'd507;
+
   logic        frame_start;
+  logic [3:0]  scrub_due;
   logic        issue_scrub;
   logic        issue_rate;
   logic        issue_desc;
   logic [63:0] desc_head;
+  logic [1:0]  op_bank;
+  logic [3:0]  op_banks;
+  logic [3:0]  scrub_visit;
 
   assign frame_start = init_done && !frame_cycle[0];
-  assign issue_scrub = frame_start && frame_cycle[9:1] == 9'd0;
+  assign scrub_due = frame_cycle[9:1] == 9'd0 ? 4'hf : scrub_left;
+  assign issue_scrub = frame_start && frame_cycle[9:1] == SCRUB_LAST_FRAME && scrub_due != 4'd0;
   assign issue_rate = frame_start && !issue_scrub && cfg_count != 2'd0;
   assign issue_desc = frame_start && !issue_scrub && cfg_count == 2'd0 && desc_count != 4'd0 && place_credit != 4'd0 && !late;
   assign desc_head = desc_entry[desc_read_ptr];
+
+  // the scrub takes every bank left but the operation's
+  assign op_bank = issue_rate ? cfg_entry_flow[cfg_read_ptr][1:0] : desc_head[53:52];
+  assign op_banks = issue_rate || issue_desc ? 4'd1 << op_bank : 4'd0;
+  assign scrub_visit = frame_start && frame_cycle[9:1] <= SCRUB_LAST_FRAME ? scrub_due & ~op_banks : 4'd0;
 
   // descriptor queue
   always_ff @(posedge clk) begin
@@ -120,6 +134,7 @@ module pcr_slice_in (
       walk_active <= 1'b1;
       walk_addr <= 8'd0;
       frame_cycle <= 10'd0;
+      scrub_left <= 4'd0;
       scrub_addr <= 8'd0;
     end else begin
       if (walk_active) begin
@@ -131,7 +146,10 @@ module pcr_slice_in (
       if (init_done) begin
         frame_cycle <= frame_cycle + 10'd1;
       end
-      if (issue_scrub) begin
+      if (frame_start) begin
+        scrub_left <= scrub_due & ~scrub_visit;
+      end
+      if (frame_start && frame_cycle[9:1] == 9'd511) begin
         scrub_addr <= scrub_addr + 8'd1;
       end
     end
@@ -144,12 +162,11 @@ module pcr_slice_in (
       op_kind <= KIND_INIT;
       ins_credit <= 1'b0;
       cfg_credit <= 1'b0;
+      scrub_banks <= 4'd0;
     end else begin
-      op_valid <= walk_active || issue_scrub || issue_rate || issue_desc;
+      op_valid <= walk_active || issue_rate || issue_desc;
       if (walk_active) begin
         op_kind <= KIND_INIT;
-      end else if (issue_scrub) begin
-        op_kind <= KIND_SCRUB;
       end else if (issue_rate) begin
         op_kind <= KIND_RATE;
       end else begin
@@ -157,15 +174,13 @@ module pcr_slice_in (
       end
       ins_credit <= issue_desc;
       cfg_credit <= issue_rate;
+      scrub_banks <= scrub_visit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (walk_active) begin
       op_flow <= {walk_addr, 2'b00};
-      op_data <= 64'd0;
-    end else if (issue_scrub) begin
-      op_flow <= {scrub_addr, 2'b00};
       op_data <= 64'd0;
     end else if (issue_rate) begin
       op_flow <= cfg_entry_flow[cfg_read_ptr];
@@ -200,6 +215,7 @@ module pcr_slice_in (
       assert (!(ins_valid && desc_count == 4'd8 && !issue_desc));
       assert (!(cfg_valid && cfg_count == 2'd2 && !issue_rate));
       assert (!(place_pop && place_credit == 4'd8 && !issue_desc));
+      assert (!(frame_start && frame_cycle[9:1] > SCRUB_LAST_FRAME && scrub_left != 4'd0));
     end
   end
 

@@ -6,6 +6,10 @@ module slice_front_tb;
   localparam logic [1:0] KIND_INIT = 2'd3;
   localparam logic signed [39:0] SCRUB_AGE = 40'sh40_0000_0000;
   localparam longint SCRUB_PERIOD = 1024;
+  localparam logic [18:0] HORIZON_HALVES = 19'd32;
+  localparam int SCRUB_LAST_FRAME = 507;
+  localparam longint VISIT_GAP = 263158;
+  localparam int SUSTAINED_CYCLES = 263168;
 
   real period_ns;
   string test_name;
@@ -33,6 +37,8 @@ module slice_front_tb;
   logic [1:0]  op_kind;
   logic [9:0]  op_flow;
   logic [63:0] op_data;
+  logic [3:0]  scrub_banks;
+  logic [7:0]  scrub_addr;
 
   logic        dep_valid;
   logic [63:0] dep_desc;
@@ -55,7 +61,9 @@ module slice_front_tb;
     .op_valid   (op_valid),
     .op_kind    (op_kind),
     .op_flow    (op_flow),
-    .op_data    (op_data)
+    .op_data    (op_data),
+    .scrub_banks (scrub_banks),
+    .scrub_addr  (scrub_addr)
   );
 
   pcr_flow_state u_state (
@@ -65,6 +73,8 @@ module slice_front_tb;
     .op_kind      (op_kind),
     .op_flow      (op_flow),
     .op_data      (op_data),
+    .scrub_banks  (scrub_banks),
+    .scrub_addr   (scrub_addr),
     .now          (now),
     .horizon_half (horizon_half),
     .init_done    (init_done),
@@ -73,6 +83,28 @@ module slice_front_tb;
     .dep_time     (dep_time),
     .dep_clamped  (dep_clamped)
   );
+
+  // bank activity at the bench's memory models
+  logic [3:0]  ram_ce;
+  logic [3:0]  ram_we;
+  logic [7:0]  ram_addr [4];
+  logic [63:0] ram_wdata [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ram
+    assign ram_ce[bank] = u_state.g_bank[bank].u_sram.u_macro.ce_in;
+    assign ram_we[bank] = u_state.g_bank[bank].u_sram.u_macro.we_in;
+    assign ram_addr[bank] = u_state.g_bank[bank].u_sram.u_macro.addr_in;
+    assign ram_wdata[bank] = u_state.g_bank[bank].u_sram.u_macro.wd_in;
+  end
+
+  function automatic logic [63:0] stored_word(input logic [9:0] flow);
+    case (flow[1:0])
+      2'd0: return u_state.g_bank[0].u_sram.u_macro.mem[flow[9:2]];
+      2'd1: return u_state.g_bank[1].u_sram.u_macro.mem[flow[9:2]];
+      2'd2: return u_state.g_bank[2].u_sram.u_macro.mem[flow[9:2]];
+      default: return u_state.g_bank[3].u_sram.u_macro.mem[flow[9:2]];
+    endcase
+  endfunction
 
   // clock and watchdog
   initial begin
@@ -108,6 +140,8 @@ module slice_front_tb;
   } op_record_t;
 
   op_record_t pending_ops [$];
+  logic [9:0] written_flows [$];
+  int         words_checked;
   op_record_t issue_history [$];
 
   logic [39:0] now_history [16];
@@ -126,22 +160,50 @@ module slice_front_tb;
 
   function automatic logic [39:0] limit_of(input logic [18:0] half);
     logic [18:0] limit_half;
-    limit_half = half + 19'd64;
+    limit_half = half + HORIZON_HALVES;
     return {limit_half, 21'd0};
   endfunction
 
   function automatic logic [39:0] clamp_of(input logic [18:0] half);
     logic [18:0] clamp_half;
-    clamp_half = half + 19'd63;
+    clamp_half = half + HORIZON_HALVES - 19'd1;
     return {clamp_half, 13'h1fff, 8'h00};
   endfunction
 
   int clamp_count;
   int stale_count;
   int scrub_replaced;
+  int visit_busy;
   int desc_checked;
 
-  task automatic apply_op(input op_record_t op);
+  // the word as it was before a visit replaced it, which a writer issued within 6 cycles still reads
+  logic [39:0] visit_old [1024];
+  longint      visit_replaced [1024];
+  bit          visit_pending [1024];
+
+  // A writer issued 2, 4 or 6 cycles after a visit that replaced its word reads the old word, because the scrub's
+  // writes are not forwarded, and its own write lands after the scrub's.
+  int reach_replaced_desc [3];
+  int reach_replaced_rate [3];
+
+  function automatic logic [39:0] read_last(input op_record_t op);
+    longint distance;
+    read_last = model_last[op.flow];
+    if (visit_pending[op.flow]) begin
+      distance = op.issued - visit_replaced[op.flow];
+      if (distance <= 6) begin
+        read_last = visit_old[op.flow];
+        if (op.kind == KIND_RATE) begin
+          reach_replaced_rate[distance / 2 - 1]++;
+        end else begin
+          reach_replaced_desc[distance / 2 - 1]++;
+        end
+      end
+      visit_pending[op.flow] = 1'b0;
+    end
+  endfunction
+
+  task automatic apply_op(input op_record_t op, input logic [39:0] stage7_now);
     logic [39:0] use_now;
     logic [39:0] limit;
     logic [39:0] last;
@@ -161,29 +223,31 @@ module slice_front_tb;
           errors++;
         end
       end
+      // A visit compares with the now of its stage 2 and writes the now of its stage 7, which is being driven now.
+      // A writer issued 2, 4 or 6 cycles before it leaves the word to that writer.
       KIND_SCRUB: begin
-        use_now = now_history[history_slot(op.issued + 2)];
-        for (int bank = 0; bank < 4; bank++) begin
-          last = model_last[{op.flow[9:2], 2'(bank)}];
-          if ($signed(use_now - last) > SCRUB_AGE) begin
-            model_last[{op.flow[9:2], 2'(bank)}] = use_now;
-            scrub_replaced++;
-          end
-        end
-        if (dep_valid) begin
-          $display("BENCH FAIL cycle %0d: dep_valid for a scrub", cycle);
-          errors++;
+        last = model_last[op.flow];
+        if (op.data[0]) begin
+          visit_busy++;
+        end else if ($signed(now_history[history_slot(op.issued + 2)] - last) > SCRUB_AGE) begin
+          visit_old[op.flow] = last;
+          visit_replaced[op.flow] = op.issued;
+          visit_pending[op.flow] = 1'b1;
+          model_last[op.flow] = stage7_now;
+          scrub_replaced++;
         end
       end
       KIND_RATE: begin
+        last = read_last(op);
         model_rate[op.flow] = op.data[23:0];
+        model_last[op.flow] = last;
         if (dep_valid) begin
           $display("BENCH FAIL cycle %0d: dep_valid for a rate write", cycle);
           errors++;
         end
       end
       default: begin
-        last = model_last[op.flow];
+        last = read_last(op);
         if ($signed(last - use_now) > 0 && $signed(last - limit) < 0) begin
           start = last;
         end else begin
@@ -211,7 +275,9 @@ module slice_front_tb;
 
   // stimulus sources
   logic [63:0] send_desc [$];
+  longint      send_desc_at [$];
   logic [33:0] send_cfg [$];
+  longint      send_cfg_at [$];
   int  ins_credits;
   int  cfg_credits;
   int  backend_count;
@@ -231,11 +297,23 @@ module slice_front_tb;
   int reach_scrub_writer [3];
   int reach_writer_scrub [3];
 
-  // scrub schedule
+  // scrub visits as the bench's memory models see them
   longint last_scrub_cycle;
   logic [7:0] last_scrub_addr;
   int scrub_count;
   bit scrub_seen [256];
+  logic [3:0] visit_left;
+  logic [3:0] visit_unseen;
+  longint visit_cycle [4][256];
+  op_record_t visit_history [$];
+  int visit_count;
+  int frames_taken;
+  int empty_frames;
+  longint walk_write_last;
+  longint first_visit;
+  longint last_visit_read;
+  int resets_in_visit;
+  int rst_run;
   int init_count;
   longint init_done_cycle;
   int cfg_queue_model;
@@ -243,16 +321,18 @@ module slice_front_tb;
   logic cfg_valid_previous;
 
   task automatic note_reach(input op_record_t op);
+    foreach (visit_history[index]) begin
+      automatic longint distance = op.issued - visit_history[index].issued;
+      if (distance >= 2 && distance <= 6 && visit_history[index].flow == op.flow) begin
+        reach_scrub_writer[int'(distance / 2) - 1]++;
+      end
+    end
     foreach (issue_history[index]) begin
       automatic op_record_t older = issue_history[index];
       automatic longint distance = op.issued - older.issued;
       automatic int slot = int'(distance / 2) - 1;
       if (distance >= 2 && distance <= 6 && older.kind != KIND_INIT) begin
-        if (older.kind == KIND_SCRUB && op.kind != KIND_SCRUB && older.flow[9:2] == op.flow[9:2]) begin
-          reach_scrub_writer[slot]++;
-        end else if (op.kind == KIND_SCRUB && older.kind != KIND_SCRUB && older.flow[9:2] == op.flow[9:2]) begin
-          reach_writer_scrub[slot]++;
-        end else if (older.flow == op.flow && older.kind == KIND_DESC && op.kind == KIND_DESC) begin
+        if (older.flow == op.flow && older.kind == KIND_DESC && op.kind == KIND_DESC) begin
           reach_desc_desc[slot]++;
         end else if (older.flow == op.flow && older.kind == KIND_RATE && op.kind == KIND_DESC) begin
           reach_rate_desc[slot]++;
@@ -263,13 +343,128 @@ module slice_front_tb;
     end
   endtask
 
+  // The reads of the cycle that are not the operation's are the scrub's. In the second cycle of each frame from 0 to
+  // 507 they must cover every bank left in the period but the operation's, at the period's word address, and in
+  // frame 507 no operation may be issued while a bank is left.
+  task automatic check_visits();
+    longint     frame_cycle;
+    int         frame;
+    longint     period;
+    logic [3:0] op_bank;
+    logic [3:0] reads;
+    logic [3:0] expected;
+    bit         taken;
+    op_record_t visit;
+    frame_cycle = cycle - init_done_cycle;
+    frame = int'((frame_cycle / 2) % 512);
+    period = frame_cycle / SCRUB_PERIOD;
+    op_bank = op_valid && (op_kind == KIND_DESC || op_kind == KIND_RATE) ? 4'd1 << op_flow[1:0] : 4'd0;
+    reads = ram_ce & ~ram_we & ~op_bank;
+    if (frame_cycle % 2 == 0) begin
+      if (scrub_banks != 4'd0 || reads != 4'd0) begin
+        $display("BENCH FAIL cycle %0d: scrub_banks %b and reads %b in the first cycle of a frame", cycle, scrub_banks, reads);
+        errors++;
+      end
+      return;
+    end
+
+    if (frame == 0) begin
+      visit_left = 4'hf;
+      visit_unseen = 4'hf;
+      last_scrub_cycle = cycle;
+      last_scrub_addr = 8'(period);
+      scrub_count++;
+    end
+    taken = frame == SCRUB_LAST_FRAME && visit_left != 4'd0;
+    expected = frame <= SCRUB_LAST_FRAME ? visit_left & ~op_bank : 4'd0;
+    frames_taken += int'(taken);
+    empty_frames += int'(!op_valid);
+    if (taken && op_valid) begin
+      $display("BENCH FAIL cycle %0d: operation in frame 507 of period %0d while banks %b are left", cycle, period, visit_left);
+      errors++;
+    end
+    if (scrub_banks !== expected || reads !== expected) begin
+      $display("BENCH FAIL cycle %0d: frame %0d of period %0d visits banks %b (scrub_banks %b), expected %b with banks %b left and operation bank %b",
+               cycle, frame, period, reads, scrub_banks, expected, visit_left, op_bank);
+      errors++;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!reads[bank]) begin
+        continue;
+      end
+      if (ram_addr[bank] != 8'(period) || scrub_addr != 8'(period)) begin
+        $display("BENCH FAIL cycle %0d: visit of bank %0d at word %0d (scrub_addr %0d) in period %0d", cycle, bank,
+                 ram_addr[bank], scrub_addr, period);
+        errors++;
+      end
+      if (visit_cycle[bank][ram_addr[bank]] >= 0 && cycle - visit_cycle[bank][ram_addr[bank]] > VISIT_GAP) begin
+        $display("BENCH FAIL cycle %0d: word %0d of bank %0d visited %0d cycles after its last visit", cycle,
+                 ram_addr[bank], bank, cycle - visit_cycle[bank][ram_addr[bank]]);
+        errors++;
+      end
+      if (first_visit < 0) begin
+        first_visit = cycle;
+        if (cycle <= walk_write_last) begin
+          $display("BENCH FAIL cycle %0d: first visit before the walk's last write in cycle %0d", cycle, walk_write_last);
+          errors++;
+        end
+      end
+      visit_cycle[bank][ram_addr[bank]] = cycle;
+      last_visit_read = cycle;
+      scrub_seen[ram_addr[bank]] = 1'b1;
+      visit_count++;
+
+      // the visit leaves its bank to a writer of the same word issued 2, 4 or 6 cycles before
+      visit.issued = cycle;
+      visit.kind = KIND_SCRUB;
+      visit.flow = {ram_addr[bank], 2'(bank)};
+      visit.data = 64'd0;
+      foreach (issue_history[index]) begin
+        if (issue_history[index].kind != KIND_INIT && issue_history[index].flow == visit.flow
+            && cycle - issue_history[index].issued >= 2) begin
+          visit.data[0] = 1'b1;
+          reach_writer_scrub[int'((cycle - issue_history[index].issued) / 2) - 1]++;
+        end
+      end
+      pending_ops.push_back(visit);
+      visit_history.push_back(visit);
+    end
+    visit_left = visit_left & ~expected;
+    visit_unseen = visit_unseen & ~reads;
+    if (frame == SCRUB_LAST_FRAME + 1 && visit_unseen != 4'd0) begin
+      $display("BENCH FAIL cycle %0d: banks %b not visited in period %0d", cycle, visit_unseen, period);
+      errors++;
+    end
+  endtask
+
   // every check and drive happens at the falling edge, half a cycle clear of the registers
   always @(negedge clk) begin
     automatic op_record_t op;
     automatic bit pop_now;
+    automatic bit desc_due;
     if (rst) begin
+      // nothing in flight may reach a bank once rst has acted
+      rst_run++;
+      if (rst_run == 1 && last_visit_read >= 0 && cycle - last_visit_read <= 7) begin
+        resets_in_visit++;
+      end
+      if (rst_run >= 2 && ram_we != 4'd0) begin
+        $display("BENCH FAIL cycle %0d: bank write %b during rst", cycle, ram_we);
+        errors++;
+      end
       pending_ops.delete();
+      written_flows.delete();
       issue_history.delete();
+      visit_history.delete();
+      visit_left = 4'hf;
+      visit_unseen = 4'd0;
+      first_visit = -1;
+      walk_write_last = -1;
+      last_visit_read = -1;
+      for (int flow = 0; flow < 1024; flow++) begin
+        visit_pending[flow] = 1'b0;
+        visit_cycle[flow % 4][flow / 4] = -1;
+      end
       ins_credits = 8;
       cfg_credits = 2;
       backend_count = 0;
@@ -278,8 +473,21 @@ module slice_front_tb;
       scrub_count = 0;
       cfg_valid_previous = 1'b0;
     end else begin
+      rst_run = 0;
+
+      // the walk writes zero in all four banks
+      if (!init_done && ram_we != 4'd0) begin
+        walk_write_last = cycle;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (ram_we[bank] && ram_wdata[bank] !== 64'd0) begin
+            $display("BENCH FAIL cycle %0d: bank %0d written with %h during the walk", cycle, bank, ram_wdata[bank]);
+            errors++;
+          end
+        end
+      end
+
       // no control signal is unknown once reset has acted
-      if ($isunknown({op_valid, ins_credit, cfg_credit, init_done, dep_valid, dep_clamped, u_state.bank_read, u_state.bank_write})) begin
+      if ($isunknown({op_valid, ins_credit, cfg_credit, init_done, dep_valid, dep_clamped, scrub_banks, u_state.bank_read, u_state.bank_write})) begin
         $display("BENCH FAIL cycle %0d: unknown control signal", cycle);
         errors++;
       end
@@ -325,39 +533,50 @@ module slice_front_tb;
           cfg_queue_model--;
         end
         if (op_kind == KIND_SCRUB) begin
-          if (scrub_count > 0 && (cycle - last_scrub_cycle != SCRUB_PERIOD || op_flow[9:2] != last_scrub_addr + 8'd1)) begin
-            $display("BENCH FAIL cycle %0d: scrub of %0d after %0d cycles", cycle, op_flow[9:2], cycle - last_scrub_cycle);
-            errors++;
-          end
-          if (scrub_count == 0 && cycle - init_done_cycle != 1) begin
-            $display("BENCH FAIL cycle %0d: first scrub %0d cycles after init_done", cycle, cycle - init_done_cycle);
-            errors++;
-          end
-          if (op_flow[1:0] != 2'b00) begin
-            $display("BENCH FAIL cycle %0d: scrub flow bits %b", cycle, op_flow[1:0]);
-            errors++;
-          end
-          scrub_seen[op_flow[9:2]] = 1'b1;
-          last_scrub_cycle = cycle;
-          last_scrub_addr = op_flow[9:2];
-          scrub_count++;
+          $display("BENCH FAIL cycle %0d: operation kind 2 issued", cycle);
+          errors++;
         end
+      end
+      if (init_done && init_done_cycle < 0) begin
+        init_done_cycle = cycle;
+      end
+      if (init_done_cycle >= 0) begin
+        check_visits();
       end
       while (issue_history.size() > 0 && cycle - issue_history[0].issued > 6) begin
         void'(issue_history.pop_front());
+      end
+      while (visit_history.size() > 0 && cycle - visit_history[0].issued > 6) begin
+        void'(visit_history.pop_front());
       end
       if (ins_credit != (op_valid && op_kind == KIND_DESC) || cfg_credit != (op_valid && op_kind == KIND_RATE)) begin
         $display("BENCH FAIL cycle %0d: credit pulses %b %b for op %b kind %0d", cycle, ins_credit, cfg_credit, op_valid, op_kind);
         errors++;
       end
-      if (init_done && init_done_cycle < 0) begin
-        init_done_cycle = cycle;
+
+      // the words written at the last edge hold what the model holds
+      while (written_flows.size() > 0) begin
+        automatic logic [9:0] flow = written_flows.pop_front();
+        automatic logic [63:0] word = stored_word(flow);
+        words_checked++;
+        if (word !== {model_rate[flow], model_last[flow]}) begin
+          $display("BENCH FAIL cycle %0d: word of flow %0d holds %h, expected %h", cycle, flow, word,
+                   {model_rate[flow], model_last[flow]});
+          errors++;
+        end
       end
 
-      // departures
-      if (pending_ops.size() > 0 && pending_ops[0].issued == cycle - 7) begin
-        apply_op(pending_ops.pop_front());
-      end else if (dep_valid) begin
+      // departures, and the visits of the same frame
+      desc_due = 1'b0;
+      while (pending_ops.size() > 0 && pending_ops[0].issued == cycle - 7) begin
+        op = pending_ops.pop_front();
+        desc_due |= op.kind == KIND_DESC;
+        apply_op(op, now_next);
+        if (op.kind != KIND_INIT) begin
+          written_flows.push_back(op.flow);
+        end
+      end
+      if (!desc_due && dep_valid) begin
         $display("BENCH FAIL cycle %0d: dep_valid with no descriptor due", cycle);
         errors++;
       end
@@ -386,13 +605,15 @@ module slice_front_tb;
       ins_valid <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_valid_previous = 1'b0;
-      if (ins_credits > 0 && send_desc.size() > 0 && $urandom_range(99) < send_percent) begin
+      if (ins_credits > 0 && send_desc.size() > 0 && cycle >= send_desc_at[0] && $urandom_range(99) < send_percent) begin
         ins_valid <= 1'b1;
         ins_data <= send_desc.pop_front();
+        void'(send_desc_at.pop_front());
         ins_credits--;
       end
-      if (cfg_credits > 0 && send_cfg.size() > 0 && $urandom_range(99) < send_percent) begin
+      if (cfg_credits > 0 && send_cfg.size() > 0 && cycle >= send_cfg_at[0] && $urandom_range(99) < send_percent) begin
         automatic logic [33:0] entry = send_cfg.pop_front();
+        void'(send_cfg_at.pop_front());
         cfg_valid <= 1'b1;
         cfg_flow <= entry[33:24];
         cfg_rate <= entry[23:0];
@@ -451,12 +672,14 @@ module slice_front_tb;
     run_cycles(2);
   endtask
 
-  task automatic send_rate(input logic [9:0] flow, input logic [23:0] rate);
+  task automatic send_rate(input logic [9:0] flow, input logic [23:0] rate, input longint at = 0);
     send_cfg.push_back({flow, rate});
+    send_cfg_at.push_back(at);
   endtask
 
-  task automatic send(input logic [9:0] flow, input logic [15:0] length);
+  task automatic send(input logic [9:0] flow, input logic [15:0] length, input longint at = 0);
     send_desc.push_back(descriptor(flow, length, 36'($urandom())));
+    send_desc_at.push_back(at);
   endtask
 
   // tests
@@ -666,6 +889,193 @@ module slice_front_tb;
     drain();
   endtask
 
+  // one cycle, with the horizon following now
+  task automatic next_cycle();
+    @(negedge clk);
+    half_next = now_next[39:21] - 19'd2;
+  endtask
+
+  function automatic longint frame_start(input longint period, input int frame);
+    return init_done_cycle + SCRUB_PERIOD * period + 2 * frame;
+  endfunction
+
+  function automatic longint current_period();
+    return (cycle - init_done_cycle) / SCRUB_PERIOD;
+  endfunction
+
+  // every flow gets 1 ns a byte and a recent last, and then becomes more than 2^30 ns old right after a visit period
+  // starts
+  task automatic age_flows(output logic [39:0] reference_last);
+    now_step = 40'd284;
+    for (int flow = 0; flow < 1024; flow++) begin
+      send_rate(10'(flow), 24'h01_0000);
+      send(10'(flow), 16'd64);
+    end
+    drain();
+    while (cycle - last_scrub_cycle != 100) begin
+      @(negedge clk);
+    end
+    reference_last = model_last[1];
+    now_next = now_next + 40'h40_0100_0000;
+    half_next = now_next[39:21] - 19'd2;
+  endtask
+
+  // now goes back so that a last from before the aging that no visit replaced reads as 100 us ahead, and every flow
+  // then departs once
+  task automatic probe_flows(input logic [39:0] reference_last);
+    while (cycle - last_scrub_cycle != 100) begin
+      @(negedge clk);
+    end
+    now_next = reference_last - 40'h00_0186_a000;
+    half_next = now_next[39:21] - 19'd2;
+    run_cycles(10);
+    for (int flow = 0; flow < 1024; flow++) begin
+      send(10'(flow), 16'd64);
+    end
+    drain();
+  endtask
+
+  // One descriptor every two cycles from frame first_frame of period first_period for count frames, each issued in
+  // the frame it is sent for. Phase 0 sends it one cycle before the frame starts and phase 1 two cycles before.
+  // bank_of gives the flow's bank, or -1 for a flow in any bank.
+  task automatic stream_frames(input int phase, input longint first_period, input int first_frame, input longint count,
+                               input int bank, input longint other_frame = -1);
+    longint target;
+    logic [9:0] flow;
+    target = frame_start(first_period, first_frame) - 1 - phase;
+    for (longint index = 0; index < count; index++) begin
+      while (target - cycle > 4) begin
+        next_cycle();
+      end
+      if (bank < 0) begin
+        flow = 10'($urandom_range(15));
+      end else if (index == other_frame) begin
+        flow = {8'($urandom_range(3)), 2'(bank + 1)};
+      end else begin
+        flow = {8'($urandom_range(3)), 2'(bank)};
+      end
+      send(flow, 16'($urandom_range(16)), target);
+      target += 2;
+    end
+  endtask
+
+  // the count of empty frames from the start of frame first_frame of period first_period to the end of count frames
+  task automatic expect_empty(input longint first_period, input int first_frame, input longint count, input int expected,
+                              input int taken_expected, input string label);
+    int empty_before;
+    int taken_before;
+    while (cycle != frame_start(first_period, first_frame)) begin
+      @(negedge clk);
+    end
+    empty_before = empty_frames;
+    taken_before = frames_taken;
+    while (cycle != frame_start(first_period, first_frame) + 2 * count) begin
+      next_cycle();
+    end
+    $display("%s: %0d empty frames and %0d taken by the scrub in %0d frames", label, empty_frames - empty_before,
+             frames_taken - taken_before, count);
+    if (empty_frames - empty_before != expected || frames_taken - taken_before != taken_expected) begin
+      $display("BENCH FAIL %s: %0d empty frames and %0d frames taken by the scrub, expected %0d and %0d", label,
+               empty_frames - empty_before, frames_taken - taken_before, expected, taken_expected);
+      errors++;
+    end
+  endtask
+
+  task automatic test_sustained();
+    logic [39:0] reference_last;
+    longint period;
+    age_flows(reference_last);
+
+    // both phases of the frame, over the 16 flows of words 0 to 3, for a visit period and one scrub period more each
+    for (int phase = 0; phase < 2; phase++) begin
+      period = current_period() + 1;
+      fork
+        stream_frames(phase, period, 0, SUSTAINED_CYCLES / 2 + 8, -1);
+        expect_empty(period, 4, SUSTAINED_CYCLES / 2, 0, 0, $sformatf("sustained phase %0d", phase));
+      join
+      drain();
+    end
+
+    // one bank in every frame of periods 0 and 2, and one descriptor of another bank in frame 300 of periods 1 and 3
+    period = current_period() + 1;
+    fork
+      begin
+        stream_frames(0, period - 1, 492, 20, 2);
+        for (int round = 0; round < 4; round++) begin
+          stream_frames(0, period + round, 0, 512, 2, round % 2 == 1 ? 300 : -1);
+        end
+        stream_frames(0, period + 4, 0, 20, 2);
+      end
+      expect_empty(period, 0, 4 * 512, 2, 2, "one bank");
+    join
+    drain();
+    probe_flows(reference_last);
+  endtask
+
+  // Writers of one word and bank 2, 4 and 6 cycles before and after the visit of frame 0, which visits every bank
+  // because the frame carries nothing. A descriptor in flight must keep its departure, which runs 16 us ahead, and a
+  // rate write in flight its per-byte time. A rate write after a visit that replaced its word puts the old last back,
+  // and the next round's visit of the word must replace it again.
+  task automatic test_visits();
+    logic [39:0] reference_last;
+    longint period;
+    int distance;
+    logic [9:0] flow;
+    age_flows(reference_last);
+
+    for (int round = 0; round < 12; round++) begin
+      distance = 2 * (round % 3 + 1);
+      period = current_period() + 2;
+      flow = {8'(period), 2'(round % 4)};
+      if (round < 6) begin
+        if (round < 3) begin
+          send_rate(flow, 24'h10_0000, frame_start(period - 2, 300));
+          send(flow, 16'd1000, frame_start(period, -distance / 2) - 1);
+        end else begin
+          send_rate(flow, 24'h02_0000, frame_start(period, -distance / 2) - 1);
+        end
+        send(flow, 16'd100, frame_start(period, 20) - 1);
+      end else if (round < 9) begin
+        send(flow, 16'd100, frame_start(period, distance / 2) - 1);
+        send(flow, 16'd100, frame_start(period, 20) - 1);
+      end else begin
+        send_rate(flow, 24'h01_0000, frame_start(period, distance / 2) - 1);
+      end
+      while (current_period() < period + 1) begin
+        next_cycle();
+      end
+    end
+
+    // the next round's visits of the words whose old last came back
+    while (current_period() < period + 257) begin
+      next_cycle();
+    end
+    probe_flows(reference_last);
+  endtask
+
+  // A rst 0 to 6 cycles after the reads of the visit in frame 0 of period 1, with every last older than 2^30 ns, so
+  // that the visit would replace each word. Nothing may be written once rst has acted, the walk writes zero, and the
+  // visits start again at word 0.
+  task automatic test_visit_reset();
+    now_step = 40'd284;
+    now_next = now_next + 40'h40_0100_0000;
+    half_next = now_next[39:21] - 19'd2;
+    for (int round = 0; round < 7; round++) begin
+      reset_and_walk();
+      for (int flow = 0; flow < 8; flow++) begin
+        send(10'(flow), 16'd64, frame_start(0, 200));
+      end
+      while (cycle != frame_start(1, 0) + 1 + round) begin
+        @(negedge clk);
+      end
+    end
+    reset_and_walk();
+    for (int flow = 0; flow < 8; flow++) begin
+      send(10'(flow), 16'd64, frame_start(2, 0));
+    end
+    drain();
+  endtask
+
   task automatic test_random();
     for (int index = 0; index < 20000; index++) begin
       automatic logic [9:0] flow = 10'({$urandom_range(2), 2'(index % 4 == 0 ? 0 : $urandom_range(3))});
@@ -724,12 +1134,29 @@ module slice_front_tb;
     late_next = 1'b0;
     last_scrub_cycle = 0;
     last_scrub_addr = 8'd0;
+    frames_taken = 0;
+    empty_frames = 0;
+    words_checked = 0;
+    visit_left = 4'hf;
+    visit_unseen = 4'd0;
+    visit_count = 0;
+    visit_busy = 0;
+    rst_run = 0;
+    resets_in_visit = 0;
+    last_visit_read = -1;
+    first_visit = -1;
+    walk_write_last = -1;
+    foreach (visit_cycle[bank, addr]) begin
+      visit_cycle[bank][addr] = -1;
+    end
     for (int slot = 0; slot < 3; slot++) begin
       reach_desc_desc[slot] = 0;
       reach_rate_desc[slot] = 0;
       reach_desc_rate[slot] = 0;
       reach_scrub_writer[slot] = 0;
       reach_writer_scrub[slot] = 0;
+      reach_replaced_desc[slot] = 0;
+      reach_replaced_rate[slot] = 0;
     end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -742,17 +1169,23 @@ module slice_front_tb;
       "clamp": test_clamp();
       "scrub": test_scrub();
       "random": test_random();
+      "sustained": test_sustained();
+      "visits": test_visits();
+      "visit_reset": test_visit_reset();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         errors++;
       end
     endcase
 
-    $display("descriptors %0d checked %0d, rate writes %0d, clamps %0d, stale %0d, scrubs %0d, scrub replacements %0d",
-             desc_issued, desc_checked, rate_issued, clamp_count, stale_count, scrub_count, scrub_replaced);
+    $display("descriptors %0d checked %0d, rate writes %0d, clamps %0d, stale %0d, periods %0d, visits %0d, replacements %0d, left to a writer %0d, frames taken %0d",
+             desc_issued, desc_checked, rate_issued, clamp_count, stale_count, scrub_count, visit_count, scrub_replaced,
+             visit_busy, frames_taken);
+    $display("words checked at the memory models %0d", words_checked);
     for (int slot = 0; slot < 3; slot++) begin
-      $display("distance %0d: desc-desc %0d rate-desc %0d desc-rate %0d scrub-writer %0d writer-scrub %0d", 2 * slot + 2,
-               reach_desc_desc[slot], reach_rate_desc[slot], reach_desc_rate[slot], reach_scrub_writer[slot], reach_writer_scrub[slot]);
+      $display("distance %0d: desc-desc %0d rate-desc %0d desc-rate %0d visit-writer %0d writer-visit %0d replaced-desc %0d replaced-rate %0d",
+               2 * slot + 2, reach_desc_desc[slot], reach_rate_desc[slot], reach_desc_rate[slot], reach_scrub_writer[slot],
+               reach_writer_scrub[slot], reach_replaced_desc[slot], reach_replaced_rate[slot]);
     end
 
     // each test must reach what it is meant to cover
@@ -772,6 +1205,30 @@ module slice_front_tb;
       "clamp": begin
         if (clamp_count < 10 || stale_count < 2) begin
           $display("BENCH FAIL clamp or stale case not reached");
+          errors++;
+        end
+      end
+      "sustained": begin
+        if (scrub_replaced < 1000 || visit_count < 2 * 1024) begin
+          $display("BENCH FAIL sustained run reached too little");
+          errors++;
+        end
+      end
+      "visits": begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (reach_writer_scrub[slot] == 0 || reach_replaced_desc[slot] == 0 || reach_replaced_rate[slot] == 0) begin
+            $display("BENCH FAIL visit hazard at distance %0d not reached", 2 * slot + 2);
+            errors++;
+          end
+        end
+        if (visit_busy < 6) begin
+          $display("BENCH FAIL only %0d visits left to a writer", visit_busy);
+          errors++;
+        end
+      end
+      "visit_reset": begin
+        if (resets_in_visit < 7) begin
+          $display("BENCH FAIL only %0d resets during a visit", resets_in_visit);
           errors++;
         end
       end
