@@ -123,7 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 # timing views from the parasitics of the sign-off run that judged the layout, one mode and corner a session:
 # (1) cell, (2) build folder, (3) build folder whose views of this kind the top's sessions read for the slice
-signoff_view_run = $(or $(VIEW_SIGNOFF_$(1)),$(SIGNOFF_DIR)/$(1))
+signoff_view_run = $(or $(VIEW_SIGNOFF_$(1)),$(SIGNOFF_DIR)/$(1)$(CONFIG_SUFFIX))
 signoff_view_spef = $(call signoff_view_run,$(1))/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
 signoff_view_libs = $(subst $(SLICE_VIEWS)/,$(BUILD)/$(2)/$(SIGNOFF_VIEWS)/,$(MACRO_LIBS_$(1)))
 signoff_view_env = $(call layout_env,$(1)) BUILD_DIR=$(BUILD)/$(2) VIEW_DIR=$(BUILD)/$(2)/$(SIGNOFF_VIEWS) VIEW_SOURCE=final \

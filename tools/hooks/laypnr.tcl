@@ -30,17 +30,3 @@ proc hook_routed_repair {} {
         -route_args [list -output_drc $::reports/route_drc.rpt -top_routing_layer $::route_top_layer]
 }
 
-# hold repair of an ECO on extracted wires: the release's cells keep their places and their logic
-proc hook_eco_routed_repair {} {
-    repair_routed_timing -skip_layers -hold_margin $::routed_hold_margin \
-        -extract_args [list -ext_model_file $::extraction_rules] \
-        -repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves} \
-        -hold_args {-skip_cell_moves} \
-        -route_args [list -output_drc $::reports/eco_route_drc.rpt -top_routing_layer $::route_top_layer]
-}
-
-# repair of an ECO on the global routes; this tool's repair shifts neighbouring cells to make room unless told
-proc hook_eco_repair {} {
-    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
-    repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -skip_cell_moves
-}
