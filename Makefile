@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 LEVELS := pcr_slice pcr_top
+
+# sign-off configurations of the 32-slot derivative, signoff/<level>_c32.toml, whose runs stand under build/signoff
+CONFIG_SUFFIX ?= _c32
 BUILD ?= build
 THREADS ?= 4
 PYTHON ?= python3
@@ -83,8 +86,7 @@ VIEW_SOURCE ?= final
 # timing views from the parasitics of the sign-off run that judged the same layout, written into views_signoff of a
 # build folder; each set is cell:build folder:build folder of the slice views that the top's sessions read, and the
 # run is VIEW_SIGNOFF_<build folder>
-SIGNOFF_VIEW_SETS ?= pcr_slice:pcr_slice:pcr_slice pcr_top:pcr_top:pcr_slice \
-	pcr_slice:pcr_slice_eco:pcr_slice_eco pcr_top:pcr_top_eco:pcr_slice_eco
+SIGNOFF_VIEW_SETS ?= pcr_slice:pcr_slice:pcr_slice pcr_top:pcr_top:pcr_slice
 SIGNOFF_VIEWS := views_signoff
 
 # layout of the kit's cells for the GDS; the kit has none for the memories, which stay empty cells

@@ -12,7 +12,7 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "pass  $(1)
 	else echo "FAIL  $(1) (log $(SIGNOFF_DIR)/$(1).log)" | tee -a $(SIGNOFF_RESULTS); tail -5 $(SIGNOFF_DIR)/$(1).log; fi
 
 # the project's own checks of one pair of layouts: (1) the slice's sign-off run, (2) the top's, (3) the slice's build
-# folder, (4) the make target; the top's netlist and scan report are release 1.2's in both releases
+# folder, (4) the make target
 define own_checks
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(1) \
 		TOP_SIGNOFF=$(2) FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
@@ -29,40 +29,24 @@ define own_checks
 	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/final.v --macros $(MACROS_pcr_top))
 	@$(call signoff_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice \
 		--def $(3)/final.def --start-def $(BUILD)/pcr_slice/floorplan.def --settings $(FLOW_pcr_slice) \
-		--limits signoff/pcr_slice.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+		--limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
 	@$(call signoff_step,floorplan-pcr_top,$(PYTHON) scripts/check_floorplan.py pcr_top \
 		--def $(BUILD)/pcr_top/final.def --start-def $(BUILD)/pcr_top/floorplan.def --settings $(FLOW_pcr_top) \
-		--limits signoff/pcr_top.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
+		--limits signoff/pcr_top$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
 	@passed=$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
 	echo "make $(4): $$passed passed, $$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
 	[ $$failed -eq 0 ]
 endef
 
-# release 1.3: release 1.2 rebuilt and compared with its recorded layouts, the slice's ECO on it, its sign-off, the
-# slice's timing views from that run's parasitics for the top, the top's sign-off, then the own checks
-.PHONY: signoff signoff-release-1.2 release-1.2-layouts
-# the top's layout reads the slice's views, so they come before it
-release-1.2-layouts: gds-pcr_slice views-pcr_slice gds-pcr_top
-	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c
-
-signoff: release-1.2-layouts views-pcr_slice eco-pcr_slice
+# every level to GDS, the slice's views for the top's layout, both whole sign-off runs, then the own checks; the
+# slice's whole run must stand before the top's, whose level check and power read it
+.PHONY: signoff
+signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(call signoff_step,release-1.2-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_1_2.sha256 | sha256sum -c)
-	@$(call signoff_step,signoff-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml -j $(SIGNOFF_JOBS))
-	@$(call signoff_step,views-pcr_slice_eco,$(MAKE) --no-print-directory views-signoff-pcr_slice_eco \
-		$(BUILD)/pcr_slice_eco/views/pcr_slice.lef eco-pcr_top)
-	@$(call signoff_step,signoff-pcr_top_eco,signoff run signoff/pcr_top_eco.toml -j $(SIGNOFF_JOBS))
-	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice_eco,$(SIGNOFF_DIR)/pcr_top_eco,$(BUILD)/pcr_slice_eco,signoff)
-
-# release 1.2 as it was signed off; the slice's whole run stands under build/signoff, where the top's levels check
-# and power look for it
-signoff-release-1.2: gds-pcr_slice views-pcr_slice gds-pcr_top
-	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_RESULTS)
-	@$(call signoff_step,signoff-pcr_slice,signoff run signoff/pcr_slice.toml -j $(SIGNOFF_JOBS))
-	@$(call signoff_step,signoff-pcr_top,signoff run signoff/pcr_top.toml -j $(SIGNOFF_JOBS))
-	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice,$(SIGNOFF_DIR)/pcr_top,$(BUILD)/pcr_slice,signoff-release-1.2)
+	@$(call signoff_step,signoff-pcr_slice$(CONFIG_SUFFIX),signoff run signoff/pcr_slice$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
+	@$(call signoff_step,signoff-pcr_top$(CONFIG_SUFFIX),signoff run signoff/pcr_top$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX),$(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX),$(BUILD)/pcr_slice,signoff)
 
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
@@ -111,12 +95,9 @@ HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# build folder of each level, whose sign-off run has the same name under SIGNOFF_DIR; release 1.3 hands off the ECO's
-# (release 1.2: HANDOFF_FOLDER_pcr_slice=pcr_slice HANDOFF_FOLDER_pcr_top=pcr_top VIEW_PARASITICS=flow)
-HANDOFF_FOLDER_pcr_slice ?= pcr_slice_eco
-HANDOFF_FOLDER_pcr_top ?= pcr_top_eco
-handoff_build = $(BUILD)/$(HANDOFF_FOLDER_$(1))
-handoff_run = $(SIGNOFF_DIR)/$(HANDOFF_FOLDER_$(1))
+# build folder of each level and its whole sign-off run under SIGNOFF_DIR
+handoff_build = $(BUILD)/$(1)
+handoff_run = $(SIGNOFF_DIR)/$(1)$(CONFIG_SUFFIX)
 handoff_views = $(call handoff_build,$(1))/views/$(1).lef \
 	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
 	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_shift_$(corner).lib)

@@ -12,11 +12,10 @@ test_step = if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then echo "pass  $(1)" | te
 
 # side by side: the two function runs, the slice's flow with its checks, the top's synthesis with its
 # checks, and the recorded check cases; thread counts are fixed so that runs repeat
-TEST_GROUPS := test-function-pcr_slice test-function-pcr_top test-function-pcr_slice_eco test-layout-pcr_slice \
+TEST_GROUPS := test-function-pcr_slice test-function-pcr_top test-layout-pcr_slice \
 	test-layout-pcr_top test-cases
 TEST_THREADS_pcr_slice ?= 4
 TEST_THREADS_pcr_top ?= 6
-TEST_THREADS_pcr_slice_eco ?= 4
 
 .PHONY: test $(TEST_GROUPS)
 test:
@@ -33,30 +32,22 @@ test:
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
 $(addprefix test-function-,$(LEVELS)): test-function-%:
-	@$(call test_step,function-$*,signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
-	@date +%s > $(TEST_DIR)/$@.end
-
-# release 1.3's RTL and benches are release 1.2's with the patches applied to a copy
-test-function-pcr_slice_eco:
-	@$(call test_step,eco-sources,$(MAKE) --no-print-directory eco-src)
-	@$(call test_step,function-pcr_slice_eco,signoff run signoff/pcr_slice_eco.toml --only $(CI_FUNCTION_CHECKS) \
-		-j $(TEST_THREADS_pcr_slice_eco) --out $(TEST_DIR)/signoff_pcr_slice_eco)
-	@$(call test_step,unit-slice-front-eco,UNIT_BUILD=$(TEST_DIR)/unit_slice_front_eco UNIT_THREADS=$(TEST_THREADS_pcr_slice_eco) \
-		tests/unit/slice_front/run.sh $(BUILD)/eco/src)
+	@$(call test_step,function-$*,signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
+	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh))
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:
 	@$(call test_step,place-pcr_slice,$(MAKE) --no-print-directory place-pcr_slice)
 	@$(call test_step,equivalence-pcr_slice,$(MAKE) --no-print-directory equiv-pcr_slice)
-	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice.toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
+	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice$(CONFIG_SUFFIX).toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
 	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def --start-def $(BUILD)/pcr_slice/floorplan.def \
-		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice.limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
+		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
 	@$(call test_step,targets-pcr_slice,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_slice/place.v --macros 14)
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_top:
 	@$(call test_step,synth-pcr_top,$(MAKE) --no-print-directory synth-pcr_top)
-	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top.toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
+	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top$(CONFIG_SUFFIX).toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
 	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
 	@date +%s > $(TEST_DIR)/$@.end
 
@@ -68,7 +59,6 @@ test-cases:
 	@$(call test_step,flat-timing-check-cases,tests/check_flat_timing.sh)
 	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,whole-run-check-cases,tests/check_whole_run.sh)
-	@$(call test_step,eco-points-check-cases,tools/check_eco_points.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@date +%s > $(TEST_DIR)/$@.end

@@ -1,4 +1,4 @@
-include = "signoff/pcr_slice.limits.toml"
+include = "signoff/pcr_slice_c32.limits.toml"
 design = "designs/pcr_slice.json"
 
 [files]

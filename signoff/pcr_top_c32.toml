@@ -1,4 +1,4 @@
-include = ["signoff/pcr_top.limits.toml", "signoff/pcr_top.bumps.toml"]
+include = ["signoff/pcr_top_c32.limits.toml", "signoff/pcr_top.bumps.toml"]
 design = "designs/pcr_top.json"
 patience = 3
 related_clocks = [["clk_core", "clk_axi"]]
