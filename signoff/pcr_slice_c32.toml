@@ -1,12 +1,10 @@
-include = ["signoff/pcr_slice.limits.toml", "signoff/pcr_slice_eco.frozen.toml"]
-name = "pcr_slice_eco"
-design = "designs/pcr_slice_eco.json"
+include = "signoff/pcr_slice_c32.limits.toml"
+design = "designs/pcr_slice.json"
 
-# equivalence compares the ECO's layout with the patched RTL's own synthesis
 [files]
-synth = "build/pcr_slice_eco/synth/synth.v"
-def = "build/pcr_slice_eco/final.def"
-gds = "build/pcr_slice_eco/final.gds"
+synth = "build/pcr_slice/synth/synth.v"
+def = "build/pcr_slice/final.def"
+gds = "build/pcr_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -62,18 +60,18 @@ reason = "the chains are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "pcr_tb"
 files = [
-  "build/eco/src/rtl/lib/pcr_clock_mux.sv",
-  "build/eco/src/rtl/lib/pcr_sync.sv",
-  "build/eco/src/rtl/top/pcr_pll.sv",
-  "build/eco/src/rtl/top/pcr_clocking.sv",
-  "build/eco/src/rtl/top/pcr_pll_ctrl.sv",
-  "build/eco/src/rtl/top/pcr_time_base.sv",
-  "build/eco/src/rtl/top/pcr_ingress.sv",
-  "build/eco/src/rtl/top/pcr_egress.sv",
-  "build/eco/src/rtl/top/pcr_axi_regs.sv",
-  "build/eco/src/rtl/top/pcr_counters.sv",
-  "build/eco/src/rtl/top/pcr_top.sv",
-  "build/eco/src/tb/pcr_tb.sv",
+  "rtl/lib/pcr_clock_mux.sv",
+  "rtl/lib/pcr_sync.sv",
+  "rtl/top/pcr_pll.sv",
+  "rtl/top/pcr_clocking.sv",
+  "rtl/top/pcr_pll_ctrl.sv",
+  "rtl/top/pcr_time_base.sv",
+  "rtl/top/pcr_ingress.sv",
+  "rtl/top/pcr_egress.sv",
+  "rtl/top/pcr_axi_regs.sv",
+  "rtl/top/pcr_counters.sv",
+  "rtl/top/pcr_top.sv",
+  "tb/pcr_tb.sv",
 ]
 plusargs = ["+test=workload", "+test=latency", "+test=reset_alone", "+test=reset_all", "+test=reset_xfer", "+test=axi_regs",
             "+test=rate_write", "+test=relock", "+test=coarse", "+test=review", "+test=records", "+test=rated"]
@@ -81,9 +79,3 @@ plusargs = ["+test=workload", "+test=latency", "+test=reset_alone", "+test=reset
 # the slice bench's sustained run at one descriptor in and out every two cycles gives the activity
 [power]
 workload = "test=throughput"
-
-# the ECO starts from release 1.2's routed layout, whose ports, pins, outline and cells stay
-[frozen]
-start = "build/pcr_slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO's own report lists each cell that it removed, resized or moved, by group with the group's reason"
