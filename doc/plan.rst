@@ -287,8 +287,15 @@ its signal pins on one long edge on M4, so the macros stand upright in three ban
 their pin edges facing channels of about 7 µm that two macros share. The descriptor banks form the north band, the
 link banks with the head and tail macros the middle band, and the flow-state banks the south band. The channels hold
 the macro interface registers and the hold buffers that the SRAM inputs need (about five for each of the 1,048 macro
-inputs). The remaining logic sits in a strip of about 30 µm along the east edge. The slice routes on M1 to M6 and has
-its supply pins on M6.
+inputs). The remaining logic sits in a strip along the east edge, about 74 µm wide at 32 coarse slots. The slice
+routes on M1 to M6 and has its supply pins on M6.
+
+The bands follow the data flow from the east edge. The flow-state banks stand in the south band, beside the ingress
+and rate-write pins that feed the flow-state pipeline. The descriptor banks stand in the north band, beside the
+release bus, which reads them last. The link banks and the head and tail macros, which insertion, migration and
+release all reach, take the middle band, level with ``now``, ``clk`` and ``rst``. The 32-slot derivative keeps this
+arrangement and the height of 130.68 µm, which the three bands set. Its coarse wheel adds about 1,400 flops to the
+logic strip, so only the width grows (section Size).
 
 .. list-table:: Slice area estimate
    :header-rows: 1
@@ -309,12 +316,16 @@ its supply pins on M6.
      - 120 × 130 µm
 
 The first synthesis and placement fix the outline from the macro stack and the utilization together. Where the stack
-needs more area than 54% gives, the arrangement is changed, not the utilization.
+needs more area than 54% gives, the arrangement is changed, not the utilization. With the height set by the bands, the
+core width is the cells' area after the scan swap over 54%, plus the macros' area, divided by the core height of
+127.44 µm, rounded up to the 0.054 µm site. At 32 slots this gives 6,650.7 µm² / 0.54 + 7,584.2 µm² = 19,900 µm² of
+core, 156.168 µm wide, and a slice outline of 158.328 × 130.68 µm (run record Derivative outline).
 
 The top is a rectangle with the spine running bottom to top. Slice 0 is bottom-left and slice 1 top-left (R0),
 slice 2 bottom-right and slice 3 top-right (MY), with at most 12 µm between the slices of a column. The PLL sits R0 at
 the spine's centre with a 6 µm placement keep-out, so the spine is about 64 µm wide, with 6 µm of placement and 12 µm
-of routing on each side of the keep-out. The die is about 304 × 272 µm. Only M7 crosses the PLL. The ingress,
+of routing on each side of the keep-out. Two slices of 158.328 µm, the spine and two core margins of 1.08 µm make
+the die 382.816 µm wide. It is 272 µm tall, which leaves 7.4 µm between the slices of a column. Only M7 crosses the PLL. The ingress,
 AXI4-Lite, clock, reset and scan pins are on the bottom edge under the spine, the egress pins on the top edge above it.
 The top routes on M1 to M7 and reaches M7 over the slices. M8 and M9 carry the power grid, with straps of their own
 down to the PLL's M7 supply pins.
