@@ -11,7 +11,7 @@ proc hook_after_place {} {
 }
 
 proc hook_repair_design {} {
-    repair_design -case_ports
+    repair_design -case_ports -slew_margin $::slew_margin
 }
 
 # wordings of this tool for an empty exception list and for grid parts cut off from the rest
