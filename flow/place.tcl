@@ -8,6 +8,7 @@ source $::env(SET_RC)
 
 # first placement, then chains by place, then placement again with the chains
 global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 check_constraints $reports/place_check_setup.rpt
