@@ -27,6 +27,10 @@ define own_checks
 	@$(call signoff_step,drop-targets,$(PYTHON) scripts/ir_targets.py --top $(2) --slice $(1) --volts $(SUPPLY_VOLTS))
 	@$(call signoff_step,cells-pcr_slice,$(PYTHON) flow/cell_counts.py $(3)/final.v --macros $(MACROS_pcr_slice))
 	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/final.v --macros $(MACROS_pcr_top))
+	@$(call signoff_step,spares-pcr_slice,$(PYTHON) scripts/check_spares.py --def $(3)/final.def --settings $(FLOW_pcr_slice) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+	@$(call signoff_step,spares-pcr_top,$(PYTHON) scripts/check_spares.py --def $(BUILD)/pcr_top/final.def --settings $(FLOW_pcr_top) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
 	@$(call signoff_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice \
 		--def $(3)/final.def --start-def $(BUILD)/pcr_slice/floorplan.def --settings $(FLOW_pcr_slice) \
 		--limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
