@@ -50,6 +50,11 @@ def refusals(run, files):
         left_out = ", ".join(not_run) if not_run else "none named"
         found.append(f"{run} holds a partial run (--only, SIGNOFF {verdict}), {len(not_run)} checks not run: "
                      f"{left_out}")
+    elif verdict != "PASS":
+        failed = [name for name, entry in held.items()
+                  if isinstance(entry, dict) and entry.get("status") not in ("pass", "n/a")]
+        found.append(f"{run} ends SIGNOFF {verdict}, and only SIGNOFF PASS is handed off"
+                     + (f" (not passed: {', '.join(failed)})" if failed else ""))
 
     checks, error = block_checks()
     if error:
@@ -79,7 +84,7 @@ def main():
     for line in found:
         print(f"FAIL {args.target}: {line}")
     if not found:
-        print(f"pass {args.target}: whole sign-off run in {args.run} with every report the hand-off takes")
+        print(f"pass {args.target}: whole sign-off run in {args.run}, SIGNOFF PASS, with every report the hand-off takes")
     return 1 if found else 0
 
 

@@ -33,7 +33,7 @@ def write(name, report, skip=None):
                 f.write("made up\n")
 
 
-whole = {"verdict": "OPEN", "not_run": [], "checks": {check: {"status": "pass"} for check in checks},
+whole = {"verdict": "PASS", "not_run": [], "checks": {check: {"status": "pass"} for check in checks},
          "inputs": {"build/pcr_slice/final.def": "0"}}
 write("whole", whole)
 write("only", dict(whole, verdict="PARTIAL", not_run=checks[1:], checks={checks[0]: {"status": "pass"}}))
@@ -42,6 +42,8 @@ write("early", dict(whole, verdict="PARTIAL", not_run=checks[3:], early=True,
 write("no_drc", dict(whole, checks={check: entry for check, entry in whole["checks"].items() if check != "drc"}))
 write("no_sdc", whole, skip="timing/shift/TT/effective.sdc")
 write("no_report", whole, skip="report.json")
+write("failing", dict(whole, verdict="FAIL", checks=dict(whole["checks"], drc={"status": "fail"})))
+write("open", dict(whole, verdict="OPEN", checks=dict(whole["checks"], drc={"status": "fail"})))
 os.remove(os.path.join(out, "no_report", "report.json"))
 EOF
 
@@ -50,7 +52,7 @@ run() {
     $python scripts/whole_run.py case "$out/$1" $files > "$out/$1.log" 2>&1
     echo $? > "$out/$1.rc"
 }
-for name in whole only early no_drc no_sdc no_report; do run $name; done
+for name in whole only early no_drc no_sdc no_report failing open; do run $name; done
 
 if [ "$(cat "$out/whole.rc")" != 0 ]; then
     echo "FAIL  the whole run is refused:"
@@ -74,5 +76,7 @@ expect early 'holds an early run \(--early build/pcr_slice/place\.def, SIGNOFF P
 expect no_drc 'has no report of drc '
 expect no_sdc 'lacks timing/shift/TT/effective\.sdc$'
 expect no_report 'no sign-off run in '
-[ $status -eq 0 ] && echo "pass  whole run: the whole run passes; --only, --early, a missing check, file or report.json fail"
+expect failing 'ends SIGNOFF FAIL, and only SIGNOFF PASS is handed off \(not passed: drc\)$'
+expect open 'ends SIGNOFF OPEN, and only SIGNOFF PASS is handed off \(not passed: drc\)$'
+[ $status -eq 0 ] && echo "pass  whole run: the passing whole run passes; --only, --early, a failing or open verdict, a missing check, file or report.json fail"
 exit $status
