@@ -132,6 +132,10 @@ handoff-%: $$(call handoff_build,$$*)/final.gds $$(call handoff_build,$$*)/final
 	$(foreach type,odb def gds v,$(call handoff_copy,$(call handoff_build,$*)/final.$(type),$*.$(type),$*) && ) true
 	$(foreach file,$(call handoff_views,$*) $(if $(filter pcr_top,$*),$(HANDOFF_PLL)),$(call handoff_copy,$(file),$(notdir $(file)),$*) && ) true
 
+# spare cells of the final layout, which must pass their check
+	$(PYTHON) scripts/check_spares.py --def $(call handoff_build,$*)/final.def --settings $(FLOW_$*) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) --report $(HANDOFF_DIR)/$*/spares.rpt
+
 # parasitics and constraints, as sign-off timed the layout
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,constraints/$*_$(mode).sdc,$*_$(mode).sdc,$*) && \
