@@ -15,9 +15,11 @@ For release 1.3 it takes the layouts of the ECO (``build/pcr_slice_eco``, ``buil
 sign-off runs.
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
-The hand-off takes only a whole sign-off run of each level on the layout of the build. It stops with a FAIL line that
-names the cause when a level's run folder under ``build/signoff`` holds any of the following:
+The hand-off takes only a whole sign-off run of each level on the layout of the build that ends ``SIGNOFF PASS``. It
+stops with a FAIL line that names the cause when a level's run folder under ``build/signoff`` holds any of the
+following:
 
+* a run that ends ``SIGNOFF FAIL`` or ``SIGNOFF OPEN``, with the checks that did not pass,
 * a run made with ``--only``, whose report ends ``SIGNOFF PARTIAL`` and lists the checks it left out,
 * an early run (``--early``), whose report says so and names the unrouted database it judged,
 * a report that lacks one of the checks that sign-off lists for a block (34 in the whole runs of release 1.1),
@@ -58,11 +60,13 @@ names the cause when a level's run folder under ``build/signoff`` holds any of t
      - As the project wrote them (Fansipan-PCR top, section PLL views): no timing arcs, 6 mA from VDD.
    * - Reports
      - ``port_budgets.rpt``, ``flat_timing.rpt``, ``flat_{setup,hold}_<mode>_<corner>.rpt``, ``ir.rpt``,
-       ``model_check.rpt``
-     - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout.
+       ``model_check.rpt``, ``spares.rpt``
+     - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout, and
+       every spare cell of the level with its master, place, orientation and region (section Spare cells).
 
 The slice's folder holds the same kinds of file for ``pcr_slice`` (GDS, DEF, database, netlist, abstract, SS, TT and FF
-models of both modes, sign-off's parasitics, its two modes' constraints as written and as timed, and its port budgets).
+models of both modes, sign-off's parasitics, its two modes' constraints as written and as timed, its port budgets and
+its spare cells).
 
 Outline and pins
 ----------------
@@ -345,6 +349,32 @@ the last inverted. An inverted chain delivers at ``scan_out`` the complement of 
 
 A full load takes 2,220 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
 ``scan_mode`` holds every reset inactive, so a core or reference reset must follow a test session before traffic.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells in their base layers for a metal-only change: 48 in each slice, in its logic
+strip and in the channels between its macros, and 80 at the top, in the spine and in the rows between the slices. A
+group holds two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a scan flop and a tie-high and
+tie-low cell, and every standard cell lies within 25 µm of a group (Fansipan-PCR plan, section Spare cells).
+``spares.rpt`` in each level's hand-off folder lists them with their places.
+
+A spare is named ``spare_r<row>_c<column>_<kind><n>``, where row and column count the regions of the level's grid from
+the south-west corner of its core, kind is one of ``inv``, ``buf``, ``nand``, ``nor``, ``aoi``, ``oai``, ``xor``,
+``flop``, ``tiehi`` and ``tielo``, and n counts from 0. The group's tie nets are ``spare_r<row>_c<column>_tiehi`` and
+``spare_r<row>_c<column>_tielo``. The slices' spares keep their names inside each slice instance.
+
+A change takes the gates of the group nearest to the place it mends. The inputs that it uses are taken off their tie
+net and joined to the change's nets, and the output is joined to its loads. Inputs that it leaves unused stay on their
+tie, which makes them drop out of a NAND2, NOR2, AOI22 or OAI22. The spare flop is already clocked from the core tree
+and on a chain: the change joins its D and adds loads to its QN, and leaves SI and the chain's next SI as they are, so
+the chain keeps its length. The dont_touch on the cells and tie nets that the change uses must be cleared before
+their nets are routed again. Placement stays as it is, since every spare is fixed, and only the changed nets are
+routed again. Sign-off's frozen check with ``keep = ["base_layers"]`` holds such a change to the same cells in the same
+places. The project's spare check counts whole, unused groups, so it reports each group that a change has used.
+
+With the spare flops the slice's chains are 2,109, 2,109, 2,109 and 2,108 long and the top's 2,246, 2,246, 2,246 and
+257 (run record Spare cells). The lengths in section Scan are release 1.3's, which has no spares.
 
 Supplies
 --------

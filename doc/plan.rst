@@ -346,6 +346,115 @@ latch where the AXI and reference registers share a chain. Chains are stitched b
 no chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. The wheels are clock-gated
 with ``pcr_clock_gate`` (ICGx1, SE from ``scan_en``).
 
+Spare cells
+-----------
+
+Both levels keep spare cells in their base layers, so that a fix of a few gates after tape-out needs new metal and
+via masks only. The cells stand in groups on a grid over the standard-cell rows. They are made after the first global
+placement, before the chains are stitched, and are placed fixed, so that the second global placement and the
+legalizer move the logic round them.
+
+The core of each level is divided into equal regions of at most 20 µm a side. A region whose free rows, less the
+macros, their halos and the placement blockages, cover at least 10% of its area holds one group, packed round the free
+site nearest its centre. The slice's groups therefore sit in the logic strip east of the macro bands and in the
+channels between the macros. The top's sit in the spine, beside the PLL's keep-out and in the rows between the slices
+of a column, which the egress buffers reach up to 26 µm from the spine. No group lies over a macro or a keep-out.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+     - Area of the row in µm²
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - tied low
+     - 0.117
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - tied low
+     - 0.102
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - tied high
+     - 0.175
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - tied low
+     - 0.175
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - tied low
+     - 0.146
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - tied high
+     - 0.146
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - tied low
+     - 0.160
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - D tied low, SE on ``scan_en``, CLK on the core clock, SI on a chain
+     - 0.365
+   * - ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - none
+     - 0.087
+   * - Group
+     - 13
+     -
+     - 1.473
+
+The cells are RVT, the flavour of 85% of the slice's cells and 98% of the top's. The mix covers the usual repairs of a
+control path: an inversion, a missing term of an AND or OR, an AND-OR or OR-AND pair, a parity bit, a buffer for a long
+wire and a register stage. The don't-use list bars the kit's XOR2xp5, and XOR2x2 is smaller than XOR2x1 in this kit.
+NAND2 and OAI22 are tied high and the rest low, so that an unused input of a NAND2 or NOR2 and an unused pair of an
+AOI22 or OAI22 drop out and can stay on their tie. Outputs stay open. Gates, tie cells and tie nets are
+dont_touch, so that repair, buffer removal and fill leave them.
+
+.. list-table:: Spare groups of each level
+   :header-rows: 1
+
+   * - Level
+     - Grid, rows × columns
+     - Region, x × y
+     - Groups
+     - Cells
+     - Area
+     - Farthest cell from a group
+   * - ``pcr_slice`` (145.8 × 130.68 µm)
+     - 7 × 8
+     - 17.96 × 18.21 µm
+     - 48
+     - 624, 1.4% of the routed cells
+     - 70.7 µm², 1.1% of the routed cell area
+     - 18.1 µm
+   * - ``pcr_top`` (357.76 × 272 µm)
+     - 14 × 18
+     - 19.76 × 19.20 µm
+     - 80
+     - 1,040, 3.2% of the routed cells
+     - 117.8 µm², 2.4% of the routed cell area
+     - 19.4 µm
+
+Every standard cell must lie within 25 µm of a group's centre, measured along x and y. At the platform's estimate of
+32 Ω and 0.17 fF a µm, 25 µm of wire adds 0.8 kΩ and 4.3 fF, the load of five NAND2x1 inputs (0.92 fF each at SS),
+and under 2 ps of wire delay, so a patched path loses little to the detour. A 20 µm pitch keeps every cell within
+20 µm of its own region's centre, which leaves 5 µm for a group that the free rows of a channel push off the centre.
+A change of a few gates then finds ten gates of seven kinds and a flop within 25 µm, and four more groups one pitch
+further. The top keeps 28 of its 80 groups in the rows between the slices, where there is little logic, because a
+higher share would leave the egress buffers in those rows beyond the 25 µm.
+
+Every spare flop is on scan. It is a scan flop of the kind that the scan swap makes, with its clock on the level's core
+clock (``clk`` of the slice, the core bypass mux's output at the top) and its scan enable on ``scan_en``, so the
+stitcher puts it on a chain by its place and the tree builder gives it a leaf of the core tree. It is not dont_touch,
+because a dont_touch flop stops the tree builder. In shift mode it passes its bit on, and in capture it loads 0. A
+change that uses it connects D and adds loads to QN, and keeps SI and the chain's next SI, so the flop stays on its
+chain.
+
 Size
 ----
 
