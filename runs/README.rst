@@ -17,6 +17,8 @@ floorplan and placement, Checks of the flow, Coarse slot count, First routed sli
 top, First sign-off runs of the top, Top power grid and bump pitch, Mutant invariants, Timing views of the top, Hand-off of both
 levels, Time of the test command, Release 1.0, Release 1.1, Forwarded clock in shift mode, Release during migration, Release review, Release 1.2, Views from sign-off's parasitics, Slice ECO flow and Release 1.3. Port bounds records how the benches came to check the RATE_FLOW response time and the migration bound. Rated-rate migration records the run that holds migration to its start rule at one descriptor every two cycles.
 Scrub review records the scratch runs on which the release 1.3 scrub change was reviewed.
+Spare cells records the first layouts of both levels with spare groups, their survival to the final layout and
+sign-off's response to them.
 Sustained rate records the runs that hold a slice to one descriptor every two cycles for good, as they failed on
 release 1.2 and passed on release 1.3.
 Release starved by migration records the slice bench's ``starve`` run as it failed on the release 1.1 RTL, and the

@@ -36,3 +36,5 @@ top_final_8,pcr_top,final and GDS,31344,4740.3,26.6,+10.8,0,+19.0,0,0 router mar
 slice_eco_1,pcr_slice,ECO final and GDS,42953,6406.6,57.0,+34.2,0,+17.8,0,0 router markers,release 1.3 ECO of slice_final_7 with eco patches 10 to 30: 741 endpoints changed and 36 new flops; 1880 cells added and 1490 removed; no release cell resized or moved; sign-off eco_whole_2 setup +41.4 ps and hold +16.6 ps; drop 0.65% VDD and 0.68% VSS; fails mutants only (24 of 30)
 slice_eco_2,pcr_slice,ECO final and GDS,42953,6406.6,57.0,+34.2,0,+17.8,0,0 router markers,release 1.3: slice_eco_1's layout with eco patches 10 to 40 (patch 40 extends the coarse and scrub runs); whole sign-off in the working build at 6a03ca5 SIGNOFF PASS with 29 passed; setup +41.4 ps and hold +16.6 ps; mutants 26 of 30 and 17 of 20
 top_eco_1,pcr_top,final and GDS,31344,4740.3,26.6,+10.8,0,+19.0,0,0 router markers,release 1.3: release 1.2's top layout (top_final_8) with the slice_eco_2 slice and its views from sign-off's parasitics; whole sign-off at 34190cf with --record SIGNOFF PASS with 30 passed; setup +29.1 ps and hold +19.0 ps; drop 1.59% VDD and 1.34% VSS; mutants 26 of 30 and 16 of 20
+slice_spares_1,pcr_slice,final and GDS,43564,6435.2,61.0,+36.8,0,+19.2,0,0 router markers,48 spare groups (624 cells) on a 7 by 8 grid; chains 2109 2109 2109 2108; early sign-off passes and equiv rtl design structure pass on the final layout; not a whole sign-off
+top_spares_1,pcr_top,final,32699,4885.8,27.4,+11.2,0,+18.7,0,0 router markers,80 spare groups (1040 cells) on a 14 by 18 grid on the slice_spares_1 views; chains 2246 2246 2246 257; no sign-off run
