@@ -156,8 +156,8 @@ region r3_c5's group it fails::
     FAIL  groups: 47 of 48 regions hold a whole group of 13 cells, but 1 without one (r3_c5)
     spares: 5 passed, 1 failed
 
-Its case script also fails a copy of its small case with an input moved off its tie and one with an output
-connected. With ``spare_min_share`` raised to 0.2 at the top, which drops the 28 groups in the rows between the
+Its case script also fails copies of its small case with an input moved off its tie, with an output connected and
+with a spare flop's scan enable moved to a data input. With ``spare_min_share`` raised to 0.2 at the top, which drops the 28 groups in the rows between the
 slices, the reach part failed on the placed top, since the egress buffers in those rows lay up to 37.8 µm from the
 nearest group. The share stays at 0.1.
 

@@ -236,7 +236,7 @@ def check_ties(report, netlist, found, mix):
     for (row, column), kinds in found.items():
         prefix = f"spare_r{row}_c{column}_"
         for kind, cells in kinds.items():
-            master, _, tie = mix.get(kind, (None, 0, None))
+            _, _, tie = mix.get(kind, (None, 0, None))
             if tie is None:
                 continue
             for _, _, name in cells:
@@ -303,7 +303,9 @@ def check_flops(report, netlist, found, settings):
                     faults.append(f"{name}/SI is on no chain")
                 ends = netlist.scan_reach(netlist.net_of.get((name, "QN")))
                 scan = [end for end in ends if (netlist.master(end[0]).startswith("SDF") and end[1] == "SI") or end[0] == "PIN"]
-                if not ends or len(scan) != len(ends):
+                if not ends:
+                    faults.append(f"{name}/QN feeds nothing")
+                elif len(scan) != len(ends):
                     faults.append(f"{name}/QN feeds {len(ends) - len(scan)} pins that are no scan input")
     report.check("spare flops", flops > 0 and not faults,
                  f"{flops} spare flops clocked from {clock}, enabled by {enable} and on a chain"

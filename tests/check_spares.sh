@@ -7,7 +7,8 @@ lefs=$FLOW_HOME/platforms/asap7/lef
 out=$(mktemp -d)
 trap 'rm -rf "$out"' EXIT
 
-# broken copies of the good case: a group taken out, a spare input moved off its tie, a spare output connected
+# broken copies of the good case: a group taken out, a spare input moved off its tie, a spare output connected, a
+# spare flop's scan enable moved to a data input
 $python - "$cases/good.def" "$out" <<'EOF' || { echo "FAIL  the broken cases could not be made"; exit 1; }
 import re
 import sys
@@ -27,6 +28,8 @@ write("no_group", re.sub(r" \( spare_r1_c1_\w+ \w+ \)", "", removed))
 untied = text.replace(" ( spare_r0_c2_nand0 A )", "", 1)
 write("untied", untied.replace(" ( between A )", " ( between A ) ( spare_r0_c2_nand0 A )", 1))
 write("output", text.replace(" ( between A )", " ( between A ) ( spare_r0_c2_inv0 Y )", 1))
+unenabled = text.replace(" ( spare_r0_c1_flop0 SE )", "", 1)
+write("unenabled", unenabled.replace(" ( first D )", " ( first D ) ( spare_r0_c1_flop0 SE )", 1))
 EOF
 
 check() {
@@ -58,6 +61,7 @@ expect() {
 expect no_group 'groups: 4 of 5 regions hold a whole group .*, but 1 without one \(r1_c1\)'
 expect untied 'tied inputs: .* spare_r0_c2_nand0/A is on first_q'
 expect output 'open outputs: .* spare_r0_c2_inv0/Y drives first_q'
+expect unenabled 'spare flops: .* spare_r0_c1_flop0/SE is not on scan_en'
 
 output=$(check "$out/absent.def" 2>&1)
 if [ $? -eq 0 ] || grep -q '^pass' <<< "$output"; then
@@ -65,5 +69,5 @@ if [ $? -eq 0 ] || grep -q '^pass' <<< "$output"; then
     status=1
 fi
 
-[ $status -eq 0 ] && echo "spare check: the good case passes; a missing group, an untied input, a connected output and a missing DEF fail"
+[ $status -eq 0 ] && echo "spare check: the good case passes; a missing group, an untied input, a connected output, a flop off scan_en and a missing DEF fail"
 exit $status
