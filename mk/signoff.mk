@@ -27,6 +27,10 @@ define own_checks
 	@$(call signoff_step,drop-targets,$(PYTHON) scripts/ir_targets.py --top $(2) --slice $(1) --volts $(SUPPLY_VOLTS))
 	@$(call signoff_step,cells-pcr_slice,$(PYTHON) flow/cell_counts.py $(3)/final.v --macros $(MACROS_pcr_slice))
 	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/final.v --macros $(MACROS_pcr_top))
+	@$(call signoff_step,spares-pcr_slice,$(PYTHON) scripts/check_spares.py --def $(3)/final.def --settings $(FLOW_pcr_slice) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+	@$(call signoff_step,spares-pcr_top,$(PYTHON) scripts/check_spares.py --def $(BUILD)/pcr_top/final.def --settings $(FLOW_pcr_top) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
 	@$(call signoff_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice \
 		--def $(3)/final.def --start-def $(BUILD)/pcr_slice/floorplan.def --settings $(FLOW_pcr_slice) \
 		--limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
@@ -127,6 +131,10 @@ handoff-%: $$(call handoff_build,$$*)/final.gds $$(call handoff_build,$$*)/final
 # layout, netlist and views
 	$(foreach type,odb def gds v,$(call handoff_copy,$(call handoff_build,$*)/final.$(type),$*.$(type),$*) && ) true
 	$(foreach file,$(call handoff_views,$*) $(if $(filter pcr_top,$*),$(HANDOFF_PLL)),$(call handoff_copy,$(file),$(notdir $(file)),$*) && ) true
+
+# spare cells of the final layout, which must pass their check
+	$(PYTHON) scripts/check_spares.py --def $(call handoff_build,$*)/final.def --settings $(FLOW_$*) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) --report $(HANDOFF_DIR)/$*/spares.rpt
 
 # parasitics and constraints, as sign-off timed the layout
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true
