@@ -139,21 +139,22 @@ For each descriptor the slice computes::
    if departure ≥ L: departure = L - 1 ns (fraction zero), and the clamp is counted
    last      = departure
 
-``L`` is the end of the coarse horizon, the start of half M + 32, where M is the oldest half (8,192 ns) of the slice
-that has not yet migrated into the fine wheel. A stored ``last`` at or beyond ``L`` is therefore taken as stale and
-loses to ``now``. Because M trails ``now`` by about two halves, ``L`` lies between 0.26 and 0.28 ms ahead of ``now``
-in normal operation. The ``now`` used is the slice's own copy when the flow-state pipeline reads it, which is at most 16 core
-cycles after the descriptor is accepted at ingress when no queue in front of the slice is backed up.
+``L`` is the end of the coarse horizon, the start of half M + 64, where M is the oldest half (8,192 ns) of the slice
+that has not yet migrated into the fine wheel. The 64 halves are the two half-lists of each of the coarse wheel's 32
+slots. A stored ``last`` at or beyond ``L`` is therefore taken as stale and loses to ``now``. In normal operation M is
+one or two halves after the half that holds ``now``, so ``L`` lies more than 524,288 ns and at most 540,672 ns (0.52 to
+0.54 ms) ahead of ``now``. The ``now`` used is the slice's own copy when the flow-state pipeline reads it, which is at
+most 16 core cycles after the descriptor is accepted at ingress when no queue in front of the slice is backed up.
 
 A descriptor is never on the egress before the time base has reached the start of its departure's 64 ns slot
 (``departure`` with bits [5:0] of the integer part cleared). When the slot's descriptors were placed before it came
 due and nothing else competes for the egress, the first of them is on ``egress_data`` 8 cycles after the cycle in
 which the time base first holds a value at or past that start.
 
-Descriptors of one flow leave in the order in which they were accepted. A departure more than ``L`` ahead of ``now``
-is clamped to the horizon and keeps its place behind the earlier descriptors of its flow. While migration is late
-(``now`` has reached the start of half M before record M has moved into the fine wheel), a slice takes no new
-descriptors and ``ingress_ready`` falls once the queues in front of it are full.
+Descriptors of one flow leave in the order in which they were accepted, and a clamped departure keeps its place
+behind the earlier descriptors of its flow. While migration is late (``now`` has reached the start of half M before
+record M has moved into the fine wheel), a slice takes no new descriptors and ``ingress_ready`` falls once the queues
+in front of it are full.
 
 Half M starts to migrate in a cycle A of the slice's back end (every other cycle) once ``now`` has reached the start
 of half M - 1 and every descriptor of half M - 2 has been released, under the conditions given to the cycle under

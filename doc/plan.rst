@@ -105,8 +105,9 @@ Wheels
 ------
 
 The fine wheel has 256 slots of 64 ns (slot ``s = departure[13:6]``), a span T of 16.384 µs, or two halves of 8,192 ns.
-The coarse wheel has ``COARSE_SLOTS`` = 16 slots of 16.384 µs (a parameter, 16 to 64), each with two half-lists chosen
-by ``departure[13]``, so 32 half-list records cover 0.26 ms. The half index of a time is its bits [31:13].
+The coarse wheel has ``COARSE_SLOTS`` = 32 slots of 16.384 µs, each with two half-lists chosen by ``departure[13]``,
+so 64 half-list records cover 64 halves, 524,288 ns or 0.52 ms. The half index of a time is its bits [31:13], and its
+record is that index modulo 64. ``COARSE_SLOTS`` is a parameter that may be 16, 32 or 64.
 
 M is the oldest half that has not yet migrated into the fine wheel. After a core reset M is 2, because halves 0 and 1
 live in the fine wheel. Half M starts to migrate only when ``now`` has reached the start of half M - 1 and every
@@ -119,9 +120,10 @@ every four cycles under full load.
 
 A departure below the start of half M goes straight into the fine wheel. A departure behind the cursor (the slot of
 ``now``, never beyond the last slot of half M - 1) goes into the cursor's slot. Any later departure is appended to its
-coarse half-list if it lies below ``L``, the start of half M + 2 × ``COARSE_SLOTS`` (M + 32), and is clamped to ``L`` - 1 ns otherwise. The
-clamped time is stored as the flow's ``last`` and the clamp is counted. Because the horizon counts from M and not from
-``now``, a record is never reused while it still holds a half that is behind.
+coarse half-list if it lies below ``L``, the start of half M + 2 × ``COARSE_SLOTS`` (M + 64), and is clamped to
+``L`` - 1 ns otherwise. The clamped time is stored as the flow's ``last`` and the clamp is counted. Because the horizon
+counts from M and not from ``now``, a record is never reused while it still holds a half that is behind. While
+migration keeps up, M is one or two halves after the half of ``now``, so ``L`` lies 0.52 to 0.54 ms ahead of ``now``.
 
 The same limit ``L`` decides whether a stored ``last`` is stale. A ``last`` at or beyond ``L`` cannot have been written
 by the descriptor path and is replaced by ``now``. A ``last`` below ``L``, however far ahead of ``now``, is honoured, so a
@@ -129,8 +131,9 @@ flow whose descriptors are clamped keeps their order.
 
 While ``now`` is at or past the start of half M, migration is late. This happens only after the egress has been held
 back for more than a half. The slice then issues no descriptors until migration has caught up, while rate writes,
-scrub, release and migration go on. Otherwise a descriptor only 10 µs ahead would lie beyond ``L``, be clamped to a time
-already past, and a paced flow would leave as a burst.
+scrub, release and migration go on. Otherwise, once the egress had been held for longer than the horizon, a
+descriptor only 10 µs ahead would lie beyond ``L``, be clamped to a time already past, and a paced flow would leave as
+a burst.
 
 Release searches the occupancy bitmap from the release position, the oldest slot that may hold an entry, by a
 two-level find-first-set (16 groups of 16). A slot is due when its start is not after ``now``. Release walks a due
@@ -350,8 +353,9 @@ Size
 ----
 
 The estimate was 24,000 cells a slice and 13,000 at the top, about 109,000 in all. The coarse wheel's slot count moves
-the size most: planned at 32 and accepted from 16 to 64, it sets the pacing horizon at 0.26 to 1.05 ms. The first
-synthesis of the whole slice gave the counts below, so ``COARSE_SLOTS`` is set to 16, the value nearest the estimate.
+the size most: planned at 32 and accepted at 16, 32 or 64, it sets the pacing horizon at 0.26 to 1.05 ms. The first
+synthesis of the whole slice gave the counts below, so releases up to 1.3 were built at 16, the value nearest the
+estimate. The derivative is built at the planned 32, for a horizon of 0.52 ms.
 
 .. list-table:: Slice cells at the first synthesis
    :header-rows: 1
