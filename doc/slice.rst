@@ -203,17 +203,43 @@ the slice front end document (Operations and frames). The insertion pipeline tak
 
 A departure below the start of half M goes to the fine wheel, in slot ``departure[13:6]`` or in the cursor's slot if
 that is later. The cursor is the slot of ``now``, but never beyond the last slot of half M - 1. Any later departure is
-appended to the record of its half, which is the half index modulo 2 × ``COARSE_SLOTS`` (departure bits [18:13] for
-32 coarse slots). The
-front end has already clamped the departure below ``L``, the start of half M + 2 × ``COARSE_SLOTS``.
+appended to the record of its half. The front end has already clamped the departure below ``L``, the start of half
+M + 2 × ``COARSE_SLOTS`` (M + 64).
 
 Coarse wheel and migration
 --------------------------
 
-Half h covers the times whose bits [31:13] equal h, 8,192 ns. Its record is number h modulo 2 × ``COARSE_SLOTS``.
-A record holds the head pointer, the head departure, the tail pointer and a nonempty bit. Each record is clocked
-through its own ``pcr_clock_gate``, enabled in the cycles that write that record and during ``rst``, with ``scan_en``
-as test enable. The records of 16 to 64 coarse slots therefore cost clock power only when written.
+Half h covers the times whose bits [31:13] equal h, 8,192 ns. Its record is number h modulo 2 × ``COARSE_SLOTS``,
+taken as the low bits of h. The slice is built with ``COARSE_SLOTS`` = 32, which gives the figures below.
+
+.. list-table:: Coarse wheel at 32 slots
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - At 32 slots
+   * - Records
+     - 2 × ``COARSE_SLOTS``
+     - 64
+   * - Record of half h
+     - Low log\ :sub:`2` (2 × ``COARSE_SLOTS``) bits of h
+     - h[5:0], time bits [18:13]
+   * - Halves held
+     - M to M + 2 × ``COARSE_SLOTS`` - 1
+     - M to M + 63, 524,288 ns
+   * - Record contents
+     - Head pointer (10 bits), head departure ns [21:0], tail pointer (10 bits), nonempty bit
+     - 43 bits a record, 2,752 in all
+   * - Clock gates
+     - One a record
+     - 64
+
+``COARSE_SLOTS`` must be 16, 32 or 64. Any other value fails, because the record is taken as the low bits of h and
+the 19-bit half index must wrap at a multiple of the record count. At 24 slots, for example, halves whose low six
+bits are 48 to 63 have no record, and a descriptor placed in one of them is lost.
+
+Each record is clocked through its own ``pcr_clock_gate``, enabled in the cycles that write that record and during
+``rst``, with ``scan_en`` as test enable, so the records cost clock power only when written.
 
 M is the oldest half that has not migrated, 2 after ``rst``. Half M starts to migrate in a cycle A in which all of
 the following hold:
@@ -317,10 +343,12 @@ A slot change through the lookahead costs no cycle of the walk. The full search,
 when the lookahead has nothing ready, or after an earlier slot was opened behind a started walk. Their cycles are
 given under Release schedule.
 
-The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease, and the
-cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of the earlier one in
-the same list. Migration keeps list order, and the horizon moves only after the whole half-list is in the fine wheel.
-Two holds on the release keep the slots in time order against entries still on their way (see List hazards).
+The entries of a slot leave in list order, and the slots in time order. A flow's departures never decrease in whole
+nanoseconds, and the cursor never moves back, so a flow's later descriptor never lands in an earlier slot or ahead of
+the earlier one in the same list. Only the clamp can take a departure back, and by less than 1 ns, as when a
+departure of ``L`` - 1/256 ns is followed by one that reaches ``L`` and is clamped to ``L`` - 1 ns in the same slot.
+Migration keeps list order, and the horizon moves only after the whole half-list is in the fine wheel. Two holds on
+the release keep the slots in time order against entries still on their way (see List hazards).
 
 Prefetch
 --------

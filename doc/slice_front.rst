@@ -243,8 +243,8 @@ Departure, clamp and stale rule
 
 The clamp limit is ``L = (horizon_half + 2 × COARSE_SLOTS) × 8192`` ns, taken modulo 2\ :sup:`32` ns, which in Q32.8
 is ``horizon_half + 2 × COARSE_SLOTS`` in bits [39:21] and zero below. ``pcr_flow_state`` takes ``COARSE_SLOTS`` as a
-parameter from ``pcr_slice``, and the default of 16 gives 32 halves. Every compare is the sign of the 40-bit difference of two Q32.8
-values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``last``:
+parameter from ``pcr_slice``, whose 32 slots give 64 halves. Every compare is the sign of the 40-bit difference of two
+Q32.8 values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``last``:
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +264,12 @@ values. For a descriptor with length ``n``, per-byte time ``r`` and forwarded ``
      - the departure, clamped
 
 A ``last`` at or beyond ``L`` is stale. It can only be left from before a long idle period, because every departure is
-stored already clamped below ``L``. A rate write writes its per-byte time and keeps ``last`` as it is, stale or not.
-Both candidate departures and both clamp compares are formed at stage 5, so that the chain from a forwarded ``last``
-to the next departure takes two cycles, the spacing of two operations.
+stored already clamped below ``L``. A ``last`` more than 2\ :sup:`31` ns old reads as ahead of ``now``, and it still
+counts as stale while it reads as at or beyond ``L``. It would be honoured again only once its age passed 2\ :sup:`32`
+ns less the distance from ``now`` to ``L`` (at most 540,672 ns), and the scrub replaces it long before that. A rate
+write writes its per-byte time and keeps ``last`` as it is, stale or not. Both candidate departures and both clamp
+compares are formed at stage 5, so that the chain from a forwarded ``last`` to the next departure takes two cycles,
+the spacing of two operations.
 
 Scrub
 -----
@@ -470,5 +473,5 @@ under a second.
 
 The bench above is release 1.3's, as the engineering change patches make it. Release 1.2's bench is the one in the
 repository without the patches. It models the reserved scrub frame, and it still takes ``L`` as 64 halves past
-``horizon_half`` while the default of 16 coarse slots gives 32, so its ``forward``, ``clamp`` and ``random`` runs
-fail on the release 1.2 RTL with a clamped departure 32 halves short of the bench's (runs: Sustained rate).
+``horizon_half`` while release 1.2's 16 coarse slots give 32, so its ``forward``, ``clamp`` and ``random`` runs fail
+on the release 1.2 RTL with a clamped departure 32 halves short of the bench's (runs: Sustained rate).
