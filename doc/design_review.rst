@@ -201,10 +201,10 @@ review, and all pass on release 1.3.
    * - M2
      - A coarse insertion in stage 1 bound for record M while it is empty. Without the hold the start would be an empty
        start and M would advance, and the append in the next cycle B would land in a record that now stands for half
-       M + 32 and leave 262 µs late.
+       M + 2 × ``COARSE_SLOTS`` and leave one horizon (0.52 ms) late.
      - None
      - The start is held for one frame. The append makes the record non-empty, and in the next cycle A the start goes
-       beside the following append. With this term removed the check that an append lies in halves M to M + 31 fails
+       beside the following append. With this term removed the check that an append lies in the horizon fails
        in the first such start (cycle 333 of the directed case).
      - Directed case of a flow that opens record 2 at the full input rate across the start (offsets 9 and 10), and
        rounds 8 to 15 of the start hold phase of the ``coarse`` run, of which rounds 12 and 13 meet the hold. Each
@@ -233,13 +233,14 @@ review, and all pass on release 1.3.
        way, ``coarse`` 28 and ``random +seed=2`` 3.
    * - M5
      - The finish cycle, record index wrap and the clamp. A record is cleared and M advances while an insertion for
-       half M or for M + 32 (the same record) is on its way, or a clamped departure lands in record M at its start.
+       half M or for M + 2 × ``COARSE_SLOTS`` (the same record) is on its way, or a clamped departure lands in record
+       M at its start.
      - None
      - The finish waits for a stage-1 insertion into half M (a full 19-bit compare). A clamped departure lies in half
-       M + 31 at the latest for the M the front end used, and M only moves forward, so no append reaches half M + 32
-       before M has advanced. The record appended first after the wrap writes its head afresh. Every half compare is
-       an equality or a signed difference modulo 2\ :sup:`19`, a multiple of the 32 records, so the wrap of ``now``
-       changes nothing.
+       M + 2 × ``COARSE_SLOTS`` - 1 at the latest for the M the front end used, and M only moves forward, so no
+       append reaches half M + 2 × ``COARSE_SLOTS`` before M has advanced. The record appended first after the wrap
+       writes its head afresh. Every half compare is an equality or a signed difference modulo 2\ :sup:`19`, a
+       multiple of the record count, so the wrap of ``now`` changes nothing.
      - ``coarse`` run (about 39 turns of the coarse wheel) and the append check in the coarse wheel. The wrap of
        ``now`` is not covered at the slice.
    * - M6
