@@ -37,6 +37,23 @@ scratch benches are not kept in the repository. The runs of the project's own be
 front-end unit bench, the slice bench and the top bench, as release 1.3's patches make them) were written after the
 review, and all pass on release 1.3.
 
+Rows C1 to C10 come from a review of the change of the coarse wheel from 16 to 32 slots, which doubles the pacing
+horizon to 0.52 ms. Every figure that follows from the slot count was worked through at 32 slots in
+``pcr_coarse_wheel``, ``pcr_wheel_place``, ``pcr_flow_state`` and ``pcr_slice``, and against the plan, the interface
+(Departure time, Migration start and Release timing) and the slice documents. The cases cover the record count and
+index, the half arithmetic and its wrap, the clamp limit, the migration start and walk against a 16.4 µs coarse slot,
+the scrub's stale rule against the longer horizon, the release lookahead and the top's merge. The RTL was simulated in
+a scratch copy with its default set to 32 and was left unchanged in the repository. In that copy the slice bench, with
+its horizon, record count and record index set for 64 halves, passed the eleven runs of the sign-off's bench check,
+``sustained`` and ``random`` with seeds 3 to 6, and the front-end and back-end unit benches passed every run. The top
+bench was run on the same copy. Three runs were added to the copy of the slice bench for the review: ``horizon_last``
+(departures at ``L`` - 1 ns, at ``L`` and within the last 16,385 ns of the horizon, in three rounds),
+``horizon_clamp`` (3,000 descriptors, half of them clamped, while M moves) and ``horizon_cascade`` (every record
+migrating while one descriptor every two cycles goes in). Each of them fails on a copy with the clamp limit one half
+short and on a copy with a record index one bit short. No fault of the RTL was found at 32 slots. Row C2 finds that
+the parameter works only at 16, 32 or 64, rows C4, C8 and C9 correct the documents, and C10 gives the benches and the
+model that still hold the 16-slot horizon. The review's scratch benches are not kept in the repository.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -531,3 +548,136 @@ review, and all pass on release 1.3.
      - The eight review bench runs in the four-state simulator, with no unknown control signal after ``rst``. A copy
        without the reset of ``scrub_banks`` fails there and passes in Verilator. Scan shift check of the changed
        netlist.
+   * - C1
+     - Record count and index at 32 slots. ``RECORDS`` is 64 and ``RECORD_BITS`` 6, so record M is ``half[5:0]`` and an
+       append goes to ``ins_append_half[5:0]``. With M = 71 and ``now`` at 568,096 ns, ``L`` is 1,105,920 ns. A
+       departure at ``L`` - 1 ns lies in half 134, record 6, which held half 70 and was cleared by the finish that moved
+       M to 71. One at ``L`` - 8,193 ns lies in half 133, record 5.
+     - None
+     - None needed. Appends lie in halves M to M + 63, so a record never holds two halves, and the checks of this in
+       ``pcr_coarse_wheel`` (line 313) and ``pcr_wheel_place`` (line 257) never fired. Each record is 43 bits behind its
+       own clock gate, 64 gates in all. The record multiplexers grow from 32 to 64 inputs, and their timing was not
+       checked in this review.
+     - ``horizon_last`` of the review bench in three rounds (M = 2, 71 and 141): 78 descriptors with exact departures, 6
+       of them clamped, all through the coarse wheel and released in order. The horizon-edge runs of the slice bench (a
+       descriptor due in the last coarse slot).
+   * - C2
+     - ``COARSE_SLOTS`` = 24, which the plan allowed (16 to 64). ``RECORD_BITS`` is then ``$clog2(48)`` = 6, so the
+       halves whose index modulo 64 is 48 to 63 map to records that do not exist, and 2\ :sup:`19` halves are no
+       multiple of 48. A copy built at 24 slots, with the review bench at 48 halves, loses the descriptors in halves 48
+       and 49 of ``horizon_last`` (M = 2, ``L`` at 409,600 ns): ``half 48 starts to migrate in cycle 6734, but no
+       evt_migrate by cycle 6742``, then ``not drained within 60000 cycles: 17 descriptors unreleased``.
+     - Low
+     - No RTL change, since the derivative is built at 32. The plan and the slice document (Coarse wheel and migration)
+       now allow 16, 32 or 64 only. A check of ``COARSE_SLOTS`` at elaboration in ``pcr_coarse_wheel`` (lines 54 and 55)
+       would stop a build at any other value.
+     - ``horizon_last``, ``horizon_clamp`` and ``coarse`` of the review bench on the 24-slot copy, which all fail. The
+       project's benches build the default alone.
+   * - C3
+     - Placement against M and the wrap of the half index. ``pcr_wheel_place`` takes a departure as coarse when
+       ``head_half - horizon_half`` is not negative, 0 to 63 at 32 slots. A descriptor clamped to ``L`` - 1 ns with M =
+       m can reach stage 0 after M has become m + 1, a departure at the start of half M goes to record M while that
+       record may be migrating, and one 1 ns earlier goes to the fine wheel. The 19-bit half index wraps every
+       2\ :sup:`32` ns.
+     - None
+     - None needed. That descriptor is then 62 halves ahead and goes to record m + 63, since M only moves forward. An
+       append to record M during its migration is taken up by the walker as in row M3, and the finish waits for a
+       stage-1 insertion into half M. 2\ :sup:`19` is a multiple of 64, so every record number and every half difference
+       is the same across the wrap.
+     - ``horizon_clamp`` (1,428 appends to half M + 63 while M moved on by about 29 halves) and ``horizon_cascade`` of
+       the review bench, and ``coarse`` and ``random`` of the slice bench at 32 slots. The wrap of ``now`` is not
+       covered at the slice, as in row M5.
+   * - C4
+     - The clamp limit in the flow-state pipeline. ``limit_half`` is ``horizon_half`` + 64, registered from stage 4
+       (line 182 of ``pcr_flow_state``). Stage 5 compares both candidate departures and ``last`` with ``L``, and stage 6
+       clamps to ``{limit_half - 1, 13'h1fff, 8'h00}``, that is ``L`` - 1 ns. One flow was sent departures of ``L`` - 1
+       ns, ``L`` - 1/256 ns, ``L`` and ``L`` - 1 + 1/256 ns with M held. The third is clamped to ``L`` - 1 ns, 255/256
+       ns below the departure before it, while the slice document (Lookahead) said that a flow's departures never
+       decrease.
+     - Low
+     - No RTL change. The clamped entry lies in the same nanosecond and 64 ns slot as the one before and is linked
+       behind it, so flow order and ``rel_time`` hold. The slice document now says that departures never decrease in
+       whole nanoseconds and that only the clamp takes one back, by less than 1 ns.
+     - ``horizon_last`` (flow 207 in each round), ``horizon_clamp`` (1,498 of 3,000 clamped, at 255.99 ns and 9 ns a
+       byte) and ``horizon_cascade`` (455 clamps). A copy with the limit one half short fails all three,
+       ``horizon_last`` with ``evt_clamp for descriptor 0, which cannot be clamped`` and ``horizon_cascade`` with
+       ``descriptor 2047 of flow 900: rel_time 532479 ns outside 540671 to 540671 ns``. The front-end unit bench's
+       ``clamp`` run at 64 halves. The horizon-edge runs of the slice bench (descriptors that clamp).
+   * - C5
+     - The stale ``last`` against the longer horizon. ``L`` now lies up to 540,672 ns ahead of ``now``. A ``last`` more
+       than 2\ :sup:`31` ns old reads as ahead of ``now``, and one whose age lies within 540,672 ns of 2\ :sup:`32` ns
+       reads as below ``L``, so it would be honoured and delay its flow by up to the horizon.
+     - None
+     - None needed. A ``last`` written by a descriptor lies at most 540,671 ns ahead of ``now``, far inside 2\ :sup:`30`
+       ns, so the scrub's test (line 255 of ``pcr_flow_state``, an age over 2\ :sup:`30` and under 2\ :sup:`31` ns)
+       never replaces a valid one. The scrub replaces every ``last`` whose age has passed 2\ :sup:`30` ns within 263,158
+       cycles, and a word reaches 2\ :sup:`31` ns only if a rate write of its flow meets every visit in between, about
+       3,700 of them at 1.111 ns a cycle. Even such a word is taken as stale by the descriptor path until its age passes
+       2\ :sup:`32` ns less 540,672 ns. The slice front-end document (Departure, clamp and stale rule) now gives this
+       bound.
+     - Front-end unit bench at 32 slots with its limit at 64 halves, all eight runs: ``clamp`` with lasts that read as 2
+       ms ahead, beyond ``L`` at 16 to 64 slots, and ``scrub``, ``sustained`` and ``visits``, whose final jump makes a
+       missed ``last`` read as 100 µs ahead, inside ``L`` at every slot count. The slice bench's ``scrub`` run at 32
+       slots.
+   * - C6
+     - Migration start and walk against a 16.4 µs coarse slot, with twice the records. A half is 8,192 ns and a coarse
+       slot two halves at any slot count, so the window of 7,373 cycles and the bound of 4\ *n* + 4 cycles for a record
+       of *n* entries (at most 1,024) do not change. The coarse wheel has no occupancy search. M steps one record at
+       each start, an empty record in a single cycle A, and only once ``now`` has reached half M - 1.
+     - None
+     - None needed. The longer horizon lets an entry wait longer in the coarse wheel but adds no work to a half.
+     - ``horizon_cascade`` of the review bench, with ``now`` moving about 1.11 ns a cycle and one descriptor every two
+       cycles for 532,800 cycles (72 halves), 265,955 descriptors in all. One in 192 went to paced flows up to 0.59 ms
+       ahead, and one in 2,048 was clamped. Every one of the 64 records took appends and migrated with entries at least
+       twice while the insertion went on, ``late`` never rose and the allocator never ran empty. The release schedule
+       model timed every release and migration with no difference. A copy whose record index is one bit short, so that
+       halves M and M + 32 share a record, fails it on the release's assertion that nothing leaves before its slot is
+       due (line 743 of ``pcr_release``). The horizon-edge runs of the slice bench (every coarse slot cascading at one
+       descriptor every two cycles).
+   * - C7
+     - Release lookahead, ``rel_time`` and the top's merge. The release searches the 256 fine slots and holds half M by
+       a 19-bit compare (``migrating_half``). It rebuilds ``rel_time`` from the 22-bit departure kept in the head and
+       link words, which must lie within 2\ :sup:`21` ns of the slot's start. The top merges the four slices by the sign
+       of the 32-bit difference of their ``rel_time``.
+     - None
+     - None needed. No field of the release or of the top is sized from the slot count. The walker places each entry in
+       its own slot (``{M, departure[12:6]}``), so a migrated departure lies in the slot that it leaves from. Two
+       released times are both due, so they differ by far less than 2\ :sup:`31` ns. ``pcr_top`` instantiates the slices
+       without a parameter, so the default of ``pcr_slice`` sets all four.
+     - The slice bench's runs at 32 slots, whose release schedule model times every release, and the not-early and
+       ``rel_time`` checks of every run above. The top bench at 32 slots, whose ``workload`` and ``latency`` runs and
+       eight more pass with its 16-slot constants left in it (row C10).
+   * - C8
+     - The interface (Departure time) said that M trails ``now`` by about two halves. M is one or two halves after the
+       half that holds ``now``, since it advances only once ``now`` has reached half M - 1 and ``late`` rises once
+       ``now`` reaches half M, so ``L`` lies 64 to 66 halves ahead. It also said that a departure more than ``L`` ahead
+       of ``now`` is clamped, which takes the limit for a distance.
+     - Low
+     - The interface now gives M as one or two halves after the half of ``now``, ``L`` as more than 524,288 ns and at
+       most 540,672 ns ahead of ``now``, and the clamp by its rule alone. The plan gives the same range.
+     - Documents. ``horizon_last`` found ``L`` 537,824 to 539,872 ns ahead of ``now`` with M two halves after it.
+   * - C9
+     - The documents still gave the 16-slot figures. The plan had ``COARSE_SLOTS`` = 16 with 32 records over 0.26 ms and
+       ``L`` at M + 32, the interface ``L`` at half M + 32 and 0.26 to 0.28 ms ahead of ``now``, the slice front-end
+       document 32 halves from a default of 16, and rows M2 and M5 M + 32, M + 31, 262 µs and 32 records. A bench or
+       model written from them clamps 32 halves early.
+     - Medium
+     - All now give 32 slots, 64 records, ``L`` at half M + 64 and 0.52 ms, and the slice document has a table of the
+       coarse wheel's figures. The run records keep the figures of their own releases.
+     - Documents. The horizon-edge runs of the slice bench check ``L`` at 64 halves.
+   * - C10
+     - The benches and the model still hold the 16-slot horizon. On the RTL with its default at 32 the slice bench
+       (``HORIZON_HALVES`` = 32, and 32 records with a five-bit index and a limit of M + 32 in its release schedule
+       model) fails ``coarse`` and ``random`` with seeds 1 and 2, first with ``ERROR cycle 7922: no evt_clamp for
+       descriptor 74, which must be clamped``. The front-end unit bench fails ``forward``, ``clamp`` and ``random`` with
+       a clamped departure 32 halves beyond its own (``got valid 1 time 0019dfff00 clamped 1`` against ``expected time
+       0015dfff00``). The top bench fails ``coarse`` and ``review`` (``case 7: 12 descriptors not sent by cycle 6034``).
+       With its own constant at 64 halves it still fails them, on the cases that the reference model wrote at
+       ``COARSE_SLOTS`` = 16 (``flow 033: bench bounds 0008d37ff8..0008dd7ff8, model bounds 00051fff00..00053fff00``).
+       Its ``records`` run passes, but was written for 32 records.
+     - Medium
+     - No RTL change. The benches and the model must take 2 × ``COARSE_SLOTS`` = 64 halves and 64 records, and the
+       model's cases for the top bench must be written again. With those constants in the scratch copy, the slice bench
+       and both unit benches pass every run.
+     - The slice, top and front-end unit benches at 32 slots, once changed, and the horizon-edge runs of the slice
+       bench.
