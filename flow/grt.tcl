@@ -35,6 +35,11 @@ if {[info exists scan_clock_branches]} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# timing repair sizes down cells that have slack, the scan enable's buffers among them, so slews are repaired again
+if {[run_hook repair_design] eq ""} {
+    repair_design
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 check_legal_placement $reports/grt_check_placement.rpt
