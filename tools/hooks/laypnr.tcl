@@ -27,6 +27,7 @@ proc hook_clock_tree {} {
 proc hook_routed_repair {} {
     repair_routed_timing -skip_layers -hold_margin $::routed_hold_margin \
         -extract_args [list -ext_model_file $::extraction_rules] \
+        -design_args [list -case_ports -slew_margin $::slew_margin] \
         -route_args [list -output_drc $::reports/route_drc.rpt -top_routing_layer $::route_top_layer]
 }
 
