@@ -30,6 +30,7 @@
   "bench": {
     "top": "pcr_slice_tb",
     "files": [
+      "tb/pcr_slice_release_check.sv",
       "tb/pcr_slice_tb.sv"
     ],
     "inc": [],

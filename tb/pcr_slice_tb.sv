@@ -84,6 +84,21 @@ module pcr_slice_tb;
     .evt_migrate (evt_migrate)
   );
 
+  // release schedule check from the interface's rules
+  pcr_slice_release_check release_check (
+    .clk        (clk),
+    .rst        (rst),
+    .ins_valid  (ins_valid),
+    .ins_data   (ins_data),
+    .ins_credit (ins_credit),
+    .evt_insert (evt_insert),
+    .now        (now),
+    .rel_valid  (rel_valid),
+    .rel_data   (rel_data),
+    .rel_time   (rel_time),
+    .rel_credit (rel_credit)
+  );
+
   // clock
   real period_ns;
 
@@ -2717,7 +2732,8 @@ module pcr_slice_tb;
              test_name, cycle, total_released, exact_checks, rate_checks, rate_scrub_waits, scrub_frames);
     $display("release schedule: %0d releases, %0d insertions and %0d migrations timed, %0d differences",
              schedule.released, schedule.inserted, schedule.migrated, schedule.errors);
-    if (errors == 0 && schedule.errors == 0) begin
+    release_check.report();
+    if (errors == 0 && schedule.errors == 0 && release_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
