@@ -46,7 +46,8 @@
       "+test=bypass",
       "+test=rated",
       "+test=start",
-      "+test=starve"
+      "+test=starve",
+      "+test=search"
     ]
   },
   "spec": "doc/plan.rst",

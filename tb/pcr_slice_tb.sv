@@ -1988,6 +1988,60 @@ module pcr_slice_tb;
     end
   endtask
 
+  // A one-entry slot of half M - 1 sent once record M has begun to migrate, behind the walk's slot and before the
+  // slots that the migration opens in every frame, so that only a full search from the release position reaches it.
+  task automatic run_search();
+    longint half_now;
+    longint record_ns;
+    int     entries;
+    int     lead_ns;
+    int     delay;
+    int     first;
+    entries = 128;
+    lead_ns = 192;
+    delay = 8;
+    void'($value$plusargs("entries=%d", entries));
+    void'($value$plusargs("lead_ns=%d", lead_ns));
+    void'($value$plusargs("delay=%d", delay));
+    now_step = 284;
+    apply_reset(20);
+    push_rate(60, RATE_ONE);
+    push_rate(61, RATE_ONE);
+    push_rate(62, RATE_ONE);
+    wait_init();
+
+    half_now = half_of(now_abs);
+    wait_horizon(half_now + 2);
+    move_now(half_start_ns(half_now + 1) - 600, 4096);
+    record_ns = half_start_ns(half_now + 2);
+    place_at(60, record_ns - 8192 + 64 + 1);
+    place_at(62, record_ns + 1);
+    for (int k = 1; k < entries; k++) begin
+      void'(push_desc(62, 64));
+    end
+    wait_inserted();
+
+    // the slot of flow 61 is sent once now is in half M - 1
+    rated_migrate.delete();
+    rated_watch = 1'b1;
+    move_now(record_ns - 8192, 284);
+    now_step = 284;
+    run(delay);
+    first = next_index;
+    place_at(61, record_ns - 8192 + lead_ns + 1);
+    drain_watching(61, 284, 40000);
+    rated_watch = 1'b0;
+    $display("search: the slot of flow 61 left %0d cycles after it came due, %0d entries migrated from cycle %0d to %0d",
+             train_worst, rated_migrate.size(), rated_migrate.size() > 0 ? rated_migrate[0] : -1,
+             rated_migrate.size() > 0 ? rated_migrate[$] : -1);
+    if (!desc_exact[first]) begin
+      error($sformatf("descriptor %0d not held to the exact latency", first));
+    end
+    if (rated_migrate.size() == 0 || rated_migrate[$] <= desc_release[first] - train_worst) begin
+      error("record M had finished migrating when the slot of flow 61 came due");
+    end
+  endtask
+
   // migration start model
   localparam int START_LAG = 3;
   localparam int START_FIRST_MOVE = 6;
@@ -2723,6 +2777,7 @@ module pcr_slice_tb;
       "bypass": run_bypass();
       "rated": run_rated();
       "starve": run_starve();
+      "search": run_search();
       "start": run_start();
       "sustained": run_sustained();
       default: error($sformatf("unknown test %s", test_name));
