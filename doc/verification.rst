@@ -376,6 +376,31 @@ and ``eco/30-scrub-bench.patch`` applied after the RTL patch ``eco/20-scrub-rtl.
 ``+test=sustained`` to the slice bench's. The slice bench's ``sustained`` run and the top bench's ``rated`` run fail on
 the release 1.2 RTL and pass on release 1.3 (runs: Sustained rate).
 
+Release at the slice ports
+--------------------------
+
+The slice bench holds every release of the slice to the cycle with its release schedule model, which keeps the
+structure of the RTL. Two further items judge the release from the interface document alone (Slice bench, section
+Release schedule check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or run
+     - What it holds the slice to
+     - Seen failing on
+   * - Release schedule check, every run of the slice bench
+     - The release rules of the interface (Release timing): not before the slot, a credit held, the spacing, flow,
+       slot and list order, *d* + 2 for a slot that comes due after a quiet spell, 14 cycles plus the allowance for
+       migration starts from a release to the next due descriptor, 3 cycles from a credit pulse, and every
+       descriptor released by the end of the run
+     - Six copies of the release with one fault each, every one in at least four runs (runs: Release schedule check)
+   * - ``search`` run of the slice bench
+     - A slot due while record M migrates, reached only through a full search that sees the migration's openings,
+       leaves in *d* + 2 (design review row D11)
+     - A copy of the release that drops a full search for any opening and keeps the new switch rule, where the slot
+       leaves 96 cycles after it came due
+
 Limits
 ------
 
@@ -392,7 +417,9 @@ The top bench does not check the release of a slot that comes due within 16
 cycles of another release of its slice to the cycle. The slice bench does: its
 release schedule model gives the cycle of every release, insertion and migration
 of the slice from the bench's inputs, and every run compares them exactly (Slice
-bench, section Release schedule model). The reference model gives the departure
+bench, section Release schedule model). Because that model keeps the RTL's
+structure, the bench's release schedule check judges the same releases again
+from the interface's rules at the ports. The reference model gives the departure
 rule, the placement and the bounds on M, ``last`` and the migration time, and has
 no model of the release's search chain, lookahead or prefetch queue.
 
@@ -414,7 +441,9 @@ this, with the second of two one-entry slots released 97 cycles after it came
 due where the exact latency check requires 2. The release now keeps a search
 whose result lies before every slot opened during it, ``starve`` releases the
 slot after 2 cycles, and the run is in the slice's sign-off run list (runs:
-Release starved by migration, Release during migration).
+Release starved by migration, Release during migration). ``starve`` reaches its
+second slot by a switch, and the slice bench's ``search`` run adds a slot that
+only a kept full search reaches during the migration (runs: Release schedule check).
 
 Mutants
 -------

@@ -21,3 +21,5 @@ Sustained rate records the runs that hold a slice to one descriptor every two cy
 release 1.2 and passed on release 1.3.
 Release starved by migration records the slice bench's ``starve`` run as it failed on the release 1.1 RTL, and the
 candidate fix that Release during migration then made.
+Release schedule check records the slice bench's check of the release written from the interface alone, the faulty
+copies of the release it failed on, and the ``search`` run of design review row D11.

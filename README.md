@@ -81,9 +81,12 @@ Open:
   whole layout behind them. The ECO flow stops on a new clock gate or a changed clock.
 - The released front-end unit bench fails three runs on release 1.2's tree (its clamp limit assumed 64 halves);
   release 1.3's patch corrects it, and the test command runs it on the patched copy only.
-- A slot due during a migration that only a full search can reach is covered by the release schedule model in the
-  random and `coarse` runs, not by a directed run (design review row D11). The slice bench's release schedule model
-  keeps the RTL's structure, so it would share a fault written into both.
+- The slice bench's release schedule model keeps the RTL's structure, so it would share a fault written into both.
+  The release schedule check beside it is written from the interface alone, but holds the interval between releases
+  only to the widest bound the interface states and leaves out descriptors that may have come through the coarse
+  wheel. Design review row D11 still names no directed run, though the slice bench's `search` run is one (run record
+  Release schedule check).
+- The slice's sign-off run list holds twelve runs, the most that sign-off allows, and `sustained` is not among them.
 - The DRC deck judges a sample of windows of each die, as given in the targets.
 - The hand-off accepts a whole sign-off run whatever its verdict, and the timing models have not been read by a
   chip-level timer. The models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds
