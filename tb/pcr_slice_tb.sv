@@ -8,7 +8,8 @@ module pcr_slice_tb;
   localparam int     MAX_ERRORS = 20;
   localparam int     TRAIN_CYCLES = 16;
   localparam longint NS = 256;
-  localparam logic [18:0] HORIZON_HALVES = 19'd32;
+  localparam int     COARSE_SLOTS = 32;
+  localparam logic [18:0] HORIZON_HALVES = 19'(2 * COARSE_SLOTS);
 
   localparam logic [23:0] RATE_QUARTER = 24'h004000;
   localparam logic [23:0] RATE_HALF = 24'h008000;
@@ -66,7 +67,7 @@ module pcr_slice_tb;
   );
 
   // release schedule model
-  pcr_slice_schedule schedule (
+  pcr_slice_schedule #(.RECORDS(2 * COARSE_SLOTS)) schedule (
     .clk         (clk),
     .rst         (rst),
     .ins_valid   (ins_valid),
@@ -1273,8 +1274,9 @@ module pcr_slice_tb;
     for (int i = 0; i < 24; i++) begin
       void'(push_desc(104 + i % 4, random_range(200, 2000)));
     end
+    // the rate follows the horizon, so that most of the departures 1 to 2 horizons ahead are clamped
     for (int f = 180; f < 192; f++) begin
-      push_rate(f, RATE_EIGHT);
+      push_rate(f, 24'(HORIZON_HALVES) << 14);
     end
     run(40);
     rel_hold = 1'b1;
@@ -2745,7 +2747,9 @@ module pcr_slice_tb;
 endmodule
 
 // release schedule model
-module pcr_slice_schedule (
+module pcr_slice_schedule #(
+  parameter int RECORDS
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        ins_valid,
@@ -2763,7 +2767,7 @@ module pcr_slice_schedule (
   input  logic        evt_migrate
 );
 
-  localparam int RECORDS = 32;
+  localparam int RECORD_BITS = $clog2(RECORDS);
   localparam int MAX_ERRORS = 20;
 
   localparam logic [1:0] KIND_DESC = 2'd0;
@@ -3061,12 +3065,12 @@ module pcr_slice_schedule (
     logic        fine_link;
     logic [9:0]  fine_link_ptr;
     logic        ins_append;
-    logic [4:0]  record_ins;
+    logic [RECORD_BITS-1:0] record_ins;
     logic        ins_commit;
     logic        ins_commit_head;
     logic [25:0] now_slot;
     logic [18:0] now_half;
-    logic [4:0]  record_m;
+    logic [RECORD_BITS-1:0] record_m;
     logic [18:0] horizon;
     logic        mig_commit;
     logic        mig_commit_head;
@@ -3241,7 +3245,7 @@ module pcr_slice_schedule (
     // migration commit and the release's close
     now_slot = now_q[39:14];
     now_half = now_q[39:21];
-    record_m = half[4:0];
+    record_m = half[RECORD_BITS-1:0];
     horizon = half;
     mig_commit = !cycle_b && step_c_valid;
     mig_commit_head = step_c_head;
@@ -3261,7 +3265,7 @@ module pcr_slice_schedule (
     fine_link = stage2_valid && stage2_fine && !stage2_head;
     fine_link_ptr = ins_tail_read[1];
     ins_append = stage2_valid && !stage2_fine;
-    record_ins = stage2_half[4:0];
+    record_ins = stage2_half[RECORD_BITS-1:0];
     ins_commit = stage2_valid && stage2_fine;
     ins_commit_head = stage2_head;
 
@@ -3912,14 +3916,14 @@ module pcr_slice_schedule (
     for (int record = 0; record < RECORDS; record++) begin
       if (rst_q) begin
         record_nonempty[record] = 1'b0;
-      end else if (ins_append && record_ins == 5'(record)) begin
+      end else if (ins_append && record_ins == RECORD_BITS'(record)) begin
         if (!record_nonempty[record]) begin
           record_head_ptr[record] = stage2_ptr;
           record_head_dep[record] = stage2_time[21:0];
         end
         record_nonempty[record] = 1'b1;
         record_tail[record] = stage2_ptr;
-      end else if (finish && record_m == 5'(record)) begin
+      end else if (finish && record_m == RECORD_BITS'(record)) begin
         record_nonempty[record] = 1'b0;
       end
     end
@@ -4034,7 +4038,7 @@ module pcr_slice_schedule (
     end else if (stage[7].valid && stage[7].kind == KIND_INIT && stage[7].flow[9:2] == 8'd255) begin
       init_done = 1'b1;
     end
-    limit_half = horizon + 19'd32;
+    limit_half = horizon + 19'(RECORDS);
     for (int i = 7; i > 0; i--) begin
       stage[i] = stage[i - 1];
       stage[i].valid = !rst_q && stage[i - 1].valid;
