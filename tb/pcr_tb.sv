@@ -5,7 +5,8 @@ module pcr_tb;
   localparam realtime SCAN_HALF = 5ns;
   localparam logic [31:0] TIME_INCR_RESET = 32'h011C71C7;
   localparam logic [31:0] ID_VALUE = 32'h50435201;
-  localparam logic [18:0] HORIZON_HALVES = 19'd32;
+  localparam int COARSE_SLOTS = 32;
+  localparam logic [18:0] HORIZON_HALVES = 19'(2 * COARSE_SLOTS);
   localparam logic [31:0] PLL_DIV_RESET = 32'h0000_0212;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
@@ -1996,9 +1997,9 @@ module pcr_tb;
 
   // every coarse record of every slice
   // At 32 ns a cycle, one flow a slice at 8 ns/B with 512-byte descriptors steps its departure by
-  // 4,096 ns, so two descriptors fall in each half from now to the horizon and the rest are clamped
-  // into the record of half M + 31. Each of the 32 records of each slice is appended to while empty
-  // and while it holds entries, then migrates as the time base passes it. A second round with
+  // 4,096 ns, so two descriptors fall in each half from now to the horizon and the last six are
+  // clamped into the record of half M + HORIZON_HALVES - 1. Each record of each slice is appended to
+  // while empty and while it holds entries, then migrates as the time base passes it. A second round with
   // another flow a slice starts 3,000 cycles later, while the records of the first still hold
   // entries. Each slice is offered one descriptor every four cycles, so no queue in front of a slice
   // backs up and the slice reads the flow state within 16 cycles of the acceptance. With the egress
@@ -2018,7 +2019,7 @@ module pcr_tb;
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++)
         set_rate(12'((s << 10) | (40 + round)), 24'h080000);
-      for (int k = 0; k < 70; k++)
+      for (int k = 0; k < 2 * HORIZON_HALVES + 6; k++)
         for (int s = 0; s < 4; s++)
           send(make_desc(12'((s << 10) | (40 + round)), 16'd512), 0);
       traffic_wait();
