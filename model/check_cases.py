@@ -191,8 +191,10 @@ def clamp_order_case():
         bounds = case.desc(cycle, slow, 0xFFFF, FLAG_ON_TIME)
         assert bounds.clamp_certain
         cycle += 1
+    # three quarters of the horizon at the slowest rate, so that the flow clamps on its second descriptor
+    moderate_length = 3 * pm.HORIZON_HALVES * pm.HALF_NS // (4 * 256)
     for index in range(3):
-        bounds = case.desc(cycle + 20 * index, moderate, 750, FLAG_ON_TIME)
+        bounds = case.desc(cycle + 20 * index, moderate, moderate_length, FLAG_ON_TIME)
         assert bounds.clamp_certain == (index > 0)
     cycle += 60
     for index in range(6):
