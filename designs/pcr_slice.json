@@ -45,7 +45,8 @@
       "+test=bypass",
       "+test=rated",
       "+test=start",
-      "+test=starve"
+      "+test=starve",
+      "+test=horizon"
     ]
   },
   "spec": "doc/plan.rst",

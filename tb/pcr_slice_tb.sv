@@ -1975,6 +1975,302 @@ module pcr_slice_tb;
     end
   endtask
 
+  // Horizon edges. L lies HORIZON_HALVES halves past M, so the last coarse slot holds halves M + HORIZON_HALVES - 2
+  // and M + HORIZON_HALVES - 1. With now still and M known every departure below is exact.
+  localparam logic [23:0] RATE_SIXTEEN = 24'h100000;
+  localparam longint      EDGE_FAST_STEP = 65535;
+  localparam longint      EDGE_SLOW_STEP = 1024;
+  localparam longint      EDGE_REMAINDER_NS = 8000;
+  localparam int          EDGE_SLOW_HALVES = 4;
+  localparam longint      CASCADE_STEP = 16384;
+  localparam int          CASCADE_LEAD = 16;
+  localparam int          CASCADE_OFFERS = 24;
+  localparam int          CASCADE_FAR = 4;
+  localparam int          CASCADE_WAIT = 4;
+  localparam int          RECORD_FLOW = 512;
+  localparam int          FAR_FLOW = 768;
+
+  // rel_time of each descriptor, sampled as the checks sample it
+  logic [31:0] edge_rel_time [MAX_DESC];
+
+  always @(posedge clk) begin
+    if (rel_valid === 1'b1 && rel_data[19:0] < MAX_DESC) begin
+      edge_rel_time[rel_data[19:0]] = rel_time;
+    end
+  end
+
+  // rst, then now held in the given half with M known
+  task automatic edge_reset(longint half);
+    now_step = 284;
+    apply_reset(20);
+    wait_init();
+    move_now(half_start_ns(half) + 1000, EDGE_FAST_STEP);
+    wait_horizon(half + 2);
+  endtask
+
+  function automatic longint limit_q8();
+    return (m_sure + longint'(HORIZON_HALVES)) << 21;
+  endfunction
+
+  // Two descriptors that leave the flow's last exactly at target_q8. The first, at 16 ns/B, stops 8 us short and the
+  // second covers the rest with 256 bytes, whose product is the per-byte time itself.
+  task automatic place_exact(int flow, longint target_q8);
+    longint gap;
+    int     length;
+    gap = target_q8 - now_abs;
+    length = int'((gap - EDGE_REMAINDER_NS * NS) / 4096);
+    push_rate(flow, RATE_SIXTEEN);
+    void'(push_desc(flow, length));
+    push_rate(flow, 24'(gap - 4096 * longint'(length)));
+    void'(push_desc(flow, 256));
+  endtask
+
+  // Now runs fast to a few halves before the given time, then slowly enough past it that a coarse descriptor can be
+  // held to the exact latency there.
+  task automatic approach(longint target_q8);
+    move_now(half_start_ns(half_of(target_q8) - EDGE_SLOW_HALVES), EDGE_FAST_STEP);
+    now_step = EDGE_SLOW_STEP;
+    while (now_abs < target_q8 + 64 * NS) begin
+      step();
+    end
+    now_step = 0;
+  endtask
+
+  // first cycle in which now has reached the given time, which it has by now
+  function automatic int due_cycle(longint time_q8);
+    int at;
+    at = cycle;
+    while (at > rst_fall_cycle + 1 && now_at(at - 1) >= time_q8) begin
+      at--;
+    end
+    return at;
+  endfunction
+
+  task automatic expect_exact(int index, string label);
+    if (!desc_released[index] || !desc_exact[index]) begin
+      error($sformatf("%s: descriptor %0d of flow %0d not held to the exact latency", label, index,
+                      desc_data[index][61:52]));
+    end
+  endtask
+
+  task automatic expect_clamps(int start_count, int count, string label);
+    if (clamp_events - start_count != count || clamp_sure - start_count != count) begin
+      error($sformatf("%s: %0d clamps (%0d certain), expected %0d", label, clamp_events - start_count,
+                      clamp_sure - start_count, count));
+    end
+  endtask
+
+  // The first and the last instant of the last coarse slot, and a point in its second half, each released exactly
+  // 2 cycles after its slot comes due. L - 1/256 ns is the last departure that is not clamped.
+  task automatic run_horizon_last();
+    longint limit;
+    longint targets [3];
+    int     first;
+    int     clamps;
+    edge_reset(40);
+    limit = limit_q8();
+    targets[0] = limit - (longint'(2) << 21);
+    targets[1] = limit - (longint'(1) << 21) + 4096 * NS;
+    targets[2] = limit - 1;
+    first = next_index;
+    clamps = clamp_events;
+    foreach (targets[i]) begin
+      place_exact(900 + i, targets[i]);
+    end
+    wait_inserted();
+    expect_clamps(clamps, 0, "last coarse slot");
+    approach(limit);
+    drain(4000);
+    foreach (targets[i]) begin
+      expect_exact(first + 2 * i + 1, "last coarse slot");
+      $display("horizon last: descriptor %0d at %0d ns, L at %0d ns, released in cycle %0d", first + 2 * i + 1,
+               edge_rel_time[first + 2 * i + 1], limit >>> 8, desc_release[first + 2 * i + 1]);
+    end
+  endtask
+
+  // Departures at L - 1 ns, at L and far beyond it, each leaving at L - 1 ns in flow order. Behind a clamped last, one
+  // byte clamps again and zero bytes stay at L - 1 ns. Three halves later the clamp follows the new M, while a
+  // zero-length descriptor of a flow whose last lies at the old L - 1 ns still departs there. The six descriptors of
+  // the slot at L - 1 ns leave one a frame, the first within TRAIN_CYCLES of the slot coming due.
+  task automatic run_horizon_clamp();
+    longint limit;
+    longint later_limit;
+    int     first;
+    int     clamps;
+    int     order [$];
+    int     previous;
+    int     due;
+    edge_reset(40);
+    limit = limit_q8();
+    first = next_index;
+    clamps = clamp_events;
+    place_exact(910, limit - NS);
+    place_exact(911, limit);
+    push_rate(912, RATE_SLOWEST);
+    void'(push_desc(912, 65535));
+    void'(push_desc(912, 1));
+    void'(push_desc(912, 0));
+    for (int i = 0; i < 4; i++) begin
+      void'(push_desc(913, 100));
+    end
+    wait_inserted();
+    expect_clamps(clamps, 3, "clamp");
+
+    move_now(now_ns() + 3 * 8192, EDGE_FAST_STEP);
+    wait_horizon(half_of(now_abs) + 2);
+    later_limit = limit_q8();
+    void'(push_desc(912, 65535));
+    void'(push_desc(910, 0));
+    wait_inserted();
+    expect_clamps(clamps, 4, "clamp after M moved");
+
+    approach(limit);
+    due = due_cycle(limit - 64 * NS);
+    approach(later_limit);
+    drain(4000);
+
+    for (int index = first; index < next_index; index++) begin
+      if (desc_dep_lo[index] >>> 8 == (limit >>> 8) - 1) begin
+        order.push_back(index);
+      end
+    end
+    order.sort() with (desc_release[item]);
+    if (order.size() != 6) begin
+      error($sformatf("clamp: %0d descriptors at L - 1 ns, expected 6", order.size()));
+    end else begin
+      if (desc_release[order[0]] > due + TRAIN_CYCLES) begin
+        error($sformatf("clamp: the slot at L - 1 ns came due in cycle %0d, its first descriptor left in cycle %0d", due,
+                        desc_release[order[0]]));
+      end
+      previous = desc_release[order[0]];
+      foreach (order[i]) begin
+        if (desc_release[order[i]] > previous + 2) begin
+          error($sformatf("clamp: descriptor %0d left %0d cycles after the one before at L - 1 ns", order[i],
+                          desc_release[order[i]] - previous));
+        end
+        previous = desc_release[order[i]];
+      end
+      $display("horizon clamp: %0d descriptors at %0d ns, slot due in cycle %0d, released in cycles %0d to %0d",
+               order.size(), (limit >>> 8) - 1, due, desc_release[order[0]], previous);
+    end
+    expect_exact(next_index - 2, "clamp after M moved");
+  endtask
+
+  // Every record holds entries from one chain and from a flow of its own. Now then turns the whole coarse wheel at
+  // 64 ns a cycle. From CASCADE_LEAD cycles before each record starts to migrate, a descriptor is offered every two
+  // cycles: appends to that record's flow, and a few to a far flow in the last coarse slot, whose two records have
+  // just migrated. No offer may wait, and every descriptor must leave within a full search of its slot coming due,
+  // 2 cycles more for each release in between.
+  task automatic run_horizon_cascade();
+    longint m;
+    longint boundary;
+    longint origin_now;
+    longint slot_q8;
+    int     origin;
+    int     first;
+    int     stream;
+    int     clamps;
+    int     flow;
+    int     wait_worst;
+    int     late;
+    int     late_worst;
+    int     ahead;
+    int     count;
+    int     released_at [$];
+    bit     reported;
+    now_step = 284;
+    apply_reset(20);
+    push_rate(920, RATE_EIGHT);
+    for (int j = 0; j < HORIZON_HALVES; j++) begin
+      push_rate(RECORD_FLOW + j, RATE_SIXTEEN);
+      push_rate(FAR_FLOW + j, RATE_SIXTEEN);
+    end
+    wait_init();
+    move_now(half_start_ns(40) + 1000, EDGE_FAST_STEP);
+    wait_horizon(42);
+    m = m_sure;
+
+    // two chain entries and one of the record's own flow in each record
+    first = next_index;
+    clamps = clamp_events;
+    void'(push_desc(920, int'((half_start_ns(m) + 100 - now_ns()) / 8)));
+    for (int k = 1; k < 2 * HORIZON_HALVES; k++) begin
+      void'(push_desc(920, 512));
+    end
+    for (int j = 0; j < HORIZON_HALVES; j++) begin
+      void'(push_desc(RECORD_FLOW + j, int'((half_start_ns(m + j) + 6000 - now_ns()) / 16)));
+    end
+    wait_inserted();
+    expect_clamps(clamps, 0, "cascade");
+
+    // record m + j starts to migrate once now has reached half m + j - 1
+    stream = next_index;
+    now_step = CASCADE_STEP;
+    origin = cycle + 1;
+    origin_now = now_abs + CASCADE_STEP;
+    for (int j = 0; j < HORIZON_HALVES; j++) begin
+      boundary = half_start_ns(m + j - 1) * NS;
+      while (now_abs + CASCADE_LEAD * CASCADE_STEP < boundary) begin
+        step();
+      end
+      for (int k = 0; k < CASCADE_OFFERS; k++) begin
+        flow = k % 2 == 1 && k < 2 * CASCADE_FAR ? FAR_FLOW + j : RECORD_FLOW + j;
+        if (k == 1) begin
+          void'(push_desc(flow, int'((half_start_ns(half_of(now_abs) + HORIZON_HALVES) + 1000 - now_ns()) / 16)));
+        end else begin
+          void'(push_desc(flow, 0));
+        end
+        run(2);
+      end
+    end
+    drain(20000);
+    expect_clamps(clamps, 0, "cascade");
+
+    // offers
+    wait_worst = 0;
+    reported = 1'b0;
+    for (int index = stream; index < next_index; index++) begin
+      wait_worst = maximum(wait_worst, desc_dispatch[index] - desc_offer[index]);
+      if (desc_dispatch[index] - desc_offer[index] > CASCADE_WAIT && !reported) begin
+        error($sformatf("cascade: offer of cycle %0d waited %0d cycles", desc_offer[index],
+                        desc_dispatch[index] - desc_offer[index]));
+        reported = 1'b1;
+      end
+    end
+
+    // lateness, with now at a constant step from cycle origin on
+    for (int index = first; index < next_index; index++) begin
+      released_at.push_back(desc_release[index]);
+    end
+    released_at.sort();
+    late_worst = 0;
+    count = 0;
+    reported = 1'b0;
+    for (int index = first; index < next_index; index++) begin
+      slot_q8 = longint'(edge_rel_time[index] & ~32'd63) * NS;
+      late = desc_release[index] - origin - int'((slot_q8 - origin_now + CASCADE_STEP - 1) / CASCADE_STEP);
+      ahead = 0;
+      foreach (released_at[i]) begin
+        ahead += int'(released_at[i] >= desc_release[index] - late && released_at[i] < desc_release[index]);
+      end
+      late_worst = maximum(late_worst, late - 2 * ahead);
+      count++;
+      if (late > TRAIN_CYCLES + 2 * ahead && !reported) begin
+        error($sformatf("cascade: descriptor %0d left %0d cycles after its slot came due, %0d releases in between",
+                        index, late, ahead));
+        reported = 1'b1;
+      end
+    end
+    $display("horizon cascade: %0d descriptors, %0d offered one every two cycles and sent at most %0d cycles late, released at most %0d cycles after the slot came due beyond 2 a release in between",
+             count, next_index - stream, wait_worst, late_worst);
+  endtask
+
+  task automatic run_horizon();
+    run_horizon_last();
+    run_horizon_clamp();
+    run_horizon_cascade();
+  endtask
+
   // migration start model
   localparam int START_LAG = 3;
   localparam int START_FIRST_MOVE = 6;
@@ -2710,6 +3006,10 @@ module pcr_slice_tb;
       "bypass": run_bypass();
       "rated": run_rated();
       "starve": run_starve();
+      "horizon": run_horizon();
+      "horizon_last": run_horizon_last();
+      "horizon_clamp": run_horizon_clamp();
+      "horizon_cascade": run_horizon_cascade();
       "start": run_start();
       "sustained": run_sustained();
       default: error($sformatf("unknown test %s", test_name));
