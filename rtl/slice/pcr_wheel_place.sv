@@ -1,5 +1,5 @@
 module pcr_wheel_place #(
-  parameter int COARSE_SLOTS = 16
+  parameter int COARSE_SLOTS = 32
 ) (
   input  logic        clk,
   input  logic        rst,
