@@ -47,7 +47,7 @@
       "+test=rated",
       "+test=start",
       "+test=starve",
-      "+test=search"
+      "+test=horizon"
     ]
   },
   "spec": "doc/plan.rst",
