@@ -408,10 +408,14 @@ model that still hold the 16-slot horizon. The review's scratch benches are not 
        in ``coarse``). A variant of ``starve`` in a scratch bench that places flow 61 only after the migration has
        begun also passes on that copy, since the insertion is loaded directly.
      - Low
-     - Closed by naming the release schedule model in all runs as the cover of D1, whose ``coarse`` run fails on
-       that copy. A run in which a slot due during a migration can be reached only through a full search was not
-       added.
-     - ``starve`` variants, the nine named runs and ``random`` seeds 1 to 30 on the copy (runs: Release review).
+     - Closed first by naming the release schedule model in all runs as the cover of D1, whose ``coarse`` run fails
+       on that copy. The ``search`` run, which the sign-off list runs after ``starve``'s own phase, now sends a
+       one-entry slot of half M - 1 once record M has begun to migrate, behind the walk's slot, so that only a full
+       search kept beside the migration's openings reaches it. On the copy it leaves 96 cycles late, and the release
+       schedule check stops the run (``released in cycle 1833, its slot came due in cycle 1737 and the interface
+       gives d + 2``).
+     - ``search`` (runs: Release schedule check), ``starve`` variants, the nine named runs and ``random`` seeds 1 to
+       30 on the copy (runs: Release review).
    * - E1
      - Descriptors of bank 0 in every frame, and one descriptor of bank 1 in each period, issued in frames 508 to 511.
        Every period uses two banks, which the interface (Slice ports) and the slice front-end document (Scrub) gave
@@ -676,8 +680,8 @@ model that still hold the 16-slot horizon. The review's scratch benches are not 
        ``COARSE_SLOTS`` = 16 (``flow 033: bench bounds 0008d37ff8..0008dd7ff8, model bounds 00051fff00..00053fff00``).
        Its ``records`` run passes, but was written for 32 records.
      - Medium
-     - No RTL change. The benches and the model must take 2 × ``COARSE_SLOTS`` = 64 halves and 64 records, and the
-       model's cases for the top bench must be written again. With those constants in the scratch copy, the slice bench
-       and both unit benches pass every run.
-     - The slice, top and front-end unit benches at 32 slots, once changed, and the horizon-edge runs of the slice
-       bench.
+     - No RTL change. The slice bench, the top bench, the front-end unit bench and the model state the slot count
+       once each (``COARSE_SLOTS`` = 32, 64 halves and 64 records), and the model's cases for the top bench were
+       written again from it. Every run of each passes at 32 slots.
+     - The slice, top and front-end unit benches and the model's check cases, and the slice bench's ``horizon`` run
+       (runs: Horizon edges at 32 slots).
