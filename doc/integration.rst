@@ -1,8 +1,8 @@
 Fansipan-PCR integration
 ========================
 
-``pcr_top`` is delivered as a hardened block of 357.76 × 272 µm in ASAP7, timed for 900 MHz at SS (0.63 V, 100 C). It
-holds its own PLL, which makes the core and AXI clocks from the 100 MHz ``ref_clk``, and forwards both clocks to the
+``pcr_top`` is delivered as a hardened block of 382.816 × 272 µm in ASAP7, timed for 900 MHz at SS (0.63 V, 100 C).
+Each of its slices paces with a coarse wheel of 32 slots, a pacing horizon of 0.52 ms. It holds its own PLL, which makes the core and AXI clocks from the 100 MHz ``ref_clk``, and forwards both clocks to the
 neighbours. The four slices and the 56 SRAM macros are inside it. This document gives what the chip needs to place,
 supply, connect and time the block. The ports and their protocols are given in Fansipan-PCR interface, and the
 figures below come from the run records named with them.
@@ -11,8 +11,8 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
-For release 1.3 it takes the layouts of the ECO (``build/pcr_slice_eco``, ``build/pcr_top_eco``) and their whole
-sign-off runs.
+It takes the layouts of ``build/pcr_slice`` and ``build/pcr_top`` and the whole sign-off runs of the configurations
+``pcr_slice_c32`` and ``pcr_top_c32``.
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
 The hand-off takes only a whole sign-off run of each level on the layout of the build that ends ``SIGNOFF PASS``. It
@@ -71,10 +71,10 @@ its spare cells).
 Outline and pins
 ----------------
 
-The block is a rectangle of 357.76 × 272 µm (97,311 µm²). Slices 0 and 1 stand on the west side, 2 and 3 on the east,
-and the spine with the PLL runs up the middle. Every signal pin sits on the south or north edge near the spine's
-centre line (x = 178.88 µm), alternately on M5 and M7, 0.4 µm deep. The figures are from the abstract of
-``top_final_5``.
+The block is a rectangle of 382.816 × 272 µm (104,126 µm²). Slices 0 and 1 stand on the west side, 2 and 3 on the
+east, each 158.328 × 130.68 µm, and the spine with the PLL runs up the middle. Every signal pin sits on the south or
+north edge near the spine's centre line (x = 191.408 µm), alternately on M5 and M7, 0.4 µm deep. The figures are from
+the final DEF of ``top_c32_3``.
 
 .. list-table::
    :header-rows: 1
@@ -83,17 +83,17 @@ centre line (x = 178.88 µm), alternately on M5 and M7, 0.4 µm deep. The figure
      - x in µm
      - Pins
    * - South
-     - 151.01 to 166.75
+     - 163.55 to 179.28
      - ``ingress_data``, ``ingress_ready``, ``ingress_valid``
    * - South
-     - 167.47 to 178.78
+     - 180.01 to 191.31
      - ``ref_clk``, ``scan_clk``, the three resets, ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``,
-       ``clk_axi_out`` (M7, 178.50), ``clk_core_out`` (M5, 178.75)
+       ``clk_axi_out`` (M7, 191.06), ``clk_core_out`` (M5, 191.29)
    * - South
-     - 179.52 to 206.75
+     - 192.05 to 219.28
      - AXI4-Lite
    * - North
-     - 155.23 to 202.53
+     - 167.77 to 215.06
      - ``egress_data``, ``egress_ready``, ``egress_valid``
 
 The abstract obstructs M1 to M9 over the whole block. The block routes its signals on M1 to M7 and its supply grid runs
@@ -189,11 +189,10 @@ shift models (``pcr_top_shift_ss`` and so on) are written from the routed databa
 that mode's constraints without their driving cells. Both sets describe the cell ``pcr_top`` and differ in their
 library names, so a chip can load one set for each mode.
 
-From the ECO release on, each session reads the parasitics of the sign-off run that judged the same layout, the files
-that the hand-off delivers, in place of the flow's own extraction, and the slice's models are written the same way.
-``make handoff VIEW_PARASITICS=signoff`` takes these models from ``views_signoff`` of each level's build folder and
-refuses a sign-off run of another layout. For the ECO it is given ``HANDOFF_FOLDER_pcr_slice=pcr_slice_eco`` and
-``HANDOFF_FOLDER_pcr_top=pcr_top_eco``. The models of release 1.2 came from the flow's extraction.
+Each session reads the parasitics of the sign-off run that judged the same layout, the files that the hand-off
+delivers, in place of the flow's own extraction, and the slice's models are written the same way. ``make handoff``
+takes these models from ``views_signoff`` of each level's build folder and refuses a sign-off run of another layout.
+The models of release 1.2 came from the flow's extraction.
 
 The PLL's outputs are inside the block, so the functional models relate their arcs to two pins that stand for them,
 ``pll_clk_core`` and ``pll_clk_axi``. They are not in the abstract or the netlist and stay unconnected. A chip creates
@@ -303,9 +302,9 @@ Scan
 
 The block has 20 chains. ``scan_mode`` high selects ``scan_clk`` (10 ns) at all three bypass muxes, and ``scan_en``
 high selects the scan path and opens every clock gate. Both are static for a test session. The lengths and polarities
-below are release 1.3's, from the scan shift run of the final netlists with the ECO slice (run record Release 1.3).
-The ECO put its 36 new flops on the slice's chains, which were 2,088, 2,088, 2,088 and 2,087 long in release 1.2,
-the last inverted. An inverted chain delivers at ``scan_out`` the complement of the bit that entered.
+below are release 2.0's, from the scan shift run of the final netlists (run record Release 2.0), and include the spare
+flops, 49 in each slice and 84 at the top (section Spare cells). An inverted chain delivers at ``scan_out`` the
+complement of the bit that entered.
 
 .. list-table::
    :header-rows: 1
@@ -316,45 +315,45 @@ the last inverted. An inverted chain delivers at ``scan_out`` the complement of 
      - Polarity
    * - ``scan_in[4n]``, ``scan_out[4n]``
      - slice n (n = 0 to 3), chain 0
-     - 2,098
+     - 2,454
      - same
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - slice n, chain 1
-     - 2,106
+     - 2,454
      - same
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - slice n, chain 2
-     - 2,095
+     - 2,454
      - inverted
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - slice n, chain 3
-     - 2,088
+     - 2,451
      - same
    * - ``scan_in[16]``, ``scan_out[16]``
      - top, core domain
-     - 2,220
+     - 2,248
      - same
    * - ``scan_in[17]``, ``scan_out[17]``
      - top, core domain
-     - 2,220
+     - 2,248
      - same
    * - ``scan_in[18]``, ``scan_out[18]``
      - top, core domain
-     - 2,218
+     - 2,246
      - same
    * - ``scan_in[19]``, ``scan_out[19]``
      - top, reference and AXI domains, with a lockup latch between them
      - 257
      - inverted
 
-A full load takes 2,220 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
+A full load takes 2,454 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
 ``scan_mode`` holds every reset inactive, so a core or reference reset must follow a test session before traffic.
 
 Spare cells
 -----------
 
-Both levels hold groups of spare cells in their base layers for a metal-only change: 48 in each slice, in its logic
-strip and in the channels between its macros, and 80 at the top, in the spine and in the rows between the slices. A
+Both levels hold groups of spare cells in their base layers for a metal-only change: 49 in each slice, in its logic
+strip and in the channels between its macros, and 84 at the top, in the spine and in the rows between the slices. A
 group holds two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a scan flop and a tie-high and
 tie-low cell, and every standard cell lies within 25 µm of a group (Fansipan-PCR plan, section Spare cells).
 ``spares.rpt`` in each level's hand-off folder lists them with their places.
@@ -373,8 +372,7 @@ their nets are routed again. Placement stays as it is, since every spare is fixe
 routed again. Sign-off's frozen check with ``keep = ["base_layers"]`` holds such a change to the same cells in the same
 places. The project's spare check counts whole, unused groups, so it reports each group that a change has used.
 
-With the spare flops the slice's chains are 2,109, 2,109, 2,109 and 2,108 long and the top's 2,246, 2,246, 2,246 and
-257 (run record Spare cells). The lengths in section Scan are release 1.3's, which has no spares.
+Section Scan gives the chains with the spare flops on them.
 
 Supplies
 --------

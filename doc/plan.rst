@@ -439,27 +439,27 @@ dont_touch, so that repair, buffer removal and fill leave them.
      - Cells
      - Area
      - Farthest cell from a group
-   * - ``pcr_slice`` (145.8 × 130.68 µm)
+   * - ``pcr_slice`` (158.328 × 130.68 µm)
      - 7 × 8
-     - 17.96 × 18.21 µm
-     - 48
-     - 624, 1.4% of the routed cells
-     - 70.7 µm², 1.1% of the routed cell area
-     - 18.1 µm
-   * - ``pcr_top`` (357.76 × 272 µm)
-     - 14 × 18
-     - 19.76 × 19.20 µm
-     - 80
-     - 1,040, 3.2% of the routed cells
-     - 117.8 µm², 2.4% of the routed cell area
-     - 19.4 µm
+     - 19.52 × 18.21 µm
+     - 49
+     - 637, 1.3% of the routed cells
+     - 72.2 µm², 1.0% of the routed cell area
+     - 24.5 µm
+   * - ``pcr_top`` (382.816 × 272 µm)
+     - 14 × 20
+     - 19.03 × 19.27 µm
+     - 84
+     - 1,092, 3.4% of the routed cells
+     - 123.7 µm², 2.6% of the routed cell area
+     - 19.0 µm
 
 Every standard cell must lie within 25 µm of a group's centre, measured along x and y. At the platform's estimate of
 32 Ω and 0.17 fF a µm, 25 µm of wire adds 0.8 kΩ and 4.3 fF, the load of five NAND2x1 inputs (0.92 fF each at SS),
 and under 2 ps of wire delay, so a patched path loses little to the detour. A 20 µm pitch keeps every cell within
 20 µm of its own region's centre, which leaves 5 µm for a group that the free rows of a channel push off the centre.
 A change of a few gates then finds ten gates of seven kinds and a flop within 25 µm, and four more groups one pitch
-further. The top keeps 28 of its 80 groups in the rows between the slices, where there is little logic, because a
+further. The top keeps 32 of its 84 groups in the rows between the slices, where there is little logic, because a
 higher share would leave the egress buffers in those rows beyond the 25 µm.
 
 Every spare flop is on scan. It is a scan flop of the kind that the scan swap makes, with its clock on the level's core
