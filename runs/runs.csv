@@ -38,3 +38,11 @@ slice_eco_2,pcr_slice,ECO final and GDS,42953,6406.6,57.0,+34.2,0,+17.8,0,0 rout
 top_eco_1,pcr_top,final and GDS,31344,4740.3,26.6,+10.8,0,+19.0,0,0 router markers,release 1.3: release 1.2's top layout (top_final_8) with the slice_eco_2 slice and its views from sign-off's parasitics; whole sign-off at 34190cf with --record SIGNOFF PASS with 30 passed; setup +29.1 ps and hold +19.0 ps; drop 1.59% VDD and 1.34% VSS; mutants 26 of 30 and 16 of 20
 slice_spares_1,pcr_slice,final and GDS,43564,6435.2,61.0,+36.8,0,+19.2,0,0 router markers,48 spare groups (624 cells) on a 7 by 8 grid; chains 2109 2109 2109 2108; early sign-off passes and equiv rtl design structure pass on the final layout; not a whole sign-off
 top_spares_1,pcr_top,final,32699,4885.8,27.4,+11.2,0,+18.7,0,0 router markers,80 spare groups (1040 cells) on a 14 by 18 grid on the slice_spares_1 views; chains 2246 2246 2246 257; no sign-off run
+slice_c32_synth_1,pcr_slice,synthesis,41244,,,,,,,,32-slot derivative with release 1.3's RTL: 9764 flops and 64 clock gates; 5596 cells and 1413 flops over the 16-slot slice of the same RTL
+slice_c32_floorplan_1,pcr_slice,floorplan,41244,6650.7,54.0,,,,,,outline 158.328 x 130.68 um from 54%
+slice_c32_1,pcr_slice,final and GDS,49794,7401.4,,+44.3,0,+16.9,0,0 router markers,first derivative layout without spares; trial sign-off without the function checks fails electrical only (scan enable slew 7.4 ps over 320 ps at SS)
+slice_c32_2,pcr_slice,final and GDS,,,,+50.6,0,+16.2,0,0 router markers,repair keeps 10% of each slew limit; sign-off electrical and slack pass
+top_c32_1,pcr_top,final and GDS,32615,4831.8,,+3.6,0,+16.1,0,0 router markers,first derivative top on slice_c32_1's views (382.816 x 272 um); 16 sign-off checks without power drop or levels pass
+top_c32_2,pcr_top,final and GDS,32097,,,+13.2,0,+17.8,0,0 router markers,with spares (80 to 84 groups) on the spare slice's views; sign-off electrical fails: a scan enable buffer sized down by timing repair 2.8 ps over 320 ps at SS
+slice_c32_3,pcr_slice,final and GDS,50562,7493.0,61.7,+37.8,0,+17.0,0,0 router markers,49 spare groups (637 cells); slews repaired again after the global-route timing repair; chains 2454 2454 2454 2451 with 49 spare flops
+top_c32_3,pcr_top,final and GDS,32044,4849.6,,+13.0,0,+18.0,0,0 router markers,84 spare groups (1092 cells); slew margin 20% and slews repaired again after timing repair; sign-off electrical and slack pass; chains 2248 2248 2246 257
