@@ -14,6 +14,21 @@ pcr_slice,setup_slack_ns,0.044094
 pcr_slice,synth_cells,35648
 pcr_slice,timed_endpoints,35692
 pcr_slice,wire_length_um,308398
+pcr_slice_c32,bench_gapped_backlog_cycles_per_release,2.3
+pcr_slice_c32,bench_slice_in_per_kcycle,499
+pcr_slice_c32,bench_slice_out_per_kcycle,499
+pcr_slice_c32,cell_area_um2,7492.97
+pcr_slice_c32,core_area_um2,18759.7
+pcr_slice_c32,die_area_um2,20690.3
+pcr_slice_c32,excepted_endpoints,0
+pcr_slice_c32,exceptions,2
+pcr_slice_c32,hold_slack_ns,0.016687
+pcr_slice_c32,period_ns,1.111
+pcr_slice_c32,power_mw,86.725
+pcr_slice_c32,setup_slack_ns,0.04378
+pcr_slice_c32,synth_cells,41244
+pcr_slice_c32,timed_endpoints,41506
+pcr_slice_c32,wire_length_um,359475
 pcr_slice_eco,bench_gapped_backlog_cycles_per_release,2.3
 pcr_slice_eco,bench_slice_in_per_kcycle,499
 pcr_slice_eco,bench_slice_out_per_kcycle,499

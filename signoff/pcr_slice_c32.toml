@@ -1,5 +1,8 @@
 include = "signoff/pcr_slice_c32.limits.toml"
 design = "designs/pcr_slice.json"
+# the scrub run ages a last past 2^30 ns at the fastest step of now, 4.2 million cycles, which the final netlist of the
+# 32-slot slice does not simulate within the default 20 minutes
+patience = 3
 
 [files]
 synth = "build/pcr_slice/synth/synth.v"
