@@ -1053,6 +1053,7 @@ module pcr_slice_tb;
     run_cursor_lag();
     run_train();
     run_gapped();
+    run_search_wrap();
   endtask
 
   // One-entry slots back to back, placed long before they come due one every two frames. After the first, every
@@ -1113,6 +1114,55 @@ module pcr_slice_tb;
              last_release_cycle);
     $display("FIGURE gapped_backlog_cycles_per_release %0d.%0d", (last_release_cycle - first_release) / (count - 1),
              10 * ((last_release_cycle - first_release) % (count - 1)) / (count - 1));
+  endtask
+
+  // Lookahead search that wraps within its group. With no release credit left, a one-entry slot at offset 5 of a
+  // group is loaded directly while a slot one to four slots later is already open, and it is the only slot below
+  // the later one in the group. The credit comes back 2 to 9 cycles after the first slot's ins_credit, so that in
+  // some rounds the slot leaves just as the lookahead's search from the later slot wraps to it. The later slot is
+  // then reached by a full search, whose cycle depends on that wrapped result.
+  localparam int WRAP_OFFSET = 5;
+
+  task automatic run_search_wrap();
+    longint group_ns;
+    int     credited;
+    now_step = 0;
+    pop_percent = 100;
+    push_rate(58, RATE_ONE);
+    for (int k = 1; k <= 4; k++) begin
+      for (int credit_lag = 2; credit_lag < 10; credit_lag++) begin
+        group_ns = ((now_ns() >>> 10) + 2) << 10;
+        move_now(group_ns + 64 * WRAP_OFFSET + 10, 65535);
+
+        // the receive buffer takes the slice's 8 credits
+        rel_hold = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          void'(push_desc(56, 0));
+        end
+        while (rel_buffer < 8) begin
+          step();
+        end
+
+        void'(push_desc(58, 64 * k));
+        wait_inserted();
+        credited = ins_credited[57];
+        void'(push_desc(57, 0));
+        while (ins_credited[57] == credited) begin
+          step();
+        end
+        for (int at = 1; at < 10; at++) begin
+          step();
+          if (at == 4) begin
+            now_step = 65535;
+          end
+          if (at == credit_lag) begin
+            rel_hold = 1'b0;
+          end
+        end
+        drain(4000);
+        now_step = 0;
+      end
+    end
   endtask
 
   // An unpaced flow sent in pairs a few cycles before each of 32 slots with 8 waiting entries comes due, so that
