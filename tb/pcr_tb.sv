@@ -1998,10 +1998,11 @@ module pcr_tb;
   // every coarse record of every slice
   // At 32 ns a cycle, one flow a slice at 8 ns/B with 512-byte descriptors steps its departure by
   // 4,096 ns, so two descriptors fall in each half from now to the horizon and the last six are
-  // clamped into the record of half M + HORIZON_HALVES - 1. Each record of each slice is appended to
-  // while empty and while it holds entries, then migrates as the time base passes it. A second round with
-  // another flow a slice starts 3,000 cycles later, while the records of the first still hold
-  // entries. Each slice is offered one descriptor every four cycles, so no queue in front of a slice
+  // clamped into the record of half M + HORIZON_HALVES - 1. Each record of each slice is appended
+  // to while empty and while it holds entries, then migrates as the time base passes it. A second
+  // round with another flow a slice starts 3,000 cycles later, while the records of the first still
+  // hold entries, and a third once both have drained, so that every record is used a second time.
+  // Each slice is offered one descriptor every four cycles, so no queue in front of a slice
   // backs up and the slice reads the flow state within 16 cycles of the acceptance. With the egress
   // always ready, each descriptor that cannot be clamped leaves within 8 cycles of its slot coming
   // due (the slot of its upper departure bound), plus 8 cycles for the four slices that share the
@@ -2025,6 +2026,16 @@ module pcr_tb;
       traffic_wait();
       wait_core(3000 + 1400 * round);
     end
+    drain(40000);
+    check_counters();
+
+    // once the wheel has turned, a third round takes every record again
+    for (int s = 0; s < 4; s++)
+      set_rate(12'((s << 10) | 42), 24'h080000);
+    for (int k = 0; k < 2 * HORIZON_HALVES + 6; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(12'((s << 10) | 42), 16'd512), 0);
+    traffic_wait();
     drain(40000);
     check_counters();
     checked = 0;
