@@ -9,7 +9,8 @@ LEVELS := pcr_slice pcr_top
 # sign-off configurations of the 32-slot derivative, signoff/<level>_c32.toml, whose runs stand under build/signoff
 CONFIG_SUFFIX ?= _c32
 BUILD ?= build
-THREADS ?= 4
+# the layout is repeatable only at a fixed thread count, and release 2.0 was laid out with 8
+THREADS ?= 8
 PYTHON ?= python3
 
 # kit
