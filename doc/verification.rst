@@ -142,7 +142,7 @@ run               what it does and checks                                       
 ``coarse``        the vectors of the slot overload and release stall cases at 16        R3, R4
                   and 64 ns per cycle, then 600 random descriptors over 16 flows
                   of up to 9 ns/B at 64 ns per cycle with random egress ready, so
-                  that the wheels turn and clamp
+                  that the wheels turn. Only the release stall case clamps
 ``review``        the vectors of the second review: a departure in half 2 right         R2, R7
                   after reset, three back-to-back descriptors of a slow flow at
                   the clamp, a paced flow through a 2,050-cycle egress stall,
@@ -273,16 +273,29 @@ the slice more than once would take a frame each time and hold the ingress back.
 Coarse records
 --------------
 
-The ``records`` run sets TIME_INCR to 32 ns and gives one flow a slice 8 ns/B. Seventy 512-byte descriptors a
-slice then step each flow's departure by 4,096 ns, so two fall in every half from ``now`` to the horizon and the
-rest are clamped into the record of half M + 31: every one of the 32 records of every slice takes an append while
-empty and one while it holds an entry, and migrates as the time base passes it. A second round with another flow
-a slice starts 3,000 cycles later, while the records of the first still hold entries. Each slice is offered one descriptor every four cycles, so the
+The ``records`` run sets TIME_INCR to 32 ns and gives one flow a slice 8 ns/B. With the horizon of 64 halves that
+32 coarse slots give, 134 512-byte descriptors a slice (2 × 64 + 6) then step each flow's departure by 4,096 ns, so
+two fall in every half from ``now`` to the horizon and the last six are clamped into the record of half M + 63:
+every one of the 64 records of every slice takes an append while empty and one while it holds an entry, and
+migrates as the time base passes it. The bench states the slot count once (``COARSE_SLOTS``), and the count of
+descriptors follows it. A second round with another flow a slice starts 3,000 cycles later, while the records of
+the first still hold entries, and a third once both have drained, so that every record of every slice takes
+appends a second time after it has migrated. Each slice is offered one descriptor every four cycles, so the
 slice reads the flow state within 16 cycles of the acceptance (interface document, Departure time) and the run
 uses a slack of 16 cycles for the upper bound. With the egress always ready, each descriptor that cannot have
 been clamped must leave within 16 cycles of the first cycle in which ``now`` reaches the 64 ns slot of its upper
 departure bound: 8 cycles of latency and 8 for the four slices, whose departures coincide. The design's latest
 is 3 cycles. A record that migrated from a wrong head would move its first entry to a later slot, 4 µs late.
+
+Horizon edges
+-------------
+
+The top bench knows ``now`` and M at a slice only within bounds, so it checks the horizon through the records run
+above and the clamp counters. The edges of the 0.52 ms horizon are checked at the slice, whose ``horizon`` run holds
+``now`` still with M known: departures at the first and last instants of the last coarse slot, departures at ``L``
+and far beyond it, and all 64 records moving into the fine wheel while descriptors are offered every two cycles
+(Slice bench, section Runs). Each phase fails on the RTL with 16 coarse slots and passes with 32 (runs: Horizon edges
+at 32 slots).
 
 Migration beside the release
 ----------------------------
@@ -426,6 +439,11 @@ refusal flag of slice 1 never set (an offer waits 43 cycles). The rate load catc
 write again in every cycle until its response, and the response time of every RATE_FLOW write catches the flow-state
 walk of slice 1 flagged as ended one cycle after its reset (``axi_bvalid`` two cycles late). With them the check
 catches 26 of 30 mutants of the draw over all modules (bar 26) and 16 of 20 in control logic (bar 14).
+
+With 32 coarse slots the draw holds records 45 and 46, which the records run used only once until its third round
+was added. That round catches the control mutants of the nonempty flag of record 46 of slice 1 and of record 45 of
+slice 3 (never cleared after it migrates), and the check again catches 26 of 30 and 16 of 20 (runs: Horizon edges
+at 32 slots). The survivors 98, 108 and 111 of the control draw at 32 slots are not argued here.
 
 The check reads the RTL without its assertions, so an assertion cannot catch a mutant there. Where a survivor is
 claimed to change no output or to need an event that no legal stimulus makes, the invariant behind the claim is an

@@ -21,3 +21,5 @@ Sustained rate records the runs that hold a slice to one descriptor every two cy
 release 1.2 and passed on release 1.3.
 Release starved by migration records the slice bench's ``starve`` run as it failed on the release 1.1 RTL, and the
 candidate fix that Release during migration then made.
+Horizon edges at 32 slots records the runs at the edges of the 0.52 ms horizon as they failed on the 16-slot RTL
+and passed at 32 slots, with the function figures of both levels at 32 slots.

@@ -31,5 +31,6 @@ the difference. Even at 16 slots the slice is well over the estimate, which left
 the release lookahead and the link write queues.
 
 Later RTL fixes grew the 16-slot slice to 35,177 cells at synthesis and 42,431 placed with taps, scan and repair.
-Both benches and the model take the horizon of 32 half-lists. Not checked: the benches at 32 or 64 slots after the
-change, except that the slice bench was run once at 32.
+Both benches and the model took the horizon of 32 half-lists until the derivative with 32 slots. They now take 64
+half-lists, and every run of both benches passes at 32 slots (runs: Horizon edges at 32 slots). Not checked: the
+benches at 64 slots.
