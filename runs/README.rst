@@ -25,3 +25,5 @@ Release starved by migration records the slice bench's ``starve`` run as it fail
 candidate fix that Release during migration then made.
 Release schedule check records the slice bench's check of the release written from the interface alone, the faulty
 copies of the release it failed on, and the ``search`` run of design review row D11.
+Horizon edges at 32 slots records the runs at the edges of the 0.52 ms horizon as they failed on the 16-slot RTL
+and passed at 32 slots, with the function figures of both levels at 32 slots.
