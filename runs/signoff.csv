@@ -61,6 +61,23 @@ pcr_top,setup_slack_ns,0.029094
 pcr_top,synth_cells,24661
 pcr_top,timed_endpoints,29176
 pcr_top,wire_length_um,203640
+pcr_top_c32,bench_cycles,17969
+pcr_top_c32,bench_due_to_egress_cycles,8
+pcr_top_c32,bench_egress_per_kcycle,999
+pcr_top_c32,bench_ingress_per_kcycle,1000
+pcr_top_c32,cell_area_um2,4849.56
+pcr_top_c32,core_area_um2,102261
+pcr_top_c32,die_area_um2,104126
+pcr_top_c32,excepted_endpoints,217
+pcr_top_c32,exceptions,14
+pcr_top_c32,hold_slack_ns,0.017801
+pcr_top_c32,max_delays_ns,1.111
+pcr_top_c32,period_ns,10
+pcr_top_c32,power_mw,19.9384
+pcr_top_c32,setup_slack_ns,0.033308
+pcr_top_c32,synth_cells,24625
+pcr_top_c32,timed_endpoints,29344
+pcr_top_c32,wire_length_um,210370
 pcr_top_eco,bench_cycles,17969
 pcr_top_eco,bench_due_to_egress_cycles,8
 pcr_top_eco,bench_egress_per_kcycle,999
