@@ -73,7 +73,7 @@ pcr_top_c32,exceptions,14
 pcr_top_c32,hold_slack_ns,0.017801
 pcr_top_c32,max_delays_ns,1.111
 pcr_top_c32,period_ns,10
-pcr_top_c32,power_mw,19.9384
+pcr_top_c32,power_mw,366.838
 pcr_top_c32,setup_slack_ns,0.033308
 pcr_top_c32,synth_cells,24625
 pcr_top_c32,timed_endpoints,29344
