@@ -436,15 +436,16 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* Both levels of release 1.3 pass their whole sign-off and their release runs (README, section Release 1.3 status). The DRC deck
-  runs there on a sample of 10 µm windows, 42 of the slice's 210 and 202 of the top's 1,008, and found no judged
-  marker in them. The rest of each die was not checked by the deck.
-* The forwarded ``clk_axi_out`` has +74.5 ps of hold margin in shift mode at SS and +47.6 ps on its setup side
-  (run record Forwarded clock in shift mode). In functional mode it keeps +93.2 ps and +29.1 ps.
+* Both levels of release 2.0 pass their whole sign-off and their release runs (README, section Release 2.0 status).
+  The DRC deck runs there on a sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092, and found no
+  judged marker in them. The rest of each die was not checked by the deck.
+* The forwarded ``clk_axi_out`` is the top's worst setup path in functional mode, +33.3 ps at SS, and has +61.1 ps in
+  shift mode (release 2.0's sign-off).
 * The functional models' two clock pins exist in no other view.
 * The models of release 1.2 give some ports up to 10.5 ps less slack than the routed block has on sign-off's
   parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
   ports. The models written from sign-off's parasitics give at most 5.7 ps less (``axi_wvalid`` hold at SS).
+* The PLL's supply pins drop 0.98% of their 1% on VDD in release 2.0 (0.85% in release 1.3).
 * From release 1.3 on, a slice offered exactly one descriptor every two cycles keeps up for good while the
   descriptors of each 1,024 cycles use two or more flow-state banks (the flow's two low bits). Descriptors of one
   bank in every frame still lose 2 cycles in every 1,024 to the scrub, and each rate write costs 2 cycles at that
