@@ -444,7 +444,8 @@ Estimates and open items
 * The functional models' two clock pins exist in no other view.
 * The models of release 1.2 give some ports up to 10.5 ps less slack than the routed block has on sign-off's
   parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
-  ports. The models written from sign-off's parasitics give at most 5.7 ps less (``axi_wvalid`` hold at SS).
+  ports. The models written from sign-off's parasitics give at most 6.0 ps less on release 2.0's layout
+  (``ingress_valid`` setup) and at most 2.4 ps more.
 * The PLL's supply pins drop 0.98% of their 1% on VDD in release 2.0 (0.85% in release 1.3).
 * From release 1.3 on, a slice offered exactly one descriptor every two cycles keeps up for good while the
   descriptors of each 1,024 cycles use two or more flow-state banks (the flow's two low bits). Descriptors of one

@@ -27,3 +27,7 @@ Release schedule check records the slice bench's check of the release written fr
 copies of the release it failed on, and the ``search`` run of design review row D11.
 Horizon edges at 32 slots records the runs at the edges of the 0.52 ms horizon as they failed on the 16-slot RTL
 and passed at 32 slots, with the function figures of both levels at 32 slots.
+Derivative outline records the first synthesis at 32 coarse slots, the outline that 54% gives, and the first layouts
+of both levels on it with the slew repair that a trial sign-off called for.
+Release 2.0 records the clean-checkout sign-off of the 32-slot derivative, its release runs, hand-off and what moved
+from release 1.3.

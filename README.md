@@ -3,113 +3,109 @@
 Fansipan-PCR is the timing-wheel packet pacer of an 800 Gb/s SmartNIC's transmit path. Each descriptor from the
 queue manager gets a departure time from its flow's rate, waits in a timing wheel until that time, and then goes to
 the transmit DMA engine. It is built in ASAP7 for 900 MHz at the slow corner, as four hardened slices (`pcr_slice`,
-1,024 flows each, 14 SRAM macros each) around a spine with a PLL (`pcr_top`).
+1,024 flows each, 14 SRAM macros each) around a spine with a PLL (`pcr_top`). The main line is release 2.0, whose
+slices pace with a coarse wheel of 32 slots, a horizon of 0.52 ms.
 
 ![Routed top: four slices around the spine, PLL at its centre](runs/pcr_top_route.png)
 
 The specification is in `doc/` (plan, interface, slice, slice front end, top, verification, design review, integration), the runs
 and their records in `runs/`, and the tools with their versions in the tools' README in `tools/`.
 
-## Release 1.3 status
+## Release 2.0 status
 
-Release 1.3 is commit 45181c1 (tag `release-1.3`), an engineering change of release 1.2's routed slice: the scrub
-shares the frames of descriptors and rate writes instead of reserving one in every 512, so that a slice sustains one
-descriptor every two cycles for good. Release 1.2's RTL, benches and layout scripts stay as they were, and `make`
-still rebuilds release 1.2 (6bc1ea6, tag `release-1.2`) byte for byte, which `make signoff` checks against the sums
-recorded for it. The RTL and bench changes of release 1.3 are the patches in `eco/`, which make applies to a copy
-under `build/eco/src`. The slice of release 1.3 is release 1.2's routed database changed by the ECO stage (run record
-Slice ECO flow), and the top is release 1.2's layout with the ECO slice in its GDS and the ECO slice's timing views.
+Release 2.0 is the 32-slot derivative: release 1.3's function, with the scrub sharing frames with descriptors and
+rate writes, and the coarse wheel at the planned 32 slots, laid out anew at both levels with spare cells in their base
+layers. The slice is 158.328 × 130.68 µm, from 54% utilization of its 32-slot netlist, and the top 382.816 × 272 µm.
+`make signoff` builds and signs off the derivative (`pcr_slice_c32`, `pcr_top_c32`). Releases 1.0 to 1.3 stay
+buildable from their own commits (section Releases).
 
-Both levels of release 1.3 are signed off. One `make signoff` on a clean checkout of 45181c1 rebuilt release 1.2 with
-its layouts equal to the recorded sums, made the ECO, and gave `SIGNOFF PASS` for `pcr_slice_eco` and `SIGNOFF PASS`
-for `pcr_top_eco`, with all of the project's own checks passing on the ECO layouts. The `--release` runs of both
-configurations and `make handoff`, with the timing models held to 10 ps both ways, pass on the same commit. Release
-1.2's own sign-off stays as it was recorded (`make signoff-release-1.2`). Later commits change only documents and
-records.
+Both levels of release 2.0 are signed off. One `make signoff` on a clean checkout of 7c55fa5 laid out both levels
+and gave `SIGNOFF PASS` for `pcr_slice_c32` (29 checks passed) and `SIGNOFF PASS` for `pcr_top_c32` (30 passed), with
+all 14 of the project's own checks passing on the final layouts, in 81 min 29 s. The `--release` runs of both
+configurations and `make handoff`, with the timing models held to 10 ps both ways, pass on the same commit, which is
+tagged `release-2.0`. Its layouts equal those of the working build that recorded the sign-off figures. Later commits
+change only documents and records.
 
-The runs, what moved since 1.2, the ECO's figures and the hand-off are recorded in `runs/release_1_3.rst`, releases
-1.0 to 1.2 in `runs/release.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
+The runs, what moved since 1.3 and the hand-off are recorded in `runs/release_2_0.rst`, the outline in
+`runs/outline_c32.rst`, the spare cells in `runs/spare_cells.rst`, and releases 1.0 to 1.3 in `runs/release.rst`,
+`runs/release_1_1.rst`, `runs/release_1_2.rst` and `runs/release_1_3.rst`.
 
 ## Targets and results
 
-Every figure comes from release 1.3's whole sign-off runs of the working build (`slice_eco_2` and `top_eco_1` in
-`runs/runs.csv`, figures in `runs/signoff.csv`), which the clean checkout's runs of 45181c1 matched, and the project's
-own checks on the same layouts (flat timing, scan shift and four-state reset of the final netlists, drop targets, cell
-counts and floorplan). The clock tree rows come from flat timing and the sign-off runs. SRAM timing rests on
-typical-only views, so every path through a macro is an estimate.
+Every sign-off figure comes from release 2.0's whole sign-off runs (`slice_c32_3` and `top_c32_3` in `runs/runs.csv`,
+figures in `runs/signoff.csv`), and the own checks' figures from the clean checkout's `make signoff` of 7c55fa5 on the
+same layouts (flat timing, scan shift and four-state reset of the final netlists, drop targets, cell counts, floorplan
+and spare cells). SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +41.4 ps, top +29.1 ps; flat +29.1 ps, slice to top +72.4 ps, top to slice +81.6 ps | sign-off slack; flat timing |
-| Hold | at SS and FF, both modes | slice +40.0 ps (SS), +16.6 ps (FF); top +50.5 ps (SS), +19.0 ps (FF); flat +38.2 ps (shift SS), +16.6 ps (FF) | sign-off slack; flat timing |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +43.8 ps, top +33.3 ps; flat +33.3 ps, slice to top +145.3 ps, top to slice +170.9 ps | sign-off slack; flat timing |
+| Hold | at SS and FF, both modes | slice +44.1 ps (SS), +16.7 ps (FF); top +50.8 ps (SS), +17.8 ps (FF); flat +44.1 ps (SS), +41.3 ps (shift SS), +16.7 ps (FF) | sign-off slack; flat timing |
+| Pacing horizon | 0.52 ms (32 coarse slots of 16.4 µs) | a departure in the last coarse slot leaves on time, departures beyond it are clamped to `L` - 1 ns, and all 64 half-list records cascade into the fine wheel while one descriptor every two cycles goes in; each of these fails on the 16-slot RTL | slice bench `horizon` |
 | Throughput | at least 990 descriptors per 1,000 cycles in and out | 1,000 in, 999 out at the top, 499 in and 499 out a slice at one every two cycles | top bench `workload`, slice bench `throughput` |
-| Sustained slice rate | one descriptor every two cycles for good | sent at exactly that rate in both frame phases for 263,168 cycles each, no offer waits longer than the first and at most 3 are sent and not credited (the interface's bound); the top's `rated` run sends none late | slice bench `sustained`, top bench `rated` |
-| Scrub | every flow-state word visited in 262,144 cycles, a `last` older than 2^30 ns replaced | every word of every bank visited once a period and at most 263,158 cycles apart, at the full rate in both phases; a `last` aged past 2^30 ns replaced | front-end unit bench `sustained` and `visits`; slice bench `scrub` |
-| Due to egress | at most 10 cycles | 8 cycles at the top; a slice releases a due slot 2 cycles after it comes due, during a migration too | bench `latency`; slice bench `starve` and release schedule model |
-| Slice clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 32.7 ps, port registers within 13.2 ps of the mean at SS | slice sign-off |
-| Top clock tree | AXI and core crossing registers within 30 ps; the top's registers balanced to the slices' | as release 1.2, whose top layout is unchanged: crossing register means 12.1 ps apart at SS, worst pair 14.7 ps | layout flow's final report |
-| Slice static IR drop | 1% of the 3% a rail | 0.65% VDD, 0.68% VSS | slice sign-off |
-| Top static IR drop | 2% a rail | 1.59% VDD, 1.34% VSS | top sign-off |
-| Top and slice drop together | 3% a rail | 2.24% VDD, 2.02% VSS | drop targets |
-| PLL supply pins | 1% | 0.85% VDD, 0.43% VSS | drop targets |
-| SLVT share | at most 32% of cells | slice 7.6%, top 1.3%, routed | cell count check |
-| Slice utilization | 54% at the start | 54.3% at the start (release 1.2's floorplan) | floorplan check |
+| Sustained slice rate | one descriptor every two cycles for good | sent at exactly that rate in both frame phases for 263,168 cycles each, no offer waits longer than the first and at most 3 are sent and not credited; the top's `rated` run sends none late | slice bench `sustained` (by hand), top bench `rated` |
+| Scrub | every flow-state word visited in 262,144 cycles, a `last` older than 2^30 ns replaced | every word of every bank visited once a period and at most 263,158 cycles apart; a `last` aged past 2^30 ns replaced | front-end unit bench `sustained` and `visits`; slice bench `scrub` |
+| Due to egress | at most 10 cycles | 8 cycles at the top; a slice releases a due slot 2 cycles after it comes due, during a migration too, also when only a full search reaches it | bench `latency`; slice bench `starve` and `search`, release schedule check |
+| Slice clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 30.5 ps, port registers within 10.8 ps of the mean at SS | slice sign-off |
+| Top clock tree | the top's registers balanced to the slices' | clock-pin slew 28.8 ps; port registers within 12.7 ps of the mean at SS | top sign-off |
+| Slice static IR drop | 1% of the 3% a rail | 0.64% VDD, 0.62% VSS | slice sign-off |
+| Top static IR drop | 2% a rail | 1.45% VDD, 1.28% VSS | top sign-off |
+| Top and slice drop together | 3% a rail | 2.09% VDD, 1.90% VSS | drop targets |
+| PLL supply pins | 1% | 0.98% VDD, 0.40% VSS | drop targets |
+| SLVT share | at most 32% of cells | slice 2.8%, top 1.0%, routed | cell count check |
+| Slice utilization | 54% at the start | 54.0% at the floorplan (54.9% in the floorplan check's count, window 53 to 55%), 61.7% routed (at most 62%) | floorplan report and check |
 | Macros | 56 | 14 a slice and four slices, 56 in all | cell count check |
-| Cells | about 24,000 a slice, 13,000 at the top | 35,777 a slice and 24,661 at the top at synthesis; 42,953 a slice and 31,344 at the top routed, with taps and buffers | sign-off figures; cell count check |
-| ECO | ports, pins, outline, macros, grid and untouched cells of release 1.2 kept | 1,880 cells added, 1,490 removed, none resized or moved, 5,498 nets routed again; frozen check passes at both levels | sign-off frozen |
-| Scan | 4 chains a slice and 4 at the top, 20 ports | every chain shifts at its length with its polarity (2,098, 2,106, 2,095 and 2,088 a slice, the third inverted; 2,220, 2,220, 2,218 and 257 at the top) | scan shift check |
+| Cells | about 24,000 a slice, 13,000 at the top | 41,244 a slice and 24,625 at the top at synthesis; 50,562 a slice and 32,044 at the top routed, with taps, spares and buffers | sign-off figures; cell count check |
+| Spare cells | groups for metal-only changes at both levels | 49 groups of 13 cells a slice and 84 at the top, every cell within 25 µm of one (24.5 µm and 19.0 µm at most); spare flops on the chains | spare cell check |
+| Scan | 4 chains a slice and 4 at the top, 20 ports | every chain shifts at its length with its polarity, spare flops included (2,454, 2,454, 2,454 and 2,451 a slice, the last inverted; 2,248, 2,248, 2,246 and 257 at the top, the last inverted) | scan shift check |
 | Reset | no control output unknown after reset | 8 of 8 slice and 9 of 9 top control outputs known | four-state reset check |
-| DRC and LVS | no error class beyond a stock block's | 0 judged DRC markers on the deck's sample of 10 µm windows, 42 of the slice's 210 and 202 of the top's 1,008; LVS passes at both levels | sign-off |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.4%, top 98.5% and 97.7% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 86.7% (26 of 30) and 85% (17 of 20), by its own bench alone as at a release; top 86.7% (26 of 30) and 80% | sign-off mutants |
-| Timing models | within 10 ps of the layout | the top's models from sign-off's parasitics within −5.7 to +0.9 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
-| CI time | about 20 min | 12 min 20 s for `.ci/run` on a clean checkout, beside a sign-off run of the top | `runs/release_1_3.rst` |
+| DRC and LVS | no error class beyond a stock block's | 0 judged DRC markers on the deck's sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092; LVS passes at both levels | sign-off |
+| Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.0% and 97.2% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 90% (27 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
+| Timing models | within 10 ps of the layout | the top's models from sign-off's parasitics within −6.0 to +2.4 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
+| CI time | about 20 min | 18 min 14 s for `.ci/run` on a clean checkout of 7c55fa5 with an empty home, 24 passed and 0 failed, beside the clean checkout's sign-off run of the top | `runs/release_2_0.rst` |
 
 ## Open and closed
 
 Open:
 
 - One flow, or flows of one bank, sent at exactly one descriptor every two cycles still lose the scrub's frame 507 in
-  every period (2 cycles in 1,024), because a bank busy in every frame has no free read cycle (design review row E5).
-  Each rate write costs the descriptors behind it 2 cycles at that rate. At 16 ns a cycle the release does not keep up
-  with two due entries in every 4-cycle slot, and one-entry slots with gaps go one every 14 cycles once entered
-  through a full search, while a backlog of them after a stall drains at 2.3 cycles a release (interface, Release
-  timing).
-- The ECO slice's mutant check catches 26 of 30, exactly the bar. Its draw moved between the first ECO run and the
-  later ones on the same RTL, for a reason not found (run record Mutant invariants, Release 1.3).
-- Gates that the ECO reuses from the release layout are chosen on random patterns, with the equivalence check of the
-  whole layout behind them. The ECO flow stops on a new clock gate or a changed clock.
-- The released front-end unit bench fails three runs on release 1.2's tree (its clamp limit assumed 64 halves);
-  release 1.3's patch corrects it, and the test command runs it on the patched copy only.
-- The slice bench's release schedule model keeps the RTL's structure, so it would share a fault written into both.
-  The release schedule check beside it is written from the interface alone, but holds the interval between releases
-  only to the widest bound the interface states and leaves out descriptors that may have come through the coarse
-  wheel. Design review row D11 still names no directed run, though the slice bench's `search` run is one (run record
-  Release schedule check).
-- The slice's sign-off run list holds twelve runs, the most that sign-off allows, and `sustained` is not among them.
+  every period, 2 cycles in 1,024, because a bank busy in every frame has no free read cycle (design review row E5;
+  best figure: one frame in 512 under that load, none under any other). Each rate write costs the descriptors behind
+  it 2 cycles at that rate. At 16 ns a cycle the release does not keep up with two due entries in every 4-cycle slot,
+  and one-entry slots with gaps go one every 14 cycles once entered through a full search, while a backlog of them
+  after a stall drains at 2.3 cycles a release (interface, Release timing).
+- The PLL's supply pins drop 0.98% of their 1% (VDD), up from 0.85% in release 1.3; the die grew by 25 µm while the
+  bump grid kept its 40 µm pitch from the die's corner, and the cause was not measured further.
+- The routed slice uses 61.7% of its free core against the plan's 62%, and the farthest cell lies 24.5 µm from a spare
+  group against the 25 µm that the plan states.
+- `COARSE_SLOTS` works only at 16, 32 and 64, and no check stops another value at elaboration (design review row C2).
+- The slice's sign-off run list holds twelve runs, the most that sign-off allows, so `search` runs inside the `starve`
+  entry and `sustained` and the three `horizon` phases as runs of their own are run by hand only. The listed runs take
+  32 s of simulation together (42 s in a run beside others, where sign-off warned that over 40 s its gate-level and
+  mutant checks slow down), and the slice's sign-off waits three times as long for a tool because the gate-level
+  `scrub` run of the final netlist takes over 20 minutes.
+- The slice bench's release schedule model keeps the RTL's structure. The release schedule check beside it is written
+  from the interface alone, but holds the interval between releases only to the widest bound the interface states and
+  leaves out descriptors that may have come through the coarse wheel (run record Release schedule check).
+- The slice's mutant check at a release has 27 of 30 in the whole run, and the bench's own count is 26 or 27 of 30
+  depending on whether sign-off proves mutant 20 equivalent within its time. The top's is 26 of 30 and 16 of 20.
 - The DRC deck judges a sample of windows of each die, as given in the targets.
-- The hand-off accepts a whole sign-off run whatever its verdict, and the timing models have not been read by a
-  chip-level timer. The models carry no derate on their clock-to-output and forwarded clock arcs, which the chip adds
-  in both modes, and the three parasitics files of a level are one extraction (`doc/integration.rst`).
+- The timing models have not been read by a chip-level timer. They carry no derate on their clock-to-output and
+  forwarded clock arcs, which the chip adds in both modes, and the three parasitics files of a level are one
+  extraction (`doc/integration.rst`).
 
-Closed: the specification, interface and design review (`doc/`), with the release, the migration start and the
-scrub's sharing of frames given to the cycle, and the integration notes for the chip team (`doc/integration.rst`); the
-full RTL with both levels' benches passing every run, including the RATE_FLOW response time, the migration bound, the
-migration at one descriptor every two cycles (the `rated` run, which failed on release 1.0), the exact release and
-migration start cycles (the slice bench's models), a due slot during a migration (the `starve` run, which failed on
-release 1.1), and the sustained rate of a slice (the `sustained` run, which failed on release 1.2); the scrub's visits
-and hazards in the front-end unit bench, each visit check seen failing on a copy that skips visits; a review of the
-scrub change (design review rows E1 to E12); the mutant check of both levels; constraints for both modes at both
-levels; both levels from synthesis to GDS with scan chains, clock trees, power grids and clean routes, release 1.2
-rebuilt byte for byte from a clean checkout; the slice's functional ECO as a scripted stage on release 1.2's routed
-database, with its frozen sign-off at both levels (run record Slice ECO flow); the forwarded clocks in both modes;
-static drop at both levels and summed; the timing views of both levels in both modes from sign-off's parasitics of
-the same layout, one mode and corner a session, with the top's models within 10 ps of its layout at each of its 283
-ports (run record Views from sign-off's parasitics); `make handoff`, which refuses a partial or early sign-off run;
-flat timing, scan shift, reset and drop checks of the project's own, each seen failing on bad cases in CI; the test
-command's time.
-
-The coarse wheel has 16 slots (a 0.26 ms horizon), the value of 16 to 64 that comes nearest the planned slice size.
+Closed: the specification, interface and design review (`doc/`), with the release, the migration start, the scrub's
+sharing of frames and the 32-slot coarse wheel given to the cycle, and a review of the slot count change (design review
+rows C1 to C10); the integration notes for the chip team (`doc/integration.rst`); the full RTL at 32 coarse slots with
+both levels' benches passing every run, including the horizon-edge runs, which fail on the 16-slot RTL, the directed
+run of design review row D11 (`search`, which fails on the copy that row describes), the release schedule check
+written from the interface alone (seen failing on six faulty copies of the release), and the runs that failed on
+earlier releases (`rated` on 1.0, `starve` on 1.1, `sustained` on 1.2); the mutant check of both levels; both levels
+from synthesis to GDS on the derivative's outline with scan chains, clock trees, power grids, spare cells and clean
+routes; static drop at both levels and summed; the timing views of both levels from sign-off's parasitics, one mode
+and corner a session; `make handoff`, which refuses a sign-off run whose verdict is not `SIGNOFF PASS`; flat timing,
+scan shift, reset, drop and spare cell checks of the project's own, each seen failing on bad cases in CI.
 
 ## Building and testing
 
@@ -119,19 +115,33 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing, drop and ECO point-list checks on their recorded cases, model cases, and release 1.3's lock, bench, coverage and mutants with the front-end unit bench on the patched copy |
-| `make signoff` | Release 1.3 from a clean checkout: release 1.2 to GDS at both levels, compared with its recorded sums, the slice's ECO, the whole sign-off of `pcr_slice_eco`, the ECO slice's views from its sign-off parasitics, the whole sign-off of `pcr_top_eco`, then flat timing, scan shift, four-state reset, drop targets, cell counts and floorplan checks of the final layouts; `SIGNOFF_JOBS` sets sign-off's jobs, `make signoff-release-1.2` signs off release 1.2 as it was |
-| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes, sign-off's parasitics and timed constraints, port budgets, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a partial or early one; by default release 1.3's ECO folders with the views from sign-off's parasitics (release 1.2's with `HANDOFF_FOLDER_pcr_slice=pcr_slice HANDOFF_FOLDER_pcr_top=pcr_top VIEW_PARASITICS=flow`) |
-| `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics, and `VIEW_PARASITICS=signoff` checks the models from sign-off's parasitics at 10 ps both ways |
+| `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels with the front-end unit bench, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing, drop, spare cell and hand-off run checks on their recorded cases, and the model cases |
+| `make signoff` | Both levels from a clean checkout to GDS, the slice's views for the top, the whole sign-off of `pcr_slice_c32` and `pcr_top_c32`, then flat timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cell checks of the final layouts; `SIGNOFF_JOBS` sets sign-off's jobs |
+| `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes from sign-off's parasitics, sign-off's parasitics and timed constraints, port budgets and spare cells, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a run whose verdict is not `SIGNOFF PASS`, a partial or early one, or one of another layout |
+| `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
 | `make model-check-cases` | Bad models and a bad netlist given to the top's model check, each of which must fail, and the good models, which must pass |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
-| `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid and placement of a level |
+| `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid, placement and spare cells of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
 | `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level in functional and shift mode |
-| `make views-signoff-pcr_slice`, `make views-signoff-pcr_top` | SS, TT, FF timing views of a level in both modes from the parasitics of its sign-off run under `build/signoff`, into `views_signoff`; the ECO's build folders likewise |
-| `signoff run signoff/pcr_slice.toml` | The whole sign-off of a level |
-| `make eco-pcr_slice` | The slice's functional ECO: the RTL with the patches in `eco/` applied to a copy, its synthesis, and release 1.2's routed slice changed to it, to GDS under `build/pcr_slice_eco` (run record Slice ECO flow) |
-| `make eco-views` | Abstract and SS, TT, FF timing views of the ECO slice in both modes, under the slice's own names |
-| `signoff run signoff/pcr_slice_eco.toml` | The whole sign-off of the ECO slice, with its placement, ports, pins and outline frozen at release 1.2 |
-| `make eco-pcr_top` | Release 1.3's top: release 1.2's top database, DEF, netlist and abstract with the ECO slice's GDS merged in, under `build/pcr_top_eco` |
-| `signoff run signoff/pcr_top_eco.toml` | The whole sign-off of release 1.3's top, its netlist frozen at release 1.2's and its level check on the ECO slice's whole run |
+| `make views-signoff-pcr_slice`, `make views-signoff-pcr_top` | SS, TT, FF timing views of a level in both modes from the parasitics of its sign-off run under `build/signoff`, into `views_signoff` |
+| `make bumps-pcr_top` | The top's bump feed points for sign-off (`signoff/pcr_top.bumps.toml`), from its routed DEF |
+| `signoff run signoff/pcr_slice_c32.toml` | The whole sign-off of a level (`--release` for the release bars) |
+
+### Releases
+
+Each release is built from its own commit, named by a tag where the repository keeps tags:
+
+| Release | Commit | What it is | How it is signed off |
+|---|---|---|---|
+| 2.0 | 7c55fa5 (`release-2.0`) | The 32-slot derivative, laid out anew with spare cells | `make signoff` |
+| 1.3 | 45181c1 (`release-1.3`) | Release 1.2 with the scrub change as a functional ECO of the routed slice | `make signoff` at that commit |
+| 1.2 | 6bc1ea6 (`release-1.2`) | 16 coarse slots, release and migration start given to the cycle | `make signoff` at that commit |
+| 1.1 | 1da663b (`release-1.1`) | 16 coarse slots, migration start changed | `make signoff` at that commit |
+| 1.0 | bbc9257 (`release-1.0`) | 16 coarse slots, first release | `make signoff` at that commit |
+
+To build an older release, check out its commit into a fresh folder (`git worktree add ../pcr-1.3 45181c1`), give it
+a `build/` of its own, and copy the sign-off lock's files into it as the sign-off's help on the lock says
+(`signoff help project`, section lock), because its own copies predate the derivative's locked limits and `signoff
+lock` compares every locked file. Then run `make signoff` there. Release 1.3's `make signoff` rebuilds release 1.2,
+compares it with the sums recorded for it, and makes the ECO on it.
