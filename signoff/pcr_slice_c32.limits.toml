@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "macro_area_um2"
 min = 7584.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20691.0

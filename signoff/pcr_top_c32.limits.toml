@@ -70,3 +70,7 @@ min = 990
 [[goal]]
 figure = "bench_due_to_egress_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 104126.0
