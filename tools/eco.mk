@@ -1,0 +1,34 @@
+# synthesis of release 2.1's RTL with release 2.0's script and settings, for the equivalence of the ECO's layout; only
+# the RTL files differ, and the longer stem picks this rule over the plain one
+eco_synth_settings = $(subst RTL_FILES="$(RTL_$*)",RTL_FILES="$(ECO_RTL_$*)",$(synth_settings))
+
+$(BUILD)/%_eco/synth/synth.v: $$(ECO_RTL_$$*) $$(SDC_$$*) tools/synth.tcl $$(SYNTH_MACRO_LIBS_$$*)
+	$(call stage_unchanged,$@,$(eco_synth_settings),) || { \
+	rm -rf $(@D).new && mkdir -p $(@D).new && \
+	TOP=$* SYNTH_DIR=$(@D).new $(eco_synth_settings) \
+	timeout $(SYNTH_TIMEOUT) $(GATESYN) --run-record $(@D).new/run.json tools/synth.tcl > $(@D).new/synth.log 2>&1 && \
+	$(PYTHON) flow/cell_counts.py $(@D).new/synth.v | tee $(@D).new/counts.rpt && \
+	rm -rf $(@D) && mv $(@D).new $(@D) && \
+	$(call stage_done,$@,$(eco_synth_settings)); }
+
+# the ECO's session reads release 2.0's routed database and writes its own in BUILD/LEVEL_eco; the top reads the
+# ECO's slice views in place of release 2.0's
+ECO_SCRIPTS := flow/load.tcl flow/checks.tcl flow/clock_report.tcl flow/eco_spares.tcl
+eco_slice_views = $(subst $(BUILD)/pcr_slice/views/,$(BUILD)/pcr_slice_eco/views/,$(1))
+eco_env = $(call eco_slice_views,$(call layout_env,$(1)) $(call corner_libs,$(1))) BUILD_DIR=$(BUILD)/$(1)_eco \
+	BASE_DIR=$(BUILD)/$(1) ECO_EDITS=$(BUILD)/$(1)_eco/eco_edits.tcl ECO_METAL="$(ECO_METAL_$(1))"
+
+$(BUILD)/%_eco/eco_edits.tcl: eco/%.eco $(BUILD)/%/final.def $(BUILD)/%/final.v flow/eco_map.py
+	mkdir -p $(@D)/reports
+	$(PYTHON) flow/eco_map.py $< --def $(BUILD)/$*/final.def --netlist $(BUILD)/$*/final.v --tcl $@ \
+		--report $(@D)/reports/eco_map.rpt
+
+$(BUILD)/%_eco/final.odb: $(BUILD)/%/final.odb $(BUILD)/%_eco/eco_edits.tcl $(ECO_SCRIPTS) $$(ECO_METAL_$$*) \
+		$$(FLOW_$$*) $$(SDC_$$*) $$(SHIFT_SDC_$$*) $$(call eco_slice_views,$$(MACRO_LIBS_$$*_ss) $$(MACRO_LIBS_$$*_ff))
+	mkdir -p $(@D)/reports $(@D)/logs
+	$(call stage_unchanged,$@,$(call eco_env,$*),$(@D)/final.def $(@D)/final.v $(@D)/final.spef) || { \
+	$(call eco_env,$*) $(laypnr_run) flow/eco_spares.tcl > $(@D)/logs/eco.log 2>&1 && \
+	cp $(BUILD)/$*/reports/scan_chains.rpt $(@D)/reports/scan_chains.rpt && \
+	$(call stage_done,$@,$(call eco_env,$*)); }
+
+$(BUILD)/%_eco/final.def $(BUILD)/%_eco/final.v $(BUILD)/%_eco/final.spef: $(BUILD)/%_eco/final.odb ;
