@@ -32,3 +32,34 @@ $(BUILD)/%_eco/final.odb: $(BUILD)/%/final.odb $(BUILD)/%_eco/eco_edits.tcl $(EC
 	$(call stage_done,$@,$(call eco_env,$*)); }
 
 $(BUILD)/%_eco/final.def $(BUILD)/%_eco/final.v $(BUILD)/%_eco/final.spef: $(BUILD)/%_eco/final.odb ;
+
+# abstract and timing views of the ECO's slice under the slice's own names, one mode and corner a session
+ECO_SLICE := $(BUILD)/pcr_slice_eco
+eco_view_env = $(call layout_env,pcr_slice) BUILD_DIR=$(ECO_SLICE) VIEW_SOURCE=final
+
+$(ECO_SLICE)/views/pcr_slice.lef: $(ECO_SLICE)/final.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(call stage_unchanged,$@,$(eco_view_env) VIEW=abstract,) || { \
+	$(eco_view_env) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_pcr_slice_ss)" VIEW=abstract CORNER=ss \
+	$(laypnr_run) flow/views.tcl > $(ECO_SLICE)/logs/views_lef.log 2>&1 && \
+	$(call stage_done,$@,$(eco_view_env) VIEW=abstract); }
+
+$(ECO_SLICE)/views/pcr_slice_%.lib: $(ECO_SLICE)/final.odb flow/views.tcl $(SDC_pcr_slice)
+	mkdir -p $(@D)
+	$(call stage_unchanged,$@,$(eco_view_env) LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_$*)" VIEW=timing CORNER=$*,) || { \
+	grep -v '^ *set_driving_cell' $(SDC_pcr_slice) > $(@D)/views_$*.sdc && \
+	$(eco_view_env) SDC=$(@D)/views_$*.sdc LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_$*)" VIEW=timing CORNER=$* \
+	$(laypnr_run) flow/views.tcl > $(ECO_SLICE)/logs/views_$*.log 2>&1 && \
+	$(call stage_done,$@,$(eco_view_env) LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_$*)" VIEW=timing CORNER=$*); }
+
+$(ECO_SLICE)/views/pcr_slice_shift_%.lib: $(ECO_SLICE)/final.odb flow/views.tcl $(SDC_pcr_slice_shift)
+	mkdir -p $(@D)
+	$(call stage_unchanged,$@,$(eco_view_env) LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_shift_$*)" VIEW=timing VIEW_MODE=shift CORNER=$*,) || { \
+	grep -v '^ *set_driving_cell' $(SDC_pcr_slice_shift) > $(@D)/views_shift_$*.sdc && \
+	$(eco_view_env) SDC=$(@D)/views_shift_$*.sdc LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_shift_$*)" \
+	VIEW=timing VIEW_MODE=shift CORNER=$* \
+	$(laypnr_run) flow/views.tcl > $(ECO_SLICE)/logs/views_shift_$*.log 2>&1 && \
+	$(call stage_done,$@,$(eco_view_env) LIBS="$(STD_LIBS_$*) $(MACRO_LIBS_pcr_slice_shift_$*)" VIEW=timing VIEW_MODE=shift CORNER=$*); }
+
+.PHONY: eco-views
+eco-views: $(ECO_SLICE)/views/pcr_slice.lef $(foreach corner,$(CORNERS),$(ECO_SLICE)/views/pcr_slice_$(corner).lib $(ECO_SLICE)/views/pcr_slice_shift_$(corner).lib)
