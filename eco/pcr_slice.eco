@@ -21,14 +21,14 @@ net left1 _34567_ _66033_/Y
 net left2 _34570_ _66036_/Y
 net left3 _34562_ _66028_/Y
 
-# scrub_wait and scrub_hold on spare flops of the core clock; scrub_hold's flop holds its complement
-flop w0 D=wd0 QN=wq0
-flop w1 D=wd1 QN=wq1
-flop w2 D=wd2 QN=wq2
-flop w3 D=wd3 QN=wq3
-flop w4 D=wd4 QN=wq4
-flop w5 D=wd5 QN=wq5
-flop h D=hold_n_d QN=hold
+# scrub_wait and scrub_open on spare flops of the core clock, which take the registers' names
+flop w0 D=wd0 QN=wq0 name=u_slice_in/scrub_wait[0]$_DFFE_PP_
+flop w1 D=wd1 QN=wq1 name=u_slice_in/scrub_wait[1]$_DFFE_PP_
+flop w2 D=wd2 QN=wq2 name=u_slice_in/scrub_wait[2]$_DFFE_PP_
+flop w3 D=wd3 QN=wq3 name=u_slice_in/scrub_wait[3]$_DFFE_PP_
+flop w4 D=wd4 QN=wq4 name=u_slice_in/scrub_wait[4]$_DFFE_PP_
+flop w5 D=wd5 QN=wq5 name=u_slice_in/scrub_wait[5]$_DFFE_PP_
+flop h D=hold_n_d QN=hold name=u_slice_in/scrub_open$_DFF_P_
 
 # the wait is over at 63
 NOR2 p01 A=wq0 B=wq1
@@ -38,7 +38,7 @@ NAND2 f1 A=p01 B=p23
 INV g A=f1
 NAND2 nfull A=g B=p45
 
-# scrub_hold for the next cycle: frame_cycle at 1013 after the walk, out of reset, and the wait not over
+# scrub_open for the next cycle, low at frame_cycle 1013 after the walk, out of reset, and the wait not over
 NOR2 fc94 A=fq9 B=fq4
 NOR2 fc20 A=fq2 B=fq0
 NAND2 fc31_n A=fq3 B=fq1
@@ -50,7 +50,7 @@ NAND2 at1013_n A=low B=high
 INV at1013 A=at1013_n
 NAND2 hold_n_d A=at1013 B=nfull
 
-# the mask reads as empty in the first cycle of frame 507 while scrub_hold is high; the chain keeps the flops' own
+# the mask reads as empty in the first cycle of frame 507 while scrub_open is low; the chain keeps the flops' own
 # outputs
 NOR2 sl0 A=lq0 B=hold
 NOR2 sl1 A=lq1 B=hold
@@ -65,12 +65,12 @@ move left3 sl3
 move lq0 sq0 keep-scan except rebuffer1738/A
 move lq1 sq1 keep-scan except _66033_/A
 
-# a bank left in the first cycle of frame 507 holds the visit
+# a bank left in the first cycle of a held frame 507 counts the period
 NAND2 m1 A=lq0 B=lq1
 NAND2 m2 A=lq2 B=lq3
 NOR2 nleft A=m1 B=m2
-INV hold_n A=hold
-NOR2 inc A=hold_n B=nleft
+NAND2 held_n A=hold B=f507
+NOR2 inc A=held_n B=nleft
 INV ninc A=inc
 NAND2 nclr A=f507 B=ninc
 NAND2 nk A=nrst B=nclr
