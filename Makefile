@@ -6,8 +6,12 @@ SHELL := /bin/bash
 
 LEVELS := pcr_slice pcr_top
 
-# sign-off configurations of the 32-slot derivative, signoff/<level>_c32.toml, whose runs stand under build/signoff
-CONFIG_SUFFIX ?= _c32
+# release 2.0's layouts are built from rtl/ and judged by signoff/<level>_c32.toml on the locked limits of that name;
+# the main line, release 2.1, is an ECO of them in build/<level>_eco, judged by signoff/<level>_c32_eco.toml, and its
+# runs stand under build/signoff
+BASE_SUFFIX := _c32
+CONFIG_SUFFIX ?= _c32_eco
+FOLDER_SUFFIX ?= _eco
 BUILD ?= build
 # the layout is repeatable only at a fixed thread count, and release 2.0 was laid out with 8
 THREADS ?= 8
@@ -87,7 +91,7 @@ VIEW_SOURCE ?= final
 # timing views from the parasitics of the sign-off run that judged the same layout, written into views_signoff of a
 # build folder; each set is cell:build folder:build folder of the slice views that the top's sessions read, and the
 # run is VIEW_SIGNOFF_<build folder>
-SIGNOFF_VIEW_SETS ?= pcr_slice:pcr_slice:pcr_slice pcr_top:pcr_top:pcr_slice
+SIGNOFF_VIEW_SETS ?= pcr_slice:pcr_slice$(FOLDER_SUFFIX):pcr_slice$(FOLDER_SUFFIX) pcr_top:pcr_top$(FOLDER_SUFFIX):pcr_slice$(FOLDER_SUFFIX)
 SIGNOFF_VIEWS := views_signoff
 
 # layout of the kit's cells for the GDS; the kit has none for the memories, which stay empty cells

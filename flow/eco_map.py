@@ -15,6 +15,7 @@ SPARE_KINDS = {
     'XOR2': ('xor', ['A', 'B'], 'Y'),
 }
 SPARE_NAME = re.compile(r'^(spare_r\d+_c\d+)_([a-z]+)(\d+)$')
+GROUP_COST = 15.0
 
 
 def fail(message):
@@ -36,8 +37,8 @@ def read_patch(path):
             nets[words[1]] = (words[2], words[3])
         elif words[0] == 'flop':
             pins = dict(word.split('=', 1) for word in words[2:])
-            if set(pins) != {'D', 'QN'}:
-                fail(f'{where}: flop NAME D=NET QN=NET')
+            if not {'D', 'QN'} <= set(pins) <= {'D', 'QN', 'name'}:
+                fail(f'{where}: flop NAME D=NET QN=NET [name=REGISTER]')
             flops.append((words[1], pins))
         elif words[0] == 'move':
             options = words[3:]
@@ -165,7 +166,9 @@ def main():
 
     # greedy placement on the nearest free spare of each kind, then rounds that move each cell to the middle of its
     # neighbours
-    items = [(name, 'flop', pins) for name, pins in flops] + [(name, SPARE_KINDS[kind][0], pins) for name, kind, pins in gates]
+    items = [(name, 'flop', {'D': pins['D'], 'QN': pins['QN']}) for name, pins in flops] + \
+        [(name, SPARE_KINDS[kind][0], pins) for name, kind, pins in gates]
+    register_names = {name: pins['name'] for name, pins in flops if 'name' in pins}
     assigned, chosen = {}, {}
 
     def centre(name, pins):
@@ -188,7 +191,10 @@ def main():
                 free[kind].append(chosen.pop(name))
             if not free[kind]:
                 fail(f'no spare {kind} left for {name}')
-            best = min(free[kind], key=lambda spare: math.dist(origin[spare], target))
+            # a group already in use costs less than opening another, so that whole groups stay for later changes
+            busy = {SPARE_NAME.match(spare).group(1) for spare in chosen.values()}
+            best = min(free[kind], key=lambda spare: math.dist(origin[spare], target) +
+                       (0 if SPARE_NAME.match(spare).group(1) in busy else GROUP_COST))
             free[kind].remove(best)
             chosen[name] = best
             assigned[name] = origin[best]
@@ -242,6 +248,12 @@ def main():
         group = SPARE_NAME.match(spare).group(1)
         report.append(f'{name:8s} {kind:5s} {spare:26s} {group:14s} ' +
                       ' '.join(f'{pin}={net_name(alias, spare)}' for pin, alias in sorted(connections.items())))
+    # a flop that takes a register of the RTL takes its name too, so that the equivalence pairs them
+    # the database keeps a synthesized register's name with its hierarchy and bit brackets escaped
+    for name, register in register_names.items():
+        escaped = re.sub(r'([/\[\]])', r'\\\1', register)
+        lines.append(f'eco_rename {{{chosen[name]}}} {{{escaped}}}')
+        report.append(f'rename   {chosen[name]} -> {register}')
     for old, new, keep_scan, excepted in moves:
         target = net_name(new, None)
         for instance, pin in movable_loads(old, keep_scan, excepted):

@@ -31,10 +31,19 @@ include tools/eco.mk
 MACRO_LEFS_pcr_slice_eco := $(MACRO_LEFS_pcr_slice)
 GDS_EMPTY_pcr_slice_eco := $(GDS_EMPTY_pcr_slice)
 MACRO_GDS_pcr_slice_eco := $(MACRO_GDS_pcr_slice)
-MACRO_LEFS_pcr_top_eco := $(MACRO_LEFS_pcr_top)
+MACRO_LEFS_pcr_top_eco := $(subst $(SLICE_VIEWS)/,$(BUILD)/pcr_slice_eco/views/,$(MACRO_LEFS_pcr_top))
 GDS_EMPTY_pcr_top_eco := $(GDS_EMPTY_pcr_top)
 MACRO_GDS_pcr_top_eco := $(BUILD)/pcr_slice_eco/final.gds
 
 .PHONY: eco-pcr_slice eco-pcr_top
 eco-pcr_slice: $(BUILD)/pcr_slice_eco/final.gds
 eco-pcr_top: $(BUILD)/pcr_top_eco/final.gds
+
+# views from sign-off's parasitics of the ECO's layouts, for the hand-off
+VIEW_SIGNOFF_pcr_slice_eco = $(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX)
+VIEW_SIGNOFF_pcr_top_eco = $(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX)
+
+# release 2.0's layouts as its clean-checkout make signoff built them, compared by their recorded sums
+.PHONY: release-2.0-layouts
+release-2.0-layouts: gds-pcr_slice views-pcr_slice gds-pcr_top
+	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_2_0.sha256 | sha256sum -c

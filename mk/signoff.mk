@@ -12,45 +12,51 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "pass  $(1)
 	else echo "FAIL  $(1) (log $(SIGNOFF_DIR)/$(1).log)" | tee -a $(SIGNOFF_RESULTS); tail -5 $(SIGNOFF_DIR)/$(1).log; fi
 
 # the project's own checks of one pair of layouts: (1) the slice's sign-off run, (2) the top's, (3) the slice's build
-# folder, (4) the make target
+# folder, (4) the make target, (5) the top's build folder; an ECO's spare cells are counted against release 2.0's
 define own_checks
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(1) \
 		TOP_SIGNOFF=$(2) FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
 	@$(call signoff_step,scan-shift-pcr_slice,$(MAKE) --no-print-directory scan-shift-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim \
 		SIM_NETLIST_pcr_slice=$(3)/final.v SCAN_REPORT_pcr_slice=$(3)/reports/scan_chains.rpt)
 	@$(call signoff_step,scan-shift-pcr_top,$(MAKE) --no-print-directory scan-shift-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim \
-		SIM_NETLIST_pcr_slice=$(3)/final.v SCAN_REPORT_pcr_slice=$(3)/reports/scan_chains.rpt)
+		SIM_NETLIST_pcr_slice=$(3)/final.v SCAN_REPORT_pcr_slice=$(3)/reports/scan_chains.rpt \
+		SIM_NETLIST_pcr_top=$(5)/final.v SCAN_REPORT_pcr_top=$(5)/reports/scan_chains.rpt)
 	@$(call signoff_step,reset-x-pcr_slice,$(MAKE) --no-print-directory reset-x-pcr_slice SIM_DIR=$(SIGNOFF_DIR)/sim \
 		SIM_NETLIST_pcr_slice=$(3)/final.v)
 	@$(call signoff_step,reset-x-pcr_top,$(MAKE) --no-print-directory reset-x-pcr_top SIM_DIR=$(SIGNOFF_DIR)/sim \
-		SIM_NETLIST_pcr_slice=$(3)/final.v)
+		SIM_NETLIST_pcr_slice=$(3)/final.v SIM_NETLIST_pcr_top=$(5)/final.v)
 	@$(call signoff_step,drop-targets,$(PYTHON) scripts/ir_targets.py --top $(2) --slice $(1) --volts $(SUPPLY_VOLTS))
 	@$(call signoff_step,cells-pcr_slice,$(PYTHON) flow/cell_counts.py $(3)/final.v --macros $(MACROS_pcr_slice))
-	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/final.v --macros $(MACROS_pcr_top))
+	@$(call signoff_step,cells-pcr_top,$(PYTHON) flow/cell_counts.py $(5)/final.v --macros $(MACROS_pcr_top))
 	@$(call signoff_step,spares-pcr_slice,$(PYTHON) scripts/check_spares.py --def $(3)/final.def --settings $(FLOW_pcr_slice) \
-		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
-	@$(call signoff_step,spares-pcr_top,$(PYTHON) scripts/check_spares.py --def $(BUILD)/pcr_top/final.def --settings $(FLOW_pcr_top) \
-		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
+		$(call spare_start,$(3),pcr_slice) $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+	@$(call signoff_step,spares-pcr_top,$(PYTHON) scripts/check_spares.py --def $(5)/final.def --settings $(FLOW_pcr_top) \
+		$(call spare_start,$(5),pcr_top) $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
 	@$(call signoff_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice \
 		--def $(3)/final.def --start-def $(BUILD)/pcr_slice/floorplan.def --settings $(FLOW_pcr_slice) \
-		--limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
+		--limits signoff/pcr_slice$(BASE_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_slice),--lef $(lef)))
 	@$(call signoff_step,floorplan-pcr_top,$(PYTHON) scripts/check_floorplan.py pcr_top \
-		--def $(BUILD)/pcr_top/final.def --start-def $(BUILD)/pcr_top/floorplan.def --settings $(FLOW_pcr_top) \
-		--limits signoff/pcr_top$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
+		--def $(5)/final.def --start-def $(BUILD)/pcr_top/floorplan.def --settings $(FLOW_pcr_top) \
+		--limits signoff/pcr_top$(BASE_SUFFIX).limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_pcr_top),--lef $(lef)))
 	@passed=$$(grep -c '^pass' $(SIGNOFF_RESULTS)); failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
 	echo "make $(4): $$passed passed, $$failed failed; only SIGNOFF PASS of both levels and no failure here is signed off"; \
 	[ $$failed -eq 0 ]
 endef
 
-# every level to GDS, the slice's views for the top's layout, both whole sign-off runs, then the own checks; the
-# slice's whole run must stand before the top's, whose level check and power read it
+# an ECO's spare cells are judged against the layout that they were placed in
+spare_start = $(if $(filter-out $(BUILD)/$(2),$(1)),--start-def $(BUILD)/$(2)/final.def --eco-report $(1)/reports/spares_used.rpt)
+
+# release 2.1: release 2.0's layouts rebuilt and compared with their recorded sums, the ECO of both levels on them,
+# both whole sign-off runs, then the own checks; the slice's whole run must stand before the top's, whose level check
+# and power read it
 .PHONY: signoff
-signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
+signoff: release-2.0-layouts eco-pcr_slice eco-views eco-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
+	@$(call signoff_step,release-2.0-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_2_0.sha256 | sha256sum -c)
 	@$(call signoff_step,signoff-pcr_slice$(CONFIG_SUFFIX),signoff run signoff/pcr_slice$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,signoff-pcr_top$(CONFIG_SUFFIX),signoff run signoff/pcr_top$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
-	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX),$(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX),$(BUILD)/pcr_slice,signoff)
+	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX),$(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX),$(BUILD)/pcr_slice$(FOLDER_SUFFIX),signoff,$(BUILD)/pcr_top$(FOLDER_SUFFIX))
 
 # the top's clocks start at the pll's outputs, which its timing model shows as pins of their own
 VIEW_CLOCK_PORTS_pcr_top := clk_core:u_clocking/u_pll/clk_core:pll_clk_core clk_axi:u_clocking/u_pll/clk_axi:pll_clk_axi
@@ -100,7 +106,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # build folder of each level and its whole sign-off run under SIGNOFF_DIR
-handoff_build = $(BUILD)/$(1)
+handoff_build = $(BUILD)/$(1)$(FOLDER_SUFFIX)
 handoff_run = $(SIGNOFF_DIR)/$(1)$(CONFIG_SUFFIX)
 handoff_views = $(call handoff_build,$(1))/views/$(1).lef \
 	$(foreach corner,$(CORNERS),$(call handoff_build,$(1))/$(VIEW_FOLDER)/$(1)_$(corner).lib) \
@@ -134,7 +140,9 @@ handoff-%: $$(call handoff_build,$$*)/final.gds $$(call handoff_build,$$*)/final
 
 # spare cells of the final layout, which must pass their check
 	$(PYTHON) scripts/check_spares.py --def $(call handoff_build,$*)/final.def --settings $(FLOW_$*) \
+		$(call spare_start,$(call handoff_build,$*),$*) \
 		$(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) --report $(HANDOFF_DIR)/$*/spares.rpt
+	$(if $(FOLDER_SUFFIX),$(call handoff_copy,$(call handoff_build,$*)/reports/spares_used.rpt,spares_used.rpt,$*))
 
 # parasitics and constraints, as sign-off timed the layout
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(call handoff_run,$*)/parasitics/$(corner).spef,$*_$(corner).spef,$*) && ) true

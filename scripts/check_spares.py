@@ -338,6 +338,73 @@ def check_reach(report, design, macros, found, settings):
                  f"at most {limit / units:.1f} um, measured along x and y")
 
 
+def check_eco(report, design, macros, netlist, start, start_found, mix, path):
+    # every spare cell of the start layout either stands intact or took part of the change: used cells are those
+    # renamed, with an input off their tie cell or with an output connected
+    units = design["units"]
+    by_place = {(c["master"], tuple(c["location"])): name for name, c in design["components"].items() if c["location"]}
+    used, intact, lost = {}, {}, []
+    for (row, column), kinds in start_found.items():
+        prefix = f"spare_r{row}_c{column}_"
+        for kind, cells in kinds.items():
+            tie = mix.get(kind, (None, 0, None))[2]
+            for _, master, name in cells:
+                component = start["components"][name]
+                now = name if name in design["components"] else by_place.get((master, tuple(component["location"])))
+                if now is None:
+                    lost.append(name)
+                    continue
+                if design["components"][now]["master"] != master or tuple(design["components"][now]["location"]) != tuple(component["location"]):
+                    lost.append(f"{name} moved or changed")
+                    continue
+                nets = []
+                if tie is not None:
+                    for pin in netlist.inputs(now):
+                        if pin in ("CLK", "SE", "SI"):
+                            continue
+                        net = netlist.net_of.get((now, pin))
+                        source = netlist.driver.get(net)
+                        if source is None or source[0] != f"{prefix}{tie}0":
+                            nets.append(f"{pin}={net}")
+                    if not master.startswith("SDF"):
+                        nets += [f"{pin}={netlist.net_of[(now, pin)]}" for pin in netlist.outputs(now) if (now, pin) in netlist.net_of]
+                if now != name or nets:
+                    used.setdefault((row, column), []).append((name, now, master, nets))
+                else:
+                    intact.setdefault((row, column), {}).setdefault(kind, []).append((0, master, name))
+    whole = sorted(key for key in start_found if key not in used)
+    cells_used = sum(len(v) for v in used.values())
+    report.check("start cells", not lost,
+                 f"{sum(len(c) for k in start_found.values() for c in k.values())} spare cells of the start layout, "
+                 f"{cells_used} used in {len(used)} groups" + (f", but {len(lost)} lost, such as {lost[0]}" if lost else ""))
+    centres = []
+    for key in whole:
+        points = [centre(design["components"][name], macros, units) for cells in start_found[key].values() for _, _, name in cells]
+        centres.append((sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)))
+    worst, worst_name = 0, ""
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if (master is None or master["class"] != "CORE" or name.startswith("spare_")
+                or component["master"].startswith(NOT_LOGIC) or component["location"] is None):
+            continue
+        x, y = centre(component, macros, units)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=0)
+        if distance > worst:
+            worst, worst_name = distance, name
+    print(f"whole groups left: {len(whole)} of {len(start_found)}; the farthest cell from one "
+          f"{worst / units:.1f} um ({plain(worst_name) or 'none'})")
+    if path:
+        with open(path, "w") as file:
+            file.write(f"spare cells used: {cells_used} in {len(used)} groups; whole groups left: {len(whole)} of "
+                       f"{len(start_found)}; farthest cell from a whole group left: {worst / units:.1f} um\n")
+            file.write("region cell now master nets\n")
+            for key, cells in sorted(used.items()):
+                for name, now, master, nets in sorted(cells):
+                    file.write(f"r{key[0]}_c{key[1]} {name} {plain(now)} {master} {' '.join(nets)}\n")
+            file.write("whole groups left: " + " ".join(f"r{r}_c{c}" for r, c in whole) + "\n")
+    return intact
+
+
 def write_report(path, design, found):
     with open(path, "w") as file:
         file.write("cell master x_um y_um orientation region\n")
@@ -355,6 +422,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's Tcl settings of the level")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--report", help="write every spare cell with its master and place here")
+    parser.add_argument("--start-def", help="for an ECO: the layout that the spare cells were placed in")
+    parser.add_argument("--eco-report", help="for an ECO: write the cells used and the whole groups left here")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -372,11 +441,20 @@ def main():
     report = Report()
     print(f"grid: {rows} by {columns} regions of at most {settings['spare_pitch']} um, "
           f"{sum(1 for _, holds in regions.values() if holds)} with enough free rows for a group")
-    found = check_groups(report, design, macros, regions, mix)
+    if args.start_def:
+        start = read_def(args.start_def)
+        start_report = Report()
+        start_found = check_groups(start_report, start, macros, regions, mix)
+        if start_report.failures:
+            raise SystemExit(f"error: {args.start_def} does not hold whole spare groups")
+        found = check_eco(report, design, macros, netlist, start, start_found, mix, args.eco_report)
+    else:
+        found = check_groups(report, design, macros, regions, mix)
     check_ties(report, netlist, found, mix)
     check_outputs(report, netlist, found, mix)
     check_flops(report, netlist, found, settings)
-    check_reach(report, design, macros, found, settings)
+    if not args.start_def:
+        check_reach(report, design, macros, found, settings)
     if args.report:
         write_report(args.report, design, found)
     print(f"spares: {len(report.passes)} passed, {len(report.failures)} failed")
