@@ -63,3 +63,11 @@ $(ECO_SLICE)/views/pcr_slice_shift_%.lib: $(ECO_SLICE)/final.odb flow/views.tcl 
 
 .PHONY: eco-views
 eco-views: $(ECO_SLICE)/views/pcr_slice.lef $(foreach corner,$(CORNERS),$(ECO_SLICE)/views/pcr_slice_$(corner).lib $(ECO_SLICE)/views/pcr_slice_shift_$(corner).lib)
+
+# the ECO's top abstract, for the hand-off
+$(BUILD)/pcr_top_eco/views/pcr_top.lef: $(BUILD)/pcr_top_eco/final.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(call stage_unchanged,$@,$(call eco_env,pcr_top) VIEW=abstract VIEW_SOURCE=final,) || { \
+	$(call eco_env,pcr_top) LIBS="$(STD_LIBS_ss) $(call eco_slice_views,$(MACRO_LIBS_pcr_top_ss))" VIEW=abstract CORNER=ss \
+	VIEW_SOURCE=final $(laypnr_run) flow/views.tcl > $(BUILD)/pcr_top_eco/logs/views_lef.log 2>&1 && \
+	$(call stage_done,$@,$(call eco_env,pcr_top) VIEW=abstract VIEW_SOURCE=final); }
