@@ -31,23 +31,24 @@ test:
 	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
-$(addprefix test-function-,$(LEVELS)): test-function-%:
+# the function checks judge the main line's sources, release 2.1's, which the patches make from rtl/
+$(addprefix test-function-,$(LEVELS)): test-function-%: eco-src
 	@$(call test_step,function-$*,signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
-	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh))
+	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh $(ECO_SRC)))
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:
 	@$(call test_step,place-pcr_slice,$(MAKE) --no-print-directory place-pcr_slice)
 	@$(call test_step,equivalence-pcr_slice,$(MAKE) --no-print-directory equiv-pcr_slice)
-	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice$(CONFIG_SUFFIX).toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
+	@$(call test_step,early-pcr_slice,signoff run signoff/pcr_slice$(BASE_SUFFIX).toml --early $(BUILD)/pcr_slice/place.def -j $(THREADS) --out $(TEST_DIR)/early_pcr_slice)
 	@$(call test_step,floorplan-pcr_slice,$(PYTHON) scripts/check_floorplan.py pcr_slice --def $(BUILD)/pcr_slice/place.def --start-def $(BUILD)/pcr_slice/floorplan.def \
-		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice$(CONFIG_SUFFIX).limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
+		--settings $(FLOW_pcr_slice) --limits signoff/pcr_slice$(BASE_SUFFIX).limits.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)))
 	@$(call test_step,targets-pcr_slice,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_slice/place.v --macros 14)
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_top:
 	@$(call test_step,synth-pcr_top,$(MAKE) --no-print-directory synth-pcr_top)
-	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top$(CONFIG_SUFFIX).toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
+	@$(call test_step,early-pcr_top,signoff run signoff/pcr_top$(BASE_SUFFIX).toml --early $(BUILD)/pcr_top/synth/synth.v -j $(THREADS) --out $(TEST_DIR)/early_pcr_top)
 	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
 	@date +%s > $(TEST_DIR)/$@.end
 
