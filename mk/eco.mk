@@ -27,6 +27,9 @@ eco-src: $(ECO_SRC)/patches.txt
 
 include tools/eco.mk
 
+# the top's ECO also bridges the PLL's supply pins to the grid's M9 straps in M8
+ECO_METAL_pcr_top := flow/pll_straps.tcl
+
 # the ECO's GDS comes from the plain rule, with the ECO's slice in the top
 MACRO_LEFS_pcr_slice_eco := $(MACRO_LEFS_pcr_slice)
 GDS_EMPTY_pcr_slice_eco := $(GDS_EMPTY_pcr_slice)
