@@ -105,8 +105,8 @@ A descriptor is transferred at a rising edge of ``clk_core_out`` where both ``in
 ``ingress_ready`` are high. The sender must not wait for ``ingress_ready`` before asserting ``ingress_valid``, and
 must hold the descriptor while ``ingress_valid`` is high and ``ingress_ready`` is low. The block accepts one
 descriptor per cycle while no slice is offered more than one every two cycles on average. A slice offered exactly one
-every two cycles falls 2 cycles behind in each scrub period whose first 507 frames all carry descriptors of one
-flow-state bank (section Slice ports).
+every two cycles falls 2 cycles behind in every 64th scrub period in a row whose first 507 frames all carry
+descriptors of one flow-state bank, that is 2 cycles in 65,536 at most (section Slice ports).
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -291,9 +291,10 @@ The response comes at a fixed time, which is also the delay with which a rate ch
 cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice starts at most one
 operation in every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which
 ``ingress_ready`` is high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame
-in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0. The frame that starts in cycle *R* - 3 + 1,024\ *j* + 1,014 belongs to
-the scrub when every frame from cycle *R* - 3 + 1,024\ *j* up to it carried a descriptor or rate write of one and the
-same flow-state bank (Slice ports, sustained rate), and is an ordinary frame otherwise. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
+in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0. Call period *j* full when every frame from cycle *R* - 3 + 1,024\ *j* to
+cycle *R* - 3 + 1,024\ *j* + 1,013 carried a descriptor or rate write of one and the same flow-state bank. The frame
+that starts in cycle *R* - 3 + 1,024\ *j* + 1,014 belongs to the scrub when period *j* is the 64th, 128th or any
+multiple of 64 in a run of full periods in a row (Slice ports, sustained rate), and is an ordinary frame otherwise. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
 handled as follows:
 
 .. list-table::
@@ -379,8 +380,9 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5043_5201
-     - Identification.
+     - 0x5043_5202
+     - Identification. [31:8] read "PCR" in ASCII (0x504352). [7:0] is the revision: 0x01 up to release 2.0, 0x02
+       from release 2.1.
    * - 0x004
      - STATUS
      - RO
@@ -540,9 +542,10 @@ sent and not yet credited, and a sender that holds 8 credits never waits. The sc
 the first 507 frames of each scrub period (its first 1,014 cycles) carry descriptors of at least two of the four
 flow-state banks, which the two low bits of the flow (descriptor bits [53:52]) select. Descriptors in the last five
 frames of a period do not count. When all of the first 507 frames of a period carry a descriptor of one bank, the
-scrub takes the next frame, and the descriptors behind it fall 2 cycles behind for good. At this rate that happens
-only when 507 descriptors in a row select one bank. A rate write takes one frame too, counts as an operation of its
-flow's bank, and costs the descriptors behind it 2 cycles in the same way.
+scrub holds its visit, and takes the next frame only in the 64th such period in a row. The descriptors behind that
+frame fall 2 cycles behind for good, at most 2 cycles in every 65,536. At this rate a period is held only when 507
+descriptors in a row select one bank. A rate write takes one frame too, counts as an operation of its flow's bank,
+and costs the descriptors behind it 2 cycles in the same way.
 
 Release timing
 --------------

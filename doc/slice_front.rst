@@ -19,7 +19,7 @@ other, and the single-port banks never see both at once.
 In each frame the first of the following that applies is issued:
 
 1. In frame 507 of every 512, a scrub of its own, if a bank is left that the scrub has not visited in this period
-   (see Scrub). Nothing else is issued in that frame.
+   and its visit has been held for 63 periods in a row (see Scrub). Nothing else is issued in that frame.
 2. A rate write, if the rate-write queue holds one.
 3. A descriptor, if the descriptor queue holds one, a placement credit is left and ``late`` is low.
 
@@ -277,18 +277,49 @@ Scrub
 The scrub visits one word address in all four banks in every period of 512 frames (1,024 cycles). A period starts
 with frame 0 of the frame counter. The address advances by one at the edge that ends the first cycle of frame 511,
 which is also the edge at which the last write of the period lands, so that write still goes to the old address.
-Every word is therefore visited once in every 262,144 cycles (0.29 ms) whatever the load. Two visits of one word in
-one bank lie at most 263,158 cycles apart (frame 0 of one round and frame 507 of the next).
+Under any traffic that leaves the scrub a frame for every bank by frame 506, every word is visited once in every
+262,144 cycles (0.29 ms).
 
 The scrub keeps a mask of the banks that are left in the period, full at the start of frame 0. In each of frames 0 to
 507 it visits every bank in the mask except the bank of the descriptor or rate write issued in that frame, and clears
-them from the mask. A frame without a descriptor or rate write visits every bank left. If the mask is not empty at the
-start of frame 507, the scrub takes that frame for itself: no descriptor or rate write is issued in it, and every
-bank left is visited. This happens only when every frame from 0 to 506 issued a descriptor or rate write of one and
-the same bank, that is one flow, or flows of one bank, at the full rate. Descriptors at the full rate lose no frame to
-the scrub when frames 0 to 506 of every period carry two or more banks. A bank used only in frames 507 to 511 does
-not count. Frames 508 to 511 carry no visit, so that the last write of a period (stage 7 of frame 507, in the first
-cycle of frame 511) lands before the first read of the next.
+them from the mask. A frame without a descriptor or rate write visits every bank left. A bank can be left at the end
+of frame 506 only when every frame from 0 to 506 issued a descriptor or rate write of that bank, that is one flow, or
+flows of one bank, at the full rate. Descriptors at the full rate never hold the scrub when frames 0 to 506 of every
+period carry two or more banks. A bank used only in frames 507 to 511 does not count. Frames 508 to 511 carry no
+visit, so that the last write of a period (stage 7 of frame 507, in the first cycle of frame 511) lands before the
+first read of the next.
+
+A bank left at the end of frame 506 holds the visit. The 6-bit ``scrub_wait`` counts the periods held in a row. When
+it is below 63, the banks left are dropped from the mask, frame 507 is issued as an ordinary frame, ``scrub_wait``
+counts up, and the address stays as it is at the end of the period. The next period visits the same address in all
+four banks again, so the bank that was left gets another chance at every frame that its traffic leaves free. When
+``scrub_wait`` is 63, the scrub takes frame 507 for itself: no descriptor or rate write is issued in it, and every
+bank left is visited. The decision falls at the start of frame 507, where ``scrub_wait`` counts up or returns to 0 in
+every period that is not held, the one whose frame 507 the scrub takes included. The address advances only at the end
+of such a period.
+
+.. list-table:: Scrub figures
+   :header-rows: 1
+
+   * - Traffic
+     - Frames taken by the scrub
+     - Periods at one address
+     - Longest time between two visits of one word
+   * - Frames 0 to 506 of each period carry two or more banks, or a free frame
+     - None
+     - 1
+     - 263,158 cycles (frame 0 of one round to frame 507 of the next)
+   * - Frames 0 to 506 of every period carry one bank
+     - Frame 507 of every 64th period, one frame in 65,536 cycles
+     - 64
+     - 16,778,230 cycles (18.6 ms at 900 MHz)
+
+The second row is the bound under any traffic. The address advances only after a period that visited every bank at
+it, and it stays for at most 64 periods, so the last period at one address in one round and that in the next lie at
+most 256 x 64 periods apart. A visit in frame 0 of the first and one in frame 507 of the second lie 16,778,230 cycles
+apart. That is 18.6 ms at 900 MHz and 268 ms at the slowest clock of 16 ns, below the 2\ :sup:`29` ns (537 ms) in which
+every word must be visited so that a ``last`` more than 2\ :sup:`30` ns behind ``now`` is replaced before it reaches
+2\ :sup:`31` ns. The initialization walk writes every word and counts as a visit of each.
 
 A visit reads the bank's word at the scrub's address in the read cycle of its frame. At stage 2 it compares ``last``
 with ``now`` and marks the word when ``now - last > 2^30`` ns. It records whether a descriptor or rate write issued 2,
@@ -304,22 +335,24 @@ writes the old ``last`` back, like a rate write in flight at the visit (below).
 
 A descriptor in flight always leaves a ``last`` at or after its own ``now``, so leaving its bank to it loses nothing.
 A rate write in flight keeps ``last`` as it is. When it meets the scrub on an old word, that word keeps its old
-``last`` until the next visit, 262,144 cycles later, when it is about 0.3 ms older and is replaced. A departure cannot
-change meanwhile, because such a ``last`` is more than 2\ :sup:`30` ns behind ``now`` and loses to ``now``. The word
-would only reach 2\ :sup:`31` ns of age if a rate write of its flow met every one of about 3,700 visits in a row.
+``last`` until the next visit, at most 16,778,230 cycles later, and is replaced then. A departure cannot change
+meanwhile, because such a ``last`` is more than 2\ :sup:`30` ns behind ``now`` and loses to ``now``. The word would
+only reach 2\ :sup:`31` ns of age if a rate write of its flow met every one of about 57 visits in a row at 900 MHz.
 
 A rate write takes a frame from the descriptors, and the scrub visits the other three banks in it. At exactly one
 descriptor every two cycles, each rate write therefore delays the descriptors behind it by one frame (two cycles),
-which they do not make up. The scrub adds nothing to that unless one bank takes every frame from 0 to 506 of a
-period.
+which they do not make up. The scrub adds nothing to that unless one bank takes every frame from 0 to 506 of 64
+periods in a row, and then 2 cycles in 65,536.
 
-A ``rst`` drops the visits in flight with the operations. The walk then writes every word, and the first period starts
-again at frame 0 with word address 0.
+A ``rst`` drops the visits in flight with the operations and clears ``scrub_wait``. The walk then writes every word,
+and the first period starts again at frame 0 with word address 0.
 
 Release 1.2, whose RTL is kept as it was so that its layout can be rebuilt, reserved frame 0 of every 512 for a scrub
 of all four banks whatever the load, so a slice sent exactly one descriptor every two cycles fell 2 cycles behind in
-every 1,024. Release 1.3 shares the frames as described here. It is made as an engineering change on the routed
-release 1.2 slice, and its RTL is release 1.2's with the change applied (see the README).
+every 1,024. Release 1.3 shared the frames, and took frame 507 in every period in which a bank was left at the end
+of frame 506. Release 2.1 holds such a visit as described here. It is made as an engineering change in metal on
+release 2.0's layout, with the spare cells of that layout, and its RTL is release 2.0's with the change applied (see
+the README).
 
 Initialization walk
 -------------------
