@@ -43,6 +43,17 @@ proc eco_connect {inst_name pin net_name} {
     $inst setDoNotTouch $inst_held
 }
 
+proc eco_rename {inst_name register} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        flow_error "no instance $inst_name"
+    }
+    if {[$::block findInst $register] ne "NULL"} {
+        flow_error "instance $register is already in the layout"
+    }
+    $inst rename $register
+}
+
 proc router_markers {report} {
     if {![file exists $report]} {
         flow_error "the router wrote no report $report"
