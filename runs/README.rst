@@ -31,3 +31,5 @@ Derivative outline records the first synthesis at 32 coarse slots, the outline t
 of both levels on it with the slew repair that a trial sign-off called for.
 Release 2.0 records the clean-checkout sign-off of the 32-slot derivative, its release runs, hand-off and what moved
 from release 1.3.
+Chip read of the top's models records release 2.0's models timed as a black box by a chip-level timer, the hold that
+a neighbour misses at the egress outputs, and the bad copies of the models that the read fails on.

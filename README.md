@@ -91,9 +91,12 @@ Open:
 - The slice's mutant check at a release has 27 of 30 in the whole run, and the bench's own count is 26 or 27 of 30
   depending on whether sign-off proves mutant 20 equivalent within its time. The top's is 26 of 30 and 16 of 20.
 - The DRC deck judges a sample of windows of each die, as given in the targets.
-- The timing models have not been read by a chip-level timer. They carry no derate on their clock-to-output and
-  forwarded clock arcs, which the chip adds in both modes, and the three parasitics files of a level are one
-  extraction (`doc/integration.rst`).
+- A chip-level timer (`make chip-read`, OpenSTA) reads release 2.0's top models with every setup, hold,
+  clock-to-output and forwarded clock arc timed and the chip's derate on the instance. Setup passes in both modes,
+  but a neighbour's flop that captures an egress output on the buffered `clk_core_out` misses hold by up to 36.5 ps
+  at SS and 29.0 ps at FF, because the model pays the whole derate on both the output and the forwarded clock (run
+  record Chip read of the top's models). The timer checks none of the models' width arcs and only one of their period
+  arcs. The three parasitics files of a level are one extraction (`doc/integration.rst`).
 
 Closed: the specification, interface and design review (`doc/`), with the release, the migration start, the scrub's
 sharing of frames and the 32-slot coarse wheel given to the cycle, and a review of the slot count change (design review
@@ -120,6 +123,8 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 | `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes from sign-off's parasitics, sign-off's parasitics and timed constraints, port budgets and spare cells, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a run whose verdict is not `SIGNOFF PASS`, a partial or early one, or one of another layout |
 | `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
 | `make model-check-cases` | Bad models and a bad netlist given to the top's model check, each of which must fail, and the good models, which must pass |
+| `make chip-read` | The top's hand-off models read as a black box by a chip-level timer in a small chip netlist, one session a mode, corner and check (`CHIP_RUNS`, setup at SS and hold at SS and FF in both modes by default); `CHIP_HANDOFF` names the folder, `build/handoff/pcr_top` by default |
+| `make chip-read-cases` | Copies of the hand-off models with one arc slower or removed given to the chip read, each of which must fail, and the good models, which must pass setup at SS |
 | `make gds-pcr_slice`, `make gds-pcr_top` | A level to GDS; a stage reruns only when its inputs' content or settings changed |
 | `make place-pcr_slice`, `make place-pcr_top` | Synthesis, floorplan, scan, power grid, placement and spare cells of a level |
 | `make equiv-pcr_slice` | Equivalence of the placed slice with the RTL |
