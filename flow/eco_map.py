@@ -171,15 +171,27 @@ def main():
     register_names = {name: pins['name'] for name, pins in flops if 'name' in pins}
     assigned, chosen = {}, {}
 
+    def net_pins(alias):
+        net = nets[alias][0]
+        return [origin[drivers[net][0]]] + [origin[instance] for instance, pin in loads[net] if instance in origin]
+
+    # a net of the layout can be tapped at any of its pins, so it counts with the pin nearest the rest
     def centre(name, pins):
-        points = []
+        points, taps = [], []
         for net in list(pins.values()) + [name]:
             if net in ('tiehi', 'tielo'):
                 continue
-            points += position(net, assigned)
+            if net in nets:
+                taps.append(net_pins(net))
+            points += [point for point in position(net, assigned) if net not in nets]
         points = [point for point in points if point != assigned.get(name)]
-        if not points:
+        if not points and not taps:
             return None
+        if points:
+            base = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        else:
+            base = (sum(tap[0][0] for tap in taps) / len(taps), sum(tap[0][1] for tap in taps) / len(taps))
+        points += [min(tap, key=lambda point: math.dist(point, base)) for tap in taps]
         return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
     for rounds in range(6):

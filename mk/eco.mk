@@ -2,7 +2,7 @@
 # rtl/, and the patches of eco/ turn a copy of it into release 2.1's
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC := $(BUILD)/eco/src
-ECO_TREES := rtl tb tests/unit model views
+ECO_TREES := rtl tb tests/unit tests/cases model views
 
 ECO_SOURCES := $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' 2>/dev/null))
 ECO_RTL_pcr_slice := $(addprefix $(ECO_SRC)/,$(RTL_pcr_slice))

@@ -52,7 +52,7 @@ test-layout-pcr_top:
 	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
 	@date +%s > $(TEST_DIR)/$@.end
 
-test-cases:
+test-cases: eco-src
 	@$(call test_step,floorplan-check-cases,tests/check_floorplan.sh)
 	@$(call test_step,targets-check-cases,tests/check_targets.sh)
 	@$(call test_step,scan-shift-check-cases,tests/check_scan.sh)
@@ -61,6 +61,6 @@ test-cases:
 	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,whole-run-check-cases,tests/check_whole_run.sh)
 	@$(call test_step,spare-check-cases,tests/check_spares.sh)
-	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
-	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
+	@$(call test_step,model-cases,$(PYTHON) $(ECO_SRC)/model/check_cases.py)
+	@$(call test_step,model-self-test,$(PYTHON) $(ECO_SRC)/model/check_cases.py --self-test)
 	@date +%s > $(TEST_DIR)/$@.end
