@@ -52,6 +52,7 @@ proc eco_rename {inst_name register} {
         flow_error "instance $register is already in the layout"
     }
     $inst rename $register
+    dict set ::eco_renames $inst_name $register
 }
 
 proc router_markers {report} {
@@ -98,6 +99,7 @@ proc route_clean {report rounds} {
 
 # the patch: spare cells take the new logic, and only the nets whose pins changed lose their wires
 set cells_before [llength [$block getInsts]]
+set eco_renames {}
 global_route -start_incremental
 source $::env(ECO_EDITS)
 set eco_rerouted {}
@@ -159,6 +161,20 @@ puts "nets routed again: [llength [lsort -unique $eco_rerouted]]"
 global_connect
 check_supplies {VDD VSS}
 write_db $build_dir/eco_route.odb
+
+# the chains keep their order, and a renamed spare flop takes its new name in the chain report
+set file [open $::env(BASE_DIR)/reports/scan_chains.rpt]
+set chains [read $file]
+close $file
+set file [open $reports/scan_chains.rpt w]
+foreach line [split [string trimright $chains "\n"] "\n"] {
+    set name [lindex [split $line " "] end]
+    if {[dict exists $eco_renames $name]} {
+        set line "[join [lrange [split $line " "] 0 end-1] " "] [dict get $eco_renames $name]"
+    }
+    puts $file $line
+}
+close $file
 
 # final database, DEF and netlist, then timing on extracted wires in both modes
 check_port_net_names
