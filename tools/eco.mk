@@ -28,7 +28,6 @@ $(BUILD)/%_eco/final.odb: $(BUILD)/%/final.odb $(BUILD)/%_eco/eco_edits.tcl $(EC
 	mkdir -p $(@D)/reports $(@D)/logs
 	$(call stage_unchanged,$@,$(call eco_env,$*),$(@D)/final.def $(@D)/final.v $(@D)/final.spef) || { \
 	$(call eco_env,$*) $(laypnr_run) flow/eco_spares.tcl > $(@D)/logs/eco.log 2>&1 && \
-	cp $(BUILD)/$*/reports/scan_chains.rpt $(@D)/reports/scan_chains.rpt && \
 	$(call stage_done,$@,$(call eco_env,$*)); }
 
 $(BUILD)/%_eco/final.def $(BUILD)/%_eco/final.v $(BUILD)/%_eco/final.spef: $(BUILD)/%_eco/final.odb ;
