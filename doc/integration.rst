@@ -11,8 +11,11 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
-It takes the layouts of ``build/pcr_slice`` and ``build/pcr_top`` and the whole sign-off runs of the configurations
-``pcr_slice_c32`` and ``pcr_top_c32``.
+It takes release 2.1's layouts, ``build/pcr_slice_eco`` and ``build/pcr_top_eco``, and the whole sign-off runs of the
+configurations ``pcr_slice_c32_eco`` and ``pcr_top_c32_eco``. Release 2.1 is a change in metal of release 2.0: its
+base layers are release 2.0's, cell for cell, and only metal and vias differ (section Spare cells). Software tells the
+two apart by the ID register's revision field, bits [7:0], which read 0x02 in release 2.1 and 0x01 before
+(Fansipan-PCR interface, section Registers).
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
 The hand-off takes only a whole sign-off run of each level on the layout of the build that ends ``SIGNOFF PASS``. It
@@ -60,9 +63,10 @@ following:
      - As the project wrote them (Fansipan-PCR top, section PLL views): no timing arcs, 6 mA from VDD.
    * - Reports
      - ``port_budgets.rpt``, ``flat_timing.rpt``, ``flat_{setup,hold}_<mode>_<corner>.rpt``, ``ir.rpt``,
-       ``model_check.rpt``, ``spares.rpt``
-     - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout, and
-       every spare cell of the level with its master, place, orientation and region (section Spare cells).
+       ``model_check.rpt``, ``spares.rpt``, ``spares_used.rpt``
+     - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout,
+       every spare cell of the level with its master, place, orientation and region, and the spares that release 2.1
+       used with their nets (section Spare cells).
 
 The slice's folder holds the same kinds of file for ``pcr_slice`` (GDS, DEF, database, netlist, abstract, SS, TT and FF
 models of both modes, sign-off's parasitics, its two modes' constraints as written and as timed, its port budgets and
@@ -371,6 +375,13 @@ the chain keeps its length. The dont_touch on the cells and tie nets that the ch
 their nets are routed again. Placement stays as it is, since every spare is fixed, and only the changed nets are
 routed again. Sign-off's frozen check with ``keep = ["base_layers"]`` holds such a change to the same cells in the same
 places. The project's spare check counts whole, unused groups, so it reports each group that a change has used.
+
+Release 2.1 used 64 spare cells of the slice, in 13 of its 49 groups, and 4 of the top, in one of its 84 groups
+(run record ECO on spare cells). Seven of the slice's spare flops became the registers ``scrub_wait[5:0]`` and
+``scrub_open`` of ``u_slice_in`` and took their names, at their places on the chains. ``spares_used.rpt`` in each
+level's hand-off folder lists every spare used, with its region, its name now and the nets that it took, and the
+whole groups left, with the distance from the farthest cell to one of them. The groups left are those that the
+spare check counts whole.
 
 Section Scan gives the chains with the spare flops on them.
 
