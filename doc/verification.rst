@@ -132,8 +132,8 @@ run               what it does and checks                                       
                   of three writes back to back (a flow to 0, its neighbour to 0,
                   the flow to 4 ns/B) with a descriptor of the flow right after
                   the last response, which must take the last rate. Then the
-                  rate load described below and fifteen writes around the
-                  scrub frame (see Rate write response)
+                  rate load described below and 31 writes around frame 507
+                  of slice 1 (see Rate write response)
 ``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which     R1, R8
                   must all leave on time after the relock, and a core clock pause
                   of at least 450 ns (see below); TIME_INCR for 800 MHz
@@ -346,20 +346,26 @@ The bench marks every rising edge of ``clk_axi_out`` by the core edge that it fa
 with OKAY, it takes *w* as the cycle in which address and data had both been taken and computes the cycle of
 ``axi_bvalid``'s rise as the interface document gives it (Rate writes against descriptors). The write is checked
 when no read was in service from its start to its response, no core or reference reset fell in it and no AXI reset
-came within 64 core cycles before *w*. The ``rate_write`` run ends with fifteen writes, one a scrub period, that a
-slice can first issue from four frames before a scrub frame to three frames after it. The runs time 336 responses
-together, in both phases of ``clk_axi_out``, across the relock and in the scrub's frame.
+came within 64 core cycles before *w*. The ``rate_write`` run ends with 31 writes, one a scrub period, that a slice can
+first issue from four frames before frame 507 to three frames after it. The runs of release 2.1's bench time 363
+responses together (``build/so_top_rel``), in both phases of ``clk_axi_out``, across the relock and in the scrub's
+frame.
 
-In release 1.3 a frame belongs to the scrub only when it is frame 507 of a period whose frames 0 to 506 all carried a
-descriptor or rate write of one bank. The bench cannot see a slice's frames, so it takes frame 507 as the scrub's
-only while it fills slice 1 itself. For each of fifteen writes, 700 zero-length descriptors of two flows of bank 0
-of slice 1 are offered from 200 cycles before the period starts, more than the slice takes by frame 507, and the
-write goes to a third flow of bank 0 from 18 to 4 cycles before frame 507 starts. Fifteen more writes are timed the
-same way with the second flow of the fill in bank 1, where frame 507 stays an ordinary frame. The run fails when a
-fill was not accepted from at least 50 cycles before the period to the end of frame 507, or when fewer than two
-writes of the one-bank fill met the scrub's frame. No other run keeps a slice busy with one bank for a whole period,
-so elsewhere no frame belongs to the scrub. The reference model's ``rate_response_cycle`` takes the periods filled
-with one bank as an argument.
+From release 2.1 a frame belongs to the scrub only when it is frame 507 of the 64th, 128th or a later multiple of 64
+of the periods in a row whose frames 0 to 506 all carried a descriptor or rate write of one bank (interface document,
+Rate writes against descriptors). In release 1.3 it was frame 507 of every such period. The bench cannot see a
+slice's frames, so it takes frame 507 as the scrub's only while it fills slice 1 itself. For each of fifteen writes,
+700 zero-length descriptors of two flows of slice 1, in banks 0 and 1, are offered from 200 cycles before a period
+starts, more than the slice takes by frame 507, and the write goes to a third flow of bank 0 from 18 to 4 cycles
+before frame 507 starts. Frame 507 is then an ordinary frame. Next, two flows of bank 0 fill slice 1 for 64 periods
+in a row (32,968 descriptors). The scrub holds its visit in the first 63, and fifteen more writes are timed the same
+way in periods 48 to 62, where frame 507 stays an ordinary frame. A last write is aimed so that its earliest commit
+falls on frame 507 of the 64th period, from the lag between the start and the address and data cycle *w* of the
+write before it. The run fails when a fill was not accepted from at least 50 cycles before its first period to the
+end of frame 507 of its last, when a write met a scrub's frame with the fill in two banks, or when the aimed write
+did not meet it. No other run keeps a slice busy with one bank for a whole period, so elsewhere no frame belongs to
+the scrub. The reference model's ``rate_response_cycle`` takes the full periods as an argument and counts each run of
+them in a row.
 
 Both new checks were seen to fail on the mutants of the sign-off draw that move these times, run by hand with their
 repeat commands: the walk of slice 1 flagged as ended one cycle after its reset moves the frames of that slice, and
@@ -379,15 +385,55 @@ keeps up for good (interface document, Slice ports). Three benches check it:
   period more in each phase of the frame, and fails when an offer waits longer than the first one or when more
   than 3 descriptors are sent and not credited (Slice bench, section Runs).
 * The top bench's ``rated`` run allows no wait beyond 4 cycles (Rated rate).
-* The slice front-end unit bench reads the scrub's visits at its memory models: every bank once in every period,
-  no frame taken while the load uses two banks, frame 507 taken exactly when one bank is left, the hazards of a
-  writer 2, 4 or 6 cycles before or after a visit, and ``rst`` in the middle of a visit (Slice front end, section
-  Unit benches).
+* The slice front-end unit bench reads the scrub's visits at its memory models: every bank in every period that is
+  not held, no frame taken while the load uses two banks, frame 507 taken in the 64th period in a row with one
+  bank left (from release 2.1, see Scrub hold), the hazards of a writer 2, 4 or 6 cycles before or after a visit,
+  and ``rst`` in the middle of a visit (Slice front end, section Unit benches).
 
 Release 1.2's benches are those in the repository. Release 1.3's are the same with ``eco/10-sustained-test.patch``
 and ``eco/30-scrub-bench.patch`` applied after the RTL patch ``eco/20-scrub-rtl.patch``, and its run list adds
 ``+test=sustained`` to the slice bench's. The slice bench's ``sustained`` run and the top bench's ``rated`` run fail on
 the release 1.2 RTL and pass on release 1.3 (runs: Sustained rate).
+
+Scrub hold
+----------
+
+From release 2.1 the scrub holds a visit that the traffic of one bank keeps out of frames 0 to 506 at its word address
+for up to 63 periods in a row, and takes frame 507 only in the 64th (slice front end, Scrub). Under such a load a
+slice falls 2 cycles behind in 65,536 at most, and two visits of a word lie at most 16,778,230 cycles apart, or
+263,158 while every period leaves the scrub a frame for every bank. Four checks follow the rule, each written from
+the documents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds the design to
+     - Release 2.0's RTL
+   * - Slice front-end unit bench, every run
+     - The visits at the memory models: the word address kept through a held period, the banks left dropped, frame
+       507 taken and visited only in the 64th held period in a row, and two visits of a word (the walk's write
+       counted as one) within 16,778,230 cycles, or 263,158 with no held period between, as is every word's age at
+       each period start. ``scrub`` and ``sustained`` load one bank for 130 and 126 periods, and ``hold_round`` for a
+       whole round of held addresses (16,388 periods), in which every word must be replaced
+     - ``scrub``, ``sustained`` and ``hold_round`` fail
+   * - Slice bench, every run
+     - The frames of its three models (scrub frames, migration start, release schedule) and the visit bound on the
+       visits derived from the credits. ``throughput`` ends with 65 periods of two banks, where no frame may be
+       lost at the ports, and 129 periods each of flows of one bank and of one flow, where frames are lost exactly
+       in the 64th and 128th period, 65,536 cycles apart (Slice bench, section Runs)
+     - ``throughput``, ``coarse``, ``scrub``, ``bypass`` and ``rated`` fail
+   * - Top bench, ``rate_write``
+     - The RATE_FLOW response with frame 507 ordinary in the first 63 periods of a one-bank fill of slice 1 and the
+       scrub's in the 64th (Rate write response), and the ID register's revision 0x02 in every run that reads it
+     - ``rate_write``, ``axi_regs``, ``reset_alone``, ``reset_all`` and ``reset_xfer`` fail
+   * - Reference model, unit checks
+     - ``scrub_frame`` counts full periods in a row, and ``visit_bound`` gives both bounds
+     - Four of the new cases fail with release 2.0's rule
+
+The visits themselves are seen only by the unit bench. The slice and top benches see a held period only through
+the frames that it leaves to the traffic, so a front end that advances the address after a held period passes both,
+and fails the unit bench (runs: Scrub hold).
 
 Release at the slice ports
 --------------------------
@@ -474,6 +520,11 @@ was added. That round catches the control mutants of the nonempty flag of record
 slice 3 (never cleared after it migrates), and the check again catches 26 of 30 and 16 of 20 (runs: Horizon edges
 at 32 slots). The survivors 98, 108 and 111 of the control draw at 32 slots are not argued here.
 
+At release 2.1 (``signoff run signoff/pcr_top_c32.toml --release -j 4 --out build/so_top_rel``) the check again
+catches 26 of 30 and 16 of 20, with the same survivors as at release 2.0 (0, 22, 23 and 27 over all modules, 91, 98,
+108 and 111 in control logic). Lines and branches are 98.0 % and 97.3 %, and the twelve runs take 10.3 s of
+simulation.
+
 The check reads the RTL without its assertions, so an assertion cannot catch a mutant there. Where a survivor is
 claimed to change no output or to need an event that no legal stimulus makes, the invariant behind the claim is an
 assertion in the slice RTL, armed in every run of this bench and of the slice bench, in Verilator and in the
@@ -521,6 +572,9 @@ the control survivor that searches every empty result again
 release 1.2 the slice bench catches 27 of 30 and 17 of 20, above both bars.
 The survivors, three over all modules and three in control logic, are given
 with the slice bench (Slice bench, section Mutants left).
+At release 2.1 the slice bench alone catches 27 of 30 and 17 of 20 (``build/so_slice_rel``), once its ``bypass``
+run had been given a second pass for a mutant of the link bypass that the new frame schedule had let survive (Slice
+bench, sections Mutants left and Release 2.1).
 
 Running
 -------
