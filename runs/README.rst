@@ -33,3 +33,8 @@ Release 2.0 records the clean-checkout sign-off of the 32-slot derivative, its r
 from release 1.3.
 Chip read of the top's models records release 2.0's models timed as a black box by a chip-level timer, the hold that
 a neighbour misses at the egress outputs, and the bad copies of the models that the read fails on.
+Scrub hold records the bench runs of release 2.1's held scrub visit as they failed on release 2.0's RTL and passed on
+release 2.1's, with the faulty copies that the visit-interval checks fail on.
+PLL supply records the cause of the PLL pins' drop in release 2.0 and the M8 bridges that release 2.1 adds.
+ECO on spare cells records the metal-only stage that makes release 2.1 from release 2.0's layouts.
+Release 2.1 records the sign-off of the ECO, its release runs, hand-off and what moved from release 2.0.
