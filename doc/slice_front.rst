@@ -446,9 +446,11 @@ The bench also checks the operation choice (rate writes first, ``late``, credits
 queue bound of 8, and that no control signal is unknown after reset. The scrub is checked at the memory models: a
 read of a bank that is not the operation's is a visit. In the second cycle of every frame from 0 to 507 the visits
 must be exactly the banks left in the period less the operation's bank, at the period's word address and on
-``scrub_banks`` and ``scrub_addr`` alike, and no operation may stand in frame 507 while a bank is left. Every bank
-must be read once in every period, no visit may fall in the first cycle of a frame or in frames 508 to 511, and two
-visits of one word may lie at most 263,158 cycles apart. Around ``rst`` the bench checks that no bank is written
+``scrub_banks`` and ``scrub_addr`` alike. A bank left at the end of frame 506 holds the visit: frame 507 then carries
+no visit and an ordinary operation, the word address stays for the next period, and only in the 64th held period in a
+row may no operation stand in frame 507. The address must advance only after a period in which every bank was read.
+No visit may fall in the first cycle of a frame or in frames 508 to 511, and two visits of one word may lie at most
+16,778,230 cycles apart, or 263,158 with no held period between them, the walk counting as a visit. Around ``rst`` the bench checks that no bank is written
 once ``rst`` has acted, that the walk writes only zeros, and that the first visit reads after the walk's last write.
 Each run ends with a count of the forwarding and visit cases that it reached, and fails when its own cases were not
 reached.
@@ -467,8 +469,9 @@ reached.
        ``L``, lasts that read as 2 ms ahead after ``now`` has moved on by 2\ :sup:`32` ns less 2 ms, ``late`` holding
        descriptors back while a rate write goes through, and the placement credits.
    * - ``slice_front_tb +test=scrub``
-     - All flows aged past 2\ :sup:`30` ns, then bank 0 loaded by traffic in every frame for a full round of 256
-       periods, part of it on the next word to be visited, so that the scrub takes frame 507 of every period. First
+     - All flows aged past 2\ :sup:`30` ns, then bank 0 loaded by traffic in every frame for 130 periods, part of it
+       on the next word to be visited, so that the scrub holds its visit and takes frame 507 only in the 64th and
+       128th held period. First
        writes to an old word 2, 4 and 6 cycles before its visit survive, and a final jump of ``now`` makes any
        ``last`` that the scrub missed read as 100 µs ahead.
    * - ``slice_front_tb +test=random``
@@ -477,10 +480,11 @@ reached.
    * - ``slice_front_tb +test=sustained``
      - All flows aged past 2\ :sup:`30` ns, then one descriptor every two cycles over the 16 flows of words 0 to 3
        (all four banks) for 131,584 frames, first sent one cycle and then two cycles before the frame that issues
-       it. No frame may be empty or taken by the scrub, and every other word must be replaced. Then four periods of
-       one descriptor every two cycles of bank 2, with one of bank 3 in frame 300 of the second and fourth: the scrub
-       must take frame 507 of the first and third and no frame of the others. A final jump of ``now`` makes any
-       ``last`` that the scrub missed read as 100 µs ahead.
+       it. No frame may be empty or taken by the scrub, and every other word must be replaced. Then 126 periods of
+       one descriptor every two cycles of bank 2, with one of bank 3 in frame 300 of some of them: the scrub holds
+       the visit in each period of bank 2 alone, takes frame 507 only in the 64th held period in a row, and takes no
+       frame after a period with bank 3. A final jump of ``now`` makes any ``last`` that the scrub missed read as
+       100 µs ahead.
    * - ``slice_front_tb +test=visits``
      - All flows aged past 2\ :sup:`30` ns. A descriptor that runs 16 µs ahead, or a rate write, of one word and bank
        issued 2, 4 or 6 cycles before the visit of frame 0, which must leave the bank to it, and a descriptor or rate
@@ -491,6 +495,10 @@ reached.
      - Every ``last`` older than 2\ :sup:`30` ns, and ``rst`` 0 to 6 cycles after the reads of the visit in frame 0
        of period 1, which would replace all four words. The walk writes every word again, and the visits start again
        at frame 0 with word address 0.
+   * - ``slice_front_tb +test=hold_round``
+     - All flows aged past 2\ :sup:`30` ns, then one bank loaded in every frame for a whole round of held addresses,
+       16.8 million cycles: the scrub takes one frame in 65,536 cycles, every word of the loaded bank is visited
+       within 16,778,230 cycles, and every word is replaced.
    * - ``memory_tb``
      - ``pcr_rf_128x64`` and the macro model against an array: masked writes (full, either slot, random), reads of
        the word being written (about a fifth of all reads), and idle cycles. ``pcr_sram_256x64`` and
@@ -501,10 +509,10 @@ Verilator with ``--binary --timing --assert --timescale 1ns/1ps -Wno-ZERODLY`` (
 the ``+period_ns`` plusarg, 1.111 ns by default) and run in the four-state simulator from the same lists.
 ``tests/unit/slice_front/run.sh`` builds both in Verilator from a source root, the checkout by default or a copy with
 the release 1.3 patches applied, runs every run that the bench defines and exits non-zero on any failure. A bench
-prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. The longest run, ``sustained``, takes
-under a second.
+prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. The longest run, ``hold_round``, takes
+about 14 s.
 
-The bench above is release 1.3's, as the engineering change patches make it. Release 1.2's bench is the one in the
-repository without the patches. It models the reserved scrub frame, and it still takes ``L`` as 64 halves past
-``horizon_half`` while release 1.2's 16 coarse slots give 32, so its ``forward``, ``clamp`` and ``random`` runs fail
-on the release 1.2 RTL with a clamped departure 32 halves short of the bench's (runs: Sustained rate).
+The bench above is release 2.1's, as the patches in ``eco/`` make it. Release 2.0's bench is the one in the
+repository without the patches, and its ``scrub`` and ``sustained`` runs expect frame 507 taken in every period in
+which a bank is left. Release 2.1's ``scrub``, ``sustained`` and ``hold_round`` fail on release 2.0's RTL (run record
+Scrub hold).
