@@ -480,11 +480,12 @@ reached.
    * - ``slice_front_tb +test=sustained``
      - All flows aged past 2\ :sup:`30` ns, then one descriptor every two cycles over the 16 flows of words 0 to 3
        (all four banks) for 131,584 frames, first sent one cycle and then two cycles before the frame that issues
-       it. No frame may be empty or taken by the scrub, and every other word must be replaced. Then 126 periods of
-       one descriptor every two cycles of bank 2, with one of bank 3 in frame 300 of some of them: the scrub holds
-       the visit in each period of bank 2 alone, takes frame 507 only in the 64th held period in a row, and takes no
-       frame after a period with bank 3. A final jump of ``now`` makes any ``last`` that the scrub missed read as
-       100 µs ahead.
+       it. No frame may be empty or taken by the scrub, and every other word must be replaced. Then four periods of
+       one descriptor every two cycles of bank 2, with one of bank 3 in frame 300 of the second and fourth: the first
+       and third are held and no frame is taken. Then 60 periods of bank 2, one with bank 3 in frame 300, and 65 of
+       bank 2: the count of held periods starts again after the period that is not held, so the scrub takes frame 507
+       of the 64th period of the second run only. A final jump of ``now`` makes any ``last`` that the scrub missed
+       read as 100 µs ahead.
    * - ``slice_front_tb +test=visits``
      - All flows aged past 2\ :sup:`30` ns. A descriptor that runs 16 µs ahead, or a rate write, of one word and bank
        issued 2, 4 or 6 cycles before the visit of frame 0, which must leave the bank to it, and a descriptor or rate

@@ -29,6 +29,21 @@ pcr_slice_c32,setup_slack_ns,0.04378
 pcr_slice_c32,synth_cells,41244
 pcr_slice_c32,timed_endpoints,41506
 pcr_slice_c32,wire_length_um,359475
+pcr_slice_c32_eco,bench_gapped_backlog_cycles_per_release,2.3
+pcr_slice_c32_eco,bench_slice_in_per_kcycle,499
+pcr_slice_c32_eco,bench_slice_out_per_kcycle,499
+pcr_slice_c32_eco,cell_area_um2,7492.97
+pcr_slice_c32_eco,core_area_um2,18759.7
+pcr_slice_c32_eco,die_area_um2,20690.3
+pcr_slice_c32_eco,excepted_endpoints,0
+pcr_slice_c32_eco,exceptions,2
+pcr_slice_c32_eco,hold_slack_ns,0.016687
+pcr_slice_c32_eco,period_ns,1.111
+pcr_slice_c32_eco,power_mw,86.2689
+pcr_slice_c32_eco,setup_slack_ns,0.043776
+pcr_slice_c32_eco,synth_cells,41488
+pcr_slice_c32_eco,timed_endpoints,41520
+pcr_slice_c32_eco,wire_length_um,361145
 pcr_slice_eco,bench_gapped_backlog_cycles_per_release,2.3
 pcr_slice_eco,bench_slice_in_per_kcycle,499
 pcr_slice_eco,bench_slice_out_per_kcycle,499
@@ -78,6 +93,23 @@ pcr_top_c32,setup_slack_ns,0.033308
 pcr_top_c32,synth_cells,24625
 pcr_top_c32,timed_endpoints,29344
 pcr_top_c32,wire_length_um,210370
+pcr_top_c32_eco,bench_cycles,17969
+pcr_top_c32_eco,bench_due_to_egress_cycles,8
+pcr_top_c32_eco,bench_egress_per_kcycle,999
+pcr_top_c32_eco,bench_ingress_per_kcycle,1000
+pcr_top_c32_eco,cell_area_um2,4849.56
+pcr_top_c32_eco,core_area_um2,102261
+pcr_top_c32_eco,die_area_um2,104126
+pcr_top_c32_eco,excepted_endpoints,217
+pcr_top_c32_eco,exceptions,14
+pcr_top_c32_eco,hold_slack_ns,0.017801
+pcr_top_c32_eco,max_delays_ns,1.111
+pcr_top_c32_eco,period_ns,10
+pcr_top_c32_eco,power_mw,19.9385
+pcr_top_c32_eco,setup_slack_ns,0.033308
+pcr_top_c32_eco,synth_cells,24677
+pcr_top_c32_eco,timed_endpoints,29344
+pcr_top_c32_eco,wire_length_um,210371
 pcr_top_eco,bench_cycles,17969
 pcr_top_eco,bench_due_to_egress_cycles,8
 pcr_top_eco,bench_egress_per_kcycle,999

@@ -3,32 +3,34 @@
 Fansipan-PCR is the timing-wheel packet pacer of an 800 Gb/s SmartNIC's transmit path. Each descriptor from the
 queue manager gets a departure time from its flow's rate, waits in a timing wheel until that time, and then goes to
 the transmit DMA engine. It is built in ASAP7 for 900 MHz at the slow corner, as four hardened slices (`pcr_slice`,
-1,024 flows each, 14 SRAM macros each) around a spine with a PLL (`pcr_top`). The main line is release 2.0, whose
-slices pace with a coarse wheel of 32 slots, a horizon of 0.52 ms.
+1,024 flows each, 14 SRAM macros each) around a spine with a PLL (`pcr_top`). The main line is release 2.1, a change in
+metal of release 2.0, whose slices pace with a coarse wheel of 32 slots, a horizon of 0.52 ms.
 
 ![Routed top: four slices around the spine, PLL at its centre](runs/pcr_top_route.png)
 
 The specification is in `doc/` (plan, interface, slice, slice front end, top, verification, design review, integration), the runs
 and their records in `runs/`, and the tools with their versions in the tools' README in `tools/`.
 
-## Release 2.0 status
+## Release 2.1 status
 
-Release 2.0 is the 32-slot derivative: release 1.3's function, with the scrub sharing frames with descriptors and
-rate writes, and the coarse wheel at the planned 32 slots, laid out anew at both levels with spare cells in their base
-layers. The slice is 158.328 × 130.68 µm, from 54% utilization of its 32-slot netlist, and the top 382.816 × 272 µm.
-`make signoff` builds and signs off the derivative (`pcr_slice_c32`, `pcr_top_c32`). Releases 1.0 to 1.3 stay
-buildable from their own commits (section Releases).
+Release 2.1 is release 2.0 with three changes, made in metal only on release 2.0's layouts with the spare cells
+placed in them:
 
-Both levels of release 2.0 are signed off. One `make signoff` on a clean checkout of 7c55fa5 laid out both levels
-and gave `SIGNOFF PASS` for `pcr_slice_c32` (29 checks passed) and `SIGNOFF PASS` for `pcr_top_c32` (30 passed), with
-all 14 of the project's own checks passing on the final layouts, in 81 min 29 s. The `--release` runs of both
-configurations and `make handoff`, with the timing models held to 10 ps both ways, pass on the same commit, which is
-tagged `release-2.0`. Its layouts equal those of the working build that recorded the sign-off figures. Later commits
-change only documents and records.
+- The scrub holds a visit that one bank's traffic keeps out of frames 0 to 506 at its address for up to 63 periods,
+  and takes frame 507 only in the 64th: under one flow, or flows of one bank, at exactly one descriptor every two
+  cycles, a slice loses 2 cycles in 65,536 instead of 2 in 1,024 (slice front end, section Scrub; design review row
+  E5).
+- The ID register reads 0x5043_5202, revision 0x02 in bits [7:0] (interface, section Registers).
+- The PLL's VDD supply pins are bridged in M8 to the nearest VDD M9 strap (run record PLL supply).
 
-The runs, what moved since 1.3 and the hand-off are recorded in `runs/release_2_0.rst`, the outline in
-`runs/outline_c32.rst`, the spare cells in `runs/spare_cells.rst`, and releases 1.0 to 1.3 in `runs/release.rst`,
-`runs/release_1_1.rst`, `runs/release_1_2.rst` and `runs/release_1_3.rst`.
+`rtl/`, `tb/`, `tests/unit/` and `model/` hold release 2.0's sources. The patches in `eco/` make release 2.1's from a
+copy of them in `build/eco/src`: `10-scrub-hold-tests.patch` (benches and model, written first and seen failing on
+release 2.0) and `20-scrub-hold-rtl.patch` (the RTL). `make signoff` rebuilds release 2.0's layouts from `rtl/`,
+compares them with the sums recorded for them (`eco/release_2_0.sha256`), makes the ECO of both levels on them
+(`eco/pcr_slice.eco`, `eco/pcr_top.eco`; run record ECO on spare cells) and signs off `pcr_slice_c32_eco` and
+`pcr_top_c32_eco`. Their frozen check holds the base layers, ports, pins, pin order and outline to release 2.0's.
+
+STATUS_PLACEHOLDER
 
 ## Targets and results
 
