@@ -54,6 +54,21 @@ short and on a copy with a record index one bit short. No fault of the RTL was f
 the parameter works only at 16, 32 or 64, rows C4, C8 and C9 correct the documents, and C10 gives the benches and the
 model that still hold the 16-slot horizon. The review's scratch benches are not kept in the repository.
 
+Rows H1 to H13 come from a review of the scrub hold of release 2.1, in which a visit that one bank's traffic keeps out
+of frames 0 to 506 is held at its address for up to 63 periods in a row before the scrub takes frame 507 for it. The
+change lies in ``pcr_slice_in`` (``scrub_wait``, ``scrub_open`` and the mask read through ``scrub_mask``) and in the
+ID register's revision. It was judged against the slice front-end document (Operations and frames, Scrub) and the
+interface (Ingress, Slice ports, Rate writes against descriptors, Registers), with the benches as release 2.1 has
+them. The front-end unit bench, the slice bench with its twelve sign-off runs and ``sustained``, and the top bench
+with its twelve all pass on the RTL. Each row names a faulty copy of the RTL, one line changed in a scratch copy, and
+the run that fails on it with the first line it printed. The copies were run in the front-end unit bench, and those
+that the slice's ports or the top can show in the slice bench and the top bench as well (runs: Scrub hold review).
+Two copies failed no run of the project's benches, so the front-end unit bench has two runs from this review:
+``hold_reset`` (a held run cut by ``rst`` in frame 300, in the cycle that decides ``scrub_open`` and in the first
+cycle of frame 507, and during the walk) and ``hold_writers`` (rate writes, descriptors and an empty frame in frame 507
+of held periods, and writers of the held word before the next period's visit). No fault of the RTL was found. Five
+copies fail no run and change no output from ``rst`` on (H2, H7 and H11).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -472,15 +487,22 @@ model that still hold the 16-slot horizon. The review's scratch benches are not 
      - Row R7's case under release 1.3. One flow, or flows of one bank, at exactly one descriptor every two cycles
        fills frames 0 to 506 of every period, and the scrub takes frame 507. The slice falls 2 cycles behind in every
        1,024, and a sender holding 8 credits first waits in cycle 7,446 of the scratch slice bench's ``onebank``
-       run. The interface's Ingress section promised one descriptor per cycle for such an offer.
+       run. The interface's Ingress section promised one descriptor per cycle for such an offer. Release 2.1 holds
+       the visit for up to 63 such periods in a row (rows H1 to H13), so the slice falls 2 cycles behind in every
+       65,536.
      - Low
      - R7 holds: the visit interval is kept under one-bank load, since the bank left is visited in frame 507. At
        exactly the full rate any frame the scrub takes accumulates, and a bank busy in every frame has no free read
        cycle, so such traffic stays 2 cycles a period behind. The Ingress section now states the exception, and the
-       README lists it as open.
+       README lists it as open. Release 2.1 takes one frame in 65,536 cycles under one-bank load, and the bound
+       between two visits of a word grows to 16,778,230 cycles (slice front-end document, Scrub).
      - ``onebank`` runs of both scratch benches. The review bench counts 24 scrub frames in 24 periods, each with a
        descriptor waiting. The front-end unit bench's ``scrub`` run, which loads one bank and checks the visit
-       interval, and the slice bench's ``+test=sustained``.
+       interval, and the slice bench's ``+test=sustained``. Release 2.1's figure comes from the slice bench's
+       ``throughput`` run, which offers one descriptor every two cycles of bank 2, and then of one flow, for 129
+       periods each and counts the frames lost at the ports: 2 in each, frame 507 of the 64th and 128th period,
+       ``cycles between takes: 65536`` (runs: Scrub hold review). The front-end unit bench's ``hold_round`` loads
+       bank 1 for a round of 16,388 periods and loses 256 frames, one in every 64 periods.
    * - E6
      - A descriptor or rate write in flight to the visited word and bank, issued 2, 4 or 6 cycles before the visit.
        Its write lands 5, 3 or 1 cycle after the visit's read, so the word the scrub read is out of date.
@@ -685,3 +707,176 @@ model that still hold the 16-slot horizon. The review's scratch benches are not 
        written again from it. Every run of each passes at 32 slots.
      - The slice, top and front-end unit benches and the model's check cases, and the slice bench's ``horizon`` run
        (runs: Horizon edges at 32 slots).
+   * - H1
+     - ``rst`` in the middle of a held run. Bank 1 fills frames 0 to 506 of 20 periods in a row, so ``scrub_wait``
+       is 20, and ``rst`` comes in frame 300, in the cycle that decides ``scrub_open`` for frame 507 (``frame_cycle``
+       1,013), or in the first cycle of frame 507 while ``scrub_open`` is low. The interface counts full periods from
+       the reset, so bank 1 in every frame from frame 0 after the walk must lose frame 507 of period 63 and of no
+       period before.
+     - None
+     - None needed. ``rst`` clears ``scrub_wait``, sets ``scrub_open`` and returns ``scrub_addr`` to 0, so the count
+       and the address start again with the first period after the walk.
+     - ``hold_reset`` of the front-end unit bench: four cuts, each followed by 64 periods of bank 1, and frame 507
+       of period 63 taken after each. A copy without the reset of ``scrub_wait`` fails it with ``frame 507 of period
+       43 visits banks 0010 (scrub_banks 0010), expected 0000 with banks 0000 left and operation bank 0000``, in
+       Verilator and in the four-state simulator. Every other run of the three benches passes on that copy, because
+       the first period after each of their resets is not held and clears the count before it reaches an output.
+   * - H2
+     - The walk and the first period. A second ``rst`` 100 cycles into the walk, and the new registers while the walk
+       runs. ``scrub_open`` is decided from ``frame_cycle`` and read only in the first cycle of a frame, and
+       ``scrub_wait`` counts only at the start of frame 507.
+     - None
+     - None needed. ``frame_cycle`` stays at 0 until ``init_done``, so no decision and no count falls into the walk,
+       and ``scrub_open`` is loaded again in every cycle after ``rst``. Its reset value and the ``init_done`` term of
+       its decision therefore change no output. The first period after the walk starts at frame 0 with word address
+       0 and a count of 0 (H1).
+     - ``hold_reset`` (its fourth cut, with ``rst`` again during the walk) and ``visit_reset``, which checks the
+       walk's writes and the visits from frame 0 at word 0. Copies without the reset of ``scrub_open``, with a reset
+       to 0, and without the ``init_done`` term pass all eleven runs of the front-end unit bench, as a copy that
+       changes no output must.
+   * - H3
+     - The held visit. Bank 2 fills frames 0 to 506 and ``scrub_wait`` is below 63. ``scrub_open``, decided in the
+       cycle before, is low in the first cycle of frame 507, where the mask therefore reads as empty. Frame 507 must
+       carry the waiting operation, visit nothing and count the period. Release 2.0 took frame 507 in every such
+       period.
+     - None
+     - None needed.
+     - Front-end unit bench ``scrub`` (bank 0 in every frame for 130 periods), ``sustained`` (two single one-bank
+       periods that lose no frame, then 60 and 65 one-bank periods with one other bank between) and ``hold_round``.
+       Slice bench ``throughput`` (frames lost at the ports against its scrub model) and ``scrub`` (four single
+       one-bank periods, none lost). Copies whose mask ignores ``scrub_open``, as release 2.0's did, or that decide
+       it a cycle late fail five unit runs, ``scrub`` with ``frame 507 of period 17 visits banks 0001 (scrub_banks
+       0001), expected 0000 with banks 0000 left and operation bank 0000``. A copy that keeps the held frame 507 from
+       the operation without a visit fails ``sustained`` (``one bank in periods 0 and 2: 2 empty frames and 0 frames
+       taken by the scrub, expected 0 and 0``), ``hold_round`` and ``hold_writers``, five slice bench runs
+       (``throughput``: ``release schedule: ins_credit is 0, model 1``) and the top bench's ``rate_write``.
+   * - H4
+     - A rate write at the held visit. Rate writes chosen in frame 506 of a held period (of the held bank, so that
+       the period stays held), in frame 507 (of the held bank or another) and in frame 508, and one that reaches its
+       queue for frame 507 of the 64th held period. ``cfg_credit`` and the AXI response must follow the
+       frame.
+     - None
+     - None needed. A held frame 507 is an ordinary frame, so a waiting rate write goes in it with ``cfg_credit``
+       beside it, and the response comes 14 cycles after *w*. Only frame 507 of the 64th full period in a row
+       belongs to the scrub and moves the write to frame 508 and the response to 16 cycles, as the interface (Rate
+       writes against descriptors) gives it.
+     - ``hold_writers``, which finds each rate write in the operation register in the second cycle of its frame.
+       Slice bench ``throughput`` (writes chosen in the held frame 507 of periods 10 and 20 and behind the scrub's
+       frame of periods 63 and 127) and top bench ``rate_write`` (fifteen writes around frame 507 of held periods 48
+       to 62, one at the 64th). The copy of H3 that keeps the held frame 507 from the operation fails
+       ``hold_writers`` (``hold writers: descriptor of flow 23 not issued in frame 509 of period 6``) and
+       ``rate_write`` (``RATE_FLOW write taken in cycle 94459 (frames from 268): axi_bvalid rose in cycle 94475,
+       expected 94473``).
+   * - H5
+     - A descriptor at the held visit. Frame 507 of a held period carries a descriptor of another bank's word at the
+       held address, or of the held bank's word there after writes of it in frames 505 and 506, or nothing. The
+       banks left have been dropped, so the frame must visit nothing, and the departure must be the one without a
+       scrub.
+     - None
+     - None needed. The mask reads as empty in that cycle, so ``scrub_visit`` is empty whatever the frame carries.
+       An empty frame 507 does not visit the bank left either, and the period still counts as held, since the
+       interface judges a period by its frames 0 to 506.
+     - ``hold_writers``: ten held frames 507 with a descriptor of another bank, nine with one of the held bank and
+       ten empty, every departure checked. A copy that visits the banks left but the operation's in a held frame 507
+       fails it alone, with ``frame 507 of period 11 visits banks 0001 (scrub_banks 0001), expected 0000 with banks
+       0000 left and operation bank 0010``. The other unit runs put the held bank's own descriptor in frame 507, and
+       the slice bench passes on that copy, because the extra visit changes no departure.
+   * - H6
+     - The address hold and advance. The address must stay after a held period and advance after every other
+       period, so that the bank left is visited at its address before the address moves and no bank is skipped.
+     - None
+     - None needed. ``scrub_wait`` is settled at the start of frame 507, and the address advances at the edge that
+       ends the first cycle of frame 511 only when it is 0, that is after a period that visited every bank, the
+       scrub's own frame 507 included.
+     - The front-end unit bench's address model in every run, with its checks that each bank not dropped is visited
+       in each period and that two visits of a word lie at most 16,778,230 cycles apart, or 263,158 with no held
+       period between (``hold_round`` reaches 16,778,230). Copies that advance in every period (release 2.0's line),
+       that decide ``scrub_open`` a cycle early, or that count the wait in both cycles of frame 507 move on with the
+       held bank unvisited and fail five unit runs, ``hold_reset`` with ``visit of bank 0 at word 2 (scrub_addr 2) in
+       period 2, word 1 expected``. A copy whose wait is not cleared by a period that is not held fails the same five
+       (``visit of bank 1 at word 17 (scrub_addr 17) in period 81, word 18 expected`` in ``scrub``). The slice bench
+       passes on the first copy, since the address reaches its ports only through a ``last`` older than
+       2\ :sup:`30` ns.
+   * - H7
+     - ``scrub_wait`` at 63 and its wrap. In the 64th held period the decision leaves ``scrub_open`` high, and frame
+       507 belongs to the scrub, which visits the bank left, then ``scrub_wait`` returns to 0 and the address
+       advances. The counter has 6 bits, so 63 + 1 wraps to 0.
+     - None
+     - None needed. The count returns to 0 in the period whose frame 507 the scrub takes, because ``scrub_held``
+       needs ``scrub_open`` low. The wrap would give 0 as well, so that term of ``scrub_held`` changes no output, and
+       a copy without it passes every unit run. The 128th held period in a row is taken again.
+     - ``hold_round`` (256 frames taken, each in the 64th period at its address), ``scrub`` (the 64th and 128th),
+       ``sustained``, slice bench ``throughput`` (takes 65,536 cycles apart) and top bench ``rate_write``. A copy that
+       ends the wait at 62 fails five unit runs (``frame 507 of period 62 visits banks 0010 ...`` in ``hold_reset``),
+       ``throughput`` (``release schedule: ins_credit is 0, model 1`` in cycle 149,786) and ``rate_write``
+       (``axi_bvalid rose in cycle 102665, expected 102667``). A copy that never leaves ``scrub_open`` high fails the
+       same unit runs (``operation in frame 507 of period 63, which the scrub takes for banks 0010``), and one that
+       decides it a cycle early fails ``throughput`` (``cfg_credit of a rate write driven in cycle 150805 came in
+       cycle 150810, expected 150812``).
+   * - H8
+     - Two or more banks. A period whose frames 0 to 506 carry two banks, or a free frame, must behave as in release
+       2.0: no hold, no frame taken, and the address advances after it. Such a period also ends a held run.
+     - None
+     - None needed. Every bank is visited by frame 506, so ``scrub_held`` is false at frame 507, ``scrub_wait``
+       returns to 0 and the address advances. The next one-bank period starts a new count.
+     - Every run of the front-end unit bench, with the 263,158-cycle bound where no period was held, and
+       ``sustained`` (two banks for 131,584 frames with no frame empty or taken, and the count started again by one
+       period with another bank). Slice bench ``throughput`` (two banks for 65 periods: none held, 65 addresses of
+       one period each, no frame lost). A copy whose ``scrub_held`` ignores the banks left counts every period and
+       fails ten of the eleven unit runs (``visit of bank 0 at word 0 (scrub_addr 0) in period 1, word 1
+       expected``).
+   * - H9
+     - Row E6 across held periods. The visit in frame 0 after a held period reads the same word address, so a
+       descriptor or rate write of that word issued in frame 509, 510 or 511 of the held period is in stage 6 at the
+       visit's stage 0, 2 or 4. In release 2.0 the address had moved on by then.
+     - None
+     - None needed. ``scrub_busy`` compares with ``scrub_addr`` as it stands, held or not.
+     - ``hold_writers``: just after every ``last`` has aged past 2\ :sup:`30` ns, a descriptor, a rate write and a
+       descriptor of the held word in banks 1, 2 and 3 go in frames 511, 510 and 509 of held period 1, and the
+       visits of period 2 leave all three. A copy without ``scrub_busy`` fails it (``word of flow 21 holds
+       0100004013549714, expected 010000401354a2a4``), as it fails ``scrub`` and ``visits``.
+   * - H10
+     - A rate write meeting an old word across held periods. The visit left to the rate write keeps the old
+       ``last``, and the next visit must replace it. After a held period that visit comes in the next period at the
+       same address, 1,024 cycles later. Otherwise it can come up to 16,778,230 cycles later, when one bank's load
+       holds the following addresses.
+     - None
+     - None needed. Only the held bank's word goes unvisited in a held period. A word reaches 2\ :sup:`31` ns only if
+       a rate write of its flow meets about 57 visits in a row at 900 MHz (slice front-end document, Scrub).
+     - ``hold_writers``, whose rate write leaves the word of bank 2 old and which checks in frame 20 of period 3
+       that the visit of period 3 replaced it. A copy whose ``scrub_busy`` is never cleared keeps the word old and
+       fails it (``word of flow 22 holds 01000000123eda1c, expected 0100004013590714``), as well as ``scrub``,
+       ``sustained``, ``visits`` and ``hold_round``. ``hold_round`` holds every word to the bound over a round of
+       held addresses and replaces 1,020 aged words.
+   * - H11
+     - Scan. The seven new registers must be on the chains in the layout, and what a shift leaves in them must not
+       disturb the function once ``scan_en`` has fallen.
+     - Low
+     - No RTL change. The engineering change puts the registers on spare flops, which are scan flops already on the
+       slice's chains (run record Spare cells). After a shift they hold chain data, and the integration notes (Scan)
+       require a core or reference reset after a scan session, which loads both (H1). Without that reset, a
+       ``scrub_open`` left low outside frame 507 empties the mask for a cycle, so the banks left in that period go
+       unvisited and the address can pass them once, and a ``scrub_wait`` left above 0 shortens only the first held
+       run. Only such a state tells ``scrub_mask`` from ``scrub_left`` in the register's own hold, so a copy that
+       holds ``scrub_left`` there passes every run.
+     - The scan shift check of the ECO's final netlists (``make signoff``, own checks): the seven spare flops keep
+       their places on the slice's chains under the registers' names, and all 4 slice chains and 20 top chains
+       shift at their lengths. The state after a shift without a reset was judged from the RTL and not simulated.
+   * - H12
+     - The ID register reads 0x5043_5202 from release 2.1, and a bench or driver that holds release 2.0's revision
+       must follow.
+     - None
+     - None needed. The interface (Registers) gives the value and the meaning of its fields.
+     - Top bench ``axi_regs``, ``reset_alone``, ``reset_all`` and ``reset_xfer``, which read the ID. With release
+       2.0's value they fail on the release 2.1 RTL (``read of 000: 50435202, expected 50435201 (mask ffffffff)``),
+       and with release 2.1's they pass.
+   * - H13
+     - Documents that still give release 2.0's scrub. The slice front-end document's table of unit bench runs says
+       that ``scrub`` makes the scrub take frame 507 of every period and that ``sustained`` expects it in two single
+       one-bank periods, and it lacks ``hold_round``, ``hold_reset`` and ``hold_writers``. The verification plan
+       (Sustained rate) has frame 507 taken exactly when one bank is left, and the README's Scrub row has every word
+       visited once a period and at most 263,158 cycles apart.
+     - Low
+     - The slice front-end document, the verification plan and the README give release 2.1's rule, the bound of
+       16,778,230 cycles and the new runs.
+     - Documents.

@@ -500,6 +500,12 @@ reached.
      - All flows aged past 2\ :sup:`30` ns, then one bank loaded in every frame for a whole round of held addresses,
        16.8 million cycles: the scrub takes one frame in 65,536 cycles, every word of the loaded bank is visited
        within 16,778,230 cycles, and every word is replaced.
+   * - ``slice_front_tb +test=hold_reset``
+     - A held run cut by ``rst`` in frame 300, in the cycle that decides ``scrub_open`` and in the first cycle of
+       frame 507, and ``rst`` during the walk: the count of held periods starts again from 0 after each.
+   * - ``slice_front_tb +test=hold_writers``
+     - Rate writes, descriptors and an empty frame in frame 507 of held periods, which must visit nothing, and
+       writers of the held word before the next period's visit, which must not be overwritten.
    * - ``memory_tb``
      - ``pcr_rf_128x64`` and the macro model against an array: masked writes (full, either slot, random), reads of
        the word being written (about a fifth of all reads), and idle cycles. ``pcr_sram_256x64`` and
