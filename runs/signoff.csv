@@ -39,11 +39,11 @@ pcr_slice_c32_eco,excepted_endpoints,0
 pcr_slice_c32_eco,exceptions,2
 pcr_slice_c32_eco,hold_slack_ns,0.016687
 pcr_slice_c32_eco,period_ns,1.111
-pcr_slice_c32_eco,power_mw,86.2689
-pcr_slice_c32_eco,setup_slack_ns,0.043776
+pcr_slice_c32_eco,power_mw,86.2673
+pcr_slice_c32_eco,setup_slack_ns,0.043784
 pcr_slice_c32_eco,synth_cells,41488
 pcr_slice_c32_eco,timed_endpoints,41520
-pcr_slice_c32_eco,wire_length_um,361145
+pcr_slice_c32_eco,wire_length_um,361177
 pcr_slice_eco,bench_gapped_backlog_cycles_per_release,2.3
 pcr_slice_eco,bench_slice_in_per_kcycle,499
 pcr_slice_eco,bench_slice_out_per_kcycle,499
@@ -105,7 +105,7 @@ pcr_top_c32_eco,exceptions,14
 pcr_top_c32_eco,hold_slack_ns,0.017801
 pcr_top_c32_eco,max_delays_ns,1.111
 pcr_top_c32_eco,period_ns,10
-pcr_top_c32_eco,power_mw,19.9385
+pcr_top_c32_eco,power_mw,365.008
 pcr_top_c32_eco,setup_slack_ns,0.033308
 pcr_top_c32_eco,synth_cells,24677
 pcr_top_c32_eco,timed_endpoints,29344
