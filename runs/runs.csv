@@ -46,3 +46,10 @@ top_c32_1,pcr_top,final and GDS,32615,4831.8,,+3.6,0,+16.1,0,0 router markers,fi
 top_c32_2,pcr_top,final and GDS,32097,,,+13.2,0,+17.8,0,0 router markers,with spares (80 to 84 groups) on the spare slice's views; sign-off electrical fails: a scan enable buffer sized down by timing repair 2.8 ps over 320 ps at SS
 slice_c32_3,pcr_slice,final and GDS,50562,7493.0,61.7,+37.8,0,+17.0,0,0 router markers,49 spare groups (637 cells); slews repaired again after the global-route timing repair; chains 2454 2454 2454 2451 with 49 spare flops
 top_c32_3,pcr_top,final and GDS,32044,4849.6,,+13.0,0,+18.0,0,0 router markers,84 spare groups (1092 cells); slew margin 20% and slews repaired again after timing repair; sign-off electrical and slack pass; chains 2248 2248 2246 257
+slice_c32_eco_1,pcr_slice,ECO final,50562,7493.0,61.7,-350.4,-30524.4,+17.0,0,0 router markers,metal-only ECO on release 2.0's slice: 57 spare gates and 6 spare flops; the wait's compare with 63 in the scrub mask's path (six spare gates) misses setup
+slice_c32_eco_2,pcr_slice,ECO final and GDS,50562,7493.0,61.7,+37.8,0,+16.9,0,0 router markers,scrub_open decided a cycle ahead; 64 spare cells in 16 groups; sign-off equivalence finds no partner for the 7 spare flops under their own names
+slice_c32_eco_3,pcr_slice,ECO final and GDS,50562,7493.0,61.7,+37.8,0,+17.0,0,0 router markers,spare flops renamed to the registers; sign-off equiv and rtl pass; parasitics fail on 29 nets of the renamed flops written unescaped in the DEF; fixed by the escaped name
+slice_c32_eco_4,pcr_slice,ECO final and GDS,50562,7493.0,61.7,+37.8,0,+16.9,0,0 router markers,mapper taps a net at its nearest pin: 64 spare cells in 13 groups round the scrub logic; 107 nets routed again; SIGNOFF PASS
+top_c32_eco_1,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,4 spare gates for the ID revision on the ECO slice's views; sign-off equiv rtl frozen pass
+top_c32_eco_2,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,with the PLL's M8 supply bridges; sign-off fails only levels (the slice's run had judged another GDS)
+top_c32_eco_3,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,the same layout on the signed-off ECO slice; SIGNOFF PASS with the slices' 86.27 mW each

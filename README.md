@@ -30,40 +30,48 @@ compares them with the sums recorded for them (`eco/release_2_0.sha256`), makes 
 (`eco/pcr_slice.eco`, `eco/pcr_top.eco`; run record ECO on spare cells) and signs off `pcr_slice_c32_eco` and
 `pcr_top_c32_eco`. Their frozen check holds the base layers, ports, pins, pin order and outline to release 2.0's.
 
-STATUS_PLACEHOLDER
+Both levels of release 2.1 pass their whole sign-off in the working build, on the layouts that `make signoff` makes:
+`SIGNOFF PASS pcr_slice_c32_eco` (29 checks passed) and `SIGNOFF PASS pcr_top_c32_eco` (30 passed), with the frozen
+check showing no change in the base layers at either level. The project's own checks pass on the same layouts (flat
+timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cells), each run by its make
+target on the working build. RELEASE_PLACEHOLDER
+
+Release 2.0 is commit 7c55fa5 (tag `release-2.0` where the repository keeps tags). It stays buildable from that
+commit, and `make signoff` on the main line rebuilds its layouts before the ECO (section Releases).
 
 ## Targets and results
 
-Every sign-off figure comes from release 2.0's whole sign-off runs (`slice_c32_3` and `top_c32_3` in `runs/runs.csv`,
-figures in `runs/signoff.csv`), and the own checks' figures from the clean checkout's `make signoff` of 7c55fa5 on the
-same layouts (flat timing, scan shift and four-state reset of the final netlists, drop targets, cell counts, floorplan
-and spare cells). SRAM timing rests on typical-only views, so every path through a macro is an estimate.
+Every sign-off figure comes from release 2.1's whole sign-off runs in the working build (`slice_c32_eco_4` and
+`top_c32_eco_3` in `runs/runs.csv`, figures in `runs/signoff.csv`), and the own checks' figures from their make
+targets on the same layouts. SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +43.8 ps, top +33.3 ps; flat +33.3 ps, slice to top +145.3 ps, top to slice +170.9 ps | sign-off slack; flat timing |
-| Hold | at SS and FF, both modes | slice +44.1 ps (SS), +16.7 ps (FF); top +50.8 ps (SS), +17.8 ps (FF); flat +44.1 ps (SS), +41.3 ps (shift SS), +16.7 ps (FF) | sign-off slack; flat timing |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +43.8 ps, top +33.3 ps; flat +33.3 ps, slice to top +145.4 ps, top to slice +170.8 ps | sign-off slack; flat timing |
+| Hold | at SS and FF, both modes | slice +44.1 ps (SS), +16.7 ps (FF); top +50.8 ps (SS), +17.8 ps (FF); flat +44.1 ps (SS), +43.9 ps (shift SS), +16.7 ps (FF) | sign-off slack; flat timing |
 | Pacing horizon | 0.52 ms (32 coarse slots of 16.4 µs) | a departure in the last coarse slot leaves on time, departures beyond it are clamped to `L` - 1 ns, and all 64 half-list records cascade into the fine wheel while one descriptor every two cycles goes in; each of these fails on the 16-slot RTL | slice bench `horizon` |
 | Throughput | at least 990 descriptors per 1,000 cycles in and out | 1,000 in, 999 out at the top, 499 in and 499 out a slice at one every two cycles | top bench `workload`, slice bench `throughput` |
-| Sustained slice rate | one descriptor every two cycles for good | sent at exactly that rate in both frame phases for 263,168 cycles each, no offer waits longer than the first and at most 3 are sent and not credited; the top's `rated` run sends none late | slice bench `sustained` (by hand), top bench `rated` |
-| Scrub | every flow-state word visited in 262,144 cycles, a `last` older than 2^30 ns replaced | every word of every bank visited once a period and at most 263,158 cycles apart; a `last` aged past 2^30 ns replaced | front-end unit bench `sustained` and `visits`; slice bench `scrub` |
+| Sustained slice rate | one descriptor every two cycles for good | sent at exactly that rate in both frame phases for 263,168 cycles each, no offer waits longer than the first and at most 3 are sent and not credited; the top's `rated` run sends none late; under one flow, or flows of one bank, the scrub takes one frame in 65,536 cycles (frames lost exactly in the 64th and 128th held period, 65,536 cycles apart), where release 2.0 took one in 1,024, and none under two banks | slice bench `sustained` (by hand) and `throughput`, top bench `rated` |
+| Scrub | every flow-state word visited within 2^29 ns under any load, a `last` older than 2^30 ns replaced | two visits of a word at most 16,778,230 cycles apart (18.6 ms at 900 MHz), reached exactly over a whole round of held addresses, and at most 263,158 cycles while every period leaves a frame for every bank; a `last` aged past 2^30 ns replaced | front-end unit bench `hold_round`, `sustained` and `visits`; slice bench `scrub` and `throughput` |
 | Due to egress | at most 10 cycles | 8 cycles at the top; a slice releases a due slot 2 cycles after it comes due, during a migration too, also when only a full search reaches it | bench `latency`; slice bench `starve` and `search`, release schedule check |
 | Slice clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 30.5 ps, port registers within 10.8 ps of the mean at SS | slice sign-off |
 | Top clock tree | the top's registers balanced to the slices' | clock-pin slew 28.8 ps; port registers within 12.7 ps of the mean at SS | top sign-off |
-| Slice static IR drop | 1% of the 3% a rail | 0.64% VDD, 0.62% VSS | slice sign-off |
-| Top static IR drop | 2% a rail | 1.45% VDD, 1.28% VSS | top sign-off |
-| Top and slice drop together | 3% a rail | 2.09% VDD, 1.90% VSS | drop targets |
-| PLL supply pins | 1% | 0.98% VDD, 0.40% VSS | drop targets |
+| Slice static IR drop | 1% of the 3% a rail | 0.65% VDD, 0.63% VSS | slice sign-off |
+| Top static IR drop | 2% a rail | 1.44% VDD, 1.28% VSS | top sign-off |
+| Top and slice drop together | 3% a rail | 2.09% VDD, 1.91% VSS | drop targets |
+| PLL supply pins | 1% (0.85% for release 2.1) | 0.54% VDD, 0.42% VSS, from 0.98% and 0.40% in release 2.0 | drop targets |
 | SLVT share | at most 32% of cells | slice 2.8%, top 1.0%, routed | cell count check |
 | Slice utilization | 54% at the start | 54.0% at the floorplan (54.9% in the floorplan check's count, window 53 to 55%), 61.7% routed (at most 62%) | floorplan report and check |
+| Revision | the ID register tells release 2.1 from 2.0 | reads 0x5043_5202; release 2.0 read 0x5043_5201, on which release 2.1's top bench fails | top bench `axi_regs` |
 | Macros | 56 | 14 a slice and four slices, 56 in all | cell count check |
-| Cells | about 24,000 a slice, 13,000 at the top | 41,244 a slice and 24,625 at the top at synthesis; 50,562 a slice and 32,044 at the top routed, with taps, spares and buffers | sign-off figures; cell count check |
-| Spare cells | groups for metal-only changes at both levels | 49 groups of 13 cells a slice and 84 at the top, every cell within 25 µm of one (24.5 µm and 19.0 µm at most); spare flops on the chains | spare cell check |
+| Cells | about 24,000 a slice, 13,000 at the top | release 2.0's layouts, cell for cell: 50,562 a slice and 32,044 at the top routed; release 2.1's own synthesis, for the equivalence, 41,488 a slice and 24,677 at the top | sign-off figures; cell count check |
+| Spare cells | groups for metal-only changes at both levels | 49 groups of 13 cells a slice and 84 at the top in release 2.0; release 2.1 used 64 cells in 13 of a slice's groups and 4 in one of the top's, leaving 36 and 83 groups whole, with the farthest cell 63.8 µm and 28.4 µm from one | spare cell check |
+| Metal-only change | no cell added, moved, sized or removed, filler included, and ports, pins, pin order and outline kept | frozen check passes at both levels against release 2.0's final layouts; its figures count the seven renamed spare flops as 7 cells added and 7 removed at the slice, same masters at the same places; 108 nets routed again at the slice and 10 at the top | sign-off frozen |
 | Scan | 4 chains a slice and 4 at the top, 20 ports | every chain shifts at its length with its polarity, spare flops included (2,454, 2,454, 2,454 and 2,451 a slice, the last inverted; 2,248, 2,248, 2,246 and 257 at the top, the last inverted) | scan shift check |
 | Reset | no control output unknown after reset | 8 of 8 slice and 9 of 9 top control outputs known | four-state reset check |
 | DRC and LVS | no error class beyond a stock block's | 0 judged DRC markers on the deck's sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092; LVS passes at both levels | sign-off |
-| Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.0% and 97.2% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 90% (27 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.0% and 97.3% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 86.7% (26 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
 | Timing models | within 10 ps of the layout | the top's models from sign-off's parasitics within −6.0 to +2.4 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
 | CI time | about 20 min | 18 min 14 s for `.ci/run` on a clean checkout of 7c55fa5 with an empty home, 24 passed and 0 failed, beside the clean checkout's sign-off run of the top | `runs/release_2_0.rst` |
 
@@ -71,28 +79,32 @@ and spare cells). SRAM timing rests on typical-only views, so every path through
 
 Open:
 
-- One flow, or flows of one bank, sent at exactly one descriptor every two cycles still lose the scrub's frame 507 in
-  every period, 2 cycles in 1,024, because a bank busy in every frame has no free read cycle (design review row E5;
-  best figure: one frame in 512 under that load, none under any other). Each rate write costs the descriptors behind
-  it 2 cycles at that rate. At 16 ns a cycle the release does not keep up with two due entries in every 4-cycle slot,
-  and one-entry slots with gaps go one every 14 cycles once entered through a full search, while a backlog of them
-  after a stall drains at 2.3 cycles a release (interface, Release timing).
-- The PLL's supply pins drop 0.98% of their 1% (VDD), up from 0.85% in release 1.3; the die grew by 25 µm while the
-  bump grid kept its 40 µm pitch from the die's corner, and the cause was not measured further.
-- The routed slice uses 61.7% of its free core against the plan's 62%, and the farthest cell lies 24.5 µm from a spare
-  group against the 25 µm that the plan states.
+- Release 2.1 has not yet been built and signed off from a clean checkout, its `--release` runs and hand-off are
+  those of the working build (section Release 2.1 status), and no commit is tagged `release-2.1`.
+- One flow, or flows of one bank, at exactly one descriptor every two cycles still lose 2 cycles in every 65,536 to
+  the scrub, because a bank busy in every frame has no free read cycle (design review row E5). Each rate write costs
+  the descriptors behind it 2 cycles at that rate. At 16 ns a cycle the release does not keep up with two due entries
+  in every 4-cycle slot, and one-entry slots with gaps go one every 14 cycles once entered through a full search,
+  while a backlog of them after a stall drains at 2.3 cycles a release (interface, Release timing).
+- The scrub's address advancing after a held period without visiting the bank left is caught only by the front-end
+  unit bench (`hold_round`), which sign-off does not run; the slice and top benches cannot see it in affordable runs
+  (run record Scrub hold).
+- Sign-off counts the PLL at 8.4 mW in power and drop, its Liberty's 4.2 mW of leakage and the locked 4.2 mW of
+  `power.macro_mw` together, where the integration notes give 4.2 mW (run record PLL supply). The PLL's figures are
+  therefore pessimistic.
+- The DRC deck judges a sample of windows of each die, as given in the targets, and no window of the whole runs or
+  of five other draws covered the PLL's M8 bridges; the routing check and the LEF's rules are all that judged them.
+- Release 2.1's patch left 36 of a slice's 49 spare groups whole; the farthest cell of the slice lies 63.8 µm from a
+  whole group, against the 25 µm that the plan states for release 2.0's layout. The ECO stage has no timing repair:
+  a change that misses timing must be given spare buffers in its patch by hand.
 - `COARSE_SLOTS` works only at 16, 32 and 64, and no check stops another value at elaboration (design review row C2).
 - The slice's sign-off run list holds twelve runs, the most that sign-off allows, so `search` runs inside the `starve`
-  entry and `sustained` and the three `horizon` phases as runs of their own are run by hand only. The listed runs take
-  32 s of simulation together (42 s in a run beside others, where sign-off warned that over 40 s its gate-level and
-  mutant checks slow down), and the slice's sign-off waits three times as long for a tool because the gate-level
-  `scrub` run of the final netlist takes over 20 minutes.
+  entry and `sustained` and the three `horizon` phases as runs of their own are run by hand only.
 - The slice bench's release schedule model keeps the RTL's structure. The release schedule check beside it is written
   from the interface alone, but holds the interval between releases only to the widest bound the interface states and
   leaves out descriptors that may have come through the coarse wheel (run record Release schedule check).
-- The slice's mutant check at a release has 27 of 30 in the whole run, and the bench's own count is 26 or 27 of 30
-  depending on whether sign-off proves mutant 20 equivalent within its time. The top's is 26 of 30 and 16 of 20.
-- The DRC deck judges a sample of windows of each die, as given in the targets.
+- The slice's mutant check stands at 26 of 30 over all modules, the bar, when sign-off does not prove mutant 20
+  equivalent within its time. The top's is 26 of 30 and 16 of 20.
 - A chip-level timer (`make chip-read`, OpenSTA) reads release 2.0's top models with every setup, hold,
   clock-to-output and forwarded clock arc timed and the chip's derate on the instance. Setup passes in both modes,
   but a neighbour's flop that captures an egress output on the buffered `clk_core_out` misses hold by up to 36.5 ps
@@ -100,9 +112,12 @@ Open:
   record Chip read of the top's models). The timer checks none of the models' width arcs and only one of their period
   arcs. The three parasitics files of a level are one extraction (`doc/integration.rst`).
 
-Closed: the specification, interface and design review (`doc/`), with the release, the migration start, the scrub's
-sharing of frames and the 32-slot coarse wheel given to the cycle, and a review of the slot count change (design review
-rows C1 to C10); the integration notes for the chip team (`doc/integration.rst`); the full RTL at 32 coarse slots with
+Closed: release 2.1's changes, each test written first and seen failing on release 2.0 (run record Scrub hold), with
+the review of the scrub hold (design review rows H1 to H13), the metal-only ECO of both levels on release 2.0's spare
+cells with its frozen, equivalence and RTL checks (run record ECO on spare cells), and the PLL's supply pins brought
+from 0.98% to 0.54% by M8 bridges (run record PLL supply); the specification, interface and design review (`doc/`),
+with the release, the migration start, the scrub's sharing of frames and the 32-slot coarse wheel given to the cycle,
+and a review of the slot count change (design review rows C1 to C10); the integration notes for the chip team (`doc/integration.rst`); the full RTL at 32 coarse slots with
 both levels' benches passing every run, including the horizon-edge runs, which fail on the 16-slot RTL, the directed
 run of design review row D11 (`search`, which fails on the copy that row describes), the release schedule check
 written from the interface alone (seen failing on six faulty copies of the release), and the runs that failed on
@@ -121,7 +136,8 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 | Command | What it does |
 |---|---|
 | `make test` | The test command, as CI runs it: lock, bench, coverage and mutants at both levels with the front-end unit bench, slice flow through placement, equivalence, early sign-off at both levels, floorplan, cell count, scan, reset, flat timing, drop, spare cell and hand-off run checks on their recorded cases, and the model cases |
-| `make signoff` | Both levels from a clean checkout to GDS, the slice's views for the top, the whole sign-off of `pcr_slice_c32` and `pcr_top_c32`, then flat timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cell checks of the final layouts; `SIGNOFF_JOBS` sets sign-off's jobs |
+| `make signoff` | Release 2.0's layouts of both levels from a clean checkout to GDS, compared with their recorded sums, the ECO of both levels on them with the ECO slice's views for the top, the whole sign-off of `pcr_slice_c32_eco` and `pcr_top_c32_eco`, then flat timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cell checks of the ECO's layouts; `SIGNOFF_JOBS` sets sign-off's jobs |
+| `make eco-pcr_slice`, `make eco-pcr_top`, `make eco-views` | The ECO of a level on release 2.0's routed database (`build/<level>_eco`), and the ECO slice's abstract and timing views; `make eco-src` makes release 2.1's sources from `rtl/` and the patches in `eco/` |
 | `make handoff` | Each level's GDS, DEF, database, netlist, LEF, SS, TT and FF Liberty of both modes from sign-off's parasitics, sign-off's parasitics and timed constraints, port budgets and spare cells, and for the top the PLL's views, flat timing, model check and drop reports, under `build/handoff`; needs both whole sign-off runs under `build/signoff` and refuses a run whose verdict is not `SIGNOFF PASS`, a partial or early one, or one of another layout |
 | `make top-model-check` | The top's timing models of both modes against its routed layout at every port at SS, TT and FF; `TOP_SIGNOFF` names a sign-off run with the top's parasitics |
 | `make model-check-cases` | Bad models and a bad netlist given to the top's model check, each of which must fail, and the good models, which must pass |
@@ -133,7 +149,7 @@ KLayout and Python 3. `build/` may be a link to a folder elsewhere.
 | `make views-pcr_slice`, `make views-pcr_top` | Abstract and SS, TT, FF timing views of a level in functional and shift mode |
 | `make views-signoff-pcr_slice`, `make views-signoff-pcr_top` | SS, TT, FF timing views of a level in both modes from the parasitics of its sign-off run under `build/signoff`, into `views_signoff` |
 | `make bumps-pcr_top` | The top's bump feed points for sign-off (`signoff/pcr_top.bumps.toml`), from its routed DEF |
-| `signoff run signoff/pcr_slice_c32.toml` | The whole sign-off of a level (`--release` for the release bars) |
+| `signoff run signoff/pcr_slice_c32_eco.toml` | The whole sign-off of a level of release 2.1 (`--release` for the release bars); `pcr_slice_c32` and `pcr_top_c32` judge release 2.0's layouts |
 
 ### Releases
 
@@ -141,7 +157,8 @@ Each release is built from its own commit, named by a tag where the repository k
 
 | Release | Commit | What it is | How it is signed off |
 |---|---|---|---|
-| 2.0 | 7c55fa5 (`release-2.0`) | The 32-slot derivative, laid out anew with spare cells | `make signoff` |
+| 2.1 | main line | Release 2.0 with the scrub hold, the ID revision and the PLL's supply bridges, as a metal-only ECO of its layouts | `make signoff` |
+| 2.0 | 7c55fa5 (`release-2.0`) | The 32-slot derivative, laid out anew with spare cells | `make signoff` at that commit |
 | 1.3 | 45181c1 (`release-1.3`) | Release 1.2 with the scrub change as a functional ECO of the routed slice | `make signoff` at that commit |
 | 1.2 | 6bc1ea6 (`release-1.2`) | 16 coarse slots, release and migration start given to the cycle | `make signoff` at that commit |
 | 1.1 | 1da663b (`release-1.1`) | 16 coarse slots, migration start changed | `make signoff` at that commit |
@@ -151,4 +168,6 @@ To build an older release, check out its commit into a fresh folder (`git worktr
 a `build/` of its own, and copy the sign-off lock's files into it as the sign-off's help on the lock says
 (`signoff help project`, section lock), because its own copies predate the derivative's locked limits and `signoff
 lock` compares every locked file. Then run `make signoff` there. Release 1.3's `make signoff` rebuilds release 1.2,
-compares it with the sums recorded for it, and makes the ECO on it.
+compares it with the sums recorded for it, and makes the ECO on it. Release 2.0 is built the same way from 7c55fa5,
+whose `make signoff` lays out both levels and signs off `pcr_slice_c32` and `pcr_top_c32`; its layouts are the ones
+whose sums `eco/release_2_0.sha256` records.
