@@ -437,6 +437,13 @@ table and that file are the places to update.
      - 0.85% VDD, 0.43% VSS, target 1%
      - ``ir.rpt``
 
+Release 2.1's sign-off (``pcr_top_c32_eco``, ``pcr_slice_c32_eco``) gives 365.0 mW with 86.3 mW a slice, a drop of
+1.44% VDD and 1.28% VSS at the top, 0.65% and 0.63% in a slice, 2.09% and 1.91% together, and 0.536% VDD and 0.424%
+VSS at the PLL's pins. The PLL takes its VDD from the grid's M9 straps through an M8 bridge over each of its two VDD
+pins, which release 2.1 adds in an opening of the VSS M8 strap above them (runs: PLL supply). Sign-off counts the PLL
+at 8.4 mW, its Liberty's leakage and the power given for it in the sign-off limits together, so its pins' figures
+are higher than 4.2 mW would give.
+
 The drop is highest over a slice, where sign-off draws each slice supply row's current at one point, so it depends on
 the slice's rows and the top's M6 to M7 vias more than on the bump pitch. A change of either moves every drop figure,
 and a change of the bump pitch moves the bump count and ``pcr_top.bumps.toml`` as well.
@@ -457,8 +464,13 @@ Estimates and open items
   parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
   ports. The models written from sign-off's parasitics give at most 6.0 ps less on release 2.0's layout
   (``ingress_valid`` setup) and at most 2.4 ps more.
-* The PLL's supply pins drop 0.98% of their 1% on VDD in release 2.0 (0.85% in release 1.3).
+* The PLL's supply pins drop 0.536% of their 1% on VDD in release 2.1 (0.98% in release 2.0, 0.85% in release 1.3).
+  No window of the DRC sample covered the M8 bridges that brought it down.
+* Read as a black box by a chip-level timer with the derate above (``make chip-read``), the top's models pass setup
+  in both modes, but a neighbour's flop that captures an egress output on ``clk_core_out`` through one clock buffer
+  misses hold by up to 36.5 ps at SS and 29.0 ps at FF. Such a chip must delay the egress outputs or capture them
+  earlier (runs: Chip read of the top's models).
 * From release 1.3 on, a slice offered exactly one descriptor every two cycles keeps up for good while the
   descriptors of each 1,024 cycles use two or more flow-state banks (the flow's two low bits). Descriptors of one
-  bank in every frame still lose 2 cycles in every 1,024 to the scrub, and each rate write costs 2 cycles at that
-  rate (Fansipan-PCR interface, section Slice ports).
+  bank in every frame lose 2 cycles in every 65,536 to the scrub from release 2.1 (2 in 1,024 before), and each rate
+  write costs 2 cycles at that rate (Fansipan-PCR interface, section Slice ports).

@@ -47,8 +47,8 @@ targets on the same layouts. SRAM timing rests on typical-only views, so every p
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +43.8 ps, top +33.3 ps; flat +33.3 ps, slice to top +145.4 ps, top to slice +170.8 ps | sign-off slack; flat timing |
-| Hold | at SS and FF, both modes | slice +44.1 ps (SS), +16.7 ps (FF); top +50.8 ps (SS), +17.8 ps (FF); flat +44.1 ps (SS), +43.9 ps (shift SS), +16.7 ps (FF) | sign-off slack; flat timing |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | slice +43.8 ps, top +33.3 ps; flat +33.3 ps, slice to top +144.1 ps, top to slice +172.0 ps | sign-off slack; flat timing |
+| Hold | at SS and FF, both modes | slice +44.1 ps (SS), +16.7 ps (FF); top +50.8 ps (SS), +17.8 ps (FF); flat +44.1 ps (SS), +41.4 ps (shift SS), +16.7 ps (FF) | sign-off slack; flat timing |
 | Pacing horizon | 0.52 ms (32 coarse slots of 16.4 µs) | a departure in the last coarse slot leaves on time, departures beyond it are clamped to `L` - 1 ns, and all 64 half-list records cascade into the fine wheel while one descriptor every two cycles goes in; each of these fails on the 16-slot RTL | slice bench `horizon` |
 | Throughput | at least 990 descriptors per 1,000 cycles in and out | 1,000 in, 999 out at the top, 499 in and 499 out a slice at one every two cycles | top bench `workload`, slice bench `throughput` |
 | Sustained slice rate | one descriptor every two cycles for good | sent at exactly that rate in both frame phases for 263,168 cycles each, no offer waits longer than the first and at most 3 are sent and not credited; the top's `rated` run sends none late; under one flow, or flows of one bank, the scrub takes one frame in 65,536 cycles (frames lost exactly in the 64th and 128th held period, 65,536 cycles apart), where release 2.0 took one in 1,024, and none under two banks | slice bench `sustained` (by hand) and `throughput`, top bench `rated` |
@@ -72,7 +72,7 @@ targets on the same layouts. SRAM timing rests on typical-only views, so every p
 | DRC and LVS | no error class beyond a stock block's | 0 judged DRC markers on the deck's sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092; LVS passes at both levels | sign-off |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.0% and 97.3% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 86.7% (26 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
-| Timing models | within 10 ps of the layout | the top's models from sign-off's parasitics within −6.0 to +2.4 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
+| Timing models | within 10 ps of the layout | release 2.1's top models from sign-off's parasitics within −6.0 to +2.4 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
 | CI time | about 20 min | 18 min 14 s for `.ci/run` on a clean checkout of 7c55fa5 with an empty home, 24 passed and 0 failed, beside the clean checkout's sign-off run of the top | `runs/release_2_0.rst` |
 
 ## Open and closed
@@ -105,7 +105,7 @@ Open:
   leaves out descriptors that may have come through the coarse wheel (run record Release schedule check).
 - The slice's mutant check stands at 26 of 30 over all modules, the bar, when sign-off does not prove mutant 20
   equivalent within its time. The top's is 26 of 30 and 16 of 20.
-- A chip-level timer (`make chip-read`, OpenSTA) reads release 2.0's top models with every setup, hold,
+- A chip-level timer (`make chip-read`, OpenSTA) reads the top's models, release 2.0's and release 2.1's alike, with every setup, hold,
   clock-to-output and forwarded clock arc timed and the chip's derate on the instance. Setup passes in both modes,
   but a neighbour's flop that captures an egress output on the buffered `clk_core_out` misses hold by up to 36.5 ps
   at SS and 29.0 ps at FF, because the model pays the whole derate on both the output and the forwarded clock (run
