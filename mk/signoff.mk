@@ -46,11 +46,13 @@ endef
 # an ECO's spare cells are judged against the layout that they were placed in
 spare_start = $(if $(filter-out $(BUILD)/$(2),$(1)),--start-def $(BUILD)/$(2)/final.def --eco-report $(1)/reports/spares_used.rpt)
 
-# release 2.1: release 2.0's layouts rebuilt and compared with their recorded sums, the ECO of both levels on them,
-# both whole sign-off runs, then the own checks; the slice's whole run must stand before the top's, whose level check
+# release 2.1: release 2.0's layouts rebuilt and compared with their recorded sums, release 2.1's sources and their
+# synthesis for the equivalence, the ECO of both levels on release 2.0's layouts, both whole sign-off runs, then the
+# own checks; the slice's whole run must stand before the top's, whose level check
 # and power read it
 .PHONY: signoff
-signoff: release-2.0-layouts eco-pcr_slice eco-views eco-pcr_top
+signoff: release-2.0-layouts eco-src $(BUILD)/pcr_slice_eco/synth/synth.v eco-pcr_slice eco-views $(BUILD)/pcr_top_eco/synth/synth.v \
+		eco-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(call signoff_step,release-2.0-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_2_0.sha256 | sha256sum -c)
