@@ -8,9 +8,20 @@ patches ``eco/10-scrub-hold-tests.patch`` and ``eco/20-scrub-hold-rtl.patch`` ma
 ``make signoff`` rebuilds release 2.0's layouts, compares them with ``eco/release_2_0.sha256``, and makes the ECO of
 both levels on them (run record ECO on spare cells).
 
-The figures below come from the working build at commit 7f67d19 and later commits that change only documents and
-records. A clean checkout of release 2.1 has not been built and signed off yet, and no commit is tagged
-``release-2.1``.
+The figures below come from the working build at commit 7f67d19. Later commits change documents and records, and
+make ``make signoff`` make release 2.1's sources and their synthesis before the sign-off runs (33a6869). A clean
+checkout (``git clone``, ``build/`` a link to an empty folder, ``make signoff SIGNOFF_JOBS=8``) of 515fb9d laid out
+both levels, rebuilt release 2.0's layouts equal to their recorded sums and made the ECO, but its slice run failed
+design, bench, equivalence and the checks behind them, since release 2.1's sources and synthesis were not there.
+Restarted at 33a6869 in the same build folder, it ended in 70 min 14 s with::
+
+    make signoff: 15 passed, 0 failed; only SIGNOFF PASS of both levels and no failure here is signed off
+
+    SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its ECO layouts (final DEF and GDS of both levels) equal the working build's. The ``--release`` runs and the hand-off
+below are the working build's and have not been repeated on that checkout, so no commit is tagged ``release-2.1``.
 
 Changes
 -------
@@ -89,7 +100,40 @@ at both levels. The project's own checks on the ECO's layouts, each run by its m
    * - Spare cells
      - both pass against release 2.0's groups, with the cells used listed in ``reports/spares_used.rpt``
 
-RELEASE_RUNS_PLACEHOLDER
+Release bars
+------------
+
+``signoff run --release`` of both configurations on the same layouts, each into a folder of its own at 4 jobs::
+
+    PASS  mutants      2 of 2 items passed
+            all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 4 set aside)
+            control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed
+            all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+            control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's release run took 55 min 9 s, the top's 50 min 23 s, side by side. Both record checks passed against the
+figures that the whole runs wrote. The slice's first release draw had let mutant 13 survive (25 of 30), because
+release 2.0's scrub frame had been what made ``bypass`` catch it; ``bypass`` now repeats its first phase 5 cycles
+later (run record Scrub hold).
+
+Hand-off
+--------
+
+``make handoff`` on the working build's whole runs took 10 min 42 s and wrote 27 files for the slice and 43 for the
+top, ``spares_used.rpt`` among them. The top's models from sign-off's parasitics read within −6.0 to +2.4 ps of the
+routed block at all 283 ports, both modes, SS, TT and FF, and no drop figure is over its limit. ``make chip-read`` on
+this hand-off gives the same figures as on release 2.0's: setup passes, and hold at the egress outputs misses by up
+to 36.5 ps (run record Chip read of the top's models).
+
+CI
+--
+
+``.ci/run`` on a clean checkout of 7f67d19 with an empty home ended with 24 passed and 0 failed in 15 min 36 s,
+beside the two release runs.
 
 What moved
 ----------
@@ -143,7 +187,7 @@ database to the final DEF, and its detailed route under a second.
 Open at this release
 --------------------
 
-The README lists what stays open: the clean-checkout build and the tag, the 2 cycles in 65,536 that one bank still
+The README lists what stays open: the release runs and hand-off on the clean checkout and the tag, the 2 cycles in 65,536 that one bank still
 loses, the address-advance fault that only the front-end unit bench sees, the PLL counted twice in power, the DRC
 sample that did not reach the PLL's bridges, the spare groups' reach after the change, and the chip-level read's hold
 at the egress outputs.

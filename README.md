@@ -34,7 +34,15 @@ Both levels of release 2.1 pass their whole sign-off in the working build, on th
 `SIGNOFF PASS pcr_slice_c32_eco` (29 checks passed) and `SIGNOFF PASS pcr_top_c32_eco` (30 passed), with the frozen
 check showing no change in the base layers at either level. The project's own checks pass on the same layouts (flat
 timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cells), each run by its make
-target on the working build. RELEASE_PLACEHOLDER
+target on the working build. Both `--release` runs pass on the same layouts (`SIGNOFF PASS`, 30 and 31 checks;
+mutants 27 of 30 and 17 of 20 at the slice, 26 of 30 and 16 of 20 at the top), and `make handoff` passes on them
+(27 and 43 files, the top's models within −6.0 to +2.4 ps of the layout). These figures come from the working build
+at 7f67d19, whose later commits change documents, records and the order in which `make signoff` makes release 2.1's
+sources. One `make signoff` on a clean checkout of 33a6869 then passed all 15 steps in 70 min 14 s, with `SIGNOFF PASS
+pcr_slice_c32_eco` (30 checks, its record check included) and `SIGNOFF PASS pcr_top_c32_eco` (31), and its ECO
+layouts equal the working build's byte for byte. Its build folder had laid out both levels in a first run from
+515fb9d, whose sign-off stopped because `make signoff` did not yet make release 2.1's sources. The `--release` runs
+and the hand-off have not been repeated on that checkout, so no commit is tagged `release-2.1` yet.
 
 Release 2.0 is commit 7c55fa5 (tag `release-2.0` where the repository keeps tags). It stays buildable from that
 commit, and `make signoff` on the main line rebuilds its layouts before the ECO (section Releases).
@@ -71,16 +79,16 @@ targets on the same layouts. SRAM timing rests on typical-only views, so every p
 | Reset | no control output unknown after reset | 8 of 8 slice and 9 of 9 top control outputs known | four-state reset check |
 | DRC and LVS | no error class beyond a stock block's | 0 judged DRC markers on the deck's sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092; LVS passes at both levels | sign-off |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.2%, top 98.0% and 97.3% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 86.7% (26 of 30) and 85% (17 of 20); top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 90% (27 of 30) and 85% (17 of 20) at the release run, 86.7% (26 of 30) in the whole run; top 86.7% (26 of 30) and 80% (16 of 20) | sign-off mutants |
 | Timing models | within 10 ps of the layout | release 2.1's top models from sign-off's parasitics within −6.0 to +2.4 ps at every one of 283 ports, both modes, SS, TT and FF | `make handoff` model check |
-| CI time | about 20 min | 18 min 14 s for `.ci/run` on a clean checkout of 7c55fa5 with an empty home, 24 passed and 0 failed, beside the clean checkout's sign-off run of the top | `runs/release_2_0.rst` |
+| CI time | about 20 min | 15 min 36 s for `.ci/run` on a clean checkout of 7f67d19 with an empty home, 24 passed and 0 failed, beside the working build's two `--release` runs | `runs/release_2_1.rst` |
 
 ## Open and closed
 
 Open:
 
-- Release 2.1 has not yet been built and signed off from a clean checkout, its `--release` runs and hand-off are
-  those of the working build (section Release 2.1 status), and no commit is tagged `release-2.1`.
+- Release 2.1's `--release` runs and hand-off are those of the working build; they have not been repeated on the
+  clean checkout whose `make signoff` passed (section Release 2.1 status), and no commit is tagged `release-2.1`.
 - One flow, or flows of one bank, at exactly one descriptor every two cycles still lose 2 cycles in every 65,536 to
   the scrub, because a bank busy in every frame has no free read cycle (design review row E5). Each rate write costs
   the descriptors behind it 2 cycles at that rate. At 16 ns a cycle the release does not keep up with two due entries
