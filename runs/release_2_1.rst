@@ -8,20 +8,29 @@ patches ``eco/10-scrub-hold-tests.patch`` and ``eco/20-scrub-hold-rtl.patch`` ma
 ``make signoff`` rebuilds release 2.0's layouts, compares them with ``eco/release_2_0.sha256``, and makes the ECO of
 both levels on them (run record ECO on spare cells).
 
-The figures below come from the working build at commit 7f67d19. Later commits change documents and records, and
-make ``make signoff`` make release 2.1's sources and their synthesis before the sign-off runs (33a6869). A clean
-checkout (``git clone``, ``build/`` a link to an empty folder, ``make signoff SIGNOFF_JOBS=8``) of 515fb9d laid out
-both levels, rebuilt release 2.0's layouts equal to their recorded sums and made the ECO, but its slice run failed
-design, bench, equivalence and the checks behind them, since release 2.1's sources and synthesis were not there.
-Restarted at 33a6869 in the same build folder, it ended in 70 min 14 s with::
+Release 2.1 is commit 3f3c8c1 (tag ``release-2.1``). Its three runs were made on one clean checkout of that commit
+(``git clone``, ``build/`` a link to an empty folder, the sign-off lock's files beside it):
 
-    make signoff: 15 passed, 0 failed; only SIGNOFF PASS of both levels and no failure here is signed off
+* ``make signoff SIGNOFF_JOBS=8`` ended in 71 min 3 s with::
 
-    SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
+      make signoff: 15 passed, 0 failed; only SIGNOFF PASS of both levels and no failure here is signed off
 
-Its ECO layouts (final DEF and GDS of both levels) equal the working build's. The ``--release`` runs and the hand-off
-below are the working build's and have not been repeated on that checkout, so no commit is tagged ``release-2.1``.
+      SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  It rebuilt release 2.0's layouts equal to ``eco/release_2_0.sha256``, made the ECO of both levels and ran the
+  project's own checks on the ECO layouts. Both record checks read every figure in ``runs/signoff.csv`` unchanged.
+* ``signoff run signoff/pcr_slice_c32_eco.toml --release -j 4`` and the top's, each into a folder of its own outside
+  the build, passed (section Release bars).
+* ``make handoff`` passed in 10 min 36 s (section Hand-off).
+
+The checkout's ECO layouts (final DEF, GDS and netlist of both levels) equal byte for byte those of the working build
+at 7f67d19, on which the runs below were first made, and those of an earlier clean checkout of 33a6869. Every figure
+of this record is the same in the working build's runs and the clean checkout's; where a figure was read in the
+working build only, the section says so. The commits after 7f67d19 change documents, records, and the order in which
+``make signoff`` makes release 2.1's sources and their synthesis before the sign-off runs (33a6869): a first clean
+checkout of 515fb9d failed design, bench, equivalence and the checks behind them in the slice run, since those
+sources were not there.
 
 Changes
 -------
@@ -50,10 +59,13 @@ Changes
 Verdicts
 --------
 
-The whole runs of the working build ended::
+The whole runs of ``make signoff`` on the clean checkout of 3f3c8c1 ended::
 
-    SIGNOFF PASS pcr_slice_c32_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS pcr_top_c32_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The working build's whole runs, made with ``--record`` before the figures were in ``runs/signoff.csv``, had passed
+the same checks but the record check (29 and 30 passed).
 
 Both frozen checks passed (5 of 5 items: base layers, ports, pins, pin order and outline against release 2.0's final
 DEF). Sign-off's figures of the change:
@@ -79,7 +91,8 @@ DEF). Sign-off's figures of the change:
      - 4 in one group; 83 of 84 left whole, the farthest cell 28.4 µm from one
 
 The equivalence of each ECO layout with release 2.1's own synthesis and its RTL check against release 2.1's RTL pass
-at both levels. The project's own checks on the ECO's layouts, each run by its make target in the working build:
+at both levels. The project's own checks on the ECO's layouts, run by ``make signoff`` on the clean checkout and
+before that by their make targets in the working build, with the same figures in both:
 
 .. list-table::
    :header-rows: 1
@@ -103,31 +116,39 @@ at both levels. The project's own checks on the ECO's layouts, each run by its m
 Release bars
 ------------
 
-``signoff run --release`` of both configurations on the same layouts, each into a folder of its own at 4 jobs::
+``signoff run signoff/pcr_slice_c32_eco.toml --release -j 4 --out REL/pcr_slice_c32_eco`` and the top's, on the
+clean checkout of 3f3c8c1, each into a folder of its own outside ``build/``::
 
     PASS  mutants      2 of 2 items passed
             all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 4 set aside)
             control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    PASS  record       17 of 17 items passed
     SIGNOFF PASS pcr_slice_c32_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
     PASS  mutants      2 of 2 items passed
             all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
             control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+    PASS  record       19 of 19 items passed
     SIGNOFF PASS pcr_top_c32_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The slice's release run took 55 min 9 s, the top's 50 min 23 s, side by side. Both record checks passed against the
-figures that the whole runs wrote. The slice's first release draw had let mutant 13 survive (25 of 30), because
-release 2.0's scrub frame had been what made ``bypass`` catch it; ``bypass`` now repeats its first phase 5 cycles
-later (run record Scrub hold).
+The slice's survivors are 29, 32 and 33 over all modules and 93, 98 and 111 in control logic (Slice bench, section
+Mutants left), the top's 0, 22, 23 and 27 and 91, 98, 108 and 111, as at release 2.0 (verification, section Mutants).
+The slice's release run took 52 min 33 s, beside the top's whole run and the hand-off, and the top's 49 min 27 s,
+beside the slice's release run; in the working build they had taken 55 min 9 s and 50 min 23 s with the same
+verdicts and counts. The slice's first release draw in the working build had let mutant 13 survive (25 of 30),
+because release 2.0's scrub frame had been what made ``bypass`` catch it; ``bypass`` now repeats its first phase 5
+cycles later (run record Scrub hold).
 
 Hand-off
 --------
 
-``make handoff`` on the working build's whole runs took 10 min 42 s and wrote 27 files for the slice and 43 for the
-top, ``spares_used.rpt`` among them. The top's models from sign-off's parasitics read within −6.0 to +2.4 ps of the
-routed block at all 283 ports, both modes, SS, TT and FF, and no drop figure is over its limit. ``make chip-read`` on
-this hand-off gives the same figures as on release 2.0's: setup passes, and hold at the egress outputs misses by up
-to 36.5 ps (run record Chip read of the top's models).
+``make handoff`` on the clean checkout's whole runs took 10 min 36 s and wrote 27 files for the slice and 43 for the
+top, ``spares_used.rpt`` among them (10 min 42 s in the working build). The top's models from sign-off's parasitics
+read within −6.0 to +2.4 ps of the routed block at all 283 ports, both modes, SS, TT and FF, and no drop figure is
+over its limit. Its files equal the working build's but for the parasitics' date lines, the order of two derate
+lines in the slice's timed SDC files and the run times in ``flat_timing.rpt``. ``make chip-read`` on this hand-off
+gives the same figures as on release 2.0's: setup passes, and hold at the egress outputs misses by up to 36.5 ps at
+SS and 29.0 ps at FF (run record Chip read of the top's models); the target exits non-zero on that miss.
 
 CI
 --
@@ -180,14 +201,15 @@ drop at the slices, wire length and coverage moved by less than 2%.
 Run times
 ---------
 
-The slice's whole run took 33 min 6 s at 10 jobs, most of it the gate-level runs, whose ``throughput`` and ``scrub``
-are the longest. The top's took 24 min 10 s at 10 jobs. Each ECO stage takes under a minute from release 2.0's
+In ``make signoff`` on the clean checkout (8 jobs), the slice's whole run took 32 min 22 s, most of it the gate-level
+runs, whose ``throughput`` and ``scrub`` are the longest, and the top's 27 min 27 s, most of it the mutants and DRC;
+the layouts of release 2.0, the ECO and the own checks took the rest of the 71 min 3 s. In the working build the
+whole runs took 33 min 6 s and 24 min 10 s at 10 jobs. Each ECO stage takes under a minute from release 2.0's
 database to the final DEF, and its detailed route under a second.
 
 Open at this release
 --------------------
 
-The README lists what stays open: the release runs and hand-off on the clean checkout and the tag, the 2 cycles in 65,536 that one bank still
-loses, the address-advance fault that only the front-end unit bench sees, the PLL counted twice in power, the DRC
+The README lists what stays open: the 2 cycles in 65,536 that one bank still loses, the address-advance fault that only the front-end unit bench sees, the PLL counted twice in power, the DRC
 sample that did not reach the PLL's bridges, the spare groups' reach after the change, and the chip-level read's hold
 at the egress outputs.

@@ -30,28 +30,27 @@ compares them with the sums recorded for them (`eco/release_2_0.sha256`), makes 
 (`eco/pcr_slice.eco`, `eco/pcr_top.eco`; run record ECO on spare cells) and signs off `pcr_slice_c32_eco` and
 `pcr_top_c32_eco`. Their frozen check holds the base layers, ports, pins, pin order and outline to release 2.0's.
 
-Both levels of release 2.1 pass their whole sign-off in the working build, on the layouts that `make signoff` makes:
-`SIGNOFF PASS pcr_slice_c32_eco` (29 checks passed) and `SIGNOFF PASS pcr_top_c32_eco` (30 passed), with the frozen
-check showing no change in the base layers at either level. The project's own checks pass on the same layouts (flat
-timing, scan shift, four-state reset, drop targets, cell counts, floorplan and spare cells), each run by its make
-target on the working build. Both `--release` runs pass on the same layouts (`SIGNOFF PASS`, 30 and 31 checks;
-mutants 27 of 30 and 17 of 20 at the slice, 26 of 30 and 16 of 20 at the top), and `make handoff` passes on them
-(27 and 43 files, the top's models within −6.0 to +2.4 ps of the layout). These figures come from the working build
-at 7f67d19, whose later commits change documents, records and the order in which `make signoff` makes release 2.1's
-sources. One `make signoff` on a clean checkout of 33a6869 then passed all 15 steps in 70 min 14 s, with `SIGNOFF PASS
-pcr_slice_c32_eco` (30 checks, its record check included) and `SIGNOFF PASS pcr_top_c32_eco` (31), and its ECO
-layouts equal the working build's byte for byte. Its build folder had laid out both levels in a first run from
-515fb9d, whose sign-off stopped because `make signoff` did not yet make release 2.1's sources. The `--release` runs
-and the hand-off have not been repeated on that checkout, so no commit is tagged `release-2.1` yet.
+Release 2.1 is commit 3f3c8c1 (tag `release-2.1` where the repository keeps tags). On a clean checkout of that commit
+(`git clone`, `build/` a link to an empty folder), `make signoff SIGNOFF_JOBS=8` rebuilt release 2.0's layouts equal
+to their recorded sums, made the ECO of both levels and passed all 15 steps in 71 min 3 s: `SIGNOFF PASS
+pcr_slice_c32_eco` (30 checks passed) and `SIGNOFF PASS pcr_top_c32_eco` (31), with the frozen check showing no change
+in the base layers at either level, and the project's own checks on the same layouts (flat timing, scan shift,
+four-state reset, drop targets, cell counts, floorplan and spare cells). Both `--release` runs then passed on the same
+checkout (`SIGNOFF PASS`, 30 and 31 checks; mutants 27 of 30 and 17 of 20 at the slice, 26 of 30 and 16 of 20 at the
+top), and `make handoff` passed there in 10 min 36 s (27 and 43 files, the top's models within −6.0 to +2.4 ps of the
+layout at all 283 ports). The ECO layouts of that checkout (final DEF, GDS and netlist of both levels) equal the
+working build's byte for byte, and every sign-off and own-check figure below is the same in both (run record Release
+2.1).
 
 Release 2.0 is commit 7c55fa5 (tag `release-2.0` where the repository keeps tags). It stays buildable from that
 commit, and `make signoff` on the main line rebuilds its layouts before the ECO (section Releases).
 
 ## Targets and results
 
-Every sign-off figure comes from release 2.1's whole sign-off runs in the working build (`slice_c32_eco_4` and
-`top_c32_eco_3` in `runs/runs.csv`, figures in `runs/signoff.csv`), and the own checks' figures from their make
-targets on the same layouts. SRAM timing rests on typical-only views, so every path through a macro is an estimate.
+Every sign-off figure comes from release 2.1's whole sign-off runs in `make signoff` on the clean checkout of
+3f3c8c1. Their layouts are the working build's `slice_c32_eco_4` and `top_c32_eco_3` in `runs/runs.csv`, and their
+record checks read every figure in `runs/signoff.csv` unchanged. The own checks' figures come from the same run.
+SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
@@ -87,8 +86,6 @@ targets on the same layouts. SRAM timing rests on typical-only views, so every p
 
 Open:
 
-- Release 2.1's `--release` runs and hand-off are those of the working build; they have not been repeated on the
-  clean checkout whose `make signoff` passed (section Release 2.1 status), and no commit is tagged `release-2.1`.
 - One flow, or flows of one bank, at exactly one descriptor every two cycles still lose 2 cycles in every 65,536 to
   the scrub, because a bank busy in every frame has no free read cycle (design review row E5). Each rate write costs
   the descriptors behind it 2 cycles at that rate. At 16 ns a cycle the release does not keep up with two due entries
@@ -120,20 +117,22 @@ Open:
   record Chip read of the top's models). The timer checks none of the models' width arcs and only one of their period
   arcs. The three parasitics files of a level are one extraction (`doc/integration.rst`).
 
-Closed: release 2.1's changes, each test written first and seen failing on release 2.0 (run record Scrub hold), with
-the review of the scrub hold (design review rows H1 to H13), the metal-only ECO of both levels on release 2.0's spare
-cells with its frozen, equivalence and RTL checks (run record ECO on spare cells), and the PLL's supply pins brought
-from 0.98% to 0.54% by M8 bridges (run record PLL supply); the specification, interface and design review (`doc/`),
-with the release, the migration start, the scrub's sharing of frames and the 32-slot coarse wheel given to the cycle,
-and a review of the slot count change (design review rows C1 to C10); the integration notes for the chip team (`doc/integration.rst`); the full RTL at 32 coarse slots with
-both levels' benches passing every run, including the horizon-edge runs, which fail on the 16-slot RTL, the directed
-run of design review row D11 (`search`, which fails on the copy that row describes), the release schedule check
-written from the interface alone (seen failing on six faulty copies of the release), and the runs that failed on
-earlier releases (`rated` on 1.0, `starve` on 1.1, `sustained` on 1.2); the mutant check of both levels; both levels
-from synthesis to GDS on the derivative's outline with scan chains, clock trees, power grids, spare cells and clean
-routes; static drop at both levels and summed; the timing views of both levels from sign-off's parasitics, one mode
-and corner a session; `make handoff`, which refuses a sign-off run whose verdict is not `SIGNOFF PASS`; flat timing,
-scan shift, reset, drop and spare cell checks of the project's own, each seen failing on bad cases in CI.
+Closed: release 2.1 at 3f3c8c1, whose `make signoff`, both `--release` runs and `make handoff` passed on one clean
+checkout (section Release 2.1 status); its changes, each test written first and seen failing on release 2.0 (run
+record Scrub hold), with the review of the scrub hold (design review rows H1 to H13), the metal-only ECO of both
+levels on release 2.0's spare cells with its frozen, equivalence and RTL checks (run record ECO on spare cells), and
+the PLL's supply pins brought from 0.98% to 0.54% by M8 bridges (run record PLL supply); the specification, interface
+and design review (`doc/`), with the release, the migration start, the scrub's sharing of frames and the 32-slot
+coarse wheel given to the cycle, and a review of the slot count change (design review rows C1 to C10); the integration
+notes for the chip team (`doc/integration.rst`); the full RTL at 32 coarse slots with both levels' benches passing
+every run, including the horizon-edge runs, which fail on the 16-slot RTL, the directed run of design review row D11
+(`search`, which fails on the copy that row describes), the release schedule check written from the interface alone
+(seen failing on six faulty copies of the release), and the runs that failed on earlier releases (`rated` on 1.0,
+`starve` on 1.1, `sustained` on 1.2); the mutant check of both levels; both levels from synthesis to GDS on the
+derivative's outline with scan chains, clock trees, power grids, spare cells and clean routes; static drop at both
+levels and summed; the timing views of both levels from sign-off's parasitics, one mode and corner a session; `make
+handoff`, which refuses a sign-off run whose verdict is not `SIGNOFF PASS`; flat timing, scan shift, reset, drop and
+spare cell checks of the project's own, each seen failing on bad cases in CI.
 
 ## Building and testing
 
@@ -165,7 +164,7 @@ Each release is built from its own commit, named by a tag where the repository k
 
 | Release | Commit | What it is | How it is signed off |
 |---|---|---|---|
-| 2.1 | main line | Release 2.0 with the scrub hold, the ID revision and the PLL's supply bridges, as a metal-only ECO of its layouts | `make signoff` |
+| 2.1 | 3f3c8c1 (`release-2.1`), the main line | Release 2.0 with the scrub hold, the ID revision and the PLL's supply bridges, as a metal-only ECO of its layouts | `make signoff` |
 | 2.0 | 7c55fa5 (`release-2.0`) | The 32-slot derivative, laid out anew with spare cells | `make signoff` at that commit |
 | 1.3 | 45181c1 (`release-1.3`) | Release 1.2 with the scrub change as a functional ECO of the routed slice | `make signoff` at that commit |
 | 1.2 | 6bc1ea6 (`release-1.2`) | 16 coarse slots, release and migration start given to the cycle | `make signoff` at that commit |
