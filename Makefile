@@ -6,14 +6,14 @@ SHELL := /bin/bash
 
 LEVELS := pcr_slice pcr_top
 
-# release 2.0's layouts are built from rtl/ and judged by signoff/<level>_c32.toml on the locked limits of that name;
-# the main line, release 2.1, is an ECO of them in build/<level>_eco, judged by signoff/<level>_c32_eco.toml, and its
-# runs stand under build/signoff
+# the main line's layouts are built from rtl/ into build/<level> and judged by signoff/<level>_c32.toml on the locked
+# limits of that name; its runs stand under build/signoff. An ECO of a level, made on its routed database, stands in
+# build/<level>_eco (mk/eco.mk): its configuration and folder then take the suffixes _c32_eco and _eco
 BASE_SUFFIX := _c32
-CONFIG_SUFFIX ?= _c32_eco
-FOLDER_SUFFIX ?= _eco
+CONFIG_SUFFIX ?= _c32
+FOLDER_SUFFIX ?=
 BUILD ?= build
-# the layout is repeatable only at a fixed thread count, and release 2.0 was laid out with 8
+# the layout is repeatable only at a fixed thread count, and releases 2.0 and 2.1 were laid out with 8
 THREADS ?= 8
 PYTHON ?= python3
 

@@ -380,9 +380,9 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x5043_5202
-     - Identification. [31:8] read "PCR" in ASCII (0x504352). [7:0] is the revision: 0x01 up to release 2.0, 0x02
-       from release 2.1.
+     - 0x5043_5203
+     - Identification. [31:8] read "PCR" in ASCII (0x504352). [7:0] is the revision of the base layers and metal:
+       0x01 up to release 2.0, 0x02 in release 2.1, 0x03 from release 3.0.
    * - 0x004
      - STATUS
      - RO

@@ -1,5 +1,7 @@
-# release 2.1: a change in metal of release 2.0's layouts, made with their spare cells; release 2.0's RTL stays in
-# rtl/, and the patches of eco/ turn a copy of it into release 2.1's
+# a change in metal of a level's routed layout, made with its spare cells: the RTL of the layout stays in rtl/, the
+# patches of eco/ turn a copy of it into the changed sources in build/eco/src, and eco/<level>.eco lists the edits
+# that the ECO stage makes in build/<level>_eco (run record ECO on spare cells). The main line holds no change now, so
+# the copy equals the sources; release 2.1's patches and edits stand at its commit
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC := $(BUILD)/eco/src
 ECO_TREES := rtl tb tests/unit tests/cases model views
@@ -27,8 +29,8 @@ eco-src: $(ECO_SRC)/patches.txt
 
 include tools/eco.mk
 
-# the top's ECO also bridges the PLL's supply pins to the grid's M9 straps in M8
-ECO_METAL_pcr_top := flow/pll_straps.tcl
+# ECO_METAL_<level> names scripts of metal-only edits that a level's ECO stage runs after the mapped edits; release
+# 2.1's top ran flow/pll_straps.tcl, which bridges the PLL's supply pins to the grid's M9 straps in M8
 
 # the ECO's GDS comes from the plain rule, with the ECO's slice in the top
 MACRO_LEFS_pcr_slice_eco := $(MACRO_LEFS_pcr_slice)
@@ -45,8 +47,3 @@ eco-pcr_top: $(BUILD)/pcr_top_eco/final.gds
 # views from sign-off's parasitics of the ECO's layouts, for the hand-off
 VIEW_SIGNOFF_pcr_slice_eco = $(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX)
 VIEW_SIGNOFF_pcr_top_eco = $(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX)
-
-# release 2.0's layouts as its clean-checkout make signoff built them, compared by their recorded sums
-.PHONY: release-2.0-layouts
-release-2.0-layouts: gds-pcr_slice views-pcr_slice gds-pcr_top
-	cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_2_0.sha256 | sha256sum -c

@@ -12,7 +12,7 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "pass  $(1)
 	else echo "FAIL  $(1) (log $(SIGNOFF_DIR)/$(1).log)" | tee -a $(SIGNOFF_RESULTS); tail -5 $(SIGNOFF_DIR)/$(1).log; fi
 
 # the project's own checks of one pair of layouts: (1) the slice's sign-off run, (2) the top's, (3) the slice's build
-# folder, (4) the make target, (5) the top's build folder; an ECO's spare cells are counted against release 2.0's
+# folder, (4) the make target, (5) the top's build folder; an ECO's spare cells are counted against its base layout's
 define own_checks
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing SLICE_SIGNOFF=$(1) \
 		TOP_SIGNOFF=$(2) FLAT_OUT=$(SIGNOFF_DIR)/flat_timing)
@@ -46,16 +46,13 @@ endef
 # an ECO's spare cells are judged against the layout that they were placed in
 spare_start = $(if $(filter-out $(BUILD)/$(2),$(1)),--start-def $(BUILD)/$(2)/final.def --eco-report $(1)/reports/spares_used.rpt)
 
-# release 2.1: release 2.0's layouts rebuilt and compared with their recorded sums, release 2.1's sources and their
-# synthesis for the equivalence, the ECO of both levels on release 2.0's layouts, both whole sign-off runs, then the
-# own checks; the slice's whole run must stand before the top's, whose level check
-# and power read it
+# both levels laid out from rtl/, both whole sign-off runs, then the own checks; the slice's whole run must stand
+# before the top's, whose level check and power read it. On the main line this lays out release 3.0's sources, which
+# no run has done yet; each release's own commit signs off that release
 .PHONY: signoff
-signoff: release-2.0-layouts eco-src $(BUILD)/pcr_slice_eco/synth/synth.v eco-pcr_slice eco-views $(BUILD)/pcr_top_eco/synth/synth.v \
-		eco-pcr_top
+signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(call signoff_step,release-2.0-layouts,cd $(BUILD) && grep -v '^#' $(CURDIR)/eco/release_2_0.sha256 | sha256sum -c)
 	@$(call signoff_step,signoff-pcr_slice$(CONFIG_SUFFIX),signoff run signoff/pcr_slice$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,signoff-pcr_top$(CONFIG_SUFFIX),signoff run signoff/pcr_top$(CONFIG_SUFFIX).toml -j $(SIGNOFF_JOBS))
 	$(call own_checks,$(SIGNOFF_DIR)/pcr_slice$(CONFIG_SUFFIX),$(SIGNOFF_DIR)/pcr_top$(CONFIG_SUFFIX),$(BUILD)/pcr_slice$(FOLDER_SUFFIX),signoff,$(BUILD)/pcr_top$(FOLDER_SUFFIX))

@@ -31,10 +31,10 @@ test:
 	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
-# the function checks judge the main line's sources, release 2.1's, which the patches make from rtl/
-$(addprefix test-function-,$(LEVELS)): test-function-%: eco-src
+# the function checks judge the main line's sources in rtl/ and tb/
+$(addprefix test-function-,$(LEVELS)): test-function-%:
 	@$(call test_step,function-$*,signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
-	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh $(ECO_SRC)))
+	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh))
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:
@@ -52,7 +52,7 @@ test-layout-pcr_top:
 	@$(call test_step,targets-pcr_top,$(PYTHON) flow/cell_counts.py $(BUILD)/pcr_top/synth/synth.v --macros 5)
 	@date +%s > $(TEST_DIR)/$@.end
 
-test-cases: eco-src
+test-cases:
 	@$(call test_step,floorplan-check-cases,tests/check_floorplan.sh)
 	@$(call test_step,targets-check-cases,tests/check_targets.sh)
 	@$(call test_step,scan-shift-check-cases,tests/check_scan.sh)
@@ -61,6 +61,6 @@ test-cases: eco-src
 	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,whole-run-check-cases,tests/check_whole_run.sh)
 	@$(call test_step,spare-check-cases,tests/check_spares.sh)
-	@$(call test_step,model-cases,$(PYTHON) $(ECO_SRC)/model/check_cases.py)
-	@$(call test_step,model-self-test,$(PYTHON) $(ECO_SRC)/model/check_cases.py --self-test)
+	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
+	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@date +%s > $(TEST_DIR)/$@.end

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 import tempfile
 
@@ -370,6 +371,19 @@ def compare(directory):
     return failures
 
 
+# the ID register's value as the RTL and the top benches state it, each read from its source
+ID_SOURCES = (("rtl/top/pcr_axi_regs.sv", r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)"),
+              ("tb/pcr_tb.sv", r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)"),
+              ("tests/unit/top/tb_axi_regs.sv", r'check\("ID", data, 32\'h([0-9A-Fa-f_]+)\)'))
+
+
+def source_id(path, pattern):
+    """The ID value that one source states, or None where it states none."""
+    with open(os.path.join(ROOT, path)) as handle:
+        match = re.search(pattern, handle.read())
+    return int(match.group(1).replace("_", ""), 16) if match else None
+
+
 def unit_checks():
     failures = []
 
@@ -378,6 +392,9 @@ def unit_checks():
             failures.append("%s: got %r, want %r" % (label, got, want))
 
     expect("now after edge 2", pm.now_q24(2, pm.TIME_INCR_RESET), 0)
+    expect("ID value", pm.ID_VALUE, 0x5043_5203)
+    for path, pattern in ID_SOURCES:
+        expect("ID value in %s" % path, source_id(path, pattern), pm.ID_VALUE)
     expect("now after edge 3", pm.now_q24(3, pm.TIME_INCR_RESET), pm.TIME_INCR_RESET)
     expect("truncated product", pm.product(1500, 0x000155), (1500 * 0x155) >> 8)
     expect("first edge at 64 ns", pm.now_q24(pm.first_edge_at(64, pm.TIME_INCR_RESET) - 1,
@@ -405,8 +422,24 @@ def unit_checks():
     expect("rate response, AXI edges on frame starts", pm.rate_response_cycle(338, 271, 0) - 338, 16)
     expect("rate response in frame 0, which the scrub shares", pm.rate_response_cycle(1285, 271, 1) - 1285, 14)
     expect("rate response in frame 507 of a period with banks to spare", pm.rate_response_cycle(2299, 271, 1) - 2299, 14)
-    expect("rate response over the scrub's frame 507", pm.rate_response_cycle(2299, 271, 1, {1}) - 2299, 16)
-    expect("rate response at the longest", pm.rate_response_cycle(2298, 271, 0, {1}) - 2298, 18)
+    expect("rate response in frame 507 of a full period that the scrub holds",
+           pm.rate_response_cycle(2299, 271, 1, {1}) - 2299, 14)
+    expect("rate response in frame 507 of the 63rd full period in a row",
+           pm.rate_response_cycle(65787, 271, 1, set(range(1, 64))) - 65787, 14)
+    expect("rate response over the scrub's frame 507 of the 64th full period in a row",
+           pm.rate_response_cycle(65787, 271, 1, set(range(64))) - 65787, 16)
+    expect("rate response at the longest", pm.rate_response_cycle(65786, 271, 0, set(range(64))) - 65786, 18)
+    expect("rate response in frame 507 of the 65th full period in a row",
+           pm.rate_response_cycle(66811, 271, 1, set(range(128))) - 66811, 14)
+    expect("rate response over the scrub's frame 507 of the 128th full period in a row",
+           pm.rate_response_cycle(131323, 271, 1, set(range(128))) - 131323, 16)
+    expect("rate response over the scrub's frame 507 after a period that is not full",
+           pm.rate_response_cycle(131323, 271, 1, set(range(128)) - {63}) - 131323, 16)
+    expect("rate response in frame 507 of the 64th full period after one that is not full",
+           pm.rate_response_cycle(131323, 271, 1, set(range(128)) - {64}) - 131323, 14)
+    expect("visit bound with the banks to spare", pm.visit_bound(False), 263158)
+    expect("visit bound under a load of one bank", pm.visit_bound(True), 16778230)
+    expect("visit bound at the slowest clock of 16 ns within 2^29 ns", pm.visit_bound(True) * 16 < (1 << 29), True)
     expect("migration of 40 entries", pm.migration_cycles(40), 164)
     expect("record that fits a 512-cycle half", pm.migration_entries(0, 512), 127)
     m_start = pm.half_start(10)

@@ -10,6 +10,12 @@ COARSE_SLOTS = 32
 HORIZON_HALVES = 2 * COARSE_SLOTS
 RESET_HALF = 2
 
+# ID register (interface, section Registers): "PCR" in [31:8] and the revision of the base layers and metal in [7:0],
+# 0x01 up to release 2.0, 0x02 in release 2.1 and 0x03 from release 3.0
+ID_PREFIX = 0x504352
+ID_REVISION = 0x03
+ID_VALUE = (ID_PREFIX << 8) | ID_REVISION
+
 
 def now_q24(edge, time_incr):
     """Time base after rising edge number edge of an unreset core clock."""
@@ -176,21 +182,46 @@ def descriptor_fields(word):
 FRAME_ORIGIN_BEFORE_READY = 3
 SCRUB_PERIOD = 1024
 SCRUB_LAST_FRAME = 507
+SCRUB_WORDS = 256
+SCRUB_HOLD_PERIODS = 64
 RATE_ISSUE_CYCLES = 7
 RATE_CREDIT_CYCLES = 5
 
 
+def full_run(period, full_periods):
+    """Number of full periods in a row that ends with period (0 when period is not full)."""
+    length = 0
+    while period - length in full_periods:
+        length += 1
+    return length
+
+
 def scrub_frame(offset, full_periods):
-    """Whether the frame that starts offset cycles after the frame origin belongs to the scrub: frame 507 of a
-    period in which every earlier frame carried a descriptor or rate write of one flow-state bank."""
-    return offset % SCRUB_PERIOD // 2 == SCRUB_LAST_FRAME and offset // SCRUB_PERIOD in full_periods
+    """Whether the frame that starts offset cycles after the frame origin belongs to the scrub.
+
+    A period is full when frames 0 to 506 all carried a descriptor or rate write of one flow-state bank. The scrub
+    holds its visit in a full period, and takes frame 507 only of the 64th, 128th or later multiple of 64 of the
+    full periods in a row.
+    """
+    if offset % SCRUB_PERIOD // 2 != SCRUB_LAST_FRAME:
+        return False
+    run = full_run(offset // SCRUB_PERIOD, full_periods)
+    return run > 0 and run % SCRUB_HOLD_PERIODS == 0
+
+
+def visit_bound(held):
+    """Longest time in cycles between two visits of one word: from frame 0 of the last period at an address in one
+    round to frame 507 of the last period at it in the next, with every address held for 63 periods when held is
+    true, and with none held otherwise."""
+    periods = SCRUB_WORDS * (SCRUB_HOLD_PERIODS if held else 1)
+    return periods * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME
 
 
 def rate_commit_cycle(taken, ready, full_periods=()):
     """Cycle in which a slice starts a RATE_FLOW write whose address and data were both taken at
     the edge that starts cycle taken; ready is the first cycle with ingress_ready high after reset.
     full_periods lists the scrub periods, counted from the frame origin, whose frames 0 to 506 all
-    carried one bank."""
+    carried one bank (see scrub_frame)."""
     origin = ready - FRAME_ORIGIN_BEFORE_READY
     cycle = max(taken + RATE_ISSUE_CYCLES, origin)
     while (cycle - origin) % 2 or scrub_frame(cycle - origin, full_periods):

@@ -213,11 +213,38 @@ module pcr_slice_tb;
   int coarse_sure;
   int coarse_maybe;
 
-  // the scrub's banks left in each period, as the credits show the operations of each frame
+  // the scrub as the credits show the operations of each frame: banks left, periods held, word address and visits
+  localparam int SCRUB_HOLD_LIMIT = 63;
+  localparam int SCRUB_LAST_FRAME = 507;
+  localparam int VISIT_BOUND = 16778230;
+  localparam int VISIT_BOUND_SHARED = 263158;
+
   logic [3:0] scrub_left;
   int         scrub_next_frame;
   bit         scrub_took [int];
   int         scrub_frames;
+  int         scrub_wait;
+  bit         scrub_holding;
+  int         scrub_address;
+  int         scrub_stay;
+  int         scrub_held;
+  int         scrub_stays [$];
+  int         scrub_stay_end [$];
+  int         scrub_taken [$];
+  int         visit_cycle [4][256];
+  int         visit_held [4][256];
+  int         visit_from;
+  int         visit_longest;
+  int         visit_longest_shared;
+
+  // port view of the frames: descriptors sent, credits seen, and frames lost while a descriptor waited
+  int sent_total;
+  int credit_total;
+  int sent_history [HISTORY];
+  int credit_history [HISTORY];
+  bit issue_history [HISTORY];
+  bit lost_watch;
+  int lost_frames [$];
 
   // run totals
   int exact_checks;
@@ -449,6 +476,14 @@ module pcr_slice_tb;
     scrub_left = 4'hf;
     scrub_next_frame = 0;
     scrub_took.delete();
+    scrub_wait = 0;
+    scrub_holding = 1'b0;
+    scrub_address = 0;
+    scrub_stay = 0;
+    scrub_held = 0;
+    scrub_stays.delete();
+    scrub_stay_end.delete();
+    scrub_taken.delete();
   endfunction
 
   // stimulus queues
@@ -522,6 +557,7 @@ module pcr_slice_tb;
         error("ins_credit with no descriptor in the slice queue");
       end else begin
         index = credit_wait.pop_front();
+        credit_total++;
         scrub_account(at - 2, int'(desc_data[index][53:52]));
         ins_credited[desc_data[index][61:52]]++;
         ins_credits++;
@@ -582,34 +618,121 @@ module pcr_slice_tb;
   endfunction
 
   // Frames up to the one chosen in cycle choice, with the bank of its descriptor or rate write (-1 for none).
-  // Frames between credits carried nothing, so they visit every bank left. Frame 507 belongs to the scrub when a
-  // bank is left at its start.
+  // Frames between credits carried nothing, so they visit every bank left. A bank left at the end of frame 506 holds
+  // the visit at its address for up to 63 periods in a row, and then frame 507 belongs to the scrub, which visits the
+  // banks left. A visit is counted at the first cycle of its frame, and the walk as a visit at the counter's start.
   function automatic void scrub_account(int choice, int bank);
-    int frame;
-    int number;
-    int b;
+    int         frame;
+    int         number;
+    int         at;
+    int         b;
+    logic [3:0] visits;
     if (init_cycle < 0 || choice < init_cycle - 1) begin
       return;
     end
     frame = (choice - init_cycle + 1) / 2;
     while (scrub_next_frame <= frame) begin
       number = scrub_next_frame % 512;
+      at = init_cycle - 1 + 2 * scrub_next_frame;
       b = scrub_next_frame == frame ? bank : -1;
+      if (scrub_next_frame == 0) begin
+        foreach (visit_cycle[i, j]) begin
+          visit_cycle[i][j] = at;
+          visit_held[i][j] = 0;
+        end
+      end
       if (number == 0) begin
         scrub_left = 4'hf;
+        scrub_holding = 1'b0;
+        visit_ages(at);
       end
       if (number == 507) begin
         scrub_took[scrub_next_frame / 512] = scrub_left != 4'd0;
-        scrub_frames += int'(scrub_left != 4'd0);
-        if (scrub_left != 4'd0 && b >= 0) begin
-          error($sformatf("an operation of bank %0d issued in cycle %0d, in frame 507, which belongs to the scrub", b,
-                          choice));
+        if (scrub_left != 4'd0) begin
+          scrub_frames++;
+          scrub_taken.push_back(at);
+          if (b >= 0) begin
+            error($sformatf("an operation of bank %0d issued in cycle %0d, in frame 507, which belongs to the scrub", b,
+                            choice));
+          end
         end
       end
       if (number <= 507) begin
-        scrub_left = b >= 0 && !(number == 507 && scrub_left != 4'd0) ? scrub_left & (4'd1 << b) : 4'd0;
+        visits = b >= 0 && !(number == 507 && scrub_left != 4'd0) ? scrub_left & ~(4'd1 << b) : scrub_left;
+        for (int i = 0; i < 4; i++) begin
+          if (visits[i]) begin
+            visit(i, at);
+          end
+        end
+        scrub_left &= ~visits;
+      end
+      if (number == 506) begin
+        if (scrub_left != 4'd0 && scrub_wait < SCRUB_HOLD_LIMIT) begin
+          scrub_wait++;
+          scrub_held++;
+          scrub_holding = 1'b1;
+          scrub_left = 4'd0;
+        end else begin
+          scrub_wait = 0;
+        end
+      end
+      if (number == 511) begin
+        scrub_stay++;
+        if (!scrub_holding) begin
+          scrub_stays.push_back(scrub_stay);
+          scrub_stay_end.push_back(scrub_next_frame / 512);
+          scrub_stay = 0;
+          scrub_address = (scrub_address + 1) % 256;
+        end
       end
       scrub_next_frame++;
+    end
+  endfunction
+
+  // Two visits of one word lie at most VISIT_BOUND cycles apart, and at most VISIT_BOUND_SHARED when no period
+  // between them was held.
+  function automatic int visit_limit(int bank, int address);
+    return visit_held[bank][address] == scrub_held ? VISIT_BOUND_SHARED : VISIT_BOUND;
+  endfunction
+
+  function automatic void visit(int bank, int at);
+    int interval;
+    interval = at - visit_cycle[bank][scrub_address];
+    if (interval > visit_limit(bank, scrub_address)) begin
+      error($sformatf("word %0d of bank %0d visited %0d cycles after its last visit, at most %0d", scrub_address, bank,
+                      interval, visit_limit(bank, scrub_address)));
+    end
+    if (at >= visit_from) begin
+      visit_longest = maximum(visit_longest, interval);
+      if (visit_held[bank][scrub_address] == scrub_held) begin
+        visit_longest_shared = maximum(visit_longest_shared, interval);
+      end
+    end
+    visit_cycle[bank][scrub_address] = at;
+    visit_held[bank][scrub_address] = scrub_held;
+  endfunction
+
+  // no word may wait for its next visit longer than the bound
+  function automatic void visit_ages(int at);
+    foreach (visit_cycle[i, j]) begin
+      if (at - visit_cycle[i][j] > visit_limit(i, j)) begin
+        error($sformatf("word %0d of bank %0d not visited for %0d cycles, at most %0d", j, i, at - visit_cycle[i][j],
+                        visit_limit(i, j)));
+        visit_cycle[i][j] = at;
+      end
+    end
+  endfunction
+
+  // A frame that starts in cycle c lost at the ports: a descriptor had reached the queue (sent by c - 2) and no
+  // credit came in c + 2. Called once c + 2 has been observed.
+  function automatic void frame_lost(int c);
+    int origin;
+    origin = init_cycle - 1;
+    if (init_cycle < 0 || c < origin + 4 || (c - origin) % 2 != 0) begin
+      return;
+    end
+    if (sent_history[(c - 2) % HISTORY] > credit_history[(c + 1) % HISTORY] && !issue_history[(c + 2) % HISTORY]) begin
+      lost_frames.push_back(c);
     end
   endfunction
 
@@ -852,8 +975,10 @@ module pcr_slice_tb;
         insert_wait.push_back(index);
         resolve_wait.push_back(index);
         dispatched++;
+        sent_total++;
       end
     end
+    sent_history[at % HISTORY] = sent_total;
 
     // rate writes
     if (pending_cfg.size() > 0 && cfg_credits > 0) begin
@@ -876,6 +1001,11 @@ module pcr_slice_tb;
   always @(posedge clk) begin
     cycle++;
     observe(cycle - 1);
+    credit_history[(cycle - 1) % HISTORY] = credit_total;
+    issue_history[(cycle - 1) % HISTORY] = ins_credit === 1'b1 || cfg_credit === 1'b1;
+    if (lost_watch) begin
+      frame_lost(cycle - 3);
+    end
     start_observe(cycle - 1);
     drive(cycle);
     -> stepped;
@@ -1276,6 +1406,8 @@ module pcr_slice_tb;
     if (migrate_events < 200) begin
       error($sformatf("only %0d entries migrated during the sustained load", migrate_events));
     end
+    run_scrub_hold();
+    drain(4000);
   endtask
 
   task automatic place_at(int flow, longint target_ns);
@@ -1486,8 +1618,9 @@ module pcr_slice_tb;
     drain(4000);
   endtask
 
-  // Zero-length descriptors of two flows of bank 0 in every frame of a period, so that the scrub takes frame 507, and
-  // a rate write of another flow of bank 0 that reaches the queue in one of the four cycles from frame 506 on.
+  // Zero-length descriptors of two flows of bank 0 in every frame of a period, and a rate write of another flow of
+  // bank 0 that reaches the queue in one of the four cycles from frame 506 on. Each period is the first of its kind in
+  // a row, so the scrub holds its visit and takes no frame, and two of the rate writes are chosen in frame 507.
   task automatic run_scrub_frames();
     int taken;
     int origin;
@@ -1496,6 +1629,8 @@ module pcr_slice_tb;
     int stop;
     taken = scrub_frames;
     now_step = 284;
+    lost_frames.delete();
+    lost_watch = 1'b1;
     for (int round = 0; round < 4; round++) begin
       origin = init_cycle - 1;
       period_start = origin + 1024 * ((cycle - origin) / 1024 + 1);
@@ -1513,8 +1648,10 @@ module pcr_slice_tb;
       end
       drain(4000);
     end
-    if (scrub_frames - taken != 4) begin
-      error($sformatf("the scrub took %0d frames under a load of one bank, 4 expected", scrub_frames - taken));
+    lost_watch = 1'b0;
+    if (scrub_frames - taken != 0 || lost_frames.size() != 0) begin
+      error($sformatf("the scrub took %0d frames (%0d lost at the ports) in four single periods of one bank, none expected",
+                      scrub_frames - taken, lost_frames.size()));
     end
   endtask
 
@@ -1814,33 +1951,40 @@ module pcr_slice_tb;
   // same bank in between. The migration walker reads an entry's link in the frame after an append linked behind it
   // when it trails the appends to record M by one entry; each rate write between the appends lets it gain one entry,
   // so it passes through that distance before it catches up.
+  localparam int BYPASS_STREAM_DELAYS [2] = '{0, 5};
+
   task automatic run_bypass();
     longint half_now;
     int     flow;
-    now_step = 284;
-    apply_reset(20);
-    for (int f = 700; f < 764; f++) begin
-      push_rate(f, RATE_ONE);
-    end
-    wait_init();
 
     // The release trails zero-length descriptors in the cursor's slot, with the release credits returned slowly,
     // while the walker reads the links of a long record M. The 1,016 entries of record M are the first taken after
-    // rst, so the zero-length descriptors use the last never-used pointers of each bank.
-    half_now = half_of(now_abs);
-    wait_horizon(half_now + 2);
-    move_now(half_start_ns(half_now + 1) - 40, 4096);
-    place_at(710, half_start_ns(half_now + 2) + 100);
-    for (int i = 0; i < 1015; i++) begin
-      void'(push_desc(710, 2));
+    // rst, so the zero-length descriptors use the last never-used pointers of each bank. The phase runs twice, with
+    // the stream starting 0 and 5 cycles later, so that its rate writes every 14 cycles meet the release's trail and
+    // the free list's link writes at other points.
+    foreach (BYPASS_STREAM_DELAYS[k]) begin
+      now_step = 284;
+      apply_reset(20);
+      for (int f = 700; f < 764; f++) begin
+        push_rate(f, RATE_ONE);
+      end
+      wait_init();
+      half_now = half_of(now_abs);
+      wait_horizon(half_now + 2);
+      move_now(half_start_ns(half_now + 1) - 40, 4096);
+      place_at(710, half_start_ns(half_now + 2) + 100);
+      for (int i = 0; i < 1015; i++) begin
+        void'(push_desc(710, 2));
+      end
+      wait_inserted();
+      move_now(half_start_ns(half_now + 1) + 20, 4096);
+      run(BYPASS_STREAM_DELAYS[k]);
+      pop_percent = 45;
+      stream(720, 0, 2400, 14);
+      pop_percent = 100;
+      now_step = 1024;
+      drain(20000);
     end
-    wait_inserted();
-    move_now(half_start_ns(half_now + 1) + 20, 4096);
-    pop_percent = 45;
-    stream(720, 0, 2400, 14);
-    pop_percent = 100;
-    now_step = 1024;
-    drain(20000);
 
     for (int round = 0; round < 8; round++) begin
       flow = 700 + round;
@@ -1858,8 +2002,8 @@ module pcr_slice_tb;
   // Rated rate. The slice is offered one descriptor every two cycles, and its first offers fill the records of three
   // halves, which migrate while the offers go on. The k-th entry of a record must show on evt_migrate by the latest
   // start plus 4k + 4 cycles and the port delay (the now input register and the event register). After the records
-  // every offer is of one flow, so the scrub takes frame 507 of each period, a frame that offers at exactly this rate
-  // never give back, and the allowed wait grows by 2 cycles a scrub period.
+  // every offer is of one flow, so the scrub may take frame 507 of every 64th period in a row, a frame that offers at
+  // exactly this rate never give back, and the allowed wait grows by 2 cycles in every 65,536.
   localparam int RATED_RECORDS = 3;
   localparam int RATED_ENTRIES = 24;
   localparam int RATED_START_SLACK = 4;
@@ -1867,6 +2011,7 @@ module pcr_slice_tb;
   localparam int RATED_WAIT = 4;
   localparam int RATED_SCRUB_CYCLES = 2;
   localparam int SCRUB_PERIOD = 1024;
+  localparam int SCRUB_TAKE_CYCLES = 64 * SCRUB_PERIOD;
   localparam int MIGRATION_CYCLES_PER_ENTRY = 4;
   localparam int MIGRATION_FINISH_CYCLES = 4;
 
@@ -1939,7 +2084,7 @@ module pcr_slice_tb;
     reported = 1'b0;
     for (int k = first; k < next_index; k++) begin
       worst = maximum(worst, desc_dispatch[k] - desc_offer[k]);
-      allowed = RATED_WAIT + RATED_SCRUB_CYCLES * ((desc_offer[k] - base) / SCRUB_PERIOD + 1);
+      allowed = RATED_WAIT + RATED_SCRUB_CYCLES * ((desc_offer[k] - base) / SCRUB_TAKE_CYCLES + 1);
       if (desc_dispatch[k] - desc_offer[k] > allowed && !reported) begin
         error($sformatf("rated %s: offer of cycle %0d waited %0d cycles, at most %0d allowed", label, desc_offer[k],
                         desc_dispatch[k] - desc_offer[k], allowed));
@@ -1995,6 +2140,135 @@ module pcr_slice_tb;
     wait_init();
     rated_phase(284, 1'b0, "900 MHz");
     rated_phase(4096, 1'b1, "16 ns");
+  endtask
+
+  // Scrub holds. One descriptor every two cycles from frame 0 of the next period for a number of periods, each sent so
+  // that it reaches the queue as a frame starts, over the flows given. The frames lost at the ports while a descriptor
+  // waited must be exactly those that the scrub takes, frame 507 of the 64th, 128th period in a row whose frames 0 to
+  // 506 carry one bank. Rate writes of rate_flows reach the queue one or two cycles into frame 506 of periods 10 and
+  // 20, which are held, so that they are chosen in frame 507, and of periods 63 and 127, where they wait behind the
+  // scrub's frame.
+  localparam int HOLD_PERIODS = 129;
+  localparam int SHARED_PERIODS = 65;
+  localparam int HOLD_TAKE_PERIOD = 64;
+
+  task automatic hold_phase(string label, int flows [$], int periods, int taken_expected, int rate_flows [$] = {});
+    int origin;
+    int first_period;
+    int period_start;
+    int stop;
+    int count;
+    int held_before;
+    int waits_before;
+    int rate_periods [4] = '{10, 20, HOLD_TAKE_PERIOD - 1, 2 * HOLD_TAKE_PERIOD - 1};
+    int rate_at [$];
+    int taken [$];
+    int stays [$];
+    int stay_low;
+    int stay_high;
+    string gaps;
+
+    origin = init_cycle - 1;
+    first_period = (cycle - origin) / SCRUB_PERIOD + 1;
+    period_start = origin + first_period * SCRUB_PERIOD;
+    stop = period_start + periods * SCRUB_PERIOD;
+    // sent in the cycle after rate_at, one or two cycles before frame 506 starts
+    foreach (rate_flows[i]) begin
+      rate_at.push_back(period_start + rate_periods[i] * SCRUB_PERIOD + 2 * 506 - 2 + i % 2);
+    end
+    run_until(period_start - 24);
+    held_before = scrub_held;
+    waits_before = rate_scrub_waits;
+    visit_from = period_start;
+    visit_longest = 0;
+    visit_longest_shared = 0;
+    lost_frames.delete();
+    lost_watch = 1'b1;
+    count = 0;
+    while (cycle < stop) begin
+      if ((cycle + 1 - origin) % 2 == 0) begin
+        void'(push_desc(flows[random_range(0, flows.size() - 1)], random_range(64, 1500)));
+        count++;
+      end
+      foreach (rate_at[i]) begin
+        if (cycle == rate_at[i]) begin
+          push_rate(rate_flows[i], RATE_ONE);
+        end
+      end
+      step();
+    end
+    drain(4000);
+    lost_watch = 1'b0;
+    scrub_account(cycle - 4, -1);
+
+    // frames lost at the ports against the frames that the scrub's model takes
+    foreach (scrub_taken[i]) begin
+      if (scrub_taken[i] >= period_start && scrub_taken[i] < stop) begin
+        taken.push_back(scrub_taken[i]);
+      end
+    end
+    foreach (lost_frames[i]) begin
+      if (i >= taken.size() || lost_frames[i] != taken[i]) begin
+        error($sformatf("%s: frame %0d of period %0d lost at the ports, where the scrub takes no frame", label,
+                        (lost_frames[i] - origin) / 2 % 512, (lost_frames[i] - origin) / SCRUB_PERIOD));
+        break;
+      end
+    end
+    if (lost_frames.size() != taken.size() || lost_frames.size() != taken_expected) begin
+      error($sformatf("%s: %0d frames lost at the ports and %0d taken by the scrub, %0d expected", label,
+                      lost_frames.size(), taken.size(), taken_expected));
+    end
+    gaps = "";
+    foreach (lost_frames[i]) begin
+      if (lost_frames[i] - period_start != ((i + 1) * HOLD_TAKE_PERIOD - 1) * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME) begin
+        error($sformatf("%s: frame lost in cycle %0d, in period %0d of the phase, frame 507 of period %0d expected",
+                        label, lost_frames[i], (lost_frames[i] - period_start) / SCRUB_PERIOD,
+                        (i + 1) * HOLD_TAKE_PERIOD - 1));
+      end
+      if (i > 0) begin
+        gaps = {gaps, i > 1 ? ", " : "", $sformatf("%0d", lost_frames[i] - lost_frames[i - 1])};
+        if (lost_frames[i] - lost_frames[i - 1] < SCRUB_TAKE_CYCLES) begin
+          error($sformatf("%s: two frames lost %0d cycles apart, at most one in %0d", label,
+                          lost_frames[i] - lost_frames[i - 1], SCRUB_TAKE_CYCLES));
+        end
+      end
+    end
+    if (rate_flows.size() > 0 && rate_scrub_waits - waits_before != 2) begin
+      error($sformatf("%s: %0d rate writes waited behind the scrub's frame, 2 expected", label,
+                      rate_scrub_waits - waits_before));
+    end
+
+    // periods at each word address that both began and ended in the phase
+    stay_low = 0;
+    stay_high = 0;
+    foreach (scrub_stays[i]) begin
+      if (scrub_stay_end[i] - scrub_stays[i] + 1 >= first_period && scrub_stay_end[i] < first_period + periods) begin
+        stays.push_back(scrub_stays[i]);
+        stay_low = stays.size() == 1 ? scrub_stays[i] : int'(minimum(stay_low, scrub_stays[i]));
+        stay_high = int'(maximum(stay_high, scrub_stays[i]));
+      end
+    end
+    if (stays.size() == 0 || stay_low != (taken_expected > 0 ? HOLD_TAKE_PERIOD : 1)
+        || stay_high != stay_low) begin
+      error($sformatf("%s: %0d addresses visited, %0d to %0d periods at each, %0d expected", label, stays.size(), stay_low,
+                      stay_high, taken_expected > 0 ? HOLD_TAKE_PERIOD : 1));
+    end
+    if (taken_expected == 0 && scrub_held != held_before) begin
+      error($sformatf("%s: %0d periods held", label, scrub_held - held_before));
+    end
+    $display("scrub hold, %s: %0d offers over %0d periods from cycle %0d, %0d frames taken by the scrub and %0d lost at the ports, cycles between takes: %s, %0d periods held, %0d addresses of %0d periods, longest visit interval %0d cycles (%0d with no period held between)",
+             label, count, periods, period_start, taken.size(), lost_frames.size(), gaps == "" ? "none" : gaps,
+             scrub_held - held_before, stays.size(), stay_high, visit_longest, visit_longest_shared);
+    visit_from = 1 << 30;
+  endtask
+
+  // Two banks, then one bank (flows of bank 2, with rate writes of other flows of bank 2), then one flow
+  task automatic run_scrub_hold();
+    hold_phase("two banks", '{0, 1, 4, 5, 8, 9, 12, 13}, SHARED_PERIODS, 0);
+    drain(4000);
+    hold_phase("one bank", '{2, 6, 10, 14}, HOLD_PERIODS, 2, '{34, 38, 42, 46});
+    drain(4000);
+    hold_phase("one flow", '{3}, HOLD_PERIODS, 2);
   endtask
 
   // Two one-entry slots early in half M - 1, then record M filled with one-entry slots, so that its migration opens a
@@ -2429,6 +2703,7 @@ module pcr_slice_tb;
   int     start_rates [$];
   int     start_rate_banks [$];
   logic [3:0] start_scrub_left;
+  int     start_scrub_wait;
   int     start_credit_seen [$];
   int     start_issued [$];
   int     start_place_credit;
@@ -2488,6 +2763,7 @@ module pcr_slice_tb;
     start_rates.delete();
     start_rate_banks.delete();
     start_scrub_left = 4'hf;
+    start_scrub_wait = 0;
     start_credit_seen.delete();
     start_issued.delete();
     start_place_credit = 8;
@@ -2878,8 +3154,9 @@ module pcr_slice_tb;
   endfunction
 
   // One operation a frame, in its first cycle. Frame 507 of every 512 belongs to the scrub when a bank that it has
-  // not visited in the period is left, and every other frame goes to a waiting rate write, then to a descriptor while
-  // a placement credit is left and migration is not late. The scrub visits the banks left but the operation's.
+  // not visited in the period is left and its visit has been held for 63 periods in a row, and every other frame goes
+  // to a waiting rate write, then to a descriptor while a placement credit is left and migration is not late. The
+  // scrub visits the banks left but the operation's.
   function automatic void start_front_end(int c);
     int     origin;
     int     number;
@@ -2954,6 +3231,14 @@ module pcr_slice_tb;
     end
     if (c >= origin && (c - origin) % 2 == 0 && number <= 507) begin
       start_scrub_left = bank >= 0 && !scrub ? start_scrub_left & (4'd1 << bank) : 4'd0;
+    end
+    if (c >= origin && (c - origin) % 2 == 0 && number == 506) begin
+      if (start_scrub_left != 4'd0 && start_scrub_wait < SCRUB_HOLD_LIMIT) begin
+        start_scrub_wait++;
+        start_scrub_left = 4'd0;
+      end else begin
+        start_scrub_wait = 0;
+      end
     end
   endfunction
 
@@ -3088,6 +3373,12 @@ module pcr_slice_tb;
     rate_checks = 0;
     rate_scrub_waits = 0;
     scrub_frames = 0;
+    sent_total = 0;
+    credit_total = 0;
+    lost_watch = 1'b0;
+    visit_from = 1 << 30;
+    visit_longest = 0;
+    visit_longest_shared = 0;
     train_flow = -1;
     train_worst = 0;
     total_released = 0;
@@ -3258,6 +3549,7 @@ module pcr_slice_schedule #(
   logic [7:0]  walk_addr;
   logic [9:0]  frame_cycle;
   logic [3:0]  scrub_left;
+  logic [5:0]  scrub_wait;
   logic [3:0]  place_credit;
   logic        init_done;
   logic        credit_front;
@@ -4492,6 +4784,7 @@ module pcr_slice_schedule #(
       walk_addr = 8'd0;
       frame_cycle = 10'd0;
       scrub_left = 4'hf;
+      scrub_wait = 6'd0;
       place_credit = 4'd8;
       for (int flow = 0; flow < 1024; flow++) begin
         flow_last[flow] = 40'd0;
@@ -4514,6 +4807,15 @@ module pcr_slice_schedule #(
       end
       if (frame_start && frame_cycle[9:1] <= 9'd507) begin
         scrub_left = left & op_bank;
+      end
+      // a bank left at the end of frame 506 holds the visit for up to 63 periods in a row
+      if (frame_start && frame_cycle[9:1] == 9'd506) begin
+        if (scrub_left != 4'd0 && scrub_wait != 6'd63) begin
+          scrub_wait = scrub_wait + 6'd1;
+          scrub_left = 4'd0;
+        end else begin
+          scrub_wait = 6'd0;
+        end
       end
       if (init_done_old) begin
         frame_cycle = frame_cycle + 10'd1;

@@ -4,7 +4,7 @@ module pcr_tb;
   localparam realtime REF_HALF = 5ns;
   localparam realtime SCAN_HALF = 5ns;
   localparam logic [31:0] TIME_INCR_RESET = 32'h011C71C7;
-  localparam logic [31:0] ID_VALUE = 32'h50435201;
+  localparam logic [31:0] ID_VALUE = 32'h5043_5203;
   localparam int COARSE_SLOTS = 32;
   localparam logic [18:0] HORIZON_HALVES = 19'(2 * COARSE_SLOTS);
   localparam logic [31:0] PLL_DIV_RESET = 32'h0000_0212;
@@ -22,6 +22,7 @@ module pcr_tb;
   localparam int FRAME_ORIGIN_BEFORE_READY = 3;
   localparam int SCRUB_PERIOD = 1024;
   localparam int SCRUB_LAST_FRAME = 507;
+  localparam int SCRUB_HOLD_PERIODS = 64;
   localparam int MIGRATION_CYCLES_PER_ENTRY = 4;
   localparam int MIGRATION_FINISH_CYCLES = 4;
 
@@ -680,19 +681,22 @@ module pcr_tb;
     return cycle >= origin && (cycle - origin) % 2 == 0;
   endfunction
 
-  // Frame 507 of a period belongs to the scrub only when every frame of the period up to it carried a descriptor or
-  // rate write of one flow-state bank. The bench knows that only while it fills slice 1 with descriptors of one bank
-  // (scrub_fill_from to scrub_fill_to), and no other run keeps a slice that busy with one bank for a whole period.
+  // Frame 507 of a period belongs to the scrub only in the 64th, 128th or later multiple of 64 of the periods in a
+  // row whose frames up to frame 506 all carried a descriptor or rate write of one flow-state bank. The bench knows
+  // that only while it fills slice 1 with descriptors of one bank, from the period that starts in scrub_fill_from to
+  // scrub_fill_to, and no other run keeps a slice that busy with one bank for a whole period.
   int scrub_fill_from = -1;
   int rate_behind_scrub = 0;
   int scrub_fill_to = -1;
+  int rate_taken_last = 0;
 
   function automatic bit scrub_frame(input int cycle, input int origin);
     int start;
     if ((cycle - origin) % SCRUB_PERIOD / 2 != SCRUB_LAST_FRAME)
       return 1'b0;
     start = cycle - (cycle - origin) % SCRUB_PERIOD;
-    return scrub_fill_from >= 0 && scrub_fill_from <= start && scrub_fill_to >= cycle;
+    return scrub_fill_from >= 0 && scrub_fill_from <= start && scrub_fill_to >= cycle
+           && ((start - scrub_fill_from) / SCRUB_PERIOD + 1) % SCRUB_HOLD_PERIODS == 0;
   endfunction
 
   // commit in the first frame from taken + 7 that is not the scrub's; axi_bvalid rises at the
@@ -702,6 +706,7 @@ module pcr_tb;
     int credit;
     int expected;
     int edges;
+    rate_taken_last = taken;
     commit = taken + RATE_ISSUE_CYCLES;
     while (!frame_start(commit, origin) || scrub_frame(commit, origin)) begin
       rate_behind_scrub += int'(frame_start(commit, origin));
@@ -1833,10 +1838,13 @@ module pcr_tb;
   endtask
 
   // RATE_FLOW writes to bank 0 of slice 1 that the slice can first issue from four frames before frame 507 to three
-  // frames after it, one a scrub period, while zero-length descriptors of two other flows wait for slice 1 from 200
-  // cycles before the period starts until after frame 507. With both flows in bank 0, every frame of the period carries
-  // bank 0 and frame 507 belongs to the scrub. With the second flow in bank 1, frame 507 is an ordinary frame.
+  // frames after it, one a scrub period, while zero-length descriptors of two other flows fill slice 1 from 200 cycles
+  // before the period starts until after frame 507. With the second flow in bank 1, frame 507 is an ordinary frame.
+  // With both flows in bank 0 the fill goes on for 64 periods in a row. The scrub holds its visit in the first 63,
+  // whose frame 507 stays an ordinary frame, and the fifteen writes go to periods 48 to 62. A last write is aimed at
+  // frame 507 of the 64th period, which belongs to the scrub, from the lag of the write before it.
   localparam int SCRUB_FILL = 700;
+  localparam int SCRUB_FILL_FIRST_WRITE = 48;
 
   task automatic scrub_frame_writes();
     int origin;
@@ -1845,42 +1853,78 @@ module pcr_tb;
     int timed;
     int first;
     int behind;
+    int call;
+    int lag;
     write_expect(A_RATE_TIME, 32'h0002_0000, OKAY);
     timed = rate_checked;
     behind = rate_behind_scrub;
-    for (int banks = 1; banks <= 2; banks++) begin
-      for (int offset = -18; offset <= -4; offset++) begin
-        origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
-        period = (edge_count - origin) / SCRUB_PERIOD + 1;
-        start = origin + period * SCRUB_PERIOD;
-        while (edge_count < start - 200)
-          wait_core(1);
-        first = sb_count;
-        for (int k = 0; k < SCRUB_FILL; k++)
-          send(make_desc(12'((1 << 10) | (banks == 1 ? 4 + 4 * (k % 2) : 4 + k % 2)), 16'd0));
-        if (banks == 1) begin
-          scrub_fill_from = start;
-          scrub_fill_to = start + 2 * SCRUB_LAST_FRAME + 1;
-        end
-        while (edge_count < start + 2 * SCRUB_LAST_FRAME + offset)
-          wait_core(1);
-        set_rate(12'((1 << 10) | (4 * (40 + offset))), 24'h020000);
-        traffic_wait();
-        drain(12000);
-        if (sb_accept[first] > start - 50 || sb_accept[first + SCRUB_FILL - 1] < start + 2 * SCRUB_LAST_FRAME + 1)
-          fail($sformatf("scrub frame writes: the fill from cycle %0d to %0d does not cover frames 0 to 507 from cycle %0d",
-                         sb_accept[first], sb_accept[first + SCRUB_FILL - 1], start));
-        scrub_fill_from = -1;
-      end
-      $display("scrub frame writes, fill in %0d banks: %0d responses timed, %0d of them behind the scrub's frame", banks,
-               rate_checked - timed, rate_behind_scrub - behind);
-      if (rate_checked - timed != 15)
-        fail("scrub frame writes: a response was not timed");
-      if (banks == 1 && rate_behind_scrub - behind < 2)
-        fail("scrub frame writes: fewer than two writes met the scrub's frame");
-      timed = rate_checked;
-      behind = rate_behind_scrub;
+
+    // fill of two banks
+    for (int offset = -18; offset <= -4; offset++) begin
+      origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
+      period = (edge_count - origin) / SCRUB_PERIOD + 1;
+      start = origin + period * SCRUB_PERIOD;
+      while (edge_count < start - 200)
+        wait_core(1);
+      first = sb_count;
+      for (int k = 0; k < SCRUB_FILL; k++)
+        send(make_desc(12'((1 << 10) | (4 + k % 2)), 16'd0));
+      while (edge_count < start + 2 * SCRUB_LAST_FRAME + offset)
+        wait_core(1);
+      set_rate(12'((1 << 10) | (4 * (40 + offset))), 24'h020000);
+      traffic_wait();
+      drain(12000);
+      if (sb_accept[first] > start - 50 || sb_accept[first + SCRUB_FILL - 1] < start + 2 * SCRUB_LAST_FRAME + 1)
+        fail($sformatf("scrub frame writes: the fill from cycle %0d to %0d does not cover frames 0 to 507 from cycle %0d",
+                       sb_accept[first], sb_accept[first + SCRUB_FILL - 1], start));
     end
+    $display("scrub frame writes, fill in 2 banks: %0d responses timed, %0d of them behind the scrub's frame",
+             rate_checked - timed, rate_behind_scrub - behind);
+    if (rate_checked - timed != 15)
+      fail("scrub frame writes: a response was not timed");
+    if (rate_behind_scrub != behind)
+      fail("scrub frame writes: a write met a scrub's frame with the fill in 2 banks");
+    timed = rate_checked;
+    behind = rate_behind_scrub;
+
+    // fill of one bank for 64 periods
+    origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
+    period = (edge_count - origin) / SCRUB_PERIOD + 1;
+    start = origin + period * SCRUB_PERIOD;
+    while (edge_count < start - 200)
+      wait_core(1);
+    first = sb_count;
+    for (int k = 0; k < SCRUB_HOLD_PERIODS * 512 + 200; k++)
+      send(make_desc(12'((1 << 10) | (4 + 4 * (k % 2))), 16'd0));
+    scrub_fill_from = start;
+    scrub_fill_to = start + (SCRUB_HOLD_PERIODS - 1) * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME + 1;
+    lag = 0;
+    for (int offset = -18; offset <= -4; offset++) begin
+      call = start + (SCRUB_FILL_FIRST_WRITE + offset + 18) * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME + offset;
+      while (edge_count < call)
+        wait_core(1);
+      call = edge_count;
+      set_rate(12'((1 << 10) | (4 * (40 + offset))), 24'h020000);
+      lag = rate_taken_last - call;
+    end
+
+    // the earliest commit on frame 507 of the 64th period
+    call = start + (SCRUB_HOLD_PERIODS - 1) * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME - RATE_ISSUE_CYCLES - lag;
+    while (edge_count < call)
+      wait_core(1);
+    set_rate(12'((1 << 10) | (4 * 39)), 24'h020000);
+    traffic_wait();
+    drain(40000);
+    if (sb_accept[first] > start - 50 || sb_accept[first + SCRUB_HOLD_PERIODS * 512 + 199] < scrub_fill_to)
+      fail($sformatf("scrub frame writes: the fill from cycle %0d to %0d does not cover frames 0 to 507 of 64 periods from cycle %0d",
+                     sb_accept[first], sb_accept[first + SCRUB_HOLD_PERIODS * 512 + 199], start));
+    scrub_fill_from = -1;
+    $display("scrub frame writes, fill in 1 bank for 64 periods: %0d responses timed, %0d of them behind the scrub's frame",
+             rate_checked - timed, rate_behind_scrub - behind);
+    if (rate_checked - timed != 16)
+      fail("scrub frame writes: a response was not timed");
+    if (rate_behind_scrub - behind != 1)
+      fail("scrub frame writes: the write aimed at frame 507 of the 64th period did not meet the scrub's frame");
   endtask
 
   // Each RATE_FLOW write takes one frame of its slice's front end, which otherwise issues a

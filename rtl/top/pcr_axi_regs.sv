@@ -41,7 +41,8 @@ module pcr_axi_regs (
   input  logic        pll_lock
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5043_5201;
+  // "PCR" in [31:8], and the revision in [7:0]: 0x01 up to release 2.0, 0x02 in release 2.1, 0x03 from release 3.0
+  localparam logic [31:0] ID_VALUE = 32'h5043_5203;
   localparam logic [31:0] TIME_INCR_RESET = 32'h011C_71C7;
 
   localparam logic [1:0] OKAY = 2'd0;

@@ -9,8 +9,11 @@ module slice_front_tb;
   localparam int COARSE_SLOTS = 32;
   localparam logic [18:0] HORIZON_HALVES = 19'(2 * COARSE_SLOTS);
   localparam int SCRUB_LAST_FRAME = 507;
-  localparam longint VISIT_GAP = 263158;
+  localparam int SCRUB_HOLD_LIMIT = 63;
+  localparam longint VISIT_BOUND = 16778230;
+  localparam longint VISIT_BOUND_SHARED = 263158;
   localparam int SUSTAINED_CYCLES = 263168;
+  localparam int MAX_ERRORS = 50;
 
   real period_ns;
   string test_name;
@@ -126,6 +129,10 @@ module slice_front_tb;
     if (cycle > watchdog_cycles) begin
       $display("BENCH FAIL watchdog at cycle %0d", cycle);
       $fatal(1, "watchdog");
+    end
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $fatal(1, "slice front bench failed");
     end
   end
 
@@ -306,6 +313,14 @@ module slice_front_tb;
   logic [3:0] visit_left;
   logic [3:0] visit_unseen;
   longint visit_cycle [4][256];
+  int visit_held [4][256];
+  logic [7:0] visit_addr;
+  int visit_wait;
+  bit visit_holding;
+  logic [3:0] visit_dropped;
+  int held_total;
+  longint taken_periods [$];
+  longint visit_longest;
   op_record_t visit_history [$];
   int visit_count;
   int frames_taken;
@@ -344,9 +359,22 @@ module slice_front_tb;
     end
   endtask
 
+  // Two visits of one word lie at most VISIT_BOUND cycles apart, and at most VISIT_BOUND_SHARED when no period
+  // between them was held. The walk's write counts as a visit.
+  function automatic longint visit_limit(input int bank, input int addr);
+    return visit_held[bank][addr] == held_total ? VISIT_BOUND_SHARED : VISIT_BOUND;
+  endfunction
+
+  // the address of the visits in period, from the current one on, while no period is held in between
+  function automatic logic [7:0] address_of(input longint period);
+    return visit_addr + 8'(period - (cycle - init_done_cycle) / SCRUB_PERIOD);
+  endfunction
+
   // The reads of the cycle that are not the operation's are the scrub's. In the second cycle of each frame from 0 to
-  // 507 they must cover every bank left in the period but the operation's, at the period's word address, and in
-  // frame 507 no operation may be issued while a bank is left.
+  // 507 they must cover every bank left in the period but the operation's, at the scrub's word address. A bank left
+  // at the end of frame 506 holds the visit: the banks left are dropped and the address is kept for the next period,
+  // unless the visit has been held for 63 periods in a row, in which case frame 507 belongs to the scrub, carries no
+  // operation and visits the banks left. The address advances after every period that is not held.
   task automatic check_visits();
     longint     frame_cycle;
     int         frame;
@@ -372,16 +400,30 @@ module slice_front_tb;
     if (frame == 0) begin
       visit_left = 4'hf;
       visit_unseen = 4'hf;
+      visit_holding = 1'b0;
+      visit_dropped = 4'd0;
       last_scrub_cycle = cycle;
-      last_scrub_addr = 8'(period);
+      last_scrub_addr = visit_addr;
       scrub_count++;
+      foreach (visit_cycle[bank, addr]) begin
+        if (visit_cycle[bank][addr] >= 0 && cycle - visit_cycle[bank][addr] > visit_limit(bank, addr)) begin
+          $display("BENCH FAIL cycle %0d: word %0d of bank %0d not visited for %0d cycles, at most %0d", cycle, addr,
+                   bank, cycle - visit_cycle[bank][addr], visit_limit(bank, addr));
+          errors++;
+          visit_cycle[bank][addr] = cycle;
+        end
+      end
     end
     taken = frame == SCRUB_LAST_FRAME && visit_left != 4'd0;
     expected = frame <= SCRUB_LAST_FRAME ? visit_left & ~op_bank : 4'd0;
     frames_taken += int'(taken);
     empty_frames += int'(!op_valid);
+    if (taken) begin
+      taken_periods.push_back(period);
+    end
     if (taken && op_valid) begin
-      $display("BENCH FAIL cycle %0d: operation in frame 507 of period %0d while banks %b are left", cycle, period, visit_left);
+      $display("BENCH FAIL cycle %0d: operation in frame 507 of period %0d, which the scrub takes for banks %b", cycle,
+               period, visit_left);
       errors++;
     end
     if (scrub_banks !== expected || reads !== expected) begin
@@ -393,15 +435,18 @@ module slice_front_tb;
       if (!reads[bank]) begin
         continue;
       end
-      if (ram_addr[bank] != 8'(period) || scrub_addr != 8'(period)) begin
-        $display("BENCH FAIL cycle %0d: visit of bank %0d at word %0d (scrub_addr %0d) in period %0d", cycle, bank,
-                 ram_addr[bank], scrub_addr, period);
+      if (ram_addr[bank] != visit_addr || scrub_addr != visit_addr) begin
+        $display("BENCH FAIL cycle %0d: visit of bank %0d at word %0d (scrub_addr %0d) in period %0d, word %0d expected",
+                 cycle, bank, ram_addr[bank], scrub_addr, period, visit_addr);
         errors++;
       end
-      if (visit_cycle[bank][ram_addr[bank]] >= 0 && cycle - visit_cycle[bank][ram_addr[bank]] > VISIT_GAP) begin
-        $display("BENCH FAIL cycle %0d: word %0d of bank %0d visited %0d cycles after its last visit", cycle,
-                 ram_addr[bank], bank, cycle - visit_cycle[bank][ram_addr[bank]]);
+      if (visit_cycle[bank][ram_addr[bank]] >= 0 && cycle - visit_cycle[bank][ram_addr[bank]] > visit_limit(bank, ram_addr[bank])) begin
+        $display("BENCH FAIL cycle %0d: word %0d of bank %0d visited %0d cycles after its last visit, at most %0d", cycle,
+                 ram_addr[bank], bank, cycle - visit_cycle[bank][ram_addr[bank]], visit_limit(bank, ram_addr[bank]));
         errors++;
+      end
+      if (visit_cycle[bank][ram_addr[bank]] >= 0 && cycle - visit_cycle[bank][ram_addr[bank]] > visit_longest) begin
+        visit_longest = cycle - visit_cycle[bank][ram_addr[bank]];
       end
       if (first_visit < 0) begin
         first_visit = cycle;
@@ -411,6 +456,7 @@ module slice_front_tb;
         end
       end
       visit_cycle[bank][ram_addr[bank]] = cycle;
+      visit_held[bank][ram_addr[bank]] = held_total;
       last_visit_read = cycle;
       scrub_seen[ram_addr[bank]] = 1'b1;
       visit_count++;
@@ -432,9 +478,24 @@ module slice_front_tb;
     end
     visit_left = visit_left & ~expected;
     visit_unseen = visit_unseen & ~reads;
-    if (frame == SCRUB_LAST_FRAME + 1 && visit_unseen != 4'd0) begin
-      $display("BENCH FAIL cycle %0d: banks %b not visited in period %0d", cycle, visit_unseen, period);
+    if (frame == SCRUB_LAST_FRAME - 1) begin
+      if (visit_left != 4'd0 && visit_wait < SCRUB_HOLD_LIMIT) begin
+        visit_wait++;
+        held_total++;
+        visit_holding = 1'b1;
+        visit_dropped = visit_left;
+        visit_left = 4'd0;
+      end else begin
+        visit_wait = 0;
+      end
+    end
+    if (frame == SCRUB_LAST_FRAME + 1 && visit_unseen != visit_dropped) begin
+      $display("BENCH FAIL cycle %0d: banks %b not visited in period %0d, %b held", cycle, visit_unseen, period,
+               visit_dropped);
       errors++;
+    end
+    if (frame == 511 && !visit_holding) begin
+      visit_addr++;
     end
   endtask
 
@@ -459,12 +520,18 @@ module slice_front_tb;
       visit_history.delete();
       visit_left = 4'hf;
       visit_unseen = 4'd0;
+      visit_addr = 8'd0;
+      visit_wait = 0;
+      visit_holding = 1'b0;
+      visit_dropped = 4'd0;
+      held_total = 0;
       first_visit = -1;
       walk_write_last = -1;
       last_visit_read = -1;
       for (int flow = 0; flow < 1024; flow++) begin
         visit_pending[flow] = 1'b0;
         visit_cycle[flow % 4][flow / 4] = -1;
+        visit_held[flow % 4][flow / 4] = 0;
       end
       ins_credits = 8;
       cfg_credits = 2;
@@ -480,6 +547,9 @@ module slice_front_tb;
       if (!init_done && ram_we != 4'd0) begin
         walk_write_last = cycle;
         for (int bank = 0; bank < 4; bank++) begin
+          if (ram_we[bank]) begin
+            visit_cycle[bank][ram_addr[bank]] = cycle;
+          end
           if (ram_we[bank] && ram_wdata[bank] !== 64'd0) begin
             $display("BENCH FAIL cycle %0d: bank %0d written with %h during the walk", cycle, bank, ram_wdata[bank]);
             errors++;
@@ -540,6 +610,11 @@ module slice_front_tb;
       end
       if (init_done && init_done_cycle < 0) begin
         init_done_cycle = cycle;
+        foreach (visit_cycle[bank, addr]) begin
+          if (visit_cycle[bank][addr] < 0) begin
+            visit_cycle[bank][addr] = cycle;
+          end
+        end
       end
       if (init_done_cycle >= 0) begin
         check_visits();
@@ -819,6 +894,8 @@ module slice_front_tb;
   task automatic test_scrub();
     logic [39:0] jump;
     logic [39:0] reference_last;
+    longint period;
+    int taken_before;
 
     // every flow gets 1 ns a byte and a recent last
     now_step = 40'd284;
@@ -857,17 +934,27 @@ module slice_front_tb;
       drain();
     end
 
-    // bank 0 busy in every frame for a full scrub round, half of it on the next word to be scrubbed, whose
-    // departures then run ahead of now
-    for (int index = 0; index < 136000; index++) begin
-      automatic logic [7:0] addr = index % 2 == 0 ? 8'(index / 2 % 16) : last_scrub_addr + 8'd1;
+    // Bank 0 busy in every frame for 130 periods, half of it on its word at the scrub's address, whose departures then
+    // run ahead of now. The scrub holds the address and takes frame 507 of the 64th and 128th period.
+    while (cycle - last_scrub_cycle != SCRUB_PERIOD - 40) begin
+      @(negedge clk);
+    end
+    period = current_period() + 1;
+    taken_before = taken_periods.size();
+    for (int index = 0; index < 130 * 512 + 40; index++) begin
+      automatic logic [7:0] addr = index % 2 == 0 ? 8'(index / 2 % 16) : visit_addr;
       while (send_desc.size() > 8) begin
-        @(negedge clk);
-        half_next = now_next[39:21] - 19'd2;
+        next_cycle();
       end
       send({addr, 2'b00}, index % 2 == 0 ? 16'd0 : 16'd16);
     end
     drain();
+    expect_taken(taken_before, period, 2, "bank 0 in every frame");
+
+    // a round with the banks to spare, so that every word is visited again
+    while (current_period() < period + 130 + 257) begin
+      next_cycle();
+    end
     for (int addr = 0; addr < 256; addr++) begin
       if (!scrub_seen[addr]) begin
         $display("BENCH FAIL word %0d never scrubbed", addr);
@@ -982,9 +1069,30 @@ module slice_front_tb;
     end
   endtask
 
+  // the frames taken since taken_before must be frame 507 of the 64th, 128th, ... period from first_period on
+  task automatic expect_taken(input int taken_before, input longint first_period, input int count, input string label);
+    int found;
+    found = taken_periods.size() - taken_before;
+    $display("%s: %0d frames taken by the scrub from period %0d, longest visit interval %0d cycles", label, found,
+             first_period, visit_longest);
+    if (found != count) begin
+      $display("BENCH FAIL %s: %0d frames taken by the scrub, expected %0d", label, found, count);
+      errors++;
+    end
+    for (int index = 0; index < found && index < count; index++) begin
+      if (taken_periods[taken_before + index] != first_period + 64 * index + 63) begin
+        $display("BENCH FAIL %s: frame 507 taken in period %0d, expected in period %0d", label,
+                 taken_periods[taken_before + index], first_period + 64 * index + 63);
+        errors++;
+      end
+    end
+  endtask
+
   task automatic test_sustained();
     logic [39:0] reference_last;
     longint period;
+    int held_before;
+    int taken_before;
     age_flows(reference_last);
 
     // both phases of the frame, over the 16 flows of words 0 to 3, for a visit period and one scrub period more each
@@ -997,8 +1105,10 @@ module slice_front_tb;
       drain();
     end
 
-    // one bank in every frame of periods 0 and 2, and one descriptor of another bank in frame 300 of periods 1 and 3
+    // One bank in every frame of periods 0 and 2, and one descriptor of another bank in frame 300 of periods 1 and 3.
+    // Periods 0 and 2 are held and the scrub takes no frame.
     period = current_period() + 1;
+    held_before = held_total;
     fork
       begin
         stream_frames(0, period - 1, 492, 20, 2);
@@ -1007,8 +1117,61 @@ module slice_front_tb;
         end
         stream_frames(0, period + 4, 0, 20, 2);
       end
-      expect_empty(period, 0, 4 * 512, 2, 2, "one bank");
+      expect_empty(period, 0, 4 * 512, 0, 0, "one bank in periods 0 and 2");
     join
+    if (held_total - held_before != 2) begin
+      $display("BENCH FAIL one bank in periods 0 and 2: %0d periods held, expected 2", held_total - held_before);
+      errors++;
+    end
+    drain();
+
+    // 60 periods of one bank, one with another bank in frame 300, then 65 of one bank. The count of held periods
+    // starts again after the period that is not held, so the scrub takes frame 507 of the 64th period of the second
+    // run only.
+    period = current_period() + 1;
+    taken_before = taken_periods.size();
+    fork
+      begin
+        stream_frames(0, period - 1, 492, 20, 2);
+        stream_frames(0, period, 0, 60 * 512, 2);
+        stream_frames(0, period + 60, 0, 512, 2, 300);
+        stream_frames(0, period + 61, 0, 65 * 512, 2);
+        stream_frames(0, period + 126, 0, 20, 2);
+      end
+      expect_empty(period, 0, 126 * 512, 1, 1, "one bank for 60 periods and for 65");
+    join
+    expect_taken(taken_before, period + 61, 1, "one bank for 60 periods and for 65");
+    drain();
+    probe_flows(reference_last);
+  endtask
+
+  // One bank in every frame for a whole round of held addresses, 64 periods at each of the 256 word addresses, after
+  // every flow has aged past 2^30 ns. The scrub takes frame 507 of every 64th period, and replaces every word that
+  // the load leaves alone.
+  localparam longint ROUND_PERIODS = 64 * 256;
+
+  task automatic test_hold_round();
+    logic [39:0] reference_last;
+    longint period;
+    int taken_before;
+    int replaced_before;
+    age_flows(reference_last);
+    period = current_period() + 1;
+    taken_before = taken_periods.size();
+    replaced_before = scrub_replaced;
+    fork
+      begin
+        stream_frames(0, period - 1, 492, 20, 1);
+        stream_frames(0, period, 0, (ROUND_PERIODS + 4) * 512, 1);
+      end
+      expect_empty(period, 0, (ROUND_PERIODS + 4) * 512, 256, 256, "one bank for a round of held addresses");
+    join
+    expect_taken(taken_before, period, 256, "one bank for a round of held addresses");
+    if (scrub_replaced - replaced_before < 1020) begin
+      $display("BENCH FAIL one bank for a round of held addresses: %0d words replaced, at least 1020 expected",
+               scrub_replaced - replaced_before);
+      errors++;
+    end
     drain();
     probe_flows(reference_last);
   endtask
@@ -1027,7 +1190,7 @@ module slice_front_tb;
     for (int round = 0; round < 12; round++) begin
       distance = 2 * (round % 3 + 1);
       period = current_period() + 2;
-      flow = {8'(period), 2'(round % 4)};
+      flow = {address_of(period), 2'(round % 4)};
       if (round < 6) begin
         if (round < 3) begin
           send_rate(flow, 24'h10_0000, frame_start(period - 2, 300));
@@ -1077,6 +1240,218 @@ module slice_front_tb;
     drain();
   endtask
 
+  // One descriptor of bank a frame, on words other than avoid, for every frame from frame first_frame of first_period
+  // that starts before stop. Each is sent one cycle before its frame starts.
+  task automatic hold_stream(input longint first_period, input int first_frame, input int bank, input logic [7:0] avoid,
+                             input longint stop);
+    longint target;
+    target = frame_start(first_period, first_frame) - 1;
+    while (cycle < stop) begin
+      while (target - cycle <= 4 && target < stop) begin
+        send({avoid + 8'(1 + $urandom_range(3)), 2'(bank)}, 16'($urandom_range(16)), target);
+        target += 2;
+      end
+      next_cycle();
+    end
+  endtask
+
+  // A run of bank 1 in every frame cut by rst after 20 held periods: in frame 300, in the cycle that decides
+  // scrub_open for frame 507, in the first cycle of frame 507 (scrub_open low), and in frame 300 with a second rst
+  // during the walk. Eight descriptors of bank 1 queued during the walk and one a frame after it hold every period
+  // from the first, so the scrub must take frame 507 of period 63 after each reset and of no period before.
+  task automatic test_hold_reset();
+    longint period;
+    longint cut;
+    int held_before;
+    int held_expected;
+    int taken_before;
+    for (int round = 0; round < 4; round++) begin
+      period = current_period() + 1;
+      cut = round == 1 ? frame_start(period + 20, SCRUB_LAST_FRAME) - 1
+          : round == 2 ? frame_start(period + 20, SCRUB_LAST_FRAME) : frame_start(period + 20, 300);
+      held_before = held_total;
+      hold_stream(period - 1, 492, 1, 8'd200, cut);
+
+      // the bench counts a held period at the end of frame 506, the RTL at the start of frame 507
+      held_expected = round == 2 ? 21 : 20;
+      $display("hold reset %0d: rst from cycle %0d, frame %0d of period %0d, after %0d held periods", round, cut,
+               (cut - init_done_cycle) / 2 % 512, current_period(), held_total - held_before);
+      if (held_total - held_before != held_expected) begin
+        $display("BENCH FAIL hold reset %0d: %0d periods held before rst, %0d expected", round,
+                 held_total - held_before, held_expected);
+        errors++;
+      end
+      send_desc.delete();
+      send_desc_at.delete();
+
+      rst = 1'b1;
+      ins_valid = 1'b0;
+      cfg_valid = 1'b0;
+      place_pop = 1'b0;
+      init_done_cycle = -1;
+      run_cycles(4);
+      rst = 1'b0;
+      if (round == 3) begin
+        run_cycles(100);
+        rst = 1'b1;
+        run_cycles(4);
+        rst = 1'b0;
+      end
+      for (int index = 0; index < 8; index++) begin
+        send({8'(index), 2'd1}, 16'd16);
+      end
+      while (init_done_cycle < 0) begin
+        @(negedge clk);
+      end
+      taken_before = taken_periods.size();
+      hold_stream(0, 8, 1, 8'd200, frame_start(64, 20));
+      expect_taken(taken_before, 0, 1, $sformatf("hold reset %0d", round));
+      drain();
+    end
+  endtask
+
+  // Bank 0 in every frame from 0 to 506 of 64 periods, so that the visit is held at word A for 63 periods and frame
+  // 507 of the 64th belongs to the scrub. In held periods, frame 507 carries a rate write or a descriptor of another
+  // bank's word at A, or of bank 0's word at A after writes of it in frames 505 and 506, or stays empty, and it must
+  // visit nothing. The flows age past 2^30 ns in frame 100 of period 1, and a descriptor, a rate write and a
+  // descriptor of A in banks 1, 2 and 3 go in frames 511, 510 and 509 of that period, 2, 4 and 6 cycles before the
+  // visits of period 2, which must leave them. The rate write keeps its old last, and the visit of period 3 at the
+  // same address must replace it. A rate write aimed at frame 507 of the 64th period goes in frame 508.
+  localparam int HOLD_WRITER_PERIODS = 64;
+
+  typedef struct {
+    int         at_period;
+    int         frame;
+    bit         rate;
+    bit         empty;
+    logic [9:0] flow;
+  } hold_case_t;
+
+  task automatic test_hold_writers();
+    logic [39:0] reference_last;
+    logic [39:0] last;
+    longint period;
+    longint stop;
+    longint target;
+    longint want;
+    logic [7:0] word;
+    int taken_before;
+    int empty_before;
+    int empty_expected;
+    bit replace_checked;
+    hold_case_t cases [$];
+
+    now_step = 40'd284;
+    for (int flow = 0; flow < 1024; flow++) begin
+      send_rate(10'(flow), 24'h01_0000);
+      send(10'(flow), 16'd64);
+    end
+    drain();
+    reference_last = model_last[1];
+    while (cycle - last_scrub_cycle != 100) begin
+      next_cycle();
+    end
+
+    // the cases by period and frame
+    period = current_period() + 1;
+    word = address_of(period);
+    cases.push_back('{1, 509, 1'b0, 1'b0, {word, 2'd3}});
+    cases.push_back('{1, 510, 1'b1, 1'b0, {word, 2'd2}});
+    cases.push_back('{1, 511, 1'b0, 1'b0, {word, 2'd1}});
+    for (int round = 4; round < HOLD_WRITER_PERIODS - 1; round++) begin
+      case (round % 6)
+        0: cases.push_back('{round, SCRUB_LAST_FRAME, 1'b1, 1'b0, {word, 2'd1}});
+        1: cases.push_back('{round, SCRUB_LAST_FRAME, 1'b0, 1'b0, {word, 2'd2}});
+        2: cases.push_back('{round, SCRUB_LAST_FRAME, 1'b0, 1'b1, 10'd0});
+        3: begin
+          cases.push_back('{round, 505, 1'b0, 1'b0, {word, 2'd0}});
+          cases.push_back('{round, 506, 1'b1, 1'b0, {word, 2'd0}});
+          cases.push_back('{round, SCRUB_LAST_FRAME, 1'b0, 1'b0, {word, 2'd0}});
+        end
+        4: begin
+          cases.push_back('{round, SCRUB_LAST_FRAME, 1'b1, 1'b0, {word, 2'd0}});
+          cases.push_back('{round, 508, 1'b1, 1'b0, {word, 2'd3}});
+        end
+        default: ;
+      endcase
+    end
+    cases.push_back('{HOLD_WRITER_PERIODS - 1, SCRUB_LAST_FRAME, 1'b1, 1'b0, {word, 2'd1}});
+    empty_expected = 1;
+    foreach (cases[index]) begin
+      empty_expected += int'(cases[index].empty);
+    end
+
+    // the load, with each case in place of its frame's descriptor
+    taken_before = taken_periods.size();
+    empty_before = 0;
+    replace_checked = 1'b0;
+    stop = frame_start(period + HOLD_WRITER_PERIODS, 20);
+    target = frame_start(period - 1, 492) - 1;
+    while (cycle < stop) begin
+      while (target - cycle <= 4 && target < stop) begin
+        automatic longint frame_index = (target + 1 - frame_start(period, 0)) / 2;
+        automatic bit replaced = 1'b0;
+        foreach (cases[index]) begin
+          if (frame_index >= 0 && cases[index].at_period == frame_index / 512 && cases[index].frame == frame_index % 512) begin
+            replaced = 1'b1;
+            if (cases[index].rate) begin
+              send_rate(cases[index].flow, 24'h01_0000, target);
+            end else if (!cases[index].empty) begin
+              send(cases[index].flow, 16'd16, target);
+            end
+          end
+        end
+        if (!replaced) begin
+          send({word + 8'(1 + $urandom_range(3)), 2'd0}, 16'($urandom_range(16)), target);
+        end
+        target += 2;
+      end
+      next_cycle();
+      if (cycle == frame_start(period, 0)) begin
+        empty_before = empty_frames;
+      end
+
+      // each case stands in the operation register in the second cycle of its frame, but the rate write that meets
+      // the scrub's frame, which goes one frame later
+      foreach (cases[index]) begin
+        want = frame_start(period + cases[index].at_period, cases[index].frame) + 1;
+        if (cases[index].at_period == HOLD_WRITER_PERIODS - 1) begin
+          want += 2;
+        end
+        if (cycle == want && !cases[index].empty
+            && !(op_valid && op_flow == cases[index].flow && op_kind == (cases[index].rate ? KIND_RATE : KIND_DESC))) begin
+          $display("BENCH FAIL cycle %0d: hold writers: %s of flow %0d not issued in frame %0d of period %0d", cycle,
+                   cases[index].rate ? "rate write" : "descriptor", cases[index].flow,
+                   (want - 1 - init_done_cycle) / 2 % 512, current_period());
+          errors++;
+        end
+      end
+
+      // aging, and the old last that the rate write kept
+      if (cycle == frame_start(period + 1, 100)) begin
+        now_next = now_next + 40'h40_0100_0000;
+        half_next = now_next[39:21] - 19'd2;
+      end
+      if (cycle == frame_start(period + 3, 20)) begin
+        last = stored_word({word, 2'd2})[39:0];
+        replace_checked = 1'b1;
+        if ($signed(now - last) > SCRUB_AGE) begin
+          $display("BENCH FAIL cycle %0d: hold writers: word %0d of bank 2 still holds last %h, now %h", cycle, word,
+                   last, now);
+          errors++;
+        end
+      end
+    end
+    expect_taken(taken_before, period, 1, "hold writers");
+    $display("hold writers: %0d empty frames from period %0d", empty_frames - empty_before, period);
+    if (empty_frames - empty_before != empty_expected || !replace_checked) begin
+      $display("BENCH FAIL hold writers: %0d empty frames, %0d expected", empty_frames - empty_before, empty_expected);
+      errors++;
+    end
+    drain();
+    probe_flows(reference_last);
+  endtask
+
   task automatic test_random();
     for (int index = 0; index < 20000; index++) begin
       automatic logic [9:0] flow = 10'({$urandom_range(2), 2'(index % 4 == 0 ? 0 : $urandom_range(3))});
@@ -1120,7 +1495,7 @@ module slice_front_tb;
   initial begin
     errors = 0;
     cycle = 0;
-    watchdog_cycles = 2_000_000;
+    watchdog_cycles = $test$plusargs("test=hold_round") ? 18_000_000 : 2_000_000;
     desc_issued = 0;
     rate_issued = 0;
     clamp_count = 0;
@@ -1136,6 +1511,12 @@ module slice_front_tb;
     last_scrub_cycle = 0;
     last_scrub_addr = 8'd0;
     frames_taken = 0;
+    visit_addr = 8'd0;
+    visit_wait = 0;
+    visit_holding = 1'b0;
+    visit_dropped = 4'd0;
+    held_total = 0;
+    visit_longest = 0;
     empty_frames = 0;
     words_checked = 0;
     visit_left = 4'hf;
@@ -1149,6 +1530,7 @@ module slice_front_tb;
     walk_write_last = -1;
     foreach (visit_cycle[bank, addr]) begin
       visit_cycle[bank][addr] = -1;
+      visit_held[bank][addr] = 0;
     end
     for (int slot = 0; slot < 3; slot++) begin
       reach_desc_desc[slot] = 0;
@@ -1173,15 +1555,18 @@ module slice_front_tb;
       "sustained": test_sustained();
       "visits": test_visits();
       "visit_reset": test_visit_reset();
+      "hold_round": test_hold_round();
+      "hold_reset": test_hold_reset();
+      "hold_writers": test_hold_writers();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         errors++;
       end
     endcase
 
-    $display("descriptors %0d checked %0d, rate writes %0d, clamps %0d, stale %0d, periods %0d, visits %0d, replacements %0d, left to a writer %0d, frames taken %0d",
-             desc_issued, desc_checked, rate_issued, clamp_count, stale_count, scrub_count, visit_count, scrub_replaced,
-             visit_busy, frames_taken);
+    $display("descriptors %0d checked %0d, rate writes %0d, clamps %0d, stale %0d, periods %0d (%0d held), visits %0d, replacements %0d, left to a writer %0d, frames taken %0d, longest visit interval %0d",
+             desc_issued, desc_checked, rate_issued, clamp_count, stale_count, scrub_count, held_total, visit_count,
+             scrub_replaced, visit_busy, frames_taken, visit_longest);
     $display("words checked at the memory models %0d", words_checked);
     for (int slot = 0; slot < 3; slot++) begin
       $display("distance %0d: desc-desc %0d rate-desc %0d desc-rate %0d visit-writer %0d writer-visit %0d replaced-desc %0d replaced-rate %0d",
@@ -1230,6 +1615,24 @@ module slice_front_tb;
       "visit_reset": begin
         if (resets_in_visit < 7) begin
           $display("BENCH FAIL only %0d resets during a visit", resets_in_visit);
+          errors++;
+        end
+      end
+      "hold_reset": begin
+        if (frames_taken < 4) begin
+          $display("BENCH FAIL hold reset: only %0d frames taken by the scrub", frames_taken);
+          errors++;
+        end
+      end
+      "hold_writers": begin
+        if (visit_busy < 3 || reach_writer_scrub[0] == 0 || reach_writer_scrub[1] == 0 || reach_writer_scrub[2] == 0) begin
+          $display("BENCH FAIL hold writers: visits left to a writer not reached");
+          errors++;
+        end
+      end
+      "hold_round": begin
+        if (scrub_count < ROUND_PERIODS) begin
+          $display("BENCH FAIL hold round not completed");
           errors++;
         end
       end

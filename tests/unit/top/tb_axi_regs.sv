@@ -264,7 +264,7 @@ module tb_axi_regs;
 
     // identification and reset values
     axi_read(12'h000, data, resp);
-    check("ID", data, 32'h5043_5201);
+    check("ID", data, 32'h5043_5203);
     check("ID resp", 32'(resp), 0);
     axi_read(12'h008, data, resp);
     check("TIME_INCR reset", data, 32'h011C_71C7);
@@ -457,7 +457,7 @@ module tb_axi_regs;
     do @(posedge clk_axi); while (!(arvalid && arready));
     #0.1 arvalid = 1'b0;
     do @(posedge clk_axi); while (!rvalid);
-    check("ID after axi reset", rdata, 32'h5043_5201);
+    check("ID after axi reset", rdata, 32'h5043_5203);
     #0.1 rready = 1'b0;
 
     if (errors == 0) begin

@@ -1,15 +1,16 @@
+# the slice judged by its own bench alone: sign-off's function checks of this file count no other bench, as a release
+# run counts none, so that its coverage and mutants stand at the release bars while no layout exists for a whole run;
+# signoff/pcr_slice_c32.toml adds the top bench for the layout's runs
 include = "signoff/pcr_slice_c32.limits.toml"
-name = "pcr_slice_c32_eco"
-design = "designs/pcr_slice_eco.json"
+design = "designs/pcr_slice.json"
 # the scrub run ages a last past 2^30 ns at the fastest step of now, 4.2 million cycles, which the final netlist of the
 # 32-slot slice does not simulate within the default 20 minutes
 patience = 3
 
 [files]
-# equivalence compares the ECO's layout with release 2.1's own synthesis
-synth = "build/pcr_slice_eco/synth/synth.v"
-def = "build/pcr_slice_eco/final.def"
-gds = "build/pcr_slice_eco/final.gds"
+synth = "build/pcr_slice/synth/synth.v"
+def = "build/pcr_slice/final.def"
+gds = "build/pcr_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -61,33 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
 
-# the top bench reaches the slice through the ingress, the time base and the egress
-[[extra_bench]]
-top = "pcr_tb"
-files = [
-  "build/eco/src/rtl/lib/pcr_clock_mux.sv",
-  "build/eco/src/rtl/lib/pcr_sync.sv",
-  "build/eco/src/rtl/top/pcr_pll.sv",
-  "build/eco/src/rtl/top/pcr_clocking.sv",
-  "build/eco/src/rtl/top/pcr_pll_ctrl.sv",
-  "build/eco/src/rtl/top/pcr_time_base.sv",
-  "build/eco/src/rtl/top/pcr_ingress.sv",
-  "build/eco/src/rtl/top/pcr_egress.sv",
-  "build/eco/src/rtl/top/pcr_axi_regs.sv",
-  "build/eco/src/rtl/top/pcr_counters.sv",
-  "build/eco/src/rtl/top/pcr_top.sv",
-  "build/eco/src/tb/pcr_tb.sv",
-]
-plusargs = ["+test=workload", "+test=latency", "+test=reset_alone", "+test=reset_all", "+test=reset_xfer", "+test=axi_regs",
-            "+test=rate_write", "+test=relock", "+test=coarse", "+test=review", "+test=records", "+test=rated"]
-
 # the slice bench's sustained run at one descriptor in and out every two cycles gives the activity
 [power]
 workload = "test=throughput"
-
-# release 2.1 is a change in metal of release 2.0's slice: every cell of its layout, filler included, stays where it
-# was, and the ECO uses the spare cells already placed there
-[frozen]
-start = "build/pcr_slice/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only ECO of release 2.0 on its spare cells"
