@@ -31,10 +31,11 @@ test:
 	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
-# the function checks judge the main line's sources in rtl/ and tb/
+# the function checks judge the main line's sources in rtl/ and tb/; the slice's group also elaborates COARSE_SLOTS
 $(addprefix test-function-,$(LEVELS)): test-function-%:
 	@$(call test_step,function-$*,signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
 	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh))
+	@$(if $(filter pcr_slice,$*),$(call test_step,coarse-slots-check,tests/check_coarse_slots.sh))
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:

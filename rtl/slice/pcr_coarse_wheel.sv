@@ -54,6 +54,13 @@ module pcr_coarse_wheel #(
   localparam int RECORDS = 2 * COARSE_SLOTS;
   localparam int RECORD_BITS = $clog2(RECORDS);
 
+  // the records are indexed by a half's number modulo RECORDS, which is whole only when RECORDS is a power of two that
+  // divides 2^19 halves; the specification allows 16, 32 or 64 slots (design review row C2)
+  if (COARSE_SLOTS != 16 && COARSE_SLOTS != 32 && COARSE_SLOTS != 64) begin : g_coarse_slots_check
+    $fatal(1, "pcr_coarse_wheel: COARSE_SLOTS = %0d is not allowed; the allowed values are 16, 32 and 64",
+           COARSE_SLOTS);
+  end
+
   // half-list records, one clock gate each
   logic [9:0]  record_head_ptr [RECORDS];
   logic [21:0] record_head_dep [RECORDS];
