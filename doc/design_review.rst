@@ -595,10 +595,11 @@ copies fail no run and change no output from ``rst`` on (H2, H7 and H11).
        evt_migrate by cycle 6742``, then ``not drained within 60000 cycles: 17 descriptors unreleased``.
      - Low
      - No RTL change, since the derivative is built at 32. The plan and the slice document (Coarse wheel and migration)
-       now allow 16, 32 or 64 only. A check of ``COARSE_SLOTS`` at elaboration in ``pcr_coarse_wheel`` (lines 54 and 55)
-       would stop a build at any other value.
+       now allow 16, 32 or 64 only. From release 3.0's sources, ``pcr_coarse_wheel`` stops elaboration at any other
+       value with a message that names the allowed ones.
      - ``horizon_last``, ``horizon_clamp`` and ``coarse`` of the review bench on the 24-slot copy, which all fail. The
-       project's benches build the default alone.
+       project's benches build the default alone. The coarse slots check of the test command elaborates the slice at
+       16, 32 and 64 and stops on a copy at 24, in Verilator and in Yosys's reader.
    * - C3
      - Placement against M and the wrap of the half index. ``pcr_wheel_place`` takes a departure as coarse when
        ``head_half - horizon_half`` is not negative, 0 to 63 at 32 slots. A descriptor clamped to ``L`` - 1 ns with M =

@@ -11,11 +11,13 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
-It takes release 2.1's layouts, ``build/pcr_slice_eco`` and ``build/pcr_top_eco``, and the whole sign-off runs of the
-configurations ``pcr_slice_c32_eco`` and ``pcr_top_c32_eco``. Release 2.1 is a change in metal of release 2.0: its
-base layers are release 2.0's, cell for cell, and only metal and vias differ (section Spare cells). Software tells the
-two apart by the ID register's revision field, bits [7:0], which read 0x02 in release 2.1 and 0x01 before
-(Fansipan-PCR interface, section Registers).
+The figures and views in this document are release 2.1's, handed off at its own commit from its layouts,
+``build/pcr_slice_eco`` and ``build/pcr_top_eco``, and the whole sign-off runs of the configurations
+``pcr_slice_c32_eco`` and ``pcr_top_c32_eco``. From release 3.0 on, ``make handoff`` takes the layouts in
+``build/pcr_slice`` and ``build/pcr_top`` and the runs of ``pcr_slice_c32`` and ``pcr_top_c32``. Release 2.1 is a
+change in metal of release 2.0: its base layers are release 2.0's, cell for cell, and only metal and vias differ
+(section Spare cells). Software tells the releases apart by the ID register's revision field, bits [7:0], which read
+0x02 in release 2.1, 0x01 before it and 0x03 from release 3.0 (Fansipan-PCR interface, section Registers).
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
 The hand-off takes only a whole sign-off run of each level on the layout of the build that ends ``SIGNOFF PASS``. It

@@ -519,7 +519,6 @@ the release 1.3 patches applied, runs every run that the bench defines and exits
 prints ``BENCH PASS`` last when it passes, and stops with an error otherwise. The longest run, ``hold_round``, takes
 about 14 s.
 
-The bench above is release 2.1's, as the patches in ``eco/`` make it. Release 2.0's bench is the one in the
-repository without the patches, and its ``scrub`` and ``sustained`` runs expect frame 507 taken in every period in
-which a bank is left. Release 2.1's ``scrub``, ``sustained`` and ``hold_round`` fail on release 2.0's RTL (run record
-Scrub hold).
+The bench above is release 2.1's, which the main line holds from release 3.0's sources on. Release 2.0's bench, at
+its own commit, expects frame 507 taken in every period in which a bank is left, in its ``scrub`` and ``sustained``
+runs. Release 2.1's ``scrub``, ``sustained`` and ``hold_round`` fail on release 2.0's RTL (run record Scrub hold).

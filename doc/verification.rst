@@ -390,8 +390,9 @@ keeps up for good (interface document, Slice ports). Three benches check it:
   bank left (from release 2.1, see Scrub hold), the hazards of a writer 2, 4 or 6 cycles before or after a visit,
   and ``rst`` in the middle of a visit (Slice front end, section Unit benches).
 
-Release 2.0's benches are those in the repository. Release 2.1's are the same with ``eco/10-scrub-hold-tests.patch``
-applied, ahead of the RTL patch ``eco/20-scrub-hold-rtl.patch``. The slice bench's ``sustained`` run and the top
+The benches in the repository are release 2.1's, with the ID register's revision of release 3.0 (0x03). Release 2.1
+made them from release 2.0's with a patch of the benches, applied ahead of the RTL's, and both patches stand at
+release 2.1's commit. The slice bench's ``sustained`` run and the top
 bench's ``rated`` run failed on the release 1.2 RTL and passed on release 1.3 (runs: Sustained rate).
 
 Scrub hold

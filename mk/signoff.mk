@@ -183,3 +183,18 @@ BUMP_PITCH := 40
 .PHONY: bumps-pcr_top
 bumps-pcr_top: $(BUILD)/pcr_top/final.def flow/bumps.py
 	$(PYTHON) flow/bumps.py --def $< --pitch $(BUMP_PITCH) -o signoff/pcr_top.bumps.toml
+
+# the benches on the synthesis of rtl/ before any routed layout exists: sign-off's gate-level runs with the synthesized
+# netlist, and the placed netlist of the same synthesis standing in for the final one
+GATESIM_SYNTH_DIR := $(BUILD)/gatesim_synth
+GATESIM_SYNTH_CONFIG_pcr_slice := signoff/pcr_slice_c32_own.toml
+GATESIM_SYNTH_CONFIG_pcr_top := signoff/pcr_top_c32.toml
+.PHONY: gatesim-synth $(addprefix gatesim-synth-,$(LEVELS))
+gatesim-synth: $(addprefix gatesim-synth-,$(LEVELS))
+$(addprefix gatesim-synth-,$(LEVELS)): gatesim-synth-%: $(BUILD)/%/synth/synth.v $(BUILD)/%/place.def
+	rm -rf $(GATESIM_SYNTH_DIR)/$*
+	mkdir -p $(GATESIM_SYNTH_DIR)/$*/synth
+	cp $(BUILD)/$*/synth/synth.v $(GATESIM_SYNTH_DIR)/$*/synth/synth.v
+	cp $(BUILD)/$*/place.def $(GATESIM_SYNTH_DIR)/$*/final.def
+	signoff run $(GATESIM_SYNTH_CONFIG_$*) --only gatesim -j $(SIGNOFF_JOBS) -D layout=$(GATESIM_SYNTH_DIR)/$* \
+		--out $(GATESIM_SYNTH_DIR)/signoff_$*

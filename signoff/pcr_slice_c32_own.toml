@@ -7,10 +7,13 @@ design = "designs/pcr_slice.json"
 # 32-slot slice does not simulate within the default 20 minutes
 patience = 3
 
+[vars]
+layout = "build/pcr_slice"
+
 [files]
-synth = "build/pcr_slice/synth/synth.v"
-def = "build/pcr_slice/final.def"
-gds = "build/pcr_slice/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
