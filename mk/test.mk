@@ -62,6 +62,7 @@ test-cases:
 	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,whole-run-check-cases,tests/check_whole_run.sh)
 	@$(call test_step,spare-check-cases,tests/check_spares.sh)
+	@$(call test_step,power-breakdown-check-cases,tests/check_power_breakdown.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
 	@date +%s > $(TEST_DIR)/$@.end
