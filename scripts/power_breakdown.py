@@ -835,8 +835,20 @@ def synth_cell(path, name):
 
 
 def drives_logic(netlist, instance):
-    """True where an output reaches a pin other than a scan input, since unused spare flops stay on the chains."""
-    return any(pin not in ("SI", "SE") for net in netlist.outputs.get(instance, []) for _, pin in netlist.loads.get(net, []))
+    """True where an output reaches, through buffers, a pin other than a scan input, since unused spare flops stay
+    on the chains."""
+    front, seen = list(netlist.outputs.get(instance, [])), set()
+    while front:
+        net = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            if netlist.cell[load].startswith(("BUF", "INV")) and not load.startswith("spare_r"):
+                front.extend(netlist.outputs.get(load, []))
+            elif pin not in ("SI", "SE"):
+                return True
+    return False
 
 
 def cell_parts(cell):
