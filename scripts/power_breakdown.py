@@ -705,6 +705,7 @@ def analyse(args):
             basis.append("no enable in the RTL: cycles with a change of any bit, at most the sum over bits")
     registers_table["needed_share"] = needed
     registers_table["needed_basis"] = basis
+    registers_table.insert(2, "family", registers_table.register.str.replace(r"\[\d+\]", "[*]", regex=True))
     registers_table = registers_table.drop(columns=["estimate_median"]).sort_values("clock_pin_mw", ascending=False)
     registers_table.insert(0, "level", level)
     by_module = flops_table.groupby("module").agg(
