@@ -971,7 +971,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     result = analyse(args)
-    write_outputs(result, Path(args.out), f"{args.signoff} ({args.level})")
+    write_outputs(result, Path(args.out), f"sign-off run {Path(args.signoff).resolve().name} ({args.level})")
     print(f"PASS power breakdown of {args.level}")
 
 
