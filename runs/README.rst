@@ -38,3 +38,5 @@ release 2.1's, with the faulty copies that the visit-interval checks fail on.
 PLL supply records the cause of the PLL pins' drop in release 2.0 and the M8 bridges that release 2.1 adds.
 ECO on spare cells records the metal-only stage that makes release 2.1 from release 2.0's layouts.
 Release 2.1 records the sign-off of the ECO, its release runs, hand-off and what moved from release 2.0.
+Bench runs on earlier releases records the faults that keep the runs written against earlier releases and faulty
+copies failing on those copies, for the reason that their records gave.
