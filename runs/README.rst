@@ -40,3 +40,5 @@ ECO on spare cells records the metal-only stage that makes release 2.1 from rele
 Release 2.1 records the sign-off of the ECO, its release runs, hand-off and what moved from release 2.0.
 Power of release 2.1 records the power of both ECO layouts by group, module, register and flow-added cell, and
 the changes that would lower it.
+Bench runs on earlier releases records the faults that keep the runs written against earlier releases and faulty
+copies failing on those copies, for the reason that their records gave.
