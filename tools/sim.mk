@@ -33,6 +33,9 @@ SIM_DEFINES_pcr_top := -DTOP_LEVEL
 # four states from X, without the cells' timing
 poppy_sim = $(POPPY) sim --top $(1) -nospecify --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 
+# the same call under a name of the project's, for make includes outside tools/
+four_state_sim = $(call poppy_sim,$(1))
+
 # the kit models only the regular-threshold cells, so the L and SL cells become wrappers of their R twins
 sim_flavours = $(PYTHON) tests/scan/cell_flavours.py $(CELL_MODELS) $(CELL_EMPTY_MODELS) --flavour L --flavour SL -o $(1)/flavours.v > $(1)/flavours.log
 
