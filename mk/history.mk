@@ -23,7 +23,7 @@ $(addprefix history-slice-,$(HISTORY_SLICE_RUNS)): history-slice-%:
 	@rm -rf $(HISTORY_DIR)/slice_$*
 	@mkdir -p $(HISTORY_DIR)/slice_$*
 	@log=$(HISTORY_DIR)/slice_$*/sim.log; \
-	timeout $(SIM_TIMEOUT) $(call poppy_sim,$(SLICE_BENCH_TOP)) $(HISTORY_MODELS) $(SLICE_BENCH_FILES) \
+	timeout $(SIM_TIMEOUT) $(call four_state_sim,$(SLICE_BENCH_TOP)) $(HISTORY_MODELS) $(SLICE_BENCH_FILES) \
 		+test=$* +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	grep -E '^(ERROR|BENCH)' $$log | head -20; echo "simulation: exit $$status, log $$log"; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log || \
