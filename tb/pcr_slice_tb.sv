@@ -142,6 +142,7 @@ module pcr_slice_tb;
     logic [63:0] data;
     int          earliest;
     int          cfg_need;
+    bit          behind_rate;
   } ins_item_t;
 
   typedef struct {
@@ -164,6 +165,7 @@ module pcr_slice_tb;
   longint      flow_last_hi [1024];
   int          flow_last_owner [1024];
   logic [23:0] flow_rate [1024];
+  logic [23:0] flow_rate_sent [1024];
   int          flow_queue [1024][$];
   int          ins_pushed [1024];
   int          ins_credited [1024];
@@ -206,6 +208,11 @@ module pcr_slice_tb;
   int released;
   int rel_pulses;
   int release_events;
+
+  // release port as left by the last release since rst
+  bit          port_loaded;
+  logic [63:0] port_data;
+  logic [31:0] port_time;
   int migrate_events;
   int clamp_events;
   int clamp_sure;
@@ -446,6 +453,7 @@ module pcr_slice_tb;
       flow_last_hi[f] = 0;
       flow_last_owner[f] = -1;
       flow_rate[f] = 24'd0;
+      flow_rate_sent[f] = 24'd0;
       flow_queue[f].delete();
       ins_pushed[f] = 0;
       ins_credited[f] = 0;
@@ -463,6 +471,7 @@ module pcr_slice_tb;
     released = 0;
     rel_pulses = 0;
     release_events = 0;
+    port_loaded = 1'b0;
     migrate_events = 0;
     clamp_events = 0;
     clamp_sure = 0;
@@ -500,6 +509,7 @@ module pcr_slice_tb;
     item.data = {2'(random_next()), 10'(flow), 16'(length), 16'(random_next()), 20'(index)};
     item.earliest = cycle + delay;
     item.cfg_need = cfg_pushed[flow];
+    item.behind_rate = 1'b0;
     desc_offer[index] = item.earliest;
     ins_pushed[flow]++;
     desc_data[index] = item.data;
@@ -508,6 +518,16 @@ module pcr_slice_tb;
     desc_released[index] = 1'b0;
     desc_exact[index] = 1'b0;
     pending_ins.push_back(item);
+    return index;
+  endfunction
+
+  // Sent after a rate write of its flow without waiting for its cfg_credit. Rate writes are issued first, so the
+  // descriptor meets the write in the pipeline and must take the new rate from the forwarding.
+  function automatic int push_behind_rate(int flow, int length, int delay);
+    int index;
+    index = push_desc(flow, length, delay);
+    pending_ins[$].cfg_need = 0;
+    pending_ins[$].behind_rate = 1'b1;
     return index;
   endfunction
 
@@ -608,8 +628,17 @@ module pcr_slice_tb;
       end
     end
 
+    // release port held between releases
     if (rel_valid) begin
       check_release(at);
+      port_loaded = 1'b1;
+      port_data = rel_data;
+      port_time = rel_time;
+    end else if (port_loaded && (rel_data !== port_data || rel_time !== port_time)) begin
+      error($sformatf("rel_data or rel_time changed without a release: %h %0d ns, released %h %0d ns", rel_data,
+                      rel_time, port_data, port_time));
+      port_data = rel_data;
+      port_time = rel_time;
     end
     release_events += int'(evt_release);
     if (release_events > rel_pulses + 2 || release_events < rel_pulses - 2) begin
@@ -962,7 +991,7 @@ module pcr_slice_tb;
         desc_insert[index] = 1 << 30;
         desc_now_lo[index] = now_abs;
         desc_m_lo[index] = m_sure;
-        desc_rate[index] = flow_rate[flow];
+        desc_rate[index] = item.behind_rate ? flow_rate_sent[flow] : flow_rate[flow];
         desc_key[index] = half_now;
         if (half_count.exists(half_now)) begin
           half_count[half_now]++;
@@ -988,6 +1017,7 @@ module pcr_slice_tb;
         cfg_valid <= 1'b1;
         cfg_flow <= config_item.flow;
         cfg_rate <= config_item.rate;
+        flow_rate_sent[config_item.flow] = config_item.rate;
         cfg_credits--;
         config_item.sent = at;
         cfg_wait.push_back(config_item);
@@ -1178,6 +1208,19 @@ module pcr_slice_tb;
       void'(push_desc(20 + i, 64 * i, 3 * i));
     end
     drain(20000);
+
+    // descriptors issued 2 and 4 cycles behind a rate write of their flow
+    for (int i = 0; i < 8; i++) begin
+      flow = 880 + i % 4;
+      push_rate(flow, 24'(i + 1) * 24'h008000);
+      if (i % 2 == 0) begin
+        void'(push_behind_rate(flow, 1000, 2));
+      end else begin
+        void'(push_desc(884, 0, 2));
+        void'(push_behind_rate(flow, 1000, 3));
+      end
+      drain(20000);
+    end
 
     // latency, one descriptor at a time
     push_rate(10, RATE_ONE);
@@ -1597,6 +1640,15 @@ module pcr_slice_tb;
   // step the last written at rst is 2^30 ns behind now after 4,194,320 cycles, in scrub period 4,096.
   localparam int STALE_PERIOD = 4097;
 
+  // The scrub replaces the stale words 2 to 5 in the four periods after, keeping each flow's per-byte time, which
+  // only a descriptor sent afterwards shows.
+  localparam int KEPT_FIRST_WORD = 2;
+  localparam int KEPT_WORDS = 4;
+
+  function automatic logic [23:0] kept_rate(int flow);
+    return 24'(flow - 4 * KEPT_FIRST_WORD + 1) * 24'h004000;
+  endfunction
+
   task automatic run_scrub_stale();
     int origin;
     int visit;
@@ -1605,6 +1657,9 @@ module pcr_slice_tb;
     apply_reset(20);
     flow = 4 * (STALE_PERIOD % 256);
     push_rate(flow, RATE_ONE);
+    for (int f = 4 * KEPT_FIRST_WORD; f < 4 * (KEPT_FIRST_WORD + KEPT_WORDS); f++) begin
+      push_rate(f, kept_rate(f));
+    end
     wait_init();
     drain(4000);
 
@@ -1615,6 +1670,13 @@ module pcr_slice_tb;
     void'(push_desc(flow, 20000));
     run_until(visit + 20);
     void'(push_desc(flow, 20000));
+    drain(4000);
+
+    // rates kept by the scrub's writes
+    run_until(origin + 1024 * (STALE_PERIOD - 1 + KEPT_FIRST_WORD + KEPT_WORDS) + 20);
+    for (int f = 4 * KEPT_FIRST_WORD; f < 4 * (KEPT_FIRST_WORD + KEPT_WORDS); f++) begin
+      void'(push_desc(f, 20000));
+    end
     drain(4000);
   endtask
 
