@@ -1209,19 +1209,6 @@ module pcr_slice_tb;
     end
     drain(20000);
 
-    // descriptors issued 2 and 4 cycles behind a rate write of their flow
-    for (int i = 0; i < 8; i++) begin
-      flow = 880 + i % 4;
-      push_rate(flow, 24'(i + 1) * 24'h008000);
-      if (i % 2 == 0) begin
-        void'(push_behind_rate(flow, 1000, 2));
-      end else begin
-        void'(push_desc(884, 0, 2));
-        void'(push_behind_rate(flow, 1000, 3));
-      end
-      drain(20000);
-    end
-
     // latency, one descriptor at a time
     push_rate(10, RATE_ONE);
     foreach (leads[i]) begin
@@ -1242,6 +1229,25 @@ module pcr_slice_tb;
     run_train();
     run_gapped();
     run_search_wrap();
+    run_behind_rate();
+  endtask
+
+  // Descriptors issued 2 and 4 cycles behind a rate write of their flow. It runs last, so that the phases before
+  // keep the cycles in which they meet their cases.
+  task automatic run_behind_rate();
+    int flow;
+    now_step = 284;
+    for (int i = 0; i < 8; i++) begin
+      flow = 880 + i % 4;
+      push_rate(flow, 24'(i + 1) * 24'h008000);
+      if (i % 2 == 0) begin
+        void'(push_behind_rate(flow, 1000, 2));
+      end else begin
+        void'(push_desc(884, 0, 2));
+        void'(push_behind_rate(flow, 1000, 3));
+      end
+      drain(20000);
+    end
   endtask
 
   // One-entry slots back to back, placed long before they come due one every two frames. After the first, every
