@@ -25,8 +25,10 @@ comes near, and offers it on the release port once its fine slot is due. All uni
      - Release position, slot search, list walk, prefetch queue, due detection, release credits
 
 Every slice port is registered next to its pin. The release register (``rel_valid``, ``rel_data``, ``rel_time``) is
-itself the output port register. The port registers of ``ins_valid``, ``cfg_valid`` and ``rel_credit`` are cleared
-by ``rst`` at the pin, not by its registered copy, so an access made in the first cycle after ``rst`` falls is kept.
+itself the output port register. ``rel_data`` and ``rel_time`` load only with a release and hold their values until
+the next one, so the 96 bits do not toggle while the slice is idle. The port registers of ``ins_valid``,
+``cfg_valid`` and ``rel_credit`` are cleared by ``rst`` at the pin, not by its registered copy, so an access made in
+the first cycle after ``rst`` falls is kept.
 The sender holds its credits from the reset on and may use them in that cycle. ``scan_en`` goes to the clock gates unregistered, and ``scan_in`` and ``scan_out``
 belong to the stitched chains.
 

@@ -432,7 +432,9 @@ the documents:
 
 The visits themselves are seen only by the unit bench. The slice and top benches see a held period only through
 the frames that it leaves to the traffic, so a front end that advances the address after a held period passes both,
-and fails the unit bench (runs: Scrub hold).
+and fails the unit bench (runs: Scrub hold). At the slice ports such a skip would show only about 2\ :sup:`32` ns
+after the skipped word was written, 16.8 million cycles at the fastest step, which no run can afford (runs: Slice
+bench checks for enable faults).
 
 Release at the slice ports
 --------------------------
@@ -458,6 +460,35 @@ Release schedule check):
        leaves in *d* + 2 (design review row D11)
      - A copy of the release that drops a full search for any opening and keeps the new switch rule, where the slot
        leaves 96 cycles after it came due
+
+Enable faults at the slice ports
+--------------------------------
+
+A register that loads when it should hold, or holds when it should load, shows at the slice ports only where the
+bench compares an output in the cycles that the fault changes. Three checks of the slice bench were added for such
+faults (Slice bench, sections Checks and Runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds the slice to
+     - Seen failing on
+   * - Release port held, every run
+     - ``rel_data`` and ``rel_time`` keep the last release's 96 bits in every cycle without one (Slice, the release
+       register)
+     - The release register loading in every cycle, which passed every run before
+   * - Rate forwarding, ``basic``
+     - A descriptor issued 2 or 4 cycles behind a rate write of its flow takes the new per-byte time
+     - Either forwarding select held off, which passed every run before, because the bench used to send a
+       descriptor only after the write's ``cfg_credit``, 6 cycles or more behind it
+   * - Rate kept by the scrub, ``scrub``
+     - A stale word that the scrub replaces keeps its per-byte time
+     - The scrub word's rate field never loaded, or loaded in every cycle, both of which passed every run before
+
+The faulty copies are planted by ``signoff run signoff/pcr_slice_c32_faults.toml --only faults`` (runs: Slice bench
+checks for enable faults). The event ``evt_release`` is counted, within 2 of the releases in every cycle and exactly
+after every drain, but not timed to the cycle.
 
 Limits
 ------
@@ -574,6 +605,9 @@ with the slice bench (Slice bench, section Mutants left).
 At release 2.1 the slice bench alone catches 27 of 30 and 17 of 20 (``build/so_slice_rel``), once its ``bypass``
 run had been given a second pass for a mutant of the link bypass that the new frame schedule had let survive (Slice
 bench, sections Mutants left and Release 2.1).
+With its checks for enable faults the slice bench alone again catches 27 of 30 and 17 of 20
+(``build/own_enable2``), and each of the six survivors, 29, 32 and 33 over all modules and 93, 98 and 111 in control
+logic, is argued there to change no output (runs: Slice bench checks for enable faults).
 
 Running
 -------
