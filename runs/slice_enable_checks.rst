@@ -273,7 +273,7 @@ Not checked
 
 ``evt_release`` is not timed to the cycle. The fine wheel was not screened with faulty copies, and the other units
 only with the copies above. The equivalence of stage 2 of the wheel place loading in every cycle rests on reading the
-RTL, with no proof or assertion behind it. The arguments for mutants 93 and 98 have no assertion behind them. All twelve runs of the bench of 2471438 also pass in the
-four-state simulator (``build/poppy_enable``), but gate-level simulation was not run on it. The front-end unit bench, which
-neither the RTL nor this change touches, passes (``tests/unit/slice_front/run.sh``, 11 passed, 0 failed, at
-2de3bc1).
+RTL, with no proof or assertion behind it. The arguments for mutants 93 and 98 have no assertion behind them. All
+twelve runs of the bench of 2471438 also pass in the four-state simulator (``build/poppy_enable``), but gate-level
+simulation was not run on it. The front-end unit bench, which neither the RTL nor this change touches, passes
+(``tests/unit/slice_front/run.sh``, 11 passed, 0 failed, at 2de3bc1).
