@@ -42,3 +42,6 @@ Power of release 2.1 records the power of both ECO layouts by group, module, reg
 the changes that would lower it.
 Bench runs on earlier releases records the faults that keep the runs written against earlier releases and faulty
 copies failing on those copies, for the reason that their records gave.
+Slice bench checks for enable faults records the slice bench's checks added for registers that load or hold in the
+wrong cycles, the faulty copies they fail on, the scrub address that no affordable run reaches, and the verdicts on the
+main line's mutant survivors.
