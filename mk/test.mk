@@ -6,8 +6,16 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 FLOORPLAN_LEFS := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)
 
-# one step: its log goes to $(TEST_DIR)/NAME.log, its verdict to the results, and a failure does not stop the rest
-test_step = if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then echo "pass  $(1)" | tee -a $(TEST_RESULTS); \
+# one step: its log goes to $(TEST_DIR)/NAME.log, its verdict to the results, and a failure does not stop the rest;
+# a step in the listed misses must fail on its listed lines alone, and is then counted as a miss
+LISTED_MISSES := tests/listed_misses.txt
+test_step = if ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	if grep -q '^$(1) |' $(LISTED_MISSES); then \
+		if $(PYTHON) scripts/listed_misses.py $(1) $(TEST_DIR)/$(1).log --status $$status --list $(LISTED_MISSES) \
+			> $(TEST_DIR)/$(1).judged; then tee -a $(TEST_RESULTS) < $(TEST_DIR)/$(1).judged; \
+		else echo "FAIL  $(1) (log $(TEST_DIR)/$(1).log)" | tee -a $(TEST_RESULTS); cat $(TEST_DIR)/$(1).judged; \
+			tail -20 $(TEST_DIR)/$(1).log; fi; \
+	elif [ $$status -eq 0 ]; then echo "pass  $(1)" | tee -a $(TEST_RESULTS); \
 	else echo "FAIL  $(1) (log $(TEST_DIR)/$(1).log)" | tee -a $(TEST_RESULTS); tail -20 $(TEST_DIR)/$(1).log; fi
 
 # side by side: the two function runs, the slice's flow with its checks, the top's synthesis with its
@@ -28,7 +36,8 @@ test:
 		if [ -f $(TEST_DIR)/$$group.end ]; then echo "$$group: $$(( $$(cat $(TEST_DIR)/$$group.end) - start )) s"; \
 		else echo "FAIL  $$group (the group never reached its end)" | tee -a $(TEST_RESULTS); fi; done
 	@passed=$$(grep -c '^pass' $(TEST_RESULTS)); failed=$$(grep -c '^FAIL' $(TEST_RESULTS)); \
-	echo "make test: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	missed=$$(grep -c '^miss' $(TEST_RESULTS)); grep '^miss' $(TEST_RESULTS) || true; \
+	echo "make test: $$passed passed, $$missed listed misses, $$failed failed"; [ $$failed -eq 0 ]
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
 # the function checks judge the main line's sources in rtl/ and tb/; the slice's group also elaborates COARSE_SLOTS
@@ -62,6 +71,7 @@ test-cases:
 	@$(call test_step,drop-targets-check-cases,tests/check_ir_targets.sh)
 	@$(call test_step,whole-run-check-cases,tests/check_whole_run.sh)
 	@$(call test_step,spare-check-cases,tests/check_spares.sh)
+	@$(call test_step,listed-misses-check-cases,tests/check_listed_misses.sh)
 	@$(call test_step,power-breakdown-check-cases,tests/check_power_breakdown.sh)
 	@$(call test_step,model-cases,$(PYTHON) model/check_cases.py)
 	@$(call test_step,model-self-test,$(PYTHON) model/check_cases.py --self-test)
