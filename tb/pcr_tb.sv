@@ -13,7 +13,7 @@ module pcr_tb;
   localparam int REF_RESET_CYCLES = 8;
   localparam int INIT_CYCLES = 256;
   localparam int REF_ORIGIN_SLACK = 256;
-  localparam int MAX_DESCRIPTORS = 1 << 16;
+  localparam int MAX_DESCRIPTORS = 1 << 17;
   localparam int MAX_ERRORS = 20;
   localparam int VECTOR_WORDS = 8 * 2048;
   localparam int SLICE_ENTRIES = 1024;
@@ -642,11 +642,21 @@ module pcr_tb;
 
   realtime core_rise_time = 0;
   realtime core_pause = 0;
+  realtime core_period = 0;
 
   always @(posedge clk_core_out) begin
-    if (core_rise_time > 0 && $realtime - core_rise_time > core_pause)
-      core_pause = $realtime - core_rise_time;
+    core_period = $realtime - core_rise_time;
+    if (core_rise_time > 0 && core_period > core_pause)
+      core_pause = core_period;
     core_rise_time = $realtime;
+  end
+
+  realtime axi_rise_time = 0;
+  realtime axi_period = 0;
+
+  always @(posedge clk_axi_out) begin
+    axi_period = $realtime - axi_rise_time;
+    axi_rise_time = $realtime;
   end
 
   // frame origin, AXI edges and write responses, for the RATE_FLOW response time
@@ -731,6 +741,37 @@ module pcr_tb;
 
   int axi_timeout_cycles = 4000;
   int response_cycle = 0;
+  bit axi_stall = 1'b0;
+  bit write_active = 1'b0;
+
+  // The payload of a channel is scrambled while its valid is low. The generator is the bench's own, so that the
+  // random traffic of every run stays as it was.
+  logic [31:0] scramble_state = 32'h1234_5678;
+
+  function automatic logic [31:0] scramble();
+    scramble_state = scramble_state * 32'd1664525 + 32'd1013904223;
+    return scramble_state;
+  endfunction
+
+  always @(posedge clk_axi_out) begin
+    #(DRIVE + 1ps);
+    if (!axi_awvalid)
+      axi_awaddr = 12'(scramble() >> 7);
+    if (!axi_wvalid) begin
+      axi_wdata = scramble();
+      axi_wstrb = 4'(scramble() >> 13);
+    end
+    if (!axi_arvalid)
+      axi_araddr = 12'(scramble() >> 9);
+  end
+
+  // a response is valid only while its transaction is outstanding
+  always @(negedge clk_axi_out) begin
+    if (axi_rst_n && ref_rst_n && axi_bvalid === 1'b1 && !write_active)
+      fail("axi_bvalid high with no write outstanding");
+    if (axi_rst_n && ref_rst_n && axi_rvalid === 1'b1 && !read_active)
+      fail("axi_rvalid high with no read outstanding");
+  end
 
   task automatic axi_step();
     @(posedge clk_axi_out);
@@ -777,10 +818,13 @@ module pcr_tb;
     int origin;
     int core_at;
     bit read_seen;
+    logic [1:0] held_response;
+    int stall;
     forever begin
       while (write_requests.size() == 0)
         @(write_posted);
       request = write_requests.pop_front();
+      write_active = 1'b1;
       epoch = axi_epoch;
       lost = 1'b0;
       response = 2'bxx;
@@ -792,7 +836,7 @@ module pcr_tb;
       axi_wstrb = request.strobe;
       axi_awvalid = (request.order != 2);
       axi_wvalid = (request.order != 1);
-      axi_bready = 1'b1;
+      axi_bready = !axi_stall;
       waited = 0;
       read_seen = read_active;
       while (!(address_done && data_done)) begin
@@ -812,10 +856,15 @@ module pcr_tb;
           axi_wvalid = 1'b0;
           data_done = 1'b1;
         end
-        if (address_done && !data_done)
+        if (address_done && !data_done) begin
+          axi_wdata = request.data;
+          axi_wstrb = request.strobe;
           axi_wvalid = 1'b1;
-        if (data_done && !address_done)
+        end
+        if (data_done && !address_done) begin
+          axi_awaddr = request.address;
           axi_awvalid = 1'b1;
+        end
         read_seen |= read_active;
         waited++;
         if (waited > axi_timeout_cycles) begin
@@ -827,17 +876,28 @@ module pcr_tb;
       taken = edge_count;
       origin = ready_cycle - FRAME_ORIGIN_BEFORE_READY;
       core_at = core_epoch;
+      stall = -1;
       while (!lost) begin
         @(negedge clk_axi_out);
         read_seen |= read_active;
-        if (axi_bvalid === 1'b1) begin
+        if (stall >= 0 && (axi_bvalid !== 1'b1 || axi_bresp !== held_response))
+          fail("axi_bvalid dropped or axi_bresp changed while axi_bready was low");
+        if (axi_bvalid === 1'b1 && axi_bready) begin
           response = axi_bresp;
           @(posedge clk_axi_out);
           response_cycle = edge_count + 1;
           #(DRIVE);
           break;
         end
+        if (axi_bvalid === 1'b1 && stall < 0) begin
+          held_response = axi_bresp;
+          stall = 1 + int'(scramble() >> 30);
+        end
         axi_step();
+        if (stall > 0)
+          stall--;
+        if (stall == 0)
+          axi_bready = 1'b1;
         if (epoch != axi_epoch) begin
           lost = 1'b1;
           break;
@@ -855,6 +915,7 @@ module pcr_tb;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_bready = 1'b0;
+      write_active = 1'b0;
       write_result = response;
       write_result_lost = lost;
       write_done = request.ticket;
@@ -870,6 +931,9 @@ module pcr_tb;
     logic [1:0] response;
     int waited;
     int epoch;
+    logic [31:0] held_data;
+    logic [1:0] held_response;
+    int stall;
     forever begin
       while (read_requests.size() == 0)
         @(read_posted);
@@ -882,7 +946,7 @@ module pcr_tb;
       axi_step();
       axi_araddr = request.address;
       axi_arvalid = 1'b1;
-      axi_rready = 1'b1;
+      axi_rready = !axi_stall;
       waited = 0;
       while (1) begin
         @(negedge clk_axi_out);
@@ -903,15 +967,27 @@ module pcr_tb;
           break;
         end
       end
+      stall = -1;
       while (!lost) begin
         @(negedge clk_axi_out);
-        if (axi_rvalid === 1'b1) begin
+        if (stall >= 0 && (axi_rvalid !== 1'b1 || axi_rdata !== held_data || axi_rresp !== held_response))
+          fail("axi_rvalid dropped or axi_rdata or axi_rresp changed while axi_rready was low");
+        if (axi_rvalid === 1'b1 && axi_rready) begin
           data = axi_rdata;
           response = axi_rresp;
           axi_step();
           break;
         end
+        if (axi_rvalid === 1'b1 && stall < 0) begin
+          held_data = axi_rdata;
+          held_response = axi_rresp;
+          stall = 1 + int'(scramble() >> 30);
+        end
         axi_step();
+        if (stall > 0)
+          stall--;
+        if (stall == 0)
+          axi_rready = 1'b1;
         if (epoch != axi_epoch) begin
           lost = 1'b1;
           break;
@@ -989,6 +1065,10 @@ module pcr_tb;
         for (int b = 0; b < 3; b++)
           if (strobe[b])
             rate_staged[8 * b +: 8] = data[8 * b +: 8];
+      if (address == A_PLL_DIV && strobe[0])
+        pll_div_register[7:0] = data[7:0];
+      if (address == A_PLL_DIV && strobe[1])
+        pll_div_register[11:8] = data[11:8];
     end
   endtask
 
@@ -1006,6 +1086,18 @@ module pcr_tb;
                      response_expected));
     else if ((data & mask) !== (expected & mask))
       fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // Every register against the bench's copy, in an order that puts a read of nonzero data ahead of each read that
+  // must return 0.
+  task automatic check_registers(input logic [31:0] status = 32'h3, input logic [31:0] status_mask = 32'hFFFF_FFFF);
+    read_expect(A_RATE_TIME, {8'd0, rate_staged});
+    read_expect(A_ID, ID_VALUE);
+    read_expect(A_RATE_FLOW, 32'h0);
+    read_expect(A_TIME_INCR, time_incr_register);
+    read_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, DECERR);
+    read_expect(A_PLL_DIV, pll_div_register);
+    read_expect(A_STATUS, status, status_mask);
   endtask
 
   task automatic read_value(input logic [11:0] address, output logic [31:0] data);
@@ -1506,9 +1598,9 @@ module pcr_tb;
         logic [1:0] read_response;
         bit read_lost;
         axi_read(A_INGRESS_COUNT, read_data, read_response, read_lost);
-        if (read_lost || read_response !== SLVERR)
-          fail($sformatf("counter read while initializing: response %0d, SLVERR expected",
-                         read_response));
+        if (read_lost || read_response !== SLVERR || read_data !== 32'h0)
+          fail($sformatf("counter read while initializing: response %0d, data %h, SLVERR and 0 expected",
+                         read_response, read_data));
         read_expect(A_STATUS, 32'h1, 32'h3);
       end
     join
@@ -1516,7 +1608,7 @@ module pcr_tb;
     stop_traffic();
     drain(4000);
     check_counters();
-    read_expect(A_RATE_TIME, 32'h1234, 32'h00FF_FFFF);
+    check_registers();
 
     // AXI reset in the middle of a transfer
     background_traffic(100000);
@@ -1535,8 +1627,7 @@ module pcr_tb;
         read_expect(A_ID, ID_VALUE);
       end
     join
-    read_expect(A_RATE_TIME, 32'h0, 32'h00FF_FFFF);
-    read_expect(A_TIME_INCR, time_incr_register);
+    check_registers();
     wait_core(400);
     stop_traffic();
     drain(4000);
@@ -1547,8 +1638,7 @@ module pcr_tb;
     wait_core(300 + $urandom_range(100));
     ref_reset();
     read_expect(A_ID, ID_VALUE);
-    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
-    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    check_registers(32'h0, 32'hFFFF_FFFE);
     wait_core_ready();
     configure_flows(6, 2, 24'd6000);
     background_traffic(100000);
@@ -1600,8 +1690,7 @@ module pcr_tb;
       wait_core(300 + $urandom_range(500));
       all_resets_together();
       read_expect(A_ID, ID_VALUE);
-      read_expect(A_TIME_INCR, TIME_INCR_RESET);
-      read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+      check_registers(32'h0, 32'hFFFF_FFFE);
       wait_core_ready();
       configure_flows(4, 2, 24'd3000);
       wait_core(400);
@@ -1694,38 +1783,42 @@ module pcr_tb;
     logic [31:0] data;
     bit lost;
     egress_mode = 0;
-    read_expect(A_ID, ID_VALUE);
-    read_expect(A_STATUS, 32'h3, 32'h7);
-    read_expect(A_TIME_INCR, TIME_INCR_RESET);
-    read_expect(A_RATE_TIME, 32'h0);
-    read_expect(A_RATE_FLOW, 32'h0);
-    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
+    axi_stall = 1'b1;
+    check_registers();
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 4; k++)
         read_expect(A_SLICE + 12'(16 * s + 4 * k), 32'h0);
     read_expect(A_INGRESS_COUNT, 32'h0);
     read_expect(A_EGRESS_COUNT, 32'h0);
 
-    // byte strobes, with the core idle
+    // byte strobes, with the core idle and every register read after each write
     write_expect(A_TIME_INCR, 32'hA1B2_C3D4, OKAY);
+    check_registers();
     write_expect(A_TIME_INCR, 32'h1122_3344, OKAY, 4'b0101);
     read_expect(A_TIME_INCR, 32'hA122_C344);
+    check_registers();
     write_expect(A_TIME_INCR, 32'h5566_7788, OKAY, 4'b1000, 1);
     read_expect(A_TIME_INCR, 32'h5522_C344);
+    check_registers();
     write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY, 4'hF, 2);
-    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    check_registers();
     write_expect(A_RATE_TIME, 32'h00AB_CDEF, OKAY);
+    check_registers();
     write_expect(A_RATE_TIME, 32'h0012_3456, OKAY, 4'b0010);
-    read_expect(A_RATE_TIME, 32'h00AB_34EF, 32'h00FF_FFFF);
+    read_expect(A_RATE_TIME, 32'h00AB_34EF);
+    check_registers();
     write_expect(A_RATE_TIME, 32'h0077_0000, OKAY, 4'b0100, 2);
-    read_expect(A_RATE_TIME, 32'h0077_34EF, 32'h00FF_FFFF);
+    read_expect(A_RATE_TIME, 32'h0077_34EF);
+    check_registers();
 
     // read-only, write-only and unmapped addresses
     write_expect(A_ID, 32'h0, SLVERR);
-    read_expect(A_ID, ID_VALUE);
+    check_registers();
     write_expect(A_STATUS, 32'hFFFF_FFFF, SLVERR);
+    check_registers();
     write_expect(A_INGRESS_COUNT, 32'h1234, SLVERR);
     write_expect(A_SLICE + 12'h14, 32'h1234, SLVERR);
+    check_registers();
     read_expect(A_INGRESS_COUNT, 32'h0);
     read_expect(A_SLICE + 12'h14, 32'h0);
     read_expect(12'h00C, 32'h0, 32'hFFFF_FFFF, DECERR);
@@ -1738,6 +1831,7 @@ module pcr_tb;
     write_expect(12'h00C, 32'h1, DECERR);
     write_expect(12'h148, 32'h1, DECERR, 4'hF, 1);
     write_expect(12'hFFC, 32'h1, DECERR, 4'hF, 2);
+    check_registers();
 
     // a read and a write pending together: the write goes first
     fork
@@ -1749,6 +1843,7 @@ module pcr_tb;
       end
     join
     write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY);
+    check_registers();
 
     // core-domain registers while in reset and while initializing
     @(posedge clk_core_out);
@@ -1756,21 +1851,21 @@ module pcr_tb;
     core_rst_n = 1'b0;
     void_outstanding();
     wait_core(2);
-    read_expect(A_INGRESS_COUNT, 32'h0, 32'h0, SLVERR);
-    read_expect(A_SLICE + 12'h08, 32'h0, 32'h0, SLVERR);
+    read_expect(A_INGRESS_COUNT, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    read_expect(A_ID, ID_VALUE);
+    read_expect(A_SLICE + 12'h08, 32'h0, 32'hFFFF_FFFF, SLVERR);
     write_expect(A_RATE_FLOW, 32'h0000_0001, SLVERR);
-    read_expect(A_STATUS, 32'h1, 32'h3);
-    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    check_registers(32'h1);
     wait_core(CORE_RESET_CYCLES);
     time_incr_active = time_incr_register;
     origin_slack = 0;
     core_rst_n = 1'b1;
     wait_core(20);
-    read_expect(A_EGRESS_COUNT, 32'h0, 32'h0, SLVERR);
+    read_expect(A_EGRESS_COUNT, 32'h0, 32'hFFFF_FFFF, SLVERR);
     write_expect(A_RATE_FLOW, 32'h0000_0002, SLVERR);
-    read_expect(A_STATUS, 32'h1, 32'h3);
+    check_registers(32'h1);
     wait_core_ready();
-    read_expect(A_STATUS, 32'h3, 32'h7);
+    check_registers();
 
     // counters after traffic
     configure_flows(4, 1, 24'd2000);
@@ -1835,6 +1930,30 @@ module pcr_tb;
     rate_load();
     check_counters();
     scrub_frame_writes();
+    counter_carry();
+  endtask
+
+  // INGRESS_COUNT and EGRESS_COUNT rest at 0xFFFF while every counter is read, and a few more descriptors carry
+  // them into their high halves. The fill of the scrub frame writes brings them there, and descriptors are added
+  // here only if it falls short.
+  task automatic counter_carry();
+    int remaining;
+    drain(12000);
+    remaining = 32'hFFFF - ingress_total;
+    if (remaining < 0 || remaining > 30000) begin
+      fail($sformatf("counter carry: %0d descriptors accepted, too far from 0xFFFF", ingress_total));
+      return;
+    end
+    for (int k = 0; k < remaining; k++)
+      send(make_desc(12'(((k % 4) << 10) | 101), 16'd64));
+    traffic_wait();
+    drain(4000);
+    check_counters();
+    for (int k = 0; k < 4; k++)
+      send(make_desc(12'((k << 10) | 101), 16'd64));
+    traffic_wait();
+    drain(4000);
+    check_counters();
   endtask
 
   // RATE_FLOW writes to bank 0 of slice 1 that the slice can first issue from four frames before frame 507 to three
@@ -1843,6 +1962,8 @@ module pcr_tb;
   // With both flows in bank 0 the fill goes on for 64 periods in a row. The scrub holds its visit in the first 63,
   // whose frame 507 stays an ordinary frame, and the fifteen writes go to periods 48 to 62. A last write is aimed at
   // frame 507 of the 64th period, which belongs to the scrub, from the lag of the write before it.
+  // Unpaced descriptors of the other slices go between those of slice 1 in the long fill, as many as take
+  // INGRESS_COUNT to 0xFFFF by its end (see counter_carry), with slice 1 still offered one every two cycles or more.
   localparam int SCRUB_FILL = 700;
   localparam int SCRUB_FILL_FIRST_WRITE = 48;
 
@@ -1855,6 +1976,9 @@ module pcr_tb;
     int behind;
     int call;
     int lag;
+    int others;
+    int last;
+    logic [63:0] last_desc;
     write_expect(A_RATE_TIME, 32'h0002_0000, OKAY);
     timed = rate_checked;
     behind = rate_behind_scrub;
@@ -1894,8 +2018,13 @@ module pcr_tb;
     while (edge_count < start - 200)
       wait_core(1);
     first = sb_count;
-    for (int k = 0; k < SCRUB_HOLD_PERIODS * 512 + 200; k++)
-      send(make_desc(12'((1 << 10) | (4 + 4 * (k % 2))), 16'd0));
+    others = 32'hFFFF - ingress_total - (SCRUB_HOLD_PERIODS * 512 + 200);
+    for (int k = 0; k < SCRUB_HOLD_PERIODS * 512 + 200; k++) begin
+      last_desc = make_desc(12'((1 << 10) | (4 + 4 * (k % 2))), 16'd0);
+      send(last_desc);
+      if (others > 0 && (k + 1) * others / (SCRUB_HOLD_PERIODS * 512 + 200) > k * others / (SCRUB_HOLD_PERIODS * 512 + 200))
+        send(make_desc(12'(((k % 3 == 0 ? 0 : k % 3 + 1) << 10) | 101), 16'd0));
+    end
     scrub_fill_from = start;
     scrub_fill_to = start + (SCRUB_HOLD_PERIODS - 1) * SCRUB_PERIOD + 2 * SCRUB_LAST_FRAME + 1;
     lag = 0;
@@ -1915,9 +2044,10 @@ module pcr_tb;
     set_rate(12'((1 << 10) | (4 * 39)), 24'h020000);
     traffic_wait();
     drain(40000);
-    if (sb_accept[first] > start - 50 || sb_accept[first + SCRUB_HOLD_PERIODS * 512 + 199] < scrub_fill_to)
+    last = sb_index[last_desc[35:0]];
+    if (sb_accept[first] > start - 50 || sb_accept[last] < scrub_fill_to)
       fail($sformatf("scrub frame writes: the fill from cycle %0d to %0d does not cover frames 0 to 507 of 64 periods from cycle %0d",
-                     sb_accept[first], sb_accept[first + SCRUB_HOLD_PERIODS * 512 + 199], start));
+                     sb_accept[first], sb_accept[last], start));
     scrub_fill_from = -1;
     $display("scrub frame writes, fill in 1 bank for 64 periods: %0d responses timed, %0d of them behind the scrub's frame",
              rate_checked - timed, rate_behind_scrub - behind);
@@ -1959,19 +2089,24 @@ module pcr_tb;
     drain(12000);
   endtask
 
-  task automatic test_relock();
+  // the PLL model runs the core clock at 10 ns x out_div / fb_div, and the AXI clock at half its rate
+  task automatic check_clock_periods();
+    realtime expected;
+    expected = 10ns * pll_div_register[11:8] / pll_div_register[7:0];
+    wait_core(4);
+    if (core_period < expected - 2ps || core_period > expected + 2ps ||
+        axi_period < 2 * expected - 4ps || axi_period > 2 * expected + 4ps)
+      fail($sformatf("PLL_DIV %h: clk_core_out period %0.3f ns and clk_axi_out %0.3f ns, %0.3f ns and %0.3f ns expected",
+                     pll_div_register, core_period / 1ns, axi_period / 1ns, expected / 1ns, 2 * expected / 1ns));
+  endtask
+
+  task automatic relock(input logic [31:0] value, input logic [3:0] strobe);
     logic [31:0] status;
     int tries;
-    egress_mode = 1;
-    egress_percent = 90;
-    configure_flows(4, 4, 24'd20000);
-    traffic_remaining = 300;
-    wait_core(200);
     core_pause = 0;
-    write_expect(A_PLL_DIV, 32'h0000_0210, OKAY);
-    pll_div_register = 32'h210;
+    write_expect(A_PLL_DIV, value, OKAY, strobe);
     wait_core(300);
-    $display("relock: core clock stopped for %0.1f ns", core_pause / 1ns);
+    $display("relock to PLL_DIV %h: core clock stopped for %0.1f ns", pll_div_register, core_pause / 1ns);
     if (core_pause < RELOCK_PAUSE_MIN)
       fail($sformatf("core clock stopped for %0.1f ns in a relock, at least %0.1f ns expected",
                      core_pause / 1ns, RELOCK_PAUSE_MIN / 1ns));
@@ -1982,11 +2117,30 @@ module pcr_tb;
     end while (status[0] !== 1'b1 && tries < 100);
     if (status[1:0] !== 2'b11)
       fail($sformatf("STATUS %h after relock", status));
-    read_expect(A_PLL_DIV, 32'h210, 32'h0000_0FFF);
+    check_clock_periods();
+  endtask
+
+  task automatic test_relock();
+    egress_mode = 1;
+    egress_percent = 90;
+    check_clock_periods();
+    configure_flows(4, 4, 24'd20000);
+    traffic_remaining = 300;
+    wait_core(200);
+    relock(32'h0000_0210, 4'hF);
+    read_expect(A_PLL_DIV, 32'h210);
     read_expect(A_TIME_INCR, TIME_INCR_RESET);
     traffic_wait();
     drain(8000);
     check_counters();
+
+    // each divider takes only its own byte strobe
+    relock(32'h0000_0314, 4'b0010);
+    check_registers();
+    relock(32'h0000_0F14, 4'b0001);
+    check_registers();
+    relock(32'h0000_0210, 4'b0010);
+    check_registers();
 
     // TIME_INCR for 800 MHz, kept through core and AXI resets
     write_expect(A_TIME_INCR, 32'h0140_0000, OKAY);
@@ -1999,14 +2153,13 @@ module pcr_tb;
     drain(6000);
     check_counters();
     axi_reset();
-    read_expect(A_TIME_INCR, 32'h0140_0000);
-    read_expect(A_PLL_DIV, 32'h210, 32'h0000_0FFF);
+    check_registers();
 
     // a reference reset returns the dividers and TIME_INCR together
     ref_reset();
-    read_expect(A_PLL_DIV, PLL_DIV_RESET, 32'h0000_0FFF);
-    read_expect(A_TIME_INCR, TIME_INCR_RESET);
+    check_registers(32'h0, 32'hFFFF_FFFE);
     wait_core_ready();
+    check_clock_periods();
     configure_flows(4, 2, 24'd8000);
     traffic_remaining = 300;
     traffic_wait();
@@ -2398,6 +2551,8 @@ module pcr_tb;
     int sent_order [$];
     int first_slice [2];
     int groups [2];
+    int first_pair;
+    int pair_ties;
     int position;
     int index;
     logic [31:0] time_ns;
@@ -2471,10 +2626,29 @@ module pcr_tb;
         end
       end
     end
-    $display("egress order: %0d descriptors, ties within pairs %0d and %0d", sent_order.size(),
-             groups[0], groups[1]);
-    if (groups[0] < 2 || groups[1] < 2)
-      fail("egress order: fewer than two ties seen in a pair of slices");
+
+    // ties between the pairs rotate as well
+    first_pair = -1;
+    pair_ties = 0;
+    for (position = WARM_UP; position < sent_order.size(); position++) begin
+      int p;
+      index = sent_order[position];
+      p = int'(sb_desc[index][63]);
+      for (int later = position + 1; later < sent_order.size(); later++) begin
+        if (int'(sb_desc[sent_order[later]][63]) != p && sb_low[sent_order[later]][39:8] == sb_low[index][39:8]) begin
+          if (first_pair == p)
+            fail($sformatf("egress order: slices %0d and %0d went first at two ties with the other pair in a row (%0d ns)",
+                           2 * p, 2 * p + 1, sb_low[index] >> 8));
+          first_pair = p;
+          pair_ties++;
+          break;
+        end
+      end
+    end
+    $display("egress order: %0d descriptors, ties within pairs %0d and %0d, between the pairs %0d", sent_order.size(),
+             groups[0], groups[1], pair_ties);
+    if (groups[0] < 2 || groups[1] < 2 || pair_ties < 2)
+      fail("egress order: fewer than two ties seen in a pair of slices or between the pairs");
   endtask
 
   // deep backlog
@@ -2484,15 +2658,7 @@ module pcr_tb;
   task automatic deep_backlog();
     fresh_core(TIME_INCR_RESET);
     egress_mode = 0;
-    egress_hold = 1'b1;
-    for (int k = 0; k < SLICE_ENTRIES; k++)
-      for (int s = 0; s < 4; s++)
-        send(make_desc(12'((s << 10) | (600 + k % 16)), 16'(64 + k % 32)), 0);
-    traffic_wait();
-    wait_core(20);
-    $display("deep backlog: %0d descriptors held with egress stopped", outstanding);
-    egress_hold = 1'b0;
-    drain(6000);
+    held_backlog(600, SLICE_ENTRIES);
 
     egress_mode = 1;
     egress_percent = 70;
@@ -2501,6 +2667,32 @@ module pcr_tb;
         send(make_desc(12'((s << 10) | (620 + k % 16)), 16'(64 + k % 32)), 0);
     drain(6000);
     check_counters();
+
+    // a quarter of the entries again, which the recycle buffers cannot hold, so they come from the free lists
+    egress_mode = 0;
+    held_backlog(640, SLICE_ENTRIES / 4);
+    check_counters();
+  endtask
+
+  // entries of every slice taken with the egress held, then drained
+  task automatic held_backlog(input int first_flow, input int per_slice);
+    int waited;
+    egress_hold = 1'b1;
+    for (int k = 0; k < per_slice; k++)
+      for (int s = 0; s < 4; s++)
+        send(make_desc(12'((s << 10) | (first_flow + k % 16)), 16'(64 + k % 32)), 0);
+    waited = 0;
+    while (ingress_busy && waited < 12 * per_slice) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(20);
+    $display("deep backlog: %0d descriptors held with egress stopped", outstanding);
+    if (ingress_busy)
+      fail($sformatf("deep backlog: %0d of %0d descriptors accepted with the egress held", outstanding,
+                     4 * per_slice));
+    egress_hold = 1'b0;
+    drain(6000);
   endtask
 
   // run selection and watchdog
