@@ -41,3 +41,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/top_counter_carry_on.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/top_axi_awaddr_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/top_axi_bvalid_off.patch"
+fails = "bench"

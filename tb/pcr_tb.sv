@@ -1845,6 +1845,16 @@ module pcr_tb;
     write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY);
     check_registers();
 
+    // address first and data first, each to another register than the write before
+    write_expect(A_RATE_TIME, 32'h0055_AA55, OKAY, 4'hF, 1);
+    check_registers();
+    write_expect(A_TIME_INCR, 32'h0246_8ACE, OKAY, 4'hF, 2);
+    check_registers();
+    write_expect(A_RATE_TIME, 32'h0000_0000, OKAY, 4'hF, 2);
+    check_registers();
+    write_expect(A_TIME_INCR, TIME_INCR_RESET, OKAY, 4'hF, 1);
+    check_registers();
+
     // core-domain registers while in reset and while initializing
     @(posedge clk_core_out);
     #(DRIVE);
