@@ -76,6 +76,10 @@ no duplicate or stray          a descriptor leaves once, is one that was accepte
                                accepted 64 bits, and was not accepted before a later reset
 egress handshake               ``egress_valid`` and ``egress_data`` hold while ``egress_ready``
                                is low
+AXI handshake                  the master scrambles ``axi_awaddr``, ``axi_wdata``, ``axi_wstrb``
+                               and ``axi_araddr`` while their valid is low, and ``axi_bvalid``
+                               and ``axi_rvalid`` are never high without a write or read
+                               outstanding
 counters                       INGRESS_COUNT, EGRESS_COUNT, SLICEn_INSERT and SLICEn_RELEASE
                                equal the bench's counts after every drain, and SLICEn_MIGRATE
                                and SLICEn_CLAMP lie between the certain and the possible counts
@@ -124,7 +128,10 @@ run               what it does and checks                                       
 ``axi_regs``      every register with its reset value, WSTRB on TIME_INCR and           R11
                   RATE_TIME, the three AW and W orders, SLVERR on read-only
                   registers and on core registers in reset and in initialization,
-                  DECERR on unmapped addresses, a read beside a write
+                  DECERR on unmapped addresses, a read beside a write. After
+                  every write all registers are read (see Register model), and
+                  ``axi_rready`` and ``axi_bready`` are held low for 1 to 4
+                  cycles of each response, which must hold
 ``rate_write``    seventeen RATE_FLOW writes, each with one descriptor of its flow      R11
                   offered from eight cycles before to eight cycles after the
                   response; a descriptor accepted after the response must take the
@@ -133,10 +140,13 @@ run               what it does and checks                                       
                   the flow to 4 ns/B) with a descriptor of the flow right after
                   the last response, which must take the last rate. Then the
                   rate load described below and 31 writes around frame 507
-                  of slice 1 (see Rate write response)
+                  of slice 1 (see Rate write response), with INGRESS_COUNT and
+                  EGRESS_COUNT carried past 0xFFFF (see Counter carry)
 ``relock``        a PLL_DIV write (fb_div 16) with descriptors in the wheels, which     R1, R8
                   must all leave on time after the relock, and a core clock pause
-                  of at least 450 ns (see below); TIME_INCR for 800 MHz
+                  of at least 450 ns (see below); three more relocks with one
+                  byte strobe each and the forwarded clock periods after every
+                  relock (see Divider strobes); TIME_INCR for 800 MHz
                   kept through a core reset and an AXI reset; a reference reset
                   returns PLL_DIV to 0x212 and TIME_INCR to 0x011C71C7
 ``coarse``        the vectors of the slot overload and release stall cases at 16        R3, R4
@@ -233,10 +243,15 @@ arriving and are not checked. After them the bench checks:
 * the departures in ns never decrease from one descriptor sent to the next,
 * for each merge pair of slices (0 and 1, 2 and 3), the slice that goes first at
   a tie is never the slice that went first at the pair's previous tie,
-* every departure is fixed by its bounds, and each pair saw at least two ties.
+* between the pairs the same holds: a descriptor of one pair that is followed
+  later by one of the other pair with the same departure is a tie, and the pair
+  that goes first at a tie is never the one that went first at the previous tie,
+* every departure is fixed by its bounds, and each pair, and the two pairs
+  together, saw at least two ties.
 
 A slice that reads the fraction of ``now`` wrongly moves half of its departures
-by 1 ns, which breaks the tie sequence of its pair.
+by 1 ns, which breaks the tie sequence of its pair. The design gives 6 and 5
+ties within the pairs and 17 between them.
 
 Relock pause
 ------------
@@ -248,6 +263,28 @@ the PLL model (32), the lock synchronizer (2) and the steps through WAIT_LOCK
 and OPEN_AXI with the AXI gate acknowledge (4). The design pauses for 461.5 ns.
 A PLL reset pulse shortened to one cycle gives 431.5 ns.
 
+Divider strobes
+---------------
+
+After the first relock the ``relock`` run writes PLL_DIV three more times, each with one byte strobe: 0x0314 with
+WSTRB 0b0010 (output divider 3, feedback divider kept at 16), 0x0F14 with 0b0001 (feedback divider 20, output divider
+kept) and 0x0210 with 0b0010. After each relock all registers are read against the bench's copy, whose PLL_DIV
+follows the strobes, and the periods of the forwarded clocks are measured. The PLL model runs ``clk_core_out`` at
+10 ns x ``out_div`` / ``fb_div`` and ``clk_axi_out`` at twice that period, and both must match within 2 ps and 4 ps
+at the start of the run, after every relock and after the reference reset. The settings keep every half period
+above the glitch check's limits.
+
+Register model
+--------------
+
+The bench keeps a copy of TIME_INCR, RATE_TIME and PLL_DIV that follows every write answered with OKAY and its
+strobes, and the resets as the interface document gives them. A register check reads, in this order, RATE_TIME, ID,
+RATE_FLOW, TIME_INCR, the unmapped address 0x00C, PLL_DIV and STATUS, and compares all 32 bits of each with the copy,
+so that a write that reaches the wrong register shows in the next check. The order puts a read of nonzero data ahead
+of each read that must return 0 (RATE_FLOW and DECERR), and the counter reads answered with SLVERR are compared with
+0 as well, so a read data register that keeps its last value is caught. The ``axi_regs`` run checks after each of its
+writes, and ``reset_alone``, ``reset_all`` and ``relock`` after each reset and relock.
+
 Deep backlog
 ------------
 
@@ -257,7 +294,20 @@ never-used pool. The bench checks that all 4,096 are accepted. The egress then
 opens and the drain returns the entries through the recycle buffers into the
 free lists. A second burst of 400 descriptors a slice, with ``egress_ready``
 high 70% of the time, allocates from the free lists while releases push onto
-them. Flow order, loss and the counters are checked as in every run.
+them. A last backlog of 256 descriptors a slice with ``egress_ready`` low then
+takes more entries than the recycle buffers hold (four a bank), so most of them
+are refilled from the free lists. All 1,024 must be accepted within 3,072 cycles.
+Flow order, loss and the counters are checked as in every run.
+
+Counter carry
+-------------
+
+A counter is two 16-bit halves, so its high half moves only after 65,536 events. The long fill of the ``rate_write``
+run's scrub frame writes interleaves unpaced zero-length descriptors of slices 0, 2 and 3 between those of slice 1,
+as many as bring INGRESS_COUNT and EGRESS_COUNT to exactly 0xFFFF by its end (21,742), while slice 1 is still offered
+one descriptor every two cycles or more. After the drain both counters rest at 0xFFFF while all counters are read,
+and four more descriptors must read as 0x1_0003. The run keeps its 64 periods of one bank and its timed responses,
+and takes 3.3 s instead of 2.8 s.
 
 Rate load
 ---------
@@ -459,6 +509,15 @@ Release schedule check):
      - A copy of the release that drops a full search for any opening and keeps the new switch rule, where the slot
        leaves 96 cycles after it came due
 
+Enable faults
+-------------
+
+The register model, the AXI handshake checks, the tie rotation between the slice pairs, the divider strobes and the
+counter carry were added so that a register that keeps its value where it should load, or loads where it should keep
+it, fails the bench in every unit of the top. ``signoff/pcr_top_c32_faults.toml`` lists twelve faulty copies of the
+RTL (``tests/faults/top_*.patch``), each with one enable held off or on, and each fails at least one run. All but
+``top_axi_bvalid_off`` passed the bench before these checks (runs: Top bench checks for enable faults).
+
 Limits
 ------
 
@@ -470,6 +529,16 @@ limit passes. Scan mode is held off, TIME_INCR changes only across a core
 reset, and the scrub's visit interval is not measured. Cases with a long egress
 stall hold descriptors back at ingress on purpose, and those descriptors are
 checked against the model's lower bound only.
+
+Because TIME_INCR changes only across a core reset, a retiming register of
+TIME_INCR in the time base that loads only in core reset passes the bench.
+``egress_data`` is not compared while ``egress_valid`` is low, which the
+interface leaves open. STATUS bit 2 is read only as 0, because the slave serves
+no read while a RATE_FLOW write is outstanding. Only INGRESS_COUNT and
+EGRESS_COUNT reach their high halves, so the carry of the sixteen slice counters
+is not exercised. Registers that load in cycles in which nothing reads them
+(the ingress queues at a free entry, ``ins_data`` and the rate-write payload
+toward a slice without their valid) cannot be seen at the ports at all.
 
 The top bench does not check the release of a slot that comes due within 16
 cycles of another release of its slice to the cycle. The slice bench does: its
