@@ -2678,9 +2678,9 @@ module pcr_tb;
     drain(6000);
     check_counters();
 
-    // a quarter of the entries again, which the recycle buffers cannot hold, so they come from the free lists
+    // more entries than three of the four banks hold, so every bank refills from its free list
     egress_mode = 0;
-    held_backlog(640, SLICE_ENTRIES / 4);
+    held_backlog(640, SLICE_ENTRIES * 3 / 4 + 64);
     check_counters();
   endtask
 
