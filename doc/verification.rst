@@ -294,9 +294,10 @@ never-used pool. The bench checks that all 4,096 are accepted. The egress then
 opens and the drain returns the entries through the recycle buffers into the
 free lists. A second burst of 400 descriptors a slice, with ``egress_ready``
 high 70% of the time, allocates from the free lists while releases push onto
-them. A last backlog of 256 descriptors a slice with ``egress_ready`` low then
-takes more entries than the recycle buffers hold (four a bank), so most of them
-are refilled from the free lists. All 1,024 must be accepted within 3,072 cycles.
+them. A last backlog of 832 descriptors a slice with ``egress_ready`` low then
+takes more entries than three of the four banks of a slice hold (256 each), so
+every bank must refill from its free list, because its recycle buffer holds only
+four. All 3,328 must be accepted within 9,984 cycles.
 Flow order, loss and the counters are checked as in every run.
 
 Counter carry
@@ -586,7 +587,11 @@ catches 26 of 30 mutants of the draw over all modules (bar 26) and 16 of 20 in c
 With 32 coarse slots the draw holds records 45 and 46, which the records run used only once until its third round
 was added. That round catches the control mutants of the nonempty flag of record 46 of slice 1 and of record 45 of
 slice 3 (never cleared after it migrates), and the check again catches 26 of 30 and 16 of 20 (runs: Horizon edges
-at 32 slots). The survivors 98, 108 and 111 of the control draw at 32 slots are not argued here.
+at 32 slots). The control survivors 108 and 111 of the draw at 32 slots are argued in the run record Top bench
+checks for enable faults: 108 reads the head register file in reset, whose data the release uses only after a read
+of its own, and 111 releases a slot opened behind a search one search later, a cycle that the ports do not bound. The
+third, 98 (no refill from the free list in one bank of slice 0), is caught by the last held backlog of the
+``review`` run, and the check catches 26 of 30 and 17 of 20 (``build/mut_top2``).
 
 At release 2.1 (``signoff run signoff/pcr_top_c32.toml --release -j 4 --out build/so_top_rel``) the check again
 catches 26 of 30 and 16 of 20, with the same survivors as at release 2.0 (0, 22, 23 and 27 over all modules, 91, 98,

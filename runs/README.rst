@@ -38,3 +38,5 @@ release 2.1's, with the faulty copies that the visit-interval checks fail on.
 PLL supply records the cause of the PLL pins' drop in release 2.0 and the M8 bridges that release 2.1 adds.
 ECO on spare cells records the metal-only stage that makes release 2.1 from release 2.0's layouts.
 Release 2.1 records the sign-off of the ECO, its release runs, hand-off and what moved from release 2.0.
+Top bench checks for enable faults records the checks that the top bench gained before it was frozen for release
+3.0, the faulty copies of the top's enables that they fail on, and the verdicts on the mutant check's survivors.
