@@ -45,3 +45,5 @@ copies failing on those copies, for the reason that their records gave.
 Slice bench checks for enable faults records the slice bench's checks added for registers that load or hold in the
 wrong cycles, the faulty copies they fail on, the scrub address that no affordable run reaches, and the verdicts on the
 main line's mutant survivors.
+Top bench checks for enable faults records the checks that the top bench gained before it was frozen for release
+3.0, the faulty copies of the top's enables that they fail on, and the verdicts on the mutant check's survivors.
