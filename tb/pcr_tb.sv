@@ -765,12 +765,24 @@ module pcr_tb;
       axi_araddr = 12'(scramble() >> 9);
   end
 
-  // a response is valid only while its transaction is outstanding
+  // a response is valid only while its transaction is outstanding, judged from the first reset of both domains on,
+  // since a gate-level start leaves the response registers at any value until a reset has acted
+  bit axi_reset_seen = 1'b0;
+  bit ref_reset_seen = 1'b0;
+
+  always @(negedge axi_rst_n)
+    axi_reset_seen = 1'b1;
+
+  always @(negedge ref_rst_n)
+    ref_reset_seen = 1'b1;
+
   always @(negedge clk_axi_out) begin
-    if (axi_rst_n && ref_rst_n && axi_bvalid === 1'b1 && !write_active)
-      fail("axi_bvalid high with no write outstanding");
-    if (axi_rst_n && ref_rst_n && axi_rvalid === 1'b1 && !read_active)
-      fail("axi_rvalid high with no read outstanding");
+    if (axi_reset_seen && ref_reset_seen && axi_rst_n && ref_rst_n) begin
+      if (axi_bvalid === 1'b1 && !write_active)
+        fail("axi_bvalid high with no write outstanding");
+      if (axi_rvalid === 1'b1 && !read_active)
+        fail("axi_rvalid high with no read outstanding");
+    end
   end
 
   task automatic axi_step();
