@@ -259,6 +259,20 @@ part of the growth is load. On a quiet machine the runs with the checks and a 25
 Before the last change to ``review`` the same check (``build/mut_top_first``, at 0d626c1) also gave 26 of 30 and
 16 of 20, with 98 alive.
 
+Gate-level runs
+---------------
+
+Sign-off's gate-level runs of the bench on the synthesis of the main line's RTL (``make gatesim-synth``, the placed
+netlist standing in for the final one) failed every run from the all-ones start at a4ecb6b, 0 of 24 items::
+
+    fail synth/test=workload: fails from ones: BENCH FAIL 2 errors in workload, after: ERROR     0.000 ns cycle 0:
+    axi_bvalid high with no write outstanding
+
+The check of responses outside a transaction judged ``axi_bvalid`` and ``axi_rvalid`` while the reset pins still
+stood at their initial high, before any reset had acted, and a gate-level start leaves the response registers at any
+value. The check now starts once both ``axi_rst_n`` and ``ref_rst_n`` have been asserted. At 39b2832 the twelve runs
+pass on the RTL and sign-off's gate-level runs pass 24 of 24 items on the synthesis in 120 s.
+
 Not checked
 -----------
 
@@ -266,7 +280,6 @@ Not checked
 * The carry of the sixteen slice counters, STATUS bit 2 read as 1, and ``egress_data`` while ``egress_valid`` is low.
 * Enables that load where nothing reads (the ingress queues, ``ins_data`` and the rate-write payload toward a slice),
   which no bench can see at the ports.
-* Gate-level runs and the unit benches of ``tests/unit/top`` were not run, because the bench's runs did not change
-  their list and the unit benches were not touched.
+* The unit benches of ``tests/unit/top`` were not run, because they were not touched.
 * Three copies (``top_axi_rate_time_on``, ``top_axi_awaddr_off``, ``top_axi_bvalid_off``) were run against the old
   bench in a local build of all twelve runs, not in a faults run.
