@@ -47,3 +47,6 @@ wrong cycles, the faulty copies they fail on, the scrub address that no affordab
 main line's mutant survivors.
 Top bench checks for enable faults records the checks that the top bench gained before it was frozen for release
 3.0, the faulty copies of the top's enables that they fail on, and the verdicts on the mutant check's survivors.
+Release 3.0 sources records the runs on the main line's sources after release 2.1's function was folded in: the
+function checks at the release bars by each level's own bench, the benches on the synthesis, the faults and history
+runs, the slice's start utilization on the kept outline and the test command.
