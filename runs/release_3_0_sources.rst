@@ -147,5 +147,6 @@ Not run
 -------
 
 * No layout, whole sign-off run, release run or hand-off of these sources.
+* The front-end unit bench on a synthesis: its units are synthesized only inside the whole slice.
 * The four-state simulator was not run on the final benches, apart from the history runs outside sign-off's list.
 * The unit benches of the top and the slice's back end.

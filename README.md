@@ -159,7 +159,10 @@ Open in release 3.0's sources:
   compare `egress_data` while `egress_valid` is low (the interface leaves it undefined) and never runs scan mode. A
   load in a cycle in which nothing reads the register cannot show at the ports at all (run record Top bench checks
   for enable faults). That record's old-bench results of three faulty copies come from a bench build outside
-  sign-off.
+  sign-off. Its AXI handshake and R and B stall checks were seen failing on copies with an enable held on; the one
+  copy with an enable held off (`top_axi_bvalid_off`) fails the earlier bench as well, as any such copy must.
+- The front-end unit bench ran on the RTL only: its units have no synthesis of their own, because the slice is
+  synthesized whole. The slice and top benches ran on the synthesis of both levels.
 - Of the top's mutant survivors, 0, 22, 23, 27, 91 and 108 are equivalent by argument, each kept by an assertion in
   the slice's RTL, and 111 is undecided at the top, because the ports give no cycle bound for a slot released one
   search later; the slice bench's release schedule model is what compares it (same record).
