@@ -1,6 +1,7 @@
 module pcr_axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        incr_rst_n,
 
   input  logic        axi_awvalid,
@@ -129,19 +130,23 @@ module pcr_axi_regs (
   assign write_reg = decode(awaddr_q);
   assign read_reg = decode(araddr_q);
 
-  // channel handshakes at the pins
+  // channel handshakes
+  // The pins fall as soon as the reset is asserted. The slave's own view of a
+  // transfer follows the registered reset, so it differs from the pins only in
+  // the cycle after an assertion, and what it takes then is cleared at the next
+  // edge.
 
-  assign axi_awready = awready_q & rst_n;
-  assign axi_wready = wready_q & rst_n;
-  assign axi_arready = arready_q & rst_n;
-  assign axi_bvalid = bvalid_q & rst_n;
-  assign axi_rvalid = rvalid_q & rst_n;
+  assign axi_awready = awready_q & port_rst_n;
+  assign axi_wready = wready_q & port_rst_n;
+  assign axi_arready = arready_q & port_rst_n;
+  assign axi_bvalid = bvalid_q & port_rst_n;
+  assign axi_rvalid = rvalid_q & port_rst_n;
 
-  assign aw_xfer = axi_awvalid & axi_awready;
-  assign w_xfer = axi_wvalid & axi_wready;
-  assign ar_xfer = axi_arvalid & axi_arready;
-  assign b_xfer = axi_bvalid & axi_bready;
-  assign r_xfer = axi_rvalid & axi_rready;
+  assign aw_xfer = axi_awvalid & awready_q & rst_n;
+  assign w_xfer = axi_wvalid & wready_q & rst_n;
+  assign ar_xfer = axi_arvalid & arready_q & rst_n;
+  assign b_xfer = bvalid_q & rst_n & axi_bready;
+  assign r_xfer = rvalid_q & rst_n & axi_rready;
 
   assign aw_have_next = (aw_have | aw_xfer) & ~b_xfer;
   assign w_have_next = (w_have | w_xfer) & ~b_xfer;

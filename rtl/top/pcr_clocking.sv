@@ -14,6 +14,7 @@ module pcr_clocking (
   output logic        egress_rst_n,
   output logic [3:0]  slice_rst,
   output logic        axi_rst_sync_n,
+  output logic        axi_rst_reg_n,
   output logic        incr_rst_n,
   input  logic        div_toggle,
   input  logic        div_write,
@@ -48,6 +49,7 @@ module pcr_clocking (
   logic core_rst_q;
   logic axi_sync_rst_n;
   logic axi_rst_q;
+  logic axi_rst_reg_q;
   logic incr_rst_q;
   logic ingress_rst_q;
   logic egress_rst_q;
@@ -94,21 +96,17 @@ module pcr_clocking (
   // scan_clk in shift mode and stay on the chains
 
   pcr_sync u_core_enable_sync (
-    .clk     (clk_core_free),
-    .rst_n   (ref_sync_rst_n),
-    .d       (core_run),
-    .q       (core_enable),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_core_free),
+    .rst_n (ref_sync_rst_n),
+    .d     (core_run),
+    .q     (core_enable)
   );
 
   pcr_sync u_axi_enable_sync (
-    .clk     (clk_axi_free),
-    .rst_n   (ref_sync_rst_n),
-    .d       (axi_run),
-    .q       (axi_enable),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_axi_free),
+    .rst_n (ref_sync_rst_n),
+    .d     (axi_run),
+    .q     (axi_enable)
   );
 
   pcr_clock_gate u_core_gate (
@@ -130,12 +128,10 @@ module pcr_clocking (
   assign ref_sync_rst_n = ref_rst_n | scan_mode;
 
   pcr_sync u_ref_rst_sync (
-    .clk     (clk_ref),
-    .rst_n   (ref_sync_rst_n),
-    .d       (1'b1),
-    .q       (ref_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_ref),
+    .rst_n (ref_sync_rst_n),
+    .d     (1'b1),
+    .q     (ref_rst_q)
   );
 
   assign ref_rst_sync_n = ref_rst_q | scan_mode;
@@ -148,7 +144,6 @@ module pcr_clocking (
     .sync_rst_n     (ref_sync_rst_n),
     .clk_axi        (clk_axi),
     .axi_sync_rst_n (ref_sync_rst_n),
-    .test_en        (scan_en),
     .lock           (pll_locked),
     .pll_reset      (pll_reset),
     .fb_div         (fb_div),
@@ -177,30 +172,24 @@ module pcr_clocking (
   assign hold_n = ~hold;
 
   pcr_sync u_core_rst_sync (
-    .clk     (clk_core),
-    .rst_n   (core_sync_rst_n),
-    .d       (hold_n),
-    .q       (core_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_core),
+    .rst_n (core_sync_rst_n),
+    .d     (hold_n),
+    .q     (core_rst_q)
   );
 
   pcr_sync u_axi_rst_sync (
-    .clk     (clk_axi),
-    .rst_n   (axi_sync_rst_n),
-    .d       (hold_n),
-    .q       (axi_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_axi),
+    .rst_n (axi_sync_rst_n),
+    .d     (hold_n),
+    .q     (axi_rst_q)
   );
 
   pcr_sync u_incr_rst_sync (
-    .clk     (clk_axi),
-    .rst_n   (ref_sync_rst_n),
-    .d       (hold_n),
-    .q       (incr_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_axi),
+    .rst_n (ref_sync_rst_n),
+    .d     (hold_n),
+    .q     (incr_rst_q)
   );
 
   // port copies of the core reset
@@ -208,21 +197,17 @@ module pcr_clocking (
   // the pin after placement, so the gate is one cell behind a lightly loaded flop
 
   pcr_sync u_ingress_rst_sync (
-    .clk     (clk_core),
-    .rst_n   (core_sync_rst_n),
-    .d       (hold_n),
-    .q       (ingress_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_core),
+    .rst_n (core_sync_rst_n),
+    .d     (hold_n),
+    .q     (ingress_rst_q)
   );
 
   pcr_sync u_egress_rst_sync (
-    .clk     (clk_core),
-    .rst_n   (core_sync_rst_n),
-    .d       (hold_n),
-    .q       (egress_rst_q),
-    .test_en (scan_en),
-    .test_in (1'b0)
+    .clk   (clk_core),
+    .rst_n (core_sync_rst_n),
+    .d     (hold_n),
+    .q     (egress_rst_q)
   );
 
   assign core_rst_sync_n = core_rst_q | scan_mode;
@@ -240,8 +225,21 @@ module pcr_clocking (
       slice_rst <= {4{~core_rst_sync_n}};
     end
   end
+
   assign axi_rst_sync_n = axi_rst_q | scan_mode;
   assign incr_rst_n = incr_rst_q | scan_mode;
+
+  // registered axi reset
+  // The AXI slave's logic reads this copy, so that a reset asserted between two
+  // edges cannot reach the load enables of TIME_INCR and the divider request,
+  // which the AXI reset keeps. The synchronizer's output gates the handshake
+  // outputs alone.
+
+  always_ff @(posedge clk_axi) begin
+    axi_rst_reg_q <= axi_rst_q;
+  end
+
+  assign axi_rst_reg_n = axi_rst_reg_q | scan_mode;
 
   // spine reset
   // the spine stays in reset for ten core cycles more, until the slices have

@@ -4,7 +4,6 @@ module pcr_pll_ctrl (
   input  logic        sync_rst_n,
   input  logic        clk_axi,
   input  logic        axi_sync_rst_n,
-  input  logic        test_en,
   input  logic        lock,
   output logic        pll_reset,
   output logic [7:0]  fb_div,
@@ -51,39 +50,31 @@ module pcr_pll_ctrl (
   // synchronizers into the reference domain
 
   pcr_sync u_lock_sync (
-    .clk     (clk_ref),
-    .rst_n   (sync_rst_n),
-    .d       (lock),
-    .q       (lock_ref),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_ref),
+    .rst_n (sync_rst_n),
+    .d     (lock),
+    .q     (lock_ref)
   );
 
   pcr_sync u_core_ack_sync (
-    .clk     (clk_ref),
-    .rst_n   (sync_rst_n),
-    .d       (core_running),
-    .q       (core_ack),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_ref),
+    .rst_n (sync_rst_n),
+    .d     (core_running),
+    .q     (core_ack)
   );
 
   pcr_sync u_axi_ack_sync (
-    .clk     (clk_ref),
-    .rst_n   (sync_rst_n),
-    .d       (axi_running),
-    .q       (axi_ack),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_ref),
+    .rst_n (sync_rst_n),
+    .d     (axi_running),
+    .q     (axi_ack)
   );
 
   pcr_sync u_request_sync (
-    .clk     (clk_ref),
-    .rst_n   (sync_rst_n),
-    .d       (div_toggle),
-    .q       (request_ref),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_ref),
+    .rst_n (sync_rst_n),
+    .d     (div_toggle),
+    .q     (request_ref)
   );
 
   // divider requests
@@ -199,21 +190,17 @@ module pcr_pll_ctrl (
   // synchronizers into the axi domain
 
   pcr_sync u_ack_sync (
-    .clk     (clk_axi),
-    .rst_n   (axi_sync_rst_n),
-    .d       (ack_toggle),
-    .q       (div_ack_toggle),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_axi),
+    .rst_n (axi_sync_rst_n),
+    .d     (ack_toggle),
+    .q     (div_ack_toggle)
   );
 
   pcr_sync u_lock_axi_sync (
-    .clk     (clk_axi),
-    .rst_n   (axi_sync_rst_n),
-    .d       (lock),
-    .q       (lock_axi),
-    .test_en (test_en),
-    .test_in (1'b0)
+    .clk   (clk_axi),
+    .rst_n (axi_sync_rst_n),
+    .d     (lock),
+    .q     (lock_axi)
   );
 
 endmodule

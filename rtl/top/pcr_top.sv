@@ -49,6 +49,7 @@ module pcr_top (
   logic ingress_rst_n;
   logic egress_rst_n;
   logic axi_rst_sync_n;
+  logic axi_rst_reg_n;
   logic incr_rst_n;
 
   logic        div_toggle;
@@ -111,6 +112,7 @@ module pcr_top (
     .egress_rst_n    (egress_rst_n),
     .slice_rst       (slice_rst),
     .axi_rst_sync_n  (axi_rst_sync_n),
+    .axi_rst_reg_n   (axi_rst_reg_n),
     .incr_rst_n      (incr_rst_n),
     .div_toggle      (div_toggle),
     .div_write       (div_write),
@@ -128,7 +130,8 @@ module pcr_top (
 
   pcr_axi_regs u_axi_regs (
     .clk            (clk_axi),
-    .rst_n          (axi_rst_sync_n),
+    .rst_n          (axi_rst_reg_n),
+    .port_rst_n     (axi_rst_sync_n),
     .incr_rst_n     (incr_rst_n),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
