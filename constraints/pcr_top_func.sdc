@@ -100,7 +100,10 @@ set_input_delay -clock clk_core 0 [get_ports core_rst_n]
 set_input_delay -clock clk_axi 0 [get_ports axi_rst_n]
 set_input_delay -clock ref_clk 0 [get_ports ref_rst_n]
 
-# the reset pins are asynchronous and reach only synchronizers, so their delay is bounded instead of timed to a clock
+# The reset pins are asserted asynchronously. They reach the asynchronous pins of the synchronizers and reset
+# registers, and through their clear arcs the handshake gates of the ports, the registered copy of the AXI reset and
+# logic in which the same reset clears every register whose value is used after it. No register that a reset keeps
+# loads from them, so their delay is bounded instead of timed to a clock.
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 
 # the synchronizers resolve the release, so removal and hold are not timed from the reset pins

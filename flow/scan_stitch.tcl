@@ -51,9 +51,25 @@ set column_width [expr {int(10.0 * $dbu)}]
 foreach domain $scan_domains {
     set members([lindex $domain 0]) {}
 }
+# the scan input of a chain element: a scan flop's own, or that of the mux in front of a flop without a scan twin
+proc scan_input {block inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        return [$inst findITerm SI]
+    }
+    if {[string match DFFASR* $master]} {
+        set mux [$block findInst "[$inst getName]_scan_mux"]
+        if {$mux ne "NULL"} {
+            return [$mux findITerm A2]
+        }
+    }
+    return NULL
+}
+
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] || [[$inst findITerm SI] getNet] ne "NULL"} {
+    set input [scan_input $block $inst]
+    if {$input eq "NULL" || [$input getNet] ne "NULL"} {
         continue
     }
     if {[llength $scan_domains] == 1} {
@@ -97,6 +113,24 @@ foreach domain $scan_domains {
 }
 if {[llength $chains] != $scan_chains} {
     flow_error "[llength $chains] chains built, $scan_chains wanted"
+}
+
+# a chain that ended on a synchronizer's first stage would carry its metastable value to the scan output, so such a
+# flop changes place with the one before it
+if {[info exists scan_last_excluded]} {
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        lassign [lindex $chains $chain end] domain entries
+        set last [expr {[llength $entries] - 1}]
+        set name [string map {\\ ""} [lindex $entries $last 3]]
+        foreach pattern $scan_last_excluded {
+            if {[string match $pattern $name] && $last > 0} {
+                set entries [lreplace $entries end-1 end [lindex $entries end] [lindex $entries end-1]]
+                lset chains $chain end [list $domain $entries]
+                puts "scan chain $chain: $name moved from the end"
+                break
+            }
+        }
+    }
 }
 
 proc port_net {block name} {
@@ -150,7 +184,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         foreach entry $entries {
             set inst [lindex $entry 4]
-            [$inst findITerm SI] connect $previous
+            [scan_input $block $inst] connect $previous
             set previous [flop_output $block $inst]
             set previous_inst $inst
             puts $report "$chain $domain [$inst getName]"

@@ -73,6 +73,7 @@ module tb_axi_regs;
   pcr_axi_regs u_dut (
     .clk            (clk_axi),
     .rst_n          (axi_rst_n),
+    .port_rst_n     (axi_rst_n),
     .incr_rst_n     (incr_rst_n),
     .axi_awvalid    (awvalid),
     .axi_awready    (awready),

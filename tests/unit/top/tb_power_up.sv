@@ -21,6 +21,7 @@ module tb_power_up;
   logic        egress_rst_n;
   logic [3:0]  slice_rst;
   logic        axi_rst_sync_n;
+  logic        axi_rst_reg_n;
   logic        incr_rst_n;
   logic        div_toggle = 1'b0;
   logic        div_write = 1'b0;
@@ -46,6 +47,7 @@ module tb_power_up;
     .egress_rst_n    (egress_rst_n),
     .slice_rst       (slice_rst),
     .axi_rst_sync_n  (axi_rst_sync_n),
+    .axi_rst_reg_n   (axi_rst_reg_n),
     .incr_rst_n      (incr_rst_n),
     .div_toggle      (div_toggle),
     .div_write       (div_write),

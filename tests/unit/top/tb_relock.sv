@@ -18,6 +18,7 @@ module tb_relock;
   logic        core_rst_sync_n;
   logic        spine_rst_n;
   logic        axi_rst_sync_n;
+  logic        axi_rst_reg_n;
   logic        incr_rst_n;
   logic        div_toggle = 1'b0;
   logic        div_write = 1'b0;
@@ -40,6 +41,7 @@ module tb_relock;
     .core_rst_sync_n (core_rst_sync_n),
     .spine_rst_n     (spine_rst_n),
     .axi_rst_sync_n  (axi_rst_sync_n),
+    .axi_rst_reg_n   (axi_rst_reg_n),
     .incr_rst_n      (incr_rst_n),
     .div_toggle      (div_toggle),
     .div_write       (div_write),
