@@ -107,6 +107,7 @@ MACRO_GDS_pcr_top := $(BUILD)/pcr_slice/final.gds
 FLOW_pcr_slice := flow/pcr_slice.cfg
 FLOW_pcr_top := flow/pcr_top.cfg
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
+FLOORPLAN_SCRIPTS_pcr_top := flow/pll_straps.tcl
 PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/checks.tcl
 GRT_SCRIPTS := flow/load.tcl flow/grt.tcl flow/clock_report.tcl flow/checks.tcl

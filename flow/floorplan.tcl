@@ -185,6 +185,11 @@ foreach row [$block getRows] {
 }
 puts "taps added in gaps between blockages: $added"
 source $flow_dir/pdn.tcl
+
+# M8 bridges from the PLL's supply pins to the nearest M9 straps
+if {[info exists pll_bridges] && $pll_bridges} {
+    source $flow_dir/pll_straps.tcl
+}
 check_supplies {VDD VSS}
 
 # scan flops in place of plain ones; their scan inputs stay open until the chains are stitched
