@@ -45,7 +45,7 @@ $(BUILD)/%/synth/synth.v: $$(RTL_$$*) $$(SDC_$$*) tools/synth.tcl $$(SYNTH_MACRO
 	$(call stage_done,$@,$(synth_settings)); }
 
 # layout stages
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $(FLOORPLAN_SCRIPTS) $$(FLOW_$$*) $$(SDC_$$*) $$(MACRO_LEFS_$$*)
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $(FLOORPLAN_SCRIPTS) $$(FLOORPLAN_SCRIPTS_$$*) $$(FLOW_$$*) $$(SDC_$$*) $$(MACRO_LEFS_$$*)
 	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
 	$(call stage_unchanged,$@,$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$<,$(BUILD)/$*/floorplan.def) || { \
 	$(call layout_env,$*) LIBS="$(STD_LIBS_ss) $(MACRO_LIBS_$*_ss)" NETLIST=$< \
