@@ -59,9 +59,11 @@ Resets
 
 Each domain has its own active-low reset port. It is asserted asynchronously into a two-flop synchronizer of its
 domain, and released through it. The logic uses the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizer flops have an asynchronous reset and a mux in front for scan. The synchronized
-reset also gates the domain's handshake outputs at the ports, so no port accepts or offers a transfer while its logic
-is in reset, even before the first clock edge.
+asynchronous reset. The synchronizer flops have an asynchronous reset, and the layout puts a scan mux in front of each.
+The synchronized reset also gates the domain's handshake outputs at the ports, so no port accepts or offers a transfer
+while its logic is in reset, even before the first clock edge. The AXI slave's logic reads a registered copy of its
+reset, so that an assertion between two edges cannot reach the load enables of TIME_INCR and the divider request,
+which the AXI reset keeps.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +357,11 @@ top's M6 to M7 vias are arrays at a cut pitch of 0.078 µm both ways, which the 
 this grid the top reads 1.51% (VDD) and 1.27% (VSS), the slice 0.60%, and the PLL's pins 0.85%. The runs are
 recorded in Top power grid and bump pitch.
 
-Every flop is on scan. Each slice has four chains and the top four more, one for each domain group, with a lockup
-latch where the AXI and reference registers share a chain. Chains are stitched by placement after global placement,
-no chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer tree. The wheels are clock-gated
-with ``pcr_clock_gate`` (ICGx1, SE from ``scan_en``).
+Every flop is on scan. The 34 flops with an asynchronous set or reset, all at the top, have no scan twin in the kit
+and get a scan mux in front of D when the other flops are swapped. Each slice has four chains and the top four more, one
+for each domain group, with a lockup latch where the AXI and reference registers share a chain. Chains are stitched by
+placement after global placement, no chain ends on a synchronizer's first stage, and ``scan_en`` has its own buffer
+tree. The wheels are clock-gated with ``pcr_clock_gate`` (ICGx1, SE from ``scan_en``).
 
 Spare cells
 -----------

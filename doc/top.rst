@@ -22,7 +22,7 @@ module                    domain   function
 ``pcr_counters``          core     32-bit wrapping event counters
 ``pcr_clock_gate``        any      stop gate on ``ICGx1_ASAP7_75t_R``
 ``pcr_clock_mux``         any      bypass mux on ``AO22x2_ASAP7_75t_R`` and ``INVx2_ASAP7_75t_R``
-``pcr_sync``              any      two flops with asynchronous reset to 0 and a scan mux in front
+``pcr_sync``              any      two flops with asynchronous reset to 0
 ========================= ======== ==================================================================
 
 The kit has no mux cell, so ``pcr_clock_mux`` is an and-or cell with an
@@ -39,6 +39,11 @@ Clocks
 Each PLL output passes its bypass mux first and its stop gate after it. The
 enable synchronizers of the gates are clocked by the mux output, so they run on
 ``scan_clk`` in shift mode and are on the scan chains like every other flop.
+The kit has no scan flop with an asynchronous set or reset, so the layout puts
+a scan mux (an and-or cell with an inverter on the enable) in front of each of
+the 34 such flops: the 28 flops of the 14 ``pcr_sync`` instances, the slice
+reset register ``slice_rst``, ``hold_q`` in the PLL controller and the
+divider request toggle ``div_toggle_q``.
 
 ============= ================================================= ===========
 clock         path                                              period
@@ -60,13 +65,24 @@ and released through it after two edges of the gated domain clock. The logic
 uses the synchronized reset synchronously. In ``scan_mode`` the asynchronous
 inputs and the outputs of all synchronizers are forced inactive.
 
+An asynchronously asserted reset must never reach the load enable of a register
+that it does not clear, because the enable would then fall inside that
+register's setup window. The AXI reset keeps TIME_INCR, the divider request
+toggle and the request's payload, so the AXI slave's logic reads a copy of the
+synchronized AXI reset registered on ``clk_axi`` (``axi_rst_reg_n``), and the
+synchronizer's own output gates only the handshake outputs. The AXI slave
+therefore leaves reset one ``clk_axi`` edge after its handshake outputs are
+released, three edges after the synchronizer's reset pin. The other resets
+reach only their port gates, the asynchronous pins of the reset registers, and
+logic in which they clear every register whose value is used after the reset.
+
 ================== ======== ================================== ============== ==============================================
 synchronized reset domain   reset pin                          data input     used by
 ================== ======== ================================== ============== ==============================================
 reference          ref      ``ref_rst_n``                      high           PLL controller and dividers
 core               core     ``core_rst_n`` and ``ref_rst_n``   hold inverted  time base, slice reset registers, port gates
 spine              core     none, a register                   core reset     ingress, egress, counters
-axi                axi      ``axi_rst_n`` and ``ref_rst_n``    hold inverted  AXI slave, RATE_TIME, port gating
+axi                axi      ``axi_rst_n`` and ``ref_rst_n``    hold inverted  port gating, and registered once the AXI slave and RATE_TIME
 TIME_INCR          axi      ``ref_rst_n``                      hold inverted  TIME_INCR, divider request toggle
 ================== ======== ================================== ============== ==============================================
 

@@ -30,7 +30,7 @@ eco-src: $(ECO_SRC)/patches.txt
 include tools/eco.mk
 
 # ECO_METAL_<level> names scripts of metal-only edits that a level's ECO stage runs after the mapped edits; release
-# 2.1's top ran flow/pll_straps.tcl there, which the top's floorplan now runs on its own grid
+# 2.1's top ran flow/pll_straps.tcl there; the top's floorplan runs it on its own grid
 
 # the ECO's GDS comes from the plain rule, with the ECO's slice in the top
 MACRO_LEFS_pcr_slice_eco := $(MACRO_LEFS_pcr_slice)
