@@ -39,6 +39,9 @@ SETTINGS = [
 
 PASS_THROUGH = ("BUF", "HB", "INV")
 
+# the kit's sequential masters, from its SEQ liberty files
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG")
+
 
 class Report:
     def __init__(self):
@@ -598,7 +601,7 @@ def build_fanout(design, macros):
     return loads, outputs
 
 
-def reach(net, design, loads, outputs, wanted):
+def reach(net, design, loads, outputs, wanted, latches=None):
     # follow buffers and inverters from a net to the scan inputs and block pins that it reaches
     found = []
     seen = set()
@@ -617,9 +620,35 @@ def reach(net, design, loads, outputs, wanted):
             master = design["components"][component]["master"]
             if wanted(component, master, pin):
                 found.append((component, pin))
-            elif (master.startswith(PASS_THROUGH) and pin == "A") or (master.startswith("DLL") and pin == "D"):
+            elif master.startswith(PASS_THROUGH) and pin == "A":
+                queue.extend(outputs.get(component, []))
+            elif master.startswith("DLL") and pin == "D":
+                if latches is not None:
+                    latches.add(component)
                 queue.extend(outputs.get(component, []))
     return found
+
+
+def scan_muxes(design, loads, outputs):
+    # an AO22 in front of a DFFASR flop's D, through any buffers that repair added, takes the chain on its A2
+    muxes = {}
+    for name, component in design["components"].items():
+        if not component["master"].startswith("AO22"):
+            continue
+        queue = list(outputs.get(name, []))
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in loads.get(net, []):
+                master = design["components"].get(load, {}).get("master", "")
+                if master.startswith("DFFASR") and pin == "D":
+                    muxes[name] = load
+                elif master.startswith(("BUF", "HB")) and pin == "A":
+                    queue.extend(outputs.get(load, []))
+    return muxes
 
 
 def check_scan(report, design, macros, settings, targets):
@@ -630,15 +659,19 @@ def check_scan(report, design, macros, settings, targets):
     loads, outputs = build_fanout(design, macros)
     port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
-    plain = [name for name, component in design["components"].items()
-             if component["master"].startswith("DFFH")]
+    sequential = {name: component["master"] for name, component in design["components"].items()
+                  if component["master"].startswith(SEQUENTIAL)}
+    gates = sorted(name for name, master in sequential.items() if master.startswith("ICG"))
+    muxes = scan_muxes(design, loads, outputs)
 
     def scan_input(component, master, pin):
-        return (master.startswith("SDF") and pin == "SI") or (master == "pcr_slice" and pin.startswith("scan_in"))
+        return ((master.startswith("SDF") and pin == "SI") or (component in muxes and pin == "A2")
+                or (master == "pcr_slice" and pin.startswith("scan_in")))
 
     wrong = []
     lengths = []
     on_chain = set()
+    latches = set()
     for chain in range(chains):
         bit = first + chain
         net = port_nets.get(f"{scan_in}[{bit}]")
@@ -648,11 +681,11 @@ def check_scan(report, design, macros, settings, targets):
             if net is None:
                 wrong.append(f"chain {bit} breaks after {length} flops")
                 break
-            found = reach(net, design, loads, outputs, scan_input)
+            found = reach(net, design, loads, outputs, scan_input, latches)
             nexts = [item for item in found if item[0] != "PIN"]
             ends = [item for item in found if item == ("PIN", end)]
             if len(nexts) == 1 and not ends:
-                flop = nexts[0][0]
+                flop = muxes.get(nexts[0][0], nexts[0][0])
                 if flop in on_chain:
                     wrong.append(f"chain {bit} loops at {flop}")
                     break
@@ -669,6 +702,7 @@ def check_scan(report, design, macros, settings, targets):
     missed = sorted(flops - on_chain)
     if missed:
         wrong.append(f"{len(missed)} scan flops on no chain, such as {missed[0]}")
+    plain = sorted(set(sequential) - flops - on_chain - latches - set(gates))
     if plain:
         wrong.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     # the top's chains follow its clock domains, so only the slice's are held to one length
@@ -676,6 +710,7 @@ def check_scan(report, design, macros, settings, targets):
         wrong.append(f"chains of {min(lengths)} to {max(lengths)} flops")
     report.check("scan chains", not wrong and len(lengths) == chains and chains > 0,
                  f"{len(lengths)} of {chains} chains complete, {len(on_chain)} flops, lengths {lengths}"
+                 + (f", {len(gates)} clock gates exempt" if gates else "")
                  + (f", but {wrong[0]}" if wrong else ""))
 
     if "slices" in targets:
