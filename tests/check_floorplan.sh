@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the floorplan check on a clean case and on two broken ones, whose failures must be exactly the recorded ones.
+# Runs the floorplan check on a clean case and on three broken ones, whose failures must be exactly the recorded ones.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -20,7 +20,7 @@ if ! check good > /dev/null; then
     status=1
 fi
 
-for broken in bad crowded; do
+for broken in bad crowded async; do
     output=$(check $broken)
     code=$?
     if [ $code -ne 1 ]; then

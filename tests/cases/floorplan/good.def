@@ -5,7 +5,7 @@ DESIGN pcr_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 50000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 700 BY 176 STEP 54 270 ;
-COMPONENTS 7 ;
+COMPONENTS 13 ;
     - u_bank0 fakeram7_256x32 + FIXED ( 2160 3240 ) FN ;
     - u_bank1 fakeram7_256x32 + FIXED ( 17540 3240 ) N ;
     - in_buf BUFx2_ASAP7_75t_R + PLACED ( 36000 20250 ) N ;
@@ -13,6 +13,12 @@ COMPONENTS 7 ;
     - flop1 SDFHx1_ASAP7_75t_R + PLACED ( 33000 21060 ) N ;
     - out_buf BUFx2_ASAP7_75t_R + PLACED ( 36000 21060 ) N ;
     - tap0 TAPCELL_ASAP7_75t_R + PLACED ( 30000 20250 ) N ;
+    - gate0 ICGx1_ASAP7_75t_R + PLACED ( 30000 21870 ) N ;
+    - tie_hi TIEHIx1_ASAP7_75t_R + PLACED ( 32000 21870 ) N ;
+    - sync0_scan_enable_n INVx1_ASAP7_75t_R + PLACED ( 33000 21870 ) N ;
+    - sync0_scan_mux AO22x1_ASAP7_75t_R + PLACED ( 34000 21870 ) N ;
+    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 36000 21870 ) N ;
+    - sync0 DFFASRHQNx1_ASAP7_75t_R + PLACED ( 33000 22140 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -35,13 +41,19 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M6 288 + SHAPE STRIPE ( 30000 0 ) ( 30000 50000 ) ;
 END SPECIALNETS
-NETS 7 ;
-    - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) + USE CLOCK ;
-    - scan_en ( PIN scan_en ) ( flop0 SE ) ( flop1 SE ) + USE SIGNAL ;
+NETS 14 ;
+    - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) ( gate0 CLK ) + USE CLOCK ;
+    - gclk ( gate0 GCLK ) ( sync0 CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( flop0 SE ) ( flop1 SE ) ( gate0 SE ) ( sync0_scan_mux A1 ) ( sync0_scan_enable_n A ) + USE SIGNAL ;
+    - sync0_scan_enable_n ( sync0_scan_enable_n Y ) ( sync0_scan_mux B1 ) + USE SIGNAL ;
+    - high ( tie_hi H ) ( sync0 SETN ) ( sync0 RESETN ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( in_buf A ) + USE SIGNAL ;
     - scan_head ( in_buf Y ) ( flop0 SI ) + USE SIGNAL ;
-    - q0 ( flop0 QN ) ( flop1 SI ) ( flop1 D ) + USE SIGNAL ;
-    - q1 ( flop1 QN ) ( out_buf A ) ( flop0 D ) + USE SIGNAL ;
+    - q0 ( flop0 QN ) ( flop1 SI ) ( flop1 D ) ( sync0_scan_mux B2 ) + USE SIGNAL ;
+    - q1 ( flop1 QN ) ( sync0_scan_mux A2 ) ( flop0 D ) ( gate0 ENA ) + USE SIGNAL ;
+    - sync0_scan_d ( sync0_scan_mux Y ) ( hold1 A ) + USE SIGNAL ;
+    - sync0_d ( hold1 Y ) ( sync0 D ) + USE SIGNAL ;
+    - q2 ( sync0 QN ) ( out_buf A ) + USE SIGNAL ;
     - scan_out[0] ( out_buf Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
