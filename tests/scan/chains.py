@@ -13,6 +13,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 BIT = re.compile(r"^(.+)\[(\d+)\]$")
 RANGE = re.compile(r"^(.+)\[(\d+):(\d+)\]$")
 CONSTANT = re.compile(r"^\d*'[bhd][0-9a-fA-FxXzZ_]+$")
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG")
 
 # cycles shifted beyond the longest chain, enough to place a longer chain and compare the tail of every one
 MARGIN = 160
@@ -198,8 +199,9 @@ class Level:
     # walk back from scan_out[bit] to a scan_in bit, and give the flops in shift order
     def trace(self, bit, scan_in, scan_out):
         net = f"{scan_out}[{bit}]"
-        flops, latches, inverters, length, inverted = [], 0, 0, 0, False
+        flops, latches, inverters, length, inverted = [], [], 0, 0, False
         passes = []
+        muxed = None
         for _ in range(200000):
             while net in self.module.aliases:
                 net = self.module.aliases[net]
@@ -210,20 +212,23 @@ class Level:
                 return dict(source=int(match.group(2)), flops=flops, latches=latches, inverters=inverters,
                             length=length, inverted=inverted, blocks=passes)
             if net not in self.drivers:
-                return dict(error=f"net {net} has no driver", flops=flops)
+                return dict(error=f"net {net} has no driver", flops=flops, latches=latches)
             if net in self.contended:
-                return dict(error=f"net {net} has more than one driver", flops=flops)
+                return dict(error=f"net {net} has more than one driver", flops=flops, latches=latches)
             instance, pin = self.drivers[net]
             cell = self.module.instances[instance][0]
             base = FLAVOUR.sub("", cell)
+            if muxed and not (base.startswith(("BUF", "HB", "INV", "CKINV", "AO22")) and pin == "Y"):
+                return dict(error=f"{muxed} has no scan mux at its D", flops=flops, latches=latches)
             if cell in self.blocks:
                 match = BIT.match(pin)
                 block = self.blocks[cell]
                 if not match or match.group(1) != scan_out or int(match.group(2)) not in block["chains"]:
-                    return dict(error=f"chain passes through {instance} pin {pin}", flops=flops)
+                    return dict(error=f"chain passes through {instance} pin {pin}", flops=flops, latches=latches)
                 chain = block["chains"][int(match.group(2))]
                 if chain["length"] is None:
-                    return dict(error=f"{instance} chain {match.group(2)} has no known length", flops=flops)
+                    return dict(error=f"{instance} chain {match.group(2)} has no known length", flops=flops,
+                                latches=latches)
                 length += chain["length"]
                 inverted ^= chain["inverted"]
                 passes.append((instance, cell, int(match.group(2))))
@@ -235,16 +240,27 @@ class Level:
                 inverted = not inverted
                 net = self.pin_net(instance, "A")
             elif base.startswith(("DLL", "DHL")) and pin == "Q":
-                latches += 1
+                latches.append(instance)
                 net = self.pin_net(instance, "D")
             elif base.startswith("SDFH") and pin == "QN":
                 flops.append(instance)
                 length += 1
                 inverted = not inverted
                 net = self.pin_net(instance, "SI")
+            # a flop with asynchronous set and reset has no scan twin, so an AO22 in front of its D takes the chain
+            # on A2 while the scan enable is high
+            elif base.startswith("DFFASR") and pin == "QN":
+                flops.append(instance)
+                length += 1
+                inverted = not inverted
+                muxed = instance
+                net = self.pin_net(instance, "D")
+            elif base.startswith("AO22") and pin == "Y" and muxed:
+                muxed = None
+                net = self.pin_net(instance, "A2")
             else:
-                return dict(error=f"chain passes through {cell} {instance} pin {pin}", flops=flops)
-        return dict(error="chain does not end", flops=flops)
+                return dict(error=f"chain passes through {cell} {instance} pin {pin}", flops=flops, latches=latches)
+        return dict(error="chain does not end", flops=flops, latches=latches)
 
 
 def cell_outputs(models):
@@ -276,14 +292,14 @@ def analyse(netlist, top, report, offset, outputs, blocks, scan_in, scan_out):
         local = bit - offset
         listed = report_chains.get(local) if local >= 0 else None
         entry = dict(bit=bit)
+        chained.update(traced["flops"])
+        chained.update(traced["latches"])
         if "error" in traced:
             findings.append(f"scan_out[{bit}]: {traced['error']}")
-            chained.update(traced["flops"])
             entry.update(traced=None, inverted=None)
         else:
-            chained.update(traced["flops"])
             entry.update(traced=traced["length"], inverted=traced["inverted"], source=traced["source"],
-                         latches=traced["latches"], inverters=traced["inverters"],
+                         latches=len(traced["latches"]), inverters=traced["inverters"],
                          blocks=[f"{instance} chain {chain}" for instance, _, chain in traced["blocks"]])
             if traced["source"] != bit:
                 findings.append(f"scan_out[{bit}] is reached from scan_in[{traced['source']}]")
@@ -311,10 +327,17 @@ def analyse(netlist, top, report, offset, outputs, blocks, scan_in, scan_out):
             entry["inverted"] = entry["expected"] % 2 == 1
         chains[bit] = entry
 
-    scan_flops = [name for name, (cell, _) in module.instances.items() if FLAVOUR.sub("", cell).startswith("SDF")]
+    masters = {name: FLAVOUR.sub("", cell) for name, (cell, _) in module.instances.items()}
+    scan_flops = [name for name, base in masters.items() if base.startswith("SDF")]
     unchained = [name for name in scan_flops if name not in chained]
     if unchained:
         findings.append(f"{len(unchained)} scan flops are on no chain, the first {unchained[0]}")
+    # clock gates stay off the chains
+    plain = [name for name, base in masters.items()
+             if base.startswith(SEQUENTIAL) and not base.startswith(("SDF", "ICG")) and name not in chained]
+    if plain:
+        findings.append(f"{len(plain)} flops without scan are on no chain, the first {plain[0]}")
+    scan_flops += [name for name in chained if masters.get(name, "").startswith("DFFASR")]
     for local in sorted(report_chains):
         if local + offset not in chains:
             findings.append(f"report chain {local} has no port scan_out[{local + offset}]")
