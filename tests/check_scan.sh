@@ -25,7 +25,7 @@ for clean in good top; do
     fi
 done
 
-for broken in broken short swapped top_crossed; do
+for broken in broken short swapped top_crossed top_async; do
     output=$(check $broken)
     if [ $? -eq 0 ]; then
         echo "FAIL  $broken passes"

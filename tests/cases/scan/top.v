@@ -44,12 +44,16 @@ module pcr_top (ref_clk, scan_clk, core_rst_n, axi_rst_n, ref_rst_n, scan_mode, 
  wire i2_0;
  wire q16_0, q16_1;
  wire q17_0, q17_0_n, q17_0_p, q17_1, q17_2;
- wire q18_0;
+ wire q18_0, q18_1, q18_1_d, q18_1_m;
+ wire high;
+ wire \u_reset_sync/stage[1]$_DFFSR_PNN__scan_enable_n ;
  wire q19_0, q19_1, q19_1_l, q19_2;
 
  TIELOx1_ASAP7_75t_R tie (.L(low));
+ TIEHIx1_ASAP7_75t_R tie_high (.H(high));
  BUFx4_ASAP7_75t_R clock_buffer (.A(scan_clk), .Y(clk));
  assign clk_core_out = clk;
+ ICGx1_ASAP7_75t_R axi_clock_gate (.CLK(clk), .ENA(low), .SE(scan_en), .GCLK(clk_axi_out));
 
  pcr_slice u_slice0 (.clk(clk), .rst(low), .scan_en(scan_en), .scan_in(scan_in[3:0]), .scan_out(scan_out[3:0]));
  pcr_slice u_slice1 (.clk(clk), .rst(low), .scan_en(scan_en), .scan_in({scan_in[7], scan_in[6], scan_in[5], scan_in[4]}),
@@ -76,7 +80,14 @@ module pcr_top (ref_clk, scan_clk, core_rst_n, axi_rst_n, ref_rst_n, scan_mode, 
  BUFx2_ASAP7_75t_R scan_out_buffer_17 (.A(q17_2), .Y(scan_out[17]));
 
  SDFHx1_ASAP7_75t_L core_3 (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[18]), .QN(q18_0));
- BUFx2_ASAP7_75t_R scan_out_buffer_18 (.A(q18_0), .Y(scan_out[18]));
+ INVx1_ASAP7_75t_R \u_reset_sync/stage[1]$_DFFSR_PNN__scan_enable_n  (.A(scan_en),
+    .Y(\u_reset_sync/stage[1]$_DFFSR_PNN__scan_enable_n ));
+ AO22x1_ASAP7_75t_R \u_reset_sync/stage[1]$_DFFSR_PNN__scan_mux  (.A1(scan_en), .A2(q18_0),
+    .B1(\u_reset_sync/stage[1]$_DFFSR_PNN__scan_enable_n ), .B2(low), .Y(q18_1_m));
+ BUFx2_ASAP7_75t_SL hold_buffer_18 (.A(q18_1_m), .Y(q18_1_d));
+ DFFASRHQNx1_ASAP7_75t_R \u_reset_sync/stage[1]$_DFFSR_PNN_  (.CLK(clk), .D(q18_1_d), .RESETN(high), .SETN(high),
+    .QN(q18_1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_18 (.A(q18_1), .Y(scan_out[18]));
 
  SDFHx1_ASAP7_75t_R axi_0 (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[19]), .QN(q19_0));
  SDFHx1_ASAP7_75t_R axi_1 (.CLK(clk), .D(low), .SE(scan_en), .SI(q19_0), .QN(q19_1));
