@@ -302,7 +302,8 @@ def check_flops(report, netlist, found, settings):
                 if netlist.driver.get(netlist.net_of.get((name, "SI"))) is None:
                     faults.append(f"{name}/SI is on no chain")
                 ends = netlist.scan_reach(netlist.net_of.get((name, "QN")))
-                scan = [end for end in ends if (netlist.master(end[0]).startswith("SDF") and end[1] == "SI") or end[0] == "PIN"]
+                scan = [end for end in ends if (netlist.master(end[0]).startswith("SDF") and end[1] == "SI") or end[0] == "PIN"
+                        or (plain(end[0]).endswith("_scan_mux") and end[1] == "A2")]
                 if not ends:
                     faults.append(f"{name}/QN feeds nothing")
                 elif len(scan) != len(ends):
