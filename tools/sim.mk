@@ -74,3 +74,21 @@ $(RESET_X_TARGETS): reset-x-%:
 	echo "simulation: exit $$status after $$(( $$(date +%s) - start )) s, log $(SIM_DIR)/reset_x_$*/sim.log"; \
 	[ $$status -eq 0 ] && grep -q '^control outputs: [0-9]* known, 0 unknown$$' $(SIM_DIR)/reset_x_$*/sim.log || \
 		{ echo "FAIL  reset-x-$*"; exit 1; }
+
+# the top's RTL from the folder AXI_EDGE_RTL, as the design lists it, with the PLL's model for its empty shell
+AXI_EDGE_RTL ?= rtl
+AXI_EDGE_DIR := $(SIM_DIR)/axi_reset_edge
+AXI_EDGE_SOURCES = $(patsubst rtl/%,$(AXI_EDGE_RTL)/%,$(filter-out rtl/top/pcr_pll.sv,\
+	$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pcr_top.json"))["files"]))')))
+.PHONY: axi-reset-edge
+
+axi-reset-edge:
+	@$(call sim_inputs,$(CELL_MODELS) $(CELL_EMPTY_MODELS) $(MEMORY_MODELS) $(PLL_MODEL) $(AXI_EDGE_SOURCES))
+	@rm -rf $(AXI_EDGE_DIR)
+	@mkdir -p $(AXI_EDGE_DIR)
+	@start=$$(date +%s); \
+	timeout $(SIM_TIMEOUT) $(call poppy_sim,axi_reset_edge_tb) $(CELL_MODELS) $(CELL_EMPTY_MODELS) $(MEMORY_MODELS) \
+		$(PLL_MODEL) $(AXI_EDGE_SOURCES) tests/reset/axi_reset_edge_tb.sv > $(AXI_EDGE_DIR)/sim.log 2>&1; \
+	status=$$?; grep -v '^warning: ce_in' $(AXI_EDGE_DIR)/sim.log; \
+	echo "simulation: exit $$status after $$(( $$(date +%s) - start )) s, log $(AXI_EDGE_DIR)/sim.log"; \
+	[ $$status -eq 0 ] && grep -q '^PASS  ' $(AXI_EDGE_DIR)/sim.log || { echo "FAIL  axi-reset-edge"; exit 1; }
