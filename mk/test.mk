@@ -40,11 +40,13 @@ test:
 	echo "make test: $$passed passed, $$missed listed misses, $$failed failed"; [ $$failed -eq 0 ]
 
 # a pattern rule would never be tried for these phony targets, so the rule is a static one
-# the function checks judge the main line's sources in rtl/ and tb/; the slice's group also elaborates COARSE_SLOTS
+# the function checks judge the main line's sources in rtl/ and tb/; the slice's group also elaborates COARSE_SLOTS,
+# and the top's group runs the AXI reset at the slave's commit and issue edges
 $(addprefix test-function-,$(LEVELS)): test-function-%:
 	@$(call test_step,function-$*,signoff run signoff/$*$(CONFIG_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(TEST_THREADS_$*) --out $(TEST_DIR)/signoff_$*)
 	@$(if $(filter pcr_slice,$*),$(call test_step,unit-slice-front,UNIT_BUILD=$(TEST_DIR)/unit_slice_front UNIT_THREADS=$(TEST_THREADS_$*) tests/unit/slice_front/run.sh))
 	@$(if $(filter pcr_slice,$*),$(call test_step,coarse-slots-check,tests/check_coarse_slots.sh))
+	@$(if $(filter pcr_top,$*),$(call test_step,axi-reset-edge-check,tests/check_axi_reset_edge.sh))
 	@date +%s > $(TEST_DIR)/$@.end
 
 test-layout-pcr_slice:
