@@ -29,7 +29,7 @@ stage_unchanged = $(PYTHON) flow/stamp.py check $(1) --settings '$(2)' --outputs
 stage_done = $(PYTHON) flow/stamp.py write $(1) --settings '$(2)' --inputs $^
 
 # synthesis
-synth_settings = THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+synth_settings = THREADS=$(THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT_$*),$(SYNTH_EFFORT)) \
 	STD_LIBS="$(STD_LIBS_ss)" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
 	LEF_FILES="$(TECH_LEF) $(SC_LEFS)" SET_RC=$(SET_RC) DONT_USE="$(DONT_USE)" \
 	BLACKBOXES="$(BLACKBOXES_$*)" RTL_FILES="$(RTL_$*)" SDC=$(SDC_$*) SDC_READ_DIR=$(SDC_READ_DIR)
