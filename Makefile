@@ -45,6 +45,10 @@ STD_LIBS_ff := $(call std_libs,FF)
 DONT_USE := DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 LAYOUT_DONT_USE := DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*
 
+# the slice's synthesis takes the higher effort, whose smaller netlist starts the slice inside the plan's utilization
+# window on the kept outline
+SYNTH_EFFORT_pcr_slice := high
+
 # rtl
 LIB_RTL := $(wildcard rtl/lib/*.sv)
 SLICE_RTL := $(wildcard rtl/slice/*.sv)
