@@ -178,3 +178,16 @@ proc read_stage_constraints {} {
     set_propagated_clock [all_clocks]
     set_mode func
 }
+
+# the functional constraints hold the scan enable at 0, so its tree carries no slew in any repair or report; the
+# constant is lifted while the body runs, with the functional mode current
+proc with_scan_enable_free {port body} {
+    set pins [get_ports $port]
+    unset_case_analysis $pins
+    set status [catch {uplevel 1 $body} result]
+    set_case_analysis 0 $pins
+    if {$status} {
+        error $result
+    }
+    return $result
+}

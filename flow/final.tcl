@@ -22,7 +22,9 @@ foreach corner {ss ff} {
     report_checks -corner $corner -path_delay min -group_path_count 20 -format full -fields {slew} -digits 1 > $reports/final_hold_$corner.rpt
 }
 report_clock_skew -digits 1 > $reports/final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+with_scan_enable_free $scan_enable {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+}
 source $flow_dir/clock_report.tcl
 write_summary $reports/final.rpt clk_core {ss ff}
 if {[info exists clock_report_clocks]} {

@@ -37,6 +37,19 @@ if {[run_hook routed_repair] eq ""} {
 }
 check_router_markers $reports/route_drc.rpt
 
+# the scan enable's tree, which the repairs above could not see and may have sized down for area, is repaired for
+# slew on extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+with_scan_enable_free $scan_enable {
+    report_check_types -max_slew -violators > $reports/route_scan_enable_before.rpt
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    detailed_placement
+    global_route -end_incremental
+}
+detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+check_router_markers $reports/route_drc.rpt
+
 # fillers close every row for the wells and rails
 filler_placement $filler_cells
 global_connect
