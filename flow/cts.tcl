@@ -234,6 +234,11 @@ if {[info exists clock_delay_lines]} {
     }
 }
 
+# clock buffers switch the largest currents, so none is left at a rail's dead end far from the strap that feeds it
+if {[info exists rail_feed_layer]} {
+    source $flow_dir/rail_feeds.tcl
+}
+
 detailed_placement
 global_connect
 
