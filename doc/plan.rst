@@ -19,11 +19,11 @@ Clocks and modes
      - Period
      - Registers
    * - ``clk_core``
-     - PLL output, stop gate, core bypass mux
+     - PLL output, core bypass mux, stop gate
      - 1.111 ns
      - Slices, time base, ingress, egress, counters
    * - ``clk_axi``
-     - PLL divide-by-two output, stop gate, AXI bypass mux
+     - PLL divide-by-two output, AXI bypass mux, stop gate
      - 2.222 ns
      - AXI4-Lite slave and register file
    * - ``ref_clk``
@@ -48,11 +48,11 @@ the clocks at the block's own port registers. Balancing the forwarded clocks to 
 clock-tree work.
 
 The PLL (40 × 30 µm, a black box from the clocking team) makes 900 MHz from the 100 MHz reference with a feedback
-divider of 18 and an output divider of 2. It samples its dividers only while in reset and holds both outputs low
-while unlocked, but it does not promise that an output stops between pulses when its reset is asserted. Each output
-therefore passes a latch-based clock gate before its bypass mux. The reference domain closes both gates through a
-request and acknowledge handshake before it resets the PLL, and opens them again after lock, so that no flop sees a
-shortened pulse and the core and AXI state survives a relock.
+divider of 18 and an output divider of 2. It samples its dividers only while in reset and holds both outputs low while
+unlocked, but it does not promise that an output stops between pulses when its reset is asserted. Each output passes
+its bypass mux and then a latch-based clock gate. The reference domain closes both gates through a request and
+acknowledge handshake before it resets the PLL, and opens them again after lock, so that no flop sees a shortened
+pulse and the core and AXI state survives a relock.
 
 Resets
 ------
