@@ -159,10 +159,12 @@ in front of it are full.
 Half M starts to migrate in a cycle A of the slice's back end (every other cycle) once ``now`` has reached the start
 of half M - 1 and every descriptor of half M - 2 has been released, under the conditions given to the cycle under
 Migration start below. From then on the slice moves at least one entry of record M every four core cycles, whatever
-the egress and the release do, and finishes a record of *n* entries within 4\ *n* + 4 cycles of the start. Migration
-is therefore late only when that time runs past the start of half M.
+the egress and the release do, and finishes a record of *n* entries within 4\ *n* + 4 cycles of the start, except
+while its walker waits for a link write queue (section Migration start). Migration is therefore late only when that
+time and such waits run past the start of half M.
 
 .. list-table:: Largest record that is certain to migrate in time, with the start at the beginning of half M - 1
+   and no wait for a link write queue
    :header-rows: 1
 
    * - TIME_INCR
@@ -216,7 +218,8 @@ A slot closes in the first cycle A from the ``rel_valid`` cycle of its last entr
 frame before has left the free pool's staging register. That register keeps a pointer past the cycle B only while the
 pointer's bank refills its recycled-pointer buffer in that cycle, or has four recycled pointers waiting while a link
 is written or its link write queue holds two entries or more (slice document, Memories and formats). The ports do not
-show this. A record is empty in cycle *t* when no descriptor bound for it has been in stage 1 by cycle *t* - 2.
+show this. The close therefore waits as a following release does, for at most 261 cycles A (section Release
+timing). A record is empty in cycle *t* when no descriptor bound for it has been in stage 1 by cycle *t* - 2.
 
 The insertion of a descriptor follows a fixed schedule. The slice issues it in a cycle A, *i*, which the slice front
 end document gives (Operations and frames), with ``late`` high in cycle *i* when the ``now`` given in cycle *i* - 2
@@ -224,17 +227,23 @@ lies in half M or later, M taken in cycle *i* - 1. Its ``ins_credit`` is in cycl
 from the ``now`` given in cycle *i* + 5 and the ``L`` of the M of that cycle. Stage 0 is in cycle *i* + 9, a cycle
 B, or in the cycle B after the stage 0 of the descriptor before if that is later. It comes later still only while a
 link write queue holds two entries or more, or the allocator has no free pointer, which the ports do not show
-either. Stage 1 follows in the next
-cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore has its
-``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its departure
-lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later. The cursor
-is the slot of the ``now`` given two cycles before stage 0, but no later than the last slot of half M - 1.
+either. A queue holds stage 0 back only while a migration is under way or in the frame after its end, for at most
+two frames for each entry that the walker moves meanwhile and two frames more (2,050 frames at most). Stage 1
+follows in the next cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore
+has its ``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its
+departure lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later.
+The cursor is the slot of the ``now`` given two cycles before stage 0, but no later than the last slot of half M - 1.
 
-A start of an empty record takes only cycle *t*, and M has its new value from cycle *t* + 1. The ports show such a start
-only through what it does to later descriptors and starts. For a record with entries the walker's first step is in
-cycle *t* + 2, and the first ``evt_migrate`` pulse of the record is in cycle *t* + 6. It is in cycle *t* + 8 when the
-release reads a head in cycle *t* + 2, which happens only while a slot found by a search of the fine wheel waits for
-its head read, and at most once for a start. The step also waits while a link write queue holds two entries or more.
+A start of an empty record takes only cycle *t*, and M has its new value from cycle *t* + 1. For a record with
+entries, M has its new value from the cycle before the ``evt_migrate`` pulse of the record's last entry. The ports
+show an empty start only through what it does to later descriptors and starts. For a record with entries the
+walker's first step is in cycle *t* + 2, and the first ``evt_migrate`` pulse of the record is in cycle *t* + 6. It is
+in cycle *t* + 8 when the release reads a head in cycle *t* + 2, which happens only while a slot found by a search of
+the fine wheel waits for its head read, and at most once for a start. The step also waits while a link write queue
+holds two entries or more. That wait has no bound. An insertion that appends behind an entry of one bank in every
+frame, while the release fetches entries of that bank, keeps that bank's queue at two entries in every cycle A for as
+long as such traffic goes on (for example one unpaced flow while ``now`` stands still and the other three banks have
+no free pointer).
 
 The four conditions cover every case that the ports can set up, as follows:
 
@@ -559,12 +568,13 @@ on ``rel_valid`` in cycle *r* only when all of the following hold:
 * The slice held a release credit in cycle *r* - 1. It starts with 8 after ``rst``, uses one for each release and
   gets one back for each ``rel_credit`` pulse, counted from the second cycle after the pulse is driven, so a
   release waiting only for a credit is on ``rel_valid`` 3 cycles after the pulse.
-* The previous release was on ``rel_valid`` at least two cycles earlier, except that the first two releases after
-  a pause can be one cycle apart.
+* A release on ``rel_valid`` in a cycle A may be followed by one in the next cycle. Other releases are at least two
+  cycles apart.
 
 Within these bounds the cycle depends on how the slice reaches the descriptor. With the previous release in cycle
 *r*\ :sub:`0`, the next descriptor due and a credit held, it is on ``rel_valid`` in the cycle below. The same cycles
 hold while a coarse half-list migrates into the fine wheel (Fansipan-PCR slice, section Release during a migration).
+While migration is late, no descriptor of half M is released until record M has finished migrating.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +583,8 @@ hold while a coarse half-list migrates into the fine wheel (Fansipan-PCR slice, 
      - On ``rel_valid``
    * - First of a slot, under the rules below
      - *d* + 2
-   * - Next of the same slot, or first of a slot that the slice had read ahead
+   * - Next of the same slot, or first of a slot that the slice had read ahead, when that entry was linked three
+       cycles or more before *r*\ :sub:`0` (its ``evt_insert`` in *r*\ :sub:`0` - 1 or earlier)
      - *r*\ :sub:`0` + 2
    * - First of the next nonempty slot, read ahead while the previous slot was released
      - *r*\ :sub:`0` + 6
@@ -581,16 +592,23 @@ hold while a coarse half-list migrates into the fine wheel (Fansipan-PCR slice, 
      - *r*\ :sub:`0` + 12 or *r*\ :sub:`0` + 14, and later by 3 cycles, rounded up to an even interval, for each
        search cut short by a migration start or by a descriptor that opens a slot at or before the one found
 
-Slots that hold many descriptors therefore leave at one every two cycles, which is the sustained rate of a slice. A
-train of one-entry slots in a row that the slice has read ahead leaves at the same rate. One-entry slots with empty
-slots between them leave one every 14 cycles once the slice has had to search for one of them, and after a long egress
+Each cycle is later by a frame for every cycle A in which the pointer freed by the previous release still waits for
+its pool, which the ports do not show. The pointer waits in at most three such cycles, except during or just after a
+migration that moves entries of its own bank one after another. Such a migration can hold it for a cycle A per
+entry, and no wait lasts more than 261 cycles A, because a bank has 256 pointers. After a release in a cycle A every
+cycle counted from *r*\ :sub:`0` is one earlier, and the second row then needs its entry linked five cycles or more
+before *r*\ :sub:`0`.
+
+Slots that hold many descriptors leave at one every two cycles, which is the sustained rate of a slice. A train of
+one-entry slots in a row that the slice has read ahead leaves at the same rate. One-entry slots with empty slots
+between them leave one every 14 cycles once the slice has had to search for one of them, and after a long egress
 stall, when the slice has read ahead, at 2.3 cycles a descriptor (slice bench, ``basic`` run).
 
 The first descriptor of a slot is on ``rel_valid`` in *d* + 2 when all of the following hold:
 
 * Its ``evt_insert`` was in *d* - 3 or earlier.
 * The previous release and the last cycle without a release credit lie before *d* - 16.
-* No other descriptor waiting in the slice departs before the end of the slot.
+* No descriptor of another slot that departs before the end of this slot waits in the slice.
 * A descriptor that came through the coarse wheel needs 512 cycles in the second rule instead of 16, and ``now`` must
   have entered the half before the slot's own half by *d* - 512.
 

@@ -276,20 +276,21 @@ past the start of half M, which makes ``pcr_slice_in`` issue no descriptors.
 The walker and the release share the tail read of cycle B, which is requested in cycle A. The release has the port
 when it reads a head, but the walker notes a refusal (``mig_refused``), and in the next frame the lookahead leaves the
 port to it. A head read for a slot found by a full search is not held back, but it follows a search of its own, so the
-frame after it is the walker's again. A started migration therefore moves at least one entry every
-two frames, whatever the release does. Its first step is requested in the cycle A after the start, and the record is
-cleared in the cycle A in which its last entry is appended, so a record of *n* entries is finished within
-4\ *n* + 4 cycles of the start. With one-entry slots due and the release free to run, the release would otherwise
+frame after it is the walker's again. A started migration therefore moves at least one entry every two frames,
+whatever the release does with the port, except while a step waits for a link write queue (Fansipan-PCR interface,
+section Migration start). Its first step is requested in the cycle A after the start, and the record is cleared in
+the cycle A in which its last entry is appended, so a record of *n* entries is finished within 4\ *n* + 4 cycles of
+the start, apart from such waits. With one-entry slots due and the release free to run, the release would otherwise
 take the port in every frame until it has caught up.
 
 The window for a half is 8,192 ns (7,373 cycles). The largest half-list is 1,024 entries, which takes 4,100 cycles at
-the worst-case rate, so a migration ends in time when it starts within 3,273 cycles (3.6 µs) of ``now`` reaching
-half M - 1. A later start comes from a release that has been held back while half M - 2 was due, or from descriptors that
-took their ``now`` before the boundary and are placed in half M - 2 (the start then waits for their release). The
-first entry of an empty record M holds the start back by one frame, because the start would otherwise complete the
-record as empty and move M past it while the entry is written. Any other insertion carries on beside the migration.
-An append to record M in stage 1 at the start is taken up by the walker like any later append, and one to a fine
-slot of another half touches neither the slots of half M - 2 nor the record.
+the worst-case rate, so a migration ends in time when it starts within 3,273 cycles (3.6 µs) of ``now`` reaching half
+M - 1 and no step waits for a link write queue. A later start comes from a release that has been held back while half
+M - 2 was due, or from descriptors that took their ``now`` before the boundary and are placed in half M - 2 (the start
+then waits for their release). The first entry of an empty record M holds the start back by one frame, because the
+start would otherwise complete the record as empty and move M past it while the entry is written. Any other insertion
+carries on beside the migration. An append to record M in stage 1 at the start is taken up by the walker like any
+later append, and one to a fine slot of another half touches neither the slots of half M - 2 nor the record.
 
 Release
 -------
