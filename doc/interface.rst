@@ -108,6 +108,9 @@ descriptor per cycle while no slice is offered more than one every two cycles on
 every two cycles falls 2 cycles behind in every 64th scrub period in a row whose first 507 frames all carry
 descriptors of one flow-state bank, that is 2 cycles in 65,536 at most (section Slice ports).
 
+A slice holds at most 1,024 descriptors in its wheels. While all are in use, its insertion waits for a release, the
+queues in front of it fill and ``ingress_ready`` falls, which holds the descriptors of every slice.
+
 .. list-table:: Descriptor
    :header-rows: 1
 
@@ -296,15 +299,17 @@ A rate is set in two writes: RATE_TIME stages the per-byte time, and the write t
 commits it. The write response of RATE_FLOW is returned only once the operation has entered the slice's flow-state
 pipeline. From then on the pipeline's forwarding makes every later operation on that flow see the new rate.
 
-The response comes at a fixed time, which is also the delay with which a rate change reaches the traffic. Core
-cycles are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice starts at most one
-operation in every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which
-``ingress_ready`` is high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame
-in cycle *R* - 3 + 2\ *k* for every *k* ≥ 0. Call period *j* full when every frame from cycle *R* - 3 + 1,024\ *j* to
-cycle *R* - 3 + 1,024\ *j* + 1,013 carried a descriptor or rate write of one and the same flow-state bank. The frame
-that starts in cycle *R* - 3 + 1,024\ *j* + 1,014 belongs to the scrub when period *j* is the 64th, 128th or any
-multiple of 64 in a run of full periods in a row (Slice ports, sustained rate), and is an ordinary frame otherwise. A RATE_FLOW write whose address and data have both been taken by the edge that starts cycle *w* is then
-handled as follows:
+The response comes at a fixed time, which is also the delay with which a rate change reaches the traffic. Core cycles
+are numbered here by the rising edge of ``clk_core_out`` that starts them. A slice starts at most one operation in
+every frame of two cycles. After a core or reference reset, let *R* be the first cycle in which ``ingress_ready`` is
+high (cycle 271 after a core reset, counted as in Clocks and resets). Every slice starts a frame in cycle *R* - 3 +
+2\ *k* for every *k* ≥ 0, and scrub period *j* in cycle *R* - 3 + 1,024\ *j*. At the slice ports scrub period *j*
+starts in cycle *c* + 265 + 1,024\ *j*, *c* being the first cycle in which ``rst`` is given low. Call period *j* full
+when every frame from cycle *R* - 3 + 1,024\ *j* to cycle *R* - 3 + 1,024\ *j* + 1,013 carried a descriptor or rate
+write of one and the same flow-state bank. The frame that starts in cycle *R* - 3 + 1,024\ *j* + 1,014 belongs to the
+scrub when period *j* is the 64th, 128th or any multiple of 64 in a run of full periods in a row (Slice ports,
+sustained rate), and is an ordinary frame otherwise. A RATE_FLOW write whose address and data have both been taken by
+the edge that starts cycle *w* is then handled as follows:
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +336,8 @@ AXI reset came within the 32 AXI cycles before it, because such a reset can leav
      - Uses the new rate.
    * - Descriptor accepted while the RATE_FLOW write is outstanding
      - Uses either rate. Which one is not specified.
+   * - Descriptor accepted before the RATE_FLOW write, still queued in front of its slice when the write is issued
+     - Uses the new rate. A descriptor uses the rate in force when its slice issues it.
    * - Two descriptors of one flow back to back
      - The second starts from the first's departure, as if processed one after the other.
    * - Rate write and scrub on one word
@@ -531,18 +538,25 @@ Every slice port is registered next to its pin. Single-bit pulses last one cycle
    * - ``evt_insert``, ``evt_release``, ``evt_migrate``, ``evt_clamp``
      - out
      - 1 each
-     - Event pulses for the counters
+     - Event pulses for the counters. ``evt_release`` is in the cycle after its ``rel_valid``, and ``evt_clamp``
+       with the ``evt_insert`` of the clamped descriptor.
    * - ``init_done``
      - out
      - 1
-     - High once the flow-state walk has ended since ``rst``
+     - High once the flow-state walk has ended since ``rst``, first high in cycle *c* + 266, *c* being the first
+       cycle in which ``rst`` is given low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
      - Scan enable and chains
 
 A sender starts after reset with 8 descriptor credits, 2 rate-write credits and 8 release credits, sends only while it
-holds one, and gets one back per credit pulse.
+holds one, and gets one back per credit pulse. The top may use a descriptor or rate-write credit from the cycle of its
+pulse.
+
+A rate write given in cycle *s* is issued in cycle *i*, the first cycle *c* + 265 + 2\ *k* from *s* + 2 on whose frame
+neither the scrub nor an earlier rate write takes. It goes ahead of waiting descriptors, and its ``cfg_credit`` is in
+cycle *i* + 2.
 
 A slice sustains one descriptor every two cycles. When it is sent descriptors at no more than that rate, with no rate
 write, ``late`` low and its release credits returned, it issues each one in the first frame that starts 2 or more cycles
