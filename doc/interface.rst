@@ -410,7 +410,8 @@ Registers
      - RW
      - 0x011C_71C7
      - Q8.24 ns added to ``now`` in every core cycle (18,641,351 is 1.111 ns). Only a reference reset returns it to
-       its reset value. Software that changes the dividers must change TIME_INCR to match.
+       its reset value. Software that changes the dividers must change TIME_INCR to match. The first time base value
+       that includes a newly written increment is the one after the rising edge at which ``axi_bvalid`` rises.
    * - 0x010
      - RATE_TIME
      - RW
@@ -457,7 +458,8 @@ Registers
      - 0
      - Descriptors sent at egress.
 
-Counters are 32 bits wide and wrap. They are cleared by a core reset.
+Bits outside the named fields read 0 and ignore writes (RATE_TIME [31:24], PLL_DIV [31:12]). Counters are 32 bits
+wide and wrap. They are cleared by a core reset.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -484,8 +486,13 @@ lock and starts both clocks again. The core and AXI state is kept. A PLL_DIV rea
 reference domain.
 
 An AXI reset in the middle of a RATE_FLOW write loses the response. If the commit has already reached the core
-domain, the rate write still completes in the slice. A core reset in the middle of a RATE_FLOW write ends it with
-SLVERR and the rate is not written.
+domain, the rate write still completes in the slice. An AXI reset during a TIME_INCR write whose address and data
+have been taken loses the response too, and TIME_INCR keeps its old value or takes the written one.
+
+A core reset in the middle of a RATE_FLOW write or a counter read ends it with SLVERR, and a read returns 0. A core
+reset that comes after the core has returned the counter value or finished the rate write leaves the response OKAY,
+which is the case when the reset is asserted after the rising edge of ``clk_core_out`` three edges before the one at
+which ``axi_rvalid`` or ``axi_bvalid`` rises. The reset's walk then clears every rate.
 
 Slice ports
 -----------

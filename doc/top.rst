@@ -177,20 +177,26 @@ once by a reference reset, which resets the acknowledge toggle too.
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-================================= ================================ ============================================================
-transfer and step                 reset                            outcome
-================================= ================================ ============================================================
-rate write, before ``cfg_req``    axi                              write lost, no operation
-rate write, ``cfg_req`` high      axi                              the core takes it if ready and completes it in the slice, response lost, STATUS[2] high until done
-rate write, taken or sent         axi                              completes in the slice, response lost, a new rate write waits for ``cfg_taken`` low
-rate write, ``cfg_done`` high     axi                              already in the slice, response lost
-rate write, any step              core                             ``core_ready`` falls, SLVERR, the slice is re-initialized
-counter read, any step            axi                              read lost, no effect
-counter read, any step            core                             SLVERR, data 0
-PLL_DIV, before the toggle flips  axi                              access lost
-PLL_DIV, toggle flipped           axi                              carried out once, response lost, a new access waits for the acknowledge
-PLL_DIV, any step                 reference                        both toggles reset, dividers return to 18 and 2, AXI reset too
-================================= ================================ ============================================================
+======================================== ========= ============================================================
+transfer and step                        reset     outcome
+======================================== ========= ============================================================
+rate write, before ``cfg_req``           axi       write lost, no operation
+rate write, ``cfg_req`` high             axi       the core takes it if ready and completes it in the slice, response lost, STATUS[2] high until done
+rate write, taken or sent                axi       completes in the slice, response lost, a new rate write waits for ``cfg_taken`` low
+rate write, ``cfg_done`` high            axi       already in the slice, response lost
+rate write, before ``cfg_done`` is seen  core      ``core_ready`` falls, SLVERR, the slice is re-initialized
+rate write, ``cfg_done`` seen            core      OKAY, ``core_ready`` falls, the slice is re-initialized and its walk clears every rate
+counter read, any step                   axi       read lost, no effect
+counter read, before ``rd_done`` is seen core      SLVERR, data 0
+counter read, ``rd_done`` seen           core      OKAY with the value read
+TIME_INCR write, address and data taken  axi       TIME_INCR keeps its old value or takes the written one, response lost
+PLL_DIV, before the toggle flips         axi       access lost
+PLL_DIV, toggle flipped                  axi       carried out once, response lost, a new access waits for the acknowledge
+PLL_DIV, any step                        reference both toggles reset, dividers return to 18 and 2, AXI reset too
+======================================== ========= ============================================================
+
+The AXI side sees ``cfg_done`` and ``rd_done`` at its own edge, and a core reset that first acts at that edge comes
+after they are seen.
 
 Ingress
 -------
