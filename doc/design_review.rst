@@ -69,6 +69,8 @@ cycle of frame 507, and during the walk) and ``hold_writers`` (rate writes, desc
 of held periods, and writers of the held word before the next period's visit). No fault of the RTL was found. Five
 copies fail no run and change no output from ``rst`` on (H2, H7 and H11).
 
+Rows J1 and J2 are faults found in release 3.0's sources before their layout, each with its failing case.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -881,3 +883,28 @@ copies fail no run and change no output from ``rst`` on (H2, H7 and H11).
      - The slice front-end document, the verification plan and the README give release 2.1's rule, the bound of
        16,778,230 cycles and the new runs.
      - Documents.
+   * - J1
+     - The AXI reset falls a few tens of picoseconds before the edge that commits a TIME_INCR write, or before the
+       edge at which a PLL_DIV request is issued. The AXI slave's load enables of TIME_INCR and of the request toggle
+       and its payload took the synchronizer's output, which the pin clears at once, so the enables fell inside the
+       setup window of registers that the AXI reset keeps: TIME_INCR could hold neither value, and the toggle could
+       flip with a stale or mixed payload.
+     - High
+     - The AXI slave's logic reads a copy of the synchronized AXI reset registered on ``clk_axi``, and the
+       synchronizer's output gates only the handshake pins (top, Resets). The other resets were traced and reach no
+       enable of a register that they keep. The constraints give the reset pins' bound its true reason.
+     - ``tests/check_axi_reset_edge.sh`` in the test command: the four-state run with the AXI reset unknown at the
+       commit and issue edges fails on the earlier RTL and on a copy without the registered reset, and passes (run
+       record AXI reset at a commit edge).
+   * - J2
+     - A scan pattern sets or reads a reset synchronizer, a stop-gate enable synchronizer, a PLL handshake
+       synchronizer, the slices' reset register, ``hold_q`` or the request toggle. These 34 flops have no scan twin
+       in the kit and were on no chain, and the floorplan check counted only ``DFFH`` masters as flops, so it could
+       not see them.
+     - High
+     - The layout puts a scan mux in front of each flop without a scan twin and stitches it like a scan flop; any
+       other sequential cell without a scan path stops the flow. The floorplan and scan shift checks count every
+       sequential master (plan, Clock tree, power and scan).
+     - Floorplan check case ``async`` (one such flop off the chains), which the earlier check passed, and scan
+       shift case ``top_async``; the scan shift check of the final netlists through the top's chains at their
+       lengths (run records Flops with an asynchronous set or reset on scan, Release 3.0).

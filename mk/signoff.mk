@@ -47,8 +47,7 @@ endef
 spare_start = $(if $(filter-out $(BUILD)/$(2),$(1)),--start-def $(BUILD)/$(2)/final.def --eco-report $(1)/reports/spares_used.rpt)
 
 # both levels laid out from rtl/, both whole sign-off runs, then the own checks; the slice's whole run must stand
-# before the top's, whose level check and power read it. On the main line this lays out release 3.0's sources, which
-# no run has done yet; each release's own commit signs off that release
+# before the top's, whose level check and power read it. Each release's own commit signs off that release
 .PHONY: signoff
 signoff: gds-pcr_slice views-pcr_slice gds-pcr_top
 	@mkdir -p $(SIGNOFF_DIR)
