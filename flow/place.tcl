@@ -16,6 +16,51 @@ check_constraints $reports/place_check_setup.rpt
 # a buffer beside each input pin, so that no port drives logic straight from outside
 buffer_ports -inputs
 
+# buffer_ports leaves some inputs bare (at the top, a reset pin whose net reaches set and reset pins), and timing
+# repair can take a port's buffer away later, so a level that asks for it buffers every bare input here and keeps
+# each input's buffers; the clock inputs and the scan enable, whose tree is repaired later, are named to be left alone
+if {[info exists input_buffers_kept] && $input_buffers_kept} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $input_buffers_skipped} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            set name [$bterm getName]
+            regsub -all {[][]} $name _ base
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer] inbuf_$base]
+            set port_net [odb::dbNet_create $block innet_$base]
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+            set box [$bterm getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            puts "input buffer: $name"
+            set net $port_net
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    global_connect
+    puts "input buffers kept: $kept"
+}
+
 # an output driven by a logic gate that also feeds logic inside gets a buffer of its own at the pin; a chain's next
 # scan input doesn't count, and the forwarded clocks get their own branch of the tree
 set block [ord::get_db_block]

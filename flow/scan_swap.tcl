@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
         flow_error "no data net at $name"
     }
     $data_pin disconnect
-    set inverter [odb::dbInst_create $block $inverter_master ${name}_scan_enable_n]
+    set inverter [odb::dbInst_create $block $inverter_master ${name}_scan_inverter]
     set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
     [$inverter findITerm A] connect $enable_net
     [$inverter findITerm Y] connect $enable_n
