@@ -37,8 +37,12 @@ if {[info exists input_buffers_kept] && $input_buffers_kept} {
         if {$bare} {
             set name [$bterm getName]
             regsub -all {[][]} $name _ base
+            # the pin's net keeps the port's name, so that a written netlist needs no assignment between them
+            if {[$net getName] eq $name} {
+                $net rename ${base}_inside
+            }
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer] inbuf_$base]
-            set port_net [odb::dbNet_create $block innet_$base]
+            set port_net [odb::dbNet_create $block $name]
             $bterm disconnect
             $bterm connect $port_net
             [$buffer findITerm A] connect $port_net

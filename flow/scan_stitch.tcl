@@ -115,21 +115,39 @@ if {[llength $chains] != $scan_chains} {
     flow_error "[llength $chains] chains built, $scan_chains wanted"
 }
 
-# a chain that ended on a synchronizer's first stage would carry its metastable value to the scan output, so such a
-# flop changes place with the one before it
+# a chain or a domain's part of it that ended on a synchronizer's first stage would carry its metastable value to the
+# scan output or to a lockup latch, so the nearest flop before it that is no such stage moves to the end
+proc scan_excluded {entry patterns} {
+    set name [string map {\\ ""} [lindex $entry 3]]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 if {[info exists scan_last_excluded]} {
     for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-        lassign [lindex $chains $chain end] domain entries
-        set last [expr {[llength $entries] - 1}]
-        set name [string map {\\ ""} [lindex $entries $last 3]]
-        foreach pattern $scan_last_excluded {
-            if {[string match $pattern $name] && $last > 0} {
-                set entries [lreplace $entries end-1 end [lindex $entries end] [lindex $entries end-1]]
-                lset chains $chain end [list $domain $entries]
-                puts "scan chain $chain: $name moved from the end"
-                break
+        set segments [lindex $chains $chain]
+        for {set index 0} {$index < [llength $segments]} {incr index} {
+            lassign [lindex $segments $index] domain entries
+            if {![scan_excluded [lindex $entries end] $scan_last_excluded]} {
+                continue
             }
+            for {set other [expr {[llength $entries] - 2}]} {$other >= 0} {incr other -1} {
+                if {![scan_excluded [lindex $entries $other] $scan_last_excluded]} {
+                    break
+                }
+            }
+            if {$other < 0} {
+                flow_error "scan chain $chain: every flop of its $domain part is a synchronizer's first stage"
+            }
+            set moved [lindex $entries $other]
+            set entries [linsert [lreplace $entries $other $other] end $moved]
+            lset segments $index [list $domain $entries]
+            puts "scan chain $chain: [lindex $moved 3] moved to the end of its $domain part"
         }
+        lset chains $chain $segments
     }
 }
 
