@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set feed_layer [[ord::get_db_tech] findLayer $rail_feed_layer]
 set reach [expr {round($rail_feed_reach * $dbu)}]
+set farthest [expr {round($rail_feed_move * $dbu)}]
 
 # strap centres of each supply on the feed layer, with the heights that they span
 set straps {}
@@ -18,8 +19,10 @@ foreach name {VDD VSS} {
 }
 
 # a rail is fed where a strap crosses its row; a clock buffer or inverter beyond the outermost feed of its row is
-# moved to within reach of that feed
+# moved to within reach of that feed. A row whose nearest feed lies farther than a move may go is fed by the grid
+# otherwise (the top's channels between the slices), and its cells stay.
 set moved 0
+set kept 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
@@ -69,10 +72,12 @@ foreach inst [$block getInsts] {
             set target [expr {$left + $reach}]
         }
     }
-    if {$target != $x} {
+    if {abs($target - $x) > $farthest} {
+        incr kept
+    } elseif {$target != $x} {
         $inst setLocation [expr {[$box xMin] + $target - $x}] $y
         puts "rail feeds: [$inst getName] moved [format %.2f [expr {($target - $x) / double($dbu)}]] um toward the feed of its row"
         incr moved
     }
 }
-puts "rail feeds: $moved clock cells moved"
+puts "rail feeds: $moved clock cells moved, $kept left where the nearest feed is farther than [format %.2f [expr {$farthest / double($dbu)}]] um"
