@@ -17,18 +17,18 @@ pcr_slice,wire_length_um,308398
 pcr_slice_c32,bench_gapped_backlog_cycles_per_release,2.3
 pcr_slice_c32,bench_slice_in_per_kcycle,499
 pcr_slice_c32,bench_slice_out_per_kcycle,499
-pcr_slice_c32,cell_area_um2,7492.97
+pcr_slice_c32,cell_area_um2,7464.46
 pcr_slice_c32,core_area_um2,18759.7
 pcr_slice_c32,die_area_um2,20690.3
 pcr_slice_c32,excepted_endpoints,0
 pcr_slice_c32,exceptions,2
-pcr_slice_c32,hold_slack_ns,0.016687
+pcr_slice_c32,hold_slack_ns,0.016817
 pcr_slice_c32,period_ns,1.111
-pcr_slice_c32,power_mw,86.725
-pcr_slice_c32,setup_slack_ns,0.04378
-pcr_slice_c32,synth_cells,41244
-pcr_slice_c32,timed_endpoints,41506
-pcr_slice_c32,wire_length_um,359475
+pcr_slice_c32,power_mw,86.2869
+pcr_slice_c32,setup_slack_ns,0.045184
+pcr_slice_c32,synth_cells,40070
+pcr_slice_c32,timed_endpoints,41534
+pcr_slice_c32,wire_length_um,363376
 pcr_slice_c32_eco,bench_gapped_backlog_cycles_per_release,2.3
 pcr_slice_c32_eco,bench_slice_in_per_kcycle,499
 pcr_slice_c32_eco,bench_slice_out_per_kcycle,499
@@ -80,19 +80,19 @@ pcr_top_c32,bench_cycles,17969
 pcr_top_c32,bench_due_to_egress_cycles,8
 pcr_top_c32,bench_egress_per_kcycle,999
 pcr_top_c32,bench_ingress_per_kcycle,1000
-pcr_top_c32,cell_area_um2,4849.56
+pcr_top_c32,cell_area_um2,4873.04
 pcr_top_c32,core_area_um2,102261
 pcr_top_c32,die_area_um2,104126
-pcr_top_c32,excepted_endpoints,217
+pcr_top_c32,excepted_endpoints,216
 pcr_top_c32,exceptions,14
-pcr_top_c32,hold_slack_ns,0.017801
+pcr_top_c32,hold_slack_ns,0.017541
 pcr_top_c32,max_delays_ns,1.111
 pcr_top_c32,period_ns,10
-pcr_top_c32,power_mw,366.838
-pcr_top_c32,setup_slack_ns,0.033308
-pcr_top_c32,synth_cells,24625
-pcr_top_c32,timed_endpoints,29344
-pcr_top_c32,wire_length_um,210370
+pcr_top_c32,power_mw,365.119
+pcr_top_c32,setup_slack_ns,0.031901
+pcr_top_c32,synth_cells,24750
+pcr_top_c32,timed_endpoints,29367
+pcr_top_c32,wire_length_um,209211
 pcr_top_c32_eco,bench_cycles,17969
 pcr_top_c32_eco,bench_due_to_egress_cycles,8
 pcr_top_c32_eco,bench_egress_per_kcycle,999
