@@ -50,3 +50,10 @@ Top bench checks for enable faults records the checks that the top bench gained 
 Release 3.0 sources records the runs on the main line's sources after release 2.1's function was folded in: the
 function checks at the release bars by each level's own bench, the benches on the synthesis, the faults and history
 runs, the slice's start utilization on the kept outline and the test command.
+AXI reset at a commit edge records the AXI reset that could reach the load enables of TIME_INCR and the divider
+request inside their setup window, the registered reset that mends it, the trace of the other resets and the
+four-state check that fails on the earlier RTL.
+Flops with an asynchronous set or reset on scan records the 34 flops of the top that were on no chain, the scan muxes
+that put them on one, and the floorplan and scan shift checks that now count every sequential master.
+Release 3.0 records the layouts of both levels from the main line's sources, the four faults of the flow that
+sign-off found on them and their mends, and the sign-off of the working build and of a clean checkout.

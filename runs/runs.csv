@@ -53,3 +53,8 @@ slice_c32_eco_4,pcr_slice,ECO final and GDS,50562,7493.0,61.7,+37.8,0,+16.9,0,0 
 top_c32_eco_1,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,4 spare gates for the ID revision on the ECO slice's views; sign-off equiv rtl frozen pass
 top_c32_eco_2,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,with the PLL's M8 supply bridges; sign-off fails only levels (the slice's run had judged another GDS)
 top_c32_eco_3,pcr_top,ECO final and GDS,32044,4849.6,,+5.8,0,+12.6,0,0 router markers,the same layout on the signed-off ECO slice; SIGNOFF PASS with the slices' 86.27 mW each
+slice_30_1,pcr_slice,final and GDS,51012,,62.1,+31.4,0,+16.6,0,0 router markers,release 3.0's sources on release 2.1's flow; floorplan check fails start utilization 55.0% (53 to 55%) and routed 62.1% (at most 62%)
+slice_30_2,pcr_slice,final and GDS,49263,7431.7,61.2,+42.3,0,+16.6,0,0 router markers,slice synthesis at the higher effort (40070 cells from 41488); start 54.4%; sign-off electrical fails on 25 scan enable pins at 0.352 ns and ir on VDD at 1.15%
+slice_30_3,pcr_slice,final and GDS,49099,7398.0,,+36.7,0,+11.0,0,0 router markers,scratch: slew margin 20% in place of 10%; sign-off electrical still fails on 16 scan enable pins at 0.3445 ns; not taken
+slice_30_4,pcr_slice,final and GDS,49265,7431.9,,+42.3,0,+16.6,0,0 router markers,scratch: the scan enable's tree repaired for slew after routing with its constant lifted; sign-off electrical passes
+slice_30_5,pcr_slice,final and GDS,49592,7464.5,61.5,+37.1,0,+17.2,0,0 router markers,79 clock buffers moved to within 1.35 um of the strap feeding their rail; sign-off ir 0.59% VDD and 0.72% VSS; SIGNOFF PASS (setup +45.2 ps and hold +16.8 ps)
