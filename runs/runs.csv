@@ -58,3 +58,7 @@ slice_30_2,pcr_slice,final and GDS,49263,7431.7,61.2,+42.3,0,+16.6,0,0 router ma
 slice_30_3,pcr_slice,final and GDS,49099,7398.0,,+36.7,0,+11.0,0,0 router markers,scratch: slew margin 20% in place of 10%; sign-off electrical still fails on 16 scan enable pins at 0.3445 ns; not taken
 slice_30_4,pcr_slice,final and GDS,49265,7431.9,,+42.3,0,+16.6,0,0 router markers,scratch: the scan enable's tree repaired for slew after routing with its constant lifted; sign-off electrical passes
 slice_30_5,pcr_slice,final and GDS,49592,7464.5,61.5,+37.1,0,+17.2,0,0 router markers,79 clock buffers moved to within 1.35 um of the strap feeding their rail; sign-off ir 0.59% VDD and 0.72% VSS; SIGNOFF PASS (setup +45.2 ps and hold +16.8 ps)
+top_30_1,pcr_top,final and GDS,,,,+11.7,0,+28.3,0,0 router markers,on slice_30_5's views; sign-off electrical fails: core_rst_n drives an and-or gate with no buffer after timing repair removed its own
+top_30_2,pcr_top,final and GDS,,,,+11.8,0,+28.1,0,0 router markers,every input but the clocks and scan_en keeps its buffer; sign-off structure fails (scan_mode read through an assignment) and crossings (chain 19's reference part ends on a synchronizer's first stage ahead of the lockup latch)
+top_30_3,pcr_top,final and GDS,,,,+12.2,0,+27.8,0,0 router markers,no domain's part of a chain ends on a first stage; sign-off clocks fails on a spare flop's clock pin at 62.5 ps at TT behind a leaf buffer moved 123 um by the rail feed rule
+top_30_4,pcr_top,final and GDS,32141,4873.0,,+12.1,0,+27.7,0,0 router markers,a clock cell moves at most one strap pitch toward its rail's feed (12 left in the channels); SIGNOFF PASS (setup +31.9 ps and hold +17.5 ps); chains 2252 2252 2250 280
