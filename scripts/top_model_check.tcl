@@ -238,9 +238,11 @@ foreach row $rows {
         continue
     }
     set reference [dict get $layout $port,$check]
+    # in functional mode scan_en holds every scan path off: a scan flop's SI keeps its library checks, but a chain
+    # that starts at a flop behind a scan mux leaves its scan input untimed on both sides
     if {$reference eq "-" && $slack eq "-"} {
         set verdict "untimed in both"
-        if {$name ni {core_reset axi_reset ref_reset}} {
+        if {$name ni {core_reset axi_reset ref_reset} && !($mode eq "func" && [string match scan_*_in $name])} {
             set verdict "FAIL, untimed in both"
             lappend failures "$port $check: untimed in both"
         }
