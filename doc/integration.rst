@@ -308,9 +308,9 @@ Scan
 
 The block has 20 chains. ``scan_mode`` high selects ``scan_clk`` (10 ns) at all three bypass muxes, and ``scan_en``
 high selects the scan path and opens every clock gate. Both are static for a test session. The lengths and polarities
-below are release 2.0's, from the scan shift run of the final netlists (run record Release 2.0), and include the spare
-flops, 49 in each slice and 84 at the top (section Spare cells). An inverted chain delivers at ``scan_out`` the
-complement of the bit that entered.
+below are release 3.0's, from the scan shift run of the final netlists (run record Release 3.0), and include the spare
+flops, 49 in each slice and 84 at the top (section Spare cells), and the top's 34 flops with an asynchronous set or
+reset, each behind a scan mux. An inverted chain delivers at ``scan_out`` the complement of the bit that entered.
 
 .. list-table::
    :header-rows: 1
@@ -321,38 +321,38 @@ complement of the bit that entered.
      - Polarity
    * - ``scan_in[4n]``, ``scan_out[4n]``
      - slice n (n = 0 to 3), chain 0
-     - 2,454
-     - same
+     - 2,455
+     - inverted
    * - ``scan_in[4n+1]``, ``scan_out[4n+1]``
      - slice n, chain 1
-     - 2,454
-     - same
+     - 2,455
+     - inverted
    * - ``scan_in[4n+2]``, ``scan_out[4n+2]``
      - slice n, chain 2
-     - 2,454
+     - 2,455
      - inverted
    * - ``scan_in[4n+3]``, ``scan_out[4n+3]``
      - slice n, chain 3
-     - 2,451
-     - same
+     - 2,455
+     - inverted
    * - ``scan_in[16]``, ``scan_out[16]``
      - top, core domain
-     - 2,248
+     - 2,252
      - same
    * - ``scan_in[17]``, ``scan_out[17]``
      - top, core domain
-     - 2,248
+     - 2,252
      - same
    * - ``scan_in[18]``, ``scan_out[18]``
      - top, core domain
-     - 2,246
+     - 2,250
      - same
    * - ``scan_in[19]``, ``scan_out[19]``
      - top, reference and AXI domains, with a lockup latch between them
-     - 257
-     - inverted
+     - 280
+     - same
 
-A full load takes 2,454 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
+A full load takes 2,455 shift cycles. Shifting overwrites the wheels, the migration and the flow state, and
 ``scan_mode`` holds every reset inactive, so a core or reference reset must follow a test session before traffic.
 
 Spare cells

@@ -551,6 +551,17 @@ it, fails the bench in every unit of the top. ``signoff/pcr_top_c32_faults.toml`
 RTL (``tests/faults/top_*.patch``), each with one enable held off or on, and each fails at least one run. All but
 ``top_axi_bvalid_off`` passed the bench before these checks (runs: Top bench checks for enable faults).
 
+AXI reset at a commit edge
+--------------------------
+
+The top bench cannot place a reset inside a setup window, so ``tests/check_axi_reset_edge.sh`` runs a small bench of
+its own on the top's RTL in the four-state simulator. It writes TIME_INCR and issues a PLL_DIV write and read, and
+forces the AXI reset synchronizer's output unknown from 100 ps before the commit or issue edge to 100 ps after it,
+then holds the reset for 10 AXI cycles. The load enables of TIME_INCR and of the request toggle and its payload must
+be known 50 ps before the edge, TIME_INCR must read back old or new, and a flipped toggle must carry its own access's
+payload. The script also runs the bench on a copy in which the AXI slave reads the synchronizer's output, which must
+fail as recorded (runs: AXI reset at a commit edge).
+
 Limits
 ------
 
