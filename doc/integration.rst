@@ -11,13 +11,11 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/pcr_top``, with the slice's own in ``build/handoff/pcr_slice``.
-The figures and views in this document are release 2.1's, handed off at its own commit from its layouts,
-``build/pcr_slice_eco`` and ``build/pcr_top_eco``, and the whole sign-off runs of the configurations
-``pcr_slice_c32_eco`` and ``pcr_top_c32_eco``. From release 3.0 on, ``make handoff`` takes the layouts in
-``build/pcr_slice`` and ``build/pcr_top`` and the runs of ``pcr_slice_c32`` and ``pcr_top_c32``. Release 2.1 is a
-change in metal of release 2.0: its base layers are release 2.0's, cell for cell, and only metal and vias differ
-(section Spare cells). Software tells the releases apart by the ID register's revision field, bits [7:0], which read
-0x02 in release 2.1, 0x01 before it and 0x03 from release 3.0 (Fansipan-PCR interface, section Registers).
+The figures and views in this document are release 3.0's, handed off from its layouts in ``build/pcr_slice`` and
+``build/pcr_top`` and the whole sign-off runs of ``pcr_slice_c32`` and ``pcr_top_c32`` (run record Release 3.0),
+where a figure names no other release. Release 3.0 is a new layout of both levels; release 2.1 was a change in metal
+of release 2.0. Software tells the releases apart by the ID register's revision field, bits [7:0], which read 0x03 in
+release 3.0, 0x02 in release 2.1 and 0x01 before it (Fansipan-PCR interface, section Registers).
 Each folder has a ``sources.txt`` that names the origin of every file and a ``SHA256SUMS``.
 
 The hand-off takes only a whole sign-off run of each level on the layout of the build that ends ``SIGNOFF PASS``. It
@@ -67,7 +65,7 @@ following:
      - ``port_budgets.rpt``, ``flat_timing.rpt``, ``flat_{setup,hold}_<mode>_<corner>.rpt``, ``ir.rpt``,
        ``model_check.rpt``, ``spares.rpt``, ``spares_used.rpt``
      - Port budgets of both modes, flat timing of both levels, static drop of each rail, model against layout,
-       every spare cell of the level with its master, place, orientation and region, and the spares that release 2.1
+       every spare cell of the level with its master, place, orientation and region, and the spares that a change
        used with their nets (section Spare cells).
 
 The slice's folder holds the same kinds of file for ``pcr_slice`` (GDS, DEF, database, netlist, abstract, SS, TT and FF
@@ -235,7 +233,8 @@ above on both sides, in both modes at SS, TT and FF. It takes the worst setup an
 block's 283 ports. Only ``ref_clk``, ``scan_clk``, ``scan_en`` and ``scan_mode`` are left out, because both sides hold
 them as clocks or constants, and a port that belongs to no group fails the check. The resets are timed against their
 own domain's clock with no outside delay and no hold, as in the constraints. In shift mode no path from a reset is
-timed on either side, because ``scan_mode`` holds every synchronized reset inactive.
+timed on either side, because ``scan_mode`` holds every synchronized reset inactive. In functional mode a scan input
+may be untimed on both sides, because ``scan_en`` holds the scan path of a flop behind a scan mux off.
 
 A port may read at most 10 ps slower or faster in the model than in the layout. The flow's extraction loads long
 routes more than sign-off's parasitics, so models written from it read slower, and their check lets a port read up to
@@ -378,12 +377,10 @@ their nets are routed again. Placement stays as it is, since every spare is fixe
 routed again. Sign-off's frozen check with ``keep = ["base_layers"]`` holds such a change to the same cells in the same
 places. The project's spare check counts whole, unused groups, so it reports each group that a change has used.
 
-Release 2.1 used 64 spare cells of the slice, in 13 of its 49 groups, and 4 of the top, in one of its 84 groups
-(run record ECO on spare cells). Seven of the slice's spare flops became the registers ``scrub_wait[5:0]`` and
-``scrub_open`` of ``u_slice_in`` and took their names, at their places on the chains. ``spares_used.rpt`` in each
-level's hand-off folder lists every spare used, with its region, its name now and the nets that it took, and the
-whole groups left, with the distance from the farthest cell to one of them. The groups left are those that the
-spare check counts whole.
+Release 3.0's layouts hold every group whole: 49 in each slice and 84 at the top, with the farthest cell 24.5 µm
+(slice) and 18.9 µm (top) from a group. After a change, ``spares_used.rpt`` in each level's hand-off folder lists
+every spare used, with its region, its name now and the nets that it took, and the whole groups left, with the
+distance from the farthest cell to one of them. The groups left are those that the spare check counts whole.
 
 Section Scan gives the chains with the spare flops on them.
 
@@ -439,10 +436,10 @@ table and that file are the places to update.
      - 0.85% VDD, 0.43% VSS, target 1%
      - ``ir.rpt``
 
-Release 2.1's sign-off (``pcr_top_c32_eco``, ``pcr_slice_c32_eco``) gives 365.0 mW with 86.3 mW a slice, a drop of
-1.44% VDD and 1.28% VSS at the top, 0.65% and 0.63% in a slice, 2.09% and 1.91% together, and 0.536% VDD and 0.424%
-VSS at the PLL's pins. The PLL takes its VDD from the grid's M9 straps through an M8 bridge over each of its two VDD
-pins, which release 2.1 adds in an opening of the VSS M8 strap above them (runs: PLL supply). Sign-off counts the PLL
+Release 3.0's sign-off (``pcr_top_c32``, ``pcr_slice_c32``) gives 365.1 mW with 86.3 mW a slice, a drop of 1.45% VDD
+and 1.28% VSS at the top, 0.59% and 0.72% in a slice, 2.04% and 2.00% together, and 0.536% VDD and 0.425% VSS at the
+PLL's pins. The PLL takes its VDD from the grid's M9 straps through an M8 bridge over each of its two VDD pins, which
+the top's floorplan draws in an opening of the VSS M8 strap above them (runs: PLL supply). Sign-off counts the PLL
 at 8.4 mW, its Liberty's leakage and the power given for it in the sign-off limits together, so its pins' figures
 are higher than 4.2 mW would give.
 
@@ -456,18 +453,18 @@ Estimates and open items
 * The SRAM macros have typical views only. Every path through a macro is timed with 10% of derate on them and is an
   estimate at SS and FF.
 * The PLL's views have no timing arcs. Its 10 ps of jitter is part of the 35 ps of setup uncertainty.
-* Both levels of release 2.0 pass their whole sign-off and their release runs (README, section Release 2.0 status).
-  The DRC deck runs there on a sample of 10 µm windows, 45 of the slice's 224 and 219 of the top's 1,092, and found no
-  judged marker in them. The rest of each die was not checked by the deck.
-* The forwarded ``clk_axi_out`` is the top's worst setup path in functional mode, +33.3 ps at SS, and has +61.1 ps in
-  shift mode (release 2.0's sign-off).
+* Both levels of release 3.0 pass their whole sign-off (README, section Release 3.0). The DRC deck runs there on a
+  sample of 10 µm windows and found no judged marker in them. The rest of each die was not checked by the deck.
+* The forwarded ``clk_axi_out`` is the top's worst setup path in functional mode, +31.9 ps at SS (release 3.0's
+  sign-off).
 * The functional models' two clock pins exist in no other view.
 * The models of release 1.2 give some ports up to 10.5 ps less slack than the routed block has on sign-off's
   parasitics (``scan_out[6]`` in shift mode at SS, section Timing with the model). A chip loses that margin on these
-  ports. The models written from sign-off's parasitics give at most 6.0 ps less on release 2.0's layout
-  (``ingress_valid`` setup) and at most 2.4 ps more.
-* The PLL's supply pins drop 0.536% of their 1% on VDD in release 2.1 (0.98% in release 2.0, 0.85% in release 1.3).
-  No window of the DRC sample covered the M8 bridges that brought it down.
+  ports. The models written from sign-off's parasitics give at most 5.4 ps less on release 3.0's layout and at most
+  1.7 ps more, at every port of both modes at SS, TT and FF. In functional mode ``scan_in[19]`` is timed on neither
+  side, because its chain starts at a flop behind a scan mux whose scan side ``scan_en`` then holds off.
+* The PLL's supply pins drop 0.536% of their 1% on VDD in release 3.0 and 2.1 (0.98% in release 2.0, 0.85% in release
+  1.3).
 * Read as a black box by a chip-level timer with the derate above (``make chip-read``), the top's models pass setup
   in both modes, but a neighbour's flop that captures an egress output on ``clk_core_out`` through one clock buffer
   misses hold by up to 36.5 ps at SS and 29.0 ps at FF. Such a chip must delay the egress outputs or capture them

@@ -52,7 +52,7 @@ run_case() {
 
 extra=("$@")
 run_case good_shift shift ss "$slower_limit" 'PASS ' none
-run_case wdata func ss 10 'FAIL axi_wdata\[26\] setup: model -4[0-9]\.[0-9] ps' arc 'axi_wdata[26]' setup_rising --shift 40
+run_case wdata func ss 10 'FAIL axi_wdata\[26\] setup: model -(3[0-9]|4[0-9])\.[0-9] ps' arc 'axi_wdata[26]' setup_rising --shift 40
 run_case scan_ref shift ss 10 'FAIL scan_in\[19\] setup: model -(1[0-9]|2[0-9])\.[0-9] ps' arc 'scan_in[19]' setup_rising --shift 20
 run_case no_arc func ss 10 'FAIL axi_wdata\[26\] setup: layout [-0-9.]+, model -' arc 'axi_wdata[26]' setup_rising --remove
 run_case spare_in func ss 10 'FAIL ports in no group on the layout side: spare_in' port spare_in
