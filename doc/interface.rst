@@ -235,7 +235,8 @@ two frames for each entry that the walker moves meanwhile and two frames more (2
 follows in the next cycle and ``evt_insert`` three cycles after stage 1. A descriptor without such a hold therefore
 has its ``evt_insert`` 11 cycles after its ``ins_credit``. In stage 0 the descriptor goes to the fine wheel when its
 departure lies below the start of half M. Its fine slot is the departure's slot, or the cursor where that is later.
-The cursor is the slot of the ``now`` given two cycles before stage 0, but no later than the last slot of half M - 1.
+The cursor is the slot of the ``now`` given two cycles before stage 0, but no later than the last slot of half M - 1,
+M taken in the cycle before stage 0.
 
 A start of an empty record takes only cycle *t*, and M has its new value from cycle *t* + 1. For a record with
 entries, M has its new value from the cycle before the ``evt_migrate`` pulse of the record's last entry. The ports

@@ -204,9 +204,10 @@ the slice front end document (Operations and frames). The insertion pipeline tak
        the new entry. ``evt_insert`` and, for a clamped departure, ``evt_clamp``.
 
 A departure below the start of half M goes to the fine wheel, in slot ``departure[13:6]`` or in the cursor's slot if
-that is later. The cursor is the slot of ``now``, but never beyond the last slot of half M - 1. Any later departure is
-appended to the record of its half. The front end has already clamped the departure below ``L``, the start of half
-M + 2 × ``COARSE_SLOTS`` (M + 64).
+that is later. The cursor is the slot of ``now``, but never beyond the last slot of half M - 1, M taken in the cycle
+before stage 0: the cursor register takes ``now`` and its cap together, one cycle ahead of stage 0, while the
+fine-or-coarse choice uses M of the stage-0 cycle. Any later departure is appended to the record of its half. The
+front end has already clamped the departure below ``L``, the start of half M + 2 × ``COARSE_SLOTS`` (M + 64).
 
 Coarse wheel and migration
 --------------------------
